@@ -1,0 +1,140 @@
+Design review
+=============
+
+The architecture plan was reviewed before any RTL was written, by reviewers
+who had no part in it and were given only the requirements and the plan. The
+review was a reading of the plan, with cycle-by-cycle walks of the stage
+table, hand timing from the SS Liberty and small queueing models. No
+simulation or flow run was part of it. Each finding below was shown with a
+failing case, and each is fixed in the plan. The fix column names the section
+of the specification where it now stands, and the last column names the
+testbench run (``+test=<name>``) or flow step that covers it. None of these
+runs has been made yet. Later changes to the architecture get the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix in the specification
+     - covered by
+   * - DR-1
+     - RFO to a line, then in the next cycle RD to another entry of the same
+       word. The second request writes back a word that lacks the RFO.
+     - high
+     - The previous-request forward at T6 is word-wide, with only the
+       addressed entry in the updater loop (Word forwarding).
+     - ``word_forward``, hits to one word at distances 1 to 12 over all
+       entry pairs, and runs of sequential lines in ``workload``
+   * - DR-2
+     - A queued word drains into a macro while a later request to that word
+       is in T4. At T5 the word is gone from the queue, and a stale word is
+       written back.
+     - high
+     - No drain into a macro addressed by T3 or T4, and a drained word stays
+       visible to T5 until earlier readers of its row have passed
+       (Word forwarding).
+     - ``word_forward``, with filler hits that drain the queue at distance 4
+       and a read that delays it to distance 5
+   * - DR-3
+     - A hot dirty line is chosen as victim. The victim read and the fill win
+       the macro ahead of its queued words, so the writeback misses updates
+       and a late word lands on the new line.
+     - high
+     - Ordered victim retirement, with the tag invalidated at allocation, the
+       data read once no stage or queued word holds the row, and the fill
+       writing data before the tag (Victim retirement).
+     - ``victim``, hits to the victim every two or three cycles through the
+       fill, memory latency swept
+   * - DR-4
+     - A request matched a miss entry at T1 but was to merge at T7, after the
+       entry had freed. Its update is lost and no notice comes, or the line is
+       fetched twice.
+     - high
+     - Hit, merge or allocate is decided once at T2, the entry stays
+       matchable until its tag is visible to T1, the tag write is bypassed to
+       T1, and no notice precedes its MISS (Hit, merge and allocate).
+     - ``fill_race``, requests to the missing line each cycle across the read
+       return, latency swept by 10 cycles, with a check that at most one way
+       matches
+   * - DR-5
+     - Two misses to one set pick the same way, so one fill overwrites the
+       other. With WAYDIS 0x000F the tree can point at a group with no usable
+       way.
+     - high
+     - Victims come from eligible ways only, the tree walk takes a branch with
+       one, none eligible is RETRY, and WAYDIS 0xFFFF is refused
+       (Victim choice).
+     - ``set_conflict``, two and five misses to one set under WAYDIS 0x0000,
+       0x000F and 0xFFF0
+   * - DR-6
+     - The kit's macro models OR write data into the array, and the register
+       file's model has one port.
+     - medium
+     - Our own models of both macros, written from their LEF and Liberty
+       pins (The design).
+     - ``macro_models``, the models' unit bench (``make test-models``)
+   * - DR-7
+     - At 16 entries Erlang B blocks about 0.9% of misses on the sustained
+       run, and a full writeback buffer answered RETRY.
+     - high
+     - Four fill buffers common to all entries, ``MB_ENTRIES`` set nearest
+       48,000 placed cells among the values with no lost slot, and a full
+       writeback buffer delays the victim (Miss-buffer sizing, Victim
+       retirement).
+     - ``workload``, with its ``lost_slots``, ``mb_peak`` and ``wbb_peak``
+       figures
+   * - DR-8
+     - Enable is written 0 with misses outstanding. A hit queues its word
+       after the flush read its line, and a late fill installs a dirty line
+       behind the flush.
+     - high
+     - One disable sequence that drains the pipeline, queues, miss buffer and
+       fill buffers before it flushes, under FLUSH_BUSY (Enable and the
+       disable sequence).
+     - ``disable``, enable written 0 under full traffic at each of the seven
+       stage offsets
+   * - DR-9
+     - Enable 0 and then WAYDIS in back-to-back packets. The ring side accepts
+       WAYDIS on its own copy, and a reset of one domain leaves the two sides
+       disagreeing.
+     - medium
+     - The core is the authority, applies ring writes in order, refreshes the
+       ring side and resends its state after either reset (Register ring and
+       configuration).
+     - ``ring_reset``, packets back-to-back under traffic and each reset
+       alone in mid-traffic
+   * - DR-10
+     - Two pending updates to one entry on consecutive cycles loop through a
+       16:1 and an 8:1 select and 120 um of wire, about 1,430 ps against
+       1,111 ps.
+     - high
+     - The fill path has its own updater with a 15-bit result register and
+       its select made a cycle ahead (Pending updates).
+     - ``fill_updates`` (RD, RD, RFO, RD to one entry), and placed timing at
+       SS through the fill updater
+   * - DR-11
+     - One ECC unit serves T5, T7 and the fills, so the fills fall behind and
+       the miss buffer fills.
+     - high
+     - A second decoder and encoder on the fill path in the south band, and
+       SLVT or a split syndrome for the T5 cone (Fill buffers, Hit bound).
+     - ``ecc_fill``, synthesis listing two ECC instances, and ``workload``
+   * - DR-12
+     - The cell budget counted RTL cells and left out port, repeater, clock
+       and hold buffers, about 56,000 to 61,000 cells as placed.
+     - medium
+     - The budget is kept as placed, with those rows (Cells as placed).
+     - placed-cell count by master and unit, after placement and after the
+       clock tree
+   * - DR-13
+     - The vertical stack of 252 um did not fit the 251 um core, and a
+       trimmed south band ran at 50% to 62%.
+     - medium
+     - Bands of about 33 and 41 um, halos asserted by the floorplan script,
+       and miss-buffer logic moved into the strips and gaps (Outline,
+       Floorplan).
+     - the floorplan script's assertion, and the utilisation report by region
+       after global placement
