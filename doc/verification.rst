@@ -1,0 +1,359 @@
+Verification
+============
+
+The testbench ``dirslice_tb`` drives the slice at its ports only and judges
+every output against the interface specification. It was written from the
+specification, the architecture plan and the design review, without reading
+the RTL. It builds with Verilator (``--binary --timing``), has no parameter
+override, no reference into the design, no DPI and no file writes, and each of
+its runs ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - ``tb/dirslice_tb.sv``
+     - the top, with both clocks, the reset pins, the slice, the request
+       driver and the watchdog
+   * - ``tb/ds_tb_pkg.sv``
+     - codes, the update rules, the SEC-DED encoder, request packing, the
+       directory and memory images, and the state common to the parts below
+   * - ``tb/ds_bench_pkg.sv``
+     - request plan and generators, the record of lines held by the cache,
+       the memory comparison and the figures
+   * - ``tb/ds_runs_pkg.sv``
+     - the runs, register access over the ring, enable and disable
+   * - ``tb/ds_scoreboard.sv``
+     - responses and fill notices against the directory image
+   * - ``tb/ds_mc_model.sv``
+     - the reactive memory controller
+   * - ``tb/ds_ring_master.sv``
+     - ring master and the forwarding check
+   * - ``tb/ds_mesh_checker.sv``
+     - random flits on both mesh links and the two-cycle check
+   * - ``tb/bench.f``, ``tb/bench.mk``
+     - file list (after ``rtl/files.f``) and the ``make bench`` target
+
+``core_clk`` runs at ``+period_ns`` (1.111 ns by default) and ``ring_clk`` at
+10 ns, started 3.173 ns later, so the phase between them drifts through every
+value within a run. Inputs change on the falling edge of their clock, and
+outputs are sampled 10 ps before the rising edge. Reset pins change a quarter
+period after a rising edge, with both clocks running, and are held low for six
+ring cycles at the start of every run.
+
+Most procedures are class methods or static class functions, because
+Verilator inlines a module task or package function at every call, and the
+bench's many calls then take far too long to compile. As methods they compile
+once, and the bench builds in about 30 s on 4 threads.
+
+Scoreboard
+----------
+
+The scoreboard keeps the directory as the answered requests have left it,
+entry by entry, for every line the run touches. A line never touched has the
+content that the memory model starts with, a hash of its address with correct
+check bytes. Updates are applied in the order of the responses, for HIT and
+MISS only. For every request it checks the following.
+
+* It is answered in exactly cycle n+7 with its own tag, and no response
+  appears for an empty slot.
+* ERROR appears exactly where it is required. It is required for every
+  request while the directory is off, and otherwise only for parity errors,
+  illegal opcodes and requesters outside ``CTRL.SOCKETS`` and
+  ``CTRL.CLUSTERS``. While an ENABLE write
+  crosses to the core, good requests may switch between served and ERROR
+  once, in the direction of the write.
+* HIT carries the entry before the update. MISS, RETRY and ERROR carry 0.
+* Every MISS gets exactly one notice, in a later cycle, carrying the entry
+  before its update, and the notices of one line leave in MISS order. A notice
+  whose tag matches no earlier MISS fails, which also catches a notice in its
+  own MISS cycle, because notices are judged before responses.
+* After an uncorrectable error in the fill data every pending MISS of the line
+  gets an ERROR notice with entry 0, and the directory image drops their
+  updates.
+
+Transaction tags are taken from a free list, so no two open requests share a
+tag. A core reset is followed from the pin. From the third edge that samples
+it low until the second edge that samples it high, no response, notice, memory
+request, read-return ready or write data may appear. A request is answered
+only if the pin was high from two edges before it to two edges before its
+response, and the open misses and the directory image are dropped when the
+flops are reset. The image is then read again from the memory model.
+
+After each disable sequence (ENABLE 0, then STATUS read until FLUSH_BUSY is 0)
+we wait for the last write data, check that every MISS has its notice and that
+no line was written twice from the core's apply on, and compare every entry and
+check byte in the memory model with the directory image.
+
+Memory controller model
+-----------------------
+
+The model holds the memory as 512-bit lines. It accepts a request when
+``mc_req_ready`` is high, which is random at a set percentage, and returns
+reads in request order after a set latency plus an optional random spread.
+Write data beats are paired with write requests in order, on either side of
+the request. A read waits for the data of any earlier write to its line, so
+same-address order holds. Further settings hold every read back, leave gaps in
+the returns, drop ``mc_wdata_ready`` at random, and flip one bit, or two bits
+of one word, in a chosen or random return. The model checks that the request
+stays stable until taken, that the address has the fixed bits of a directory
+line, and that no data beat comes before its write request. It counts reads
+and writes per line and fails a read of a line whose earlier read is still
+out. While ``core_rst_n`` is low it drops its open reads and any write still
+missing its other half, as the specification states.
+
+Ring master and mesh checker
+---------------------------
+
+The ring master sends packets on ``ring_clk`` and checks every packet that
+leaves: exactly one ring cycle later, hop count decremented, the reserved
+field unchanged, and for other nodes done and data unchanged. A read with hop
+count 0 must come back done. A write that comes back without done is sent
+again. In some runs 20% to 30% of idle ring cycles carry packets for other
+nodes. The mesh checker drives random 576-bit flits on both links in every
+cycle of every run, resets included, and compares each output with its input
+two cycles earlier.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - what it drives and checks
+     - review finding
+   * - ``test=workload``
+     - Warms all 64 sets with 16 lines each using 12-cycle reads (not
+       counted), then 10,000 requests one a cycle, with exactly 1,000 misses
+       to lines not held placed at random, 80-cycle reads and the request
+       channel ready in 90% of cycles. Hits go to lines recorded as held, a
+       quarter of them to the next line after the previous hit. Ends with a
+       flush and the memory comparison.
+     - DR-1, DR-7, DR-11
+   * - ``test=word_forward``
+     - Two updating hits to one word at distances 1 to 12 over all 64 entry
+       pairs, with filler hits on the other banks. Then distances 2 to 8 with
+       a read of the same word right after the first update, and 3 to 8 with
+       that read just before the second. Every entry is read back.
+     - DR-1, DR-2
+   * - ``test=victim``
+     - WAYDIS 0xFFFE, 0xFFFC and 0x0000 make the victim certain or nearly so.
+       A miss to the set while the victim is hit every 2 or 3 cycles, at read
+       latencies of 12, 40 and 80. With one way the victim must be written back
+       exactly once. The victim and the new line are read again afterwards.
+     - DR-3
+   * - ``test=fill_race``
+     - One miss, then a request to the line in every cycle for 40 cycles,
+       starting 10 cycles before to 10 cycles after the read return as the
+       latency is swept from 30 to 50. Exactly one memory read per line.
+     - DR-4
+   * - ``test=fill_updates``
+     - RD, RD, RFO, RD to one entry while the line is fetched, in consecutive
+       or alternate cycles, then a fifth request that must be RETRY. All four
+       notices, their order, and the entry afterwards.
+     - DR-10
+   * - ``test=set_conflict``
+     - Under WAYDIS 0x0000, 0x000F and 0xFFF0, the enabled ways filled with
+       dirty lines, then 2 and then 5 misses to the set within a fill latency
+       (the fifth is RETRY under 0xFFF0). Every fill beyond the enabled ways
+       must have written a victim back. After a flush every line misses and is
+       read back. Then full buffers: 32 misses with reads held back (MISS up to
+       the miss-buffer size, which must be 8 to 24, then RETRY only, while hits
+       still HIT and a merge still fits), a fifth update to one line, no
+       eligible way, six dirty victims with the write data held back (all
+       MISS, all written back later), and hits to one word every cycle.
+     - DR-5, full buffers and RETRY
+   * - ``test=disable``
+     - Misses every seventh cycle and hits in between, 30% of them to one
+       word, with ENABLE 0 written at seven phases of that pattern while the
+       traffic goes on. Every MISS has its notice, later requests are ERROR,
+       the memory equals the directory, and after the next enable the first
+       request to every line misses.
+     - DR-8
+   * - ``test=ring_reset``
+     - ENABLE 0, WAYDIS, STATUS and CTRL back to back under traffic (FLUSH_BUSY
+       read at once, WAYDIS refused and logged as cause 7). WAYDIS and system
+       size while idle, 0xFFFF and SOCKETS 0 or 9 refused, size and WAYDIS
+       refused while enabled, ENABLE 0 and 1 back to back, a STATUS write
+       ignored, eight writes back to back. Then a core reset in mid-traffic
+       with an ENABLE write queued during it (the request at the third high
+       edge is ERROR, registers return to reset values), a ring reset in mid-traffic (packets during it
+       and at the first two high edges ignored, the one at the third served,
+       NO_CORE_STATE clears, registers and ERRLOG come back from the core), and
+       a core reset that fills the ring write queue.
+     - DR-9, each reset alone
+   * - ``test=ecc_fill``
+     - Request errors for causes 0, 1 and 2 with INFO, OVERFLOW and the
+       lowest cause, the system size, and errors while off (not logged).
+       Single-bit errors in each word and a check byte of fill data (cause 5,
+       line installed), double-bit errors in each word (ERROR notices, cause
+       6, nothing written, fetched again later). Eight fills back to back,
+       each with a single-bit error, under hits every cycle, with no slot lost.
+     - DR-11, ECC and request errors
+   * - ``test=stress,seed=7``
+     - Random traffic over 20 lines per set in 8 sets, fresh misses, errors,
+       a hot word, random latencies of 10 to 70 cycles, the request channel
+       ready 70%, write data ready 60%, gaps in 30% of returns and single-bit
+       errors in 3% of them. WAYDIS and the system size change halfway.
+     - all, at random
+   * - ``test=vectors``
+     - The reference model's vectors (``tests/cases/model_vectors.hex``).
+       Not written yet, so the run fails.
+     -
+   * - ``test=cex``
+     - The protocol models' counterexamples (``tests/cases/cex_*.txt``). Not
+       written yet, so the run fails.
+     -
+
+Every run also checks the mesh links, the ring forwarding and the reset rules
+above, and has a watchdog on its length in core cycles and a limit of 40
+errors.
+
+Results
+-------
+
+The runs were made with ``make bench`` on the RTL of ``rtl/files.f`` and the
+macro models in ``rtl/models``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - core cycles
+     - time (s)
+   * - ``workload``
+     - pass
+     - 20,107
+     - 0.47
+   * - ``word_forward``
+     - pass
+     - 15,553
+     - 0.42
+   * - ``victim``
+     - pass
+     - 3,879
+     - 0.11
+   * - ``fill_race``
+     - pass
+     - 2,736
+     - 0.07
+   * - ``fill_updates``
+     - pass
+     - 1,295
+     - 0.05
+   * - ``set_conflict``
+     - pass
+     - 6,813
+     - 0.18
+   * - ``disable``
+     - pass
+     - 18,793
+     - 0.50
+   * - ``ring_reset``
+     - pass
+     - 11,818
+     - 0.41
+   * - ``ecc_fill``
+     - pass
+     - 7,416
+     - 0.25
+   * - ``stress,seed=7``
+     - pass
+     - 14,734
+     - 0.53
+   * - ``vectors``
+     - fail, input missing
+     -
+     - 0.02
+   * - ``cex``
+     - fail, input missing
+     -
+     - 0.02
+
+All twelve runs take 2.4 to 3.3 s together, depending on the load of the
+machine. The ten runs that pass also passed with seeds 1 to 13, at core
+periods of 0.9, 1.37, 2.5, 5 and 10 ns (seed 3), and built with
+``--x-initial unique`` from three random starts and from all ones, as the
+netlist runs of sign-off will start. Faults put on purpose into a behavioural
+model of the slice, written for bring-up and not kept, were each caught by the
+runs that reach them (a victim not written back, one mesh bit inverted, a
+wrong old entry).
+
+Workload figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - goal
+   * - ``sustained_requests``
+     - 10,000
+     - at least 10,000
+   * - ``lost_slots``
+     - 14 (all RETRY of misses)
+     - 0
+   * - ``hit_latency``
+     - 7
+     - at most 7
+   * - ``hit_pct``
+     - 90.00
+     - at most 90
+   * - ``mb_peak``
+     - 16
+     -
+   * - ``wbb_peak``
+     - 1
+     -
+
+``lost_slots`` misses its goal. The miss buffer reached 16 lines, which is also
+the number of misses that ``set_conflict`` found it takes before RETRY, and
+every lost slot was a miss answered RETRY (1.4% of the misses, against the
+0.9% that the Erlang B estimate of the design review gives for 16 entries in
+DR-7), so ``MB_ENTRIES`` has to grow.
+
+``wbb_peak`` counts writes whose request or data beat has been presented and
+not both transferred. The writeback buffer itself can't be seen from the
+ports, so this is a lower bound of its occupancy.
+
+A flush of about 1,000 dirty lines took about 5,300 core cycles from the
+ENABLE 0 write to FLUSH_BUSY reading 0.
+
+Not checked
+-----------
+
+* ECC errors in the data array (causes 3 and 4), since they can't be injected
+  from the ports.
+* ERRLOG INFO bits [4:0] after an error in fill data. The specification gives
+  PA[20:6] "of the request or line", and only PA[20:11] belongs to the line.
+* The replacement order inside the eligible ways. We only check that a set
+  never holds more lines than it has enabled ways.
+* Whether two ways hold one line, except through the flush, where such a line
+  would be written twice, and through the memory comparison.
+* The exact cycle at which a ring write takes effect. A window of 17 ring
+  cycles after the write is taken is allowed, and values are read until they
+  appear (at most 20 ring cycles for a configuration write, 40 for ERRLOG).
+* Ring writes queued before a ring reset, which the specification says are
+  lost.
+* RETRY where a hit finds its bank's write queue full. It is allowed wherever
+  a hit may update and is counted, since the queue can't be seen.
+* Scan. ``scan_en`` and ``scan_in`` are held at 0.
+* The model vectors and the protocol counterexamples, whose files do not
+  exist yet.
+* Netlist simulation, which is sign-off's.
+
+Running
+-------
+
+``make bench`` builds the bench in ``build/tb`` and makes every run with
+``+period_ns=1.111`` added last. It fails unless every run's last line, not
+counting the simulator's own report lines, is ``BENCH PASS``. A single run is
+``build/tb/obj/Vdirslice_tb +test=<name> [+seed=<n>] +period_ns=1.111``.

@@ -1,0 +1,148 @@
+// Tag init after reset, enable, and the disable sequence with its flush.
+module ds_init (
+  input  logic              clk,
+  input  logic              rst,
+
+  // CONFIGURATION AND STATUS
+  input  logic              cfg_enable,
+  output logic              serve,
+  output logic              config_open,
+  output logic              status_enabled,
+  output logic              status_flush_busy,
+  output logic              status_init_busy,
+
+  // IDLE CONDITIONS
+  input  logic              pipe_busy,
+  input  logic              wq_empty,
+  input  logic              mb_empty,
+  input  logic              fill_empty,
+  input  logic              wbb_empty,
+  input  logic              mcif_idle,
+
+  // TAG ARRAY
+  output logic              tag_read,
+  output logic [5:0]        tag_read_set,
+  input  logic [15:0]       tag_valid,
+  input  logic [15:0]       tag_dirty,
+  input  logic [15:0][28:0] tag_value,
+  output logic              clear_valid,
+  output logic [5:0]        clear_set,
+
+  // WRITEBACK OF DIRTY LINES
+  output logic              flush_valid,
+  output logic [5:0]        flush_set,
+  output logic [3:0]        flush_way,
+  output logic [28:0]       flush_tag,
+  input  logic              flush_done
+);
+
+  typedef enum logic [2:0] {
+    INIT,
+    OFF,
+    ON,
+    DRAIN,
+    READ,
+    PICK,
+    RETIRE,
+    WAIT
+  } state_t;
+
+  state_t      state;
+  logic [5:0]  set;
+  logic [15:0] retired;
+  logic [15:0] dirty;
+  logic [3:0]  dirty_way;
+  logic        idle;
+
+  // The flush reads a set, writes back its dirty ways one by one and
+  // reads the set again after each, then clears the whole set.
+  assign dirty = tag_valid & tag_dirty & ~retired;
+
+  always_comb begin
+    dirty_way = 4'd0;
+    for (int w = 15; w >= 0; w--) begin
+      if (dirty[w]) begin
+        dirty_way = 4'(w);
+      end
+    end
+  end
+
+  assign idle = ~pipe_busy & wq_empty & mb_empty & fill_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= INIT;
+      set <= 6'd0;
+      retired <= 16'd0;
+    end else begin
+      case (state)
+        INIT: begin
+          set <= set + 6'd1;
+          if (set == 6'd63) begin
+            state <= cfg_enable ? ON : OFF;
+          end
+        end
+        OFF: begin
+          if (cfg_enable) begin
+            state <= ON;
+          end
+        end
+        ON: begin
+          if (!cfg_enable) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (idle) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          state <= PICK;
+        end
+        PICK: begin
+          if (|dirty) begin
+            state <= RETIRE;
+          end else begin
+            retired <= 16'd0;
+            set <= set + 6'd1;
+            state <= (set == 6'd63) ? WAIT : READ;
+          end
+        end
+        RETIRE: begin
+          if (flush_done) begin
+            retired[flush_way] <= 1'b1;
+            state <= READ;
+          end
+        end
+        default: begin
+          if (wbb_empty && mcif_idle) begin
+            state <= cfg_enable ? ON : OFF;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PICK) begin
+      flush_way <= dirty_way;
+      flush_tag <= tag_value[dirty_way];
+    end
+  end
+
+  assign serve = (state == ON) & cfg_enable;
+  assign config_open = state == OFF;
+  assign status_enabled = state == ON;
+  assign status_flush_busy = (state == DRAIN) | (state == READ) | (state == PICK) | (state == RETIRE) | (state == WAIT);
+  assign status_init_busy = state == INIT;
+
+  assign tag_read = state == READ;
+  assign tag_read_set = set;
+  assign clear_valid = (state == INIT) | ((state == PICK) & ~|dirty);
+  assign clear_set = set;
+
+  assign flush_valid = state == RETIRE;
+  assign flush_set = set;
+
+endmodule

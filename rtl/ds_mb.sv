@@ -1,0 +1,316 @@
+// Miss buffer: outstanding line misses, their victims and pending updates.
+module ds_mb #(
+  parameter int ENTRIES    = 16,
+  parameter int ENTRY_BITS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_enable,
+
+  // LOOKUP, T1 AND T2
+  input  logic [34:0]           t1_line,
+  input  logic [34:0]           t2_line,
+  input  logic                  t2_active,
+  output logic                  t2_match,
+  output logic [ENTRY_BITS-1:0] t2_match_index,
+  output logic                  t2_match_full,
+  output logic [15:0]           t2_claimed,
+  output logic                  t2_free,
+  output logic [ENTRY_BITS-1:0] t2_free_index,
+
+  // ALLOCATE AND MERGE, T2, AND RIPE, T6
+  input  logic                  alloc_valid,
+  input  logic [3:0]            alloc_way,
+  input  logic                  alloc_victim_dirty,
+  input  logic [28:0]           alloc_victim_tag,
+  input  logic                  merge_valid,
+  input  logic [18:0]           update,            // {xtag, index, requester, opcode}
+  input  logic                  ripe_valid,
+  input  logic [ENTRY_BITS-1:0] ripe_index,
+
+  // MEMORY READS
+  output logic                  issue_valid,
+  output logic [34:0]           issue_line,
+  output logic                  issue_blocked,
+  input  logic                  issue_take,
+  output logic [ENTRY_BITS-1:0] return_index,
+  output logic [34:0]           return_line,
+  output logic [3:0]            return_way,
+  input  logic                  return_take,
+
+  // VICTIM RETIREMENT
+  output logic                  retire_valid,
+  output logic [5:0]            retire_set,
+  output logic [3:0]            retire_way,
+  output logic [28:0]           retire_tag,
+  input  logic                  retire_done,
+
+  // FILL
+  input  logic [ENTRY_BITS-1:0] fill_index,
+  output logic [2:0]            fill_count,
+  output logic [2:0]            fill_ripe,
+  output logic                  fill_victim_pending,
+  output logic                  fill_t2_match,
+  input  logic [1:0]            fill_slot,
+  output logic [18:0]           fill_update,
+  input  logic                  release_valid,
+
+  output logic                  empty
+);
+
+  // ENTRIES
+  logic [ENTRIES-1:0]             live;
+  logic [ENTRIES-1:0]             unretired;
+  logic [ENTRIES-1:0]             victim_dirty;
+  logic [ENTRIES-1:0][34:0]       line;
+  logic [ENTRIES-1:0][3:0]        way;
+  logic [ENTRIES-1:0][28:0]       victim_tag;
+  logic [ENTRIES-1:0][2:0]        count;
+  logic [ENTRIES-1:0][2:0]        ripe;
+  logic [ENTRIES-1:0][3:0][18:0]  slot;
+
+  // Reads are issued and returned, victims retired and fills installed in
+  // allocation order, so entries are also released in that order and are
+  // allocated round robin. The pointers walk the entries themselves.
+  logic [ENTRY_BITS-1:0]              tail;
+  logic [ENTRY_BITS-1:0]              issue_pointer;
+  logic [ENTRY_BITS-1:0]              return_pointer;
+  logic [ENTRY_BITS-1:0]              retire_pointer;
+  logic [ENTRY_BITS:0]                issue_count;
+  logic [ENTRY_BITS:0]                retire_count;
+
+  function automatic logic [ENTRY_BITS-1:0] advance(input logic [ENTRY_BITS-1:0] pointer);
+    if (pointer == ENTRY_BITS'(ENTRIES - 1)) begin
+      return '0;
+    end else begin
+      return pointer + 1'b1;
+    end
+  endfunction
+
+  // T1 COMPARES
+  // Compares are made at T1 and registered. An entry allocated by the
+  // request ahead takes the compare between the two requests instead.
+  logic [ENTRIES-1:0]    line_equal;
+  logic [ENTRIES-1:0]    set_equal;
+  logic                  stage_line_equal;
+  logic                  stage_set_equal;
+  logic                  last_alloc;
+  logic [ENTRY_BITS-1:0] last_alloc_index;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      line_equal[i] <= t1_line == line[i];
+      set_equal[i] <= t1_line[5:0] == line[i][5:0];
+    end
+    stage_line_equal <= t1_line == t2_line;
+    stage_set_equal <= t1_line[5:0] == t2_line[5:0];
+    last_alloc_index <= tail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_alloc <= 1'b0;
+    end else begin
+      last_alloc <= alloc_valid;
+    end
+  end
+
+  // T2 MATCH
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] same_set;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (last_alloc && last_alloc_index == ENTRY_BITS'(i)) begin
+        match[i] = live[i] & stage_line_equal;
+        same_set[i] = live[i] & stage_set_equal;
+      end else begin
+        match[i] = live[i] & line_equal[i];
+        same_set[i] = live[i] & set_equal[i];
+      end
+    end
+  end
+
+  always_comb begin
+    t2_match_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (match[i]) begin
+        t2_match_index = ENTRY_BITS'(i);
+      end
+    end
+  end
+
+  assign t2_match = |match;
+
+  always_comb begin
+    t2_match_full = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      t2_match_full = t2_match_full | (match[i] & count[i][2]);
+    end
+  end
+
+  // A live entry claims its way in its set until it is released.
+  always_comb begin
+    t2_claimed = 16'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (same_set[i]) begin
+        t2_claimed[way[i]] = 1'b1;
+      end
+    end
+  end
+
+  assign t2_free_index = tail;
+  assign t2_free = ~live[tail];
+
+  // ENTRY STATE
+  logic [ENTRY_BITS-1:0] retire_entry;
+  logic                  retire_advance;
+
+  assign retire_entry = retire_pointer;
+  assign retire_advance = (retire_count != '0) & (~victim_dirty[retire_entry] | retire_done);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst) begin
+        live[i] <= 1'b0;
+        unretired[i] <= 1'b0;
+        count[i] <= 3'd0;
+        ripe[i] <= 3'd0;
+      end else begin
+        if (alloc_valid && t2_free_index == ENTRY_BITS'(i)) begin
+          live[i] <= 1'b1;
+          unretired[i] <= 1'b1;
+          count[i] <= 3'd1;
+          ripe[i] <= 3'd0;
+        end else begin
+          if (release_valid && fill_index == ENTRY_BITS'(i)) begin
+            live[i] <= 1'b0;
+          end
+          if (retire_advance && retire_entry == ENTRY_BITS'(i)) begin
+            unretired[i] <= 1'b0;
+          end
+          if (merge_valid && t2_match_index == ENTRY_BITS'(i)) begin
+            count[i] <= count[i] + 3'd1;
+          end
+          if (ripe_valid && ripe_index == ENTRY_BITS'(i)) begin
+            ripe[i] <= ripe[i] + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // ENTRY FIELDS
+  // The fields written at allocation share one clock gate, and each merge
+  // slot has its own.
+  for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
+    logic        alloc_clk;
+    logic [34:0] line_value;
+    logic [3:0]  way_value;
+    logic [28:0] victim_tag_value;
+    logic        victim_dirty_value;
+    logic [18:0] first_update;
+
+    ds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_valid & (tail == ENTRY_BITS'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (alloc_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      line_value <= t2_line;
+      way_value <= alloc_way;
+      victim_tag_value <= alloc_victim_tag;
+      victim_dirty_value <= alloc_victim_dirty;
+      first_update <= update;
+    end
+
+    assign line[i] = line_value;
+    assign way[i] = way_value;
+    assign victim_tag[i] = victim_tag_value;
+    assign victim_dirty[i] = victim_dirty_value;
+    assign slot[i][0] = first_update;
+
+    for (genvar k = 1; k < 4; k++) begin : gen_slot
+      logic        slot_clk;
+      logic [18:0] merged_update;
+
+      ds_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (merge_valid & (t2_match_index == ENTRY_BITS'(i)) & (count[i][1:0] == 2'(k))),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        merged_update <= update;
+      end
+
+      assign slot[i][k] = merged_update;
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail <= '0;
+      issue_pointer <= '0;
+      return_pointer <= '0;
+      retire_pointer <= '0;
+      issue_count <= '0;
+      retire_count <= '0;
+    end else begin
+      if (alloc_valid) begin
+        tail <= advance(tail);
+      end
+      if (issue_take) begin
+        issue_pointer <= advance(issue_pointer);
+      end
+      if (return_take) begin
+        return_pointer <= advance(return_pointer);
+      end
+      if (retire_advance) begin
+        retire_pointer <= advance(retire_pointer);
+      end
+      issue_count <= issue_count + (ENTRY_BITS + 1)'(alloc_valid) - (ENTRY_BITS + 1)'(issue_take);
+      retire_count <= retire_count + (ENTRY_BITS + 1)'(alloc_valid) - (ENTRY_BITS + 1)'(retire_advance);
+    end
+  end
+
+  // MEMORY READS
+  // A line that is a victim not yet in the writeback buffer is never read.
+  assign issue_valid = issue_count != '0;
+  assign issue_line = line[issue_pointer];
+
+  always_comb begin
+    issue_blocked = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      issue_blocked = issue_blocked | (unretired[i] & victim_dirty[i] & ({victim_tag[i], line[i][5:0]} == issue_line));
+    end
+  end
+
+  assign return_index = return_pointer;
+  assign return_line = line[return_index];
+  assign return_way = way[return_index];
+
+  // VICTIM RETIREMENT
+  // Every entry passes the retire pointer before it is released, clean
+  // victims in one cycle, which keeps the release order.
+  assign retire_valid = (retire_count != '0) & victim_dirty[retire_entry];
+  assign retire_set = line[retire_entry][5:0];
+  assign retire_way = way[retire_entry];
+  assign retire_tag = victim_tag[retire_entry];
+
+  // FILL
+  // A request at T2 that would merge holds off the entry's tag write and
+  // release for that cycle.
+  assign fill_count = count[fill_index];
+  assign fill_ripe = ripe[fill_index];
+  assign fill_victim_pending = unretired[fill_index];
+  assign fill_t2_match = t2_active & match[fill_index] & ~count[fill_index][2];
+  assign fill_update = slot[fill_index][fill_slot];
+
+  assign empty = ~|live;
+
+endmodule

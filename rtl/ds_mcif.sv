@@ -1,0 +1,96 @@
+// Memory controller interface: line reads and writes, read return and write data.
+module ds_mcif (
+  input  logic         clk,
+  input  logic         rst,
+
+  // MEMORY CONTROLLER
+  output logic         mc_req_valid,
+  input  logic         mc_req_ready,
+  output logic         mc_req_write,
+  output logic [45:0]  mc_req_addr,
+  input  logic         mc_rdata_valid,
+  output logic         mc_rdata_ready,
+  output logic         mc_wdata_valid,
+  input  logic         mc_wdata_ready,
+  output logic [511:0] mc_wdata,
+
+  // READS OF THE MISS BUFFER
+  input  logic         read_valid,
+  input  logic [34:0]  read_line,
+  input  logic         read_blocked,
+  output logic         read_take,
+  input  logic         fill_ready,
+  output logic         return_take,
+
+  // WRITES OF THE WRITEBACK BUFFER
+  input  logic         write_valid,
+  input  logic [34:0]  write_line,
+  input  logic [1:0]   write_slot,
+  output logic         write_take,
+  output logic         write_accept,
+  output logic [1:0]   accept_slot,
+  input  logic         data_valid,
+  input  logic [511:0] data,
+  output logic         data_take,
+
+  output logic         idle
+);
+
+  // REQUEST REGISTER
+  // The request holds until it is accepted. Reads and writes alternate when
+  // both wait.
+  logic        request_valid;
+  logic        request_write;
+  logic [34:0] request_line;
+  logic [1:0]  request_slot;
+  logic        prefer_write;
+  logic        load;
+  logic        read_ok;
+  logic        pick_write;
+  logic        pick_read;
+
+  assign load = ~request_valid | mc_req_ready;
+  assign read_ok = read_valid & ~read_blocked;
+  assign pick_write = write_valid & (~read_ok | prefer_write);
+  assign pick_read = read_ok & ~pick_write;
+  assign read_take = load & pick_read;
+  assign write_take = load & pick_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      request_write <= 1'b0;
+      prefer_write <= 1'b0;
+    end else if (load) begin
+      request_valid <= pick_read | pick_write;
+      request_write <= pick_write;
+      if (pick_read || pick_write) begin
+        prefer_write <= pick_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      request_line <= pick_write ? write_line : read_line;
+      request_slot <= write_slot;
+    end
+  end
+
+  assign mc_req_valid = request_valid;
+  assign mc_req_write = request_write;
+  assign mc_req_addr = {5'b11111, request_line, 6'd0};
+  assign write_accept = request_valid & mc_req_ready & request_write;
+  assign accept_slot = request_slot;
+  assign idle = ~request_valid;
+
+  // READ RETURN
+  assign mc_rdata_ready = fill_ready & ~rst;
+  assign return_take = mc_rdata_valid & mc_rdata_ready;
+
+  // WRITE DATA
+  assign mc_wdata_valid = data_valid;
+  assign mc_wdata = data;
+  assign data_take = data_valid & mc_wdata_ready;
+
+endmodule

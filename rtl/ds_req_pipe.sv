@@ -1,0 +1,578 @@
+// Request pipeline from the home agent port (T0) to the response port (T7).
+module ds_req_pipe
+  import ds_pkg::*;
+#(
+  parameter int ENTRY_BITS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // HOME AGENT
+  input  logic                  req_valid,
+  input  logic [63:0]           req_data,
+  output logic                  rsp_valid,
+  output logic [23:0]           rsp_data,
+
+  // CONFIGURATION
+  input  logic                  serve,
+  input  logic [3:0]            cfg_sockets,
+  input  logic [1:0]            cfg_clusters,
+  input  logic [15:0]           cfg_waydis,
+  output logic                  busy,
+
+  // TAG ARRAY
+  output logic                  tag_read_valid,
+  output logic [5:0]            tag_read_set,
+  output logic [28:0]           tag_lookup,
+  input  logic [15:0]           tag_hit,
+  input  logic [15:0]           tag_valid,
+  input  logic [15:0]           tag_dirty,
+  input  logic [15:0][28:0]     tag_value,
+  output logic                  tag_write_valid,
+  output logic [5:0]            tag_write_set,
+  output logic [3:0]            tag_write_way,
+  output logic                  tag_write_mark,    // 1 marks the line dirty, 0 invalidates the way
+  output logic [28:0]           tag_write_tag,
+
+  // REPLACEMENT
+  output logic [5:0]            repl_set,
+  output logic [15:0]           repl_eligible,
+  input  logic [3:0]            repl_way,
+  input  logic                  repl_found,
+  output logic                  touch_valid,
+  output logic [5:0]            touch_set,
+  output logic [3:0]            touch_way,
+
+  // MISS BUFFER
+  output logic [34:0]           mb_t1_line,
+  output logic [34:0]           mb_t2_line,
+  output logic                  mb_t2_active,
+  input  logic                  mb_match,
+  input  logic [ENTRY_BITS-1:0] mb_match_index,
+  input  logic                  mb_match_full,
+  input  logic [15:0]           mb_claimed,
+  input  logic                  mb_free,
+  input  logic [ENTRY_BITS-1:0] mb_free_index,
+  output logic                  mb_alloc,
+  output logic                  mb_merge,
+  output logic [3:0]            mb_alloc_way,
+  output logic                  mb_alloc_victim_dirty,
+  output logic [28:0]           mb_alloc_victim_tag,
+  output logic [18:0]           mb_update,
+  output logic                  mb_ripe_valid,
+  output logic [ENTRY_BITS-1:0] mb_ripe_index,
+
+  // DATA ARRAY AND ECC
+  output logic [3:0]            data_read_valid,
+  output logic [3:0][1:0]       data_read_group,
+  output logic [3:0][7:0]       data_read_row,
+  input  logic [127:0]          data_word,
+  input  logic [7:0]            data_syndrome,
+
+  // WRITE QUEUE
+  output logic                  t3_read_valid,
+  output logic [3:0]            t3_read_macro,
+  output logic                  t4_read_valid,
+  output logic [11:0]           t4_read_location,
+  output logic                  t6_hit_valid,
+  output logic [11:0]           t6_location,
+  input  logic                  wq_space_ok,
+  output logic [11:0]           wq_lookup_location,
+  input  logic                  wq_lookup_hit,
+  input  logic [119:0]          wq_lookup_word,
+  output logic                  wq_write_valid,
+  output logic [11:0]           wq_write_location,
+  output logic [119:0]          wq_write_data,
+
+  // UPDATER
+  output logic [14:0]           upd_entry_in,
+  output logic [2:0]            upd_opcode,
+  output logic [3:0]            upd_requester,
+  input  logic [14:0]           upd_entry_out,
+
+  // VICTIM RETIREMENT
+  input  logic [9:0]            victim_query,      // {way, set}
+  output logic                  victim_in_flight,
+
+  // ERROR REPORT
+  output logic                  err_valid,
+  output logic [2:0]            err_cause,
+  output logic [14:0]           err_info
+);
+
+  // A location names one macro row: {bank, way, set}. The macro is
+  // {bank, way[3:2]} and the row {set, way[1:0]}.
+  typedef struct packed {
+    logic                  valid;
+    logic                  served;
+    logic                  active;
+    logic                  retry;
+    logic                  hit;
+    logic                  miss;
+    logic [2:0]            cause;
+    logic [11:0]           location;
+    logic [2:0]            entry;
+    logic [14:0]           info;
+    logic [2:0]            opcode;
+    logic [3:0]            requester;
+    logic [6:0]            xtag;
+    logic [ENTRY_BITS-1:0] mb_index;
+  } stage_t;
+
+  // T0 PORT REGISTER
+  logic        t0_valid;
+  logic [63:0] t0_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t0_valid <= 1'b0;
+    end else begin
+      t0_valid <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t0_data <= req_data;
+  end
+
+  // T1 CHECKS AND TAG READ
+  logic [34:0] t1_line;
+  logic [2:0]  t1_opcode;
+  logic [3:0]  t1_requester;
+  logic        t1_parity_error;
+  logic        t1_opcode_error;
+  logic        t1_requester_inside;
+  logic        t1_error;
+  logic [2:0]  t1_cause;
+
+  assign t1_line = t0_data[39:5];
+  assign t1_opcode = t0_data[42:40];
+  assign t1_requester = t0_data[46:43];
+  assign t1_parity_error = ^t0_data;
+  assign t1_opcode_error = t1_opcode[2] & t1_opcode[1];
+
+  always_comb begin
+    if (!t1_requester[3]) begin
+      t1_requester_inside = {1'b0, t1_requester[2:0]} < cfg_sockets;
+    end else if (t1_requester[2:1] == 2'b00) begin
+      t1_requester_inside = cfg_clusters[t1_requester[0]];
+    end else begin
+      t1_requester_inside = 1'b0;
+    end
+  end
+
+  assign t1_error = t1_parity_error | t1_opcode_error | ~t1_requester_inside;
+
+  always_comb begin
+    if (t1_parity_error) begin
+      t1_cause = CAUSE_PARITY;
+    end else if (t1_opcode_error) begin
+      t1_cause = CAUSE_OPCODE;
+    end else begin
+      t1_cause = CAUSE_REQUESTER;
+    end
+  end
+
+  assign tag_read_valid = t0_valid & serve;
+  assign tag_read_set = t1_line[5:0];
+  assign mb_t1_line = t1_line;
+
+  // T2 REGISTER
+  logic        t2_valid;
+  logic        t2_served;
+  logic        t2_active;
+  logic [2:0]  t2_cause;
+  logic [34:0] t2_line;
+  logic [4:0]  t2_index;
+  logic [2:0]  t2_opcode;
+  logic [3:0]  t2_requester;
+  logic [6:0]  t2_xtag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t2_valid <= 1'b0;
+      t2_served <= 1'b0;
+      t2_active <= 1'b0;
+    end else begin
+      t2_valid <= t0_valid;
+      t2_served <= t0_valid & serve;
+      t2_active <= t0_valid & serve & ~t1_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t2_cause <= t1_cause;
+    t2_line <= t1_line;
+    t2_index <= t0_data[4:0];
+    t2_opcode <= t1_opcode;
+    t2_requester <= t1_requester;
+    t2_xtag <= t0_data[53:47];
+  end
+
+  // T2 HIT, MERGE OR ALLOCATE
+  logic        t2_tag_hit;
+  logic [3:0]  t2_hit_way;
+  logic        t2_hit_dirty;
+  logic        t2_hit;
+  logic        t2_pending;
+  logic        t2_merge;
+  logic        t2_new;
+  logic        t2_alloc;
+  logic        t2_retry;
+  logic [3:0]  t2_way;
+  logic [15:0] t2_eligible;
+  logic [15:0] t2_empty;
+
+  assign t2_tag_hit = |tag_hit;
+
+  always_comb begin
+    t2_hit_way = 4'd0;
+    for (int w = 0; w < 16; w++) begin
+      if (tag_hit[w]) begin
+        t2_hit_way = 4'(w);
+      end
+    end
+  end
+
+  assign t2_hit_dirty = |(tag_hit & tag_dirty);
+  assign t2_hit = t2_active & t2_tag_hit;
+  assign t2_pending = t2_active & ~t2_tag_hit & mb_match;
+  assign t2_merge = t2_pending & ~mb_match_full;
+  assign t2_new = t2_active & ~t2_tag_hit & ~mb_match;
+  assign t2_alloc = t2_new & mb_free & repl_found;
+  assign t2_retry = (t2_pending & mb_match_full) | (t2_new & ~(mb_free & repl_found));
+
+  // Empty ways go first, so a warm-up fill evicts nothing.
+  assign t2_eligible = ~cfg_waydis & ~mb_claimed;
+  assign t2_empty = t2_eligible & ~tag_valid;
+  assign repl_eligible = (|t2_empty) ? t2_empty : t2_eligible;
+  assign repl_set = t2_line[5:0];
+
+  assign t2_way = t2_alloc ? repl_way : t2_hit_way;
+
+  assign tag_lookup = t2_line[34:6];
+
+  // Tag writes at T2: a hit marks a clean line dirty, an allocation
+  // invalidates its victim. Both are bypassed to the T1 read.
+  assign tag_write_valid = (t2_hit & ~t2_hit_dirty) | t2_alloc;
+  assign tag_write_set = t2_line[5:0];
+  assign tag_write_way = t2_way;
+  assign tag_write_mark = ~t2_alloc;
+  assign tag_write_tag = t2_line[34:6];
+
+  assign mb_t2_line = t2_line;
+  assign mb_t2_active = t2_active;
+  assign mb_alloc = t2_alloc;
+  assign mb_merge = t2_merge;
+  assign mb_alloc_way = repl_way;
+  assign mb_alloc_victim_dirty = tag_valid[repl_way] & tag_dirty[repl_way];
+  assign mb_alloc_victim_tag = tag_value[repl_way];
+  assign mb_update = {t2_xtag, t2_index, t2_requester, t2_opcode};
+
+  // T3 REGISTER
+  stage_t t3;
+  stage_t t2_stage;
+
+  always_comb begin
+    t2_stage.valid = t2_valid;
+    t2_stage.served = t2_served;
+    t2_stage.active = t2_active;
+    t2_stage.retry = t2_retry;
+    t2_stage.hit = t2_hit;
+    t2_stage.miss = t2_alloc | t2_merge;
+    t2_stage.cause = t2_cause;
+    t2_stage.location = {t2_index[4:3], t2_way, t2_line[5:0]};
+    t2_stage.entry = t2_index[2:0];
+    t2_stage.info = {t2_line[9:0], t2_index};
+    t2_stage.opcode = t2_opcode;
+    t2_stage.requester = t2_requester;
+    t2_stage.xtag = t2_xtag;
+    t2_stage.mb_index = t2_alloc ? mb_free_index : mb_match_index;
+  end
+
+  always_ff @(posedge clk) begin
+    t3 <= t2_stage;
+    if (rst) begin
+      t3.valid <= 1'b0;
+      t3.served <= 1'b0;
+      t3.active <= 1'b0;
+      t3.retry <= 1'b0;
+      t3.hit <= 1'b0;
+      t3.miss <= 1'b0;
+    end
+  end
+
+  // One copy of the read address for each bank column.
+  (* keep *) logic [3:0]      t3_bank_read;
+  (* keep *) logic [3:0][1:0] t3_bank_group;
+  (* keep *) logic [3:0][7:0] t3_bank_row;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst) begin
+        t3_bank_read[b] <= 1'b0;
+      end else begin
+        t3_bank_read[b] <= t2_hit & (t2_index[4:3] == 2'(b));
+      end
+      t3_bank_group[b] <= t2_way[3:2];
+      t3_bank_row[b] <= {t2_line[5:0], t2_way[1:0]};
+    end
+  end
+
+  assign data_read_valid = t3_bank_read;
+  assign data_read_group = t3_bank_group;
+  assign data_read_row = t3_bank_row;
+
+  // Replacement state follows hits and allocations one cycle late.
+  logic       t3_touch;
+  logic [5:0] t3_touch_set;
+  logic [3:0] t3_touch_way;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t3_touch <= 1'b0;
+    end else begin
+      t3_touch <= t2_hit | t2_alloc;
+    end
+    t3_touch_set <= t2_line[5:0];
+    t3_touch_way <= t2_way;
+  end
+
+  assign touch_valid = t3_touch;
+  assign touch_set = t3_touch_set;
+  assign touch_way = t3_touch_way;
+
+  assign t3_read_valid = t3.hit;
+  assign t3_read_macro = t3.location[11:8];
+
+  // T4 DATA MACRO OUT
+  stage_t t4;
+
+  always_ff @(posedge clk) begin
+    t4 <= t3;
+    if (rst) begin
+      t4.valid <= 1'b0;
+      t4.served <= 1'b0;
+      t4.active <= 1'b0;
+      t4.retry <= 1'b0;
+      t4.hit <= 1'b0;
+      t4.miss <= 1'b0;
+    end
+  end
+
+  assign t4_read_valid = t4.hit;
+  assign t4_read_location = t4.location;
+
+  // T5 REGISTER: raw word and its syndrome
+  stage_t       t5;
+  logic [127:0] t5_word;
+  logic [7:0]   t5_syndrome;
+
+  always_ff @(posedge clk) begin
+    t5 <= t4;
+    if (rst) begin
+      t5.valid <= 1'b0;
+      t5.served <= 1'b0;
+      t5.active <= 1'b0;
+      t5.retry <= 1'b0;
+      t5.hit <= 1'b0;
+      t5.miss <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t5_word <= data_word;
+    t5_syndrome <= data_syndrome;
+  end
+
+  // T5 CORRECTION AND WORD FORWARD
+  logic [119:0] t5_corrected;
+  logic         t5_single;
+  logic         t5_double;
+  logic         t5_from_t7;
+  logic         t5_forwarded;
+  logic [119:0] t5_data;
+  logic [14:0]  t5_entry_value;
+  logic         t5_same_row;
+
+  ds_ecc_correct u_correct (
+    .word     (t5_word),
+    .syndrome (t5_syndrome),
+    .data     (t5_corrected),
+    .single   (t5_single),
+    .double   (t5_double)
+  );
+
+  // T7 holds the request two slots ahead, the queue every older word.
+  logic         t7_write;
+  logic [11:0]  t7_location;
+  logic [119:0] t7_word;
+  logic [14:0]  t7_entry;
+
+  assign wq_lookup_location = t5.location;
+  assign t5_from_t7 = t7_write & (t7_location == t5.location);
+  assign t5_forwarded = t5_from_t7 | wq_lookup_hit;
+
+  always_comb begin
+    if (t5_from_t7) begin
+      t5_data = t7_word;
+    end else if (wq_lookup_hit) begin
+      t5_data = wq_lookup_word;
+    end else begin
+      t5_data = t5_corrected;
+    end
+  end
+
+  assign t5_entry_value = t5_data[15 * t5.entry +: 15];
+
+  // T6 REGISTER
+  stage_t       t6;
+  logic [119:0] t6_word;
+  logic [14:0]  t6_entry_value;
+  logic         t6_same_row;
+  logic         t6_same_entry;
+  logic         t6_uncorrectable;
+  logic         t6_corrected;
+  logic         t6_hit;
+
+  // The select of the T6 forward is made here, so the one-cycle loop
+  // through the updater holds only a 2:1 mux on the 15-bit entry.
+  assign t5_same_row = t6_hit & (t6.location == t5.location);
+
+  always_ff @(posedge clk) begin
+    t6 <= t5;
+    if (rst) begin
+      t6.valid <= 1'b0;
+      t6.served <= 1'b0;
+      t6.active <= 1'b0;
+      t6.retry <= 1'b0;
+      t6.hit <= 1'b0;
+      t6.miss <= 1'b0;
+      t6_hit <= 1'b0;
+    end else begin
+      t6_hit <= t5.hit & ~(t5_double & ~t5_forwarded);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t6_word <= t5_data;
+    t6_entry_value <= t5_entry_value;
+    t6_same_row <= t5_same_row;
+    t6_same_entry <= t5_same_row & (t6.entry == t5.entry);
+    t6_uncorrectable <= t5_double & ~t5_forwarded;
+    t6_corrected <= t5_single & ~t5_forwarded;
+  end
+
+  // T6 UPDATE AND STATUS
+  logic         t6_take_row;
+  logic         t6_take_entry;
+  logic [119:0] t6_base;
+  logic [119:0] t6_new_word;
+  logic         t6_write;
+  logic [1:0]   t6_status;
+  logic         t6_error_log;
+  logic [2:0]   t6_error_cause;
+
+  assign t6_take_row = t6_same_row & t7_write;
+  assign t6_take_entry = t6_same_entry & t7_write;
+  assign t6_base = t6_take_row ? t7_word : t6_word;
+
+  assign upd_entry_in = t6_take_entry ? t7_entry : t6_entry_value;
+  assign upd_opcode = t6.opcode;
+  assign upd_requester = t6.requester;
+
+  always_comb begin
+    t6_new_word = t6_base;
+    t6_new_word[15 * t6.entry +: 15] = upd_entry_out;
+  end
+
+  assign t6_hit_valid = t6_hit;
+  assign t6_location = t6.location;
+  assign t6_write = t6_hit & wq_space_ok;
+
+  always_comb begin
+    if (!t6.active) begin
+      t6_status = STATUS_ERROR;
+    end else if (t6.hit && t6_uncorrectable) begin
+      t6_status = STATUS_ERROR;
+    end else if (t6.retry) begin
+      t6_status = STATUS_RETRY;
+    end else if (t6.hit && !wq_space_ok) begin
+      t6_status = STATUS_RETRY;
+    end else if (t6.hit) begin
+      t6_status = STATUS_HIT;
+    end else begin
+      t6_status = STATUS_MISS;
+    end
+  end
+
+  assign mb_ripe_valid = t6.miss;
+  assign mb_ripe_index = t6.mb_index;
+
+  // Request errors first, then the array word. A corrected word is logged
+  // only when its hit is answered.
+  always_comb begin
+    if (t6.served && !t6.active) begin
+      t6_error_log = 1'b1;
+      t6_error_cause = t6.cause;
+    end else if (t6.hit && t6_uncorrectable) begin
+      t6_error_log = 1'b1;
+      t6_error_cause = CAUSE_ARRAY_UNCORRECTED;
+    end else begin
+      t6_error_log = t6_write & t6_corrected;
+      t6_error_cause = CAUSE_ARRAY_CORRECTED;
+    end
+  end
+
+  // T7 RESPONSE AND WRITE QUEUE ENTRY
+  logic        t7_valid;
+  logic        t7_served;
+  logic [23:0] t7_response;
+  logic        t7_error_log;
+  logic [2:0]  t7_error_cause;
+  logic [14:0] t7_error_info;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t7_valid <= 1'b0;
+      t7_served <= 1'b0;
+      t7_write <= 1'b0;
+      t7_error_log <= 1'b0;
+    end else begin
+      t7_valid <= t6.valid;
+      t7_served <= t6.served;
+      t7_write <= t6_write;
+      t7_error_log <= t6_error_log;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t7_response <= {t6.xtag, t6_status, (t6_status == STATUS_HIT) ? upd_entry_in : 15'd0};
+    t7_location <= t6.location;
+    t7_word <= t6_new_word;
+    t7_entry <= upd_entry_out;
+    t7_error_cause <= t6_error_cause;
+    t7_error_info <= t6.info;
+  end
+
+  assign rsp_valid = t7_valid;
+  assign rsp_data = t7_response;
+
+  assign wq_write_valid = t7_write;
+  assign wq_write_location = t7_location;
+  assign wq_write_data = t7_word;
+
+  assign err_valid = t7_error_log;
+  assign err_cause = t7_error_cause;
+  assign err_info = t7_error_info;
+
+  // HAZARD VIEWS
+  assign busy = t2_served | t3.served | t4.served | t5.served | t6.served | t7_served;
+
+  assign victim_in_flight = (t3.hit & (t3.location[9:0] == victim_query))
+                          | (t4.hit & (t4.location[9:0] == victim_query))
+                          | (t5.hit & (t5.location[9:0] == victim_query))
+                          | (t6.hit & (t6.location[9:0] == victim_query))
+                          | (t7_write & (t7_location[9:0] == victim_query));
+
+endmodule

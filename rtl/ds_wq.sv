@@ -1,0 +1,200 @@
+// Write queues of updated words, four slots in front of each bank.
+module ds_wq (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                test_enable,
+
+  // WORD FROM T7
+  input  logic                write_valid,
+  input  logic [11:0]         write_location,
+  input  logic [127:0]        write_word,
+
+  // PIPELINE VIEW
+  input  logic                t3_valid,
+  input  logic [3:0]          t3_macro,
+  input  logic                t4_valid,
+  input  logic [11:0]         t4_location,
+  input  logic                t6_valid,
+  input  logic [11:0]         t6_location,
+  output logic                space_ok,
+  input  logic [11:0]         lookup_location,
+  output logic                lookup_hit,
+  output logic [119:0]        lookup_word,
+
+  // DRAINS
+  output logic [3:0]          drain_valid,
+  output logic [3:0][1:0]     drain_group,
+  output logic [3:0][7:0]     drain_row,
+  output logic [3:0][127:0]   drain_word,
+  input  logic [3:0]          drain_grant,
+
+  // VICTIM CHECK AND STATUS
+  input  logic [9:0]          victim_query,
+  output logic                victim_busy,
+  output logic                empty
+);
+
+  // A slot holds one macro row, {way, set}, of its bank. A newer word for
+  // a queued row overwrites the slot, so the queue never holds a row twice
+  // and forwarding needs no age order.
+  logic [3:0][3:0]         slot_valid;
+  logic [3:0][3:0][9:0]    slot_key;
+  logic [3:0][3:0][127:0]  slot_word;
+
+  logic [1:0] write_bank;
+  logic [9:0] write_key;
+  logic [1:0] t6_bank;
+  logic [9:0] t6_key;
+
+  assign write_bank = write_location[11:10];
+  assign write_key = write_location[9:0];
+  assign t6_bank = t6_location[11:10];
+  assign t6_key = t6_location[9:0];
+
+  // WRITE SLOT
+  logic [3:0] write_match;
+  logic [3:0] write_free;
+  logic [3:0] write_slot;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      write_match[s] = slot_valid[write_bank][s] & (slot_key[write_bank][s] == write_key);
+    end
+  end
+
+  always_comb begin
+    write_free = 4'd0;
+    for (int s = 3; s >= 0; s--) begin
+      if (!slot_valid[write_bank][s]) begin
+        write_free = 4'd1 << s;
+      end
+    end
+  end
+
+  assign write_slot = (|write_match) ? write_match : write_free;
+
+  // DRAIN CHOICE
+  // T3 holds its macro's port. A slot also stays while T4 holds its row, so
+  // a request that read the row before the drain still finds the word here
+  // at T5, and while T6 or T7 holds its row, so their words can join it.
+  logic [3:0][3:0] drain_ok;
+  logic [3:0][3:0] drain_slot;
+
+  for (genvar b = 0; b < 4; b++) begin : gen_bank
+    for (genvar s = 0; s < 4; s++) begin : gen_slot
+      logic [3:0]   macro;
+      logic         blocked;
+      logic         gated_clk;
+      logic [127:0] word;
+      logic [9:0]   key;
+
+      assign macro = {2'(b), slot_key[b][s][9:8]};
+      assign blocked = (t3_valid & (t3_macro == macro))
+                     | (t4_valid & (t4_location == {2'(b), slot_key[b][s]}))
+                     | (t6_valid & (t6_location == {2'(b), slot_key[b][s]}))
+                     | (write_valid & (write_location == {2'(b), slot_key[b][s]}));
+      assign drain_ok[b][s] = slot_valid[b][s] & ~blocked;
+
+      ds_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_valid & (write_bank == 2'(b)) & write_slot[s]),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        word <= write_word;
+        key <= write_key;
+      end
+
+      assign slot_word[b][s] = word;
+      assign slot_key[b][s] = key;
+    end
+
+    always_comb begin
+      drain_slot[b] = 4'd0;
+      for (int s = 3; s >= 0; s--) begin
+        if (drain_ok[b][s]) begin
+          drain_slot[b] = 4'd1 << s;
+        end
+      end
+    end
+
+    always_comb begin
+      drain_group[b] = 2'd0;
+      drain_row[b] = 8'd0;
+      drain_word[b] = 128'd0;
+      for (int s = 0; s < 4; s++) begin
+        if (drain_slot[b][s]) begin
+          drain_group[b] = slot_key[b][s][9:8];
+          drain_row[b] = {slot_key[b][s][5:0], slot_key[b][s][7:6]};
+          drain_word[b] = slot_word[b][s];
+        end
+      end
+    end
+
+    assign drain_valid[b] = |drain_slot[b];
+  end
+
+  // SLOT STATE
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (rst) begin
+          slot_valid[b][s] <= 1'b0;
+        end else if (write_valid && write_bank == 2'(b) && write_slot[s]) begin
+          slot_valid[b][s] <= 1'b1;
+        end else if (drain_slot[b][s] && drain_grant[b]) begin
+          slot_valid[b][s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // SPACE FOR T6
+  // T6 writes at the next edge. It joins its row's slot if the row is
+  // queued or comes from T7 now, and otherwise needs a slot left free
+  // after this edge's T7 word and drain.
+  logic       t6_present;
+  logic       t7_same;
+  logic       t7_new_here;
+  logic [2:0] t6_count;
+
+  always_comb begin
+    t6_present = 1'b0;
+    t6_count = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      t6_present = t6_present | (slot_valid[t6_bank][s] & (slot_key[t6_bank][s] == t6_key));
+      t6_count = t6_count + 3'(slot_valid[t6_bank][s]);
+    end
+  end
+
+  assign t7_same = write_valid & (write_location == t6_location);
+  assign t7_new_here = write_valid & ~(|write_match) & (write_bank == t6_bank);
+  assign space_ok = t6_present | t7_same | ((t6_count + 3'(t7_new_here)) < 3'd4) | drain_grant[t6_bank];
+
+  // FORWARD TO T5
+  always_comb begin
+    lookup_hit = 1'b0;
+    lookup_word = 120'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (slot_valid[lookup_location[11:10]][s] && slot_key[lookup_location[11:10]][s] == lookup_location[9:0]) begin
+        lookup_hit = 1'b1;
+        lookup_word = slot_word[lookup_location[11:10]][s][119:0];
+      end
+    end
+  end
+
+  // VICTIM CHECK
+  always_comb begin
+    victim_busy = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        victim_busy = victim_busy | (slot_valid[b][s] & (slot_key[b][s] == victim_query));
+      end
+    end
+  end
+
+  assign empty = ~|slot_valid;
+
+endmodule

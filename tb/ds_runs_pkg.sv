@@ -1,0 +1,1211 @@
+package ds_runs_pkg;
+  import ds_tb_pkg::*;
+  import ds_bench_pkg::*;
+
+  // Every run is a task of this class, which sees the traffic methods as its own.
+  class ds_bench extends ds_traffic;
+
+    // WAITING
+    task automatic wait_cycles(int count);
+      repeat (count) @(core_tick);
+    endtask
+
+    task automatic wait_ring_cycles(int count);
+      repeat (count) @(ring_tick);
+    endtask
+
+    task automatic wait_answered(int limit = 20000);
+      longint start;
+      start = core_now;
+      while (plan.size() > 0 || slots.size() > 0) begin
+        @(core_tick);
+        if (core_now - start > limit) begin
+          fail("requests still waiting for their slot or response");
+          return;
+        end
+      end
+    endtask
+
+    // Every request answered and every MISS noticed.
+    task automatic wait_quiet(int limit = 20000);
+      longint start;
+      start = core_now;
+      while (plan.size() > 0 || slots.size() > 0 || misses.size() > 0) begin
+        @(core_tick);
+        if (core_now - start > limit) begin
+          fail($sformatf("%0d MISS responses still without a notice", misses.size()));
+          foreach (misses[i])
+            if (i < 8)
+              $display("  open MISS: request %0d tag %0d line %h entry %0d, answered in cycle %0d", misses[i].id, misses[i].tag, misses[i].line, misses[i].index, misses[i].response_cycle);
+          return;
+        end
+      end
+    endtask
+
+    // RESETS
+    // Reset pins change a quarter period after a rising edge, away from both edges.
+    task automatic set_core_reset(bit value);
+      @(core_rise);
+      #((core_period_ps / 4) * 1ps);
+      core_reset_pin = value;
+    endtask
+
+    task automatic set_ring_reset(bit value);
+      @(ring_rise);
+      #((RING_PERIOD_PS / 4) * 1ps);
+      ring_reset_pin = value;
+    endtask
+
+    // REGISTERS
+    task automatic ring_write(int register, logic [19:0] value);
+      int attempts;
+      write_register(register, value, attempts);
+    endtask
+
+    task automatic ring_read(int register, output logic [19:0] value);
+      read_register(register, value);
+    endtask
+
+    task automatic expect_register(int register, logic [19:0] expected, string what, logic [19:0] mask = 20'hFFFFF);
+      logic [19:0] value;
+      ring_read(register, value);
+      if ((value & mask) != (expected & mask))
+        fail($sformatf("%s: register %0d reads %h, expected %h (mask %h)", what, register, value, expected, mask));
+    endtask
+
+    // Reads a register until the masked value appears. A write is visible within 16 ring cycles.
+    task automatic poll_register(int register, logic [19:0] mask, logic [19:0] expected, int limit_ring_cycles, string what, output logic [19:0] value);
+      longint start;
+      start = ring_now;
+      do begin
+        ring_read(register, value);
+        if ((value & mask) == (expected & mask))
+          return;
+      end while (ring_now - start <= limit_ring_cycles);
+      fail($sformatf("%s: register %0d reads %h, expected %h under mask %h within %0d ring cycles", what, register, value, expected, mask, limit_ring_cycles));
+    endtask
+
+    // The core sends ERRLOG to the ring side after each change, so the read is repeated
+    // until the expected value arrives.
+    task automatic expect_errlog(int cause, logic [14:0] info, bit overflow, logic [14:0] info_mask, string what);
+      logic [19:0] expected;
+      logic [19:0] mask;
+      logic [19:0] value;
+      expected = {1'b1, overflow, 3'(cause), info};
+      mask = {5'h1F, info_mask};
+      poll_register(REG_ERRLOG, mask, expected, 40, what, value);
+    endtask
+
+    task automatic clear_errlog();
+      logic [19:0] value;
+      ring_write(REG_ERRLOG, '0);
+      poll_register(REG_ERRLOG, 20'hFFFFF, 20'h0, 20, "ERRLOG clear", value);
+    endtask
+
+    // ENABLE AND DISABLE
+    task automatic enable_directory();
+      logic [19:0] value;
+      enable_state = EN_CHANGING;
+      enable_target = 1;
+      enable_switched = 0;
+      ring_write(REG_CTRL, ctrl_value(1));
+      poll_register(REG_STATUS, 20'h00007, 20'h00001, 400, "enable", value);
+      enable_state = EN_ON;
+      expect_register(REG_CTRL, ctrl_value(1), "CTRL after enable");
+    endtask
+
+    // Disable sequence: answered ERROR from the core's apply on, flushed when FLUSH_BUSY falls.
+    // The sequence is given 30,000 core cycles, enough to write back every line.
+    task automatic disable_directory();
+      logic [19:0] value;
+      longint start;
+      longint writes_before;
+      bit was_on;
+      was_on = enable_state == EN_ON;
+      enable_state = EN_CHANGING;
+      enable_target = 0;
+      enable_switched = 0;
+      ring_write(REG_CTRL, ctrl_value(0));
+      start = core_now;
+      ring_read(REG_STATUS, value);
+      if (was_on && !value[1])
+        fail($sformatf("STATUS %h right after the ENABLE 0 write, FLUSH_BUSY should be set at once", value));
+      wait_ring_cycles(17);
+      enable_state = EN_OFF;
+      flush_writes.delete();
+      count_flush_writes = 1;
+      writes_before = mc_writes;
+      poll_register(REG_STATUS, 20'h00007, 20'h00000, 30000 * core_period_ps / RING_PERIOD_PS + 100, "disable sequence", value);
+      $display("disable sequence: FLUSH_BUSY seen clear %0d core cycles after the write, %0d lines written", core_now - start, mc_writes - writes_before);
+      check_flush();
+      expect_register(REG_CTRL, ctrl_value(0), "CTRL after disable");
+    endtask
+
+    // After a flush every MISS has its notice and the memory equals the directory.
+    // Traffic may still run, since after the disable it is answered ERROR and changes nothing.
+    task automatic check_flush();
+      longint start;
+      if (generator == GEN_NONE)
+        wait_answered();
+      start = core_now;
+      while (mc_writes_waiting > 0 && core_now - start < 400)
+        @(core_tick);
+      wait_cycles(4);
+      count_flush_writes = 0;
+      foreach (flush_writes[line])
+        if (flush_writes[line] > 1)
+          fail($sformatf("line %h written %0d times by one flush: two ways held it", line, flush_writes[line]));
+      if (misses.size() > 0) begin
+        fail($sformatf("%0d MISS responses without a notice after the disable sequence", misses.size()));
+        wait_quiet(2000);
+      end
+      compare_memory();
+    endtask
+
+    task automatic set_waydis(int value);
+      logic [19:0] read_back;
+      if (enable_state != EN_OFF)
+        disable_directory();
+      ring_write(REG_WAYDIS, 20'(value));
+      poll_register(REG_WAYDIS, 20'hFFFFF, 20'(value), 20, "WAYDIS write", read_back);
+      cfg_waydis = value;
+      enable_directory();
+    endtask
+
+    task automatic set_system_size(int sockets, int clusters);
+      logic [19:0] read_back;
+      if (enable_state != EN_OFF)
+        disable_directory();
+      cfg_sockets = sockets;
+      cfg_clusters = clusters;
+      ring_write(REG_CTRL, ctrl_value(0));
+      poll_register(REG_CTRL, 20'hFFFFF, ctrl_value(0), 20, "system size write", read_back);
+      enable_directory();
+    endtask
+
+    // Installs lines by one updating miss each, at most six open at a time, below
+    // the smallest miss buffer.
+    task automatic install_lines(longint lines [$]);
+      foreach (lines[i]) begin
+        while (plan.size() + slots.size() + misses.size() >= 6)
+          @(core_tick);
+        void'(changing(lines[i], random_below(RNG_GEN, 32), ALLOW_MISS));
+        @(core_tick);
+      end
+      wait_quiet();
+    endtask
+
+    // RING TRANSACTIONS
+    task automatic wait_result(input int id, output logic [31:0] result, input int limit = 64);
+      for (int wait_cycles = 0; !ring_results.exists(id); wait_cycles++) begin
+        @(ring_tick);
+        if (wait_cycles > limit) begin
+          fail($sformatf("ring packet %0d never came back", id));
+          result = '0;
+          return;
+        end
+      end
+      result = ring_results[id];
+      ring_results.delete(id);
+    endtask
+
+    task automatic transfer(input logic [31:0] data, output logic [31:0] result);
+      int id;
+      id = queue_packet(data);
+      wait_result(id, result);
+    endtask
+
+    task automatic read_register(input int register, output logic [19:0] value);
+      logic [31:0] result;
+      transfer(make_packet(0, 0, register, 0, random_below(RNG_RING, 16), 20'(random32(RNG_RING))), result);
+      value = result[19:0];
+    endtask
+
+    // A write left without done found the node's queue full and is sent again.
+    task automatic write_register(input int register, input logic [19:0] value, output int attempts);
+      logic [31:0] result;
+      attempts = 0;
+      do begin
+        attempts++;
+        transfer(make_packet(0, 1, register, 0, random_below(RNG_RING, 16), value), result);
+        if (!result[24])
+          repeat (1 + random_below(RNG_RING, 4)) @(ring_tick);
+      end while (!result[24] && attempts < 200);
+      if (!result[24])
+        fail($sformatf("ring write of register %0d never accepted", register));
+    endtask
+
+    // START
+    task automatic start_run();
+      seed_random(64'd1);
+      begin
+        longint seed;
+        if ($value$plusargs("seed=%d", seed))
+          seed_random(64'(seed));
+      end
+      for (int i = 0; i < 128; i++)
+        tag_busy[i] = 0;
+      for (int i = 0; i < 4; i++) begin
+        count_status[i] = 0;
+        measured_status[i] = 0;
+      end
+      for (int set = 0; set < 64; set++)
+        fills_in_set[set] = 0;
+      reset_tracking();
+      core_reset_pin = 0;
+      ring_reset_pin = 0;
+      wait_ring_cycles(6);
+      set_ring_reset(1'b1);
+      set_core_reset(1'b1);
+      wait_ring_cycles(3);
+      begin
+        logic [19:0] value;
+        poll_register(REG_STATUS, 20'h0000F, 20'h00000, 200, "tag init after reset", value);
+        expect_register(REG_CTRL, ctrl_value(0), "CTRL after reset");
+        expect_register(REG_WAYDIS, 20'h0, "WAYDIS after reset");
+        expect_register(REG_ERRLOG, 20'h0, "ERRLOG after reset");
+      end
+    endtask
+
+    task automatic end_with_flush();
+      generator = GEN_NONE;
+      wait_quiet();
+      disable_directory();
+    endtask
+
+    // TEST: SUSTAINED WORKLOAD
+    task automatic test_workload();
+      int warm_held;
+      watchdog_cycles = 60000;
+      enable_directory();
+
+      // Warm every set with short reads, not counted
+      mc_read_latency = 12;
+      tracking = 1;
+      track_writes = 1;
+      score_track_events = 1;
+      warm_sent = 0;
+      generator = GEN_WARM;
+      while (!warm_done && warm_sent < warm_limit)
+        wait_cycles(16);
+      generator = GEN_NONE;
+      wait_quiet();
+      wait_cycles(40);
+
+      // Quiet now, so any victim of the warm-up has shown itself
+      for (int set = 0; set < 64; set++)
+        victims_open[set] = 0;
+      warm_held = lines_held();
+      $display("warm-up: %0d misses, %0d lines held", warm_sent, warm_held);
+
+      // Measured window
+      mc_read_latency = 80;
+      mc_req_ready_percent = 90;
+      for (int i = 0; i < 4; i++) begin
+        count_status[i] = 0;
+        measured_status[i] = 0;
+      end
+      mb_peak = 0;
+      wbb_peak = 0;
+      miss_lines_open = misses.size();
+      measured_requests = 0;
+      measured_lost = 0;
+      work_sent = 0;
+      work_misses_sent = 0;
+      generator = GEN_WORK;
+      while (generator == GEN_WORK)
+        wait_cycles(100);
+      wait_quiet();
+
+      figure("sustained_requests", real'(measured_requests));
+      figure("lost_slots", real'(measured_lost));
+      figure("hit_latency", real'(hit_latency_max));
+      figure("hit_pct", measured_requests > 0 ? 100.0 * real'(measured_status[ST_HIT]) / real'(measured_requests) : 0.0, 0);
+      figure("mb_peak", real'(mb_peak));
+      figure("wbb_peak", real'(wbb_peak));
+      figure("miss_pct", measured_requests > 0 ? 100.0 * real'(measured_status[ST_MISS]) / real'(measured_requests) : 0.0, 0);
+      figure("warm_lines", real'(warm_held));
+      figure("hits_to_uncertain_sets", real'(hits_to_uncertain));
+      figure("intended_hits_missed", real'(intended_hits_missed));
+      figure("return_stall_cycles", real'(mc_stalled_returns));
+      if (measured_requests < 10000)
+        fail($sformatf("only %0d measured requests", measured_requests));
+      if (measured_status[ST_ERROR] > 0)
+        fail($sformatf("%0d measured requests answered ERROR", measured_status[ST_ERROR]));
+
+      tracking = 0;
+      track_writes = 0;
+      score_track_events = 0;
+      mc_req_ready_percent = 100;
+      end_with_flush();
+    endtask
+
+    // TEST: DR-1 AND DR-2, UPDATES TO ONE WORD
+    // Two updating hits to one word at distances 1 to 12 over every pair of its
+    // entries. Filler hits go to the other banks, so a queued word drains at once,
+    // and in the second half a read of the same word holds the drain back.
+    task automatic test_word_forward();
+      longint word_lines [$];
+      longint filler_lines [$];
+      int sequence_number;
+      watchdog_cycles = 60000;
+      score_keep_results = 0;
+      enable_directory();
+      mc_read_latency = 20;
+      for (int i = 0; i < 8; i++) begin
+        word_lines.push_back(fresh_line(8 * i));
+        filler_lines.push_back(fresh_line(8 * i + 4));
+      end
+      install_lines(word_lines);
+      install_lines(filler_lines);
+
+      sequence_number = 0;
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int distance = 1; distance <= 12; distance++) begin
+          if (variant > 0 && (distance < 2 || distance > 8))
+            continue;
+          if (variant == 2 && distance < 3)
+            continue;
+          for (int pair = 0; pair < 64; pair++) begin
+            longint line;
+            int bank;
+            int first;
+            int second;
+            line = word_lines[(sequence_number / 4) % 8];
+            bank = sequence_number % 4;
+            first = 8 * bank + pair / 8;
+            second = 8 * bank + pair % 8;
+            void'(changing(line, first, ALLOW_HIT | ALLOW_RETRY));
+            for (int slot = 1; slot < distance; slot++) begin
+              bit same_word;
+              same_word = (variant == 1 && slot == 1) || (variant == 2 && slot == distance - 1);
+              if (same_word)
+                void'(any_request(line, 8 * bank + random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
+              else begin
+                int other_bank;
+                other_bank = (bank + 1 + random_below(RNG_GEN, 3)) % 4;
+                void'(changing(filler_lines[random_below(RNG_GEN, 8)], 8 * other_bank + random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
+              end
+            end
+            void'(changing(line, second, ALLOW_HIT | ALLOW_RETRY));
+            for (int slot = 0; slot < 2; slot++)
+              void'(changing(filler_lines[random_below(RNG_GEN, 8)], 8 * ((bank + 1 + slot) % 4) + random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
+            sequence_number++;
+          end
+          wait_answered();
+        end
+      end
+
+      // Read back every entry of the words used
+      foreach (word_lines[i])
+        for (int index = 0; index < 32; index++)
+          void'(any_request(word_lines[i], index, ALLOW_HIT));
+      wait_quiet();
+      figure("word_sequences", real'(sequence_number));
+      figure("word_retries", real'(count_status[ST_RETRY]));
+      end_with_flush();
+    endtask
+
+    // TEST: DR-3, HOT VICTIM
+    // The victim is made certain by way disables that leave one or two ways, and
+    // the victim's line is hit every 2 or 3 cycles while the miss fills.
+    task automatic test_victim();
+      int masks [3] = '{16'hFFFE, 16'hFFFC, 16'h0000};
+      int latencies [3] = '{12, 40, 80};
+      longint fillers [$];
+      int set;
+      watchdog_cycles = 80000;
+      set = 1;
+      for (int m = 0; m < 3; m++) begin
+        int ways;
+        ways = m == 0 ? 1 : (m == 1 ? 2 : 16);
+        set_waydis(masks[m]);
+        mc_read_latency = 20;
+        fillers.delete();
+        for (int i = 0; i < 4; i++)
+          fillers.push_back(fresh_line(40 + i));
+        install_lines(fillers);
+        for (int l = 0; l < 3; l++) begin
+          longint hot [$];
+          longint newcomer;
+          bit newcomer_sent;
+          longint writes_before [$];
+          int span;
+          if (m == 2 && l != 1)
+            continue;
+          mc_read_latency = 20;
+          for (int i = 0; i < ways; i++)
+            hot.push_back(fresh_line(set));
+          install_lines(hot);
+          foreach (hot[i])
+            writes_before.push_back(writes_of_line.exists(hot[i]) ? writes_of_line[hot[i]] : 0);
+
+          mc_read_latency = latencies[l];
+          newcomer = fresh_line(set);
+          span = latencies[l] + 60;
+          newcomer_sent = 0;
+          for (int t = 0; t < span; ) begin
+            int gap;
+            if (t >= 8 && !newcomer_sent) begin
+              void'(changing(newcomer, random_below(RNG_GEN, 32), ALLOW_MISS));
+              newcomer_sent = 1;
+            end
+            else
+              void'(changing(hot[random_below(RNG_GEN, hot.size())], random_below(RNG_GEN, 32), ALLOW_SERVED | ALLOW_RETRY));
+            gap = 2 + random_below(RNG_GEN, 2);
+            for (int g = 1; g < gap; g++)
+              void'(changing(fillers[random_below(RNG_GEN, 4)], random_below(RNG_GEN, 32), ALLOW_HIT));
+            t += gap;
+          end
+          wait_quiet();
+
+          // One writeback of the victim, then the victim and the new line read again
+          if (ways == 1) begin
+            longint writes_now;
+            writes_now = writes_of_line.exists(hot[0]) ? writes_of_line[hot[0]] : 0;
+            if (writes_now - writes_before[0] != 1)
+              fail($sformatf("hot victim %h written back %0d times, expected once", hot[0], writes_now - writes_before[0]));
+          end
+          foreach (hot[i])
+            for (int k = 0; k < 4; k++)
+              void'(any_request(hot[i], 8 * k + random_below(RNG_GEN, 8), ALLOW_SERVED | ALLOW_RETRY));
+          void'(any_request(newcomer, random_below(RNG_GEN, 32), ALLOW_SERVED | ALLOW_RETRY));
+          wait_quiet();
+          set++;
+        end
+      end
+      end_with_flush();
+    endtask
+
+    // TEST: DR-4, REQUESTS MEETING A FILL
+    task automatic test_fill_race();
+      watchdog_cycles = 60000;
+      score_keep_results = 1;
+      enable_directory();
+
+      // DR-4: a request every cycle across the read return, the latency swept by 10 either way
+      for (int latency = 30; latency <= 50; latency++) begin
+        longint line;
+        line = fresh_line(latency);
+        mc_read_latency = latency;
+        void'(changing(line, random_below(RNG_GEN, 32), ALLOW_MISS));
+        idle(42);
+        for (int t = 0; t < 40; t++)
+          void'(changing(line, random_below(RNG_GEN, 32), ALLOW_SERVED | ALLOW_RETRY));
+        wait_quiet();
+        if (!reads_of_line.exists(line) || reads_of_line[line] != 1)
+          fail($sformatf("line %h read %0d times for one miss", line, reads_of_line.exists(line) ? reads_of_line[line] : 0));
+      end
+
+      score_keep_results = 0;
+      end_with_flush();
+    endtask
+
+    // TEST: DR-10, PENDING UPDATES TO ONE ENTRY
+    task automatic test_fill_updates();
+      watchdog_cycles = 40000;
+      score_keep_results = 1;
+      enable_directory();
+      // Four pending updates (RD, RD, RFO, RD), then one too many
+      mc_read_latency = 40;
+      for (int variant = 0; variant < 8; variant++) begin
+        longint line;
+        int index;
+        int spacing;
+        int owner;
+        int ids [4];
+        int extra;
+        line = fresh_line(20 + variant);
+        index = random_below(RNG_GEN, 32);
+        spacing = 1 + variant % 2;
+        owner = random_below(RNG_GEN, 10);
+        ids[0] = request(address_of(line, index), OP_RD, random_below(RNG_GEN, 10), ALLOW_MISS);
+        idle(spacing - 1);
+        ids[1] = request(address_of(line, index), OP_RD, random_below(RNG_GEN, 10), ALLOW_MISS);
+        idle(spacing - 1);
+        ids[2] = request(address_of(line, index), OP_RFO, owner, ALLOW_MISS);
+        idle(spacing - 1);
+        ids[3] = request(address_of(line, index), OP_RD, variant < 4 ? owner : random_below(RNG_GEN, 10), ALLOW_MISS);
+        extra = request(address_of(line, variant < 4 ? index : (index + 1) % 32), OP_WC, 0, ALLOW_RETRY);
+        wait_quiet();
+        for (int i = 0; i < 4; i++)
+          if (!notice_status.exists(ids[i]))
+            fail($sformatf("pending update %0d of line %h got no notice", i, line));
+        for (int i = 1; i < 4; i++)
+          if (notice_cycle.exists(ids[i]) && notice_cycle.exists(ids[i - 1]) && notice_cycle[ids[i]] <= notice_cycle[ids[i - 1]])
+            fail("notices of one entry out of order");
+        void'(request(address_of(line, index), OP_RD, random_below(RNG_GEN, 10), ALLOW_HIT));
+        wait_quiet();
+      end
+      score_keep_results = 0;
+      end_with_flush();
+    endtask
+
+    // TEST: DR-5, MISSES TO ONE SET, AND FULL BUFFERS
+    task automatic test_set_conflict();
+      int masks [3] = '{16'h0000, 16'h000F, 16'hFFF0};
+      longint touched [$];
+      longint hit_lines [$];
+      int first_retry;
+      int miss_count;
+      int ids [$];
+      watchdog_cycles = 80000;
+      score_keep_results = 1;
+
+      for (int m = 0; m < 3; m++) begin
+        int eligible;
+        int set;
+        longint lines [$];
+        int writes_before;
+        int fills_before;
+        int writes_after;
+        int fills_after;
+        set_waydis(masks[m]);
+        eligible = 16 - $countones(masks[m]);
+        set = 5 + m;
+        mc_read_latency = 20;
+        writes_before = writes_in_set(set);
+        fills_before = fills_in_set[set];
+        for (int i = 0; i < eligible; i++)
+          lines.push_back(fresh_line(set));
+        install_lines(lines);
+        foreach (lines[i])
+          touched.push_back(lines[i]);
+
+        // Two misses, then five, each group inside one fill latency
+        mc_read_latency = 60;
+        for (int group = 0; group < 2; group++) begin
+          int count;
+          count = group == 0 ? 2 : 5;
+          for (int i = 0; i < count; i++) begin
+            longint line;
+            line = fresh_line(set);
+            touched.push_back(line);
+            void'(changing(line, random_below(RNG_GEN, 32), i < eligible ? ALLOW_MISS : ALLOW_RETRY));
+            idle(group == 0 ? 5 : 0);
+          end
+          wait_quiet();
+        end
+
+        // Every line of the set again: answers and notices against the directory
+        foreach (touched[i])
+          if (set_of_line(touched[i]) == set) begin
+            void'(changing(touched[i], random_below(RNG_GEN, 32), ALLOW_SERVED | ALLOW_RETRY));
+            idle(4);
+          end
+        wait_quiet();
+
+        // Every line filled here is dirty, and the set holds at most its enabled ways,
+        // so all other fills must have pushed a victim out to memory.
+        writes_after = writes_in_set(set);
+        fills_after = fills_in_set[set];
+        if ((fills_after - fills_before) - (writes_after - writes_before) > eligible)
+          fail($sformatf("set %0d under WAYDIS %h: %0d fills and %0d writebacks leave more than %0d lines held",
+                         set, masks[m], fills_after - fills_before, writes_after - writes_before, eligible));
+      end
+
+      // After the flush every line misses and is read back from memory
+      set_waydis(16'h0000);
+      foreach (touched[i]) begin
+        void'(any_request(touched[i], random_below(RNG_GEN, 32), ALLOW_MISS | ALLOW_RETRY));
+        idle(4);
+      end
+      wait_quiet();
+
+      // Miss buffer full: reads held back, 32 misses to different sets
+      for (int i = 0; i < 8; i++)
+        hit_lines.push_back(fresh_line(40 + i));
+      install_lines(hit_lines);
+      mc_hold_reads = 1;
+      ids.delete();
+      for (int i = 0; i < 32; i++)
+        ids.push_back(changing(fresh_line(i), random_below(RNG_GEN, 32), ALLOW_MISS | ALLOW_RETRY));
+      foreach (hit_lines[i])
+        void'(any_request(hit_lines[i], random_below(RNG_GEN, 32), ALLOW_HIT));
+      wait_answered();
+      miss_count = 0;
+      first_retry = -1;
+      foreach (ids[i]) begin
+        if (result_status[ids[i]] == ST_MISS) begin
+          miss_count++;
+          if (first_retry >= 0)
+            fail($sformatf("miss %0d answered MISS after miss %0d found the miss buffer full", i, first_retry));
+        end
+        else if (first_retry < 0)
+          first_retry = i;
+      end
+      if (miss_count < 8 || miss_count > 24)
+        fail($sformatf("%0d misses taken before RETRY, outside the legal miss-buffer sizes 8 to 24", miss_count));
+      figure("mb_entries_seen", real'(miss_count));
+
+      // A merge still fits while the miss buffer is full
+      if (misses.size() > 0) begin
+        void'(changing(misses[0].line, random_below(RNG_GEN, 32), ALLOW_MISS));
+        wait_answered();
+      end
+      mc_hold_reads = 0;
+      wait_quiet();
+
+      // Pending-update list full: the fifth request to the line is refused
+      mc_hold_reads = 1;
+      begin
+        longint line;
+        line = fresh_line(50);
+        for (int i = 0; i < 6; i++)
+          void'(changing(line, random_below(RNG_GEN, 32), i < 4 ? ALLOW_MISS : ALLOW_RETRY));
+        wait_answered();
+      end
+      mc_hold_reads = 0;
+      wait_quiet();
+
+      // No eligible way: four ways enabled and held by open misses
+      set_waydis(16'hFFF0);
+      mc_hold_reads = 1;
+      for (int i = 0; i < 6; i++)
+        void'(changing(fresh_line(51), random_below(RNG_GEN, 32), i < 4 ? ALLOW_MISS : ALLOW_RETRY));
+      wait_answered();
+      mc_hold_reads = 0;
+      wait_quiet();
+
+      // Writeback buffer full: with one way per set and the write data held back,
+      // six misses push out six dirty victims and must all be answered MISS.
+      set_waydis(16'hFFFE);
+      begin
+        longint owners [$];
+        for (int i = 0; i < 6; i++)
+          owners.push_back(fresh_line(52 + i));
+        install_lines(owners);
+        mc_wdata_ready_percent = 0;
+        for (int i = 0; i < 6; i++) begin
+          void'(changing(fresh_line(52 + i), random_below(RNG_GEN, 32), ALLOW_MISS));
+          idle(1);
+        end
+        wait_answered();
+        wait_cycles(200);
+        mc_wdata_ready_percent = 100;
+        wait_quiet();
+        foreach (owners[i]) begin
+          for (int t = 0; t < 1000 && !writes_of_line.exists(owners[i]); t++)
+            @(core_tick);
+          if (!writes_of_line.exists(owners[i]))
+            fail($sformatf("victim %h was never written back", owners[i]));
+        end
+      end
+      set_waydis(16'h0000);
+
+      // Write queue: updating hits to one word in every cycle may fill it
+      begin
+        longint line;
+        int retries;
+        line = fresh_line(60);
+        install_lines('{line});
+        ids.delete();
+        for (int i = 0; i < 48; i++)
+          ids.push_back(changing(line, 8 + random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
+        wait_quiet();
+        retries = 0;
+        foreach (ids[i])
+          if (result_status[ids[i]] == ST_RETRY)
+            retries++;
+        figure("write_queue_retries", real'(retries));
+      end
+      score_keep_results = 0;
+      end_with_flush();
+    endtask
+
+    // TEST: DR-8, DISABLE UNDER TRAFFIC
+    // Seven runs in which the ENABLE 0 write meets the traffic pattern (a miss every
+    // seventh cycle, hits in between, some to one hot word) at each of seven phases.
+    task automatic test_disable();
+      watchdog_cycles = 120000;
+      mc_read_latency = 30;
+      mc_req_ready_percent = 90;
+      mix_setup(16, 16, 3);
+      mix_pool_limit = 64;
+      for (int offset = 0; offset < 7; offset++) begin
+        longint anchor;
+        enable_directory();
+        install_lines(mix_pool);
+        mix_hot_line = mix_pool[0];
+        mix_hot_word = offset % 4;
+        mix_hot_percent = 30;
+        mix_miss_period = 7;
+        mix_anchor = core_now;
+        generator = GEN_MIX;
+        wait_cycles(150 + offset);
+
+        // The write is sent at the next ring edge: line the pattern up with it
+        @(ring_fall);
+        mix_anchor = core_now + offset;
+        disable_directory();
+        generator = GEN_NONE;
+        wait_answered();
+        if (misses.size() > 0)
+          fail("MISS without a notice after the disable sequence");
+
+        // Every tag was invalidated: the first request to each line misses
+        enable_directory();
+        foreach (mix_pool[i]) begin
+          void'(any_request(mix_pool[i], random_below(RNG_GEN, 32), ALLOW_MISS | ALLOW_RETRY));
+          idle(5);
+        end
+        wait_quiet();
+        disable_directory();
+      end
+      mix_miss_period = 0;
+      mix_hot_percent = 0;
+    endtask
+
+    // TEST: DR-9, CONFIGURATION OVER THE RING
+    task automatic test_ring();
+      logic [39:0] logged;           // address of the request whose error ERRLOG keeps
+      logic [19:0] value;
+      logic [31:0] result;
+      int ids [$];
+      int refused;
+      watchdog_cycles = 100000;
+      mc_read_latency = 80;
+      ring_passing_percent = 30;
+      enable_directory();
+      mix_setup(0, 32, 2);
+      mix_pool_limit = 96;
+      install_lines(mix_pool);
+      expect_register(REG_CTRL, ctrl_value(1), "CTRL enabled");
+      expect_register(REG_WAYDIS, 20'(cfg_waydis), "WAYDIS enabled");
+      expect_register(REG_ERRLOG, '0, "ERRLOG enabled");
+      expect_register(REG_STATUS, 20'h00001, "STATUS enabled");
+
+      // ENABLE 0, WAYDIS, STATUS and CTRL back to back under traffic, with slow writebacks
+      generator = GEN_MIX;
+      wait_cycles(300);
+      mc_wdata_ready_percent = 20;
+      enable_state = EN_CHANGING;
+      enable_target = 0;
+      enable_switched = 0;
+      ids.delete();
+      ids.push_back(queue_packet(make_packet(0, 1, REG_CTRL, 0, 0, ctrl_value(0))));
+      ids.push_back(queue_packet(make_packet(0, 1, REG_WAYDIS, 0, 0, 20'h00F0F)));
+      ids.push_back(queue_packet(make_packet(0, 0, REG_STATUS, 0, 0, 20'h0)));
+      ids.push_back(queue_packet(make_packet(0, 0, REG_CTRL, 0, 0, 20'h0)));
+      ids.push_back(queue_packet(make_packet(0, 0, REG_WAYDIS, 0, 0, 20'h0)));
+      for (int i = 0; i < 5; i++) begin
+        wait_result(ids[i], result);
+        case (i)
+          0, 1: if (!result[24]) fail($sformatf("back-to-back write %0d refused with an empty queue", i));
+          2: if (!result[1]) fail($sformatf("STATUS %h right after the ENABLE 0 write, FLUSH_BUSY should be set", result[19:0]));
+          3: if (!result[1]) fail($sformatf("CTRL %h right after the ENABLE 0 write, FLUSH_BUSY should be set", result[19:0]));
+          default: if (result[19:0] != 20'(cfg_waydis)) fail($sformatf("WAYDIS %h changed on the ring side before the core took it", result[19:0]));
+        endcase
+      end
+      wait_ring_cycles(40);
+      enable_state = EN_OFF;
+      flush_writes.delete();
+      count_flush_writes = 1;
+      poll_register(REG_STATUS, 20'h00007, 20'h00000, 4000, "disable under traffic", value);
+      mc_wdata_ready_percent = 100;
+      check_flush();
+      generator = GEN_NONE;
+      wait_answered();
+      expect_register(REG_WAYDIS, 20'(cfg_waydis), "WAYDIS written during the disable sequence");
+      expect_errlog(7, 15'd1, 0, 15'h7FFF, "WAYDIS refused during the disable sequence");
+      clear_errlog();
+
+      // Configuration while disabled and idle, and the refused values
+      ring_write(REG_WAYDIS, 20'h00F0F);
+      poll_register(REG_WAYDIS, 20'hFFFFF, 20'h00F0F, 20, "WAYDIS while idle", value);
+      cfg_waydis = 16'h0F0F;
+      ring_write(REG_WAYDIS, 20'h0FFFF);
+      expect_errlog(7, 15'd1, 0, 15'h7FFF, "WAYDIS 0xFFFF");
+      expect_register(REG_WAYDIS, 20'h00F0F, "WAYDIS after 0xFFFF");
+      clear_errlog();
+      for (int sockets = 0; sockets < 16; sockets += 9) begin
+        logic [19:0] bad;
+        bad = ctrl_value(0);
+        bad[5:2] = 4'(sockets);
+        ring_write(REG_CTRL, bad);
+        expect_errlog(7, 15'd0, 0, 15'h7FFF, $sformatf("SOCKETS %0d", sockets));
+        expect_register(REG_CTRL, ctrl_value(0), "CTRL after a refused SOCKETS");
+        clear_errlog();
+      end
+      cfg_sockets = 6;
+      cfg_clusters = 1;
+      ring_write(REG_CTRL, ctrl_value(0));
+      poll_register(REG_CTRL, 20'hFFFFF, ctrl_value(0), 20, "system size while idle", value);
+      enable_directory();
+
+      // Refused while enabled: the fields stay, ENABLE is applied
+      ring_write(REG_WAYDIS, 20'h000FF);
+      expect_errlog(7, 15'd1, 0, 15'h7FFF, "WAYDIS while enabled");
+      expect_register(REG_WAYDIS, 20'h00F0F, "WAYDIS after a refused write");
+      clear_errlog();
+      begin
+        logic [19:0] wide;
+        wide = ctrl_value(1);
+        wide[5:2] = 4'd8;
+        wide[7:6] = 2'd3;
+        ring_write(REG_CTRL, wide);
+        expect_errlog(7, 15'd0, 0, 15'h7FFF, "SOCKETS while enabled");
+        expect_register(REG_CTRL, ctrl_value(1), "CTRL after a refused size");
+        clear_errlog();
+      end
+      logged = address_of(mix_pool[0], 0);
+      for (int i = 0; i < 8; i++)
+        void'(request(address_of(mix_pool[i], i), OP_RD, 6 + i % 4, requester_inside(6 + i % 4) ? ALLOW_SERVED | ALLOW_RETRY : ALLOW_ERROR));
+      wait_quiet();
+      expect_errlog(2, logged[14:0], 1, 15'h7FFF, "requesters outside six sockets and cluster 8");
+      clear_errlog();
+
+      // ENABLE 0 and ENABLE 1 back to back: the sequence runs and the core comes back on
+      generator = GEN_MIX;
+      wait_cycles(200);
+      enable_state = EN_CHANGING;
+      enable_target = -1;
+      ids.delete();
+      ids.push_back(queue_packet(make_packet(0, 1, REG_CTRL, 0, 0, ctrl_value(0))));
+      ids.push_back(queue_packet(make_packet(0, 1, REG_CTRL, 0, 0, ctrl_value(1))));
+      ids.push_back(queue_packet(make_packet(0, 0, REG_STATUS, 0, 0, 20'h0)));
+      for (int i = 0; i < 3; i++) begin
+        wait_result(ids[i], result);
+        if (i < 2 && !result[24])
+          fail("back-to-back ENABLE write refused with an empty queue");
+        if (i == 2 && !result[1])
+          fail($sformatf("STATUS %h after ENABLE 0 and 1, FLUSH_BUSY should be set", result[19:0]));
+      end
+      poll_register(REG_STATUS, 20'h00007, 20'h00001, 4000, "re-enable after the sequence", value);
+      enable_state = EN_ON;
+
+      // A STATUS write is ignored
+      ring_write(REG_STATUS, 20'hFFFFF);
+      wait_ring_cycles(20);
+      expect_register(REG_STATUS, 20'h00001, "STATUS after a write of STATUS");
+      expect_register(REG_CTRL, ctrl_value(1), "CTRL after a write of STATUS");
+      expect_register(REG_ERRLOG, '0, "ERRLOG after a write of STATUS");
+
+      // Writes back to back may find the queue full and are sent again
+      refused = 0;
+      ids.delete();
+      for (int i = 0; i < 8; i++)
+        ids.push_back(queue_packet(make_packet(0, 1, REG_ERRLOG, 0, 0, 20'h0)));
+      for (int i = 0; i < 8; i++) begin
+        wait_result(ids[i], result);
+        if (!result[24]) begin
+          refused++;
+          ring_write(REG_ERRLOG, '0);
+        end
+      end
+      figure("ring_writes_refused_back_to_back", real'(refused));
+      generator = GEN_NONE;
+      wait_quiet();
+      ring_passing_percent = 0;
+      set_system_size(8, 3);
+      end_with_flush();
+    endtask
+
+    // TEST: ECC AND REQUEST ERRORS, DR-11
+    task automatic test_ecc_fill();
+      logic [19:0] value;
+      longint pool [$];
+      int ids [$];
+      int lost;
+      watchdog_cycles = 100000;
+      score_keep_results = 1;
+      mc_read_latency = 24;
+      enable_directory();
+      for (int i = 0; i < 16; i++)
+        pool.push_back(fresh_line(48 + i));
+      install_lines(pool);
+
+      // Request errors: cause, INFO and OVERFLOW, the lowest cause winning
+      begin
+        int opcodes [7] = '{OP_RD, OP_RD, 6, 7, OP_RFO, 7, 7};
+        int requesters [7] = '{1, 2, 3, 4, 12, 5, 13};
+        int corrupts [7] = '{CORRUPT_PARITY, CORRUPT_RESERVED, CORRUPT_NONE, CORRUPT_NONE, CORRUPT_NONE, CORRUPT_PARITY, CORRUPT_NONE};
+        int causes [7] = '{0, 0, 1, 1, 2, 0, 1};
+        for (int i = 0; i < 7; i++) begin
+          logic [39:0] address;
+          address = address_of(fresh_line(i), random_below(RNG_GEN, 32));
+          void'(request(address, opcodes[i], requesters[i], ALLOW_ERROR, corrupts[i]));
+          void'(any_request(pool[i], random_below(RNG_GEN, 32), ALLOW_HIT));
+          void'(request(address_of(fresh_line(i), 0), 6, 14, ALLOW_ERROR, CORRUPT_PARITY));
+          wait_answered();
+          expect_errlog(causes[i], address[14:0], 1, 15'h7FFF, $sformatf("request error %0d", i));
+          clear_errlog();
+        end
+      end
+
+      // System size: sockets 0 to 3 and cluster 9 only, then cluster 8 only
+      set_system_size(4, 2);
+      for (int requester = 0; requester < 10; requester++)
+        void'(request(address_of(pool[requester], requester), OP_RD, requester, requester_inside(requester) ? ALLOW_HIT | ALLOW_MISS : ALLOW_ERROR));
+      wait_quiet();
+      expect_errlog(2, 15'(address_of(pool[4], 4)), 1, 15'h7FFF, "requesters outside four sockets");
+      clear_errlog();
+      set_system_size(8, 1);
+      void'(request(address_of(pool[9], 9), OP_RD, 9, ALLOW_ERROR));
+      void'(request(address_of(pool[8], 8), OP_RD, 8, ALLOW_HIT | ALLOW_MISS));
+      wait_quiet();
+      expect_errlog(2, 15'(address_of(pool[9], 9)), 0, 15'h7FFF, "cluster 9 absent");
+      clear_errlog();
+      set_system_size(8, 3);
+
+      // Disabled: errors are answered but not logged
+      disable_directory();
+      void'(request(address_of(pool[0], 1), OP_RD, 1, ALLOW_ERROR, CORRUPT_PARITY));
+      void'(request(address_of(pool[0], 2), 7, 1, ALLOW_ERROR));
+      void'(request(address_of(pool[0], 3), OP_RD, 15, ALLOW_ERROR));
+      wait_answered();
+      wait_ring_cycles(20);
+      expect_register(REG_ERRLOG, '0, "ERRLOG after errors while disabled");
+      enable_directory();
+      install_lines(pool);
+
+      // Single-bit errors in fill data, one in every word and one in a check byte
+      for (int word = 0; word < 5; word++) begin
+        longint line;
+        line = fresh_line(word);
+        mc_inject_line = line;
+        mc_inject_word = word % 4;
+        mc_inject_bit = word == 4 ? 120 + random_below(RNG_GEN, 8) : random_below(RNG_GEN, 120);
+        mc_inject_single = 1;
+        void'(changing(line, random_below(RNG_GEN, 32), ALLOW_MISS));
+        void'(changing(line, random_below(RNG_GEN, 32), ALLOW_MISS));
+        wait_quiet();
+        expect_errlog(5, 15'(line << 5), 0, 15'h7FE0, $sformatf("single error in word %0d of fill data", word % 4));
+        clear_errlog();
+        void'(any_request(line, random_below(RNG_GEN, 32), ALLOW_HIT));
+        wait_quiet();
+        if (reads_of_line[line] != 1)
+          fail($sformatf("line %h with a corrected fill was read %0d times", line, reads_of_line[line]));
+      end
+      mc_inject_bit = -1;
+
+      // Double-bit error: ERROR notices, nothing installed or written, fetched again later
+      for (int word = 0; word < 4; word++) begin
+        longint line;
+        line = fresh_line(10 + word);
+        mc_inject_line = line;
+        mc_inject_word = word;
+        mc_inject_double = 1;
+        for (int i = 0; i < 3; i++)
+          void'(changing(line, random_below(RNG_GEN, 32), ALLOW_MISS));
+        wait_quiet();
+        expect_errlog(6, 15'(line << 5), 0, 15'h7FE0, $sformatf("double error in word %0d of fill data", word));
+        clear_errlog();
+        if (writes_of_line.exists(line))
+          fail($sformatf("line %h with an uncorrectable fill was written to memory", line));
+        void'(changing(line, random_below(RNG_GEN, 32), ALLOW_MISS));
+        wait_quiet();
+        if (reads_of_line[line] != 2)
+          fail($sformatf("line %h read %0d times, expected a second read after the failed fill", line, reads_of_line[line]));
+      end
+      mc_inject_line = -1;
+      mc_inject_word = -1;
+
+      // DR-11: eight fills back to back, each with a single-bit error, under hits every cycle
+      mc_read_latency = 40;
+      mc_inject_single = 8;
+      ids.delete();
+      for (int t = 0; t < 120; t++) begin
+        if (t < 8)
+          ids.push_back(changing(fresh_line(20 + t), random_below(RNG_GEN, 32), ALLOW_MISS | ALLOW_RETRY));
+        else
+          ids.push_back(changing(pool[random_below(RNG_GEN, pool.size())], random_below(RNG_GEN, 32), ALLOW_HIT | ALLOW_RETRY));
+      end
+      wait_quiet();
+      lost = 0;
+      foreach (ids[i])
+        if (result_status[ids[i]] == ST_RETRY)
+          lost++;
+      figure("dr11_lost_slots", real'(lost));
+      if (lost > 0)
+        fail($sformatf("%0d slots lost while eight corrected fills came back to back", lost));
+      if (mc_inject_single != 0)
+        fail("not every fill of the back-to-back group carried its error");
+      expect_errlog(5, 15'h0, 1, 15'h0, "eight corrected fills");
+      clear_errlog();
+      score_keep_results = 0;
+      end_with_flush();
+    endtask
+
+    // TEST: EACH RESET ALONE IN MID-TRAFFIC
+    task automatic test_reset();
+      logic [39:0] logged;           // address of the request whose error ERRLOG keeps
+      logic [19:0] value;
+      logic [31:0] result;
+      int ids [$];
+      int accepted;
+      watchdog_cycles = 100000;
+      mc_read_latency = 40;
+      mc_req_ready_percent = 90;
+      set_waydis(16'h8001);
+      mix_setup(0, 32, 2);
+      mix_pool_limit = 96;
+      install_lines(mix_pool);
+
+      // Core reset with misses open and a ring write queued during it
+      logged = address_of(mix_pool[0], 3);
+      void'(request(logged, OP_RD, 2, ALLOW_ERROR, CORRUPT_PARITY));
+      wait_answered();
+      expect_errlog(0, logged[14:0], 0, 15'h7FFF, "parity error before the core reset");
+      generator = GEN_MIX;
+      wait_cycles(400);
+      enable_state = EN_CHANGING;
+      enable_target = -1;
+      set_core_reset(1'b0);
+      cfg_waydis = 0;
+      cfg_sockets = 8;
+      cfg_clusters = 3;
+      wait_cycles(4);
+      ring_write(REG_CTRL, ctrl_value(1));
+      wait_cycles(20);
+      set_core_reset(1'b1);
+      force_error_cycle = core_now + 2;
+      enable_target = 1;
+      enable_switched = 0;
+      reset_tracking();
+      poll_register(REG_STATUS, 20'h0000F, 20'h00001, 400, "enable queued during the core reset", value);
+      enable_state = EN_ON;
+      expect_register(REG_CTRL, ctrl_value(1), "CTRL after the core reset");
+      expect_register(REG_WAYDIS, 20'h0, "WAYDIS after the core reset");
+      expect_register(REG_ERRLOG, 20'h0, "ERRLOG after the core reset");
+      wait_cycles(600);
+
+      // Ring reset alone: traffic goes on, the ring side gets the core's state again
+      generator = GEN_NONE;
+      wait_quiet();
+      logged = address_of(mix_pool[1], 5);
+      void'(request(logged, 7, 2, ALLOW_ERROR));
+      wait_answered();
+      expect_errlog(1, logged[14:0], 0, 15'h7FFF, "illegal opcode before the ring reset");
+      generator = GEN_MIX;
+      wait_cycles(100);
+      set_ring_reset(1'b0);
+      wait_ring_cycles(3);
+      void'(schedule_packet(ring_now + 1, make_packet(0, 0, REG_STATUS, 0, 0, 20'h0)));
+      void'(schedule_packet(ring_now + 2, make_packet(0, 1, REG_WAYDIS, 0, 0, 20'h00003)));
+      wait_ring_cycles(4);
+      set_ring_reset(1'b1);
+      void'(schedule_packet(ring_now, make_packet(0, 0, REG_CTRL, 0, 0, 20'h0)));
+      void'(schedule_packet(ring_now + 1, make_packet(3, 0, REG_CTRL, 0, 0, 20'h0)));
+      ids.delete();
+      ids.push_back(schedule_packet(ring_now + 2, make_packet(0, 0, REG_STATUS, 0, 0, 20'h0)));
+      wait_result(ids[0], result);
+      if (!result[24])
+        fail("ring read in the first cycle after the ring reset was not served");
+      if (!result[3] && !result[0])
+        fail($sformatf("STATUS %h in the first cycle after the ring reset: core state without ENABLED", result[19:0]));
+      poll_register(REG_STATUS, 20'h0000F, 20'h00001, 64, "NO_CORE_STATE after the ring reset", value);
+      expect_register(REG_CTRL, ctrl_value(1), "CTRL after the ring reset");
+      expect_register(REG_WAYDIS, 20'(cfg_waydis), "WAYDIS after the ring reset");
+      expect_errlog(1, logged[14:0], 0, 15'h7FFF, "ERRLOG kept by the core through the ring reset");
+      clear_errlog();
+      wait_cycles(300);
+
+      // Core reset with the ring write queue full: writes queued during it wait for its end
+      generator = GEN_NONE;
+      wait_quiet();
+      enable_state = EN_CHANGING;
+      enable_target = -1;
+      set_core_reset(1'b0);
+      wait_ring_cycles(3);
+      ids.delete();
+      for (int i = 0; i < 8; i++)
+        ids.push_back(queue_packet(make_packet(0, 1, REG_ERRLOG, 0, 0, 20'h0)));
+      accepted = 0;
+      for (int i = 0; i < 8; i++) begin
+        wait_result(ids[i], result);
+        if (result[24])
+          accepted++;
+      end
+      figure("ring_writes_taken_during_core_reset", real'(accepted));
+      if (accepted < 4 || accepted == 8)
+        fail($sformatf("%0d of 8 writes taken while the core was in reset; the queue holds four", accepted));
+      wait_ring_cycles(4);
+      set_core_reset(1'b1);
+      force_error_cycle = core_now + 2;
+      idle(2);
+      void'(request(address_of(mix_pool[2], 0), OP_RD, 1, ALLOW_ERROR));
+      wait_answered();
+      enable_state = EN_OFF;
+      poll_register(REG_STATUS, 20'h0000F, 20'h00000, 400, "tag init after the second core reset", value);
+      enable_directory();
+      generator = GEN_MIX;
+      wait_cycles(400);
+      end_with_flush();
+    endtask
+
+    // TEST: RANDOM TRAFFIC WITH BACKPRESSURE
+    task automatic test_stress();
+      watchdog_cycles = 150000;
+      mc_read_latency = 10;
+      mc_latency_spread = 60;
+      mc_req_ready_percent = 70;
+      mc_wdata_ready_percent = 60;
+      mc_rdata_gap_percent = 30;
+      mc_single_percent = 3;
+      ring_passing_percent = 20;
+      enable_directory();
+      mix_setup(0, 8, 20);
+      mix_pool_limit = 200;
+      mix_fresh_percent = 3;
+      mix_idle_percent = 10;
+      mix_error_percent = 2;
+      mix_hot_line = mix_pool[0];
+      mix_hot_percent = 5;
+      generator = GEN_MIX;
+      wait_cycles(6000);
+      generator = GEN_NONE;
+      wait_quiet();
+      set_waydis(16'h0F00 | 16'(random_below(RNG_GEN, 256)));
+      set_system_size(6, 2);
+      generator = GEN_MIX;
+      wait_cycles(6000);
+      end_with_flush();
+    endtask
+
+    // TEST: THE REFERENCE MODEL'S VECTORS
+    // The vector files come from the reference model's generator. Until their reader is
+    // written this run fails, whether the files are there or not.
+    task automatic test_vectors();
+      int file;
+      file = $fopen("tests/cases/model_vectors.hex", "r");
+      if (file == 0)
+        fail("tests/cases/model_vectors.hex is missing");
+      else begin
+        $fclose(file);
+        fail("the model vectors are not replayed: their reader is not written yet");
+      end
+    endtask
+
+    // TEST: COUNTEREXAMPLES OF THE PROTOCOL MODELS
+    task automatic test_cex();
+      fail("no counterexample sequence of the protocol models is replayed yet");
+    endtask
+
+    task automatic run(string name);
+      test_name = name;
+      start_run();
+      case (test_name)
+        "workload":     test_workload();
+        "word_forward": test_word_forward();
+        "victim":       test_victim();
+        "fill_race":    test_fill_race();
+        "fill_updates": test_fill_updates();
+        "set_conflict": test_set_conflict();
+        "disable":      test_disable();
+        "ring_reset": begin
+          test_ring();
+          test_reset();
+        end
+        "ecc_fill":     test_ecc_fill();
+        "stress":       test_stress();
+        "vectors":      test_vectors();
+        "cex":          test_cex();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
