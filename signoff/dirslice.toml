@@ -1,0 +1,60 @@
+include = "signoff/dirslice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/dirslice/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/dirslice/base/6_final.odb"
+gds = "build/flow/results/asap7/dirslice/base/6_final.gds"
+
+# The stack-reduction copy of the kit, with nothing above M7 (flow/platform.py).
+[platform]
+lef = [
+  "build/platform/asap7/lef/asap7_tech_1x_201209.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops before placement and stitched into chains after it, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a ds_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the scan enable selects SI on every flop, so the reset synchronisers shift test data and the reset pins are held by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.write_req", "u_ring.write_entry", "u_ring.state_ack", "u_ring.ring_hold", "u_ring.core_hold_seen"]
+reason = "ring node requests and their held data into core_clk, through u_ring.u_core.u_from_ring; the data is taken only after its request is seen in two cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.state_req", "u_ring.state_word", "u_ring.write_ack", "u_ring.core_hold", "u_ring.ring_hold_seen"]
+reason = "core state, acknowledge and hold into ring_clk, through u_ring.u_from_core; the state word is taken only after its request is seen in two cycles"
