@@ -35,11 +35,10 @@ module ds_ecc (
   end
 
   // SYNDROME
-  for (genvar check = 0; check < 7; check++) begin : g_syndrome
-    assign decode_syndrome[check] = ^{decode_word[120 + check], decode_word[119:0] & COVER[120 * check +: 120]};
-  end
-
-  assign decode_syndrome[7] = ^decode_word;
+  ds_ecc_check u_check (
+    .word     (decode_word),
+    .syndrome (decode_syndrome)
+  );
 
   // CORRECTION
   ds_ecc_correct u_correct (

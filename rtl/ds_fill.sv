@@ -51,86 +51,127 @@ module ds_fill
   output logic                  empty
 );
 
+  // Data bit index of each Hamming position, and the entry and bit that
+  // index falls in. Check bit positions map to no entry.
+  function automatic logic [1023:0] flip_table();
+    int index;
+    index = 0;
+    flip_table = '0;
+    for (int position = 3; position < 128; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        flip_table[8 * position +: 8] = {1'b1, 3'(index / 15), 4'(index % 15)};
+        index++;
+      end
+    end
+  endfunction
+
+  localparam logic [1023:0] FLIP = flip_table();
+
   // BUFFERS
   // Buffers are taken at read return and pass the check and the install in
-  // the same order, so three pointers describe them.
+  // the same order. The pointers are one-hot, so every buffer select is an
+  // AND-OR of flops.
   logic [3:0]                  buffer_busy;
   logic [3:0]                  buffer_checked;
   logic [3:0]                  buffer_double;
   logic [3:0][3:0]             buffer_stale;     // check byte no longer matches the word
+  logic [3:0][3:0]             buffer_fix;       // check byte holds the syndrome of a data bit error
   logic [3:0][ENTRY_BITS-1:0]  buffer_index;
   logic [3:0][34:0]            buffer_line;
   logic [3:0][3:0]             buffer_way;
   logic [3:0][3:0][127:0]      buffer_word;
-  logic [1:0]                  load_pointer;
-  logic [1:0]                  check_pointer;
-  logic [1:0]                  install_pointer;
+  logic [3:0]                  load_pointer;
+  logic [3:0]                  check_pointer;
+  logic [3:0]                  install_pointer;
   logic                        update_write;
 
-  assign load_ready = ~buffer_busy[load_pointer];
+  assign load_ready = ~|(buffer_busy & load_pointer);
   assign empty = ~|buffer_busy;
 
-  // CHECK, ONE WORD A CYCLE
-  logic [1:0]   check_word;
-  logic         check_active;
-  logic         check_step;
-  logic         check_fix;
-  logic [119:0] check_raw;
-  logic [119:0] check_data;
-  logic         check_single;
-  logic         check_double;
-  logic [7:0]   check_fix_entry;
-  logic [14:0]  check_fix_data;
-  logic [119:0] encode_data;
-  logic [7:0]   encode_check;
+  // CHECK, ALL FOUR WORDS IN ONE CYCLE
+  // Each 128-bit slice has its own syndrome. A single error in a data bit
+  // leaves its syndrome in the word's check byte, and the install corrects
+  // the entry before the updates. Errors are logged one word a cycle, and
+  // the next buffer waits for that.
+  logic              check_active;
+  logic [3:0][127:0] check_word;
+  logic [3:0][7:0]   check_syndrome;
+  logic [3:0]        check_single;
+  logic [3:0]        check_double;
+  logic [3:0]        check_data_bit;
+  logic [3:0]        log_pending;
+  logic [3:0]        log_double;
+  logic [3:0]        log_pick;
+  logic [119:0]      encode_data;
+  logic [7:0]        encode_check;
 
-  assign check_active = buffer_busy[check_pointer] & ~buffer_checked[check_pointer];
+  assign check_active = |(buffer_busy & ~buffer_checked & check_pointer) & ~|log_pending;
 
-  // A corrected entry is written back over the entry bus that the update
-  // stage also uses, so a correction waits for a cycle without an update.
-  assign check_raw = buffer_word[check_pointer][check_word][119:0];
-  assign check_fix = check_active & check_single & ~update_write;
-  assign check_step = check_active & ~(check_single & update_write);
+  for (genvar w = 0; w < 4; w++) begin : gen_check
+    always_comb begin
+      check_word[w] = 128'd0;
+      for (int f = 0; f < 4; f++) begin
+        check_word[w] = check_word[w] | ({128{check_pointer[f]}} & buffer_word[f][w]);
+      end
+    end
+
+    if (w == 0) begin : gen_shared
+      ds_ecc u_fill_ecc (
+        .decode_word     (check_word[w]),
+        .decode_syndrome (check_syndrome[w]),
+        .decode_data     (),
+        .decode_single   (),
+        .decode_double   (),
+        .encode_data     (encode_data),
+        .encode_check    (encode_check)
+      );
+    end else begin : gen_own
+      ds_ecc_check u_fill_check (
+        .word     (check_word[w]),
+        .syndrome (check_syndrome[w])
+      );
+    end
+
+    assign check_single[w] = check_syndrome[w][7];
+    assign check_double[w] = ~check_syndrome[w][7] & (check_syndrome[w][6:0] != 7'd0);
+    assign check_data_bit[w] = FLIP[8 * check_syndrome[w][6:0] + 7];
+  end
 
   always_comb begin
-    check_fix_data = 15'd0;
-    for (int k = 0; k < 8; k++) begin
-      check_fix_entry[k] = check_data[15 * k +: 15] != check_raw[15 * k +: 15];
-      if (check_fix_entry[k]) begin
-        check_fix_data = check_data[15 * k +: 15];
+    log_pick = 4'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (log_pending[w]) begin
+        log_pick = 4'd1 << w;
       end
     end
   end
-
-  ds_ecc u_fill_ecc (
-    .decode_word     (buffer_word[check_pointer][check_word]),
-    .decode_syndrome (),
-    .decode_data     (check_data),
-    .decode_single   (check_single),
-    .decode_double   (check_double),
-    .encode_data     (encode_data),
-    .encode_check    (encode_check)
-  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      check_word <= 2'd0;
-      check_pointer <= 2'd0;
+      check_pointer <= 4'd1;
+      log_pending <= 4'd0;
       err_valid <= 1'b0;
     end else begin
-      if (check_step) begin
-        check_word <= check_word + 2'd1;
+      if (check_active) begin
+        check_pointer <= {check_pointer[2:0], check_pointer[3]};
+        log_pending <= check_single | check_double;
+        log_double <= check_double;
+      end else begin
+        log_pending <= log_pending & ~log_pick;
       end
-      if (check_step && check_word == 2'd3) begin
-        check_pointer <= check_pointer + 2'd1;
-      end
-      err_valid <= check_step & (check_single | check_double);
+      err_valid <= |log_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    err_cause <= check_double ? CAUSE_FILL_UNCORRECTED : CAUSE_FILL_CORRECTED;
-    err_info <= {buffer_line[check_pointer][9:0], 5'd0};
+    err_cause <= |(log_pick & log_double) ? CAUSE_FILL_UNCORRECTED : CAUSE_FILL_CORRECTED;
+    if (check_active) begin
+      for (int f = 0; f < 4; f++) begin
+        if (check_pointer[f]) begin
+          err_info <= {buffer_line[f][9:0], 5'd0};
+        end
+      end
+    end
   end
 
   // INSTALL
@@ -139,32 +180,101 @@ module ds_fill
   logic [3:0][127:0] install_word;
   logic [3:0]        buffer_way_now;
   logic [34:0]       buffer_line_now;
+  logic [3:0]        install_stale;
+  logic [3:0]        install_fix;
   logic [2:0]        issued;
   logic [2:0]        applied;
   logic [3:0]        written;
   logic              dirty;
+  logic              settled;
+  logic              unretired;
 
-  assign install_active = buffer_busy[install_pointer] & buffer_checked[install_pointer];
-  assign error_mode = buffer_double[install_pointer];
-  assign install_word = buffer_word[install_pointer];
-  assign buffer_way_now = buffer_way[install_pointer];
-  assign buffer_line_now = buffer_line[install_pointer];
-  assign entry_index = buffer_index[install_pointer];
+  always_comb begin
+    install_active = 1'b0;
+    error_mode = 1'b0;
+    install_word = '0;
+    buffer_way_now = 4'd0;
+    buffer_line_now = 35'd0;
+    install_stale = 4'd0;
+    install_fix = 4'd0;
+    for (int f = 0; f < 4; f++) begin
+      if (install_pointer[f]) begin
+        install_active = buffer_busy[f] & buffer_checked[f];
+        error_mode = buffer_double[f];
+        buffer_way_now = buffer_way[f];
+        buffer_line_now = buffer_line[f];
+        install_stale = buffer_stale[f];
+        install_fix = buffer_fix[f];
+      end
+      install_word = install_word | ({512{install_pointer[f]}} & buffer_word[f]);
+    end
+  end
+
+  // The entry index of the installing buffer is kept in a register, so the
+  // miss-buffer reads that follow it start from a flop.
+  logic [3:0] install_next;
+
+  assign install_next = release_valid ? {install_pointer[2:0], install_pointer[3]} : install_pointer;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++) begin
+      if (install_next[f]) begin
+        entry_index <= (load_valid && load_pointer[f]) ? load_index : buffer_index[f];
+      end
+    end
+  end
 
   // APPLY, FETCH STAGE
+  // Corrections of data bits go first, through the same stages as the
+  // updates, so an update of a corrected entry takes the corrected value.
+  logic        fix_go;
+  logic [3:0]  fix_word;
+  logic [7:0]  fix_flip;
   logic        apply_go;
+  logic        apply_step;
   logic [2:0]  apply_opcode;
   logic [3:0]  apply_requester;
   logic [4:0]  apply_target;
   logic [6:0]  apply_xtag;
   logic [14:0] apply_fetched;
 
-  assign apply_go = install_active & (issued < entry_ripe);
+  always_comb begin
+    fix_word = 4'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (install_fix[w]) begin
+        fix_word = 4'd1 << w;
+      end
+    end
+    fix_flip = 8'd0;
+    for (int w = 0; w < 4; w++) begin
+      if (fix_word[w]) begin
+        fix_flip = FLIP[8 * install_word[w][126:120] +: 8];
+      end
+    end
+  end
+
+  assign fix_go = install_active & ~error_mode & (|install_fix);
+  assign apply_go = install_active & ~fix_go & (issued < entry_ripe);
+  assign apply_step = fix_go | apply_go;
   assign apply_slot = issued[1:0];
   assign apply_opcode = apply_update[2:0];
   assign apply_requester = apply_update[6:3];
-  assign apply_target = apply_update[11:7];
   assign apply_xtag = apply_update[18:12];
+
+  always_comb begin
+    if (fix_go) begin
+      apply_target[2:0] = fix_flip[6:4];
+      apply_target[4:3] = 2'd0;
+      for (int w = 0; w < 4; w++) begin
+        if (fix_word[w]) begin
+          apply_target[4:3] = 2'(w);
+        end
+      end
+    end else begin
+      apply_target = apply_update[11:7];
+    end
+  end
+
   assign apply_fetched = install_word[apply_target[4:3]][15 * apply_target[2:0] +: 15];
 
   // APPLY, UPDATE STAGE
@@ -172,6 +282,8 @@ module ds_fill
   // and the compare that selects it is made a cycle ahead, so the buffer
   // write stays out of the loop.
   logic         update_valid;
+  logic         update_fix;
+  logic [14:0]  update_flip;
   logic [2:0]   update_opcode;
   logic [3:0]   update_requester;
   logic [4:0]   update_target;
@@ -180,14 +292,17 @@ module ds_fill
   logic         update_same;
   logic [14:0]  previous_result;
   logic [14:0]  update_entry_in;
+  logic [14:0]  update_entry_out;
   logic [14:0]  update_result;
   logic [119:0] update_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       update_valid <= 1'b0;
+      update_fix <= 1'b0;
     end else begin
-      update_valid <= apply_go;
+      update_valid <= apply_step;
+      update_fix <= fix_go;
     end
   end
 
@@ -197,6 +312,7 @@ module ds_fill
     update_target <= apply_target;
     update_xtag <= apply_xtag;
     update_fetched <= apply_fetched;
+    update_flip <= 15'd1 << fix_flip[3:0];
     update_same <= update_valid & (update_target == apply_target);
     if (update_valid) begin
       previous_result <= update_result;
@@ -209,9 +325,10 @@ module ds_fill
     .entry_in  (update_entry_in),
     .opcode    (update_opcode),
     .requester (update_requester),
-    .entry_out (update_result)
+    .entry_out (update_entry_out)
   );
 
+  assign update_result = update_fix ? (update_entry_in ^ update_flip) : update_entry_out;
   assign update_write = update_valid & ~error_mode;
 
   // The updated word gets its check byte in the same cycle.
@@ -224,7 +341,7 @@ module ds_fill
     if (rst) begin
       notice_valid <= 1'b0;
     end else begin
-      notice_valid <= update_valid;
+      notice_valid <= update_valid & ~update_fix;
     end
   end
 
@@ -239,18 +356,18 @@ module ds_fill
   // ENCODE AND WRITE
   // A word corrected by the check gets a new check byte here. Data goes to
   // the array once every known update is applied and the victim has left
-  // the rows.
-  logic       settled;
+  // the rows. Both conditions are registered. A merge that arrives after
+  // them clears the written state of its word again, and the tag write
+  // checks the live count.
   logic       encode_go;
   logic [1:0] encode_index;
 
-  assign settled = install_active & (applied == entry_count);
-  assign encode_go = settled & ~error_mode & (|buffer_stale[install_pointer]);
+  assign encode_go = settled & ~error_mode & ~update_valid & (|install_stale);
 
   always_comb begin
     encode_index = 2'd0;
     for (int w = 3; w >= 0; w--) begin
-      if (buffer_stale[install_pointer][w]) begin
+      if (install_stale[w]) begin
         encode_index = 2'(w);
       end
     end
@@ -259,7 +376,7 @@ module ds_fill
   assign encode_data = update_write ? update_word : install_word[encode_index][119:0];
 
   for (genvar b = 0; b < 4; b++) begin : gen_write
-    assign write_valid[b] = settled & ~error_mode & ~entry_unretired & ~buffer_stale[install_pointer][b] & ~written[b];
+    assign write_valid[b] = settled & ~error_mode & ~unretired & ~install_stale[b] & ~written[b];
     assign write_word[b] = install_word[b];
   end
 
@@ -272,15 +389,31 @@ module ds_fill
   // request at T2 in that cycle, which read the old tag, holds the write
   // off if it would merge.
   logic error_release;
+  logic settled_next;
 
-  assign tag_write_valid = settled & ~error_mode & ~entry_unretired & (&(written | write_grant)) & ~entry_t2_match;
+  assign tag_write_valid = settled & ~error_mode & ~unretired & ~update_valid & (&(written | write_grant)) & ~entry_t2_match;
   assign tag_write_set = buffer_line_now[5:0];
   assign tag_write_way = buffer_way_now;
   assign tag_write_dirty = dirty;
   assign tag_write_tag = buffer_line_now[34:6];
 
-  assign error_release = settled & error_mode & ~entry_unretired & ~entry_t2_match;
+  assign error_release = settled & error_mode & ~unretired & ~update_valid & ~entry_t2_match;
   assign release_valid = (tag_write_valid & tag_write_accept) | error_release;
+
+  // Settled at the next edge: every counted update applied, no correction
+  // left, and no merge into the entry at this edge.
+  assign settled_next = install_active & ~release_valid & ~fix_go & ~apply_go
+                      & ((applied + 3'(update_valid & ~update_fix)) == entry_count) & ~entry_t2_match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settled <= 1'b0;
+      unretired <= 1'b1;
+    end else begin
+      settled <= settled_next;
+      unretired <= release_valid | entry_unretired;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || release_valid) begin
@@ -290,7 +423,7 @@ module ds_fill
       dirty <= 1'b0;
     end else begin
       issued <= issued + 3'(apply_go);
-      applied <= applied + 3'(update_valid);
+      applied <= applied + 3'(update_valid & ~update_fix);
       for (int b = 0; b < 4; b++) begin
         if (update_write && update_target[4:3] == 2'(b)) begin
           written[b] <= 1'b0;
@@ -298,7 +431,7 @@ module ds_fill
           written[b] <= 1'b1;
         end
       end
-      if (update_write && update_result != update_entry_in) begin
+      if (update_write && !update_fix && update_result != update_entry_in) begin
         dirty <= 1'b1;
       end
     end
@@ -311,78 +444,83 @@ module ds_fill
       buffer_checked <= 4'd0;
       buffer_double <= 4'd0;
       buffer_stale <= '0;
-      load_pointer <= 2'd0;
-      install_pointer <= 2'd0;
+      buffer_fix <= '0;
+      load_pointer <= 4'd1;
+      install_pointer <= 4'd1;
     end else begin
+      for (int f = 0; f < 4; f++) begin
+        if (load_valid && load_pointer[f]) begin
+          buffer_busy[f] <= 1'b1;
+          buffer_checked[f] <= 1'b0;
+          buffer_double[f] <= 1'b0;
+          buffer_stale[f] <= 4'd0;
+          buffer_fix[f] <= 4'd0;
+        end
+        if (check_active && check_pointer[f]) begin
+          buffer_checked[f] <= 1'b1;
+          buffer_double[f] <= |check_double;
+          buffer_stale[f] <= check_single;
+          buffer_fix[f] <= check_single & check_data_bit;
+        end
+        if (install_pointer[f]) begin
+          if (fix_go) begin
+            buffer_fix[f] <= install_fix & ~fix_word;
+          end
+          if (encode_go) begin
+            buffer_stale[f][encode_index] <= 1'b0;
+          end
+          if (release_valid) begin
+            buffer_busy[f] <= 1'b0;
+          end
+        end
+      end
       if (load_valid) begin
-        buffer_busy[load_pointer] <= 1'b1;
-        buffer_checked[load_pointer] <= 1'b0;
-        buffer_double[load_pointer] <= 1'b0;
-        buffer_stale[load_pointer] <= 4'd0;
-        load_pointer <= load_pointer + 2'd1;
+        load_pointer <= {load_pointer[2:0], load_pointer[3]};
       end
-      if (check_step) begin
-        buffer_double[check_pointer] <= buffer_double[check_pointer] | check_double;
-        if (check_single) begin
-          buffer_stale[check_pointer][check_word] <= 1'b1;
-        end
-        if (check_word == 2'd3) begin
-          buffer_checked[check_pointer] <= 1'b1;
-        end
-      end
-      if (encode_go) begin
-        buffer_stale[install_pointer][encode_index] <= 1'b0;
-      end
-      if (release_valid) begin
-        buffer_busy[install_pointer] <= 1'b0;
-        install_pointer <= install_pointer + 2'd1;
-      end
+      install_pointer <= install_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_valid) begin
-      buffer_index[load_pointer] <= load_index;
-      buffer_line[load_pointer] <= load_line;
-      buffer_way[load_pointer] <= load_way;
+    for (int f = 0; f < 4; f++) begin
+      if (load_valid && load_pointer[f]) begin
+        buffer_index[f] <= load_index;
+        buffer_line[f] <= load_line;
+        buffer_way[f] <= load_way;
+      end
     end
   end
 
   // BUFFER WORDS
-  // Each entry and each check byte has its own clock gate, so an update or
-  // a correction writes one entry from a common bus and needs no hold mux.
-  logic [14:0] entry_data;
-
-  assign entry_data = update_write ? update_result : check_fix_data;
-
+  // Each entry and each check byte has its own clock gate, so an update
+  // writes one entry from a common bus and needs no hold mux.
   for (genvar f = 0; f < 4; f++) begin : gen_buffer
     for (genvar w = 0; w < 4; w++) begin : gen_word
       logic       load_here;
       logic       update_here;
       logic       encode_here;
+      logic       syndrome_here;
       logic [7:0] check_value;
       logic       check_clk;
 
-      assign load_here = load_valid & (load_pointer == 2'(f));
-      assign update_here = update_write & (install_pointer == 2'(f)) & (update_target[4:3] == 2'(w));
-      assign encode_here = encode_go & (install_pointer == 2'(f)) & (encode_index == 2'(w));
+      assign load_here = load_valid & load_pointer[f];
+      assign update_here = update_write & install_pointer[f] & (update_target[4:3] == 2'(w));
+      assign encode_here = encode_go & install_pointer[f] & (encode_index == 2'(w));
+      assign syndrome_here = check_active & check_pointer[f] & check_single[w];
 
       for (genvar k = 0; k < 8; k++) begin : gen_entry
-        logic        fix_here;
         logic [14:0] entry_value;
         logic        entry_clk;
 
-        assign fix_here = check_fix & check_fix_entry[k] & (check_pointer == 2'(f)) & (check_word == 2'(w));
-
         ds_clock_gate u_gate (
           .clk         (clk),
-          .enable      (load_here | fix_here | (update_here & (update_target[2:0] == 3'(k)))),
+          .enable      (load_here | (update_here & (update_target[2:0] == 3'(k)))),
           .test_enable (test_enable),
           .gated_clk   (entry_clk)
         );
 
         always_ff @(posedge entry_clk) begin
-          entry_value <= load_here ? load_data[128 * w + 15 * k +: 15] : entry_data;
+          entry_value <= load_here ? load_data[128 * w + 15 * k +: 15] : update_result;
         end
 
         assign buffer_word[f][w][15 * k +: 15] = entry_value;
@@ -390,13 +528,19 @@ module ds_fill
 
       ds_clock_gate u_check_gate (
         .clk         (clk),
-        .enable      (load_here | update_here | encode_here),
+        .enable      (load_here | update_here | encode_here | syndrome_here),
         .test_enable (test_enable),
         .gated_clk   (check_clk)
       );
 
       always_ff @(posedge check_clk) begin
-        check_value <= load_here ? load_data[128 * w + 120 +: 8] : encode_check;
+        if (load_here) begin
+          check_value <= load_data[128 * w + 120 +: 8];
+        end else if (syndrome_here) begin
+          check_value <= check_syndrome[w];
+        end else begin
+          check_value <= encode_check;
+        end
       end
 
       assign buffer_word[f][w][127:120] = check_value;

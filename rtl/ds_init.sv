@@ -139,8 +139,23 @@ module ds_init (
 
   assign tag_read = state == READ;
   assign tag_read_set = set;
-  assign clear_valid = (state == INIT) | ((state == PICK) & ~|dirty);
-  assign clear_set = set;
+
+  // A set with no dirty way left is cleared a cycle after PICK, from flops,
+  // so the tag compare does not reach the tag macros' write inputs.
+  logic       flush_clear;
+  logic [5:0] flush_clear_set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_clear <= 1'b0;
+    end else begin
+      flush_clear <= (state == PICK) & ~|dirty;
+    end
+    flush_clear_set <= set;
+  end
+
+  assign clear_valid = (state == INIT) | flush_clear;
+  assign clear_set = flush_clear ? flush_clear_set : set;
 
   assign flush_valid = state == RETIRE;
   assign flush_set = set;

@@ -21,7 +21,7 @@ module ds_mb #(
   // ALLOCATE AND MERGE, T2, AND RIPE, T6
   input  logic                  alloc_valid,
   input  logic [3:0]            alloc_way,
-  input  logic                  alloc_victim_dirty,
+  input  logic                  alloc_victim_dirty,  // a cycle after alloc_valid
   input  logic [28:0]           alloc_victim_tag,
   input  logic                  merge_valid,
   input  logic [18:0]           update,            // {xtag, index, requester, opcode}
@@ -115,6 +115,16 @@ module ds_mb #(
     end
   end
 
+  // The victim fields of the entry allocated at the last edge are written
+  // at the next one, so they are not used in between.
+  logic [ENTRIES-1:0] victim_pending;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      victim_pending[i] = last_alloc & (last_alloc_index == ENTRY_BITS'(i));
+    end
+  end
+
   // T2 MATCH
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] same_set;
@@ -167,7 +177,7 @@ module ds_mb #(
   logic                  retire_advance;
 
   assign retire_entry = retire_pointer;
-  assign retire_advance = (retire_count != '0) & (~victim_dirty[retire_entry] | retire_done);
+  assign retire_advance = (retire_count != '0) & ~victim_pending[retire_entry] & (~victim_dirty[retire_entry] | retire_done);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -205,6 +215,7 @@ module ds_mb #(
   // slot has its own.
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     logic        alloc_clk;
+    logic        victim_clk;
     logic [34:0] line_value;
     logic [3:0]  way_value;
     logic [28:0] victim_tag_value;
@@ -221,9 +232,19 @@ module ds_mb #(
     always_ff @(posedge alloc_clk) begin
       line_value <= t2_line;
       way_value <= alloc_way;
+      first_update <= update;
+    end
+
+    ds_clock_gate u_victim_gate (
+      .clk         (clk),
+      .enable      (victim_pending[i]),
+      .test_enable (test_enable),
+      .gated_clk   (victim_clk)
+    );
+
+    always_ff @(posedge victim_clk) begin
       victim_tag_value <= alloc_victim_tag;
       victim_dirty_value <= alloc_victim_dirty;
-      first_update <= update;
     end
 
     assign line[i] = line_value;
@@ -286,7 +307,7 @@ module ds_mb #(
   always_comb begin
     issue_blocked = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      issue_blocked = issue_blocked | (unretired[i] & victim_dirty[i] & ({victim_tag[i], line[i][5:0]} == issue_line));
+      issue_blocked = issue_blocked | (unretired[i] & ~victim_pending[i] & victim_dirty[i] & ({victim_tag[i], line[i][5:0]} == issue_line));
     end
   end
 
@@ -297,7 +318,7 @@ module ds_mb #(
   // VICTIM RETIREMENT
   // Every entry passes the retire pointer before it is released, clean
   // victims in one cycle, which keeps the release order.
-  assign retire_valid = (retire_count != '0) & victim_dirty[retire_entry];
+  assign retire_valid = (retire_count != '0) & ~victim_pending[retire_entry] & victim_dirty[retire_entry];
   assign retire_set = line[retire_entry][5:0];
   assign retire_way = way[retire_entry];
   assign retire_tag = victim_tag[retire_entry];

@@ -56,8 +56,8 @@ module ds_req_pipe
   output logic                  mb_alloc,
   output logic                  mb_merge,
   output logic [3:0]            mb_alloc_way,
-  output logic                  mb_alloc_victim_dirty,
-  output logic [28:0]           mb_alloc_victim_tag,
+  output logic                  mb_alloc_victim_dirty, // a cycle after mb_alloc
+  output logic [28:0]           mb_alloc_victim_tag,   // a cycle after mb_alloc
   output logic [18:0]           mb_update,
   output logic                  mb_ripe_valid,
   output logic [ENTRY_BITS-1:0] mb_ripe_index,
@@ -265,8 +265,6 @@ module ds_req_pipe
   assign mb_alloc = t2_alloc;
   assign mb_merge = t2_merge;
   assign mb_alloc_way = repl_way;
-  assign mb_alloc_victim_dirty = tag_valid[repl_way] & tag_dirty[repl_way];
-  assign mb_alloc_victim_tag = tag_value[repl_way];
   assign mb_update = {t2_xtag, t2_index, t2_requester, t2_opcode};
 
   // T3 REGISTER
@@ -322,6 +320,24 @@ module ds_req_pipe
   assign data_read_valid = t3_bank_read;
   assign data_read_group = t3_bank_group;
   assign data_read_row = t3_bank_row;
+
+  // VICTIM TAG, T3
+  // The set's tags are kept for a cycle, and the miss buffer takes the
+  // victim's tag and dirty state from this copy one cycle after allocation.
+  logic [15:0][28:0] t3_way_tag;
+  logic [15:0]       t3_way_dirty;
+  logic [3:0]        t3_victim_way;
+
+  always_ff @(posedge clk) begin
+    if (t2_active) begin
+      t3_way_tag <= tag_value;
+      t3_way_dirty <= tag_valid & tag_dirty;
+    end
+    t3_victim_way <= repl_way;
+  end
+
+  assign mb_alloc_victim_dirty = t3_way_dirty[t3_victim_way];
+  assign mb_alloc_victim_tag = t3_way_tag[t3_victim_way];
 
   // Replacement state follows hits and allocations one cycle late.
   logic       t3_touch;

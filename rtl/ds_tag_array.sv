@@ -40,8 +40,23 @@ module ds_tag_array (
   assign macro_read = read_valid | flush_read;
   assign macro_set = flush_read ? flush_set : read_set;
 
+  // PIPELINE WRITE REGISTER
+  // The write decided at T2 reaches its macro a cycle later from flops, so
+  // the compare and victim choice stay off the macro inputs.
+  logic        held_write;
+  logic [5:0]  held_set;
+  logic [3:0]  held_way;
+  logic [31:0] held_word;
+
+  always_ff @(posedge clk) begin
+    held_write <= pipe_write;
+    held_set <= pipe_set;
+    held_way <= pipe_way;
+    held_word <= pipe_word;
+  end
+
   // The pipeline's write owns its macro, so a fill tag write waits.
-  assign fill_accept = fill_write & ~clear_write & ~(pipe_write & (pipe_way[3:1] == fill_way[3:1]));
+  assign fill_accept = fill_write & ~clear_write & ~(held_write & (held_way[3:1] == fill_way[3:1]));
 
   // MACROS
   logic [7:0][63:0] read_data;
@@ -54,7 +69,7 @@ module ds_tag_array (
     logic [63:0] write_data;
     logic [63:0] write_mask;
 
-    assign pipe_here = pipe_write & (pipe_way[3:1] == 3'(m));
+    assign pipe_here = held_write & (held_way[3:1] == 3'(m));
     assign fill_here = fill_accept & (fill_way[3:1] == 3'(m));
     assign write_enable = clear_write | pipe_here | fill_here;
 
@@ -64,9 +79,9 @@ module ds_tag_array (
         write_data = 64'd0;
         write_mask = {64{1'b1}};
       end else if (pipe_here) begin
-        write_set = pipe_set;
-        write_data = {pipe_word, pipe_word};
-        write_mask = pipe_way[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+        write_set = held_set;
+        write_data = {held_word, held_word};
+        write_mask = held_way[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
       end else begin
         write_set = fill_set;
         write_data = {fill_word, fill_word};
@@ -88,32 +103,41 @@ module ds_tag_array (
   end
 
   // WRITE BYPASS
-  // A write to the set being read returns the old row, so the write is
-  // kept for one cycle and replaces that way at T2.
+  // A write to the set being read returns the old row. The held write is
+  // seen at T2 by the request one behind it, and writes made at the read
+  // edge are kept for one cycle, so T2 compares against the newest of the
+  // three. All selects come from flops.
+  logic        next_same_set;
+  logic [15:0] bypass_held;
   logic        bypass_pipe;
-  logic [3:0]  bypass_pipe_way;
+  logic [15:0] bypass_pipe_way;
   logic [31:0] bypass_pipe_word;
   logic        bypass_fill;
-  logic [3:0]  bypass_fill_way;
+  logic [15:0] bypass_fill_way;
   logic [31:0] bypass_fill_word;
 
   always_ff @(posedge clk) begin
-    bypass_pipe <= pipe_write & (pipe_set == macro_set);
-    bypass_pipe_way <= pipe_way;
-    bypass_pipe_word <= pipe_word;
+    next_same_set <= pipe_set == macro_set;
+    bypass_pipe <= held_write & (held_set == macro_set);
+    bypass_pipe_way <= 16'd1 << held_way;
+    bypass_pipe_word <= held_word;
     bypass_fill <= fill_accept & (fill_set == macro_set);
-    bypass_fill_way <= fill_way;
+    bypass_fill_way <= 16'd1 << fill_way;
     bypass_fill_word <= fill_word;
   end
+
+  assign bypass_held = {16{held_write & next_same_set}} & (16'd1 << held_way);
 
   // COMPARE
   for (genvar w = 0; w < 16; w++) begin : gen_way
     logic [31:0] word;
 
     always_comb begin
-      if (bypass_pipe && bypass_pipe_way == 4'(w)) begin
+      if (bypass_held[w]) begin
+        word = held_word;
+      end else if (bypass_pipe && bypass_pipe_way[w]) begin
         word = bypass_pipe_word;
-      end else if (bypass_fill && bypass_fill_way == 4'(w)) begin
+      end else if (bypass_fill && bypass_fill_way[w]) begin
         word = bypass_fill_word;
       end else begin
         word = read_data[w / 2][32 * (w % 2) +: 32];
