@@ -5,6 +5,7 @@
     "rtl/ds_sync.sv",
     "rtl/ds_clock_gate.sv",
     "rtl/ds_ecc_correct.sv",
+    "rtl/ds_ecc_check.sv",
     "rtl/ds_ecc.sv",
     "rtl/ds_updater.sv",
     "rtl/ds_repl.sv",
