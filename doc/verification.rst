@@ -27,7 +27,8 @@ Structure
      - request plan and generators, the record of lines held by the cache,
        the memory comparison and the figures
    * - ``tb/ds_runs_pkg.sv``
-     - the runs, register access over the ring, enable and disable
+     - the runs, register access over the ring, enable and disable, and the
+       readers of the model vectors and the counterexamples
    * - ``tb/ds_scoreboard.sv``
      - responses and fill notices against the directory image
    * - ``tb/ds_mc_model.sv``
@@ -88,7 +89,10 @@ flops are reset. The image is then read again from the memory model.
 After each disable sequence (ENABLE 0, then STATUS read until FLUSH_BUSY is 0)
 we wait for the last write data, check that every MISS has its notice and that
 no line was written twice from the core's apply on, and compare every entry and
-check byte in the memory model with the directory image.
+check byte in the memory model with the directory image. A line that was loaded
+into memory with an ECC error enters the directory image with its entries
+corrected. Its check bytes are excused only as long as the slice has not
+written it, and its entries are compared after correction.
 
 Memory controller model
 -----------------------
@@ -105,7 +109,16 @@ stays stable until taken, that the address has the fixed bits of a directory
 line, and that no data beat comes before its write request. It counts reads
 and writes per line and fails a read of a line whose earlier read is still
 out. While ``core_rst_n`` is low it drops its open reads and any write still
-missing its other half, as the specification states.
+missing its other half, as the specification states. Every return that holds an
+uncorrectable word, injected or loaded, tells the scoreboard to expect ERROR
+notices for that line.
+
+With a queue depth set, the model keeps reads and writes in one in-order queue
+of that depth. ``mc_req_ready`` is low while the queue is full, a read leaves
+it when its data has transferred and a write when its data is in memory, and
+only the read at the head may return. A read whose return the slice stalls
+therefore holds back every later request, writes included. The specification
+does not forbid such a controller.
 
 Ring master and mesh checker
 ---------------------------
@@ -204,17 +217,97 @@ Runs
        errors in 3% of them. WAYDIS and the system size change halfway.
      - all, at random
    * - ``test=vectors``
-     - The reference model's vectors (``tests/cases/model_vectors.hex``).
-       Not written yet, so the run fails.
-     -
+     - The reference model's 758 requests, one a cycle in file order, on the
+       system size of the file's header and the memory image of
+       ``model_memory.hex``, with 80-cycle reads. Each outcome is compared with
+       the vector's entry and class, ERRLOG with the first request error, and
+       the memory after a flush with the model's final image.
+     - reference model
    * - ``test=cex``
-     - The protocol models' counterexamples (``tests/cases/cex_*.txt``). Not
-       written yet, so the run fails.
-     -
+     - The three counterexamples of the protocol models, each after a core
+       reset and with the setup of its own file. Requests answered RETRY are
+       sent again after the file's last one. A deadlock fails the run, and
+       each file ends with a flush and the memory comparison.
+     - protocol models
 
 Every run also checks the mesh links, the ring forwarding and the reset rules
 above, and has a watchdog on its length in core cycles and a limit of 40
 errors.
+
+Model vectors
+~~~~~~~~~~~~~
+
+The vectors come from ``python3 model/vectors.py`` and are read as they are.
+The bench sends each request word unchanged except for its transaction tag,
+which comes from the bench's free list, and keeps the word's parity error where
+it has one. The expected outcome follows from the vector's class.
+
+* A normal vector must be answered HIT with the model's entry, or MISS with a
+  FILLED notice that carries it.
+* An ERROR vector whose request has a parity, opcode or requester error must be
+  answered ERROR.
+* Any other ERROR vector addresses the line that holds an uncorrectable word,
+  and must be answered MISS with an ERROR notice and entry 0.
+
+The bench also checks that its own reading of each request agrees with the
+class. The flushed memory must equal the model's final image after SEC-DED
+correction, and the line with the uncorrectable word must be unchanged bit for
+bit. No line outside the image may be written.
+
+The vectors hold only without RETRY, and the model has no cache state. The
+generator's warm-up section sends about 80 requests to 13 lines that are not
+yet held, and under one request a cycle a line collects a fifth pending update
+before its fill has finished. The slice then answers RETRY, as the
+specification requires for a full pending-update list, and it did so at every
+read latency we tried from 4 to 80 cycles. Before the first vector we therefore install
+the clean lines of the starting image, one request each, with an EVICT that
+leaves its entry unchanged, so the model's expectations still hold. The set
+that holds more lines than ways is left cold, so that it still evicts. Of the
+758 vectors 36 then miss, 8 are answered ERROR, and none is refused.
+
+Counterexample files
+~~~~~~~~~~~~~~~~~~~~
+
+Each line of a counterexample is one request, ``cycle opcode requester
+0xADDRESS tag``, where the cycle counts from the file's first slot, the opcode
+is a name (RD to EVICT) and the address is the line address PA[45:6]. Cycles
+must rise, one request a slot. The tag column is read but not used, because
+the bench takes tags from its free list. Lines starting with ``//`` are
+comments, and exactly one of them gives the setup.
+
+.. code-block:: text
+
+   // setup waydis=fffe latency=40 queue=2
+
+``waydis`` is written while the core is disabled and idle, before ENABLE 1,
+``latency`` is the read latency in core cycles, and ``queue`` is the depth of
+the in-order memory queue (0 for the usual model). The simulator can't list a
+folder, so the bench names the three files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - setup
+     - reason
+   * - ``cex_fill_waits_victim.txt``
+     - WAYDIS 0xFFFE, 40 cycles, queue of 2
+     - With 80 cycles the second group of misses is still open when the third
+       group arrives, and its twelve requests are refused for want of a way.
+       40 cycles keeps the queue full for most of the run with one RETRY.
+   * - ``cex_notice_before_miss.txt``
+     - WAYDIS 0, 80 cycles
+     - as the file states
+   * - ``cex_victim_hit_at_t2.txt``
+     - WAYDIS 0xFFFE, 80 cycles
+     - the latency of the workload
+
+A deadlock is declared when MISS responses are open and neither a notice nor
+any memory transfer has happened for 2,000 core cycles. The run then fails,
+prints the open misses and the state of the memory queue, and goes on with the
+next file after the core reset. We checked the detection by holding every read
+return back in the queued file: the run failed after 2,000 cycles and the two
+other files still passed.
 
 Results
 -------
@@ -270,13 +363,13 @@ macro models in ``rtl/models``.
      - 14,734
      - 0.53
    * - ``vectors``
-     - fail, input missing
-     -
-     - 0.02
+     - pass
+     - 2,016
+     - 0.08
    * - ``cex``
-     - fail, input missing
-     -
-     - 0.02
+     - pass
+     - 6,759
+     - 0.19
 
 All twelve runs take 2.4 to 3.3 s together, depending on the load of the
 machine. The ten runs that pass also passed with seeds 1 to 13, at core
@@ -285,7 +378,10 @@ periods of 0.9, 1.37, 2.5, 5 and 10 ns (seed 3), and built with
 netlist runs of sign-off will start. Faults put on purpose into a behavioural
 model of the slice, written for bring-up and not kept, were each caught by the
 runs that reach them (a victim not written back, one mesh bit inverted, a
-wrong old entry).
+wrong old entry). ``vectors`` and ``cex`` passed with seeds 1 and 3 at
+the same periods, and with the same four starts. ``vectors`` failed as it
+should when, for a trial, one expected entry of the vector file or one line of
+the final image was changed.
 
 Workload figures:
 
@@ -346,8 +442,13 @@ Not checked
 * RETRY where a hit finds its bank's write queue full. It is allowed wherever
   a hit may update and is counted, since the queue can't be seen.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.
-* The model vectors and the protocol counterexamples, whose files do not
-  exist yet.
+* The pipeline paths that two counterexamples aim at. On the RTL as run, the
+  two requests right behind the eviction in ``cex_victim_hit_at_t2`` are
+  answered RETRY, because the set's only way is claimed, so no request hits the
+  victim at T2. In ``cex_fill_waits_victim`` no read return was ever stalled,
+  so the queue never came near the deadlock. Both files still check that every
+  request finishes with the right entries.
+* The model vectors from a cold cache, see Model vectors.
 * Netlist simulation, which is sign-off's.
 
 Running
@@ -357,3 +458,4 @@ Running
 ``+period_ns=1.111`` added last. It fails unless every run's last line, not
 counting the simulator's own report lines, is ``BENCH PASS``. A single run is
 ``build/tb/obj/Vdirslice_tb +test=<name> [+seed=<n>] +period_ns=1.111``.
+``BENCH_JOBS`` sets the build threads (4 by default).

@@ -7,6 +7,7 @@ BUILD ?= build
 BENCH_DIR := $(BUILD)/tb
 BENCH_BIN := $(BENCH_DIR)/obj/Vdirslice_tb
 BENCH_PERIOD_NS := 1.111
+BENCH_JOBS ?= 4
 BENCH_RUNS := test=workload test=word_forward test=victim test=fill_race test=fill_updates \
               test=set_conflict test=disable test=ring_reset test=ecc_fill test=stress,seed=7 \
               test=vectors test=cex
@@ -19,7 +20,7 @@ bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_SOURCES) rtl/files.f tb/bench.f
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --top-module dirslice_tb \
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --top-module dirslice_tb \
 	  -f rtl/files.f $(BENCH_MODELS) -f tb/bench.f \
 	  -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }

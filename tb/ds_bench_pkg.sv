@@ -27,6 +27,8 @@ package ds_bench_pkg;
     int id;
     bit measured;
     int intent;
+    bit raw;                       // send word as it is, with the bench's tag
+    logic [63:0] word;
   } plan_t;
 
   plan_t plan [$];
@@ -138,6 +140,8 @@ package ds_bench_pkg;
       item.id = request_id;
       item.measured = 0;
       item.intent = INTENT_OTHER;
+      item.raw = 0;
+      item.word = '0;
       request_id++;
       return item;
     endfunction
@@ -179,7 +183,13 @@ package ds_bench_pkg;
       int tag;
       tag = take_tag();
       data = make_request(item.address, item.opcode, item.requester, tag, random_below(RNG_GEN, 512));
-      if (item.corrupt == CORRUPT_PARITY)
+      if (item.raw) begin
+        // Keeps a parity error where the word has one
+        data = item.word;
+        data[53:47] = 7'(tag);
+        data[63] = (^data[62:0]) ^ (^item.word);
+      end
+      else if (item.corrupt == CORRUPT_PARITY)
         data[63] = ~data[63];
       else if (item.corrupt == CORRUPT_RESERVED) begin
         int position;
@@ -507,16 +517,17 @@ package ds_bench_pkg;
       logic [479:0] directory;
       memory = memory_line(line);
       directory = directory_line(line);
-      if (!line_checks_ok(memory)) begin
+      // A line loaded with an ECC error may stay unwritten, and is compared after correction.
+      if (!line_checks_ok(memory) && !faulty_lines.exists(line)) begin
         if (reported < 8)
           $display("  line %h: a check byte in memory is wrong", line);
         return 1;
       end
-      if (entries_from_line(memory) != directory) begin
+      if (corrected_entries(memory) != directory) begin
         if (reported < 8)
           for (int index = 0; index < 32; index++)
-            if (entry_of(entries_from_line(memory), index) != entry_of(directory, index)) begin
-              $display("  line %h entry %0d: memory %h, directory %h", line, index, entry_of(entries_from_line(memory), index), entry_of(directory, index));
+            if (entry_of(corrected_entries(memory), index) != entry_of(directory, index)) begin
+              $display("  line %h entry %0d: memory %h, directory %h", line, index, entry_of(corrected_entries(memory), index), entry_of(directory, index));
               break;
             end
         return 1;

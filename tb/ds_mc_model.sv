@@ -24,7 +24,13 @@ module ds_mc_model (
     logic [511:0] data;
   } read_t;
 
+  typedef struct {
+    bit read;
+    longint serial;                // write serial of a write
+  } order_t;
+
   read_t read_queue [$];
+  order_t order_queue [$];         // every request in arrival order, in the in-order queue mode
   longint write_request_lines [$]; // write requests still without data, oldest first
   longint write_request_serials [$];
   logic [511:0] write_beats [$];   // data beats still without a request
@@ -54,6 +60,8 @@ module ds_mc_model (
 
   function automatic void apply_write(longint line, longint serial, logic [511:0] data);
     mem_image[line] = data;
+    if (faulty_lines.exists(line))
+      faulty_lines.delete(line);
     writes_applied++;
     snapshot_waiting_reads(line, serial);
   endfunction
@@ -72,6 +80,12 @@ module ds_mc_model (
     end
     if (track_writes)
       written_lines.push_back(line);
+    if (mc_queue_depth > 0) begin
+      order_t order;
+      order.read = 0;
+      order.serial = write_serial;
+      order_queue.push_back(order);
+    end
     if (write_beats.size() > 0)
       apply_write(line, write_serial, write_beats.pop_front());
     else begin
@@ -118,6 +132,12 @@ module ds_mc_model (
     entry.have_data = entry.write_needed < 0;
     entry.data = entry.have_data ? memory_line(line) : '0;
     read_queue.push_back(entry);
+    if (mc_queue_depth > 0) begin
+      order_t order;
+      order.read = 1;
+      order.serial = -1;
+      order_queue.push_back(order);
+    end
   endfunction
 
   function automatic logic [511:0] corrupt(longint line, logic [511:0] data);
@@ -150,6 +170,7 @@ module ds_mc_model (
 
   function automatic void drop_everything();
     read_queue.delete();
+    order_queue.delete();
     write_request_lines.delete();
     write_request_serials.delete();
     write_beats.delete();
@@ -161,6 +182,7 @@ module ds_mc_model (
     beats_transferred = 0;
     previous_req_held = 0;
     previous_beat_held = 0;
+    writes_applied = write_serial; // dropped writes count as done for the queue
   endfunction
 
 
@@ -190,6 +212,8 @@ module ds_mc_model (
         fail("write data beat presented before its write request");
     end
 
+    if (mc_req_valid && !mc_req_ready && mc_queue_depth > 0 && order_queue.size() >= mc_queue_depth)
+      mc_queue_full_cycles++;
     if (mc_req_valid && mc_req_ready) begin
       if (mc_req_write) begin
         requests_transferred++;
@@ -200,6 +224,7 @@ module ds_mc_model (
     end
     if (mc_wdata_valid && mc_wdata_ready) begin
       beats_transferred++;
+      mc_beats++;
       take_write_beat(mc_wdata);
     end
     if (mc_rdata_valid && mc_rdata_ready) begin
@@ -208,9 +233,18 @@ module ds_mc_model (
       if (pending_reads_of.exists(head.line))
         pending_reads_of[head.line]--;
       presenting = 0;
+      mc_returns++;
+      if (order_queue.size() > 0)
+        void'(order_queue.pop_front());
     end
     else if (mc_rdata_valid)
       mc_stalled_returns++;
+
+    // In-order queue: a write leaves the head once its data is in memory
+    while (order_queue.size() > 0 && !order_queue[0].read && writes_applied > order_queue[0].serial)
+      void'(order_queue.pop_front());
+    mc_queue_used = order_queue.size();
+    mc_queue_head_read = order_queue.size() > 0 && order_queue[0].read;
 
     mc_writes_waiting = write_request_lines.size() + write_beats.size();
     previous_req_held = mc_req_valid && !mc_req_ready;
@@ -240,12 +274,15 @@ module ds_mc_model (
       mc_rdata <= '0;
     end
     else begin
-      mc_req_ready <= chance(RNG_MC, mc_req_ready_percent);
+      mc_req_ready <= chance(RNG_MC, mc_req_ready_percent) && (mc_queue_depth == 0 || order_queue.size() < mc_queue_depth);
       mc_wdata_ready <= chance(RNG_MC, mc_wdata_ready_percent);
-      if (!presenting && read_queue.size() > 0 && !mc_hold_reads && read_queue[0].have_data && read_queue[0].due <= core_now) begin
+      if (!presenting && read_queue.size() > 0 && !mc_hold_reads && read_queue[0].have_data && read_queue[0].due <= core_now
+          && (mc_queue_depth == 0 || order_queue.size() == 0 || order_queue[0].read)) begin
         if (!chance(RNG_MC, mc_rdata_gap_percent)) begin
           presenting = 1;
           read_queue[0].data = corrupt(read_queue[0].line, read_queue[0].data);
+          if (!poisoned.exists(read_queue[0].line) && line_uncorrectable(read_queue[0].data))
+            poisoned[read_queue[0].line] = 1;
         end
       end
       mc_rdata_valid <= presenting;

@@ -2,6 +2,46 @@ package ds_runs_pkg;
   import ds_tb_pkg::*;
   import ds_bench_pkg::*;
 
+  // MODEL VECTORS
+  localparam string VECTOR_FILE = "tests/cases/model_vectors.hex";
+  localparam string MEMORY_FILE = "tests/cases/model_memory.hex";
+  localparam longint FINAL_OFFSET = 'h800;  // final image at this index plus PA[21:11]
+
+  typedef struct {
+    logic [63:0] word;
+    logic [14:0] entry;            // entry before the update, 0 for ERROR
+    bit error;                     // answered ERROR, by response or by notice
+  } vector_t;
+
+  vector_t vectors [$];
+  logic [511:0] vector_start [longint];
+  logic [511:0] vector_final [longint];
+  int vector_sockets = 0;
+  int vector_clusters = 0;
+
+  // COUNTEREXAMPLES
+  // Every file is named here, because the simulator can't list a folder.
+  localparam string COUNTEREXAMPLES [3] = '{
+    "tests/cases/cex_fill_waits_victim.txt",
+    "tests/cases/cex_notice_before_miss.txt",
+    "tests/cases/cex_victim_hit_at_t2.txt"
+  };
+  localparam int DEADLOCK_CYCLES = 2000;
+  localparam int RESEND_PASSES = 8;
+
+  typedef struct {
+    longint cycle;
+    int opcode;
+    int requester;
+    logic [39:0] address;
+  } step_t;
+
+  step_t steps [$];
+  int cex_waydis = 0;
+  int cex_latency = 80;
+  int cex_queue = 0;
+  int cex_resent = 0;              // requests sent again after RETRY
+
   // Every run is a task of this class, which sees the traffic methods as its own.
   class ds_bench extends ds_traffic;
 
@@ -1163,23 +1203,529 @@ package ds_runs_pkg;
       end_with_flush();
     endtask
 
-    // TEST: THE REFERENCE MODEL'S VECTORS
-    // The vector files come from the reference model's generator. Until their reader is
-    // written this run fails, whether the files are there or not.
-    task automatic test_vectors();
-      int file;
-      file = $fopen("tests/cases/model_vectors.hex", "r");
-      if (file == 0)
-        fail("tests/cases/model_vectors.hex is missing");
-      else begin
-        $fclose(file);
-        fail("the model vectors are not replayed: their reader is not written yet");
+    // FILE READING
+    function automatic string trimmed(string text);
+      int last;
+      last = text.len() - 1;
+      while (last >= 0 && (text[last] == 8'h0A || text[last] == 8'h0D || text[last] == 8'h20 || text[last] == 8'h09))
+        last--;
+      return last < 0 ? "" : text.substr(0, last);
+    endfunction
+
+    function automatic bit is_comment(string text);
+      return text.len() >= 2 && text.substr(0, 1) == "//";
+    endfunction
+
+    // Hex digits only, exactly digits of them, or 1 to 16 when digits is 0.
+    function automatic bit is_hex(string text, int digits);
+      if (digits > 0 ? text.len() != digits : (text.len() < 1 || text.len() > 16))
+        return 0;
+      for (int i = 0; i < text.len(); i++) begin
+        byte character;
+        character = text[i];
+        if (!((character >= 8'h30 && character <= 8'h39) || (character >= 8'h61 && character <= 8'h66) || (character >= 8'h41 && character <= 8'h46)))
+          return 0;
       end
+      return 1;
+    endfunction
+
+    function automatic bit read_vectors(string path);
+      int file;
+      int number;
+      int count;
+      int errors_before;
+      string text;
+      errors_before = error_count;
+      vectors.delete();
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        fail($sformatf("%s can't be opened", path));
+        return 0;
+      end
+      count = -1;
+      number = 0;
+      while ($fgets(text, file) > 0) begin
+        logic [83:0] value;
+        vector_t vector;
+        int sockets;
+        logic [1:0] clusters;
+        int requests;
+        number++;
+        text = trimmed(text);
+        if (text.len() == 0)
+          continue;
+        if (is_comment(text)) begin
+          if ($sscanf(text, "// SOCKETS=%d CLUSTERS=%b requests=%d", sockets, clusters, requests) == 3) begin
+            vector_sockets = sockets;
+            vector_clusters = int'(clusters);
+            count = requests;
+          end
+          continue;
+        end
+        if (!is_hex(text, 21)) begin
+          fail($sformatf("%s line %0d is not a vector: %s", path, number, text));
+          continue;
+        end
+        void'($sscanf(text, "%h", value));
+        if (value[83:81] != 0 || value[1:0] > 1 || (value[0] && value[16:2] != 0)) begin
+          fail($sformatf("%s line %0d has unused bits set or an entry with its ERROR class: %s", path, number, text));
+          continue;
+        end
+        vector.word = value[80:17];
+        vector.entry = value[16:2];
+        vector.error = value[0];
+        vectors.push_back(vector);
+      end
+      $fclose(file);
+      if (count < 0)
+        fail($sformatf("%s has no SOCKETS, CLUSTERS and requests line", path));
+      else if (count != vectors.size())
+        fail($sformatf("%s holds %0d vectors, its header says %0d", path, vectors.size(), count));
+      if (vector_sockets < 1 || vector_sockets > 8)
+        fail($sformatf("%s asks for %0d sockets", path, vector_sockets));
+      return error_count == errors_before;
+    endfunction
+
+    function automatic bit read_memory_image(string path);
+      int file;
+      int number;
+      int errors_before;
+      longint address;
+      string text;
+      errors_before = error_count;
+      vector_start.delete();
+      vector_final.delete();
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        fail($sformatf("%s can't be opened", path));
+        return 0;
+      end
+      address = -1;
+      number = 0;
+      while ($fgets(text, file) > 0) begin
+        logic [511:0] value;
+        number++;
+        text = trimmed(text);
+        if (text.len() == 0 || is_comment(text))
+          continue;
+        if (text.substr(0, 0) == "@" && is_hex(text.substr(1, text.len() - 1), 0)) begin
+          void'($sscanf(text.substr(1, text.len() - 1), "%h", address));
+          continue;
+        end
+        if (!is_hex(text, 128) || address < 0 || address >= 2 * FINAL_OFFSET) begin
+          fail($sformatf("%s line %0d is neither an address nor a line of the image: %s", path, number, text));
+          continue;
+        end
+        void'($sscanf(text, "%h", value));
+        if (vector_start.exists(address) || vector_final.exists(address - FINAL_OFFSET))
+          fail($sformatf("%s line %0d gives index %h a second time", path, number, address));
+        if (address < FINAL_OFFSET)
+          vector_start[address] = value;
+        else
+          vector_final[address - FINAL_OFFSET] = value;
+        address++;
+      end
+      $fclose(file);
+      if (vector_start.size() == 0 || vector_final.size() == 0)
+        fail($sformatf("%s lacks the starting or the final image", path));
+      return error_count == errors_before;
+    endfunction
+
+    // Installs the clean lines of the starting image with requests that leave their
+    // entries as they are, so the model's expectations still hold. The vectors start
+    // with a burst of first fetches that would otherwise find a line's pending-update
+    // list full. A set with more lines than ways is left cold, so that it still evicts.
+    task automatic warm_vector_lines();
+      int lines_in_set [64];
+      int warmed;
+      for (int set = 0; set < 64; set++)
+        lines_in_set[set] = 0;
+      foreach (vector_start[line])
+        lines_in_set[set_of_line(line)]++;
+      warmed = 0;
+      foreach (vector_start[line]) begin
+        logic [479:0] entries;
+        bit found;
+        if (faulty_lines.exists(line) || lines_in_set[set_of_line(line)] > 16)
+          continue;
+        entries = directory_line(line);
+        found = 0;
+        for (int index = 0; index < 32 && !found; index++)
+          for (int requester = 0; requester < 10 && !found; requester++)
+            if (requester_inside(requester) && update_entry(entry_of(entries, index), OP_EVICT, requester) == entry_of(entries, index)) begin
+              while (plan.size() + slots.size() + misses.size() >= 6)
+                @(core_tick);
+              void'(request(address_of(line, index), OP_EVICT, requester, ALLOW_MISS));
+              @(core_tick);
+              found = 1;
+              warmed++;
+            end
+      end
+      wait_quiet();
+      $display("vectors: %0d lines installed before the first vector", warmed);
+    endtask
+
+    // TEST: THE REFERENCE MODEL'S VECTORS
+    // One request a cycle in file order, each judged by the scoreboard and against
+    // the model's entry and class, then the flushed memory against the model's image.
+    task automatic test_vectors();
+      int ids [$];
+      int causes [$];
+      int first_error;
+      int first_faulty;
+      int logged_errors;
+      int mismatches;
+      watchdog_cycles = 20000;
+      score_keep_results = 1;
+      if (!read_vectors(VECTOR_FILE) || !read_memory_image(MEMORY_FILE))
+        return;
+
+      // Unlisted lines are zero. The simulator's ?: would read both sides, which
+      // adds every key to an associative array, so the lookups are if and else.
+      for (longint line = 0; line < FINAL_OFFSET; line++) begin
+        if (vector_start.exists(line))
+          mem_image[line] = vector_start[line];
+        else
+          mem_image[line] = '0;
+        if (!line_checks_ok(mem_image[line]))
+          faulty_lines[line] = 1;
+      end
+      $display("vectors: %0d requests, %0d lines in the image, %0d of them with ECC errors",
+               vectors.size(), vector_start.size(), faulty_lines.size());
+      mc_read_latency = 80;
+      set_system_size(vector_sockets, vector_clusters);
+      warm_vector_lines();
+
+      // Expected outcome, from the vector's class and the request itself
+      first_error = -1;
+      first_faulty = -1;
+      logged_errors = 0;
+      foreach (vectors[i]) begin
+        plan_t item;
+        int cause;
+        int allow;
+        longint line;
+        cause = request_error_cause(vectors[i].word);
+        line = line_of(request_address(vectors[i].word));
+        if (line < 0 || line >= FINAL_OFFSET)
+          fail($sformatf("vector %0d addresses line %h, outside the image", i, line));
+        if (cause >= 0) begin
+          logged_errors++;
+          if (first_error < 0)
+            first_error = i;
+        end
+        else if (faulty_lines.exists(line) && first_faulty < 0) begin
+          logged_errors++;
+          first_faulty = i;
+        end
+        if (!vectors[i].error) begin
+          allow = ALLOW_HIT | ALLOW_MISS;
+          if (cause >= 0)
+            fail($sformatf("vector %0d (%h) is a normal request for the model, with error cause %0d for the bench", i, vectors[i].word, cause));
+        end
+        else if (cause >= 0)
+          allow = ALLOW_ERROR;
+        else begin
+          allow = ALLOW_MISS;
+          if (!line_uncorrectable(memory_line(line)))
+            fail($sformatf("vector %0d (%h) is ERROR for the model, but neither the request nor its line is faulty", i, vectors[i].word));
+        end
+        causes.push_back(cause);
+        item = make_plan(request_address(vectors[i].word), request_opcode(vectors[i].word), request_requester(vectors[i].word), allow, CORRUPT_NONE);
+        item.raw = 1;
+        item.word = vectors[i].word;
+        plan.push_back(item);
+        ids.push_back(item.id);
+      end
+      wait_quiet();
+
+      // Each outcome against the vector
+      mismatches = 0;
+      foreach (ids[i]) begin
+        int status;
+        string problem;
+        logic [14:0] expected;
+        expected = vectors[i].entry;
+        status = result_status.exists(ids[i]) ? result_status[ids[i]] : -1;
+        problem = "";
+        if (status < 0)
+          problem = "no response";
+        else if (!vectors[i].error) begin
+          if (status == ST_HIT && result_entry[ids[i]] != expected)
+            problem = $sformatf("HIT entry %h, model %h", result_entry[ids[i]], expected);
+          else if (status == ST_MISS && !notice_status.exists(ids[i]))
+            problem = "MISS without a notice";
+          else if (status == ST_MISS && (notice_status[ids[i]] != 0 || notice_entry[ids[i]] != expected))
+            problem = $sformatf("notice status %0d entry %h, model FILLED %h", notice_status[ids[i]], notice_entry[ids[i]], expected);
+          else if (status != ST_HIT && status != ST_MISS)
+            problem = $sformatf("status %0d, model HIT or MISS with entry %h", status, expected);
+        end
+        else if (causes[i] >= 0) begin
+          if (status != ST_ERROR)
+            problem = $sformatf("status %0d, model ERROR", status);
+        end
+        else if (status != ST_MISS || !notice_status.exists(ids[i]) || notice_status[ids[i]] != ST_ERROR || notice_entry[ids[i]] != 0)
+          problem = $sformatf("status %0d, model MISS and an ERROR notice with entry 0", status);
+        if (problem != "") begin
+          mismatches++;
+          fail($sformatf("vector %0d (%h): %s", i, vectors[i].word, problem));
+        end
+      end
+      figure("vector_mismatches", real'(mismatches));
+
+      // ERRLOG keeps the first request error, which comes well before any fill error
+      if (first_error >= 0 && (first_faulty < 0 || first_error < first_faulty))
+        expect_errlog(causes[first_error], vectors[first_error].word[14:0], logged_errors > 1, 15'h7FFF, "ERRLOG after the vectors");
+      else
+        fail("the first error of the vectors is not a request error, so ERRLOG can't be predicted");
+
+      // Flushed memory against the model's image. A line with an uncorrectable
+      // word is never installed and must be unchanged bit for bit.
+      disable_directory();
+      mismatches = 0;
+      foreach (mem_image[line])
+        if (line < 0 || line >= FINAL_OFFSET) begin
+          mismatches++;
+          fail($sformatf("line %h written, outside the vectors' image", line));
+        end
+      for (longint line = 0; line < FINAL_OFFSET; line++) begin
+        logic [511:0] expected;
+        bit differs;
+        if (vector_final.exists(line))
+          expected = vector_final[line];
+        else
+          expected = '0;
+        if (line_uncorrectable(expected))
+          differs = mem_image[line] !== expected;
+        else
+          differs = corrected_entries(mem_image[line]) != corrected_entries(expected);
+        if (differs) begin
+          mismatches++;
+          if (mismatches <= 8)
+            $display("  index %h: memory %h, model %h", line, mem_image[line], expected);
+        end
+      end
+      if (mismatches > 0)
+        fail($sformatf("memory differs from the model's final image in %0d lines", mismatches));
+      else
+        $display("memory equals the model's final image in all %0d lines", FINAL_OFFSET);
+      score_keep_results = 0;
     endtask
 
     // TEST: COUNTEREXAMPLES OF THE PROTOCOL MODELS
+    function automatic int opcode_of(string name);
+      case (name)
+        "RD":    return OP_RD;
+        "RFO":   return OP_RFO;
+        "INV":   return OP_INV;
+        "WC":    return OP_WC;
+        "WB":    return OP_WB;
+        "EVICT": return OP_EVICT;
+        default: return -1;
+      endcase
+    endfunction
+
+    // Lines are "cycle opcode requester 0xADDRESS tag". The tag column is not used,
+    // since the bench takes tags from its free list.
+    function automatic bit read_counterexample(string path);
+      int file;
+      int number;
+      int setups;
+      int errors_before;
+      longint previous;
+      string text;
+      errors_before = error_count;
+      steps.delete();
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        fail($sformatf("%s can't be opened", path));
+        return 0;
+      end
+      setups = 0;
+      previous = -1;
+      number = 0;
+      while ($fgets(text, file) > 0) begin
+        step_t step;
+        string name;
+        string address;
+        longint cycle;
+        int requester;
+        int tag;
+        int waydis;
+        int latency;
+        int depth;
+        number++;
+        text = trimmed(text);
+        if (text.len() == 0)
+          continue;
+        if (is_comment(text)) begin
+          if ($sscanf(text, "// setup waydis=%h latency=%d queue=%d", waydis, latency, depth) == 3) begin
+            if (waydis < 0 || waydis > 16'hFFFE || latency < 1 || latency > 1000 || depth < 0 || depth > 16)
+              fail($sformatf("%s line %0d: setup out of range", path, number));
+            cex_waydis = waydis;
+            cex_latency = latency;
+            cex_queue = depth;
+            setups++;
+          end
+          continue;
+        end
+        if ($sscanf(text, "%d %s %d %s %d", cycle, name, requester, address, tag) != 5
+            || opcode_of(name) < 0 || requester < 0 || requester > 15 || tag < 0 || tag > 127
+            || address.len() < 3 || address.substr(0, 1) != "0x" || !is_hex(address.substr(2, address.len() - 1), 0)
+            || address.len() > 12) begin
+          fail($sformatf("%s line %0d is not a request: %s", path, number, text));
+          continue;
+        end
+        if (cycle <= previous) begin
+          fail($sformatf("%s line %0d: cycle %0d does not follow cycle %0d", path, number, cycle, previous));
+          continue;
+        end
+        void'($sscanf(address.substr(2, address.len() - 1), "%h", step.address));
+        step.cycle = cycle;
+        step.opcode = opcode_of(name);
+        step.requester = requester;
+        steps.push_back(step);
+        previous = cycle;
+      end
+      $fclose(file);
+      if (setups != 1)
+        fail($sformatf("%s has %0d setup lines, expected one", path, setups));
+      if (steps.size() == 0)
+        fail($sformatf("%s holds no request", path));
+      return error_count == errors_before;
+    endfunction
+
+    // Waits until every request is answered and noticed. Open misses with no notice
+    // and no memory transfer for DEADLOCK_CYCLES count as a deadlock.
+    task automatic wait_settled(output bit stuck);
+      longint last_change;
+      longint seen;
+      longint progress;
+      stuck = 0;
+      seen = -1;
+      last_change = core_now;
+      while (plan.size() > 0 || slots.size() > 0 || misses.size() > 0) begin
+        @(core_tick);
+        progress = count_notices + mc_reads + mc_writes + mc_returns + mc_beats;
+        if (progress != seen || misses.size() == 0) begin
+          seen = progress;
+          last_change = core_now;
+        end
+        else if (core_now - last_change >= DEADLOCK_CYCLES) begin
+          string head;
+          if (mc_queue_used == 0)
+            head = "empty";
+          else if (mc_queue_head_read)
+            head = "read first";
+          else
+            head = "write first";
+          fail($sformatf("deadlock: %0d MISS responses without a notice, no notice and no memory transfer for %0d cycles, memory queue %0d deep (%s), returns stalled for %0d cycles so far",
+                         misses.size(), DEADLOCK_CYCLES, mc_queue_used, head, mc_stalled_returns));
+          foreach (misses[i])
+            if (i < 8)
+              $display("  open MISS: request %0d line %h entry %0d, answered in cycle %0d", misses[i].id, misses[i].line, misses[i].index, misses[i].response_cycle);
+          stuck = 1;
+          return;
+        end
+      end
+    endtask
+
+    // Core reset between counterexamples, back to the reset configuration.
+    task automatic restart();
+      logic [19:0] value;
+      generator = GEN_NONE;
+      wait_answered();
+      set_core_reset(1'b0);
+      enable_state = EN_OFF;
+      wait_ring_cycles(2);
+      set_core_reset(1'b1);
+      cfg_sockets = 8;
+      cfg_clusters = 3;
+      cfg_waydis = 0;
+      mc_queue_depth = 0;
+
+      // The ring side may show the state from before the reset until tag init has
+      // ended and the core has sent its state again, so wait for both first.
+      wait_cycles(80);
+      wait_ring_cycles(20);
+      poll_register(REG_STATUS, 20'h0000F, 20'h00000, 200, "tag init after the core reset", value);
+      expect_register(REG_CTRL, ctrl_value(0), "CTRL after the core reset");
+      expect_register(REG_WAYDIS, 20'h0, "WAYDIS after the core reset");
+    endtask
+
+    // A request answered RETRY is sent again after the last one, as a home agent would.
+    task automatic replay(string path);
+      int ids [$];
+      longint previous;
+      longint start;
+      longint stalls_before;
+      longint queue_full_before;
+      bit stuck;
+      int statuses [4];
+      if (!read_counterexample(path))
+        return;
+      mc_read_latency = cex_latency;
+      mc_queue_depth = cex_queue;
+      stalls_before = mc_stalled_returns;
+      queue_full_before = mc_queue_full_cycles;
+      if (cex_waydis != 0)
+        set_waydis(cex_waydis);
+      else
+        enable_directory();
+
+      start = core_now;
+      previous = -1;
+      foreach (steps[i]) begin
+        idle(int'(steps[i].cycle - previous - 1));
+        ids.push_back(request(address_of(line_of(steps[i].address), int'(steps[i].address[4:0])), steps[i].opcode, steps[i].requester, ALLOW_SERVED | ALLOW_RETRY));
+        previous = steps[i].cycle;
+      end
+      stuck = 0;
+      for (int pass = 0; pass <= RESEND_PASSES && !stuck; pass++) begin
+        int again;
+        wait_settled(stuck);
+        again = 0;
+        foreach (ids[i])
+          if (!stuck && result_status.exists(ids[i]) && result_status[ids[i]] == ST_RETRY) begin
+            again++;
+            if (pass < RESEND_PASSES) begin
+              ids[i] = request(address_of(line_of(steps[i].address), int'(steps[i].address[4:0])), steps[i].opcode, steps[i].requester, ALLOW_SERVED | ALLOW_RETRY);
+              idle(7);
+            end
+          end
+        if (again == 0)
+          break;
+        if (pass == RESEND_PASSES)
+          fail($sformatf("%0d requests still answered RETRY after %0d passes", again, RESEND_PASSES));
+        cex_resent += again;
+      end
+
+      for (int k = 0; k < 4; k++)
+        statuses[k] = 0;
+      foreach (ids[i])
+        if (result_status.exists(ids[i]))
+          statuses[result_status[ids[i]]]++;
+      $display("%s: %0d requests, last answers HIT %0d MISS %0d RETRY %0d ERROR %0d, %0d core cycles, returns stalled %0d cycles, memory queue full %0d cycles",
+               path, steps.size(), statuses[ST_HIT], statuses[ST_MISS], statuses[ST_RETRY], statuses[ST_ERROR],
+               core_now - start, mc_stalled_returns - stalls_before, mc_queue_full_cycles - queue_full_before);
+      if (!stuck)
+        disable_directory();
+    endtask
+
     task automatic test_cex();
-      fail("no counterexample sequence of the protocol models is replayed yet");
+      watchdog_cycles = 80000;
+      score_keep_results = 1;
+      // A foreach over the names, or a ref argument to replay, made the built
+      // simulator free memory twice, so each name is copied into a variable.
+      for (int i = 0; i < $size(COUNTEREXAMPLES); i++) begin
+        string path;
+        path = COUNTEREXAMPLES[i];
+        if (i > 0)
+          restart();
+        replay(path);
+      end
+      figure("cex_resent", real'(cex_resent));
+      score_keep_results = 0;
     endtask
 
     task automatic run(string name);

@@ -64,6 +64,7 @@ package ds_tb_pkg;
   // requests answered so far have left it, which the memory must equal after a flush.
   logic [511:0] mem_image [longint];
   logic [479:0] dir_image [longint];
+  bit faulty_lines [longint];      // memory lines loaded with ECC errors and not written since
 
   // SLOTS AND MISSES
   typedef struct {
@@ -155,6 +156,12 @@ package ds_tb_pkg;
   longint mc_doubles_injected = 0;
   longint mc_stalled_returns = 0;  // cycles a return waited for mc_rdata_ready
   int mc_writes_waiting = 0;       // write requests or beats still without their partner
+  int mc_queue_depth = 0;          // one in-order queue for reads and writes when not 0
+  int mc_queue_used = 0;
+  bit mc_queue_head_read = 0;
+  longint mc_queue_full_cycles = 0; // cycles a request waited for room in the queue
+  longint mc_returns = 0;
+  longint mc_beats = 0;
 
   // RING MASTER
   typedef struct {
@@ -291,6 +298,46 @@ package ds_tb_pkg;
       return 1;
     endfunction
 
+    static function automatic logic [6:0] syndrome(logic [127:0] word);
+      logic [7:0] check;
+      check = check_byte(word[119:0]);
+      return check[6:0] ^ word[126:120];
+    endfunction
+
+    // Data bits of a word with a single error corrected. A double error is left as it is.
+    static function automatic logic [119:0] corrected_data(logic [127:0] word);
+      logic [119:0] data;
+      logic [6:0] position_in_error;
+      int k;
+      data = word[119:0];
+      position_in_error = syndrome(word);
+      if (^word && position_in_error != 0) begin
+        k = 0;
+        for (int position = 1; position < 128; position++) begin
+          if ((position & (position - 1)) != 0) begin
+            if (position == int'(position_in_error))
+              data[k] = ~data[k];
+            k++;
+          end
+        end
+      end
+      return data;
+    endfunction
+
+    static function automatic logic [479:0] corrected_entries(logic [511:0] line);
+      logic [479:0] entries;
+      for (int word = 0; word < 4; word++)
+        entries[120 * word +: 120] = corrected_data(line[128 * word +: 128]);
+      return entries;
+    endfunction
+
+    static function automatic bit line_uncorrectable(logic [511:0] line);
+      for (int word = 0; word < 4; word++)
+        if (!(^line[128 * word +: 128]) && syndrome(line[128 * word +: 128]) != 0)
+          return 1;
+      return 0;
+    endfunction
+
     // Memory content of a line never written, the same for the model and the scoreboard.
     static function automatic logic [479:0] initial_entries(longint line);
       logic [479:0] entries;
@@ -416,9 +463,12 @@ package ds_tb_pkg;
       return line_from_entries(initial_entries(line));
     endfunction
 
+    // A line loaded with a correctable error holds its corrected entries.
     static function automatic logic [479:0] directory_line(longint line);
       if (dir_image.exists(line))
         return dir_image[line];
+      if (faulty_lines.exists(line))
+        return corrected_entries(memory_line(line));
       return entries_from_line(memory_line(line));
     endfunction
 
@@ -534,6 +584,14 @@ package ds_tb_pkg;
 
   function automatic bit line_checks_ok(logic [511:0] line);
     return ds_tb_lib::line_checks_ok(line);
+  endfunction
+
+  function automatic logic [479:0] corrected_entries(logic [511:0] line);
+    return ds_tb_lib::corrected_entries(line);
+  endfunction
+
+  function automatic bit line_uncorrectable(logic [511:0] line);
+    return ds_tb_lib::line_uncorrectable(line);
   endfunction
 
   function automatic logic [479:0] initial_entries(longint line);
