@@ -120,6 +120,8 @@ module dirslice #(
   logic [15:0]           repl_eligible;
   logic [3:0]            repl_way;
   logic                  repl_found;
+  logic [3:0]            repl_second_way;
+  logic                  repl_second_found;
   logic                  touch_valid;
   logic [5:0]            touch_set;
   logic [3:0]            touch_way;
@@ -130,7 +132,9 @@ module dirslice #(
   logic                  mb_match;
   logic [ENTRY_BITS-1:0] mb_match_index;
   logic                  mb_match_full;
-  logic [15:0]           mb_claimed;
+  logic [15:0]           mb_t1_claimed;
+  logic                  mb_prior_alloc;
+  logic [3:0]            mb_prior_way;
   logic                  mb_free;
   logic [ENTRY_BITS-1:0] mb_free_index;
   logic                  mb_alloc;
@@ -165,7 +169,7 @@ module dirslice #(
   logic [1:0]            fill_slot;
   logic [18:0]           fill_update;
   logic                  release_valid;
-  logic                  fill_ready;
+  logic                  fill_ready_next;
   logic                  fill_empty;
 
   logic [3:0]            data_read_valid;
@@ -323,16 +327,20 @@ module dirslice #(
     .repl_eligible         (repl_eligible),
     .repl_way              (repl_way),
     .repl_found            (repl_found),
+    .repl_second_way       (repl_second_way),
+    .repl_second_found     (repl_second_found),
     .touch_valid           (touch_valid),
     .touch_set             (touch_set),
     .touch_way             (touch_way),
     .mb_t1_line            (mb_t1_line),
+    .mb_t1_claimed         (mb_t1_claimed),
     .mb_t2_line            (mb_t2_line),
     .mb_t2_active          (mb_t2_active),
     .mb_match              (mb_match),
     .mb_match_index        (mb_match_index),
     .mb_match_full         (mb_match_full),
-    .mb_claimed            (mb_claimed),
+    .mb_prior_alloc        (mb_prior_alloc),
+    .mb_prior_way          (mb_prior_way),
     .mb_free               (mb_free),
     .mb_free_index         (mb_free_index),
     .mb_alloc              (mb_alloc),
@@ -397,6 +405,8 @@ module dirslice #(
     .eligible     (repl_eligible),
     .victim_way   (repl_way),
     .victim_found (repl_found),
+    .second_way   (repl_second_way),
+    .second_found (repl_second_found),
     .touch_valid  (touch_valid),
     .touch_set    (touch_set),
     .touch_way    (touch_way)
@@ -405,6 +415,7 @@ module dirslice #(
   // TAG ARRAY
   ds_tag_array u_tag (
     .clk         (core_clk),
+    .test_enable (scan_en),
     .read_valid  (pipe_tag_read),
     .read_set    (pipe_tag_set),
     .flush_read  (init_tag_read),
@@ -490,12 +501,14 @@ module dirslice #(
     .rst                 (core_rst),
     .test_enable         (scan_en),
     .t1_line             (mb_t1_line),
+    .t1_claimed          (mb_t1_claimed),
     .t2_line             (mb_t2_line),
     .t2_active           (mb_t2_active),
     .t2_match            (mb_match),
     .t2_match_index      (mb_match_index),
     .t2_match_full       (mb_match_full),
-    .t2_claimed          (mb_claimed),
+    .t2_prior_alloc      (mb_prior_alloc),
+    .t2_prior_way        (mb_prior_way),
     .t2_free             (mb_free),
     .t2_free_index       (mb_free_index),
     .alloc_valid         (mb_alloc),
@@ -537,7 +550,7 @@ module dirslice #(
     .clk              (core_clk),
     .rst              (core_rst),
     .test_enable      (scan_en),
-    .load_ready       (fill_ready),
+    .load_ready_next  (fill_ready_next),
     .load_valid       (return_take),
     .load_data        (mc_rdata),
     .load_index       (return_index),
@@ -609,33 +622,34 @@ module dirslice #(
 
   // MEMORY INTERFACE
   ds_mcif u_mcif (
-    .clk            (core_clk),
-    .rst            (core_rst),
-    .mc_req_valid   (mc_req_valid),
-    .mc_req_ready   (mc_req_ready),
-    .mc_req_write   (mc_req_write),
-    .mc_req_addr    (mc_req_addr),
-    .mc_rdata_valid (mc_rdata_valid),
-    .mc_rdata_ready (mc_rdata_ready),
-    .mc_wdata_valid (mc_wdata_valid),
-    .mc_wdata_ready (mc_wdata_ready),
-    .mc_wdata       (mc_wdata),
-    .read_valid     (issue_valid),
-    .read_line      (issue_line),
-    .read_blocked   (issue_blocked | wbb_block),
-    .read_take      (issue_take),
-    .fill_ready     (fill_ready),
-    .return_take    (return_take),
-    .write_valid    (wbb_write_valid),
-    .write_line     (wbb_write_line),
-    .write_slot     (wbb_write_slot),
-    .write_take     (wbb_write_take),
-    .write_accept   (wbb_write_accept),
-    .accept_slot    (wbb_accept_slot),
-    .data_valid     (wbb_data_valid),
-    .data           (wbb_data),
-    .data_take      (wbb_data_take),
-    .idle           (mcif_idle)
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .test_enable     (scan_en),
+    .mc_req_valid    (mc_req_valid),
+    .mc_req_ready    (mc_req_ready),
+    .mc_req_write    (mc_req_write),
+    .mc_req_addr     (mc_req_addr),
+    .mc_rdata_valid  (mc_rdata_valid),
+    .mc_rdata_ready  (mc_rdata_ready),
+    .mc_wdata_valid  (mc_wdata_valid),
+    .mc_wdata_ready  (mc_wdata_ready),
+    .mc_wdata        (mc_wdata),
+    .read_valid      (issue_valid),
+    .read_line       (issue_line),
+    .read_blocked    (issue_blocked | wbb_block),
+    .read_take       (issue_take),
+    .fill_ready_next (fill_ready_next),
+    .return_take     (return_take),
+    .write_valid     (wbb_write_valid),
+    .write_line      (wbb_write_line),
+    .write_slot      (wbb_write_slot),
+    .write_take      (wbb_write_take),
+    .write_accept    (wbb_write_accept),
+    .accept_slot     (wbb_accept_slot),
+    .data_valid      (wbb_data_valid),
+    .data            (wbb_data),
+    .data_take       (wbb_data_take),
+    .idle            (mcif_idle)
   );
 
   // MESH LINKS

@@ -9,7 +9,7 @@ module ds_fill
   input  logic                  test_enable,
 
   // READ RETURN
-  output logic                  load_ready,
+  output logic                  load_ready_next,
   input  logic                  load_valid,
   input  logic [511:0]          load_data,
   input  logic [ENTRY_BITS-1:0] load_index,
@@ -82,10 +82,18 @@ module ds_fill
   logic [3:0][3:0][127:0]      buffer_word;
   logic [3:0]                  load_pointer;
   logic [3:0]                  check_pointer;
-  logic [3:0]                  install_pointer;
+  logic [3:0]                  install_pointer;  // selects the words
+  logic [3:0]                  install_control;  // the same, for the control state
   logic                        update_write;
 
-  assign load_ready = ~|(buffer_busy & load_pointer);
+  // The ready for read data is registered at the port, so it is made
+  // from the buffer state of the next cycle.
+  logic [3:0] busy_next;
+  logic [3:0] load_pointer_next;
+
+  assign busy_next = (buffer_busy | ({4{load_valid}} & load_pointer)) & ~({4{release_valid}} & install_control);
+  assign load_pointer_next = load_valid ? {load_pointer[2:0], load_pointer[3]} : load_pointer;
+  assign load_ready_next = ~|(busy_next & load_pointer_next);
   assign empty = ~|buffer_busy;
 
   // CHECK, ALL FOUR WORDS IN ONE CYCLE
@@ -191,19 +199,13 @@ module ds_fill
 
   always_comb begin
     install_active = 1'b0;
-    error_mode = 1'b0;
     install_word = '0;
-    buffer_way_now = 4'd0;
     buffer_line_now = 35'd0;
-    install_stale = 4'd0;
     install_fix = 4'd0;
     for (int f = 0; f < 4; f++) begin
-      if (install_pointer[f]) begin
+      if (install_control[f]) begin
         install_active = buffer_busy[f] & buffer_checked[f];
-        error_mode = buffer_double[f];
-        buffer_way_now = buffer_way[f];
         buffer_line_now = buffer_line[f];
-        install_stale = buffer_stale[f];
         install_fix = buffer_fix[f];
       end
       install_word = install_word | ({512{install_pointer[f]}} & buffer_word[f]);
@@ -211,17 +213,24 @@ module ds_fill
   end
 
   // The entry index of the installing buffer is kept in a register, so the
-  // miss-buffer reads that follow it start from a flop.
-  logic [3:0] install_next;
+  // miss-buffer reads that follow it start from a flop. The indices of the
+  // current and the next buffer are both formed, and the release picks.
+  logic [3:0][ENTRY_BITS-1:0] index_now;
+  logic [ENTRY_BITS-1:0]      stay_index;
+  logic [ENTRY_BITS-1:0]      next_index;
 
-  assign install_next = release_valid ? {install_pointer[2:0], install_pointer[3]} : install_pointer;
+  always_comb begin
+    stay_index = '0;
+    next_index = '0;
+    for (int f = 0; f < 4; f++) begin
+      index_now[f] = (load_valid && load_pointer[f]) ? load_index : buffer_index[f];
+      stay_index = stay_index | ({ENTRY_BITS{install_control[f]}} & index_now[f]);
+      next_index = next_index | ({ENTRY_BITS{install_control[(f + 3) % 4]}} & index_now[f]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int f = 0; f < 4; f++) begin
-      if (install_next[f]) begin
-        entry_index <= (load_valid && load_pointer[f]) ? load_index : buffer_index[f];
-      end
-    end
+    entry_index <= release_valid ? next_index : stay_index;
   end
 
   // APPLY, FETCH STAGE
@@ -334,7 +343,13 @@ module ds_fill
   // The updated word gets its check byte in the same cycle.
   always_comb begin
     update_word = install_word[update_target[4:3]][119:0];
-    update_word[15 * update_target[2:0] +: 15] = update_result;
+    // Write the entry at a constant offset. Yosys turns a variable offset into
+    // a part-select with a negative base, and Verilator misreads that.
+    for (int k = 0; k < 8; k++) begin
+      if (update_target[2:0] == 3'(k)) begin
+        update_word[15 * k +: 15] = update_result;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -438,36 +453,88 @@ module ds_fill
   end
 
   // BUFFER STATE
+  // The way, stale and double flags of the installing buffer are also
+  // kept in their own registers, taken from the next state of the buffer
+  // that installs next, so the data and tag writes start from flops.
+  logic [3:0][3:0] stale_next;
+  logic [3:0]      double_next;
+  logic [3:0]      install_select_next;
+
+  always_comb begin
+    for (int f = 0; f < 4; f++) begin
+      stale_next[f] = buffer_stale[f];
+      double_next[f] = buffer_double[f];
+      if (load_valid && load_pointer[f]) begin
+        stale_next[f] = 4'd0;
+        double_next[f] = 1'b0;
+      end
+      if (check_active && check_pointer[f]) begin
+        stale_next[f] = check_single;
+        double_next[f] = |check_double;
+      end
+      if (install_control[f] && encode_go) begin
+        stale_next[f][encode_index] = 1'b0;
+      end
+    end
+  end
+
+  assign install_select_next = release_valid ? {install_control[2:0], install_control[3]} : install_control;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      install_stale <= 4'd0;
+      error_mode <= 1'b0;
+    end else begin
+      install_stale <= 4'd0;
+      error_mode <= 1'b0;
+      for (int f = 0; f < 4; f++) begin
+        if (install_select_next[f]) begin
+          install_stale <= stale_next[f];
+          error_mode <= double_next[f];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++) begin
+      if (install_select_next[f]) begin
+        buffer_way_now <= (load_valid && load_pointer[f]) ? load_way : buffer_way[f];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_stale <= stale_next;
+    buffer_double <= double_next;
+    if (rst) begin
+      buffer_stale <= '0;
+      buffer_double <= 4'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_busy <= 4'd0;
       buffer_checked <= 4'd0;
-      buffer_double <= 4'd0;
-      buffer_stale <= '0;
       buffer_fix <= '0;
       load_pointer <= 4'd1;
       install_pointer <= 4'd1;
+      install_control <= 4'd1;
     end else begin
       for (int f = 0; f < 4; f++) begin
         if (load_valid && load_pointer[f]) begin
           buffer_busy[f] <= 1'b1;
           buffer_checked[f] <= 1'b0;
-          buffer_double[f] <= 1'b0;
-          buffer_stale[f] <= 4'd0;
           buffer_fix[f] <= 4'd0;
         end
         if (check_active && check_pointer[f]) begin
           buffer_checked[f] <= 1'b1;
-          buffer_double[f] <= |check_double;
-          buffer_stale[f] <= check_single;
           buffer_fix[f] <= check_single & check_data_bit;
         end
-        if (install_pointer[f]) begin
+        if (install_control[f]) begin
           if (fix_go) begin
             buffer_fix[f] <= install_fix & ~fix_word;
-          end
-          if (encode_go) begin
-            buffer_stale[f][encode_index] <= 1'b0;
           end
           if (release_valid) begin
             buffer_busy[f] <= 1'b0;
@@ -477,7 +544,10 @@ module ds_fill
       if (load_valid) begin
         load_pointer <= {load_pointer[2:0], load_pointer[3]};
       end
-      install_pointer <= install_next;
+      if (release_valid) begin
+        install_pointer <= {install_pointer[2:0], install_pointer[3]};
+        install_control <= {install_control[2:0], install_control[3]};
+      end
     end
   end
 

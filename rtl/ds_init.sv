@@ -51,19 +51,29 @@ module ds_init (
   logic [5:0]  set;
   logic [15:0] retired;
   logic [15:0] dirty;
+  logic [15:0] dirty_first;
   logic [3:0]  dirty_way;
+  logic [28:0] dirty_tag;
   logic        idle;
 
   // The flush reads a set, writes back its dirty ways one by one and
   // reads the set again after each, then clears the whole set.
   assign dirty = tag_valid & tag_dirty & ~retired;
 
+  // The lowest dirty way is taken as a one-hot select, so its tag is an
+  // AND-OR of the compare outputs.
+  always_comb begin
+    for (int w = 0; w < 16; w++) begin
+      dirty_first[w] = dirty[w] & ~|(dirty & ((16'd1 << w) - 16'd1));
+    end
+  end
+
   always_comb begin
     dirty_way = 4'd0;
-    for (int w = 15; w >= 0; w--) begin
-      if (dirty[w]) begin
-        dirty_way = 4'(w);
-      end
+    dirty_tag = 29'd0;
+    for (int w = 0; w < 16; w++) begin
+      dirty_way = dirty_way | ({4{dirty_first[w]}} & 4'(w));
+      dirty_tag = dirty_tag | ({29{dirty_first[w]}} & tag_value[w]);
     end
   end
 
@@ -127,7 +137,7 @@ module ds_init (
   always_ff @(posedge clk) begin
     if (state == PICK) begin
       flush_way <= dirty_way;
-      flush_tag <= tag_value[dirty_way];
+      flush_tag <= dirty_tag;
     end
   end
 

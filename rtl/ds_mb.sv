@@ -9,20 +9,22 @@ module ds_mb #(
 
   // LOOKUP, T1 AND T2
   input  logic [34:0]           t1_line,
+  output logic [15:0]           t1_claimed,
   input  logic [34:0]           t2_line,
   input  logic                  t2_active,
   output logic                  t2_match,
   output logic [ENTRY_BITS-1:0] t2_match_index,
   output logic                  t2_match_full,
-  output logic [15:0]           t2_claimed,
+  output logic                  t2_prior_alloc,    // the request ahead allocated in this set
+  output logic [3:0]            t2_prior_way,
   output logic                  t2_free,
   output logic [ENTRY_BITS-1:0] t2_free_index,
 
-  // ALLOCATE AND MERGE, T2, AND RIPE, T6
+  // ALLOCATE AND MERGE, T2, APPLIED AT T3, AND RIPE, T6
   input  logic                  alloc_valid,
   input  logic [3:0]            alloc_way,
-  input  logic                  alloc_victim_dirty,  // a cycle after alloc_valid
-  input  logic [28:0]           alloc_victim_tag,
+  input  logic                  alloc_victim_dirty,  // at T3
+  input  logic [28:0]           alloc_victim_tag,    // at T3
   input  logic                  merge_valid,
   input  logic [18:0]           update,            // {xtag, index, requester, opcode}
   input  logic                  ripe_valid,
@@ -87,57 +89,102 @@ module ds_mb #(
     end
   endfunction
 
-  // T1 COMPARES
-  // Compares are made at T1 and registered. An entry allocated by the
-  // request ahead takes the compare between the two requests instead.
-  logic [ENTRIES-1:0]    line_equal;
-  logic [ENTRIES-1:0]    set_equal;
-  logic                  stage_line_equal;
-  logic                  stage_set_equal;
-  logic                  last_alloc;
-  logic [ENTRY_BITS-1:0] last_alloc_index;
+  // T3 DECISION REGISTER
+  // The allocate or merge decided at T2 is registered with a one-hot entry
+  // select and written into the entry at the end of T3, so the decision
+  // drives a few flops instead of every entry.
+  logic               pending_alloc;
+  logic               pending_merge;
+  logic [ENTRIES-1:0] pending_select;
+  logic [34:0]        pending_line;
+  logic [3:0]         pending_way;
+  logic [18:0]        pending_update;
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] tail_select;
+  logic [ENTRIES-1:0] pending_tail;
+  logic [ENTRIES-1:0] pending_match;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      line_equal[i] <= t1_line == line[i];
-      set_equal[i] <= t1_line[5:0] == line[i][5:0];
+      tail_select[i] = t2_free_index == ENTRY_BITS'(i);
     end
-    stage_line_equal <= t1_line == t2_line;
-    stage_set_equal <= t1_line[5:0] == t2_line[5:0];
-    last_alloc_index <= tail;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_alloc <= 1'b0;
+      pending_alloc <= 1'b0;
+      pending_merge <= 1'b0;
     end else begin
-      last_alloc <= alloc_valid;
+      pending_alloc <= alloc_valid;
+      pending_merge <= merge_valid;
     end
   end
 
-  // The victim fields of the entry allocated at the last edge are written
-  // at the next one, so they are not used in between.
-  logic [ENTRIES-1:0] victim_pending;
+  always_ff @(posedge clk) begin
+    pending_tail <= tail_select;
+    pending_match <= match;
+    pending_line <= t2_line;
+    pending_way <= alloc_way;
+    pending_update <= update;
+  end
 
-  always_comb begin
+  assign pending_select = pending_alloc ? pending_tail : pending_match;
+
+  // T1 COMPARES
+  // Compares are made at T1 and registered. The entry written at the end
+  // of T1 takes the compare against the pending line instead, and the
+  // allocation pending at T2 the compare between the two requests.
+  logic [ENTRIES-1:0] line_equal;
+  logic               stage_line_equal;
+  logic               stage_set_equal;
+  logic               pending_line_equal;
+  logic               applied_alloc;
+  logic [ENTRIES-1:0] applied_select;
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      victim_pending[i] = last_alloc & (last_alloc_index == ENTRY_BITS'(i));
+      line_equal[i] <= t1_line == line[i];
+    end
+    stage_line_equal <= t1_line == t2_line;
+    stage_set_equal <= t1_line[5:0] == t2_line[5:0];
+    pending_line_equal <= t1_line == pending_line;
+    applied_select <= pending_select;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      applied_alloc <= 1'b0;
+    end else begin
+      applied_alloc <= pending_alloc;
+    end
+  end
+
+  // T1 CLAIMED WAYS
+  // Live entries and the allocation pending at T3 claim their ways. The
+  // request at T2 has not decided yet, so its way is excluded at T2.
+  always_comb begin
+    t1_claimed = 16'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (live[i] && line[i][5:0] == t1_line[5:0]) begin
+        t1_claimed[way[i]] = 1'b1;
+      end
+    end
+    if (pending_alloc && pending_line[5:0] == t1_line[5:0]) begin
+      t1_claimed[pending_way] = 1'b1;
     end
   end
 
   // T2 MATCH
-  logic [ENTRIES-1:0] match;
-  logic [ENTRIES-1:0] same_set;
+  logic [ENTRIES-1:0] full;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (last_alloc && last_alloc_index == ENTRY_BITS'(i)) begin
-        match[i] = live[i] & stage_line_equal;
-        same_set[i] = live[i] & stage_set_equal;
+      if (applied_alloc && applied_select[i]) begin
+        match[i] = live[i] & pending_line_equal;
       end else begin
-        match[i] = live[i] & line_equal[i];
-        same_set[i] = live[i] & set_equal[i];
+        match[i] = (live[i] & line_equal[i]) | (pending_alloc & pending_tail[i] & stage_line_equal);
       end
+      full[i] = live[i] & (count[i][2] | ((count[i] == 3'd3) & pending_merge & pending_match[i]));
     end
   end
 
@@ -151,33 +198,23 @@ module ds_mb #(
   end
 
   assign t2_match = |match;
+  assign t2_match_full = |(match & full);
+  assign t2_prior_alloc = pending_alloc & stage_set_equal;
+  assign t2_prior_way = pending_way;
 
-  always_comb begin
-    t2_match_full = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      t2_match_full = t2_match_full | (match[i] & count[i][2]);
-    end
-  end
+  // The allocation pending at T3 has not moved the tail yet.
+  logic [ENTRY_BITS-1:0] tail_next;
 
-  // A live entry claims its way in its set until it is released.
-  always_comb begin
-    t2_claimed = 16'd0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (same_set[i]) begin
-        t2_claimed[way[i]] = 1'b1;
-      end
-    end
-  end
-
-  assign t2_free_index = tail;
-  assign t2_free = ~live[tail];
+  assign tail_next = advance(tail);
+  assign t2_free_index = pending_alloc ? tail_next : tail;
+  assign t2_free = pending_alloc ? ~live[tail_next] : ~live[tail];
 
   // ENTRY STATE
   logic [ENTRY_BITS-1:0] retire_entry;
   logic                  retire_advance;
 
   assign retire_entry = retire_pointer;
-  assign retire_advance = (retire_count != '0) & ~victim_pending[retire_entry] & (~victim_dirty[retire_entry] | retire_done);
+  assign retire_advance = (retire_count != '0) & (~victim_dirty[retire_entry] | retire_done);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -187,7 +224,7 @@ module ds_mb #(
         count[i] <= 3'd0;
         ripe[i] <= 3'd0;
       end else begin
-        if (alloc_valid && t2_free_index == ENTRY_BITS'(i)) begin
+        if (pending_alloc && pending_select[i]) begin
           live[i] <= 1'b1;
           unretired[i] <= 1'b1;
           count[i] <= 3'd1;
@@ -199,7 +236,7 @@ module ds_mb #(
           if (retire_advance && retire_entry == ENTRY_BITS'(i)) begin
             unretired[i] <= 1'b0;
           end
-          if (merge_valid && t2_match_index == ENTRY_BITS'(i)) begin
+          if (pending_merge && pending_select[i]) begin
             count[i] <= count[i] + 3'd1;
           end
           if (ripe_valid && ripe_index == ENTRY_BITS'(i)) begin
@@ -215,7 +252,6 @@ module ds_mb #(
   // slot has its own.
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     logic        alloc_clk;
-    logic        victim_clk;
     logic [34:0] line_value;
     logic [3:0]  way_value;
     logic [28:0] victim_tag_value;
@@ -224,25 +260,15 @@ module ds_mb #(
 
     ds_clock_gate u_gate (
       .clk         (clk),
-      .enable      (alloc_valid & (tail == ENTRY_BITS'(i))),
+      .enable      (pending_alloc & pending_select[i]),
       .test_enable (test_enable),
       .gated_clk   (alloc_clk)
     );
 
     always_ff @(posedge alloc_clk) begin
-      line_value <= t2_line;
-      way_value <= alloc_way;
-      first_update <= update;
-    end
-
-    ds_clock_gate u_victim_gate (
-      .clk         (clk),
-      .enable      (victim_pending[i]),
-      .test_enable (test_enable),
-      .gated_clk   (victim_clk)
-    );
-
-    always_ff @(posedge victim_clk) begin
+      line_value <= pending_line;
+      way_value <= pending_way;
+      first_update <= pending_update;
       victim_tag_value <= alloc_victim_tag;
       victim_dirty_value <= alloc_victim_dirty;
     end
@@ -259,13 +285,13 @@ module ds_mb #(
 
       ds_clock_gate u_gate (
         .clk         (clk),
-        .enable      (merge_valid & (t2_match_index == ENTRY_BITS'(i)) & (count[i][1:0] == 2'(k))),
+        .enable      (pending_merge & pending_select[i] & (count[i][1:0] == 2'(k))),
         .test_enable (test_enable),
         .gated_clk   (slot_clk)
       );
 
       always_ff @(posedge slot_clk) begin
-        merged_update <= update;
+        merged_update <= pending_update;
       end
 
       assign slot[i][k] = merged_update;
@@ -273,6 +299,7 @@ module ds_mb #(
   end
 
   // POINTERS
+  // The tail and the counts move when the entry is written at T3.
   always_ff @(posedge clk) begin
     if (rst) begin
       tail <= '0;
@@ -282,7 +309,7 @@ module ds_mb #(
       issue_count <= '0;
       retire_count <= '0;
     end else begin
-      if (alloc_valid) begin
+      if (pending_alloc) begin
         tail <= advance(tail);
       end
       if (issue_take) begin
@@ -294,20 +321,25 @@ module ds_mb #(
       if (retire_advance) begin
         retire_pointer <= advance(retire_pointer);
       end
-      issue_count <= issue_count + (ENTRY_BITS + 1)'(alloc_valid) - (ENTRY_BITS + 1)'(issue_take);
-      retire_count <= retire_count + (ENTRY_BITS + 1)'(alloc_valid) - (ENTRY_BITS + 1)'(retire_advance);
+      issue_count <= issue_count + (ENTRY_BITS + 1)'(pending_alloc) - (ENTRY_BITS + 1)'(issue_take);
+      retire_count <= retire_count + (ENTRY_BITS + 1)'(pending_alloc) - (ENTRY_BITS + 1)'(retire_advance);
     end
   end
 
   // MEMORY READS
   // A line that is a victim not yet in the writeback buffer is never read.
-  assign issue_valid = issue_count != '0;
-  assign issue_line = line[issue_pointer];
+  // With no other read waiting, the allocation pending at T3 is issued
+  // from the decision register, a cycle before its entry is written.
+  logic issue_pending;
+
+  assign issue_pending = issue_count == '0;
+  assign issue_valid = ~issue_pending | pending_alloc;
+  assign issue_line = issue_pending ? pending_line : line[issue_pointer];
 
   always_comb begin
     issue_blocked = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      issue_blocked = issue_blocked | (unretired[i] & ~victim_pending[i] & victim_dirty[i] & ({victim_tag[i], line[i][5:0]} == issue_line));
+      issue_blocked = issue_blocked | (unretired[i] & victim_dirty[i] & ({victim_tag[i], line[i][5:0]} == issue_line));
     end
   end
 
@@ -318,20 +350,20 @@ module ds_mb #(
   // VICTIM RETIREMENT
   // Every entry passes the retire pointer before it is released, clean
   // victims in one cycle, which keeps the release order.
-  assign retire_valid = (retire_count != '0) & ~victim_pending[retire_entry] & victim_dirty[retire_entry];
+  assign retire_valid = (retire_count != '0) & victim_dirty[retire_entry];
   assign retire_set = line[retire_entry][5:0];
   assign retire_way = way[retire_entry];
   assign retire_tag = victim_tag[retire_entry];
 
   // FILL
-  // A request at T2 that would merge holds off the entry's tag write and
-  // release for that cycle.
+  // A request at T2 that would merge, or a merge pending at T3, holds off
+  // the entry's tag write and release for that cycle.
   assign fill_count = count[fill_index];
   assign fill_ripe = ripe[fill_index];
   assign fill_victim_pending = unretired[fill_index];
-  assign fill_t2_match = t2_active & match[fill_index] & ~count[fill_index][2];
+  assign fill_t2_match = (t2_active & match[fill_index] & ~full[fill_index]) | (pending_merge & pending_match[fill_index]);
   assign fill_update = slot[fill_index][fill_slot];
 
-  assign empty = ~|live;
+  assign empty = ~|live & ~pending_alloc;
 
 endmodule

@@ -2,6 +2,7 @@
 module ds_mcif (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // MEMORY CONTROLLER
   output logic         mc_req_valid,
@@ -19,7 +20,7 @@ module ds_mcif (
   input  logic [34:0]  read_line,
   input  logic         read_blocked,
   output logic         read_take,
-  input  logic         fill_ready,
+  input  logic         fill_ready_next,   // fill buffer free at the next edge
   output logic         return_take,
 
   // WRITES OF THE WRITEBACK BUFFER
@@ -82,15 +83,54 @@ module ds_mcif (
   assign mc_req_addr = {5'b11111, request_line, 6'd0};
   assign write_accept = request_valid & mc_req_ready & request_write;
   assign accept_slot = request_slot;
-  assign idle = ~request_valid;
 
   // READ RETURN
-  assign mc_rdata_ready = fill_ready & ~rst;
-  assign return_take = mc_rdata_valid & mc_rdata_ready;
+  logic rdata_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rdata_ready <= 1'b0;
+    end else begin
+      rdata_ready <= fill_ready_next;
+    end
+  end
+
+  assign mc_rdata_ready = rdata_ready;
+  assign return_take = mc_rdata_valid & rdata_ready;
 
   // WRITE DATA
-  assign mc_wdata_valid = data_valid;
-  assign mc_wdata = data;
-  assign data_take = data_valid & mc_wdata_ready;
+  // The beat is presented from its own register, which takes the next
+  // beat when it is empty or its beat transfers.
+  logic         wdata_valid;
+  logic         wdata_load;
+  logic         wdata_clk;
+  logic [511:0] wdata;
+
+  assign wdata_load = ~wdata_valid | mc_wdata_ready;
+  assign data_take = data_valid & wdata_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wdata_valid <= 1'b0;
+    end else if (wdata_load) begin
+      wdata_valid <= data_valid;
+    end
+  end
+
+  ds_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (data_take),
+    .test_enable (test_enable),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    wdata <= data;
+  end
+
+  assign mc_wdata_valid = wdata_valid;
+  assign mc_wdata = wdata;
+
+  assign idle = ~request_valid & ~wdata_valid;
 
 endmodule

@@ -35,29 +35,33 @@ module ds_req_pipe
   output logic [28:0]           tag_write_tag,
 
   // REPLACEMENT
-  output logic [5:0]            repl_set,
-  output logic [15:0]           repl_eligible,
-  input  logic [3:0]            repl_way,
+  output logic [5:0]            repl_set,          // T1
+  output logic [15:0]           repl_eligible,     // T1
+  input  logic [3:0]            repl_way,          // T2
   input  logic                  repl_found,
+  input  logic [3:0]            repl_second_way,
+  input  logic                  repl_second_found,
   output logic                  touch_valid,
   output logic [5:0]            touch_set,
   output logic [3:0]            touch_way,
 
   // MISS BUFFER
   output logic [34:0]           mb_t1_line,
+  input  logic [15:0]           mb_t1_claimed,
   output logic [34:0]           mb_t2_line,
   output logic                  mb_t2_active,
   input  logic                  mb_match,
   input  logic [ENTRY_BITS-1:0] mb_match_index,
   input  logic                  mb_match_full,
-  input  logic [15:0]           mb_claimed,
+  input  logic                  mb_prior_alloc,
+  input  logic [3:0]            mb_prior_way,
   input  logic                  mb_free,
   input  logic [ENTRY_BITS-1:0] mb_free_index,
   output logic                  mb_alloc,
   output logic                  mb_merge,
   output logic [3:0]            mb_alloc_way,
-  output logic                  mb_alloc_victim_dirty, // a cycle after mb_alloc
-  output logic [28:0]           mb_alloc_victim_tag,   // a cycle after mb_alloc
+  output logic                  mb_alloc_victim_dirty, // at T3
+  output logic [28:0]           mb_alloc_victim_tag,   // at T3
   output logic [18:0]           mb_update,
   output logic                  mb_ripe_valid,
   output logic [ENTRY_BITS-1:0] mb_ripe_index,
@@ -177,6 +181,15 @@ module ds_req_pipe
   assign tag_read_set = t1_line[5:0];
   assign mb_t1_line = t1_line;
 
+  // The victim is chosen at T1 among the ways that are enabled and not
+  // claimed by a live entry or the allocation at T3. The allocation of
+  // the request ahead is known only at T2 and is excluded there.
+  logic [15:0] t1_eligible;
+
+  assign t1_eligible = ~cfg_waydis & ~mb_t1_claimed;
+  assign repl_set = t1_line[5:0];
+  assign repl_eligible = t1_eligible;
+
   // T2 REGISTER
   logic        t2_valid;
   logic        t2_served;
@@ -187,6 +200,7 @@ module ds_req_pipe
   logic [2:0]  t2_opcode;
   logic [3:0]  t2_requester;
   logic [6:0]  t2_xtag;
+  logic [15:0] t2_eligible;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,6 +221,7 @@ module ds_req_pipe
     t2_opcode <= t1_opcode;
     t2_requester <= t1_requester;
     t2_xtag <= t0_data[53:47];
+    t2_eligible <= t1_eligible;
   end
 
   // T2 HIT, MERGE OR ALLOCATE
@@ -220,8 +235,15 @@ module ds_req_pipe
   logic        t2_alloc;
   logic        t2_retry;
   logic [3:0]  t2_way;
-  logic [15:0] t2_eligible;
+  logic [15:0] t2_prior_mask;
+  logic        t2_collide;
+  logic [3:0]  t2_victim_way;
+  logic        t2_victim_found;
   logic [15:0] t2_empty;
+  logic        t2_any_empty;
+  logic [3:0]  t2_empty_way;
+  logic        t2_found;
+  logic [3:0]  t2_alloc_way;
 
   assign t2_tag_hit = |tag_hit;
 
@@ -239,16 +261,32 @@ module ds_req_pipe
   assign t2_pending = t2_active & ~t2_tag_hit & mb_match;
   assign t2_merge = t2_pending & ~mb_match_full;
   assign t2_new = t2_active & ~t2_tag_hit & ~mb_match;
-  assign t2_alloc = t2_new & mb_free & repl_found;
-  assign t2_retry = (t2_pending & mb_match_full) | (t2_new & ~(mb_free & repl_found));
+  assign t2_alloc = t2_new & mb_free & t2_found;
+  assign t2_retry = (t2_pending & mb_match_full) | (t2_new & ~(mb_free & t2_found));
 
-  // Empty ways go first, so a warm-up fill evicts nothing.
-  assign t2_eligible = ~cfg_waydis & ~mb_claimed;
-  assign t2_empty = t2_eligible & ~tag_valid;
-  assign repl_eligible = (|t2_empty) ? t2_empty : t2_eligible;
-  assign repl_set = t2_line[5:0];
+  // VICTIM WAY
+  // The first empty eligible way goes first, so a warm-up fill evicts
+  // nothing, then the victim chosen at T1. The request ahead may have
+  // taken that victim, and then the second choice serves.
+  assign t2_prior_mask = {16{mb_prior_alloc}} & (16'd1 << mb_prior_way);
+  assign t2_collide = mb_prior_alloc & (repl_way == mb_prior_way);
+  assign t2_victim_way = t2_collide ? repl_second_way : repl_way;
+  assign t2_victim_found = t2_collide ? repl_second_found : repl_found;
+  assign t2_empty = t2_eligible & ~t2_prior_mask & ~tag_valid;
+  assign t2_any_empty = |t2_empty;
 
-  assign t2_way = t2_alloc ? repl_way : t2_hit_way;
+  always_comb begin
+    t2_empty_way = 4'd0;
+    for (int w = 15; w >= 0; w--) begin
+      if (t2_empty[w]) begin
+        t2_empty_way = 4'(w);
+      end
+    end
+  end
+
+  assign t2_found = t2_any_empty | t2_victim_found;
+  assign t2_alloc_way = t2_any_empty ? t2_empty_way : t2_victim_way;
+  assign t2_way = t2_alloc ? t2_alloc_way : t2_hit_way;
 
   assign tag_lookup = t2_line[34:6];
 
@@ -264,7 +302,7 @@ module ds_req_pipe
   assign mb_t2_active = t2_active;
   assign mb_alloc = t2_alloc;
   assign mb_merge = t2_merge;
-  assign mb_alloc_way = repl_way;
+  assign mb_alloc_way = t2_alloc_way;
   assign mb_update = {t2_xtag, t2_index, t2_requester, t2_opcode};
 
   // T3 REGISTER
@@ -323,7 +361,7 @@ module ds_req_pipe
 
   // VICTIM TAG, T3
   // The set's tags are kept for a cycle, and the miss buffer takes the
-  // victim's tag and dirty state from this copy one cycle after allocation.
+  // victim's tag and dirty state from this copy at T3, with the entry.
   logic [15:0][28:0] t3_way_tag;
   logic [15:0]       t3_way_dirty;
   logic [3:0]        t3_victim_way;
@@ -333,7 +371,7 @@ module ds_req_pipe
       t3_way_tag <= tag_value;
       t3_way_dirty <= tag_valid & tag_dirty;
     end
-    t3_victim_way <= repl_way;
+    t3_victim_way <= t2_alloc_way;
   end
 
   assign mb_alloc_victim_dirty = t3_way_dirty[t3_victim_way];
@@ -499,7 +537,13 @@ module ds_req_pipe
 
   always_comb begin
     t6_new_word = t6_base;
-    t6_new_word[15 * t6.entry +: 15] = upd_entry_out;
+    // Write the entry at a constant offset. Yosys turns a variable offset into
+    // a part-select with a negative base, and Verilator misreads that.
+    for (int k = 0; k < 8; k++) begin
+      if (t6.entry == 3'(k)) begin
+        t6_new_word[15 * k +: 15] = upd_entry_out;
+      end
+    end
   end
 
   assign t6_hit_valid = t6_hit;

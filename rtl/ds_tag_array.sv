@@ -1,6 +1,7 @@
 // Tag array of 64 sets by 16 ways, two tags in each register file word.
 module ds_tag_array (
   input  logic              clk,
+  input  logic              test_enable,
 
   // READ, T1, AND COMPARE, T2
   input  logic              read_valid,
@@ -31,18 +32,16 @@ module ds_tag_array (
 
   // Tag word: {parity, dirty, valid, tag}, even parity over all 32 bits.
   logic [31:0] pipe_word;
-  logic [31:0] fill_word;
   logic        macro_read;
   logic [5:0]  macro_set;
 
   assign pipe_word = {^pipe_tag, pipe_mark, pipe_mark, pipe_tag};
-  assign fill_word = {^{fill_dirty, fill_tag} ^ 1'b1, fill_dirty, 1'b1, fill_tag};
   assign macro_read = read_valid | flush_read;
   assign macro_set = flush_read ? flush_set : read_set;
 
   // PIPELINE WRITE REGISTER
-  // The write decided at T2 reaches its macro a cycle later from flops, so
-  // the compare and victim choice stay off the macro inputs.
+  // The write decided at T2 is held for a cycle before it enters the
+  // macro write register, so the compare and victim choice stay off it.
   logic        held_write;
   logic [5:0]  held_set;
   logic [3:0]  held_way;
@@ -55,38 +54,103 @@ module ds_tag_array (
     held_word <= pipe_word;
   end
 
-  // The pipeline's write owns its macro, so a fill tag write waits.
-  assign fill_accept = fill_write & ~clear_write & ~(held_write & (held_way[3:1] == fill_way[3:1]));
+  // MACRO WRITE REGISTER
+  // Every macro input but the write enable is driven from this register.
+  // It takes the held pipeline write, a clear, and the set, tag and mask
+  // of the fill's next tag write, which are stable while the fill waits.
+  // The fill's dirty bit and its decision come in the write cycle, so a
+  // fill tag write lands with its last data word. The pipeline's write
+  // owns its macro, so a fill tag write to that macro waits.
+  logic [7:0] pipe_macro;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      pipe_macro[m] = held_write & (held_way[3:1] == 3'(m));
+    end
+  end
+
+  logic        write_pipe;
+  logic [3:0]  write_pipe_way;
+  logic [5:0]  write_pipe_set;
+  logic [31:0] write_pipe_word;
+  logic        write_clear;
+  logic [3:0]  write_other_way;
+  logic [5:0]  write_other_set;
+  logic [31:0] write_other_word;  // dirty bit clear, parity without it
+  logic [7:0]  write_from_pipe;
+  logic [31:0] write_fill_word;
+  logic [7:0]  write_enable;
+
+  // Four copies of each half select per macro, so no mask driver has
+  // more than eight macro pins. The copies differ only while test_enable
+  // is set, which keeps synthesis from merging them.
+  logic [7:0][7:0] write_mask;
+  logic [7:0][7:0] write_mask_next;
+
+  always_ff @(posedge clk) begin
+    write_pipe <= held_write;
+    write_pipe_way <= held_way;
+    write_pipe_set <= held_set;
+    write_pipe_word <= held_word;
+    write_clear <= clear_write;
+    write_other_way <= fill_way;
+    write_other_set <= clear_write ? clear_set : fill_set;
+    write_other_word <= clear_write ? 32'd0 : {~^fill_tag, 1'b0, 1'b1, fill_tag};
+    write_from_pipe <= pipe_macro;
+    write_mask <= write_mask_next;
+  end
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (clear_write) begin
+          write_mask_next[m][g] = 1'b1;
+        end else if (pipe_macro[m]) begin
+          write_mask_next[m][g] = held_way[0] == (g >= 4);
+        end else begin
+          write_mask_next[m][g] = fill_way[0] == (g >= 4);
+        end
+        case (g % 4)
+          1: write_mask_next[m][g] = write_mask_next[m][g] | test_enable;
+          2: write_mask_next[m][g] = write_mask_next[m][g] & ~test_enable;
+          3: write_mask_next[m][g] = write_mask_next[m][g] ^ test_enable;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  assign fill_accept = fill_write & ~write_clear & ~|(write_from_pipe & (8'd1 << write_other_way[3:1]));
+  assign write_fill_word = {write_other_word[31] ^ fill_dirty, write_other_word[30] | fill_dirty, write_other_word[29:0]};
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      write_enable[m] = write_clear | write_from_pipe[m] | (fill_accept & (write_other_way[3:1] == 3'(m)));
+    end
+  end
 
   // MACROS
   logic [7:0][63:0] read_data;
 
   for (genvar m = 0; m < 8; m++) begin : gen_macro
-    logic        pipe_here;
-    logic        fill_here;
-    logic        write_enable;
-    logic [5:0]  write_set;
-    logic [63:0] write_data;
-    logic [63:0] write_mask;
+    logic [5:0]  set;
+    logic [31:0] word;
+    logic [63:0] mask;
 
-    assign pipe_here = held_write & (held_way[3:1] == 3'(m));
-    assign fill_here = fill_accept & (fill_way[3:1] == 3'(m));
-    assign write_enable = clear_write | pipe_here | fill_here;
+    assign set = write_from_pipe[m] ? write_pipe_set : write_other_set;
 
     always_comb begin
-      if (clear_write) begin
-        write_set = clear_set;
-        write_data = 64'd0;
-        write_mask = {64{1'b1}};
-      end else if (pipe_here) begin
-        write_set = held_set;
-        write_data = {held_word, held_word};
-        write_mask = held_way[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      if (write_from_pipe[m]) begin
+        word = write_pipe_word;
+      end else if (write_clear) begin
+        word = 32'd0;
       end else begin
-        write_set = fill_set;
-        write_data = {fill_word, fill_word};
-        write_mask = fill_way[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+        word = write_fill_word;
       end
+    end
+
+    for (genvar b = 0; b < 64; b++) begin : gen_mask
+      assign mask[b] = write_mask[m][b / 8];
     end
 
     fakeregfile_64x64 u_ram (
@@ -94,58 +158,81 @@ module ds_tag_array (
       .raddr_in  (macro_set),
       .ren_in    (macro_read),
       .rclk      (clk),
-      .waddr_in  (write_set),
-      .wen_in    (write_enable),
-      .wdata_in  (write_data),
-      .wmask_in  (write_mask),
+      .waddr_in  (set),
+      .wen_in    (write_enable[m]),
+      .wdata_in  ({word, word}),
+      .wmask_in  (mask),
       .wclk      (clk)
     );
   end
 
   // WRITE BYPASS
-  // A write to the set being read returns the old row. The held write is
-  // seen at T2 by the request one behind it, and writes made at the read
-  // edge are kept for one cycle, so T2 compares against the newest of the
-  // three. All selects come from flops.
-  logic        next_same_set;
-  logic [15:0] bypass_held;
-  logic        bypass_pipe;
-  logic [15:0] bypass_pipe_way;
-  logic [31:0] bypass_pipe_word;
-  logic        bypass_fill;
-  logic [15:0] bypass_fill_way;
-  logic [31:0] bypass_fill_word;
+  // A read returns the row as it was before the writes at its own edge.
+  // Three writes can be newer than the row a T2 compare sees: the held
+  // write of the request one ahead, the pipeline write in the write
+  // register, and the writes and clears made at the read edge, which are
+  // kept for a cycle. The newest is taken. All selects come from flops.
+  logic        held_same_set;
+  logic        pipe_same_set;
+  logic        last_pipe;
+  logic [3:0]  last_pipe_way;
+  logic [31:0] last_pipe_word;
+  logic        last_fill;
+  logic [3:0]  last_fill_way;
+  logic [31:0] last_fill_word;
+  logic        last_clear;
 
   always_ff @(posedge clk) begin
-    next_same_set <= pipe_set == macro_set;
-    bypass_pipe <= held_write & (held_set == macro_set);
-    bypass_pipe_way <= 16'd1 << held_way;
-    bypass_pipe_word <= held_word;
-    bypass_fill <= fill_accept & (fill_set == macro_set);
-    bypass_fill_way <= 16'd1 << fill_way;
-    bypass_fill_word <= fill_word;
+    held_same_set <= pipe_set == macro_set;
+    pipe_same_set <= held_set == macro_set;
+    last_pipe <= write_pipe & (write_pipe_set == macro_set);
+    last_pipe_way <= write_pipe_way;
+    last_pipe_word <= write_pipe_word;
+    last_fill <= fill_accept & (write_other_set == macro_set);
+    last_fill_way <= write_other_way;
+    last_fill_word <= write_fill_word;
+    last_clear <= write_clear & (write_other_set == macro_set);
   end
-
-  assign bypass_held = {16{held_write & next_same_set}} & (16'd1 << held_way);
 
   // COMPARE
   for (genvar w = 0; w < 16; w++) begin : gen_way
+    logic        from_held;
+    logic        from_pipe;
+    logic        from_last_pipe;
+    logic        from_last_fill;
+    logic        bypass;
+    logic [31:0] bypass_word;
     logic [31:0] word;
+    logic        parity_low;
+    logic        parity_high;
+
+    assign from_held = held_write & held_same_set & (held_way == 4'(w));
+    assign from_pipe = write_pipe & pipe_same_set & (write_pipe_way == 4'(w));
+    assign from_last_pipe = last_pipe & (last_pipe_way == 4'(w));
+    assign from_last_fill = last_fill & (last_fill_way == 4'(w));
+    assign bypass = from_held | from_pipe | from_last_pipe | from_last_fill | last_clear;
 
     always_comb begin
-      if (bypass_held[w]) begin
-        word = held_word;
-      end else if (bypass_pipe && bypass_pipe_way[w]) begin
-        word = bypass_pipe_word;
-      end else if (bypass_fill && bypass_fill_way[w]) begin
-        word = bypass_fill_word;
+      if (from_held) begin
+        bypass_word = held_word;
+      end else if (from_pipe) begin
+        bypass_word = write_pipe_word;
+      end else if (from_last_pipe) begin
+        bypass_word = last_pipe_word;
+      end else if (from_last_fill) begin
+        bypass_word = last_fill_word;
       end else begin
-        word = read_data[w / 2][32 * (w % 2) +: 32];
+        bypass_word = 32'd0;
       end
     end
 
-    // A tag that fails parity reads as an empty way.
-    assign way_valid[w] = word[29] & ~^word;
+    assign word = bypass ? bypass_word : read_data[w / 2][32 * (w % 2) +: 32];
+
+    // A tag that fails parity reads as an empty way. Each half's parity
+    // is formed beside the compare.
+    assign parity_low = ^word[15:0];
+    assign parity_high = ^word[31:16];
+    assign way_valid[w] = word[29] & (parity_low == parity_high);
     assign way_dirty[w] = word[30];
     assign way_tag[w] = word[28:0];
     assign way_hit[w] = way_valid[w] & (word[28:0] == lookup_tag);
