@@ -8,18 +8,24 @@ table, hand timing from the SS Liberty and small queueing models. No
 simulation or flow run was part of it. Each finding below was shown with a
 failing case, and each is fixed in the plan. The fix column names the section
 of the specification where it now stands, and the last column names the
-testbench run (``+test=<name>``) or flow step that covers it. None of these
-runs has been made yet. Later changes to the architecture get the same review.
+testbench run (``+test=<name>``) or flow step that covers it, and the status
+column says whether a passing run closes it. The twelve testbench runs
+(``workload``, ``word_forward``, ``victim``, ``fill_race``, ``fill_updates``,
+``set_conflict``, ``disable``, ``ring_reset``, ``ecc_fill``, ``stress``,
+``vectors`` and ``cex``) pass on commit 84ca53f. The placement figures that
+DR-10, DR-12 and DR-13 rest on are still being produced. Later changes to the
+architecture get the same review.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 32 24
+   :widths: 6 26 7 27 20 14
 
    * - finding
      - failing case
      - severity
      - fix in the specification
      - covered by
+     - status
    * - DR-1
      - RFO to a line, then in the next cycle RD to another entry of the same
        word. The second request writes back a word that lacks the RFO.
@@ -27,17 +33,20 @@ runs has been made yet. Later changes to the architecture get the same review.
      - The previous-request forward at T6 is word-wide, with only the
        addressed entry in the updater loop (Word forwarding).
      - ``word_forward``, hits to one word at distances 1 to 12 over all
-       entry pairs, and runs of sequential lines in ``workload``
+       entry pairs, runs of sequential lines in ``workload``, and
+       ``vectors``
+     - closed
    * - DR-2
      - A queued word drains into a macro while a later request to that word
        is in T4. At T5 the word is gone from the queue, and a stale word is
        written back.
      - high
-     - No drain into a macro addressed by T3 or T4, and a drained word stays
-       visible to T5 until earlier readers of its row have passed
-       (Word forwarding).
+     - No drain into the macro that T3 reads or of a row that T4 holds.
+       The register of drained words was dropped, as the models show either
+       rule closes the case (Word forwarding).
      - ``word_forward``, with filler hits that drain the queue at distance 4
        and a read that delays it to distance 5
+     - closed
    * - DR-3
      - A hot dirty line is chosen as victim. The victim read and the fill win
        the macro ahead of its queued words, so the writeback misses updates
@@ -47,18 +56,21 @@ runs has been made yet. Later changes to the architecture get the same review.
        data read once no stage or queued word holds the row, and the fill
        writing data before the tag (Victim retirement).
      - ``victim``, hits to the victim every two or three cycles through the
-       fill, memory latency swept
+       fill, memory latency swept, and ``cex`` (a hit at T2 behind the
+       eviction)
+     - closed
    * - DR-4
      - A request matched a miss entry at T1 but was to merge at T7, after the
        entry had freed. Its update is lost and no notice comes, or the line is
        fetched twice.
      - high
-     - Hit, merge or allocate is decided once at T2, the entry stays
-       matchable until its tag is visible to T1, the tag write is bypassed to
-       T1, and no notice precedes its MISS (Hit, merge and allocate).
+     - Hit, merge or allocate is decided once at T2, the entry takes merges
+       until its tag write and release, tag writes are bypassed to the T2
+       compare, and no notice precedes its MISS (Hit, merge and allocate).
      - ``fill_race``, requests to the missing line each cycle across the read
        return, latency swept by 10 cycles, with a check that at most one way
-       matches
+       matches, and ``cex`` (a notice before its MISS)
+     - closed
    * - DR-5
      - Two misses to one set pick the same way, so one fill overwrites the
        other. With WAYDIS 0x000F the tree can point at a group with no usable
@@ -69,13 +81,15 @@ runs has been made yet. Later changes to the architecture get the same review.
        (Victim choice).
      - ``set_conflict``, two and five misses to one set under WAYDIS 0x0000,
        0x000F and 0xFFF0
+     - closed
    * - DR-6
      - The kit's macro models OR write data into the array, and the register
        file's model has one port.
      - medium
      - Our own models of both macros, written from their LEF and Liberty
        pins (The design).
-     - ``macro_models``, the models' unit bench (``make test-models``)
+     - the macro models' unit bench, ``make test-models``
+     - closed, 16 checks pass
    * - DR-7
      - At 16 entries Erlang B blocks about 0.9% of misses on the sustained
        run, and a full writeback buffer answered RETRY.
@@ -85,7 +99,9 @@ runs has been made yet. Later changes to the architecture get the same review.
        writeback buffer delays the victim (Miss-buffer sizing, Victim
        retirement).
      - ``workload``, with its ``lost_slots``, ``mb_peak`` and ``wbb_peak``
-       figures
+       figures, seeds 1 to 13 at 16 to 24 entries
+     - open until ``MB_ENTRIES`` is set: 16 entries lose 1 to 12 slots a
+       seed, 22 and 24 lose none
    * - DR-8
      - Enable is written 0 with misses outstanding. A hit queues its word
        after the flush read its line, and a late fill installs a dirty line
@@ -96,6 +112,7 @@ runs has been made yet. Later changes to the architecture get the same review.
        disable sequence).
      - ``disable``, enable written 0 under full traffic at each of the seven
        stage offsets
+     - closed
    * - DR-9
      - Enable 0 and then WAYDIS in back-to-back packets. The ring side accepts
        WAYDIS on its own copy, and a reset of one domain leaves the two sides
@@ -106,6 +123,7 @@ runs has been made yet. Later changes to the architecture get the same review.
        configuration).
      - ``ring_reset``, packets back-to-back under traffic and each reset
        alone in mid-traffic
+     - closed
    * - DR-10
      - Two pending updates to one entry on consecutive cycles loop through a
        16:1 and an 8:1 select and 120 um of wire, about 1,430 ps against
@@ -115,20 +133,26 @@ runs has been made yet. Later changes to the architecture get the same review.
        its select made a cycle ahead (Pending updates).
      - ``fill_updates`` (RD, RD, RFO, RD to one entry), and placed timing at
        SS through the fill updater
+     - open: ``fill_updates`` passes, the placed timing is still being
+       produced
    * - DR-11
      - One ECC unit serves T5, T7 and the fills, so the fills fall behind and
        the miss buffer fills.
      - high
-     - A second decoder and encoder on the fill path in the south band, and
-       SLVT or a split syndrome for the T5 cone (Fill buffers, Hit bound).
-     - ``ecc_fill``, synthesis listing two ECC instances, and ``workload``
+     - The fill path's own check of all four words and its encoder in the
+       south band, and the syndrome moved into T4 (Fill buffers, Hit bound).
+     - ``ecc_fill``, the synthesis counts by unit (two ``ds_ecc`` and three
+       ``ds_ecc_check``), and ``workload``
+     - closed
    * - DR-12
      - The cell budget counted RTL cells and left out port, repeater, clock
        and hold buffers, about 56,000 to 61,000 cells as placed.
      - medium
      - The budget is kept as placed, with those rows (Cells as placed).
      - placed-cell count by master and unit, after placement and after the
-       clock tree
+       clock tree, with the synthesis counts by unit as the first figure
+     - open: the placement reports are still being produced, and synthesis
+       already gives 76,729 cells at 16 entries
    * - DR-13
      - The vertical stack of 252 um did not fit the 251 um core, and a
        trimmed south band ran at 50% to 62%.
@@ -138,3 +162,4 @@ runs has been made yet. Later changes to the architecture get the same review.
        Floorplan).
      - the floorplan script's assertion, and the utilisation report by region
        after global placement
+     - open: both come from the placement runs still being produced

@@ -50,11 +50,18 @@ pin             domain        minimum pulse        lost
 - While a domain is in reset, no port of that domain presents or accepts a
   transfer. In core reset ``mc_rdata_ready`` and the core domain's valid
   outputs are low.
+- Every port output of the core domain comes from a flop. ``mc_rdata_ready``
+  is one too, cleared by the synchronised reset. It drops from the third
+  ``core_clk`` edge that samples ``core_rst_n`` low and rises one cycle after
+  the valid outputs leave reset. ``mc_wdata`` and ``mc_wdata_valid`` come from
+  their own register.
 - After a core reset the slice runs tag init for 64 cycles and stays disabled
   (it answers ERROR) until the ring writes ``CTRL.ENABLE``. The configuration
   returns to its reset values, so it must be written again.
 - After a ring reset the core keeps its configuration and traffic and sends its
-  state to the ring side again.
+  state to the ring side again. Ring writes are refused (done clear) for a few
+  ``ring_clk`` cycles after the reset ends, and the ring master sends them
+  again.
 - The mesh links have no reset and pass data through a core reset.
 - The memory controller's side of the slice's channels must share the core
   reset, as listed below.
@@ -66,16 +73,23 @@ The budgets are the specification's limits, as input and output delays measured
 against the mean clock arrival at the block's port registers. Every minimum
 delay is 0.
 
-====================================  =====  ===========  ============
-ports                                 clock  input delay  output delay
-====================================  =====  ===========  ============
-home agent (``ha_*``)                 core   450 ps       450 ps
-memory controller (``mc_*``)          core   610 ps       610 ps
-mesh links (``mesh_*``), both edges   core   555 ps       555 ps
-ring (``ring_in_*``, ``ring_out_*``)  ring   5 ns (50%)   5 ns (50%)
-scan ports in ``func``                       50%          50%
-every port in ``shift``                      3 ns (30%)   3 ns (30%)
-====================================  =====  ===========  ============
+=========================================  ==========  ============  ============
+ports                                      clock       input delay   output delay
+=========================================  ==========  ============  ============
+home agent (``ha_*``)                      core        450 ps        450 ps
+memory controller (``mc_*``)               core        610 ps        610 ps
+mesh links (``mesh_*``), both edges        core        555 ps        555 ps
+ring (``ring_in_*``, ``ring_out_*``)       ring        5 ns (50%)    5 ns (50%)
+``scan_en`` in ``func``                    core, ring  556 ps, 5 ns
+scan chains 0 to 14 in ``func``            core        556 ps        556 ps
+scan chain 15 in ``func``                  ring        5 ns          5 ns
+every port in ``shift``                    own clock   3 ns (30%)    3 ns (30%)
+=========================================  ==========  ============  ============
+
+Each reset pin has an input delay of 0 on its own clock, and its path to the
+first synchroniser stage is bounded to one period of that clock, 1,111 ps for
+``core_rst_n`` in ``func``. Hold is not checked on it, because the
+synchroniser takes any arrival time. In ``func`` ``scan_en`` is held at 0.
 
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 The chip's drivers and loads at the pins must be no weaker and no heavier, or
@@ -86,8 +100,11 @@ Constant outputs
 
 ``mc_req_addr[45:41]`` is always all ones and ``mc_req_addr[5:0]`` is always
 zero, because the directory lines live at ``{5'b11111, PA[45:11], 6'b0}``.
-These are the only constant outputs. The chip can leave them unconnected or tie
-off the receiving logic. ``scan_out`` carries no function in ``func``.
+The chip can leave them unconnected or tie off the receiving logic.
+``scan_out`` carries no function in ``func``. Until the scan chains are
+stitched, ``scan_out[15:0]`` is tied to 0 and each scan flop's scan input is
+tied to its own output, so the chains do not shift yet. These are the only
+constant outputs.
 
 Memory controller
 -----------------
@@ -152,8 +169,9 @@ kit in the same way.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database. The layout does not
-exist yet, so none of them has been produced.
+The flow runs through placement (``make place``), and no Makefile target
+builds these views yet. None of them has been produced, and each will come from
+the routed database.
 
 ======================  =======================================================
 view                    content

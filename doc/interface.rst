@@ -272,6 +272,11 @@ notice for MISS), so a user must accept both.
 A single-bit ECC error in a hit word is corrected, logged, and does not
 change the response.
 
+A tag that fails its parity check reads as an empty way. The request misses,
+the line is fetched again, and nothing is logged, so updates held only in that
+way are lost. The ports cannot cause such an error, because every tag is
+written with its parity.
+
 The slice never answers RETRY on the sustained workload (requests every
 cycle, 10% of them misses to lines not held, memory reads of 80 cycles, the
 memory request channel ready in 90% of cycles). A full writeback buffer
@@ -368,8 +373,9 @@ The ring runs on ``ring_clk``. A packet is one 32-bit beat with
 hop count decremented modulo 16. A packet that arrives with hop count 0 is
 served by this node: a read puts the register's value into the data field
 and sets done, and a write is taken into the node's write queue (four
-entries) and sets done. A write that finds the queue full leaves with done
-clear and is not applied, and the ring master sends it again.
+entries) and sets done. A write that finds the queue full, or that arrives
+in the first few ``ring_clk`` cycles after a ring reset, leaves with done clear
+and is not applied, and the ring master sends it again.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +448,9 @@ Registers
      - read
    * - ERRLOG
      - [14:0]
-     - INFO: PA[20:6] of the request or line, or the register number for
-       cause 7
+     - INFO: PA[20:6] of the request for causes 0 to 4, PA[20:11] of the
+       line with bits [4:0] read 0 for causes 5 and 6, or the register
+       number for cause 7
      - 0
      - read
    * - STATUS
@@ -524,8 +531,12 @@ Once the core applies ENABLE 0 it answers ERROR to every new request. It
 waits until stages T2 to T7, the write queues, the miss buffer and the fill
 buffers are empty, so every MISS before the write gets its notice. It then
 writes every dirty line back to memory, invalidates every tag, and clears
-FLUSH_BUSY. After the sequence the memory holds every update made before the
-disable.
+FLUSH_BUSY only after the last write data beat has transferred. After the
+sequence the memory holds every update made before the disable.
+
+No bound on the length of the sequence is promised. It grows with the number
+of dirty lines, and the testbench measured about five core cycles per dirty
+line.
 
 Way disable
 ~~~~~~~~~~~
@@ -563,7 +574,8 @@ cycles of its own clock, with that clock running.
   reset, with the same two-edge synchroniser delay on ``ring_clk``. The core
   keeps its configuration and its traffic, and sends its state to the ring
   side again, so reads return NO_CORE_STATE 1 only until that arrives. Ring
-  writes that were queued and not yet applied are lost.
+  writes that were queued and not yet applied are lost, and writes are
+  refused for a few ``ring_clk`` cycles after the reset ends.
 - A write that is queued on the ring side while the core domain is in reset
   crosses after the core's reset ends.
 

@@ -28,8 +28,8 @@ timing are ours.
 
 The interface specification fixes what is seen at the ports and registers, and
 this specification does not repeat it. The design is one flat level on ASAP7
-with M8 and M9 removed, at 900 MHz, with 24 SRAM macros and about 48,000 placed
-cells.
+with M8 and M9 removed, at 900 MHz, with 24 SRAM macros and a target of about
+48,000 placed cells (see Sizes and margins for the count as synthesized).
 
 =================  ==========================================================
 unit               function
@@ -38,20 +38,28 @@ unit               function
                    response and notice registers
 ``ds_tag_array``   eight two-port ``fakeregfile_64x64`` behind a wrapper, two
                    tags a word, 16-way compare
-``ds_repl``        tree pseudo-LRU over four groups, LFSR pick in the group
+``ds_repl``        tree pseudo-LRU over four groups, LFSR pick in the group,
+                   walk at T1
 ``ds_data_array``  sixteen ``fakeram_256x128`` behind a wrapper, port
                    arbitration, bank read muxes
-``ds_ecc``         SEC-DED (128,120), one instance for T5 and T7 and one on
-                   the fill path
+``ds_ecc``         SEC-DED (128,120), one instance for the T4 syndrome and
+                   the T7 check byte and one on the fill path, with
+                   ``ds_ecc_check`` and ``ds_ecc_correct`` inside
 ``ds_updater``     entry update rules, one instance in T6 and one on the fill
                    path
 ``ds_wq``          four per-bank write queues of updated words
 ``ds_mb``          ``MB_ENTRIES`` miss-buffer entries
-``ds_fill``        four fill buffers for all entries, fill-path ECC, updater
+``ds_fill``        four fill buffers for all entries, the check of four
+                   words (one ``ds_ecc`` and three ``ds_ecc_check``),
+                   updater
 ``ds_wbb``         writeback buffer of three dirty victim lines
 ``ds_mcif``        memory request arbitration, read return and write data
-``ds_ring``        ring node on ``ring_clk`` and the crossing to the core
-``ds_init``        tag init after reset, the disable sequence and its flush
+``ds_ring``        ring node on ``ring_clk``, register copies and the
+                   crossing to the core
+``ds_ring_core``   configuration registers, error log and state return on
+                   ``core_clk``
+``ds_init``        tag init after reset, enable, the disable sequence and its
+                   flush
 ``ds_mesh``        the two mesh links, two register stages each
 =================  ==========================================================
 
@@ -98,7 +106,8 @@ Request pipeline
 
 A request at the port in cycle n is answered at the port in cycle n+7. Stage Tk
 is cycle n+k. The response leaves the T6 register and is at the port during T7,
-while the new word gets its check byte and enters the write queue.
+while the new word gets its check byte and enters the write queue. The table
+gives the work as built.
 
 =====  ===================================  ==================================
 stage  work                                 timing at SS
@@ -106,27 +115,38 @@ stage  work                                 timing at SS
 T0     request registered at the north      450 ps input budget leaves about
        edge                                 600 ps
 T1     set index to the tag macros,         macro setup 50 ps, 55 ps with the
-       parity and legality checks, address  10% derate
-       compares with the miss buffer,
-       writeback buffer and stages ahead
-T2     tag out, 16-way compare, hit, merge  macro clock-to-output 218 ps,
-       or allocate, hit or victim way       240 ps derated
-       registered, pseudo-LRU updated
+       parity, opcode and requester         10% derate
+       checks, miss-buffer and writeback
+       compares, eligible ways and the
+       pseudo-LRU walk for a victim
+T2     tag out with the write bypass,       macro clock-to-output 218 ps,
+       parity, 16-way compare, hit, merge,  240 ps derated
+       allocate or RETRY, victim way,
+       dirty mark or victim invalidation
+       decided
 T3     hit way and row to the 16 data       up to 300 um of fan-out
-       macros, one enabled, drivers
-       replicated per bank column
-T4     macro out, 4:1 by way group in the   240 ps derated, less the macro
-       channel, up the column, bank         clock lead
-       select, raw word registered
-T5     syndrome and correction, word        ECC cone 1.0 to 1.2 ns
-       forward from T7, the write queue
-       and drained words (newest first),
-       same-word select for T6 registered
+       macros, one enabled, allocation or
+       merge written into the miss-buffer
+       entry with the victim's tag
+T4     macro out, 4:1 by way group, bank    240 ps derated, less the macro
+       select, syndrome, raw word and       clock lead
+       syndrome registered
+T5     correction, word forward from T7     ECC correction and a 3:1 select
+       and the write queue, same-word
+       select for T6 registered
 T6     updater with the previous request's  loop about 650 ps
-       word forwarded, response registered
+       word forwarded, queue slot check,
+       response registered
 T7     response at the port, check byte of  450 ps output budget
        the new word, word into the queue
 =====  ===================================  ==================================
+
+A tag write decided at T2 (the dirty mark of a hit or the invalidation of an
+allocation's victim) is held for a cycle and then loaded into the tag array's
+write register, so it reaches the macro two cycles after T2. Until then the T2
+compare of each later request takes it through a bypass, newest first: the held
+write, the write in the write register, and any write or clear made at the edge
+of that request's own read. All selects of the bypass come from flops.
 
 Hit bound
 ~~~~~~~~~
@@ -168,77 +188,108 @@ without a stall. The port budgets leave no room for other work in T0 or T7. The
 request is registered at the end of T0 and the response at the end of T6, and
 the home agent samples it at the end of T7, seven cycles after the request.
 
-The T5 cone does not fit in LVT. Either the cone uses SLVT cells (the limit is
-35% of all cells, and the cone is a few hundred cells), or part of the syndrome
-moves into T4, where about 860 ps are left after the muxes. This is open in the
-RTL.
+The T5 cone does not fit in LVT. We moved the whole syndrome into T4, where
+about 860 ps are left after the muxes, and register it with the raw word. T5
+then holds only the correction and the forward select. Synthesis still uses
+SLVT cells where it needs them (25.3% of all cells, against the limit of 35%,
+in the synthesis report of cells by unit).
 
 Word forwarding
 ~~~~~~~~~~~~~~~
 
 A request must see every update of the requests before it, whether they hit or
 missed, with no stall. The word read at T3 can be a few updates old by the time
-it is used, and T5 and T6 replace it with newer copies.
+it is used, and T5 and T6 replace it with newer copies, newest first.
 
 - Distance 1. The request ahead is in T6 while this one is in T5, and its new
-  word is not ready yet. T5 registers a same-word select, and at T6 the request
-  takes the previous result word. The addressed entry runs through the updater
-  loop, and the other seven entries come through a 2:1 mux. The forward is
-  word-wide because a whole-word write would otherwise undo the previous update
-  of a neighbouring entry.
+  word is not ready yet. T5 registers a same-row select, and at T6 the request
+  takes the word of T7 if that request was written into the queue. The
+  addressed entry runs through the updater loop, and the other seven entries
+  come through a 2:1 mux. The forward is word-wide because a whole-word write
+  would otherwise undo the previous update of a neighbouring entry.
 - Distance 2. The request ahead is in T7, and its word is forwarded at T5.
-- Distance 3 and more. The word is in its bank's write queue, or was drained
-  recently, and is forwarded at T5, newest first.
+- Distance 3 and more. The word is in its bank's write queue and is forwarded
+  at T5. The queue holds at most one word a row, so no age order is needed.
 
-The write queue does not drain into a macro addressed by T3 or T4, because a
-request there has read the row or is reading it. A drained word stays visible
-to the T5 compare until every request that read its row before the drain has
-passed T5.
+At T5 the word of T7 goes first, then the queue's word for the row, then the
+corrected array word. A forwarded word replaces the array word, so an ECC error
+in an array word that was forwarded is ignored.
+
+A queued word does not drain while a request that read its row is still before
+T5. The queue therefore holds no drain into the macro that T3 reads, nor a
+drain of a row that T4 holds. The rule is by row, not by macro, and it closes
+DR-2 without a register of recently drained words (the protocol and pipeline
+models show that either rule closes it, see their document, section Checking
+the checks).
 
 Write queue
 ~~~~~~~~~~~
 
-Each bank has a queue of four updated words with their 10-bit row (way group
-and macro row). A word enters at T7 and drains into its macro when the macro
-port is free. The pipeline read at T3 has priority on every data macro, and the
-queue competes with fill writes and victim reads for the rest, and updates do
-not take read slots. A hit whose bank queue is full is answered RETRY. The
-check is made at T2, against the words held and those claimed by hits already
-in T3 to T7.
+Each bank has four slots. A slot holds one macro row (way and set) and its
+128-bit word, and a newer word for a queued row overwrites its slot. A word
+enters at T7, and a slot drains into its macro when the bank's write bus is
+free.
+
+.. table:: Write-queue rules as built
+
+   =============================  ==============================================
+   rule                           condition
+   =============================  ==============================================
+   drain                          at most one slot a bank a cycle, the lowest
+                                  eligible slot
+   no drain                       into the macro that T3 reads, or of a row
+                                  that T4 holds, that T6 holds with a hit, or
+                                  that T7 is writing
+   slot for the hit at T6         its row is queued, or T7 writes that row, or
+                                  a slot is free after T7's word, or a drain of
+                                  that bank is granted in the same cycle
+   otherwise                      the hit is answered RETRY at T6
+   =============================  ==============================================
+
+The slot is checked at T6, not at T2 as first planned. A hit answered RETRY at
+T6 is not written, and the forwards at T5 and T6 take a word only from a
+request that was written, so the requests behind never see the dropped update.
+The tag write made at T2 for such a hit stays, so the line can be marked dirty
+without a change.
 
 Hit, merge and allocate
 -----------------------
 
 The outcome of a request is decided once, at T2, from the tag compare and the
-miss-buffer match together. The T1 compares with the stages ahead let the
-decision see each allocation, tag write and pending update made by earlier
-requests, including the request one cycle ahead. A tag write is bypassed to a
-T1 read of the same set in the same cycle.
-
-The priority of the outcomes is that of the interface specification, section
-Responses. For a legal request we decide as follows.
+miss-buffer match together. The priority of the outcomes is that of the
+interface specification, section Responses.
 
 ======================================  ======================================
 condition at T2                         outcome
 ======================================  ======================================
 a valid tag matches                     hit, word read at T3 and updated at T6
-an entry holds the line, its data is    merge, the update joins the entry's
-not written yet                         pending list, MISS
-an entry holds the line, its data has   hit on the entry's way
-been written
+a live entry holds the line             merge, the update joins the entry's
+                                        pending list, MISS
 no tag matches, no entry holds the      allocate an entry and a victim way,
 line                                    MISS
-merge with four pending updates, or     RETRY, nothing changes
-allocate with no free entry or no
+merge into an entry that has taken      RETRY, nothing changes
+four updates
+allocate with no free entry or no       RETRY, nothing changes
 eligible way
 ======================================  ======================================
 
-An entry stays matchable until its tag write can be seen by a T1 read. A
-request that matches it after the data write completes as a hit, which the
-interface specification allows (section Responses). The cycle at which an entry
-stops taking merges is open in the RTL, but it must leave no gap. A request
-decided at T2 either merges, and its update is applied before the data write,
-or hits and reads the written line at T3.
+The miss-buffer match is the compare registered at T1, or the entry that the
+request one cycle ahead allocated for the same line. The allocate or merge is
+registered and written into the entry at the end of T3, when the tail pointer
+and the counts also move. The request one behind matches against that
+register, and the count of four includes a merge still waiting at T3. An entry
+accepts four updates over its life, the allocating request and three merges,
+because applied updates are not taken off the count.
+
+An entry takes merges until its fill is released. A request at T2 that would
+merge, or a merge waiting at T3, holds off the entry's tag write and release
+for that cycle. The line's tag and the release happen at one edge, and from
+then on the tag bypass shows the line to the next T1 read. There is no cycle in
+which a request hits through an open entry, and every request decided at T2
+either merges before the release or hits the installed line.
+
+A hit to a clean line marks it dirty through the tag write at T2, also when the
+hit is later answered RETRY or ERROR.
 
 Victim choice
 -------------
@@ -249,15 +300,31 @@ one of four groups of four ways, and the way inside the group is random.
 
 ``ds_repl`` holds three bits a set (64 x 3 flops). The root bit picks between
 groups {0, 1} and {2, 3}, and the two lower bits pick inside each pair. Each
-hit and allocation at T2 points the bits on its path away from the group it
-used. An LFSR gives the random pick inside the group.
+hit and allocation updates the bits of its set one cycle after T2, pointing
+them away from the group it used. The LFSR is x^16 + x^14 + x^13 + x^11 + 1,
+seeded 0xACE1, and its two low bits give the starting way in the group. The
+first eligible way from there, wrapping round, is taken.
 
-A way is eligible when its WAYDIS bit is 0 and no live miss-buffer entry or
-in-flight allocation of the same set has claimed it. The tree walk takes a
-branch that holds an eligible way, against its bits if it must, and the pick
-inside the group is among eligible ways only. A miss with no eligible way is
-answered RETRY. Two outstanding misses to one set therefore hold different
-ways, and one fill cannot overwrite another.
+A way is eligible when its WAYDIS bit is 0 and no live miss-buffer entry of the
+set, and no allocation waiting at T3 in the set, has claimed it. An entry
+released during a request's T1 still counts as a claim for that request. The
+walk takes a branch that holds an eligible way, against its bits if it must.
+
+The choice is made in two steps.
+
+#. At T1 the eligible mask and the tree walk are computed for the request's
+   set. A tree update in the same cycle is bypassed, and the walk uses the
+   LFSR value of the next cycle, so it sees what a walk at T2 would see. The
+   result is registered.
+#. At T2 the lowest-numbered empty eligible way is taken, so a warm-up fill
+   evicts nothing. Otherwise the precomputed victim is taken. The way
+   allocated by the request one ahead in the same set is excluded here, and if
+   it is the precomputed victim, a second choice (another eligible way of the
+   group, or the walk with that group removed) is used.
+
+A tag that fails parity reads as an empty way, so it is preferred as a victim.
+A miss with no eligible way is answered RETRY. Two outstanding misses to one
+set therefore hold different ways, and one fill cannot overwrite another.
 
 Victim retirement
 ~~~~~~~~~~~~~~~~~
@@ -265,18 +332,24 @@ Victim retirement
 Hits to a victim line can still be in flight when the victim is chosen, so the
 line is retired in order.
 
-#. At allocation the victim's tag is invalidated, and its address stays
-   matchable in the new entry.
-#. The victim's data is read only when no stage from T3 to T7 and no queued
-   word holds any of its four rows. The read then sees every update.
-#. The line goes to the writeback buffer. If the buffer is full, the read waits
-   in its entry. This does not cause a RETRY.
-#. The fill writes the four data words first and the tag last.
+#. At T2 the victim's tag is written invalid, and the write is bypassed to the
+   compares of the requests behind. No request after the allocation can hit
+   the victim.
+#. The entry takes the victim's tag and dirty bit at T3, from a registered copy
+   of the set's 16 tags as the T2 compare saw them. A victim is written back if
+   it was valid and dirty then.
+#. Victims retire in allocation order. A clean victim retires in one cycle. A
+   dirty victim is read only when no hit in T3 to T7 and no queued word holds
+   any of its four rows, so the read sees every update, and only when the
+   writeback buffer has a free line. A full buffer makes the victim wait in its
+   entry and does not cause a RETRY.
+#. The fill writes its data only after the victim has retired, and writes the
+   tag with its last data word.
 
-A miss to a line that is being retired, or that waits in the writeback buffer,
-is allocated as usual, and its memory read is held until the line's write
-request has been sent. With the memory controller's same-address order the read
-returns the written line, not a stale one.
+A miss to a line that is a dirty victim not yet retired, or a writeback-buffer
+line whose write request has not been accepted, is allocated as usual, and its
+memory read waits until that write request has been accepted. With the memory
+controller's same-address order the read returns the written line.
 
 Fill path
 ---------
@@ -286,79 +359,100 @@ Fill buffers
 
 Four 512-bit fill buffers serve all entries. A buffer is taken when a read
 returns, and ``mc_rdata_ready`` is low while all four are busy. The memory
-controller returns reads in request order, and ``ds_mcif`` keeps the entry
-numbers of its reads in that order and gives each return to the oldest.
+controller returns reads in request order, and the miss buffer gives each
+return to the oldest entry whose read is outstanding. The buffers are checked
+and installed in the order they were taken, one line at a time.
 
-The fill path works on a buffer in this order:
+#. Check. All four words are checked in the cycle after the read returns, word
+   0 on the fill's ``ds_ecc`` and words 1 to 3 on three ``ds_ecc_check`` units.
+   A single-bit error in a data bit leaves its syndrome in that word's check
+   byte. Errors are logged one word a cycle (cause 5 or 6), and the next line's
+   check waits until they are.
+#. Correct and update. Corrections of data bits go first, then the entry's
+   pending updates in order, one a cycle, each with its notice. An updated word
+   gets its new check byte in the same cycle, and so does a corrected word.
+   Words that no update or correction touched keep the check byte they came
+   with.
+#. Write. Once every known update is applied and the victim has retired, the
+   four data words are written into the victim way's rows, one per bank, each
+   when its bank's write bus is free.
+#. Tag and release. The tag (valid, with the new tag and the dirty bit) is
+   written with the last data word, and the entry is released at that edge.
 
-#. check and correct the four words on the fill decoder, one a cycle,
-#. apply the entry's pending updates in order, one a cycle, and send one fill
-   notice for each,
-#. encode the words on the fill encoder and write them into the victim way's
-   rows,
-#. write the tag (valid, with the new tag) last.
+Data words may be written before a late merge. The merge's update then rewrites
+its word, and the tag write always checks the live update count and any merge
+at T2 or T3. A line installs dirty only if an applied update changed its
+entry.
 
-The fill-path ECC pair and updater sit in the south band with the buffers, so
-the 512-bit line does not travel to the north band and back. A line takes about
-ten cycles of fill-path work. At one fill every ten cycles a fill path that
-held one line at a time would be busy all the time. The decoder, updater and
-encoder therefore work on different lines at once. The busiest of them, the
-decoder at four cycles a line, is then used about 40% of the time. On average
-about one of the four buffers is busy (0.1 fills a cycle, about 11 cycles
-each).
+.. table:: Fill timeline as built, read return at edge E, one pending update
+
+   =======  ================================================================
+   cycle    work
+   =======  ================================================================
+   E+1      check of all four words
+   E+2      update fetch, the operand from the buffer and the update from
+            its miss-buffer entry
+   E+3      update, check byte of the word, notice registered
+   E+4      data words and tag written, entry released at the end
+   =======  ================================================================
+
+A line is released four cycles after its read returns, where the plan counted
+at least seven. At one fill every ten cycles the buffers are busy a small part
+of the time, and a second buffer is needed only while a line waits for its
+victim or its bank ports.
+
+On an uncorrectable error in any word the line is not installed. Each pending
+update gets an ERROR notice with entry 0, in order, and no update is applied.
+The victim is still written back, the way stays invalid, and a later request
+misses and fetches the line again.
 
 Pending updates
 ~~~~~~~~~~~~~~~
 
 An entry holds up to four pending updates, each with its entry index, opcode,
 requester and transaction tag. The allocating miss is the first, and merges add
-the rest at T2 in request order. They are applied in that order, and each
-notice carries the entry as the updates before it left it (the interface
+the rest in request order. They are applied in that order, and each notice
+carries the entry as the updates before it left it (the interface
 specification, section Fill notices).
 
-The fill updater keeps its last result in a 15-bit register, and its input is
-selected a cycle ahead.
+An update is applied only after its MISS response has left T6, so the earliest
+notice is two cycles after the MISS is at the port. The fill path counts the
+MISS responses of each entry for this. The fill updater keeps its last result
+in a 15-bit register, and its input select is made a cycle ahead.
 
 - In cycle k-1 the path reads the entry of update i from the buffer into an
   operand register and compares update i's index with update i-1's.
 - In cycle k the updater takes the operand register or the previous result, and
-  its result goes into the result register.
-- In cycle k+1 the result is written into the buffer, outside the loop.
+  the result goes into the buffer through the entry's own clock gate, with the
+  word's new check byte.
 
 The loop is then a 15-bit register, a 2:1 mux with a registered select, the
-updater and the register again, as at T6. Because update i-2's result is still
-on its way into the buffer when update i reads it in cycle k-1, that read is
-also compared with update i-2 and takes the write-back value.
-
-The direct loop, from a buffer flop through a 16:1 and an 8:1 select, 120 um of
-wire and the updater back to the buffer, would take about 1,430 ps in LVT and
-cannot close at 1,111 ps.
+updater and the register again, as at T6. The direct loop, from a buffer flop
+through a 16:1 and an 8:1 select, 120 um of wire and the updater back to the
+buffer, would take about 1,430 ps in LVT and cannot close at 1,111 ps.
 
 Fill notices
 ~~~~~~~~~~~~
 
 Each applied update sends one notice, with the entry before the update, status
-FILLED and the update's transaction tag. At most one notice leaves a cycle, and
-no notice is sent in or before the cycle of its request's MISS. A merge is
-added at T2, five cycles before its MISS is at the port in T7, so the notice of
-an update that recent is held until the MISS has left.
-
-If the fill decoder finds an uncorrectable error in any word, the line is not
-installed and the victim way stays invalid. Each pending update gets an ERROR
-notice with entry 0, and the error is logged. A later request misses and
-fetches the line again.
+FILLED and the update's transaction tag. At most one notice leaves a cycle,
+because one buffer installs at a time. A notice leaves two cycles after the
+update is fetched, and never before its request's MISS (see Pending updates).
 
 Writeback buffer
 ----------------
 
 ``ds_wbb`` holds three dirty victim lines with their line addresses (3 x 547
-flops). It takes a line at the victim read, sends the write request and data
-beat, and frees the line when both have transferred. Its addresses are compared
-at T1. A miss to a line that it holds waits for the write request before its
-read goes out. Its 128-bit slices sit in the south band under their bank
-columns. Nearly every victim is dirty. On the sustained run the buffer
-therefore takes about one line every ten cycles, and the run prints its peak
-occupancy.
+flops). It takes a line at the victim read, four words read when their banks
+allow it, and sends the write request. The data beat is presented only after
+its request has been accepted, and the line is freed when the beat moves into
+the memory interface's write-data register. Its addresses are compared with
+the read about to be sent, and a read of a line it holds waits until the
+line's write request has been accepted. Its 128-bit slices sit in the south
+band under their bank columns. Nearly every victim is dirty, so on the
+sustained run the buffer takes about one line every ten cycles, and the run
+prints its peak occupancy. The flush of the disable sequence uses the same
+buffer.
 
 Memory controller
 -----------------
@@ -367,32 +461,43 @@ The channels, the address map and the order rules are those of the interface
 specification, section Memory controller. The directory line of PA[45:6] is at
 ``{5'b11111, PA[45:11], 6'b000000}``. In the slice:
 
-- ``ds_mcif`` arbitrates reads from the miss buffer and writes from the
-  writeback buffer on the one request channel,
-- a read is held while its line is matched in the writeback buffer or in a
-  retiring victim, until that line's write request has been sent,
-- a write data beat is presented with its request or later, in write order,
-- ``mc_rdata_ready`` is low while the four fill buffers are busy, and while the
-  core domain is in reset.
+- reads are sent in allocation order, and the oldest read not yet sent holds all
+  later reads while its line is a dirty victim not yet in the writeback buffer
+  or a writeback-buffer line whose write request has not been accepted,
+- when no other read waits, the read of an allocation still waiting at T3 is
+  sent from the decision register, a cycle before its entry is written,
+- reads and writes alternate on the one request channel when both wait, and
+  the request stays in its register until it is accepted,
+- a write data beat is presented from its own register, only after its request
+  has been accepted, in write order,
+- ``mc_rdata_ready`` comes from a flop, loaded with "a fill buffer is free at
+  the next edge", and is cleared by the synchronised core reset.
 
-The order between reads and writes is open in the RTL. Writes must not be
-starved, because a full writeback buffer holds victims in their entries and
-lengthens their holding time.
+A read is sent as soon as it is allocated, before its own victim has retired.
+The protocol model found that this order can deadlock a memory controller that
+stops taking requests while its read returns are stalled (see Decisions as
+built). The slice as built therefore relies on the controller taking write
+requests and write data while read returns wait. The rule that a read waits for
+its victim's retirement is not in the RTL yet.
 
 RETRY causes
 ------------
 
-RETRY is decided at T2 and changes nothing, and no notice follows it.
+RETRY changes nothing, and no notice follows it. Three causes are decided at
+T2 and one at T6.
 
-==================  ===========================================================
-cause               reached when
-==================  ===========================================================
-miss buffer full    ``MB_ENTRIES`` entries live (see Miss-buffer sizing)
-pending list full   a fifth request merges into one line before its fill
-no eligible way     each way of the set is disabled or claimed by a live miss
-write queue full    four words of one bank wait while T3 reads keep its macros
-                    busy
-==================  ===========================================================
+==================  =====  ====================================================
+cause               stage  reached when
+==================  =====  ====================================================
+miss buffer full    T2     a miss finds no free entry (``MB_ENTRIES`` live, or
+                           the next one is taken by the allocation at T3)
+no eligible way     T2     a miss finds each way of the set disabled, claimed
+                           by a live entry, or taken by the allocation one
+                           cycle ahead
+pending list full   T2     a merge finds an entry that has taken four updates,
+                           counting a merge still waiting at T3
+write queue full    T6     a hit finds no slot by the rules of Write queue
+==================  =====  ====================================================
 
 A full writeback buffer and busy fill buffers do not cause a RETRY. They hold
 work in the miss buffer instead. The sustained run must see no RETRY.
@@ -401,24 +506,45 @@ ECC, parity and the error log
 -----------------------------
 
 The code is the extended Hamming code of the interface specification, section
-SEC-DED code. ``ds_ecc`` has one instance in the pipeline (decoder at T5,
-encoder at T7) and one on the fill path, and synthesis lists two instances.
+SEC-DED code. The syndrome is eight bits: bits [6:0] are the Hamming syndrome,
+and bit 7 is the parity of all 128 bits of the word. A single error sets bit 7,
+and a double error leaves bit 7 clear with a nonzero Hamming syndrome. The
+encoder forms c[7] directly from the data bits whose position has an even
+number of ones, so no XOR tree waits for c[0] to c[6].
 
-- A single-bit error in a hit word is corrected at T5 and logged as cause 3,
-  and the corrected word goes back through the write queue with the request's
-  update.
+Synthesis lists two ``ds_ecc`` (the pipeline's and the fill's) and three
+``ds_ecc_check`` for fill words 1 to 3, and the pipeline has its own
+``ds_ecc_correct`` at T5.
+
+- A single-bit error in a hit word is corrected at T5 and logged as cause 3
+  only when the hit is answered HIT. The corrected word goes back through the
+  write queue with the request's update.
 - An uncorrectable error in a hit word answers ERROR, changes nothing and is
   logged as cause 4.
-- Errors in fill data are found on the fill path and logged as causes 5 and 6.
+- Errors in fill data are logged as causes 5 and 6, one word a cycle. Their
+  INFO is PA[20:11] of the line, with PA[10:6] read as 0, because a fill error
+  names a line, not an entry.
 
-Request parity is checked at T1 over all 64 bits, and tag parity at T2 on each
-way read. The action on a tag parity error is open (see Open decisions), and
-the interface specification gives it no error cause.
+Causes 3 and 4 and tag parity errors cannot be reached from the ports, because
+every write into the arrays is encoded. The testbench therefore cannot inject
+them.
 
-The error log keeps the first error's cause and info, with VALID and OVERFLOW,
-as in the interface specification, section Registers. It lives in the core, and
-the ring side shows the core's copy. When several causes occur in one cycle the
-lowest is logged.
+The tag parity is even parity over the 32-bit tag word, formed per 16-bit half
+beside the compare. A way that fails it reads as empty: it does not hit, it is
+not written back, it is preferred as a victim, and nothing is logged. A later
+miss fetches the line again, and updates held only in that way are lost.
+
+The error log takes one report a cycle. The pipeline's causes 0 to 4 win over
+the fill's 5 and 6, and a fill report that loses is dropped. A request error
+ranks parity, then opcode, then requester. The log keeps the first error's
+cause and INFO with VALID and OVERFLOW, as in the interface specification,
+section Registers. It lives in ``ds_ring_core``, and the ring side shows its
+copy.
+
+- An error in the same cycle as an ERRLOG write is logged as the new first
+  error.
+- A configuration refusal (cause 7) that meets a core error in the same cycle
+  is dropped and does not set OVERFLOW.
 
 Register ring and configuration
 -------------------------------
@@ -428,11 +554,30 @@ with the hop count decremented, serves reads from its copies of the registers,
 and queues writes in four entries. The packet format and the registers are
 given in the interface specification, section Register ring.
 
-The core is the authority. Ring writes cross to the core as requests over one
-ordered handshake, and the core applies them and sends its whole state back to
-the ring side. Both directions are request and acknowledge handshakes through
-two-flop synchronisers, with the data held stable while a request is up. A
-write becomes visible to ring reads within 16 ``ring_clk`` cycles.
+The core is the authority. ``ds_ring`` holds the ring side (the packet path,
+the write queue and the register copies), and ``ds_ring_core`` the core side
+(the configuration, the error log and the state return). Two four-phase
+handshakes cross between them.
+
+- Writes. The head of the ring-side queue drives the crossing and holds still
+  while its request is up. The core takes the entry when it has seen the
+  request in two cycles in a row, so the data bits have settled, applies it
+  and acknowledges.
+- State. The core sends its whole state word (configuration, ERRLOG, ENABLED,
+  FLUSH_BUSY, INIT_BUSY and a reply bit) after every change and after a reset
+  of either side. The ring side takes it the same way and refreshes its copies.
+
+Every crossing bit goes through a ``ds_sync`` two-flop synchroniser, 52 bits
+from the core to the ring and 23 bits from the ring to the core, so the
+crossing has 150 synchroniser flops. The timing constraints bound each
+crossing path to 1,111 ps from the launching clock to the first synchroniser
+stage.
+
+After a reset of either side, both handshakes wait until the other side has
+seen a hold raised after that reset, because the reset side may have dropped a
+request unseen. The hold is echoed back through the synchronisers, and it rises
+only once the echo of an earlier hold has gone. The core's reset level crosses
+from a flop of its own, not from the reset net.
 
 .. table:: Where the registers live
 
@@ -442,24 +587,38 @@ write becomes visible to ring reads within 16 ``ring_clk`` cycles.
    ``CTRL.ENABLE``                      core       always, and a 1 during tag
                                                    init or the disable sequence
                                                    takes effect when it ends
-   ``CTRL.FLUSH_BUSY``                  core       read only, and the ring side
-                                                   sets its copy at once when
-                                                   it queues a write of ENABLE
-                                                   0 while enabled
-   ``CTRL.SOCKETS``, ``CTRL.CLUSTERS``  core       only while disabled and
-                                                   idle, otherwise refused as
-                                                   cause 7
-   ``WAYDIS``                           core       as SOCKETS, and 0xFFFF is
-                                                   refused
+   ``CTRL.FLUSH_BUSY``                  core       read only, forced on the
+                                                   ring side as below
+   ``CTRL.SOCKETS``                     core       only while configuration is
+                                                   open and the value is legal
+   ``CTRL.CLUSTERS``                    core       whenever configuration is
+                                                   open
+   ``WAYDIS``                           core       while configuration is open,
+                                                   and 0xFFFF is refused
    ``ERRLOG``                           core       any write clears it
    ``STATUS``                           core       ignored (NO_CORE_STATE is
                                                    kept on the ring side)
    ===================================  =========  ============================
 
-The ring side sets NO_CORE_STATE after a reset of either domain and clears it
-when the core's state arrives. Each side returns its half of the handshakes to
-idle while either domain is in reset, and learns of the other side's reset
-through a synchroniser in its domain. How this is built is open in the RTL.
+Configuration is open only in the disabled idle state after tag init or the
+flush. A refusal is per field, and it is logged as cause 7 (INFO the register
+number) only if the field would have changed.
+
+A CTRL write of ENABLE 0, queued while the ring side's copy shows the slice
+enabled, is marked. From then the ring side shows ENABLE 0 in CTRL and
+STATUS.ENABLED, and FLUSH_BUSY 1 in both. The core answers with the reply bit
+in the state word it takes two core cycles after applying the marked write,
+which ends the forced view. The STATUS inputs must follow ``cfg_enable``
+within those two cycles, and ``ds_init`` does it in one. The first state word
+after a core reset also carries the reply bit, because a reset core runs no
+flush.
+
+The ring side sets NO_CORE_STATE on a ring reset, while the core's reset level
+is seen and while the core's post-reset hold is seen, and clears it when a
+state word arrives. Its copies take the registers' reset values on a ring
+reset. A ring write is refused (done clear) while the queue is full and, after
+a ring reset, until the core has seen the ring side's hold. While the core is
+in reset the queue takes four writes and refuses the rest.
 
 Reset
 -----
@@ -476,6 +635,9 @@ interface specification, section Reset. Inside the slice:
 - While the core is in reset, no response, notice, memory request, read return
   ready or write data is presented, and requests are ignored. While the ring is
   in reset, the node presents no packet and ignores its input.
+- ``mc_rdata_ready`` comes from a flop cleared by the synchronised reset. It
+  drops from the third edge that samples ``core_rst_n`` low, and rises one
+  cycle after the other control flops leave reset.
 - A core reset loses requests in flight, held lines, misses and dirty data. The
   ring side keeps its queued writes and sends them when the core's reset ends.
 - A ring reset loses ring writes not yet applied. The core keeps its
@@ -487,7 +649,8 @@ Tag init
 
 After a core reset ``ds_init`` writes an all-zero word (invalid, even parity)
 into each set of the eight tag macros, one set a cycle, and init takes 64
-cycles with INIT_BUSY set. The pseudo-LRU bits take the control reset. The data
+cycles with INIT_BUSY set. Each clear lands one cycle after ``ds_init`` makes
+it, and a clear bypass covers the read of the same set in between. The pseudo-LRU bits take the control reset. The data
 array is not written, because no way is valid and no data word is read before a
 fill writes it. The Elbrus-2S directory paper (section "Structure and general
 principle of operation") loads the way number into the tags and clears the data
@@ -497,19 +660,26 @@ Enable and the disable sequence
 -------------------------------
 
 Enable is 0 after a core reset, and a disabled core answers each request ERROR
-without logging it. The sequence on a write of ENABLE 0 is that of the
-interface specification, section Disable sequence, and ``ds_init`` runs it.
+without logging it. Requests are served only while ``ds_init`` is in its
+enabled state and ``cfg_enable`` is 1, checked at T1. The sequence on a write
+of ENABLE 0 is that of the interface specification, section Disable sequence,
+and ``ds_init`` runs it.
 
 #. The core answers ERROR to each new request.
 #. It waits until T2 to T7, the write queues, the miss buffer and the fill
    buffers are empty, so each MISS before the write gets its notice and each
    queued word reaches the array.
-#. It reads each tag, sends each valid dirty line through the writeback buffer,
-   and writes the tag invalid.
-#. It waits for the last write data beat, then clears FLUSH_BUSY.
+#. It walks sets 0 to 63. It reads the set, writes back its lowest valid dirty
+   way through the writeback buffer, and reads the set again, until no dirty
+   way is left. The whole set is then cleared from flops one cycle after the
+   last read.
+#. It ends when the writeback buffer is empty and the memory interface is idle,
+   with no request waiting and its write-data register empty, so FLUSH_BUSY
+   clears only after the last write data beat has transferred.
 
 FLUSH_BUSY covers the whole sequence. An ENABLE 1 written during the sequence
-takes effect after it.
+takes effect after it. The sequence has no bound on its length, and the
+testbench measured about five core cycles per dirty line.
 
 Way disable and system size
 ---------------------------
@@ -597,10 +767,29 @@ arrivals are smoother than Poisson. Neither figure counts write backpressure,
 which lengthens the holding time.
 
 By this estimate 16 entries would not meet the sustained run, and 24 is the
-value we expect. The parameter is legal from 8 to 24. The final value is set
-after the first synthesis, as the value nearest 48,000 placed cells among those
-with no lost slot on the sustained run, and it is recorded with that run's
-``lost_slots`` and ``mb_peak`` figures.
+value we expect. As built, the slice's part of the holding time after the read
+returns is four cycles instead of the 13 counted above (see Fill buffers), and
+the read no longer waits for anything but the channel and the rules of Memory
+controller.
+
+The ``workload`` run, with seeds 1 to 13 at each size, lost these slots.
+
+=======  ======================================
+entries  lost slots per seed
+=======  ======================================
+16       1 to 12
+20       0, except one seed with 2
+22       0
+24       0
+=======  ======================================
+
+The parameter is legal from 8 to 24. The value is set in the README's sizing
+table, by this rule: among the values with no lost slot on the sustained run,
+the one nearest 48,000 placed cells, recorded with that run's ``lost_slots``
+and ``mb_peak`` figures. The placed counts for the rule are still being
+produced. If the rule that a read waits for its victim's retirement goes in
+(see Memory controller), the holding time grows and the table must be run
+again.
 
 Sizes and margins
 -----------------
@@ -632,6 +821,9 @@ Storage
                                        T5 and T6, response
    all flops          about 14,300     at 24 entries (3,600 in ``ds_mb``)
    =================  ===============  ========================================
+
+Synthesis at 16 entries gives 14,066 flops, all swapped to scan flops (the
+scan swap log), close to this estimate once the eight entries are taken off.
 
 The architecture plan counted about 130 flops an entry. Keeping the victim's
 tag for its address match adds 29 bits, and we expect about 150, which is about
@@ -755,9 +947,47 @@ The size target counts cells as placed, not cells from synthesis.
 The rows add to 45,100 to 46,100, which is 2,000 to 3,000 below the nominal
 48,000. The budget lists no tap or end-cap cells. In the column band each row
 is cut into nine segments with an end cap at each end, so the end caps alone
-come to about 11,000 (about 620 rows x 18). Whether the placed-cell count for
-the size target includes them has to be settled before ``MB_ENTRIES`` is
-chosen. Our count by master and unit keeps them in a separate row.
+come to about 11,000 (about 620 rows x 18). The count by unit keeps taps, end
+caps, fill and decap in a row of their own, and the sign-off count of placed
+cells leaves them out.
+
+Cells as synthesized
+~~~~~~~~~~~~~~~~~~~~
+
+The synthesis report of cells by unit, at ``MB_ENTRIES`` 16, after the scan
+swap, gives the figures below. Areas are cell outlines from the LEF. The plan's
+rows are as placed and at 24 entries, so the miss-buffer row is not like for
+like.
+
+.. table:: Synthesized cells against the plan's budget
+
+   ===================  ===========  =================  ==============
+   row                  plan, cells  synthesized cells  area (um2)
+   ===================  ===========  =================  ==============
+   miss buffer          7,000        12,997             1,779.0
+   fill path            5,000        15,849             2,148.2
+   writeback buffer     4,500        5,284              801.1
+   write queue          5,000        10,968             1,542.0
+   mesh flops           2,300        4,608              772.6
+   the rest             12,000       27,023             3,165.7
+   synthesized logic    36,000       76,729             10,208.6
+   ===================  ===========  =================  ==============
+
+The rest is the tag array's compare and bypass (7,016), the data array's
+muxes (6,458), the pipeline (6,328), ``ds_repl`` (2,040), the ring (1,640),
+the memory interface (1,397), ``ds_init`` (1,138), the pipeline ECC (849), the
+T6 updater (92) and the top level (65). SLVT cells are 25.3% of the total.
+
+The area is near the plan's 10,000 um2, but the count is 2.1 times the plan's
+36,000 synthesized cells and 1.6 times the 48,000 of the size target, before
+any port, repeater, clock or hold buffer. The plan counted cells of the size it
+expected from the area. ASAP7 flops have only an inverted output, so synthesis
+adds about one inverter a flop (the mesh alone is 2,304 flops and 2,304
+inverters, and the design has 14,066 flops and about 10,250 inverters), and
+the ASAP7 cells are small (about 0.13 um2 on average). The cell estimate of the
+plan is therefore corrected: about 10,000 um2 holds about 77,000 cells at 16
+entries, and the placed count comes out above the target. The placed figures
+by unit are still being produced.
 
 Floorplan
 ---------
@@ -824,34 +1054,105 @@ Setup is met at SS with 5% OCV, and hold at SS and FF.
   and reset signal goes into a two-flop synchroniser behind the wrapper, and
   the data is held stable under the handshake, and the data paths need a
   bounded delay and no cycle relation.
-- Clock gates serve the enable groups (fill buffer words, writeback lines,
-  write queue entries, configuration). ``scan_en`` forces each gate open.
+- Clock gates are ``ds_clock_gate`` wrapper instances, and synthesis maps
+  each to one ``ICGx1_ASAP7_75t_L``. They serve the enable groups in the table
+  below, and ``scan_en`` drives the test enable of each, which forces it open.
+  The configuration registers are not gated.
 - The macro clock pins lead the flops by 50 to 70 ps, as derived above.
 - Each reset pin enters through a two-flop synchroniser on its own clock.
 
-Open decisions
---------------
+.. table:: Clock gates as built
 
-The RTL is being written now, and these points are decided there.
+   ===================================  ============  ========================
+   group                                count         at 16 and 24 entries
+   ===================================  ============  ========================
+   fill buffer entries and check bytes  4 x 4 x 9     144
+   miss-buffer allocation fields        1 an entry    16, 24
+   miss-buffer merge slots              3 an entry    48, 72
+   write-queue slots                    4 x 4         16
+   writeback-buffer words               3 x 4         12
+   write-data register                  1             1
+   total                                              237, 269
+   ===================================  ============  ========================
 
-- The T5 cone: SLVT cells, or part of the syndrome in T4.
-- The dirty bit. A hit that changes a clean line can set it through the tag
-  write port, or each filled line can be installed dirty, at the cost of
-  writing back lines that no update changed. How the victim's dirty state is
-  taken with hits still in T3 to T7 follows from that choice.
-- The action on a tag parity error, for which the interface specification has
-  no error cause.
-- What the victim read does with a word that holds an uncorrectable error.
-- The order of queue drains, fill writes and victim reads on a data macro after
-  the pipeline read, and of reads and writes on the memory request channel.
-- The cycle at which a miss-buffer entry stops taking merges.
-- How the fill path overlaps lines, and whether words without updates are
-  encoded again.
-- The LFSR and the pick rule inside a group.
-- The phases of the ring crossing's handshakes, and how each side sees the
-  other's reset.
-- How the clock gates are made (wrapper instances or insertion in synthesis)
-  and how many there are.
-- ``MB_ENTRIES``, after the first synthesis.
-- The findings of the protocol and pipeline models, and the choices their
-  writer made, which are entered here when the models have run.
+The synthesis report at 16 entries lists 237 ``ICGx1_ASAP7_75t_L``.
+
+Decisions as built
+------------------
+
+The points left open by the plan are settled in the RTL as follows. Each is
+described in its own section above.
+
+.. table:: Former open points
+
+   =================================  =========================================
+   point                              as built
+   =================================  =========================================
+   T5 cone                            syndrome in T4, correction in T5 (Hit
+                                      bound)
+   dirty bit                          set by the first hit to a clean line
+                                      through the tag write at T2, and by the
+                                      fill only if an update changed the line
+   victim's dirty state               taken at allocation from the T2 view of
+                                      the set's tags
+   tag parity error                   the way reads as empty, nothing logged
+   uncorrectable word in a victim     written back as read, without a check,
+                                      because the victim read bypasses ECC
+   data macro port order              pipeline read, then fill write, then
+                                      drain, then victim read (below)
+   memory request order               reads in allocation order, alternating
+                                      with writes when both wait
+   end of merges                      the entry's release, with the tag write
+                                      held off by any merge at T2 or T3
+   fill overlap                       one line installs at a time, four words
+                                      checked in one cycle, only updated or
+                                      corrected words encoded again
+   LFSR and pick in the group         Victim choice
+   ring crossing                      Register ring and configuration
+   clock gates                        wrapper instances, Clocking
+   ``MB_ENTRIES``                     Miss-buffer sizing
+   =================================  =========================================
+
+Each data macro has one port. The pipeline read at T3 always takes it. Each
+bank has one write bus, which a fill write takes before a drain, because a fill
+holds a miss-buffer entry while a queued word only waits, and a fill write to
+the macro that T3 reads waits. A victim read needs the bank's output mux, so it
+waits for a cycle with no other access in its bank.
+
+Coding rule. No part-select or bit is written at a variable offset, and a loop
+over the constant offsets is written instead. Yosys reads such a write as a
+part-select with a negative base, which Verilator misreads, and the sign-off
+simulates the netlist as Yosys reads it. The RTL passed the workload while
+that netlist failed it.
+
+The protocol and pipeline models (their document, section Decisions) led to
+these choices, and the RTL follows them except where noted.
+
+- A pending update is applied, and its notice sent, only after its MISS has
+  left T6.
+- A miss to an unretired dirty victim or to a writeback-buffer line waits until
+  that line's write request has been accepted.
+- The T2 miss-buffer match is the registered T1 match or the entry allocated by
+  the request one cycle ahead.
+- The victim's tag is invalidated at T2 and bypassed, so the victim read need
+  not watch T2.
+- After an uncorrectable fill error the updates of every request merged into
+  that fill are dropped.
+- FLUSH_BUSY clears after the last write data beat has transferred.
+- Reserved request bits enter only the parity.
+- The models' entry rule (merges stop before the data write, and a later match
+  is a HIT on the entry's way) is replaced by merges until the release, as in
+  Hit, merge and allocate.
+- The write-queue slot is checked at T6, not at T2, and the forwards take only
+  written words (Write queue).
+- Not yet in the RTL: a miss sends its memory read only after its victim has
+  retired. Without it a memory controller that stops taking requests while
+  read returns are stalled can deadlock the channel (the models' counterexample
+  of a fill that waits for its victim). The ``cex`` run, with a two-request
+  in-order queue, passes, but it does not show the general case.
+
+These remain open.
+
+- The read-after-retirement rule above, and the holding time it adds.
+- ``MB_ENTRIES``, from the placed counts and the sizing table.
+- The placed cell count against the 48,000 target (Cells as synthesized).
