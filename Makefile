@@ -33,7 +33,7 @@ design-files:
 function-check: design-files
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
-early: place
+early: flow-check
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early
 
 # CI

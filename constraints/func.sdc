@@ -53,8 +53,8 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # SCAN
-# Chain 15 holds the ring_clk flops and the other chains the core_clk flops. The enable reaches
-# both domains and the clock gates, so it is left free here and timed against both clocks.
+# Chain 15 holds the ring_clk flops and the other chains the core_clk flops. The enable keeps
+# its budget against both clocks for the mode in which it moves.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside -max 556 [get_ports scan_en]
@@ -70,11 +70,9 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
-# The enable is timed against each domain's own clock. Pairing a launch on one clock with a
-# capture on the other would time a tester-driven static signal as a crossing, so those
-# pairings are cut at the port.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# The tester holds scan_en low through functional operation (the interface specification,
+# section Scan), so every scan flop takes D and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
 
 # RESETS
 # Both reset pins are asynchronous and feed only a two-flop synchroniser in their own domain.

@@ -46,11 +46,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_input_delay {*}$ring_outside -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
-# The enable is timed against each domain's own clock. Pairing a launch on one clock with a
-# capture on the other would time a tester-driven static signal as a crossing, so those
-# pairings are cut at the port.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Shift holds scan_en high (the interface specification, section Scan), so every scan flop takes
+# SI and every clock gate passes its clock.
+set_case_analysis 1 [get_ports scan_en]
 
 # RESETS
 # Both reset pins are asynchronous and feed only a two-flop synchroniser in their own domain.

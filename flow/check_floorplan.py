@@ -8,7 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import floorplan as fp  # noqa: E402
 from openroad import Design, Tech  # noqa: E402
 
-UTILISATION_POINTS = 1.0
+UTILISATION_POINTS = 0.5
 ASPECT_TOLERANCE = 0.01
 TOP_LAYER = 7                   # M7
 CHAINS = 16
@@ -36,6 +36,18 @@ def layer_number(name):
 
 
 # OUTLINE
+def cell_and_macro_area(block):
+    cells = macros = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macros += area
+        elif not master.isFiller() and master.getType() not in PHYSICAL_TYPES:
+            cells += area
+    return cells, macros
+
+
 def check_outline(block, report):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
@@ -52,18 +64,40 @@ def check_outline(block, report):
             and core.xMax() <= die.xMax() and core.yMax() <= die.yMax()):
         report.fail("outline", "the core is not inside the die")
 
-    cells = macros = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        area = master.getWidth() * master.getHeight()
-        if master.isBlock():
-            macros += area
-        elif not master.isFiller() and master.getType() not in PHYSICAL_TYPES:
-            cells += area
-    percent = 100 * (cells + macros) / (core.dx() * core.dy())
-    report.check(abs(percent - 100 * fp.UTILISATION) <= UTILISATION_POINTS, "utilisation",
-                 f"{percent:.2f}% of the core in cells and macros, taps left out "
-                 f"(plan {100 * fp.UTILISATION:.0f}% within {UTILISATION_POINTS:.0f} point)")
+
+# The starting utilisation is that of the floorplan database, whose netlist is the synthesized
+# one after the scan swap, before any buffer, tap or repair.
+def check_utilisation(floorplan_odb, block, report):
+    if floorplan_odb is None or not Path(floorplan_odb).is_file():
+        report.fail("utilisation", f"floorplan database {floorplan_odb} not found")
+    else:
+        tech = Tech()
+        design = Design(tech)
+        design.readDb(floorplan_odb)
+        start = design.getBlock()
+        core = start.getCoreArea()
+        placed_core = block.getCoreArea()
+        if core.dx() == 0 or core.dy() == 0:
+            report.fail("utilisation", f"{floorplan_odb} has no core area")
+        else:
+            same = (core.xMin(), core.yMin(), core.xMax(), core.yMax()) == \
+                (placed_core.xMin(), placed_core.yMin(), placed_core.xMax(), placed_core.yMax())
+            report.check(same, "floorplan database", f"{Path(floorplan_odb).name}, core "
+                         f"{'equal to' if same else 'different from'} the placed database's")
+            cells, macros = cell_and_macro_area(start)
+            um2 = start.getDbUnitsPerMicron() ** 2
+            percent = 100 * (cells + macros) / (core.dx() * core.dy())
+            report.check(abs(percent - 100 * fp.UTILISATION) <= UTILISATION_POINTS, "utilisation",
+                         f"starting {percent:.2f}% ({cells / um2:.0f} um2 of cells and {macros / um2:.0f} "
+                         f"um2 of macros in {core.dx() * core.dy() / um2:.0f} um2 of core; plan "
+                         f"{100 * fp.UTILISATION:.0f}% within {UTILISATION_POINTS} point)")
+    cells, macros = cell_and_macro_area(block)
+    um2 = block.getDbUnitsPerMicron() ** 2
+    core = block.getCoreArea()
+    if core.dx() and core.dy():
+        percent = 100 * (cells + macros) / (core.dx() * core.dy())
+        print(f"note placed utilisation: {percent:.2f}% ({cells / um2:.0f} um2 of cells, taps and fill left "
+              f"out), not judged")
 
 
 # MACROS AND KEEP-OUTS
@@ -351,8 +385,10 @@ def main():
     parser = argparse.ArgumentParser(
         description="Holds the placed dirslice to its floorplan, pin and scan targets. Called as: "
                     "openroad -python -exit flow/check_floorplan.py <results>/3_3_place_gp.odb "
-                    "[--config flow/config.mk] [--before-scan]. Exit 1 on any failed item.")
+                    "--floorplan <results>/2_1_floorplan.odb [--config flow/config.mk] [--before-scan]. "
+                    "Exit 1 on any failed item.")
     parser.add_argument("odb", help="placed database")
+    parser.add_argument("--floorplan", help="floorplan database (2_1_floorplan.odb), for the starting utilisation")
     parser.add_argument("--config", default=str(Path(__file__).resolve().parent / "config.mk"),
                         help="flow settings (default: flow/config.mk)")
     parser.add_argument("--before-scan", action="store_true",
@@ -366,6 +402,7 @@ def main():
     block = design.getBlock()
 
     check_outline(block, report)
+    check_utilisation(args.floorplan, block, report)
     try:
         plan = fp.plan_from_block(block)
     except fp.FloorplanError as error:

@@ -5,9 +5,16 @@ proc ds_unit_table {file_name title} {
   set slvts {}
   set total 0
   set total_slvt 0
+  set physical 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
+    # Taps, fill and decap are counted apart, as sign-off's placed cell count leaves them out.
+    if {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} ||
+        [string match DECAP* [$master getName]]} {
+      incr physical
+      continue
+    }
     set unit [expr {[regexp {^([^/.]+)[/.]} $name -> top] ? $top : "(top)"}]
     if {[$master isBlock]} {
       set unit "macros"
@@ -29,6 +36,7 @@ proc ds_unit_table {file_name title} {
     puts $out [format "%-24s %8d %12.1f %8d" $unit [dict get $units $unit] [dict get $areas $unit] [dict get $slvts $unit]]
   }
   puts $out [format "%-24s %8d %12s %7.1f%%" "standard cells" $total "" [expr {100.0 * $total_slvt / max($total, 1)}]]
+  puts $out [format "%-24s %8d" "taps, fill and decap" $physical]
   close $out
   puts [exec cat $file_name]
 }

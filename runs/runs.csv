@@ -1,0 +1,5 @@
+run,date,commit or rtl snapshot,stage reached,setup WNS ns at SS,TNS ns,hold WNS ns,overflow,DRC count,core area um2,placed cells,note
+first-placement,2026-12-20,working tree before 33eaed4,3_place (setup repair),-0.397,-2215.9,-0.0002,10582,not routed,76928,88117,51 min to placement; routability passes could not reach their target; overflow from a global route on the placed cells
+second-placement-timing-driven,2026-12-20,2ba11a9,3_3 global placement (stopped),,,,,not routed,76914,,GPL_TIMING_DRIVEN = 1 at density 0.45 without routability passes; first timing-driven repair_design pass still running after 7 min; stopped and set to 0
+second-placement,2026-12-20,2ba11a9,3_5 setup repair (stopped after 20 min),-0.538,-832.7,-0.0000,2411,not routed,76914,84211,13 min to the resize step and 10 to global placement; WNS -1.391 after resize and -0.538 when the repair was stopped; TNS is the repair's endpoint TNS; overflow from a global route on the placed cells
+second-placement-capped,2026-12-20,2ba11a9,3_5 setup repair (stopped),-0.609,-965.2,,,not routed,76914,,placement stage again with repair_timing -max_iterations 400; the cap did not stop it; stopped at iteration 486
