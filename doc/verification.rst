@@ -173,7 +173,9 @@ Runs
        notices, their order, and the entry afterwards.
      - DR-10
    * - ``test=set_conflict``
-     - Under WAYDIS 0x0000, 0x000F and 0xFFF0, the enabled ways filled with
+     - First the replacement order (see Replacement order), 100 misses to
+       full sets of dirty lines under five WAYDIS masks, set 53 under each.
+       Then, under WAYDIS 0x0000, 0x000F and 0xFFF0, the enabled ways filled with
        dirty lines, then 2 and then 5 misses to the set within a fill latency
        (the fifth is RETRY under 0xFFF0). Every fill beyond the enabled ways
        must have written a victim back. After a flush every line misses and is
@@ -182,7 +184,7 @@ Runs
        still HIT and a merge still fits), a fifth update to one line, no
        eligible way, six dirty victims with the write data held back (all
        MISS, all written back later), and hits to one word every cycle.
-     - DR-5, full buffers and RETRY
+     - DR-5, victim choice, full buffers and RETRY
    * - ``test=disable``
      - Misses every seventh cycle and hits in between, 30% of them to one
        word, with ENABLE 0 written at seven phases of that pattern while the
@@ -233,6 +235,69 @@ Runs
 Every run also checks the mesh links, the ring forwarding and the reset rules
 above, and has a watchdog on its length in core cycles and a limit of 40
 errors.
+
+Replacement order
+~~~~~~~~~~~~~~~~~
+
+The bench keeps its own model of one set, written from the specification,
+section Victim choice: the line in each way and the three tree bits. After a
+flush every set is empty, so the first misses fill the enabled ways in order,
+and every allocation and every hit points the bits away from the group it
+used. A bit that no hit or allocation has set since the fill must not decide a
+victim, or the run fails. All lines are dirty, so every victim is seen at its
+memory write. Each check is one miss to the set.
+
+* Hits to lines of chosen groups, two or three cycles apart.
+* Three requests answered ERROR (a requester outside the system, opcode 6 or
+  7, a parity error) to lines of the group the tree names. In half of the
+  checks they come before the hits, and the last hit is then two cycles ahead
+  of the miss, so the walk needs the bypass of the tree update.
+* The miss, three merges into it, a fifth update answered RETRY, and three more
+  ERROR requests aimed at the group that the tree will name next.
+* After the notices we wait for the write of a line of the set. Exactly one
+  line may be written, and its way must lie in the group that the walk names.
+  The model then holds the new line in that way.
+
+The hit orders aim at each group in turn (the sibling of the target, then a
+group of the other pair, after up to two random hits). Every fourth check has
+no hits, so the merges, the RETRY and the errors of the check before are judged
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - WAYDIS
+     - sets
+     - misses per set
+     - what it adds
+   * - 0x0000
+     - 53, 0, 38
+     - 12
+     - every tree bit must decide a victim with both values in each set
+   * - 0x000F
+     - 53, 17
+     - 8
+     - group 0 off, the bit of pair {0,1} overruled
+   * - 0x00FF
+     - 53, 29
+     - 8
+     - pair {0,1} off, the root bit overruled
+   * - 0xF0F0
+     - 53, 46
+     - 8
+     - groups 1 and 3 off, both lower bits overruled
+   * - 0x8421
+     - 53, 62
+     - 8
+     - one way off in every group
+
+Under each mask that turns a whole group off, the walk must go against a known
+bit at least once. It did so 42 times in the run (``walks_forced``).
+
+We tried the check on a copy of the bench whose model pointed the bit of pair
+{2,3} towards the group used instead of away from it. ``set_conflict`` then
+failed in set 53 at core cycle 918 and stopped at the limit of 40 errors,
+each a victim outside the expected group.
 
 Model vectors
 ~~~~~~~~~~~~~
@@ -344,8 +409,8 @@ macro models in ``rtl/models``.
      - 0.05
    * - ``set_conflict``
      - pass
-     - 6,813
-     - 0.18
+     - 19,837
+     - 0.49
    * - ``disable``
      - pass
      - 18,793
@@ -371,7 +436,7 @@ macro models in ``rtl/models``.
      - 6,759
      - 0.19
 
-All twelve runs take 2.4 to 3.3 s together, depending on the load of the
+All twelve runs take 3.8 to 4.3 s together, depending on the load of the
 machine. The ten runs that pass also passed with seeds 1 to 13, at core
 periods of 0.9, 1.37, 2.5, 5 and 10 ns (seed 3), and built with
 ``--x-initial unique`` from three random starts and from all ones, as the
@@ -426,12 +491,19 @@ ENABLE 0 write to FLUSH_BUSY reading 0.
 Not checked
 -----------
 
-* ECC errors in the data array (causes 3 and 4), since they can't be injected
-  from the ports.
+* ECC errors in the data array (causes 3 and 4) and their correction at T5.
+  Every write into the array is encoded, by the fill path or at T7, so a word
+  read at T4 never holds an error. Errors in fill data are corrected on the
+  fill path before the line is written. No request at the ports reaches the
+  T5 correction, and a fault in its syndrome compare stays unseen.
 * ERRLOG INFO bits [4:0] after an error in fill data. The specification gives
   PA[20:6] "of the request or line", and only PA[20:11] belongs to the line.
-* The replacement order inside the eligible ways. We only check that a set
-  never holds more lines than it has enabled ways.
+* The way chosen inside a group, which is random, and a hit one cycle ahead
+  of the miss that it should steer.
+* The update rule for an illegal opcode. Opcodes 6 and 7 are answered ERROR
+  at T1 and never reach an updater with its write enabled, and the fill path
+  holds only updates of requests answered MISS, so the updater's own check of
+  the opcode can be wrong without a change at the ports.
 * Whether two ways hold one line, except through the flush, where such a line
   would be written twice, and through the memory comparison.
 * The exact cycle at which a ring write takes effect. A window of 17 ring

@@ -42,6 +42,16 @@ package ds_runs_pkg;
   int cex_queue = 0;
   int cex_resent = 0;              // requests sent again after RETRY
 
+  // REPLACEMENT MODEL
+  // One set as victim choice leaves it. Tree bit 0 names pair {2,3} when set,
+  // bit 1 names group 1 over group 0, and bit 2 group 3 over group 2.
+  longint way_line [16];           // line held in each way, -1 for empty
+  bit tree_bit [3];
+  bit tree_known [3];              // set by a hit or allocation since the fill began
+  int tree_decided [3][2];         // walk steps that each bit decided, by its value
+  int walk_forced = 0;             // walk steps taken against a known bit
+  int victims_checked = 0;
+
   // Every run is a task of this class, which sees the traffic methods as its own.
   class ds_bench extends ds_traffic;
 
@@ -581,6 +591,221 @@ package ds_runs_pkg;
       end_with_flush();
     endtask
 
+    // REPLACEMENT ORDER
+    function automatic bit group_enabled(int group);
+      return ((cfg_waydis >> (4 * group)) & 'hF) != 'hF;
+    endfunction
+
+    function automatic void touch_group(int group);
+      tree_bit[0] = group < 2;
+      tree_bit[1 + group / 2] = group % 2 == 0;
+      tree_known[0] = 1;
+      tree_known[1 + group / 2] = 1;
+    endfunction
+
+    // A bit decides only when both of its sides hold an enabled group.
+    function automatic int walk_step(int index, bit first_enabled, bit second_enabled, bit count);
+      int side;
+      if (first_enabled && second_enabled) begin
+        if (!tree_known[index])
+          fail($sformatf("replacement check: the victim depends on tree bit %0d, which nothing has set", index));
+        if (count)
+          tree_decided[index][tree_bit[index]]++;
+        return tree_bit[index];
+      end
+      side = second_enabled ? 1 : 0;
+      if (count && tree_known[index] && int'(tree_bit[index]) != side)
+        walk_forced++;
+      return side;
+    endfunction
+
+    function automatic int victim_group(bit count);
+      int pair;
+      int group;
+      pair = walk_step(0, group_enabled(0) || group_enabled(1), group_enabled(2) || group_enabled(3), count);
+      group = 2 * pair + walk_step(1 + pair, group_enabled(2 * pair), group_enabled(2 * pair + 1), count);
+      return group;
+    endfunction
+
+    // Victim group after the next allocation, which goes to the named group.
+    function automatic int group_after(int allocated);
+      bit saved_bit [3];
+      bit saved_known [3];
+      int group;
+      saved_bit = tree_bit;
+      saved_known = tree_known;
+      touch_group(allocated);
+      group = victim_group(0);
+      tree_bit = saved_bit;
+      tree_known = saved_known;
+      return group;
+    endfunction
+
+    function automatic longint line_in_group(int group);
+      int ways [$];
+      for (int way = 4 * group; way < 4 * group + 4; way++)
+        if (way_line[way] >= 0)
+          ways.push_back(way);
+      if (ways.size() == 0)
+        return -1;
+      return way_line[ways[random_below(RNG_GEN, ways.size())]];
+    endfunction
+
+    function automatic int way_of(longint line);
+      foreach (way_line[way])
+        if (way_line[way] == line)
+          return way;
+      return -1;
+    endfunction
+
+    function automatic longint written_count(longint line);
+      return writes_of_line.exists(line) ? writes_of_line[line] : 0;
+    endfunction
+
+    // An empty set takes its enabled ways in order, and every allocation moves the tree.
+    task automatic fill_in_order(int set);
+      longint lines [$];
+      for (int way = 0; way < 16; way++) begin
+        way_line[way] = -1;
+        if (!cfg_waydis[way]) begin
+          way_line[way] = fresh_line(set);
+          lines.push_back(way_line[way]);
+        end
+      end
+      tree_known = '{0, 0, 0};
+      install_lines(lines);
+      for (int way = 0; way < 16; way++)
+        if (way_line[way] >= 0)
+          touch_group(way / 4);
+    endtask
+
+    // Requests answered ERROR, which must leave the tree as it is
+    function automatic void ignored_requests(int group);
+      longint line;
+      line = line_in_group(group);
+      if (line < 0)
+        return;
+      void'(request(address_of(line, random_below(RNG_GEN, 32)), OP_RD, 10 + random_below(RNG_GEN, 6), ALLOW_ERROR));
+      idle(1);
+      void'(request(address_of(line, random_below(RNG_GEN, 32)), 6 + random_below(RNG_GEN, 2), random_requester(), ALLOW_ERROR));
+      idle(1);
+      void'(request(address_of(line, random_below(RNG_GEN, 32)), random_below(RNG_GEN, 6), random_requester(), ALLOW_ERROR, CORRUPT_PARITY));
+      idle(1);
+    endfunction
+
+    // Hits move the tree, then a miss must write back a line of the group the tree
+    // names. Merges, a RETRY and errors meet the miss while it is open.
+    task automatic replacement_trial(int set, int hits [$], bit errors_first);
+      longint written_before [16];
+      longint hit_lines [$];
+      bit saved_bit [3];
+      longint newcomer;
+      longint start;
+      int expected;
+      int evicted;
+      int written;
+      foreach (way_line[way])
+        written_before[way] = written_count(way_line[way]);
+
+      // Hits and errors. With the errors first, the last hit is two cycles ahead of
+      // the miss, and the walk needs the tree update's bypass.
+      foreach (hits[i])
+        if (line_in_group(hits[i]) >= 0)
+          hit_lines.push_back(line_in_group(hits[i]));
+      saved_bit = tree_bit;
+      foreach (hit_lines[i])
+        touch_group(way_of(hit_lines[i]) / 4);
+      expected = victim_group(1);
+      if (errors_first)
+        ignored_requests(expected);
+      foreach (hit_lines[i]) begin
+        void'(changing(hit_lines[i], random_below(RNG_GEN, 32), ALLOW_HIT));
+        idle(errors_first ? 1 : 2);
+      end
+      if (!errors_first)
+        ignored_requests(expected);
+
+      // The miss, then requests that must not touch the tree while it is open
+      newcomer = fresh_line(set);
+      void'(changing(newcomer, random_below(RNG_GEN, 32), ALLOW_MISS));
+      idle(1);
+      for (int i = 0; i < 3; i++) begin
+        void'(changing(newcomer, random_below(RNG_GEN, 32), ALLOW_MISS));
+        idle(1);
+      end
+      void'(changing(newcomer, random_below(RNG_GEN, 32), ALLOW_RETRY));
+      idle(1);
+      ignored_requests(group_after(expected));
+      wait_quiet();
+
+      // The victim shows itself at the memory write
+      start = core_now;
+      evicted = -1;
+      while (evicted < 0 && core_now - start < 1000) begin
+        foreach (way_line[way])
+          if (evicted < 0 && way_line[way] >= 0 && written_count(way_line[way]) > written_before[way])
+            evicted = way;
+        if (evicted < 0)
+          @(core_tick);
+      end
+      if (evicted < 0) begin
+        fail($sformatf("set %0d: the miss to %h wrote no victim back", set, newcomer));
+        return;
+      end
+      wait_cycles(20);
+      written = 0;
+      foreach (way_line[way])
+        if (way_line[way] >= 0 && written_count(way_line[way]) > written_before[way])
+          written++;
+      if (written != 1)
+        fail($sformatf("set %0d: one miss wrote %0d lines of the set back", set, written));
+      if (evicted / 4 != expected)
+        fail($sformatf("set %0d under WAYDIS %h: victim %h from way %0d, expected group %0d (tree %b%b%b before hits to groups %p)",
+                       set, 16'(cfg_waydis), way_line[evicted], evicted, expected, saved_bit[0], saved_bit[1], saved_bit[2], hits));
+      victims_checked++;
+      way_line[evicted] = newcomer;
+      touch_group(evicted / 4);
+    endtask
+
+    // Hit orders that aim the tree at each group in turn: the sibling of the target,
+    // then a group of the other pair, after a random start. Every fourth trial has no
+    // hits, so the previous trial's merges and errors are judged alone.
+    task automatic check_replacement(int mask, int sets [$], int trials);
+      int decided_before [3][2];
+      int forced_before;
+      set_waydis(mask);
+      forced_before = walk_forced;
+      foreach (sets[s]) begin
+        mc_read_latency = 20;
+        fill_in_order(sets[s]);
+        decided_before = tree_decided;
+        mc_read_latency = 40;
+        for (int t = 0; t < trials; t++) begin
+          int hits [$];
+          int target;
+          target = (t + t / 4) % 4;
+          if (t % 4 != 3) begin
+            int other;
+            for (int i = random_below(RNG_GEN, 3); i > 0; i--)
+              hits.push_back(random_below(RNG_GEN, 4));
+            hits.push_back(target ^ 1);
+            other = 2 * (1 - target / 2) + random_below(RNG_GEN, 2);
+            if (!group_enabled(other))
+              other = other ^ 1;
+            hits.push_back(other);
+          end
+          replacement_trial(sets[s], hits, t % 2 == 1);
+        end
+        if (mask == 0)
+          for (int index = 0; index < 3; index++)
+            for (int value = 0; value < 2; value++)
+              if (tree_decided[index][value] == decided_before[index][value])
+                fail($sformatf("set %0d: tree bit %0d never decided a victim with value %0d", sets[s], index, value));
+      end
+      if (!(group_enabled(0) && group_enabled(1) && group_enabled(2) && group_enabled(3)) && walk_forced == forced_before)
+        fail($sformatf("WAYDIS %h never forced the walk against a bit", 16'(mask)));
+    endtask
+
     // TEST: DR-5, MISSES TO ONE SET, AND FULL BUFFERS
     task automatic test_set_conflict();
       int masks [3] = '{16'h0000, 16'h000F, 16'hFFF0};
@@ -591,6 +816,15 @@ package ds_runs_pkg;
       int ids [$];
       watchdog_cycles = 80000;
       score_keep_results = 1;
+
+      // Replacement order in full sets of dirty lines, set 53 under every mask
+      check_replacement(16'h0000, '{53, 0, 38}, 12);
+      check_replacement(16'h000F, '{53, 17}, 8);
+      check_replacement(16'h00FF, '{53, 29}, 8);
+      check_replacement(16'hF0F0, '{53, 46}, 8);
+      check_replacement(16'h8421, '{53, 62}, 8);
+      figure("victims_checked", real'(victims_checked));
+      figure("walks_forced", real'(walk_forced));
 
       for (int m = 0; m < 3; m++) begin
         int eligible;
