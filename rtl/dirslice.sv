@@ -1,6 +1,6 @@
 // Directory cache slice for one memory channel of the coherence controller.
 module dirslice #(
-  parameter int MB_ENTRIES = 16
+  parameter int MB_ENTRIES = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -103,6 +103,7 @@ module dirslice #(
   logic                  pipe_tag_write;
   logic [5:0]            pipe_tag_write_set;
   logic [3:0]            pipe_tag_write_way;
+  logic [15:0]           pipe_tag_write_select;
   logic                  pipe_tag_write_mark;
   logic [28:0]           pipe_tag_write_tag;
   logic                  fill_tag_write;
@@ -128,7 +129,7 @@ module dirslice #(
 
   logic [34:0]           mb_t1_line;
   logic [34:0]           mb_t2_line;
-  logic                  mb_t2_active;
+  logic                  mb_t1_active;
   logic                  mb_match;
   logic [ENTRY_BITS-1:0] mb_match_index;
   logic                  mb_match_full;
@@ -164,12 +165,13 @@ module dirslice #(
   logic [ENTRY_BITS-1:0] fill_index;
   logic [2:0]            fill_count;
   logic [2:0]            fill_ripe;
-  logic                  fill_unretired;
+  logic [MB_ENTRIES-1:0] fill_select;
   logic                  fill_t2_match;
   logic [1:0]            fill_slot;
   logic [18:0]           fill_update;
   logic                  release_valid;
   logic                  fill_ready_next;
+  logic                  fill_ready_after;
   logic                  fill_empty;
 
   logic [3:0]            data_read_valid;
@@ -321,6 +323,7 @@ module dirslice #(
     .tag_write_valid       (pipe_tag_write),
     .tag_write_set         (pipe_tag_write_set),
     .tag_write_way         (pipe_tag_write_way),
+    .tag_write_select      (pipe_tag_write_select),
     .tag_write_mark        (pipe_tag_write_mark),
     .tag_write_tag         (pipe_tag_write_tag),
     .repl_set              (repl_set),
@@ -335,7 +338,7 @@ module dirslice #(
     .mb_t1_line            (mb_t1_line),
     .mb_t1_claimed         (mb_t1_claimed),
     .mb_t2_line            (mb_t2_line),
-    .mb_t2_active          (mb_t2_active),
+    .mb_t1_active          (mb_t1_active),
     .mb_match              (mb_match),
     .mb_match_index        (mb_match_index),
     .mb_match_full         (mb_match_full),
@@ -428,6 +431,7 @@ module dirslice #(
     .pipe_write  (pipe_tag_write),
     .pipe_set    (pipe_tag_write_set),
     .pipe_way    (pipe_tag_write_way),
+    .pipe_select (pipe_tag_write_select),
     .pipe_mark   (pipe_tag_write_mark),
     .pipe_tag    (pipe_tag_write_tag),
     .fill_write  (fill_tag_write),
@@ -502,8 +506,8 @@ module dirslice #(
     .test_enable         (scan_en),
     .t1_line             (mb_t1_line),
     .t1_claimed          (mb_t1_claimed),
+    .t1_active           (mb_t1_active),
     .t2_line             (mb_t2_line),
-    .t2_active           (mb_t2_active),
     .t2_match            (mb_match),
     .t2_match_index      (mb_match_index),
     .t2_match_full       (mb_match_full),
@@ -534,8 +538,8 @@ module dirslice #(
     .retire_done         (retire_done),
     .fill_index          (fill_index),
     .fill_count          (fill_count),
+    .fill_select         (fill_select),
     .fill_ripe           (fill_ripe),
-    .fill_victim_pending (fill_unretired),
     .fill_t2_match       (fill_t2_match),
     .fill_slot           (fill_slot),
     .fill_update         (fill_update),
@@ -545,21 +549,23 @@ module dirslice #(
 
   // FILL PATH
   ds_fill #(
+    .ENTRIES    (MB_ENTRIES),
     .ENTRY_BITS (ENTRY_BITS)
   ) u_fill (
     .clk              (core_clk),
     .rst              (core_rst),
     .test_enable      (scan_en),
     .load_ready_next  (fill_ready_next),
+    .load_ready_after (fill_ready_after),
     .load_valid       (return_take),
     .load_data        (mc_rdata),
     .load_index       (return_index),
     .load_line        (return_line),
     .load_way         (return_way),
     .entry_index      (fill_index),
+    .entry_select     (fill_select),
     .entry_count      (fill_count),
     .entry_ripe       (fill_ripe),
-    .entry_unretired  (fill_unretired),
     .entry_t2_match   (fill_t2_match),
     .apply_slot       (fill_slot),
     .apply_update     (fill_update),
@@ -638,7 +644,8 @@ module dirslice #(
     .read_line       (issue_line),
     .read_blocked    (issue_blocked | wbb_block),
     .read_take       (issue_take),
-    .fill_ready_next (fill_ready_next),
+    .fill_ready_next  (fill_ready_next),
+    .fill_ready_after (fill_ready_after),
     .return_take     (return_take),
     .write_valid     (wbb_write_valid),
     .write_line      (wbb_write_line),

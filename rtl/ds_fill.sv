@@ -2,6 +2,7 @@
 module ds_fill
   import ds_pkg::*;
 #(
+  parameter int ENTRIES    = 16,
   parameter int ENTRY_BITS = 4
 ) (
   input  logic                  clk,
@@ -9,7 +10,8 @@ module ds_fill
   input  logic                  test_enable,
 
   // READ RETURN
-  output logic                  load_ready_next,
+  output logic                  load_ready_next,   // if nothing is loaded
+  output logic                  load_ready_after,  // if a line is loaded
   input  logic                  load_valid,
   input  logic [511:0]          load_data,
   input  logic [ENTRY_BITS-1:0] load_index,
@@ -18,9 +20,9 @@ module ds_fill
 
   // MISS BUFFER ENTRY OF THE INSTALLING BUFFER
   output logic [ENTRY_BITS-1:0] entry_index,
+  output logic [ENTRIES-1:0]    entry_select,
   input  logic [2:0]            entry_count,
   input  logic [2:0]            entry_ripe,
-  input  logic                  entry_unretired,
   input  logic                  entry_t2_match,
   output logic [1:0]            apply_slot,
   input  logic [18:0]           apply_update,
@@ -77,6 +79,7 @@ module ds_fill
   logic [3:0][3:0]             buffer_stale;     // check byte no longer matches the word
   logic [3:0][3:0]             buffer_fix;       // check byte holds the syndrome of a data bit error
   logic [3:0][ENTRY_BITS-1:0]  buffer_index;
+  logic [3:0][ENTRIES-1:0]     buffer_select;
   logic [3:0][34:0]            buffer_line;
   logic [3:0][3:0]             buffer_way;
   logic [3:0][3:0][127:0]      buffer_word;
@@ -87,14 +90,22 @@ module ds_fill
   logic                        update_write;
 
   // The ready for read data is registered at the port, so it is made
-  // from the buffer state of the next cycle.
-  logic [3:0] busy_next;
-  logic [3:0] load_pointer_next;
+  // from the buffer state of the next cycle. The read valid arrives late,
+  // so both cases are formed and the port picks. A buffer released at this
+  // edge counts as busy for one more cycle, which keeps the release, and
+  // the data-bank grant behind it, off the port.
+  logic [3:0] load_pointer_after;
+  logic [3:0] load_open;
 
-  assign busy_next = (buffer_busy | ({4{load_valid}} & load_pointer)) & ~({4{release_valid}} & install_control);
-  assign load_pointer_next = load_valid ? {load_pointer[2:0], load_pointer[3]} : load_pointer;
-  assign load_ready_next = ~|(busy_next & load_pointer_next);
+  assign load_pointer_after = {load_pointer[2:0], load_pointer[3]};
+  assign load_ready_next = ~|(buffer_busy & load_pointer);
+  assign load_ready_after = ~|((buffer_busy | load_pointer) & load_pointer_after);
   assign empty = ~|buffer_busy;
+
+  // A free buffer at the load pointer takes the port's data in every cycle,
+  // whether or not a line arrives, so its clock gates and selects come from
+  // flops and the read valid only marks the buffer busy.
+  assign load_open = load_pointer & ~buffer_busy;
 
   // CHECK, ALL FOUR WORDS IN ONE CYCLE
   // Each 128-bit slice has its own syndrome. A single error in a data bit
@@ -142,7 +153,16 @@ module ds_fill
 
     assign check_single[w] = check_syndrome[w][7];
     assign check_double[w] = ~check_syndrome[w][7] & (check_syndrome[w][6:0] != 7'd0);
-    assign check_data_bit[w] = FLIP[8 * check_syndrome[w][6:0] + 7];
+
+    // A data bit's position has at least two ones.
+    always_comb begin
+      check_data_bit[w] = 1'b0;
+      for (int i = 0; i < 7; i++) begin
+        for (int j = i + 1; j < 7; j++) begin
+          check_data_bit[w] = check_data_bit[w] | (check_syndrome[w][i] & check_syndrome[w][j]);
+        end
+      end
+    end
   end
 
   always_comb begin
@@ -195,7 +215,6 @@ module ds_fill
   logic [3:0]        written;
   logic              dirty;
   logic              settled;
-  logic              unretired;
 
   always_comb begin
     install_active = 1'b0;
@@ -212,25 +231,42 @@ module ds_fill
     end
   end
 
-  // The entry index of the installing buffer is kept in a register, so the
-  // miss-buffer reads that follow it start from a flop. The indices of the
-  // current and the next buffer are both formed, and the release picks.
+  // The entry index of the installing buffer is kept in a register, binary
+  // and one-hot, so the miss-buffer reads that follow it start from a flop.
+  // The indices of the current and the next buffer are both formed, and the
+  // release picks.
+  logic [ENTRIES-1:0]         load_select;
   logic [3:0][ENTRY_BITS-1:0] index_now;
+  logic [3:0][ENTRIES-1:0]    select_now;
   logic [ENTRY_BITS-1:0]      stay_index;
   logic [ENTRY_BITS-1:0]      next_index;
+  logic [ENTRIES-1:0]         stay_select;
+  logic [ENTRIES-1:0]         next_select;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      load_select[i] = load_index == ENTRY_BITS'(i);
+    end
+  end
 
   always_comb begin
     stay_index = '0;
     next_index = '0;
+    stay_select = '0;
+    next_select = '0;
     for (int f = 0; f < 4; f++) begin
-      index_now[f] = (load_valid && load_pointer[f]) ? load_index : buffer_index[f];
+      index_now[f] = load_open[f] ? load_index : buffer_index[f];
+      select_now[f] = load_open[f] ? load_select : buffer_select[f];
       stay_index = stay_index | ({ENTRY_BITS{install_control[f]}} & index_now[f]);
       next_index = next_index | ({ENTRY_BITS{install_control[(f + 3) % 4]}} & index_now[f]);
+      stay_select = stay_select | ({ENTRIES{install_control[f]}} & select_now[f]);
+      next_select = next_select | ({ENTRIES{install_control[(f + 3) % 4]}} & select_now[f]);
     end
   end
 
   always_ff @(posedge clk) begin
     entry_index <= release_valid ? next_index : stay_index;
+    entry_select <= release_valid ? next_select : stay_select;
   end
 
   // APPLY, FETCH STAGE
@@ -370,10 +406,9 @@ module ds_fill
 
   // ENCODE AND WRITE
   // A word corrected by the check gets a new check byte here. Data goes to
-  // the array once every known update is applied and the victim has left
-  // the rows. Both conditions are registered. A merge that arrives after
-  // them clears the written state of its word again, and the tag write
-  // checks the live count.
+  // the array once every known update is applied, which is registered. A
+  // merge that arrives after that clears the written state of its word
+  // again, and the tag write checks the live count.
   logic       encode_go;
   logic [1:0] encode_index;
 
@@ -391,7 +426,7 @@ module ds_fill
   assign encode_data = update_write ? update_word : install_word[encode_index][119:0];
 
   for (genvar b = 0; b < 4; b++) begin : gen_write
-    assign write_valid[b] = settled & ~error_mode & ~unretired & ~install_stale[b] & ~written[b];
+    assign write_valid[b] = settled & ~error_mode & ~install_stale[b] & ~written[b];
     assign write_word[b] = install_word[b];
   end
 
@@ -402,17 +437,18 @@ module ds_fill
   // The tag goes with the last data word, and the entry is released at the
   // same edge: the tag bypass shows the line to the next T1 read, and the
   // request at T2 in that cycle, which read the old tag, holds the write
-  // off if it would merge.
+  // off if it would merge. The victim has retired before the read was
+  // issued, so the rows are free.
   logic error_release;
   logic settled_next;
 
-  assign tag_write_valid = settled & ~error_mode & ~unretired & ~update_valid & (&(written | write_grant)) & ~entry_t2_match;
+  assign tag_write_valid = settled & ~error_mode & ~update_valid & (&(written | write_grant)) & ~entry_t2_match;
   assign tag_write_set = buffer_line_now[5:0];
   assign tag_write_way = buffer_way_now;
   assign tag_write_dirty = dirty;
   assign tag_write_tag = buffer_line_now[34:6];
 
-  assign error_release = settled & error_mode & ~unretired & ~update_valid & ~entry_t2_match;
+  assign error_release = settled & error_mode & ~update_valid & ~entry_t2_match;
   assign release_valid = (tag_write_valid & tag_write_accept) | error_release;
 
   // Settled at the next edge: every counted update applied, no correction
@@ -423,10 +459,8 @@ module ds_fill
   always_ff @(posedge clk) begin
     if (rst) begin
       settled <= 1'b0;
-      unretired <= 1'b1;
     end else begin
       settled <= settled_next;
-      unretired <= release_valid | entry_unretired;
     end
   end
 
@@ -464,7 +498,7 @@ module ds_fill
     for (int f = 0; f < 4; f++) begin
       stale_next[f] = buffer_stale[f];
       double_next[f] = buffer_double[f];
-      if (load_valid && load_pointer[f]) begin
+      if (load_open[f]) begin
         stale_next[f] = 4'd0;
         double_next[f] = 1'b0;
       end
@@ -499,7 +533,7 @@ module ds_fill
   always_ff @(posedge clk) begin
     for (int f = 0; f < 4; f++) begin
       if (install_select_next[f]) begin
-        buffer_way_now <= (load_valid && load_pointer[f]) ? load_way : buffer_way[f];
+        buffer_way_now <= load_open[f] ? load_way : buffer_way[f];
       end
     end
   end
@@ -525,6 +559,8 @@ module ds_fill
       for (int f = 0; f < 4; f++) begin
         if (load_valid && load_pointer[f]) begin
           buffer_busy[f] <= 1'b1;
+        end
+        if (load_open[f]) begin
           buffer_checked[f] <= 1'b0;
           buffer_fix[f] <= 4'd0;
         end
@@ -553,8 +589,9 @@ module ds_fill
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < 4; f++) begin
-      if (load_valid && load_pointer[f]) begin
+      if (load_open[f]) begin
         buffer_index[f] <= load_index;
+        buffer_select[f] <= load_select;
         buffer_line[f] <= load_line;
         buffer_way[f] <= load_way;
       end
@@ -573,7 +610,7 @@ module ds_fill
       logic [7:0] check_value;
       logic       check_clk;
 
-      assign load_here = load_valid & load_pointer[f];
+      assign load_here = load_open[f];
       assign update_here = update_write & install_pointer[f] & (update_target[4:3] == 2'(w));
       assign encode_here = encode_go & install_pointer[f] & (encode_index == 2'(w));
       assign syndrome_here = check_active & check_pointer[f] & check_single[w];

@@ -10,8 +10,8 @@ module ds_mb #(
   // LOOKUP, T1 AND T2
   input  logic [34:0]           t1_line,
   output logic [15:0]           t1_claimed,
+  input  logic                  t1_active,
   input  logic [34:0]           t2_line,
-  input  logic                  t2_active,
   output logic                  t2_match,
   output logic [ENTRY_BITS-1:0] t2_match_index,
   output logic                  t2_match_full,
@@ -50,8 +50,8 @@ module ds_mb #(
   // FILL
   input  logic [ENTRY_BITS-1:0] fill_index,
   output logic [2:0]            fill_count,
+  input  logic [ENTRIES-1:0]    fill_select,
   output logic [2:0]            fill_ripe,
-  output logic                  fill_victim_pending,
   output logic                  fill_t2_match,
   input  logic [1:0]            fill_slot,
   output logic [18:0]           fill_update,
@@ -71,15 +71,16 @@ module ds_mb #(
   logic [ENTRIES-1:0][2:0]        ripe;
   logic [ENTRIES-1:0][3:0][18:0]  slot;
 
-  // Reads are issued and returned, victims retired and fills installed in
+  // Victims are retired, reads issued and returned and fills installed in
   // allocation order, so entries are also released in that order and are
-  // allocated round robin. The pointers walk the entries themselves.
+  // allocated round robin. The pointers walk the entries themselves, and
+  // the issue and retire pointers are one-hot.
   logic [ENTRY_BITS-1:0]              tail;
-  logic [ENTRY_BITS-1:0]              issue_pointer;
+  logic [ENTRIES-1:0]                 issue_select;
   logic [ENTRY_BITS-1:0]              return_pointer;
-  logic [ENTRY_BITS-1:0]              retire_pointer;
-  logic [ENTRY_BITS:0]                issue_count;
-  logic [ENTRY_BITS:0]                retire_count;
+  logic [ENTRIES-1:0]                 retire_select;
+  logic [ENTRY_BITS:0]                retire_count;     // allocated, victim not retired
+  logic [ENTRY_BITS:0]                ready_count;      // victim retired, read not issued
 
   function automatic logic [ENTRY_BITS-1:0] advance(input logic [ENTRY_BITS-1:0] pointer);
     if (pointer == ENTRY_BITS'(ENTRIES - 1)) begin
@@ -135,6 +136,7 @@ module ds_mb #(
   // of T1 takes the compare against the pending line instead, and the
   // allocation pending at T2 the compare between the two requests.
   logic [ENTRIES-1:0] line_equal;
+  logic [ENTRIES-1:0] line_active_equal;
   logic               stage_line_equal;
   logic               stage_set_equal;
   logic               pending_line_equal;
@@ -144,6 +146,7 @@ module ds_mb #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       line_equal[i] <= t1_line == line[i];
+      line_active_equal[i] <= t1_active & (t1_line == line[i]);
     end
     stage_line_equal <= t1_line == t2_line;
     stage_set_equal <= t1_line[5:0] == t2_line[5:0];
@@ -210,11 +213,13 @@ module ds_mb #(
   assign t2_free = pending_alloc ? ~live[tail_next] : ~live[tail];
 
   // ENTRY STATE
-  logic [ENTRY_BITS-1:0] retire_entry;
-  logic                  retire_advance;
+  logic retire_any;
+  logic retire_dirty;
+  logic retire_advance;
 
-  assign retire_entry = retire_pointer;
-  assign retire_advance = (retire_count != '0) & (~victim_dirty[retire_entry] | retire_done);
+  assign retire_any = retire_count != '0;
+  assign retire_dirty = |(retire_select & victim_dirty);
+  assign retire_advance = retire_any & (~retire_dirty | retire_done);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -230,10 +235,10 @@ module ds_mb #(
           count[i] <= 3'd1;
           ripe[i] <= 3'd0;
         end else begin
-          if (release_valid && fill_index == ENTRY_BITS'(i)) begin
+          if (release_valid && fill_select[i]) begin
             live[i] <= 1'b0;
           end
-          if (retire_advance && retire_entry == ENTRY_BITS'(i)) begin
+          if (retire_advance && retire_select[i]) begin
             unretired[i] <= 1'b0;
           end
           if (pending_merge && pending_select[i]) begin
@@ -299,42 +304,56 @@ module ds_mb #(
   end
 
   // POINTERS
-  // The tail and the counts move when the entry is written at T3.
+  // The tail and the retire count move when the entry is written at T3.
+  // The take from the memory interface arrives late, so both next values
+  // of the ready count are formed and the take picks.
+  logic [ENTRY_BITS:0] ready_stay;
+  logic [ENTRY_BITS:0] ready_less;
+
+  assign ready_stay = ready_count + (ENTRY_BITS + 1)'(retire_advance);
+  assign ready_less = ready_stay - 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tail <= '0;
-      issue_pointer <= '0;
+      issue_select <= ENTRIES'(1);
       return_pointer <= '0;
-      retire_pointer <= '0;
-      issue_count <= '0;
+      retire_select <= ENTRIES'(1);
       retire_count <= '0;
+      ready_count <= '0;
     end else begin
       if (pending_alloc) begin
         tail <= advance(tail);
       end
       if (issue_take) begin
-        issue_pointer <= advance(issue_pointer);
+        issue_select <= {issue_select[ENTRIES-2:0], issue_select[ENTRIES-1]};
       end
       if (return_take) begin
         return_pointer <= advance(return_pointer);
       end
       if (retire_advance) begin
-        retire_pointer <= advance(retire_pointer);
+        retire_select <= {retire_select[ENTRIES-2:0], retire_select[ENTRIES-1]};
       end
-      issue_count <= issue_count + (ENTRY_BITS + 1)'(pending_alloc) - (ENTRY_BITS + 1)'(issue_take);
       retire_count <= retire_count + (ENTRY_BITS + 1)'(pending_alloc) - (ENTRY_BITS + 1)'(retire_advance);
+      ready_count <= issue_take ? ready_less : ready_stay;
     end
   end
 
   // MEMORY READS
-  // A line that is a victim not yet in the writeback buffer is never read.
-  // With no other read waiting, the allocation pending at T3 is issued
-  // from the decision register, a cycle before its entry is written.
-  logic issue_pending;
+  // A read is issued only after its victim has retired, so every fill can
+  // finish without another memory request. A fill that waited for its
+  // victim could hold all four buffers while the victims wait for write
+  // requests queued behind the stalled reads, a deadlock with a memory
+  // controller that keeps reads and writes in one queue. A line that is a
+  // victim not yet in the writeback buffer is never read.
+  assign issue_valid = ready_count != '0;
 
-  assign issue_pending = issue_count == '0;
-  assign issue_valid = ~issue_pending | pending_alloc;
-  assign issue_line = issue_pending ? pending_line : line[issue_pointer];
+  always_comb begin
+    issue_line = 35'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      issue_line = issue_line | ({35{issue_select[i]}} & line[i]);
+    end
+  end
 
   always_comb begin
     issue_blocked = 1'b0;
@@ -350,18 +369,37 @@ module ds_mb #(
   // VICTIM RETIREMENT
   // Every entry passes the retire pointer before it is released, clean
   // victims in one cycle, which keeps the release order.
-  assign retire_valid = (retire_count != '0) & victim_dirty[retire_entry];
-  assign retire_set = line[retire_entry][5:0];
-  assign retire_way = way[retire_entry];
-  assign retire_tag = victim_tag[retire_entry];
+  always_comb begin
+    retire_set = 6'd0;
+    retire_way = 4'd0;
+    retire_tag = 29'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      retire_set = retire_set | ({6{retire_select[i]}} & line[i][5:0]);
+      retire_way = retire_way | ({4{retire_select[i]}} & way[i]);
+      retire_tag = retire_tag | ({29{retire_select[i]}} & victim_tag[i]);
+    end
+  end
+
+  assign retire_valid = retire_any & retire_dirty;
 
   // FILL
   // A request at T2 that would merge, or a merge pending at T3, holds off
-  // the entry's tag write and release for that cycle.
+  // the entry's tag write and release for that cycle. The installing entry
+  // has been live since long before, so its T2 match is the registered
+  // compare alone, and the fill's one-hot select picks it. The compare is
+  // registered with the request's activity, so no T2 signal enters the
+  // release.
+  logic [ENTRIES-1:0] fill_hold;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      fill_hold[i] = (line_active_equal[i] & ~full[i]) | (pending_merge & pending_match[i]);
+    end
+  end
+
   assign fill_count = count[fill_index];
   assign fill_ripe = ripe[fill_index];
-  assign fill_victim_pending = unretired[fill_index];
-  assign fill_t2_match = (t2_active & match[fill_index] & ~full[fill_index]) | (pending_merge & pending_match[fill_index]);
+  assign fill_t2_match = |(fill_select & fill_hold);
   assign fill_update = slot[fill_index][fill_slot];
 
   assign empty = ~|live & ~pending_alloc;

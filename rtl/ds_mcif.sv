@@ -20,7 +20,8 @@ module ds_mcif (
   input  logic [34:0]  read_line,
   input  logic         read_blocked,
   output logic         read_take,
-  input  logic         fill_ready_next,   // fill buffer free at the next edge
+  input  logic         fill_ready_next,   // fill buffer free at the next edge, no return
+  input  logic         fill_ready_after,  // the same, with a return at this edge
   output logic         return_take,
 
   // WRITES OF THE WRITEBACK BUFFER
@@ -37,44 +38,67 @@ module ds_mcif (
   output logic         idle
 );
 
-  // REQUEST REGISTER
+  // REQUEST REGISTERS
   // The request holds until it is accepted. Reads and writes alternate when
-  // both wait.
+  // both wait. A request is taken into the staging register whenever that
+  // is empty, and goes straight to the port register when that is free, so
+  // the port's ready never reaches the miss buffer or the writeback buffer.
   logic        request_valid;
   logic        request_write;
   logic [34:0] request_line;
   logic [1:0]  request_slot;
+  logic        stage_valid;
+  logic        stage_write;
+  logic [34:0] stage_line;
+  logic [1:0]  stage_slot;
   logic        prefer_write;
-  logic        load;
   logic        read_ok;
   logic        pick_write;
   logic        pick_read;
+  logic        pick_any;
+  logic [34:0] pick_line;
+  logic        open;
 
-  assign load = ~request_valid | mc_req_ready;
   assign read_ok = read_valid & ~read_blocked;
   assign pick_write = write_valid & (~read_ok | prefer_write);
   assign pick_read = read_ok & ~pick_write;
-  assign read_take = load & pick_read;
-  assign write_take = load & pick_write;
+  assign read_take = ~stage_valid & pick_read;
+  assign write_take = ~stage_valid & pick_write;
+  assign pick_any = read_take | write_take;
+  assign pick_line = pick_write ? write_line : read_line;
+  assign open = ~request_valid | mc_req_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
       request_write <= 1'b0;
+      stage_valid <= 1'b0;
       prefer_write <= 1'b0;
-    end else if (load) begin
-      request_valid <= pick_read | pick_write;
-      request_write <= pick_write;
-      if (pick_read || pick_write) begin
-        prefer_write <= pick_read;
+    end else begin
+      if (open) begin
+        request_valid <= stage_valid | pick_any;
+        request_write <= stage_valid ? stage_write : write_take;
+      end
+      if (stage_valid) begin
+        stage_valid <= ~open;
+      end else begin
+        stage_valid <= pick_any & ~open;
+      end
+      if (pick_any) begin
+        prefer_write <= read_take;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      request_line <= pick_write ? write_line : read_line;
-      request_slot <= write_slot;
+    if (open) begin
+      request_line <= stage_valid ? stage_line : pick_line;
+      request_slot <= stage_valid ? stage_slot : write_slot;
+    end
+    if (!stage_valid) begin
+      stage_write <= write_take;
+      stage_line <= pick_line;
+      stage_slot <= write_slot;
     end
   end
 
@@ -91,7 +115,7 @@ module ds_mcif (
     if (rst) begin
       rdata_ready <= 1'b0;
     end else begin
-      rdata_ready <= fill_ready_next;
+      rdata_ready <= return_take ? fill_ready_after : fill_ready_next;
     end
   end
 
@@ -131,6 +155,6 @@ module ds_mcif (
   assign mc_wdata_valid = wdata_valid;
   assign mc_wdata = wdata;
 
-  assign idle = ~request_valid & ~wdata_valid;
+  assign idle = ~request_valid & ~stage_valid & ~wdata_valid;
 
 endmodule

@@ -31,6 +31,7 @@ module ds_req_pipe
   output logic                  tag_write_valid,
   output logic [5:0]            tag_write_set,
   output logic [3:0]            tag_write_way,
+  output logic [15:0]           tag_write_select,  // the same way, one-hot
   output logic                  tag_write_mark,    // 1 marks the line dirty, 0 invalidates the way
   output logic [28:0]           tag_write_tag,
 
@@ -49,7 +50,7 @@ module ds_req_pipe
   output logic [34:0]           mb_t1_line,
   input  logic [15:0]           mb_t1_claimed,
   output logic [34:0]           mb_t2_line,
-  output logic                  mb_t2_active,
+  output logic                  mb_t1_active,
   input  logic                  mb_match,
   input  logic [ENTRY_BITS-1:0] mb_match_index,
   input  logic                  mb_match_full,
@@ -227,6 +228,7 @@ module ds_req_pipe
   // T2 HIT, MERGE OR ALLOCATE
   logic        t2_tag_hit;
   logic [3:0]  t2_hit_way;
+  logic [15:0] t2_alloc_select;
   logic        t2_hit_dirty;
   logic        t2_hit;
   logic        t2_pending;
@@ -286,6 +288,7 @@ module ds_req_pipe
 
   assign t2_found = t2_any_empty | t2_victim_found;
   assign t2_alloc_way = t2_any_empty ? t2_empty_way : t2_victim_way;
+  assign t2_alloc_select = t2_any_empty ? (t2_empty & (~t2_empty + 16'd1)) : (16'd1 << t2_victim_way);
   assign t2_way = t2_alloc ? t2_alloc_way : t2_hit_way;
 
   assign tag_lookup = t2_line[34:6];
@@ -295,11 +298,12 @@ module ds_req_pipe
   assign tag_write_valid = (t2_hit & ~t2_hit_dirty) | t2_alloc;
   assign tag_write_set = t2_line[5:0];
   assign tag_write_way = t2_way;
+  assign tag_write_select = t2_alloc ? t2_alloc_select : tag_hit;
   assign tag_write_mark = ~t2_alloc;
   assign tag_write_tag = t2_line[34:6];
 
   assign mb_t2_line = t2_line;
-  assign mb_t2_active = t2_active;
+  assign mb_t1_active = t0_valid & serve & ~t1_error;
   assign mb_alloc = t2_alloc;
   assign mb_merge = t2_merge;
   assign mb_alloc_way = t2_alloc_way;

@@ -18,6 +18,7 @@ module ds_tag_array (
   input  logic              pipe_write,
   input  logic [5:0]        pipe_set,
   input  logic [3:0]        pipe_way,
+  input  logic [15:0]       pipe_select,     // pipe_way, one-hot
   input  logic              pipe_mark,
   input  logic [28:0]       pipe_tag,
   input  logic              fill_write,
@@ -45,12 +46,14 @@ module ds_tag_array (
   logic        held_write;
   logic [5:0]  held_set;
   logic [3:0]  held_way;
+  logic [15:0] held_select;
   logic [31:0] held_word;
 
   always_ff @(posedge clk) begin
     held_write <= pipe_write;
     held_set <= pipe_set;
     held_way <= pipe_way;
+    held_select <= pipe_select;
     held_word <= pipe_word;
   end
 
@@ -71,6 +74,7 @@ module ds_tag_array (
 
   logic        write_pipe;
   logic [3:0]  write_pipe_way;
+  logic [15:0] write_pipe_select;
   logic [5:0]  write_pipe_set;
   logic [31:0] write_pipe_word;
   logic        write_clear;
@@ -90,6 +94,7 @@ module ds_tag_array (
   always_ff @(posedge clk) begin
     write_pipe <= held_write;
     write_pipe_way <= held_way;
+    write_pipe_select <= held_select;
     write_pipe_set <= held_set;
     write_pipe_word <= held_word;
     write_clear <= clear_write;
@@ -171,14 +176,15 @@ module ds_tag_array (
   // Three writes can be newer than the row a T2 compare sees: the held
   // write of the request one ahead, the pipeline write in the write
   // register, and the writes and clears made at the read edge, which are
-  // kept for a cycle. The newest is taken. All selects come from flops.
+  // kept for a cycle. The newest is taken. All selects come from flops,
+  // and the ways are one-hot.
   logic        held_same_set;
   logic        pipe_same_set;
   logic        last_pipe;
-  logic [3:0]  last_pipe_way;
+  logic [15:0] last_pipe_select;
   logic [31:0] last_pipe_word;
   logic        last_fill;
-  logic [3:0]  last_fill_way;
+  logic [15:0] last_fill_select;
   logic [31:0] last_fill_word;
   logic        last_clear;
 
@@ -186,10 +192,10 @@ module ds_tag_array (
     held_same_set <= pipe_set == macro_set;
     pipe_same_set <= held_set == macro_set;
     last_pipe <= write_pipe & (write_pipe_set == macro_set);
-    last_pipe_way <= write_pipe_way;
+    last_pipe_select <= write_pipe_select;
     last_pipe_word <= write_pipe_word;
     last_fill <= fill_accept & (write_other_set == macro_set);
-    last_fill_way <= write_other_way;
+    last_fill_select <= 16'd1 << write_other_way;
     last_fill_word <= write_fill_word;
     last_clear <= write_clear & (write_other_set == macro_set);
   end
@@ -206,10 +212,10 @@ module ds_tag_array (
     logic        parity_low;
     logic        parity_high;
 
-    assign from_held = held_write & held_same_set & (held_way == 4'(w));
-    assign from_pipe = write_pipe & pipe_same_set & (write_pipe_way == 4'(w));
-    assign from_last_pipe = last_pipe & (last_pipe_way == 4'(w));
-    assign from_last_fill = last_fill & (last_fill_way == 4'(w));
+    assign from_held = held_write & held_same_set & held_select[w];
+    assign from_pipe = write_pipe & pipe_same_set & write_pipe_select[w];
+    assign from_last_pipe = last_pipe & last_pipe_select[w];
+    assign from_last_fill = last_fill & last_fill_select[w];
     assign bypass = from_held | from_pipe | from_last_pipe | from_last_fill | last_clear;
 
     always_comb begin
