@@ -343,8 +343,9 @@ line is retired in order.
    any of its four rows, so the read sees every update, and only when the
    writeback buffer has a free line. A full buffer makes the victim wait in its
    entry and does not cause a RETRY.
-#. The fill writes its data only after the victim has retired, and writes the
-   tag with its last data word.
+#. The entry's memory read is issued only after its victim has retired, so a
+   fill never waits for a victim. The fill writes the tag with its last data
+   word.
 
 A miss to a line that is a dirty victim not yet retired, or a writeback-buffer
 line whose write request has not been accepted, is allocated as usual, and its
@@ -473,12 +474,18 @@ specification, section Memory controller. The directory line of PA[45:6] is at
 - ``mc_rdata_ready`` comes from a flop, loaded with "a fill buffer is free at
   the next edge", and is cleared by the synchronised core reset.
 
-A read is sent as soon as it is allocated, before its own victim has retired.
-The protocol model found that this order can deadlock a memory controller that
-stops taking requests while its read returns are stalled (see Decisions as
-built). The slice as built therefore relies on the controller taking write
-requests and write data while read returns wait. The rule that a read waits for
-its victim's retirement is not in the RTL yet.
+A read is issued only after its entry's victim has retired (its dirty data is
+in the writeback buffer, or the victim was clean or empty), and reads leave in
+allocation order. The protocol model found that sending the read at allocation
+can deadlock a memory controller that stops taking requests while its read
+returns are stalled: the fill buffers wait for victims, the victims for
+writeback-buffer lines, those for write requests, and the write requests queue
+behind the stalled reads. With the rule, every issued read's fill completes
+without any further memory request, so a controller with one in-order queue
+for reads and writes is served. Requests pass a staging register before the
+port register, so ``mc_req_ready`` reaches neither the miss buffer nor the
+writeback buffer, and the read and write alternation is applied as a request
+enters the staging register.
 
 RETRY causes
 ------------
@@ -767,29 +774,37 @@ arrivals are smoother than Poisson. Neither figure counts write backpressure,
 which lengthens the holding time.
 
 By this estimate 16 entries would not meet the sustained run, and 24 is the
-value we expect. As built, the slice's part of the holding time after the read
-returns is four cycles instead of the 13 counted above (see Fill buffers), and
-the read no longer waits for anything but the channel and the rules of Memory
-controller.
+value we expect. As built, the slice's part after the read returns is four
+cycles instead of the 13 counted above (see Fill buffers), but the read now
+waits for its victim's retirement (see Memory controller), which the table
+above does not count.
 
-The ``workload`` run, with seeds 1 to 13 at each size, lost these slots.
+The ``workload`` run was repeated with seeds 1 to 20 at each size on the RTL
+of commit 038527c (copies of the top with another default, since the bench
+may not override parameters).
 
-=======  ======================================
-entries  lost slots per seed
-=======  ======================================
-16       1 to 12
-20       0, except one seed with 2
-22       0
-24       0
-=======  ======================================
+.. table:: Lost slots on the sustained run, seeds 1 to 20
 
-The parameter is legal from 8 to 24. The value is set in the README's sizing
-table, by this rule: among the values with no lost slot on the sustained run,
-the one nearest 48,000 placed cells, recorded with that run's ``lost_slots``
-and ``mb_peak`` figures. The placed counts for the rule are still being
-produced. If the rule that a read waits for its victim's retirement goes in
-(see Memory controller), the holding time grows and the table must be run
-again.
+   =======  ===========  ================
+   entries  lost slots   largest mb_peak
+   =======  ===========  ================
+   16       248          16
+   18       41           18
+   20       15           20
+   22       4            22
+   24       2            23
+   =======  ===========  ================
+
+The parameter is legal from 8 to 24. The rule is to take, among the values
+with no lost slot on the sustained run, the one nearest 48,000 placed cells.
+Every value places far above 48,000 cells (see Cells as synthesized), so the
+rule asks for the smallest value that loses no slot. Only at 24 entries does
+the miss buffer never fill in the 20 runs, so ``MB_ENTRIES`` is 24. The
+``workload`` run as the bench runs it (its own seed) then loses no slot, with
+``mb_peak`` 17. Two of the 20 seeds still lose one slot each at 24 entries
+with the buffer below full. Their cause is not yet found (a fifth pending
+update to one line and a set with no eligible way are the candidates), and it
+is listed as open.
 
 Sizes and margins
 -----------------
@@ -1145,14 +1160,15 @@ these choices, and the RTL follows them except where noted.
   Hit, merge and allocate.
 - The write-queue slot is checked at T6, not at T2, and the forwards take only
   written words (Write queue).
-- Not yet in the RTL: a miss sends its memory read only after its victim has
-  retired. Without it a memory controller that stops taking requests while
-  read returns are stalled can deadlock the channel (the models' counterexample
-  of a fill that waits for its victim). The ``cex`` run, with a two-request
-  in-order queue, passes, but it does not show the general case.
+- A miss sends its memory read only after its victim has retired, so a fill
+  never waits for a victim and the models' deadlock cannot form (Memory
+  controller).
 
 These remain open.
 
-- The read-after-retirement rule above, and the holding time it adds.
-- ``MB_ENTRIES``, from the placed counts and the sizing table.
+- The two seeds of the sustained run that lose one slot each at 24 entries
+  with the miss buffer below full (Miss-buffer sizing).
+- The free fill buffer at the load pointer clocks ``mc_rdata`` in every cycle,
+  which costs clock power while idle, to keep the read return off the
+  critical path.
 - The placed cell count against the 48,000 target (Cells as synthesized).
