@@ -465,8 +465,6 @@ specification, section Memory controller. The directory line of PA[45:6] is at
 - reads are sent in allocation order, and the oldest read not yet sent holds all
   later reads while its line is a dirty victim not yet in the writeback buffer
   or a writeback-buffer line whose write request has not been accepted,
-- when no other read waits, the read of an allocation still waiting at T3 is
-  sent from the decision register, a cycle before its entry is written,
 - reads and writes alternate on the one request channel when both wait, and
   the request stays in its register until it is accepted,
 - a write data beat is presented from its own register, only after its request

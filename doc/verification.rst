@@ -183,8 +183,9 @@ Runs
        the miss-buffer size, which must be 8 to 24, then RETRY only, while hits
        still HIT and a merge still fits), a fifth update to one line, no
        eligible way, six dirty victims with the write data held back (all
-       MISS, all written back later), and hits to one word every cycle.
-     - DR-5, victim choice, full buffers and RETRY
+       MISS, all written back later), the memory request order (see Memory
+       request order), and hits to one word every cycle.
+     - DR-5, victim choice, full buffers and RETRY, memory request order
    * - ``test=disable``
      - Misses every seventh cycle and hits in between, 30% of them to one
        word, with ENABLE 0 written at seven phases of that pattern while the
@@ -299,6 +300,44 @@ We tried the check on a copy of the bench whose model pointed the bit of pair
 failed in set 53 at core cycle 918 and stopped at the limit of 40 errors,
 each a victim outside the expected group.
 
+Memory request order
+~~~~~~~~~~~~~~~~~~~~
+
+The specification, section Memory controller, sends reads in allocation order,
+each only after its entry's victim has retired, and alternates reads and writes
+on the request channel when both wait. We check this from the ports under
+WAYDIS 0xFFFE, where every set has one way and a miss always evicts the line
+in it. Eight sets are filled with dirty lines, ``mc_req_ready`` is held low,
+one miss is sent to each set, and the channel stays closed for 150 cycles after
+the last response before it is kept ready. Every request transfer is recorded
+with its kind, line and cycle. The new lines are the victims of the next round,
+and three rounds are made.
+
+* The reads must carry the lines of the misses in the order the misses were
+  sent.
+* Each victim must be written exactly once, and no other line may be written.
+* At least two reads and two writes must leave back to back when the channel
+  opens, or the situation was not built and the run fails.
+* Two writes in a row fail when fewer reads than writes went before the
+  second. Two reads in a row fail in the same way with the roles swapped.
+
+The last rule needs no view of the slice's queues. Victims retire in allocation
+order and each of them gives one write, so after n writes the reads of the
+first n misses are due, and after n reads the first n writes are. Only the
+requests before the one judged are counted, which allows a read one cycle to
+become due after its victim. A write that passes a due read twice in a row, as
+with writes given fixed priority, therefore fails.
+
+On the RTL as run, each round sent eight requests back to back when the
+channel opened, a write first and then reads and writes in turn
+(``order_burst``), and after that a write and a read every three cycles.
+
+We tried the check on a copy of the bench with both expectations turned round:
+a request of the other kind after a write failed while a read was due, and the
+reads were expected in reverse allocation order. ``set_conflict`` then failed
+in every round, with eight errors against each expectation, the first at core
+cycle 19,483, and ended with ``BENCH FAIL: 48 errors``.
+
 Model vectors
 ~~~~~~~~~~~~~
 
@@ -390,55 +429,57 @@ macro models in ``rtl/models``.
    * - ``workload``
      - pass
      - 20,107
-     - 0.47
+     - 0.69
    * - ``word_forward``
      - pass
-     - 15,553
-     - 0.42
+     - 15,544
+     - 0.73
    * - ``victim``
      - pass
-     - 3,879
-     - 0.11
+     - 3,933
+     - 0.21
    * - ``fill_race``
      - pass
      - 2,736
-     - 0.07
+     - 0.17
    * - ``fill_updates``
      - pass
-     - 1,295
-     - 0.05
+     - 1,286
+     - 0.08
    * - ``set_conflict``
      - pass
-     - 19,837
-     - 0.49
+     - 21,034
+     - 0.71
    * - ``disable``
      - pass
-     - 18,793
-     - 0.50
+     - 18,694
+     - 0.60
    * - ``ring_reset``
      - pass
-     - 11,818
-     - 0.41
+     - 11,881
+     - 0.47
    * - ``ecc_fill``
      - pass
      - 7,416
-     - 0.25
+     - 0.31
    * - ``stress,seed=7``
      - pass
-     - 14,734
-     - 0.53
+     - 14,806
+     - 0.66
    * - ``vectors``
      - pass
-     - 2,016
-     - 0.08
+     - 2,070
+     - 0.16
    * - ``cex``
      - pass
-     - 6,759
-     - 0.19
+     - 6,750
+     - 0.28
 
-All twelve runs take 3.8 to 4.3 s together, depending on the load of the
-machine. The ten runs that pass also passed with seeds 1 to 13, at core
-periods of 0.9, 1.37, 2.5, 5 and 10 ns (seed 3), and built with
+All twelve runs take 5.1 to 5.7 s together, depending on the load of the
+machine. ``set_conflict`` with the request order check also passed with seeds
+1 to 13 at core periods of 0.9, 1.111, 1.37, 2.5, 5 and 10 ns, each round with
+eight requests back to back. The ten runs that pass also passed with seeds 1
+to 13, at core periods of 0.9, 1.37, 2.5, 5 and 10 ns (seed 3), and built with
 ``--x-initial unique`` from three random starts and from all ones, as the
 netlist runs of sign-off will start. Faults put on purpose into a behavioural
 model of the slice, written for bring-up and not kept, were each caught by the
@@ -460,7 +501,7 @@ Workload figures:
      - 10,000
      - at least 10,000
    * - ``lost_slots``
-     - 14 (all RETRY of misses)
+     - 0
      - 0
    * - ``hit_latency``
      - 7
@@ -469,17 +510,14 @@ Workload figures:
      - 90.00
      - at most 90
    * - ``mb_peak``
-     - 16
+     - 20
      -
    * - ``wbb_peak``
      - 1
      -
 
-``lost_slots`` misses its goal. The miss buffer reached 16 lines, which is also
-the number of misses that ``set_conflict`` found it takes before RETRY, and
-every lost slot was a miss answered RETRY (1.4% of the misses, against the
-0.9% that the Erlang B estimate of the design review gives for 16 entries in
-DR-7), so ``MB_ENTRIES`` has to grow.
+``lost_slots`` meets its goal. The miss buffer reached 20 lines, below the 24
+misses that ``set_conflict`` found it takes before RETRY.
 
 ``wbb_peak`` counts writes whose request or data beat has been presented and
 not both transferred. The writeback buffer itself can't be seen from the

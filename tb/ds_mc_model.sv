@@ -215,6 +215,8 @@ module ds_mc_model (
     if (mc_req_valid && !mc_req_ready && mc_queue_depth > 0 && order_queue.size() >= mc_queue_depth)
       mc_queue_full_cycles++;
     if (mc_req_valid && mc_req_ready) begin
+      if (record_transfers)
+        transfers.push_back('{mc_req_write, longint'(mc_req_addr[40:6]), core_now});
       if (mc_req_write) begin
         requests_transferred++;
         take_write_request(longint'(mc_req_addr[40:6]));

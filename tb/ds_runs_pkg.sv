@@ -806,6 +806,110 @@ package ds_runs_pkg;
         fail($sformatf("WAYDIS %h never forced the walk against a bit", 16'(mask)));
     endtask
 
+    // MEMORY REQUEST ORDER
+    // Misses to one-way sets whose lines are dirty, so every miss brings a write. The
+    // request channel is held until reads and writes wait together, then opened. The
+    // lines of the sets become the next round's victims.
+    task automatic request_order_round(longint owners [$], output longint newcomers [$], output int burst);
+      longint start;
+      longint opened;
+      int reads;
+      int writes;
+      int written [longint];
+      bit wrong;
+      newcomers.delete();
+      while (mc_writes_waiting > 0)
+        @(core_tick);
+      mc_req_ready_percent = 0;
+      wait_cycles(2);
+      transfers.delete();
+      record_transfers = 1;
+      foreach (owners[i]) begin
+        newcomers.push_back(fresh_line(set_of_line(owners[i])));
+        void'(changing(newcomers[i], random_below(RNG_GEN, 32), ALLOW_MISS));
+        idle(1);
+      end
+      wait_answered();
+      wait_cycles(150);
+      opened = core_now;
+      mc_req_ready_percent = 100;
+      wait_quiet();
+      start = core_now;
+      while ((transfers.size() < 2 * owners.size() || mc_writes_waiting > 0) && core_now - start < 1000)
+        @(core_tick);
+      wait_cycles(20);
+      record_transfers = 0;
+
+      // Requests that went back to back after the opening
+      burst = 0;
+      if (transfers.size() > 0 && transfers[0].cycle <= opened + 4)
+        for (int i = 0; i < transfers.size() && transfers[i].cycle == transfers[0].cycle + longint'(i); i++)
+          burst++;
+      reads = 0;
+      writes = 0;
+      for (int i = 0; i < burst; i++)
+        if (transfers[i].write)
+          writes++;
+        else
+          reads++;
+      wrong = 0;
+      if (reads < 2 || writes < 2) begin
+        fail($sformatf("request order: %0d reads and %0d writes went back to back when the channel opened, expected at least two of each", reads, writes));
+        wrong = 1;
+      end
+
+      // After n writes, n victims have retired, and in allocation order, so the reads
+      // of the first n misses are due, and the same with reads and writes swapped.
+      // Counting only the requests before the current one gives a read a cycle to
+      // become due after its victim.
+      reads = 0;
+      writes = 0;
+      foreach (transfers[i]) begin
+        if (i > 0 && transfers[i].write == transfers[i - 1].write) begin
+          if (transfers[i].write && reads < writes) begin
+            fail($sformatf("request order: write %0d in cycle %0d follows a write while the read of miss %0d waits", writes + 1, transfers[i].cycle, reads + 1));
+            wrong = 1;
+          end
+          if (!transfers[i].write && writes < reads) begin
+            fail($sformatf("request order: read %0d in cycle %0d follows a read while write %0d waits", reads + 1, transfers[i].cycle, writes + 1));
+            wrong = 1;
+          end
+        end
+        if (transfers[i].write) begin
+          writes++;
+          if (written.exists(transfers[i].line))
+            written[transfers[i].line]++;
+          else
+            written[transfers[i].line] = 1;
+        end
+        else begin
+          if (reads >= newcomers.size() || transfers[i].line != newcomers[reads]) begin
+            fail($sformatf("request order: read %0d is of line %h, expected miss %0d's line %h", reads + 1, transfers[i].line, reads + 1,
+                           reads < newcomers.size() ? newcomers[reads] : -1));
+            wrong = 1;
+          end
+          reads++;
+        end
+      end
+
+      if (reads != newcomers.size() || writes != owners.size()) begin
+        fail($sformatf("request order: %0d reads and %0d writes for %0d misses with dirty victims", reads, writes, newcomers.size()));
+        wrong = 1;
+      end
+      foreach (owners[i])
+        if (!written.exists(owners[i]) || written[owners[i]] != 1) begin
+          fail($sformatf("request order: victim %h written %0d times, expected once", owners[i], written.exists(owners[i]) ? written[owners[i]] : 0));
+          wrong = 1;
+        end
+      if (wrong) begin
+        string order;
+        order = "";
+        foreach (transfers[i])
+          order = {order, $sformatf(" %s%0d", transfers[i].write ? "W" : "R", transfers[i].cycle)};
+        $display("  requests from cycle %0d, opened in cycle %0d:%s", transfers.size() > 0 ? transfers[0].cycle : 0, opened, order);
+      end
+    endtask
+
     // TEST: DR-5, MISSES TO ONE SET, AND FULL BUFFERS
     task automatic test_set_conflict();
       int masks [3] = '{16'h0000, 16'h000F, 16'hFFF0};
@@ -964,6 +1068,25 @@ package ds_runs_pkg;
           if (!writes_of_line.exists(owners[i]))
             fail($sformatf("victim %h was never written back", owners[i]));
         end
+      end
+
+      // Request order, three rounds over eight sets
+      begin
+        longint owners [$];
+        longint newcomers [$];
+        int burst;
+        int smallest;
+        for (int i = 0; i < 8; i++)
+          owners.push_back(fresh_line(8 + i));
+        install_lines(owners);
+        smallest = 16;
+        for (int round = 0; round < 3; round++) begin
+          request_order_round(owners, newcomers, burst);
+          owners = newcomers;
+          if (burst < smallest)
+            smallest = burst;
+        end
+        figure("order_burst", real'(smallest));
       end
       set_waydis(16'h0000);
 

@@ -127,6 +127,15 @@ package ds_tb_pkg;
   longint flush_writes [longint];  // writes while a flush is being checked
   bit count_flush_writes = 0;
 
+  typedef struct {
+    bit write;
+    longint line;
+    longint cycle;
+  } transfer_t;
+
+  bit record_transfers = 0;
+  transfer_t transfers [$];        // request transfers while recorded, in order
+
   // TIMING EVENTS
   // The top triggers these, so that class tasks can wait on the clocks.
   event core_tick;                 // outputs of the cycle are sampled
