@@ -19,8 +19,7 @@ design_entries = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(DESIGN_FILE_LIST))
 design_path = $(or $(firstword $(wildcard $(REPO_ROOT)/$(1) $(dir $(DESIGN_FILE_LIST))$(1) $(filter /%,$(1)))),$(error $(1) from $(DESIGN_FILE_LIST) not found))
 export VERILOG_FILES = $(foreach entry,$(filter-out +% -%,$(design_entries)),$(call design_path,$(entry)))
 export VERILOG_INCLUDE_DIRS = $(foreach entry,$(patsubst +incdir+%,%,$(filter +incdir+%,$(design_entries))),$(call design_path,$(entry)))
-MB_ENTRIES ?= 16
-export VERILOG_TOP_PARAMS = MB_ENTRIES $(MB_ENTRIES)
+# MB_ENTRIES is taken from the RTL's default, so the flow and the testbench build one design.
 
 # CONSTRAINTS
 export SDC_FILE ?= $(REPO_ROOT)/constraints/func.sdc

@@ -31,7 +31,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The sources are found as config.mk finds them: from the repository root, the list's own
 # folder, or an absolute path.
 DESIGN_FILE_LIST ?= $(REPO_ROOT)/rtl/files.f
-MB_ENTRIES ?= 16
 design_entries = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(DESIGN_FILE_LIST))
 design_path = $(firstword $(wildcard $(REPO_ROOT)/$(1) $(dir $(DESIGN_FILE_LIST))$(1) $(filter /%,$(1))))
 design_sources = $(foreach entry,$(filter-out +% -%,$(design_entries)),$(call design_path,$(entry))) \
@@ -49,7 +48,7 @@ hash_of = cat $(sort $(1)) | sha1sum | cut -c1-40
 # $(1) stage, $(2) its inputs, $(3) the stage before, $(4) result prefixes of this stage and later
 define check_inputs
 	@mkdir -p $(FLOW_BUILD)/inputs
-	@new=$$( { $(if $(3),cat $(FLOW_BUILD)/inputs/$(3).sha1;) echo "$(MB_ENTRIES) $(FLOW_DONT_USE)"; \
+	@new=$$( { $(if $(3),cat $(FLOW_BUILD)/inputs/$(3).sha1;) echo "$(FLOW_DONT_USE)"; \
 	  $(call hash_of,$(2)); } | sha1sum | cut -c1-40 ) || exit 1; \
 	old=$$(cat $(FLOW_BUILD)/inputs/$(1).sha1 2>/dev/null); \
 	if [ "$$new" != "$$old" ]; then \

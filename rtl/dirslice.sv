@@ -188,7 +188,6 @@ module dirslice #(
   logic [1:0]            fill_group;
   logic [7:0]            fill_row;
   logic [3:0][127:0]     fill_word;
-  logic [3:0]            fill_grant;
   logic [3:0]            victim_read;
   logic [1:0]            victim_group;
   logic [7:0]            victim_row;
@@ -205,8 +204,6 @@ module dirslice #(
   logic [11:0]           wq_lookup_location;
   logic                  wq_lookup_hit;
   logic [119:0]          wq_lookup_word;
-  logic                  wq_write_valid;
-  logic [11:0]           wq_write_location;
   logic [119:0]          wq_write_data;
   logic [7:0]            wq_write_check;
   logic                  wq_empty;
@@ -369,8 +366,6 @@ module dirslice #(
     .wq_lookup_location    (wq_lookup_location),
     .wq_lookup_hit         (wq_lookup_hit),
     .wq_lookup_word        (wq_lookup_word),
-    .wq_write_valid        (wq_write_valid),
-    .wq_write_location     (wq_write_location),
     .wq_write_data         (wq_write_data),
     .upd_entry_in          (upd_entry_in),
     .upd_opcode            (upd_opcode),
@@ -439,7 +434,7 @@ module dirslice #(
     .fill_way    (fill_tag_write_way),
     .fill_dirty  (fill_tag_write_dirty),
     .fill_tag    (fill_tag_write_tag),
-    .fill_accept (fill_tag_accept),
+    .fill_open   (fill_tag_accept),
     .clear_write (clear_valid),
     .clear_set   (clear_set)
   );
@@ -460,7 +455,7 @@ module dirslice #(
     .fill_group   (fill_group),
     .fill_row     (fill_row),
     .fill_word    (fill_word),
-    .fill_grant   (fill_grant),
+    .fill_grant   (),
     .victim_valid (victim_read),
     .victim_group (victim_group),
     .victim_row   (victim_row),
@@ -473,8 +468,6 @@ module dirslice #(
     .clk             (core_clk),
     .rst             (core_rst),
     .test_enable     (scan_en),
-    .write_valid     (wq_write_valid),
-    .write_location  (wq_write_location),
     .write_word      ({wq_write_check, wq_write_data}),
     .t3_valid        (t3_read_valid),
     .t3_macro        (t3_read_macro),
@@ -574,7 +567,8 @@ module dirslice #(
     .write_group      (fill_group),
     .write_row        (fill_row),
     .write_word       (fill_word),
-    .write_grant      (fill_grant),
+    .bank_read_valid  (data_read_valid),
+    .bank_read_group  (data_read_group),
     .tag_write_valid  (fill_tag_write),
     .tag_write_set    (fill_tag_write_set),
     .tag_write_way    (fill_tag_write_way),

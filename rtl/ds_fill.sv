@@ -33,7 +33,8 @@ module ds_fill
   output logic [1:0]            write_group,
   output logic [7:0]            write_row,
   output logic [3:0][127:0]     write_word,
-  input  logic [3:0]            write_grant,
+  input  logic [3:0]            bank_read_valid,   // T3 read of each bank
+  input  logic [3:0][1:0]       bank_read_group,
 
   // TAG ARRAY
   output logic                  tag_write_valid,
@@ -433,16 +434,26 @@ module ds_fill
   assign write_group = buffer_way_now[3:2];
   assign write_row = {buffer_line_now[5:0], buffer_way_now[1:0]};
 
+  // The data array's grant is repeated here from the same T3 read flops, so
+  // the written state does not wait for a round trip to the bank columns.
+  logic [3:0] write_grant;
+
+  for (genvar b = 0; b < 4; b++) begin : gen_grant
+    assign write_grant[b] = write_valid[b] & ~(bank_read_valid[b] & (bank_read_group[b] == write_group));
+  end
+
   // TAG AND RELEASE
-  // The tag goes with the last data word, and the entry is released at the
-  // same edge: the tag bypass shows the line to the next T1 read, and the
-  // request at T2 in that cycle, which read the old tag, holds the write
+  // The tag is written in the cycle after the last data word, from the
+  // registered written state, so no bank grant has to reach the tag macros
+  // in the north within its own cycle. The entry is released at the
+  // tag write's edge: the tag bypass shows the line to the next T1 read, and
+  // the request at T2 in that cycle, which read the old tag, holds the write
   // off if it would merge. The victim has retired before the read was
   // issued, so the rows are free.
   logic error_release;
   logic settled_next;
 
-  assign tag_write_valid = settled & ~error_mode & ~update_valid & (&(written | write_grant)) & ~entry_t2_match;
+  assign tag_write_valid = settled & ~error_mode & ~update_valid & (&written) & ~entry_t2_match;
   assign tag_write_set = buffer_line_now[5:0];
   assign tag_write_way = buffer_way_now;
   assign tag_write_dirty = dirty;

@@ -218,7 +218,6 @@ module ds_mb #(
   logic retire_advance;
 
   assign retire_any = retire_count != '0;
-  assign retire_dirty = |(retire_select & victim_dirty);
   assign retire_advance = retire_any & (~retire_dirty | retire_done);
 
   always_ff @(posedge clk) begin
@@ -348,11 +347,35 @@ module ds_mb #(
   // victim not yet in the writeback buffer is never read.
   assign issue_valid = ready_count != '0;
 
+  // The line at the issue pointer is kept in its own register, loaded the
+  // same way as the retire register, so the block checks in the miss and
+  // writeback buffers begin at a flop. The take arrives late, so the line
+  // of both pointer values is formed and the take picks.
+  logic [ENTRIES-1:0] issue_select_after;
+  logic [34:0]        issue_line_stay;
+  logic [34:0]        issue_line_after;
+  logic [34:0]        issue_line_next;
+
+  assign issue_select_after = {issue_select[ENTRIES-2:0], issue_select[ENTRIES-1]};
+
   always_comb begin
-    issue_line = 35'd0;
+    issue_line_stay = 35'd0;
+    issue_line_after = 35'd0;
     for (int i = 0; i < ENTRIES; i++) begin
-      issue_line = issue_line | ({35{issue_select[i]}} & line[i]);
+      if (pending_alloc && pending_select[i]) begin
+        issue_line_stay = issue_line_stay | ({35{issue_select[i]}} & pending_line);
+        issue_line_after = issue_line_after | ({35{issue_select_after[i]}} & pending_line);
+      end else begin
+        issue_line_stay = issue_line_stay | ({35{issue_select[i]}} & line[i]);
+        issue_line_after = issue_line_after | ({35{issue_select_after[i]}} & line[i]);
+      end
     end
+  end
+
+  assign issue_line_next = issue_take ? issue_line_after : issue_line_stay;
+
+  always_ff @(posedge clk) begin
+    issue_line <= issue_line_next;
   end
 
   always_comb begin
@@ -369,15 +392,46 @@ module ds_mb #(
   // VICTIM RETIREMENT
   // Every entry passes the retire pointer before it is released, clean
   // victims in one cycle, which keeps the release order.
+  // The victim at the retire pointer is kept in its own register, so the
+  // writeback buffer's start check begins at a flop and not at a mux over
+  // every entry. The entry allocated at this edge is taken from the T3
+  // register, because its fields are written at the same edge.
+  logic [ENTRIES-1:0] retire_select_next;
+  logic [ENTRIES-1:0] retire_from_pending;
+  logic [5:0]         retire_set_next;
+  logic [3:0]         retire_way_next;
+  logic [28:0]        retire_tag_next;
+  logic               retire_dirty_next;
+
+  assign retire_select_next = retire_advance ? {retire_select[ENTRIES-2:0], retire_select[ENTRIES-1]} : retire_select;
+  assign retire_from_pending = {ENTRIES{pending_alloc}} & pending_select & retire_select_next;
+
   always_comb begin
-    retire_set = 6'd0;
-    retire_way = 4'd0;
-    retire_tag = 29'd0;
+    retire_set_next = 6'd0;
+    retire_way_next = 4'd0;
+    retire_tag_next = 29'd0;
+    retire_dirty_next = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      retire_set = retire_set | ({6{retire_select[i]}} & line[i][5:0]);
-      retire_way = retire_way | ({4{retire_select[i]}} & way[i]);
-      retire_tag = retire_tag | ({29{retire_select[i]}} & victim_tag[i]);
+      if (!retire_from_pending[i]) begin
+        retire_set_next = retire_set_next | ({6{retire_select_next[i]}} & line[i][5:0]);
+        retire_way_next = retire_way_next | ({4{retire_select_next[i]}} & way[i]);
+        retire_tag_next = retire_tag_next | ({29{retire_select_next[i]}} & victim_tag[i]);
+        retire_dirty_next = retire_dirty_next | (retire_select_next[i] & victim_dirty[i]);
+      end
     end
+    if (|retire_from_pending) begin
+      retire_set_next = pending_line[5:0];
+      retire_way_next = pending_way;
+      retire_tag_next = alloc_victim_tag;
+      retire_dirty_next = alloc_victim_dirty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_set <= retire_set_next;
+    retire_way <= retire_way_next;
+    retire_tag <= retire_tag_next;
+    retire_dirty <= retire_dirty_next;
   end
 
   assign retire_valid = retire_any & retire_dirty;

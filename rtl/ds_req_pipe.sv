@@ -85,8 +85,6 @@ module ds_req_pipe
   output logic [11:0]           wq_lookup_location,
   input  logic                  wq_lookup_hit,
   input  logic [119:0]          wq_lookup_word,
-  output logic                  wq_write_valid,
-  output logic [11:0]           wq_write_location,
   output logic [119:0]          wq_write_data,
 
   // UPDATER
@@ -342,20 +340,31 @@ module ds_req_pipe
     end
   end
 
-  // One copy of the read address for each bank column.
-  (* keep *) logic [3:0]      t3_bank_read;
-  (* keep *) logic [3:0][1:0] t3_bank_group;
-  (* keep *) logic [3:0][7:0] t3_bank_row;
+  // One copy of the read address for each bank column. Each copy loads
+  // only on its own bank's read, which is all its users look at, and the
+  // different enables keep synthesis from merging the copies into one.
+  logic [3:0]      t2_bank_hit;
+  logic [3:0]      t3_bank_read;
+  logic [3:0][1:0] t3_bank_group;
+  logic [3:0][7:0] t3_bank_row;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      t2_bank_hit[b] = t2_hit & (t2_index[4:3] == 2'(b));
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (rst) begin
         t3_bank_read[b] <= 1'b0;
       end else begin
-        t3_bank_read[b] <= t2_hit & (t2_index[4:3] == 2'(b));
+        t3_bank_read[b] <= t2_bank_hit[b];
       end
-      t3_bank_group[b] <= t2_way[3:2];
-      t3_bank_row[b] <= {t2_line[5:0], t2_way[1:0]};
+      if (t2_bank_hit[b]) begin
+        t3_bank_group[b] <= t2_way[3:2];
+        t3_bank_row[b] <= {t2_line[5:0], t2_way[1:0]};
+      end
     end
   end
 
@@ -622,8 +631,6 @@ module ds_req_pipe
   assign rsp_valid = t7_valid;
   assign rsp_data = t7_response;
 
-  assign wq_write_valid = t7_write;
-  assign wq_write_location = t7_location;
   assign wq_write_data = t7_word;
 
   assign err_valid = t7_error_log;

@@ -26,7 +26,7 @@ module ds_tag_array (
   input  logic [3:0]        fill_way,
   input  logic              fill_dirty,
   input  logic [28:0]       fill_tag,
-  output logic              fill_accept,
+  output logic              fill_open,         // a fill write offered now is taken
   input  logic              clear_write,
   input  logic [5:0]        clear_set
 );
@@ -61,9 +61,9 @@ module ds_tag_array (
   // Every macro input but the write enable is driven from this register.
   // It takes the held pipeline write, a clear, and the set, tag and mask
   // of the fill's next tag write, which are stable while the fill waits.
-  // The fill's dirty bit and its decision come in the write cycle, so a
-  // fill tag write lands with its last data word. The pipeline's write
-  // owns its macro, so a fill tag write to that macro waits.
+  // The fill's dirty bit and its decision come in the write cycle. The
+  // pipeline's write owns its macro, so a fill tag write to that macro
+  // waits.
   logic [7:0] pipe_macro;
 
   always_comb begin
@@ -125,7 +125,15 @@ module ds_tag_array (
     end
   end
 
-  assign fill_accept = fill_write & ~write_clear & ~|(write_from_pipe & (8'd1 << write_other_way[3:1]));
+  // A clear or the pipeline write in the fill's macro refuses the fill.
+  // Both are known a cycle ahead, so the answer to the fill is a flop.
+  logic fill_accept;
+
+  always_ff @(posedge clk) begin
+    fill_open <= ~clear_write & ~|(pipe_macro & (8'd1 << fill_way[3:1]));
+  end
+
+  assign fill_accept = fill_write & fill_open;
   assign write_fill_word = {write_other_word[31] ^ fill_dirty, write_other_word[30] | fill_dirty, write_other_word[29:0]};
 
   always_comb begin

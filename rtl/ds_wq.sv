@@ -5,8 +5,6 @@ module ds_wq (
   input  logic                test_enable,
 
   // WORD FROM T7
-  input  logic                write_valid,
-  input  logic [11:0]         write_location,
   input  logic [127:0]        write_word,
 
   // PIPELINE VIEW
@@ -40,6 +38,24 @@ module ds_wq (
   logic [3:0][3:0]         slot_valid;
   logic [3:0][3:0][9:0]    slot_key;
   logic [3:0][3:0][127:0]  slot_word;
+
+  // T7 WRITE
+  // The queue registers the T6 write itself, from its own space check, so
+  // the pipeline's T7 flops in the north never drive the bank columns. The
+  // word still comes from T7.
+  logic        write_valid;
+  logic [11:0] write_location;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= t6_valid & space_ok;
+    end
+    if (t6_valid) begin
+      write_location <= t6_location;
+    end
+  end
 
   logic [1:0] write_bank;
   logic [9:0] write_key;
