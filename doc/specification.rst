@@ -1162,6 +1162,23 @@ these choices, and the RTL follows them except where noted.
   never waits for a victim and the models' deadlock cannot form (Memory
   controller).
 
+The last round of RTL changes, made from the placed paths of commits 84ca53f
+and 038527c, changed these rules.
+
+- A fill writes its tag, and releases its entry, the cycle after its last data
+  word, from its registered write state. It repeats the data array's bank
+  grant from the pipeline's T3 read flops instead of sending its write out and
+  back. Each fill holds its entry one cycle longer (``mb_peak`` 20 on the
+  ``workload`` run against 17).
+- The tag array answers the fill from a flop (``fill_open``), since a clear or
+  a pipeline write in the macro is known a cycle early.
+- The write queue registers its own T7 write from its T6 view and space check,
+  and the pipeline sends it only the word.
+- The per-bank copies of the read address load only on their own bank's read,
+  so synthesis keeps them apart.
+- The set, way, tag and dirty bit at the miss buffer's retire and issue
+  pointers are kept in registers.
+
 These remain open.
 
 - The two seeds of the sustained run that lose one slot each at 24 entries
