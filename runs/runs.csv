@@ -3,3 +3,5 @@ first-placement,2026-12-20,working tree before 33eaed4,3_place (setup repair),-0
 second-placement-timing-driven,2026-12-20,2ba11a9,3_3 global placement (stopped),,,,,not routed,76914,,GPL_TIMING_DRIVEN = 1 at density 0.45 without routability passes; first timing-driven repair_design pass still running after 7 min; stopped and set to 0
 second-placement,2026-12-20,2ba11a9,3_5 setup repair (stopped after 20 min),-0.538,-832.7,-0.0000,2411,not routed,76914,84211,13 min to the resize step and 10 to global placement; WNS -1.391 after resize and -0.538 when the repair was stopped; TNS is the repair's endpoint TNS; overflow from a global route on the placed cells
 second-placement-capped,2026-12-20,2ba11a9,3_5 setup repair (stopped),-0.609,-965.2,,,not routed,76914,,placement stage again with repair_timing -max_iterations 400; the cap did not stop it; stopped at iteration 486
+third-placement,2026-12-20,84ca53f (MB_ENTRIES 16),3_4 resize (repair stopped at -0.276 after 410 iterations),-0.879,-399.0,0.005,not routed,not routed,76914,83390,see placed-path-rounds.rst
+fourth-placement,2026-12-20,038527c (built with MB_ENTRIES 16 by the flow's override),3_4 resize (repair stopped),-0.764,-387.5,0.011,not routed,not routed,76914,83760,see placed-path-rounds.rst
