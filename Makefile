@@ -31,7 +31,7 @@ design-files:
 	python3 -c 'import json,sys; listed=[l.strip() for l in open("rtl/files.f") if l.strip()]; named=json.load(open("design.json"))["files"]; sys.exit(0 if listed==named else "design.json files differ from rtl/files.f")'
 
 function-check: design-files
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals --out $(BUILD)/signoff/function
 
 early: flow-check
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early

@@ -23,14 +23,12 @@ if {$setup_report ne ""} {
 
 # UNCONSTRAINED ENDPOINTS
 # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift
-# the scan inputs of the gated registers show as unconstrained. Those are counted apart, since
-# sign-off times them. Any other unconstrained endpoint fails.
-proc held_open_gate {pin} {
-  if {[get_property $pin lib_pin_name] ne "SI"} {
-    return 0
-  }
+# the scan inputs of the gated registers, and the output ports that only such registers drive,
+# show as unconstrained. Those are counted apart, since sign-off times them. Any other
+# unconstrained endpoint fails.
+proc gated_register {cell} {
   set clock_pins {}
-  foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+  foreach cell_pin [get_pins -of_objects $cell] {
     if {[get_property $cell_pin is_register_clock]} {
       lappend clock_pins $cell_pin
     }
@@ -49,25 +47,50 @@ proc held_open_gate {pin} {
   set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
   return [expr {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "1"}]
 }
+proc held_open_gate {pin} {
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    return 0
+  }
+  return [gated_register [get_cells -of_objects $pin]]
+}
+proc driven_through_gate {port} {
+  set starts [get_fanin -to $port -flat -startpoints_only -only_cells]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach cell $starts {
+    if {![gated_register $cell]} {
+      return 0
+    }
+  }
+  return 1
+}
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set endpoint_report [string trim [sta::redirect_string_end]]
 set unconstrained {}
 set behind_gates 0
+set gated_outputs 0
 foreach line [split $endpoint_report "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning:*" $name]} {
     continue
   }
   set pin [get_pins -quiet $name]
+  set port [get_ports -quiet $name]
   if {[llength $pin] == 1 && [held_open_gate $pin]} {
     incr behind_gates
+  } elseif {[llength $port] == 1 && [driven_through_gate $port]} {
+    incr gated_outputs
   } else {
     lappend unconstrained $name
   }
 }
 if {$behind_gates} {
   puts "flow-check: $behind_gates scan inputs behind clock gates held open are not timed by OpenSTA"
+}
+if {$gated_outputs} {
+  puts "flow-check: $gated_outputs output ports driven only by registers behind clock gates held open are not timed by OpenSTA"
 }
 if {[llength $unconstrained]} {
   puts "Unconstrained endpoints:"
