@@ -134,8 +134,9 @@ architecture get the same review.
        its select made a cycle ahead (Pending updates).
      - ``fill_updates`` (RD, RD, RFO, RD to one entry), and placed timing at
        SS through the fill updater
-     - open: ``fill_updates`` passes, the placed timing is still being
-       produced
+     - closed for placement: ``fill_updates`` passes, and no fill-updater
+       path fails after placement at SS (runs, final placement, commit
+       5cd0dfa); open until routed timing
    * - DR-11
      - One ECC unit serves T5, T7 and the fills, so the fills fall behind and
        the miss buffer fills.
@@ -152,8 +153,9 @@ architecture get the same review.
      - The budget is kept as placed, with those rows (Cells as placed).
      - placed-cell count by master and unit, after placement and after the
        clock tree, with the synthesis counts by unit as the first figure
-     - open: the placement reports are still being produced, and synthesis
-       already gives 76,729 cells at 16 entries
+     - counted: 82,878 synthesized and 91,563 placed cells at 24 entries,
+       by unit (runs, final placement); the count after the clock tree is
+       still to come, and the plan's estimate of 48,000 is corrected
    * - DR-13
      - The vertical stack of 252 um did not fit the 251 um core, and a
        trimmed south band ran at 50% to 62%.
@@ -163,4 +165,7 @@ architecture get the same review.
        Floorplan).
      - the floorplan script's assertion, and the utilisation report by region
        after global placement
-     - open: both come from the placement runs still being produced
+     - closed: the assertion fails on a bad outline (flow/floorplan.py), the
+       stack fits (core 303.7 x 253.3 um), and the region report after global
+       placement gives the south band 25.6% and the north band 19.7% (runs,
+       final placement)
