@@ -30,7 +30,7 @@ run named; nothing here is a sign-off.
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | 3,599 ports on edge, layer and track (north M5 218, south M5 1,077, west and east M4 277 and M6 875 each) | `fp-check` | met |
 | no shape above M7; M8, M9, V7, V8 removed from the kit's set-up | reduced platform copy by `flow/platform.py`; no routing layer or supply shape above M7 in the placed database | `fp-check` | met to placement; GDS not yet made |
 | static IR drop at most 2.5% per rail | not measured: no routed database | - | open |
-| about 48,000 cells as placed | 82,878 synthesized; 91,563 placed without 15,602 taps (area 11,000 um2 against the plan's 10,000) | synthesis and placement unit tables | estimate corrected: see below |
+| about 48,000 cells as placed | 82,878 synthesized; 91,563 placed without 15,714 taps (area 11,000 um2 against the plan's 10,000) | synthesis and placement unit tables | estimate corrected: see below |
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 | `+test=workload` (signoff bench and goals) | met |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
