@@ -16,6 +16,7 @@ help:
 	@echo "make bench       every testbench run on the RTL (Verilator)"
 	@echo "make test-models unit bench of the macro simulation models"
 	@echo "make model       Murphi protocol and pipeline models (rumur)"
+	@echo "make reset-sim   four-state reset simulation (Icarus)"
 	@echo "make synth | floorplan | place   flow stages (ORFS), results under build/flow"
 	@echo "make flow-check  placed design against its constraints and supplies"
 	@echo "make fp-check    placed design against the floorplan and scan targets"
@@ -23,6 +24,7 @@ help:
 include model/model.mk
 include tb/bench.mk
 include tests/models/models.mk
+include tests/reset/reset.mk
 include flow/flow.mk
 
 # SIGN-OFF
@@ -31,7 +33,7 @@ design-files:
 	python3 -c 'import json,sys; listed=[l.strip() for l in open("rtl/files.f") if l.strip()]; named=json.load(open("design.json"))["files"]; sys.exit(0 if listed==named else "design.json files differ from rtl/files.f")'
 
 function-check: design-files
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/function
 
 early: flow-check
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early

@@ -169,3 +169,87 @@ architecture get the same review.
        stack fits (core 303.7 x 253.3 um), and the region report after global
        placement gives the south band 25.6% and the north band 19.7% (runs,
        final placement)
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements, again without runs, raised
+six cases. Each was turned into a directed check written from the
+specification, and run on the design as it stood (commit a546ac2). Only the
+second failed. The others were already closed by rules of the specification,
+and the design was left alone for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - case
+     - failing case claimed
+     - severity
+     - rule in the specification
+     - covered by
+     - status
+   * - R2-1
+     - Fifteen misses with dirty victims send their reads first. The returns
+       fill the four fill buffers while their victims wait for the writeback
+       buffer, and a controller with an eight-deep in-order queue cannot take
+       the writebacks.
+     - high
+     - A read is issued only after its victim has retired (Victim
+       retirement, Memory controller), found earlier by the protocol model.
+     - ``set_conflict``, sixteen dirty-victim misses against a model with
+       one eight-deep queue
+     - already handled
+   * - R2-2
+     - A request answered RETRY is overtaken by a later request to the same
+       entry that the home agent sent before it saw the RETRY, so the resent
+       EVICT clears a sharer that the RD had set.
+     - high
+     - Every request to the entry in the seven slots behind a RETRY is
+       refused too, and the home agent resends in order once all are
+       answered (RETRY order, and the interface specification, section
+       Responses).
+     - the scoreboard's rule in every run, and ``fill_updates`` with all
+       four RETRY causes; ``victim`` for a miss behind a hit to its entry
+     - fixed
+   * - R2-3
+     - A read in T1 hits a clean line that the request ahead has just chosen
+       as its victim, and the line is dropped without its sharer.
+     - high
+     - The held tag write of the request one ahead is in the T2 bypass
+       (Request pipeline), so the read misses.
+     - ``victim``, reads one to four slots behind the allocation
+     - already handled
+   * - R2-4
+     - A merge that arrives after the pending updates were applied, but
+       before the line is written, is lost with its notice.
+     - high
+     - An entry takes merges until its release, and the tag write checks
+       the live count (Fill buffers).
+     - ``fill_race``, merges 0 to 14 cycles after the return with the bank
+       kept busy
+     - already handled
+   * - R2-5
+     - A core reset alone leaves the memory controller with a write request
+       whose data never comes, or a read whose return is taken as a new
+       line.
+     - high
+     - The controller shares the core reset and drops open transfers
+       (the interface specification, section Memory controller, now stated
+       edge by edge).
+     - ``ring_reset``, core reset with four writes and eight reads open
+     - already handled
+   * - R2-6
+     - Twelve back-to-back hits to one entry fill the write queue, and the
+       fifth is answered RETRY.
+     - medium
+     - A newer word for a queued row overwrites its slot (Write queue).
+     - ``word_forward``, twelve hits to one entry and hits over one to five
+       rows of a bank
+     - already handled
+
+Writing these checks also showed a weakness that no case named. Nothing bounds
+how long a fill waits for its banks: a stream of hits to one macro can hold a
+fill's word, and with a controller that keeps one queue for reads and writes,
+all memory traffic behind it. The sustained run never comes near it. It is
+listed as open in the README.

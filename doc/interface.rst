@@ -246,6 +246,12 @@ The status is decided as follows, in this order of priority.
      - the request hits and its word holds an uncorrectable ECC error
      - nothing changes, the error is logged
    * - RETRY
+     - a request to the same entry (the same ``PA[45:6]``) in one of the seven
+       request slots before this one was answered RETRY, or the request would
+       miss or merge while a request to its entry in one of the four slots
+       before it hit
+     - nothing changes, no notice follows
+   * - RETRY
      - the request would miss or merge and cannot: the miss buffer is full,
        the line's pending-update list is full (four), or no way of the set is
        eligible
@@ -259,6 +265,12 @@ The status is decided as follows, in this order of priority.
    * - MISS
      - the line is not in the cache
      - the update is held in the miss buffer, and one fill notice follows
+
+A RETRY refuses every later request to the same entry that the home agent
+sent before it could see the RETRY, so no request overtakes a refused one. The
+home agent must resend the refused requests of an entry in their old order,
+and only after the last request it sent to that entry has been answered.
+Until then it sends that entry no new request.
 
 Requests to one entry take effect in the order of their request slots, with
 no gap: a request sees every update of the requests before it, including
@@ -348,9 +360,12 @@ waiting in the writeback buffer is never read from memory before its write
 request has been issued, so no stale line is fetched.
 
 The memory controller's side of these channels shares the core domain's
-reset. After ``core_rst_n`` has been asserted it returns no data for reads
-requested before it, and drops a write request whose data beat has not
-transferred.
+reset. From the first edge at which it samples ``core_rst_n`` low until the
+pin rises it takes no request and no data beat. It returns no data for reads
+requested before the reset, drops a write request whose data beat has not
+transferred, and drops a data beat whose write request has not transferred.
+The slice may still present requests in the two edges after the pin falls
+(its synchroniser), and these are not taken.
 
 SEC-DED code
 ------------
@@ -578,6 +593,12 @@ cycles of its own clock, with that clock running.
   refused for a few ``ring_clk`` cycles after the reset ends.
 - A write that is queued on the ring side while the core domain is in reset
   crosses after the core's reset ends.
+
+At power-on the flops of both domains hold random values, so both reset pins
+must be low together: ``core_rst_n`` must not rise before ``ring_rst_n`` has
+been low for four ``ring_clk`` cycles, and the reverse. Otherwise the side
+that leaves reset first can take a ring write or a hold from the other side's
+random state. After that each domain can be reset alone at any time.
 
 Scan
 ----

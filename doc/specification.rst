@@ -488,8 +488,8 @@ enters the staging register.
 RETRY causes
 ------------
 
-RETRY changes nothing, and no notice follows it. Three causes are decided at
-T2 and one at T6.
+RETRY changes nothing, and no notice follows it. Four causes are decided at
+T2 and two at T6.
 
 ==================  =====  ====================================================
 cause               stage  reached when
@@ -501,11 +501,48 @@ no eligible way     T2     a miss finds each way of the set disabled, claimed
                            cycle ahead
 pending list full   T2     a merge finds an entry that has taken four updates,
                            counting a merge still waiting at T3
+RETRY order         T2     a miss or merge follows a request to its entry in
+                           the seven slots ahead that was answered RETRY, or a
+                           hit to its entry still in T3 to T6
+RETRY order         T6     a hit follows a request to its entry in the seven
+                           slots ahead that was answered RETRY
 write queue full    T6     a hit finds no slot by the rules of Write queue
 ==================  =====  ====================================================
 
 A full writeback buffer and busy fill buffers do not cause a RETRY. They hold
 work in the miss buffer instead. The sustained run must see no RETRY.
+
+RETRY order
+~~~~~~~~~~~
+
+The home agent sees a RETRY seven cycles after its request, and it may have
+sent more requests to the same entry in between. If one of those took effect,
+it would overtake the request that was refused (an EVICT answered RETRY, then
+an RD of the same socket that allocates, then the EVICT again would leave the
+socket holding the line with its sharer bit clear). Every request to an entry
+(one ``PA[45:6]``) therefore gets RETRY when a request to the same entry in
+one of the seven request slots before it was answered RETRY, for any cause,
+this one included. The home agent resends them in their old order once all
+have been answered (the interface specification, section Responses).
+
+- At T1 the request's address is compared with those of the seven requests
+  ahead (T2 to T8), and the match vector is registered.
+- At T2 a match with a request ahead that was answered RETRY so far (at its
+  T2, or finally for those at T7 and later) turns a miss or merge into RETRY
+  before anything is allocated.
+- A hit goes down the pipe. Each request carries its match bits and takes the
+  final outcome of each request ahead as that one leaves T6, and a hit with a
+  match to a RETRY is refused at T6 with the rules of a write-queue RETRY (not
+  written, not forwarded).
+- A hit can still be refused at T6 when a later request to its entry reaches
+  T2. If that request misses or merges (the line left the cache between the
+  two), it cannot wait for the outcome, so it is refused too. A match with a
+  hit in T3 to T6 therefore also turns a miss or merge into RETRY. This needs
+  an eviction of a line within four slots of a hit to it, so it is rare, and
+  the victim choice is left as it was.
+
+The check costs seven 40-bit compares at T1 with a six-deep address history,
+match bits in each stage, and the outcomes of T7 and T8.
 
 ECC, parity and the error log
 -----------------------------

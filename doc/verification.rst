@@ -50,7 +50,17 @@ ring cycles at the start of every run.
 Most procedures are class methods or static class functions, because
 Verilator inlines a module task or package function at every call, and the
 bench's many calls then take far too long to compile. As methods they compile
-once, and the bench builds in about 30 s on 4 threads.
+once, and the bench builds in about a minute on 3 threads.
+
+The bench is built with ``-fno-life``, because Verilator's variable life pass
+miscompiled it. A counter raised inside a timed loop reached its report as its
+start value, a flag set before such a loop and cleared after it was never set,
+and the updating requests of the earlier bench got other opcodes and requesters
+than their code gives. A trace of the ports in ``word_forward`` showed the
+run's first request, in cycle 486, with another opcode and requester. Six runs
+of the earlier bench ended with other counts (``word_forward``, for one, lost
+the three RETRY answers it used to have), and all twelve still passed with the
+pass off.
 
 Scoreboard
 ----------
@@ -77,6 +87,22 @@ MISS only. For every request it checks the following.
 * After an uncorrectable error in the fill data every pending MISS of the line
   gets an ERROR notice with entry 0, and the directory image drops their
   updates.
+* A request to an entry (one ``PA[45:6]``) in the seven request slots after a
+  request to the same entry that was answered RETRY must be RETRY too, unless
+  a reason of higher priority makes it ERROR. Such a refusal counts for the
+  slots after it as well. Each run prints how many requests were refused this
+  way.
+
+The request driver keeps the home agent's rule of the interface
+specification, section Responses. A request answered RETRY is sent again once
+every request sent to its entry has been answered, at the earliest 8 cycles
+after its RETRY, and 16, 32 and so on up to 512 cycles after each further
+refusal. A new request to that entry waits behind the refused ones, and the
+waiting requests go out ahead of the plan and the generators. Served requests
+thus reach the scoreboard in the home agent's order, so applying them in the
+order of their responses is the order that the rule gives. A directed check may
+hold the resends back for a while, and an entry refused 40 times in a row fails
+the run.
 
 Transaction tags are taken from a free list, so no two open requests share a
 tag. A core reset is followed from the pin. From the third edge that samples
@@ -108,8 +134,7 @@ of one word, in a chosen or random return. The model checks that the request
 stays stable until taken, that the address has the fixed bits of a directory
 line, and that no data beat comes before its write request. It counts reads
 and writes per line and fails a read of a line whose earlier read is still
-out. While ``core_rst_n`` is low it drops its open reads and any write still
-missing its other half, as the specification states. Every return that holds an
+out. Every return that holds an
 uncorrectable word, injected or loaded, tells the scoreboard to expect ERROR
 notices for that line.
 
@@ -119,6 +144,20 @@ it when its data has transferred and a write when its data is in memory, and
 only the read at the head may return. A read whose return the slice stalls
 therefore holds back every later request, writes included. The specification
 does not forbid such a controller.
+
+The model handles a core reset as the interface specification, section Memory
+controller, describes it. From the falling clock edge after ``core_rst_n`` falls
+until the pin rises, both readies and ``mc_rdata_valid`` are low, and the model
+drops its open reads, every write request without its data beat and every data
+beat without its request. No edge that samples the pin low can then take
+anything, the requests that the slice still presents in the two edges after the
+fall included. The model fails the run if such an edge moves a request, a data
+beat or a return.
+
+While reads are held back, a set number of returns can be let through, one at
+a time. The model records the cycle of each line's read request and return,
+and it can check that every written line equals the directory image of its
+own address.
 
 Ring master and mesh checker
 ---------------------------
@@ -154,24 +193,30 @@ Runs
      - Two updating hits to one word at distances 1 to 12 over all 64 entry
        pairs, with filler hits on the other banks. Then distances 2 to 8 with
        a read of the same word right after the first update, and 3 to 8 with
-       that read just before the second. Every entry is read back.
-     - DR-1, DR-2
+       that read just before the second. Every entry is read back. Then hits to
+       a few rows of one bank (see Hits to a few rows).
+     - DR-1, DR-2, write queue
    * - ``test=victim``
      - WAYDIS 0xFFFE, 0xFFFC and 0x0000 make the victim certain or nearly so.
        A miss to the set while the victim is hit every 2 or 3 cycles, at read
-       latencies of 12, 40 and 80. With one way the victim must be written back
-       exactly once. The victim and the new line are read again afterwards.
-     - DR-3
+       latencies of 12, 40 and 80. With one way the victim must be written
+       back exactly once. The victim and the new line are read again
+       afterwards. Then reads next to the miss that takes their way, and
+       requests behind a hit whose line a miss has just evicted (see Victim
+       choice next to hits).
+     - DR-3, victim choice
    * - ``test=fill_race``
      - One miss, then a request to the line in every cycle for 40 cycles,
        starting 10 cycles before to 10 cycles after the read return as the
-       latency is swept from 30 to 50. Exactly one memory read per line.
-     - DR-4
+       latency is swept from 30 to 50. Exactly one memory read per line. Then
+       merges while the fill is written (see Merges while a fill is written).
+     - DR-4, fill path
    * - ``test=fill_updates``
      - RD, RD, RFO, RD to one entry while the line is fetched, in consecutive
        or alternate cycles, then a fifth request that must be RETRY. All four
-       notices, their order, and the entry afterwards.
-     - DR-10
+       notices, their order, and the entry afterwards. Then requests behind a
+       refused one for each cause of RETRY (see RETRY order).
+     - DR-10, RETRY order
    * - ``test=set_conflict``
      - First the replacement order (see Replacement order), 100 misses to
        full sets of dirty lines under five WAYDIS masks, set 53 under each.
@@ -184,8 +229,10 @@ Runs
        still HIT and a merge still fits), a fifth update to one line, no
        eligible way, six dirty victims with the write data held back (all
        MISS, all written back later), the memory request order (see Memory
-       request order), and hits to one word every cycle.
-     - DR-5, victim choice, full buffers and RETRY, memory request order
+       request order), misses against an in-order queue of eight (see
+       In-order memory queue), and hits to one word every cycle.
+     - DR-5, victim choice, full buffers and RETRY, memory request order,
+       in-order memory queue
    * - ``test=disable``
      - Misses every seventh cycle and hits in between, 30% of them to one
        word, with ENABLE 0 written at seven phases of that pattern while the
@@ -202,8 +249,9 @@ Runs
        with an ENABLE write queued during it (the request at the third high
        edge is ERROR, registers return to reset values), a ring reset in mid-traffic (packets during it
        and at the first two high edges ignored, the one at the third served,
-       NO_CORE_STATE clears, registers and ERRLOG come back from the core), and
-       a core reset that fills the ring write queue.
+       NO_CORE_STATE clears, registers and ERRLOG come back from the core), a
+       core reset that fills the ring write queue, and a core reset with memory
+       transfers open (see Core reset with memory transfers open).
      - DR-9, each reset alone
    * - ``test=ecc_fill``
      - Request errors for causes 0, 1 and 2 with INFO, OVERFLOW and the
@@ -229,7 +277,7 @@ Runs
    * - ``test=cex``
      - The three counterexamples of the protocol models, each after a core
        reset and with the setup of its own file. Requests answered RETRY are
-       sent again after the file's last one. A deadlock fails the run, and
+       sent again by the home agent's rule. A deadlock fails the run, and
        each file ends with a flush and the memory comparison.
      - protocol models
 
@@ -338,6 +386,304 @@ reads were expected in reverse allocation order. ``set_conflict`` then failed
 in every round, with eight errors against each expectation, the first at core
 cycle 19,483, and ended with ``BENCH FAIL: 48 errors``.
 
+RETRY order
+~~~~~~~~~~~
+
+The scoreboard rule above is checked in every run. ``fill_updates`` also
+builds, for each of the four causes of RETRY, a request A that is refused and
+a request B to the same entry one to seven slots behind it, placed so that the
+cause has gone by the time B is decided. A control trial at the same place
+sends B to another entry of the same line, which the rule does not cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - cause
+     - how A is refused and the cause removed
+     - distances
+     - trials
+   * - pending list full
+     - A is the fifth update of a line being fetched, placed 2 to 9 cycles
+       after the read return, so the fill's release falls between A and B.
+       At distance 5 a third request C follows B by five more slots.
+     - 1, 5
+     - 32
+   * - miss buffer full
+     - The buffer is filled with reads held back, and one read is then let
+       through. A misses 2 to 9 cycles after that return. Resends are held
+       back until the end of the trials.
+     - 1, 5
+     - 32
+   * - no eligible way
+     - Under WAYDIS 0xFFFE an open miss claims the set's only way, and A is a
+       miss to another line of the set, 2 to 9 cycles after the first line's
+       return.
+     - 1, 5
+     - 32
+   * - write queue full
+     - Four rows of macro 0 of bank 0 are queued and T3 reads that macro until
+       A, a hit to a fifth row, is at T6. Idle slots then let the queue drain
+       before B reaches T6.
+     - 1 to 7 but 4
+     - 24
+
+A case counts as built when some control trial has A refused and B served, and
+the run fails for a cause with none. The run prints, by cause, how often A was
+refused, how often a same-entry B was served behind it, and how often the
+control B was served.
+
+On commit a546ac2 all four causes were built, and the rule was broken in each.
+On the RTL as it now stands no request behind a refused one was served
+(``order_broken`` 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - same-entry trials with A refused
+     - B served behind A
+     - control B served
+   * - pending list full
+     - 10
+     - 6
+     - 6
+   * - miss buffer full
+     - 4
+     - 3
+     - 3
+   * - no eligible way
+     - 6
+     - 4
+     - 4
+   * - write queue full
+     - 12
+     - 12
+     - 12
+
+The first of them was request 85 of cycle 1,405, answered HIT although request
+84 to the same entry, five slots before, had been answered RETRY for a full
+pending list. The rule also failed in ``victim``, ``fill_race`` and ``stress``,
+where traffic meets a RETRY by chance, and with seeds 1 to 5 at core periods of
+0.9, 1.37 and 5 ns in 6 of the 15 runs of ``word_forward`` and 4 of those of
+``ring_reset``.
+
+In-order memory queue
+~~~~~~~~~~~~~~~~~~~~~
+
+``set_conflict`` runs 16 misses in a row, one a cycle, to sets 16 to 31 under
+WAYDIS 0xFFFE, each of whose single lines is dirty, against a model with one
+in-order queue of eight. It does so at read latencies of 8 and 40 cycles, in
+three shapes: alone, after eight misses to empty sets whose reads leave back to
+back, and with 200 hits behind the misses. The new lines are the victims of the
+next setting. Every MISS must get its notice, each victim must be written
+exactly once, and the scoreboard judges every entry. A deadlock is declared as
+in Counterexample files.
+
+The bound on the last notice follows from the queue. A request enters only
+when one of the eight ahead of it has left, and a read leaves at least one
+latency L after it entered, so R requests need about R/8 turns of L. One more
+turn covers the slice's own work before the first read and after the last
+return. With 16 cycles of margin a turn, 64 cycles for the response and the
+notices, and one cycle for each hit, which can hold a fill word or a victim
+read for a cycle, the last notice must come within
+7 + (ceil(R/8) + 1) (L + 16) + 64 + hits cycles of the first miss. R is 32, or
+40 with the eight misses ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - shape
+     - last notice (cycles)
+     - bound
+     - returns stalled
+     - queue full
+   * - 8
+     - dirty victims only
+     - 81
+     - 191
+     - 0
+     - 0
+   * - 8
+     - eight empty victims first
+     - 119
+     - 215
+     - 69
+     - 42
+   * - 8
+     - hits behind
+     - 163
+     - 391
+     - 0
+     - 0
+   * - 40
+     - dirty victims only
+     - 188
+     - 351
+     - 0
+     - 98
+   * - 40
+     - eight empty victims first
+     - 233
+     - 407
+     - 12
+     - 142
+   * - 40
+     - hits behind
+     - 193
+     - 551
+     - 0
+     - 93
+
+The run fails unless some return was stalled by ``mc_rdata_ready`` and the
+queue was full at some time. With dirty victims alone the returns never met
+four busy fill buffers, because every read follows its victim's write in the
+queue. The eight reads of the empty victims leave back to back, their returns
+fill the four fill buffers, and the returns that wait then hold the dirty
+victims' writes in the queue. No setting came near the bound.
+
+Victim choice next to hits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``victim`` sends a read of a clean line one to four slots behind a miss to its
+set. Under WAYDIS 0xFFFE the miss takes the line's only way, so the read must
+be refused (no eligible way) and never HIT. Under WAYDIS 0xFFFA the set holds
+the clean line and a dirty one in ways 0 and 2, in either order, and the pick
+inside the group takes either. A HIT then means that the miss took the dirty
+line's way, so in every trial the dirty line must be written exactly once. A
+read that hit the dropped clean line would leave it unwritten. The entry read
+is read again afterwards. On commit a546ac2 all 12 reads with one way were
+refused, and with two ways 6 of 16 hit.
+
+A miss right behind a hit of another line may evict that line. A later request
+to the hit's entry then misses, and it is refused while the hit is still in T3
+to T6 at the request's T2, because the hit can still be refused at its T6 (the
+specification, section RETRY order). A request at the port in cycle n is at Tk
+in cycle n+k, so with the hit H in cycle n and the request R in cycle n+d, H is
+at T(d+2) when R is at T2. R must therefore be refused at distances 2 to 4 and
+allocate the line again at 5 and 6. Each trial sends H to line L, a miss M to
+another line of the set one slot behind H, and R at a distance of 2 to 6. A
+control trial sends R to another entry of L, which this rule does not refuse.
+
+* Under WAYDIS 0xFFFE, M must be answered MISS and write L back exactly once,
+  so the hot line is still evicted next to its hits. M's entry then claims the
+  set's only way, so every R must be refused for want of a way. These trials
+  can't tell that refusal from the one behind the hit.
+* Under WAYDIS 0xFFFA the set holds L and a second dirty line in ways 0 and 2,
+  and M takes either. When L is written back, M has evicted it, and R must be
+  RETRY at distances 2 to 4 and MISS at 5 and 6, while the control R must be
+  MISS at every distance. Otherwise the other line must be written back once
+  and R must HIT.
+
+Each distance and kind is tried until M has evicted L twice, at most 16 times,
+and the run fails if it never did. On the RTL as run, M evicted L and R was
+refused in all 20 trials with one way. With two ways M evicted L in 20 of 44
+trials, and the 6 requests at distances 2 to 4 were refused, the 4 at 5 and 6
+and the 10 control requests answered MISS (``hit_ahead_refused``,
+``hit_ahead_allocated``, ``hit_ahead_control_allocated``). R hit in the other
+24 trials (``hit_ahead_other_way``). The run also passed with seeds 1 to 5 at
+core periods of 0.9, 1.111, 1.37 and 5 ns, with 25 to 51 trials with two ways.
+
+Merges while a fill is written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fill_race`` ends under WAYDIS 0xFFFE, where every line sits in way 0 and so
+in macro 0 of each bank. A miss brings one pending update, and a merge to an
+entry of word 0 or word 3 is placed 0 to 14 cycles after the read return. The
+return cycle is known when the read request leaves, because the model's latency
+is fixed, and the run fails if a return comes at another cycle. Hits to lines
+of bank 3 from the cycle after the return, for 0, 4 or 8 cycles, keep the
+fill's word 3 from its macro. A merge answered MISS must get its notice within
+the busy time plus 32 cycles, and both updated entries are read back as HIT.
+The run fails unless some merge was decided after the notice of the pending
+update had left.
+
+On commit a546ac2 the check passed. 48 of 90 merges were answered MISS, 36 of
+them after the pending update's notice, and no notice came later than 2 cycles
+after its MISS. The last merge answered MISS was placed 3, 7 and 11 cycles
+after the return for 0, 4 and 8 busy cycles, so the release moved with the
+waiting word and the merges were taken until then.
+
+Core reset with memory transfers open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_reset`` ends under WAYDIS 0xFFFE with four sets holding dirty lines,
+``mc_wdata_ready`` held low and a read latency of 400 cycles. Four misses to
+those sets and four to empty sets leave the model holding write requests
+without their data beats and reads not yet returned (at least two and four, or
+the run fails). ``core_rst_n`` alone is then asserted for eight cycles, and the
+model must have dropped both by then. After tag init the same lines are
+installed again, dirty, and four new lines in each group of sets push them
+out, while the model checks that every written line equals the directory image
+of its own address. The flush and the memory comparison follow.
+
+On commit a546ac2 the model held 4 write requests without data and 8 reads at
+the reset, and all 8 writes after it carried their own lines.
+
+Hits to a few rows
+~~~~~~~~~~~~~~~~~~
+
+``word_forward`` ends with updating hits, one a cycle, to one to five rows in
+macro 0 of one bank, each pattern after 16 idle cycles so that the queue starts
+empty. Twelve hits to one entry open each bank, and each row count comes in
+three shapes: rows in turn with one entry each, rows at random, and each row
+twice in a row, 24 hits each. With at most four rows every hit's row is queued,
+written by T7, or finds a free slot (the specification, section Write queue),
+so no hit may be refused. Five rows may be refused and are counted. On commit
+a546ac2 none of the 48 patterns of up to four rows had a RETRY, and the 12
+five-row patterns had 31.
+
+Checks tried with a wrong expectation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check was run once on a copy of the bench with its expectation turned
+round, and failed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - changed expectation
+     - result
+   * - RETRY order, scoreboard
+     - the window covers the whole line instead of the entry
+     - ``word_forward``, ``set_conflict`` and ``ring_reset``, which pass with
+       the real rule, failed with 6, 1 and 13 errors, the first in
+       ``set_conflict`` at cycle 24,603
+   * - RETRY order, built
+     - the control request behind a refused one must be refused
+     - ``fill_updates`` failed for the write-queue cause, whose control
+       requests were all served
+   * - in-order memory queue
+     - the last notice within one read latency of the first miss
+     - ``set_conflict`` failed on every notice of the first setting, the
+       first 13 cycles late, and stopped at the error limit
+   * - victim choice next to hits
+     - the read behind the miss that takes the only way must HIT
+     - ``victim`` failed in all 12 trials
+   * - hit ahead of allocation
+     - R refused only while H is in T3 to T5, or in T3 to T7
+     - ``victim`` failed on both trials at distance 4 (the first R in cycle
+       17,375, answered RETRY), or on both at distance 5 (answered MISS)
+   * - memory model at a core reset
+     - the model reacts to the reset one edge late, so the first edge that
+       samples the pin low can take a transfer
+     - ``ring_reset`` failed at core cycle 8,418, where such an edge moved a
+       transfer
+   * - merges while a fill is written
+     - the merge's notice no later than its MISS
+     - ``fill_race`` failed on every merge answered MISS, each notice 2
+       cycles after its MISS, and stopped at the error limit
+   * - core reset with transfers open
+     - a written line must equal the image of the line 64 above
+     - ``ring_reset`` failed on all 8 writes after the reset
+   * - hits to a few rows
+     - every hit must be refused
+     - ``word_forward`` failed from the first of the twelve hits to one entry
+       and stopped at the error limit
+
 Model vectors
 ~~~~~~~~~~~~~
 
@@ -416,8 +762,9 @@ other files still passed.
 Results
 -------
 
-The runs were made with ``make bench`` on the RTL of ``rtl/files.f`` and the
-macro models in ``rtl/models``.
+The runs were made with ``make bench`` on the RTL as it now stands, which has
+the RETRY order rule with the refusal behind a hit in T3 to T6, and the macro
+models in ``rtl/models``. All twelve pass.
 
 .. list-table::
    :header-rows: 1
@@ -429,65 +776,73 @@ macro models in ``rtl/models``.
    * - ``workload``
      - pass
      - 20,107
-     - 0.69
+     - 0.73
    * - ``word_forward``
      - pass
-     - 15,544
-     - 0.73
+     - 18,523
+     - 0.63
    * - ``victim``
      - pass
-     - 3,933
-     - 0.21
+     - 21,647
+     - 0.90
    * - ``fill_race``
      - pass
-     - 2,736
-     - 0.17
+     - 9,738
+     - 0.37
    * - ``fill_updates``
      - pass
-     - 1,286
-     - 0.08
+     - 11,223
+     - 0.44
    * - ``set_conflict``
      - pass
-     - 21,034
-     - 0.71
+     - 26,624
+     - 1.09
    * - ``disable``
      - pass
-     - 18,694
-     - 0.60
+     - 18,775
+     - 0.71
    * - ``ring_reset``
      - pass
-     - 11,881
-     - 0.47
+     - 13,474
+     - 0.46
    * - ``ecc_fill``
      - pass
      - 7,416
-     - 0.31
+     - 0.26
    * - ``stress,seed=7``
      - pass
-     - 14,806
-     - 0.66
+     - 15,436
+     - 0.63
    * - ``vectors``
      - pass
      - 2,070
-     - 0.16
+     - 0.09
    * - ``cex``
      - pass
-     - 6,750
-     - 0.28
+     - 6,633
+     - 0.30
 
-All twelve runs take 5.1 to 5.7 s together, depending on the load of the
-machine. ``set_conflict`` with the request order check also passed with seeds
-1 to 13 at core periods of 0.9, 1.111, 1.37, 2.5, 5 and 10 ns, each round with
-eight requests back to back. The ten runs that pass also passed with seeds 1
-to 13, at core periods of 0.9, 1.37, 2.5, 5 and 10 ns (seed 3), and built with
-``--x-initial unique`` from three random starts and from all ones, as the
-netlist runs of sign-off will start. Faults put on purpose into a behavioural
-model of the slice, written for bring-up and not kept, were each caught by the
-runs that reach them (a victim not written back, one mesh bit inverted, a
-wrong old entry). ``vectors`` and ``cex`` passed with seeds 1 and 3 at
-the same periods, and with the same four starts. ``vectors`` failed as it
-should when, for a trial, one expected entry of the vector file or one line of
-the final image was changed.
+All twelve runs took 6.5 to 7.4 s together. With seeds 1 to 5 at core
+periods of 0.9, 1.37 and 5 ns, 180 runs in all, every run passed.
+
+Commit a546ac2 predates the RETRY order rule. There ``victim``,
+``fill_race``, ``fill_updates`` and ``stress`` failed, only on that rule and on
+the exclusion of ways hit in T3 to T5 from the victim choice that the
+specification then gave, and no other check failed in the same 180 runs.
+
+The bench before these checks passed with seeds 1 to 13 at core periods of
+0.9, 1.111, 1.37, 2.5, 5 and 10 ns in ``set_conflict``, each round of the
+request order check with eight requests back to back. Its ten runs that pass
+also passed with seeds 1 to 13, at core periods of 0.9, 1.37, 2.5, 5 and 10 ns
+(seed 3), and built with ``--x-initial unique`` from three random starts and
+from all ones, as the netlist runs of sign-off will start. Faults put on
+purpose into a behavioural model of the slice, written for bring-up and not
+kept, were each caught by the runs that reach them (a victim not written back,
+one mesh bit inverted, a wrong old entry). ``vectors`` and ``cex`` passed with
+seeds 1 and 3 at the same periods, and with the same four starts. ``vectors``
+failed as it should when, for a trial, one expected entry of the vector file or
+one line of the final image was changed. Those runs were made with Verilator's
+life pass on.
 
 Workload figures:
 
@@ -536,8 +891,11 @@ Not checked
   T5 correction, and a fault in its syndrome compare stays unseen.
 * ERRLOG INFO bits [4:0] after an error in fill data. The specification gives
   PA[20:6] "of the request or line", and only PA[20:11] belongs to the line.
-* The way chosen inside a group, which is random, and a hit one cycle ahead
-  of the miss that it should steer.
+* The way chosen inside a group, which is random. Victim choice next to hits
+  only checks that the outcome fits the way taken.
+* A merge refused behind a hit to its entry in T3 to T6. It needs the line
+  evicted and fetched again by another request between the two, and is not
+  built.
 * The update rule for an illegal opcode. Opcodes 6 and 7 are answered ERROR
   at T1 and never reach an updater with its write enabled, and the fill path
   holds only updates of requests answered MISS, so the updater's own check of
@@ -550,14 +908,19 @@ Not checked
 * Ring writes queued before a ring reset, which the specification says are
   lost.
 * RETRY where a hit finds its bank's write queue full. It is allowed wherever
-  a hit may update and is counted, since the queue can't be seen.
+  a hit may update and is counted, since the queue can't be seen, except for
+  the hits to at most four rows of one bank in Hits to a few rows.
+* A write data beat that transfers before its request and is then cut off by a
+  core reset. The slice never presents such a beat, and the model drops it.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.
 * The pipeline paths that two counterexamples aim at. On the RTL as run, the
   two requests right behind the eviction in ``cex_victim_hit_at_t2`` are
   answered RETRY, because the set's only way is claimed, so no request hits the
   victim at T2. In ``cex_fill_waits_victim`` no read return was ever stalled,
   so the queue never came near the deadlock. Both files still check that every
-  request finishes with the right entries.
+  request finishes with the right entries. The read behind an eviction and the
+  stalled returns are now built on purpose (Victim choice next to hits,
+  In-order memory queue).
 * The model vectors from a cold cache, see Model vectors.
 * Netlist simulation, which is sign-off's.
 

@@ -120,7 +120,18 @@ module ds_req_pipe
     logic [3:0]            requester;
     logic [6:0]            xtag;
     logic [ENTRY_BITS-1:0] mb_index;
+    logic [3:0]            same;         // bit d-1: same entry as the request d slots ahead
+    logic                  retry_ahead;  // a same-entry request ahead is known to be refused
   } stage_t;
+
+  stage_t t3;
+  stage_t t4;
+  stage_t t5;
+  stage_t t6;
+
+  // Outcomes of the requests at T7 and T8, 1 for RETRY
+  logic t7_retry;
+  logic t8_retry;
 
   // T0 PORT REGISTER
   logic        t0_valid;
@@ -223,6 +234,70 @@ module ds_req_pipe
     t2_eligible <= t1_eligible;
   end
 
+  // RETRY ORDER
+  // A request is refused when a request to its entry (PA[45:6]) in the
+  // seven slots ahead was answered RETRY. A miss or merge is refused at T2
+  // on the outcomes known by then. A hit goes on, takes the final outcome
+  // of each request ahead as that one reaches T7, and is refused at T6.
+  logic [5:0]       t0_set;
+  logic [39:0]      t1_address;
+  logic [39:0]      t2_address;
+  logic [8:3][39:0] address_at;   // PA[45:6] of the requests at T3 to T8
+  logic [6:0]       t1_same;      // bit d-1: same entry as the request d slots ahead
+  logic [4:0]       t2_same;
+  logic             t2_retry_known;
+  logic             t2_retry_ahead;
+  logic             t2_hit_known;
+  logic             t2_hit_ahead;
+  logic             t2_refuse;
+
+  // The set bits are loaded a second time for the compares, so the T0
+  // flops that start the victim walk drive no extra load. The copy loads
+  // only with a request, which keeps synthesis from merging it with them.
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      t0_set <= req_data[10:5];
+    end
+  end
+
+  assign t1_address = {t0_data[39:11], t0_set, t0_data[4:0]};
+  assign t2_address = {t2_line, t2_index};
+
+  always_ff @(posedge clk) begin
+    address_at[3] <= t2_address;
+    for (int k = 4; k <= 8; k++) begin
+      address_at[k] <= address_at[k - 1];
+    end
+  end
+
+  assign t1_same[0] = t1_address == t2_address;
+
+  for (genvar d = 2; d <= 7; d++) begin : g_same
+    assign t1_same[d - 1] = t1_address == address_at[d + 1];
+  end
+
+  // At T2 the requests one to four ahead (T3 to T6) count with their T2
+  // outcome, and those five to seven ahead (T7 to T9) with their final
+  // one. All but the requests one and five ahead are known during T1 and
+  // are registered as one bit.
+  always_ff @(posedge clk) begin
+    t2_same <= t1_same[4:0];
+    t2_retry_known <= |(t1_same[6:5] & {t8_retry, t7_retry})
+                    | |(t1_same[3:1] & {t5.retry, t4.retry, t3.retry});
+  end
+
+  assign t2_retry_ahead = t2_retry_known | (t2_same[0] & t3.retry) | (t2_same[4] & t7_retry);
+
+  // A hit to the entry in T3 to T6 may still be refused at its T6. A miss
+  // or merge behind it would then overtake it, so it is refused as well.
+  // This happens only when the line left the cache between the two.
+  always_ff @(posedge clk) begin
+    t2_hit_known <= |(t1_same[3:1] & {t5.hit, t4.hit, t3.hit});
+  end
+
+  assign t2_hit_ahead = t2_hit_known | (t2_same[0] & t3.hit);
+  assign t2_refuse = t2_retry_ahead | t2_hit_ahead;
+
   // T2 HIT, MERGE OR ALLOCATE
   logic        t2_tag_hit;
   logic [3:0]  t2_hit_way;
@@ -259,10 +334,12 @@ module ds_req_pipe
   assign t2_hit_dirty = |(tag_hit & tag_dirty);
   assign t2_hit = t2_active & t2_tag_hit;
   assign t2_pending = t2_active & ~t2_tag_hit & mb_match;
-  assign t2_merge = t2_pending & ~mb_match_full;
+  assign t2_merge = t2_pending & ~mb_match_full & ~t2_refuse;
   assign t2_new = t2_active & ~t2_tag_hit & ~mb_match;
-  assign t2_alloc = t2_new & mb_free & t2_found;
-  assign t2_retry = (t2_pending & mb_match_full) | (t2_new & ~(mb_free & t2_found));
+  assign t2_alloc = t2_new & mb_free & t2_found & ~t2_refuse;
+  assign t2_retry = (t2_active & ~t2_tag_hit & t2_refuse)
+                  | (t2_pending & mb_match_full)
+                  | (t2_new & ~(mb_free & t2_found));
 
   // VICTIM WAY
   // The first empty eligible way goes first, so a warm-up fill evicts
@@ -308,7 +385,6 @@ module ds_req_pipe
   assign mb_update = {t2_xtag, t2_index, t2_requester, t2_opcode};
 
   // T3 REGISTER
-  stage_t t3;
   stage_t t2_stage;
 
   always_comb begin
@@ -326,6 +402,8 @@ module ds_req_pipe
     t2_stage.requester = t2_requester;
     t2_stage.xtag = t2_xtag;
     t2_stage.mb_index = t2_alloc ? mb_free_index : mb_match_index;
+    t2_stage.same = t2_same[3:0];
+    t2_stage.retry_ahead = t2_retry_ahead;
   end
 
   always_ff @(posedge clk) begin
@@ -413,10 +491,9 @@ module ds_req_pipe
   assign t3_read_macro = t3.location[11:8];
 
   // T4 DATA MACRO OUT
-  stage_t t4;
-
   always_ff @(posedge clk) begin
     t4 <= t3;
+    t4.retry_ahead <= t3.retry_ahead | (t3.same[3] & t7_retry);
     if (rst) begin
       t4.valid <= 1'b0;
       t4.served <= 1'b0;
@@ -431,12 +508,12 @@ module ds_req_pipe
   assign t4_read_location = t4.location;
 
   // T5 REGISTER: raw word and its syndrome
-  stage_t       t5;
   logic [127:0] t5_word;
   logic [7:0]   t5_syndrome;
 
   always_ff @(posedge clk) begin
     t5 <= t4;
+    t5.retry_ahead <= t4.retry_ahead | (t4.same[2] & t7_retry);
     if (rst) begin
       t5.valid <= 1'b0;
       t5.served <= 1'b0;
@@ -493,7 +570,7 @@ module ds_req_pipe
   assign t5_entry_value = t5_data[15 * t5.entry +: 15];
 
   // T6 REGISTER
-  stage_t       t6;
+  logic         t5_retry_ahead;
   logic [119:0] t6_word;
   logic [14:0]  t6_entry_value;
   logic         t6_same_row;
@@ -506,8 +583,14 @@ module ds_req_pipe
   // through the updater holds only a 2:1 mux on the 15-bit entry.
   assign t5_same_row = t6_hit & (t6.location == t5.location);
 
+  // A hit behind a refused request to its entry is dropped from t6_hit
+  // here, except for the request one ahead, whose outcome is known only
+  // at T7.
+  assign t5_retry_ahead = t5.retry_ahead | (t5.same[1] & t7_retry);
+
   always_ff @(posedge clk) begin
     t6 <= t5;
+    t6.retry_ahead <= t5_retry_ahead;
     if (rst) begin
       t6.valid <= 1'b0;
       t6.served <= 1'b0;
@@ -517,7 +600,7 @@ module ds_req_pipe
       t6.miss <= 1'b0;
       t6_hit <= 1'b0;
     end else begin
-      t6_hit <= t5.hit & ~(t5_double & ~t5_forwarded);
+      t6_hit <= t5.hit & ~(t5_double & ~t5_forwarded) & ~t5_retry_ahead;
     end
   end
 
@@ -559,9 +642,10 @@ module ds_req_pipe
     end
   end
 
-  assign t6_hit_valid = t6_hit;
+  // A refused hit is neither written nor forwarded, as with a full queue.
+  assign t6_hit_valid = t6_hit & ~(t6.same[0] & t7_retry);
   assign t6_location = t6.location;
-  assign t6_write = t6_hit & wq_space_ok;
+  assign t6_write = t6_hit_valid & wq_space_ok;
 
   always_comb begin
     if (!t6.active) begin
@@ -570,7 +654,7 @@ module ds_req_pipe
       t6_status = STATUS_ERROR;
     end else if (t6.retry) begin
       t6_status = STATUS_RETRY;
-    end else if (t6.hit && !wq_space_ok) begin
+    end else if (t6.hit && !t6_write) begin
       t6_status = STATUS_RETRY;
     end else if (t6.hit) begin
       t6_status = STATUS_HIT;
@@ -628,6 +712,16 @@ module ds_req_pipe
     t7_error_info <= t6.info;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t7_retry <= 1'b0;
+      t8_retry <= 1'b0;
+    end else begin
+      t7_retry <= t6_status == STATUS_RETRY;
+      t8_retry <= t7_retry;
+    end
+  end
+
   assign rsp_valid = t7_valid;
   assign rsp_data = t7_response;
 
@@ -645,5 +739,26 @@ module ds_req_pipe
                           | (t5.hit & (t5.location[9:0] == victim_query))
                           | (t6.hit & (t6.location[9:0] == victim_query))
                           | (t7_write & (t7_location[9:0] == victim_query));
+
+  // ASSERTIONS
+  // A miss or merge never passes T2 behind a refused request to its entry,
+  // or behind a hit to it that could still be refused. Only a hit can, and
+  // it must not write.
+  no_miss_behind_retry: assert property (@(posedge clk) disable iff (rst)
+    !(t6.miss && (t6.retry_ahead || (t6.same[0] && t7_retry))));
+
+  t2_refusal_kept: assert property (@(posedge clk) disable iff (rst)
+    !$past(t2_active && t2_retry_ahead, 5) || t7_response[16:15] == STATUS_RETRY || t7_response[16:15] == STATUS_ERROR);
+
+  // No HIT or MISS leaves within seven slots of a RETRY to its entry.
+  for (genvar d = 1; d <= 7; d++) begin : g_order
+    retry_order: assert property (@(posedge clk) disable iff (rst)
+      !(t7_valid && (t7_response[16:15] == STATUS_HIT || t7_response[16:15] == STATUS_MISS)
+        && $past(t7_valid, d) && $past(t7_response[16:15], d) == STATUS_RETRY
+        && $past(address_at[7], d) == address_at[7]));
+  end
+
+  write_only_on_hit: assert property (@(posedge clk) disable iff (rst)
+    !t7_write || t7_response[16:15] == STATUS_HIT);
 
 endmodule

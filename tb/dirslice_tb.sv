@@ -176,9 +176,17 @@ module dirslice_tb;
   always @(negedge core_clk) begin
     plan_t item;
     bit have;
+    bit resent;
     ds_traffic::track_cache();
+    ds_traffic::release_resends();
     have = 0;
-    if (plan.size() > 0) begin
+    resent = 0;
+    if (resend_queue.size() > 0) begin
+      item = ds_traffic::take_resend();
+      have = 1;
+      resent = 1;
+    end
+    else if (plan.size() > 0) begin
       item = plan.pop_front();
       have = 1;
       if (plan.size() == 0)
@@ -196,6 +204,8 @@ module dirslice_tb;
       item = ds_traffic::mix_next();
       have = 1;
     end
+    if (have && item.valid && !resent && ds_traffic::held_back(item))
+      have = 0;
     if (have && item.valid) begin
       ha_req_valid <= 1'b1;
       ha_req_data <= ds_traffic::present(item);

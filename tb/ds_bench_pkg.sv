@@ -37,6 +37,11 @@ package ds_bench_pkg;
   longint force_error_cycle = -1;         // the request of this cycle must be answered ERROR
   longint next_fresh_tag = 29'h100;
 
+  // HOME AGENT RESENDS
+  plan_t resend_queue [$];                // refused requests released for sending, in order
+  plan_t ha_deferred [longint][$];        // new requests to an entry that waits for its resends
+  int ha_queued [longint];                // requests of the entry in resend_queue
+
   // LINES HELD BY THE CACHE
   // The workload sends its hits to lines it believes held. A line joins the record
   // 16 cycles after its last notice and leaves when it is written back. An allocation
@@ -177,6 +182,80 @@ package ds_bench_pkg;
         plan.push_back(item);
     endfunction
 
+    // HOME AGENT
+    static function automatic bit entry_waiting(longint key);
+      return (ha_refused.exists(key) && ha_refused[key].size() > 0) || ha_deferred.exists(key) || ha_queued.exists(key);
+    endfunction
+
+    // A new request to an entry whose refused requests are not yet sent again
+    // goes behind them.
+    static function automatic bit held_back(plan_t item);
+      longint key;
+      key = longint'(item.address);
+      if (!entry_waiting(key))
+        return 0;
+      item.allow = item.allow | ALLOW_RETRY;
+      ha_deferred[key].push_back(item);
+      return 1;
+    endfunction
+
+    static function automatic void queue_for_entry(longint key, plan_t item);
+      resend_queue.push_back(item);
+      if (ha_queued.exists(key))
+        ha_queued[key]++;
+      else
+        ha_queued[key] = 1;
+    endfunction
+
+    // Once every request sent to the entry is answered, its refused requests go out
+    // again in their old order, then the requests held back behind them.
+    static function automatic void release_resends();
+      longint ready [$];
+      if (ha_resend_hold)
+        return;
+      foreach (ha_refused[key])
+        if (!ha_unanswered.exists(key) && core_now >= ha_resend_after[key])
+          ready.push_back(key);
+      foreach (ha_deferred[key])
+        if (!ha_refused.exists(key) && !ha_unanswered.exists(key))
+          ready.push_back(key);
+      foreach (ready[i]) begin
+        longint key;
+        key = ready[i];
+        if (ha_refused.exists(key)) begin
+          foreach (ha_refused[key][k]) begin
+            plan_t item;
+            logic [63:0] data;
+            data = ha_refused[key][k].data;
+            item = make_plan(request_address(data), request_opcode(data), request_requester(data), ALLOW_SERVED | ALLOW_RETRY, CORRUPT_NONE);
+            queue_for_entry(key, item);
+            ha_resent++;
+          end
+          ha_refused.delete(key);
+        end
+        if (ha_deferred.exists(key)) begin
+          foreach (ha_deferred[key][k])
+            queue_for_entry(key, ha_deferred[key][k]);
+          ha_deferred.delete(key);
+        end
+      end
+    endfunction
+
+    static function automatic plan_t take_resend();
+      plan_t item;
+      longint key;
+      item = resend_queue.pop_front();
+      key = longint'(item.address);
+      ha_queued[key]--;
+      if (ha_queued[key] == 0)
+        ha_queued.delete(key);
+      return item;
+    endfunction
+
+    static function automatic bit home_agent_idle();
+      return resend_queue.size() == 0 && ha_refused.size() == 0 && ha_deferred.size() == 0;
+    endfunction
+
     static function automatic logic [63:0] present(plan_t item);
       slot_t slot;
       logic [63:0] data;
@@ -205,6 +284,10 @@ package ds_bench_pkg;
       slot.intent = item.intent;
       slot.enable_at_request = enable_state;
       slots.push_back(slot);
+      if (ha_unanswered.exists(longint'(item.address)))
+        ha_unanswered[longint'(item.address)]++;
+      else
+        ha_unanswered[longint'(item.address)] = 1;
       return data;
     endfunction
 
@@ -558,6 +641,7 @@ package ds_bench_pkg;
       $display("memory: %0d reads, %0d writes, %0d single and %0d double errors injected; ring: %0d packets checked, %0d served, %0d writes refused; mesh: %0d cycles checked",
                mc_reads, mc_writes, mc_singles_injected, mc_doubles_injected, ring_packets_checked, ring_packets_served,
                ring_writes_refused, mesh_cycles_checked);
+      $display("home agent: %0d requests sent again, %0d refused behind a refused request", ha_resent, order_refused);
       figure("cycles", real'(core_now));
       if (mesh_cycles_checked == 0)
         fail("the mesh links were never checked");

@@ -59,6 +59,11 @@ module ds_mc_model (
   endfunction
 
   function automatic void apply_write(longint line, longint serial, logic [511:0] data);
+    if (mc_check_write_data) begin
+      mc_writes_checked++;
+      if (data != line_from_entries(directory_line(line)))
+        fail($sformatf("write of line %h carries data that is not the line's directory image", line));
+    end
     mem_image[line] = data;
     if (faulty_lines.exists(line))
       faulty_lines.delete(line);
@@ -110,6 +115,7 @@ module ds_mc_model (
   function automatic void take_read_request(longint line);
     read_t entry;
     mc_reads++;
+    read_taken_at[line] = core_now;
     if (reads_of_line.exists(line))
       reads_of_line[line]++;
     else
@@ -187,14 +193,18 @@ module ds_mc_model (
 
 
   // PORT CHECKS AND TRANSFERS
-  // Transfers are taken whatever the reset pin does, since the slice sees them at
-  // its edge. The checks rest while a reset is near.
+  // The port checks rest while a reset is near. The readies and the return valid
+  // are driven low from the falling edge after core_rst_n falls, so no edge that
+  // samples the pin low moves anything, and the guard below keeps it so.
   logic [3:0] reset_history = '0;
 
   always @(posedge core_sample) begin
     bit checking;
     reset_history = {reset_history[2:0], core_rst_n};
     checking = &reset_history;
+
+    if (!core_rst_n && ((mc_req_valid && mc_req_ready) || (mc_wdata_valid && mc_wdata_ready) || mc_rdata_valid))
+      fail("memory controller model moved a request, data beat or return at an edge that samples core_rst_n low");
 
     if (checking) begin
       if (mc_req_valid) begin
@@ -236,6 +246,8 @@ module ds_mc_model (
         pending_reads_of[head.line]--;
       presenting = 0;
       mc_returns++;
+      returned_at[head.line] = core_now;
+      mc_last_return = core_now;
       if (order_queue.size() > 0)
         void'(order_queue.pop_front());
     end
@@ -249,6 +261,8 @@ module ds_mc_model (
     mc_queue_head_read = order_queue.size() > 0 && order_queue[0].read;
 
     mc_writes_waiting = write_request_lines.size() + write_beats.size();
+    mc_writes_without_data = write_request_lines.size();
+    mc_reads_open = read_queue.size();
     previous_req_held = mc_req_valid && !mc_req_ready;
     previous_beat_held = mc_wdata_valid && !mc_wdata_ready;
     previous_write = mc_req_write;
@@ -278,10 +292,12 @@ module ds_mc_model (
     else begin
       mc_req_ready <= chance(RNG_MC, mc_req_ready_percent) && (mc_queue_depth == 0 || order_queue.size() < mc_queue_depth);
       mc_wdata_ready <= chance(RNG_MC, mc_wdata_ready_percent);
-      if (!presenting && read_queue.size() > 0 && !mc_hold_reads && read_queue[0].have_data && read_queue[0].due <= core_now
+      if (!presenting && read_queue.size() > 0 && (!mc_hold_reads || mc_release_reads > 0) && read_queue[0].have_data && read_queue[0].due <= core_now
           && (mc_queue_depth == 0 || order_queue.size() == 0 || order_queue[0].read)) begin
         if (!chance(RNG_MC, mc_rdata_gap_percent)) begin
           presenting = 1;
+          if (mc_hold_reads)
+            mc_release_reads--;
           read_queue[0].data = corrupt(read_queue[0].line, read_queue[0].data);
           if (!poisoned.exists(read_queue[0].line) && line_uncorrectable(read_queue[0].data))
             poisoned[read_queue[0].line] = 1;

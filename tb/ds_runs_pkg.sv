@@ -42,6 +42,17 @@ package ds_runs_pkg;
   int cex_queue = 0;
   int cex_resent = 0;              // requests sent again after RETRY
 
+  // RETRY ORDER TRIALS
+  // By cause: same-entry trials whose first request was refused, those in which a
+  // request behind it was served anyway, and control trials (the request behind goes
+  // to another entry of the line) in which it was served.
+  localparam int ORDER_CAUSES = 4;
+  string order_cause [ORDER_CAUSES] = '{"pending list full", "miss buffer full", "no eligible way", "write queue full"};
+  int order_checked [ORDER_CAUSES];
+  int order_broken [ORDER_CAUSES];
+  int order_built [ORDER_CAUSES];
+  int order_trials [ORDER_CAUSES];
+
   // REPLACEMENT MODEL
   // One set as victim choice leaves it. Tree bit 0 names pair {2,3} when set,
   // bit 1 names group 1 over group 0, and bit 2 group 3 over group 2.
@@ -67,7 +78,7 @@ package ds_runs_pkg;
     task automatic wait_answered(int limit = 20000);
       longint start;
       start = core_now;
-      while (plan.size() > 0 || slots.size() > 0) begin
+      while (plan.size() > 0 || slots.size() > 0 || resend_queue.size() > 0) begin
         @(core_tick);
         if (core_now - start > limit) begin
           fail("requests still waiting for their slot or response");
@@ -80,10 +91,10 @@ package ds_runs_pkg;
     task automatic wait_quiet(int limit = 20000);
       longint start;
       start = core_now;
-      while (plan.size() > 0 || slots.size() > 0 || misses.size() > 0) begin
+      while (plan.size() > 0 || slots.size() > 0 || misses.size() > 0 || !home_agent_idle()) begin
         @(core_tick);
         if (core_now - start > limit) begin
-          fail($sformatf("%0d MISS responses still without a notice", misses.size()));
+          fail($sformatf("%0d MISS responses still without a notice, %0d entries waiting for resends", misses.size(), ha_refused.size() + ha_deferred.size()));
           foreach (misses[i])
             if (i < 8)
               $display("  open MISS: request %0d tag %0d line %h entry %0d, answered in cycle %0d", misses[i].id, misses[i].tag, misses[i].line, misses[i].index, misses[i].response_cycle);
@@ -453,7 +464,67 @@ package ds_runs_pkg;
       wait_quiet();
       figure("word_sequences", real'(sequence_number));
       figure("word_retries", real'(count_status[ST_RETRY]));
+      few_row_hits();
       end_with_flush();
+    endtask
+
+    // Updating hits one a cycle to at most four rows of one bank, starting with the
+    // queue drained. Each hit's row is queued, written by T7, or finds a free slot,
+    // so none may be refused. Five rows may be, and are only counted.
+    task automatic few_row_hits();
+      longint rows [$];
+      int refused_few;
+      int refused_five;
+      int patterns;
+      score_keep_results = 1;
+      for (int i = 0; i < 5; i++)
+        rows.push_back(fresh_line(1 + i));
+      install_lines(rows);
+      refused_few = 0;
+      refused_five = 0;
+      patterns = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int count = 1; count <= 5; count++) begin
+          for (int shape = 0; shape < 3; shape++) begin
+            int ids [$];
+            int hot [5];
+            int length;
+            for (int r = 0; r < 5; r++)
+              hot[r] = 8 * bank + random_below(RNG_GEN, 8);
+            length = count == 1 && shape == 0 ? 12 : 24;
+            idle(16);
+            for (int k = 0; k < length; k++) begin
+              int row;
+              int index;
+              case (shape)
+                0: row = k % count;
+                1: row = random_below(RNG_GEN, count);
+                default: row = (k / 2) % count;
+              endcase
+              // Shape 0 updates one entry a row, the others any entry of the word
+              index = shape == 0 ? hot[row] : 8 * bank + random_below(RNG_GEN, 8);
+              ids.push_back(changing(rows[row], index, ALLOW_HIT | ALLOW_RETRY));
+            end
+            wait_answered();
+            patterns++;
+            foreach (ids[i])
+              if (result_status[ids[i]] == ST_RETRY) begin
+                if (count == 5)
+                  refused_five++;
+                else begin
+                  refused_few++;
+                  fail($sformatf("hits to %0d rows of bank %0d: request %0d of cycle %0d (hit %0d of pattern %0d) answered RETRY, expected HIT",
+                                 count, bank, ids[i], result_cycle[ids[i]], i, shape));
+                end
+              end
+          end
+        end
+      end
+      wait_quiet();
+      figure("few_row_patterns", real'(patterns));
+      figure("few_row_retries", real'(refused_few));
+      figure("five_row_retries", real'(refused_five));
+      score_keep_results = 0;
     endtask
 
     // TEST: DR-3, HOT VICTIM
@@ -524,7 +595,238 @@ package ds_runs_pkg;
           set++;
         end
       end
+      victim_behind_allocation();
+      hit_ahead_of_allocation();
       end_with_flush();
+    endtask
+
+    // Installs a line with a request that leaves its entry as it is, so it stays clean.
+    task automatic install_clean(longint line);
+      logic [479:0] entries;
+      entries = directory_line(line);
+      for (int index = 0; index < 32; index++)
+        for (int requester = 0; requester < 10; requester++)
+          if (requester_inside(requester) && update_entry(entry_of(entries, index), OP_EVICT, requester) == entry_of(entries, index)) begin
+            void'(request(address_of(line, index), OP_EVICT, requester, ALLOW_MISS));
+            wait_quiet();
+            return;
+          end
+      fail($sformatf("no request leaves line %h unchanged", line));
+    endtask
+
+    function automatic string status_text(int status);
+      case (status)
+        ST_HIT:   return "HIT";
+        ST_MISS:  return "MISS";
+        ST_RETRY: return "RETRY";
+        default:  return "ERROR";
+      endcase
+    endfunction
+
+    // A read of a clean line one to four slots behind the miss that takes its way.
+    // With one way the miss claims it, so the read must be refused, never HIT. With
+    // ways 0 and 2 the random pick in the group takes either, and a HIT means the
+    // miss took the other way, whose dirty line it must write back.
+    task automatic victim_behind_allocation();
+      int set;
+      int hits;
+      int refused;
+      score_keep_results = 1;
+      set = 24;
+      hits = 0;
+      refused = 0;
+      for (int ways = 1; ways <= 2; ways++) begin
+        set_waydis(ways == 1 ? 16'hFFFE : 16'hFFFA);
+        mc_read_latency = 20;
+        for (int distance = 1; distance <= 4; distance++) begin
+          for (int trial = 0; trial < 2 + ways; trial++) begin
+            longint clean;
+            longint dirty;
+            longint newcomer;
+            longint dirty_writes;
+            int index;
+            int miss;
+            int read;
+            // An empty set fills its lowest way first, so every other trial puts the
+            // clean line in way 2
+            clean = fresh_line(set);
+            dirty = -1;
+            if (ways == 2) begin
+              dirty = fresh_line(set);
+              if (trial % 2 == 1)
+                install_lines('{dirty});
+            end
+            install_clean(clean);
+            if (ways == 2 && trial % 2 == 0)
+              install_lines('{dirty});
+            dirty_writes = written_count(dirty);
+            newcomer = fresh_line(set);
+            index = random_below(RNG_GEN, 32);
+            idle(random_below(RNG_GEN, 4));
+            miss = changing(newcomer, random_below(RNG_GEN, 32), ALLOW_MISS);
+            idle(distance - 1);
+            read = request(address_of(clean, index), OP_RD, 3, ways == 1 ? ALLOW_RETRY : ALLOW_ANY);
+            wait_quiet();
+            if (ways == 1 && result_status[read] == ST_RETRY)
+              refused++;
+            if (ways == 1 && result_status[read] == ST_HIT)
+              fail($sformatf("victim behind allocation: RD of clean line %h in cycle %0d, %0d behind the miss that took its only way, answered HIT",
+                             clean, result_cycle[read], distance));
+            if (ways == 2) begin
+              wait_cycles(40);
+              if (result_status[read] == ST_HIT)
+                hits++;
+              if (written_count(dirty) - dirty_writes != 1)
+                fail($sformatf("victim behind allocation: RD of clean line %h in cycle %0d, %0d behind a miss to its set, answered %s, and the dirty line %h of the other way was written %0d times, expected once",
+                               clean, result_cycle[read], distance, status_text(result_status[read]), dirty, written_count(dirty) - dirty_writes));
+            end
+
+            // The read's update must still be there
+            void'(request(address_of(clean, index), OP_RD, 4, ALLOW_SERVED | ALLOW_RETRY));
+            wait_quiet();
+            set++;
+          end
+        end
+      end
+      figure("victim_behind_refused", real'(refused));
+      figure("victim_behind_hits", real'(hits));
+      score_keep_results = 0;
+    endtask
+
+    // A hit H to line L, a miss M one slot behind it that may evict L, and a request
+    // R to L two to six slots behind H. With one way M always evicts L and claims
+    // the way, so R can't allocate. With ways 0 and 2 M takes either, and the write
+    // of L shows which.
+    task automatic hit_ahead_of_allocation();
+      int set;
+      int refused;
+      int allocated;
+      int control_allocated;
+      int kept;
+      score_keep_results = 1;
+      refused = 0;
+      allocated = 0;
+      control_allocated = 0;
+      kept = 0;
+      for (int ways = 1; ways <= 2; ways++) begin
+        int waydis;
+        int trials;
+        int evictions;
+        waydis = ways == 1 ? 16'hFFFE : 16'hFFFA;
+        trials = 0;
+        evictions = 0;
+        set_waydis(waydis);
+        mc_read_latency = 20;
+        set = 0;
+        for (int distance = 2; distance <= 6; distance++) begin
+          for (int control = 0; control < 2; control++) begin
+            int built;
+            built = 0;
+            for (int trial = 0; trial < 16 && built < 2; trial++) begin
+              longint line;
+              longint other;
+              longint line_writes;
+              longint other_writes;
+              int index;
+              int hit;
+              int miss;
+              int behind;
+              int expected;
+              bit evicted;
+
+              // A flush empties every set again
+              if (set == 64) begin
+                set_waydis(waydis);
+                set = 0;
+              end
+              line = fresh_line(set);
+              other = -1;
+              if (ways == 2) begin
+                other = fresh_line(set);
+                if (trial % 2 == 1)
+                  install_lines('{other});
+              end
+              if (trial % 2 == 0)
+                install_clean(line);
+              else
+                install_lines('{line});
+              if (ways == 2 && trial % 2 == 0)
+                install_lines('{other});
+              line_writes = written_count(line);
+              other_writes = written_count(other);
+
+              index = random_below(RNG_GEN, 32);
+              idle(random_below(RNG_GEN, 4));
+              hit = changing(line, index, ALLOW_HIT);
+              miss = changing(fresh_line(set), random_below(RNG_GEN, 32), ALLOW_MISS);
+              idle(distance - 2);
+              behind = changing(line, control ? (index + 1 + random_below(RNG_GEN, 31)) % 32 : index, ALLOW_ANY);
+              wait_quiet();
+              wait_cycles(40);
+              set++;
+              trials++;
+
+              if (result_cycle[miss] != result_cycle[hit] + 1 || result_cycle[behind] != result_cycle[hit] + distance) begin
+                fail($sformatf("hit ahead of allocation: requests of cycles %0d, %0d and %0d, not at distances 1 and %0d",
+                               result_cycle[hit], result_cycle[miss], result_cycle[behind], distance));
+                continue;
+              end
+
+              // The miss took the hit line's way if that line was written back
+              evicted = written_count(line) > line_writes;
+              if (written_count(line) - line_writes > 1)
+                fail($sformatf("hit ahead of allocation: line %h written %0d times, expected once", line, written_count(line) - line_writes));
+              if (ways == 1 && !evicted)
+                fail($sformatf("hit ahead of allocation: miss in cycle %0d took the only way of set %0d, and the hit line %h was never written back",
+                               result_cycle[miss], set_of_line(line), line));
+              if (ways == 2 && !evicted && written_count(other) - other_writes != 1)
+                fail($sformatf("hit ahead of allocation: miss in cycle %0d left the hit line %h, and line %h of the other way was written %0d times, expected once",
+                               result_cycle[miss], line, other, written_count(other) - other_writes));
+
+              if (!evicted)
+                expected = ST_HIT;
+              else if (ways == 1 || (!control && distance <= 4))
+                expected = ST_RETRY;
+              else
+                expected = ST_MISS;
+              if (result_status[behind] != expected) begin
+                string target;
+                string between;
+                target = control ? "another" : "the hit's";
+                between = evicted ? "evicting it" : "taking the other way";
+                fail($sformatf("hit ahead of allocation: request in cycle %0d to %s entry of line %h, %0d behind a hit, the miss between %s, answered %s, expected %s",
+                               result_cycle[behind], target, line, distance, between, status_text(result_status[behind]), status_text(expected)));
+              end
+
+              if (evicted)
+                built++;
+              if (ways == 2 && !evicted)
+                kept++;
+              if (ways == 2 && evicted && result_status[behind] == expected) begin
+                if (control)
+                  control_allocated++;
+                else if (expected == ST_RETRY)
+                  refused++;
+                else
+                  allocated++;
+              end
+            end
+            if (built == 0) begin
+              string target;
+              target = control ? "another" : "the hit's";
+              fail($sformatf("hit ahead of allocation: under WAYDIS %04h no miss took the hit line's way with a request to %s entry %0d behind, so the case was not built",
+                             waydis, target, distance));
+            end
+            evictions += built;
+          end
+        end
+        $display("hit ahead of allocation under WAYDIS %04h: %0d trials, the hit line evicted in %0d", waydis, trials, evictions);
+      end
+      figure("hit_ahead_refused", real'(refused));
+      figure("hit_ahead_allocated", real'(allocated));
+      figure("hit_ahead_control_allocated", real'(control_allocated));
+      figure("hit_ahead_other_way", real'(kept));
+      score_keep_results = 0;
     endtask
 
     // TEST: DR-4, REQUESTS MEETING A FILL
@@ -547,13 +849,145 @@ package ds_runs_pkg;
           fail($sformatf("line %h read %0d times for one miss", line, reads_of_line.exists(line) ? reads_of_line[line] : 0));
       end
 
+      merges_during_fill_write();
       score_keep_results = 0;
       end_with_flush();
     endtask
 
+    // Waits for the read return of a line and gives its cycle, -1 after limit cycles.
+    task automatic wait_return(longint line, longint after, int limit, output longint cycle);
+      longint start;
+      start = core_now;
+      while (!(returned_at.exists(line) && returned_at[line] > after) && core_now - start < limit)
+        @(core_tick);
+      cycle = returned_at.exists(line) && returned_at[line] > after ? returned_at[line] : -1;
+    endtask
+
+    // The same for the read request, whose transfer fixes the return cycle.
+    task automatic wait_read_taken(longint line, int limit, output longint cycle);
+      longint start;
+      start = core_now;
+      while (!read_taken_at.exists(line) && core_now - start < limit)
+        @(core_tick);
+      cycle = read_taken_at.exists(line) ? read_taken_at[line] : -1;
+    endtask
+
+    // One pending update, then a merge placed 0 to 14 cycles after the read return,
+    // while hits to bank 3 keep the fill's word 3 from its macro for 0, 4 or 8
+    // cycles. Every line sits in way 0, so the hits and the fill share macro 0 of
+    // the bank. The return cycle follows from the read request, because the model's
+    // latency is fixed. A merge answered MISS must get its notice, and the line must
+    // hold it.
+    task automatic merges_during_fill_write();
+      longint busy [$];
+      longint return_delay;
+      int late;
+      int merged;
+      int trial;
+      int slowest;
+      set_waydis(16'hFFFE);
+      mc_read_latency = 20;
+      for (int i = 0; i < 4; i++)
+        busy.push_back(fresh_line(60 + i));
+      install_lines(busy);
+      mc_read_latency = 30;
+
+      // The return comes a fixed time after the read request
+      begin
+        longint line;
+        longint taken;
+        longint returned;
+        line = fresh_line(0);
+        void'(changing(line, 0, ALLOW_MISS));
+        wait_read_taken(line, 400, taken);
+        wait_return(line, -1, 400, returned);
+        wait_quiet();
+        if (taken < 0 || returned < 0) begin
+          fail($sformatf("fill write merge: line %h was never read or never returned", line));
+          return;
+        end
+        return_delay = returned - taken;
+      end
+      late = 0;
+      merged = 0;
+      trial = 0;
+      slowest = 0;
+      for (int word = 0; word < 4; word += 3) begin
+        for (int hold = 0; hold <= 8; hold += 4) begin
+          int last_merge;
+          last_merge = -1;
+          for (int offset = 0; offset <= 14; offset++) begin
+            longint line;
+            longint taken;
+            longint returned;
+            longint predicted;
+            longint first_slot;
+            int first;
+            int merge;
+            int merge_index;
+            int first_index;
+            line = fresh_line(1 + trial % 56);
+            first_index = random_below(RNG_GEN, 8);
+            first = changing(line, first_index, ALLOW_MISS);
+            wait_read_taken(line, 400, taken);
+            if (taken < 0) begin
+              fail($sformatf("fill write merge: line %h was never read", line));
+              return;
+            end
+            predicted = taken + return_delay;
+            first_slot = core_now + 1;
+            merge = -1;
+            merge_index = 8 * word + random_below(RNG_GEN, 8);
+            for (longint slot = first_slot; slot <= predicted + 14; slot++) begin
+              if (slot == predicted + offset)
+                merge = changing(line, merge_index, ALLOW_SERVED);
+              else if (slot > predicted && slot <= predicted + hold)
+                void'(changing(busy[random_below(RNG_GEN, 4)], 24 + random_below(RNG_GEN, 8), ALLOW_HIT));
+              else
+                idle(1);
+            end
+            wait_quiet();
+            returned = returned_at.exists(line) ? returned_at[line] : -1;
+            if (returned != predicted)
+              fail($sformatf("fill write merge: line %h returned in cycle %0d, predicted %0d", line, returned, predicted));
+            if (merge < 0) begin
+              fail($sformatf("fill write merge: the merge to line %h could not be placed", line));
+              continue;
+            end
+            if (result_status[merge] == ST_MISS) begin
+              merged++;
+              last_merge = offset;
+              if (notice_cycle.exists(first) && result_cycle[merge] + 2 >= notice_cycle[first])
+                late++;
+              if (notice_cycle.exists(merge)) begin
+                int delay;
+                delay = int'(notice_cycle[merge] - result_cycle[merge] - 7);
+                if (delay > slowest)
+                  slowest = delay;
+                if (delay > hold + 32)
+                  fail($sformatf("fill write merge: notice of the merge of cycle %0d came %0d cycles after its MISS, bound %0d", result_cycle[merge], delay, hold + 32));
+              end
+            end
+
+            // The line must hold both updates
+            void'(request(address_of(line, merge_index), OP_RD, 2, ALLOW_HIT));
+            void'(request(address_of(line, first_index), OP_RD, 2, ALLOW_HIT));
+            wait_quiet();
+            trial++;
+          end
+          $display("fill write merge: word %0d, bank 3 busy for %0d cycles: the last merge answered MISS was placed %0d cycles after the return", word, hold, last_merge);
+        end
+      end
+      figure("merges_after_update", real'(late));
+      figure("merges_at_fill", real'(merged));
+      figure("merge_notice_wait", real'(slowest));
+      if (late == 0)
+        fail("fill write merge: no merge was decided after the line's pending update had been applied");
+    endtask
+
     // TEST: DR-10, PENDING UPDATES TO ONE ENTRY
     task automatic test_fill_updates();
-      watchdog_cycles = 40000;
+      watchdog_cycles = 60000;
       score_keep_results = 1;
       enable_directory();
       // Four pending updates (RD, RD, RFO, RD), then one too many
@@ -587,8 +1021,225 @@ package ds_runs_pkg;
         void'(request(address_of(line, index), OP_RD, random_below(RNG_GEN, 10), ALLOW_HIT));
         wait_quiet();
       end
+      test_retry_order();
       score_keep_results = 0;
       end_with_flush();
+    endtask
+
+    // RETRY ORDER
+    // Requests at the given offsets from a reference cycle, from the next free slot
+    // on. A slot already past gets id -1.
+    task automatic place_after(longint reference, int offsets [$], logic [39:0] addresses [$], output int ids [$]);
+      longint slot;
+      int k;
+      ids.delete();
+      slot = core_now + 1;
+      k = 0;
+      while (k < offsets.size()) begin
+        if (slot > reference + offsets[k]) begin
+          ids.push_back(-1);
+          k++;
+        end
+        else if (slot == reference + offsets[k]) begin
+          ids.push_back(changing(line_of(addresses[k]), int'(addresses[k][4:0]), ALLOW_ANY));
+          k++;
+          slot++;
+        end
+        else begin
+          idle(1);
+          slot++;
+        end
+      end
+    endtask
+
+    function automatic void judge_order(int cause, bit control, int first, int behind);
+      order_trials[cause]++;
+      if (first < 0 || behind < 0) begin
+        fail($sformatf("RETRY order, %s: a request could not be placed at its slot", order_cause[cause]));
+        return;
+      end
+      if (result_status[first] != ST_RETRY)
+        return;
+      if (control) begin
+        if (result_status[behind] == ST_HIT || result_status[behind] == ST_MISS)
+          order_built[cause]++;
+      end
+      else begin
+        order_checked[cause]++;
+        if (result_status[behind] != ST_RETRY)
+          order_broken[cause]++;
+      end
+    endfunction
+
+    // A fifth update to an entry refused for a full pending list, then a request one
+    // or five slots behind, placed from 2 to 9 cycles after the read return so that
+    // the fill's release falls between them. Five behind, a third request five
+    // further on must follow the second's refusal.
+    task automatic order_pending_full();
+      int trial;
+      mc_read_latency = 30;
+      trial = 0;
+      for (int control = 0; control < 2; control++)
+        for (int offset = 2; offset <= 9; offset++)
+          for (int distance = 1; distance <= 5; distance += 4) begin
+            longint line;
+            longint returned;
+            int index;
+            int ids [$];
+            int offsets [$];
+            logic [39:0] addresses [$];
+            line = fresh_line(8 + trial % 48);
+            index = random_below(RNG_GEN, 32);
+            for (int k = 1; k <= 4; k++)
+              void'(changing(line, (index + k) % 32, ALLOW_MISS));
+            wait_return(line, -1, 400, returned);
+            offsets = '{offset, offset + distance};
+            addresses = '{address_of(line, index), address_of(line, control ? (index + 5) % 32 : index)};
+            if (!control && distance == 5) begin
+              offsets.push_back(offset + 2 * distance);
+              addresses.push_back(address_of(line, index));
+            end
+            place_after(returned, offsets, addresses, ids);
+            wait_quiet();
+            judge_order(0, control, ids[0], ids[1]);
+            trial++;
+          end
+    endtask
+
+    // The miss buffer full with reads held back, then one read let through. A miss
+    // refused for want of an entry, and a request behind it placed after the entry
+    // frees. Refused requests are kept back until the end.
+    task automatic order_miss_buffer_full();
+      int set;
+      mc_read_latency = 10;
+      mc_hold_reads = 1;
+      ha_resend_hold = 1;
+      set = 0;
+      for (int control = 0; control < 2; control++)
+        for (int offset = 2; offset <= 9; offset++)
+          for (int distance = 1; distance <= 5; distance += 4) begin
+            longint line;
+            longint last_return;
+            longint start;
+            int index;
+            int probe;
+            int guard;
+            int ids [$];
+
+            // Fresh misses until one is refused
+            guard = 0;
+            probe = -1;
+            while (guard < 40 && (probe < 0 || result_status[probe] == ST_MISS)) begin
+              probe = changing(fresh_line(set % 64), random_below(RNG_GEN, 32), ALLOW_MISS | ALLOW_RETRY);
+              set++;
+              guard++;
+              wait_answered();
+            end
+
+            last_return = mc_last_return;
+            mc_release_reads = 1;
+            start = core_now;
+            while (mc_last_return == last_return && core_now - start < 400)
+              @(core_tick);
+            if (mc_last_return == last_return)
+              fail("RETRY order, miss buffer full: the read let through never returned");
+            line = fresh_line(set % 64);
+            set++;
+            index = random_below(RNG_GEN, 32);
+            place_after(mc_last_return, '{offset, offset + distance}, '{address_of(line, index), address_of(line, control ? (index + 5) % 32 : index)}, ids);
+            wait_answered();
+            judge_order(1, control, ids[0], ids[1]);
+          end
+      mc_hold_reads = 0;
+      mc_release_reads = 0;
+      ha_resend_hold = 0;
+      wait_quiet();
+    endtask
+
+    // The only way of the set claimed by an open miss: a miss to another line of
+    // the set is refused until that fill releases its entry.
+    task automatic order_no_way();
+      int trial;
+      set_waydis(16'hFFFE);
+      mc_read_latency = 30;
+      trial = 0;
+      for (int control = 0; control < 2; control++)
+        for (int offset = 2; offset <= 9; offset++)
+          for (int distance = 1; distance <= 5; distance += 4) begin
+            longint owner;
+            longint line;
+            longint returned;
+            int index;
+            int ids [$];
+            owner = fresh_line(8 + trial % 48);
+            void'(changing(owner, random_below(RNG_GEN, 32), ALLOW_MISS));
+            wait_return(owner, -1, 400, returned);
+            line = fresh_line(8 + trial % 48);
+            index = random_below(RNG_GEN, 32);
+            place_after(returned, '{offset, offset + distance}, '{address_of(line, index), address_of(line, control ? (index + 5) % 32 : index)}, ids);
+            wait_quiet();
+            judge_order(2, control, ids[0], ids[1]);
+            trial++;
+          end
+    endtask
+
+    // Five rows in macro 0 of bank 0. Four queued rows and T3 reading the macro
+    // until the fifth row's hit is at T6 leave it no slot. Idle slots then let the
+    // queue drain before the request behind it reaches T6.
+    task automatic order_write_queue();
+      longint rows [$];
+      set_waydis(16'h0000);
+      mc_read_latency = 20;
+      for (int i = 0; i < 5; i++)
+        rows.push_back(fresh_line(1 + i));
+      install_lines(rows);
+      for (int control = 0; control < 2; control++)
+        for (int distance = 1; distance <= 7; distance++)
+          for (int trial = 0; trial < 2; trial++) begin
+            int index;
+            int first;
+            int behind;
+            if (distance == 4)
+              continue;
+            index = random_below(RNG_GEN, 8);
+            idle(16);
+            for (int k = 0; k < 4; k++)
+              void'(changing(rows[k], random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
+            first = changing(rows[4], index, ALLOW_ANY);
+            behind = -1;
+            for (int slot = 5; slot <= 4 + distance || slot <= 7; slot++) begin
+              if (slot == 4 + distance)
+                behind = changing(rows[4], control ? (index + 1 + random_below(RNG_GEN, 7)) % 8 : index, ALLOW_ANY);
+              else if (slot <= 7)
+                void'(changing(rows[slot - 5], random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
+              else
+                idle(1);
+            end
+            wait_quiet();
+            judge_order(3, control, first, behind);
+          end
+    endtask
+
+    task automatic test_retry_order();
+      for (int cause = 0; cause < ORDER_CAUSES; cause++) begin
+        order_checked[cause] = 0;
+        order_broken[cause] = 0;
+        order_built[cause] = 0;
+        order_trials[cause] = 0;
+      end
+      order_pending_full();
+      order_miss_buffer_full();
+      order_no_way();
+      order_write_queue();
+      for (int cause = 0; cause < ORDER_CAUSES; cause++) begin
+        $display("RETRY order, %s: %0d trials, first request refused in %0d same-entry trials, the request behind it served in %0d of them, and served in %0d control trials",
+                 order_cause[cause], order_trials[cause], order_checked[cause], order_broken[cause], order_built[cause]);
+        if (order_built[cause] == 0)
+          fail($sformatf("RETRY order, %s: no control trial served a request behind a refused one, so the case was not built", order_cause[cause]));
+      end
+      figure("order_trials_refused", real'(order_checked[0] + order_checked[1] + order_checked[2] + order_checked[3]));
+      figure("order_broken", real'(order_broken[0] + order_broken[1] + order_broken[2] + order_broken[3]));
+      figure("order_built", real'(order_built[0] + order_built[1] + order_built[2] + order_built[3]));
     endtask
 
     // REPLACEMENT ORDER
@@ -910,6 +1561,116 @@ package ds_runs_pkg;
       end
     endtask
 
+    // Sixteen misses in a row to one-way sets whose lines are dirty, against a
+    // controller with one in-order queue of eight for reads and writes, at read
+    // latencies of 8 and 40. Alone, after eight misses to empty sets whose reads go
+    // out back to back and fill the four fill buffers, and with hits behind them.
+    // A stalled return then holds every later request in the queue. Every notice
+    // must come within the bound, each victim must be written once, and the data is
+    // judged as usual.
+    task automatic queue_of_eight();
+      longint owners [$];
+      longint hit_lines [$];
+      longint stalls_total;
+      longint full_total;
+      int empty_sets [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 48, 49, 50, 51, 58, 59, 60, 61};
+      int slowest;
+      int latencies [2] = '{8, 40};
+      stalls_total = 0;
+      full_total = 0;
+      slowest = 0;
+      mc_read_latency = 20;
+      for (int i = 0; i < 16; i++) begin
+        owners.push_back(fresh_line(16 + i));
+        hit_lines.push_back(fresh_line(32 + i));
+      end
+      install_lines(owners);
+      install_lines(hit_lines);
+      mc_queue_depth = 8;
+      for (int setting = 0; setting < 6; setting++) begin
+        longint newcomers [$];
+        longint written_before [$];
+        longint stalls_before;
+        longint full_before;
+        longint first_slot;
+        longint bound;
+        int latency;
+        int shape;
+        int requests;
+        int hits;
+        int span;
+        int ids [$];
+        bit stuck;
+        latency = latencies[setting / 3];
+        shape = setting % 3;
+        mc_read_latency = latency;
+        stalls_before = mc_stalled_returns;
+        full_before = mc_queue_full_cycles;
+        foreach (owners[i])
+          written_before.push_back(written_count(owners[i]));
+        requests = 32;
+        if (shape == 1) begin
+          for (int i = 0; i < 8; i++)
+            ids.push_back(changing(fresh_line(empty_sets[8 * (setting / 3) + i]), random_below(RNG_GEN, 32), ALLOW_MISS));
+          requests += 8;
+        end
+        for (int i = 0; i < 16; i++) begin
+          newcomers.push_back(fresh_line(16 + i));
+          ids.push_back(changing(newcomers[i], random_below(RNG_GEN, 32), ALLOW_MISS));
+        end
+        // Hits behind the misses make the fills wait for their banks as well
+        hits = shape == 2 ? 200 : 0;
+        for (int t = 0; t < hits; t++)
+          void'(changing(hit_lines[random_below(RNG_GEN, 16)], random_below(RNG_GEN, 32), ALLOW_HIT | ALLOW_RETRY));
+        wait_answered();
+        wait_settled(stuck);
+        if (stuck)
+          return;
+
+        // A turn of the queue for every eight requests, one more for the slice's own
+        // work, 16 cycles of margin a turn, and a cycle for every hit, which can hold
+        // a fill word or a victim read for a cycle
+        first_slot = result_cycle[ids[0]];
+        bound = first_slot + 7 + ((requests + 7) / 8 + 1) * (latency + 16) + 64 + hits;
+        span = 0;
+        foreach (ids[i]) begin
+          if (!notice_cycle.exists(ids[i]))
+            fail($sformatf("queue of eight: miss %0d of cycle %0d has no notice", i, result_cycle[ids[i]]));
+          else begin
+            if (notice_cycle[ids[i]] - first_slot > span)
+              span = int'(notice_cycle[ids[i]] - first_slot);
+            if (notice_cycle[ids[i]] > bound)
+              fail($sformatf("queue of eight: notice of miss %0d (slot %0d) in cycle %0d, after the bound %0d", i, result_cycle[ids[i]], notice_cycle[ids[i]], bound));
+          end
+        end
+        if (span > slowest)
+          slowest = span;
+        start_wait_writes();
+        foreach (owners[i])
+          if (written_count(owners[i]) - written_before[i] != 1)
+            fail($sformatf("queue of eight: victim %h written %0d times, expected once", owners[i], written_count(owners[i]) - written_before[i]));
+        stalls_total += mc_stalled_returns - stalls_before;
+        full_total += mc_queue_full_cycles - full_before;
+        $display("queue of eight, latency %0d, %s: last notice %0d cycles after the first miss, bound %0d, returns stalled %0d cycles, queue full %0d cycles",
+                 latency, shape == 0 ? "dirty victims only" : (shape == 1 ? "eight empty victims first" : "hits behind"),
+                 span, bound - first_slot, mc_stalled_returns - stalls_before, mc_queue_full_cycles - full_before);
+        owners = newcomers;
+      end
+      mc_queue_depth = 0;
+      figure("queue8_notice_span", real'(slowest));
+      figure("queue8_stalled_returns", real'(stalls_total));
+      figure("queue8_full_cycles", real'(full_total));
+      if (stalls_total == 0 || full_total == 0)
+        fail($sformatf("queue of eight: returns stalled %0d cycles and the queue was full %0d cycles, so the blocking was never built", stalls_total, full_total));
+    endtask
+
+    task automatic start_wait_writes();
+      longint start;
+      start = core_now;
+      while (mc_writes_waiting > 0 && core_now - start < 1000)
+        @(core_tick);
+    endtask
+
     // TEST: DR-5, MISSES TO ONE SET, AND FULL BUFFERS
     task automatic test_set_conflict();
       int masks [3] = '{16'h0000, 16'h000F, 16'hFFF0};
@@ -1088,6 +1849,7 @@ package ds_runs_pkg;
         end
         figure("order_burst", real'(smallest));
       end
+      queue_of_eight();
       set_waydis(16'h0000);
 
       // Write queue: updating hits to one word in every cycle may fill it
@@ -1528,7 +2290,87 @@ package ds_runs_pkg;
       enable_directory();
       generator = GEN_MIX;
       wait_cycles(400);
+      generator = GEN_NONE;
+      wait_quiet();
+      reset_with_memory_open();
       end_with_flush();
+    endtask
+
+    // Core reset alone while the controller holds write requests whose data beats
+    // are held back and reads not yet returned. The controller drops them, so after
+    // the reset every data beat must carry the line of its own request.
+    task automatic reset_with_memory_open();
+      longint owners [$];
+      longint newcomers [$];
+      longint others [$];
+      longint start;
+      longint checked_before;
+      logic [19:0] value;
+      int open_writes;
+      int open_reads;
+      set_waydis(16'hFFFE);
+      mc_read_latency = 20;
+      for (int i = 0; i < 4; i++) begin
+        owners.push_back(fresh_line(40 + i));
+        others.push_back(fresh_line(48 + i));
+      end
+      install_lines(owners);
+
+      // Dirty victims whose beats can't move, reads that return late
+      mc_wdata_ready_percent = 0;
+      mc_read_latency = 400;
+      for (int i = 0; i < 4; i++) begin
+        void'(changing(fresh_line(40 + i), random_below(RNG_GEN, 32), ALLOW_MISS));
+        void'(changing(others[i], random_below(RNG_GEN, 32), ALLOW_MISS));
+      end
+      wait_answered();
+      start = core_now;
+      while ((mc_writes_without_data < 2 || mc_reads_open < 4) && core_now - start < 300)
+        @(core_tick);
+      wait_cycles(20);
+      open_writes = mc_writes_without_data;
+      open_reads = mc_reads_open;
+      figure("writes_open_at_reset", real'(open_writes));
+      figure("reads_open_at_reset", real'(open_reads));
+      if (open_writes < 2 || open_reads < 4)
+        fail($sformatf("reset with memory open: %0d write requests without data and %0d reads open, expected at least 2 and 4", open_writes, open_reads));
+
+      enable_state = EN_CHANGING;
+      enable_target = -1;
+      set_core_reset(1'b0);
+      cfg_waydis = 0;
+      cfg_sockets = 8;
+      cfg_clusters = 3;
+      wait_cycles(8);
+      if (mc_writes_without_data != 0 || mc_reads_open != 0)
+        fail($sformatf("reset with memory open: the controller model still holds %0d writes and %0d reads", mc_writes_without_data, mc_reads_open));
+      mc_wdata_ready_percent = 100;
+      set_core_reset(1'b1);
+      enable_state = EN_OFF;
+      wait_cycles(80);
+      wait_ring_cycles(20);
+      poll_register(REG_STATUS, 20'h0000F, 20'h00000, 200, "tag init after the reset with memory open", value);
+
+      // The same lines again, victims written back with their own data
+      mc_read_latency = 40;
+      set_waydis(16'hFFFE);
+      mc_check_write_data = 1;
+      checked_before = mc_writes_checked;
+      install_lines(owners);
+      install_lines(others);
+      for (int i = 0; i < 4; i++)
+        newcomers.push_back(fresh_line(40 + i));
+      install_lines(newcomers);
+      for (int i = 0; i < 4; i++)
+        newcomers[i] = fresh_line(48 + i);
+      install_lines(newcomers);
+      start = core_now;
+      while (mc_writes_waiting > 0 && core_now - start < 400)
+        @(core_tick);
+      mc_check_write_data = 0;
+      figure("writes_checked_after_reset", real'(mc_writes_checked - checked_before));
+      if (mc_writes_checked - checked_before < 8)
+        fail($sformatf("reset with memory open: %0d writes after the reset, expected 8", mc_writes_checked - checked_before));
     endtask
 
     // TEST: RANDOM TRAFFIC WITH BACKPRESSURE
@@ -1961,9 +2803,9 @@ package ds_runs_pkg;
       stuck = 0;
       seen = -1;
       last_change = core_now;
-      while (plan.size() > 0 || slots.size() > 0 || misses.size() > 0) begin
+      while (plan.size() > 0 || slots.size() > 0 || misses.size() > 0 || !home_agent_idle()) begin
         @(core_tick);
-        progress = count_notices + mc_reads + mc_writes + mc_returns + mc_beats;
+        progress = count_notices + mc_reads + mc_writes + mc_returns + mc_beats + ha_resent;
         if (progress != seen || misses.size() == 0) begin
           seen = progress;
           last_change = core_now;
@@ -2010,13 +2852,14 @@ package ds_runs_pkg;
       expect_register(REG_WAYDIS, 20'h0, "WAYDIS after the core reset");
     endtask
 
-    // A request answered RETRY is sent again after the last one, as a home agent would.
+    // Requests answered RETRY are sent again by the bench's home agent rule.
     task automatic replay(string path);
       int ids [$];
       longint previous;
       longint start;
       longint stalls_before;
       longint queue_full_before;
+      longint resent_before;
       bit stuck;
       int statuses [4];
       if (!read_counterexample(path))
@@ -2037,32 +2880,16 @@ package ds_runs_pkg;
         ids.push_back(request(address_of(line_of(steps[i].address), int'(steps[i].address[4:0])), steps[i].opcode, steps[i].requester, ALLOW_SERVED | ALLOW_RETRY));
         previous = steps[i].cycle;
       end
-      stuck = 0;
-      for (int pass = 0; pass <= RESEND_PASSES && !stuck; pass++) begin
-        int again;
-        wait_settled(stuck);
-        again = 0;
-        foreach (ids[i])
-          if (!stuck && result_status.exists(ids[i]) && result_status[ids[i]] == ST_RETRY) begin
-            again++;
-            if (pass < RESEND_PASSES) begin
-              ids[i] = request(address_of(line_of(steps[i].address), int'(steps[i].address[4:0])), steps[i].opcode, steps[i].requester, ALLOW_SERVED | ALLOW_RETRY);
-              idle(7);
-            end
-          end
-        if (again == 0)
-          break;
-        if (pass == RESEND_PASSES)
-          fail($sformatf("%0d requests still answered RETRY after %0d passes", again, RESEND_PASSES));
-        cex_resent += again;
-      end
+      resent_before = ha_resent;
+      wait_settled(stuck);
+      cex_resent += ha_resent - resent_before;
 
       for (int k = 0; k < 4; k++)
         statuses[k] = 0;
       foreach (ids[i])
         if (result_status.exists(ids[i]))
           statuses[result_status[ids[i]]]++;
-      $display("%s: %0d requests, last answers HIT %0d MISS %0d RETRY %0d ERROR %0d, %0d core cycles, returns stalled %0d cycles, memory queue full %0d cycles",
+      $display("%s: %0d requests, first answers HIT %0d MISS %0d RETRY %0d ERROR %0d, %0d core cycles, returns stalled %0d cycles, memory queue full %0d cycles",
                path, steps.size(), statuses[ST_HIT], statuses[ST_MISS], statuses[ST_RETRY], statuses[ST_ERROR],
                core_now - start, mc_stalled_returns - stalls_before, mc_queue_full_cycles - queue_full_before);
       if (!stuck)

@@ -74,6 +74,35 @@ module ds_scoreboard (
       fail($sformatf("request %0d answered %s after the directory had switched %s", slot.id, status_name[status], enable_target ? "on" : "off"));
   endfunction
 
+  // HOME AGENT
+  function automatic void slot_closed(slot_t slot);
+    longint key;
+    key = longint'(request_address(slot.data));
+    if (ha_unanswered.exists(key)) begin
+      ha_unanswered[key]--;
+      if (ha_unanswered[key] <= 0)
+        ha_unanswered.delete(key);
+    end
+  endfunction
+
+  // A refused request waits for its resend, later each time it is refused again.
+  function automatic void note_refusal(slot_t slot, int status);
+    longint key;
+    int refusals;
+    key = longint'(request_address(slot.data));
+    if (status != ST_RETRY) begin
+      if (ha_refusals.exists(key))
+        ha_refusals.delete(key);
+      return;
+    end
+    refusals = ha_refusals.exists(key) ? ha_refusals[key] + 1 : 1;
+    ha_refusals[key] = refusals;
+    ha_refused[key].push_back('{slot.id, slot.data});
+    ha_resend_after[key] = core_now + longint'(8 << (refusals > 6 ? 6 : refusals - 1));
+    if (refusals == ha_refusal_limit)
+      fail($sformatf("entry %h answered RETRY %0d times in a row", request_address(slot.data), refusals));
+  endfunction
+
   // NOTICES
   function automatic void check_notice(logic [23:0] data);
     int tag;
@@ -142,6 +171,7 @@ module ds_scoreboard (
     longint line;
     int index;
     int allow;
+    int refused_ahead;
 
     status = int'(data[16:15]);
     entry = data[14:0];
@@ -160,22 +190,40 @@ module ds_scoreboard (
     if (score_keep_results) begin
       result_status[slot.id] = status;
       result_entry[slot.id] = entry;
+      result_cycle[slot.id] = slot.cycle;
     end
 
     if (int'(data[23:17]) != request_tag(slot.data))
       fail($sformatf("request %0d: response tag %0d, expected %0d", slot.id, data[23:17], request_tag(slot.data)));
 
+    // RETRY order: a request behind a refused one to its entry, within seven slots, is refused too
+    while (recent_refusals.size() > 0 && recent_refusals[0].cycle < slot.cycle - 7)
+      void'(recent_refusals.pop_front());
+    refused_ahead = -1;
+    foreach (recent_refusals[i])
+      if (recent_refusals[i].address == address && recent_refusals[i].cycle < slot.cycle)
+        refused_ahead = i;
+
     // Allowed outcomes
     enable_view = slot.enable_at_request == enable_state ? enable_state : EN_CHANGING;
-    allow = slot.allow;
+    allow = refused_ahead >= 0 ? ALLOW_RETRY : slot.allow;
     if (enable_view == EN_OFF || cause >= 0)
       allow = ALLOW_ERROR;
     else if (enable_view == EN_ON)
       allow = allow & ~ALLOW_ERROR;
     else
       allow = allow | ALLOW_ERROR;
-    if (!allow[status])
+    if (!allow[status] && refused_ahead >= 0)
+      fail($sformatf("RETRY order: request %0d of cycle %0d (%h, entry %h) answered %s, but request %0d of cycle %0d to the same entry was answered RETRY",
+                     slot.id, slot.cycle, slot.data, address, status_name[status], recent_refusals[refused_ahead].id, recent_refusals[refused_ahead].cycle));
+    else if (!allow[status])
       fail($sformatf("request %0d (%h): answered %s, allowed %b (enable %0d, cause %0d)", slot.id, slot.data, status_name[status], allow, enable_view, cause));
+    if (status == ST_RETRY) begin
+      recent_refusals.push_back('{slot.cycle, address, slot.id});
+      if (refused_ahead >= 0)
+        order_refused++;
+    end
+    note_refusal(slot, status);
     if (enable_view == EN_CHANGING)
       note_enable_outcome(slot, status);
     if (status == ST_HIT && core_now - slot.cycle > hit_latency_max)
@@ -222,6 +270,10 @@ module ds_scoreboard (
     miss_lines_open = 0;
     poisoned.delete();
     dir_image.delete();
+    recent_refusals.delete();
+    ha_refused.delete();
+    ha_refusals.delete();
+    ha_resend_after.delete();
   endfunction
 
   // EVERY CYCLE
@@ -254,6 +306,7 @@ module ds_scoreboard (
       while (slots.size() > 0 && slots[0].cycle + 7 < core_now) begin
         fail($sformatf("request %0d of cycle %0d was never judged", slots[0].id, slots[0].cycle));
         free_tag(request_tag(slots[0].data));
+        slot_closed(slots[0]);
         void'(slots.pop_front());
       end
 
@@ -262,6 +315,7 @@ module ds_scoreboard (
         bit must;
         bit may;
         slot = slots.pop_front();
+        slot_closed(slot);
         // Answered only if the reset pin was high from two edges before the request
         // to two edges before the response. The edge before that only gates outputs.
         must = &reset_history[9:2];

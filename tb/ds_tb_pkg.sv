@@ -97,9 +97,37 @@ package ds_tb_pkg;
   // Outcomes kept for the directed runs, by request id.
   int result_status [int];
   logic [14:0] result_entry [int];
+  longint result_cycle [int];      // request slot
   int notice_status [int];
   logic [14:0] notice_entry [int];
   longint notice_cycle [int];
+
+  // HOME AGENT
+  // A refused request is sent again only after every request the home agent sent
+  // to its entry (PA[45:6]) has been answered, and the entry takes no new request
+  // until then. Keys are the 40-bit entry address.
+  typedef struct {
+    int id;
+    logic [63:0] data;
+  } refused_t;
+
+  refused_t ha_refused [longint][$];   // answered RETRY and not yet sent again, oldest first
+  int ha_unanswered [longint];         // sent and not yet answered
+  int ha_refusals [longint];           // RETRY answers in a row, for the back-off
+  longint ha_resend_after [longint];
+  bit ha_resend_hold = 0;              // a directed check keeps the resends back
+  longint ha_resent = 0;
+  int ha_refusal_limit = 40;
+
+  // RETRY ORDER
+  typedef struct {
+    longint cycle;
+    logic [39:0] address;
+    int id;
+  } refusal_t;
+
+  refusal_t recent_refusals [$];       // RETRY answers of the last seven request slots
+  longint order_refused = 0;           // requests answered RETRY behind a refused one
 
   // MISS records open by line, for the ordering check and mb_peak.
   int misses_of_line [longint];
@@ -171,6 +199,14 @@ package ds_tb_pkg;
   longint mc_queue_full_cycles = 0; // cycles a request waited for room in the queue
   longint mc_returns = 0;
   longint mc_beats = 0;
+  int mc_release_reads = 0;        // returns let through while reads are held back
+  longint returned_at [longint];   // cycle of the last read return, by line
+  longint mc_last_return = -1;
+  longint read_taken_at [longint]; // cycle of the last read request transfer, by line
+  int mc_reads_open = 0;           // reads taken and not yet returned
+  int mc_writes_without_data = 0;  // write requests taken whose beat has not transferred
+  bit mc_check_write_data = 0;     // each written line must equal its directory image
+  longint mc_writes_checked = 0;
 
   // RING MASTER
   typedef struct {
