@@ -6,3 +6,4 @@ second-placement-capped,2026-12-20,2ba11a9,3_5 setup repair (stopped),-0.609,-96
 third-placement,2026-12-20,84ca53f (MB_ENTRIES 16),3_4 resize (repair stopped at -0.276 after 410 iterations),-0.879,-399.0,0.005,not routed,not routed,76914,83390,see placed-path-rounds.rst
 fourth-placement,2026-12-20,038527c (built with MB_ENTRIES 16 by the flow's override),3_4 resize (repair stopped),-0.764,-387.5,0.011,not routed,not routed,76914,83760,see placed-path-rounds.rst
 final-placement,2026-12-20,5cd0dfa (MB_ENTRIES 24),3_place (setup repair to its end),-0.1225,-0.284,0.0111 (FF -0.0088 before the tree),2206 (GP estimate),not routed,76914,91563,first run whose repair ended (39 min); 9 failing endpoints; see final-placement.rst
+scan-enable-placement,2026-12-20,e9b54ae (rtl of 5cd0dfa),3_place (setup repair and detailed placement),-0.019,-0.033,-0.0088 (FF; ideal clocks),1886,not routed,76914,92021,flow reads func.sdc without the scan_en case analysis (enable buffered); resize 5.6 min; setup repair 24 min; overflow from a global route on the placed cells
