@@ -37,17 +37,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops before placement and stitched into chains after it, so the RTL ties scan_out low and leaves scan_in unread"
 
+[[allow]]
+what = "constant_output"
+names = ["mc_req_addr[45]", "mc_req_addr[44]", "mc_req_addr[43]", "mc_req_addr[42]", "mc_req_addr[41]",
+         "mc_req_addr[5]", "mc_req_addr[4]", "mc_req_addr[3]", "mc_req_addr[2]", "mc_req_addr[1]", "mc_req_addr[0]"]
+reason = "the directory line of PA[45:6] is at {5'b11111, PA[45:11], 6'b000000} (interface specification, section Memory controller)"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a ds_sync of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the scan enable selects SI on every flop, so the reset synchronisers shift test data and the reset pins are held by the tester"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -56,5 +56,11 @@ reason = "ring node requests and their held data into core_clk, through u_ring.u
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.state_req", "u_ring.state_word", "u_ring.write_ack", "u_ring.core_hold", "u_ring.ring_hold_seen"]
+from = ["u_ring.u_core.state_req", "u_ring.u_core.state_word", "u_ring.u_core.write_ack", "u_ring.u_core.core_hold", "u_ring.ring_hold_seen"]
 reason = "core state, acknowledge and hold into ring_clk, through u_ring.u_from_core; the state word is taken only after its request is seen in two cycles"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.u_core.core_reset_level"]
+modes = ["func"]
+reason = "the core domain's synchronised reset, as a level into a ring_clk synchroniser of u_ring.u_from_core, so the ring side sees the core in reset"
