@@ -52,15 +52,29 @@ Verilator inlines a module task or package function at every call, and the
 bench's many calls then take far too long to compile. As methods they compile
 once, and the bench builds in about a minute on 3 threads.
 
-The bench is built with ``-fno-life``, because Verilator's variable life pass
-miscompiled it. A counter raised inside a timed loop reached its report as its
-start value, a flag set before such a loop and cleared after it was never set,
-and the updating requests of the earlier bench got other opcodes and requesters
-than their code gives. A trace of the ports in ``word_forward`` showed the
-run's first request, in cycle 486, with another opcode and requester. Six runs
-of the earlier bench ended with other counts (``word_forward``, for one, lost
-the three RETRY answers it used to have), and all twelve still passed with the
-pass off.
+Verilator's variable life pass, which is on by default and so in the sign-off
+build, miscompiles some loops in class methods. In small examples built with
+Verilator 5.046, a variable changed in a loop body ahead of a task call, or
+ahead of a static function call inside a static function, or changed in or
+ahead of an inner loop that waits, had after the loop the value it had before
+it. A write ahead of such a loop could be dropped when the variable was written
+again after the loop, even for a package variable that other processes read.
+Reads inside the loop were right. A do-while whose test calls a function is
+such a loop. In the bench this made ``random_requester`` return 0, so updating
+requests got other opcodes and requesters than their code gives, kept
+``victim_behind_refused`` at 0, and dropped the read hold of the
+miss-buffer-full trials of RETRY order, which then built nothing.
+
+Where the bench was miscompiled, it now avoids the pattern.
+``random_requester`` draws once ahead of a plain while loop, the answers in
+``victim_behind_allocation`` are counted in an array, as counts in arrays came
+out right in the small examples, and the miss-buffer-full trials run in a task
+of their own, whose caller sets and clears the holds. Other loops of the same
+shape came out right, which only the comparison of both builds shows. The C++
+that Verilator writes with and without ``-fno-life`` now differs only in
+constants passed straight to calls and in dropped initial zeros, and all twelve
+runs print the same lines in both builds. A change to the bench should be
+checked the same way.
 
 Scoreboard
 ----------
@@ -160,7 +174,7 @@ and it can check that every written line equals the directory image of its
 own address.
 
 Ring master and mesh checker
----------------------------
+----------------------------
 
 The ring master sends packets on ``ring_clk`` and checks every packet that
 leaves: exactly one ring cycle later, hop count decremented, the reserved
@@ -411,10 +425,12 @@ sends B to another entry of the same line, which the rule does not cover.
      - 32
    * - miss buffer full
      - The buffer is filled with reads held back, and one read is then let
-       through. A misses 2 to 9 cycles after that return. Resends are held
-       back until the end of the trials.
-     - 1, 5
-     - 32
+       through, which returns in the next cycle. A misses 0 to 16 cycles
+       after that return. Each offset has a control trial first and, where
+       that one built the case, a same-entry trial, until A is served.
+       Resends are held back until the end of the trials.
+     - 1 to 7
+     - 59
    * - no eligible way
      - Under WAYDIS 0xFFFE an open miss claims the set's only way, and A is a
        miss to another line of the set, 2 to 9 cycles after the first line's
@@ -429,9 +445,20 @@ sends B to another entry of the same line, which the rule does not cover.
      - 24
 
 A case counts as built when some control trial has A refused and B served, and
-the run fails for a cause with none. The run prints, by cause, how often A was
-refused, how often a same-entry B was served behind it, and how often the
-control B was served.
+the run fails for a cause with none. For a full miss buffer it fails for any
+distance with none, and when the read let through returns in another cycle than
+the one after its release. The run prints, by cause, how often A was refused,
+how often a same-entry B was served behind it, and how often the control B was
+served.
+
+The fill frees its miss-buffer entry four cycles after the read return, so A
+was served from offset 4 on. With A placed 2 to 9 cycles after the return, as
+the trials were first built, only 3 of the 16 control trials could build the
+case (offset 3 at distance 1, offsets 2 and 3 at distance 5), and those 3 did.
+The sweep built it at offset 3 for distance 1, at 2 and 3 for distance 2, at 1
+to 3 for distance 3, and at 0 to 3 for distances 5 to 7. At distance 4 A was
+refused once more at offset 4, and the case was built at 0 to 4. Seeds 1 to 5
+at core periods of 0.9, 1.111, 1.37 and 5 ns gave the same offsets.
 
 On commit a546ac2 all four causes were built, and the rule was broken in each.
 On the RTL as it now stands no request behind a refused one was served
@@ -467,6 +494,35 @@ pending list. The rule also failed in ``victim``, ``fill_race`` and ``stress``,
 where traffic meets a RETRY by chance, and with seeds 1 to 5 at core periods of
 0.9, 1.37 and 5 ns in 6 of the 15 runs of ``word_forward`` and 4 of those of
 ``ring_reset``.
+
+On the RTL as it now stands the trials gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - same-entry trials with A refused
+     - B served behind A
+     - control B served
+   * - pending list full
+     - 10
+     - 0
+     - 6
+   * - miss buffer full
+     - 22
+     - 0
+     - 23
+   * - no eligible way
+     - 6
+     - 0
+     - 4
+   * - write queue full
+     - 12
+     - 0
+     - 12
+
+One same-entry trial of the full miss buffer, at distance 4 and offset 4, had A
+served, although its control trial had A refused.
 
 In-order memory queue
 ~~~~~~~~~~~~~~~~~~~~~
@@ -656,6 +712,11 @@ round, and failed as follows.
      - the control request behind a refused one must be refused
      - ``fill_updates`` failed for the write-queue cause, whose control
        requests were all served
+   * - RETRY order, miss buffer full
+     - while reads are held back, the scoreboard's window covers the whole
+       line instead of the entry
+     - ``fill_updates`` failed with 23 errors, one for each control trial
+       that built the case, the first at core cycle 3,713
    * - in-order memory queue
      - the last notice within one read latency of the first miss
      - ``set_conflict`` failed on every notice of the first setting, the
@@ -776,43 +837,43 @@ models in ``rtl/models``. All twelve pass.
    * - ``workload``
      - pass
      - 20,107
-     - 0.73
+     - 0.70
    * - ``word_forward``
      - pass
      - 18,523
-     - 0.63
+     - 0.84
    * - ``victim``
      - pass
      - 21,647
-     - 0.90
+     - 0.93
    * - ``fill_race``
      - pass
      - 9,738
-     - 0.37
+     - 0.25
    * - ``fill_updates``
      - pass
-     - 11,223
-     - 0.44
+     - 12,619
+     - 0.36
    * - ``set_conflict``
      - pass
      - 26,624
-     - 1.09
+     - 0.84
    * - ``disable``
      - pass
      - 18,775
-     - 0.71
+     - 0.61
    * - ``ring_reset``
      - pass
      - 13,474
-     - 0.46
+     - 0.43
    * - ``ecc_fill``
      - pass
      - 7,416
-     - 0.26
+     - 0.23
    * - ``stress,seed=7``
      - pass
      - 15,436
-     - 0.63
+     - 0.36
    * - ``vectors``
      - pass
      - 2,070
@@ -820,10 +881,24 @@ models in ``rtl/models``. All twelve pass.
    * - ``cex``
      - pass
      - 6,633
-     - 0.30
+     - 0.21
 
-All twelve runs took 6.5 to 7.4 s together. With seeds 1 to 5 at core
-periods of 0.9, 1.37 and 5 ns, 180 runs in all, every run passed.
+All twelve runs took 6.1 s together, and the sign-off bench check passed them
+in 76 s with its own build. With seeds 1 to 5 at core periods of 0.9, 1.111,
+1.37 and 5 ns, 240 runs in all, every run passed but ``ecc_fill`` with seeds 3
+and 4 at 1.111 ns, which draw the same requests. In both, one updating hit
+among the eight corrected fills back to back (the 85th of 120 requests, an INV
+to word 3) was answered RETRY with no refusal ahead of it and counted as a lost
+slot. Commit 6b08b3d built with ``-fno-life`` fails the same two runs in the
+same way, and why the hit was refused is not yet known.
+
+With these runs sign-off's coverage check reached 99.55% of the RTL's lines and
+99.57% of its branches, and its mutant check caught 28 of 30 mutants and 19 of
+20 in control logic. Two survivors are a stuck syndrome bit in the T5
+correction and an inverted constant in the updater's opcode check, both under
+Not checked. The third is the miss buffer's hold of a read whose line is still
+another entry's victim, with its compare stuck at no match, which no run
+detects.
 
 Commit a546ac2 predates the RETRY order rule. There ``victim``,
 ``fill_race``, ``fill_updates`` and ``stress`` failed, only on that rule and on

@@ -18,13 +18,11 @@ BENCH_SOURCES := $(shell cat rtl/files.f tb/bench.f 2>/dev/null) $(BENCH_MODELS)
 
 bench-build: $(BENCH_BIN)
 
-# Verilator's variable life pass is off, because it miscompiled the bench: a
-# counter raised in a timed loop reached its report as its start value, a flag
-# set before such a loop and cleared after it was never set, and requests got
-# other opcodes and requesters than their code gives.
+# Only the options of the sign-off build, which takes no flags of ours, so the
+# bench must come out right under Verilator's default optimisations.
 $(BENCH_BIN): $(BENCH_SOURCES) rtl/files.f tb/bench.f tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --top-module dirslice_tb -fno-life \
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --top-module dirslice_tb \
 	  -f rtl/files.f $(BENCH_MODELS) -f tb/bench.f \
 	  -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }

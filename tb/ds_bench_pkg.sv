@@ -110,11 +110,13 @@ package ds_bench_pkg;
       return predicted_entry(line, index);
     endfunction
 
+    // A do-while here came out of Verilator's life pass returning 0, so the draw
+    // is made once ahead of the loop.
     static function automatic int random_requester();
       int requester;
-      do
+      requester = random_below(RNG_GEN, 10);
+      while (!requester_inside(requester))
         requester = random_below(RNG_GEN, 10);
-      while (!requester_inside(requester));
       return requester;
     endfunction
 

@@ -629,12 +629,12 @@ package ds_runs_pkg;
     // miss took the other way, whose dirty line it must write back.
     task automatic victim_behind_allocation();
       int set;
-      int hits;
-      int refused;
+      // Answers are counted in an array, because Verilator's life pass reported a
+      // plain counter raised in these timed loops as 0.
+      int answers [2][4];          // reads by ways - 1 and status
       score_keep_results = 1;
       set = 24;
-      hits = 0;
-      refused = 0;
+      answers = '{default: '{default: 0}};
       for (int ways = 1; ways <= 2; ways++) begin
         set_waydis(ways == 1 ? 16'hFFFE : 16'hFFFA);
         mc_read_latency = 20;
@@ -667,15 +667,12 @@ package ds_runs_pkg;
             idle(distance - 1);
             read = request(address_of(clean, index), OP_RD, 3, ways == 1 ? ALLOW_RETRY : ALLOW_ANY);
             wait_quiet();
-            if (ways == 1 && result_status[read] == ST_RETRY)
-              refused++;
+            answers[ways - 1][result_status[read]]++;
             if (ways == 1 && result_status[read] == ST_HIT)
               fail($sformatf("victim behind allocation: RD of clean line %h in cycle %0d, %0d behind the miss that took its only way, answered HIT",
                              clean, result_cycle[read], distance));
             if (ways == 2) begin
               wait_cycles(40);
-              if (result_status[read] == ST_HIT)
-                hits++;
               if (written_count(dirty) - dirty_writes != 1)
                 fail($sformatf("victim behind allocation: RD of clean line %h in cycle %0d, %0d behind a miss to its set, answered %s, and the dirty line %h of the other way was written %0d times, expected once",
                                clean, result_cycle[read], distance, status_text(result_status[read]), dirty, written_count(dirty) - dirty_writes));
@@ -688,8 +685,8 @@ package ds_runs_pkg;
           end
         end
       end
-      figure("victim_behind_refused", real'(refused));
-      figure("victim_behind_hits", real'(hits));
+      figure("victim_behind_refused", real'(answers[0][ST_RETRY]));
+      figure("victim_behind_hits", real'(answers[1][ST_HIT]));
       score_keep_results = 0;
     endtask
 
@@ -1106,54 +1103,97 @@ package ds_runs_pkg;
           end
     endtask
 
-    // The miss buffer full with reads held back, then one read let through. A miss
-    // refused for want of an entry, and a request behind it placed after the entry
-    // frees. Refused requests are kept back until the end.
+    // The miss buffer full with reads held back, then one read let through. A is a
+    // miss placed from that read's return on, and B follows it by one to seven
+    // slots, so that the entry the fill releases frees between them. Refused
+    // requests are kept back until the end.
     task automatic order_miss_buffer_full();
-      int set;
+      // The holds are set and cleared here, outside the task with the trial loops,
+      // because Verilator's life pass dropped such a write ahead of timed loops
+      // when the same variable was written again after them.
       mc_read_latency = 10;
       mc_hold_reads = 1;
       ha_resend_hold = 1;
-      set = 0;
-      for (int control = 0; control < 2; control++)
-        for (int offset = 2; offset <= 9; offset++)
-          for (int distance = 1; distance <= 5; distance += 4) begin
-            longint line;
-            longint last_return;
-            longint start;
-            int index;
-            int probe;
-            int guard;
-            int ids [$];
-
-            // Fresh misses until one is refused
-            guard = 0;
-            probe = -1;
-            while (guard < 40 && (probe < 0 || result_status[probe] == ST_MISS)) begin
-              probe = changing(fresh_line(set % 64), random_below(RNG_GEN, 32), ALLOW_MISS | ALLOW_RETRY);
-              set++;
-              guard++;
-              wait_answered();
-            end
-
-            last_return = mc_last_return;
-            mc_release_reads = 1;
-            start = core_now;
-            while (mc_last_return == last_return && core_now - start < 400)
-              @(core_tick);
-            if (mc_last_return == last_return)
-              fail("RETRY order, miss buffer full: the read let through never returned");
-            line = fresh_line(set % 64);
-            set++;
-            index = random_below(RNG_GEN, 32);
-            place_after(mc_last_return, '{offset, offset + distance}, '{address_of(line, index), address_of(line, control ? (index + 5) % 32 : index)}, ids);
-            wait_answered();
-            judge_order(1, control, ids[0], ids[1]);
-          end
+      miss_buffer_sweep();
       mc_hold_reads = 0;
       mc_release_reads = 0;
       ha_resend_hold = 0;
       wait_quiet();
+    endtask
+
+    // Each distance sweeps A's offset from the return until A is served. At every
+    // offset a control trial comes first, and where it has A refused and B served, a
+    // same-entry trial follows at the same offset.
+    task automatic miss_buffer_sweep();
+      int set;
+      int pairs [8];               // same-entry trials behind a built control, by distance
+      int first_built [8];         // offsets of the first and last of them
+      int last_built [8];
+      int served_from [8];         // offset from which A was served
+      set = 0;
+      pairs = '{default: 0};
+      first_built = '{default: -1};
+      last_built = '{default: -1};
+      served_from = '{default: -1};
+      for (int distance = 1; distance <= 7; distance++) begin
+        bit served;
+        served = 0;
+        for (int offset = 0; offset <= 16 && !served; offset++) begin
+          int first;
+          int behind;
+          miss_buffer_trial(offset, distance, 1, set, first, behind);
+          judge_order(1, 1, first, behind);
+          served = first < 0 || behind < 0 || result_status[first] != ST_RETRY;
+          if (served)
+            served_from[distance] = offset;
+          else if (result_status[behind] == ST_HIT || result_status[behind] == ST_MISS) begin
+            miss_buffer_trial(offset, distance, 0, set, first, behind);
+            judge_order(1, 0, first, behind);
+            pairs[distance]++;
+            if (first_built[distance] < 0)
+              first_built[distance] = offset;
+            last_built[distance] = offset;
+          end
+        end
+      end
+      for (int distance = 1; distance <= 7; distance++) begin
+        $display("RETRY order, miss buffer full: B %0d behind A, built at offsets %0d to %0d from the return, A served from offset %0d",
+                 distance, first_built[distance], last_built[distance], served_from[distance]);
+        if (pairs[distance] == 0)
+          fail($sformatf("RETRY order, miss buffer full: no offset from the return had A refused and a control B %0d slots behind served", distance));
+      end
+    endtask
+
+    // Fresh misses until one is refused, then the oldest held read is let through.
+    // It returns in the next cycle, the reference for A and B.
+    task automatic miss_buffer_trial(int offset, int distance, bit control, inout int set, output int first, output int behind);
+      longint line;
+      longint returned;
+      int index;
+      int probe;
+      int guard;
+      int ids [$];
+      guard = 0;
+      probe = -1;
+      while (guard < 40 && (probe < 0 || result_status[probe] == ST_MISS)) begin
+        probe = changing(fresh_line(set % 64), random_below(RNG_GEN, 32), ALLOW_MISS | ALLOW_RETRY);
+        wait_answered();
+        set++;
+        guard++;
+      end
+
+      @(core_tick);
+      mc_release_reads = 1;
+      returned = core_now + 1;
+      line = fresh_line(set % 64);
+      set++;
+      index = random_below(RNG_GEN, 32);
+      place_after(returned, '{offset, offset + distance}, '{address_of(line, index), address_of(line, control ? (index + 5) % 32 : index)}, ids);
+      wait_answered();
+      if (mc_last_return != returned)
+        fail($sformatf("RETRY order, miss buffer full: the read let through returned in cycle %0d, expected %0d", mc_last_return, returned));
+      first = ids[0];
+      behind = ids[1];
     endtask
 
     // The only way of the set claimed by an open miss: a miss to another line of
