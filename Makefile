@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/dirslice.toml
 BUILD := build
 
-.PHONY: all ci test design-files function-check early clean help
+.PHONY: all ci test design-files function-check early clean help own-checks signoff
 
 all: help
 
@@ -20,11 +20,13 @@ help:
 	@echo "make synth | floorplan | place   flow stages (ORFS), results under build/flow"
 	@echo "make flow-check  placed design against its constraints and supplies"
 	@echo "make fp-check    placed design against the floorplan and scan targets"
+	@echo "make signoff     everything to GDS, the own checks, and signoff run in full"
 
 include model/model.mk
 include tb/bench.mk
 include tests/models/models.mk
 include tests/reset/reset.mk
+include tests/scan/scan.mk
 include flow/flow.mk
 
 # SIGN-OFF
@@ -37,6 +39,33 @@ function-check: design-files
 
 early: flow-check
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early
+
+# OWN CHECKS ON THE FINAL DATABASE
+# What signoff does not measure: outline, starting utilisation, pins, layers and chains, the
+# SLVT share, and the clock tree's insertion delay and skew.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+own-checks:
+	status=0; \
+	openroad -python -exit flow/check_floorplan.py $(FINAL_ODB) --floorplan $(FLOW_FLOORPLAN_ODB) \
+	  --config flow/config.mk > $(FLOW_LOGS)/final_fp_check.log 2>&1 || status=1; \
+	cat $(FLOW_LOGS)/final_fp_check.log; \
+	openroad -python -exit flow/check_vt.py $(FINAL_ODB) > $(FLOW_LOGS)/final_vt_check.log 2>&1 || status=1; \
+	cat $(FLOW_LOGS)/final_vt_check.log; \
+	$(MAKE) --no-print-directory -f flow/flow.mk route-report || status=1; \
+	exit $$status
+
+# FULL SIGN-OFF
+# Every step runs however the ones before it ended, so that each check is judged; the target
+# fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -f flow/flow.mk final || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	exit $$status
 
 # CI
 ci: test-models function-check flow-check fp-check early

@@ -227,19 +227,30 @@ def check_ports(block, plan, report):
 
 # ROUTING LAYERS
 def read_settings(path):
+    """Settings of config.mk and of the stage files that it includes."""
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    lines = Path(path).read_text().splitlines()
+    while lines:
+        line = lines.pop(0)
         found = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?+]?=\s*(.*?)\s*(?:#.*)?$", line)
         if found:
             settings[found.group(1)] = found.group(2)
+            continue
+        found = re.match(r"\s*-?include\s+\$\(FLOW_SETTINGS\)/(\S+)\s*$", line)
+        if found:
+            included = Path(path).resolve().parent / "settings" / found.group(1)
+            if not included.is_file():
+                raise FileNotFoundError(f"{included}, included by {path}")
+            lines = included.read_text().splitlines() + lines
     return settings
 
 
 def check_layers(block, config, report):
-    if not Path(config).is_file():
-        report.fail("settings", f"{config} not found")
-    else:
+    try:
         settings = read_settings(config)
+    except FileNotFoundError as error:
+        report.fail("settings", f"{error} not found")
+    else:
         if "MAX_ROUTING_LAYER" not in settings:
             report.fail("settings", f"MAX_ROUTING_LAYER is not set in {config}")
         for key, value in sorted(settings.items()):

@@ -22,8 +22,9 @@ export VERILOG_INCLUDE_DIRS = $(foreach entry,$(patsubst +incdir+%,%,$(filter +i
 # MB_ENTRIES is taken from the RTL's default, so the flow and the testbench build one design.
 
 # CONSTRAINTS
-export SDC_FILE ?= $(REPO_ROOT)/constraints/func.sdc
-export DS_SDC_FILE = $(SDC_FILE)
+# The flow reads func.sdc without the case analysis on scan_en (flow.mk writes the copy), so the
+# enable's 16,000 loads are buffered and the scan shift paths get hold repair.
+export SDC_FILE ?= $(FLOW_BUILD)/flow.sdc
 
 # MACROS
 MACRO_NAMES = fakeram_256x128 fakeregfile_64x64
@@ -37,62 +38,17 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# SYNTHESIS
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc
-export ADDER_MAP_FILE =
-export ABC_AREA = 0
-export SYNTH_CANONICALIZE_TCL = $(REPO_ROOT)/flow/hooks/synth_canonicalize.tcl
-export DS_CELLS_DIR = $(REPO_ROOT)/flow/cells
-
-# FLOORPLAN
-# The outline, macro places and pins come from flow/floorplan.py once its output exists.
-# Until then the stock utilisation, macro placer and random pins serve.
--include $(FLOORPLAN_OUT)/floorplan.mk
-ifeq ($(wildcard $(FLOORPLAN_OUT)/floorplan.mk),)
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 0.833
-export CORE_MARGIN = 2
-endif
-ifneq ($(wildcard $(FLOORPLAN_OUT)/macros.tcl),)
-export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
-endif
-ifneq ($(wildcard $(FLOORPLAN_OUT)/pins.tcl),)
-export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pins.tcl
-endif
-ifneq ($(wildcard $(REPO_ROOT)/flow/pdn.tcl),)
-export PDN_TCL = $(REPO_ROOT)/flow/pdn.tcl
-endif
-export MAX_ROUTING_LAYER = M7
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-# The layer adjustments are stored in the floorplan database, where the placer and the router
-# read them.
-export FASTROUTE_TCL = $(REPO_ROOT)/flow/hooks/fastroute.tcl
-
-# PLACEMENT
-# Cells take about 30% of the free rows after port buffering and repair. At 0.60 the placer
-# packed the centre channels and gaps to 58% and left the strips near 10%, so the bound is
-# lowered to spread the logic over the rows between the macros.
-export PLACE_DENSITY ?= 0.45
-# The overflow that the routability passes see lies over the centre macros, where M6 is the
-# only horizontal layer and no cell can be moved away. On the first placement 13 passes only
-# took the weighted congestion from 1.079 to 1.066 and made global placement 22 minutes long,
-# so they are off and the congestion is reported after global placement instead.
-export GPL_ROUTABILITY_DRIVEN = 0
-# Each timing-driven pass runs repair_design inside global placement on one thread. On this
-# design the first pass had not ended after 7 minutes, while the resize step after global
-# placement repairs the same nets once and setup is repaired after legalisation.
-export GPL_TIMING_DRIVEN = 0
-export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/hooks/detail_place_post.tcl
-export SETUP_SLACK_MARGIN = 0
-
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(REPO_ROOT)/flow/hooks/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
-
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# STAGES
+# Each stage's settings sit in a file of their own, which flow/flow.mk hashes as an input of
+# that stage alone.
+FLOW_SETTINGS = $(REPO_ROOT)/flow/settings
+include $(FLOW_SETTINGS)/synth.mk
+include $(FLOW_SETTINGS)/floorplan.mk
+include $(FLOW_SETTINGS)/place.mk
+include $(FLOW_SETTINGS)/cts.mk
+include $(FLOW_SETTINGS)/grt.mk
+include $(FLOW_SETTINGS)/route.mk
+include $(FLOW_SETTINGS)/finish.mk

@@ -17,6 +17,7 @@ HALO = 2.16                     # keep-out around every macro, both axes
 CHANNEL = 14.0                  # between the two macros of a column or a tag pair
 GAP = 16.0                      # between bank columns
 UNDER_TAGS = 2.16               # rows between the tag halo and the column halo
+ABOVE_TAGS = 8.64               # rows between the north edge and the tag macros
 STRIP_MIN = 20.0                # west and east strips
 SOUTH_MIN = 41.0                # south band
 PIN_LENGTH = 0.192
@@ -256,9 +257,13 @@ def build_plan(dbu, die, core, site, data_master, tag_master, m4_offset, m4_pitc
         problems.append(f"columns need {plan.um(span):.2f} um and two strips of {STRIP_MIN} um, "
                         f"the core is {plan.um(core.x1 - core.x0):.2f} um wide")
 
-    # tag macros flush with the north edge, their pins on M4 tracks
+    # tag macros below a strip of rows at the north edge, their pins on M4 tracks
+    # Over a tag macro M6 is the only horizontal layer, and it cannot carry the tag wrapper's
+    # read and write buses between the tag pairs and the request logic. The rows above the tags
+    # give those buses M2 and M4 as well.
     pin_y = pin_offset_y(tag_master, "M4")
-    tag_y = snap_down(core.y1 - tag_h + pin_y, m4_pitch, m4_offset) - pin_y
+    tag_top = core.y1 - to_dbu(ABOVE_TAGS, dbu)
+    tag_y = snap_down(tag_top - tag_h + pin_y, m4_pitch, m4_offset) - pin_y
     tag_bottom = tag_y - halo
 
     # columns below, on M4 tracks, with the south band taking the rest
@@ -394,20 +399,20 @@ def plan_pins(block, plan, tracks):
 
     # WEST AND EAST
     # Each mesh bit leaves on the same layer and height as it enters, so the link runs
-    # straight across. M4 serves the south band, M6 the columns and the north band, and
-    # the pins are shared in proportion to the tracks of each.
+    # straight across. M4 serves the south band and M6 the columns, and the pins are shared in
+    # proportion to the tracks of each. The north band is left to the tag buses.
     lower, upper = SIDE_LAYERS
     low_offset, low_pitch = tracks[lower]
     up_offset, up_pitch = tracks[upper]
     low_tracks = (plan.south.y1 - plan.core.y0) // low_pitch
-    up_tracks = (plan.core.y1 - plan.south.y1) // up_pitch
+    up_tracks = (plan.north.y0 - plan.south.y1) // up_pitch
     lanes = []
     for bit in range(MESH_BITS):
         lanes += [(0, bit), (1, bit)]
     low_count = round(len(lanes) * low_tracks / (low_tracks + up_tracks))
     heights = [(lower, y) for y in spread(low_count, plan.core.y0, plan.south.y1,
                                           low_offset, low_pitch, 8)]
-    heights += [(upper, y) for y in spread(len(lanes) - low_count, plan.south.y1, plan.core.y1,
+    heights += [(upper, y) for y in spread(len(lanes) - low_count, plan.south.y1, plan.north.y0,
                                            up_offset, up_pitch, 8)]
     for edge_buses, x in ((WEST_BUSES, die.x0), (EAST_BUSES, die.x1)):
         for (link, bit), (layer, y) in zip(lanes, heights):

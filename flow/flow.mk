@@ -21,13 +21,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_BUILD=$(FLOW_BUILD) FLOORPLAN_OUT=$(FLOORPLAN_OUT) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place gp flow-check fp-check gp-report
+.PHONY: platform synth floorplan place gp flow-check fp-check gp-report stitch cts grt route final \
+  cts-report grt-report route-report final-report
 
 # INPUT HASHES
 # ORFS decides by file dates, and a fresh checkout dates every file anew. Each stage therefore
-# keeps the hash of its inputs (chained to the stage before). A changed hash removes the results
-# of that stage and all later ones. An equal hash dates the existing results forward, in stage
-# order, so that ORFS keeps them.
+# keeps the hash of its inputs, chained to the stage before, with its own settings file among
+# them. A changed hash removes the results of that stage and all later ones. Up to placement an
+# equal hash dates the existing results forward, in stage order, so that ORFS keeps them. The
+# stages after placement call ORFS's unconditional steps and keep a stamp of their own instead.
 # The sources are found as config.mk finds them: from the repository root, the list's own
 # folder, or an absolute path.
 DESIGN_FILE_LIST ?= $(REPO_ROOT)/rtl/files.f
@@ -35,17 +37,26 @@ design_entries = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(DESIGN_FILE_LIST))
 design_path = $(firstword $(wildcard $(REPO_ROOT)/$(1) $(dir $(DESIGN_FILE_LIST))$(1) $(filter /%,$(1))))
 design_sources = $(foreach entry,$(filter-out +% -%,$(design_entries)),$(call design_path,$(entry))) \
   $(foreach entry,$(patsubst +incdir+%,%,$(filter +incdir+%,$(design_entries))),$(wildcard $(call design_path,$(entry))/*))
-synth_inputs = $(DESIGN_FILE_LIST) $(design_sources) \
-  $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_DIR)/platform.py $(FLOW_DIR)/scan_swap.tcl \
-  $(wildcard $(FLOW_DIR)/cells/*) $(FLOW_DIR)/hooks/synth_canonicalize.tcl $(FLOW_DIR)/hooks/synth_cells.tcl \
+SETTINGS = $(FLOW_DIR)/settings
+synth_inputs = $(DESIGN_FILE_LIST) $(design_sources) $(FLOW_DIR)/config.mk $(SETTINGS)/synth.mk \
+  $(FLOW_DIR)/platform.py $(FLOW_DIR)/scan_swap.tcl $(wildcard $(FLOW_DIR)/cells/*) \
+  $(FLOW_DIR)/hooks/synth_canonicalize.tcl $(FLOW_DIR)/hooks/synth_cells.tcl \
   $(FLOW_DIR)/hooks/unit_table.tcl $(REPO_ROOT)/constraints/func.sdc
-floorplan_inputs = $(FLOORPLAN_SCRIPT) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/hooks/fastroute.tcl
-place_inputs = $(FLOW_DIR)/hooks/detail_place_post.tcl $(FLOW_DIR)/hooks/place_report.tcl
-stage_results = $(FLOW_RESULTS)/$(1)_* $(FLOW_LOGS)/$(1)_* $(FLOW_REPORTS)/$(1)_*
+floorplan_inputs = $(SETTINGS)/floorplan.mk $(FLOORPLAN_SCRIPT) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/hooks/fastroute.tcl
+place_inputs = $(SETTINGS)/place.mk $(FLOW_DIR)/hooks/detail_place_post.tcl $(FLOW_DIR)/hooks/place_report.tcl
+SCAN_STITCH = $(FLOW_DIR)/scan_stitch.tcl
+stitch_inputs = $(wildcard $(SCAN_STITCH))
+cts_inputs = $(SETTINGS)/cts.mk $(FLOW_DIR)/hooks/cts_pre.tcl $(FLOW_DIR)/hooks/cts_post.tcl \
+  $(FLOW_DIR)/hooks/macro_clocks.tcl $(REPO_ROOT)/constraints/flow.sdc
+grt_inputs = $(SETTINGS)/grt.mk
+route_inputs = $(SETTINGS)/route.mk
+final_inputs = $(SETTINGS)/finish.mk
+stage_results = $(FLOW_RESULTS)/$(1)* $(FLOW_LOGS)/$(1)* $(FLOW_REPORTS)/$(1)*
 
-hash_of = cat $(sort $(1)) | sha1sum | cut -c1-40
+hash_of = cat $(sort $(1)) /dev/null | sha1sum | cut -c1-40
 
-# $(1) stage, $(2) its inputs, $(3) the stage before, $(4) result prefixes of this stage and later
+# $(1) stage, $(2) its inputs, $(3) the stage before, $(4) result prefixes dated forward on an
+# equal hash, $(5) result prefixes of this stage and later ones, removed on a changed hash
 define check_inputs
 	@mkdir -p $(FLOW_BUILD)/inputs
 	@new=$$( { $(if $(3),cat $(FLOW_BUILD)/inputs/$(3).sha1;) echo "$(FLOW_DONT_USE)"; \
@@ -53,16 +64,20 @@ define check_inputs
 	old=$$(cat $(FLOW_BUILD)/inputs/$(1).sha1 2>/dev/null); \
 	if [ "$$new" != "$$old" ]; then \
 	  echo "flow: inputs of $(1) changed, its results and later ones are removed"; \
-	  rm -rf $(foreach prefix,$(4),$(call stage_results,$(prefix))) \
-	    $(if $(filter 1,$(4)),$(FLOW_BUILD)/objects $(FLOW_RESULTS)) $(if $(filter 2,$(4)),$(FLOORPLAN_OUT)); \
+	  rm -rf $(foreach prefix,$(5),$(call stage_results,$(prefix))) $(FLOW_BUILD)/inputs/$(1).done \
+	    $(if $(filter 1,$(5)),$(FLOW_BUILD)/objects $(FLOW_RESULTS)) $(if $(filter 2,$(5)),$(FLOORPLAN_OUT)); \
 	  echo $$new > $(FLOW_BUILD)/inputs/$(1).sha1; \
-	else \
+	elif [ -n "$(strip $(4))" ]; then \
 	  files=$$( { $(if $(filter 1,$(4)),find $(FLOW_BUILD)/objects -type f 2>/dev/null; \
 	    find $(FLOW_RESULTS) -maxdepth 1 -type f ! -name '[0-9]_*' 2>/dev/null;) \
 	    ls -d $(foreach prefix,$(4),$(FLOW_RESULTS)/$(prefix)_*) 2>/dev/null | LC_ALL=C sort; } ); \
 	  [ -z "$$files" ] || touch $$files; \
 	fi
 endef
+
+# Stamp of a stage after placement, written once its steps have all run.
+stage_done = $(FLOW_BUILD)/inputs/$(1).done
+unless_done = [ -f $(call stage_done,$(1)) ] ||
 
 # PLATFORM
 platform: $(PLATFORM_COPY)/.stamp
@@ -71,11 +86,22 @@ $(PLATFORM_COPY)/.stamp: $(FLOW_DIR)/platform.py
 	python3 $< $(FLOW_HOME)/platforms/asap7 $(PLATFORM_COPY)
 	touch $@
 
+# FLOW CONSTRAINTS
+FLOW_SDC = $(FLOW_BUILD)/flow.sdc
+SCAN_CASE = set_case_analysis 0 \[get_ports scan_en\]
+
+$(FLOW_SDC): $(REPO_ROOT)/constraints/func.sdc
+	@mkdir -p $(dir $@)
+	grep -q '^$(SCAN_CASE)$$' $< || { echo "flow: func.sdc no longer holds scan_en by one case analysis"; exit 1; }
+	{ sed '/^$(SCAN_CASE)$$/d' $<; \
+	  echo '# flow only: the enable is static in both modes, so its own paths are not timed'; \
+	  echo 'set_false_path -from [get_ports scan_en]'; } > $@
+
 # SYNTHESIS
 # The cells are counted first. The scan swap then rewrites 1_synth.odb in place, and does
 # nothing once every flop is a scan flop.
-synth: platform
-	$(call check_inputs,synth,$(synth_inputs),,1 2 3)
+synth: platform $(FLOW_SDC)
+	$(call check_inputs,synth,$(synth_inputs),,1 2 3,1 2 3 4 5 6)
 	$(ORFS) synth
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/hooks/synth_cells.tcl RUN_LOG_NAME_STEM=1_3_cells
 	DS_SCAN_ODB=$(FLOW_RESULTS)/1_synth.odb openroad -no_splash -exit $(FLOW_DIR)/scan_swap.tcl \
@@ -88,7 +114,7 @@ synth: platform
 # 2_1_floorplan.odb keeps the synthesized cells and shows the starting utilisation. Setup is
 # repaired once the cells are placed.
 floorplan: synth
-	$(call check_inputs,floorplan,$(floorplan_inputs),synth,2 3)
+	$(call check_inputs,floorplan,$(floorplan_inputs),synth,2 3,2 3 4 5 6)
 ifneq ($(FLOORPLAN_SCRIPT),)
 	if [ ! -f $(FLOORPLAN_OUT)/floorplan.mk ]; then \
 	  openroad -python -exit $(FLOORPLAN_SCRIPT) $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_OUT); \
@@ -98,12 +124,12 @@ endif
 
 # PLACEMENT
 place: floorplan
-	$(call check_inputs,place,$(place_inputs),floorplan,3)
+	$(call check_inputs,place,$(place_inputs),floorplan,3,3 4 5 6)
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/hooks/place_report.tcl RUN_LOG_NAME_STEM=3_7_report
 
 gp: floorplan
-	$(call check_inputs,place,$(place_inputs),floorplan,3)
+	$(call check_inputs,place,$(place_inputs),floorplan,3,3 4 5 6)
 	$(ORFS) $(FLOW_PLACED_ODB)
 
 # CHECKS AFTER GLOBAL PLACEMENT
@@ -141,3 +167,77 @@ gp-report: gp
 	  DS_CONGESTION_RPT=$(FLOW_REPORTS)/gp_congestion.rpt
 	openroad -python -exit $(FLOW_DIR)/region_util.py $(FLOW_PLACED_ODB) $(FLOW_REPORTS)/gp_region_util.txt \
 	  --congestion $(FLOW_REPORTS)/gp_congestion.rpt --picture $(FLOW_REPORTS)/gp_placed.png
+
+# SCAN STITCHING
+# flow/scan_stitch.tcl rewrites 3_place.odb in place. Each run starts again from the placed,
+# unstitched database. While the script does not exist the step is skipped with an error
+# message, and the tree is built on the unstitched flops.
+stitch: place
+	$(call check_inputs,stitch,$(stitch_inputs),place,,4 5 6)
+	@if [ ! -f $(SCAN_STITCH) ]; then \
+	  echo "flow: ERROR: $(SCAN_STITCH) does not exist, the scan chains are not stitched" >&2; \
+	fi
+	$(call unless_done,stitch) cp $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_RESULTS)/3_place.odb
+	$(call unless_done,stitch) { [ ! -f $(SCAN_STITCH) ] || \
+	  { DS_SCAN_ODB=$(FLOW_RESULTS)/3_place.odb openroad -no_splash -exit $(SCAN_STITCH) \
+	    > $(FLOW_LOGS)/3_9_scan_stitch.log 2>&1; status=$$?; cat $(FLOW_LOGS)/3_9_scan_stitch.log; \
+	    exit $$status; }; }
+	@touch $(call stage_done,stitch)
+
+# CLOCK TREE
+# The clock report reads the tree from the database, flops and macros apart, and fails when it
+# finds no propagated arrival to report.
+CLOCK_REPORT = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl
+cts: stitch
+	$(call check_inputs,cts,$(cts_inputs),stitch,,4 5 6)
+	$(call unless_done,cts) $(ORFS) do-cts
+	$(call unless_done,cts) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=4_2_clock_report DS_CLOCK_ODB=4_cts.odb \
+	  DS_CLOCK_SDC=4_cts.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/4_clock_report.txt
+	@touch $(call stage_done,cts)
+
+cts-report:
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=4_2_clock_report DS_CLOCK_ODB=4_cts.odb \
+	  DS_CLOCK_SDC=4_cts.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/4_clock_report.txt
+
+# GLOBAL ROUTE
+# Global routing stops on overflow. The utilisation by region and the congestion report of
+# the router are drawn from the routed database, or from the one that it left on failure.
+GRT_REPORT = odb=$$(ls $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt-failed.odb 2>/dev/null | head -1); \
+  congestion=$(FLOW_REPORTS)/congestion.rpt; \
+  openroad -python -exit $(FLOW_DIR)/region_util.py $$odb $(FLOW_REPORTS)/grt_region_util.txt \
+    $$([ -s $$congestion ] && echo --congestion $$congestion) --picture $(FLOW_REPORTS)/grt_routed.png
+grt: cts
+	$(call check_inputs,grt,$(grt_inputs),cts,,5_1 5_2 5_3 5_route 6)
+	$(call unless_done,grt) { $(ORFS) do-5_1_grt; status=$$?; { $(GRT_REPORT); } || status=1; exit $$status; }
+	@touch $(call stage_done,grt)
+
+grt-report:
+	$(GRT_REPORT)
+
+# DETAILED ROUTE
+# Detailed routing with antenna repair, then filler cells.
+route: grt
+	$(call check_inputs,route,$(route_inputs),grt,,5_2 5_3 5_route 6)
+	$(call unless_done,route) $(ORFS) do-route
+	$(call unless_done,route) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_4_clock_report DS_CLOCK_ODB=5_route.odb \
+	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_clock_report.txt
+	@touch $(call stage_done,route)
+
+route-report:
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_4_clock_report DS_CLOCK_ODB=5_route.odb \
+	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_clock_report.txt
+
+# FINAL REPORT AND GDS
+# The GDS is read back and fails on any shape above M7.
+GDS_LAYERS = klayout -b -r $(FLOW_DIR)/gds_layers.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+  -rd map=$(PLATFORM_COPY)/KLayout/asap7.lyt > $(FLOW_LOGS)/6_gds_layers.log 2>&1; status=$$?; \
+  cat $(FLOW_LOGS)/6_gds_layers.log; exit $$status
+final: route
+	$(call check_inputs,final,$(final_inputs),route,,6)
+	$(call unless_done,final) $(ORFS) do-finish
+	$(call unless_done,final) $(ORFS) do-gds
+	$(call unless_done,final) { $(GDS_LAYERS); }
+	@touch $(call stage_done,final)
+
+final-report:
+	$(GDS_LAYERS)

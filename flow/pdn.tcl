@@ -10,11 +10,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.36 -pitch 5.4 -offset 2.7
-# M6 pairs are counted from the north edge, so two of them cross every tag macro.
+# M6 pairs are counted from the top of the tag row, so two of them cross every tag macro.
 set block [ord::get_db_block]
-set core_height [expr {[[$block getCoreArea] dy] / double([$block getDbUnitsPerMicron])}]
+set tag_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend tag_top [[$inst getBBox] yMax]
+  }
+}
+if {![llength $tag_top]} {
+  error "pdn: no fakeregfile_64x64 placed"
+}
+set tag_top [expr {([tcl::mathfunc::max {*}$tag_top] - [[$block getCoreArea] yMin]) / double([$block getDbUnitsPerMicron])}]
 set m6_pitch 17.28
-set m6_offset [expr {fmod($core_height - 6.48, $m6_pitch)}]
+set m6_offset [expr {fmod($tag_top - 6.48, $m6_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.48 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}

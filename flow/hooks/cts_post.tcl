@@ -1,8 +1,22 @@
+# MACRO CLOCK PINS
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is
-# built, so the mode's constraints are read again before repair.
+# built, so the constraints are read again before repair. The flow's constraints leave scan_en
+# free, so that the shift paths get hold repair too.
 set ::clock_tree_built 1
-read_sdc $::env(DS_SDC_FILE)
+read_sdc $::env(DS_FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# Setup repair works on the worst tenth of the failing endpoints for 300 iterations at most.
+# Uncapped, the first run spent 35 minutes and 900 iterations here while the worst path, a
+# clock gate's enable, stayed at -110 ps. Hold is then repaired, scan shift included, for 3,000
+# iterations at most: with no bound, 9,000 buffers left the hold TNS at -40 ns and still
+# climbing, on input ports whose flops' clocks arrive late.
+repair_timing_helper -setup -repair_tns 10 -max_iterations 300
+repair_timing_helper -hold -max_iterations 3000
 detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] slack.tcl]
