@@ -22,7 +22,9 @@ export VERILOG_INCLUDE_DIRS = $(foreach entry,$(patsubst +incdir+%,%,$(filter +i
 # MB_ENTRIES is taken from the RTL's default, so the flow and the testbench build one design.
 
 # CONSTRAINTS
-export SDC_FILE ?= $(REPO_ROOT)/constraints/func.sdc
+# The flow reads func.sdc without the case analysis on scan_en (flow.mk writes the copy), so the
+# enable's 16,000 loads are buffered and the scan shift paths get hold repair.
+export SDC_FILE ?= $(FLOW_BUILD)/flow.sdc
 export DS_SDC_FILE = $(SDC_FILE)
 
 # MACROS

@@ -71,10 +71,21 @@ $(PLATFORM_COPY)/.stamp: $(FLOW_DIR)/platform.py
 	python3 $< $(FLOW_HOME)/platforms/asap7 $(PLATFORM_COPY)
 	touch $@
 
+# FLOW CONSTRAINTS
+FLOW_SDC = $(FLOW_BUILD)/flow.sdc
+SCAN_CASE = set_case_analysis 0 \[get_ports scan_en\]
+
+$(FLOW_SDC): $(REPO_ROOT)/constraints/func.sdc
+	@mkdir -p $(dir $@)
+	grep -q '^$(SCAN_CASE)$$' $< || { echo "flow: func.sdc no longer holds scan_en by one case analysis"; exit 1; }
+	{ sed '/^$(SCAN_CASE)$$/d' $<; \
+	  echo '# flow only: the enable is static in both modes, so its own paths are not timed'; \
+	  echo 'set_false_path -from [get_ports scan_en]'; } > $@
+
 # SYNTHESIS
 # The cells are counted first. The scan swap then rewrites 1_synth.odb in place, and does
 # nothing once every flop is a scan flop.
-synth: platform
+synth: platform $(FLOW_SDC)
 	$(call check_inputs,synth,$(synth_inputs),,1 2 3)
 	$(ORFS) synth
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/hooks/synth_cells.tcl RUN_LOG_NAME_STEM=1_3_cells
