@@ -10,11 +10,11 @@ read_sdc $::env(DS_FLOW_SDC)
 estimate_parasitics -placement
 # Setup repair works on the worst tenth of the failing endpoints for 300 iterations at most.
 # Uncapped, the first run spent 35 minutes and 900 iterations here while the worst path, a
-# clock gate's enable, stayed at -110 ps. Hold is then repaired, scan shift included, for 3,000
-# iterations at most: with no bound, 9,000 buffers left the hold TNS at -40 ns and still
-# climbing, on input ports whose flops' clocks arrive late.
+# clock gate's enable, stayed at -110 ps. Hold is then repaired, scan shift included, with
+# buffers up to 8% of the instances: with no bound, 9,000 buffers left the hold TNS at -40 ns,
+# on input ports whose flops' clocks arrive late. An iteration cap does not bound hold repair.
 repair_timing_helper -setup -repair_tns 10 -max_iterations 300
-repair_timing_helper -hold -max_iterations 3000
+repair_timing_helper -hold -max_buffer_percent 8
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
