@@ -218,7 +218,7 @@ grt-report:
 # Detailed routing with antenna repair, then filler cells.
 route: grt
 	$(call check_inputs,route,$(route_inputs),grt,,5_2 5_3 5_route 6)
-	$(call unless_done,route) $(ORFS) do-route
+	$(call unless_done,route) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call unless_done,route) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_4_clock_report DS_CLOCK_ODB=5_route.odb \
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_clock_report.txt
 	@touch $(call stage_done,route)
