@@ -1,8 +1,8 @@
 # CLOCK TREE
 export PRE_CTS_TCL = $(REPO_ROOT)/flow/hooks/cts_pre.tcl
-# The stock tree puts the clock gates on a tree of their own and left the gated flops up to
-# 350 ps ahead of the others at SS. Balancing levels across the gates brought the spread at
-# the flops to 120 ps.
+# With the stock arguments the gated flops were up to 350 ps ahead of the others at SS. With
+# sink clustering and BUFx12f the flops spread over about 150 ps. -balance_levels is obsolete
+# in this OpenROAD (CTS-0132) and changes nothing (runs/clock-tree-study.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_L
 # Timing is repaired in POST_CTS_TCL, once the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,48 @@
+Clock tree study
+================
+
+The tree of the first full pass has 157 ps of skew at the flops and 530 ps of insertion at SS,
+against the plan's 30 to 40 and about 300. The tree was rebuilt alone (no repair, no macro
+lead hook) on a copy of that pass's stitched, placed database, with the flow's settings, and
+read from the database. Nothing here was routed or timed, and no committed file changed.
+
+Cause
+-----
+
+- The 269 clock gates go on a tree of their own, four to a leaf with leaves up to 168 um wide,
+  and each gate drives a subtree of 2 to 4 levels because its flops sit in groups up to
+  110 um apart (each miss-buffer allocation gate at x = 151 um has flop groups at 120 and 186;
+  each write-queue slot gate drives 138 flops over 111 x 87 um).
+- To match those deep gated branches the builder puts nine delay buffers ahead of the
+  ungated tree's root, and 111 in all. A flop sees 14 to 22 cells from the pin, and the gates
+  come out 90 ps ahead of the flops' mean on average (222 ps for the earliest), which is the
+  clock gate enable path that is 110 ps short.
+- ``-balance_levels`` does nothing in this OpenROAD (CTS-0132, obsolete); the balancing is the
+  builder's own. The comment in ``flow/settings/cts.mk`` is corrected.
+- The south-east mesh strip hangs off one leaf: a 75 to 110 um wire from a branch point near
+  (256, 110) to a long-wire buffer that drives 18 cluster buffers. The latest flops
+  (``u_mesh/ew_stage1[*]``, ``we_out[*]``, up to 611 ps) are all there, and they are the
+  port registers whose hold from the mesh inputs repair could not mend.
+
+Tries
+-----
+
+Insertion at the late rising edge in ps, min / mean / max (skew). "Beyond" counts port
+registers more than 55.5 ps (5% of the period) from the flops' mean.
+
+====================================  ================  ================  ================  ===========
+try                                   SS flops          SS gates          FF flops          beyond SS/FF
+====================================  ================  ================  ================  ===========
+flow settings                         459/524/611 (152) 302/435/495 (193) 288/333/407 (119) 421 / 291
+gates copied per group of 40 um       449/499/563 (114) 377/433/527 (150) 269/301/361 (91)  32 / 0
+the same, gate tree clustered 20/40   427/480/550 (123) 344/413/521 (177) 261/289/353 (92)  148 / 32
+the same, flop clusters 10/25 um      443/497/566 (123) 377/433/527 (150) 260/299/370 (111) 110 / 90
+====================================  ================  ================  ================  ===========
+
+Copying each gate whose flops spread over more than 40 um (half-perimeter), one copy at the
+centre of each flop group, split 57 gates into 906 copies and cut the flops' depth to about 13
+cells. It brings the port registers near the mean at FF and leaves 32 beyond at SS, all on the
+south-east branch, and costs 906 ICGx1 and about 2,400 more tree cells. It is the next change
+for the tree, together with a fix for the south-east branch (unbalance ratio, branch buffer
+distance, or a placed trunk to the east strip). The 300 ps of the plan is met only at FF; the
+specification does not say at which corner it holds, and must.
