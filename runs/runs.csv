@@ -7,3 +7,5 @@ third-placement,2026-12-20,84ca53f (MB_ENTRIES 16),3_4 resize (repair stopped at
 fourth-placement,2026-12-20,038527c (built with MB_ENTRIES 16 by the flow's override),3_4 resize (repair stopped),-0.764,-387.5,0.011,not routed,not routed,76914,83760,see placed-path-rounds.rst
 final-placement,2026-12-20,5cd0dfa (MB_ENTRIES 24),3_place (setup repair to its end),-0.1225,-0.284,0.0111 (FF -0.0088 before the tree),2206 (GP estimate),not routed,76914,91563,first run whose repair ended (39 min); 9 failing endpoints; see final-placement.rst
 scan-enable-placement,2026-12-20,e9b54ae (rtl of 5cd0dfa),3_place (setup repair and detailed placement),-0.019,-0.033,-0.0088 (FF; ideal clocks),1886,not routed,76914,92021,flow reads func.sdc without the scan_en case analysis (enable buffered); resize 5.6 min; setup repair 24 min; overflow from a global route on the placed cells
+first-full-pass-cts,2026-12-20,6b08b3d rtl; flow 7cd75a1 (hold repair bounded by iterations),4_cts (tree and repair),-0.117,-71.0,-0.1095 (FF),,not routed,80230,,clock skew 157 ps at SS; 10926 hold buffers; hold repair not converging on port and scan paths
+first-full-pass-grt,2026-12-20,6b08b3d rtl; flow 7cd75a1,5_1_grt (no repair after it),-0.405,-269.6,-0.1543 (FF),0,not routed,80230,,global-route parasitics; no overflow after 10 extra iterations (13 min)
