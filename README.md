@@ -9,11 +9,12 @@ It is built on ASAP7 with M8 and M9 removed (signals and supply on M1 to M7)
 at 900 MHz, with 16 `fakeram_256x128` data macros and 8 `fakeregfile_64x64`
 tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
 slice across the block. The block is **not signed off**. The RTL is frozen
-and placed setup timing meets its goal. The first pass through the clock tree
-and routing is under way, and its clock skew and hold repair do not converge
-yet (figures below).
+and placed setup timing meets its goal. The first full pass has reached global
+routing with no overflow; its clock tree misses the plan (157 ps of skew) and
+leaves setup and hold misses, and detailed routing was still running at the
+last commit (figures below).
 
-![placement](runs/scan-enable-placement.png)
+![after global route](runs/first-full-pass.png)
 
 ## RTL freeze
 
@@ -39,15 +40,15 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | placed: WNS -27.5 ps, TNS -0.518 ns (RTL 6b08b3d, flow 7cd75a1), within the placement goal of -56 ps; after the clock tree -120.9 ps with setup repair capped | `make -f flow/flow.mk place`; runs/scan-enable-placement.rst for the round that found the cause | placement goal met, routed timing open |
-| hold at SS and FF, 8 ps uncertainty | after the tree about 9,700 failing endpoints at FF, worst about -110 ps on mesh and scan inputs whose flops are clocked late | `make -f flow/flow.mk cts` | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | about 520 ps mean insertion and 130 ps skew at SS; 16 of 24 macro leads within 49 to 74 ps | `flow/clock_report.tcl`, the tree hook's log | open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | placed: WNS -27.5 ps, TNS -0.518 ns (RTL 6b08b3d, flow 7cd75a1), within the placement goal of -56 ps; after the tree -116.9 ps (setup repair capped); with global-route parasitics -405.0 ps, TNS -270 ns (no repair after global route) | runs/first-full-pass.rst; runs/scan-enable-placement.rst for the round that found the placement cause | placement goal met, routed timing open |
+| hold at SS and FF, 8 ps uncertainty | after the tree and 10,926 hold buffers, FF hold WNS -109.5 ps, TNS -80.8 ns; with global-route parasitics -154.3 ps, on scan and mesh inputs of flops clocked late | runs/first-full-pass.rst | open |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | 530 ps mean insertion and 157 ps skew at the flops at SS (337 ps and 122 ps at FF); data macros lead by 47.5 to 69.5 ps, tag macros by -20.9 to 48.1 ps | `flow/clock_report.tcl` on `4_cts.odb`; cause and next change in runs/clock-tree-study.rst | open |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; `signoff --early` passes sdc, constrained and exceptions | `make ci` (early) | constraints met, timing open |
 | SLVT at most 35% of cells | 24.9% placed (6b08b3d) | `flow/check_vt.py` | met at placement |
 | rectangular outline 1.2:1 at 46% starting utilisation | core 310.176 x 258.660 um (1.199:1), 45.86% | `make -f flow/flow.mk fp-check` | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
 | no shape above M7 | reduced platform copy by `flow/platform.py`; no routing layer or supply shape above M7 in the placed database; the GDS check (`flow/gds_layers.py`) fails on a shape above M7 | `fp-check`, `make -f flow/flow.mk final` | GDS not yet made |
-| global route without overflow | overflow of a global route of the placed cells 146 (from 2,326) after the floorplan and layer changes | flow of 7cd75a1 | open until the routed run |
+| global route without overflow | no overflow after the tree and hold buffers (10 extra iterations, 13 minutes); M6 44% used | runs/first-full-pass.rst | met |
 | static IR drop at most 2.5% per rail | not measured: no routed database | - | open |
 | about 48,000 cells as placed | 92,922 placed without taps (6b08b3d); the plan's estimate is corrected in the specification | placement unit table | estimate corrected |
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 | `+test=workload` (signoff bench and goals, f217a22) | met |
@@ -132,14 +133,19 @@ V7 and V8 removed.
 
 ## Open
 
-- No routed database or GDS yet, so `make signoff` has not judged the
-  layout, timing, power and IR checks. The first full pass is running.
-- Clock tree: about 130 ps of skew at the flops and 520 ps of insertion at SS,
-  against 30 to 40 and 300. Port flops at the die's edges are clocked late,
-  which leaves hold misses on mesh and scan inputs that repair cannot mend
-  without breaking setup, and a clock gate's enable misses setup by about
-  110 ps because the gate is clocked early. The tag macros' clock lead does
-  not converge (the data macros' does).
+- No GDS yet at the last commit, so `make signoff` has not judged the
+  layout, timing, power and IR checks, and `signoff/pending` is not written.
+  Detailed routing of the first full pass was running.
+- Clock tree: 157 ps of skew at the flops and 530 ps of insertion at SS,
+  against 30 to 40 and 300. The gates' deep subtrees and one south-east leaf
+  cause it (runs/clock-tree-study.rst). Port flops at the east edge are
+  clocked late, which leaves hold misses on mesh and scan inputs that repair
+  cannot mend without breaking setup, and the gates, clocked about 90 ps
+  early, leave a gate enable about 110 ps short. Copying each gate per flop
+  group is the next change. The tag macros' clock lead misses its range (the
+  data macros' meets it).
+- The specification does not say at which corner the planned 300 ps of
+  insertion holds.
 - Nothing bounds how long a fill waits for its banks: a stream of hits to one
   macro can hold a fill's word back (found while writing the second review's
   checks; doc/design_review.rst).
