@@ -1,0 +1,20 @@
+# SUPPLY PINS
+# Cells that repair added after the grid was built have no supply connection until the
+# stored rules are applied again.
+global_connect
+
+# NAMES
+# The macro clock hook named some delay cells after nets that already exist, which a
+# Verilog reader refuses, so those nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {![$net rename ${name}_net]} {
+      error "final_pre: net $name cannot be renamed"
+    }
+    incr renamed
+  }
+}
+puts "final_pre: $renamed nets renamed apart from cells of the same name"
