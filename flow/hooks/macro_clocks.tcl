@@ -198,7 +198,7 @@ proc ds_hang {entry tap count} {
     set cell [odb::dbInst_create $block $master [$buffer getName]_delay_$index]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block [$buffer getName]_delay_$index]
+    set net [odb::dbNet_create $block [$buffer getName]_delay_net_$index]
     $net setSigType CLOCK
     foreach iterm [$cell getITerms] {
       if {[$iterm isOutputSignal]} {
