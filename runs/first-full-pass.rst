@@ -110,3 +110,41 @@ While that was changed the build's tree results were removed by an input hash th
 changed with a comment, so global routing ran again on a copy of the same tree database
 (``4_cts.odb`` of 09:30), with the same result: no overflow after 10 extra iterations in 13
 minutes. Detailed routing started on it at 10:53.
+
+Its first pass took 42 minutes on 8 threads (17 GB) and left 54,835 violations, most of them
+end-of-line keep-outs, spacing and shorts on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing     215    943      0   5029      0   2827      0    524      0     59      0     22
+    EOL                  0   2873      0    647      0    222      0     86      0    102      0     12
+    Metal Spacing        0   1170      0   1960      0    737      0    528      0    333      0     21
+    Short                0   3954    164    959     21    556     86    542     25    854      2     10
+    eolKeepOut           0  14529      0   2104      0   1074      0    396      0    459      0     36
+
+The session ended during the later passes, so this pass has no routed database, no GDS, and
+no full sign-off run. What was judged on the globally routed database with
+``signoff run --only`` (a copy of the configuration pointing at ``5_1_grt.odb``)::
+
+    PASS  placement    4 of 4 items
+    PASS  size         2 of 2 items
+    PASS  macros       11 of 11 items
+    FAIL  grid         pins: 21932 supply pins are on no net of their kind
+    ERROR structure, crossings: the netlist reader refused a net and a cell of one name
+          (macro_clock_buffer_10_delay_0)
+    ERROR sdc, constrained, exceptions: extraction found no routed net (expected before routing)
+
+The grid and name faults are mended for the next pass: the finish stage applies the stored
+supply connections again and renames the 36 nets before the final database is written
+(``flow/hooks/final_pre.tcl``, which leaves no unconnected supply pin and a netlist that Yosys
+reads on this database), and the macro clock hook now names its nets apart from its cells.
+
+What the next pass needs
+------------------------
+
+- The tree: copy the clock gates per flop group and fix the south-east branch
+  (runs/clock-tree-study.rst), then repair setup and hold again. The hold misses on scan and
+  mesh inputs should go with the late branch.
+- Detailed routing: the first pass's M2 and M3 violations point at pin access and local
+  density in the channels and gaps (40 to 61% used after the hold buffers). The 10,926 hold
+  buffers of this pass are mostly on paths that the tree change should mend.
+- Then fill, GDS, and ``make signoff`` in full, with the misses listed by class.

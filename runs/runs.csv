@@ -9,3 +9,4 @@ final-placement,2026-12-20,5cd0dfa (MB_ENTRIES 24),3_place (setup repair to its 
 scan-enable-placement,2026-12-20,e9b54ae (rtl of 5cd0dfa),3_place (setup repair and detailed placement),-0.019,-0.033,-0.0088 (FF; ideal clocks),1886,not routed,76914,92021,flow reads func.sdc without the scan_en case analysis (enable buffered); resize 5.6 min; setup repair 24 min; overflow from a global route on the placed cells
 first-full-pass-cts,2026-12-20,6b08b3d rtl; flow 7cd75a1 (hold repair bounded by iterations),4_cts (tree and repair),-0.117,-71.0,-0.1095 (FF),,not routed,80230,,clock skew 157 ps at SS; 10926 hold buffers; hold repair not converging on port and scan paths
 first-full-pass-grt,2026-12-20,6b08b3d rtl; flow 7cd75a1,5_1_grt (no repair after it),-0.405,-269.6,-0.1543 (FF),0,not routed,80230,,global-route parasitics; no overflow after 10 extra iterations (13 min)
+first-full-pass-drt,2026-12-20,6b08b3d rtl; flow 7cd75a1 with the route step of 9611c5f,5_2_route first pass (stopped by the session end),,,,0,54835 after the first pass,80230,,detailed route first pass 42 min on 8 threads (17 GB); no routed database or GDS
