@@ -11,8 +11,8 @@ tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
 slice across the block. The block is **not signed off**. The RTL is frozen
 and placed setup timing meets its goal. The first full pass has reached global
 routing with no overflow; its clock tree misses the plan (157 ps of skew) and
-leaves setup and hold misses, and detailed routing was still running at the
-last commit (figures below).
+leaves setup and hold misses. The first pass of detailed routing left 54,835
+violations, and no GDS was made (figures below).
 
 ![after global route](runs/first-full-pass.png)
 
@@ -47,7 +47,7 @@ run named measured it; nothing here is a sign-off.
 | SLVT at most 35% of cells | 24.9% placed (6b08b3d) | `flow/check_vt.py` | met at placement |
 | rectangular outline 1.2:1 at 46% starting utilisation | core 310.176 x 258.660 um (1.199:1), 45.86% | `make -f flow/flow.mk fp-check` | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
-| no shape above M7 | reduced platform copy by `flow/platform.py`; no routing layer or supply shape above M7 in the placed database; the GDS check (`flow/gds_layers.py`) fails on a shape above M7 | `fp-check`, `make -f flow/flow.mk final` | GDS not yet made |
+| no shape above M7 | reduced platform copy by `flow/platform.py`; no routing layer or supply shape above M7 in the placed database; global routing uses M2 to M7 only; the GDS check (`flow/gds_layers.py`) fails on a shape above M7 | `fp-check`, runs/first-full-pass.rst | GDS not yet made |
 | global route without overflow | no overflow after the tree and hold buffers (10 extra iterations, 13 minutes); M6 44% used | runs/first-full-pass.rst | met |
 | static IR drop at most 2.5% per rail | not measured: no routed database | - | open |
 | about 48,000 cells as placed | 92,922 placed without taps (6b08b3d); the plan's estimate is corrected in the specification | placement unit table | estimate corrected |
@@ -133,9 +133,12 @@ V7 and V8 removed.
 
 ## Open
 
-- No GDS yet at the last commit, so `make signoff` has not judged the
-  layout, timing, power and IR checks, and `signoff/pending` is not written.
-  Detailed routing of the first full pass was running.
+- No GDS yet, so `make signoff` has not judged the layout, timing, power and
+  IR checks in a full run, and `signoff/pending` is not written. The first
+  detailed-route pass left 54,835 violations, mostly M2 and M3 end-of-line
+  and spacing. On the globally routed database signoff's placement, size and
+  macros checks pass; its grid and netlist faults are mended in the finish
+  stage for the next pass (runs/first-full-pass.rst).
 - Clock tree: 157 ps of skew at the flops and 530 ps of insertion at SS,
   against 30 to 40 and 300. The gates' deep subtrees and one south-east leaf
   cause it (runs/clock-tree-study.rst). Port flops at the east edge are
