@@ -744,11 +744,16 @@ shift   10 ns         10 ns         1
 
 The block has full scan in 16 chains, stitched by location. Chains 0 to 14 hold
 the ``core_clk`` flops and chain 15 the ``ring_clk`` flops, so no chain crosses
-domains. With about 14,000 core flops a core chain is about 930 flops long, and
-a load takes about 9.3 us at 100 MHz. The ring chain holds about 300 flops.
-``scan_en`` drives each scan flop and the test enable of each clock gate. The
-mesh stages and the synchroniser flops are on the chains, and the macros are
-not.
+domains. As built at 24 entries the core chains hold 1,043 or 1,044 flops
+(15,652 in all) and the ring chain 271, so a load takes about 10.4 us at
+100 MHz. Chain 0 lies in the northmost band, and each chain runs from the west
+end of its band in columns. A synchroniser's first stage is always followed in
+its chain by its own second stage, so no chain ends on a first stage. The flops
+have only an inverted output (SDFH), so a chain of odd length returns its data
+inverted, and the tester takes the inversion of each chain from the chain list
+that the stitching writes. ``scan_en`` drives each scan flop and the test
+enable of each clock gate. The mesh stages and the synchroniser flops are on
+the chains, and the macros are not.
 
 Miss-buffer sizing
 ------------------
@@ -1174,6 +1179,25 @@ over the constant offsets is written instead. Yosys reads such a write as a
 part-select with a negative base, which Verilator misreads, and the sign-off
 simulates the netlist as Yosys reads it. The RTL passed the workload while
 that netlist failed it.
+
+The first full pass through the flow settled these points of the
+implementation (runs, first full pass and clock tree study).
+
+- The tag macros sit 8.64 um below the north edge, with rows above them, and the
+  mesh pins on M6 lie only over the bank columns, because only M6 runs
+  horizontally over a tag macro and the tag buses need it.
+- The global-route adjustments are 0.25 on M2 to M4, 0.15 on M5 and none on M6
+  and M7.
+- The flow reads the functional constraints with ``scan_en`` free (its own
+  paths false), so the enable is buffered and the shift paths get hold repair.
+  Sign-off's modes hold or time it as before.
+- The macro clock pins are taken off before the tree and hung back on it
+  through a buffer and delay cells chosen for the lead.
+- The first tree gave 530 ps of insertion and 157 ps of skew at SS, and 337 ps
+  and 122 ps at FF, against the plan's 300 and 30 to 40. The plan's figures
+  are taken at FF until the tree is rebuilt. The clock gates come out about
+  90 ps ahead of their flops, which costs their enable paths that much; the
+  gates are to be copied per group of flops.
 
 The protocol and pipeline models (their document, section Decisions) led to
 these choices, and the RTL follows them except where noted.
