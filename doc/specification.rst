@@ -1194,8 +1194,8 @@ implementation (runs, first full pass and clock tree study).
 - The macro clock pins are taken off before the tree and hung back on it
   through a buffer and delay cells chosen for the lead.
 - The first tree gave 530 ps of insertion and 157 ps of skew at SS, and 337 ps
-  and 122 ps at FF, against the plan's 300 and 30 to 40. The plan's figures
-  are taken at FF until the tree is rebuilt. The clock gates come out about
+  and 122 ps at FF, against the plan's 300 and 30 to 40. The plan names no
+  corner for these figures, and we judge them at SS. The clock gates come out about
   90 ps ahead of their flops, which costs their enable paths that much; the
   gates are to be copied per group of flops.
 

@@ -147,8 +147,8 @@ V7 and V8 removed.
   early, leave a gate enable about 110 ps short. Copying each gate per flop
   group is the next change. The tag macros' clock lead misses its range (the
   data macros' meets it).
-- The specification does not say at which corner the planned 300 ps of
-  insertion holds.
+- The plan names no corner for the tree's 300 ps of insertion; the
+  specification now judges it at SS, where the first tree is 230 ps over.
 - Nothing bounds how long a fill waits for its banks: a stream of hits to one
   macro can hold a fill's word back (found while writing the second review's
   checks; doc/design_review.rst).
