@@ -34,8 +34,11 @@ Vertical stack
 
 From north to south:
 
-* Tag macros (28 um) flush with the north core edge, snapped down by at most one M4 pitch so
-  that their pins sit on M4 tracks. No row is left above them.
+* 8.64 um of rows above the tag macros. Only M6 runs horizontally over a tag macro, and it
+  cannot carry the tag read and write buses between the tag pairs and the centre logic, so
+  those buses run in these rows. Global routing of the placed cells overflowed by 2,326
+  without them and by 1,215 with them, before the layer adjustments took it to 146.
+* Tag macros (28 um), snapped by at most one M4 pitch so that their pins sit on M4 tracks.
 * Their halo (2.16 um) and 2.16 um of rows (8 rows), which carry the T1 and T2 wiring under
   the tags from one side of the band to the other.
 * The columns: two data macros (2 x 84 um) abut in height, with a 2.16 um halo above and
@@ -125,7 +128,7 @@ south  M5     ``mc_rdata`` and ``mc_wdata`` bits            under column b, 0.14
 south  M5     ``mc_rdata_valid/ready``, ``mc_req_*``,        gap 1/2, 0.192 um
               ``mc_wdata_valid/ready``
 west   M4     ``mesh_we_in``, ``mesh_ew_out``, low bits      south band, 0.144 um
-west   M6     the same buses, high bits                     column and north bands, 0.192 um
+west   M6     the same buses, high bits                     column band only, 0.192 um
 east   M4/M6  ``mesh_we_out``, ``mesh_ew_in``, as the west  the same heights as the west
 =====  =====  ===========================================  =================================
 
@@ -135,7 +138,8 @@ under its 47.45 um column takes three tracks (0.144 um, 36.9 um).
 
 Each mesh bit leaves the block at the same height and on the same layer as it enters, so the
 link crosses in a straight line. The pins of both links alternate by bit. M4 serves the south
-band, where the rows are, and M6 the column and north bands, where the macros block M1 to M4.
+band, where the rows are, and M6 the column band, where the macros block M1 to M4. The north
+band's M6 is left to the tag buses.
 The 1,152 pins of a side are shared in proportion to the tracks of each: 934 M4 tracks under
 the columns against 3,197 M6 tracks above, so 260 pins on M4 at 0.144 um and 892 on M6 at
 0.192 um. Each layer then gives about 28% of its tracks in that height to the feedthroughs.
@@ -159,8 +163,8 @@ Each pitch is per net, with the VDD and VSS straps of a pair side by side. The c
 straps stop at the macro grids' halos, so their pitch of 5.4 um puts at least one pair into
 every channel and gap, whose rows are 9.7 um wide. The pairs take 11% of the M5 tracks over the rows. The M6 pitch of
 17.28 um keeps the straps within 35 um of each other over the data macros and within 20 um
-over the tag macros. Its offset is taken from the core height so that two pairs cross every
-tag macro, 6.48 um and 23.76 um below the north edge. At that pitch the M6 pairs take 6% of
+over the tag macros. Its offset is taken from the tag row, found by query, so that two pairs
+cross every tag macro. At that pitch the M6 pairs take 6% of
 the M6 tracks, which leaves the third that the feedthroughs need with room to spare. The
 M6 to M7 vias use a cut pitch of 0.08 um, because the generated arrays stand 34 nm apart
 and the V6 spacing rule wants 45 nm.

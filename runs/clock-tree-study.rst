@@ -44,5 +44,5 @@ centre of each flop group, split 57 gates into 906 copies and cut the flops' dep
 cells. It brings the port registers near the mean at FF and leaves 32 beyond at SS, all on the
 south-east branch, and costs 906 ICGx1 and about 2,400 more tree cells. It is the next change
 for the tree, together with a fix for the south-east branch (unbalance ratio, branch buffer
-distance, or a placed trunk to the east strip). The 300 ps of the plan is met only at FF; the
-specification does not say at which corner it holds, and must.
+distance, or a placed trunk to the east strip). The 300 ps of the plan is met only at FF, and
+the specification now judges the tree at SS.
