@@ -140,9 +140,8 @@ Each mesh bit leaves the block at the same height and on the same layer as it en
 link crosses in a straight line. The pins of both links alternate by bit. M4 serves the south
 band, where the rows are, and M6 the column band, where the macros block M1 to M4. The north
 band's M6 is left to the tag buses.
-The 1,152 pins of a side are shared in proportion to the tracks of each: 934 M4 tracks under
-the columns against 3,197 M6 tracks above, so 260 pins on M4 at 0.144 um and 892 on M6 at
-0.192 um. Each layer then gives about 28% of its tracks in that height to the feedthroughs.
+The 1,152 pins of a side are shared in proportion to the tracks of each layer in its height,
+which on the frozen RTL's floorplan gives 299 pins on M4 and 853 on M6 (``fp-check``).
 
 Supply grid
 -----------
