@@ -135,8 +135,13 @@ no full sign-off run. What was judged on the globally routed database with
 
 The grid and name faults are mended for the next pass: the finish stage applies the stored
 supply connections again and renames the 36 nets before the final database is written
-(``flow/hooks/final_pre.tcl``, which leaves no unconnected supply pin and a netlist that Yosys
-reads on this database), and the macro clock hook now names its nets apart from its cells.
+(``flow/hooks/final_pre.tcl``), and the macro clock hook now names its nets apart from its
+cells. The hook was applied to a copy of the globally routed database and judged again::
+
+    PASS  structure    7 of 7 items (scan ports stitched: no constant output or unread input
+                       but the 11 listed address bits)
+    PASS  crossings    6 of 6 items
+    PASS  grid         7 of 7 items
 
 What the next pass needs
 ------------------------

@@ -137,8 +137,8 @@ V7 and V8 removed.
   IR checks in a full run, and `signoff/pending` is not written. The first
   detailed-route pass left 54,835 violations, mostly M2 and M3 end-of-line
   and spacing. On the globally routed database signoff's placement, size and
-  macros checks pass; its grid and netlist faults are mended in the finish
-  stage for the next pass (runs/first-full-pass.rst).
+  macros checks pass, and structure, crossings and grid pass once the finish
+  stage's new hook is applied (runs/first-full-pass.rst).
 - Clock tree: 157 ps of skew at the flops and 530 ps of insertion at SS,
   against 30 to 40 and 300. The gates' deep subtrees and one south-east leaf
   cause it (runs/clock-tree-study.rst). Port flops at the east edge are
