@@ -273,7 +273,8 @@ Runs
        Single-bit errors in each word and a check byte of fill data (cause 5,
        line installed), double-bit errors in each word (ERROR notices, cause
        6, nothing written, fetched again later). Eight fills back to back,
-       each with a single-bit error, under hits every cycle, with no slot lost.
+       each with a single-bit error, under hits every cycle, with no miss
+       refused (see Corrected fills back to back).
      - DR-11, ECC and request errors
    * - ``test=stress,seed=7``
      - Random traffic over 20 lines per set in 8 sets, fresh misses, errors,
@@ -689,6 +690,41 @@ written by T7, or finds a free slot (the specification, section Write queue),
 so no hit may be refused. Five rows may be refused and are counted. On commit
 a546ac2 none of the 48 patterns of up to four rows had a RETRY, and the 12
 five-row patterns had 31.
+
+Corrected fills back to back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ecc_fill`` ends with eight misses to empty sets, one a cycle, each fill with
+a single-bit error, and then 112 updating hits, one a cycle, to 16 lines held
+one to a set. Every line of the group sits in way 0, so all hits, drains and
+fill words of a bank meet in its macro 0. A drain waits while T3 reads that
+macro, and a fill word takes the write bus ahead of a drain (the
+specification, section Write queue). A bank's queue can therefore fill, and a
+hit that finds it full is answered RETRY by the rules of that section.
+
+The run first counted every RETRY of the group as a lost slot, and it failed
+at seeds 3 and 4 at 1.111 ns. There request 183 of cycle 6,817, a hit to bank
+3, reached T6 in cycle 6,823 with rows 0x038, 0x033 and 0x03C of bank 3 queued
+and T7 writing row 0x03E. T3 had read macro 0 of bank 3 in five of the seven
+cycles before, and the fill's word for bank 3 took the one free cycle (6,821).
+No miss was refused, and the RTL followed the specification.
+
+The run now fails when one of the eight misses is refused, which is the
+concern of DR-11. A refused hit is allowed only when four other rows of its
+bank were written by hits of the group ahead of it, because the queue is
+empty when the group begins. The run prints both counts
+(``dr11_misses_refused``, ``dr11_hits_refused``).
+
+With seeds 1 to 10 at core periods of 0.9, 1.111, 1.37 and 5 ns no miss was
+refused, and one hit was refused in 6 of the 40 runs (seeds 3 and 4 at 1.111
+ns, 7 and 8 at 0.9 ns, 9 and 10 at 5 ns). Seeds 2k-1 and 2k give the same
+request stream, so the refusals come in pairs. On a copy of the RTL whose miss
+buffer refused a miss with six entries live, the run failed at seeds 1 and 3
+with one miss refused. On a copy whose write queue refused a hit behind any
+queued word of its bank, it failed at seeds 1 and 3 with 2 and 3 errors, each
+a hit refused with one to three other rows of its bank written ahead of it. A
+copy whose queue refused a hit with two words queued passed with 5 and 14 hits
+refused, so the rule for hits catches only a queue far too small.
 
 Checks tried with a wrong expectation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

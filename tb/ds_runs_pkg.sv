@@ -2105,7 +2105,8 @@ package ds_runs_pkg;
       logic [19:0] value;
       longint pool [$];
       int ids [$];
-      int lost;
+      int misses_refused;
+      int hits_refused;
       watchdog_cycles = 100000;
       score_keep_results = 1;
       mc_read_latency = 24;
@@ -2211,13 +2212,39 @@ package ds_runs_pkg;
           ids.push_back(changing(pool[random_below(RNG_GEN, pool.size())], random_below(RNG_GEN, 32), ALLOW_HIT | ALLOW_RETRY));
       end
       wait_quiet();
-      lost = 0;
-      foreach (ids[i])
-        if (result_status[ids[i]] == ST_RETRY)
-          lost++;
-      figure("dr11_lost_slots", real'(lost));
-      if (lost > 0)
-        fail($sformatf("%0d slots lost while eight corrected fills came back to back", lost));
+
+      // Refused misses and hits
+      // Every line of this group sits in way 0, so all hits, drains and fill
+      // words meet in macro 0 of their bank, and a hit can find its bank's
+      // queue full. Such a refusal is allowed, but only with four other rows
+      // of the bank written by hits of the group before it, as the queue was
+      // empty when the group began.
+      misses_refused = 0;
+      hits_refused = 0;
+      foreach (ids[i]) begin
+        logic [39:0] address;
+        bit rows [longint];
+        if (result_status[ids[i]] != ST_RETRY)
+          continue;
+        if (i < 8) begin
+          misses_refused++;
+          continue;
+        end
+        hits_refused++;
+        address = result_address[ids[i]];
+        rows.delete();
+        foreach (result_status[id])
+          if (id >= ids[0] && result_status[id] == ST_HIT && result_cycle[id] < result_cycle[ids[i]]
+              && result_address[id][4:3] == address[4:3] && line_of(result_address[id]) != line_of(address))
+            rows[line_of(result_address[id])] = 1;
+        if (rows.num() < 4)
+          fail($sformatf("request %0d of cycle %0d (%h), a hit, answered RETRY with only %0d other rows of bank %0d written ahead of it",
+                         ids[i], result_cycle[ids[i]], address, rows.num(), address[4:3]));
+      end
+      figure("dr11_misses_refused", real'(misses_refused));
+      figure("dr11_hits_refused", real'(hits_refused));
+      if (misses_refused > 0)
+        fail($sformatf("%0d of the eight misses refused while their corrected fills came back to back", misses_refused));
       if (mc_inject_single != 0)
         fail("not every fill of the back-to-back group carried its error");
       expect_errlog(5, 15'h0, 1, 15'h0, "eight corrected fills");

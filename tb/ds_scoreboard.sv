@@ -191,6 +191,7 @@ module ds_scoreboard (
       result_status[slot.id] = status;
       result_entry[slot.id] = entry;
       result_cycle[slot.id] = slot.cycle;
+      result_address[slot.id] = address;
     end
 
     if (int'(data[23:17]) != request_tag(slot.data))

@@ -98,6 +98,7 @@ package ds_tb_pkg;
   int result_status [int];
   logic [14:0] result_entry [int];
   longint result_cycle [int];      // request slot
+  logic [39:0] result_address [int];
   int notice_status [int];
   logic [14:0] notice_entry [int];
   longint notice_cycle [int];

@@ -152,9 +152,11 @@ V7 and V8 removed.
 - Nothing bounds how long a fill waits for its banks: a stream of hits to one
   macro can hold a fill's word back (found while writing the second review's
   checks; doc/design_review.rst).
-- `ecc_fill` fails at seeds 3 and 4 at 1.111 ns: one updating hit during
-  eight back-to-back corrected fills is answered RETRY with no refusal ahead
-  of it. The default seed passes, and the cause is not found.
+- `ecc_fill` allows a hit refused for a full write queue during its eight
+  back-to-back corrected fills, because every line of that group sits in
+  macro 0 of its bank (Verification, section Corrected fills back to back).
+  Its rule for such a refusal passed a copy of the RTL with a queue of two
+  words. Seeds 2k-1 and 2k give the same request stream.
 - Two of 20 seeds of the sustained run lost one slot each at 24 entries with
   the miss buffer below full (before commit 5cd0dfa; seeds 1 to 10 lose none
   after it); the cause is not found.
