@@ -1711,6 +1711,143 @@ package ds_runs_pkg;
         @(core_tick);
     endtask
 
+    // TEST: READ OF A LINE STILL WAITING AS A VICTIM
+    // Under WAYDIS 0xFFFC every set has ways 0 and 1, and both hold dirty lines.
+    // The write data is held back, so five misses to other sets fill the writeback
+    // buffer and the victims behind them wait in their entries. A miss to the
+    // trial's set then evicts line L, and a request to L a few slots behind it
+    // allocates L again while L's write is still waiting.
+    task automatic test_victim_read();
+      localparam int TRIALS = 10;
+      bit built [TRIALS];
+      int held_reads [TRIALS];
+      watchdog_cycles = 40000;
+      score_keep_results = 1;
+      set_waydis(16'hFFFC);
+      for (int trial = 0; trial < TRIALS; trial++)
+        victim_read_trial(trial, built[trial], held_reads[trial]);
+      score_keep_results = 0;
+      end_with_flush();
+      begin
+        int count;
+        int reads;
+        count = 0;
+        reads = 0;
+        for (int trial = 0; trial < TRIALS; trial++) begin
+          count += int'(built[trial]);
+          reads += held_reads[trial];
+        end
+        figure("victim_read_built", real'(count));
+        figure("victim_read_held_reads", real'(reads));
+        if (count < 3)
+          fail($sformatf("victim read: the miss evicted L in %0d of %0d trials, expected at least 3, so the case was not built", count, TRIALS));
+      end
+    endtask
+
+    // Reads and writes are judged at the request port. Victims retire in allocation
+    // order and every victim here is dirty, so after n write requests the reads of
+    // the first n misses are due, and nothing but a waiting write of their own line
+    // may hold them while the write data is held back. The read of L must follow
+    // the write request of L, and the request to L must see L's own update.
+    task automatic victim_read_trial(int trial, output bit built, output int held_reads);
+      localparam int FILLERS = 5;
+      localparam int HOLD_CYCLES = 300;
+      longint line;
+      longint owners [$];
+      longint line_writes;
+      longint opened;
+      int first_set;
+      int distance;
+      int index;
+      int again;
+      int reads;
+      int writes;
+      int line_write;
+      int line_read;
+      first_set = 6 * trial;
+      distance = 1 + trial % 5;
+      mc_read_latency = 20;
+
+      // L alone first, so it takes way 0, then the other lines
+      line = fresh_line(first_set);
+      index = random_below(RNG_GEN, 32);
+      void'(changing(line, index, ALLOW_MISS));
+      wait_quiet();
+      owners.push_back(fresh_line(first_set));
+      for (int set = first_set + 1; set <= first_set + FILLERS; set++) begin
+        owners.push_back(fresh_line(set));
+        owners.push_back(fresh_line(set));
+      end
+      install_lines(owners);
+      start_wait_writes();
+      line_writes = written_count(line);
+
+      // Write data held back while the misses are sent
+      mc_wdata_ready_percent = 0;
+      transfers.delete();
+      record_transfers = 1;
+      for (int set = first_set + 1; set <= first_set + FILLERS; set++) begin
+        void'(changing(fresh_line(set), random_below(RNG_GEN, 32), ALLOW_MISS));
+        idle(1);
+      end
+      void'(changing(fresh_line(first_set), random_below(RNG_GEN, 32), ALLOW_MISS));
+      idle(distance - 1);
+      again = changing(line, index, ALLOW_SERVED);
+      wait_answered();
+      wait_cycles(HOLD_CYCLES);
+      opened = core_now;
+      mc_wdata_ready_percent = 100;
+      wait_quiet();
+      start_wait_writes();
+      wait_cycles(20);
+      record_transfers = 0;
+
+      // Requests while the data was held, and those of L
+      reads = 0;
+      writes = 0;
+      line_write = -1;
+      line_read = -1;
+      foreach (transfers[i]) begin
+        if (transfers[i].cycle < opened) begin
+          if (transfers[i].write)
+            writes++;
+          else
+            reads++;
+        end
+        if (transfers[i].line == line) begin
+          if (transfers[i].write && line_write < 0)
+            line_write = i;
+          if (!transfers[i].write && line_read < 0)
+            line_read = i;
+        end
+      end
+      held_reads = reads;
+      built = result_status[again] == ST_MISS;
+      $display("victim read, trial %0d: request to L %0d behind the miss answered %s, %0d reads and %0d writes while the data was held, L written in cycle %0d and read in cycle %0d, data released in cycle %0d",
+               trial, distance, status_text(result_status[again]), reads, writes, line_write < 0 ? -1 : transfers[line_write].cycle,
+               line_read < 0 ? -1 : transfers[line_read].cycle, opened);
+
+      if (writes == 0 || writes >= FILLERS + 1)
+        fail($sformatf("victim read, trial %0d: %0d write requests while the data was held, expected 1 to %0d, so the writeback buffer was not filled", trial, writes, FILLERS));
+      if (reads < writes)
+        fail($sformatf("victim read, trial %0d: %0d reads sent while the data was held, though %0d victims had sent their writes", trial, reads, writes));
+      if (built) begin
+        if (line_write < 0 || transfers[line_write].cycle < opened)
+          fail($sformatf("victim read, trial %0d: L %h was written %s, not after the data was released in cycle %0d, so its victim never waited", trial, line,
+                         line_write < 0 ? "never" : $sformatf("in cycle %0d", transfers[line_write].cycle), opened));
+        if (line_read < 0)
+          fail($sformatf("victim read, trial %0d: L %h answered MISS and was never read", trial, line));
+        else if (line_write < 0 || line_read < line_write)
+          fail($sformatf("victim read, trial %0d: L %h read in cycle %0d, ahead of its write request", trial, line, transfers[line_read].cycle));
+        if (written_count(line) - line_writes != 1)
+          fail($sformatf("victim read, trial %0d: L %h written %0d times, expected once", trial, line, written_count(line) - line_writes));
+      end
+
+      // The entry must hold both updates
+      void'(request(address_of(line, index), OP_RD, random_requester(), ALLOW_HIT));
+      wait_quiet();
+    endtask
+
     // TEST: DR-5, MISSES TO ONE SET, AND FULL BUFFERS
     task automatic test_set_conflict();
       int masks [3] = '{16'h0000, 16'h000F, 16'hFFF0};
@@ -2962,6 +3099,7 @@ package ds_runs_pkg;
         "fill_race":    test_fill_race();
         "fill_updates": test_fill_updates();
         "set_conflict": test_set_conflict();
+        "victim_read":  test_victim_read();
         "disable":      test_disable();
         "ring_reset": begin
           test_ring();
