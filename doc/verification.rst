@@ -247,6 +247,14 @@ Runs
        In-order memory queue), and hits to one word every cycle.
      - DR-5, victim choice, full buffers and RETRY, memory request order,
        in-order memory queue
+   * - ``test=victim_read``
+     - Under WAYDIS 0xFFFC and with the write data held back, misses to five
+       sets fill the writeback buffer, then a miss evicts a dirty line L and a
+       request to L follows one to five slots behind it. Reads that are due
+       must leave while the data is held, and L's read must follow its write
+       (see Read of a line still waiting as a victim). Ends with a flush and
+       the memory comparison.
+     - victim retirement, read hold
    * - ``test=disable``
      - Misses every seventh cycle and hits in between, 30% of them to one
        word, with ENABLE 0 written at seven phases of that pattern while the
@@ -599,6 +607,63 @@ queue. The eight reads of the empty victims leave back to back, their returns
 fill the four fill buffers, and the returns that wait then hold the dirty
 victims' writes in the queue. No setting came near the bound.
 
+Read of a line still waiting as a victim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification, section Victim retirement, lets a miss allocate a line that
+is still a dirty victim waiting to retire, and holds the new read of that line
+until the victim's write request has been accepted. ``victim_read`` builds the
+case under WAYDIS 0xFFFC, where every set has ways 0 and 1. Each trial fills
+both ways of six sets with dirty lines, with line L alone first so that it sits
+in way 0 of the trial's set. With ``mc_wdata_ready`` held low, one miss goes to
+each of the five other sets, so their victims fill the writeback buffer and the
+write-data register. A miss M to the trial's set follows, and a request to the
+entry of L that its install updated comes one to five slots behind M. The write
+data is released 300 cycles after the last response.
+
+The pick inside the group gives way 0 for three of the four LFSR values. When M
+evicts L, the request to L misses and allocates L again while L still waits in
+M's entry. Otherwise it hits, and the trial checks only the reads.
+
+* While the data is held, at least as many reads must leave as write requests
+  were accepted. Victims retire in allocation order and every victim here is
+  dirty, so after n writes the reads of the first n misses are due, and only a
+  waiting write of their own line may hold them.
+* When L was allocated again, its write request must leave after the release,
+  or its victim never waited, and its read must follow that write request. L
+  must be written exactly once.
+* The scoreboard judges the notice of the request to L and a read of the entry
+  afterwards, so a read that overtook the write would return the line without
+  its update. The run ends with a flush and the memory comparison.
+
+Ten trials are made, and the run fails unless M evicted L in at least three.
+On the RTL as run, M evicted L in 7 trials (``victim_read_built``). In every
+trial 4 writes and 4 reads left while the data was held, 40 reads in all
+(``victim_read_held_reads``), so the buffer and the register took four victims
+and the fifth waited. L's write request left 9 cycles after the release and its
+read 4 cycles later. With seeds 1 to 5 at core periods of 0.9, 1.111, 1.37 and
+5 ns every run passed, with 5 to 8 trials built. Built with ``-fno-life`` the
+run printed the same lines.
+
+The miss buffer's own read hold compares the line at the issue pointer with the
+victims of entries not yet retired, and it decides nothing that the ports can
+show. A read is issued only after its own victim and every earlier one have
+retired, so a victim still waiting belongs to a later entry. That victim was
+valid in the tag array when the later entry allocated, after the issuing entry
+had missed on its line, and while the issuing entry is open only its own fill
+can install the line. An earlier victim is held by the writeback buffer's
+compare from the start of its victim read until its write request is accepted.
+We checked this on copies of the RTL that were not kept. One counted the cycles
+in which a read was ready and the compare matched. The count was 0 in all
+thirteen runs and in ``stress`` with seeds 1 to 3, while a read was ready with
+a dirty victim waiting in 114 cycles of ``victim_read`` and in 21 to 3,360
+cycles of ``workload``, ``victim``, ``set_conflict``, ``ring_reset``,
+``stress`` and ``cex``. With the compare stuck at no match all thirteen runs
+passed. With it inverted, every read waits while any later dirty victim waits,
+and ``victim_read`` failed in all ten trials (0 reads against 4 writes while
+the data was held), as did the memory request order in ``set_conflict``. The
+other eleven runs passed.
+
 Victim choice next to hits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -744,6 +809,11 @@ round, and failed as follows.
      - every hit must be refused
      - ``word_forward`` failed from the first of the twelve hits to one entry
        and stopped at the error limit
+   * - read of a line still waiting as a victim
+     - L's write request before the release, and L's read ahead of its write
+       request
+     - ``victim_read`` failed on both in each of the 7 trials that built the
+       case, 14 errors, the first at core cycle 1,058
 
 Model vectors
 ~~~~~~~~~~~~~
@@ -825,7 +895,7 @@ Results
 
 The runs were made with ``make bench`` on the RTL as it now stands, which has
 the RETRY order rule with the refusal behind a hit in T3 to T6, and the macro
-models in ``rtl/models``. All twelve pass.
+models in ``rtl/models``. All thirteen pass.
 
 .. list-table::
    :header-rows: 1
@@ -858,6 +928,10 @@ models in ``rtl/models``. All twelve pass.
      - pass
      - 26,624
      - 0.84
+   * - ``victim_read``
+     - pass
+     - 6,444
+     - 0.14
    * - ``disable``
      - pass
      - 18,775
@@ -884,7 +958,9 @@ models in ``rtl/models``. All twelve pass.
      - 0.21
 
 All twelve runs took 6.1 s together, and the sign-off bench check passed them
-in 76 s with its own build. With seeds 1 to 5 at core periods of 0.9, 1.111,
+in 76 s with its own build. ``victim_read`` was added later. In the ``make bench`` that
+added it, all thirteen runs passed in 5.8 s together, and the other twelve ran
+the cycles given above. With seeds 1 to 5 at core periods of 0.9, 1.111,
 1.37 and 5 ns, 240 runs in all, every run passed but ``ecc_fill`` with seeds 3
 and 4 at 1.111 ns, which draw the same requests. In both, one updating hit
 among the eight corrected fills back to back (the 85th of 120 requests, an INV
@@ -897,8 +973,9 @@ With these runs sign-off's coverage check reached 99.55% of the RTL's lines and
 20 in control logic. Two survivors are a stuck syndrome bit in the T5
 correction and an inverted constant in the updater's opcode check, both under
 Not checked. The third is the miss buffer's hold of a read whose line is still
-another entry's victim, with its compare stuck at no match, which no run
-detects.
+another entry's victim, with its compare stuck at no match. No run can
+detect it at the ports, because the compare never matches while a read is
+ready (see Read of a line still waiting as a victim).
 
 Commit a546ac2 predates the RETRY order rule. There ``victim``,
 ``fill_race``, ``fill_updates`` and ``stress`` failed, only on that rule and on
