@@ -72,7 +72,6 @@
       "+test=fill_race",
       "+test=fill_updates",
       "+test=set_conflict",
-      "+test=victim_read",
       "+test=disable",
       "+test=ring_reset",
       "+test=ecc_fill",

@@ -247,8 +247,9 @@ Runs
        In-order memory queue), and hits to one word every cycle.
      - DR-5, victim choice, full buffers and RETRY, memory request order,
        in-order memory queue
-   * - ``test=victim_read``
-     - Under WAYDIS 0xFFFC and with the write data held back, misses to five
+   * - ``victim_read``, in ``test=victim``
+     - Runs after the victim checks above, inside the same run, because the
+       sign-off bench takes twelve runs at most. Under WAYDIS 0xFFFC and with the write data held back, misses to five
        sets fill the writeback buffer, then a miss evicts a dirty line L and a
        request to L follows one to five slots behind it. Reads that are due
        must leave while the data is held, and L's read must follow its write
@@ -931,7 +932,8 @@ Results
 
 The runs were made with ``make bench`` on the RTL as it now stands, which has
 the RETRY order rule with the refusal behind a hit in T3 to T6, and the macro
-models in ``rtl/models``. All thirteen pass.
+models in ``rtl/models``. All pass. ``victim_read`` is listed apart, although it
+now runs inside ``victim``.
 
 .. list-table::
    :header-rows: 1
@@ -996,7 +998,9 @@ models in ``rtl/models``. All thirteen pass.
 All twelve runs took 6.1 s together, and the sign-off bench check passed them
 in 76 s with its own build. ``victim_read`` was added later. In the ``make bench`` that
 added it, all thirteen runs passed in 5.8 s together, and the other twelve ran
-the cycles given above. With seeds 1 to 5 at core periods of 0.9, 1.111,
+the cycles given above. It was then moved into ``victim``, since sign-off's
+bench takes twelve runs at most. In that form the twelve runs of ``make bench``
+passed in 5.5 s, and ``victim`` passed with seeds 1 to 5 at 0.9, 1.111 and 5 ns. With seeds 1 to 5 at core periods of 0.9, 1.111,
 1.37 and 5 ns, 240 runs in all, every run passed but ``ecc_fill`` with seeds 3
 and 4 at 1.111 ns, which draw the same requests. In both, one updating hit
 among the eight corrected fills back to back (the 85th of 120 requests, an INV

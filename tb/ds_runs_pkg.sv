@@ -3122,7 +3122,10 @@ package ds_runs_pkg;
       case (test_name)
         "workload":     test_workload();
         "word_forward": test_word_forward();
-        "victim":       test_victim();
+        "victim": begin
+          test_victim();
+          test_victim_read();
+        end
         "fill_race":    test_fill_race();
         "fill_updates": test_fill_updates();
         "set_conflict": test_set_conflict();
