@@ -57,14 +57,15 @@ own-checks:
 
 # FULL SIGN-OFF
 # Every step runs however the ones before it ended, so that each check is judged; the target
-# fails if any did.
+# fails if any did. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -f flow/flow.mk final || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 
 # CI

@@ -47,10 +47,11 @@ place_inputs = $(SETTINGS)/place.mk $(FLOW_DIR)/hooks/detail_place_post.tcl $(FL
 SCAN_STITCH = $(FLOW_DIR)/scan_stitch.tcl
 stitch_inputs = $(wildcard $(SCAN_STITCH))
 cts_inputs = $(SETTINGS)/cts.mk $(FLOW_DIR)/hooks/cts_pre.tcl $(FLOW_DIR)/hooks/cts_post.tcl \
+  $(FLOW_DIR)/hooks/clone_gates.tcl \
   $(FLOW_DIR)/hooks/macro_clocks.tcl $(REPO_ROOT)/constraints/flow.sdc
 grt_inputs = $(SETTINGS)/grt.mk
 route_inputs = $(SETTINGS)/route.mk
-final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl
+final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl $(FLOW_DIR)/hooks/unit_table.tcl
 stage_results = $(FLOW_RESULTS)/$(1)* $(FLOW_LOGS)/$(1)* $(FLOW_REPORTS)/$(1)*
 
 hash_of = cat $(sort $(1)) /dev/null | sha1sum | cut -c1-40
@@ -215,10 +216,12 @@ grt-report:
 	$(GRT_REPORT)
 
 # DETAILED ROUTE
-# Detailed routing with antenna repair, then filler cells.
+# Detailed routing with antenna repair, then filler cells. The router is the longest step and
+# scales with threads, so it runs on ROUTE_CORES, pinned so that it repeats exactly.
+ROUTE_CORES = 14
 route: grt
 	$(call check_inputs,route,$(route_inputs),grt,,5_2 5_3 5_route 6)
-	$(call unless_done,route) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call unless_done,route) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call unless_done,route) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_4_clock_report DS_CLOCK_ODB=5_route.odb \
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_clock_report.txt
 	@touch $(call stage_done,route)

@@ -20,3 +20,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] slack.tcl]
+
+# CELLS
+source [file join [file dirname [info script]] unit_table.tcl]
+ds_unit_table $::env(REPORTS_DIR)/cts_cells_by_unit.txt "Netlist after the clock tree and its repair"

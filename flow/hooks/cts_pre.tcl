@@ -31,3 +31,6 @@ foreach entry $::ds_macro_clocks {
   [lindex $entry 0] disconnect
 }
 puts "cts_pre: [llength $::ds_macro_clocks] macro clock pins taken off the tree"
+
+# CLOCK GATE COPIES
+source [file join [file dirname [info script]] clone_gates.tcl]

@@ -18,3 +18,7 @@ foreach net [$block getNets] {
   }
 }
 puts "final_pre: $renamed nets renamed apart from cells of the same name"
+
+# CELLS
+source [file join [file dirname [info script]] unit_table.tcl]
+ds_unit_table $::env(REPORTS_DIR)/final_cells_by_unit.txt "Final netlist, taps, fill and decap apart"

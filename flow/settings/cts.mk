@@ -10,5 +10,10 @@ export POST_CTS_TCL = $(REPO_ROOT)/flow/hooks/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 # The flow's own constraints: the functional mode with scan_en free (constraints/flow.sdc).
 export DS_FLOW_SDC = $(REPO_ROOT)/constraints/flow.sdc
+# Clock gates whose flops spread over more than this many um (half-perimeter) get a copy for
+# each group of flops (flow/hooks/clone_gates.tcl). At 40 um the skew at the flops fell from
+# 152 to 114 ps at SS and no port register stayed beyond 5% of the period at FF
+# (runs/clock-tree-study.rst).
+export DS_GATE_SPAN = 40
 # Lead of the macros' clock pins over the flops' mean arrival at the slow corner, in ps.
 export DS_MACRO_LEAD = 60
