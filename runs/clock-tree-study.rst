@@ -46,3 +46,24 @@ south-east branch, and costs 906 ICGx1 and about 2,400 more tree cells. It is th
 for the tree, together with a fix for the south-east branch (unbalance ratio, branch buffer
 distance, or a placed trunk to the east strip). The 300 ps of the plan is met only at FF, and
 the specification now judges the tree at SS.
+
+Second round: the copies in the flow
+------------------------------------
+
+``flow/hooks/clone_gates.tcl`` now copies the gates before the tree (commit d0e0aa3). It cuts
+each gate's flops at the widest gap along the longer side of their box until every group fits
+40 um, so it made fewer copies than the study's clustering: 548 copies of 57 gates on the
+stitched placement of RTL 6b08b3d, against 906. Three trees were built alone on that database
+(no repair, no macro lead), with two tries at the south-east branch::
+
+    try                                     SS flops            FF flops
+    gates copied, flow settings             445/502/576 (131)   270/303/377 (107)
+    the same, -distance_between_buffers 50  411/487/557 (146)   247/294/366 (119)
+    the same, and branch buffers at 25 um   514/578/650 (137)   310/349/417 (107)
+
+The mean arrival by 40 um square at SS shows the cause that is left. Most squares lie between
+478 and 515 ps, the west edge near 466, and the east strip's south end at 530 to 566 ps, where
+524 of the 772 flops later than 540 ps are mesh registers (``u_mesh``). Buffers on long wires
+pull the whole tree in by 15 ps but leave that corner late. The flow keeps the copies with its
+own settings, and the south-east branch is still open: it needs a tap of its own from the
+trunk, not a setting of the builder.

@@ -1,3 +1,6 @@
+# WIDE TREE NETS
+source [file join [file dirname [info script]] split_clock_nets.tcl]
+
 # MACRO CLOCK PINS
 source [file join [file dirname [info script]] macro_clocks.tcl]
 
@@ -11,10 +14,17 @@ estimate_parasitics -placement
 # Setup repair works on the worst tenth of the failing endpoints for 300 iterations at most.
 # Uncapped, the first run spent 35 minutes and 900 iterations here while the worst path, a
 # clock gate's enable, stayed at -110 ps. Hold is then repaired, scan shift included, with
-# buffers up to 8% of the instances: with no bound, 9,000 buffers left the hold TNS at -40 ns,
-# on input ports whose flops' clocks arrive late. An iteration cap does not bound hold repair.
+# buffers up to 5% of the instances. An iteration cap does not bound hold repair. With the
+# gate copies the hold TNS stopped near -45 ns after 5,000 buffers, and 4,100 more changed
+# nothing, on mesh inputs of the late south-east flops. Repair ends with RSZ-0060 at the bound,
+# which is reported here, and the misses that are left stay in the stage's slack report.
 repair_timing_helper -setup -repair_tns 10 -max_iterations 300
-repair_timing_helper -hold -max_buffer_percent 8
+if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "cts_post: hold repair stopped at its buffer bound ($message)"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

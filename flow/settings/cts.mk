@@ -15,5 +15,10 @@ export DS_FLOW_SDC = $(REPO_ROOT)/constraints/flow.sdc
 # 152 to 114 ps at SS and no port register stayed beyond 5% of the period at FF
 # (runs/clock-tree-study.rst).
 export DS_GATE_SPAN = 40
+# Tree nets whose loads spread over more than this many um get a buffer for each far group
+# of loads (flow/hooks/split_clock_nets.tcl). On a tree built alone it took the flops more
+# than 5% of the period after the mean at SS from 298 to 2, and the skew at FF from 107 to
+# 70 ps (runs/clock-tree-study.rst).
+export DS_CLOCK_NET_SPAN = 60
 # Lead of the macros' clock pins over the flops' mean arrival at the slow corner, in ps.
 export DS_MACRO_LEAD = 60
