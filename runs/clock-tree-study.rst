@@ -64,6 +64,21 @@ stitched placement of RTL 6b08b3d, against 906. Three trees were built alone on 
 The mean arrival by 40 um square at SS shows the cause that is left. Most squares lie between
 478 and 515 ps, the west edge near 466, and the east strip's south end at 530 to 566 ps, where
 524 of the 772 flops later than 540 ps are mesh registers (``u_mesh``). Buffers on long wires
-pull the whole tree in by 15 ps but leave that corner late. The flow keeps the copies with its
-own settings, and the south-east branch is still open: it needs a tap of its own from the
-trunk, not a setting of the builder.
+pull the whole tree in by 15 ps but leave that corner late.
+
+The late corner hangs off one net of the tree's fifth level. Its buffer at (256, 56) drives 22
+leaf buffers spread from y = 6 to y = 97 um along x = 295 to 310 um, so the far leaves see the
+whole net's wire and pins through one long wire. On the copies' tree the hold path from
+``mesh_ew_in[20]`` shows it: 239 ps of wire into ``clkbuf_leaf_342`` at FF with the platform's
+clock wire value, and a 718 ps slew. ``flow/hooks/split_clock_nets.tcl`` gives every tree net
+whose loads spread over 60 um one buffer for each group of loads farther than 30 um from the
+driver. On the same tree it added 58 buffers on 29 nets::
+
+    try                                     SS flops            FF flops            beyond +5% / -5% at SS
+    gates copied, flow settings             445/502/576 (131)   270/303/377 (107)   298 / 10
+    the same, wide nets split at 60 um      445/501/570 (126)   269/300/339 (70)    2 / 10
+    the same, wide nets split at 80 um      445/500/570 (126)   270/300/339 (69)    not counted
+
+With the split, the east strip's south end comes to 527 to 531 ps, and the latest flops are a
+group of miss-buffer registers at (40 to 80, 200 to 240) um, about 40 ps after the mean. The
+flow runs the split at 60 um after the tree, ahead of the macro lead and the repair.
