@@ -1,0 +1,92 @@
+Second full pass
+================
+
+The frozen RTL (6b08b3d) went through the whole flow again, from an empty build folder on a
+new machine, with the clock tree changes of the first pass's study: clock gates copied per
+flop group before the tree, and wide tree nets split after it. The flow is that of commit
+3a3dc95, on 8 threads, with detailed routing on 14.
+
+Stage times: synthesis to placement 58 min (as before), scan stitching 10 s, clock tree with
+its repair 20 min, global route 22 min, detailed route DRT_TIME, finish FINISH_TIME.
+
+Placement
+---------
+
+Synthesis, floorplan and placement gave the same result as in the first pass, to the figure:
+92,906 cells without taps (SLVT 24.9%), SS setup WNS -27.5 ps and TNS -0.518 ns, and 15,923
+flops in 16 chains.
+
+Clock tree
+----------
+
+``flow/hooks/clone_gates.tcl`` added 548 copies of 57 gates, and
+``flow/hooks/split_clock_nets.tcl`` 58 buffers on 29 tree nets. ``flow/clock_report.tcl`` on
+``4_cts.odb`` (estimated parasitics, clock wires on M5)::
+
+    clock     corner group     count      min     mean      max     skew
+    core_clk  slow   flops     15652    444.7    505.8    576.0    131.4
+    core_clk  slow   macros       32    443.4    460.7    487.5     44.0
+    core_clk  slow   lead         32     18.3     45.1     62.3   macro lead over the flops' mean
+    core_clk  fast   flops     15652    270.0    303.3    341.6     71.6
+    ring_clk  slow   flops       271    107.1    109.0    111.6      4.5
+
+Against the first pass the mean insertion at SS fell from 530 to 506 ps and the skew at FF
+from 122 to 72 ps. The data macros lead by 46.5 to 62.3 ps at SS. The tag macros lead by 18.3
+to 52.3 ps: the delay cells of ``flow/hooks/macro_clocks.tcl`` can only add delay, and the
+taps within its 50 um reach of the north band already arrive within 20 to 40 ps of the
+flops' mean.
+
+Repair after the tree::
+
+    setup (300 iterations, worst 10%)   1,894 endpoints at the start, WNS -75.1 ps at the end
+    hold (margin 10 ps, bound 5%)       8,723 endpoints, 5,691 buffers, stopped at the bound
+    slack: slow setup WNS  -73.1 TNS -30551.7, hold WNS -65.3 TNS -24260.0 (ps)
+    slack: fast setup WNS  109.0 TNS      0.0, hold WNS -54.8 TNS -30864.1 (ps)
+
+The first try of this pass used the 8% bound of the first pass. Its hold repair stopped the
+stage with RSZ-0060 at 9,101 buffers, with the TNS flat at -45 ns from 5,000 buffers on and
+the worst endpoint the mesh input ``u_mesh/ew_stage1[20]`` at -91 ps. That path led to the
+split of wide tree nets (runs/clock-tree-study.rst). The hook now stops at 5% and reports the
+bound instead of ending the stage. In the first pass 10,926 buffers left -109.5 ps and
+-80.8 ns at FF.
+
+Cells after the tree: 103,668 without taps (SLVT 23.7%), against 92,906 placed. The tree,
+the gate copies and the hold buffers make up the difference (``cts_cells_by_unit.txt``; that
+table lists the buffers of each gated tree as a unit of its own, by their names).
+
+Global route
+------------
+
+No repair after global routing (``SKIP_INCREMENTAL_REPAIR``), as in the first pass. Global
+routing ended with no overflow::
+
+    Layer    Resource    Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        1547347    428083     27.67%        0 /  0 /  0
+    M3        2014450    694208     34.46%        0 /  0 /  0
+    M4        1555151    388056     24.95%        0 /  0 /  0
+    M5        1917520    412777     21.53%        0 /  0 /  0
+    M6        2170077    957535     44.12%        0 /  0 /  0
+    M7        2131050    102291      4.80%        0 /  0 /  0
+
+Utilisation by region on the routed database (``flow/region_util.py``)::
+
+    region         rows um2   cells   cell um2  util %
+    north band         9659   18157       2157    22.3
+    south band        14070   31707       4739    33.7
+    west strip         5862   11009       1453    24.8
+    east strip         5862   11233       1640    28.0
+    channels 0 to 3    1624 each               41.3 / 60.8 / 61.8 / 34.3
+    gaps 0/1, 1/2, 2/3 1960 each               59.3 / 49.5 / 50.5
+    all               47828  118457      16330    34.1
+
+Timing with global-route parasitics::
+
+    slack: slow setup WNS -329.0 TNS -124918.6, hold WNS -62.8 TNS -12370.5 (ps)
+    slack: fast setup WNS  115.6 TNS       0.0, hold WNS -81.9 TNS -24552.4 (ps)
+    u_tag/last_fill_word -> u_init/flush_tag[21]                 -329.0 at SS
+    u_mb/gen_entry[11].victim_tag_value[11]/SI                   hold -81.9 at FF
+
+The worst setup path runs from the tag array's fill register to the flush unit. With
+estimated parasitics after the tree it is -83.5 ps, of which 114 ps is skew: its launch flop
+is clocked at 593 ps and its capture flop at 478 ps. Global routing adds about 250 ps, on a
+path with two cells that drive 12 and 23 fF.

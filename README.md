@@ -9,12 +9,14 @@ It is built on ASAP7 with M8 and M9 removed (signals and supply on M1 to M7)
 at 900 MHz, with 16 `fakeram_256x128` data macros and 8 `fakeregfile_64x64`
 tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
 slice across the block. The block is **not signed off**. The RTL is frozen
-and placed setup timing meets its goal. The first full pass has reached global
-routing with no overflow; its clock tree misses the plan (157 ps of skew) and
-leaves setup and hold misses. The first pass of detailed routing left 54,835
-violations, and no GDS was made (figures below).
+and placed setup timing meets its goal. The second full pass (flow of
+3a3dc95) copies the clock gates per flop group and splits wide tree nets,
+which took the skew at FF from 122 to 72 ps; it reached global routing with no
+overflow, and its global-route timing misses setup by 329 ps and hold by
+82 ps. Detailed routing, the GDS and the full sign-off run of that pass are
+described in runs/second-full-pass.rst.
 
-![after global route](runs/first-full-pass.png)
+![after global route](runs/second-full-pass.png)
 
 ## RTL freeze
 
@@ -40,21 +42,21 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | placed: WNS -27.5 ps, TNS -0.518 ns (RTL 6b08b3d, flow 7cd75a1), within the placement goal of -56 ps; after the tree -116.9 ps (setup repair capped); with global-route parasitics -405.0 ps, TNS -270 ns (no repair after global route) | runs/first-full-pass.rst; runs/scan-enable-placement.rst for the round that found the placement cause | placement goal met, routed timing open |
-| hold at SS and FF, 8 ps uncertainty | after the tree and 10,926 hold buffers, FF hold WNS -109.5 ps, TNS -80.8 ns; with global-route parasitics -154.3 ps, on scan and mesh inputs of flops clocked late | runs/first-full-pass.rst | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | 530 ps mean insertion and 157 ps skew at the flops at SS (337 ps and 122 ps at FF); data macros lead by 47.5 to 69.5 ps, tag macros by -20.9 to 48.1 ps | `flow/clock_report.tcl` on `4_cts.odb`; cause and next change in runs/clock-tree-study.rst | open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | placed: WNS -27.5 ps, TNS -0.518 ns (RTL 6b08b3d), within the placement goal of -56 ps; after the tree and its repair -73.1 ps; with global-route parasitics -329.0 ps, TNS -124.9 ns (no repair after global route; flow 3a3dc95) | runs/second-full-pass.rst | placement goal met, routed timing open |
+| hold at SS and FF, 8 ps uncertainty | after the tree and 5,691 hold buffers (bound 5%), FF hold WNS -54.8 ps, TNS -30.9 ns; with global-route parasitics -81.9 ps, TNS -24.6 ns, worst on scan inputs (flow 3a3dc95) | runs/second-full-pass.rst | open |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | 506 ps mean insertion and 131 ps skew at the flops at SS (303 ps and 72 ps at FF); data macros lead by 46.5 to 62.3 ps, tag macros by 18.3 to 52.3 ps (flow 3a3dc95) | `flow/clock_report.tcl` on `4_cts.odb`; runs/clock-tree-study.rst | open |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; `signoff --early` passes sdc, constrained and exceptions | `make ci` (early) | constraints met, timing open |
 | SLVT at most 35% of cells | 24.9% placed (6b08b3d) | `flow/check_vt.py` | met at placement |
 | rectangular outline 1.2:1 at 46% starting utilisation | core 310.176 x 258.660 um (1.199:1), 45.86% | `make -f flow/flow.mk fp-check` | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
 | no shape above M7 | reduced platform copy by `flow/platform.py`; no routing layer or supply shape above M7 in the placed database; global routing uses M2 to M7 only; the GDS check (`flow/gds_layers.py`) fails on a shape above M7 | `fp-check`, runs/first-full-pass.rst | GDS not yet made |
-| global route without overflow | no overflow after the tree and hold buffers (10 extra iterations, 13 minutes); M6 44% used | runs/first-full-pass.rst | met |
+| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95) | runs/second-full-pass.rst | met |
 | static IR drop at most 2.5% per rail | not measured: no routed database | - | open |
-| about 48,000 cells as placed | 92,922 placed without taps (6b08b3d); the plan's estimate is corrected in the specification | placement unit table | estimate corrected |
+| about 48,000 cells as placed | 92,906 placed and 103,668 after the tree, without taps (6b08b3d, flow 3a3dc95); the plan's estimate is corrected in the specification | unit tables after placement and after the tree | estimate corrected |
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 | `+test=workload` (signoff bench and goals, f217a22) | met |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
-| testbench, coverage and mutants | 12 of 12 runs pass; coverage 99.55% of lines and 99.57% of branches; mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (f217a22) | met |
+| testbench, coverage and mutants | 12 of 12 runs pass; coverage 99.55% of lines and 99.57% of branches; mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (cb89f94) | met |
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops, synchroniser pairs kept together (6b08b3d); the shift simulation passed on a stitched copy of an earlier placement and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim` | simulation on the final netlist open |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
@@ -121,7 +123,11 @@ V7 and V8 removed.
   review's six cases (five were already handled; the RETRY order rule was
   added for the sixth, case R2-2).
 - Coverage 99.55% of lines and 99.57% of branches, and mutants 28 of 30 and
-  19 of 20, by signoff (f217a22); coverage is in CI.
+  19 of 20, by signoff (cb89f94); coverage is in CI.
+- `ecc_fill` at seeds 3 and 4: the one RETRY was a hit refused for a full
+  write queue, which the specification allows, because every line of that
+  group sits in macro 0 of its bank. The run now judges the group by its
+  misses (Verification, section Corrected fills back to back).
 - Placed setup at SS within 5% of the period. The last miss was the unbuffered
   `scan_en` net, whose slew reached the tag array's mask registers
   (runs/scan-enable-placement.rst).
@@ -130,25 +136,30 @@ V7 and V8 removed.
 - Protocol and pipeline models, the reference model and its vectors.
 - Floorplan: outline, starting utilisation, pins, macros and layers by
   `fp-check`; global-route overflow of the placed cells down to 146.
+- Clock tree: the gates' deep subtrees and the south-east corner's late
+  branch, found in the first pass, are mended by gate copies and split tree
+  nets (runs/clock-tree-study.rst).
 
 ## Open
 
-- No GDS yet, so `make signoff` has not judged the layout, timing, power and
-  IR checks in a full run, and `signoff/pending` is not written. The first
-  detailed-route pass left 54,835 violations, mostly M2 and M3 end-of-line
-  and spacing. On the globally routed database signoff's placement, size and
-  macros checks pass, and structure, crossings and grid pass once the finish
-  stage's new hook is applied (runs/first-full-pass.rst).
-- Clock tree: 157 ps of skew at the flops and 530 ps of insertion at SS,
-  against 30 to 40 and 300. The gates' deep subtrees and one south-east leaf
-  cause it (runs/clock-tree-study.rst). Port flops at the east edge are
-  clocked late, which leaves hold misses on mesh and scan inputs that repair
-  cannot mend without breaking setup, and the gates, clocked about 90 ps
-  early, leave a gate enable about 110 ps short. Copying each gate per flop
-  group is the next change. The tag macros' clock lead misses its range (the
-  data macros' meets it).
+- Sign-off of the second pass: detailed routing, GDS and the full
+  `signoff run` with `signoff/pending` (runs/second-full-pass.rst).
+- Timing: with global-route parasitics setup misses by 329 ps at SS
+  (`u_tag/last_fill_word` to `u_init/flush_tag`, 114 ps of it skew between a
+  late north-band flop and an early one) and hold by 82 ps at FF on scan
+  inputs. No repair runs after global routing yet.
+- Clock tree: 506 ps of insertion and 131 ps of skew at SS against about 300
+  and 30 to 40. The latest flops left are a group of miss-buffer registers in
+  the north-west, and the gated and free branches are still balanced coarsely.
+  The tag macros' clock lead (18 to 52 ps) misses its range, because the
+  macro hook can only add delay and the taps near the north band arrive late;
+  the data macros' lead meets it. Hold repair stops at its bound of 5% of the
+  instances with about 30 ns of hold TNS at FF left.
+- Detailed routing starts from about 55,000 violations, mostly M2 and M3
+  end-of-line keep-outs, spacing and shorts in the channels and gaps (41 to
+  62% used).
 - The plan names no corner for the tree's 300 ps of insertion; the
-  specification now judges it at SS, where the first tree is 230 ps over.
+  specification now judges it at SS, where the second pass's tree is 206 ps over.
 - Nothing bounds how long a fill waits for its banks: a stream of hits to one
   macro can hold a fill's word back (found while writing the second review's
   checks; doc/design_review.rst).
@@ -162,7 +173,12 @@ V7 and V8 removed.
   after it); the cause is not found.
 - Three mutants survive: the T5 single-error correction and the updater's
   constant for illegal opcodes, which no port can reach, and the victim tag
-  compare in the miss buffer's read hold, for which a test is missing.
+  compare in the miss buffer's read hold. The new `victim_read` case (in the
+  `victim` run) builds a miss to a line whose dirty victim still waits, and
+  fails with that compare inverted, but not with it stuck at no match: the
+  reasoning in Verification, section Read of a line still waiting as a
+  victim, finds no cycle in which the compare can match while a read is
+  ready, and a counting copy of the RTL found none in any run.
 - The flow has two copies of its own constraints: a copy of `func.sdc`
   without the scan-enable case analysis written by `flow/flow.mk` for
   synthesis to placement, and `constraints/flow.sdc` for the tree. They say
