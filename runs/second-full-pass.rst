@@ -7,7 +7,7 @@ flop group before the tree, and wide tree nets split after it. The flow is that 
 3a3dc95, on 8 threads, with detailed routing on 14.
 
 Stage times: synthesis to placement 58 min (as before), scan stitching 10 s, clock tree with
-its repair 20 min, global route 22 min, detailed route DRT_TIME, finish FINISH_TIME.
+its repair 20 min, global route 22 min.
 
 Placement
 ---------
@@ -90,3 +90,20 @@ The worst setup path runs from the tag array's fill register to the flush unit. 
 estimated parasitics after the tree it is -83.5 ps, of which 114 ps is skew: its launch flop
 is clocked at 593 ps and its capture flop at 478 ps. Global routing adds about 250 ps, on a
 path with two cells that drive 12 and 23 fF.
+
+Detailed route
+--------------
+
+The first iteration took 28 minutes on 14 threads (18 GB), while CI ran beside it, and left
+55,442 violations, as many as in the first pass and of the same kinds::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing     209    921      0   5087      0   3030      0    489      0     17      0      8
+    CutSpcTbl            0      0      0      0    482      0    558      0    238      0     38      0
+    EOL                  0   2816      0    728      0    223      0     66      0     43      0      7
+    Metal Spacing        0   1319      0   2673      0    811      0    514      0    124      0      9
+    Recheck             43   4622      0   3172      0    931      0    402      0    146      0     34
+    Short                0   4109    169   1178     31    654     54    508     12    577      0      4
+    eolKeepOut           0  14547      0   2211      0   1112      0    312      0    183      0     21
+
+The second iteration took 31 minutes and left 16,263.
