@@ -1195,9 +1195,20 @@ implementation (runs, first full pass and clock tree study).
   through a buffer and delay cells chosen for the lead.
 - The first tree gave 530 ps of insertion and 157 ps of skew at SS, and 337 ps
   and 122 ps at FF, against the plan's 300 and 30 to 40. The plan names no
-  corner for these figures, and we judge them at SS. The clock gates come out about
-  90 ps ahead of their flops, which costs their enable paths that much; the
-  gates are to be copied per group of flops.
+  corner for these figures, and we judge them at SS. The clock gates came out about
+  90 ps ahead of their flops, which cost their enable paths that much.
+
+The second full pass settled these points of the clock tree (runs, clock tree
+study and second full pass).
+
+- A gate whose flops spread over more than 40 um gets a copy for each group of
+  its flops before the tree is built, 548 copies of 57 gates at 24 entries.
+  The gates in the table above are therefore the logical ones.
+- A tree net whose loads spread over more than 60 um gets a buffer for each
+  far group of loads after the tree is built. This mended the south-east
+  corner, whose mesh flops came 50 to 65 ps after the mean at SS.
+- With both, the tree gives 506 ps of insertion and 131 ps of skew at SS, and
+  303 ps and 72 ps at FF.
 
 The protocol and pipeline models (their document, section Decisions) led to
 these choices, and the RTL follows them except where noted.
