@@ -154,8 +154,9 @@ architecture get the same review.
      - placed-cell count by master and unit, after placement and after the
        clock tree, with the synthesis counts by unit as the first figure
      - counted: 82,878 synthesized and 91,563 placed cells at 24 entries,
-       by unit (runs, final placement); the count after the clock tree is
-       still to come, and the plan's estimate of 48,000 is corrected
+       by unit (runs, final placement); on the frozen RTL 92,906 placed and
+       103,668 after the clock tree and its repair (runs, second full pass);
+       the plan's estimate of 48,000 is corrected
    * - DR-13
      - The vertical stack of 252 um did not fit the 251 um core, and a
        trimmed south band ran at 50% to 62%.
