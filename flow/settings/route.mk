@@ -1,8 +1,8 @@
 # DETAILED ROUTE
-# Each antenna round after detailed routing runs the router's first passes again (about 10
-# minutes here), and global routing already repairs antennas with diodes, so two rounds are
-# allowed.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-# The first pass left 54,835 violations after its first iteration. Past 30 iterations a run
-# that has not converged is stopped, and what is left is reported by sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION = 30
+# The router starts from about 55,000 violations and was left with 16,263 after its second
+# iteration and 14,300 during its third, at about 25 minutes an iteration on 14 threads. It does
+# not converge on this placement, so it stops after two iterations, and what is left is
+# reported by sign-off's routing check. Antenna repair after detailed routing would route
+# again from the same state, so it is skipped; global routing repairs antennas with diodes.
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
