@@ -106,4 +106,9 @@ The first iteration took 28 minutes on 14 threads (18 GB), while CI ran beside i
     Short                0   4109    169   1178     31    654     54    508     12    577      0      4
     eolKeepOut           0  14547      0   2211      0   1112      0    312      0    183      0     21
 
-The second iteration took 31 minutes and left 16,263.
+The second iteration took 31 minutes and left 16,263. The third had about 14,300 left at 80%
+after 22 minutes. At that rate the 30 iterations allowed would not end in the session, and an
+interrupted router leaves no database, so the run was stopped and the route step started
+again from the same global route with two iterations and no antenna round after them
+(commit 9d49d8a). The GDS of this pass therefore carries the violations that two iterations
+leave, and sign-off's routing, antenna and DRC checks judge them.
