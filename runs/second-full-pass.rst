@@ -109,6 +109,7 @@ The first iteration took 28 minutes on 14 threads (18 GB), while CI ran beside i
 The second iteration took 31 minutes and left 16,263. The third had about 14,300 left at 80%
 after 22 minutes. At that rate the 30 iterations allowed would not end in the session, and an
 interrupted router leaves no database, so the run was stopped and the route step started
-again from the same global route with two iterations and no antenna round after them
-(commit 9d49d8a). The GDS of this pass therefore carries the violations that two iterations
+again from the same global route with ``DETAILED_ROUTE_END_ITERATION`` at 2 and no antenna
+round after it (commit 9d49d8a). The end iteration counts from 0, so the router ran three
+iterations again. The GDS of this pass therefore carries the violations that three iterations
 leave, and sign-off's routing, antenna and DRC checks judge them.
