@@ -233,7 +233,8 @@ route-report:
 # FINAL REPORT AND GDS
 # The GDS is read back and fails on any shape above M7.
 GDS_LAYERS = klayout -b -r $(FLOW_DIR)/gds_layers.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
-  -rd map=$(PLATFORM_COPY)/KLayout/asap7.lyt > $(FLOW_LOGS)/6_gds_layers.log 2>&1; status=$$?; \
+  -rd map=$(PLATFORM_COPY)/KLayout/asap7.lyt -rd full=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  > $(FLOW_LOGS)/6_gds_layers.log 2>&1; status=$$?; \
   cat $(FLOW_LOGS)/6_gds_layers.log; exit $$status
 final: route
 	$(call check_inputs,final,$(final_inputs),route,,6)
