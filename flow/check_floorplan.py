@@ -302,7 +302,7 @@ def next_elements(net, visited):
             continue
         visited.add(current.getId())
         for bterm in current.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
                 found.append(("port", bterm))
         for iterm in current.getITerms():
             if not iterm.isInputSignal():
