@@ -113,3 +113,59 @@ again from the same global route with ``DETAILED_ROUTE_END_ITERATION`` at 2 and 
 round after it (commit 9d49d8a). The end iteration counts from 0, so the router ran three
 iterations again. The GDS of this pass therefore carries the violations that three iterations
 leave, and sign-off's routing, antenna and DRC checks judge them.
+
+The restarted route step took 108 minutes (iterations of 22, 31 and 34 minutes, the first
+without CI beside it) and left 14,657 violations, still mostly end-of-line keep-outs and
+spacing on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing      67    425      0   1408      0    760      0    111      0      8      0      1
+    CutSpcTbl            0      0      0      0    282      0    142      0     57      0      7      0
+    EOL                  0    919      0    319      0     92      0     32      0     13      0      0
+    Metal Spacing        0    438      0   1126      0    186      0     50      0     14      0      1
+    Recheck              9    368      0    277      0     30      0      0      0      0      0      0
+    Short                0    767     37    373      6    226      6     39      1     33      0      1
+    eolKeepOut           0   4281      0   1044      0    507      0    146      0     48      0      0
+
+The clock report on the routed database, with extracted parasitics, gives a much shorter tree
+than the estimate with clock wires on M5 (506 ps at SS)::
+
+    clock     corner group     count      min     mean      max     skew
+    core_clk  slow   flops     15652    231.2    282.2    348.6    117.5
+    core_clk  slow   macros       32    234.1    252.7    273.6     39.5
+    core_clk  slow   lead         32      8.6     29.5     48.1   macro lead over the flops' mean
+    core_clk  fast   flops     15652    134.0    164.8    205.2     71.2
+    core_clk  fast   lead         32      9.3     20.7     29.9   macro lead over the flops' mean
+    ring_clk  slow   flops       271     79.2     80.0     80.6      1.5
+
+The insertion of 282 ps meets the plan's 300 ps, while the skew (117 ps at SS) does not. The
+macro lead shrank with the tree, to 8.6 to 48.1 ps at SS, below the plan's 50 to 70 ps, since
+the hook chose its taps and delay cells on the estimate.
+
+Finish and GDS
+--------------
+
+The finish stage took about 12 minutes (final report with extraction, then the GDS merge).
+The layout picture of the routed block (``second-full-pass-routed.png``) marks the router's
+violations: most sit in the south band under the memory controller's 1,077 pins, in the
+channels and gaps between the bank columns, and in the north-west corner.
+
+The project's GDS layer check failed on this first GDS, on the cells' own front-end layers
+(wells, fins, active, poly and markers), which the reduced platform's layer map does not name.
+It now fails only on the kit's layers V7, M8, V8, M9 and V9, and passes with 41 layers, none
+above M7 (commit 78ad0ca). It fails on a copy with one M8 box.
+
+Own checks on the final database
+--------------------------------
+
+- Scan shift simulation on ``6_final.v`` (``make scan-sim``, Icarus, 418 s): every one of the
+  16 chains shifts its pattern through, 15,923 flops, ``SCAN PASS``.
+- Four-state reset simulation (``make reset-sim``): ``RESET PASS``.
+- ``flow/check_floorplan.py``: outline, starting utilisation (45.86%), macros, halos, 3,599
+  ports on edge, layer and track, and no supply shape above M7 pass. Placed utilisation,
+  taps and fill left out, is 50.28%. Every scan chain failed at first, because a chain flop
+  that also drives a functional output port was taken to end its chain there. With only
+  ``scan_out`` ports as chain ends all 16 chains trace to their own port (commit 8b43f5b),
+  and a copy with one SI pin cut fails.
+- ``flow/check_vt.py``: SLVT 23.7% of 103,668 cells, LVT 28.5%, RVT 47.7%.
+- ``flow/clock_report.tcl`` on ``5_route.odb``: the figures above.
