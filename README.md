@@ -8,15 +8,17 @@ fetches misses from the memory controller and finishes them with fill notices.
 It is built on ASAP7 with M8 and M9 removed (signals and supply on M1 to M7)
 at 900 MHz, with 16 `fakeram_256x128` data macros and 8 `fakeregfile_64x64`
 tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
-slice across the block. The block is **not signed off**. The RTL is frozen
-and placed setup timing meets its goal. The second full pass (flow of
-3a3dc95) copies the clock gates per flop group and splits wide tree nets,
-which took the skew at FF from 122 to 72 ps; it reached global routing with no
-overflow, and its global-route timing misses setup by 329 ps and hold by
-82 ps. Detailed routing, the GDS and the full sign-off run of that pass are
-described in runs/second-full-pass.rst.
+slice across the block. The block is **not signed off**. The RTL is frozen.
+The second full pass (flow of 3a3dc95 to 9d49d8a, runs/second-full-pass.rst)
+reached a routed GDS with nothing above M7, and `signoff run` judged it in
+full in both modes. Function, equivalence, crossings, structure, placement,
+grid and power pass. Setup misses by 443 ps at SS and hold by 90 ps at FF,
+slew and capacitance fail on the clock gate copies' enable nets, the static
+IR drop is 4.6% against 2.5%, and detailed routing, stopped after three
+iterations with 14,657 violations, leaves DRC markers and 606 shorts. Each
+miss stands in `signoff/pending` with its plan.
 
-![after global route](runs/second-full-pass.png)
+![routed block](runs/second-full-pass-routed.png)
 
 ## RTL freeze
 
@@ -42,22 +44,22 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | placed: WNS -27.5 ps, TNS -0.518 ns (RTL 6b08b3d), within the placement goal of -56 ps; after the tree and its repair -73.1 ps; with global-route parasitics -329.0 ps, TNS -124.9 ns (no repair after global route; flow 3a3dc95) | runs/second-full-pass.rst | placement goal met, routed timing open |
-| hold at SS and FF, 8 ps uncertainty | after the tree and 5,691 hold buffers (bound 5%), FF hold WNS -54.8 ps, TNS -30.9 ns; with global-route parasitics -81.9 ps, TNS -24.6 ns, worst on scan inputs (flow 3a3dc95) | runs/second-full-pass.rst | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | 506 ps mean insertion and 131 ps skew at the flops at SS (303 ps and 72 ps at FF); data macros lead by 46.5 to 62.3 ps, tag macros by 18.3 to 52.3 ps (flow 3a3dc95) | `flow/clock_report.tcl` on `4_cts.odb`; runs/clock-tree-study.rst | open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a) | `signoff run` (slack), runs/second-full-pass.rst | open |
+| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%) | `signoff run` (slack) | open |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted: 282 ps mean insertion and 117 ps skew at the flops at SS (165 ps and 71 ps at FF); macros lead by 8.6 to 48.1 ps at SS (flow 9d49d8a) | `flow/clock_report.tcl` on `5_route.odb`; runs/clock-tree-study.rst | insertion met, skew and lead open |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; `signoff --early` passes sdc, constrained and exceptions | `make ci` (early) | constraints met, timing open |
-| SLVT at most 35% of cells | 24.9% placed (6b08b3d) | `flow/check_vt.py` | met at placement |
+| SLVT at most 35% of cells | 23.7% of 103,668 cells in the final database | `flow/check_vt.py` | met |
 | rectangular outline 1.2:1 at 46% starting utilisation | core 310.176 x 258.660 um (1.199:1), 45.86% | `make -f flow/flow.mk fp-check` | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
-| no shape above M7 | reduced platform copy by `flow/platform.py`; no routing layer or supply shape above M7 in the placed database; global routing uses M2 to M7 only; the GDS check (`flow/gds_layers.py`) fails on a shape above M7 | `fp-check`, runs/first-full-pass.rst | GDS not yet made |
+| no shape above M7 | the final GDS holds 41 layers, none of the kit's V7, M8, V8, M9 or V9 | `flow/gds_layers.py` (`make -f flow/flow.mk final-report`) | met |
 | global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95) | runs/second-full-pass.rst | met |
-| static IR drop at most 2.5% per rail | not measured: no routed database | - | open |
-| about 48,000 cells as placed | 92,906 placed and 103,668 after the tree, without taps (6b08b3d, flow 3a3dc95); the plan's estimate is corrected in the specification | unit tables after placement and after the tree | estimate corrected |
+| static IR drop at most 2.5% per rail | 4.59% on VDD and 4.36% on VSS, worst at a tag macro in the north band, fed over the 15 M7 pins of each net | `signoff run` (ir) | open |
+| about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 | `+test=workload` (signoff bench and goals, f217a22) | met |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
 | testbench, coverage and mutants | 12 of 12 runs pass; coverage 99.55% of lines and 99.57% of branches; mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (cb89f94) | met |
-| scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops, synchroniser pairs kept together (6b08b3d); the shift simulation passed on a stitched copy of an earlier placement and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim` | simulation on the final netlist open |
+| scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
 
@@ -142,24 +144,34 @@ V7 and V8 removed.
 
 ## Open
 
-- Sign-off of the second pass: detailed routing, GDS and the full
-  `signoff run` with `signoff/pending` (runs/second-full-pass.rst).
-- Timing: with global-route parasitics setup misses by 329 ps at SS
-  (`u_tag/last_fill_word` to `u_init/flush_tag`, 114 ps of it skew between a
-  late north-band flop and an early one) and hold by 82 ps at FF on scan
-  inputs. No repair runs after global routing yet.
-- Clock tree: 506 ps of insertion and 131 ps of skew at SS against about 300
-  and 30 to 40. The latest flops left are a group of miss-buffer registers in
-  the north-west, and the gated and free branches are still balanced coarsely.
-  The tag macros' clock lead (18 to 52 ps) misses its range, because the
-  macro hook can only add delay and the taps near the north band arrive late;
-  the data macros' lead meets it. Hold repair stops at its bound of 5% of the
-  instances with about 30 ns of hold TNS at FF left.
-- Detailed routing starts from about 55,000 violations, mostly M2 and M3
-  end-of-line keep-outs, spacing and shorts in the channels and gaps (41 to
-  62% used).
+Each check that the full sign-off run failed has a row in `signoff/pending`
+with its figure and plan.
+
+- Timing: setup misses by 443 ps at SS. The worst paths go into the enables
+  of the clock gate copies, whose enable and test-enable nets took up to 16
+  more loads after placement's repair and were never buffered (also the
+  slew and capacitance misses); `repair_design` after the copies is the next
+  change. Next come `u_tag/last_fill_word` and `last_clear` to
+  `u_init/flush_tag` (-391 ps), with about 114 ps of skew between a late
+  north-band flop and an early one. Hold misses by 90 ps at FF on scan
+  inputs between branches. No repair runs after global routing yet, and the
+  routed database has no ECO stage.
+- Detailed routing does not converge on this placement: about 55,000
+  violations after the first iteration and 14,657 after the third, mostly M2
+  and M3 end-of-line keep-outs, spacing and shorts in the south band under
+  the memory controller's pins, in the channels and gaps (41 to 62% used) and
+  in the north-west corner. The GDS carries them (606 shorts, DRC markers).
+- IR drop 4.6% against 2.5%, at the tag macros in the north band.
+- Clock tree: extracted on the routed block, 282 ps of insertion (the plan's
+  300 ps) but 117 ps of skew at SS against 30 to 40. The latest flops left
+  are a group of miss-buffer registers in the north-west, and the gated and
+  free branches are still balanced coarsely. The macro lead came out 8.6 to
+  48.1 ps against 50 to 70, since the hook chose its delay on the tree's
+  estimate with clock wires on M5 (506 ps of insertion). Hold repair stops at
+  its bound of 5% of the instances.
 - The plan names no corner for the tree's 300 ps of insertion; the
-  specification now judges it at SS, where the second pass's tree is 206 ps over.
+  specification now judges it at SS, where the routed tree of the second pass
+  meets it (282 ps extracted).
 - Nothing bounds how long a fill waits for its banks: a stream of hits to one
   macro can hold a fill's word back (found while writing the second review's
   checks; doc/design_review.rst).
