@@ -136,7 +136,8 @@ architecture get the same review.
        SS through the fill updater
      - closed for placement: ``fill_updates`` passes, and no fill-updater
        path fails after placement at SS (runs, final placement, commit
-       5cd0dfa); open until routed timing
+       5cd0dfa); open: on the routed block of the second full pass the
+       fill updater misses setup by 35 ps at SS in sign-off's timing
    * - DR-11
      - One ECC unit serves T5, T7 and the fills, so the fills fall behind and
        the miss buffer fills.

@@ -10,3 +10,6 @@ scan-enable-placement,2026-12-20,e9b54ae (rtl of 5cd0dfa),3_place (setup repair 
 first-full-pass-cts,2026-12-20,6b08b3d rtl; flow 7cd75a1 (hold repair bounded by iterations),4_cts (tree and repair),-0.117,-71.0,-0.1095 (FF),,not routed,80230,,clock skew 157 ps at SS; 10926 hold buffers; hold repair not converging on port and scan paths
 first-full-pass-grt,2026-12-20,6b08b3d rtl; flow 7cd75a1,5_1_grt (no repair after it),-0.405,-269.6,-0.1543 (FF),0,not routed,80230,,global-route parasitics; no overflow after 10 extra iterations (13 min)
 first-full-pass-drt,2026-12-20,6b08b3d rtl; flow 7cd75a1 with the route step of 9611c5f,5_2_route first pass (stopped by the session end),,,,0,54835 after the first pass,80230,,detailed route first pass 42 min on 8 threads (17 GB); no routed database or GDS
+second-full-pass-cts,2026-12-20,6b08b3d rtl; flow f02868f,4_cts (gate copies; tree; wide nets split; repair),-0.073,-30.6,-0.0548 (FF),,not routed,80230,103668,clock skew 131 ps at SS and 72 at FF estimated; 548 gate copies; 58 split buffers; 5691 hold buffers at the 5% bound
+second-full-pass-grt,2026-12-20,6b08b3d rtl; flow f02868f,5_1_grt (no repair after it),-0.329,-124.9,-0.0819 (FF),0,not routed,80230,103668,global-route parasitics
+second-full-pass-final,2026-12-20,6b08b3d rtl; flow 9d49d8a,6_final (detailed route stopped after three iterations),-0.443,-227.9,-0.0896 (FF),0,14657 router violations,80230,103668,signoff run in full (slack at SS and FF with extracted parasitics); 606 shorts by lvs; IR 4.59%; GDS with nothing above M7

@@ -79,6 +79,8 @@ Utilisation by region on the routed database (``flow/region_util.py``)::
     gaps 0/1, 1/2, 2/3 1960 each               59.3 / 49.5 / 50.5
     all               47828  118457      16330    34.1
 
+The picture of the cell density after global routing is ``second-full-pass.png``.
+
 Timing with global-route parasitics::
 
     slack: slow setup WNS -329.0 TNS -124918.6, hold WNS -62.8 TNS -12370.5 (ps)
@@ -169,3 +171,39 @@ Own checks on the final database
   and a copy with one SI pin cut fails.
 - ``flow/check_vt.py``: SLVT 23.7% of 103,668 cells, LVT 28.5%, RVT 47.7%.
 - ``flow/clock_report.tcl`` on ``5_route.odb``: the figures above.
+
+Sign-off
+--------
+
+``signoff run signoff/dirslice.toml -j 12 --record`` ran on the final database, netlist and
+GDS, beside the own checks above (the steps of ``make signoff``, started by hand in parallel
+to save time)::
+
+    PASS  lock, design, bench, coverage, mutants, size, placement, structure, crossings,
+          equiv, gatesim (24 of 24), grid, power, macros, parasitics, corners, rtl
+    FAIL  lvs          606 shorts traced in the GDS
+    FAIL  electrical   slew over 0.32 ns on 2,470 pins at SS, capacitance on 43 drivers
+    FAIL  slack        setup -0.443 ns at SS, hold -0.090 ns at FF
+    FAIL  ir           4.59% on VDD, 4.36% on VSS, at tag macro 1
+    FAIL  drc          15 rules in the 173 windows drawn
+
+Setup at SS with extracted parasitics::
+
+    -0.4427 u_mb/pending_alloc -> u_mb/gen_entry[20].u_gate/u_icg_copy_11/ENA
+    -0.3912 u_tag/last_clear -> u_init/flush_tag[1]
+    -0.3839 u_mb/pending_alloc -> u_mb/count[60]
+    2,507 of 36,007 endpoints miss, TNS -227.9 ns
+    fill updater (DR-10): u_fill/entry_index[0] -> u_fill/update_fetched[8]   -0.0355
+
+Hold at FF::
+
+    -0.0896 u_mb/gen_entry[15].victim_tag_value[6] -> u_mb/gen_entry[11].victim_tag_value[11]/SI
+    -0.0866 u_pipe/t3_way_tag[5] -> u_mb/gen_entry[1].victim_tag_value[16]/SI
+    2,141 of 35,930 endpoints miss, TNS -31.5 ns
+
+The worst setup paths and every slew and capacitance miss share one cause. The gate copies
+take the gate's enable and test-enable nets as they are, so those nets gained up to 16 loads
+each after placement's ``repair_design``, and the tree stage repairs timing but not design
+rules. The worst slew is 2.37 ns on a copy's test enable, and the worst driver loads 150 fF
+into copies' enables. The next pass runs ``repair_design`` after the copies. The flush path
+is the one found at global route, and the fill updater of DR-10 misses by 35 ps.
