@@ -186,6 +186,7 @@ to save time)::
     FAIL  slack        setup -0.443 ns at SS, hold -0.090 ns at FF
     FAIL  ir           4.59% on VDD, 4.36% on VSS, at tag macro 1
     FAIL  drc          15 rules in the 173 windows drawn
+    FAIL  routing      37 of 42 rule and layer items, from the router's unconverged result
 
 Setup at SS with extracted parasitics::
 
@@ -207,3 +208,9 @@ each after placement's ``repair_design``, and the tree stage repairs timing but 
 rules. The worst slew is 2.37 ns on a copy's test enable, and the worst driver loads 150 fF
 into copies' enables. The next pass runs ``repair_design`` after the copies. The flush path
 is the one found at global route, and the fill updater of DR-10 misses by 35 ps.
+
+The run had not ended when the session closed, 72 minutes after it started. The timing audit
+behind the sdc, constrained and exceptions checks had run for 50 minutes on each mode's SS
+corner, and antenna, clocks, frozen, rebuilt, levels, goals, faults and record had not
+reported. Those checks are not judged for this pass, and ``runs/signoff.csv`` was not
+written. Every check that failed has a row in ``signoff/pending``.

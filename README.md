@@ -16,7 +16,10 @@ grid and power pass. Setup misses by 443 ps at SS and hold by 90 ps at FF,
 slew and capacitance fail on the clock gate copies' enable nets, the static
 IR drop is 4.6% against 2.5%, and detailed routing, stopped after three
 iterations with 14,657 violations, leaves DRC markers and 606 shorts. Each
-miss stands in `signoff/pending` with its plan.
+miss stands in `signoff/pending` with its plan. The run had not ended when the
+session closed: sdc, constrained, exceptions, antenna, clocks, frozen,
+rebuilt, levels, goals, faults and record were not judged, and
+`runs/signoff.csv` is not written.
 
 ![routed block](runs/second-full-pass-routed.png)
 
