@@ -90,7 +90,8 @@ simulation, the own checks that signoff does not make (outline, starting
 utilisation, pins, layers and chains by `flow/check_floorplan.py`, the SLVT
 share by `flow/check_vt.py`, insertion delay and skew by
 `flow/clock_report.tcl`), and then `signoff run signoff/dirslice.toml` in full.
-Each step runs however the ones before it ended.
+Each step runs however the ones before it ended. `make signoff
+SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
 
 Other targets:
 
@@ -104,7 +105,7 @@ Other targets:
 | `python3 model/test_dirslice.py`, `python3 model/vectors.py` | the reference model's self-test, and the generator of `tests/cases/model_vectors.hex` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from
-committed files. The flow's stages run on 8 threads.
+committed files. The flow's stages run on 8 threads, detailed routing on 14.
 
 Tools the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with its ASAP7
