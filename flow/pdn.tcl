@@ -25,7 +25,10 @@ set tag_top [expr {([tcl::mathfunc::max {*}$tag_top] - [[$block getCoreArea] yMi
 set m6_pitch 17.28
 set m6_offset [expr {fmod($tag_top - 6.48, $m6_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.48 -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 5.4
+# M7 at 10.8 um: at 21.6 um signoff's ir check read 4.59% of drop on VDD (limit 2.5%), worst at
+# the tag macros that no M7 strap crossed. Rebuilt at 10.8 um on the second pass's routed
+# database, with the same workload power, the drop was 2.58% (runs/third-full-pass.rst).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,6 +45,8 @@ add_pdn_connect -grid data -layers {M5 M6}
 
 # TAG MACROS
 define_pdn_grid -name tags -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $halo
-add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.48
+# A tag macro is 8.36 um wide, so at 2.16 um only three or four M5 stripes of each net fed its M4
+# pins. At 1.08 um, with the M7 pitch above, the same rebuild read 2.20%, worst at a tag macro.
+add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.48
 add_pdn_connect -grid tags -layers {M4 M5}
 add_pdn_connect -grid tags -layers {M5 M6}

@@ -11,6 +11,11 @@ source [file join [file dirname [info script]] macro_clocks.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(DS_FLOW_SDC)
 estimate_parasitics -placement
+# The gate copies take their enable and test-enable loads from the original gate's nets after
+# placement's repair_design, so those nets were never buffered: in the second pass the test
+# enable of the copies reached 2.37 ns of slew and 150 fF at SS (runs/second-full-pass.rst).
+# Slew, capacitance and fanout are repaired here, on the built tree, before timing.
+repair_design_helper
 # Setup repair works on the worst tenth of the failing endpoints for 300 iterations at most.
 # Uncapped, the first run spent 35 minutes and 900 iterations here while the worst path, a
 # clock gate's enable, stayed at -110 ps. Hold is then repaired, scan shift included, with
