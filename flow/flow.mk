@@ -50,7 +50,7 @@ cts_inputs = $(SETTINGS)/cts.mk $(FLOW_DIR)/hooks/cts_pre.tcl $(FLOW_DIR)/hooks/
   $(FLOW_DIR)/hooks/clone_gates.tcl $(FLOW_DIR)/hooks/split_clock_nets.tcl \
   $(FLOW_DIR)/hooks/macro_clocks.tcl $(REPO_ROOT)/constraints/flow.sdc
 grt_inputs = $(SETTINGS)/grt.mk
-route_inputs = $(SETTINGS)/route.mk
+route_inputs = $(SETTINGS)/route.mk $(FLOW_DIR)/hooks/route_more.tcl
 final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl $(FLOW_DIR)/hooks/unit_table.tcl
 stage_results = $(FLOW_RESULTS)/$(1)* $(FLOW_LOGS)/$(1)* $(FLOW_REPORTS)/$(1)*
 
