@@ -1,5 +1,9 @@
 include = "signoff/dirslice.limits.toml"
 design = "design.json"
+# The timing audit (sdc, constrained, exceptions, clocks) traces paths from and to each of the
+# block's 3,599 ports before and after the exceptions. At 104,000 cells it had done about 80% of
+# the functional mode's after 60 minutes, the default time-out, so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/dirslice/base/1_2_yosys.v"
