@@ -209,8 +209,30 @@ rules. The worst slew is 2.37 ns on a copy's test enable, and the worst driver l
 into copies' enables. The next pass runs ``repair_design`` after the copies. The flush path
 is the one found at global route, and the fill updater of DR-10 misses by 35 ps.
 
-The run had not ended when the session closed, 72 minutes after it started. The timing audit
-behind the sdc, constrained and exceptions checks had run for 50 minutes on each mode's SS
-corner, and antenna, clocks, frozen, rebuilt, levels, goals, faults and record had not
-reported. Those checks are not judged for this pass, and ``runs/signoff.csv`` was not
-written. Every check that failed has a row in ``signoff/pending``.
+The run had not ended when the session closed, 72 minutes after it started: the timing audit
+behind the sdc, constrained and exceptions checks was still running, and antenna, clocks,
+frozen, rebuilt, levels, goals, faults and record had not reported.
+
+Full sign-off run, again
+------------------------
+
+In the next session the build folder was still there, so the final database, GDS and
+synthesised netlist of this pass were copied aside (``build/snap3``) before the flow was run
+again, and ``signoff run`` ran on them in full with ``-j 5 --record``, through a copy of
+``signoff/dirslice.toml`` whose ``[files]`` name the copies. It took 101 minutes::
+
+    PASS  lock, design, size, structure, bench, placement, crossings, coverage, equiv, grid,
+          parasitics, corners, macros, power, rtl, gatesim, mutants, goals (18 checks)
+    N/A   frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna
+          rules), levels (no hardened block), faults (none listed), record (written)
+    OPEN  lvs, electrical, slack, ir, routing, drc: the figures above, to the digit
+    ERROR sdc, exceptions, clocks, constrained: the timing audit had not finished after 60
+          minutes, the default time-out
+
+The verdict was SIGNOFF FAIL, on the four checks that timed out. The audit traces paths from
+and to each port before and after the exceptions; at the time-out the functional mode's SS
+audit had written 3,585 ports before the exceptions and 2,361 after them. The configuration
+now sets ``patience = 3``, which triples every time-out (commit e1e0f67), and the four checks
+were run again alone on the same copies (below). ``runs/signoff.csv`` holds this run's 57
+figures, among them setup slack -0.442661 ns, hold slack -0.089638 ns, 182.6 mW, 15,993.6
+um2 of cells and 1.716e6 um of signal wire.
