@@ -236,3 +236,19 @@ now sets ``patience = 3``, which triples every time-out (commit e1e0f67), and th
 were run again alone on the same copies (below). ``runs/signoff.csv`` holds this run's 57
 figures, among them setup slack -0.442661 ns, hold slack -0.089638 ns, 182.6 mW, 15,993.6
 um2 of cells and 1.716e6 um of signal wire.
+
+The four timing checks with ``patience = 3``, alone (``--only sdc,constrained,exceptions,clocks
+-j 4``, 94 minutes, the functional and shift audits side by side)::
+
+    PASS  sdc          21 of 21 items
+    PASS  constrained  19 of 19 items; core_rst_n and ring_rst_n are timed by set_max_delay
+                       alone, with no port budget
+    PASS  exceptions   3 of 3 items; 18 exceptions cover 308 endpoints
+    FAIL  clocks       15 of 16 items: port skew at SS, 188 of 5,049 port registers clocked
+                       more than 55.6 ps (5% of the period) from the registers' mean;
+                       worst u_mesh/ew_out[254] at 377.7 ps against a mean of 440.8 ps
+
+With these, every check of the block has been judged on this pass's database: 21 pass, six are
+not applicable, and seven fail (slack, electrical, clocks, ir, routing, drc, lvs), each with a
+row in ``signoff/pending``. The run also noted that the flow's own ``constraints/flow.sdc``
+names ``constraints/shift.sdc``, which the functional mode does not list.
