@@ -157,7 +157,8 @@ architecture get the same review.
      - counted: 82,878 synthesized and 91,563 placed cells at 24 entries,
        by unit (runs, final placement); on the frozen RTL 92,906 placed and
        103,668 after the clock tree and its repair (runs, second full pass);
-       the plan's estimate of 48,000 is corrected
+       with cell padding 93,691 placed and 112,804 after the tree (runs,
+       third full pass); the plan's estimate of 48,000 is corrected
    * - DR-13
      - The vertical stack of 252 um did not fit the 251 um core, and a
        trimmed south band ran at 50% to 62%.

@@ -9,17 +9,29 @@ It is built on ASAP7 with M8 and M9 removed (signals and supply on M1 to M7)
 at 900 MHz, with 16 `fakeram_256x128` data macros and 8 `fakeregfile_64x64`
 tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
 slice across the block. The block is **not signed off**. The RTL is frozen.
-The second full pass (flow of 3a3dc95 to 9d49d8a, runs/second-full-pass.rst)
-reached a routed GDS with nothing above M7, and `signoff run` judged it in
-full in both modes. Function, equivalence, crossings, structure, placement,
-grid and power pass. Setup misses by 443 ps at SS and hold by 90 ps at FF,
-slew and capacitance fail on the clock gate copies' enable nets, the static
-IR drop is 4.6% against 2.5%, and detailed routing, stopped after three
-iterations with 14,657 violations, leaves DRC markers and 606 shorts. Each
-miss stands in `signoff/pending` with its plan. The run had not ended when the
-session closed: sdc, constrained, exceptions, antenna, clocks, frozen,
-rebuilt, levels, goals, faults and record were not judged, and
-`runs/signoff.csv` is not written.
+
+The second full pass (RTL 6b08b3d, flow of 3a3dc95 to 9d49d8a,
+runs/second-full-pass.rst) is the pass of record. It reached a routed GDS
+with nothing above M7, and `signoff run` has judged every check on it in both
+modes (`runs/signoff.csv`, and the four timing checks again with `patience =
+3` after they timed out). 21 checks pass: function, coverage, mutants,
+equivalence, RTL match, crossings, structure, gate-level simulation,
+placement, macros, grid, power, corners, parasitics, size, sdc, constrained,
+exceptions, goals, lock and design. Six are not applicable. Seven fail, each
+with a row in `signoff/pending`: slack (setup -443 ps at SS, hold -90 ps at
+FF), electrical (the clock gate copies' enable nets), clocks (port skew at
+SS), ir (4.6% against 2.5%), and routing, drc and lvs, from detailed routing
+stopped after three iterations with 14,657 violations.
+
+The flow on main has changed since (a79cd90 to a24801f): cell padding,
+`repair_design` after the gate copies, M7 straps at 10.8 um and denser M5
+over the tag macros, and a second call of the router in its own session. The
+third pass with it (runs/third-full-pass.rst) reached detailed routing: 766
+violations after four iterations of the router, against 14,657 after the
+second pass's three, with no global-route overflow. Its setup is worse
+(-391.8 ps at global route, against -329.0), since padding lengthened the
+wires. Its second call of the router was still running when the session
+closed, so it has no final database, GDS or sign-off run.
 
 ![routed block](runs/second-full-pass-routed.png)
 
@@ -47,21 +59,21 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a) | `signoff run` (slack), runs/second-full-pass.rst | open |
-| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%) | `signoff run` (slack) | open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90) | `signoff run` (slack), runs/second-full-pass.rst, runs/third-full-pass.rst | open |
+| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90) | `signoff run` (slack); runs/third-full-pass.rst | open |
 | clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted: 282 ps mean insertion and 117 ps skew at the flops at SS (165 ps and 71 ps at FF); macros lead by 8.6 to 48.1 ps at SS (flow 9d49d8a) | `flow/clock_report.tcl` on `5_route.odb`; runs/clock-tree-study.rst | insertion met, skew and lead open |
-| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; `signoff --early` passes sdc, constrained and exceptions | `make ci` (early) | constraints met, timing open |
+| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982); `make ci` (early) | constraints met, port skew and timing open |
 | SLVT at most 35% of cells | 23.7% of 103,668 cells in the final database | `flow/check_vt.py` | met |
 | rectangular outline 1.2:1 at 46% starting utilisation | core 310.176 x 258.660 um (1.199:1), 45.86% | `make -f flow/flow.mk fp-check` | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
 | no shape above M7 | the final GDS holds 41 layers, none of the kit's V7, M8, V8, M9 or V9 | `flow/gds_layers.py` (`make -f flow/flow.mk final-report`) | met |
-| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95) | runs/second-full-pass.rst | met |
-| static IR drop at most 2.5% per rail | 4.59% on VDD and 4.36% on VSS, worst at a tag macro in the north band, fed over the 15 M7 pins of each net | `signoff run` (ir) | open |
-| about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
+| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90) | runs/second-full-pass.rst, runs/third-full-pass.rst | met |
+| static IR drop at most 2.5% per rail | sign-off: 4.59% on VDD and 4.36% on VSS, worst at a tag macro in the north band, fed over the 15 M7 pins of each net. The grid of flow a79cd90 (M7 at 10.8 um, tag M5 stripes at 1.08 um), rebuilt on the same database and run through sign-off's own drop script, read 2.20% on VDD: a trial, not a sign-off figure | `signoff run` (ir); runs/third-full-pass.rst | open |
+| about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 | `+test=workload` (signoff bench and goals, f217a22) | met |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
-| testbench, coverage and mutants | 12 of 12 runs pass; coverage 99.55% of lines and 99.57% of branches; mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (cb89f94) | met |
+| testbench, coverage and mutants | 12 of 12 runs pass; coverage 99.55% of lines and 99.57% of branches; mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (cb89f94), and the full run on the second pass's database (db28982) | met |
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
@@ -102,6 +114,7 @@ Other targets:
 | `make reset-sim` | four-state reset simulation of a Yosys translation of the RTL in Icarus, about 30 s |
 | `make scan-sim SCAN_NETLIST=...` | scan shift simulation of a stitched netlist in Icarus, about 10 minutes |
 | `make -f flow/flow.mk synth`, `floorplan`, `place`, `stitch`, `cts`, `grt`, `route`, `final` | flow stages (ORFS), results in `build/flow`, each redone when its inputs' content changes |
+| `openroad -python -exit flow/route_violations.py ODB DRC_REPORT` | the router's violations by floorplan region and 10 um square, with each square's cell utilisation |
 | `python3 model/test_dirslice.py`, `python3 model/vectors.py` | the reference model's self-test, and the generator of `tests/cases/model_vectors.hex` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from
@@ -124,6 +137,11 @@ V7 and V8 removed.
 
 ## Closed
 
+- First full pass through sign-off: a routed GDS of the frozen RTL, and
+  every check of `signoff run` judged on it in both modes and at every
+  corner (runs/second-full-pass.rst, `runs/signoff.csv`), with each miss in
+  `signoff/pending` by class, figure and plan; the project's own scan shift,
+  reset, floorplan, SLVT and clock-tree checks run on the same database.
 - Full-size RTL of every unit of the plan, with `MB_ENTRIES` 24, frozen at
   6b08b3d. All twelve testbench runs pass on it, including the second
   review's six cases (five were already handled; the RETRY order rule was
@@ -151,28 +169,48 @@ V7 and V8 removed.
 Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
 
-- Timing: setup misses by 443 ps at SS. The worst paths go into the enables
-  of the clock gate copies, whose enable and test-enable nets took up to 16
-  more loads after placement's repair and were never buffered (also the
-  slew and capacitance misses); `repair_design` after the copies is the next
-  change. Next come `u_tag/last_fill_word` and `last_clear` to
-  `u_init/flush_tag` (-391 ps), with about 114 ps of skew between a late
-  north-band flop and an early one. Hold misses by 90 ps at FF on scan
-  inputs between branches. No repair runs after global routing yet, and the
-  routed database has no ECO stage.
-- Detailed routing does not converge on this placement: about 55,000
-  violations after the first iteration and 14,657 after the third, mostly M2
-  and M3 end-of-line keep-outs, spacing and shorts in the south band under
-  the memory controller's pins, in the channels and gaps (41 to 62% used) and
-  in the north-west corner. The GDS carries them (606 shorts, DRC markers).
-- IR drop 4.6% against 2.5%, at the tag macros in the north band.
+- Timing (second pass, signed-off figures): setup misses by 443 ps at SS.
+  The worst paths go into the enables of the clock gate copies, whose enable
+  and test-enable nets were never buffered after the copies were made (also
+  the slew and capacitance misses); the flow now runs `repair_design` after
+  the copies (a79cd90), which in the third pass mended 86 slew and 16
+  capacitance misses at the tree. Next come `u_tag/last_fill_word` and
+  `last_clear` to `u_init/flush_tag` (-391 ps), with about 114 ps of skew
+  between a late north-band flop and an early one. Hold misses by 90 ps at
+  FF on scan inputs between branches: a hop from an ungated miss-buffer flop
+  to a flop behind an entry's gate copy meets 108 ps of skew at FF, and hold
+  repair leaves such endpoints after three buffers. Two hold paths pass
+  through leaf buffers with about 125 ps of delay at FF whose cause is not
+  found.
+- The third pass's padding cost setup: -116.7 ps placed against -27.5, and
+  -391.8 ps with TNS -578.6 ns at global route against -329.0 and -124.9 ns.
+  No repair runs after global routing, and the flow has no ECO stage: a
+  trial ECO with extraction and repair on the second pass's routed database
+  gave sign-off's timing to the digit and took setup to -154 ps (estimated),
+  but its detailed route in a fresh session counted two million violations
+  and was stopped (runs/third-full-pass.rst).
+- Detailed routing (second pass) does not converge on its placement: about
+  55,000 violations after the first iteration and 14,657 after the third,
+  mostly M2 and M3 end-of-line keep-outs, spacing and shorts, 5,386 of them
+  in a 30 x 50 um part of the west strip full of the miss buffer's
+  many-pin compare cells and 4,252 in the south band among the fill unit's
+  ECC cells. The GDS carries them (606 shorts, DRC markers). With padding the third
+  pass's router left 766 after four iterations, still most in the same two
+  places; its second call had not ended.
+- IR drop 4.6% against 2.5% (second pass), at the tag macros in the north
+  band; the grid of a79cd90 read 2.20% in a trial rebuild on the same
+  database.
 - Clock tree: extracted on the routed block, 282 ps of insertion (the plan's
-  300 ps) but 117 ps of skew at SS against 30 to 40. The latest flops left
-  are a group of miss-buffer registers in the north-west, and the gated and
-  free branches are still balanced coarsely. The macro lead came out 8.6 to
-  48.1 ps against 50 to 70, since the hook chose its delay on the tree's
-  estimate with clock wires on M5 (506 ps of insertion). Hold repair stops at
-  its bound of 5% of the instances.
+  300 ps) but 117 ps of skew at SS against 30 to 40, and 188 mesh and other
+  port registers beyond 5% of the period from the mean (sign-off's clocks
+  check). The gated and free branches are still balanced coarsely. The
+  macro lead came out 8.6 to 48.1 ps against 50 to 70, since the hook chose
+  its delay on the tree's estimate with clock wires on M5 (506 ps of
+  insertion). Hold repair stopped at its bound of 5% of the instances in the
+  second pass, and within it in the third (5,509 buffers).
+- The timing audit behind sign-off's sdc, constrained, exceptions and clocks
+  checks takes about 94 minutes at this size, over the default time-out of
+  60; the configuration sets `patience = 3`.
 - The plan names no corner for the tree's 300 ps of insertion; the
   specification now judges it at SS, where the routed tree of the second pass
   meets it (282 ps extracted).
