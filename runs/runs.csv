@@ -16,4 +16,4 @@ second-full-pass-final,2026-12-20,6b08b3d rtl; flow 9d49d8a,6_final (detailed ro
 third-full-pass-place,2026-12-20,6b08b3d rtl; flow a79cd90,3_place (cell padding 2 in global placement and 1 in legalisation),-0.117,-56.2,,,not routed,80230,93691,setup repair after legalisation 54 min from -0.957; TNS is the repair's start-point TNS; SLVT 25.1%
 third-full-pass-cts,2026-12-20,6b08b3d rtl; flow a79cd90,4_cts (gate copies; tree; split nets; repair_design; repair),-0.182,-211.6,-0.0237 (FF),,not routed,80230,112804,665 gate copies; 66 split buffers; repair_design 285 buffers; 5509 hold buffers; skew 94 ps at SS and 62 at FF estimated; stage 68 min
 third-full-pass-grt,2026-12-20,6b08b3d rtl; flow a79cd90,5_1_grt (no repair after it),-0.392,-578.6,-0.0487 (FF),0,not routed,80230,112804,global-route parasitics; M2 35% M3 40% M6 48% used; 18 min
-third-full-pass-drt,2026-12-21,6b08b3d rtl; flow a24801f,5_2_route first call (four iterations; second call stopped by the session end),,,,0,766 after four iterations,80230,112804,iterations of 28 36 31 and 14 min on 14 threads (47503 12081 9567 766); 5_2_route_first.odb kept; no final database
+third-full-pass-drt,2026-12-21,6b08b3d rtl; flow a24801f,5_2_route first call (four iterations; second call stopped by the session end),,,,0,766 after four iterations,80230,112804,iterations of 28 36 31 and 14 min on 14 threads (47503 12081 9567 766); second call first iteration 24 min to 1490; 5_2_route_first.odb kept; no final database

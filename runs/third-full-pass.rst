@@ -199,8 +199,12 @@ State at the session's end
 --------------------------
 
 The router's second call (up to five iterations, on 14 threads) spent 34 s on pin access, as
-the first call's state was still in memory, and its first iteration was still running when the
-session closed, with about 1,100 violations counted at 30% of it. A stop ends every run, so
+the first call's state was still in memory. Its first iteration took 24 minutes and raised the
+count from 766 to 1,490 (606 M2 end-of-line keep-outs, 148 M2 shorts): a new call starts the
+router's schedule again with its first, widest rip-up, which undoes part of what the fourth
+iteration had reached. Its second iteration was running when the session closed. The next
+setting is one call with more iterations (the fourth took 14 minutes), and the kept first
+result is then not needed. A stop ends every run, so
 this pass has no ``5_2_route.odb``, no final database and GDS, and no sign-off run; the route
 stage has to run again in the next session. What it has shown:
 

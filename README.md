@@ -30,8 +30,10 @@ third pass with it (runs/third-full-pass.rst) reached detailed routing: 766
 violations after four iterations of the router, against 14,657 after the
 second pass's three, with no global-route overflow. Its setup is worse
 (-391.8 ps at global route, against -329.0), since padding lengthened the
-wires. Its second call of the router was still running when the session
-closed, so it has no final database, GDS or sign-off run.
+wires. Its second call of the router, which starts the router's schedule
+again, raised the count to 1,490 in its first iteration and was still
+running when the session closed, so the pass has no final database, GDS or
+sign-off run.
 
 ![routed block](runs/second-full-pass-routed.png)
 
@@ -196,7 +198,8 @@ with its figure and plan.
   many-pin compare cells and 4,252 in the south band among the fill unit's
   ECC cells. The GDS carries them (606 shorts, DRC markers). With padding the third
   pass's router left 766 after four iterations, still most in the same two
-  places; its second call had not ended.
+  places; a second call of the router raised that to 1,490 in its first
+  iteration, so the next setting is one call with more iterations.
 - IR drop 4.6% against 2.5% (second pass), at the tag macros in the north
   band; the grid of a79cd90 read 2.20% in a trial rebuild on the same
   database.
