@@ -97,3 +97,10 @@ min = 10000
 [[goal]]
 figure = "bench_hit_latency"       # largest request-to-response distance of a hit, in cycles
 max = 7
+
+# Outline, fixed at RTL freeze: 46% starting utilisation at 1.2:1 gave a die of 314.496 x 262.980 um
+# (core 310.176 x 258.660 um).
+[[goal]]
+figure = "die_area_um2"
+min = 82705
+max = 82707
