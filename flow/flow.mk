@@ -43,14 +43,15 @@ synth_inputs = $(DESIGN_FILE_LIST) $(design_sources) $(FLOW_DIR)/config.mk $(SET
   $(FLOW_DIR)/hooks/synth_canonicalize.tcl $(FLOW_DIR)/hooks/synth_cells.tcl \
   $(FLOW_DIR)/hooks/unit_table.tcl $(REPO_ROOT)/constraints/func.sdc
 floorplan_inputs = $(SETTINGS)/floorplan.mk $(FLOORPLAN_SCRIPT) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/hooks/fastroute.tcl
-place_inputs = $(SETTINGS)/place.mk $(FLOW_DIR)/hooks/detail_place_post.tcl $(FLOW_DIR)/hooks/place_report.tcl
+place_inputs = $(SETTINGS)/place.mk $(FLOW_DIR)/hooks/detail_place_post.tcl $(FLOW_DIR)/hooks/place_report.tcl \
+  $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/parasitics.tcl
 SCAN_STITCH = $(FLOW_DIR)/scan_stitch.tcl
 stitch_inputs = $(wildcard $(SCAN_STITCH))
 cts_inputs = $(SETTINGS)/cts.mk $(FLOW_DIR)/hooks/cts_pre.tcl $(FLOW_DIR)/hooks/cts_post.tcl \
-  $(FLOW_DIR)/hooks/clone_gates.tcl $(FLOW_DIR)/hooks/split_clock_nets.tcl \
+  $(FLOW_DIR)/hooks/clone_gates.tcl $(FLOW_DIR)/hooks/balance_leaves.tcl $(FLOW_DIR)/hooks/padding.tcl \
   $(FLOW_DIR)/hooks/macro_clocks.tcl $(REPO_ROOT)/constraints/flow.sdc
-grt_inputs = $(SETTINGS)/grt.mk
-route_inputs = $(SETTINGS)/route.mk $(FLOW_DIR)/hooks/route_more.tcl
+grt_inputs = $(SETTINGS)/grt.mk $(FLOW_DIR)/hooks/padding.tcl
+route_inputs = $(SETTINGS)/route.mk
 final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl $(FLOW_DIR)/hooks/unit_table.tcl
 stage_results = $(FLOW_RESULTS)/$(1)* $(FLOW_LOGS)/$(1)* $(FLOW_REPORTS)/$(1)*
 

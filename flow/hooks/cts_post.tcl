@@ -1,5 +1,5 @@
-# WIDE TREE NETS
-source [file join [file dirname [info script]] split_clock_nets.tcl]
+# LEAF BALANCE
+source [file join [file dirname [info script]] balance_leaves.tcl]
 
 # MACRO CLOCK PINS
 source [file join [file dirname [info script]] macro_clocks.tcl]

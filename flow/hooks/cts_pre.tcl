@@ -32,5 +32,8 @@ foreach entry $::ds_macro_clocks {
 }
 puts "cts_pre: [llength $::ds_macro_clocks] macro clock pins taken off the tree"
 
+# CELL PADDING
+source [file join [file dirname [info script]] padding.tcl]
+
 # CLOCK GATE COPIES
 source [file join [file dirname [info script]] clone_gates.tcl]

@@ -6,7 +6,9 @@
 # after the tree repairs them all again with the real clock arrivals.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+set ::env(SETUP_SLACK_MARGIN) $::env(DS_PLACE_SETUP_MARGIN)
 repair_timing_helper -setup -repair_tns 10
+set ::env(SETUP_SLACK_MARGIN) 0
 detailed_placement
 optimize_mirroring
 puts "Placement violations after setup repair: [check_placement -verbose]"

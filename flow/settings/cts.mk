@@ -1,9 +1,8 @@
 # CLOCK TREE
 export PRE_CTS_TCL = $(REPO_ROOT)/flow/hooks/cts_pre.tcl
 # With the stock arguments the gated flops were up to 350 ps ahead of the others at SS. With
-# sink clustering and BUFx12f the flops spread over about 150 ps. -balance_levels is obsolete
-# in this OpenROAD (CTS-0132) and changes nothing (runs/clock-tree-study.rst).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_L
+# sink clustering and BUFx12f the flops spread over about 150 ps (runs/clock-tree-study.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
 # Timing is repaired in POST_CTS_TCL, once the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO_ROOT)/flow/hooks/cts_post.tcl
@@ -15,10 +14,9 @@ export DS_FLOW_SDC = $(REPO_ROOT)/constraints/flow.sdc
 # 152 to 114 ps at SS and no port register stayed beyond 5% of the period at FF
 # (runs/clock-tree-study.rst).
 export DS_GATE_SPAN = 40
-# Tree nets whose loads spread over more than this many um get a buffer for each far group
-# of loads (flow/hooks/split_clock_nets.tcl). On a tree built alone it took the flops more
-# than 5% of the period after the mean at SS from 298 to 2, and the skew at FF from 107 to
-# 70 ps (runs/clock-tree-study.rst).
-export DS_CLOCK_NET_SPAN = 60
+# Leaf nets whose flops arrive early get delay cells up to this quantile of the leaf arrivals
+# at SS (flow/hooks/balance_leaves.tcl). On the third pass's placement the tree alone spread
+# the flops over 72 ps at SS, and 32 ps after the balance (runs/clock-tree-study.rst).
+export DS_LEAF_QUANTILE = 0.97
 # Lead of the macros' clock pins over the flops' mean arrival at the slow corner, in ps.
 export DS_MACRO_LEAD = 60

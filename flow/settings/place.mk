@@ -14,12 +14,15 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/hooks/detail_place_post.tcl
 export SETUP_SLACK_MARGIN = 0
-# Cell padding, in sites on each side. In the second pass detailed routing stopped with 14,657
-# violations after three iterations, 35% of them in a 30 x 50 um part of the west strip where
-# the miss buffer's compare logic (XOR2, OA33, AND4 and AND5 cells, many pins a cell) sat at
-# 40 to 55% utilisation, and most of the rest among the fill unit's ECC cells in the south band;
-# end-of-line keep-outs, spacing and shorts on M2 and M3 (runs/second-full-pass.rst). Padding
-# spreads those pins: two sites in global placement, one in every legalisation from placement
-# to global routing (the flow applies CELL_PAD_IN_SITES_DETAIL_PLACEMENT in those stages).
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Cell padding. The third pass padded every cell by two sites in global placement and one in
+# legalisation, which cleared most of the router's violations but cost 90 ps of placed slack
+# (runs/third-full-pass.rst). Only the many-pin masters are padded now (flow/hooks/padding.tcl),
+# in every legalisation from placement to global routing.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/hooks/padding.tcl
+# Placement wire model, read by every later stage too (flow/parasitics.tcl).
+export LAYER_PARASITICS_FILE = $(REPO_ROOT)/flow/parasitics.tcl
+# Setup is repaired after legalisation to this margin, in ps, for what the tree and global
+# routing take from placed slack with ideal clocks (runs/wire-model.rst).
+export DS_PLACE_SETUP_MARGIN = 50

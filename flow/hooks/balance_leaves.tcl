@@ -1,0 +1,250 @@
+# LEAF BALANCE
+# The tree builder leaves the arrivals of its leaf nets spread over about 70 ps at SS, while the
+# flops of one leaf net lie within a picosecond of each other (runs/clock-tree-study.rst). A
+# leaf whose flops arrive early against the clock's target gets a chain of delay cells ahead
+# of its driver's clock input. The target is a high quantile of the leaf arrivals, so that
+# only a few late leaves are left above it. Two more passes correct the chains with the delay
+# that a cell was measured to add.
+set ::ds_leaf_cell BUFx2_ASAP7_75t_L
+set ::ds_leaf_step 14.0                   ;# ps through a delay cell, as first predicted
+set ::ds_leaf_quantile $::env(DS_LEAF_QUANTILE)
+set ::ds_leaf_most 8                      ;# delay cells ahead of one leaf at most
+
+proc ds_leaf_slow_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set found {}
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+      set found [list $clock [expr {[$path arrival] * 1e12}]]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Leaf drivers with their clock input, clock and mean flop arrival at SS.
+proc ds_leaf_means {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set found [ds_leaf_slow_arrival $pin]
+    if {![llength $found]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver "NULL"
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    lassign $found clock time
+    set key [$driver getName]
+    if {[dict exists $sums $key]} {
+      lassign [dict get $sums $key] inst clock_name total count
+      dict set sums $key [list $inst $clock_name [expr {$total + $time}] [expr {$count + 1}]]
+    } else {
+      dict set sums $key [list $driver $clock $time 1]
+    }
+  }
+  return [dict map {key entry} $sums {
+    lassign $entry inst clock total count
+    list $inst $clock [expr {$total / $count}] $count
+  }]
+}
+
+proc ds_leaf_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "A" || $name eq "CLK"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# A chain is built anew on each correction, between the leaf's clock net and its input.
+set ::ds_leaf_chains {}
+proc ds_leaf_chain {inst count} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set input [ds_leaf_input $inst]
+  if {[dict exists $::ds_leaf_chains $name]} {
+    lassign [dict get $::ds_leaf_chains $name] source cells
+    foreach cell $cells {
+      set nets {}
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $cell
+      foreach net $nets {
+        odb::dbNet_destroy $net
+      }
+    }
+  } else {
+    set source [$input getNet]
+  }
+  $input disconnect
+  set master [[ord::get_db] findMaster $::ds_leaf_cell]
+  set box [$inst getBBox]
+  set cells {}
+  set driver $source
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [odb::dbInst_create $block $master ${name}_leaf_delay_$index]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_leaf_delay_net_$index]
+    $net setSigType CLOCK
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isInputSignal]} {
+        $iterm connect $driver
+      }
+    }
+    set driver $net
+    lappend cells $cell
+  }
+  $input connect $driver
+  dict set ::ds_leaf_chains $name [list $source $cells]
+}
+
+proc ds_leaf_targets {means} {
+  set by_clock {}
+  dict for {key entry} $means {
+    dict lappend by_clock [lindex $entry 1] [lindex $entry 2]
+  }
+  return [dict map {clock values} $by_clock {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $::ds_leaf_quantile))}]
+  }]
+}
+
+proc ds_leaf_report {label means} {
+  set by_clock {}
+  dict for {key entry} $means {
+    dict lappend by_clock [lindex $entry 1] [lindex $entry 2]
+  }
+  dict for {clock values} $by_clock {
+    puts [format "balance_leaves: %-12s %-8s %5d leaves, mean arrival %6.1f to %6.1f ps at SS" \
+      $label $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
+# FIRST PASS
+set means [ds_leaf_means]
+if {![dict size $means]} {
+  error "balance_leaves: no leaf net found"
+}
+ds_leaf_report "before" $means
+set targets [ds_leaf_targets $means]
+set counts {}
+set base {}
+dict for {key entry} $means {
+  lassign $entry inst clock time
+  set count [expr {min($::ds_leaf_most, round(([dict get $targets $clock] - $time) / $::ds_leaf_step))}]
+  if {$count > 0} {
+    ds_leaf_chain $inst $count
+    dict set counts $key $count
+    dict set base $key $time
+  }
+}
+global_connect
+puts "balance_leaves: [dict size $counts] leaves delayed, [tcl::mathop::+ 0 {*}[dict values $counts]] cells"
+
+# CORRECTION PASSES
+# The step is measured on the chains just built, since a chain's delay depends on its leaf's
+# input slew and load.
+for {set pass 0} {$pass < 2} {incr pass} {
+  set means [ds_leaf_means]
+  set added 0.0
+  set cells 0
+  dict for {key count} $counts {
+    if {$count > 0 && [dict exists $means $key]} {
+      set added [expr {$added + [lindex [dict get $means $key] 2] - [dict get $base $key]}]
+      incr cells $count
+    }
+  }
+  if {$cells} {
+    set ::ds_leaf_step [expr {max(5.0, $added / $cells)}]
+  }
+  set moved 0
+  dict for {key entry} $means {
+    lassign $entry inst clock time
+    set current [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
+    if {![dict exists $base $key]} {
+      dict set base $key $time
+    }
+    set count [expr {max(0, min($::ds_leaf_most, $current + round(([dict get $targets $clock] - $time) / $::ds_leaf_step)))}]
+    if {$count != $current} {
+      ds_leaf_chain $inst $count
+      dict set counts $key $count
+      incr moved
+    }
+  }
+  puts [format "balance_leaves: pass %d, %.1f ps a cell, %d leaves changed" $pass $::ds_leaf_step $moved]
+  if {!$moved} {
+    break
+  }
+  global_connect
+}
+
+# TRIM
+# What is left is mostly the step of one delay cell. A buffer leaf still more than 6 ps off the
+# target takes its driver one size smaller (early) or larger (late), and keeps the new size
+# only where the miss shrank.
+set ladder {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set means [ds_leaf_means]
+set swapped {}
+dict for {key entry} $means {
+  lassign $entry inst clock time
+  set miss [expr {$time - [dict get $targets $clock]}]
+  if {abs($miss) <= 6} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF[^_]+)(_.*)$} $master -> size suffix]} {
+    continue
+  }
+  set index [lsearch -exact $ladder $size]
+  if {$index < 0} {
+    continue
+  }
+  incr index [expr {$miss < 0 ? -1 : 1}]
+  if {$index < 0 || $index >= [llength $ladder]} {
+    continue
+  }
+  set new [[ord::get_db] findMaster [lindex $ladder $index]$suffix]
+  if {$new eq "NULL"} {
+    continue
+  }
+  dict set swapped $key [list [$inst getMaster] $miss]
+  $inst swapMaster $new
+}
+set means [ds_leaf_means]
+set kept 0
+dict for {key entry} $swapped {
+  lassign $entry old miss
+  lassign [dict get $means $key] inst clock time
+  if {abs($time - [dict get $targets $clock]) >= abs($miss)} {
+    $inst swapMaster $old
+  } else {
+    incr kept
+  }
+}
+puts "balance_leaves: [dict size $swapped] leaf drivers resized, $kept kept"
+ds_leaf_report "after" [ds_leaf_means]
