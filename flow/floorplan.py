@@ -13,6 +13,9 @@ from openroad import Design, Tech
 UTILISATION = 0.46
 ASPECT = 1.2                    # core width to height
 MARGIN = 2.16                   # die edge to core edge, pins and strap ends
+# The outline was frozen with the RTL at 6b08b3d, from that synthesis at the utilisation and
+# aspect above. Later RTL changes keep it.
+FROZEN_CORE = (310.176, 258.660)   # core width and height, um
 HALO = 2.16                     # keep-out around every macro, both axes
 CHANNEL = 14.0                  # between the two macros of a column or a tag pair
 GAP = 16.0                      # between bank columns
@@ -226,11 +229,11 @@ def cell_areas(block):
 
 
 def outline(block, site, dbu):
-    """Die and core from the synthesized area at the planned utilisation and aspect."""
-    cells, macros, _ = cell_areas(block)
-    core_area = (cells + macros) / UTILISATION
-    width = snap_up(int(round(math.sqrt(core_area * ASPECT))), site.getWidth())
-    height = snap_up(int(round(width / ASPECT)), site.getHeight())
+    """Die and core of the frozen outline, on the site grid."""
+    width = to_dbu(FROZEN_CORE[0], dbu)
+    height = to_dbu(FROZEN_CORE[1], dbu)
+    if width % site.getWidth() or height % site.getHeight():
+        raise FloorplanError("frozen core is off the site grid")
     margin_x = snap_up(to_dbu(MARGIN, dbu), site.getWidth())
     margin_y = snap_up(to_dbu(MARGIN, dbu), site.getHeight())
     core = Rect(margin_x, margin_y, margin_x + width, margin_y + height)
