@@ -34,8 +34,11 @@ include flow/flow.mk
 design-files:
 	python3 -c 'import json,sys; listed=[l.strip() for l in open("rtl/files.f") if l.strip()]; named=json.load(open("design.json"))["files"]; sys.exit(0 if listed==named else "design.json files differ from rtl/files.f")'
 
-function-check: design-files
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/function
+# The outline goal is measured by sign-off's placement check, which CI runs on a legalised copy
+# of the global placement.
+function-check: design-files ci-legal
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,placement,goals \
+	  -D odb=$(CI_LEGAL_ODB) --out $(BUILD)/signoff/function
 
 early: flow-check
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early

@@ -14,8 +14,13 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Extraction alone does not annotate the timer: without the SPEF round trip the wires have no
+  # delay at all.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $report_file].spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted"
 } else {
   set_wire_rc -clock -layer M5

@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_BUILD=$(FLOW_BUILD) FLOORPLAN_OUT=$(FLOORPLAN_OUT) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place gp flow-check fp-check gp-report stitch cts grt route final \
+.PHONY: platform synth floorplan place gp ci-legal flow-check fp-check gp-report stitch cts grt route final \
   cts-report grt-report route-report final-report
 
 # INPUT HASHES
@@ -133,6 +133,13 @@ place: floorplan
 gp: floorplan
 	$(call check_inputs,place,$(place_inputs),floorplan,3,3 4 5 6)
 	$(ORFS) $(FLOW_PLACED_ODB)
+
+# LEGALISED GLOBAL PLACEMENT
+# For the checks that need a legal placement in CI, which stops at global placement.
+CI_LEGAL_ODB = $(FLOW_BUILD)/ci_legal.odb
+ci-legal: gp
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/hooks/ci_legalise.tcl RUN_LOG_NAME_STEM=3_3_ci_legalise \
+	  DS_LEGAL_ODB=$(CI_LEGAL_ODB)
 
 # CHECKS AFTER GLOBAL PLACEMENT
 # Each mode's constraints are read alone on the globally placed design. Any STA warning while

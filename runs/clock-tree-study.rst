@@ -82,3 +82,43 @@ driver. On the same tree it added 58 buffers on 29 nets::
 With the split, the east strip's south end comes to 527 to 531 ps, and the latest flops are a
 group of miss-buffer registers at (40 to 80, 200 to 240) um, about 40 ps after the mean. The
 flow runs the split at 60 um after the tree, ahead of the macro lead and the repair.
+
+Leaf balance (fourth pass)
+--------------------------
+
+The third pass's tree still spread the flops over 94 ps at SS after its repair, three to four
+times what the stock tree gives on smaller ASAP7 blocks. Trees were built alone again on the
+third pass's stitched placement (flow a79cd90, SS alone, clock wires on M5, no repair and no
+macro lead), and each flop's arrival was grouped by the cell that drives its clock pin.
+
+The flops of one leaf net arrive within 0.3 ps of each other (1.0 ps at the 95th percentile,
+11 ps at most). The whole spread lies between leaf nets, whose mean arrivals run from 436 to
+507 ps. Two causes were read from the clock paths:
+
+- The tree builder puts the 934 clock gates and copies on a tree of their own and the 5,868
+  ungated flops on another, and balances the two with 210 delay buffers. Below the fifth level
+  of the register tree one buffer drives between 2 and 18 leaf buffers (59 fF and 46 ps at the
+  largest), so leaves on the crowded nets arrive 20 to 25 ps late.
+- ``split_clock_nets.tcl`` adds a level wherever it splits a wide net, which makes those leaves
+  later still.
+
+::
+
+    try (same placement)                                  flops at SS        skew
+    flow settings: gate copies, split nets                 427 / 475 / 514    86.5
+    stock arguments, no gate copies, no split              496 / 562 / 653   157.0
+    gate copies, no split                                  436 / 475 / 508    72.2
+    the same, clusters of 10 within 30 um                  411 / 474 / 507    95.7
+    the same, BUFx12f, BUFx16f and BUFx24 in the tree      511 / 548 / 590    79.5
+    gate copies, no split, leaf balance                    484 / 501 / 516    31.6
+    the same, and the leaf drivers trimmed                 487 / 501 / 515    28.0 (leaf means)
+
+(min / mean / max of the flops' late arrival, ps.) The tree builder's own settings did not
+narrow the spread. ``flow/hooks/balance_leaves.tcl`` now replaces the split. Each leaf whose
+flops arrive early against the 97th percentile of the leaf arrivals gets a chain of BUFx2 cells
+ahead of its driver's clock input, then two passes correct the chains with the delay that a
+cell was measured to add (19.8 ps at SS here, against 14 predicted), and a last pass takes the
+drivers of leaves still more than 6 ps off one size up or down where that helps. On this
+placement 2,127 of 2,304 leaves took 3,861 cells, the mean insertion rose by 26 ps, and 394
+drivers kept a new size. The balance runs before the macros are hung on the tree, so their lead
+counts from the balanced mean.

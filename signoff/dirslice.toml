@@ -5,9 +5,14 @@ design = "design.json"
 # the functional mode's after 60 minutes, the default time-out, so every time-out is tripled.
 patience = 3
 
+# CI reads a legalised copy of the global placement in place of the final database, for the
+# placement check and the outline goal (make ci-legal).
+[vars]
+odb = "build/flow/results/asap7/dirslice/base/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/dirslice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dirslice/base/6_final.odb"
+odb = "$odb"
 gds = "build/flow/results/asap7/dirslice/base/6_final.gds"
 
 # The stack-reduction copy of the kit, with nothing above M7 (flow/platform.py).
