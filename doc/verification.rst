@@ -47,6 +47,59 @@ outputs are sampled 10 ps before the rising edge. Reset pins change a quarter
 period after a rising edge, with both clocks running, and are held low for six
 ring cycles at the start of every run.
 
+Seeds
+~~~~~
+
+Each part of the bench draws from its own xorshift64* stream (requests, memory
+controller, mesh links and ring), so one part's draws never move another's.
+``+seed=N`` (1 by default) starts stream k, for k = 0 to 3, at
+N + (k+1) x 0x9E3779B97F4A7C15 with the low bit taken from N. All runs seed
+in one place, and none divides or shifts the seed.
+
+Up to commit d8fbf69 the low bit was forced to one instead. Seeds 2k-1 and 2k
+then started the request and mesh streams alike, and seeds 2k and 2k+1 the
+memory and ring streams, in every run. Odd seeds keep the states they had, so
+the default runs (seed 1, and seed 7 in ``stress``) draw as before. With seeds
+1, 3, 5 and 7 all twelve runs printed the same lines before and after the fix,
+apart from the simulator's own timing lines. Even seeds now draw streams of
+their own. Sweeps below that were made before the fix covered fewer request
+streams than seeds, for example three for seeds 1 to 5.
+
+Every run prints a digest of its first 1,000 request words, or of all of them
+in a shorter run (``request digest``). The table gives the first eight hex
+digits for ``ecc_fill``, which sends 219 or 220 requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - up to d8fbf69
+     - with the fix
+   * - 1
+     - 35d56856
+     - 35d56856
+   * - 2
+     - 35d56856
+     - 07370fc7
+   * - 3
+     - 936d9d27
+     - 936d9d27
+   * - 4
+     - 936d9d27
+     - 19631ef5
+   * - 5
+     - c0be6913
+     - c0be6913
+   * - 6
+     - c0be6913
+     - 06c76775
+
+Before the fix the digests of seeds 1 and 2, 3 and 4, and 5 and 6 were equal
+in ten of the twelve runs. In ``disable`` and ``stress``, whose request channel
+is ready only part of the time, the different memory streams moved the requests
+apart, although their request streams were the same. With the fix the 84
+digests of seeds 1 to 7 in the twelve runs are all different.
+
 Most procedures are class methods or static class functions, because
 Verilator inlines a module task or package function at every call, and the
 bench's many calls then take far too long to compile. As methods they compile
@@ -783,8 +836,12 @@ empty when the group begins. The run prints both counts
 
 With seeds 1 to 10 at core periods of 0.9, 1.111, 1.37 and 5 ns no miss was
 refused, and one hit was refused in 6 of the 40 runs (seeds 3 and 4 at 1.111
-ns, 7 and 8 at 0.9 ns, 9 and 10 at 5 ns). Seeds 2k-1 and 2k give the same
-request stream, so the refusals come in pairs. On a copy of the RTL whose miss
+ns, 7 and 8 at 0.9 ns, 9 and 10 at 5 ns). Those runs predate the seeding fix
+(see Seeds), under which seeds 2k-1 and 2k sent the same requests, so the
+refusals came in pairs. With the fix the same 40 runs passed, again with no
+miss refused, and hits were refused in 10 of them: seeds 6 (three hits) and 7
+at 0.9 ns, 3, 4 and 10 at 1.111 ns, 8 (two hits) at 1.37 ns, and 6, 8, 9 and
+10 at 5 ns. On a copy of the RTL whose miss
 buffer refused a miss with six entries live, the run failed at seeds 1 and 3
 with one miss refused. On a copy whose write queue refused a hit behind any
 queued word of its bank, it failed at seeds 1 and 3 with 2 and 3 errors, each
@@ -1002,7 +1059,7 @@ the cycles given above. It was then moved into ``victim``, since sign-off's
 bench takes twelve runs at most. In that form the twelve runs of ``make bench``
 passed in 5.5 s, and ``victim`` passed with seeds 1 to 5 at 0.9, 1.111 and 5 ns. With seeds 1 to 5 at core periods of 0.9, 1.111,
 1.37 and 5 ns, 240 runs in all, every run passed but ``ecc_fill`` with seeds 3
-and 4 at 1.111 ns, which draw the same requests. In both, one updating hit
+and 4 at 1.111 ns, which drew the same requests before the seeding fix. In both, one updating hit
 among the eight corrected fills back to back (the 85th of 120 requests, an INV
 to word 3) was answered RETRY with no refusal ahead of it and counted as a lost
 slot. Commit 6b08b3d built with ``-fno-life`` fails the same two runs in the

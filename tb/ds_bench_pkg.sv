@@ -277,6 +277,10 @@ package ds_bench_pkg;
         position = 54 + random_below(RNG_GEN, 9);
         data[position] = ~data[position];
       end
+      if (requests_digested < DIGEST_REQUESTS) begin
+        request_digest = mix64(request_digest ^ data);
+        requests_digested++;
+      end
       slot.id = item.id;
       slot.cycle = core_now;
       slot.valid = 1;
@@ -644,6 +648,7 @@ package ds_bench_pkg;
                mc_reads, mc_writes, mc_singles_injected, mc_doubles_injected, ring_packets_checked, ring_packets_served,
                ring_writes_refused, mesh_cycles_checked);
       $display("home agent: %0d requests sent again, %0d refused behind a refused request", ha_resent, order_refused);
+      $display("request digest %016h over the first %0d requests", request_digest, requests_digested);
       figure("cycles", real'(core_now));
       if (mesh_cycles_checked == 0)
         fail("the mesh links were never checked");

@@ -46,6 +46,9 @@ package ds_tb_pkg;
   localparam int RNG_MESH = 2;
   localparam int RNG_RING = 3;
   longint unsigned rng_state [4];
+  localparam int DIGEST_REQUESTS = 1000;
+  longint unsigned request_digest = 0;
+  int requests_digested = 0;
 
   // SEC-DED (128,120)
   logic [119:0] ecc_mask [7];
@@ -247,9 +250,17 @@ package ds_tb_pkg;
         $display("ERROR core cycle %0d ring cycle %0d: %s", core_now, ring_now, text);
     endfunction
 
+    // The state keeps the seed's own low bit. Forcing that bit to one gave
+    // each pair of neighbouring seeds one state. Odd seeds get the states
+    // they had under that rule.
     static function automatic void seed_random(longint unsigned seed);
-      for (int i = 0; i < 4; i++)
-        rng_state[i] = (seed + 64'h9E37_79B9_7F4A_7C15 * longint'(i + 1)) | 64'h1;
+      longint unsigned state;
+      for (int i = 0; i < 4; i++) begin
+        state = seed + 64'h9E37_79B9_7F4A_7C15 * longint'(i + 1);
+        rng_state[i] = {state[63:1], seed[0]};
+        if (rng_state[i] == 0)
+          fail($sformatf("seed %0d leaves random stream %0d at zero", seed, i));
+      end
     endfunction
 
     static function automatic int unsigned random32(int stream);
