@@ -72,12 +72,10 @@
       "+test=fill_race",
       "+test=fill_updates",
       "+test=set_conflict",
-      "+test=disable",
-      "+test=ring_reset",
+      "+test=ring_reset+disable",
       "+test=ecc_fill",
       "+test=stress +seed=7",
-      "+test=vectors",
-      "+test=cex"
+      "+test=vectors+cex"
     ],
     "timescale": "1ns/1ps"
   },

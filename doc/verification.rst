@@ -309,14 +309,7 @@ Runs
        (see Read of a line still waiting as a victim). Ends with a flush and
        the memory comparison.
      - victim retirement, read hold
-   * - ``test=disable``
-     - Misses every seventh cycle and hits in between, 30% of them to one
-       word, with ENABLE 0 written at seven phases of that pattern while the
-       traffic goes on. Every MISS has its notice, later requests are ERROR,
-       the memory equals the directory, and after the next enable the first
-       request to every line misses.
-     - DR-8
-   * - ``test=ring_reset``
+   * - ``test=ring_reset+disable``
      - ENABLE 0, WAYDIS, STATUS and CTRL back to back under traffic (FLUSH_BUSY
        read at once, WAYDIS refused and logged as cause 7). WAYDIS and system
        size while idle, 0xFFFF and SOCKETS 0 or 9 refused, size and WAYDIS
@@ -329,6 +322,13 @@ Runs
        core reset that fills the ring write queue, and a core reset with memory
        transfers open (see Core reset with memory transfers open).
      - DR-9, each reset alone
+   * - ``disable``, in ``test=ring_reset+disable``
+     - Misses every seventh cycle and hits in between, 30% of them to one
+       word, with ENABLE 0 written at seven phases of that pattern while the
+       traffic goes on. Every MISS has its notice, later requests are ERROR,
+       the memory equals the directory, and after the next enable the first
+       request to every line misses.
+     - DR-8
    * - ``test=ecc_fill``
      - Request errors for causes 0, 1 and 2 with INFO, OVERFLOW and the
        lowest cause, the system size, and errors while off (not logged).
@@ -344,14 +344,14 @@ Runs
        ready 70%, write data ready 60%, gaps in 30% of returns and single-bit
        errors in 3% of them. WAYDIS and the system size change halfway.
      - all, at random
-   * - ``test=vectors``
+   * - ``test=vectors+cex``
      - The reference model's 758 requests, one a cycle in file order, on the
        system size of the file's header and the memory image of
        ``model_memory.hex``, with 80-cycle reads. Each outcome is compared with
        the vector's entry and class, ERRLOG with the first request error, and
        the memory after a flush with the model's final image.
      - reference model
-   * - ``test=cex``
+   * - ``cex``, in ``test=vectors+cex``
      - The three counterexamples of the protocol models, each after a core
        reset and with the setup of its own file. Requests answered RETRY are
        sent again by the home agent's rule. A deadlock fails the run, and
@@ -361,6 +361,16 @@ Runs
 Every run also checks the mesh links, the ring forwarding and the reset rules
 above, and has a watchdog on its length in core cycles and a limit of 40
 errors.
+
+Sign-off's bench takes twelve runs at most, so a run can join several tests
+with "+". Between two tests the bench waits for every response and notice,
+puts its own settings (memory model, ring traffic, generators) back to their
+starting values, asserts ``core_rst_n`` alone and waits for tag init, and the
+memory model returns to its starting content. The next test then starts as at
+the beginning of a run, except that the ring side is not reset and the random
+draws go on. Each test can still be run alone under its own name. In the
+joined runs ``ring_reset`` and ``vectors`` printed the same lines as alone,
+and ``cex`` gave each of its files the same answers.
 
 Replacement order
 ~~~~~~~~~~~~~~~~~
@@ -1179,5 +1189,5 @@ Running
 ``make bench`` builds the bench in ``build/tb`` and makes every run with
 ``+period_ns=1.111`` added last. It fails unless every run's last line, not
 counting the simulator's own report lines, is ``BENCH PASS``. A single run is
-``build/tb/obj/Vdirslice_tb +test=<name> [+seed=<n>] +period_ns=1.111``.
+``build/tb/obj/Vdirslice_tb +test=<name>[+<name>] [+seed=<n>] +period_ns=1.111``.
 ``BENCH_JOBS`` sets the build threads (4 by default).

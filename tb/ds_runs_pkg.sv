@@ -3116,10 +3116,54 @@ package ds_runs_pkg;
       score_keep_results = 0;
     endtask
 
-    task automatic run(string name);
-      test_name = name;
-      start_run();
-      case (test_name)
+    // Bench settings back to their starting values, for the next test of a run.
+    function automatic void restore_settings();
+      mc_read_latency = 80;
+      mc_latency_spread = 0;
+      mc_req_ready_percent = 100;
+      mc_wdata_ready_percent = 100;
+      mc_rdata_gap_percent = 0;
+      mc_hold_reads = 0;
+      mc_inject_single = 0;
+      mc_inject_double = 0;
+      mc_single_percent = 0;
+      mc_inject_line = -1;
+      mc_inject_word = -1;
+      mc_inject_bit = -1;
+      mc_release_reads = 0;
+      mc_check_write_data = 0;
+      ring_passing_percent = 0;
+      mix_pool_limit = 256;
+      mix_fresh_percent = 5;
+      mix_idle_percent = 10;
+      mix_error_percent = 0;
+      mix_hot_percent = 0;
+      mix_miss_period = 0;
+      mix_hot_line = -1;
+      mix_hot_word = 0;
+      score_keep_results = 0;
+      score_track_events = 0;
+      tracking = 0;
+      track_writes = 0;
+      ha_resend_hold = 0;
+      force_error_cycle = -1;
+      record_transfers = 0;
+    endfunction
+
+    // A core reset between two tests of one run. The memory goes back to its
+    // starting content, because the slice holds no line after the reset.
+    task automatic next_test();
+      generator = GEN_NONE;
+      wait_quiet();
+      restore_settings();
+      restart();
+      mem_image.delete();
+      faulty_lines.delete();
+      reset_tracking();
+    endtask
+
+    task automatic run_test(string name);
+      case (name)
         "workload":     test_workload();
         "word_forward": test_word_forward();
         "victim": begin
@@ -3139,8 +3183,33 @@ package ds_runs_pkg;
         "stress":       test_stress();
         "vectors":      test_vectors();
         "cex":          test_cex();
-        default:        fail($sformatf("unknown test %s", test_name));
+        default:        fail($sformatf("unknown test %s", name));
       endcase
+    endtask
+
+    // A run is one test, or several joined by "+" that follow each other
+    // after a core reset.
+    task automatic run(string name);
+      string names [$];
+      int start;
+      test_name = name;
+      start = 0;
+      for (int i = 0; i <= name.len(); i++) begin
+        if (i == name.len() || name.getc(i) == "+") begin
+          names.push_back(name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      start_run();
+      for (int i = 0; i < names.size(); i++) begin
+        string part;
+        part = names[i];
+        if (i > 0)
+          next_test();
+        if (names.size() > 1)
+          $display("test %s from core cycle %0d", part, core_now);
+        run_test(part);
+      end
       finish_run();
     endtask
 
