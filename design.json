@@ -67,6 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=3",
       "+test=word_forward",
       "+test=victim",
       "+test=fill_race",

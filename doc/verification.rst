@@ -253,9 +253,14 @@ Runs
        counted), then 10,000 requests one a cycle, with exactly 1,000 misses
        to lines not held placed at random, 80-cycle reads and the request
        channel ready in 90% of cycles. Hits go to lines recorded as held, a
-       quarter of them to the next line after the previous hit. Ends with a
-       flush and the memory comparison.
+       quarter of them to the next line after the previous hit. A measured
+       slot answered RETRY or left without a response is lost, and fails the
+       run. Ends with a flush and the memory comparison.
      - DR-1, DR-7, DR-11
+   * - ``test=workload,seed=3``
+     - The same with seed 3, which loses a slot on the RTL as run (see Lost
+       slots on the sustained run).
+     - DR-1
    * - ``test=word_forward``
      - Two updating hits to one word at distances 1 to 12 over all 64 entry
        pairs, with filler hits on the other banks. Then distances 2 to 8 with
@@ -858,6 +863,56 @@ queued word of its bank, it failed at seeds 1 and 3 with 2 and 3 errors, each
 a hit refused with one to three other rows of its bank written ahead of it. A
 copy whose queue refused a hit with two words queued passed with 5 and 14 hits
 refused, so the rule for hits catches only a queue far too small.
+
+Lost slots on the sustained run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification, section Miss-buffer sizing, found two of seeds 1 to 20
+losing one slot each at 24 miss-buffer entries with the buffer below full. We
+ran ``workload`` with seeds 1 to 20 on the RTL of commit 6b08b3d (the RTL
+is the same at 7bd3fc5), after the seeding fix. Only seed 3 lost a slot, and
+seeds 21 to 60 added seed 41. With the bench of d8fbf69 the same sweep lost a
+slot at seeds 3 and 10. That seed 10 drew the request stream of seed 9 and the
+memory stream of seed 11, a pair that no seed draws now, and seed 10 now loses
+nothing.
+
+The workload prints every lost slot. Each of them was a request sent as a hit
+to a line recorded as held, and no intended hit of these runs missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - refused request
+     - lines open
+     - ``mb_peak``
+   * - 3
+     - cycle 7,150, line 0x13491 entry 7 (bank 0)
+     - 10
+     - 19
+   * - 10, bench of d8fbf69
+     - cycle 7,173, line 0x16139 entry 10 (bank 1)
+     - 12
+     - 19
+   * - 41
+     - cycle 5,380, line 0x4BEE entry 28 (bank 3)
+     - 5
+     - 18
+
+No request to these entries had been refused before, so by the causes in the
+interface specification, section Responses, each hit was refused for a full
+write queue of its bank. The same section allows no RETRY on the sustained
+workload. The miss buffer was far from full, and
+neither of the specification's candidates (a fifth pending update to one line,
+a set with no eligible way) can refuse a hit. In seed 3 the refused hit was the
+sixth bank-0 hit in six cycles, each to another line, and 9 of the 12 requests
+from cycle 7,139 went to bank 0. In seed 10 it was the fifth row of bank 1 in
+ten cycles.
+
+``test=workload,seed=3`` now runs in ``make bench`` and in sign-off, and it
+fails on this RTL with ``1 of the measured request slots lost``, as it should
+until the cause is fixed. It stands in ``signoff/pending``. The default
+``workload`` run loses no slot and passes.
 
 Checks tried with a wrong expectation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -391,6 +391,8 @@ package ds_runs_pkg;
       figure("return_stall_cycles", real'(mc_stalled_returns));
       if (measured_requests < 10000)
         fail($sformatf("only %0d measured requests", measured_requests));
+      if (measured_lost > 0)
+        fail($sformatf("%0d of the measured request slots lost", measured_lost));
       if (measured_status[ST_ERROR] > 0)
         fail($sformatf("%0d measured requests answered ERROR", measured_status[ST_ERROR]));
 

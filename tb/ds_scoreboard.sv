@@ -17,6 +17,7 @@ module ds_scoreboard (
   logic [15:0] reset_history = '1; // ones, so that the first reset counts only once it is sampled
 
   string status_name [4] = '{"HIT", "MISS", "RETRY", "ERROR"};
+  string intent_name [3] = '{"request", "hit", "miss"};
 
   function automatic void free_tag(int tag);
     tag_busy[tag] = 0;
@@ -182,8 +183,11 @@ module ds_scoreboard (
     count_status[status]++;
     if (slot.measured) begin
       measured_status[status]++;
-      if (status == ST_RETRY)
+      if (status == ST_RETRY) begin
         measured_lost++;
+        $display("lost slot: request %0d of cycle %0d (%h, line %h entry %0d, sent as a %s) answered RETRY, %0d lines open",
+                 slot.id, slot.cycle, slot.data, line, index, intent_name[slot.intent], miss_lines_open);
+      end
       if (status == ST_MISS && slot.intent == INTENT_HIT)
         intended_hits_missed++;
     end
