@@ -283,6 +283,13 @@ Runs
        latency is swept from 30 to 50. Exactly one memory read per line. Then
        merges while the fill is written (see Merges while a fill is written).
      - DR-4, fill path
+   * - ``test=fill_bound``
+     - Under WAYDIS 0xFFFE, updating hits to one bank of four held lines in
+       every cycle, 0, 200 or 400 of them, while two misses return their reads
+       back to back, in each bank. The cycles from the first fill's read
+       return to its tag write, against the bound of the specification (see
+       Fill wait under hits to its macro).
+     - fill path
    * - ``test=fill_updates``
      - RD, RD, RFO, RD to one entry while the line is fetched, in consecutive
        or alternate cycles, then a fifth request that must be RETRY. All four
@@ -795,6 +802,62 @@ them after the pending update's notice, and no notice came later than 2 cycles
 after its MISS. The last merge answered MISS was placed 3, 7 and 11 cycles
 after the return for 0, 4 and 8 busy cycles, so the release moved with the
 waiting word and the merges were taken until then.
+
+Fill wait under hits to its macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification, section Fill buffers, writes each data word of a fill when
+its bank's write bus is free, and it gives no bound on that wait.
+``fill_bound`` measures it. Under WAYDIS 0xFFFE every line sits in way 0 and so
+in macro 0 of each bank. Four lines held in sets 60 to 63 get updating hits to
+one bank, one a cycle, so T3 reads that macro in every cycle and the hits'
+words wait in the write queue. A miss F to an empty set and a miss G to
+another go ahead of the hits, with 30-cycle reads, so G's read returns right
+behind F's. Each bank gets a trial with 0, 200 and 400 hits.
+
+F's tag write can't be seen at the ports. Fills install one at a time in the
+order of their returns, and a notice leaves two cycles after its update is
+fetched (section Fill notices), which is at the earliest in the cycle after
+the fill ahead has written its tag. F's tag write is therefore at most three
+cycles before G's notice, and the run takes that cycle as the end of F's wait.
+Both lines are read back as HIT afterwards, and the run ends with a flush and
+the memory comparison. It fails if the hits do not cover F's return and the
+100 cycles after it.
+
+The longest wait is compared with ``FILL_WAIT_BOUND`` in
+``tb/ds_runs_pkg.sv``. That is 0 while the specification gives no bound, and
+the run then prints its figures and fails with ``bound not in
+specification``. We checked the comparison on two copies of the bench. With
+the bound at 100 cycles the run failed (370 cycles against 100), and with 400
+it passed.
+
+On the RTL of commit 6b08b3d the four banks gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hits
+     - slots of the hits, from F's return
+     - F's notice after the return
+     - F's tag write after the return, at the latest
+   * - 0
+     -
+     - 4
+     - 5 (``fill_wait_free``)
+   * - 200
+     - -34 to 165
+     - 4
+     - 170
+   * - 400
+     - -34 to 365
+     - 4
+     - 370 (``fill_wait``)
+
+Without hits the figure is 5, where the fill timeline of the specification
+gives 4, so the method reads at most one cycle late on this RTL. With hits F's
+notice still left 4 cycles after the return, but its tag write waited until 5
+cycles after the slot of the last hit. On this RTL the wait therefore lasts as
+long as such hits go on. No hit was refused.
 
 Core reset with memory transfers open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -42,6 +42,11 @@ package ds_runs_pkg;
   int cex_queue = 0;
   int cex_resent = 0;              // requests sent again after RETRY
 
+  // FILL WAIT
+  // Cycles from a fill's read return to its tag write. 0 while the
+  // specification gives no bound.
+  localparam int FILL_WAIT_BOUND = 0;
+
   // RETRY ORDER TRIALS
   // By cause: same-entry trials whose first request was refused, those in which a
   // request behind it was served anyway, and control trials (the request behind goes
@@ -982,6 +987,91 @@ package ds_runs_pkg;
       figure("merge_notice_wait", real'(slowest));
       if (late == 0)
         fail("fill write merge: no merge was decided after the line's pending update had been applied");
+    endtask
+
+    // TEST: FILL WAIT UNDER HITS TO ITS MACRO
+    // Under WAYDIS 0xFFFE every line sits in way 0, so updating hits to one
+    // bank of four held lines read macro 0 of that bank in every cycle while
+    // the fill of line F waits to write its word there. The tag write can't be
+    // seen at the ports, so a second miss G returns right behind F: fills
+    // install one at a time, and G's notice leaves two cycles after its first
+    // update is fetched, at the earliest in the cycle after F's tag write.
+    task automatic test_fill_bound();
+      longint hot [$];
+      int worst;
+      int free_wait;
+      int trial;
+      watchdog_cycles = 30000;
+      score_keep_results = 1;
+      set_waydis(16'hFFFE);
+      mc_read_latency = 20;
+      for (int i = 0; i < 4; i++)
+        hot.push_back(fresh_line(60 + i));
+      install_lines(hot);
+      mc_read_latency = 30;
+
+      worst = 0;
+      free_wait = 0;
+      trial = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int length = 0; length <= 400; length += 200) begin
+          longint line_f;
+          longint line_g;
+          longint returned;
+          longint first_hit;
+          longint last_hit;
+          int miss_f;
+          int miss_g;
+          int hits [$];
+          int wait_f;
+          int notice_f;
+          line_f = fresh_line(2 * trial);
+          line_g = fresh_line(2 * trial + 1);
+          miss_f = changing(line_f, random_below(RNG_GEN, 32), ALLOW_MISS);
+          miss_g = changing(line_g, random_below(RNG_GEN, 32), ALLOW_MISS);
+          for (int slot = 0; slot < length; slot++)
+            hits.push_back(changing(hot[random_below(RNG_GEN, 4)], 8 * bank + random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
+          wait_quiet();
+          trial++;
+
+          returned = returned_at.exists(line_f) ? returned_at[line_f] : -1;
+          if (returned < 0 || !notice_cycle.exists(miss_f) || !notice_cycle.exists(miss_g)) begin
+            fail($sformatf("fill wait: line %h or %h was never returned or noticed", line_f, line_g));
+            continue;
+          end
+          wait_f = int'(notice_cycle[miss_g] - 3 - returned);
+          notice_f = int'(notice_cycle[miss_f] - returned);
+          if (length == 0) begin
+            $display("fill wait: bank %0d, no hits: F returned in cycle %0d, its notice %0d cycles later, tag written within %0d",
+                     bank, returned, notice_f, wait_f);
+            if (wait_f > free_wait)
+              free_wait = wait_f;
+          end
+          else begin
+            first_hit = result_cycle[hits[0]];
+            last_hit = result_cycle[hits[hits.size() - 1]];
+            $display("fill wait: bank %0d, %0d hits in cycles %0d to %0d: F returned in cycle %0d, its notice %0d cycles later, tag written within %0d",
+                     bank, length, first_hit, last_hit, returned, notice_f, wait_f);
+            if (first_hit > returned || last_hit < returned + 100)
+              fail($sformatf("fill wait: the hits of cycles %0d to %0d do not cover the return of cycle %0d", first_hit, last_hit, returned));
+            if (wait_f > worst)
+              worst = wait_f;
+          end
+
+          // Both lines hold their updates
+          void'(request(address_of(line_f, 0), OP_RD, 2, ALLOW_HIT));
+          void'(request(address_of(line_g, 0), OP_RD, 2, ALLOW_HIT));
+          wait_quiet();
+        end
+      end
+      figure("fill_wait_free", real'(free_wait));
+      figure("fill_wait", real'(worst));
+      if (FILL_WAIT_BOUND == 0)
+        fail($sformatf("fill wait: bound not in specification, longest wait measured %0d cycles", worst));
+      else if (worst > FILL_WAIT_BOUND)
+        fail($sformatf("fill wait: %0d cycles from a read return to its tag write, bound %0d", worst, FILL_WAIT_BOUND));
+      score_keep_results = 0;
+      end_with_flush();
     endtask
 
     // TEST: DR-10, PENDING UPDATES TO ONE ENTRY
@@ -3185,6 +3275,7 @@ package ds_runs_pkg;
         "stress":       test_stress();
         "vectors":      test_vectors();
         "cex":          test_cex();
+        "fill_bound":   test_fill_bound();
         default:        fail($sformatf("unknown test %s", name));
       endcase
     endtask
