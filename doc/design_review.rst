@@ -101,8 +101,10 @@ architecture get the same review.
      - ``workload``, with its ``lost_slots``, ``mb_peak`` and ``wbb_peak``
        figures, seeds 1 to 20 at 16 to 24 entries
      - closed for the judged run: ``MB_ENTRIES`` is 24 and ``workload``
-       loses no slot (commit 038527c); open for two of 20 other seeds, which
-       lose one slot each with the buffer below full
+       loses no slot (commit 038527c); open for seed 3, which loses one slot
+       with the buffer below full, a hit refused for a full write queue (run
+       ``workload,seed=3``, Verification, section Lost slots on the
+       sustained run)
    * - DR-8
      - Enable is written 0 with misses outstanding. A hit queues its word
        after the flush read its line, and a late fill installs a dirty line

@@ -260,7 +260,7 @@ Runs
    * - ``test=workload,seed=3``
      - The same with seed 3, which loses a slot on the RTL as run (see Lost
        slots on the sustained run).
-     - DR-1
+     - DR-7
    * - ``test=word_forward``
      - Two updating hits to one word at distances 1 to 12 over all 64 entry
        pairs, with filler hits on the other banks. Then distances 2 to 8 with
@@ -932,8 +932,8 @@ Lost slots on the sustained run
 
 The specification, section Miss-buffer sizing, found two of seeds 1 to 20
 losing one slot each at 24 miss-buffer entries with the buffer below full. We
-ran ``workload`` with seeds 1 to 20 on the RTL of commit 6b08b3d (the RTL
-is the same at 7bd3fc5), after the seeding fix. Only seed 3 lost a slot, and
+ran ``workload`` with seeds 1 to 20 on the RTL of commit 6b08b3d, which is
+still the RTL of this branch, after the seeding fix. Only seed 3 lost a slot, and
 seeds 21 to 60 added seed 41. With the bench of d8fbf69 the same sweep lost a
 slot at seeds 3 and 10. That seed 10 drew the request stream of seed 9 and the
 memory stream of seed 11, a pair that no seed draws now, and seed 10 now loses
@@ -965,12 +965,12 @@ to a line recorded as held, and no intended hit of these runs missed.
 No request to these entries had been refused before, so by the causes in the
 interface specification, section Responses, each hit was refused for a full
 write queue of its bank. The same section allows no RETRY on the sustained
-workload. The miss buffer was far from full, and
-neither of the specification's candidates (a fifth pending update to one line,
+workload. The miss buffer was far from full, and neither of the
+specification's candidates (a fifth pending update to one line,
 a set with no eligible way) can refuse a hit. In seed 3 the refused hit was the
 sixth bank-0 hit in six cycles, each to another line, and 9 of the 12 requests
-from cycle 7,139 went to bank 0. In seed 10 it was the fifth row of bank 1 in
-ten cycles.
+from cycle 7,139 went to bank 0. In seed 10 of the old bench it was the fifth
+row of bank 1 in ten cycles.
 
 ``test=workload,seed=3`` now runs in ``make bench`` and in sign-off, and it
 fails on this RTL with ``1 of the measured request slots lost``, as it should
@@ -1115,10 +1115,13 @@ other files still passed.
 Results
 -------
 
-The runs were made with ``make bench`` on the RTL as it now stands, which has
-the RETRY order rule with the refusal behind a hit in T3 to T6, and the macro
-models in ``rtl/models``. All pass. ``victim_read`` is listed apart, although it
-now runs inside ``victim``.
+The runs were made with ``make bench`` at commit 9c4124a, on the RTL of
+commit 6b08b3d, which has the RETRY order rule with the refusal behind a hit
+in T3 to T6, and the macro models in ``rtl/models``. Ten runs pass.
+``workload,seed=3`` and ``fill_bound`` fail as described in Lost slots on the
+sustained run and Fill wait under hits to its macro, and both stand in
+``signoff/pending``. Built with ``-fno-life``, all twelve runs printed the
+same lines.
 
 .. list-table::
    :header-rows: 1
@@ -1130,60 +1133,58 @@ now runs inside ``victim``.
    * - ``workload``
      - pass
      - 20,107
-     - 0.70
+     - 1.19
+   * - ``workload,seed=3``
+     - fail, 1 slot lost
+     - 20,107
+     - 1.26
    * - ``word_forward``
      - pass
      - 18,523
-     - 0.84
+     - 0.76
    * - ``victim``
      - pass
-     - 21,647
-     - 0.93
+     - 27,785
+     - 1.43
    * - ``fill_race``
      - pass
      - 9,738
-     - 0.25
+     - 0.36
+   * - ``fill_bound``
+     - fail, no bound in the specification
+     - 3,798
+     - 0.22
    * - ``fill_updates``
      - pass
      - 12,619
-     - 0.36
+     - 0.58
    * - ``set_conflict``
      - pass
      - 26,624
-     - 0.84
-   * - ``victim_read``
+     - 1.19
+   * - ``ring_reset+disable``
      - pass
-     - 6,444
-     - 0.14
-   * - ``disable``
-     - pass
-     - 18,775
-     - 0.61
-   * - ``ring_reset``
-     - pass
-     - 13,474
-     - 0.43
+     - 32,277
+     - 1.13
    * - ``ecc_fill``
      - pass
      - 7,416
-     - 0.23
+     - 0.26
    * - ``stress,seed=7``
      - pass
      - 15,436
-     - 0.36
-   * - ``vectors``
+     - 1.00
+   * - ``vectors+cex``
      - pass
-     - 2,070
-     - 0.09
-   * - ``cex``
-     - pass
-     - 6,633
-     - 0.21
+     - 8,739
+     - 0.55
 
-All twelve runs took 6.1 s together, and the sign-off bench check passed them
-in 76 s with its own build. ``victim_read`` was added later. In the ``make bench`` that
-added it, all thirteen runs passed in 5.8 s together, and the other twelve ran
-the cycles given above. It was then moved into ``victim``, since sign-off's
+All twelve runs took 10.7 s together.
+
+With the earlier list of twelve runs, each test a run of its own and
+``victim_read`` not yet written, all passed in 6.1 s together, and the
+sign-off bench check passed them in 76 s with its own build. ``victim_read`` was added later. In the ``make bench`` that
+added it, all thirteen runs passed in 5.8 s together. It was then moved into ``victim``, since sign-off's
 bench takes twelve runs at most. In that form the twelve runs of ``make bench``
 passed in 5.5 s, and ``victim`` passed with seeds 1 to 5 at 0.9, 1.111 and 5 ns. With seeds 1 to 5 at core periods of 0.9, 1.111,
 1.37 and 5 ns, 240 runs in all, every run passed but ``ecc_fill`` with seeds 3
