@@ -1181,6 +1181,18 @@ same lines.
 
 All twelve runs took 10.7 s together.
 
+``signoff run signoff/dirslice.toml --only
+lock,design,bench,coverage,mutants,goals`` at 9c4124a passed lock and design.
+Its bench check ran all twelve runs and failed the two above, which are listed
+as pending, so bench is open. Coverage and mutants gave no figures, because
+each needs every run to pass, and they are listed as pending for that
+reason. Goals failed on the die area, which a run without the layout checks
+does not measure. With the two failing runs taken
+out of ``design.json`` for one run of coverage and mutants, coverage reached
+99.55% of lines and 99.57% of branches, and the mutant check caught 28 of 30
+mutants and 19 of 20 in control logic. These are the figures and the three
+survivors given below.
+
 With the earlier list of twelve runs, each test a run of its own and
 ``victim_read`` not yet written, all passed in 6.1 s together, and the
 sign-off bench check passed them in 76 s with its own build. ``victim_read`` was added later. In the ``make bench`` that

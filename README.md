@@ -72,10 +72,10 @@ run named measured it; nothing here is a sign-off.
 | global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90) | runs/second-full-pass.rst, runs/third-full-pass.rst | met |
 | static IR drop at most 2.5% per rail | sign-off: 4.59% on VDD and 4.36% on VSS, worst at a tag macro in the north band, fed over the 15 M7 pins of each net. The grid of flow a79cd90 (M7 at 10.8 um, tag M5 stripes at 1.08 um), rebuilt on the same database and run through sign-off's own drop script, read 2.20% on VDD: a trial, not a sign-off figure | `signoff run` (ir); runs/third-full-pass.rst | open |
 | about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
-| one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 | `+test=workload` (signoff bench and goals, f217a22) | met |
+| one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed; seed 3 loses one slot, a hit refused for a full write queue | `+test=workload` (signoff bench and goals, f217a22); `+test=workload +seed=3` (9c4124a) | open |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
-| testbench, coverage and mutants | 12 of 12 runs pass; coverage 99.55% of lines and 99.57% of branches; mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (cb89f94), and the full run on the second pass's database (db28982) | met |
+| testbench, coverage and mutants | 10 of 12 runs pass; `workload,seed=3` and `fill_bound` fail and stand in `signoff/pending`, and coverage and mutants do not run while a run fails; with the other ten runs coverage 99.55% of lines and 99.57% of branches, mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (9c4124a; the ten runs alone for coverage and mutants) | open |
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
@@ -111,7 +111,7 @@ Other targets:
 
 | command | what it does |
 |---|---|
-| `make -f tb/bench.mk bench` | the twelve testbench runs (Verilator), about 6 s after a 1-minute build |
+| `make -f tb/bench.mk bench` | the twelve testbench runs (Verilator), about 11 s after a 1-minute build |
 | `make model` | the Murphi protocol and pipeline models (rumur, `apt-get install rumur`), about 3 minutes |
 | `make reset-sim` | four-state reset simulation of a Yosys translation of the RTL in Icarus, about 30 s |
 | `make scan-sim SCAN_NETLIST=...` | scan shift simulation of a stitched netlist in Icarus, about 10 minutes |
@@ -170,6 +170,15 @@ V7 and V8 removed.
 
 Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
+
+- The sustained run loses one slot at seed 3: a hit in cycle 7,150, the sixth
+  bank-0 hit in six cycles, is refused for a full write queue with 10 lines
+  in the miss buffer (Verification, section Lost slots on the sustained run).
+  The run `workload,seed=3` fails until the RTL is fixed.
+- A fill waits for its data macro as long as hits read that macro in every
+  cycle (370 cycles under 400 hits). The specification gives no bound yet,
+  and the run `fill_bound` fails until it does (Verification, section Fill
+  wait under hits to its macro).
 
 - Timing (second pass, signed-off figures): setup misses by 443 ps at SS.
   The worst paths go into the enables of the clock gate copies, whose enable
