@@ -67,17 +67,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=3",
       "+test=word_forward",
       "+test=victim",
       "+test=fill_race",
+      "+test=fill_bound",
       "+test=fill_updates",
       "+test=set_conflict",
-      "+test=disable",
-      "+test=ring_reset",
+      "+test=ring_reset+disable",
       "+test=ecc_fill",
       "+test=stress +seed=7",
-      "+test=vectors",
-      "+test=cex"
+      "+test=vectors+cex"
     ],
     "timescale": "1ns/1ps"
   },

@@ -47,6 +47,59 @@ outputs are sampled 10 ps before the rising edge. Reset pins change a quarter
 period after a rising edge, with both clocks running, and are held low for six
 ring cycles at the start of every run.
 
+Seeds
+~~~~~
+
+Each part of the bench draws from its own xorshift64* stream (requests, memory
+controller, mesh links and ring), so one part's draws never move another's.
+``+seed=N`` (1 by default) starts stream k, for k = 0 to 3, at
+N + (k+1) x 0x9E3779B97F4A7C15 with the low bit taken from N. All runs seed
+in one place, and none divides or shifts the seed.
+
+Up to commit d8fbf69 the low bit was forced to one instead. Seeds 2k-1 and 2k
+then started the request and mesh streams alike, and seeds 2k and 2k+1 the
+memory and ring streams, in every run. Odd seeds keep the states they had, so
+the default runs (seed 1, and seed 7 in ``stress``) draw as before. With seeds
+1, 3, 5 and 7 all twelve runs printed the same lines before and after the fix,
+apart from the simulator's own timing lines. Even seeds now draw streams of
+their own. Sweeps below that were made before the fix covered fewer request
+streams than seeds, for example three for seeds 1 to 5.
+
+Every run prints a digest of its first 1,000 request words, or of all of them
+in a shorter run (``request digest``). The table gives the first eight hex
+digits for ``ecc_fill``, which sends 219 or 220 requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - up to d8fbf69
+     - with the fix
+   * - 1
+     - 35d56856
+     - 35d56856
+   * - 2
+     - 35d56856
+     - 07370fc7
+   * - 3
+     - 936d9d27
+     - 936d9d27
+   * - 4
+     - 936d9d27
+     - 19631ef5
+   * - 5
+     - c0be6913
+     - c0be6913
+   * - 6
+     - c0be6913
+     - 06c76775
+
+Before the fix the digests of seeds 1 and 2, 3 and 4, and 5 and 6 were equal
+in ten of the twelve runs. In ``disable`` and ``stress``, whose request channel
+is ready only part of the time, the different memory streams moved the requests
+apart, although their request streams were the same. With the fix the 84
+digests of seeds 1 to 7 in the twelve runs are all different.
+
 Most procedures are class methods or static class functions, because
 Verilator inlines a module task or package function at every call, and the
 bench's many calls then take far too long to compile. As methods they compile
@@ -200,9 +253,14 @@ Runs
        counted), then 10,000 requests one a cycle, with exactly 1,000 misses
        to lines not held placed at random, 80-cycle reads and the request
        channel ready in 90% of cycles. Hits go to lines recorded as held, a
-       quarter of them to the next line after the previous hit. Ends with a
-       flush and the memory comparison.
+       quarter of them to the next line after the previous hit. A measured
+       slot answered RETRY or left without a response is lost, and fails the
+       run. Ends with a flush and the memory comparison.
      - DR-1, DR-7, DR-11
+   * - ``test=workload,seed=3``
+     - The same with seed 3, which loses a slot on the RTL as run (see Lost
+       slots on the sustained run).
+     - DR-7
    * - ``test=word_forward``
      - Two updating hits to one word at distances 1 to 12 over all 64 entry
        pairs, with filler hits on the other banks. Then distances 2 to 8 with
@@ -225,6 +283,13 @@ Runs
        latency is swept from 30 to 50. Exactly one memory read per line. Then
        merges while the fill is written (see Merges while a fill is written).
      - DR-4, fill path
+   * - ``test=fill_bound``
+     - Under WAYDIS 0xFFFE, updating hits to one bank of four held lines in
+       every cycle, 0, 200 or 400 of them, while two misses return their reads
+       back to back, in each bank. The cycles from the first fill's read
+       return to its tag write, against the bound of the specification (see
+       Fill wait under hits to its macro).
+     - fill path
    * - ``test=fill_updates``
      - RD, RD, RFO, RD to one entry while the line is fetched, in consecutive
        or alternate cycles, then a fifth request that must be RETRY. All four
@@ -256,14 +321,7 @@ Runs
        (see Read of a line still waiting as a victim). Ends with a flush and
        the memory comparison.
      - victim retirement, read hold
-   * - ``test=disable``
-     - Misses every seventh cycle and hits in between, 30% of them to one
-       word, with ENABLE 0 written at seven phases of that pattern while the
-       traffic goes on. Every MISS has its notice, later requests are ERROR,
-       the memory equals the directory, and after the next enable the first
-       request to every line misses.
-     - DR-8
-   * - ``test=ring_reset``
+   * - ``test=ring_reset+disable``
      - ENABLE 0, WAYDIS, STATUS and CTRL back to back under traffic (FLUSH_BUSY
        read at once, WAYDIS refused and logged as cause 7). WAYDIS and system
        size while idle, 0xFFFF and SOCKETS 0 or 9 refused, size and WAYDIS
@@ -276,6 +334,13 @@ Runs
        core reset that fills the ring write queue, and a core reset with memory
        transfers open (see Core reset with memory transfers open).
      - DR-9, each reset alone
+   * - ``disable``, in ``test=ring_reset+disable``
+     - Misses every seventh cycle and hits in between, 30% of them to one
+       word, with ENABLE 0 written at seven phases of that pattern while the
+       traffic goes on. Every MISS has its notice, later requests are ERROR,
+       the memory equals the directory, and after the next enable the first
+       request to every line misses.
+     - DR-8
    * - ``test=ecc_fill``
      - Request errors for causes 0, 1 and 2 with INFO, OVERFLOW and the
        lowest cause, the system size, and errors while off (not logged).
@@ -291,14 +356,14 @@ Runs
        ready 70%, write data ready 60%, gaps in 30% of returns and single-bit
        errors in 3% of them. WAYDIS and the system size change halfway.
      - all, at random
-   * - ``test=vectors``
+   * - ``test=vectors+cex``
      - The reference model's 758 requests, one a cycle in file order, on the
        system size of the file's header and the memory image of
        ``model_memory.hex``, with 80-cycle reads. Each outcome is compared with
        the vector's entry and class, ERRLOG with the first request error, and
        the memory after a flush with the model's final image.
      - reference model
-   * - ``test=cex``
+   * - ``cex``, in ``test=vectors+cex``
      - The three counterexamples of the protocol models, each after a core
        reset and with the setup of its own file. Requests answered RETRY are
        sent again by the home agent's rule. A deadlock fails the run, and
@@ -308,6 +373,16 @@ Runs
 Every run also checks the mesh links, the ring forwarding and the reset rules
 above, and has a watchdog on its length in core cycles and a limit of 40
 errors.
+
+Sign-off's bench takes twelve runs at most, so a run can join several tests
+with "+". Between two tests the bench waits for every response and notice,
+puts its own settings (memory model, ring traffic, generators) back to their
+starting values, asserts ``core_rst_n`` alone and waits for tag init, and the
+memory model returns to its starting content. The next test then starts as at
+the beginning of a run, except that the ring side is not reset and the random
+draws go on. Each test can still be run alone under its own name. In the
+joined runs ``ring_reset`` and ``vectors`` printed the same lines as alone,
+and ``cex`` gave each of its files the same answers.
 
 Replacement order
 ~~~~~~~~~~~~~~~~~
@@ -728,6 +803,62 @@ after its MISS. The last merge answered MISS was placed 3, 7 and 11 cycles
 after the return for 0, 4 and 8 busy cycles, so the release moved with the
 waiting word and the merges were taken until then.
 
+Fill wait under hits to its macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification, section Fill buffers, writes each data word of a fill when
+its bank's write bus is free, and it gives no bound on that wait.
+``fill_bound`` measures it. Under WAYDIS 0xFFFE every line sits in way 0 and so
+in macro 0 of each bank. Four lines held in sets 60 to 63 get updating hits to
+one bank, one a cycle, so T3 reads that macro in every cycle and the hits'
+words wait in the write queue. A miss F to an empty set and a miss G to
+another go ahead of the hits, with 30-cycle reads, so G's read returns right
+behind F's. Each bank gets a trial with 0, 200 and 400 hits.
+
+F's tag write can't be seen at the ports. Fills install one at a time in the
+order of their returns, and a notice leaves two cycles after its update is
+fetched (section Fill notices), which is at the earliest in the cycle after
+the fill ahead has written its tag. F's tag write is therefore at most three
+cycles before G's notice, and the run takes that cycle as the end of F's wait.
+Both lines are read back as HIT afterwards, and the run ends with a flush and
+the memory comparison. It fails if the hits do not cover F's return and the
+100 cycles after it.
+
+The longest wait is compared with ``FILL_WAIT_BOUND`` in
+``tb/ds_runs_pkg.sv``. That is 0 while the specification gives no bound, and
+the run then prints its figures and fails with ``bound not in
+specification``. We checked the comparison on two copies of the bench. With
+the bound at 100 cycles the run failed (370 cycles against 100), and with 400
+it passed.
+
+On the RTL of commit 6b08b3d the four banks gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hits
+     - slots of the hits, from F's return
+     - F's notice after the return
+     - F's tag write after the return, at the latest
+   * - 0
+     -
+     - 4
+     - 5 (``fill_wait_free``)
+   * - 200
+     - -34 to 165
+     - 4
+     - 170
+   * - 400
+     - -34 to 365
+     - 4
+     - 370 (``fill_wait``)
+
+Without hits the figure is 5, where the fill timeline of the specification
+gives 4, so the method reads at most one cycle late on this RTL. With hits F's
+notice still left 4 cycles after the return, but its tag write waited until 5
+cycles after the slot of the last hit. On this RTL the wait therefore lasts as
+long as such hits go on. No hit was refused.
+
 Core reset with memory transfers open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -783,14 +914,68 @@ empty when the group begins. The run prints both counts
 
 With seeds 1 to 10 at core periods of 0.9, 1.111, 1.37 and 5 ns no miss was
 refused, and one hit was refused in 6 of the 40 runs (seeds 3 and 4 at 1.111
-ns, 7 and 8 at 0.9 ns, 9 and 10 at 5 ns). Seeds 2k-1 and 2k give the same
-request stream, so the refusals come in pairs. On a copy of the RTL whose miss
+ns, 7 and 8 at 0.9 ns, 9 and 10 at 5 ns). Those runs predate the seeding fix
+(see Seeds), under which seeds 2k-1 and 2k sent the same requests, so the
+refusals came in pairs. With the fix the same 40 runs passed, again with no
+miss refused, and hits were refused in 10 of them: seeds 6 (three hits) and 7
+at 0.9 ns, 3, 4 and 10 at 1.111 ns, 8 (two hits) at 1.37 ns, and 6, 8, 9 and
+10 at 5 ns. On a copy of the RTL whose miss
 buffer refused a miss with six entries live, the run failed at seeds 1 and 3
 with one miss refused. On a copy whose write queue refused a hit behind any
 queued word of its bank, it failed at seeds 1 and 3 with 2 and 3 errors, each
 a hit refused with one to three other rows of its bank written ahead of it. A
 copy whose queue refused a hit with two words queued passed with 5 and 14 hits
 refused, so the rule for hits catches only a queue far too small.
+
+Lost slots on the sustained run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification, section Miss-buffer sizing, found two of seeds 1 to 20
+losing one slot each at 24 miss-buffer entries with the buffer below full. We
+ran ``workload`` with seeds 1 to 20 on the RTL of commit 6b08b3d, which is
+still the RTL of this branch, after the seeding fix. Only seed 3 lost a slot, and
+seeds 21 to 60 added seed 41. With the bench of d8fbf69 the same sweep lost a
+slot at seeds 3 and 10. That seed 10 drew the request stream of seed 9 and the
+memory stream of seed 11, a pair that no seed draws now, and seed 10 now loses
+nothing.
+
+The workload prints every lost slot. Each of them was a request sent as a hit
+to a line recorded as held, and no intended hit of these runs missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - refused request
+     - lines open
+     - ``mb_peak``
+   * - 3
+     - cycle 7,150, line 0x13491 entry 7 (bank 0)
+     - 10
+     - 19
+   * - 10, bench of d8fbf69
+     - cycle 7,173, line 0x16139 entry 10 (bank 1)
+     - 12
+     - 19
+   * - 41
+     - cycle 5,380, line 0x4BEE entry 28 (bank 3)
+     - 5
+     - 18
+
+No request to these entries had been refused before, so by the causes in the
+interface specification, section Responses, each hit was refused for a full
+write queue of its bank. The same section allows no RETRY on the sustained
+workload. The miss buffer was far from full, and neither of the
+specification's candidates (a fifth pending update to one line,
+a set with no eligible way) can refuse a hit. In seed 3 the refused hit was the
+sixth bank-0 hit in six cycles, each to another line, and 9 of the 12 requests
+from cycle 7,139 went to bank 0. In seed 10 of the old bench it was the fifth
+row of bank 1 in ten cycles.
+
+``test=workload,seed=3`` now runs in ``make bench`` and in sign-off, and it
+fails on this RTL with ``1 of the measured request slots lost``, as it should
+until the cause is fixed. It stands in ``signoff/pending``. The default
+``workload`` run loses no slot and passes.
 
 Checks tried with a wrong expectation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -930,10 +1115,13 @@ other files still passed.
 Results
 -------
 
-The runs were made with ``make bench`` on the RTL as it now stands, which has
-the RETRY order rule with the refusal behind a hit in T3 to T6, and the macro
-models in ``rtl/models``. All pass. ``victim_read`` is listed apart, although it
-now runs inside ``victim``.
+The runs were made with ``make bench`` at commit 9c4124a, on the RTL of
+commit 6b08b3d, which has the RETRY order rule with the refusal behind a hit
+in T3 to T6, and the macro models in ``rtl/models``. Ten runs pass.
+``workload,seed=3`` and ``fill_bound`` fail as described in Lost slots on the
+sustained run and Fill wait under hits to its macro, and both stand in
+``signoff/pending``. Built with ``-fno-life``, all twelve runs printed the
+same lines.
 
 .. list-table::
    :header-rows: 1
@@ -945,64 +1133,74 @@ now runs inside ``victim``.
    * - ``workload``
      - pass
      - 20,107
-     - 0.70
+     - 1.19
+   * - ``workload,seed=3``
+     - fail, 1 slot lost
+     - 20,107
+     - 1.26
    * - ``word_forward``
      - pass
      - 18,523
-     - 0.84
+     - 0.76
    * - ``victim``
      - pass
-     - 21,647
-     - 0.93
+     - 27,785
+     - 1.43
    * - ``fill_race``
      - pass
      - 9,738
-     - 0.25
+     - 0.36
+   * - ``fill_bound``
+     - fail, no bound in the specification
+     - 3,798
+     - 0.22
    * - ``fill_updates``
      - pass
      - 12,619
-     - 0.36
+     - 0.58
    * - ``set_conflict``
      - pass
      - 26,624
-     - 0.84
-   * - ``victim_read``
+     - 1.19
+   * - ``ring_reset+disable``
      - pass
-     - 6,444
-     - 0.14
-   * - ``disable``
-     - pass
-     - 18,775
-     - 0.61
-   * - ``ring_reset``
-     - pass
-     - 13,474
-     - 0.43
+     - 32,277
+     - 1.13
    * - ``ecc_fill``
      - pass
      - 7,416
-     - 0.23
+     - 0.26
    * - ``stress,seed=7``
      - pass
      - 15,436
-     - 0.36
-   * - ``vectors``
+     - 1.00
+   * - ``vectors+cex``
      - pass
-     - 2,070
-     - 0.09
-   * - ``cex``
-     - pass
-     - 6,633
-     - 0.21
+     - 8,739
+     - 0.55
 
-All twelve runs took 6.1 s together, and the sign-off bench check passed them
-in 76 s with its own build. ``victim_read`` was added later. In the ``make bench`` that
-added it, all thirteen runs passed in 5.8 s together, and the other twelve ran
-the cycles given above. It was then moved into ``victim``, since sign-off's
+All twelve runs took 10.7 s together.
+
+``signoff run signoff/dirslice.toml --only
+lock,design,bench,coverage,mutants,goals`` at 9c4124a passed lock and design.
+Its bench check ran all twelve runs and failed the two above, which are listed
+as pending, so bench is open. Coverage and mutants gave no figures, because
+each needs every run to pass, and they are listed as pending for that
+reason. Goals failed on the die area, which a run without the layout checks
+does not measure. With the two failing runs taken
+out of ``design.json`` for one run of coverage and mutants, coverage reached
+99.55% of lines and 99.57% of branches, and the mutant check caught 28 of 30
+mutants and 19 of 20 in control logic. These are the figures and the three
+survivors given below.
+
+With the earlier list of twelve runs, each test a run of its own and
+``victim_read`` not yet written, all passed in 6.1 s together, and the
+sign-off bench check passed them in 76 s with its own build. ``victim_read`` was added later. In the ``make bench`` that
+added it, all thirteen runs passed in 5.8 s together. It was then moved into ``victim``, since sign-off's
 bench takes twelve runs at most. In that form the twelve runs of ``make bench``
 passed in 5.5 s, and ``victim`` passed with seeds 1 to 5 at 0.9, 1.111 and 5 ns. With seeds 1 to 5 at core periods of 0.9, 1.111,
 1.37 and 5 ns, 240 runs in all, every run passed but ``ecc_fill`` with seeds 3
-and 4 at 1.111 ns, which draw the same requests. In both, one updating hit
+and 4 at 1.111 ns, which drew the same requests before the seeding fix. In both, one updating hit
 among the eight corrected fills back to back (the 85th of 120 requests, an INV
 to word 3) was answered RETRY with no refusal ahead of it and counted as a lost
 slot. Commit 6b08b3d built with ``-fno-life`` fails the same two runs in the
@@ -1122,5 +1320,5 @@ Running
 ``make bench`` builds the bench in ``build/tb`` and makes every run with
 ``+period_ns=1.111`` added last. It fails unless every run's last line, not
 counting the simulator's own report lines, is ``BENCH PASS``. A single run is
-``build/tb/obj/Vdirslice_tb +test=<name> [+seed=<n>] +period_ns=1.111``.
+``build/tb/obj/Vdirslice_tb +test=<name>[+<name>] [+seed=<n>] +period_ns=1.111``.
 ``BENCH_JOBS`` sets the build threads (4 by default).

@@ -42,6 +42,11 @@ package ds_runs_pkg;
   int cex_queue = 0;
   int cex_resent = 0;              // requests sent again after RETRY
 
+  // FILL WAIT
+  // Cycles from a fill's read return to its tag write. 0 while the
+  // specification gives no bound.
+  localparam int FILL_WAIT_BOUND = 0;
+
   // RETRY ORDER TRIALS
   // By cause: same-entry trials whose first request was refused, those in which a
   // request behind it was served anyway, and control trials (the request behind goes
@@ -391,6 +396,8 @@ package ds_runs_pkg;
       figure("return_stall_cycles", real'(mc_stalled_returns));
       if (measured_requests < 10000)
         fail($sformatf("only %0d measured requests", measured_requests));
+      if (measured_lost > 0)
+        fail($sformatf("%0d of the measured request slots lost", measured_lost));
       if (measured_status[ST_ERROR] > 0)
         fail($sformatf("%0d measured requests answered ERROR", measured_status[ST_ERROR]));
 
@@ -980,6 +987,91 @@ package ds_runs_pkg;
       figure("merge_notice_wait", real'(slowest));
       if (late == 0)
         fail("fill write merge: no merge was decided after the line's pending update had been applied");
+    endtask
+
+    // TEST: FILL WAIT UNDER HITS TO ITS MACRO
+    // Under WAYDIS 0xFFFE every line sits in way 0, so updating hits to one
+    // bank of four held lines read macro 0 of that bank in every cycle while
+    // the fill of line F waits to write its word there. The tag write can't be
+    // seen at the ports, so a second miss G returns right behind F: fills
+    // install one at a time, and G's notice leaves two cycles after its first
+    // update is fetched, at the earliest in the cycle after F's tag write.
+    task automatic test_fill_bound();
+      longint hot [$];
+      int worst;
+      int free_wait;
+      int trial;
+      watchdog_cycles = 30000;
+      score_keep_results = 1;
+      set_waydis(16'hFFFE);
+      mc_read_latency = 20;
+      for (int i = 0; i < 4; i++)
+        hot.push_back(fresh_line(60 + i));
+      install_lines(hot);
+      mc_read_latency = 30;
+
+      worst = 0;
+      free_wait = 0;
+      trial = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int length = 0; length <= 400; length += 200) begin
+          longint line_f;
+          longint line_g;
+          longint returned;
+          longint first_hit;
+          longint last_hit;
+          int miss_f;
+          int miss_g;
+          int hits [$];
+          int wait_f;
+          int notice_f;
+          line_f = fresh_line(2 * trial);
+          line_g = fresh_line(2 * trial + 1);
+          miss_f = changing(line_f, random_below(RNG_GEN, 32), ALLOW_MISS);
+          miss_g = changing(line_g, random_below(RNG_GEN, 32), ALLOW_MISS);
+          for (int slot = 0; slot < length; slot++)
+            hits.push_back(changing(hot[random_below(RNG_GEN, 4)], 8 * bank + random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
+          wait_quiet();
+          trial++;
+
+          returned = returned_at.exists(line_f) ? returned_at[line_f] : -1;
+          if (returned < 0 || !notice_cycle.exists(miss_f) || !notice_cycle.exists(miss_g)) begin
+            fail($sformatf("fill wait: line %h or %h was never returned or noticed", line_f, line_g));
+            continue;
+          end
+          wait_f = int'(notice_cycle[miss_g] - 3 - returned);
+          notice_f = int'(notice_cycle[miss_f] - returned);
+          if (length == 0) begin
+            $display("fill wait: bank %0d, no hits: F returned in cycle %0d, its notice %0d cycles later, tag written within %0d",
+                     bank, returned, notice_f, wait_f);
+            if (wait_f > free_wait)
+              free_wait = wait_f;
+          end
+          else begin
+            first_hit = result_cycle[hits[0]];
+            last_hit = result_cycle[hits[hits.size() - 1]];
+            $display("fill wait: bank %0d, %0d hits in cycles %0d to %0d: F returned in cycle %0d, its notice %0d cycles later, tag written within %0d",
+                     bank, length, first_hit, last_hit, returned, notice_f, wait_f);
+            if (first_hit > returned || last_hit < returned + 100)
+              fail($sformatf("fill wait: the hits of cycles %0d to %0d do not cover the return of cycle %0d", first_hit, last_hit, returned));
+            if (wait_f > worst)
+              worst = wait_f;
+          end
+
+          // Both lines hold their updates
+          void'(request(address_of(line_f, 0), OP_RD, 2, ALLOW_HIT));
+          void'(request(address_of(line_g, 0), OP_RD, 2, ALLOW_HIT));
+          wait_quiet();
+        end
+      end
+      figure("fill_wait_free", real'(free_wait));
+      figure("fill_wait", real'(worst));
+      if (FILL_WAIT_BOUND == 0)
+        fail($sformatf("fill wait: bound not in specification, longest wait measured %0d cycles", worst));
+      else if (worst > FILL_WAIT_BOUND)
+        fail($sformatf("fill wait: %0d cycles from a read return to its tag write, bound %0d", worst, FILL_WAIT_BOUND));
+      score_keep_results = 0;
+      end_with_flush();
     endtask
 
     // TEST: DR-10, PENDING UPDATES TO ONE ENTRY
@@ -3116,10 +3208,54 @@ package ds_runs_pkg;
       score_keep_results = 0;
     endtask
 
-    task automatic run(string name);
-      test_name = name;
-      start_run();
-      case (test_name)
+    // Bench settings back to their starting values, for the next test of a run.
+    function automatic void restore_settings();
+      mc_read_latency = 80;
+      mc_latency_spread = 0;
+      mc_req_ready_percent = 100;
+      mc_wdata_ready_percent = 100;
+      mc_rdata_gap_percent = 0;
+      mc_hold_reads = 0;
+      mc_inject_single = 0;
+      mc_inject_double = 0;
+      mc_single_percent = 0;
+      mc_inject_line = -1;
+      mc_inject_word = -1;
+      mc_inject_bit = -1;
+      mc_release_reads = 0;
+      mc_check_write_data = 0;
+      ring_passing_percent = 0;
+      mix_pool_limit = 256;
+      mix_fresh_percent = 5;
+      mix_idle_percent = 10;
+      mix_error_percent = 0;
+      mix_hot_percent = 0;
+      mix_miss_period = 0;
+      mix_hot_line = -1;
+      mix_hot_word = 0;
+      score_keep_results = 0;
+      score_track_events = 0;
+      tracking = 0;
+      track_writes = 0;
+      ha_resend_hold = 0;
+      force_error_cycle = -1;
+      record_transfers = 0;
+    endfunction
+
+    // A core reset between two tests of one run. The memory goes back to its
+    // starting content, because the slice holds no line after the reset.
+    task automatic next_test();
+      generator = GEN_NONE;
+      wait_quiet();
+      restore_settings();
+      restart();
+      mem_image.delete();
+      faulty_lines.delete();
+      reset_tracking();
+    endtask
+
+    task automatic run_test(string name);
+      case (name)
         "workload":     test_workload();
         "word_forward": test_word_forward();
         "victim": begin
@@ -3139,8 +3275,34 @@ package ds_runs_pkg;
         "stress":       test_stress();
         "vectors":      test_vectors();
         "cex":          test_cex();
-        default:        fail($sformatf("unknown test %s", test_name));
+        "fill_bound":   test_fill_bound();
+        default:        fail($sformatf("unknown test %s", name));
       endcase
+    endtask
+
+    // A run is one test, or several joined by "+" that follow each other
+    // after a core reset.
+    task automatic run(string name);
+      string names [$];
+      int start;
+      test_name = name;
+      start = 0;
+      for (int i = 0; i <= name.len(); i++) begin
+        if (i == name.len() || name.getc(i) == "+") begin
+          names.push_back(name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      start_run();
+      for (int i = 0; i < names.size(); i++) begin
+        string part;
+        part = names[i];
+        if (i > 0)
+          next_test();
+        if (names.size() > 1)
+          $display("test %s from core cycle %0d", part, core_now);
+        run_test(part);
+      end
       finish_run();
     endtask
 
