@@ -140,9 +140,22 @@ than the estimate with clock wires on M5 (506 ps at SS)::
     core_clk  fast   lead         32      9.3     20.7     29.9   macro lead over the flops' mean
     ring_clk  slow   flops       271     79.2     80.0     80.6      1.5
 
-The insertion of 282 ps meets the plan's 300 ps, while the skew (117 ps at SS) does not. The
-macro lead shrank with the tree, to 8.6 to 48.1 ps at SS, below the plan's 50 to 70 ps, since
-the hook chose its taps and delay cells on the estimate.
+Correction (session of 2026-12-21): the figures above are wrong. ``flow/clock_report.tcl``
+extracted the parasitics but never read them into the timer, so the wires had no delay. With the
+extraction written to a SPEF and read back (as the report now does), the same database gives::
+
+    clock     corner group     count      min     mean      max     skew
+    core_clk  slow   flops     15652    405.8    474.5    585.9    180.1
+    core_clk  slow   gated      9784    421.7    481.3    585.9    164.2
+    core_clk  slow   lead         32    -33.2     42.2     76.8   macro lead over the flops' mean
+    core_clk  fast   flops     15652    231.2    280.2    378.2    147.0
+    core_clk  fast   lead         32    -38.7     27.2     53.0   macro lead over the flops' mean
+    ring_clk  slow   flops       271     97.7    100.0    104.2      6.6
+
+The routed tree has 475 ps of insertion and 180 ps of skew at SS, against the plan's 300 and 30
+to 40 ps, and the macros lead the flops' mean by -33 to 77 ps. The flops of one leaf net still
+lie within 2 ps of each other (95th percentile), so the spread is between leaf nets
+(runs/clock-tree-study.rst).
 
 Finish and GDS
 --------------

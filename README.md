@@ -63,7 +63,7 @@ run named measured it; nothing here is a sign-off.
 |---|---|---|---|
 | 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90) | `signoff run` (slack), runs/second-full-pass.rst, runs/third-full-pass.rst | open |
 | hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90) | `signoff run` (slack); runs/third-full-pass.rst | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted: 282 ps mean insertion and 117 ps skew at the flops at SS (165 ps and 71 ps at FF); macros lead by 8.6 to 48.1 ps at SS (flow 9d49d8a) | `flow/clock_report.tcl` on `5_route.odb`; runs/clock-tree-study.rst | insertion met, skew and lead open |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9) | `flow/clock_report.tcl` on the second pass's `6_final.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst | open |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982); `make ci` (early) | constraints met, port skew and timing open |
 | SLVT at most 35% of cells | 23.7% of 103,668 cells in the final database | `flow/check_vt.py` | met |
 | rectangular outline 1.2:1 at 46% starting utilisation | core 310.176 x 258.660 um (1.199:1), 45.86% | `make -f flow/flow.mk fp-check` | met |
@@ -212,20 +212,19 @@ with its figure and plan.
 - IR drop 4.6% against 2.5% (second pass), at the tag macros in the north
   band; the grid of a79cd90 read 2.20% in a trial rebuild on the same
   database.
-- Clock tree: extracted on the routed block, 282 ps of insertion (the plan's
-  300 ps) but 117 ps of skew at SS against 30 to 40, and 188 mesh and other
-  port registers beyond 5% of the period from the mean (sign-off's clocks
-  check). The gated and free branches are still balanced coarsely. The
-  macro lead came out 8.6 to 48.1 ps against 50 to 70, since the hook chose
-  its delay on the tree's estimate with clock wires on M5 (506 ps of
-  insertion). Hold repair stopped at its bound of 5% of the instances in the
+- Clock tree: extracted on the routed block of the second pass, 475 ps of
+  insertion at SS against the plan's 300 ps and 180 ps of skew against 30
+  to 40, and 188 mesh and other port registers beyond 5% of the period from
+  the mean (sign-off's clocks check); macros lead by -33 to 77 ps. An
+  earlier report of 282 ps and 117 ps read the extraction without annotating
+  it, so its wires had no delay. Hold repair stopped at its bound of 5% of the instances in the
   second pass, and within it in the third (5,509 buffers).
 - The timing audit behind sign-off's sdc, constrained, exceptions and clocks
   checks takes about 94 minutes at this size, over the default time-out of
   60; the configuration sets `patience = 3`.
 - The plan names no corner for the tree's 300 ps of insertion; the
   specification now judges it at SS, where the routed tree of the second pass
-  meets it (282 ps extracted).
+  does not meet it (475 ps extracted).
 - Nothing bounds how long a fill waits for its banks: a stream of hits to one
   macro can hold a fill's word back (found while writing the second review's
   checks; doc/design_review.rst).
