@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_BUILD=$(FLOW_BUILD) FLOORPLAN_OUT=$(FLOORPLAN_OUT) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place gp ci-legal flow-check fp-check gp-report stitch cts grt route final \
+.PHONY: platform synth floorplan place gp ci-legal flow-check fp-check gp-report stitch cts grt route eco final \
   cts-report grt-report route-report final-report
 
 # INPUT HASHES
@@ -50,7 +50,8 @@ stitch_inputs = $(wildcard $(SCAN_STITCH))
 cts_inputs = $(SETTINGS)/cts.mk $(FLOW_DIR)/hooks/cts_pre.tcl $(FLOW_DIR)/hooks/cts_post.tcl \
   $(FLOW_DIR)/hooks/clone_gates.tcl $(FLOW_DIR)/hooks/balance_leaves.tcl $(FLOW_DIR)/hooks/padding.tcl \
   $(FLOW_DIR)/hooks/macro_clocks.tcl $(REPO_ROOT)/constraints/flow.sdc
-grt_inputs = $(SETTINGS)/grt.mk $(FLOW_DIR)/hooks/padding.tcl
+grt_inputs = $(SETTINGS)/grt.mk $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/hooks/grt_post.tcl \
+  $(FLOW_DIR)/hooks/balance_leaves.tcl
 route_inputs = $(SETTINGS)/route.mk
 final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl $(FLOW_DIR)/hooks/unit_table.tcl
 stage_results = $(FLOW_RESULTS)/$(1)* $(FLOW_LOGS)/$(1)* $(FLOW_REPORTS)/$(1)*
@@ -238,14 +239,32 @@ route-report:
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_4_clock_report DS_CLOCK_ODB=5_route.odb \
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_clock_report.txt
 
+# ECO
+# Repair on the routed database with its extracted parasitics, then the router again on the
+# changed nets (flow/eco.tcl). The router's own result is kept as 5_2_route_dr.odb, and the
+# stage writes 5_2_route.odb again before the filler cells.
+include $(SETTINGS)/eco.mk
+eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hooks/padding.tcl
+eco: route
+	$(call check_inputs,eco,$(eco_inputs),route,,6)
+	$(call unless_done,eco) { [ -f $(FLOW_RESULTS)/5_2_route_dr.odb ] || \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_dr.odb; }
+	$(call unless_done,eco) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_dr.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
+	  DS_ECO_SETUP_MARGIN=$(DS_ECO_SETUP_MARGIN) DS_ECO_SETUP_ITERATIONS=$(DS_ECO_SETUP_ITERATIONS)
+	$(call unless_done,eco) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call unless_done,eco) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_6_clock_report DS_CLOCK_ODB=5_route.odb \
+	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_eco_clock_report.txt
+	@touch $(call stage_done,eco)
+
 # FINAL REPORT AND GDS
 # The GDS is read back and fails on any shape above M7.
 GDS_LAYERS = klayout -b -r $(FLOW_DIR)/gds_layers.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
   -rd map=$(PLATFORM_COPY)/KLayout/asap7.lyt -rd full=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
   > $(FLOW_LOGS)/6_gds_layers.log 2>&1; status=$$?; \
   cat $(FLOW_LOGS)/6_gds_layers.log; exit $$status
-final: route
-	$(call check_inputs,final,$(final_inputs),route,,6)
+final: eco
+	$(call check_inputs,final,$(final_inputs),eco,,6)
 	$(call unless_done,final) $(ORFS) do-finish
 	$(call unless_done,final) $(ORFS) do-gds
 	$(call unless_done,final) { $(GDS_LAYERS); }

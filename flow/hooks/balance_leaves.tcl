@@ -4,11 +4,16 @@
 # leaf whose flops arrive early against the clock's target gets a chain of delay cells ahead
 # of its driver's clock input. The target is a high quantile of the leaf arrivals, so that
 # only a few late leaves are left above it. Two more passes correct the chains with the delay
-# that a cell was measured to add.
+# that a cell was measured to add. The tree stage balances on the placement estimate, and the
+# global-route stage again on the routes (::ds_leaf_estimate), where the chains built before
+# are found by their names and corrected.
 set ::ds_leaf_cell BUFx2_ASAP7_75t_L
 set ::ds_leaf_step 14.0                   ;# ps through a delay cell, as first predicted
 set ::ds_leaf_quantile $::env(DS_LEAF_QUANTILE)
 set ::ds_leaf_most 8                      ;# delay cells ahead of one leaf at most
+if {![info exists ::ds_leaf_estimate]} {
+  set ::ds_leaf_estimate placement
+}
 
 proc ds_leaf_slow_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -24,9 +29,9 @@ proc ds_leaf_slow_arrival {pin} {
   return $found
 }
 
-# Leaf drivers with their clock input, clock and mean flop arrival at SS.
+# Leaf drivers with their clock and mean flop arrival at SS.
 proc ds_leaf_means {} {
-  estimate_parasitics -placement
+  estimate_parasitics -$::ds_leaf_estimate
   sta::worst_slack_cmd max
   set sums {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -75,8 +80,38 @@ proc ds_leaf_input {inst} {
   return "NULL"
 }
 
-# A chain is built anew on each correction, between the leaf's clock net and its input.
+# New cells are placed over their leaf. Once routes exist they are legalised and routed before
+# the next measurement.
+proc ds_leaf_settle {} {
+  global_connect
+  if {$::ds_leaf_estimate eq "global_routing"} {
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+}
+
+# CHAINS ALREADY BUILT
 set ::ds_leaf_chains {}
+set counts {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_leaf_delay_(\d+)$} [$inst getName] -> leaf index]} {
+    dict lappend found_chains $leaf [list $index $inst]
+  }
+}
+if {[info exists found_chains]} {
+  dict for {leaf cells} $found_chains {
+    set cells [lsort -integer -index 0 $cells]
+    set first [lindex $cells 0 1]
+    set source [[ds_leaf_input $first] getNet]
+    dict set ::ds_leaf_chains $leaf [list $source [lmap cell $cells {lindex $cell 1}]]
+    dict set counts $leaf [llength $cells]
+  }
+  puts "balance_leaves: [dict size $counts] chains found"
+}
+
+# A chain is built anew on each correction, between the leaf's clock net and its input.
 proc ds_leaf_chain {inst count} {
   set block [ord::get_db_block]
   set name [$inst getName]
@@ -140,67 +175,55 @@ proc ds_leaf_report {label means} {
     dict lappend by_clock [lindex $entry 1] [lindex $entry 2]
   }
   dict for {clock values} $by_clock {
-    puts [format "balance_leaves: %-12s %-8s %5d leaves, mean arrival %6.1f to %6.1f ps at SS" \
-      $label $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    puts [format "balance_leaves: %-12s %-8s %5d leaves, mean arrival %6.1f to %6.1f ps at SS (%s)" \
+      $label $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      $::ds_leaf_estimate]
   }
 }
 
-# FIRST PASS
+# PASSES
+# The first pass uses the predicted step, and later ones the step measured over the leaves
+# whose chains changed in the pass before.
 set means [ds_leaf_means]
 if {![dict size $means]} {
   error "balance_leaves: no leaf net found"
 }
 ds_leaf_report "before" $means
 set targets [ds_leaf_targets $means]
-set counts {}
-set base {}
-dict for {key entry} $means {
-  lassign $entry inst clock time
-  set count [expr {min($::ds_leaf_most, round(([dict get $targets $clock] - $time) / $::ds_leaf_step))}]
-  if {$count > 0} {
-    ds_leaf_chain $inst $count
-    dict set counts $key $count
-    dict set base $key $time
-  }
-}
-global_connect
-puts "balance_leaves: [dict size $counts] leaves delayed, [tcl::mathop::+ 0 {*}[dict values $counts]] cells"
-
-# CORRECTION PASSES
-# The step is measured on the chains just built, since a chain's delay depends on its leaf's
-# input slew and load.
-for {set pass 0} {$pass < 2} {incr pass} {
-  set means [ds_leaf_means]
-  set added 0.0
-  set cells 0
-  dict for {key count} $counts {
-    if {$count > 0 && [dict exists $means $key]} {
-      set added [expr {$added + [lindex [dict get $means $key] 2] - [dict get $base $key]}]
-      incr cells $count
+set changed {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {[dict size $changed]} {
+    set shift 0.0
+    set cells 0
+    dict for {key entry} $changed {
+      lassign $entry old_time old_count
+      if {[dict exists $means $key]} {
+        set shift [expr {$shift + [lindex [dict get $means $key] 2] - $old_time}]
+        incr cells [expr {[dict get $counts $key] - $old_count}]
+      }
+    }
+    if {$cells > 0 && $shift > 0} {
+      set ::ds_leaf_step [expr {max(5.0, $shift / $cells)}]
     }
   }
-  if {$cells} {
-    set ::ds_leaf_step [expr {max(5.0, $added / $cells)}]
-  }
-  set moved 0
+  set changed {}
   dict for {key entry} $means {
     lassign $entry inst clock time
     set current [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
-    if {![dict exists $base $key]} {
-      dict set base $key $time
-    }
     set count [expr {max(0, min($::ds_leaf_most, $current + round(([dict get $targets $clock] - $time) / $::ds_leaf_step)))}]
     if {$count != $current} {
+      dict set changed $key [list $time $current]
       ds_leaf_chain $inst $count
       dict set counts $key $count
-      incr moved
     }
   }
-  puts [format "balance_leaves: pass %d, %.1f ps a cell, %d leaves changed" $pass $::ds_leaf_step $moved]
-  if {!$moved} {
+  puts [format "balance_leaves: pass %d, %.1f ps a cell, %d leaves changed, %d cells in chains" \
+    $pass $::ds_leaf_step [dict size $changed] [tcl::mathop::+ 0 {*}[dict values $counts]]]
+  if {![dict size $changed]} {
     break
   }
-  global_connect
+  ds_leaf_settle
+  set means [ds_leaf_means]
 }
 
 # TRIM
@@ -208,7 +231,6 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # target takes its driver one size smaller (early) or larger (late), and keeps the new size
 # only where the miss shrank.
 set ladder {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-set means [ds_leaf_means]
 set swapped {}
 dict for {key entry} $means {
   lassign $entry inst clock time
@@ -235,6 +257,7 @@ dict for {key entry} $means {
   dict set swapped $key [list [$inst getMaster] $miss]
   $inst swapMaster $new
 }
+ds_leaf_settle
 set means [ds_leaf_means]
 set kept 0
 dict for {key entry} $swapped {
@@ -247,4 +270,5 @@ dict for {key entry} $swapped {
   }
 }
 puts "balance_leaves: [dict size $swapped] leaf drivers resized, $kept kept"
+ds_leaf_settle
 ds_leaf_report "after" [ds_leaf_means]

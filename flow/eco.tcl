@@ -1,0 +1,133 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DS_ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(DS_FLOW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extraction alone does not annotate the timer: the parasitics go through a SPEF file.
+proc ds_eco_slack {label} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach corner {slow fast} {
+    puts [format "eco: %-7s %-4s setup WNS %8.1f (extracted, not read)" $label $corner [sta::worst_slack -max -corner $corner]]
+  }
+  set spef $::env(RESULTS_DIR)/5_eco_$label.spef
+  write_spef $spef
+  read_spef $spef
+  foreach corner {slow fast} {
+    puts [format "eco: %-7s %-4s setup WNS %8.1f TNS %10.1f, hold WNS %8.1f TNS %10.1f (ps)" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+ds_eco_slack "routed"
+
+# FILLERS
+# Fill from an earlier run would block the moved cells.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+puts "eco: $fillers fill cells removed"
+
+# CELLS BEFORE THE REPAIR
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set nets_before [$net getName] [lsort $pins]
+}
+
+# REPAIR
+# Slew and capacitance, then setup on every failing endpoint and hold with a margin, on the
+# extracted parasitics; the resizer estimates the nets that it changes.
+global_route -start_incremental
+repair_design -verbose
+if {$::env(DS_ECO_SETUP_ITERATIONS) > 0} {
+  repair_timing -setup -setup_margin $::env(DS_ECO_SETUP_MARGIN) -repair_tns 100 \
+    -max_iterations $::env(DS_ECO_SETUP_ITERATIONS) -skip_last_gasp -verbose
+}
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "eco: hold repair stopped at its buffer bound ($message)"
+}
+
+# LEGALISATION OF THE CHANGED CELLS
+# Every other cell is locked, so that only new and resized cells move.
+source [file join [file dirname [info script]] hooks padding.tcl]
+set_placement_padding -global -left 0 -right 0
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] cells new or resized"
+
+# WIRES TO ROUTE AGAIN
+# A net loses its wires where its pins changed, or where a cell on it moved or was resized.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set moved $name 1
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  set touched 0
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+    if {[dict exists $moved $inst_name]} {
+      set touched 1
+    }
+  }
+  if {$touched || ![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $pins]} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+# The flow's own arguments, so that the router sees what it saw in the route stage.
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+if {[info exists ::env(DS_ECO_ROUTE_ARGS)]} {
+  lappend arguments {*}$::env(DS_ECO_ROUTE_ARGS)
+}
+detailed_route {*}$arguments
+global_connect
+
+ds_eco_slack "after"
+write_db $::env(DS_ECO_OUT)
