@@ -225,10 +225,12 @@ the checks).
 Write queue
 ~~~~~~~~~~~
 
-Each bank has four slots. A slot holds one macro row (way and set) and its
+Each bank has five slots. A slot holds one macro row (way and set) and its
 128-bit word, and a newer word for a queued row overwrites its slot. A word
 enters at T7, and a slot drains into its macro when the bank's write bus is
-free.
+free. A fill word takes the bus ahead of a drain, except while the bank's
+queue holds four or five words. The queue registers that state for each
+bank, so the fill path and the bank columns see it from a flop.
 
 .. table:: Write-queue rules as built
 
@@ -251,6 +253,51 @@ T6 is not written, and the forwards at T5 and T6 take a word only from a
 request that was written, so the requests behind never see the dropped update.
 The tag write made at T2 for such a hit stays, so the line can be marked dirty
 without a change.
+
+With hits to at most five rows of a bank and its queue empty at the start,
+every hit's row is queued, written by T7, or finds a free slot, so none is
+refused. A hit to a sixth row, with five other rows queued and no drain
+granted in its T6 cycle, is answered RETRY. Hits to one macro every cycle
+hold every drain into it, so six rows of one macro hit one a cycle reach this
+case.
+
+Slot count
+~~~~~~~~~~
+
+Four slots a bank lost slots on the sustained run. Seeds 3 and 10 of
+``workload`` on the RTL of commit 6b08b3d each had one hit answered RETRY at
+T6 for a full queue, while the miss buffer never held more than 19 lines. In
+seed 3 the hit to row 0x3D1 of bank 0 reached T6 with rows 0x3BA, 0x325 and
+0x349 of macro 3 queued and T7 writing row 0x124. T3 read macro 3 in six of
+the eight cycles up to the check, and the one cycle in which row 0x325 could
+drain went to a fill word for the same macro. In seed 10 the hit to row 0x3B9 of bank 1 found rows
+0x328, 0x382 and 0x388 of macro 7 queued and row 0x358 at T7, with T3 on
+macro 7 for five cycles in a row, and a fill word took the bus in the
+T6 cycle itself, when every queued row could have drained.
+
+Over seeds 1 to 200 the same cause refused 16 hits and nothing else was
+refused. We tried three changes on copies of the RTL, seeds 1 to 200 each, and
+counted the refusals by cause.
+
+.. table:: Refused requests on seeds 1 to 200 of ``workload``
+
+   ==========================================  ===========  ===========
+   write queue                                 queue full   miss buffer
+                                                            full
+   ==========================================  ===========  ===========
+   four slots, a fill ahead of a drain         16           0
+   four slots, a drain ahead of every fill     3            4
+   four slots, a drain ahead with two or more  5            1
+   words queued
+   five slots, a fill ahead of a drain         0            0
+   ==========================================  ===========  ===========
+
+A drain ahead of every fill holds fills longer and fills the miss buffer, and
+no priority saves a queue whose rows are all in the macro that T3 reads. Five
+slots alone still lost one slot in seeds 201 to 1,000 (seed 613), where a fill
+word took the bus from a drain with four rows queued. The slice therefore has
+five slots a bank, and a fill word waits while its bank's queue holds four or
+five words. The fifth slot adds 552 flops and its share of the compares.
 
 Hit, merge and allocate
 -----------------------
@@ -841,10 +888,15 @@ Every value places far above 48,000 cells (see Cells as synthesized), so the
 rule asks for the smallest value that loses no slot. Only at 24 entries does
 the miss buffer never fill in the 20 runs, so ``MB_ENTRIES`` is 24. The
 ``workload`` run as the bench runs it (its own seed) then loses no slot, with
-``mb_peak`` 17. Two of the 20 seeds still lose one slot each at 24 entries
-with the buffer below full. Their cause is not yet found (a fifth pending
-update to one line and a set with no eligible way are the candidates), and it
-is listed as open.
+``mb_peak`` 17. The two seeds that lost one slot each at 24 entries with the
+buffer below full were hits refused for a full write queue (Write queue, Slot
+count). With five slots a bank no seed from 1 to 20 loses a slot, and the
+largest ``mb_peak`` is 22.
+
+A wider sample finds the limit of 24 entries. Seeds 1 to 1,000 on the same
+RTL lose 8 slots in 7 runs (seeds 455, 465, 466, 476, 765, 827 and 902), and
+each is a miss refused with every entry live. That is 7 runs in 1,000 against
+the 4 in 100 of the Erlang B estimate above.
 
 Sizes and margins
 -----------------
@@ -862,7 +914,7 @@ Storage
    ``ds_data_array``  524,288 bits     16 macros of 256 x 128, 1,024 lines of
                                        four words
    ``ds_repl``        192 flops        3 bits a set
-   ``ds_wq``          2,208 flops      4 banks x 4 words x (128 + 10 row bits)
+   ``ds_wq``          2,760 flops      4 banks x 5 words x (128 + 10 row bits)
    ``ds_mb``          about 150 an     line address 35, victim way 4, victim
                       entry            tag 29, four pending updates of 19,
                                        state about 6
@@ -874,7 +926,7 @@ Storage
    ``ds_mesh``        2,304 flops      2 links x 576 x 2 stages
    ``ds_req_pipe``    about 900        request fields through T6, words at T4,
                                        T5 and T6, response
-   all flops          about 14,300     at 24 entries (3,600 in ``ds_mb``)
+   all flops          about 14,850     at 24 entries (3,600 in ``ds_mb``)
    =================  ===============  ========================================
 
 Synthesis at 16 entries gives 14,066 flops, all swapped to scan flops (the
@@ -1124,13 +1176,14 @@ Setup is met at SS with 5% OCV, and hold at SS and FF.
    fill buffer entries and check bytes  4 x 4 x 9     144
    miss-buffer allocation fields        1 an entry    16, 24
    miss-buffer merge slots              3 an entry    48, 72
-   write-queue slots                    4 x 4         16
+   write-queue slots                    4 x 5         20
    writeback-buffer words               3 x 4         12
    write-data register                  1             1
-   total                                              237, 269
+   total                                              241, 273
    ===================================  ============  ========================
 
-The synthesis report at 16 entries lists 237 ``ICGx1_ASAP7_75t_L``.
+The synthesis report at 16 entries, with four write-queue slots a bank, lists
+237 ``ICGx1_ASAP7_75t_L``.
 
 Decisions as built
 ------------------
@@ -1154,7 +1207,10 @@ described in its own section above.
    uncorrectable word in a victim     written back as read, without a check,
                                       because the victim read bypasses ECC
    data macro port order              pipeline read, then fill write, then
-                                      drain, then victim read (below)
+                                      drain, then victim read, with the
+                                      drain ahead of the fill while its
+                                      queue holds four or five words
+                                      (below)
    memory request order               reads in allocation order, alternating
                                       with writes when both wait
    end of merges                      the entry's release, with the tag write
@@ -1171,7 +1227,8 @@ described in its own section above.
 Each data macro has one port. The pipeline read at T3 always takes it. Each
 bank has one write bus, which a fill write takes before a drain, because a fill
 holds a miss-buffer entry while a queued word only waits, and a fill write to
-the macro that T3 reads waits. A victim read needs the bank's output mux, so it
+the macro that T3 reads waits. While the bank's queue holds four or five
+words the drain goes first, because a lost drain can then refuse a hit. A victim read needs the bank's output mux, so it
 waits for a cycle with no other access in its bank.
 
 Coding rule. No part-select or bit is written at a variable offset, and a loop
@@ -1253,8 +1310,8 @@ and 038527c, changed these rules.
 
 These remain open.
 
-- The two seeds of the sustained run that lose one slot each at 24 entries
-  with the miss buffer below full (Miss-buffer sizing).
+- Seven of seeds 1 to 1,000 of the sustained run lose a slot to a full miss
+  buffer at 24 entries (Miss-buffer sizing).
 - The free fill buffer at the load pointer clocks ``mc_rdata`` in every cycle,
   which costs clock power while idle, to keep the read return off the
   critical path.

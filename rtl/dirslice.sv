@@ -184,6 +184,7 @@ module dirslice #(
   logic [3:0][7:0]       drain_row;
   logic [3:0][127:0]     drain_word;
   logic [3:0]            drain_grant;
+  logic [3:0]            drain_first;
   logic [3:0]            fill_write;
   logic [1:0]            fill_group;
   logic [7:0]            fill_row;
@@ -484,6 +485,7 @@ module dirslice #(
     .drain_row       (drain_row),
     .drain_word      (drain_word),
     .drain_grant     (drain_grant),
+    .drain_first     (drain_first),
     .victim_query    (victim_query),
     .victim_busy     (victim_queued),
     .empty           (wq_empty)
@@ -569,6 +571,7 @@ module dirslice #(
     .write_word       (fill_word),
     .bank_read_valid  (data_read_valid),
     .bank_read_group  (data_read_group),
+    .bank_drain_first (drain_first),
     .tag_write_valid  (fill_tag_write),
     .tag_write_set    (fill_tag_write_set),
     .tag_write_way    (fill_tag_write_way),

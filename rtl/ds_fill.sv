@@ -35,6 +35,7 @@ module ds_fill
   output logic [3:0][127:0]     write_word,
   input  logic [3:0]            bank_read_valid,   // T3 read of each bank
   input  logic [3:0][1:0]       bank_read_group,
+  input  logic [3:0]            bank_drain_first,  // the bank's write queue is nearly full
 
   // TAG ARRAY
   output logic                  tag_write_valid,
@@ -426,8 +427,10 @@ module ds_fill
 
   assign encode_data = update_write ? update_word : install_word[encode_index][119:0];
 
+  // A word also waits while its bank's write queue is nearly full, so the
+  // queue's drain is not lost to it.
   for (genvar b = 0; b < 4; b++) begin : gen_write
-    assign write_valid[b] = settled & ~error_mode & ~install_stale[b] & ~written[b];
+    assign write_valid[b] = settled & ~error_mode & ~install_stale[b] & ~written[b] & ~bank_drain_first[b];
     assign write_word[b] = install_word[b];
   end
 

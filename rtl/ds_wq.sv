@@ -25,6 +25,7 @@ module ds_wq (
   output logic [3:0][7:0]     drain_row,
   output logic [3:0][127:0]   drain_word,
   input  logic [3:0]          drain_grant,
+  output logic [3:0]          drain_first,       // the fill waits while its bank's queue is this full
 
   // VICTIM CHECK AND STATUS
   input  logic [9:0]          victim_query,
@@ -35,9 +36,11 @@ module ds_wq (
   // A slot holds one macro row, {way, set}, of its bank. A newer word for
   // a queued row overwrites the slot, so the queue never holds a row twice
   // and forwarding needs no age order.
-  logic [3:0][3:0]         slot_valid;
-  logic [3:0][3:0][9:0]    slot_key;
-  logic [3:0][3:0][127:0]  slot_word;
+  localparam int SLOTS = 5;
+
+  logic [3:0][SLOTS-1:0]         slot_valid;
+  logic [3:0][SLOTS-1:0][9:0]    slot_key;
+  logic [3:0][SLOTS-1:0][127:0]  slot_word;
 
   // T7 WRITE
   // The queue registers the T6 write itself, from its own space check, so
@@ -68,21 +71,21 @@ module ds_wq (
   assign t6_key = t6_location[9:0];
 
   // WRITE SLOT
-  logic [3:0] write_match;
-  logic [3:0] write_free;
-  logic [3:0] write_slot;
+  logic [SLOTS-1:0] write_match;
+  logic [SLOTS-1:0] write_free;
+  logic [SLOTS-1:0] write_slot;
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       write_match[s] = slot_valid[write_bank][s] & (slot_key[write_bank][s] == write_key);
     end
   end
 
   always_comb begin
-    write_free = 4'd0;
-    for (int s = 3; s >= 0; s--) begin
+    write_free = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
       if (!slot_valid[write_bank][s]) begin
-        write_free = 4'd1 << s;
+        write_free = SLOTS'(1) << s;
       end
     end
   end
@@ -93,11 +96,11 @@ module ds_wq (
   // T3 holds its macro's port. A slot also stays while T4 holds its row, so
   // a request that read the row before the drain still finds the word here
   // at T5, and while T6 or T7 holds its row, so their words can join it.
-  logic [3:0][3:0] drain_ok;
-  logic [3:0][3:0] drain_slot;
+  logic [3:0][SLOTS-1:0] drain_ok;
+  logic [3:0][SLOTS-1:0] drain_slot;
 
   for (genvar b = 0; b < 4; b++) begin : gen_bank
-    for (genvar s = 0; s < 4; s++) begin : gen_slot
+    for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
       logic [3:0]   macro;
       logic         blocked;
       logic         gated_clk;
@@ -128,10 +131,10 @@ module ds_wq (
     end
 
     always_comb begin
-      drain_slot[b] = 4'd0;
-      for (int s = 3; s >= 0; s--) begin
+      drain_slot[b] = '0;
+      for (int s = SLOTS - 1; s >= 0; s--) begin
         if (drain_ok[b][s]) begin
-          drain_slot[b] = 4'd1 << s;
+          drain_slot[b] = SLOTS'(1) << s;
         end
       end
     end
@@ -140,7 +143,7 @@ module ds_wq (
       drain_group[b] = 2'd0;
       drain_row[b] = 8'd0;
       drain_word[b] = 128'd0;
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         if (drain_slot[b][s]) begin
           drain_group[b] = slot_key[b][s][9:8];
           drain_row[b] = {slot_key[b][s][5:0], slot_key[b][s][7:6]};
@@ -153,16 +156,41 @@ module ds_wq (
   end
 
   // SLOT STATE
+  logic [3:0][SLOTS-1:0] slot_valid_next;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (write_valid && write_bank == 2'(b) && write_slot[s]) begin
+          slot_valid_next[b][s] = 1'b1;
+        end else if (drain_slot[b][s] && drain_grant[b]) begin
+          slot_valid_next[b][s] = 1'b0;
+        end else begin
+          slot_valid_next[b][s] = slot_valid[b][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= slot_valid_next;
+    end
+  end
+
+  // DRAIN BEFORE FILL
+  // A fill word normally takes the bank's write bus ahead of a drain. With
+  // four or five words queued a lost drain can refuse the next hit, so the
+  // fill's word waits instead. The flag is a flop, so neither the fill
+  // path nor the bank columns wait for the queue's drain choice.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      for (int s = 0; s < 4; s++) begin
-        if (rst) begin
-          slot_valid[b][s] <= 1'b0;
-        end else if (write_valid && write_bank == 2'(b) && write_slot[s]) begin
-          slot_valid[b][s] <= 1'b1;
-        end else if (drain_slot[b][s] && drain_grant[b]) begin
-          slot_valid[b][s] <= 1'b0;
-        end
+      if (rst) begin
+        drain_first[b] <= 1'b0;
+      end else begin
+        drain_first[b] <= $countones(slot_valid_next[b]) >= SLOTS - 1;
       end
     end
   end
@@ -179,7 +207,7 @@ module ds_wq (
   always_comb begin
     t6_present = 1'b0;
     t6_count = 3'd0;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       t6_present = t6_present | (slot_valid[t6_bank][s] & (slot_key[t6_bank][s] == t6_key));
       t6_count = t6_count + 3'(slot_valid[t6_bank][s]);
     end
@@ -187,13 +215,13 @@ module ds_wq (
 
   assign t7_same = write_valid & (write_location == t6_location);
   assign t7_new_here = write_valid & ~(|write_match) & (write_bank == t6_bank);
-  assign space_ok = t6_present | t7_same | ((t6_count + 3'(t7_new_here)) < 3'd4) | drain_grant[t6_bank];
+  assign space_ok = t6_present | t7_same | ((t6_count + 3'(t7_new_here)) < 3'(SLOTS)) | drain_grant[t6_bank];
 
   // FORWARD TO T5
   always_comb begin
     lookup_hit = 1'b0;
     lookup_word = 120'd0;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (slot_valid[lookup_location[11:10]][s] && slot_key[lookup_location[11:10]][s] == lookup_location[9:0]) begin
         lookup_hit = 1'b1;
         lookup_word = slot_word[lookup_location[11:10]][s][119:0];
@@ -205,7 +233,7 @@ module ds_wq (
   always_comb begin
     victim_busy = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         victim_busy = victim_busy | (slot_valid[b][s] & (slot_key[b][s] == victim_query));
       end
     end

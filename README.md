@@ -40,7 +40,12 @@ sign-off run.
 ## RTL freeze
 
 The RTL is frozen at commit 6b08b3d (`MB_ENTRIES` 24). Later RTL changes need
-a reason from a report, a review or a failing test. The floorplan that goes
+a reason from a report, a review or a failing test. Changes since the freeze:
+
+| change | reason |
+|---|---|
+| five write-queue slots a bank instead of four, and a fill word waits while its bank's queue holds four or five words | failing test: `+test=workload +seed=3` and `+seed=10` each lost one slot, a hit refused at T6 for a full queue after a fill word took the drain's bus cycle (hit to row 0x3D1 of bank 0 in seed 3, row 0x3B9 of bank 1 in seed 10); 16 such refusals in seeds 1 to 200, none with five slots (specification, Write queue, Slot count) |
+ The floorplan that goes
 with it, from `flow/floorplan.py` on that RTL's synthesis at 46% starting
 utilisation and 1.2:1:
 
@@ -225,9 +230,13 @@ with its figure and plan.
   macro 0 of its bank (Verification, section Corrected fills back to back).
   Its rule for such a refusal passed a copy of the RTL with a queue of two
   words. Seeds 2k-1 and 2k give the same request stream.
-- Two of 20 seeds of the sustained run lost one slot each at 24 entries with
-  the miss buffer below full (before commit 5cd0dfa; seeds 1 to 10 lose none
-  after it); the cause is not found.
+- The sustained run loses slots to a full miss buffer in 7 of seeds 1 to
+  1,000 (8 slots), at 24 entries. Seeds 1 to 20 lose none since the fifth
+  write-queue slot.
+- `fill_updates` fails its RETRY order case for a full write queue: the case
+  queues four rows and expects the fifth row's hit refused, and with five
+  slots a bank that hit finds a slot, so the case is never built. The run
+  needs six rows of one macro (specification, Write queue).
 - Three mutants survive: the T5 single-error correction and the updater's
   constant for illegal opcodes, which no port can reach, and the victim tag
   compare in the miss buffer's read hold. The new `victim_read` case (in the
