@@ -251,8 +251,10 @@ and the design was left alone for them.
        rows of a bank
      - already handled
 
-Writing these checks also showed a weakness that no case named. Nothing bounds
-how long a fill waits for its banks: a stream of hits to one macro can hold a
+Writing these checks also showed a weakness that no case named. Nothing bounded
+how long a fill waits for its banks: a stream of hits to one macro could hold a
 fill's word, and with a controller that keeps one queue for reads and writes,
-all memory traffic behind it. The sustained run never comes near it. It is
-listed as open in the README.
+all memory traffic behind it. The sustained run never comes near it. A word
+that has waited 16 cycles now claims its bank for a cycle, and one hit to the
+bank is answered RETRY (the specification, section Fill wait bound, which also
+gives the directed run that shows it).

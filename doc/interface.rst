@@ -259,6 +259,10 @@ The status is decided as follows, in this order of priority.
    * - RETRY
      - the request hits and the write queue of its bank is full
      - nothing changes
+   * - RETRY
+     - the request hits a bank in which a fill's data word has waited 16
+       cycles for the bank's macro
+     - nothing changes
    * - HIT
      - the line is in the cache
      - the entry is updated, and the response carries its old value

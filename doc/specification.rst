@@ -423,9 +423,11 @@ and installed in the order they were taken, one line at a time.
    with.
 #. Write. Once every known update is applied and the victim has retired, the
    four data words are written into the victim way's rows, one per bank, each
-   when its bank's write bus is free.
+   when its bank's write bus is free and T3 does not read its macro. The wait
+   is bounded (see Fill wait bound).
 #. Tag and release. The tag (valid, with the new tag and the dirty bit) is
-   written with the last data word, and the entry is released at that edge.
+   written in the cycle after the last data word, and the entry is released
+   at the end of that cycle.
 
 Data words may be written before a late merge. The merge's update then rewrites
 its word, and the tag write always checks the live update count and any merge
@@ -441,13 +443,68 @@ entry.
    E+2      update fetch, the operand from the buffer and the update from
             its miss-buffer entry
    E+3      update, check byte of the word, notice registered
-   E+4      data words and tag written, entry released at the end
+   E+4      data words written, notice at the port
+   E+5      tag written, entry released at the end
    =======  ================================================================
 
-A line is released four cycles after its read returns, where the plan counted
+A line is released five cycles after its read returns, where the plan counted
 at least seven. At one fill every ten cycles the buffers are busy a small part
 of the time, and a second buffer is needed only while a line waits for its
 victim or its bank ports.
+
+Fill wait bound
+~~~~~~~~~~~~~~~
+
+A data word waits while T3 reads its macro, and while its bank's write queue
+holds four or five words (Write queue). Hits to one macro in every cycle, or a
+queue kept nearly full, would hold the word, its buffer and its miss-buffer
+entry without limit. The fill therefore counts the cycles in which a word is
+ready and not written. At 16 it claims every bank whose word still waits.
+
+- From then on its words go ahead of drains until the entry is released.
+- In the next cycle a hit at T2 to a claimed bank is answered RETRY, so T3
+  reads no macro of those banks in the cycle after, and every waiting word is
+  written then.
+
+The claim lasts one cycle and refuses at most one request. The count goes on
+from 0, so a late merge that rewrites a written word can lead to another
+claim. An entry takes at most three merges, so a fill refuses at most four
+hits. A fill whose words were ready in cycle S writes its last word by S+17
+and its tag in S+18. With one pending update S is E+4, so the data words are
+written by E+21 and the entry is released at the end of E+22, against E+5
+without the wait. The tag write itself waits only for a pipeline tag write
+into the same tag macro in that cycle (the dirty mark of a hit to a clean
+line, or an allocation's victim).
+
+We chose 16 from the sustained run. A copy of the RTL of commit 4aa1cf0 that
+counted these cycles saw at most 9 in any of about two million fills over
+seeds 1 to 1,000 of ``workload``, and the count of fills falls about four
+times with each further cycle (1,801,295 fills with no wait, 169,815 with one,
+then 40,528, 9,485, 2,221, 515, 105, 27, 7 and 2 up to nine). Seven cycles
+beyond the longest wait seen leave a claim on that run about 4^7 (16,000)
+times less likely than a wait of nine. The limit adds at most 17 cycles to an
+entry's holding time of about 96, and only to a fill that meets it.
+
+A directed run must show the bound. With ``WAYDIS`` 0xFFFE every line is in
+way 0, so a fill into a set with way 0 empty writes macro 0 of each bank. One
+line L of another set is installed and hit once so that it is dirty. A miss
+to a new line M is sent, and from two cycles before its read return (edge E)
+to 40 cycles after, every request slot carries an updating hit to L at an
+entry of bank 3, taking PA[10:6] 24 to 31 in turn so that no entry repeats
+within seven slots. The run must see:
+
+- the request sent in cycle E+18 answered RETRY, and every other hit to L
+  answered HIT,
+- M's notice at the port in cycle E+4, after its MISS,
+- a request to M sent in cycle E+22 or later answered HIT, with M's update
+  in its entry,
+- L's entries and M's entries equal to the scoreboard's in the final memory
+  image.
+
+A request to M that reaches T2 before the release would merge and hold the
+release off, so the run sends none to M before E+22. On a copy of the bench
+with this run added, the RTL of this commit gave exactly these results in six
+trials.
 
 On an uncorrectable error in any word the line is not installed. Each pending
 update gets an ERROR notice with entry 0, in order, and no update is applied.
@@ -535,7 +592,7 @@ enters the staging register.
 RETRY causes
 ------------
 
-RETRY changes nothing, and no notice follows it. Four causes are decided at
+RETRY changes nothing, and no notice follows it. Five causes are decided at
 T2 and two at T6.
 
 ==================  =====  ====================================================
@@ -553,11 +610,16 @@ RETRY order         T2     a miss or merge follows a request to its entry in
                            hit to its entry still in T3 to T6
 RETRY order         T6     a hit follows a request to its entry in the seven
                            slots ahead that was answered RETRY
+fill claim          T2     a hit to a bank that a fill word claims after
+                           waiting 16 cycles (Fill wait bound)
 write queue full    T6     a hit finds no slot by the rules of Write queue
 ==================  =====  ====================================================
 
 A full writeback buffer and busy fill buffers do not cause a RETRY. They hold
-work in the miss buffer instead. The sustained run must see no RETRY.
+work in the miss buffer instead. The sustained run must see no RETRY. A fill
+claim refuses at most four hits for each line installed, and only after a
+word has waited 16 cycles, which the sustained run never came near (Fill wait
+bound).
 
 RETRY order
 ~~~~~~~~~~~

@@ -185,6 +185,7 @@ module dirslice #(
   logic [3:0][127:0]     drain_word;
   logic [3:0]            drain_grant;
   logic [3:0]            drain_first;
+  logic [3:0]            fill_claim;
   logic [3:0]            fill_write;
   logic [1:0]            fill_group;
   logic [7:0]            fill_row;
@@ -357,6 +358,7 @@ module dirslice #(
     .data_read_row         (data_read_row),
     .data_word             (data_word),
     .data_syndrome         (data_syndrome),
+    .fill_claim            (fill_claim),
     .t3_read_valid         (t3_read_valid),
     .t3_read_macro         (t3_read_macro),
     .t4_read_valid         (t4_read_valid),
@@ -572,6 +574,7 @@ module dirslice #(
     .bank_read_valid  (data_read_valid),
     .bank_read_group  (data_read_group),
     .bank_drain_first (drain_first),
+    .bank_claim       (fill_claim),
     .tag_write_valid  (fill_tag_write),
     .tag_write_set    (fill_tag_write_set),
     .tag_write_way    (fill_tag_write_way),

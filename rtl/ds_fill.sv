@@ -36,6 +36,7 @@ module ds_fill
   input  logic [3:0]            bank_read_valid,   // T3 read of each bank
   input  logic [3:0][1:0]       bank_read_group,
   input  logic [3:0]            bank_drain_first,  // the bank's write queue is nearly full
+  output logic [3:0]            bank_claim,        // T2 refuses a hit to the bank this cycle
 
   // TAG ARRAY
   output logic                  tag_write_valid,
@@ -428,9 +429,13 @@ module ds_fill
   assign encode_data = update_write ? update_word : install_word[encode_index][119:0];
 
   // A word also waits while its bank's write queue is nearly full, so the
-  // queue's drain is not lost to it.
+  // queue's drain is not lost to it, until the fill has waited too long.
+  logic [3:0] word_ready;
+  logic       urgent;
+
   for (genvar b = 0; b < 4; b++) begin : gen_write
-    assign write_valid[b] = settled & ~error_mode & ~install_stale[b] & ~written[b] & ~bank_drain_first[b];
+    assign word_ready[b] = settled & ~error_mode & ~install_stale[b] & ~written[b];
+    assign write_valid[b] = word_ready[b] & (urgent | ~bank_drain_first[b]);
     assign write_word[b] = install_word[b];
   end
 
@@ -443,6 +448,38 @@ module ds_fill
 
   for (genvar b = 0; b < 4; b++) begin : gen_grant
     assign write_grant[b] = write_valid[b] & ~(bank_read_valid[b] & (bank_read_group[b] == write_group));
+  end
+
+  // WAIT BOUND
+  // Hits to the fill's macro in every cycle, or a queue that stays nearly
+  // full, could hold a word for ever. After 16 cycles with a ready word not
+  // written the fill goes ahead of drains, and for one cycle the pipeline
+  // refuses a hit at T2 to each bank still waiting, so T3 leaves those
+  // banks free in the next cycle and every waiting word is written then.
+  localparam int WAIT_LIMIT = 16;
+
+  logic       waiting;
+  logic [3:0] wait_count;
+
+  assign waiting = |(word_ready & ~write_grant);
+
+  always_ff @(posedge clk) begin
+    if (rst || release_valid) begin
+      wait_count <= 4'd0;
+      urgent <= 1'b0;
+      bank_claim <= 4'd0;
+    end else begin
+      bank_claim <= 4'd0;
+      if (waiting) begin
+        if (wait_count == 4'(WAIT_LIMIT - 1)) begin
+          wait_count <= 4'd0;
+          urgent <= 1'b1;
+          bank_claim <= word_ready & ~write_grant;
+        end else begin
+          wait_count <= wait_count + 4'd1;
+        end
+      end
+    end
   end
 
   // TAG AND RELEASE

@@ -45,9 +45,10 @@ a reason from a report, a review or a failing test. Changes since the freeze:
 | change | reason |
 |---|---|
 | five write-queue slots a bank instead of four, and a fill word waits while its bank's queue holds four or five words | failing test: `+test=workload +seed=3` and `+seed=10` each lost one slot, a hit refused at T6 for a full queue after a fill word took the drain's bus cycle (hit to row 0x3D1 of bank 0 in seed 3, row 0x3B9 of bank 1 in seed 10); 16 such refusals in seeds 1 to 200, none with five slots (specification, Write queue, Slot count) |
- The floorplan that goes
-with it, from `flow/floorplan.py` on that RTL's synthesis at 46% starting
-utilisation and 1.2:1:
+| a fill data word that has waited 16 cycles claims its bank: the fill goes ahead of drains, and one hit at T2 to the bank is answered RETRY | review finding: nothing bounded a fill's wait for its banks (doc/design_review.rst, after R2-6); a copy counting the wait saw at most 9 cycles in about two million fills of seeds 1 to 1,000 of `workload` (specification, Fill wait bound) |
+
+The floorplan that goes with the frozen RTL, from `flow/floorplan.py` on that
+RTL's synthesis at 46% starting utilisation and 1.2:1:
 
 | outline | width um | height um | area um2 |
 |---|---|---|---|
@@ -222,9 +223,8 @@ with its figure and plan.
 - The plan names no corner for the tree's 300 ps of insertion; the
   specification now judges it at SS, where the routed tree of the second pass
   meets it (282 ps extracted).
-- Nothing bounds how long a fill waits for its banks: a stream of hits to one
-  macro can hold a fill's word back (found while writing the second review's
-  checks; doc/design_review.rst).
+- The bench has no run yet for the fill wait bound; the specification (Fill
+  wait bound) states what a directed run must show.
 - `ecc_fill` allows a hit refused for a full write queue during its eight
   back-to-back corrected fills, because every line of that group sits in
   macro 0 of its bank (Verification, section Corrected fills back to back).
