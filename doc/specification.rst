@@ -148,6 +148,14 @@ compare of each later request takes it through a bypass, newest first: the held
 write, the write in the write register, and any write or clear made at the edge
 of that request's own read. All selects of the bypass come from flops.
 
+Each bypassed word was written by the slice, so its parity holds, and it is
+compared with the request's tag once, not once a way. A way then takes either
+that match or the compare of its macro word, with the parity check beside it.
+The request's tag reaches the compares from four copies loaded at T1, one for
+each pair of tag macros. The outcomes that the tag compare chooses between
+(the allocation with its way, the hit with its way) are formed without it,
+so it is the last input of the T3 flops and of the tag write register.
+
 Hit bound
 ~~~~~~~~~
 
@@ -526,7 +534,10 @@ MISS responses of each entry for this. The fill updater keeps its last result
 in a 15-bit register, and its input select is made a cycle ahead.
 
 - In cycle k-1 the path reads the entry of update i from the buffer into an
-  operand register and compares update i's index with update i-1's.
+  operand register and compares update i's index with update i-1's. Update
+  i itself comes from a register in the miss buffer, which reads a cycle
+  ahead the entry's slot i, slot i+1, and slot 0 of the next entry to
+  install, and the fill's registered state picks one of the three.
 - In cycle k the updater takes the operand register or the previous result, and
   the result goes into the buffer through the entry's own clock gate, with the
   word's new check byte.
@@ -823,7 +834,10 @@ and ``ds_init`` runs it.
 #. It walks sets 0 to 63. It reads the set, writes back its lowest valid dirty
    way through the writeback buffer, and reads the set again, until no dirty
    way is left. The whole set is then cleared from flops one cycle after the
-   last read.
+   last read. The pick of the way is registered, and the writeback takes the
+   way's tag from the macro output through that register. The set is read in
+   every cycle of the walk, because a macro output is valid only after a
+   read.
 #. It ends when the writeback buffer is empty and the memory interface is idle,
    with no request waiting and its write-data register empty, so FLUSH_BUSY
    clears only after the last write data beat has transferred.
@@ -1369,6 +1383,17 @@ and 038527c, changed these rules.
   so synthesis keeps them apart.
 - The set, way, tag and dirty bit at the miss buffer's retire and issue
   pointers are kept in registers.
+
+The RTL changes after the freeze, made from the placed paths of the third
+full pass, changed only the structure.
+
+- The tag compare, the lookup copies and the T2 outcomes as in Request
+  pipeline.
+- The write queue compares each bank's slots with its own copies of the rows
+  at T4, T6 and T7, and with the T3 read flops of that bank, so these
+  registers do not fan out to all four bank columns.
+- The flush registers its pick of the way and takes the tag behind it.
+- The miss buffer reads the fill's next update a cycle ahead.
 
 These remain open.
 

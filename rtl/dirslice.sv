@@ -100,6 +100,7 @@ module dirslice #(
   logic [15:0]           tag_valid;
   logic [15:0]           tag_dirty;
   logic [15:0][28:0]     tag_value;
+  logic [15:0][28:0]     tag_stored;
   logic                  pipe_tag_write;
   logic [5:0]            pipe_tag_write_set;
   logic [3:0]            pipe_tag_write_way;
@@ -168,6 +169,7 @@ module dirslice #(
   logic [MB_ENTRIES-1:0] fill_select;
   logic                  fill_t2_match;
   logic [1:0]            fill_slot;
+  logic                  fill_advanced;
   logic [18:0]           fill_update;
   logic                  release_valid;
   logic                  fill_ready_next;
@@ -196,10 +198,6 @@ module dirslice #(
   logic [3:0]            victim_grant;
   logic [3:0][127:0]     victim_word;
 
-  logic                  t3_read_valid;
-  logic [3:0]            t3_read_macro;
-  logic                  t4_read_valid;
-  logic [11:0]           t4_read_location;
   logic                  t6_hit_valid;
   logic [11:0]           t6_location;
   logic                  wq_space_ok;
@@ -287,7 +285,7 @@ module dirslice #(
     .tag_read_set      (init_tag_set),
     .tag_valid         (tag_valid),
     .tag_dirty         (tag_dirty),
-    .tag_value         (tag_value),
+    .tag_stored        (tag_stored),
     .clear_valid       (clear_valid),
     .clear_set         (clear_set),
     .flush_valid       (flush_valid),
@@ -359,10 +357,6 @@ module dirslice #(
     .data_word             (data_word),
     .data_syndrome         (data_syndrome),
     .fill_claim            (fill_claim),
-    .t3_read_valid         (t3_read_valid),
-    .t3_read_macro         (t3_read_macro),
-    .t4_read_valid         (t4_read_valid),
-    .t4_read_location      (t4_read_location),
     .t6_hit_valid          (t6_hit_valid),
     .t6_location           (t6_location),
     .wq_space_ok           (wq_space_ok),
@@ -421,11 +415,12 @@ module dirslice #(
     .read_set    (pipe_tag_set),
     .flush_read  (init_tag_read),
     .flush_set   (init_tag_set),
-    .lookup_tag  (tag_lookup),
+    .lookup_next (tag_lookup),
     .way_hit     (tag_hit),
     .way_valid   (tag_valid),
     .way_dirty   (tag_dirty),
     .way_tag     (tag_value),
+    .way_stored_tag (tag_stored),
     .pipe_write  (pipe_tag_write),
     .pipe_set    (pipe_tag_write_set),
     .pipe_way    (pipe_tag_write_way),
@@ -472,10 +467,9 @@ module dirslice #(
     .rst             (core_rst),
     .test_enable     (scan_en),
     .write_word      ({wq_write_check, wq_write_data}),
-    .t3_valid        (t3_read_valid),
-    .t3_macro        (t3_read_macro),
-    .t4_valid        (t4_read_valid),
-    .t4_location     (t4_read_location),
+    .t3_read         (data_read_valid),
+    .t3_group        (data_read_group),
+    .t3_row          (data_read_row),
     .t6_valid        (t6_hit_valid),
     .t6_location     (t6_location),
     .space_ok        (wq_space_ok),
@@ -539,6 +533,7 @@ module dirslice #(
     .fill_ripe           (fill_ripe),
     .fill_t2_match       (fill_t2_match),
     .fill_slot           (fill_slot),
+    .fill_advanced       (fill_advanced),
     .fill_update         (fill_update),
     .release_valid       (release_valid),
     .empty               (mb_empty)
@@ -565,6 +560,7 @@ module dirslice #(
     .entry_ripe       (fill_ripe),
     .entry_t2_match   (fill_t2_match),
     .apply_slot       (fill_slot),
+    .apply_advanced   (fill_advanced),
     .apply_update     (fill_update),
     .release_valid    (release_valid),
     .write_valid      (fill_write),

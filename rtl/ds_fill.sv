@@ -25,6 +25,7 @@ module ds_fill
   input  logic [2:0]            entry_ripe,
   input  logic                  entry_t2_match,
   output logic [1:0]            apply_slot,
+  output logic                  apply_advanced,    // apply_slot moved on at the last edge
   input  logic [18:0]           apply_update,
   output logic                  release_valid,
 
@@ -377,6 +378,7 @@ module ds_fill
   );
 
   assign update_result = update_fix ? (update_entry_in ^ update_flip) : update_entry_out;
+  assign apply_advanced = update_valid & ~update_fix;
   assign update_write = update_valid & ~error_mode;
 
   // The updated word gets its check byte in the same cycle.

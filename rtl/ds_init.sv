@@ -24,7 +24,7 @@ module ds_init (
   output logic [5:0]        tag_read_set,
   input  logic [15:0]       tag_valid,
   input  logic [15:0]       tag_dirty,
-  input  logic [15:0][28:0] tag_value,
+  input  logic [15:0][28:0] tag_stored,
   output logic              clear_valid,
   output logic [5:0]        clear_set,
 
@@ -53,15 +53,14 @@ module ds_init (
   logic [15:0] dirty;
   logic [15:0] dirty_first;
   logic [3:0]  dirty_way;
-  logic [28:0] dirty_tag;
+  logic [15:0] flush_select;
   logic        idle;
 
   // The flush reads a set, writes back its dirty ways one by one and
   // reads the set again after each, then clears the whole set.
   assign dirty = tag_valid & tag_dirty & ~retired;
 
-  // The lowest dirty way is taken as a one-hot select, so its tag is an
-  // AND-OR of the compare outputs.
+  // The lowest dirty way is taken as a one-hot select.
   always_comb begin
     for (int w = 0; w < 16; w++) begin
       dirty_first[w] = dirty[w] & ~|(dirty & ((16'd1 << w) - 16'd1));
@@ -70,10 +69,8 @@ module ds_init (
 
   always_comb begin
     dirty_way = 4'd0;
-    dirty_tag = 29'd0;
     for (int w = 0; w < 16; w++) begin
       dirty_way = dirty_way | ({4{dirty_first[w]}} & 4'(w));
-      dirty_tag = dirty_tag | ({29{dirty_first[w]}} & tag_value[w]);
     end
   end
 
@@ -134,10 +131,23 @@ module ds_init (
     end
   end
 
+  // PICK registers the way, and RETIRE takes its tag from the macro output
+  // through the registered select, so the parity check and the priority
+  // pick do not reach the tag. The set is read again in PICK and RETIRE,
+  // because a macro output is valid only after a read. The bypassed view is
+  // not used there, because a clear of the set before can show in it for a
+  // cycle, and no write reaches the set being flushed.
   always_ff @(posedge clk) begin
     if (state == PICK) begin
       flush_way <= dirty_way;
-      flush_tag <= dirty_tag;
+      flush_select <= dirty_first;
+    end
+  end
+
+  always_comb begin
+    flush_tag = 29'd0;
+    for (int w = 0; w < 16; w++) begin
+      flush_tag = flush_tag | ({29{flush_select[w]}} & tag_stored[w]);
     end
   end
 
@@ -147,7 +157,7 @@ module ds_init (
   assign status_flush_busy = (state == DRAIN) | (state == READ) | (state == PICK) | (state == RETIRE) | (state == WAIT);
   assign status_init_busy = state == INIT;
 
-  assign tag_read = state == READ;
+  assign tag_read = (state == READ) | (state == PICK) | (state == RETIRE);
   assign tag_read_set = set;
 
   // A set with no dirty way left is cleared a cycle after PICK, from flops,

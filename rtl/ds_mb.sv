@@ -54,6 +54,7 @@ module ds_mb #(
   output logic [2:0]            fill_ripe,
   output logic                  fill_t2_match,
   input  logic [1:0]            fill_slot,
+  input  logic                  fill_advanced,     // fill_slot moved on at the last edge
   output logic [18:0]           fill_update,
   input  logic                  release_valid,
 
@@ -454,7 +455,38 @@ module ds_mb #(
   assign fill_count = count[fill_index];
   assign fill_ripe = ripe[fill_index];
   assign fill_t2_match = |(fill_select & fill_hold);
-  assign fill_update = slot[fill_index][fill_slot];
+
+  // UPDATE FOR THE FILL
+  // The update is read a cycle ahead, for each slot the fill can be at
+  // next: the same slot, the one after, or the first of the next entry
+  // after a release, since entries install in allocation order. The fill
+  // then gets it through a 3:1 select from flops. A slot written by a merge
+  // becomes ripe at its T6, well after the read that follows its write.
+  logic [18:0] update_same;
+  logic [18:0] update_after;
+  logic [18:0] update_first;
+  logic        released;
+
+  always_ff @(posedge clk) begin
+    update_same <= slot[fill_index][fill_slot];
+    update_after <= slot[fill_index][fill_slot + 2'd1];
+    update_first <= slot[advance(fill_index)][0];
+    if (rst) begin
+      released <= 1'b0;
+    end else begin
+      released <= release_valid;
+    end
+  end
+
+  always_comb begin
+    if (released) begin
+      fill_update = update_first;
+    end else if (fill_advanced) begin
+      fill_update = update_after;
+    end else begin
+      fill_update = update_same;
+    end
+  end
 
   assign empty = ~|live & ~pending_alloc;
 

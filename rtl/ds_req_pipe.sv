@@ -23,7 +23,7 @@ module ds_req_pipe
   // TAG ARRAY
   output logic                  tag_read_valid,
   output logic [5:0]            tag_read_set,
-  output logic [28:0]           tag_lookup,
+  output logic [28:0]           tag_lookup,        // T1
   input  logic [15:0]           tag_hit,
   input  logic [15:0]           tag_valid,
   input  logic [15:0]           tag_dirty,
@@ -76,10 +76,6 @@ module ds_req_pipe
   input  logic [3:0]            fill_claim,        // a fill word takes the bank at T3 next cycle
 
   // WRITE QUEUE
-  output logic                  t3_read_valid,
-  output logic [3:0]            t3_read_macro,
-  output logic                  t4_read_valid,
-  output logic [11:0]           t4_read_location,
   output logic                  t6_hit_valid,
   output logic [11:0]           t6_location,
   input  logic                  wq_space_ok,
@@ -190,6 +186,7 @@ module ds_req_pipe
 
   assign tag_read_valid = t0_valid & serve;
   assign tag_read_set = t1_line[5:0];
+  assign tag_lookup = t1_line[34:6];
   assign mb_t1_line = t1_line;
 
   // The victim is chosen at T1 among the ways that are enabled and not
@@ -309,6 +306,7 @@ module ds_req_pipe
   logic        t2_merge;
   logic        t2_new;
   logic        t2_alloc;
+  logic        t2_alloc_ready;
   logic        t2_retry;
   logic [3:0]  t2_way;
   logic [15:0] t2_prior_mask;
@@ -343,7 +341,7 @@ module ds_req_pipe
   assign t2_pending = t2_active & ~t2_tag_hit & mb_match;
   assign t2_merge = t2_pending & ~mb_match_full & ~t2_refuse;
   assign t2_new = t2_active & ~t2_tag_hit & ~mb_match;
-  assign t2_alloc = t2_new & mb_free & t2_found & ~t2_refuse;
+  assign t2_alloc = ~t2_tag_hit & t2_alloc_ready;
   assign t2_retry = (t2_active & t2_claimed & t2_tag_hit)
                   | (t2_active & ~t2_tag_hit & t2_refuse)
                   | (t2_pending & mb_match_full)
@@ -372,17 +370,22 @@ module ds_req_pipe
   assign t2_found = t2_any_empty | t2_victim_found;
   assign t2_alloc_way = t2_any_empty ? t2_empty_way : t2_victim_way;
   assign t2_alloc_select = t2_any_empty ? (t2_empty & (~t2_empty + 16'd1)) : (16'd1 << t2_victim_way);
-  assign t2_way = t2_alloc ? t2_alloc_way : t2_hit_way;
 
-  assign tag_lookup = t2_line[34:6];
+  // The tag compare is the last input of T2. What it decides between is
+  // formed without it, and it only selects, so the flops of T3 and the tag
+  // write register sit one mux behind the compare. An allocation is the
+  // only tag write without a hit.
+  assign t2_alloc_ready = t2_active & ~mb_match & mb_free & t2_found & ~t2_refuse;
+  assign t2_way = t2_tag_hit ? t2_hit_way : t2_alloc_way;
+
 
   // Tag writes at T2: a hit marks a clean line dirty, an allocation
   // invalidates its victim. Both are bypassed to the T1 read.
-  assign tag_write_valid = (t2_hit & ~t2_hit_dirty) | t2_alloc;
+  assign tag_write_valid = t2_tag_hit ? (t2_active & ~t2_claimed & ~t2_hit_dirty) : t2_alloc_ready;
   assign tag_write_set = t2_line[5:0];
   assign tag_write_way = t2_way;
-  assign tag_write_select = t2_alloc ? t2_alloc_select : tag_hit;
-  assign tag_write_mark = ~t2_alloc;
+  assign tag_write_select = t2_tag_hit ? tag_hit : t2_alloc_select;
+  assign tag_write_mark = t2_tag_hit;
   assign tag_write_tag = t2_line[34:6];
 
   assign mb_t2_line = t2_line;
@@ -485,7 +488,7 @@ module ds_req_pipe
     if (rst) begin
       t3_touch <= 1'b0;
     end else begin
-      t3_touch <= t2_hit | t2_alloc;
+      t3_touch <= t2_tag_hit ? (t2_active & ~t2_claimed) : t2_alloc_ready;
     end
     t3_touch_set <= t2_line[5:0];
     t3_touch_way <= t2_way;
@@ -495,8 +498,6 @@ module ds_req_pipe
   assign touch_set = t3_touch_set;
   assign touch_way = t3_touch_way;
 
-  assign t3_read_valid = t3.hit;
-  assign t3_read_macro = t3.location[11:8];
 
   // T4 DATA MACRO OUT
   always_ff @(posedge clk) begin
@@ -511,9 +512,6 @@ module ds_req_pipe
       t4.miss <= 1'b0;
     end
   end
-
-  assign t4_read_valid = t4.hit;
-  assign t4_read_location = t4.location;
 
   // T5 REGISTER: raw word and its syndrome
   logic [127:0] t5_word;

@@ -8,11 +8,12 @@ module ds_tag_array (
   input  logic [5:0]        read_set,
   input  logic              flush_read,
   input  logic [5:0]        flush_set,
-  input  logic [28:0]       lookup_tag,
+  input  logic [28:0]       lookup_next,       // T1, compared at T2
   output logic [15:0]       way_hit,
   output logic [15:0]       way_valid,
   output logic [15:0]       way_dirty,
   output logic [15:0][28:0] way_tag,
+  output logic [15:0][28:0] way_stored_tag,    // macro output, no bypass
 
   // WRITES
   input  logic              pipe_write,
@@ -208,6 +209,35 @@ module ds_tag_array (
     last_clear <= write_clear & (write_other_set == macro_set);
   end
 
+  // LOOKUP COPIES
+  // Each pair of tag macros compares against its own copy of the lookup
+  // tag, loaded at T1, so no flop drives all sixteen compares across the
+  // band. The copies differ only while test_enable is set, which keeps
+  // synthesis from merging them.
+  logic [3:0][28:0] lookup_copy;
+
+  always_ff @(posedge clk) begin
+    lookup_copy[0] <= lookup_next;
+    lookup_copy[1] <= lookup_next | {29{test_enable}};
+    lookup_copy[2] <= lookup_next & ~{29{test_enable}};
+    lookup_copy[3] <= lookup_next ^ {29{test_enable}};
+  end
+
+  // BYPASS MATCHES
+  // A bypassed word was written by the slice, so its parity holds. Each
+  // newer word is compared once with the lookup, and a way takes the
+  // match of the word it bypasses, so the macro output alone runs through
+  // the full compare.
+  logic held_match;
+  logic pipe_match;
+  logic last_pipe_match;
+  logic last_fill_match;
+
+  assign held_match = held_word[29] & (held_word[28:0] == lookup_copy[0]);
+  assign pipe_match = write_pipe_word[29] & (write_pipe_word[28:0] == lookup_copy[1]);
+  assign last_pipe_match = last_pipe_word[29] & (last_pipe_word[28:0] == lookup_copy[2]);
+  assign last_fill_match = last_fill_word[29] & (last_fill_word[28:0] == lookup_copy[3]);
+
   // COMPARE
   for (genvar w = 0; w < 16; w++) begin : gen_way
     logic        from_held;
@@ -216,9 +246,10 @@ module ds_tag_array (
     logic        from_last_fill;
     logic        bypass;
     logic [31:0] bypass_word;
-    logic [31:0] word;
-    logic        parity_low;
-    logic        parity_high;
+    logic        bypass_hit;
+    logic [31:0] macro_word;
+    logic        macro_valid;
+    logic        macro_hit;
 
     assign from_held = held_write & held_same_set & held_select[w];
     assign from_pipe = write_pipe & pipe_same_set & write_pipe_select[w];
@@ -229,27 +260,32 @@ module ds_tag_array (
     always_comb begin
       if (from_held) begin
         bypass_word = held_word;
+        bypass_hit = held_match;
       end else if (from_pipe) begin
         bypass_word = write_pipe_word;
+        bypass_hit = pipe_match;
       end else if (from_last_pipe) begin
         bypass_word = last_pipe_word;
+        bypass_hit = last_pipe_match;
       end else if (from_last_fill) begin
         bypass_word = last_fill_word;
+        bypass_hit = last_fill_match;
       end else begin
         bypass_word = 32'd0;
+        bypass_hit = 1'b0;
       end
     end
 
-    assign word = bypass ? bypass_word : read_data[w / 2][32 * (w % 2) +: 32];
+    // A tag that fails parity reads as an empty way.
+    assign macro_word = read_data[w / 2][32 * (w % 2) +: 32];
+    assign macro_valid = macro_word[29] & ~^macro_word;
+    assign macro_hit = macro_valid & (macro_word[28:0] == lookup_copy[w / 4]);
 
-    // A tag that fails parity reads as an empty way. Each half's parity
-    // is formed beside the compare.
-    assign parity_low = ^word[15:0];
-    assign parity_high = ^word[31:16];
-    assign way_valid[w] = word[29] & (parity_low == parity_high);
-    assign way_dirty[w] = word[30];
-    assign way_tag[w] = word[28:0];
-    assign way_hit[w] = way_valid[w] & (word[28:0] == lookup_tag);
+    assign way_valid[w] = bypass ? bypass_word[29] : macro_valid;
+    assign way_dirty[w] = bypass ? bypass_word[30] : macro_word[30];
+    assign way_tag[w] = bypass ? bypass_word[28:0] : macro_word[28:0];
+    assign way_hit[w] = bypass ? bypass_hit : macro_hit;
+    assign way_stored_tag[w] = macro_word[28:0];
   end
 
 endmodule

@@ -8,10 +8,9 @@ module ds_wq (
   input  logic [127:0]        write_word,
 
   // PIPELINE VIEW
-  input  logic                t3_valid,
-  input  logic [3:0]          t3_macro,
-  input  logic                t4_valid,
-  input  logic [11:0]         t4_location,
+  input  logic [3:0]          t3_read,           // the pipeline's T3 read of each bank
+  input  logic [3:0][1:0]     t3_group,
+  input  logic [3:0][7:0]     t3_row,
   input  logic                t6_valid,
   input  logic [11:0]         t6_location,
   output logic                space_ok,
@@ -92,6 +91,40 @@ module ds_wq (
 
   assign write_slot = (|write_match) ? write_match : write_free;
 
+  // STAGE VIEWS BY BANK
+  // Each bank's drain choice compares its slots with its own copies of the
+  // rows held at T4, T6 and T7, so these registers do not fan out to all
+  // four bank columns. A copy loads only for its own bank, which also
+  // keeps synthesis from merging the copies.
+  logic [3:0]      t4_here;
+  logic [3:0][9:0] t4_key;
+  logic [3:0]      t6_here;
+  logic [3:0][9:0] t6_key_copy;
+  logic [3:0]      write_here;
+  logic [3:0][9:0] write_key_copy;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst) begin
+        t4_here[b] <= 1'b0;
+        write_here[b] <= 1'b0;
+      end else begin
+        t4_here[b] <= t3_read[b];
+        write_here[b] <= t6_valid & space_ok & (t6_location[11:10] == 2'(b));
+      end
+      t6_here[b] <= lookup_location[11:10] == 2'(b);
+      if (t3_read[b]) begin
+        t4_key[b] <= {t3_group[b], t3_row[b][1:0], t3_row[b][7:2]};
+      end
+      if (lookup_location[11:10] == 2'(b)) begin
+        t6_key_copy[b] <= lookup_location[9:0];
+      end
+      if (t6_valid && t6_location[11:10] == 2'(b)) begin
+        write_key_copy[b] <= t6_location[9:0];
+      end
+    end
+  end
+
   // DRAIN CHOICE
   // T3 holds its macro's port. A slot also stays while T4 holds its row, so
   // a request that read the row before the drain still finds the word here
@@ -101,17 +134,15 @@ module ds_wq (
 
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
-      logic [3:0]   macro;
       logic         blocked;
       logic         gated_clk;
       logic [127:0] word;
       logic [9:0]   key;
 
-      assign macro = {2'(b), slot_key[b][s][9:8]};
-      assign blocked = (t3_valid & (t3_macro == macro))
-                     | (t4_valid & (t4_location == {2'(b), slot_key[b][s]}))
-                     | (t6_valid & (t6_location == {2'(b), slot_key[b][s]}))
-                     | (write_valid & (write_location == {2'(b), slot_key[b][s]}));
+      assign blocked = (t3_read[b] & (t3_group[b] == slot_key[b][s][9:8]))
+                     | (t4_here[b] & (t4_key[b] == slot_key[b][s]))
+                     | (t6_valid & t6_here[b] & (t6_key_copy[b] == slot_key[b][s]))
+                     | (write_here[b] & (write_key_copy[b] == slot_key[b][s]));
       assign drain_ok[b][s] = slot_valid[b][s] & ~blocked;
 
       ds_clock_gate u_gate (
