@@ -200,6 +200,8 @@ module dirslice #(
 
   logic                  t6_hit_valid;
   logic [11:0]           t6_location;
+  logic                  t3_read_valid;
+  logic [11:0]           t3_read_location;
   logic                  wq_space_ok;
   logic [11:0]           wq_lookup_location;
   logic                  wq_lookup_hit;
@@ -357,6 +359,8 @@ module dirslice #(
     .data_word             (data_word),
     .data_syndrome         (data_syndrome),
     .fill_claim            (fill_claim),
+    .t3_read_valid         (t3_read_valid),
+    .t3_read_location      (t3_read_location),
     .t6_hit_valid          (t6_hit_valid),
     .t6_location           (t6_location),
     .wq_space_ok           (wq_space_ok),
@@ -467,9 +471,8 @@ module dirslice #(
     .rst             (core_rst),
     .test_enable     (scan_en),
     .write_word      ({wq_write_check, wq_write_data}),
-    .t3_read         (data_read_valid),
-    .t3_group        (data_read_group),
-    .t3_row          (data_read_row),
+    .t3_valid        (t3_read_valid),
+    .t3_location     (t3_read_location),
     .t6_valid        (t6_hit_valid),
     .t6_location     (t6_location),
     .space_ok        (wq_space_ok),

@@ -76,6 +76,8 @@ module ds_req_pipe
   input  logic [3:0]            fill_claim,        // a fill word takes the bank at T3 next cycle
 
   // WRITE QUEUE
+  output logic                  t3_read_valid,
+  output logic [11:0]           t3_read_location,
   output logic                  t6_hit_valid,
   output logic [11:0]           t6_location,
   input  logic                  wq_space_ok,
@@ -497,6 +499,9 @@ module ds_req_pipe
   assign touch_valid = t3_touch;
   assign touch_set = t3_touch_set;
   assign touch_way = t3_touch_way;
+
+  assign t3_read_valid = t3.hit;
+  assign t3_read_location = t3.location;
 
 
   // T4 DATA MACRO OUT

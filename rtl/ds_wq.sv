@@ -8,9 +8,8 @@ module ds_wq (
   input  logic [127:0]        write_word,
 
   // PIPELINE VIEW
-  input  logic [3:0]          t3_read,           // the pipeline's T3 read of each bank
-  input  logic [3:0][1:0]     t3_group,
-  input  logic [3:0][7:0]     t3_row,
+  input  logic                t3_valid,
+  input  logic [11:0]         t3_location,
   input  logic                t6_valid,
   input  logic [11:0]         t6_location,
   output logic                space_ok,
@@ -95,7 +94,9 @@ module ds_wq (
   // Each bank's drain choice compares its slots with its own copies of the
   // rows held at T4, T6 and T7, so these registers do not fan out to all
   // four bank columns. A copy loads only for its own bank, which also
-  // keeps synthesis from merging the copies.
+  // keeps synthesis from merging the copies. The T3 view comes from the
+  // pipeline's stage register, not from the read address copies that drive
+  // the macros.
   logic [3:0]      t4_here;
   logic [3:0][9:0] t4_key;
   logic [3:0]      t6_here;
@@ -109,12 +110,12 @@ module ds_wq (
         t4_here[b] <= 1'b0;
         write_here[b] <= 1'b0;
       end else begin
-        t4_here[b] <= t3_read[b];
+        t4_here[b] <= t3_valid & (t3_location[11:10] == 2'(b));
         write_here[b] <= t6_valid & space_ok & (t6_location[11:10] == 2'(b));
       end
       t6_here[b] <= lookup_location[11:10] == 2'(b);
-      if (t3_read[b]) begin
-        t4_key[b] <= {t3_group[b], t3_row[b][1:0], t3_row[b][7:2]};
+      if (t3_location[11:10] == 2'(b)) begin
+        t4_key[b] <= t3_location[9:0];
       end
       if (lookup_location[11:10] == 2'(b)) begin
         t6_key_copy[b] <= lookup_location[9:0];
@@ -139,7 +140,7 @@ module ds_wq (
       logic [127:0] word;
       logic [9:0]   key;
 
-      assign blocked = (t3_read[b] & (t3_group[b] == slot_key[b][s][9:8]))
+      assign blocked = (t3_valid & (t3_location[11:8] == {2'(b), slot_key[b][s][9:8]}))
                      | (t4_here[b] & (t4_key[b] == slot_key[b][s]))
                      | (t6_valid & t6_here[b] & (t6_key_copy[b] == slot_key[b][s]))
                      | (write_here[b] & (write_key_copy[b] == slot_key[b][s]));
