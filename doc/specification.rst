@@ -834,17 +834,20 @@ and ``ds_init`` runs it.
 #. It walks sets 0 to 63. It reads the set, writes back its lowest valid dirty
    way through the writeback buffer, and reads the set again, until no dirty
    way is left. The whole set is then cleared from flops one cycle after the
-   last read. The pick of the way is registered, and the writeback takes the
-   way's tag from the macro output through that register. The set is read in
-   every cycle of the walk, because a macro output is valid only after a
-   read.
+   last read. The pick of the way is registered, and the first cycle of the
+   writeback registers the way's tag from the macro output through it, so
+   the writeback is asked for one cycle later. The set is read again in the
+   cycle of the pick, because a macro output is valid only after a read.
 #. It ends when the writeback buffer is empty and the memory interface is idle,
    with no request waiting and its write-data register empty, so FLUSH_BUSY
    clears only after the last write data beat has transferred.
 
 FLUSH_BUSY covers the whole sequence. An ENABLE 1 written during the sequence
-takes effect after it. The sequence has no bound on its length, and the
-testbench measured about five core cycles per dirty line.
+takes effect after it. The sequence has no bound on its length. The flush at
+the end of ``workload`` (``make -f tb/bench.mk bench``) wrote 995 lines in
+6,336 core cycles from the ENABLE 0 write to FLUSH_BUSY clear, about six
+cycles a dirty line, since the tag is registered in the first cycle of each
+writeback. Before that it took about five (5,310 cycles for 989 lines).
 
 Way disable and system size
 ---------------------------
@@ -1394,6 +1397,45 @@ full pass, changed only the structure.
   registers do not fan out to all four bank columns.
 - The flush registers its pick of the way and takes the tag behind it.
 - The miss buffer reads the fill's next update a cycle ahead.
+
+The table gives the placed slack of each group in the third full pass, and
+the worst arrival time at the group's endpoints (from its start flops in the
+third and fifth rows, from anywhere in the others) in the flow's synthesis (``make -f flow/flow.mk synth``) of
+the frozen RTL and of commit 319c349, read by OpenROAD at SS with ideal
+clocks and no wires. The synthesized figures count logic only, so they show
+what the change removed from each path, not its placed slack.
+
+.. table:: The placed groups before and after (arrival in ps, SS)
+
+   =====================================  ======  ==========  ==========
+   group                                  placed  frozen RTL  319c349
+                                          slack   arrival     arrival
+   =====================================  ======  ==========  ==========
+   ``mb_t2_line`` to ``touch_valid``      -118.1  843.0       711.6
+   ``entry_index`` to ``update_fetched``  -117.6  659.1       535.3
+   ``write_pipe_word`` to ``u_init``      -99.6   677.1       460.0
+   ``mb_t2_line`` to ``held_way``         -98.8   865.4       751.8
+   ``t6_location`` to the data macros     -91.8   637.5       no path
+   =====================================  ======  ==========  ==========
+
+After the change ``t2_line`` reaches neither ``touch_valid`` nor
+``held_way``, whose worst paths now start at the tag macros, and
+``entry_index`` no longer reaches ``update_fetched``, whose worst path starts
+at the miss buffer's update registers. At 319c349 the flush's tag went from
+the macro output straight to the writeback buffer's line register. Global
+placement of that commit (``make -f flow/flow.mk gp``), read without repair,
+showed that path crossing the die in the cycle of the macro output (-539 ps
+unbuffered), so the next commit registers the tag in the first cycle of the
+writeback instead, at the cost of a cycle a dirty line. The worst
+path into the data macros (686.7 ps, against 644.6 ps) now starts at the T3
+stage register and runs through the drain choice of five slots.
+
+The flow's synthesis of commit 319c349 counts 86,295 cells, against 83,856 in
+the third pass's synthesis of the frozen RTL, by the same report. The write
+queue has 14,675 (10,583), the miss buffer 19,161 (18,131), the tag array
+5,375 (7,834) and the fill path 16,568 (16,682). The copies stay separate in
+the netlist: 116 flops of lookup copies, and 40 of each of the write queue's
+T4, T6 and T7 row copies.
 
 These remain open.
 

@@ -131,23 +131,39 @@ module ds_init (
     end
   end
 
-  // PICK registers the way, and RETIRE takes its tag from the macro output
-  // through the registered select, so the parity check and the priority
-  // pick do not reach the tag. The set is read again in PICK and RETIRE,
-  // because a macro output is valid only after a read. The bypassed view is
-  // not used there, because a clear of the set before can show in it for a
-  // cycle, and no write reaches the set being flushed.
+  // PICK registers the way, and the first cycle of RETIRE registers its
+  // tag from the macro output through the registered select, so neither
+  // the parity check and the priority pick nor the wire to the writeback
+  // buffer share a cycle with the macro output. The writeback is asked for
+  // from the second cycle. The set is read again in PICK, because a macro
+  // output is valid only after a read. The bypassed view is not used there,
+  // because a clear of the set before can show in it for a cycle, and no
+  // write reaches the set being flushed.
+  logic [28:0] picked_tag;
+  logic        flush_loaded;
+
+  always_comb begin
+    picked_tag = 29'd0;
+    for (int w = 0; w < 16; w++) begin
+      picked_tag = picked_tag | ({29{flush_select[w]}} & tag_stored[w]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == PICK) begin
       flush_way <= dirty_way;
       flush_select <= dirty_first;
     end
+    if (state == RETIRE && !flush_loaded) begin
+      flush_tag <= picked_tag;
+    end
   end
 
-  always_comb begin
-    flush_tag = 29'd0;
-    for (int w = 0; w < 16; w++) begin
-      flush_tag = flush_tag | ({29{flush_select[w]}} & tag_stored[w]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_loaded <= 1'b0;
+    end else begin
+      flush_loaded <= (state == RETIRE) & ~flush_done;
     end
   end
 
@@ -157,7 +173,7 @@ module ds_init (
   assign status_flush_busy = (state == DRAIN) | (state == READ) | (state == PICK) | (state == RETIRE) | (state == WAIT);
   assign status_init_busy = state == INIT;
 
-  assign tag_read = (state == READ) | (state == PICK) | (state == RETIRE);
+  assign tag_read = (state == READ) | (state == PICK);
   assign tag_read_set = set;
 
   // A set with no dirty way left is cleared a cycle after PICK, from flops,
@@ -177,7 +193,7 @@ module ds_init (
   assign clear_valid = (state == INIT) | flush_clear;
   assign clear_set = flush_clear ? flush_clear_set : set;
 
-  assign flush_valid = state == RETIRE;
+  assign flush_valid = (state == RETIRE) & flush_loaded;
   assign flush_set = set;
 
 endmodule

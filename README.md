@@ -226,6 +226,15 @@ with its figure and plan.
   meets it (282 ps extracted).
 - The bench has no run yet for the fill wait bound; the specification (Fill
   wait bound) states what a directed run must show.
+- The RTL changes for the five placed groups of the third pass are checked
+  at synthesis only: the worst arrival at their endpoints fell by 99 to 217
+  ps in logic (specification, Decisions as built), and the copies stay
+  separate in the netlist. Placement with repair was not run on them, so the
+  250 ps margin at placement is not shown. Global placement without repair
+  gives no usable slack (unbuffered wires), and showed only that the flush
+  tag had to be registered again.
+- The flush now takes about six cycles a dirty line instead of five, since
+  its tag is registered in the first cycle of each writeback.
 - `ecc_fill` allows a hit refused for a full write queue during its eight
   back-to-back corrected fills, because every line of that group sits in
   macro 0 of its bank (Verification, section Corrected fills back to back).
