@@ -246,7 +246,15 @@ with its figure and plan.
 - `fill_updates` fails its RETRY order case for a full write queue: the case
   queues four rows and expects the fifth row's hit refused, and with five
   slots a bank that hit finds a slot, so the case is never built. The run
-  needs six rows of one macro (specification, Write queue).
+  needs six rows of one macro (specification, Write queue). Because a run
+  fails, `signoff run --only lock,design,bench,coverage,mutants,goals` on
+  d08172c stops coverage and mutants before they measure. On a copy of the
+  bench with that case at six rows, the same checks gave 12 of 12 runs
+  passing, coverage 99.25% of lines and 99.40% of branches (the uncovered
+  line new to the change is the fill wait bound's claim, which no run
+  reaches yet), and mutants 27 of 30 and 19 of 20. The fourth survivor,
+  `u_wq.t6_key_copy` stuck at 0 (the drain held while T6 holds the row),
+  needs a run that drains a row while a hit to it is at T6.
 - Three mutants survive: the T5 single-error correction and the updater's
   constant for illegal opcodes, which no port can reach, and the victim tag
   compare in the miss buffer's read hold. The new `victim_read` case (in the
