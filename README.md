@@ -82,7 +82,7 @@ run named measured it; nothing here is a sign-off.
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 | `+test=workload` (signoff bench and goals, f217a22) | met |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
-| testbench, coverage and mutants | 12 of 12 runs pass; coverage 99.55% of lines and 99.57% of branches; mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (cb89f94), and the full run on the second pass's database (db28982) | met |
+| testbench, coverage and mutants | on d08172c 11 of 12 runs pass (`fill_updates` expects a four-slot queue, see Open); before: 12 of 12 runs pass; coverage 99.55% of lines and 99.57% of branches; mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (cb89f94), and the full run on the second pass's database (db28982) | met |
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
