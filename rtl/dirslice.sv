@@ -100,6 +100,7 @@ module dirslice #(
   logic [15:0]           tag_valid;
   logic [15:0]           tag_dirty;
   logic [15:0][28:0]     tag_value;
+  logic [15:0][28:0]     tag_stored;
   logic                  pipe_tag_write;
   logic [5:0]            pipe_tag_write_set;
   logic [3:0]            pipe_tag_write_way;
@@ -168,6 +169,7 @@ module dirslice #(
   logic [MB_ENTRIES-1:0] fill_select;
   logic                  fill_t2_match;
   logic [1:0]            fill_slot;
+  logic                  fill_advanced;
   logic [18:0]           fill_update;
   logic                  release_valid;
   logic                  fill_ready_next;
@@ -184,6 +186,8 @@ module dirslice #(
   logic [3:0][7:0]       drain_row;
   logic [3:0][127:0]     drain_word;
   logic [3:0]            drain_grant;
+  logic [3:0]            drain_first;
+  logic [3:0]            fill_claim;
   logic [3:0]            fill_write;
   logic [1:0]            fill_group;
   logic [7:0]            fill_row;
@@ -194,12 +198,10 @@ module dirslice #(
   logic [3:0]            victim_grant;
   logic [3:0][127:0]     victim_word;
 
-  logic                  t3_read_valid;
-  logic [3:0]            t3_read_macro;
-  logic                  t4_read_valid;
-  logic [11:0]           t4_read_location;
   logic                  t6_hit_valid;
   logic [11:0]           t6_location;
+  logic                  t3_read_valid;
+  logic [11:0]           t3_read_location;
   logic                  wq_space_ok;
   logic [11:0]           wq_lookup_location;
   logic                  wq_lookup_hit;
@@ -285,7 +287,7 @@ module dirslice #(
     .tag_read_set      (init_tag_set),
     .tag_valid         (tag_valid),
     .tag_dirty         (tag_dirty),
-    .tag_value         (tag_value),
+    .tag_stored        (tag_stored),
     .clear_valid       (clear_valid),
     .clear_set         (clear_set),
     .flush_valid       (flush_valid),
@@ -356,10 +358,9 @@ module dirslice #(
     .data_read_row         (data_read_row),
     .data_word             (data_word),
     .data_syndrome         (data_syndrome),
+    .fill_claim            (fill_claim),
     .t3_read_valid         (t3_read_valid),
-    .t3_read_macro         (t3_read_macro),
-    .t4_read_valid         (t4_read_valid),
-    .t4_read_location      (t4_read_location),
+    .t3_read_location      (t3_read_location),
     .t6_hit_valid          (t6_hit_valid),
     .t6_location           (t6_location),
     .wq_space_ok           (wq_space_ok),
@@ -418,11 +419,12 @@ module dirslice #(
     .read_set    (pipe_tag_set),
     .flush_read  (init_tag_read),
     .flush_set   (init_tag_set),
-    .lookup_tag  (tag_lookup),
+    .lookup_next (tag_lookup),
     .way_hit     (tag_hit),
     .way_valid   (tag_valid),
     .way_dirty   (tag_dirty),
     .way_tag     (tag_value),
+    .way_stored_tag (tag_stored),
     .pipe_write  (pipe_tag_write),
     .pipe_set    (pipe_tag_write_set),
     .pipe_way    (pipe_tag_write_way),
@@ -470,9 +472,7 @@ module dirslice #(
     .test_enable     (scan_en),
     .write_word      ({wq_write_check, wq_write_data}),
     .t3_valid        (t3_read_valid),
-    .t3_macro        (t3_read_macro),
-    .t4_valid        (t4_read_valid),
-    .t4_location     (t4_read_location),
+    .t3_location     (t3_read_location),
     .t6_valid        (t6_hit_valid),
     .t6_location     (t6_location),
     .space_ok        (wq_space_ok),
@@ -484,6 +484,7 @@ module dirslice #(
     .drain_row       (drain_row),
     .drain_word      (drain_word),
     .drain_grant     (drain_grant),
+    .drain_first     (drain_first),
     .victim_query    (victim_query),
     .victim_busy     (victim_queued),
     .empty           (wq_empty)
@@ -535,6 +536,7 @@ module dirslice #(
     .fill_ripe           (fill_ripe),
     .fill_t2_match       (fill_t2_match),
     .fill_slot           (fill_slot),
+    .fill_advanced       (fill_advanced),
     .fill_update         (fill_update),
     .release_valid       (release_valid),
     .empty               (mb_empty)
@@ -561,6 +563,7 @@ module dirslice #(
     .entry_ripe       (fill_ripe),
     .entry_t2_match   (fill_t2_match),
     .apply_slot       (fill_slot),
+    .apply_advanced   (fill_advanced),
     .apply_update     (fill_update),
     .release_valid    (release_valid),
     .write_valid      (fill_write),
@@ -569,6 +572,8 @@ module dirslice #(
     .write_word       (fill_word),
     .bank_read_valid  (data_read_valid),
     .bank_read_group  (data_read_group),
+    .bank_drain_first (drain_first),
+    .bank_claim       (fill_claim),
     .tag_write_valid  (fill_tag_write),
     .tag_write_set    (fill_tag_write_set),
     .tag_write_way    (fill_tag_write_way),

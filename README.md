@@ -40,9 +40,16 @@ sign-off run.
 ## RTL freeze
 
 The RTL is frozen at commit 6b08b3d (`MB_ENTRIES` 24). Later RTL changes need
-a reason from a report, a review or a failing test. The floorplan that goes
-with it, from `flow/floorplan.py` on that RTL's synthesis at 46% starting
-utilisation and 1.2:1:
+a reason from a report, a review or a failing test. Changes since the freeze:
+
+| change | reason |
+|---|---|
+| five write-queue slots a bank instead of four, and a fill word waits while its bank's queue holds four or five words | failing test: `+test=workload +seed=3` and `+seed=10` each lost one slot, a hit refused at T6 for a full queue after a fill word took the drain's bus cycle (hit to row 0x3D1 of bank 0 in seed 3, row 0x3B9 of bank 1 in seed 10); 16 such refusals in seeds 1 to 200, none with five slots (specification, Write queue, Slot count) |
+| a fill data word that has waited 16 cycles claims its bank: the fill goes ahead of drains, and one hit at T2 to the bank is answered RETRY | review finding: nothing bounded a fill's wait for its banks (doc/design_review.rst, after R2-6); a copy counting the wait saw at most 9 cycles in about two million fills of seeds 1 to 1,000 of `workload` (specification, Fill wait bound) |
+| the tag compare takes each bypassed word's match, made once, and four copies of the lookup tag; the T2 outcomes are formed without the compare, which only selects; the write queue compares each bank's slots with its own copies of the T4, T6 and T7 rows and that bank's T3 read flops; the flush registers its pick, then the tag behind it in the first cycle of each writeback; the miss buffer reads the fill's next update a cycle ahead | report: placed setup at SS of the third full pass (runs/third-full-pass.rst, Placement): `u_pipe/mb_t2_line[*] -> u_pipe/touch_valid` -118.1 ps, `u_fill/entry_index[*] -> u_fill/update_fetched[*]` -117.6 ps, `u_tag/write_pipe_word[*] -> u_init/flush_tag[*]` -99.6 ps, `u_pipe/mb_t2_line[*] -> u_tag/held_way[*]` -98.8 ps, `u_pipe/t6_location[*]` to the data macros -91.8 ps (specification, Decisions as built) |
+
+The floorplan that goes with the frozen RTL, from `flow/floorplan.py` on that
+RTL's synthesis at 46% starting utilisation and 1.2:1:
 
 | outline | width um | height um | area um2 |
 |---|---|---|---|
@@ -233,9 +240,21 @@ with its figure and plan.
   macro 0 of its bank (Verification, section Corrected fills back to back).
   Its rule for such a refusal passed a copy of the RTL with a queue of two
   words. Seeds 2k-1 and 2k give the same request stream.
-- Two of 20 seeds of the sustained run lost one slot each at 24 entries with
-  the miss buffer below full (before commit 5cd0dfa; seeds 1 to 10 lose none
-  after it); the cause is not found.
+- The sustained run loses slots to a full miss buffer in 7 of seeds 1 to
+  1,000 (8 slots), at 24 entries. Seeds 1 to 20 lose none since the fifth
+  write-queue slot.
+- `fill_updates` fails its RETRY order case for a full write queue: the case
+  queues four rows and expects the fifth row's hit refused, and with five
+  slots a bank that hit finds a slot, so the case is never built. The run
+  needs six rows of one macro (specification, Write queue). Because a run
+  fails, `signoff run --only lock,design,bench,coverage,mutants,goals` on
+  d08172c stops coverage and mutants before they measure. On a copy of the
+  bench with that case at six rows, the same checks gave 12 of 12 runs
+  passing, coverage 99.25% of lines and 99.40% of branches (the uncovered
+  line new to the change is the fill wait bound's claim, which no run
+  reaches yet), and mutants 27 of 30 and 19 of 20. The fourth survivor,
+  `u_wq.t6_key_copy` stuck at 0 (the drain held while T6 holds the row),
+  needs a run that drains a row while a hit to it is at T6.
 - Three mutants survive: the T5 single-error correction and the updater's
   constant for illegal opcodes, which no port can reach, and the victim tag
   compare in the miss buffer's read hold. The new `victim_read` case (in the
