@@ -40,9 +40,15 @@ sign-off run.
 ## RTL freeze
 
 The RTL is frozen at commit 6b08b3d (`MB_ENTRIES` 24). Later RTL changes need
-a reason from a report, a review or a failing test. The floorplan that goes
-with it, from `flow/floorplan.py` on that RTL's synthesis at 46% starting
-utilisation and 1.2:1:
+a reason from a report, a review or a failing test. Changes since the freeze:
+
+| change | reason |
+|---|---|
+| five write-queue slots a bank instead of four, and a fill word waits while its bank's queue holds four or five words | failing test: `+test=workload +seed=3` and `+seed=10` each lost one slot, a hit refused at T6 for a full queue after a fill word took the drain's bus cycle (hit to row 0x3D1 of bank 0 in seed 3, row 0x3B9 of bank 1 in seed 10); 16 such refusals in seeds 1 to 200, none with five slots (specification, Write queue, Slot count) |
+| a fill data word that has waited 16 cycles claims its bank: the fill goes ahead of drains, and one hit at T2 to the bank is answered RETRY | review finding: nothing bounded a fill's wait for its banks (doc/design_review.rst, after R2-6); a copy counting the wait saw at most 9 cycles in about two million fills of seeds 1 to 1,000 of `workload` (specification, Fill wait bound) |
+
+The floorplan that goes with the frozen RTL, from `flow/floorplan.py` on that
+RTL's synthesis at 46% starting utilisation and 1.2:1:
 
 | outline | width um | height um | area um2 |
 |---|---|---|---|
@@ -225,17 +231,20 @@ with its figure and plan.
 - The plan names no corner for the tree's 300 ps of insertion; the
   specification now judges it at SS, where the routed tree of the second pass
   does not meet it (475 ps extracted).
-- Nothing bounds how long a fill waits for its banks: a stream of hits to one
-  macro can hold a fill's word back (found while writing the second review's
-  checks; doc/design_review.rst).
+- The bench has no run yet for the fill wait bound; the specification (Fill
+  wait bound) states what a directed run must show.
 - `ecc_fill` allows a hit refused for a full write queue during its eight
   back-to-back corrected fills, because every line of that group sits in
   macro 0 of its bank (Verification, section Corrected fills back to back).
   Its rule for such a refusal passed a copy of the RTL with a queue of two
   words. Seeds 2k-1 and 2k give the same request stream.
-- Two of 20 seeds of the sustained run lost one slot each at 24 entries with
-  the miss buffer below full (before commit 5cd0dfa; seeds 1 to 10 lose none
-  after it); the cause is not found.
+- The sustained run loses slots to a full miss buffer in 7 of seeds 1 to
+  1,000 (8 slots), at 24 entries. Seeds 1 to 20 lose none since the fifth
+  write-queue slot.
+- `fill_updates` fails its RETRY order case for a full write queue: the case
+  queues four rows and expects the fifth row's hit refused, and with five
+  slots a bank that hit finds a slot, so the case is never built. The run
+  needs six rows of one macro (specification, Write queue).
 - Three mutants survive: the T5 single-error correction and the updater's
   constant for illegal opcodes, which no port can reach, and the victim tag
   compare in the miss buffer's read hold. The new `victim_read` case (in the
