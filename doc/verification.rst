@@ -284,11 +284,13 @@ Runs
        merges while the fill is written (see Merges while a fill is written).
      - DR-4, fill path
    * - ``test=fill_bound``
-     - Under WAYDIS 0xFFFE, updating hits to one bank of four held lines in
-       every cycle, 0, 200 or 400 of them, while two misses return their reads
-       back to back, in each bank. The cycles from the first fill's read
-       return to its tag write, against the bound of the specification (see
-       Fill wait under hits to its macro).
+     - Under WAYDIS 0xFFFE, six times, a miss to M under updating hits to a
+       dirty line L of bank 3 in every slot from two before M's read return to
+       40 after. The hit of E+18 must be refused and every other served, M's
+       notice must come at E+4, and M must hit from E+22. Then updating hits
+       to one bank of four held lines in every cycle, 0, 200 or 400 of them,
+       while two misses return their reads back to back, in each bank, with
+       the first fill's tag write by E+22 (see Fill wait bound).
      - fill path
    * - ``test=fill_updates``
      - RD, RD, RFO, RD to one entry while the line is fetched, in consecutive
@@ -803,61 +805,104 @@ after its MISS. The last merge answered MISS was placed 3, 7 and 11 cycles
 after the return for 0, 4 and 8 busy cycles, so the release moved with the
 waiting word and the merges were taken until then.
 
-Fill wait under hits to its macro
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Fill wait bound
+~~~~~~~~~~~~~~~
 
-The specification, section Fill buffers, writes each data word of a fill when
-its bank's write bus is free, and it gives no bound on that wait.
-``fill_bound`` measures it. Under WAYDIS 0xFFFE every line sits in way 0 and so
-in macro 0 of each bank. Four lines held in sets 60 to 63 get updating hits to
-one bank, one a cycle, so T3 reads that macro in every cycle and the hits'
-words wait in the write queue. A miss F to an empty set and a miss G to
-another go ahead of the hits, with 30-cycle reads, so G's read returns right
-behind F's. Each bank gets a trial with 0, 200 and 400 hits.
+A fill's data word waits while T3 reads its macro, and while its bank's queue
+holds four or five words. The specification, section Fill wait bound, limits
+that wait. After 16 such cycles the fill claims the banks whose words still
+wait, one hit at T2 to a claimed bank is answered RETRY, and every waiting word
+is written in the cycle after. ``fill_bound`` runs under WAYDIS 0xFFFE, where
+every line sits in way 0 and so in macro 0 of each bank.
+
+The run first makes the directed run of that section, six times. A line L is
+installed and hit once, so it is dirty and its hits make no tag write. A miss
+to a new line M in an empty set follows. The model's read latency is fixed,
+and L's own install gives the delay from read request to return, so the return
+edge E of M's read is known when its request leaves. The run fails if the read
+returns in another cycle. From slot E-2 to slot E+40 every slot carries an
+updating hit to L at an entry of bank 3, entries 24 to 31 in turn, so no entry
+repeats within seven slots. The run then requires:
+
+* the hit sent in cycle E+18 answered RETRY, and every other request to L
+  answered HIT, the resent one included,
+* M's notice in cycle E+4, after its MISS,
+* a request to M, sent in cycle E+22 or later, answered HIT with the entry
+  that M's update left, as the scoreboard judges it,
+* L and M equal to the directory image in the memory after the flush.
+
+In three trials the request to M takes slot E+22, the earliest slot the
+specification allows, in place of a hit to L. In the other three it follows
+the hits. After the refusal the home agent holds that entry's next request
+until the refused one has gone out again, so one slot of the hits stays empty
+and the resend and the held request go out later.
+
+The run then measures the wait under hits to four rows. Four lines held in sets
+60 to 63 get updating hits to one bank, one a cycle, so T3 reads that macro in
+every cycle and the queue holds their four rows. A miss F to an empty set and a
+miss G to another go ahead of the hits, with 30-cycle reads, so G's read
+returns right behind F's. Each bank gets a trial with 0, 200 and 400 hits.
 
 F's tag write can't be seen at the ports. Fills install one at a time in the
 order of their returns, and a notice leaves two cycles after its update is
 fetched (section Fill notices), which is at the earliest in the cycle after
 the fill ahead has written its tag. F's tag write is therefore at most three
-cycles before G's notice, and the run takes that cycle as the end of F's wait.
-Both lines are read back as HIT afterwards, and the run ends with a flush and
-the memory comparison. It fails if the hits do not cover F's return and the
+cycles before G's notice, and the run takes that cycle as the end of F's wait,
+which can only read late. F has one pending update, so its words are ready in
+E+4 and its tag must be written by E+22 (``FILL_WAIT_BOUND`` in
+``tb/ds_runs_pkg.sv``). Each fill has one update and no merge, so it claims
+its banks once and refuses at most one hit, and a trial fails with more than
+two refusals beside those behind a refused request. Both lines are read back as
+HIT afterwards, and the run fails if the hits do not cover F's return and the
 100 cycles after it.
 
-The longest wait is compared with ``FILL_WAIT_BOUND`` in
-``tb/ds_runs_pkg.sv``. That is 0 while the specification gives no bound, and
-the run then prints its figures and fails with ``bound not in
-specification``. We checked the comparison on two copies of the bench. With
-the bound at 100 cycles the run failed (370 cycles against 100), and with 400
-it passed.
-
-On the RTL of commit 6b08b3d the four banks gave the same figures.
+The run was made with the bench that added the directed trials, on the RTL of
+the merge ec77f7d (``build/tb/obj/Vdirslice_tb +test=fill_bound
++period_ns=1.111``). Every
+directed trial had the hit of E+18 refused and the 42 or 43 other requests to L
+served, M's notice at E+4, and the request to M answered HIT at E+22 or, after
+the hits, at E+43. The trials under hits to four rows gave the same figures in
+all four banks.
 
 .. list-table::
    :header-rows: 1
 
    * - hits
-     - slots of the hits, from F's return
-     - F's notice after the return
-     - F's tag write after the return, at the latest
+     - F's tag write after the return, at the latest, RTL 6b08b3d
+     - the same, RTL ec77f7d
+     - hits refused by claims, RTL ec77f7d
    * - 0
-     -
-     - 4
+     - 5
      - 5 (``fill_wait_free``)
+     - 0
    * - 200
-     - -34 to 165
-     - 4
      - 170
+     - 22
+     - 2
    * - 400
-     - -34 to 365
-     - 4
-     - 370 (``fill_wait``)
+     - 370
+     - 22 (``fill_wait``)
+     - 2
 
-Without hits the figure is 5, where the fill timeline of the specification
-gives 4, so the method reads at most one cycle late on this RTL. With hits F's
-notice still left 4 cycles after the return, but its tag write waited until 5
-cycles after the slot of the last hit. On this RTL the wait therefore lasts as
-long as such hits go on. No hit was refused.
+Without hits the figure is 5, the tag write of the fill timeline in the
+specification, and with hits it meets the bound exactly.
+
+We ran the same bench on three copies of the RTL in the build folder, each
+with one change, and ``fill_bound`` failed on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - result
+   * - claim after 20 cycles (``WAIT_LIMIT`` 20, counter widened to five bits)
+     - the hit of E+18 answered HIT and the request to M at E+22 answered MISS
+       in every trial, ``fill_wait`` 26, 29 errors
+   * - claim after 12 cycles
+     - the hit of E+14 refused and that of E+18 served, ``fill_wait`` 18, 24
+       errors
+   * - no refusal at T2 for a claimed bank
+     - the hit of E+18 answered HIT, ``fill_wait`` 370, 26 errors
 
 Core reset with memory transfers open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1119,7 +1164,7 @@ The runs were made with ``make bench`` at commit 9c4124a, on the RTL of
 commit 6b08b3d, which has the RETRY order rule with the refusal behind a hit
 in T3 to T6, and the macro models in ``rtl/models``. Ten runs pass.
 ``workload,seed=3`` and ``fill_bound`` fail as described in Lost slots on the
-sustained run and Fill wait under hits to its macro, and both stand in
+sustained run and Fill wait bound, and both stand in
 ``signoff/pending``. Built with ``-fno-life``, all twelve runs printed the
 same lines.
 

@@ -43,9 +43,14 @@ package ds_runs_pkg;
   int cex_resent = 0;              // requests sent again after RETRY
 
   // FILL WAIT
-  // Cycles from a fill's read return to its tag write. 0 while the
-  // specification gives no bound.
-  localparam int FILL_WAIT_BOUND = 0;
+  // Cycles from a fill's read return (edge E), for a fill with one pending
+  // update whose words wait: notice at E+4, the hit sent in E+18 refused by the
+  // claim, tag written and entry released in E+22.
+  localparam int FILL_NOTICE = 4;
+  localparam int FILL_REFUSED_SLOT = 18;
+  localparam int FILL_RELEASED = 22;
+  localparam int FILL_WAIT_BOUND = 22;
+  int fill_claims_seen = 0;
 
   // RETRY ORDER TRIALS
   // By cause: same-entry trials whose first request was refused, those in which a
@@ -989,21 +994,142 @@ package ds_runs_pkg;
         fail("fill write merge: no merge was decided after the line's pending update had been applied");
     endtask
 
-    // TEST: FILL WAIT UNDER HITS TO ITS MACRO
-    // Under WAYDIS 0xFFFE every line sits in way 0, so updating hits to one
-    // bank of four held lines read macro 0 of that bank in every cycle while
-    // the fill of line F waits to write its word there. The tag write can't be
-    // seen at the ports, so a second miss G returns right behind F: fills
-    // install one at a time, and G's notice leaves two cycles after its first
-    // update is fetched, at the earliest in the cycle after F's tag write.
+    // TEST: FILL WAIT BOUND
+    // Under WAYDIS 0xFFFE every line sits in way 0, so a fill into an empty set
+    // writes macro 0 of each bank, the macro that hits to held lines read. The
+    // directed trials come first, then the wait under hits to four rows.
     task automatic test_fill_bound();
+      watchdog_cycles = 40000;
+      score_keep_results = 1;
+      fill_claims_seen = 0;
+      set_waydis(16'hFFFE);
+      mc_read_latency = 30;
+      for (int trial = 0; trial < 6; trial++)
+        fill_claim_trial(trial, trial % 2 == 0);
+      fill_wait_sweep();
+      score_keep_results = 0;
+      end_with_flush();
+    endtask
+
+    // A dirty line L and a miss to a new line M. From two slots before M's read
+    // return (edge E) to 40 after, every slot carries an updating hit to L at an
+    // entry of bank 3, entries 24 to 31 in turn. Those hits hold M's word for bank
+    // 3 until the fill claims the bank, and one hit is refused for it. The
+    // request to M goes in slot E+22 in place of a hit, or after the hits.
+    task automatic fill_claim_trial(int trial, bit probe_early);
+      longint line_l;
+      longint line_m;
+      longint taken;
+      longint returned;
+      longint return_edge;
+      longint first_slot;
+      int return_delay;
+      int index_m;
+      int miss_m;
+      int probe;
+      int first_id;
+      int refused;
+      int served;
+
+      // L installed and hit once, so that it is dirty
+      line_l = fresh_line(32 + trial);
+      line_m = fresh_line(44 + trial);
+      void'(changing(line_l, 24 + random_below(RNG_GEN, 8), ALLOW_MISS));
+      wait_read_taken(line_l, 400, taken);
+      wait_return(line_l, -1, 400, returned);
+      wait_quiet();
+      if (taken < 0 || returned < 0) begin
+        fail($sformatf("fill claim: line %h was never read or never returned", line_l));
+        return;
+      end
+      return_delay = int'(returned - taken);
+      void'(changing(line_l, 24 + random_below(RNG_GEN, 8), ALLOW_HIT));
+      wait_quiet();
+
+      // M's miss, and the slots around its return
+      index_m = random_below(RNG_GEN, 32);
+      miss_m = changing(line_m, index_m, ALLOW_MISS);
+      first_id = miss_m;
+      wait_read_taken(line_m, 400, taken);
+      if (taken < 0) begin
+        fail($sformatf("fill claim: line %h was never read", line_m));
+        return;
+      end
+      return_edge = taken + return_delay;
+      first_slot = core_now + 1;
+      if (first_slot > return_edge - 2) begin
+        fail($sformatf("fill claim: the read of line %h returns in cycle %0d, too soon to place the hits", line_m, return_edge));
+        return;
+      end
+      probe = -1;
+      for (longint slot = first_slot; slot <= return_edge + 40; slot++) begin
+        if (slot < return_edge - 2)
+          idle(1);
+        else if (probe_early && slot == return_edge + FILL_RELEASED)
+          probe = changing(line_m, index_m, ALLOW_HIT);
+        else
+          void'(changing(line_l, 24 + int'((slot - return_edge + 2) % 8),
+                         slot == return_edge + FILL_REFUSED_SLOT ? ALLOW_RETRY : ALLOW_HIT));
+      end
+      if (!probe_early)
+        probe = changing(line_m, index_m, ALLOW_HIT);
+      wait_quiet();
+
+      returned = returned_at.exists(line_m) ? returned_at[line_m] : -1;
+      if (returned != return_edge)
+        fail($sformatf("fill claim: line %h returned in cycle %0d, predicted %0d", line_m, returned, return_edge));
+
+      // One hit refused, in slot E+18, and every other request to L served
+      refused = 0;
+      served = 0;
+      foreach (result_status[id])
+        if (id > first_id && line_of(result_address[id]) == line_l) begin
+          if (result_cycle[id] == return_edge + FILL_REFUSED_SLOT) begin
+            if (result_status[id] == ST_RETRY)
+              refused++;
+            else
+              fail($sformatf("fill claim: the hit to line %h sent in cycle %0d, E+%0d, answered %s, expected RETRY",
+                             line_l, result_cycle[id], FILL_REFUSED_SLOT, status_text(result_status[id])));
+          end
+          else if (result_status[id] == ST_HIT)
+            served++;
+          else
+            fail($sformatf("fill claim: the hit to line %h sent in cycle %0d, E+%0d, answered %s, expected HIT",
+                           line_l, result_cycle[id], result_cycle[id] - return_edge, status_text(result_status[id])));
+        end
+      fill_claims_seen += refused;
+
+      // M's notice in E+4, after its MISS
+      if (!notice_cycle.exists(miss_m))
+        fail($sformatf("fill claim: the miss to line %h got no notice", line_m));
+      else if (notice_cycle[miss_m] != return_edge + FILL_NOTICE || notice_cycle[miss_m] <= result_cycle[miss_m] + 7)
+        fail($sformatf("fill claim: notice of the miss to line %h in cycle %0d, E+%0d, MISS in cycle %0d, expected E+%0d",
+                       line_m, notice_cycle[miss_m], notice_cycle[miss_m] - return_edge, result_cycle[miss_m] + 7, FILL_NOTICE));
+
+      // The request to M from E+22 on hits, and its entry carries M's update
+      if (probe < 0 || !result_status.exists(probe))
+        fail($sformatf("fill claim: the request to line %h was not answered", line_m));
+      else if (result_cycle[probe] < return_edge + FILL_RELEASED)
+        fail($sformatf("fill claim: the request to line %h went in cycle %0d, before E+%0d", line_m, result_cycle[probe], FILL_RELEASED));
+      $display("fill claim: trial %0d, M returned in cycle %0d, notice at E+%0d, %0d hits to L refused and %0d served, request to M at E+%0d answered %s",
+               trial, return_edge, notice_cycle.exists(miss_m) ? notice_cycle[miss_m] - return_edge : -1, refused, served,
+               probe >= 0 && result_cycle.exists(probe) ? result_cycle[probe] - return_edge : -1,
+               probe >= 0 && result_status.exists(probe) ? status_text(result_status[probe]) : "nothing");
+    endtask
+
+    // Four lines held in sets 60 to 63 get updating hits to one bank, one a cycle,
+    // so T3 reads that macro in every cycle and the queue holds their four rows.
+    // A miss F to an empty set and a miss G to another go ahead of the hits, with
+    // 30-cycle reads, so G's read returns right behind F's. F's tag write can't
+    // be seen at the ports: fills install one at a time, and G's notice leaves two
+    // cycles after its update is fetched, at the earliest in the cycle after F's
+    // tag write. Each fill has one pending update and no merge, so it claims its
+    // banks at most once and refuses at most one hit.
+    task automatic fill_wait_sweep();
       longint hot [$];
       int worst;
       int free_wait;
       int trial;
-      watchdog_cycles = 30000;
-      score_keep_results = 1;
-      set_waydis(16'hFFFE);
       mc_read_latency = 20;
       for (int i = 0; i < 4; i++)
         hot.push_back(fresh_line(60 + i));
@@ -1020,19 +1146,29 @@ package ds_runs_pkg;
           longint returned;
           longint first_hit;
           longint last_hit;
+          longint refused_before;
+          longint behind_before;
           int miss_f;
           int miss_g;
           int hits [$];
           int wait_f;
           int notice_f;
+          int claims;
           line_f = fresh_line(2 * trial);
           line_g = fresh_line(2 * trial + 1);
+          refused_before = count_status[ST_RETRY];
+          behind_before = order_refused;
           miss_f = changing(line_f, random_below(RNG_GEN, 32), ALLOW_MISS);
           miss_g = changing(line_g, random_below(RNG_GEN, 32), ALLOW_MISS);
           for (int slot = 0; slot < length; slot++)
             hits.push_back(changing(hot[random_below(RNG_GEN, 4)], 8 * bank + random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
           wait_quiet();
           trial++;
+
+          // Refusals other than those behind a refused request
+          claims = int'((count_status[ST_RETRY] - refused_before) - (order_refused - behind_before));
+          if (claims > 2)
+            fail($sformatf("fill wait: bank %0d, %0d hits refused for two fills with one update each, at most 2", bank, claims));
 
           returned = returned_at.exists(line_f) ? returned_at[line_f] : -1;
           if (returned < 0 || !notice_cycle.exists(miss_f) || !notice_cycle.exists(miss_g)) begin
@@ -1050,13 +1186,16 @@ package ds_runs_pkg;
           else begin
             first_hit = result_cycle[hits[0]];
             last_hit = result_cycle[hits[hits.size() - 1]];
-            $display("fill wait: bank %0d, %0d hits in cycles %0d to %0d: F returned in cycle %0d, its notice %0d cycles later, tag written within %0d",
-                     bank, length, first_hit, last_hit, returned, notice_f, wait_f);
+            $display("fill wait: bank %0d, %0d hits in cycles %0d to %0d: F returned in cycle %0d, its notice %0d cycles later, tag written within %0d, %0d hits refused by claims",
+                     bank, length, first_hit, last_hit, returned, notice_f, wait_f, claims);
             if (first_hit > returned || last_hit < returned + 100)
               fail($sformatf("fill wait: the hits of cycles %0d to %0d do not cover the return of cycle %0d", first_hit, last_hit, returned));
             if (wait_f > worst)
               worst = wait_f;
           end
+          if (wait_f > FILL_WAIT_BOUND)
+            fail($sformatf("fill wait: bank %0d, %0d hits: %0d cycles from F's read return to its tag write, bound %0d",
+                           bank, length, wait_f, FILL_WAIT_BOUND));
 
           // Both lines hold their updates
           void'(request(address_of(line_f, 0), OP_RD, 2, ALLOW_HIT));
@@ -1066,12 +1205,7 @@ package ds_runs_pkg;
       end
       figure("fill_wait_free", real'(free_wait));
       figure("fill_wait", real'(worst));
-      if (FILL_WAIT_BOUND == 0)
-        fail($sformatf("fill wait: bound not in specification, longest wait measured %0d cycles", worst));
-      else if (worst > FILL_WAIT_BOUND)
-        fail($sformatf("fill wait: %0d cycles from a read return to its tag write, bound %0d", worst, FILL_WAIT_BOUND));
-      score_keep_results = 0;
-      end_with_flush();
+      figure("fill_claims_directed", real'(fill_claims_seen));
     endtask
 
     // TEST: DR-10, PENDING UPDATES TO ONE ENTRY
