@@ -525,11 +525,11 @@ sends B to another entry of the same line, which the rule does not cover.
      - 1, 5
      - 32
    * - write queue full
-     - Four rows of macro 0 of bank 0 are queued and T3 reads that macro until
-       A, a hit to a fifth row, is at T6. Idle slots then let the queue drain
+     - Five rows of macro 0 of bank 0 are queued and T3 reads that macro until
+       A, a hit to a sixth row, is at T6. Idle slots then let the queue drain
        before B reaches T6.
-     - 1 to 7 but 4
-     - 24
+     - 1 to 7
+     - 28
 
 A case counts as built when some control trial has A refused and B served, and
 the run fails for a cause with none. For a full miss buffer it fails for any
@@ -582,7 +582,8 @@ where traffic meets a RETRY by chance, and with seeds 1 to 5 at core periods of
 0.9, 1.37 and 5 ns in 6 of the 15 runs of ``word_forward`` and 4 of those of
 ``ring_reset``.
 
-On the RTL as it now stands the trials gave the following.
+On the RTL of 6b08b3d, with four write-queue slots, the trials gave the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -610,6 +611,16 @@ On the RTL as it now stands the trials gave the following.
 
 One same-entry trial of the full miss buffer, at distance 4 and offset 4, had A
 served, although its control trial had A refused.
+
+The write-queue trials first queued four rows and sent A to a fifth, and skipped
+distance 4. With five slots a bank that hit finds a slot, so on the RTL of
+ec77f7d no control trial built the case and ``fill_updates`` failed with ``RETRY
+order, write queue full: no control trial served a request behind a refused
+one``. The trials now queue five rows, as the specification, section Write
+queue, needs for a full queue, and cover distance 4 as well. On that RTL A was
+refused in 14 same-entry trials, no B behind it was served, and 14 control
+trials built the case. The other three causes gave the figures of the table
+above.
 
 In-order memory queue
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1449,14 +1449,14 @@ package ds_runs_pkg;
           end
     endtask
 
-    // Five rows in macro 0 of bank 0. Four queued rows and T3 reading the macro
-    // until the fifth row's hit is at T6 leave it no slot. Idle slots then let the
+    // Six rows in macro 0 of bank 0. Five queued rows and T3 reading the macro
+    // until the sixth row's hit is at T6 leave it no slot. Idle slots then let the
     // queue drain before the request behind it reaches T6.
     task automatic order_write_queue();
       longint rows [$];
       set_waydis(16'h0000);
       mc_read_latency = 20;
-      for (int i = 0; i < 5; i++)
+      for (int i = 0; i < 6; i++)
         rows.push_back(fresh_line(1 + i));
       install_lines(rows);
       for (int control = 0; control < 2; control++)
@@ -1465,19 +1465,17 @@ package ds_runs_pkg;
             int index;
             int first;
             int behind;
-            if (distance == 4)
-              continue;
             index = random_below(RNG_GEN, 8);
             idle(16);
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < 5; k++)
               void'(changing(rows[k], random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
-            first = changing(rows[4], index, ALLOW_ANY);
+            first = changing(rows[5], index, ALLOW_ANY);
             behind = -1;
-            for (int slot = 5; slot <= 4 + distance || slot <= 7; slot++) begin
-              if (slot == 4 + distance)
-                behind = changing(rows[4], control ? (index + 1 + random_below(RNG_GEN, 7)) % 8 : index, ALLOW_ANY);
-              else if (slot <= 7)
-                void'(changing(rows[slot - 5], random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
+            for (int slot = 6; slot <= 5 + distance || slot <= 8; slot++) begin
+              if (slot == 5 + distance)
+                behind = changing(rows[5], control ? (index + 1 + random_below(RNG_GEN, 7)) % 8 : index, ALLOW_ANY);
+              else if (slot <= 8)
+                void'(changing(rows[slot - 6], random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY));
               else
                 idle(1);
             end
