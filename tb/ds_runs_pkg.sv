@@ -480,28 +480,28 @@ package ds_runs_pkg;
       end_with_flush();
     endtask
 
-    // Updating hits one a cycle to at most four rows of one bank, starting with the
+    // Updating hits one a cycle to at most five rows of one bank, starting with the
     // queue drained. Each hit's row is queued, written by T7, or finds a free slot,
-    // so none may be refused. Five rows may be, and are only counted.
+    // so none may be refused. Six rows may be, and are only counted.
     task automatic few_row_hits();
       longint rows [$];
       int refused_few;
-      int refused_five;
+      int refused_six;
       int patterns;
       score_keep_results = 1;
-      for (int i = 0; i < 5; i++)
+      for (int i = 0; i < 6; i++)
         rows.push_back(fresh_line(1 + i));
       install_lines(rows);
       refused_few = 0;
-      refused_five = 0;
+      refused_six = 0;
       patterns = 0;
       for (int bank = 0; bank < 4; bank++) begin
-        for (int count = 1; count <= 5; count++) begin
+        for (int count = 1; count <= 6; count++) begin
           for (int shape = 0; shape < 3; shape++) begin
             int ids [$];
-            int hot [5];
+            int hot [6];
             int length;
-            for (int r = 0; r < 5; r++)
+            for (int r = 0; r < 6; r++)
               hot[r] = 8 * bank + random_below(RNG_GEN, 8);
             length = count == 1 && shape == 0 ? 12 : 24;
             idle(16);
@@ -521,8 +521,8 @@ package ds_runs_pkg;
             patterns++;
             foreach (ids[i])
               if (result_status[ids[i]] == ST_RETRY) begin
-                if (count == 5)
-                  refused_five++;
+                if (count == 6)
+                  refused_six++;
                 else begin
                   refused_few++;
                   fail($sformatf("hits to %0d rows of bank %0d: request %0d of cycle %0d (hit %0d of pattern %0d) answered RETRY, expected HIT",
@@ -535,7 +535,7 @@ package ds_runs_pkg;
       wait_quiet();
       figure("few_row_patterns", real'(patterns));
       figure("few_row_retries", real'(refused_few));
-      figure("five_row_retries", real'(refused_five));
+      figure("six_row_retries", real'(refused_six));
       score_keep_results = 0;
     endtask
 
@@ -2576,15 +2576,19 @@ package ds_runs_pkg;
 
       // Refused misses and hits
       // Every line of this group sits in way 0, so all hits, drains and fill
-      // words meet in macro 0 of their bank, and a hit can find its bank's
-      // queue full. Such a refusal is allowed, but only with four other rows
-      // of the bank written by hits of the group before it, as the queue was
-      // empty when the group began.
+      // words meet in macro 0 of their bank. A hit may be refused for a full
+      // queue, but only with five other rows of the bank written by hits of the
+      // group before it, as the queue was empty when the group began. It may
+      // also be refused for a fill's claim, 14 slots or more after that fill's
+      // words were ready, which is no earlier than its notice, and before the
+      // next fill's notice, which follows the claimed fill's tag write.
       misses_refused = 0;
       hits_refused = 0;
       foreach (ids[i]) begin
         logic [39:0] address;
+        longint slot;
         bit rows [longint];
+        bit claim;
         if (result_status[ids[i]] != ST_RETRY)
           continue;
         if (i < 8) begin
@@ -2593,14 +2597,22 @@ package ds_runs_pkg;
         end
         hits_refused++;
         address = result_address[ids[i]];
+        slot = result_cycle[ids[i]];
         rows.delete();
         foreach (result_status[id])
-          if (id >= ids[0] && result_status[id] == ST_HIT && result_cycle[id] < result_cycle[ids[i]]
+          if (id >= ids[0] && result_status[id] == ST_HIT && result_cycle[id] < slot
               && result_address[id][4:3] == address[4:3] && line_of(result_address[id]) != line_of(address))
             rows[line_of(result_address[id])] = 1;
-        if (rows.num() < 4)
-          fail($sformatf("request %0d of cycle %0d (%h), a hit, answered RETRY with only %0d other rows of bank %0d written ahead of it",
-                         ids[i], result_cycle[ids[i]], address, rows.num(), address[4:3]));
+        claim = 0;
+        for (int k = 0; k < 8; k++)
+          if (notice_cycle.exists(ids[k]) && notice_cycle[ids[k]] <= slot - FILL_REFUSED_SLOT + FILL_NOTICE
+              && (k == 7 || !notice_cycle.exists(ids[k + 1]) || notice_cycle[ids[k + 1]] >= slot + 7))
+            claim = 1;
+        $display("DR-11: hit of cycle %0d to bank %0d refused, %0d other rows of the bank written ahead of it, claim window %0d",
+                 slot, address[4:3], rows.num(), claim);
+        if (rows.num() < 5 && !claim)
+          fail($sformatf("request %0d of cycle %0d (%h), a hit, answered RETRY with only %0d other rows of bank %0d written ahead of it and no fill waiting long enough to claim the bank",
+                         ids[i], slot, address, rows.num(), address[4:3]));
       end
       figure("dr11_misses_refused", real'(misses_refused));
       figure("dr11_hits_refused", real'(hits_refused));
