@@ -934,54 +934,84 @@ the reset, and all 8 writes after it carried their own lines.
 Hits to a few rows
 ~~~~~~~~~~~~~~~~~~
 
-``word_forward`` ends with updating hits, one a cycle, to one to five rows in
+``word_forward`` ends with updating hits, one a cycle, to one to six rows in
 macro 0 of one bank, each pattern after 16 idle cycles so that the queue starts
 empty. Twelve hits to one entry open each bank, and each row count comes in
 three shapes: rows in turn with one entry each, rows at random, and each row
-twice in a row, 24 hits each. With at most four rows every hit's row is queued,
+twice in a row, 24 hits each. With at most five rows every hit's row is queued,
 written by T7, or finds a free slot (the specification, section Write queue),
-so no hit may be refused. Five rows may be refused and are counted. On commit
-a546ac2 none of the 48 patterns of up to four rows had a RETRY, and the 12
-five-row patterns had 31.
+so no hit may be refused. Six rows may be refused and are counted.
+
+On commit a546ac2, with four slots a bank, the check stopped at four rows, and
+none of its 48 patterns of up to four rows had a RETRY, while the 12 five-row
+patterns had 31. With five rows allowed no RETRY, the bench of a05fce8 failed
+``word_forward`` on the RTL of 6b08b3d at seeds 1, 3 and 4, and on a copy of
+the RTL of ec77f7d with ``SLOTS`` 4 in ``ds_wq`` at seeds 1 to 10, each time
+with 32 to 37 hits refused in patterns of five rows. On the RTL of ec77f7d none
+of the 60 patterns of up to five rows had a RETRY, and the 12 six-row patterns
+had 26 (``few_row_retries``, ``six_row_retries``, seed 1).
 
 Corrected fills back to back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ecc_fill`` ends with eight misses to empty sets, one a cycle, each fill with
 a single-bit error, and then 112 updating hits, one a cycle, to 16 lines held
-one to a set. Every line of the group sits in way 0, so all hits, drains and
-fill words of a bank meet in its macro 0. A drain waits while T3 reads that
-macro, and a fill word takes the write bus ahead of a drain (the
-specification, section Write queue). A bank's queue can therefore fill, and a
-hit that finds it full is answered RETRY by the rules of that section.
+one to a set. Every line of the group sits in way 0, so all hits, drains and fill
+words of a bank meet in its macro 0. A drain waits while T3 reads that
+macro, and a fill word waits while its bank's queue holds four or five words
+(the specification, section Write queue). A bank's queue can therefore fill,
+and a hit that finds it full is answered RETRY by the rules of that section. A
+fill word that has waited 16 cycles claims its bank, and one hit to it is
+answered RETRY (section Fill wait bound).
 
 The run first counted every RETRY of the group as a lost slot, and it failed
 at seeds 3 and 4 at 1.111 ns. There request 183 of cycle 6,817, a hit to bank
 3, reached T6 in cycle 6,823 with rows 0x038, 0x033 and 0x03C of bank 3 queued
 and T7 writing row 0x03E. T3 had read macro 0 of bank 3 in five of the seven
 cycles before, and the fill's word for bank 3 took the one free cycle (6,821).
-No miss was refused, and the RTL followed the specification.
+No miss was refused, and the RTL of 6b08b3d followed its specification, which
+then gave four slots a bank.
 
 The run now fails when one of the eight misses is refused, which is the
-concern of DR-11. A refused hit is allowed only when four other rows of its
-bank were written by hits of the group ahead of it, because the queue is
-empty when the group begins. The run prints both counts
-(``dr11_misses_refused``, ``dr11_hits_refused``).
+concern of DR-11. A refused hit is allowed for a full queue only when five
+other rows of its bank were written by hits of the group ahead of it, because
+the queue is empty when the group begins. It is allowed for a claim only in a
+window of a fill of the group. That fill's words are ready no earlier than its
+notice, and the refused hit is sent 14 slots after they became ready, so the
+notice must be at least 14 slots before the hit. The claimed fill writes its
+tag 4 cycles after the hit was sent, and the next fill's notice comes at least 3
+cycles after that, so that notice, where there is a next fill, must be at least
+7 slots after the hit. The run prints both counts (``dr11_misses_refused``,
+``dr11_hits_refused``), and a line for each refused hit with the rows written
+ahead of it and whether it fell in a claim window.
 
-With seeds 1 to 10 at core periods of 0.9, 1.111, 1.37 and 5 ns no miss was
-refused, and one hit was refused in 6 of the 40 runs (seeds 3 and 4 at 1.111
-ns, 7 and 8 at 0.9 ns, 9 and 10 at 5 ns). Those runs predate the seeding fix
-(see Seeds), under which seeds 2k-1 and 2k sent the same requests, so the
-refusals came in pairs. With the fix the same 40 runs passed, again with no
+Under hits every cycle, a fill on the RTL of 6b08b3d waited as long as the hits
+to its macro went on, so its window covered most of the group. With the bound,
+a window opens only when a fill has claimed its banks. The row count covers
+every hit since the group began, so it only catches a queue far too small.
+
+With seeds 1 to 10 at core periods of 0.9, 1.111, 1.37 and 5 ns, on the RTL of
+6b08b3d and before the seeding fix, no miss was refused, and one hit was
+refused in 6 of the 40 runs (seeds 3 and 4 at 1.111 ns, 7 and 8 at 0.9 ns, 9
+and 10 at 5 ns). Under the seeding fix (see Seeds), with which seeds 2k-1 and
+2k no longer send the same requests, the same 40 runs passed, again with no
 miss refused, and hits were refused in 10 of them: seeds 6 (three hits) and 7
 at 0.9 ns, 3, 4 and 10 at 1.111 ns, 8 (two hits) at 1.37 ns, and 6, 8, 9 and
-10 at 5 ns. On a copy of the RTL whose miss
-buffer refused a miss with six entries live, the run failed at seeds 1 and 3
-with one miss refused. On a copy whose write queue refused a hit behind any
-queued word of its bank, it failed at seeds 1 and 3 with 2 and 3 errors, each
-a hit refused with one to three other rows of its bank written ahead of it. A
-copy whose queue refused a hit with two words queued passed with 5 and 14 hits
-refused, so the rule for hits catches only a queue far too small.
+10 at 5 ns. On a copy of that RTL whose miss buffer refused a miss with six
+entries live, the run failed at seeds 1 and 3 with one miss refused. On a copy
+whose write queue refused a hit behind any queued word of its bank, it failed
+at seeds 1 and 3 with 2 and 3 errors, each a hit refused with one to three
+other rows of its bank written ahead of it. A copy whose queue refused a hit
+with two words queued passed with 5 and 14 hits refused.
+
+With the bench of a05fce8 on the RTL of ec77f7d (``+test=ecc_fill +seed=N
++period_ns=P``), seeds 1 to 10 at core periods of 0.9, 1.111, 1.37 and 5 ns,
+all 40 runs passed with no miss refused. One hit was refused, at seed 6 and
+0.9 ns, a hit to bank 3 in cycle 8,184 with 12 other rows of the bank written
+ahead of it and outside every claim window. On a copy of that RTL with four
+slots a bank (``SLOTS`` 4 in ``ds_wq``) the run passed at seeds 1 to 10 at
+1.111 ns and refused a hit at seeds 3 and 10, each with 13 or 14 other rows
+written ahead of it.
 
 Lost slots on the sustained run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1353,9 +1383,11 @@ Not checked
   appear (at most 20 ring cycles for a configuration write, 40 for ERRLOG).
 * Ring writes queued before a ring reset, which the specification says are
   lost.
-* RETRY where a hit finds its bank's write queue full. It is allowed wherever
-  a hit may update and is counted, since the queue can't be seen, except for
-  the hits to at most four rows of one bank in Hits to a few rows.
+* RETRY where a hit finds its bank's write queue full, or a bank that a fill
+  has claimed. It is allowed wherever a hit may update and is counted, since
+  the queue and the fill's wait can't be seen, except for the hits to at most
+  five rows of one bank in Hits to a few rows, the directed trials of Fill wait
+  bound, and the group of Corrected fills back to back.
 * A write data beat that transfers before its request and is then cut off by a
   core reset. The slice never presents such a beat, and the model drops it.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.
