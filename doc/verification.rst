@@ -258,8 +258,8 @@ Runs
        run. Ends with a flush and the memory comparison.
      - DR-1, DR-7, DR-11
    * - ``test=workload,seed=3``
-     - The same with seed 3, which loses a slot on the RTL as run (see Lost
-       slots on the sustained run).
+     - The same with seed 3, which lost a slot to a full write queue with four
+       slots a bank (see Lost slots on the sustained run).
      - DR-7
    * - ``test=word_forward``
      - Two updating hits to one word at distances 1 to 12 over all 64 entry
@@ -1018,8 +1018,8 @@ Lost slots on the sustained run
 
 The specification, section Miss-buffer sizing, found two of seeds 1 to 20
 losing one slot each at 24 miss-buffer entries with the buffer below full. We
-ran ``workload`` with seeds 1 to 20 on the RTL of commit 6b08b3d, which is
-still the RTL of this branch, after the seeding fix. Only seed 3 lost a slot, and
+ran ``workload`` with seeds 1 to 20 on the RTL of commit 6b08b3d, after the
+seeding fix. Only seed 3 lost a slot, and
 seeds 21 to 60 added seed 41. With the bench of d8fbf69 the same sweep lost a
 slot at seeds 3 and 10. That seed 10 drew the request stream of seed 9 and the
 memory stream of seed 11, a pair that no seed draws now, and seed 10 now loses
@@ -1058,10 +1058,46 @@ sixth bank-0 hit in six cycles, each to another line, and 9 of the 12 requests
 from cycle 7,139 went to bank 0. In seed 10 of the old bench it was the fifth
 row of bank 1 in ten cycles.
 
-``test=workload,seed=3`` now runs in ``make bench`` and in sign-off, and it
-fails on this RTL with ``1 of the measured request slots lost``, as it should
-until the cause is fixed. It stands in ``signoff/pending``. The default
-``workload`` run loses no slot and passes.
+``test=workload,seed=3`` was added to ``make bench`` and sign-off then, and it
+failed on the RTL of 6b08b3d with ``1 of the measured request slots lost``.
+
+The RTL of ec77f7d has five slots a bank, and a fill word waits while its
+bank's queue holds four or five words (the specification, section Write
+queue). There ``workload,seed=3`` passes with no slot lost and ``mb_peak`` 19,
+and seeds 10 and 41 lose nothing either. We ran ``workload`` with seeds 1 to
+1,000 on that RTL with the bench of a05fce8 (``build/tb/obj/Vdirslice_tb
++test=workload +seed=N +period_ns=1.111``). No hit was refused. Every lost slot
+was a miss refused with 22 or 23 lines open, that is with the 24 entries of
+the miss buffer taken, which the specification, section Miss-buffer sizing,
+leaves open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seeds
+     - runs that lose slots
+     - slots lost
+     - largest ``mb_peak``
+   * - 1 to 20
+     - 0
+     - 0
+     - 22
+   * - 1 to 200
+     - 3 (124, 138, 188)
+     - 5
+     - 23
+   * - 1 to 1,000
+     - 16
+     - 27
+     - 24
+
+The sixteen seeds are 124, 138, 188, 232 (7 slots), 424, 432, 455, 465, 620,
+706, 724, 765, 794, 827, 958 (3 slots) and 970. The specification names 7 runs
+and 8 slots in seeds 1 to 1,000 (455, 465, 466, 476, 765, 827 and 902). Seeds
+124, 138 and 188 lose the same slots with the bench of ec77f7d, and on the RTL
+of 4aa1cf0, so the difference does not come from the bench's changes or the
+fill wait bound. We have not found which run the specification's list came
+from.
 
 Checks tried with a wrong expectation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
