@@ -100,10 +100,11 @@ architecture get the same review.
        retirement).
      - ``workload``, with its ``lost_slots``, ``mb_peak`` and ``wbb_peak``
        figures, seeds 1 to 20 at 16 to 24 entries
-     - closed for the judged run: ``MB_ENTRIES`` is 24 and ``workload``
-       loses no slot (commit 038527c); open for seed 3, which loses one slot
-       with the buffer below full, a hit refused for a full write queue (run
-       ``workload,seed=3``, Verification, section Lost slots on the
+     - closed for the judged runs: ``MB_ENTRIES`` is 24 and ``workload``
+       loses no slot (commit 038527c), and ``workload,seed=3``, which lost a
+       hit to a full write queue, passes with five slots a bank (RTL
+       ec77f7d); open for wider seeds, where 16 of seeds 1 to 1,000 lose
+       slots to a full miss buffer (Verification, section Lost slots on the
        sustained run)
    * - DR-8
      - Enable is written 0 with misses outstanding. A hit queues its word
@@ -249,7 +250,7 @@ and the design was left alone for them.
        fifth is answered RETRY.
      - medium
      - A newer word for a queued row overwrites its slot (Write queue).
-     - ``word_forward``, twelve hits to one entry and hits over one to five
+     - ``word_forward``, twelve hits to one entry and hits over one to six
        rows of a bank
      - already handled
 
@@ -259,4 +260,5 @@ fill's word, and with a controller that keeps one queue for reads and writes,
 all memory traffic behind it. The sustained run never comes near it. A word
 that has waited 16 cycles now claims its bank for a cycle, and one hit to the
 bank is answered RETRY (the specification, section Fill wait bound, which also
-gives the directed run that shows it).
+gives the directed run that shows it). ``fill_bound`` makes that run and
+passes on the RTL of ec77f7d.

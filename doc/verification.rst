@@ -867,9 +867,9 @@ two refusals beside those behind a refused request. Both lines are read back as
 HIT afterwards, and the run fails if the hits do not cover F's return and the
 100 cycles after it.
 
-The run was made with the bench that added the directed trials, on the RTL of
-the merge ec77f7d (``build/tb/obj/Vdirslice_tb +test=fill_bound
-+period_ns=1.111``). Every
+The run was made with the bench of 5995054, which added the directed trials,
+on the RTL of the merge ec77f7d (``build/tb/obj/Vdirslice_tb +test=fill_bound
++period_ns=1.111``), and gave the same lines at 7abb38f. Every
 directed trial had the hit of E+18 refused and the 42 or 43 other requests to L
 served, M's notice at E+4, and the request to M answered HIT at E+22 or, after
 the hits, at E+43. The trials under hits to four rows gave the same figures in
@@ -1237,13 +1237,11 @@ other files still passed.
 Results
 -------
 
-The runs were made with ``make bench`` at commit 9c4124a, on the RTL of
-commit 6b08b3d, which has the RETRY order rule with the refusal behind a hit
-in T3 to T6, and the macro models in ``rtl/models``. Ten runs pass.
-``workload,seed=3`` and ``fill_bound`` fail as described in Lost slots on the
-sustained run and Fill wait bound, and both stand in
-``signoff/pending``. Built with ``-fno-life``, all twelve runs printed the
-same lines.
+The runs were made with ``make -f tb/bench.mk bench BENCH_JOBS=3`` at commit
+7abb38f, whose bench is that of a05fce8, on the RTL of the merge ec77f7d (five
+write-queue slots a bank and the fill wait bound) and the macro models in
+``rtl/models``. All twelve runs pass. Built with ``-fno-life``, all twelve runs
+printed the same lines.
 
 .. list-table::
    :header-rows: 1
@@ -1255,65 +1253,67 @@ same lines.
    * - ``workload``
      - pass
      - 20,107
-     - 1.19
+     - 0.72
    * - ``workload,seed=3``
-     - fail, 1 slot lost
+     - pass
      - 20,107
-     - 1.26
+     - 1.03
    * - ``word_forward``
      - pass
-     - 18,523
-     - 0.76
+     - 19,126
+     - 0.98
    * - ``victim``
      - pass
      - 27,785
-     - 1.43
+     - 1.08
    * - ``fill_race``
      - pass
      - 9,738
-     - 0.36
+     - 0.33
    * - ``fill_bound``
-     - fail, no bound in the specification
-     - 3,798
-     - 0.22
+     - pass
+     - 4,707
+     - 0.29
    * - ``fill_updates``
      - pass
-     - 12,619
-     - 0.58
+     - 12,880
+     - 0.55
    * - ``set_conflict``
      - pass
      - 26,624
-     - 1.19
+     - 1.11
    * - ``ring_reset+disable``
      - pass
-     - 32,277
-     - 1.13
+     - 32,250
+     - 1.36
    * - ``ecc_fill``
      - pass
      - 7,416
-     - 0.26
+     - 0.35
    * - ``stress,seed=7``
      - pass
      - 15,436
-     - 1.00
+     - 0.77
    * - ``vectors+cex``
      - pass
      - 8,739
-     - 0.55
+     - 0.47
 
-All twelve runs took 10.7 s together.
+All twelve runs took 9.6 s together.
 
-``signoff run signoff/dirslice.toml --only
-lock,design,bench,coverage,mutants,goals`` at 9c4124a passed lock and design.
-Its bench check ran all twelve runs and failed the two above, which are listed
-as pending, so bench is open. Coverage and mutants gave no figures, because
-each needs every run to pass, and they are listed as pending for that
-reason. Goals failed on the die area, which a run without the layout checks
-does not measure. With the two failing runs taken
-out of ``design.json`` for one run of coverage and mutants, coverage reached
-99.55% of lines and 99.57% of branches, and the mutant check caught 28 of 30
-mutants and 19 of 20 in control logic. These are the figures and the three
-survivors given below.
+``signoff run signoff/dirslice.toml --only lock,design,bench,coverage,mutants
+--out build/signoff/function`` at 7abb38f passed lock and design, ran all
+twelve runs in its bench check and passed them, and failed bench, coverage and
+mutants only on the rows of ``signoff/pending`` under which nothing failed any
+more (the two runs, coverage and mutants), which were then removed. Coverage
+reached 99.56% of lines (1,140 of 1,145) and 99.58% of branches (475 of 477).
+The report names four of the five lines not covered (``ds_req_pipe.sv`` lines
+661, 662, 683 and 684) and both branches, all in the T6 handling of an
+uncorrectable array word, which no request can reach (see Not checked). The mutant check
+caught 28 of 30 mutants and 19 of 20 in control logic. The three survivors are
+those described below. At 9c4124a, on the RTL of 6b08b3d, ``workload,seed=3``
+and ``fill_bound`` failed, and coverage and mutants were measured with those
+two runs taken out.
 
 With the earlier list of twelve runs, each test a run of its own and
 ``victim_read`` not yet written, all passed in 6.1 s together, and the

@@ -78,10 +78,10 @@ run named measured it; nothing here is a sign-off.
 | global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90) | runs/second-full-pass.rst, runs/third-full-pass.rst | met |
 | static IR drop at most 2.5% per rail | sign-off: 4.59% on VDD and 4.36% on VSS, worst at a tag macro in the north band, fed over the 15 M7 pins of each net. The grid of flow a79cd90 (M7 at 10.8 um, tag M5 stripes at 1.08 um), rebuilt on the same database and run through sign-off's own drop script, read 2.20% on VDD: a trial, not a sign-off figure | `signoff run` (ir); runs/third-full-pass.rst | open |
 | about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
-| one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed; seed 3 loses one slot, a hit refused for a full write queue | `+test=workload` (signoff bench and goals, f217a22); `+test=workload +seed=3` (9c4124a) | open |
+| one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed, and no slot lost at seed 3 (`mb_peak` 19), RTL ec77f7d; seeds 1 to 200 lose 5 slots in 3 runs and seeds 1 to 1,000 lose 27 in 16, each a miss refused with the miss buffer full | `make -f tb/bench.mk bench` (7abb38f); `+test=workload +seed=N` for N from 1 to 1,000 (bench a05fce8, RTL ec77f7d) | open |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
-| testbench, coverage and mutants | 10 of 12 runs pass; `workload,seed=3` and `fill_bound` fail and stand in `signoff/pending`, and coverage and mutants do not run while a run fails; with the other ten runs coverage 99.55% of lines and 99.57% of branches, mutants 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants,goals` (9c4124a; the ten runs alone for coverage and mutants) | open |
+| testbench, coverage and mutants | 12 of 12 runs pass on RTL ec77f7d; coverage 99.56% of lines and 99.58% of branches, mutants 28 of 30 and 19 of 20 caught; the checks failed only on four `signoff/pending` rows under which nothing failed, since removed | `signoff run --only lock,design,bench,coverage,mutants` (7abb38f) | met |
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
@@ -154,8 +154,18 @@ V7 and V8 removed.
   6b08b3d. All twelve testbench runs pass on it, including the second
   review's six cases (five were already handled; the RETRY order rule was
   added for the sixth, case R2-2).
-- Coverage 99.55% of lines and 99.57% of branches, and mutants 28 of 30 and
-  19 of 20, by signoff (cb89f94); coverage is in CI.
+- Coverage 99.56% of lines and 99.58% of branches, and mutants 28 of 30 and
+  19 of 20, by signoff on RTL ec77f7d (7abb38f); coverage is in CI.
+- The lost slot of `workload,seed=3`, a hit refused for a full write queue:
+  with five slots a bank and a fill word waiting while its bank's queue holds
+  four or five words, the run passes (RTL ec77f7d).
+- Fill wait bound: `fill_bound` makes the directed run of the specification
+  (Fill wait bound) in six trials and holds the fill's tag write to 22 cycles
+  after its read return under hits every cycle. It passes on ec77f7d and
+  fails on copies of that RTL that claim after 20 or 12 cycles or never
+  refuse the hit (Verification, section Fill wait bound).
+- `fill_updates` builds a full write queue again, with five rows of one macro
+  queued and a hit to a sixth (Verification, section RETRY order).
 - `ecc_fill` at seeds 3 and 4: the one RETRY was a hit refused for a full
   write queue, which the specification allows, because every line of that
   group sits in macro 0 of its bank. The run now judges the group by its
@@ -176,15 +186,6 @@ V7 and V8 removed.
 
 Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
-
-- The sustained run loses one slot at seed 3: a hit in cycle 7,150, the sixth
-  bank-0 hit in six cycles, is refused for a full write queue with 10 lines
-  in the miss buffer (Verification, section Lost slots on the sustained run).
-  The run `workload,seed=3` fails until the RTL is fixed.
-- A fill waits for its data macro as long as hits read that macro in every
-  cycle (370 cycles under 400 hits). The specification gives no bound yet,
-  and the run `fill_bound` fails until it does (Verification, section Fill
-  wait under hits to its macro).
 
 - Timing (second pass, signed-off figures): setup misses by 443 ps at SS.
   The worst paths go into the enables of the clock gate copies, whose enable
@@ -231,20 +232,20 @@ with its figure and plan.
 - The plan names no corner for the tree's 300 ps of insertion; the
   specification now judges it at SS, where the routed tree of the second pass
   does not meet it (475 ps extracted).
-- The bench has no run yet for the fill wait bound; the specification (Fill
-  wait bound) states what a directed run must show.
-- `ecc_fill` allows a hit refused for a full write queue during its eight
-  back-to-back corrected fills, because every line of that group sits in
-  macro 0 of its bank (Verification, section Corrected fills back to back).
-  Its rule for such a refusal passed a copy of the RTL with a queue of two
-  words. Seeds 2k-1 and 2k give the same request stream.
-- The sustained run loses slots to a full miss buffer in 7 of seeds 1 to
-  1,000 (8 slots), at 24 entries. Seeds 1 to 20 lose none since the fifth
-  write-queue slot.
-- `fill_updates` fails its RETRY order case for a full write queue: the case
-  queues four rows and expects the fifth row's hit refused, and with five
-  slots a bank that hit finds a slot, so the case is never built. The run
-  needs six rows of one macro (specification, Write queue).
+- `ecc_fill` allows a hit refused during its eight back-to-back corrected
+  fills, for a full write queue behind five other rows of its bank or inside
+  a fill's claim window, because every line of that group sits in macro 0
+  of its bank (Verification, section Corrected fills back to back). The row
+  count covers every hit since the group began, so the rule passed a copy of
+  the RTL with four slots a bank; `word_forward` fails on that copy.
+- The sustained run loses slots to a full miss buffer at 24 entries. On RTL
+  ec77f7d seeds 1 to 20 lose none, seeds 1 to 200 lose 5 slots in 3 runs
+  (124, 138, 188) and seeds 1 to 1,000 lose 27 in 16, each a miss refused
+  with 22 or 23 lines open. The specification (Miss-buffer sizing) names 7
+  runs and 8 slots in seeds 1 to 1,000; seeds 124, 138 and 188 fail the same
+  way with the bench of ec77f7d and on the RTL of 4aa1cf0, and the source of
+  the specification's list is not found (Verification, section Lost slots on
+  the sustained run).
 - Three mutants survive: the T5 single-error correction and the updater's
   constant for illegal opcodes, which no port can reach, and the victim tag
   compare in the miss buffer's read hold. The new `victim_read` case (in the
