@@ -1305,7 +1305,8 @@ All twelve runs took 9.6 s together.
 --out build/signoff/function`` at 7abb38f passed lock and design, ran all
 twelve runs in its bench check and passed them, and failed bench, coverage and
 mutants only on the rows of ``signoff/pending`` under which nothing failed any
-more (the two runs, coverage and mutants), which were then removed. Coverage
+more (the two runs, coverage and mutants). With those rows removed, the same
+command at bfcb9e4 passed all five checks with the same figures. Coverage
 reached 99.56% of lines (1,140 of 1,145) and 99.58% of branches (475 of 477).
 The report names four of the five lines not covered (``ds_req_pipe.sv`` lines
 661, 662, 683 and 684) and both branches, all in the T6 handling of an
