@@ -258,8 +258,8 @@ Runs
        run. Ends with a flush and the memory comparison.
      - DR-1, DR-7, DR-11
    * - ``test=workload,seed=3``
-     - The same with seed 3, which loses a slot on the RTL as run (see Lost
-       slots on the sustained run).
+     - The same with seed 3, which lost a slot to a full write queue with four
+       slots a bank (see Lost slots on the sustained run).
      - DR-7
    * - ``test=word_forward``
      - Two updating hits to one word at distances 1 to 12 over all 64 entry
@@ -284,11 +284,13 @@ Runs
        merges while the fill is written (see Merges while a fill is written).
      - DR-4, fill path
    * - ``test=fill_bound``
-     - Under WAYDIS 0xFFFE, updating hits to one bank of four held lines in
-       every cycle, 0, 200 or 400 of them, while two misses return their reads
-       back to back, in each bank. The cycles from the first fill's read
-       return to its tag write, against the bound of the specification (see
-       Fill wait under hits to its macro).
+     - Under WAYDIS 0xFFFE, six times, a miss to M under updating hits to a
+       dirty line L of bank 3 in every slot from two before M's read return to
+       40 after. The hit of E+18 must be refused and every other served, M's
+       notice must come at E+4, and M must hit from E+22. Then updating hits
+       to one bank of four held lines in every cycle, 0, 200 or 400 of them,
+       while two misses return their reads back to back, in each bank, with
+       the first fill's tag write by E+22 (see Fill wait bound).
      - fill path
    * - ``test=fill_updates``
      - RD, RD, RFO, RD to one entry while the line is fetched, in consecutive
@@ -523,11 +525,11 @@ sends B to another entry of the same line, which the rule does not cover.
      - 1, 5
      - 32
    * - write queue full
-     - Four rows of macro 0 of bank 0 are queued and T3 reads that macro until
-       A, a hit to a fifth row, is at T6. Idle slots then let the queue drain
+     - Five rows of macro 0 of bank 0 are queued and T3 reads that macro until
+       A, a hit to a sixth row, is at T6. Idle slots then let the queue drain
        before B reaches T6.
-     - 1 to 7 but 4
-     - 24
+     - 1 to 7
+     - 28
 
 A case counts as built when some control trial has A refused and B served, and
 the run fails for a cause with none. For a full miss buffer it fails for any
@@ -580,7 +582,8 @@ where traffic meets a RETRY by chance, and with seeds 1 to 5 at core periods of
 0.9, 1.37 and 5 ns in 6 of the 15 runs of ``word_forward`` and 4 of those of
 ``ring_reset``.
 
-On the RTL as it now stands the trials gave the following.
+On the RTL of 6b08b3d, with four write-queue slots, the trials gave the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +611,16 @@ On the RTL as it now stands the trials gave the following.
 
 One same-entry trial of the full miss buffer, at distance 4 and offset 4, had A
 served, although its control trial had A refused.
+
+The write-queue trials first queued four rows and sent A to a fifth, and skipped
+distance 4. With five slots a bank that hit finds a slot, so on the RTL of
+ec77f7d no control trial built the case and ``fill_updates`` failed with ``RETRY
+order, write queue full: no control trial served a request behind a refused
+one``. The trials now queue five rows, as the specification, section Write
+queue, needs for a full queue, and cover distance 4 as well. On that RTL A was
+refused in 14 same-entry trials, no B behind it was served, and 14 control
+trials built the case. The other three causes gave the figures of the table
+above.
 
 In-order memory queue
 ~~~~~~~~~~~~~~~~~~~~~
@@ -803,61 +816,104 @@ after its MISS. The last merge answered MISS was placed 3, 7 and 11 cycles
 after the return for 0, 4 and 8 busy cycles, so the release moved with the
 waiting word and the merges were taken until then.
 
-Fill wait under hits to its macro
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Fill wait bound
+~~~~~~~~~~~~~~~
 
-The specification, section Fill buffers, writes each data word of a fill when
-its bank's write bus is free, and it gives no bound on that wait.
-``fill_bound`` measures it. Under WAYDIS 0xFFFE every line sits in way 0 and so
-in macro 0 of each bank. Four lines held in sets 60 to 63 get updating hits to
-one bank, one a cycle, so T3 reads that macro in every cycle and the hits'
-words wait in the write queue. A miss F to an empty set and a miss G to
-another go ahead of the hits, with 30-cycle reads, so G's read returns right
-behind F's. Each bank gets a trial with 0, 200 and 400 hits.
+A fill's data word waits while T3 reads its macro, and while its bank's queue
+holds four or five words. The specification, section Fill wait bound, limits
+that wait. After 16 such cycles the fill claims the banks whose words still
+wait, one hit at T2 to a claimed bank is answered RETRY, and every waiting word
+is written in the cycle after. ``fill_bound`` runs under WAYDIS 0xFFFE, where
+every line sits in way 0 and so in macro 0 of each bank.
+
+The run first makes the directed run of that section, six times. A line L is
+installed and hit once, so it is dirty and its hits make no tag write. A miss
+to a new line M in an empty set follows. The model's read latency is fixed,
+and L's own install gives the delay from read request to return, so the return
+edge E of M's read is known when its request leaves. The run fails if the read
+returns in another cycle. From slot E-2 to slot E+40 every slot carries an
+updating hit to L at an entry of bank 3, entries 24 to 31 in turn, so no entry
+repeats within seven slots. The run then requires:
+
+* the hit sent in cycle E+18 answered RETRY, and every other request to L
+  answered HIT, the resent one included,
+* M's notice in cycle E+4, after its MISS,
+* a request to M, sent in cycle E+22 or later, answered HIT with the entry
+  that M's update left, as the scoreboard judges it,
+* L and M equal to the directory image in the memory after the flush.
+
+In three trials the request to M takes slot E+22, the earliest slot the
+specification allows, in place of a hit to L. In the other three it follows
+the hits. After the refusal the home agent holds that entry's next request
+until the refused one has gone out again, so one slot of the hits stays empty
+and the resend and the held request go out later.
+
+The run then measures the wait under hits to four rows. Four lines held in sets
+60 to 63 get updating hits to one bank, one a cycle, so T3 reads that macro in
+every cycle and the queue holds their four rows. A miss F to an empty set and a
+miss G to another go ahead of the hits, with 30-cycle reads, so G's read
+returns right behind F's. Each bank gets a trial with 0, 200 and 400 hits.
 
 F's tag write can't be seen at the ports. Fills install one at a time in the
 order of their returns, and a notice leaves two cycles after its update is
 fetched (section Fill notices), which is at the earliest in the cycle after
 the fill ahead has written its tag. F's tag write is therefore at most three
-cycles before G's notice, and the run takes that cycle as the end of F's wait.
-Both lines are read back as HIT afterwards, and the run ends with a flush and
-the memory comparison. It fails if the hits do not cover F's return and the
+cycles before G's notice, and the run takes that cycle as the end of F's wait,
+which can only read late. F has one pending update, so its words are ready in
+E+4 and its tag must be written by E+22 (``FILL_WAIT_BOUND`` in
+``tb/ds_runs_pkg.sv``). Each fill has one update and no merge, so it claims
+its banks once and refuses at most one hit, and a trial fails with more than
+two refusals beside those behind a refused request. Both lines are read back as
+HIT afterwards, and the run fails if the hits do not cover F's return and the
 100 cycles after it.
 
-The longest wait is compared with ``FILL_WAIT_BOUND`` in
-``tb/ds_runs_pkg.sv``. That is 0 while the specification gives no bound, and
-the run then prints its figures and fails with ``bound not in
-specification``. We checked the comparison on two copies of the bench. With
-the bound at 100 cycles the run failed (370 cycles against 100), and with 400
-it passed.
-
-On the RTL of commit 6b08b3d the four banks gave the same figures.
+The run was made with the bench of 5995054, which added the directed trials,
+on the RTL of the merge ec77f7d (``build/tb/obj/Vdirslice_tb +test=fill_bound
++period_ns=1.111``), and gave the same lines at 7abb38f. Every
+directed trial had the hit of E+18 refused and the 42 or 43 other requests to L
+served, M's notice at E+4, and the request to M answered HIT at E+22 or, after
+the hits, at E+43. The trials under hits to four rows gave the same figures in
+all four banks.
 
 .. list-table::
    :header-rows: 1
 
    * - hits
-     - slots of the hits, from F's return
-     - F's notice after the return
-     - F's tag write after the return, at the latest
+     - F's tag write after the return, at the latest, RTL 6b08b3d
+     - the same, RTL ec77f7d
+     - hits refused by claims, RTL ec77f7d
    * - 0
-     -
-     - 4
+     - 5
      - 5 (``fill_wait_free``)
+     - 0
    * - 200
-     - -34 to 165
-     - 4
      - 170
+     - 22
+     - 2
    * - 400
-     - -34 to 365
-     - 4
-     - 370 (``fill_wait``)
+     - 370
+     - 22 (``fill_wait``)
+     - 2
 
-Without hits the figure is 5, where the fill timeline of the specification
-gives 4, so the method reads at most one cycle late on this RTL. With hits F's
-notice still left 4 cycles after the return, but its tag write waited until 5
-cycles after the slot of the last hit. On this RTL the wait therefore lasts as
-long as such hits go on. No hit was refused.
+Without hits the figure is 5, the tag write of the fill timeline in the
+specification, and with hits it meets the bound exactly.
+
+We ran the same bench on three copies of the RTL in the build folder, each
+with one change, and ``fill_bound`` failed on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - result
+   * - claim after 20 cycles (``WAIT_LIMIT`` 20, counter widened to five bits)
+     - the hit of E+18 answered HIT and the request to M at E+22 answered MISS
+       in every trial, ``fill_wait`` 26, 29 errors
+   * - claim after 12 cycles
+     - the hit of E+14 refused and that of E+18 served, ``fill_wait`` 18, 24
+       errors
+   * - no refusal at T2 for a claimed bank
+     - the hit of E+18 answered HIT, ``fill_wait`` 370, 26 errors
 
 Core reset with memory transfers open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -878,62 +934,92 @@ the reset, and all 8 writes after it carried their own lines.
 Hits to a few rows
 ~~~~~~~~~~~~~~~~~~
 
-``word_forward`` ends with updating hits, one a cycle, to one to five rows in
+``word_forward`` ends with updating hits, one a cycle, to one to six rows in
 macro 0 of one bank, each pattern after 16 idle cycles so that the queue starts
 empty. Twelve hits to one entry open each bank, and each row count comes in
 three shapes: rows in turn with one entry each, rows at random, and each row
-twice in a row, 24 hits each. With at most four rows every hit's row is queued,
+twice in a row, 24 hits each. With at most five rows every hit's row is queued,
 written by T7, or finds a free slot (the specification, section Write queue),
-so no hit may be refused. Five rows may be refused and are counted. On commit
-a546ac2 none of the 48 patterns of up to four rows had a RETRY, and the 12
-five-row patterns had 31.
+so no hit may be refused. Six rows may be refused and are counted.
+
+On commit a546ac2, with four slots a bank, the check stopped at four rows, and
+none of its 48 patterns of up to four rows had a RETRY, while the 12 five-row
+patterns had 31. With five rows allowed no RETRY, the bench of a05fce8 failed
+``word_forward`` on the RTL of 6b08b3d at seeds 1, 3 and 4, and on a copy of
+the RTL of ec77f7d with ``SLOTS`` 4 in ``ds_wq`` at seeds 1 to 10, each time
+with 32 to 37 hits refused in patterns of five rows. On the RTL of ec77f7d none
+of the 60 patterns of up to five rows had a RETRY, and the 12 six-row patterns
+had 26 (``few_row_retries``, ``six_row_retries``, seed 1).
 
 Corrected fills back to back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ecc_fill`` ends with eight misses to empty sets, one a cycle, each fill with
 a single-bit error, and then 112 updating hits, one a cycle, to 16 lines held
-one to a set. Every line of the group sits in way 0, so all hits, drains and
-fill words of a bank meet in its macro 0. A drain waits while T3 reads that
-macro, and a fill word takes the write bus ahead of a drain (the
-specification, section Write queue). A bank's queue can therefore fill, and a
-hit that finds it full is answered RETRY by the rules of that section.
+one to a set. Every line of the group sits in way 0, so all hits, drains and fill
+words of a bank meet in its macro 0. A drain waits while T3 reads that
+macro, and a fill word waits while its bank's queue holds four or five words
+(the specification, section Write queue). A bank's queue can therefore fill,
+and a hit that finds it full is answered RETRY by the rules of that section. A
+fill word that has waited 16 cycles claims its bank, and one hit to it is
+answered RETRY (section Fill wait bound).
 
 The run first counted every RETRY of the group as a lost slot, and it failed
 at seeds 3 and 4 at 1.111 ns. There request 183 of cycle 6,817, a hit to bank
 3, reached T6 in cycle 6,823 with rows 0x038, 0x033 and 0x03C of bank 3 queued
 and T7 writing row 0x03E. T3 had read macro 0 of bank 3 in five of the seven
 cycles before, and the fill's word for bank 3 took the one free cycle (6,821).
-No miss was refused, and the RTL followed the specification.
+No miss was refused, and the RTL of 6b08b3d followed its specification, which
+then gave four slots a bank.
 
 The run now fails when one of the eight misses is refused, which is the
-concern of DR-11. A refused hit is allowed only when four other rows of its
-bank were written by hits of the group ahead of it, because the queue is
-empty when the group begins. The run prints both counts
-(``dr11_misses_refused``, ``dr11_hits_refused``).
+concern of DR-11. A refused hit is allowed for a full queue only when five
+other rows of its bank were written by hits of the group ahead of it, because
+the queue is empty when the group begins. It is allowed for a claim only in a
+window of a fill of the group. That fill's words are ready no earlier than its
+notice, and the refused hit is sent 14 slots after they became ready, so the
+notice must be at least 14 slots before the hit. The claimed fill writes its
+tag 4 cycles after the hit was sent, and the next fill's notice comes at least 3
+cycles after that, so that notice, where there is a next fill, must be at least
+7 slots after the hit. The run prints both counts (``dr11_misses_refused``,
+``dr11_hits_refused``), and a line for each refused hit with the rows written
+ahead of it and whether it fell in a claim window.
 
-With seeds 1 to 10 at core periods of 0.9, 1.111, 1.37 and 5 ns no miss was
-refused, and one hit was refused in 6 of the 40 runs (seeds 3 and 4 at 1.111
-ns, 7 and 8 at 0.9 ns, 9 and 10 at 5 ns). Those runs predate the seeding fix
-(see Seeds), under which seeds 2k-1 and 2k sent the same requests, so the
-refusals came in pairs. With the fix the same 40 runs passed, again with no
+Under hits every cycle, a fill on the RTL of 6b08b3d waited as long as the hits
+to its macro went on, so its window covered most of the group. With the bound,
+a window opens only when a fill has claimed its banks. The row count covers
+every hit since the group began, so it only catches a queue far too small.
+
+With seeds 1 to 10 at core periods of 0.9, 1.111, 1.37 and 5 ns, on the RTL of
+6b08b3d and before the seeding fix, no miss was refused, and one hit was
+refused in 6 of the 40 runs (seeds 3 and 4 at 1.111 ns, 7 and 8 at 0.9 ns, 9
+and 10 at 5 ns). Under the seeding fix (see Seeds), with which seeds 2k-1 and
+2k no longer send the same requests, the same 40 runs passed, again with no
 miss refused, and hits were refused in 10 of them: seeds 6 (three hits) and 7
 at 0.9 ns, 3, 4 and 10 at 1.111 ns, 8 (two hits) at 1.37 ns, and 6, 8, 9 and
-10 at 5 ns. On a copy of the RTL whose miss
-buffer refused a miss with six entries live, the run failed at seeds 1 and 3
-with one miss refused. On a copy whose write queue refused a hit behind any
-queued word of its bank, it failed at seeds 1 and 3 with 2 and 3 errors, each
-a hit refused with one to three other rows of its bank written ahead of it. A
-copy whose queue refused a hit with two words queued passed with 5 and 14 hits
-refused, so the rule for hits catches only a queue far too small.
+10 at 5 ns. On a copy of that RTL whose miss buffer refused a miss with six
+entries live, the run failed at seeds 1 and 3 with one miss refused. On a copy
+whose write queue refused a hit behind any queued word of its bank, it failed
+at seeds 1 and 3 with 2 and 3 errors, each a hit refused with one to three
+other rows of its bank written ahead of it. A copy whose queue refused a hit
+with two words queued passed with 5 and 14 hits refused.
+
+With the bench of a05fce8 on the RTL of ec77f7d (``+test=ecc_fill +seed=N
++period_ns=P``), seeds 1 to 10 at core periods of 0.9, 1.111, 1.37 and 5 ns,
+all 40 runs passed with no miss refused. One hit was refused, at seed 6 and
+0.9 ns, a hit to bank 3 in cycle 8,184 with 12 other rows of the bank written
+ahead of it and outside every claim window. On a copy of that RTL with four
+slots a bank (``SLOTS`` 4 in ``ds_wq``) the run passed at seeds 1 to 10 at
+1.111 ns and refused a hit at seeds 3 and 10, each with 13 or 14 other rows
+written ahead of it.
 
 Lost slots on the sustained run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification, section Miss-buffer sizing, found two of seeds 1 to 20
 losing one slot each at 24 miss-buffer entries with the buffer below full. We
-ran ``workload`` with seeds 1 to 20 on the RTL of commit 6b08b3d, which is
-still the RTL of this branch, after the seeding fix. Only seed 3 lost a slot, and
+ran ``workload`` with seeds 1 to 20 on the RTL of commit 6b08b3d, after the
+seeding fix. Only seed 3 lost a slot, and
 seeds 21 to 60 added seed 41. With the bench of d8fbf69 the same sweep lost a
 slot at seeds 3 and 10. That seed 10 drew the request stream of seed 9 and the
 memory stream of seed 11, a pair that no seed draws now, and seed 10 now loses
@@ -972,10 +1058,46 @@ sixth bank-0 hit in six cycles, each to another line, and 9 of the 12 requests
 from cycle 7,139 went to bank 0. In seed 10 of the old bench it was the fifth
 row of bank 1 in ten cycles.
 
-``test=workload,seed=3`` now runs in ``make bench`` and in sign-off, and it
-fails on this RTL with ``1 of the measured request slots lost``, as it should
-until the cause is fixed. It stands in ``signoff/pending``. The default
-``workload`` run loses no slot and passes.
+``test=workload,seed=3`` was added to ``make bench`` and sign-off then, and it
+failed on the RTL of 6b08b3d with ``1 of the measured request slots lost``.
+
+The RTL of ec77f7d has five slots a bank, and a fill word waits while its
+bank's queue holds four or five words (the specification, section Write
+queue). There ``workload,seed=3`` passes with no slot lost and ``mb_peak`` 19,
+and seeds 10 and 41 lose nothing either. We ran ``workload`` with seeds 1 to
+1,000 on that RTL with the bench of a05fce8 (``build/tb/obj/Vdirslice_tb
++test=workload +seed=N +period_ns=1.111``). No hit was refused. Every lost slot
+was a miss refused with 22 or 23 lines open, that is with the 24 entries of
+the miss buffer taken, which the specification, section Miss-buffer sizing,
+leaves open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seeds
+     - runs that lose slots
+     - slots lost
+     - largest ``mb_peak``
+   * - 1 to 20
+     - 0
+     - 0
+     - 22
+   * - 1 to 200
+     - 3 (124, 138, 188)
+     - 5
+     - 23
+   * - 1 to 1,000
+     - 16
+     - 27
+     - 24
+
+The sixteen seeds are 124, 138, 188, 232 (7 slots), 424, 432, 455, 465, 620,
+706, 724, 765, 794, 827, 958 (3 slots) and 970. The specification names 7 runs
+and 8 slots in seeds 1 to 1,000 (455, 465, 466, 476, 765, 827 and 902). Seeds
+124, 138 and 188 lose the same slots with the bench of ec77f7d, and on the RTL
+of 4aa1cf0, so the difference does not come from the bench's changes or the
+fill wait bound. We have not found which run the specification's list came
+from.
 
 Checks tried with a wrong expectation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1115,13 +1237,11 @@ other files still passed.
 Results
 -------
 
-The runs were made with ``make bench`` at commit 9c4124a, on the RTL of
-commit 6b08b3d, which has the RETRY order rule with the refusal behind a hit
-in T3 to T6, and the macro models in ``rtl/models``. Ten runs pass.
-``workload,seed=3`` and ``fill_bound`` fail as described in Lost slots on the
-sustained run and Fill wait under hits to its macro, and both stand in
-``signoff/pending``. Built with ``-fno-life``, all twelve runs printed the
-same lines.
+The runs were made with ``make -f tb/bench.mk bench BENCH_JOBS=3`` at commit
+7abb38f, whose bench is that of a05fce8, on the RTL of the merge ec77f7d (five
+write-queue slots a bank and the fill wait bound) and the macro models in
+``rtl/models``. All twelve runs pass. Built with ``-fno-life``, all twelve runs
+printed the same lines.
 
 .. list-table::
    :header-rows: 1
@@ -1133,65 +1253,68 @@ same lines.
    * - ``workload``
      - pass
      - 20,107
-     - 1.19
+     - 0.72
    * - ``workload,seed=3``
-     - fail, 1 slot lost
+     - pass
      - 20,107
-     - 1.26
+     - 1.03
    * - ``word_forward``
      - pass
-     - 18,523
-     - 0.76
+     - 19,126
+     - 0.98
    * - ``victim``
      - pass
      - 27,785
-     - 1.43
+     - 1.08
    * - ``fill_race``
      - pass
      - 9,738
-     - 0.36
+     - 0.33
    * - ``fill_bound``
-     - fail, no bound in the specification
-     - 3,798
-     - 0.22
+     - pass
+     - 4,707
+     - 0.29
    * - ``fill_updates``
      - pass
-     - 12,619
-     - 0.58
+     - 12,880
+     - 0.55
    * - ``set_conflict``
      - pass
      - 26,624
-     - 1.19
+     - 1.11
    * - ``ring_reset+disable``
      - pass
-     - 32,277
-     - 1.13
+     - 32,250
+     - 1.36
    * - ``ecc_fill``
      - pass
      - 7,416
-     - 0.26
+     - 0.35
    * - ``stress,seed=7``
      - pass
      - 15,436
-     - 1.00
+     - 0.77
    * - ``vectors+cex``
      - pass
      - 8,739
-     - 0.55
+     - 0.47
 
-All twelve runs took 10.7 s together.
+All twelve runs took 9.6 s together.
 
-``signoff run signoff/dirslice.toml --only
-lock,design,bench,coverage,mutants,goals`` at 9c4124a passed lock and design.
-Its bench check ran all twelve runs and failed the two above, which are listed
-as pending, so bench is open. Coverage and mutants gave no figures, because
-each needs every run to pass, and they are listed as pending for that
-reason. Goals failed on the die area, which a run without the layout checks
-does not measure. With the two failing runs taken
-out of ``design.json`` for one run of coverage and mutants, coverage reached
-99.55% of lines and 99.57% of branches, and the mutant check caught 28 of 30
-mutants and 19 of 20 in control logic. These are the figures and the three
-survivors given below.
+``signoff run signoff/dirslice.toml --only lock,design,bench,coverage,mutants
+--out build/signoff/function`` at 7abb38f passed lock and design, ran all
+twelve runs in its bench check and passed them, and failed bench, coverage and
+mutants only on the rows of ``signoff/pending`` under which nothing failed any
+more (the two runs, coverage and mutants). With those rows removed, the same
+command at bfcb9e4 passed all five checks with the same figures. Coverage
+reached 99.56% of lines (1,140 of 1,145) and 99.58% of branches (475 of 477).
+The report names four of the five lines not covered (``ds_req_pipe.sv`` lines
+661, 662, 683 and 684) and both branches, all in the T6 handling of an
+uncorrectable array word, which no request can reach (see Not checked). The mutant check
+caught 28 of 30 mutants and 19 of 20 in control logic. The three survivors are
+those described below. At 9c4124a, on the RTL of 6b08b3d, ``workload,seed=3``
+and ``fill_bound`` failed, and coverage and mutants were measured with those
+two runs taken out.
 
 With the earlier list of twelve runs, each test a run of its own and
 ``victim_read`` not yet written, all passed in 6.1 s together, and the
@@ -1297,9 +1420,11 @@ Not checked
   appear (at most 20 ring cycles for a configuration write, 40 for ERRLOG).
 * Ring writes queued before a ring reset, which the specification says are
   lost.
-* RETRY where a hit finds its bank's write queue full. It is allowed wherever
-  a hit may update and is counted, since the queue can't be seen, except for
-  the hits to at most four rows of one bank in Hits to a few rows.
+* RETRY where a hit finds its bank's write queue full, or a bank that a fill
+  has claimed. It is allowed wherever a hit may update and is counted, since
+  the queue and the fill's wait can't be seen, except for the hits to at most
+  five rows of one bank in Hits to a few rows, the directed trials of Fill wait
+  bound, and the group of Corrected fills back to back.
 * A write data beat that transfers before its request and is then cut off by a
   core reset. The slice never presents such a beat, and the model drops it.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.
