@@ -117,6 +117,85 @@ Ports
      - 16, 16
      - scan chains 0 to 15
 
+Pin order
+---------
+
+The pins sit on the block's edges in the order below, which is also the
+order of the pins in the LEF abstract. Each row lists its pins along its edge
+in the direction given. ``x[a:b]`` stands for bits a to b of ``x`` in
+ascending order, and ``{x, y}[a:b]`` for the two buses alternating bit by bit
+(``x[a]``, ``y[a]``, ``x[a+1]`` and so on). The control pins of row 5 sit
+between the data pins of banks 1 and 2, and bits 128b to 128b+127 of
+``mc_rdata`` and ``mc_wdata`` sit under bank column b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 10 10 12 46
+
+   * - row
+     - interface
+     - edge
+     - layer
+     - along the edge
+     - pins
+   * - 1
+     - scan inputs
+     - north
+     - M5
+     - west to east
+     - ``scan_en``, ``scan_in[0:15]``
+   * - 2
+     - home agent, core clock and reset
+     - north
+     - M5
+     - west to east
+     - ``ha_req_valid``, ``ha_req_data[0:63]``, ``core_clk``,
+       ``core_rst_n``, ``ha_rsp_valid``, ``ha_rsp_data[0:23]``,
+       ``ha_fill_valid``, ``ha_fill_data[0:23]``
+   * - 3
+     - register ring, scan outputs
+     - north
+     - M5
+     - west to east
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data[0:31]``, ``ring_out_valid``, ``ring_out_data[0:31]``,
+       ``scan_out[0:15]``
+   * - 4
+     - memory controller data
+     - south
+     - M5
+     - west to east
+     - ``{mc_rdata, mc_wdata}[0:511]``
+   * - 5
+     - memory controller control
+     - south
+     - M5
+     - west to east
+     - ``mc_rdata_valid``, ``mc_rdata_ready``, ``mc_req_valid``,
+       ``mc_req_ready``, ``mc_req_write``, ``mc_req_addr[0:45]``,
+       ``mc_wdata_valid``, ``mc_wdata_ready``
+   * - 6
+     - mesh links, west
+     - west
+     - M4, then M6
+     - south to north
+     - ``{mesh_we_in, mesh_ew_out}[0:575]``
+   * - 7
+     - mesh links, east
+     - east
+     - M4, then M6
+     - south to north
+     - ``{mesh_we_out, mesh_ew_in}[0:575]``
+   * - 8
+     - supply
+     - none
+     - M7
+     - west to east
+     - ``VDD``, ``VSS``
+
+The supply pins are the block's M7 straps, which run from the south to the
+north edge of the core, with VDD and VSS side by side.
+
 Addresses and entries
 ---------------------
 
