@@ -148,17 +148,21 @@ Supply grid
 
 ``flow/pdn.tcl`` builds the grid from M1 to M7. Nothing is drawn above M7.
 
-=====  =========  ========  =========  ===========================================
-layer  direction  width um  pitch um   role
-=====  =========  ========  =========  ===========================================
-M1/M2  rows       0.018     0.54       rails along the rows
-M5     vertical   0.12      5.4        over the rows
-M5     vertical   0.12      2.16       macro grid over every macro, to its M4 pins
-M6     horizontal 0.288     17.28      whole core, counted from the north edge
-M7     vertical   0.544     21.6       block supply pins
-=====  =========  ========  =========  ===========================================
+=====  ==========  ========  ========  ===========================================
+layer  direction   width um  pitch um  role
+=====  ==========  ========  ========  ===========================================
+M1/M2  rows        0.018     0.54      rails along the rows
+M5     vertical    0.12      5.4       over the rows
+M5     vertical    0.12      2.16      grid over each data macro, to its M4 pins
+M5     vertical    0.12      1.08      grid over each tag macro, to its M4 pins
+M6     horizontal  0.288     17.28     whole core, counted from the tag row
+M7     vertical    0.544     10.8      block supply pins
+=====  ==========  ========  ========  ===========================================
 
-Each pitch is per net, with the VDD and VSS straps of a pair side by side. The core's M5
+Each pitch is per net, with the VDD and VSS straps of a pair side by side. The M7 pitch was
+21.6 um and the tag macros' M5 pitch 2.16 um until flow commit a79cd90, which halved both
+after sign-off's drop analysis of the second full pass (runs/third-full-pass.rst). The
+estimate under Static drop was made with the earlier grid. The core's M5
 straps stop at the macro grids' halos, so their pitch of 5.4 um puts at least one pair into
 every channel and gap, whose rows are 9.7 um wide. The pairs take 11% of the M5 tracks over the rows. The M6 pitch of
 17.28 um keeps the straps within 35 um of each other over the data macros and within 20 um
