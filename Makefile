@@ -20,7 +20,8 @@ help:
 	@echo "make synth | floorplan | place   flow stages (ORFS), results under build/flow"
 	@echo "make flow-check  placed design against its constraints and supplies"
 	@echo "make fp-check    placed design against the floorplan and scan targets"
-	@echo "make signoff     everything to GDS, the own checks, and signoff run in full"
+	@echo "make views       hand-off views from the final database under build/views (VIEWS_ODB=... for another)"
+	@echo "make signoff     everything to GDS, the own checks, the views, and signoff run in full"
 
 include model/model.mk
 include tb/bench.mk
@@ -28,6 +29,7 @@ include tests/models/models.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include flow/flow.mk
+include flow/views/views.mk
 
 # SIGN-OFF
 # design.json names the RTL for signoff, rtl/files.f for the flow and the bench; they must agree.
@@ -65,6 +67,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 
