@@ -21,6 +21,7 @@ help:
 	@echo "make flow-check  placed design against its constraints and supplies"
 	@echo "make fp-check    placed design against the floorplan and scan targets"
 	@echo "make views       hand-off views from the final database under build/views (VIEWS_ODB=... for another)"
+	@echo "make views-check LEF against database and GDS, Liberty against the block's flat timing"
 	@echo "make signoff     everything to GDS, the own checks, the views, and signoff run in full"
 
 include model/model.mk
@@ -30,6 +31,7 @@ include tests/reset/reset.mk
 include tests/scan/scan.mk
 include flow/flow.mk
 include flow/views/views.mk
+include tests/views/checks.mk
 
 # SIGN-OFF
 # design.json names the RTL for signoff, rtl/files.f for the flow and the bench; they must agree.
@@ -67,7 +69,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 
