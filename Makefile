@@ -12,7 +12,7 @@ BUILD := build
 all: help
 
 help:
-	@echo "make ci          CI: lock, design, bench, mutants; flow to global placement; early sign-off; floorplan checks"
+	@echo "make ci          CI: lock, design, bench, mutants; reduced platform; flow to global placement; early sign-off; floorplan checks"
 	@echo "make bench       every testbench run on the RTL (Verilator)"
 	@echo "make test-models unit bench of the macro simulation models"
 	@echo "make model       Murphi protocol and pipeline models (rumur)"
@@ -22,6 +22,7 @@ help:
 	@echo "make fp-check    placed design against the floorplan and scan targets"
 	@echo "make views       hand-off views from the final database under build/views (VIEWS_ODB=... for another)"
 	@echo "make views-check LEF against database and GDS, Liberty against the block's flat timing"
+	@echo "make platform-check  the reduced platform holds no layer above M7"
 	@echo "make signoff     everything to GDS, the own checks, the views, and signoff run in full"
 
 include model/model.mk
@@ -74,7 +75,7 @@ signoff:
 	exit $$status
 
 # CI
-ci: test-models function-check flow-check fp-check early
+ci: test-models function-check platform-check flow-check fp-check early
 
 test: ci
 

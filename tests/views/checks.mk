@@ -6,10 +6,11 @@ VIEWS_CHECKS = $(VIEWS_DIR)/checks
 VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/dirslice.lef
 VIEWS_CHECK_GDS ?= $(VIEWS_DIR)/dirslice.gds
 VIEWS_CHECK_LIBERTY ?= $(VIEWS_DIR)
+PLATFORM_CHECK_DIR ?= $(PLATFORM_COPY)
 VIEWS_TESTS = $(REPO_ROOT)/tests/views
 KIT = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: views-check views-lef-check views-liberty-check
+.PHONY: views-check views-lef-check views-liberty-check platform-check
 
 views-check: views
 	status=0; \
@@ -67,3 +68,8 @@ views-liberty-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECKS)/flat_$(co
 	  cat $(VIEWS_CHECKS)/liberty_$$corner.txt; \
 	done; \
 	exit $$status
+
+# STACK-REDUCTION SCRIPT
+# The reduced platform, or the copy named by PLATFORM_CHECK_DIR, against the installed kit.
+platform-check: $(if $(filter $(PLATFORM_COPY),$(PLATFORM_CHECK_DIR)),platform)
+	python3 $(VIEWS_TESTS)/check_platform.py $(PLATFORM_CHECK_DIR) $(KIT)
