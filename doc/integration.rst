@@ -4,9 +4,61 @@ Integration notes
 ``dirslice`` is one directory cache slice, placed once for each memory channel,
 between its home agent on the north edge and its memory controller on the south
 edge. The neighbouring LLC slice's two mesh links cross it from west to east.
-It is one flat hard block on ASAP7 with M8 and M9 removed. Port behaviour is
-given in the interface specification, and the reasons behind the figures in the
-specification.
+It is one flat hard block on ASAP7 with M8 and M9 removed, 314.496 by 262.980
+um. Port behaviour is given in the interface specification, and the reasons
+behind the figures in the specification.
+
+The block is not signed off. Every figure below comes from the second full
+pass's final database (runs/second-full-pass.rst), the copy of it that was
+kept aside as ``build/snap3``, and will be made again from the closure's final
+database. Where a figure comes from sign-off, it is that of the full
+``signoff run`` on the same copy, recorded in that run record.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the flow's final database
+(``build/flow/results/asap7/dirslice/base/6_final.odb``) into ``build/views``.
+``VIEWS_ODB`` names another database, whose ``6_final.gds`` must lie beside
+it. ``make views-check`` checks them, and ``make signoff`` runs both after the
+flow.
+
+=================  ===========================  =============================================
+view               file in ``build/views``      content
+=================  ===========================  =============================================
+GDS                ``dirslice.gds``             the flow's GDS, M1 to M7 only
+LEF abstract       ``dirslice.lef``             outline, pins in the pin order, supply pins
+                                                as the M7 straps, obstructions on M1 to M7
+Liberty            ``dirslice_SS.lib``,         ``func`` port timing at SS, TT and FF, with
+                   ``_TT``, ``_FF``             VDD and VSS as supply pins
+netlist            ``dirslice.v``               the final netlist without taps, fill and decap
+SPEF               ``dirslice_SS.spef``,        the extracted parasitics, one extraction
+                   ``_TT``, ``_FF``             (the kit has one set of rules)
+SDC                ``dirslice_func.sdc``,       each mode's constraints as read on the
+                   ``dirslice_shift.sdc``       extracted block at SS, in ps and fF
+stack reduction    ``flow/platform.py``         removes V7, M8, V8, M9, V9 and the pad layer
+                                                from the kit
+=================  ===========================  =============================================
+
+The SDC views are the committed ``constraints/func.sdc`` and ``shift.sdc``
+with propagated clocks, written out by ``write_sdc``. Their port budgets refer
+to the register nearest the registers' mean clock arrival at SS, by name
+(``-reference_pin``), so they serve a flat run of the block's own netlist, and
+not a top that reads the Liberty model.
+
+Each step's wall time lands in ``build/views/build_times.txt``. On the second
+pass's database (``make views VIEWS_ODB=build/snap3/6_final.odb``, flow/views
+of a4565a1, with other jobs running on the machine):
+
+=========================  ========
+step                       time
+=========================  ========
+GDS (copy)                 0 s
+LEF abstract               6 s
+netlist and parasitics     133 s
+Liberty SS, TT, FF         220 s, 192 s, 272 s
+SDC ``func``, ``shift``    182 s, 198 s
+=========================  ========
 
 Clocks
 ------
@@ -20,14 +72,212 @@ clock         func      shift  relation
                                ports
 ============  ========  =====  ============================================
 
-- Each clock has 33 ps of setup and 8 ps of hold uncertainty. Setup is met at
-  SS with 5% OCV, and hold at SS and FF.
+- Each clock has 33 ps of setup and 8 ps of hold uncertainty. Setup is judged
+  at SS with 5% OCV, and hold at SS and FF.
 - The two clocks may have any phase and frequency relation. Their only crossing
   is inside the block, through synchronisers.
-- The block's clock insertion delay is about 300 ps (planned). The Liberty
-  model will carry the value as built, and the chip balances its clock to the
-  block's clock pin with it.
 - Clock gating is inside the block. ``scan_en`` forces every gate open.
+
+The insertion delay as built, from the clock pin to the registers, with the
+extracted parasitics (the Liberty check's flat timing, late rising edge):
+
+==========  ======  ==================  ==================  ==================
+clock       corner  flops min / mean /  macros min / mean   macro lead over
+                    max ps              / max ps            the flops' mean ps
+==========  ======  ==================  ==================  ==================
+core_clk    SS      328 / 395 / 502     320 / 350 / 427     -32 to 75, mean 45
+core_clk    TT      252 / 307 / 407     246 / 271 / 342     -35 to 61, mean 36
+core_clk    FF      209 / 257 / 356     203 / 225 / 294     -37 to 53, mean 32
+ring_clk    SS      74 / 76 / 80
+ring_clk    TT      55 / 57 / 61
+ring_clk    FF      45 / 47 / 51
+==========  ======  ==================  ==================  ==================
+
+The plan asked for about 300 ps of insertion, 30 to 40 ps of skew and a macro
+lead of 50 to 70 ps. As built the mean insertion is 395 ps at SS, the flops
+spread over 174 ps, and the latest of the 24 macro clock pins is 32 ps later
+than the flops' mean. The Liberty models carry the earliest and latest arrival
+at any register or macro clock pin as the clock pin's ``min_clock_tree_path``
+and ``max_clock_tree_path`` (309 to 502 ps at SS, 238 to 407 at TT, 197 to 356
+at FF), and every arc of the model counts from the edge at the block's clock
+pin.
+
+The chip's tree must therefore deliver ``core_clk`` to the block's pin about
+the block's own insertion earlier than to the chip registers that talk to the
+block (395 ps at SS, 307 at TT, 257 at FF, on the mean), or the Liberty's
+figures below fall on the chip's paths as they stand: a hold requirement of up
+to 361 ps at the inputs and a clock-to-output of up to 829 ps at SS.
+
+Port timing
+-----------
+
+The budgets are the specification's limits, as input and output delays measured
+against the mean clock arrival at the block's port registers. Every minimum
+delay is 0.
+
+=========================================  ==========  ============  ============
+ports                                      clock       input delay   output delay
+=========================================  ==========  ============  ============
+home agent (``ha_*``)                      core        450 ps        450 ps
+memory controller (``mc_*``)               core        610 ps        610 ps
+mesh links (``mesh_*``), both edges        core        555 ps        555 ps
+ring (``ring_in_*``, ``ring_out_*``)       ring        5 ns (50%)    5 ns (50%)
+``scan_en`` in ``func``                    core, ring  556 ps, 5 ns
+scan chains 0 to 14 in ``func``            core        556 ps        556 ps
+scan chain 15 in ``func``                  ring        5 ns          5 ns
+every port in ``shift``                    own clock   3 ns (30%)    3 ns (30%)
+=========================================  ==========  ============  ============
+
+Each reset pin has an input delay of 0 on its own clock, and its path to the
+first synchroniser stage is bounded to one period of that clock, 1,111 ps for
+``core_rst_n`` in ``func``. Hold is not checked on it, because the
+synchroniser takes any arrival time. In ``func`` ``scan_en`` is held at 0.
+
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
+The chip's drivers and loads at the pins must be no weaker and no heavier, or
+the budgets above do not hold.
+
+Against these budgets, in ``func``, sign-off's timing of the second pass gives
+the worst slack of the paths from each group's inputs and to its outputs (read
+from its per-endpoint slacks):
+
+======================  ==============  ==============  ==============
+ports                   setup at SS ps  hold at SS ps   hold at FF ps
+======================  ==============  ==============  ==============
+home agent in           330             **-24**         **-30**
+home agent out          231             92              40
+memory controller in    4               15              4
+memory controller out   213             46              15
+mesh in                 234             **-37**         **-42**
+mesh out                238             36              1
+ring in                 4,620           11              0.5
+ring out                4,836           90              43
+scan in                 153             **-27**         **-30**
+scan out                86              86              34
+resets                  590             not checked     not checked
+======================  ==============  ==============  ==============
+
+The output budgets are met at every corner. Hold at the home agent, mesh and
+scan inputs is missed by up to 42 ps (``mesh_we_in[447]`` at FF). The first
+flop behind each of those pins is clocked later than the mean register
+arrival that the budget counts from, and the path from the pin is too short to
+cover the difference and the 8 ps uncertainty. These misses are part of the
+slack row of ``signoff/pending``.
+
+In the Liberty models each figure counts from the clock edge at the block's
+clock pin, with no uncertainty and no derate, because ``write_timing_model``
+takes neither from the constraints. A negative setup means the data may arrive
+after that edge.
+
+======================  ====================  ====================  =====================
+ports                   setup ps, SS / FF     hold ps, SS / FF      clock-to-output ps,
+                                                                    SS / FF
+======================  ====================  ====================  =====================
+home agent              -304 to -185 /        265 to 347 /          514 to 784 /
+                        -216 to -137          183 to 243            316 to 449
+memory controller       -281 to -24 /         219 to 331 /          467 to 647 /
+                        -186 to -18           128 to 215            287 to 389
+mesh links              -313 to -165 /        201 to 353 /          453 to 678 /
+                        -224 to -102          122 to 252            274 to 395
+ring                    -11 to 240 /          -20 to 41 /           197 to 215 /
+                        -12 to 131            -1 to 31              109 to 116
+scan                    -316 to 0 /           26 to 361 /           191 to 829 /
+                        -216 to 17            3 to 245              106 to 572
+``core_rst_n``          -343 / -231           none                  
+``ring_rst_n``          -31 / -23             none                  
+======================  ====================  ====================  =====================
+
+``scan_en`` has no arc, because ``func`` holds it at 0, and the eleven constant
+bits of ``mc_req_addr`` have none either.
+
+Timing model
+------------
+
+The models are written by ``flow/views/liberty.tcl``, one corner to an
+openroad session, because with several corners loaded the model takes the
+slow clock-to-output at every corner. The constraints are ``func.sdc`` without
+its ``set_driving_cell``, which ``write_timing_model`` would count into every
+arc. There is no ``shift`` model: with ``scan_en`` held at 1, OpenSTA passes no
+edge through the clock gates, so the registers behind them would be left out.
+
+``make views-liberty-check`` times a top around each model
+(``tests/views/dirslice_top.v``) in sta, and the block's netlist with its SPEF
+alone, both with ``tests/views/ports.sdc``, in which every port delay is 0 and
+there is no uncertainty, derate or driving cell. For each port and data edge it
+compares setup and hold at the inputs, the latest and earliest clock-to-output
+at the outputs, and the clock tree paths. The tolerance is:
+
+- 1 ps for setup, hold and the clock tree paths. The model's check arcs come
+  from the same search as the flat timing, so they can differ by rounding
+  alone, and 1 ps is an eighth of the hold uncertainty.
+- 22.2 ps for the clock-to-output, 2% of the ``core_clk`` period, the bound
+  that sign-off's record check allows a slack. The model's output arcs take the
+  port's wire as a load lumped at the driver (the pin's ``capacitance``), where
+  the flat timing sees the wire's resistance shield part of it, so the model's
+  clock-to-output is later. The model has one clock-to-output for each edge,
+  the latest, so the flat timing's earliest is compared with it as well.
+
+On the second pass's views (tests/views of 8f7bab3,
+``make views-liberty-check VIEWS_ODB=build/snap3/6_final.odb``, 7 minutes 43 s):
+
+======================  ===================  ===================  ===================
+model less flat, ps     SS                   TT                   FF
+======================  ===================  ===================  ===================
+setup at 3,566          -0.002 to +0.003     -0.003 to +0.002     -0.002 to +0.002
+hold at 3,562           -0.001 to +0.001     -0.001 to +0.001     -0.001 to +0.001
+latest clock-to-output  +9.7 to +20.0        +6.9 to +13.2        +5.1 to +9.3
+earliest                **+22.3 to +45.3**   **+15.2 to +31.0**   **+11.2 to +23.1**
+clock tree paths        0.000                0.000                0.001
+======================  ===================  ===================  ===================
+
+The check fails on the earliest clock-to-output at every corner (3,604 of
+3,604 figures beyond the tolerance at SS, 3,495 at TT, 4 at FF). The model is
+safe for setup at the top, where it is up to 20 ps late, and optimistic for hold
+at the block's outputs by as much as the last row. Until the views carry an
+early model, the chip's hold checks on paths from the block's outputs must
+take 46 ps off at SS and 24 ps at FF, or time the block flat with its netlist,
+SPEF and SDC.
+
+Pins and edges
+--------------
+
+The interface specification, section Pin order, gives the order of the pins
+once, by edge and interface, then bit. ``flow/floorplan.py`` places them in
+that order, and the LEF lists them in it.
+
+- North edge, M5: scan inputs and ``scan_en`` west of the tag macros, the home
+  agent, ``core_clk`` and ``core_rst_n`` over the tags' central gap, the ring,
+  ``ring_clk``, ``ring_rst_n`` and the scan outputs east of them.
+- South edge, M5: the 128-bit slices of ``mc_rdata`` and ``mc_wdata`` under
+  their bank columns, bit by bit, and the memory controller's control pins in
+  the gap between banks 1 and 2.
+- West and east edges, M4 under the south band and M6 beside the columns: each
+  mesh bit enters and leaves at the same height and layer, so the links cross
+  the block in straight lines (299 pins on M4 and 853 on M6 on each edge).
+
+The LEF blocks every layer from M1 to M7 over the whole outline, except each
+pin's shape and its spacing on the pin's layer. Nothing above M7 is blocked,
+and the chip may route over the block on no layer of the reduced stack.
+
+Supply pins and IR drop
+-----------------------
+
+- The supply pins are the M7 straps, 0.544 um wide, VDD and VSS side by side,
+  from 2.151 to 260.829 um in y. The second pass's database has 15 straps of
+  each net at 21.6 um. The flow has built them at 10.8 um since a79cd90, so the
+  next database and its LEF will hold about twice as many.
+- The static IR limit of 2.5% a rail is the block's own, from its M7 pins to
+  its cells and macros. Sign-off read 4.59% on VDD and 4.36% on VSS on the
+  second pass (open, ``signoff/pending``), and 2.20% on VDD in a trial rebuild
+  of the present grid on the same database (runs/third-full-pass.rst). The
+  chip's drop from its supply to these pins adds to the block's, so the chip's
+  budget for a rail must leave the block its 2.5%.
+- The macros draw about 46.4 mW at TT (estimate, abstract macros). The logic's
+  power comes from the sustained workload's activity.
+- ``flow/platform.py`` is handed off with the views, so the chip's set-up can
+  drop the same layers from the kit. ``make platform-check``, in CI, reads its
+  output's technology LEF, RC set-up, tracks, layer map and layer properties,
+  which must name no layer above M7 and no GDS number of one.
 
 Resets
 ------
@@ -66,34 +316,34 @@ pin             domain        minimum pulse        lost
 - The memory controller's side of the slice's channels must share the core
   reset, as listed below.
 
-Port budgets
-------------
+In the Liberty each reset pin has a setup arc to its own clock and no hold arc.
+The four-state reset simulation (``make reset-sim``), with each domain reset
+alone, passed on the second pass (runs/second-full-pass.rst).
 
-The budgets are the specification's limits, as input and output delays measured
-against the mean clock arrival at the block's port registers. Every minimum
-delay is 0.
+Scan
+----
 
-=========================================  ==========  ============  ============
-ports                                      clock       input delay   output delay
-=========================================  ==========  ============  ============
-home agent (``ha_*``)                      core        450 ps        450 ps
-memory controller (``mc_*``)               core        610 ps        610 ps
-mesh links (``mesh_*``), both edges        core        555 ps        555 ps
-ring (``ring_in_*``, ``ring_out_*``)       ring        5 ns (50%)    5 ns (50%)
-``scan_en`` in ``func``                    core, ring  556 ps, 5 ns
-scan chains 0 to 14 in ``func``            core        556 ps        556 ps
-scan chain 15 in ``func``                  ring        5 ns          5 ns
-every port in ``shift``                    own clock   3 ns (30%)    3 ns (30%)
-=========================================  ==========  ============  ============
+There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location.
+Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ring_clk``, both at
+100 MHz in ``shift``, with ``scan_en`` at 1. ``scan_en`` must be 0 in
+function. The macros are not on the chains, and no chain ends on a
+synchroniser's first stage. The flops have only an inverted output, so a chain
+of odd length returns its data inverted.
 
-Each reset pin has an input delay of 0 on its own clock, and its path to the
-first synchroniser stage is bounded to one period of that clock, 1,111 ps for
-``core_rst_n`` in ``func``. Hold is not checked on it, because the
-synchroniser takes any arrival time. In ``func`` ``scan_en`` is held at 0.
+==========================  ==========  ==========  ==========
+chains                      clock       flops each  out
+==========================  ==========  ==========  ==========
+0, 1, 3, 5, 7, 9, 11, 13    core_clk    1,043       inverted
+2, 4, 6, 8, 10, 12, 14      core_clk    1,044       true
+15                          ring_clk    271         inverted
+==========================  ==========  ==========  ==========
 
-Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
-The chip's drivers and loads at the pins must be no weaker and no heavier, or
-the budgets above do not hold.
+The chain lengths are those of the shift simulation on the second pass's final
+netlist (``make scan-sim``, 15,923 flops, ``SCAN PASS``). The ``shift`` mode's
+constraints are ``constraints/shift.sdc`` and its view ``dirslice_shift.sdc``:
+every port has 30% of its clock's period outside the block, and ``scan_en`` is
+held at 1. Sign-off met setup in ``shift`` at every corner (957 ps at SS) and
+missed hold by 90 ps at FF, on the same paths as in ``func``.
 
 Constant outputs
 ----------------
@@ -101,10 +351,8 @@ Constant outputs
 ``mc_req_addr[45:41]`` is always all ones and ``mc_req_addr[5:0]`` is always
 zero, because the directory lines live at ``{5'b11111, PA[45:11], 6'b0}``.
 The chip can leave them unconnected or tie off the receiving logic.
-``scan_out`` carries no function in ``func``. Until the scan chains are
-stitched, ``scan_out[15:0]`` is tied to 0 and each scan flop's scan input is
-tied to its own output, so the chains do not shift yet. These are the only
-constant outputs.
+``scan_out`` carries no function in ``func``. These are the only constant
+outputs.
 
 Memory controller
 -----------------
@@ -142,45 +390,53 @@ later with the hop count decremented, and serves the packet that arrives with
 hop count 0. A write that finds the node's queue full leaves with done clear,
 and the ring master must send it again.
 
-Scan
-----
+Checks run
+----------
 
-There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 shift on
-``core_clk`` and chain 15 on ``ring_clk``, both at 100 MHz in ``shift``.
-``scan_en`` must be 0 in function. The macros are not on the chains.
+On the second pass's views, with the scripts of 8f7bab3 and eb54805:
 
-Metal stack and power
----------------------
+- ``make views-lef-check VIEWS_ODB=build/snap3/6_final.odb`` passed in 38 s.
+  The LEF, the database and the GDS's boundary give the same outline of
+  314.496 by 262.98 um. The 3,601 pins follow the pin order, and each pin's
+  name, direction, layer and shape equal the database's and the GDS's pin
+  shapes and labels (3,629 shapes: 598 on M4, 1,295 on M5, 1,706 on M6 and 30
+  on M7). The obstructions lie on M1 to M7 only and clear of the pins, and the
+  placed pins follow the table along their edges. The GDS holds 41 layers,
+  none above M7.
+- The LEF check failed, as meant, on a copy of the LEF with two pins swapped,
+  one pin moved by a track and an M8 obstruction (five items failed), and on a
+  copy of the pin order table with ``scan_en`` moved behind ``scan_in``, which
+  the placed pins no longer follow.
+- ``make views-liberty-check`` gave the table under Timing model and fails on
+  the earliest clock-to-output. It also failed, as meant, on a copy of the
+  models in which one setup value was 5 ps later (the setup item at SS) and
+  in which the SS model stood in for FF (every item at FF).
+- ``make platform-check`` passed on ``build/platform/asap7``, and failed on a
+  copy with ``make_tracks M8`` added to its tracks.
 
-- The block uses M1 to M7 only. The GDS holds no shape above M7.
-- Signal pins sit on M5 on the north and south edges and on M4 or M6 on the
-  west and east edges.
-- The supply pins are the M7 straps (VDD and VSS).
-- The static IR limit of 2.5% a rail is the block's own, from its M7 pins to
-  its cells and macros. The chip's grid drop to those pins adds to it, so the
-  chip's budget must share the limit out between the two levels.
-- The macros draw about 46.4 mW at TT (estimate, abstract macros). The logic's
-  power comes from the sustained workload's activity.
+Not run:
 
-The stack-reduction script (``flow/platform.py``) is handed off with the views,
-so the chip's set-up can drop M8, M9, V7, V8 and the layers above them from the
-kit in the same way.
+- the views of the third pass, which has no final database,
+- a top that places the LEF and routes to it, or merges the GDS,
+- sign-off's ``rebuilt`` check, since no view is committed,
+- an early (hold) Liberty model and a ``shift`` model,
+- the SDC views read at TT or FF.
 
-Hand-off views
---------------
+Open items
+----------
 
-The flow runs through placement (``make place``), and no Makefile target
-builds these views yet. None of them has been produced, and each will come from
-the routed database.
-
-======================  =======================================================
-view                    content
-======================  =======================================================
-GDS                     layout on M1 to M7
-LEF abstract            outline, pins in the team's pin order, obstructions
-Liberty timing model    port timing at SS and FF, in ``func`` and ``shift``
-netlist                 the routed Verilog netlist
-SPEF                    extracted parasitics
-SDC                     the block's constraints by mode
-stack-reduction script  removes M8, M9, V7, V8 and the layers above
-======================  =======================================================
+- The Liberty's clock-to-output is up to 46 ps later than the block's earliest
+  at SS (24 ps at FF), so the models are optimistic for hold at the block's
+  outputs. The views need an early model, or the chip times those paths flat.
+- Hold at the home agent, mesh and scan inputs is missed by up to 42 ps
+  against the budgets (FF), with the rest of the block's hold misses.
+- Insertion delay of 395 ps (SS mean), 174 ps of spread at the flops and a
+  macro lead of -32 to 75 ps, against the plan's 300, 30 to 40 and 50 to 70.
+- ``flow/clock_report.tcl`` reports 282 ps of mean insertion at SS on the same
+  routed block, where the flat timing of the netlist with its SPEF gives 395.
+  The report extracts parasitics in its session and reads no SPEF, and the
+  cause of the difference is not found. The figures here are the flat timing's.
+- IR drop 4.59% against 2.5% on the second pass, and the supply pins of the
+  next database will differ (M7 at 10.8 um).
+- There is no ``shift`` Liberty model.
+- The views and their checks must be run again on the closure's final database.

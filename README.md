@@ -79,6 +79,7 @@ run named measured it; nothing here is a sign-off.
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
+| hand-off: GDS, abstract in the team's pin order, timing model, stack-reduction script | views of the second pass's database: the LEF check passes; the Liberty matches the flat timing's setup and hold to 0.003 ps and is up to 45 ps later than its earliest clock-to-output (SS); the reduced platform names nothing above M7 | `make views`, `make views-check`, `make platform-check` (doc/integration.rst) | open |
 
 ## Build and test
 
@@ -89,6 +90,8 @@ uses). It runs:
 - `signoff run signoff/dirslice.toml --only lock,design,bench,coverage,mutants,goals`:
   the design description, the twelve testbench runs on the RTL, coverage,
   the mutants and the bench's goals;
+- `make platform-check`: the output of `flow/platform.py` names no layer above
+  M7 in its technology LEF, RC set-up, tracks or layer maps;
 - `make -f flow/flow.mk flow-check`: synthesis, floorplan and global placement,
   then both modes' constraints on the placed design (no unconstrained
   endpoint, no constraint that matches nothing, legal macros, every supply pin
@@ -103,7 +106,8 @@ the scan shift simulation on the final netlist, the four-state reset
 simulation, the own checks that signoff does not make (outline, starting
 utilisation, pins, layers and chains by `flow/check_floorplan.py`, the SLVT
 share by `flow/check_vt.py`, insertion delay and skew by
-`flow/clock_report.tcl`), and then `signoff run signoff/dirslice.toml` in full.
+`flow/clock_report.tcl`), the hand-off views and their checks (`make
+views-check`), and then `signoff run signoff/dirslice.toml` in full.
 Each step runs however the ones before it ended. `make signoff
 SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
 
@@ -117,6 +121,8 @@ Other targets:
 | `make scan-sim SCAN_NETLIST=...` | scan shift simulation of a stitched netlist in Icarus, about 10 minutes |
 | `make -f flow/flow.mk synth`, `floorplan`, `place`, `stitch`, `cts`, `grt`, `route`, `final` | flow stages (ORFS), results in `build/flow`, each redone when its inputs' content changes |
 | `openroad -python -exit flow/route_violations.py ODB DRC_REPORT` | the router's violations by floorplan region and 10 um square, with each square's cell utilisation |
+| `make views VIEWS_ODB=...` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views`, from the final database or the one named, about 18 minutes (doc/integration.rst) |
+| `make views-check` | the LEF against the database and GDS, and each Liberty model against the block's flat timing, about 9 minutes |
 | `python3 model/test_dirslice.py`, `python3 model/vectors.py` | the reference model's self-test, and the generator of `tests/cases/model_vectors.hex` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from
@@ -236,6 +242,12 @@ with its figure and plan.
   reasoning in Verification, section Read of a line still waiting as a
   victim, finds no cycle in which the compare can match while a read is
   ready, and a counting copy of the RTL found none in any run.
+- The Liberty models carry one clock-to-output for each edge, the latest, so
+  they are optimistic for hold at the block's outputs by up to 45 ps at SS and
+  23 ps at FF, and `make views-check` fails on it (doc/integration.rst, section
+  Timing model). The flat timing of the final netlist with its SPEF gives a
+  mean insertion of 395 ps at SS, where `flow/clock_report.tcl` gave 282 ps on
+  the same routed block. The cause is not found.
 - The flow has two copies of its own constraints: a copy of `func.sdc`
   without the scan-enable case analysis written by `flow/flow.mk` for
   synthesis to placement, and `constraints/flow.sdc` for the tree. They say
