@@ -12,7 +12,7 @@ BUILD := build
 all: help
 
 help:
-	@echo "make ci          CI: lock, design, bench, mutants; flow to global placement; early sign-off; floorplan checks"
+	@echo "make ci          CI: lock, design, bench, mutants; reduced platform; flow to global placement; early sign-off; floorplan checks"
 	@echo "make bench       every testbench run on the RTL (Verilator)"
 	@echo "make test-models unit bench of the macro simulation models"
 	@echo "make model       Murphi protocol and pipeline models (rumur)"
@@ -20,7 +20,10 @@ help:
 	@echo "make synth | floorplan | place   flow stages (ORFS), results under build/flow"
 	@echo "make flow-check  placed design against its constraints and supplies"
 	@echo "make fp-check    placed design against the floorplan and scan targets"
-	@echo "make signoff     everything to GDS, the own checks, and signoff run in full"
+	@echo "make views       hand-off views from the final database under build/views (VIEWS_ODB=... for another)"
+	@echo "make views-check LEF against database and GDS, Liberty against the block's flat timing"
+	@echo "make platform-check  the reduced platform holds no layer above M7"
+	@echo "make signoff     everything to GDS, the own checks, the views, and signoff run in full"
 
 include model/model.mk
 include tb/bench.mk
@@ -28,6 +31,8 @@ include tests/models/models.mk
 include tests/reset/reset.mk
 include tests/scan/scan.mk
 include flow/flow.mk
+include flow/views/views.mk
+include tests/views/checks.mk
 
 # SIGN-OFF
 # design.json names the RTL for signoff, rtl/files.f for the flow and the bench; they must agree.
@@ -68,11 +73,12 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 
 # CI
-ci: test-models function-check flow-check fp-check early
+ci: test-models function-check platform-check flow-check fp-check early
 
 test: ci
 
