@@ -242,7 +242,9 @@ route-report:
 # ECO
 # Repair on the routed database with its extracted parasitics, then the router again on the
 # changed nets (flow/eco.tcl). The router's own result is kept as 5_2_route_dr.odb, and the
-# stage writes 5_2_route.odb again before the filler cells.
+# stage writes 5_2_route.odb again before the filler cells. The stage is not yet part of the
+# flow: on the second pass's routed block the router in this fresh session counted 1.9 million
+# violations at 20% of its first iteration, as the earlier trial did (runs/fourth-full-pass.rst).
 include $(SETTINGS)/eco.mk
 eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hooks/padding.tcl
 eco: route
@@ -263,8 +265,8 @@ GDS_LAYERS = klayout -b -r $(FLOW_DIR)/gds_layers.py -rd gds=$(FLOW_RESULTS)/6_f
   -rd map=$(PLATFORM_COPY)/KLayout/asap7.lyt -rd full=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
   > $(FLOW_LOGS)/6_gds_layers.log 2>&1; status=$$?; \
   cat $(FLOW_LOGS)/6_gds_layers.log; exit $$status
-final: eco
-	$(call check_inputs,final,$(final_inputs),eco,,6)
+final: route
+	$(call check_inputs,final,$(final_inputs),route,,6)
 	$(call unless_done,final) $(ORFS) do-finish
 	$(call unless_done,final) $(ORFS) do-gds
 	$(call unless_done,final) { $(GDS_LAYERS); }
