@@ -41,7 +41,7 @@ SETTINGS = $(FLOW_DIR)/settings
 synth_inputs = $(DESIGN_FILE_LIST) $(design_sources) $(FLOW_DIR)/config.mk $(SETTINGS)/synth.mk \
   $(FLOW_DIR)/platform.py $(FLOW_DIR)/scan_swap.tcl $(wildcard $(FLOW_DIR)/cells/*) \
   $(FLOW_DIR)/hooks/synth_canonicalize.tcl $(FLOW_DIR)/hooks/synth_cells.tcl \
-  $(FLOW_DIR)/hooks/unit_table.tcl $(REPO_ROOT)/constraints/func.sdc
+  $(FLOW_DIR)/hooks/unit_table.tcl $(REPO_ROOT)/constraints/func.sdc $(REPO_ROOT)/constraints/flow.sdc
 floorplan_inputs = $(SETTINGS)/floorplan.mk $(FLOORPLAN_SCRIPT) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/hooks/fastroute.tcl
 place_inputs = $(SETTINGS)/place.mk $(FLOW_DIR)/hooks/detail_place_post.tcl $(FLOW_DIR)/hooks/place_report.tcl \
   $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/parasitics.tcl
@@ -90,15 +90,16 @@ $(PLATFORM_COPY)/.stamp: $(FLOW_DIR)/platform.py
 	touch $@
 
 # FLOW CONSTRAINTS
+# constraints/flow.sdc is the flow's one constraints file: func.sdc, with the scan enable left
+# free. ORFS copies SDC_FILE into its results, where a relative source no longer resolves, so
+# flow.mk writes the same file with func.sdc spliced in place of its source line.
 FLOW_SDC = $(FLOW_BUILD)/flow.sdc
-SCAN_CASE = set_case_analysis 0 \[get_ports scan_en\]
+FUNC_SOURCE = ^source \[file join \[file dirname \[info script\]\] func.sdc\]$$
 
-$(FLOW_SDC): $(REPO_ROOT)/constraints/func.sdc
+$(FLOW_SDC): $(REPO_ROOT)/constraints/flow.sdc $(REPO_ROOT)/constraints/func.sdc
 	@mkdir -p $(dir $@)
-	grep -q '^$(SCAN_CASE)$$' $< || { echo "flow: func.sdc no longer holds scan_en by one case analysis"; exit 1; }
-	{ sed '/^$(SCAN_CASE)$$/d' $<; \
-	  echo '# flow only: the enable is static in both modes, so its own paths are not timed'; \
-	  echo 'set_false_path -from [get_ports scan_en]'; } > $@
+	grep -q '$(FUNC_SOURCE)' $< || { echo "flow: constraints/flow.sdc no longer sources func.sdc"; exit 1; }
+	sed -e '/$(FUNC_SOURCE)/{r $(REPO_ROOT)/constraints/func.sdc' -e 'd}' $< > $@
 
 # SYNTHESIS
 # The cells are counted first. The scan swap then rewrites 1_synth.odb in place, and does
