@@ -8,34 +8,39 @@
 # global-route stage again on the routes (::ds_leaf_estimate), where the chains built before
 # are found by their names and corrected.
 set ::ds_leaf_cell BUFx2_ASAP7_75t_L
-set ::ds_leaf_step 14.0                   ;# ps through a delay cell, as first predicted
+set ::ds_leaf_step 14.0                   ;# ps through a delay cell at SS, as first predicted
+set ::ds_leaf_step_fast 8.0               ;# the same at FF
 set ::ds_leaf_quantile $::env(DS_LEAF_QUANTILE)
 set ::ds_leaf_most 8                      ;# delay cells ahead of one leaf at most
 if {![info exists ::ds_leaf_estimate]} {
   set ::ds_leaf_estimate placement
 }
 
-proc ds_leaf_slow_arrival {pin} {
+proc ds_leaf_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
   set found {}
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-      set found [list $clock [expr {[$path arrival] * 1e12}]]
+    if {[regexp {^\S+ (slow|fast) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+      dict set found clock $clock
+      dict set found $corner [expr {[$path arrival] * 1e12}]
     }
   }
   $paths finish
-  return $found
+  if {![dict exists $found slow] || ![dict exists $found fast]} {
+    return {}
+  }
+  return [list [dict get $found clock] [dict get $found slow] [dict get $found fast]]
 }
 
-# Leaf drivers with their clock and mean flop arrival at SS.
+# Leaf drivers with their clock and mean flop arrival at SS and at FF.
 proc ds_leaf_means {} {
   estimate_parasitics -$::ds_leaf_estimate
   sta::worst_slack_cmd max
   set sums {}
   foreach pin [sta::all_registers -clock_pins] {
-    set found [ds_leaf_slow_arrival $pin]
+    set found [ds_leaf_arrival $pin]
     if {![llength $found]} {
       continue
     }
@@ -52,18 +57,19 @@ proc ds_leaf_means {} {
     if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
       continue
     }
-    lassign $found clock time
+    lassign $found clock slow fast
     set key [$driver getName]
     if {[dict exists $sums $key]} {
-      lassign [dict get $sums $key] inst clock_name total count
-      dict set sums $key [list $inst $clock_name [expr {$total + $time}] [expr {$count + 1}]]
+      lassign [dict get $sums $key] inst clock_name total_slow total_fast count
+      dict set sums $key [list $inst $clock_name [expr {$total_slow + $slow}] [expr {$total_fast + $fast}] \
+        [expr {$count + 1}]]
     } else {
-      dict set sums $key [list $driver $clock $time 1]
+      dict set sums $key [list $driver $clock $slow $fast 1]
     }
   }
   return [dict map {key entry} $sums {
-    lassign $entry inst clock total count
-    list $inst $clock [expr {$total / $count}] $count
+    lassign $entry inst clock total_slow total_fast count
+    list $inst $clock [expr {$total_slow / $count}] [expr {$total_fast / $count}] $count
   }]
 }
 
@@ -158,26 +164,42 @@ proc ds_leaf_chain {inst count} {
   dict set ::ds_leaf_chains $name [list $source $cells]
 }
 
+# Targets by clock and corner: index 2 of a leaf's entry is SS, index 3 is FF.
 proc ds_leaf_targets {means} {
-  set by_clock {}
-  dict for {key entry} $means {
-    dict lappend by_clock [lindex $entry 1] [lindex $entry 2]
+  set targets {}
+  foreach index {2 3} {
+    set by_clock {}
+    dict for {key entry} $means {
+      dict lappend by_clock [lindex $entry 1] [lindex $entry $index]
+    }
+    dict for {clock values} $by_clock {
+      set sorted [lsort -real $values]
+      dict set targets $clock $index [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $::ds_leaf_quantile))}]]
+    }
   }
-  return [dict map {clock values} $by_clock {
-    set sorted [lsort -real $values]
-    lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $::ds_leaf_quantile))}]
-  }]
+  return $targets
+}
+
+# Cells a leaf needs, in delay cells: the mean of what each corner asks for, so that a leaf
+# whose lateness comes from wire (the same at both corners) is not moved to suit SS alone.
+proc ds_leaf_need {targets entry} {
+  lassign $entry inst clock slow fast
+  set need_slow [expr {([dict get $targets $clock 2] - $slow) / $::ds_leaf_step}]
+  set need_fast [expr {([dict get $targets $clock 3] - $fast) / $::ds_leaf_step_fast}]
+  return [expr {0.5 * ($need_slow + $need_fast)}]
 }
 
 proc ds_leaf_report {label means} {
-  set by_clock {}
-  dict for {key entry} $means {
-    dict lappend by_clock [lindex $entry 1] [lindex $entry 2]
-  }
-  dict for {clock values} $by_clock {
-    puts [format "balance_leaves: %-12s %-8s %5d leaves, mean arrival %6.1f to %6.1f ps at SS (%s)" \
-      $label $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-      $::ds_leaf_estimate]
+  foreach index {2 3} corner {SS FF} {
+    set by_clock {}
+    dict for {key entry} $means {
+      dict lappend by_clock [lindex $entry 1] [lindex $entry $index]
+    }
+    dict for {clock values} $by_clock {
+      puts [format "balance_leaves: %-12s %-8s %5d leaves, mean arrival %6.1f to %6.1f ps at %s (%s)" \
+        $label $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        $corner $::ds_leaf_estimate]
+    }
   }
 }
 
@@ -193,32 +215,35 @@ set targets [ds_leaf_targets $means]
 set changed {}
 for {set pass 0} {$pass < 3} {incr pass} {
   if {[dict size $changed]} {
-    set shift 0.0
+    set shift_slow 0.0
+    set shift_fast 0.0
     set cells 0
     dict for {key entry} $changed {
-      lassign $entry old_time old_count
+      lassign $entry old_slow old_fast old_count
       if {[dict exists $means $key]} {
-        set shift [expr {$shift + [lindex [dict get $means $key] 2] - $old_time}]
+        set shift_slow [expr {$shift_slow + [lindex [dict get $means $key] 2] - $old_slow}]
+        set shift_fast [expr {$shift_fast + [lindex [dict get $means $key] 3] - $old_fast}]
         incr cells [expr {[dict get $counts $key] - $old_count}]
       }
     }
-    if {$cells > 0 && $shift > 0} {
-      set ::ds_leaf_step [expr {max(5.0, $shift / $cells)}]
+    if {$cells > 0 && $shift_slow > 0 && $shift_fast > 0} {
+      set ::ds_leaf_step [expr {max(5.0, $shift_slow / $cells)}]
+      set ::ds_leaf_step_fast [expr {max(3.0, $shift_fast / $cells)}]
     }
   }
   set changed {}
   dict for {key entry} $means {
-    lassign $entry inst clock time
+    lassign $entry inst clock slow fast
     set current [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
-    set count [expr {max(0, min($::ds_leaf_most, $current + round(([dict get $targets $clock] - $time) / $::ds_leaf_step)))}]
+    set count [expr {max(0, min($::ds_leaf_most, $current + round([ds_leaf_need $targets $entry])))}]
     if {$count != $current} {
-      dict set changed $key [list $time $current]
+      dict set changed $key [list $slow $fast $current]
       ds_leaf_chain $inst $count
       dict set counts $key $count
     }
   }
-  puts [format "balance_leaves: pass %d, %.1f ps a cell, %d leaves changed, %d cells in chains" \
-    $pass $::ds_leaf_step [dict size $changed] [tcl::mathop::+ 0 {*}[dict values $counts]]]
+  puts [format "balance_leaves: pass %d, %.1f and %.1f ps a cell at SS and FF, %d leaves changed, %d cells in chains" \
+    $pass $::ds_leaf_step $::ds_leaf_step_fast [dict size $changed] [tcl::mathop::+ 0 {*}[dict values $counts]]]
   if {![dict size $changed]} {
     break
   }
@@ -233,8 +258,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set ladder {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set swapped {}
 dict for {key entry} $means {
-  lassign $entry inst clock time
-  set miss [expr {$time - [dict get $targets $clock]}]
+  lassign $entry inst clock slow fast
+  set miss [expr {-[ds_leaf_need $targets $entry] * $::ds_leaf_step}]
   if {abs($miss) <= 6} {
     continue
   }
@@ -262,8 +287,8 @@ set means [ds_leaf_means]
 set kept 0
 dict for {key entry} $swapped {
   lassign $entry old miss
-  lassign [dict get $means $key] inst clock time
-  if {abs($time - [dict get $targets $clock]) >= abs($miss)} {
+  set inst [lindex [dict get $means $key] 0]
+  if {abs([ds_leaf_need $targets [dict get $means $key]] * $::ds_leaf_step) >= abs($miss)} {
     $inst swapMaster $old
   } else {
     incr kept

@@ -1,3 +1,6 @@
+# WIDE TREE NETS
+source [file join [file dirname [info script]] split_clock_nets.tcl]
+
 # LEAF BALANCE
 source [file join [file dirname [info script]] balance_leaves.tcl]
 

@@ -14,9 +14,14 @@ export DS_FLOW_SDC = $(REPO_ROOT)/constraints/flow.sdc
 # 152 to 114 ps at SS and no port register stayed beyond 5% of the period at FF
 # (runs/clock-tree-study.rst).
 export DS_GATE_SPAN = 40
-# Leaf nets whose flops arrive early get delay cells up to this quantile of the leaf arrivals
-# at SS (flow/hooks/balance_leaves.tcl). On the third pass's placement the tree alone spread
-# the flops over 72 ps at SS, and 32 ps after the balance (runs/clock-tree-study.rst).
+# Tree nets whose loads spread over more than this many um get a buffer for each far group
+# of loads (flow/hooks/split_clock_nets.tcl). Without it a leaf 97 ps of wire from its driver
+# was right at SS and 100 ps after the mean at FF in the fourth pass (runs/fourth-full-pass.rst).
+export DS_CLOCK_NET_SPAN = 60
+# Leaf nets whose flops arrive early get delay cells up to this quantile of the leaf arrivals,
+# by the mean of what SS and FF ask for (flow/hooks/balance_leaves.tcl). On the third pass's
+# placement, with the split, the leaf nets spread over 86 ps at SS and 59 at FF before the
+# balance, and 44 and 18 ps after it (runs/clock-tree-study.rst).
 export DS_LEAF_QUANTILE = 0.97
 # Lead of the macros' clock pins over the flops' mean arrival at the slow corner, in ps.
 export DS_MACRO_LEAD = 60
