@@ -122,3 +122,16 @@ drivers of leaves still more than 6 ps off one size up or down where that helps.
 placement 2,127 of 2,304 leaves took 3,861 cells, the mean insertion rose by 26 ps, and 394
 drivers kept a new size. The balance runs before the macros are hung on the tree, so their lead
 counts from the balanced mean.
+
+The fourth pass showed what the balance on SS alone leaves at FF: a leaf hung on 97 ps of wire is
+set right at SS but arrives 100 ps after the mean at FF, because wire delay does not scale with
+the corner (runs/fourth-full-pass.rst). The split of wide tree nets is therefore back ahead of the
+balance, and the balance now measures each leaf at SS and FF and gives it the mean of the cells
+that the two corners ask for, with the step measured at each corner. On the same placement as
+above (SS and FF loaded, no repair)::
+
+    try                                     leaf means at SS      leaf means at FF
+    split, no balance                       427.5 to 513.3 (86)   248.8 to 307.4 (59)
+    split, balance on both corners          486.2 to 529.8 (44)   291.4 to 309.1 (18)
+
+It took 3,045 delay cells and 267 resized drivers, in 10 minutes on 3 threads.
