@@ -8,7 +8,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import floorplan as fp  # noqa: E402
 from openroad import Design, Tech  # noqa: E402
 
-UTILISATION_POINTS = 0.5
 ASPECT_TOLERANCE = 0.01
 TOP_LAYER = 7                   # M7
 CHAINS = 16
@@ -63,10 +62,17 @@ def check_outline(block, report):
     if not (die.xMin() <= core.xMin() and die.yMin() <= core.yMin()
             and core.xMax() <= die.xMax() and core.yMax() <= die.yMax()):
         report.fail("outline", "the core is not inside the die")
+    frozen = tuple(round(value * dbu) for value in fp.FROZEN_CORE)
+    report.check((core.dx(), core.dy()) == frozen, "frozen outline",
+                 f"core {width:.3f} x {height:.3f} um against {fp.FROZEN_CORE[0]:.3f} x "
+                 f"{fp.FROZEN_CORE[1]:.3f} um, fixed at the RTL freeze")
 
 
 # The starting utilisation is that of the floorplan database, whose netlist is the synthesized
-# one after the scan swap, before any buffer, tap or repair.
+# one after the scan swap, before any buffer, tap or repair. The plan's 46% fixed the outline at
+# the RTL freeze (45.86% on 6b08b3d), and the frozen outline is judged by check_outline. RTL
+# changed after the freeze moves the starting utilisation within that outline, so it is printed
+# here and not judged.
 def check_utilisation(floorplan_odb, block, report):
     if floorplan_odb is None or not Path(floorplan_odb).is_file():
         report.fail("utilisation", f"floorplan database {floorplan_odb} not found")
@@ -87,10 +93,9 @@ def check_utilisation(floorplan_odb, block, report):
             cells, macros = cell_and_macro_area(start)
             um2 = start.getDbUnitsPerMicron() ** 2
             percent = 100 * (cells + macros) / (core.dx() * core.dy())
-            report.check(abs(percent - 100 * fp.UTILISATION) <= UTILISATION_POINTS, "utilisation",
-                         f"starting {percent:.2f}% ({cells / um2:.0f} um2 of cells and {macros / um2:.0f} "
-                         f"um2 of macros in {core.dx() * core.dy() / um2:.0f} um2 of core; plan "
-                         f"{100 * fp.UTILISATION:.0f}% within {UTILISATION_POINTS} point)")
+            print(f"note starting utilisation: {percent:.2f}% ({cells / um2:.0f} um2 of cells and "
+                  f"{macros / um2:.0f} um2 of macros in {core.dx() * core.dy() / um2:.0f} um2 of core; "
+                  f"{100 * fp.UTILISATION:.0f}% fixed the outline at the RTL freeze), not judged")
     cells, macros = cell_and_macro_area(block)
     um2 = block.getDbUnitsPerMicron() ** 2
     core = block.getCoreArea()
