@@ -477,6 +477,7 @@ package ds_runs_pkg;
       figure("word_sequences", real'(sequence_number));
       figure("word_retries", real'(count_status[ST_RETRY]));
       few_row_hits();
+      held_row_drains();
       end_with_flush();
     endtask
 
@@ -537,6 +538,87 @@ package ds_runs_pkg;
       figure("few_row_retries", real'(refused_few));
       figure("six_row_retries", real'(refused_six));
       score_keep_results = 0;
+    endtask
+
+    // Five rows of one macro are queued under hits every cycle, and one idle slot
+    // then leaves the macro unread in a cycle F in which T4, T6 and T7 hold three
+    // of the rows. Only the other two may drain in F, so a hit to a sixth row at
+    // T6 six cycles later finds a free slot and must be served. A held row that
+    // drained would come back from its own T7, with the queue full again.
+    task automatic held_row_drains();
+      longint rows [$];
+      int counts [3];              // trials, trials built, sixth rows served
+      // Way 15 alone, so every row has a key of all ones in its way bits, and
+      // the row of set 63 in all of them
+      set_waydis(16'h7FFF);
+      rows.push_back(fresh_line(63));
+      rows.push_back(fresh_line(62));
+      rows.push_back(fresh_line(61));
+      rows.push_back(fresh_line(59));
+      rows.push_back(fresh_line(55));
+      rows.push_back(fresh_line(47));
+      install_lines(rows);
+      score_keep_results = 1;
+      counts = '{0, 0, 0};
+      for (int bank = 0; bank < 4; bank++)
+        for (int turn = 0; turn < 5; turn++)
+          for (int role = 0; role < 3; role++)
+            held_row_trial(rows, bank, turn, role, counts);
+      wait_quiet();
+      $display("held rows: %0d trials, %0d built, the hit to a sixth row served in %0d", counts[0], counts[1], counts[2]);
+      figure("held_row_trials", real'(counts[1]));
+      figure("held_row_sixth_served", real'(counts[2]));
+      if (counts[1] != counts[0])
+        fail($sformatf("held rows: %0d of %0d trials not sent in their planned slots", counts[0] - counts[1], counts[0]));
+      score_keep_results = 0;
+    endtask
+
+    task automatic held_row_trial(longint rows [$], int bank, int turn, int role, inout int counts [3]);
+      localparam int SLOTS_SENT [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 11, 12, 13, 14, 15, 16};
+      int held [3];                // rows at T6, T4 and T7 in cycle F
+      int order [16];
+      int ids [16];
+      bit built;
+      for (int k = 0; k < 3; k++)
+        held[k] = (turn + (role + k) % 3) % 5;
+
+      // Five rows in turn, then the stages of F filled, then the sixth row at slot 12
+      for (int k = 0; k < 5; k++)
+        order[k] = k;
+      order[5] = held[2];
+      order[6] = held[0];
+      order[7] = held[0];
+      order[8] = held[1];
+      order[9] = held[0];
+      order[10] = held[2];
+      order[11] = 5;
+      order[12] = held[1];
+      order[13] = held[0];
+      order[14] = held[2];
+      order[15] = held[0];
+
+      idle(16);
+      for (int k = 0; k < 16; k++) begin
+        if (k == 9)
+          idle(1);
+        ids[k] = changing(rows[order[k]], 8 * bank + random_below(RNG_GEN, 8), ALLOW_HIT | ALLOW_RETRY);
+      end
+      wait_quiet();
+
+      built = 1;
+      for (int k = 0; k < 16; k++)
+        if (!result_cycle.exists(ids[k]) || result_cycle[ids[k]] - result_cycle[ids[0]] != longint'(SLOTS_SENT[k]))
+          built = 0;
+      counts[0]++;
+      if (built)
+        counts[1]++;
+      if (built && result_status[ids[11]] == ST_HIT)
+        counts[2]++;
+      for (int k = 0; k < 16; k++)
+        if (result_status.exists(ids[k]) && result_status[ids[k]] != ST_HIT)
+          fail($sformatf("held rows, bank %0d, rows %0d at T6, %0d at T4 and %0d at T7 in cycle %0d: request %0d of cycle %0d to row %0d answered %s, expected HIT",
+                         bank, held[0], held[1], held[2], result_cycle[ids[0]] + 12, ids[k], result_cycle[ids[k]], order[k],
+                         status_text(result_status[ids[k]])));
     endtask
 
     // TEST: DR-3, HOT VICTIM
