@@ -266,7 +266,9 @@ Runs
        pairs, with filler hits on the other banks. Then distances 2 to 8 with
        a read of the same word right after the first update, and 3 to 8 with
        that read just before the second. Every entry is read back. Then hits to
-       a few rows of one bank (see Hits to a few rows).
+       a few rows of one bank (see Hits to a few rows), and a hit to a sixth
+       row after a cycle in which T4, T6 and T7 hold three of five queued rows
+       (see Drains next to held rows).
      - DR-1, DR-2, write queue
    * - ``test=victim``
      - WAYDIS 0xFFFE, 0xFFFC and 0x0000 make the victim certain or nearly so.
@@ -951,6 +953,110 @@ with 32 to 37 hits refused in patterns of five rows. On the RTL of ec77f7d none
 of the 60 patterns of up to five rows had a RETRY, and the 12 six-row patterns
 had 26 (``few_row_retries``, ``six_row_retries``, seed 1).
 
+Drains next to held rows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification, section Write queue, holds back the drain of a queued row
+that T4 holds, that T6 holds with a hit, or that T7 is writing. A held row
+that drained anyway is written again by its own request at T7 and takes a slot
+once more, while the drain that another row could have had is lost. The queue
+then holds one row more than the rules give, and a hit to a new row can be
+refused where the rules give it a slot. ``word_forward`` builds this case after
+the hits to a few rows, under WAYDIS 0x7FFF, where every line sits in way 15
+and so in macro 3 of each bank.
+
+Six lines are installed in sets 63, 62, 61, 59, 55 and 47 (rows 0 to 5). Each
+trial waits 16 idle cycles, so the bank's queue is empty, and then sends
+updating hits to one bank in the slots of the table. Rows A, B and C are three
+of rows 0 to 4. Slot 9 is left empty, so T3 reads no macro in cycle F, twelve
+cycles after slot 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - rows
+     - stage in cycle F
+   * - 0 to 4
+     - 0 to 4
+     - queued
+   * - 5
+     - C
+     - T7
+   * - 6
+     - A
+     - T6
+   * - 7
+     - A
+     - T5
+   * - 8
+     - B
+     - T4
+   * - 9
+     - empty
+     - T3
+   * - 10 and 11
+     - A, C
+     -
+   * - 12
+     - 5
+     -
+   * - 13 to 16
+     - B, A, C, A
+     -
+
+The queue is empty before slot 0, and from slot 0's T3 to cycle F-1 T3 reads
+macro 3 of the bank in every cycle, so all five rows are still queued in F. The bank's write bus is free in F and only the two rows not
+held may drain, so one of them does. From F+1 to F+6, when the hit to row 5 is
+at T6, T3 reads the macro again in every cycle and the hits go to A, B and C
+only. The queue then holds four rows and T7 writes one of them, so row 5 finds
+a free slot after T7's word and must be answered HIT. Every other request goes
+to a queued row and must be HIT too.
+
+The specification does not say which slot a row takes, so A, B and C are rows
+0 to 2, 1 to 3 and so on in five turns, and each of them takes each stage once
+a turn, 15 trials a bank and 60 in all. Row 0 is way 15 of set 63, with every
+bit of its way and set at 1, so a copy of a held row with any bit stuck at 0
+misses it. A trial
+counts as built when every request went out in its planned slot, and the run
+fails unless all are. The scoreboard judges every entry, and the run ends with
+a flush and the memory comparison.
+
+The trials and their outcome follow from the specification's rules alone.
+``ds_wq.sv`` was read for this case only to make the copies below.
+
+On the RTL of 045785b all 60 trials were built and all 60 hits to row 5 were
+served (``held_row_trials``, ``held_row_sixth_served``). We then ran the bench
+on three copies of that RTL in the build folder, each with one row copy of
+``ds_wq`` loaded with 0 in every bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - row copy at 0
+     - result
+   * - T6 (``t6_key_copy``)
+     - ``word_forward`` failed with 24 errors, each a hit to row 5 answered
+       RETRY, the first sent in cycle 19,477 to bank 0. The other eleven runs
+       passed.
+   * - T7 (``write_key_copy``)
+     - the same 24 errors in ``word_forward``, and the other eleven runs passed
+   * - T4 (``t4_key``)
+     - all twelve runs failed, ``word_forward`` first on a HIT with a wrong
+       entry at core cycle 1,021
+
+The 24 failing trials are six in each bank, those in which the held row would
+be the lowest slot that may drain if each new row takes the lowest free slot,
+as ``ds_wq`` does. With the bench of f4cf584, all twelve runs passed on the
+T6 copy and printed the same figures as on the RTL. The mutant that sign-off
+draws sticks one bit of the T6 copy at 0 (``u_wq.t6_key_copy[13]``, bit 3 of
+bank 1). A copy with that bit alone at 0 failed ``word_forward`` with the 6
+trials of bank 1, and the other eleven runs passed. With seeds 1 to 5 at core
+periods of 0.9, 1.111, 1.37 and 5 ns, ``word_forward`` passed in all 20 runs
+on the RTL and failed in all 20 on the T6 copy, each time with the same 24
+trials.
+
 Corrected fills back to back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1153,6 +1259,14 @@ round, and failed as follows.
      - every hit must be refused
      - ``word_forward`` failed from the first of the twelve hits to one entry
        and stopped at the error limit
+   * - drains next to held rows
+     - the hit to row 5 must be refused
+     - ``word_forward`` failed from the first trial (core cycle 19,489) and
+       stopped at the error limit
+   * - drains next to held rows, trial built
+     - two empty slots in place of slot 9
+     - ``word_forward`` failed with ``60 of 60 trials not sent in their
+       planned slots``
    * - read of a line still waiting as a victim
      - L's write request before the release, and L's read ahead of its write
        request
@@ -1238,10 +1352,10 @@ Results
 -------
 
 The runs were made with ``make -f tb/bench.mk bench BENCH_JOBS=3`` at commit
-7abb38f, whose bench is that of a05fce8, on the RTL of the merge ec77f7d (five
-write-queue slots a bank and the fill wait bound) and the macro models in
+c2f5d0a, on the RTL of 045785b (the merge f4cf584) and the macro models in
 ``rtl/models``. All twelve runs pass. Built with ``-fno-life``, all twelve runs
-printed the same lines.
+printed the same lines. The core cycles at 7abb38f, on the RTL of ec77f7d,
+are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -1249,60 +1363,88 @@ printed the same lines.
    * - run
      - result
      - core cycles
+     - at 7abb38f
      - time (s)
    * - ``workload``
      - pass
+     - 21,133
      - 20,107
-     - 0.72
+     - 0.77
    * - ``workload,seed=3``
      - pass
+     - 21,133
      - 20,107
-     - 1.03
+     - 0.74
    * - ``word_forward``
      - pass
+     - 22,196
      - 19,126
-     - 0.98
+     - 0.72
    * - ``victim``
      - pass
+     - 27,074
      - 27,785
-     - 1.08
+     - 0.81
    * - ``fill_race``
      - pass
+     - 9,819
      - 9,738
-     - 0.33
+     - 0.37
    * - ``fill_bound``
      - pass
+     - 4,734
      - 4,707
-     - 0.29
+     - 0.26
    * - ``fill_updates``
      - pass
+     - 13,150
      - 12,880
-     - 0.55
+     - 0.48
    * - ``set_conflict``
      - pass
+     - 26,939
      - 26,624
-     - 1.11
+     - 0.92
    * - ``ring_reset+disable``
      - pass
+     - 33,636
      - 32,250
-     - 1.36
+     - 1.26
    * - ``ecc_fill``
      - pass
+     - 7,443
      - 7,416
-     - 0.35
+     - 0.28
    * - ``stress,seed=7``
      - pass
+     - 15,517
      - 15,436
-     - 0.77
+     - 0.76
    * - ``vectors+cex``
      - pass
+     - 8,766
      - 8,739
-     - 0.47
+     - 0.38
 
-All twelve runs took 9.6 s together.
+All twelve runs took 8.3 s together. ``word_forward`` grew by 3,070 cycles,
+the length of Drains next to held rows, since the bench of f4cf584 gave
+19,126 on the same RTL. ``workload`` grew by 1,026 cycles, which is what its
+flush gained (see Workload figures), and the other runs changed by 27 to
+1,386 cycles, all longer but ``victim`` (711 shorter). We have not traced
+those changes further.
 
 ``signoff run signoff/dirslice.toml --only lock,design,bench,coverage,mutants
---out build/signoff/function`` at 7abb38f passed lock and design, ran all
+--out build/signoff/function -j 3`` at c2f5d0a passed all five checks. Its
+bench check passed the twelve runs in 107 s with its own build. Coverage
+reached 99.58% of lines (1,192 of 1,197) and 99.60% of branches (502 of 504),
+and the lines and branches not covered are again the T6 handling of an
+uncorrectable array word (``ds_req_pipe.sv`` lines 664, 665, 686 and 687 among
+them). The mutant check caught 28 of 30 mutants and 19 of 20 in control logic.
+Mutant 7, ``u_wq.t6_key_copy[13]`` stuck at 0, was caught by ``word_forward``.
+The three survivors are the T5 correction, the updater's opcode constant and
+the miss buffer's read hold, as below.
+
+At 7abb38f the same check passed lock and design, ran all
 twelve runs in its bench check and passed them, and failed bench, coverage and
 mutants only on the rows of ``signoff/pending`` under which nothing failed any
 more (the two runs, coverage and mutants). With those rows removed, the same
@@ -1391,8 +1533,16 @@ misses that ``set_conflict`` found it takes before RETRY.
 not both transferred. The writeback buffer itself can't be seen from the
 ports, so this is a lower bound of its occupancy.
 
-A flush of about 1,000 dirty lines took about 5,300 core cycles from the
-ENABLE 0 write to FLUSH_BUSY reading 0.
+The flush at the end of the run wrote 1,024 dirty lines in 6,336 core cycles,
+from the return of the ENABLE 0 write to the STATUS read that found FLUSH_BUSY
+at 0, about 6.2 cycles a line (``make -f tb/bench.mk bench BENCH_JOBS=3`` at
+c2f5d0a, RTL 045785b, the same in ``workload,seed=3``). STATUS is read over
+the ring, so the end is known to one read, 27 core cycles. The same bench
+built against the RTL of 319c349, before the flush registered the tag it
+writes back, gave 5,310 cycles for the same 1,024 lines, so the register costs
+one cycle a line. Up to commit b2739c5 the bench counted the lines written
+from 17 ring cycles after the write, which left out the first 29 of them and
+printed 995 lines for this flush.
 
 Not checked
 -----------
@@ -1423,8 +1573,9 @@ Not checked
 * RETRY where a hit finds its bank's write queue full, or a bank that a fill
   has claimed. It is allowed wherever a hit may update and is counted, since
   the queue and the fill's wait can't be seen, except for the hits to at most
-  five rows of one bank in Hits to a few rows, the directed trials of Fill wait
-  bound, and the group of Corrected fills back to back.
+  five rows of one bank in Hits to a few rows, the hits to a sixth row in
+  Drains next to held rows, the directed trials of Fill wait bound, and the
+  group of Corrected fills back to back.
 * A write data beat that transfers before its request and is then cut off by a
   core reset. The slice never presents such a beat, and the model drops it.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.

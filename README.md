@@ -82,7 +82,7 @@ run named measured it; nothing here is a sign-off.
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed, and no slot lost at seed 3 (`mb_peak` 19), RTL ec77f7d; seeds 1 to 200 lose 5 slots in 3 runs and seeds 1 to 1,000 lose 27 in 16, each a miss refused with the miss buffer full | `make -f tb/bench.mk bench` (7abb38f); `+test=workload +seed=N` for N from 1 to 1,000 (bench a05fce8, RTL ec77f7d) | open |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
-| testbench, coverage and mutants | 12 of 12 runs pass on RTL ec77f7d; coverage 99.56% of lines and 99.58% of branches, mutants 28 of 30 and 19 of 20 caught; lock, design, bench, coverage and mutants pass | `signoff run --only lock,design,bench,coverage,mutants` (bfcb9e4) | met |
+| testbench, coverage and mutants | 12 of 12 runs pass on RTL 045785b in 8.3 s; coverage 99.58% of lines and 99.60% of branches, mutants 28 of 30 and 19 of 20 caught, `u_wq.t6_key_copy[13]` stuck at 0 among them (by `word_forward`); lock, design, bench, coverage and mutants pass | `make -f tb/bench.mk bench BENCH_JOBS=3`; `signoff run signoff/dirslice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 3` (c2f5d0a) | met |
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
@@ -161,8 +161,14 @@ V7 and V8 removed.
   6b08b3d. All twelve testbench runs pass on it, including the second
   review's six cases (five were already handled; the RETRY order rule was
   added for the sixth, case R2-2).
-- Coverage 99.56% of lines and 99.58% of branches, and mutants 28 of 30 and
-  19 of 20, by signoff on RTL ec77f7d (7abb38f); coverage is in CI.
+- Coverage 99.58% of lines and 99.60% of branches, and mutants 28 of 30 and
+  19 of 20, by signoff on RTL 045785b (c2f5d0a); coverage is in CI.
+- The mutant `u_wq.t6_key_copy` stuck at 0 (a drain of the row that a hit
+  holds at T6) is caught: `word_forward` queues five rows of one macro, lets
+  only the two rows not held at T4, T6 and T7 drain in one free cycle, and
+  requires the hit to a sixth row six cycles later to be served. It fails on
+  copies of the RTL with the T6, T7 or T4 row copy at 0 (Verification,
+  section Drains next to held rows).
 - The lost slot of `workload,seed=3`, a hit refused for a full write queue:
   with five slots a bank and a fill word waiting while its bank's queue holds
   four or five words, the run passes (RTL ec77f7d).
@@ -253,9 +259,13 @@ with its figure and plan.
   way with the bench of ec77f7d and on the RTL of 4aa1cf0, and the source of
   the specification's list is not found (Verification, section Lost slots on
   the sustained run).
-- The structural changes of the RTL add a mutant, `u_wq.t6_key_copy` stuck
-  at 0 (the drain held while T6 holds the row), which needs a run that
-  drains a row while a hit to it is at T6.
+- The specification (Enable and the disable sequence) gives the workload's
+  flush as 995 lines in 6,336 cycles, and 989 lines in 5,310 before the
+  flush registered its tag. The bench counted lines from 17 ring cycles after
+  the ENABLE 0 write up to b2739c5. Counted from the write (c2f5d0a), both
+  flushes wrote 1,024 lines, in 6,336 and 5,310 cycles (Verification,
+  section Workload figures). The specification's counts are its owner's to
+  correct.
 - Three mutants survive: the T5 single-error correction and the updater's
   constant for illegal opcodes, which no port can reach, and the victim tag
   compare in the miss buffer's read hold. The new `victim_read` case (in the
