@@ -844,10 +844,12 @@ and ``ds_init`` runs it.
 
 FLUSH_BUSY covers the whole sequence. An ENABLE 1 written during the sequence
 takes effect after it. The sequence has no bound on its length. The flush at
-the end of ``workload`` (``make -f tb/bench.mk bench``) wrote 995 lines in
+the end of ``workload`` (``make -f tb/bench.mk bench``) wrote 1,024 lines in
 6,336 core cycles from the ENABLE 0 write to FLUSH_BUSY clear, about six
 cycles a dirty line, since the tag is registered in the first cycle of each
-writeback. Before that it took about five (5,310 cycles for 989 lines).
+writeback. Before that it took about five (5,310 cycles for 1,024 lines at
+319c349). The bench counted 995 and 989 lines until c2f5d0a, because it began
+counting 17 ring cycles after the ENABLE 0 write.
 
 Way disable and system size
 ---------------------------

@@ -259,13 +259,6 @@ with its figure and plan.
   way with the bench of ec77f7d and on the RTL of 4aa1cf0, and the source of
   the specification's list is not found (Verification, section Lost slots on
   the sustained run).
-- The specification (Enable and the disable sequence) gives the workload's
-  flush as 995 lines in 6,336 cycles, and 989 lines in 5,310 before the
-  flush registered its tag. The bench counted lines from 17 ring cycles after
-  the ENABLE 0 write up to b2739c5. Counted from the write (c2f5d0a), both
-  flushes wrote 1,024 lines, in 6,336 and 5,310 cycles (Verification,
-  section Workload figures). The specification's counts are its owner's to
-  correct.
 - Three mutants survive: the T5 single-error correction and the updater's
   constant for illegal opcodes, which no port can reach, and the victim tag
   compare in the miss buffer's read hold. The new `victim_read` case (in the
