@@ -135,3 +135,10 @@ above (SS and FF loaded, no repair)::
     split, balance on both corners          486.2 to 529.8 (44)   291.4 to 309.1 (18)
 
 It took 3,045 delay cells and 267 resized drivers, in 10 minutes on 3 threads.
+
+A late leaf can only be trimmed by one driver size. Hanging each leaf that stays late with no
+chain one level up the tree, on its driver's input net, was tried on the same placement: 6 leaves
+were moved, and the SS range came out 486.2 to 537.2 ps against 529.8 without the move, so the
+move was not kept. The late leaves that are left sit on crowded nets of the upper tree, where the
+fourth and fifth passes show the widest spread before the balance (416.5 to 549.9 ps, and 449.0 to
+594.0 ps at SS).
