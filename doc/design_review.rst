@@ -262,3 +262,121 @@ that has waited 16 cycles now claims its bank for a cycle, and one hit to the
 bank is answered RETRY (the specification, section Fill wait bound, which also
 gives the directed run that shows it). ``fill_bound`` makes that run and
 passes on the RTL of ec77f7d.
+
+Closure findings from the second and third passes
+-------------------------------------------------
+
+The routed block of the second pass and the stages of the third were read
+again for their causes: the paths, the congestion map, the tree report and the
+layout picture. Each finding below names the run that closes it, or why it
+stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - finding
+     - what the runs showed
+     - change
+     - status
+   * - C-1
+     - Setup fell by 210 ps from the tree to global routing in the third
+       pass (-181.5 to -391.8 ps), and nothing repaired it, because
+       repair after global routing was off.
+     - Repair after global routing with its parasitics, on the worst tenth
+       of the failing endpoints and every hold miss.
+     - open: in the fourth pass repair after global routing took setup at SS from
+       -391.9 ps to -43.9 ps and was still running at the stop
+       (runs/fourth-full-pass.rst)
+   * - C-2
+     - Placement estimated wires that routing does not build. On the third
+       pass's global-routed database, logic paths took 2 to 4% longer with
+       global-route parasitics than with the placement estimate, paths into
+       the macros 11% and paths out of them 32%, where the route goes round
+       the macro that the estimate crosses (runs/wire-model.rst).
+     - Signal wire estimate raised by a tenth, and setup repaired after
+       placement to a 50 ps margin. Timing-driven global placement was not
+       measured to its end.
+     - open: in the fourth pass placed WNS was -162 ps at SS with the raised
+       estimate and the margin (runs/fourth-full-pass.rst); the raised value
+       is still to be compared with that pass's global routes
+   * - C-3
+     - The tree spread the flops over 94 ps at SS. The flops of one leaf net
+       lie within 1 ps of each other, so the whole spread lies between leaf
+       nets: up to 18 leaf buffers on one net of the top tree next to nets
+       with two, and one more level wherever the split-net step added a
+       buffer (72 ps without that step, 86 ps with it, on the same
+       placement; runs/clock-tree-study.rst).
+     - The split-net step is gone. Each early leaf gets delay cells ahead of
+       its driver up to the 97th percentile of the leaf arrivals, and the
+       leaves still off by more than 6 ps take one size of driver up or
+       down.
+     - partly closed: 42 ps at SS after the tree in the fourth pass (94 ps in
+       the third), but 69 ps at FF, because a leaf 97 ps of wire away from its
+       driver is right at SS and late at FF; the split step is back ahead of
+       a balance that weighs both corners, which took a trial tree from 86 ps
+       to leaf nets within 44 ps at SS and 18 ps at FF (runs/clock-tree-study.rst); the routed skew is judged
+       on the next pass
+   * - C-4
+     - The router's violations sat among the miss buffer's compare cells in
+       the west strip and the fill unit's ECC cells in the south band.
+       Global padding cleared most of them at a cost of 90 ps of placed
+       slack, and a second router call restarted its schedule.
+     - Padding by master (XOR2, XNOR2, wide AND, OR and AND-OR cells) in
+       every legalisation, none in global placement, and one router call
+       without an iteration cap.
+     - open: global routing of the fourth pass had no overflow, with M2 at 30%
+       and M3 at 35% (35% and 40% with global padding); its detailed route
+       had not started at the stop
+   * - C-5
+     - Hold repair stopped at its 5% buffer bound with scan hops into gated
+       miss-buffer entries 108 ps of skew apart at FF.
+     - The leaf balance removes most of that skew (C-3).
+     - open: hold repair still stopped at its bound after the tree in the
+       fourth pass (-73.6 ps at FF on the mesh inputs behind the late leaf of
+       C-3)
+   * - C-6
+     - Five structural paths miss after placement by 92 to 118 ps, before
+       the tree and routing take their share (runs/third-full-pass.rst).
+     - RTL changes, each listed in the README's freeze section.
+     - changed in the RTL (README, RTL freeze); the synthesized arrivals fell
+       by 120 to 220 ps and the data-macro fan-out path is gone, but no
+       placement of the new RTL has run yet, so the 250 ps margin is not
+       shown
+   * - C-7
+     - An ECO in a fresh session on the routed database counted two million
+       router violations.
+     - A scripted ECO stage on the routed database.
+     - open: the stage is written (``flow/eco.tcl``, ``make -f flow/flow.mk
+       eco``) and its extraction now reads the SPEF back, which gives
+       sign-off's slack to the digit; but its router call in a fresh session
+       again counted 1.9 million violations at 20% of the first iteration on
+       the second pass's block, so the stage is not ahead of the final stage
+   * - C-8
+     - IR drop of 4.59% on VDD in sign-off, against 2.5%.
+     - M7 straps at 10.8 um and denser M5 over the tag macros (flow
+       a79cd90).
+     - open: to be judged by sign-off on the next routed block
+   * - C-9
+     - Slew and capacitance misses on the gate copies' enable nets.
+     - ``repair_design`` after the gate copies (flow a79cd90).
+     - open: to be judged by sign-off on the next routed block
+   * - C-10
+     - Two seeds of the sustained run lose a slot at 24 entries, nothing
+       bounds a fill's wait for its banks, seeds 2k-1 and 2k of
+       ``ecc_fill`` draw the same stream, and the flow kept two copies of
+       its constraints.
+     - See the README's freeze section and doc/verification.rst.
+     - closed for the bench: a five-slot write queue (the lost slots of
+       seeds 3 and 10 were hits refused for a full queue), a 16-cycle claim
+       that bounds a fill's wait (``fill_bound``), the seeding fixed (every
+       seed its own stream), and the twelve runs pass; open: seeds 1 to
+       1,000 still lose slots to a full miss buffer in 16 runs, and the flow
+       still reads its constraints from two files
+   * - C-11
+     - A pass from floorplan to GDS took longer than a session.
+     - Stage times in runs/runs.csv.
+     - open: the fourth pass took 65 minutes to place, 56 for the tree and
+       more than 80 for global routing with its repair; the fifth pass, with
+       the new RTL, 32 minutes to place and 37 for the tree; stage times are
+       in runs/runs.csv

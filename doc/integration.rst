@@ -432,10 +432,13 @@ Open items
   against the budgets (FF), with the rest of the block's hold misses.
 - Insertion delay of 395 ps (SS mean), 174 ps of spread at the flops and a
   macro lead of -32 to 75 ps, against the plan's 300, 30 to 40 and 50 to 70.
-- ``flow/clock_report.tcl`` reports 282 ps of mean insertion at SS on the same
-  routed block, where the flat timing of the netlist with its SPEF gives 395.
-  The report extracts parasitics in its session and reads no SPEF, and the
-  cause of the difference is not found. The figures here are the flat timing's.
+- ``flow/clock_report.tcl`` reported 282 ps of mean insertion at SS on the same
+  routed block because it extracted without reading the result into the timer,
+  so its wires had no delay. With the SPEF read back it gives 475 ps. The flat
+  timing here reads an SDC without the clock port's driving cell, which in the
+  block's own SDC adds 79 ps at the port at SS (188 ps of slew, read on the
+  third pass's tree), about the 80 ps between the two. The figures here are the
+  flat timing's.
 - IR drop 4.59% against 2.5% on the second pass, and the supply pins of the
   next database will differ (M7 at 10.8 um).
 - There is no ``shift`` Liberty model.

@@ -17,3 +17,6 @@ third-full-pass-place,2026-12-20,6b08b3d rtl; flow a79cd90,3_place (cell padding
 third-full-pass-cts,2026-12-20,6b08b3d rtl; flow a79cd90,4_cts (gate copies; tree; split nets; repair_design; repair),-0.182,-211.6,-0.0237 (FF),,not routed,80230,112804,665 gate copies; 66 split buffers; repair_design 285 buffers; 5509 hold buffers; skew 94 ps at SS and 62 at FF estimated; stage 68 min
 third-full-pass-grt,2026-12-20,6b08b3d rtl; flow a79cd90,5_1_grt (no repair after it),-0.392,-578.6,-0.0487 (FF),0,not routed,80230,112804,global-route parasitics; M2 35% M3 40% M6 48% used; 18 min
 third-full-pass-drt,2026-12-21,6b08b3d rtl; flow a24801f,5_2_route first call (four iterations; second call stopped by the session end),,,,0,766 after four iterations,80230,112804,iterations of 28 36 31 and 14 min on 14 threads (47503 12081 9567 766); second call first iteration 24 min to 1490; 5_2_route_first.odb kept; no final database
+fourth-full-pass-place,2026-12-21,6b08b3d rtl; flow d092dc7,3_place (padding by master; wire estimate raised a tenth; setup repaired to a 50 ps margin),-0.162,-78.0,,,not routed,80230,94233,stage times 3_3 315 s 3_4 559 s 3_5 2977 s; SLVT 24.6%
+fourth-full-pass-cts,2026-12-21,6b08b3d rtl; flow d092dc7 (balance of 7f80567 era; no split),4_cts (gate copies; tree; leaf balance on SS; macro lead; repair),-0.171,-157.5,-0.0736 (FF),,not routed,80230,111036,554 gate copies; 5474 delay cells in leaf chains; skew 42 ps at SS and 69 at FF estimated; hold repair stopped at 5% (6042 buffers) on the mesh inputs behind a late leaf; stage 3385 s plus clock report
+fifth-pass-place,2026-12-21,rtl and flow 7c704c5,3_place (own build folder; 4 threads),-0.047,-8.4,,,not routed,80230,,synthesis 86318 cells; stage times 3_3 126 s 3_4 621 s 3_5 1069 s

@@ -8,32 +8,42 @@ fetches misses from the memory controller and finishes them with fill notices.
 It is built on ASAP7 with M8 and M9 removed (signals and supply on M1 to M7)
 at 900 MHz, with 16 `fakeram_256x128` data macros and 8 `fakeregfile_64x64`
 tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
-slice across the block. The block is **not signed off**. The RTL is frozen.
+slice across the block. The block is **not signed off**. The RTL was frozen
+at 6b08b3d; the changes since are listed with their reasons under RTL freeze.
 
 The second full pass (RTL 6b08b3d, flow of 3a3dc95 to 9d49d8a,
-runs/second-full-pass.rst) is the pass of record. It reached a routed GDS
-with nothing above M7, and `signoff run` has judged every check on it in both
-modes (`runs/signoff.csv`, and the four timing checks again with `patience =
-3` after they timed out). 21 checks pass: function, coverage, mutants,
-equivalence, RTL match, crossings, structure, gate-level simulation,
-placement, macros, grid, power, corners, parasitics, size, sdc, constrained,
-exceptions, goals, lock and design. Six are not applicable. Seven fail, each
-with a row in `signoff/pending`: slack (setup -443 ps at SS, hold -90 ps at
-FF), electrical (the clock gate copies' enable nets), clocks (port skew at
-SS), ir (4.6% against 2.5%), and routing, drc and lvs, from detailed routing
-stopped after three iterations with 14,657 violations.
+runs/second-full-pass.rst) is still the only pass that `signoff run` has
+judged in full, in both modes (`runs/signoff.csv`): 21 checks pass, six are
+not applicable, and seven fail, each with a row in `signoff/pending`: slack
+(setup -443 ps at SS, hold -90 ps at FF), electrical, clocks (port skew), ir
+(4.6% against 2.5%), and routing, drc and lvs from an unconverged router.
 
-The flow on main has changed since (a79cd90 to a24801f): cell padding,
-`repair_design` after the gate copies, M7 straps at 10.8 um and denser M5
-over the tag macros, and a second call of the router in its own session. The
-third pass with it (runs/third-full-pass.rst) reached detailed routing: 766
-violations after four iterations of the router, against 14,657 after the
-second pass's three, with no global-route overflow. Its setup is worse
-(-391.8 ps at global route, against -329.0), since padding lengthened the
-wires. Its second call of the router, which starts the router's schedule
-again, raised the count to 1,490 in its first iteration and was still
-running when the session closed, so the pass has no final database, GDS or
-sign-off run.
+Closure work since then, read from those runs at their causes:
+
+- Flow (runs/fourth-full-pass.rst, on the frozen RTL): padding of the
+  many-pin masters only, a placement wire estimate calibrated on global
+  routes (runs/wire-model.rst), a tree whose leaf nets are balanced with
+  delay cells on both corners after the split of wide nets
+  (runs/clock-tree-study.rst), repair after global routing, a second
+  balance on the global routes, and one router call without a cap. In the
+  fourth pass the tree's skew at SS fell from 94 ps to 42 ps (estimated),
+  global routing had no overflow with M2 at 30% (35% before), and repair
+  after global routing had taken setup at SS from -391.9 ps to -43.9 ps when
+  this README was written, and was still running; detailed routing of that
+  pass has not started.
+- RTL (section RTL freeze): a fifth write-queue slot for the lost slots of
+  the sustained run, a 16-cycle claim that bounds a fill's wait for its
+  banks, and the five structural paths reshaped. On the same flow the new
+  RTL placed at -46.8 ps at SS, against -162.3 ps for the frozen RTL (fifth
+  pass, in a build folder of its own, runs/fourth-full-pass.rst).
+- The clock report had extracted without annotating, so its figures for the
+  second pass had no wire delay: the routed tree of that pass has 475 ps of
+  insertion and 180 ps of skew at SS, not 282 and 117.
+
+No pass of the new RTL has reached routing yet, and the block is not signed
+off. The fourth pass's figures come from RTL 6b08b3d with the flow of d092dc7
+to 7f80567, the fifth pass's from RTL and flow of 7c704c5, and every row of
+the table below names its run and commit.
 
 ![routed block](runs/second-full-pass-routed.png)
 
@@ -68,17 +78,17 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90) | `signoff run` (slack), runs/second-full-pass.rst, runs/third-full-pass.rst | open |
-| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90) | `signoff run` (slack); runs/third-full-pass.rst | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9) | `flow/clock_report.tcl` on the second pass's `6_final.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst | open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -43.9 ps during it (still running at the stop). Fifth pass after the tree: -106.3 ps Fifth pass (RTL and flow of 7c704c5): placed -46.8 ps, TNS -8.4 ns | `signoff run` (slack), runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst | open |
+| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; fifth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst | open |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); fifth pass (split and two-corner balance): leaf nets within 75 ps at SS and 57 ps at FF after the balance, from 145 and 111 ps | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst | open |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982); `make ci` (early) | constraints met, port skew and timing open |
 | SLVT at most 35% of cells | 23.7% of 103,668 cells in the final database | `flow/check_vt.py` | met |
-| rectangular outline 1.2:1 at 46% starting utilisation | core 310.176 x 258.660 um (1.199:1), 45.86% | `make -f flow/flow.mk fp-check` | met |
+| rectangular outline 1.2:1 at 46% starting utilisation, fixed at RTL freeze | core 310.176 x 258.660 um (1.199:1), 45.86% at the freeze (6b08b3d); the frozen outline is kept by `flow/floorplan.py` and judged by `fp-check` and by sign-off's outline goal (82,706 um2); the RTL of 7c704c5 starts at 46.66% in it, printed and not judged | `make -f flow/flow.mk fp-check`; `signoff run --only placement,goals` on the legalised global placement in CI | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
 | no shape above M7 | the final GDS holds 41 layers, none of the kit's V7, M8, V8, M9 or V9 | `flow/gds_layers.py` (`make -f flow/flow.mk final-report`) | met |
-| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90) | runs/second-full-pass.rst, runs/third-full-pass.rst | met |
+| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90); fourth pass: no overflow after 12 extra iterations, M2 30%, M3 35%, M6 43% (flow 7f80567) | runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst | met |
 | static IR drop at most 2.5% per rail | sign-off: 4.59% on VDD and 4.36% on VSS, worst at a tag macro in the north band, fed over the 15 M7 pins of each net. The grid of flow a79cd90 (M7 at 10.8 um, tag M5 stripes at 1.08 um), rebuilt on the same database and run through sign-off's own drop script, read 2.20% on VDD: a trial, not a sign-off figure | `signoff run` (ir); runs/third-full-pass.rst | open |
-| about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
+| about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); fourth pass 94,233 placed and 111,036 after the tree; the RTL of 7c704c5 synthesizes to 86,318 cells (frozen RTL 83,856); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed, and no slot lost at seed 3 (`mb_peak` 19), RTL ec77f7d; seeds 1 to 200 lose 5 slots in 3 runs and seeds 1 to 1,000 lose 27 in 16, each a miss refused with the miss buffer full | `make -f tb/bench.mk bench` (7abb38f); `+test=workload +seed=N` for N from 1 to 1,000 (bench a05fce8, RTL ec77f7d) | open |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
@@ -94,9 +104,11 @@ The test command is `make ci` (what `.ci/run` calls after installing what it
 uses). It runs:
 
 - `make test-models`: the unit bench of the project's macro simulation models;
-- `signoff run signoff/dirslice.toml --only lock,design,bench,coverage,mutants,goals`:
-  the design description, the twelve testbench runs on the RTL, coverage,
-  the mutants and the bench's goals;
+- `signoff run signoff/dirslice.toml --only lock,design,bench,coverage,mutants,placement,goals`
+  with `-D odb=` a legalised copy of the global placement (`make -f
+  flow/flow.mk ci-legal`): the design description, the twelve testbench runs
+  on the RTL, coverage, the mutants, the placement check and the goals, the
+  locked outline among them;
 - `make platform-check`: the output of `flow/platform.py` names no layer above
   M7 in its technology LEF, RC set-up, tracks or layer maps;
 - `make -f flow/flow.mk flow-check`: synthesis, floorplan and global placement,
@@ -104,8 +116,8 @@ uses). It runs:
   endpoint, no constraint that matches nothing, legal macros, every supply pin
   connected);
 - `make -f flow/flow.mk fp-check`: the placed design against the floorplan
-  and scan targets (starting utilisation and outline, keep-outs, pin edges
-  and layers, macro orientation, routing layers);
+  and scan targets (the frozen outline, keep-outs, pin edges and layers,
+  macro orientation, routing layers; the starting utilisation is printed);
 - `signoff run signoff/dirslice.toml --early` on the globally placed database.
 
 `make signoff` rebuilds everything to GDS (`make -f flow/flow.mk final`), runs
@@ -126,7 +138,8 @@ Other targets:
 | `make model` | the Murphi protocol and pipeline models (rumur, `apt-get install rumur`), about 3 minutes |
 | `make reset-sim` | four-state reset simulation of a Yosys translation of the RTL in Icarus, about 30 s |
 | `make scan-sim SCAN_NETLIST=...` | scan shift simulation of a stitched netlist in Icarus, about 10 minutes |
-| `make -f flow/flow.mk synth`, `floorplan`, `place`, `stitch`, `cts`, `grt`, `route`, `final` | flow stages (ORFS), results in `build/flow`, each redone when its inputs' content changes |
+| `make -f flow/flow.mk synth`, `floorplan`, `place`, `stitch`, `cts`, `grt`, `route`, `final` | flow stages (ORFS), results in `build/flow` (or `FLOW_BUILD=...`), each redone when its inputs' content changes |
+| `make -f flow/flow.mk eco` | repair on the routed database with its extraction, then the router on the changed nets (`flow/eco.tcl`); not yet part of `final`, see Open |
 | `openroad -python -exit flow/route_violations.py ODB DRC_REPORT` | the router's violations by floorplan region and 10 um square, with each square's cell utilisation |
 | `make views VIEWS_ODB=...` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views`, from the final database or the one named, about 18 minutes (doc/integration.rst) |
 | `make views-check` | the LEF against the database and GDS, and each Liberty model against the block's flat timing, about 9 minutes |
@@ -200,35 +213,34 @@ V7 and V8 removed.
 Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
 
-- Timing (second pass, signed-off figures): setup misses by 443 ps at SS.
-  The worst paths go into the enables of the clock gate copies, whose enable
-  and test-enable nets were never buffered after the copies were made (also
-  the slew and capacitance misses); the flow now runs `repair_design` after
-  the copies (a79cd90), which in the third pass mended 86 slew and 16
-  capacitance misses at the tree. Next come `u_tag/last_fill_word` and
-  `last_clear` to `u_init/flush_tag` (-391 ps), with about 114 ps of skew
-  between a late north-band flop and an early one. Hold misses by 90 ps at
-  FF on scan inputs between branches: a hop from an ungated miss-buffer flop
-  to a flop behind an entry's gate copy meets 108 ps of skew at FF, and hold
-  repair leaves such endpoints after three buffers. Two hold paths pass
-  through leaf buffers with about 125 ps of delay at FF whose cause is not
-  found.
-- The third pass's padding cost setup: -116.7 ps placed against -27.5, and
-  -391.8 ps with TNS -578.6 ns at global route against -329.0 and -124.9 ns.
-  No repair runs after global routing, and the flow has no ECO stage: a
-  trial ECO with extraction and repair on the second pass's routed database
-  gave sign-off's timing to the digit and took setup to -154 ps (estimated),
-  but its detailed route in a fresh session counted two million violations
-  and was stopped (runs/third-full-pass.rst).
-- Detailed routing (second pass) does not converge on its placement: about
-  55,000 violations after the first iteration and 14,657 after the third,
-  mostly M2 and M3 end-of-line keep-outs, spacing and shorts, 5,386 of them
-  in a 30 x 50 um part of the west strip full of the miss buffer's
-  many-pin compare cells and 4,252 in the south band among the fill unit's
-  ECC cells. The GDS carries them (606 shorts, DRC markers). With padding the third
-  pass's router left 766 after four iterations, still most in the same two
-  places; a second call of the router raised that to 1,490 in its first
-  iteration, so the next setting is one call with more iterations.
+- Timing (second pass, signed-off figures): setup misses by 443 ps at SS
+  and hold by 90 ps at FF. The fourth pass repairs after global routing
+  (-391.9 to -43.9 ps at SS while it ran), and the RTL changes take the structural
+  paths out (fifth pass placed at -46.8 ps); neither has a routed block yet.
+  The worst placed paths of the new RTL are `u_mb/pending_merge` to
+  `u_fill/issued` (14 levels) and `u_pipe/t7_retry` and
+  `t3_read_location` to the data macros' write data (21 to 24 levels).
+- Hold after the tree (fourth pass): -73.6 ps at FF on the mesh inputs, whose
+  leaf hangs 97 ps of wire from its driver and is right at SS but 100 ps late
+  at FF. The split of wide tree nets is back and the balance weighs both
+  corners (runs/clock-tree-study.rst), but the fifth pass still has a few
+  leaves 70 ps late at SS on crowded nets of the upper tree, which the
+  balance can only trim.
+- ECO stage: with its extraction read back through a SPEF, `flow/eco.tcl`
+  gives sign-off's slack to the digit, and its repair with legalisation of
+  the changed cells only worked on the second pass's block (3,201 cells, the
+  wires of 2,930 nets removed), but its router call in that fresh session
+  counted 1.9 million violations at 20% of the first iteration, as the
+  earlier trial did; the difference from the flow's own call is not found.
+- Detailed routing with master padding and one router call without a cap
+  has not run yet: the fourth pass was still repairing after global routing
+  at the stop, and the fifth pass had reached global routing. The second
+  pass's router left 14,657 violations after three iterations, the third
+  pass's 766 after four with global padding.
+- Hold at the mesh inputs at FF: their flops sit on leaves at the west and
+  east edges that arrive 60 to 100 ps after the flops' mean at FF, and the
+  hold budget of the inputs counts from that mean, so hold repair spends its
+  5% bound before it reaches them (fourth and fifth passes).
 - IR drop 4.6% against 2.5% (second pass), at the tag macros in the north
   band; the grid of a79cd90 read 2.20% in a trial rebuild on the same
   database.
@@ -271,12 +283,9 @@ with its figure and plan.
   they are optimistic for hold at the block's outputs by up to 45 ps at SS and
   23 ps at FF, and `make views-check` fails on it (doc/integration.rst, section
   Timing model). The flat timing of the final netlist with its SPEF gives a
-  mean insertion of 395 ps at SS, where `flow/clock_report.tcl` gave 282 ps on
-  the same routed block. The cause is not found.
-- The flow has two copies of its own constraints: a copy of `func.sdc`
-  without the scan-enable case analysis written by `flow/flow.mk` for
-  synthesis to placement, and `constraints/flow.sdc` for the tree. They say
-  the same and should become one.
+  mean insertion of 395 ps at SS, from an SDC without the clock port's driving
+  cell; `flow/clock_report.tcl`, with it and its extraction now read back,
+  gives 475 ps on the same block.
 - Verilator misreads part-selects with a negative base, which Yosys writes for
   a part-select written at a variable offset; the RTL avoids such writes
   (coding rule in the specification). Verilator's life optimisation
