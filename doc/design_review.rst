@@ -285,9 +285,9 @@ stays open.
        repair after global routing was off.
      - Repair after global routing with its parasitics, on the worst tenth
        of the failing endpoints and every hold miss.
-     - open: in the fourth pass repair after global routing took setup at SS from
-       -391.9 ps to -43.9 ps and was still running at the stop
-       (runs/fourth-full-pass.rst)
+     - partly closed: in the fourth pass repair after global routing took setup
+       at SS from -391.9 ps to -41.4 ps, TNS -8.9 ns over 564 endpoints
+       (runs/fourth-full-pass.rst); to be judged after detailed routing
    * - C-2
      - Placement estimated wires that routing does not build. On the third
        pass's global-routed database, logic paths took 2 to 4% longer with

@@ -97,10 +97,11 @@ Without global padding M2 and M3 carry less than in the third pass (35% and 40%)
 placement is tighter and the wires shorter. ``repair_design`` on the global routes mended 154
 slew and 11 capacitance misses with 302 buffers. Setup at SS with global-route parasitics was
 -391.9 ps before repair (the third pass: -391.8 ps, with no repair after it), worst again into
-``u_init/flush_tag``. Repair took it to -43.9 ps, TNS -9.3 ns over 2,439 endpoints, after 2,358
-iterations and more than 40 minutes, and was still running on the failing tenth at the stop. The
-hold repair, the second leaf balance on the routes (``grt_post.tcl``) and detailed routing had
-not run.
+``u_init/flush_tag``. Repair on the worst tenth took it to -41.4 ps, with 564 endpoints and
+an endpoint TNS of -8.9 ns left, after 3,030 resized and 295 inserted cells in about an hour.
+Hold repair after it started on 8,732 endpoints (-49.7 ps, the mesh inputs again) and was still
+running at the stop; the second leaf balance on the routes (``grt_post.tcl``) and detailed
+routing had not run.
 
 Changes after this pass
 -----------------------

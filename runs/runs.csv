@@ -20,3 +20,4 @@ third-full-pass-drt,2026-12-21,6b08b3d rtl; flow a24801f,5_2_route first call (f
 fourth-full-pass-place,2026-12-21,6b08b3d rtl; flow d092dc7,3_place (padding by master; wire estimate raised a tenth; setup repaired to a 50 ps margin),-0.162,-78.0,,,not routed,80230,94233,stage times 3_3 315 s 3_4 559 s 3_5 2977 s; SLVT 24.6%
 fourth-full-pass-cts,2026-12-21,6b08b3d rtl; flow d092dc7 (balance of 7f80567 era; no split),4_cts (gate copies; tree; leaf balance on SS; macro lead; repair),-0.171,-157.5,-0.0736 (FF),,not routed,80230,111036,554 gate copies; 5474 delay cells in leaf chains; skew 42 ps at SS and 69 at FF estimated; hold repair stopped at 5% (6042 buffers) on the mesh inputs behind a late leaf; stage 3385 s plus clock report
 fifth-pass-place,2026-12-21,rtl and flow 7c704c5,3_place (own build folder; 4 threads),-0.047,-8.4,,,not routed,80230,,synthesis 86318 cells; stage times 3_3 126 s 3_4 621 s 3_5 1069 s
+fourth-full-pass-grt,2026-12-21,6b08b3d rtl; flow 7f80567,5_1_grt (repair after global routing; stopped by the session end in its hold repair),-0.041,-8.9,-0.0497 (hold repair running),0,not routed,80230,,global route 14 min and 12 extra iterations; M2 30% M3 35% M6 43%; setup from -0.392 to -0.041 with 564 endpoints left in about an hour; TNS is the repair's endpoint TNS

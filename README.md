@@ -28,9 +28,9 @@ Closure work since then, read from those runs at their causes:
   balance on the global routes, and one router call without a cap. In the
   fourth pass the tree's skew at SS fell from 94 ps to 42 ps (estimated),
   global routing had no overflow with M2 at 30% (35% before), and repair
-  after global routing had taken setup at SS from -391.9 ps to -43.9 ps when
-  this README was written, and was still running; detailed routing of that
-  pass has not started.
+  after global routing took setup at SS from -391.9 ps to -41.4 ps (TNS -8.9
+  ns over 564 endpoints); its hold repair was running at the stop, and
+  detailed routing of that pass has not started.
 - RTL (section RTL freeze): a fifth write-queue slot for the lost slots of
   the sustained run, a 16-cycle claim that bounds a fill's wait for its
   banks, and the five structural paths reshaped. On the same flow the new
@@ -78,7 +78,7 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -43.9 ps during it (still running at the stop). Fifth pass after the tree: -106.3 ps Fifth pass (RTL and flow of 7c704c5): placed -46.8 ps, TNS -8.4 ns | `signoff run` (slack), runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst | open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Fifth pass after the tree: -106.3 ps Fifth pass (RTL and flow of 7c704c5): placed -46.8 ps, TNS -8.4 ns | `signoff run` (slack), runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst | open |
 | hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; fifth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst | open |
 | clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); fifth pass (split and two-corner balance): leaf nets within 75 ps at SS and 57 ps at FF after the balance, from 145 and 111 ps | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst | open |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982); `make ci` (early) | constraints met, port skew and timing open |
@@ -215,7 +215,7 @@ with its figure and plan.
 
 - Timing (second pass, signed-off figures): setup misses by 443 ps at SS
   and hold by 90 ps at FF. The fourth pass repairs after global routing
-  (-391.9 to -43.9 ps at SS while it ran), and the RTL changes take the structural
+  (-391.9 to -41.4 ps at SS), and the RTL changes take the structural
   paths out (fifth pass placed at -46.8 ps); neither has a routed block yet.
   The worst placed paths of the new RTL are `u_mb/pending_merge` to
   `u_fill/issued` (14 levels) and `u_pipe/t7_retry` and
