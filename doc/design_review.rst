@@ -351,7 +351,9 @@ stays open.
        eco``) and its extraction now reads the SPEF back, which gives
        sign-off's slack to the digit; but its router call in a fresh session
        again counted 1.9 million violations at 20% of the first iteration on
-       the second pass's block, so the stage is not ahead of the final stage
+       the second pass's block, against 5,491 for the same call on the
+       unchanged block, so the edits cause it; the stage is not ahead of the
+       final stage
    * - C-8
      - IR drop of 4.59% on VDD in sign-off, against 2.5%.
      - M7 straps at 10.8 um and denser M5 over the tag macros (flow

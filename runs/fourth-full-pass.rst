@@ -141,6 +141,19 @@ changes above, from synthesis, in a build folder of its own
   edges arrive about 60 ps after the flops' mean at FF. Hold repair stopped at its 5% bound.
   The tree stage took 37 minutes (56 for the frozen RTL).
 
+ECO stage
+---------
+
+``flow/eco.tcl`` was tried on the second pass's final database (fill removed, hold repair at a 2%
+bound, setup repair skipped to save time): 3,201 cells new or resized, the wires of 2,930 nets
+removed, then incremental global routing and the router with ``-droute_end_iter 0``. The router
+reached 10% of its first iteration with no violation and 20% with 1,936,024. The same router
+call in a fresh session on the same database with no change counted 0 at 10% and 5,491 at 20%
+(the second pass's own unconverged violations), so the explosion comes from the ECO's edits, not
+from the fresh session. Not yet checked: whether the legalisation with every unchanged cell
+locked left overlaps (the script runs no ``check_placement``), and whether the rerouted nets got
+guides. The stage stays out of ``final``.
+
 What failed or was not run: no detailed route of either pass, so no sign-off run, no IR figure
 of the new grid (sign-off's ir check needs routed nets, and refused the tree's database), and no
 own scan, reset or views checks on these databases.

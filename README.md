@@ -231,7 +231,10 @@ with its figure and plan.
   the changed cells only worked on the second pass's block (3,201 cells, the
   wires of 2,930 nets removed), but its router call in that fresh session
   counted 1.9 million violations at 20% of the first iteration, as the
-  earlier trial did; the difference from the flow's own call is not found.
+  earlier trial did. The same call on the unchanged database counted 5,491
+  (the block's own violations), so the edits cause it; overlaps left by the
+  locked legalisation and the rerouted nets' guides are the next things to
+  check (runs/fourth-full-pass.rst, ECO stage).
 - Detailed routing with master padding and one router call without a cap
   has not run yet: the fourth pass was still repairing after global routing
   at the stop, and the fifth pass had reached global routing. The second
