@@ -142,3 +142,34 @@ were moved, and the SS range came out 486.2 to 537.2 ps against 529.8 without th
 move was not kept. The late leaves that are left sit on crowded nets of the upper tree, where the
 fourth and fifth passes show the widest spread before the balance (416.5 to 549.9 ps, and 449.0 to
 594.0 ps at SS).
+
+Fifth pass's placement: repair on tree nets, split by count, balance target
+-------------------------------------------------------------------------------
+
+The fifth pass's tree (RTL and flow of 7c704c5) put the latest flops in the south-east corner
+again: the mesh registers ``u_mesh/we_out[*]`` and ``ew_stage1[*]`` at x 282 to 310 um, y 4 to 7
+um. On its ``4_cts.odb`` (FF, clock wires on M5) the hold path from ``u_mcif/mc_wdata[505]`` to
+``u_mesh/we_out[5]/SI`` shows why: the fifth-level buffer ``clkbuf_5_21__f_core_clk_regs`` at
+(256, 118) reaches its split buffer at (307, 52) through 26 ps of wire (78 ps slew), and the
+split net had been buffered by the tree stage's ``repair_design`` with a BUFx16f
+(``load_slew11100``) that drives 18 leaf buffers over 67 fF and 46 um, with a further 37 ps of
+wire and a 113 ps slew at the far leaf. Only two repair buffers sit on tree nets in that
+database (``wire11099``, ``load_slew11100``), both on this net.
+
+Three trees were built on the fifth pass's stitched placement with the flow's tree stage up to
+the balance and no repair (SS and FF loaded, placement estimate, clock wires on M5, 2 threads),
+and every register's clock arrival read at both corners (min / mean / max in ps, and the largest
+distance of a register from the mean)::
+
+    try                                         SS flops                 FF flops                 cells
+    flow settings (split at 60 um, q 0.97)      508.4/541.5/584.3 (42.8)  312.0/321.3/369.8 (48.5)   4,385
+    split groups also bounded to 8 loads        508.3/541.4/584.3         312.9/321.3/369.8          4,380
+    balance target at the latest leaf (q 1.0)   599.3/623.7/650.3 (26.6)  354.9/366.5/386.7 (20.2)  14,209
+
+Without the repair on tree nets no register is more than 55.6 ps (5% of the period) from the
+mean at either corner. The flow's ``4_cts.odb``, read with FF alone in the same way, had ten mesh
+registers up to 56.2 ps late. Bounding the split groups by count changed nothing, because the late corner's leaves are
+not on a split group of more than eight. Balancing to the latest leaf halves the spread, but
+costs 9,800 more delay cells and 82 ps more insertion at SS, so it was not taken into the flow.
+The next tree change keeps ``repair_design`` off the tree's nets and gives the south-east corner
+a shorter path from the root.
