@@ -346,14 +346,15 @@ stays open.
    * - C-7
      - An ECO in a fresh session on the routed database counted two million
        router violations.
-     - A scripted ECO stage on the routed database.
-     - open: the stage is written (``flow/eco.tcl``, ``make -f flow/flow.mk
-       eco``) and its extraction now reads the SPEF back, which gives
-       sign-off's slack to the digit; but its router call in a fresh session
-       again counted 1.9 million violations at 20% of the first iteration on
-       the second pass's block, against 5,491 for the same call on the
-       unchanged block, so the edits cause it; the stage is not ahead of the
-       final stage
+     - A scripted ECO stage on the routed database, with the extraction in
+       a session of its own before the repair and after the router.
+     - partly closed: on the second pass's block the same hold edits left
+       the router 5,515 violations at 20% of its first iteration with
+       estimated parasitics and 2,048,221 with the extraction run in the
+       router's session, so the extraction caused the explosion, not the
+       edits (runs/eco-trial.rst); the stage now extracts apart, and has
+       not yet run on a routed block of the current flow, so it is not
+       ahead of the final stage
    * - C-8
      - IR drop of 4.59% on VDD in sign-off, against 2.5%.
      - M7 straps at 10.8 um and denser M5 over the tag macros (flow

@@ -9,23 +9,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extraction alone does not annotate the timer: the parasitics go through a SPEF file.
-proc ds_eco_slack {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  foreach corner {slow fast} {
-    puts [format "eco: %-7s %-4s setup WNS %8.1f (extracted, not read)" $label $corner [sta::worst_slack -max -corner $corner]]
-  }
-  set spef $::env(RESULTS_DIR)/5_eco_$label.spef
-  write_spef $spef
-  read_spef $spef
-  foreach corner {slow fast} {
-    puts [format "eco: %-7s %-4s setup WNS %8.1f TNS %10.1f, hold WNS %8.1f TNS %10.1f (ps)" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
+# The extraction comes from a session of its own (flow/eco_extract.tcl). Extracting in this
+# session left the router 2,048,221 violations at 20% of its first iteration on the second
+# pass's block, against 5,515 for the same edits on parasitics estimated from placement
+# (runs/eco-trial.rst).
+read_spef $::env(DS_ECO_SPEF)
+foreach corner {slow fast} {
+  puts [format "eco: routed  %-4s setup WNS %8.1f TNS %10.1f, hold WNS %8.1f TNS %10.1f (ps)" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
-ds_eco_slack "routed"
 
 # FILLERS
 # Fill from an earlier run would block the moved cells.
@@ -87,6 +80,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 puts "eco: [llength $changed] cells new or resized"
 
 # WIRES TO ROUTE AGAIN
@@ -129,5 +123,4 @@ if {[info exists ::env(DS_ECO_ROUTE_ARGS)]} {
 detailed_route {*}$arguments
 global_connect
 
-ds_eco_slack "after"
 write_db $::env(DS_ECO_OUT)

@@ -243,21 +243,27 @@ route-report:
 
 # ECO
 # Repair on the routed database with its extracted parasitics, then the router again on the
-# changed nets (flow/eco.tcl). The router's own result is kept as 5_2_route_dr.odb, and the
-# stage writes 5_2_route.odb again before the filler cells. The stage is not yet part of the
-# flow: on the second pass's routed block the router in this fresh session counted 1.9 million
-# violations at 20% of its first iteration, as the earlier trial did (runs/fourth-full-pass.rst).
+# changed nets (flow/eco.tcl). Extraction runs in a session of its own, before the repair and
+# after the router: done in the repair's session, it left the router two million violations
+# at 20% of its first iteration (runs/eco-trial.rst). The router's own result is kept as
+# 5_2_route_dr.odb, and the stage writes 5_2_route.odb again before the filler cells. The stage
+# is not ahead of the final stage, since it has not yet run on a routed block of this flow.
 include $(SETTINGS)/eco.mk
-eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hooks/padding.tcl
+eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/hooks/padding.tcl
 eco: route
 	$(call check_inputs,eco,$(eco_inputs),route,,6)
 	$(call unless_done,eco) { [ -f $(FLOW_RESULTS)/5_2_route_dr.odb ] || \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_dr.odb; }
+	$(call unless_done,eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
+	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_dr.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_routed.spef DS_ECO_LABEL=routed
 	$(call unless_done,eco) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_5_eco DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_dr.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
+	  RUN_LOG_NAME_STEM=5_6_eco DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_dr.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
+	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_routed.spef \
 	  DS_ECO_SETUP_MARGIN=$(DS_ECO_SETUP_MARGIN) DS_ECO_SETUP_ITERATIONS=$(DS_ECO_SETUP_ITERATIONS)
+	$(call unless_done,eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_extract \
+	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef DS_ECO_LABEL=after
 	$(call unless_done,eco) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call unless_done,eco) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_6_clock_report DS_CLOCK_ODB=5_route.odb \
+	$(call unless_done,eco) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_8_clock_report DS_CLOCK_ODB=5_route.odb \
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_eco_clock_report.txt
 	@touch $(call stage_done,eco)
 

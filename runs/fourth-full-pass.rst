@@ -152,7 +152,8 @@ call in a fresh session on the same database with no change counted 0 at 10% and
 (the second pass's own unconverged violations), so the explosion comes from the ECO's edits, not
 from the fresh session. Not yet checked: whether the legalisation with every unchanged cell
 locked left overlaps (the script runs no ``check_placement``), and whether the rerouted nets got
-guides. The stage stays out of ``final``.
+guides. The stage stays out of ``final``. The cause was found later: the extraction in the
+router's session, not the edits (runs/eco-trial.rst).
 
 What failed or was not run: no detailed route of either pass, so no sign-off run, no IR figure
 of the new grid (sign-off's ir check needs routed nets, and refused the tree's database), and no
