@@ -164,6 +164,7 @@ distance of a register from the mean)::
     try                                         SS flops                 FF flops                 cells
     flow settings (split at 60 um, q 0.97)      508.4/541.5/584.3 (42.8)  312.0/321.3/369.8 (48.5)   4,385
     split groups also bounded to 8 loads        508.3/541.4/584.3         312.9/321.3/369.8          4,380
+    balance target at the 99th percentile       523.6/551.6/584.3 (32.7)  317.0/326.9/369.8 (42.9)   5,619
     balance target at the latest leaf (q 1.0)   599.3/623.7/650.3 (26.6)  354.9/366.5/386.7 (20.2)  14,209
 
 Without the repair on tree nets no register is more than 55.6 ps (5% of the period) from the
@@ -171,5 +172,7 @@ mean at either corner. The flow's ``4_cts.odb``, read with FF alone in the same 
 registers up to 56.2 ps late. Bounding the split groups by count changed nothing, because the late corner's leaves are
 not on a split group of more than eight. Balancing to the latest leaf halves the spread, but
 costs 9,800 more delay cells and 82 ps more insertion at SS, so it was not taken into the flow.
+The 99th percentile narrows the spread at SS from 76 to 61 ps for 1,234 more cells and 10 ps of
+insertion, but leaves the same late corner at FF.
 The next tree change keeps ``repair_design`` off the tree's nets and gives the south-east corner
 a shorter path from the root.
