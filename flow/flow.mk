@@ -52,7 +52,7 @@ cts_inputs = $(SETTINGS)/cts.mk $(FLOW_DIR)/hooks/cts_pre.tcl $(FLOW_DIR)/hooks/
   $(FLOW_DIR)/hooks/padding.tcl \
   $(FLOW_DIR)/hooks/macro_clocks.tcl $(REPO_ROOT)/constraints/flow.sdc
 grt_inputs = $(SETTINGS)/grt.mk $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/hooks/grt_post.tcl \
-  $(FLOW_DIR)/hooks/balance_leaves.tcl
+  $(FLOW_DIR)/hooks/balance_leaves.tcl $(FLOW_DIR)/grt_repair.tcl $(FLOW_DIR)/hooks/slack.tcl
 route_inputs = $(SETTINGS)/route.mk
 final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl $(FLOW_DIR)/hooks/unit_table.tcl
 stage_results = $(FLOW_RESULTS)/$(1)* $(FLOW_LOGS)/$(1)* $(FLOW_REPORTS)/$(1)*
@@ -212,15 +212,19 @@ cts-report:
 	  DS_CLOCK_SDC=4_cts.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/4_clock_report.txt
 
 # GLOBAL ROUTE
-# Global routing stops on overflow. The utilisation by region and the congestion report of
-# the router are drawn from the routed database, or from the one that it left on failure.
+# Global routing stops on overflow. The leaf balance on the routes runs in the stage's own
+# session, and the repair after it in a session of its own (flow/grt_repair.tcl), which
+# rewrites 5_1_grt.odb. The utilisation by region and the congestion report of the router are
+# drawn from the routed database, or from the one that it left on failure.
 GRT_REPORT = odb=$$(ls $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt-failed.odb 2>/dev/null | head -1); \
   congestion=$(FLOW_REPORTS)/congestion.rpt; \
   openroad -python -exit $(FLOW_DIR)/region_util.py $$odb $(FLOW_REPORTS)/grt_region_util.txt \
     $$([ -s $$congestion ] && echo --congestion $$congestion) --picture $(FLOW_REPORTS)/grt_routed.png
 grt: cts
 	$(call check_inputs,grt,$(grt_inputs),cts,,5_1 5_2 5_3 5_route 6)
-	$(call unless_done,grt) { $(ORFS) do-5_1_grt; status=$$?; { $(GRT_REPORT); } || status=1; exit $$status; }
+	$(call unless_done,grt) { $(ORFS) do-5_1_grt && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair; \
+	  status=$$?; { $(GRT_REPORT); } || status=1; exit $$status; }
 	@touch $(call stage_done,grt)
 
 grt-report:

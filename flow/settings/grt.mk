@@ -11,6 +11,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/hooks/padding.tcl
 # Antenna violations are repaired with diodes after global routing, and again after detailed
 # routing where the router's wires still break the rules.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# The clock leaves are balanced again on the routes, and timing repaired after it
-# (flow/hooks/grt_post.tcl).
+# The clock leaves are balanced again on the routes (flow/hooks/grt_post.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/hooks/grt_post.tcl
