@@ -13,10 +13,13 @@ parasitics that the hold repair timed::
     trial                           hold buffers  nets without wires  violations at 10% / 20% of iteration 0
     placement estimate              101           200                 0 / 5,515
     extracted in the same session   102           204                 0 / 2,048,221
+    SPEF of that extraction, read   101           202                 0 / 5,547
 
 The first trial ended its first iteration with 16,509 violations, near the block's own 14,657
-that the second pass's router had left. The second was stopped at 20%. So the edits are not the
-cause: running ``extract_parasitics`` in the session that then calls the router is. The repair's
+that the second pass's router had left. The second was stopped at 20%, and the third, which read
+the second's SPEF file in place of extracting, at 40% with 5,819. So the edits are not the
+cause: running ``extract_parasitics`` in the session that then calls the router is, while
+reading its SPEF there is harmless. The repair's
 own edits had already removed the wires of every net whose pins changed, so the script's own
 wire removal found no further net, and the router's track assignment covered every net's guides
 in both trials.
@@ -27,5 +30,4 @@ locked legalisation failed on the second pass's block on padding alone (6,775 ce
 that pass's older padding rule); the check stays in the stage, where the padding is the flow's
 own.
 
-Not yet run: the ECO stage itself on a routed block of the current flow, and a trial that reads
-the SPEF in the repair session (the stage's new order) up to the router.
+Not yet run: the ECO stage itself on a routed block of the current flow.
