@@ -21,3 +21,6 @@ fourth-full-pass-place,2026-12-21,6b08b3d rtl; flow d092dc7,3_place (padding by 
 fourth-full-pass-cts,2026-12-21,6b08b3d rtl; flow d092dc7 (balance of 7f80567 era; no split),4_cts (gate copies; tree; leaf balance on SS; macro lead; repair),-0.171,-157.5,-0.0736 (FF),,not routed,80230,111036,554 gate copies; 5474 delay cells in leaf chains; skew 42 ps at SS and 69 at FF estimated; hold repair stopped at 5% (6042 buffers) on the mesh inputs behind a late leaf; stage 3385 s plus clock report
 fifth-pass-place,2026-12-21,rtl and flow 7c704c5,3_place (own build folder; 4 threads),-0.047,-8.4,,,not routed,80230,,synthesis 86318 cells; stage times 3_3 126 s 3_4 621 s 3_5 1069 s
 fourth-full-pass-grt,2026-12-21,6b08b3d rtl; flow 7f80567,5_1_grt (repair after global routing; stopped by the session end in its hold repair),-0.041,-8.9,-0.0497 (hold repair running),0,not routed,80230,,global route 14 min and 12 extra iterations; M2 30% M3 35% M6 43%; setup from -0.392 to -0.041 with 564 endpoints left in about an hour; TNS is the repair's endpoint TNS
+fifth-pass-cts,2026-12-21,rtl and flow 7c704c5,4_cts (gate copies; tree; split nets; leaf balance on SS and FF; macro lead; repair),-0.106,-91.3,-0.0676 (FF),,not routed,80230,113033,632 gate copies of 67 gates; 52 split buffers; 4333 delay cells; leaf means 508.8 to 583.9 ps at SS and 312.1 to 369.4 at FF estimated; hold repair stopped at 5% (6137 buffers) on the mesh inputs; stage 2246 s
+fifth-pass-grt-1,2026-12-21,rtl and flow 7c704c5,5_1_grt (stock repair ahead of the hook; stopped),-0.041,-1.0,-0.0318 (FF; hold TNS -2.14 ns),0,not routed,80230,,pin access 379 s; global route 312 s and 7 extra iterations; M2 31% M3 35% M6 43%; setup from -0.130 to -0.041 (154 endpoints) in about 20 min; hold repair 5300 buffers in 90 min then 300 iterations without change in TNS; stopped; TNS is the repair's endpoint TNS
+fifth-pass-grt-2,2026-12-21,rtl 7c704c5; flow 9038622,5_1_grt (repair in the hook after the balance),,,,0,not routed,80230,,leaf means before the balance 481.9 to 597.6 ps at SS and 275.6 to 379.4 at FF on the global routes; after 550.5 to 597.3 and 330.5 to 379.0 (7435 delay cells); the setup repair after it stopped with EST-0104 (inconsistent parasitics state); stage 33 min
