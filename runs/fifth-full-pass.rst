@@ -36,3 +36,30 @@ converging and its repair has no bound.
 That endpoint is a shift hop from ``u_mcif/mc_wdata[505]``, clocked at 279 ps at FF through a gate
 copy of the memory controller's write data, to a mesh register in the south-east corner clocked
 at 370 ps (runs/clock-tree-study.rst).
+
+Global route, second attempt
+----------------------------
+
+The stock repair was skipped (``SKIP_INCREMENTAL_REPAIR`` 1, flow 9038622), and the hook ran
+``repair_design`` with the tree's nets kept out (the same 57 slew misses and 98 buffers), then the
+leaf balance on the global routes, then the repair. On the routes the leaf nets spread far more
+than on the placement estimate that the tree stage had balanced::
+
+    balance_leaves: before       core_clk  2317 leaves, mean arrival  481.9 to  597.6 ps at SS (global_routing)
+    balance_leaves: before       core_clk  2317 leaves, mean arrival  275.6 to  379.4 ps at FF (global_routing)
+    balance_leaves: after        core_clk  2317 leaves, mean arrival  550.5 to  597.3 ps at SS (global_routing)
+    balance_leaves: after        core_clk  2317 leaves, mean arrival  330.5 to  379.0 ps at FF (global_routing)
+
+The chains grew from 4,333 to 7,435 delay cells, and 416 leaf drivers kept a new size. Setup
+repair then found 598 failing endpoints and stopped at once::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: global_route.tcl, 121 EST-0104
+
+The balance edits the database directly (chains removed and rebuilt, drivers swapped) inside
+the router's incremental sessions, after ``repair_design`` had run in the same session. A fresh
+session on a database with guides (the second pass's final database) estimated from the
+guides and repaired setup without the error. The stage now ends the hook after the balance,
+and the repair runs in a session of its own (``flow/grt_repair.tcl``), which also reads the
+flow's constraints again, so that the port budgets count from the mean arrival after the
+balance.
