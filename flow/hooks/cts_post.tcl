@@ -18,7 +18,20 @@ estimate_parasitics -placement
 # placement's repair_design, so those nets were never buffered: in the second pass the test
 # enable of the copies reached 2.37 ns of slew and 150 fF at SS (runs/second-full-pass.rst).
 # Slew, capacitance and fanout are repaired here, on the built tree, before timing.
+# Tree nets are kept out of it. In the fifth pass it put a BUFx16f on a split net of the tree,
+# which then drove 18 leaf buffers over 46 um, and the mesh registers behind them came out
+# 56 ps after the mean at FF (runs/clock-tree-study.rst).
+set tree_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend tree_nets $net
+  }
+}
 repair_design_helper
+foreach net $tree_nets {
+  $net setDoNotTouch 0
+}
 # Setup repair works on the worst tenth of the failing endpoints for 300 iterations at most.
 # Uncapped, the first run spent 35 minutes and 900 iterations here while the worst path, a
 # clock gate's enable, stayed at -110 ps. Hold is then repaired, scan shift included, with
