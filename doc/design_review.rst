@@ -374,9 +374,10 @@ stays open.
        seeds 3 and 10 were hits refused for a full queue), a 16-cycle claim
        that bounds a fill's wait (``fill_bound``), the seeding fixed (every
        seed its own stream), and the twelve runs pass; open: seeds 1 to
-       1,000 still lose 8 slots in 7 runs, each a miss refused with every
-       miss-buffer entry live, under the 4 runs in 100 of the blocking
-       estimate for 24 entries (specification, Miss-buffer sizing). The
+       1,000 still lose 27 slots in 16 runs (bench c2f5d0a, RTL 045785b),
+       each a miss answered RETRY with the buffer full by its in-order
+       release, under the 4 runs in 100 of the blocking estimate for 24
+       entries (specification, Miss-buffer sizing). The
        flow's constraints come from one file since 8501882
        (``flow/flow.mk`` splices the functional constraints into
        ``constraints/flow.sdc``).

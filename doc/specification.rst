@@ -974,10 +974,16 @@ buffer below full were hits refused for a full write queue (Write queue, Slot
 count). With five slots a bank no seed from 1 to 20 loses a slot, and the
 largest ``mb_peak`` is 22.
 
-A wider sample finds the limit of 24 entries. Seeds 1 to 1,000 on the same
-RTL lose 8 slots in 7 runs (seeds 455, 465, 466, 476, 765, 827 and 902), and
-each is a miss refused with every entry live. That is 7 runs in 1,000 against
-the 4 in 100 of the Erlang B estimate above.
+A wider sample finds the limit of 24 entries. Seeds 1 to 1,000 of the
+bench of c2f5d0a on the RTL of 045785b lose 27 slots in 16 runs (124, 138,
+188, 232 with 7, 424, 432, 455, 465, 620, 706, 724, 765, 794, 827, 958 with 3
+and 970), each a miss answered RETRY with 22 or 23 lines open by the bench's
+count and a largest ``mb_peak`` of 23 or 24. The miss buffer refuses a miss
+only when the entry at its allocation pointer is live, and it releases entries
+in allocation order, so every entry was live at each refusal; the bench counts
+a line closed before its entry is released. That is 16 runs in 1,000 against
+the 4 in 100 of the Erlang B estimate above, and the requirement of no lost
+slot is not met on every seed.
 
 Sizes and margins
 -----------------

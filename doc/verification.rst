@@ -1198,12 +1198,11 @@ leaves open.
      - 24
 
 The sixteen seeds are 124, 138, 188, 232 (7 slots), 424, 432, 455, 465, 620,
-706, 724, 765, 794, 827, 958 (3 slots) and 970. The specification names 7 runs
-and 8 slots in seeds 1 to 1,000 (455, 465, 466, 476, 765, 827 and 902). Seeds
-124, 138 and 188 lose the same slots with the bench of ec77f7d, and on the RTL
-of 4aa1cf0, so the difference does not come from the bench's changes or the
-fill wait bound. We have not found which run the specification's list came
-from.
+706, 724, 765, 794, 827, 958 (3 slots) and 970. The same sweep with the bench of
+c2f5d0a on the RTL of 045785b gave the same sixteen seeds and 27 slots. The
+specification had named 7 runs and 8 slots (455, 465, 466, 476, 765, 827 and
+902), which no run here reproduced; it now gives this sweep's figures
+(specification, Miss-buffer sizing).
 
 Checks tried with a wrong expectation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
