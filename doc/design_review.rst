@@ -299,7 +299,12 @@ stays open.
        measured to its end.
      - open: in the fourth pass placed WNS was -162 ps at SS with the raised
        estimate and the margin (runs/fourth-full-pass.rst); the raised value
-       is still to be compared with that pass's global routes
+       is still to be compared with that pass's global routes. Timing-driven
+       global placement, measured to its end on the RTL of 7c704c5, took
+       27 minutes instead of 1.5 and placed at +1.5 ps at SS (TNS 0)
+       against -46.8 ps, with 3,300 fewer cells, a tenth less wire and
+       SLVT at 18.7% against 25.2% (runs/sixth-full-pass.rst); whether the
+       gain survives the tree and global routing is being measured
    * - C-3
      - The tree spread the flops over 94 ps at SS. The flops of one leaf net
        lie within 1 ps of each other, so the whole spread lies between leaf

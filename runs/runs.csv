@@ -24,3 +24,6 @@ fourth-full-pass-grt,2026-12-21,6b08b3d rtl; flow 7f80567,5_1_grt (repair after 
 fifth-pass-cts,2026-12-21,rtl and flow 7c704c5,4_cts (gate copies; tree; split nets; leaf balance on SS and FF; macro lead; repair),-0.106,-91.3,-0.0676 (FF),,not routed,80230,113033,632 gate copies of 67 gates; 52 split buffers; 4333 delay cells; leaf means 508.8 to 583.9 ps at SS and 312.1 to 369.4 at FF estimated; hold repair stopped at 5% (6137 buffers) on the mesh inputs; stage 2246 s
 fifth-pass-grt-1,2026-12-21,rtl and flow 7c704c5,5_1_grt (stock repair ahead of the hook; stopped),-0.041,-1.0,-0.0318 (FF; hold TNS -2.14 ns),0,not routed,80230,,pin access 379 s; global route 312 s and 7 extra iterations; M2 31% M3 35% M6 43%; setup from -0.130 to -0.041 (154 endpoints) in about 20 min; hold repair 5300 buffers in 90 min then 300 iterations without change in TNS; stopped; TNS is the repair's endpoint TNS
 fifth-pass-grt-2,2026-12-21,rtl 7c704c5; flow 9038622,5_1_grt (repair in the hook after the balance),,,,0,not routed,80230,,leaf means before the balance 481.9 to 597.6 ps at SS and 275.6 to 379.4 at FF on the global routes; after 550.5 to 597.3 and 330.5 to 379.0 (7435 delay cells); the setup repair after it stopped with EST-0104 (inconsistent parasitics state); stage 33 min
+sixth-pass-place,2026-12-21,rtl 7c704c5; flow 4dfba9a,3_place (8 threads; the fifth pass's flow to placement),-0.047,-8.4,,,not routed,80230,96768,the fifth pass's figures to the digit; stage times synthesis 171 s 3_3 90 s 3_4 393 s 3_5 700 s; SLVT 25.2%
+sixth-pass-place-timing-driven,2026-12-21,rtl 7c704c5; flow 4dfba9a with GPL_TIMING_DRIVEN=1,3_place (own build folder; 6 threads),0.0015,0.0,,,not routed,80230,93474,timing-driven global placement to its end; 3_3 1623 s 3_4 102 s 3_5 420 s; legalised wire 1288995 um against 1432777; SLVT 18.7%
+sixth-pass-cts,2026-12-21,rtl 7c704c5; flow 4dfba9a,4_cts (gate copies; tree; split nets; leaf balance; macro lead; repair),-0.106,-91.3,-0.0676 (FF),,not routed,80230,113033,the fifth pass's figures to the digit; skew 75.9 ps at SS and 56.9 at FF estimated at the flops; macro lead 52.4 to 65.9 ps at SS; stage 2082 s
