@@ -58,3 +58,67 @@ into the data macros' write data (+14.3 ps).
 
 The study goes on through the tree and global routing in its own folder, to see whether the
 placed gain survives them.
+
+Global route
+------------
+
+The stage ran as committed: pin access (542 s), global routing (453 s, seven extra iterations,
+no overflow, M2 30.6%, M3 35.0%, M6 43.3% as in the fifth pass), the leaf balance on the
+routes in the stage's hook (725 s), then ``flow/grt_repair.tcl`` in a session of its own (26
+minutes). The stage took 57 minutes, against more than 2 hours and no end in the fifth pass's
+first attempt.
+
+The balance on the global routes, as in the fifth pass::
+
+    balance_leaves: before       core_clk  2317 leaves, mean arrival  481.9 to  597.6 ps at SS (global_routing)
+    balance_leaves: before       core_clk  2317 leaves, mean arrival  275.6 to  379.4 ps at FF (global_routing)
+    balance_leaves: after        core_clk  2317 leaves, mean arrival  550.5 to  597.4 ps at SS (global_routing)
+    balance_leaves: after        core_clk  2317 leaves, mean arrival  331.5 to  379.0 ps at FF (global_routing)
+
+The repair session: ``repair_design`` mended 58 slew misses with 100 buffers (80 s), with the
+tree's nets kept out. Setup repair started at -122.0 ps at SS over 600 endpoints (those left
+after the balance) and ended its 600 iterations at -58.4 ps (876 s). Hold repair started on
+10,869 endpoints below the 10 ps margin (-63.0 ps, the mesh inputs first) and stopped at its
+2% bound after 2,643 buffers, at -25.5 ps. At the end of the stage, with global-route
+parasitics::
+
+    slack: slow setup WNS    -58.7 TNS    -2249.0, hold WNS    -25.5 TNS   -11737.5 (ps)
+    slack: fast setup WNS    132.7 TNS        0.0, hold WNS    -25.4 TNS   -24478.0 (ps)
+
+Setup endpoints below zero at SS on ``5_1_grt.odb``, by start and end unit (a script run on the
+database; 174 endpoints)::
+
+    mc_wdata_ready -> u_mcif gate enable     10   worst  -58.7
+    u_fill -> u_fill gate enable             24   worst  -56.6
+    u_tag -> u_pipe                          14   worst  -52.5
+    u_wq -> u_pipe                           14   worst  -37.3
+    u_mb -> u_mb gate enable                 20   worst  -30.3
+    u_mb -> u_mb                              9   worst  -29.4
+    u_tag -> u_mb                             3   worst  -28.8
+    u_wq -> u_data                            9   worst  -27.3
+    u_fill -> u_fill                         24   worst  -21.3
+    u_pipe -> u_data                         13   worst  -18.8
+    u_fill -> u_data                         29   worst  -14.1
+    (four more classes of one to three endpoints, worst -28.3)
+
+The worst path is the memory controller's ``mc_wdata_ready``, which arrives 610 ps after the
+registers' mean clock by its budget, through an OA21 and two buffers to the enable of a copy of
+the write-data clock gate (``u_mcif/u_wdata_gate/u_icg_copy_11/ENA``). The copy's clock pin is
+at 347 ps at SS, 228 ps ahead of the registers' mean, because the gated branch below it carries
+the tree's levels and the balance's delay cells; with the gate's setup time of 44.9 ps the
+enable has 195 ps from the port, and takes 254. The three classes of gate enables (54
+endpoints, down to -58.7 ps) share that cause: the balance's delay cells sit below the gates,
+where they make the gates' clocks early against their own registers.
+
+Hold endpoints below zero (no margin) on the same database::
+
+    FF: 2,959 endpoints   scan inputs 1,622 (4 from ports); mesh first stage from ports 558;
+                          fill buffer from mc_rdata 322; pipeline from ha_req 33; macro pins
+                          412 (u_data 242, u_tag 170); other 12
+    SS:   900 endpoints   mesh first stage from ports 461; scan inputs 332; fill 84;
+                          pipeline 21; macro pins 2
+
+The inputs' budgets put their earliest arrival at the registers' mean clock arrival (minimum
+input delay 0), so an input register clocked later than the mean fails hold by its lateness,
+and the mesh's first-stage registers lie in the late leaves. The scan hops that fail join
+flops of leaves that lie up to 47 ps apart at FF, through a direct Q to SI connection.
