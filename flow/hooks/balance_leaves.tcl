@@ -251,6 +251,128 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set means [ds_leaf_means]
 }
 
+# DELAY AHEAD OF THE GATES
+# A chain below a clock gate makes the gate's clock early against its own registers, and the
+# gate's enable loses that time: in the sixth pass the worst setup paths at global route ended
+# on gate enables whose clock pins lay 228 ps ahead of the registers' mean (runs/sixth-full-
+# pass.rst). Where every leaf below a gate, through buffers only, has a chain, the cells that
+# all of them share move ahead of the gate's clock input, as a chain of the gate's own. The
+# registers keep their arrival, to within the step of a cell, and the enable gains it.
+proc ds_gate_above {leaf} {
+  # The gate above a leaf driver, through its chain and plain buffers, or NULL.
+  set name [$leaf getName]
+  if {[dict exists $::ds_leaf_chains $name]} {
+    set net [lindex [dict get $::ds_leaf_chains $name] 0]
+  } else {
+    set net [[ds_leaf_input $leaf] getNet]
+  }
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master] || [string match *_leaf_delay_* [$driver getName]]} {
+      return "NULL"
+    }
+    set net [[ds_leaf_input $driver] getNet]
+  }
+  return "NULL"
+}
+
+proc ds_gate_leaves {gate leaves} {
+  # 1 when every sink below the gate's output, through plain buffers, is a leaf driver of the
+  # list or the head of a leaf's chain.
+  set heads {}
+  foreach leaf $leaves {
+    set name [$leaf getName]
+    if {[dict exists $::ds_leaf_chains $name]} {
+      set cells [lindex [dict get $::ds_leaf_chains $name] 1]
+      if {[llength $cells]} {
+        dict set heads [[lindex $cells 0] getName] 1
+        continue
+      }
+    }
+    dict set heads $name 1
+  }
+  set nets {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen 0
+  set depth 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $heads [$inst getName]]} {
+        incr seen
+        continue
+      }
+      if {![string match BUF* [[$inst getMaster] getName]] || [incr depth] > 64} {
+        return 0
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return [expr {$seen == [dict size $heads]}]
+}
+
+if {![info exists ::env(DS_GATE_HOIST)] || $::env(DS_GATE_HOIST)} {
+  set by_gate {}
+  dict for {key entry} $means {
+    set gate [ds_gate_above [lindex $entry 0]]
+    if {$gate ne "NULL"} {
+      dict lappend by_gate [$gate getName] [lindex $entry 0]
+    }
+  }
+  set hoisted 0
+  set gates 0
+  dict for {gate_name leaves} $by_gate {
+    set gate [$block findInst $gate_name]
+    set shared [tcl::mathfunc::min {*}[lmap leaf $leaves {
+      set name [$leaf getName]
+      expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}
+    }]]
+    set own [expr {[dict exists $counts $gate_name] ? [dict get $counts $gate_name] : 0}]
+    set shared [expr {min($shared, $::ds_leaf_most - $own)}]
+    if {$shared < 1 || ![ds_gate_leaves $gate $leaves]} {
+      continue
+    }
+    foreach leaf $leaves {
+      set name [$leaf getName]
+      ds_leaf_chain $leaf [expr {[dict get $counts $name] - $shared}]
+      dict set counts $name [expr {[dict get $counts $name] - $shared}]
+    }
+    ds_leaf_chain $gate [expr {$own + $shared}]
+    dict set counts $gate_name [expr {$own + $shared}]
+    incr hoisted $shared
+    incr gates
+  }
+  puts "balance_leaves: [dict size $by_gate] gates above leaves, $gates took $hoisted delay cells\
+    ahead of their clock input"
+  ds_leaf_settle
+  set means [ds_leaf_means]
+}
+
 # TRIM
 # What is left is mostly the step of one delay cell. A buffer leaf still more than 6 ps off the
 # target takes its driver one size smaller (early) or larger (late), and keeps the new size
