@@ -122,3 +122,30 @@ The inputs' budgets put their earliest arrival at the registers' mean clock arri
 input delay 0), so an input register clocked later than the mean fails hold by its lateness,
 and the mesh's first-stage registers lie in the late leaves. The scan hops that fail join
 flops of leaves that lie up to 47 ps apart at FF, through a direct Q to SI connection.
+
+Delay ahead of the gates (study)
+--------------------------------
+
+The balance (``flow/hooks/balance_leaves.tcl``) puts its delay cells ahead of each leaf's
+driver, which under a clock gate lies below the gate, so the gate's own clock stays early while
+its registers are made late, and the enable loses the difference. The balance now moves the
+cells that all the leaves below a gate share (through plain buffers only) ahead of the gate's
+clock input, as a chain of the gate's own (commit fc19259). The registers keep their arrival to
+within a cell's step, and the gate's clock comes later by the cells moved.
+
+It was tried on a copy of the sixth pass's ``4_cts.odb`` in a session of its own (1 thread,
+placement estimate, clock wires on M5 as in the tree stage, the flow's constraints read again),
+by running the balance again with the new step; the balance's passes also corrected the chains
+that the tree stage's repair had moved. Before and after, with no repair::
+
+                                        before        after
+    gate enables (905 clock gates)      worst -100.0  worst -67.5 ps at SS
+      below zero                        123           74
+    u_mcif/u_wdata_gate/u_icg_copy_11   -58.5         +4.2 ps (its clock 74 ps later)
+    leaf means at SS                    477.1-583.9   530.9-583.9 ps
+    leaf means at FF                    276.5-369.3   322.5-369.4 ps
+
+874 of the 876 gates above leaves took 2,351 delay cells ahead of their clock input. Hold at
+the gates' enables and test enables is not judged by this study; it falls to the repair after
+the tree. The step runs in both the tree stage and the global-route stage from commit fc19259,
+which has not yet run in a full pass.
