@@ -149,3 +149,23 @@ that the tree stage's repair had moved. Before and after, with no repair::
 the gates' enables and test enables is not judged by this study; it falls to the repair after
 the tree. The step runs in both the tree stage and the global-route stage from commit fc19259,
 which has not yet run in a full pass.
+
+Input leaves aimed at the mean (study, not kept)
+------------------------------------------------
+
+The inputs' hold misses at global route suggested that the balance raised the leaves of the
+input registers above the registers' mean. A trial step (branch ``input-leaves``, not merged)
+aimed every leaf that drives a register taking an input through one cell of logic at most
+(3,233 registers on 442 leaves) at the registers' mean less 5 ps, and was run on the study's
+copy with the delay moved ahead of the gates, in the same way as above::
+
+                                        before        after
+    hold from inputs at FF              1,295 below zero, worst -64.5 ps   1,207, worst -55.1 ps
+    hold from inputs at SS              1,212 below zero, worst -55.0 ps   1,168, worst -38.3 ps
+    gate enables at SS                  worst -67.5 ps, 73 below zero       worst -82.7 ps, 82
+
+Most input registers sit on leaves that are late by the tree's own reach (the mesh's first
+stage at the west and east edges, the fill buffer and the memory controller in the south
+band), which a chain cannot make earlier, so the step moved few of them; and by changing the
+chains under the gates it left fewer cells to move ahead of them. It is not kept; the inputs'
+hold stays with the repair after the tree, after global routing and in the ECO stage.
