@@ -582,8 +582,11 @@ specification, section Memory controller. The directory line of PA[45:6] is at
   or a writeback-buffer line whose write request has not been accepted,
 - reads and writes alternate on the one request channel when both wait, and
   the request stays in its register until it is accepted,
-- a write data beat is presented from its own register, only after its request
-  has been accepted, in write order,
+- a write data beat is presented from one of two beat registers, filled and
+  drained in turn, only after its request has been accepted, in write order;
+  the writeback buffer's beat is taken whenever the register it would fill is
+  empty, so ``mc_wdata_ready`` reaches only the two valid flags and the drain
+  pointer,
 - ``mc_rdata_ready`` comes from a flop, loaded with "a fill buffer is free at
   the next edge", and is cleared by the synchronised core reset.
 
@@ -1353,6 +1356,18 @@ study and second full pass).
   corner, whose mesh flops came 50 to 65 ps after the mean at SS.
 - With both, the tree gives 506 ps of insertion and 131 ps of skew at SS, and
   303 ps and 72 ps at FF.
+
+The sixth full pass settled this point (runs, sixth full pass).
+
+- The write data port had one register, loaded when empty or when its beat
+  transferred, so ``mc_wdata_ready``, which arrives 610 ps after the
+  registers' mean clock by its budget, drove the enable of the register's
+  clock gate and its copies across the south band, and the writeback buffer's
+  take. At global route it was the worst setup path (-58.7 ps at SS into
+  ``u_mcif/u_wdata_gate/u_icg_copy_11/ENA``), and -188.9 ps with
+  timing-driven placement. Two beat registers filled and drained in turn keep
+  one beat a cycle and take the ready out of every enable, for 512 flops and
+  512 multiplexers more.
 
 The protocol and pipeline models (their document, section Decisions) led to
 these choices, and the RTL follows them except where noted.

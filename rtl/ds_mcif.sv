@@ -123,38 +123,61 @@ module ds_mcif (
   assign return_take = mc_rdata_valid & rdata_ready;
 
   // WRITE DATA
-  // The beat is presented from its own register, which takes the next
-  // beat when it is empty or its beat transfers.
-  logic         wdata_valid;
-  logic         wdata_load;
-  logic         wdata_clk;
-  logic [511:0] wdata;
+  // Two beat registers, filled and drained in turn. A beat of the writeback
+  // buffer is taken whenever the register it would fill is empty, so the
+  // port's ready reaches neither the registers' clock gates nor the writeback
+  // buffer, only the two valid flags and the drain pointer. With one register
+  // loaded on "empty or transferring", the ready drove the gate's enable
+  // across the south band and missed setup by 59 ps at global route
+  // (specification, Decisions as built).
+  logic [1:0]         beat_valid;
+  logic               fill_pick;     // register that the next beat fills
+  logic               drain_pick;    // register presented on the port
+  logic [1:0]         beat_clk;
+  logic [1:0][511:0]  beat;
+  logic               beat_transfer;
 
-  assign wdata_load = ~wdata_valid | mc_wdata_ready;
-  assign data_take = data_valid & wdata_load;
+  assign data_take = data_valid & ~beat_valid[fill_pick];
+  assign beat_transfer = beat_valid[drain_pick] & mc_wdata_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wdata_valid <= 1'b0;
-    end else if (wdata_load) begin
-      wdata_valid <= data_valid;
+      beat_valid <= 2'b00;
+      fill_pick <= 1'b0;
+      drain_pick <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (data_take && fill_pick == 1'(i)) begin
+          beat_valid[i] <= 1'b1;
+        end else if (beat_transfer && drain_pick == 1'(i)) begin
+          beat_valid[i] <= 1'b0;
+        end
+      end
+      if (data_take) begin
+        fill_pick <= ~fill_pick;
+      end
+      if (beat_transfer) begin
+        drain_pick <= ~drain_pick;
+      end
     end
   end
 
-  ds_clock_gate u_wdata_gate (
-    .clk         (clk),
-    .enable      (data_take),
-    .test_enable (test_enable),
-    .gated_clk   (wdata_clk)
-  );
+  for (genvar i = 0; i < 2; i++) begin : gen_beat
+    ds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_take & (fill_pick == 1'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (beat_clk[i])
+    );
 
-  always_ff @(posedge wdata_clk) begin
-    wdata <= data;
+    always_ff @(posedge beat_clk[i]) begin
+      beat[i] <= data;
+    end
   end
 
-  assign mc_wdata_valid = wdata_valid;
-  assign mc_wdata = wdata;
+  assign mc_wdata_valid = beat_valid[drain_pick];
+  assign mc_wdata = beat[drain_pick];
 
-  assign idle = ~request_valid & ~stage_valid & ~wdata_valid;
+  assign idle = ~request_valid & ~stage_valid & ~|beat_valid;
 
 endmodule
