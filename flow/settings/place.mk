@@ -8,10 +8,13 @@ export PLACE_DENSITY ?= 0.45
 # took the weighted congestion from 1.079 to 1.066 and made global placement 22 minutes long,
 # so they are off and the congestion is reported after global placement instead.
 export GPL_ROUTABILITY_DRIVEN = 0
-# Each timing-driven pass runs repair_design inside global placement on one thread. On this
-# design the first pass had not ended after 7 minutes, while the resize step after global
-# placement repairs the same nets once and setup is repaired after legalisation.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement, measured to its end on the RTL of 7c704c5 beside the sixth
+# pass (runs/sixth-full-pass.rst): global placement took 27 minutes instead of 1.5, but the
+# resize and legalisation steps after it 15 minutes less, and it placed at +1.5 ps at SS
+# against -46.8 ps, with 3,300 fewer cells, a tenth less wire and SLVT at 18.7% against 25.2%.
+# At global route it left 170 failing setup endpoints against 600, and after repair 13, all
+# into the write-data gate copies' enable that the RTL has since taken the port's ready out of.
+export GPL_TIMING_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/hooks/detail_place_post.tcl
 export SETUP_SLACK_MARGIN = 0
 # Cell padding. The third pass padded every cell by two sites in global placement and one in
