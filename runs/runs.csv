@@ -27,3 +27,5 @@ fifth-pass-grt-2,2026-12-21,rtl 7c704c5; flow 9038622,5_1_grt (repair in the hoo
 sixth-pass-place,2026-12-21,rtl 7c704c5; flow 4dfba9a,3_place (8 threads; the fifth pass's flow to placement),-0.047,-8.4,,,not routed,80230,96768,the fifth pass's figures to the digit; stage times synthesis 171 s 3_3 90 s 3_4 393 s 3_5 700 s; SLVT 25.2%
 sixth-pass-place-timing-driven,2026-12-21,rtl 7c704c5; flow 4dfba9a with GPL_TIMING_DRIVEN=1,3_place (own build folder; 6 threads),0.0015,0.0,,,not routed,80230,93474,timing-driven global placement to its end; 3_3 1623 s 3_4 102 s 3_5 420 s; legalised wire 1288995 um against 1432777; SLVT 18.7%
 sixth-pass-cts,2026-12-21,rtl 7c704c5; flow 4dfba9a,4_cts (gate copies; tree; split nets; leaf balance; macro lead; repair),-0.106,-91.3,-0.0676 (FF),,not routed,80230,113033,the fifth pass's figures to the digit; skew 75.9 ps at SS and 56.9 at FF estimated at the flops; macro lead 52.4 to 65.9 ps at SS; stage 2082 s
+sixth-pass-grt,2026-12-21,rtl 7c704c5; flow 4dfba9a,5_1_grt (leaf balance on the routes; repair in a session of its own),-0.0587,-2.2,-0.0254 (FF),0,not routed,80230,,pin access 542 s; global route 453 s; balance 725 s; repair 26 min (setup 600 iterations from -0.122; hold 2643 buffers to the 2% bound); stage 57 min; M2 31% M3 35% M6 43%
+sixth-pass-grt-timing-driven,2026-12-21,rtl 7c704c5; flow 4dfba9a with GPL_TIMING_DRIVEN=1,5_1_grt (own build folder; 6 threads),-0.1889,-1.5,-0.0221 (FF),0,not routed,80230,,13 setup endpoints left all into the write-data gate copies' enable; after the tree -0.1946 (TNS -19.8); M2 28% M3 32% M6 41%; 109503 cells after the tree

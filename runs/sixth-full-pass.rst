@@ -56,8 +56,28 @@ do, and the nets come out a tenth shorter. The worst placed path is now
 ``u_pipe/t0_data[5]`` to ``u_repl/victim_way[0]`` (+1.5 ps, 29 levels), then ``u_pipe/t3[27]``
 into the data macros' write data (+14.3 ps).
 
-The study goes on through the tree and global routing in its own folder, to see whether the
-placed gain survives them.
+The study went on through the tree and global routing in its own folder (the flow of
+4dfba9a, 6 threads, beside the pass), to see whether the placed gain survives them::
+
+                                      flow (sixth pass)          timing-driven
+    after the tree, setup at SS       -106.3 ps, TNS -91.3 ns    -194.6 ps, TNS -19.8 ns
+    after the tree, hold at FF        -67.6 ps                   -50.9 ps
+    cells after the tree              113,033 (SLVT 22.8%)       109,503 (SLVT 17.2%)
+    global route M2 / M3 / M6         30.6 / 35.0 / 43.3%        27.6 / 31.8 / 40.8%
+    leaf means before the balance     481.9-597.6 ps at SS       500.6-603.7 ps at SS
+    leaf means after the balance      550.5-597.4 ps at SS       561.5-616.4 ps at SS
+    setup endpoints failing at the
+      start of the repair             600 (-122.0 ps)            170 (-165.3 ps)
+    after the repair, setup at SS     -58.7 ps, TNS -2.2 ns      -188.9 ps, TNS -1.5 ns,
+                                                                 13 endpoints
+    after the repair, hold at FF      -25.4 ps, TNS -24.5 ns     -22.1 ps, TNS -23.7 ns
+
+On the timing-driven placement every setup miss left after the repair at global route ends on
+the enable of a copy of the memory controller's write-data gate: the gate's 13 copies spread
+from x = 58 to 260 um along the south band, and ``mc_wdata_ready``, 610 ps after the mean by
+its budget, reaches the farthest through 105 ps and 105 ps of buffered wire. The RTL now takes
+the ready out of that enable (commit 21b20f0), and the flow places timing-driven (commit of
+``flow/settings/place.mk`` after it); neither has run in a full pass yet.
 
 Global route
 ------------
