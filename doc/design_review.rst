@@ -287,7 +287,10 @@ stays open.
        of the failing endpoints and every hold miss.
      - partly closed: in the fourth pass repair after global routing took setup
        at SS from -391.9 ps to -41.4 ps, TNS -8.9 ns over 564 endpoints
-       (runs/fourth-full-pass.rst); to be judged after detailed routing
+       (runs/fourth-full-pass.rst); in the sixth pass, in a session of its
+       own after the balance on the routes, from -122.0 ps to -58.7 ps (TNS
+       -2.2 ns) in 600 iterations, the worst left on gate enables (C-12, C-13;
+       runs/sixth-full-pass.rst); to be judged after detailed routing
    * - C-2
      - Placement estimated wires that routing does not build. On the third
        pass's global-routed database, logic paths took 2 to 4% longer with
@@ -303,8 +306,10 @@ stays open.
        global placement, measured to its end on the RTL of 7c704c5, took
        27 minutes instead of 1.5 and placed at +1.5 ps at SS (TNS 0)
        against -46.8 ps, with 3,300 fewer cells, a tenth less wire and
-       SLVT at 18.7% against 25.2% (runs/sixth-full-pass.rst); whether the
-       gain survives the tree and global routing is being measured
+       SLVT at 18.7% against 25.2% (runs/sixth-full-pass.rst); at global
+       route after repair 13 setup endpoints were left, all on the
+       write-data gate enable of C-13, against 174; the flow places
+       timing-driven since the commit that follows 21b20f0
    * - C-3
      - The tree spread the flops over 94 ps at SS. The flops of one leaf net
        lie within 1 ps of each other, so the whole spread lies between leaf
@@ -320,8 +325,10 @@ stays open.
        the third), but 69 ps at FF, because a leaf 97 ps of wire away from its
        driver is right at SS and late at FF; the split step is back ahead of
        a balance that weighs both corners, which took a trial tree from 86 ps
-       to leaf nets within 44 ps at SS and 18 ps at FF (runs/clock-tree-study.rst); the routed skew is judged
-       on the next pass
+       to leaf nets within 44 ps at SS and 18 ps at FF (runs/clock-tree-study.rst); in the sixth pass
+       the leaf means on the global routes lay within 47 ps at SS (550.5 to
+       597.4 ps) and 48 ps at FF after the second balance; the routed skew is
+       judged on the routed block
    * - C-4
      - The router's violations sat among the miss buffer's compare cells in
        the west strip and the fill unit's ECC cells in the south band.
@@ -339,7 +346,14 @@ stays open.
      - The leaf balance removes most of that skew (C-3).
      - open: hold repair still stopped at its bound after the tree in the
        fourth pass (-73.6 ps at FF on the mesh inputs behind the late leaf of
-       C-3)
+       C-3), and at global route in the sixth pass (2,643 buffers to the 2%
+       bound, -25.4 ps at FF): of 2,959 endpoints below zero at FF, 1,622
+       were scan hops between leaves up to 47 ps apart, 913 registers that
+       take an input through one cell at most on late edge leaves, and 412
+       macro pins. Aiming the input leaves at the mean moved few of them,
+       since their lateness is the tree's reach, not the balance's chains
+       (runs/sixth-full-pass.rst); the ECO stage repairs hold again on the
+       routed block
    * - C-6
      - Five structural paths miss after placement by 92 to 118 ps, before
        the tree and routing take their share (runs/third-full-pass.rst).
@@ -390,6 +404,26 @@ stays open.
      - A pass from floorplan to GDS took longer than a session.
      - Stage times in runs/runs.csv.
      - open: the fourth pass took 65 minutes to place, 56 for the tree and
-       more than 80 for global routing with its repair; the fifth pass, with
-       the new RTL, 32 minutes to place and 37 for the tree; stage times are
+       more than 80 for global routing with its repair; the sixth pass took 3
+       minutes to synthesize, 20 to place, 35 for the tree, 57 for global
+       routing with its repair (runs/sixth-full-pass.rst); stage times are
        in runs/runs.csv
+   * - C-12
+     - At the sixth pass's global route the worst setup classes ended on
+       clock-gate enables (54 endpoints, down to -58.7 ps): the balance puts
+       its delay cells ahead of each leaf's driver, below the gate, so the
+       gate's clock stays early while its registers are made late.
+     - The cells that every leaf below a gate shares move ahead of the
+       gate's clock input (fc19259).
+     - open: on a copy of the sixth pass's tree the gate enables' worst
+       went from -100.0 to -67.5 ps and those below zero from 123 to 74
+       (runs/sixth-full-pass.rst); not yet in a full pass
+   * - C-13
+     - ``mc_wdata_ready``, 610 ps after the mean by its budget, drove the
+       enable of the write-data register's clock gate and its 13 copies
+       across the south band: -58.7 ps at SS at the sixth pass's global
+       route, the worst path, and -188.9 ps with timing-driven placement.
+     - Two beat registers filled and drained in turn, so the ready reaches
+       only two valid flags and a pointer (21b20f0; README, RTL freeze).
+     - open: the bench, coverage, mutants and the reset simulation pass on
+       the new RTL; no pass has placed it yet
