@@ -309,7 +309,7 @@ stays open.
        SLVT at 18.7% against 25.2% (runs/sixth-full-pass.rst); at global
        route after repair 13 setup endpoints were left, all on the
        write-data gate enable of C-13, against 174; the flow places
-       timing-driven since the commit that follows 21b20f0
+       timing-driven since 4a8a167
    * - C-3
      - The tree spread the flops over 94 ps at SS. The flops of one leaf net
        lie within 1 ps of each other, so the whole spread lies between leaf

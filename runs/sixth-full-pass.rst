@@ -76,8 +76,7 @@ On the timing-driven placement every setup miss left after the repair at global 
 the enable of a copy of the memory controller's write-data gate: the gate's 13 copies spread
 from x = 58 to 260 um along the south band, and ``mc_wdata_ready``, 610 ps after the mean by
 its budget, reaches the farthest through 105 ps and 105 ps of buffered wire. The RTL now takes
-the ready out of that enable (commit 21b20f0), and the flow places timing-driven (commit of
-``flow/settings/place.mk`` after it); neither has run in a full pass yet.
+the ready out of that enable (commit 21b20f0), and the flow places timing-driven (commit 4a8a167); neither has run in a full pass yet.
 
 Global route
 ------------
