@@ -18,32 +18,37 @@ not applicable, and seven fail, each with a row in `signoff/pending`: slack
 (setup -443 ps at SS, hold -90 ps at FF), electrical, clocks (port skew), ir
 (4.6% against 2.5%), and routing, drc and lvs from an unconverged router.
 
-Closure work since then, read from those runs at their causes:
+The sixth pass (runs/sixth-full-pass.rst) runs the RTL of 7c704c5 with the
+flow of 4dfba9a from synthesis in one session: synthesis, placement and the
+tree in 61 minutes, global routing with the balance on the routes and the
+repair after it in 57 minutes, then the router on 14 threads.
+Its global route had no overflow, and setup at SS was -58.7 ps (TNS -2.2 ns)
+and hold at FF -25.4 ps with global-route parasitics after the repair. The
+router had counted 62,496 violations after its first iteration and 18,348
+after its second when this was written; its result goes into the pass's
+record.
 
-- Flow (runs/fourth-full-pass.rst, on the frozen RTL): padding of the
-  many-pin masters only, a placement wire estimate calibrated on global
-  routes (runs/wire-model.rst), a tree whose leaf nets are balanced with
-  delay cells on both corners after the split of wide nets
-  (runs/clock-tree-study.rst), repair after global routing, a second
-  balance on the global routes, and one router call without a cap. In the
-  fourth pass the tree's skew at SS fell from 94 ps to 42 ps (estimated),
-  global routing had no overflow with M2 at 30% (35% before), and repair
-  after global routing took setup at SS from -391.9 ps to -41.4 ps (TNS -8.9
-  ns over 564 endpoints); its hold repair was running at the stop, and
-  detailed routing of that pass has not started.
-- RTL (section RTL freeze): a fifth write-queue slot for the lost slots of
-  the sustained run, a 16-cycle claim that bounds a fill's wait for its
-  banks, and the five structural paths reshaped. On the same flow the new
-  RTL placed at -46.8 ps at SS, against -162.3 ps for the frozen RTL (fifth
-  pass, in a build folder of its own, runs/fourth-full-pass.rst).
-- The clock report had extracted without annotating, so its figures for the
-  second pass had no wire delay: the routed tree of that pass has 475 ps of
-  insertion and 180 ps of skew at SS, not 282 and 117.
+Found in the sixth pass and changed since, not yet run in a full pass:
 
-No pass of the new RTL has reached routing yet, and the block is not signed
-off. The fourth pass's figures come from RTL 6b08b3d with the flow of d092dc7
-to 7f80567, the fifth pass's from RTL and flow of 7c704c5, and every row of
-the table below names its run and commit.
+- The worst setup paths at global route ended on clock-gate enables, whose
+  clocks the balance's delay cells below them left early; the balance now
+  moves the cells that a gate's leaves share ahead of the gate (fc19259),
+  which on a copy of the tree took the gate enables' worst from -100.0 to
+  -67.5 ps.
+- The memory controller's `mc_wdata_ready`, with its 610 ps budget, drove
+  the write-data gate's enable across the south band (-58.7 ps at global
+  route, the worst path); two beat registers filled and drained in turn
+  take it out (21b20f0, section RTL freeze).
+- Timing-driven global placement, measured to its end, placed at +1.5 ps at
+  SS against -46.8 ps with 3,300 fewer cells and SLVT at 18.7% against
+  25.2%, and left 13 setup endpoints after the repair at global route, all on
+  that gate enable; the flow places timing-driven since 4a8a167.
+- Hold at global route stopped at the repair's 2% bound (-25.4 ps at FF): scan
+  hops between leaves up to 47 ps apart, and inputs into registers on the
+  late edge leaves, whose budgets start at the registers' mean clock.
+
+The block is not signed off. Every row of the table below names its run and
+commit.
 
 ![routed block](runs/second-full-pass-routed.png)
 
