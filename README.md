@@ -84,21 +84,21 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Fifth pass after the tree: -106.3 ps Fifth pass (RTL and flow of 7c704c5): placed -46.8 ps, TNS -8.4 ns | `signoff run` (slack), runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst | open |
-| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; fifth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); fifth pass (split and two-corner balance): leaf nets within 75 ps at SS and 57 ps at FF after the balance, from 145 and 111 ps | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst | open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Sixth pass (RTL 7c704c5, flow 4dfba9a): placed -46.8 ps (TNS -8.4 ns), after the tree -106.3 ps, at global route -122.0 ps before its repair and -58.7 ps after it (TNS -2.2 ns), worst into the write-data gate copies' enable; timing-driven placement of the same RTL placed at +1.5 ps | `signoff run` (slack), runs/second-full-pass.rst to runs/sixth-full-pass.rst | open |
+| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; sixth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`); at global route after repair to its 2% bound (2,643 buffers) -25.4 ps at FF, 2,959 endpoints below zero (scan hops 1,622, inputs 913, macro pins 412) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst | open |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); sixth pass after the tree, estimated: 543.0 ps mean and 75.9 ps skew at the flops at SS (56.9 at FF), macros lead by 52.4 to 65.9 ps at SS; on the global routes after the second balance the leaf means lie within 47 ps at SS (550.5 to 597.4 ps) and 48 ps at FF | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst | open |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982); `make ci` (early) | constraints met, port skew and timing open |
 | SLVT at most 35% of cells | 23.7% of 103,668 cells in the final database | `flow/check_vt.py` | met |
 | rectangular outline 1.2:1 at 46% starting utilisation, fixed at RTL freeze | core 310.176 x 258.660 um (1.199:1), 45.86% at the freeze (6b08b3d); the frozen outline is kept by `flow/floorplan.py` and judged by `fp-check` and by sign-off's outline goal (82,706 um2); the RTL of 7c704c5 starts at 46.66% in it, printed and not judged | `make -f flow/flow.mk fp-check`; `signoff run --only placement,goals` on the legalised global placement in CI | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
 | no shape above M7 | the final GDS holds 41 layers, none of the kit's V7, M8, V8, M9 or V9 | `flow/gds_layers.py` (`make -f flow/flow.mk final-report`) | met |
-| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90); fourth pass: no overflow after 12 extra iterations, M2 30%, M3 35%, M6 43% (flow 7f80567) | runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst | met |
+| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90); fourth pass: no overflow after 12 extra iterations, M2 30%, M3 35%, M6 43% (flow 7f80567); sixth pass: no overflow after 7, M2 31%, M3 35%, M6 43%, and 28%, 32% and 41% with timing-driven placement (flow 4dfba9a) | runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst | met |
 | static IR drop at most 2.5% per rail | sign-off: 4.59% on VDD and 4.36% on VSS, worst at a tag macro in the north band, fed over the 15 M7 pins of each net. The grid of flow a79cd90 (M7 at 10.8 um, tag M5 stripes at 1.08 um), rebuilt on the same database and run through sign-off's own drop script, read 2.20% on VDD: a trial, not a sign-off figure | `signoff run` (ir); runs/third-full-pass.rst | open |
-| about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); fourth pass 94,233 placed and 111,036 after the tree; the RTL of 7c704c5 synthesizes to 86,318 cells (frozen RTL 83,856); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
-| one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed, and no slot lost at seed 3 (`mb_peak` 19), RTL ec77f7d; seeds 1 to 200 lose 5 slots in 3 runs and seeds 1 to 1,000 lose 27 in 16, each a miss refused with the miss buffer full | `make -f tb/bench.mk bench` (7abb38f); `+test=workload +seed=N` for N from 1 to 1,000 (bench a05fce8, RTL ec77f7d) | open |
+| about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); fourth pass 94,233 placed and 111,036 after the tree; the RTL of 7c704c5 synthesizes to 86,318 cells (frozen RTL 83,856), places at 96,768 and has 113,033 after the tree (sixth pass), or 93,474 and 109,503 with timing-driven placement; the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
+| one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed, and no slot lost at seed 3 (`mb_peak` 19), RTL ec77f7d; seeds 1 to 200 lose 5 slots in 3 runs and seeds 1 to 1,000 lose 27 in 16, each a miss refused with the miss buffer full, the same on RTL 045785b with bench c2f5d0a | `make -f tb/bench.mk bench` (7abb38f); `+test=workload +seed=N` for N from 1 to 1,000 (bench a05fce8 on RTL ec77f7d; bench c2f5d0a on RTL 045785b) | open |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
-| testbench, coverage and mutants | 12 of 12 runs pass on RTL 045785b in 8.3 s; coverage 99.58% of lines and 99.60% of branches, mutants 28 of 30 and 19 of 20 caught, `u_wq.t6_key_copy[13]` stuck at 0 among them (by `word_forward`); lock, design, bench, coverage and mutants pass | `make -f tb/bench.mk bench BENCH_JOBS=3`; `signoff run signoff/dirslice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 3` (c2f5d0a) | met |
+| testbench, coverage and mutants | 12 of 12 runs pass on RTL 045785b in 8.3 s; coverage 99.58% of lines and 99.60% of branches, mutants 28 of 30 and 19 of 20 caught, `u_wq.t6_key_copy[13]` stuck at 0 among them (by `word_forward`); lock, design, bench, coverage and mutants pass. On RTL 21b20f0 (two write-data beat registers) the twelve runs pass in 7.4 s, coverage 99.59% and 99.61%, mutants 28 of 30 and 19 of 20 with the same three survivors | `make -f tb/bench.mk bench BENCH_JOBS=3`; `signoff run signoff/dirslice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 3` (c2f5d0a); `--only design,bench,coverage,mutants` on 21b20f0 | met |
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
