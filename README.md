@@ -220,36 +220,35 @@ Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
 
 - Timing (second pass, signed-off figures): setup misses by 443 ps at SS
-  and hold by 90 ps at FF. The fourth pass repairs after global routing
-  (-391.9 to -41.4 ps at SS), and the RTL changes take the structural
-  paths out (fifth pass placed at -46.8 ps); neither has a routed block yet.
-  The worst placed paths of the new RTL are `u_mb/pending_merge` to
-  `u_fill/issued` (14 levels) and `u_pipe/t7_retry` and
-  `t3_read_location` to the data macros' write data (21 to 24 levels).
+  and hold by 90 ps at FF. The sixth pass repairs after global routing
+  (-122.0 to -58.7 ps at SS); its routed figures are in its record. The
+  worst paths at its global route were gate enables (C-12 and C-13 of the
+  design review), whose fixes have not run in a full pass.
 - Hold after the tree (fourth pass): -73.6 ps at FF on the mesh inputs, whose
   leaf hangs 97 ps of wire from its driver and is right at SS but 100 ps late
   at FF. The split of wide tree nets is back and the balance weighs both
   corners (runs/clock-tree-study.rst), but the fifth pass still has a few
   leaves 70 ps late at SS on crowded nets of the upper tree, which the
   balance can only trim.
-- ECO stage: with its extraction read back through a SPEF, `flow/eco.tcl`
-  gives sign-off's slack to the digit, and its repair with legalisation of
-  the changed cells only worked on the second pass's block (3,201 cells, the
-  wires of 2,930 nets removed), but its router call in that fresh session
-  counted 1.9 million violations at 20% of the first iteration, as the
-  earlier trial did. The same call on the unchanged database counted 5,491
-  (the block's own violations), so the edits cause it; overlaps left by the
-  locked legalisation and the rerouted nets' guides are the next things to
-  check (runs/fourth-full-pass.rst, ECO stage).
+- ECO stage: the router's two million violations in the earlier trials came
+  from extracting parasitics in the router's own session: the same 101 hold
+  buffers left 5,515 violations at 20% of the first iteration with estimated
+  parasitics, 5,547 with the extraction read from a SPEF written in a
+  session of its own, and 2,048,221 with the extraction in the session
+  (runs/eco-trial.rst). `make -f flow/flow.mk eco` now extracts apart, before
+  the repair and after the router; it has not yet run on a routed block of
+  the current flow, so it is not ahead of the final stage.
 - Detailed routing with master padding and one router call without a cap
-  has not run yet: the fourth pass was still repairing after global routing
-  at the stop, and the fifth pass had reached global routing. The second
-  pass's router left 14,657 violations after three iterations, the third
-  pass's 766 after four with global padding.
-- Hold at the mesh inputs at FF: their flops sit on leaves at the west and
-  east edges that arrive 60 to 100 ps after the flops' mean at FF, and the
-  hold budget of the inputs counts from that mean, so hold repair spends its
-  5% bound before it reaches them (fourth and fifth passes).
+  runs in the sixth pass (runs/sixth-full-pass.rst). The second pass's router
+  left 14,657 violations after three iterations, the third pass's 766 after
+  four with global padding.
+- Hold: the inputs' budgets start at the registers' mean clock (minimum input
+  delay 0), and the mesh's first stage, the fill buffer and the memory
+  controller's registers sit on the late edge leaves, so 913 input registers
+  fail hold at FF at the sixth pass's global route, with 1,622 scan hops
+  between leaves up to 47 ps apart; hold repair spends its bound before it
+  reaches them all. Aiming those leaves at the mean moved few of them
+  (runs/sixth-full-pass.rst, not kept).
 - IR drop 4.6% against 2.5% (second pass), at the tag macros in the north
   band; the grid of a79cd90 read 2.20% in a trial rebuild on the same
   database.
@@ -272,14 +271,14 @@ with its figure and plan.
   of its bank (Verification, section Corrected fills back to back). The row
   count covers every hit since the group began, so the rule passed a copy of
   the RTL with four slots a bank; `word_forward` fails on that copy.
-- The sustained run loses slots to a full miss buffer at 24 entries. On RTL
-  ec77f7d seeds 1 to 20 lose none, seeds 1 to 200 lose 5 slots in 3 runs
-  (124, 138, 188) and seeds 1 to 1,000 lose 27 in 16, each a miss refused
-  with 22 or 23 lines open. The specification (Miss-buffer sizing) names 7
-  runs and 8 slots in seeds 1 to 1,000; seeds 124, 138 and 188 fail the same
-  way with the bench of ec77f7d and on the RTL of 4aa1cf0, and the source of
-  the specification's list is not found (Verification, section Lost slots on
-  the sustained run).
+- The sustained run loses slots to a full miss buffer at 24 entries. Seeds
+  1 to 20 lose none, seeds 1 to 200 lose 5 slots in 3 runs (124, 138, 188)
+  and seeds 1 to 1,000 lose 27 in 16 (RTL ec77f7d, and again on RTL 045785b
+  with bench c2f5d0a), each a miss answered RETRY with 22 or 23 lines open by
+  the bench's count, when the entry at the allocation pointer is still live.
+  That is within the blocking estimate for 24 entries (4 runs in 100) but
+  not the requirement of no lost slot on every seed; `MB_ENTRIES` is at its
+  largest legal value (specification, Miss-buffer sizing).
 - Three mutants survive: the T5 single-error correction and the updater's
   constant for illegal opcodes, which no port can reach, and the victim tag
   compare in the miss buffer's read hold. The new `victim_read` case (in the
@@ -291,7 +290,10 @@ with its figure and plan.
 - The Liberty models carry one clock-to-output for each edge, the latest, so
   they are optimistic for hold at the block's outputs by up to 45 ps at SS and
   23 ps at FF, and `make views-check` fails on it (doc/integration.rst, section
-  Timing model). The flat timing of the final netlist with its SPEF gives a
+  Timing model). An early model for each corner, written by moving the late
+  model's output tables to the earliest arrival, is on the branch
+  `early-model` (228d35b); it has not been run on a routed block and is not
+  merged. The flat timing of the final netlist with its SPEF gives a
   mean insertion of 395 ps at SS, from an SDC without the clock port's driving
   cell; `flow/clock_report.tcl`, with it and its extraction now read back,
   gives 475 ps on the same block.
