@@ -1010,13 +1010,13 @@ Storage
                                        state about 6
    ``ds_fill``        2,048 flops      4 x 512
    ``ds_wbb``         1,641 flops      3 x (512 + 35)
-   ``ds_mcif``        about 1,100      request, read return and write data
-                                       registers
+   ``ds_mcif``        about 1,600      request, read return and two write
+                                       data beat registers
    ``ds_ring``        about 300        register copies, write queue, crossing
    ``ds_mesh``        2,304 flops      2 links x 576 x 2 stages
    ``ds_req_pipe``    about 900        request fields through T6, words at T4,
                                        T5 and T6, response
-   all flops          about 14,850     at 24 entries (3,600 in ``ds_mb``)
+   all flops          about 15,350     at 24 entries (3,600 in ``ds_mb``)
    =================  ===============  ========================================
 
 Synthesis at 16 entries gives 14,066 flops, all swapped to scan flops (the
