@@ -188,3 +188,27 @@ stage at the west and east edges, the fill buffer and the memory controller in t
 band), which a chain cannot make earlier, so the step moved few of them; and by changing the
 chains under the gates it left fewer cells to move ahead of them. It is not kept; the inputs'
 hold stays with the repair after the tree, after global routing and in the ECO stage.
+
+Detailed route
+--------------
+
+The router runs as committed, in one call without an iteration cap, on 14 threads (the first
+iteration beside the timing-driven study's global route and the two studies above, the rest
+alone but for CI's run under ``nice``). Violations after each iteration::
+
+    iteration      0        1        2        3       4       5
+    this pass      62,496   18,348   17,122   3,622   1,794   1,259
+    third pass     47,503   12,081    9,567     766       -       -
+
+The iterations took 55, 26, 34, 20, about 6 and about 6 minutes. After the sixth iteration
+began, ``flow/route_violations.py`` read the router's report of the fifth (on
+``5_1_grt.odb``): 1,240 of the 1,259 violations lie in the north band, 1,136 of them in four
+10 um squares at x 30 to 60 um and y 220 to 240 um (M2 end-of-line keep-outs 309, M2 shorts
+131, M3 end-of-line keep-outs 123, then corner and metal spacing on M2 to M4). That spot holds
+2,058 cells, 1,892 of them the miss buffer's, mostly its compare logic (447 XOR2, 360 OA33,
+191 AND4, 94 AND5), with 14.1 signal pins a square micron against 8.6 in a busy square of the
+tag array's logic nearby; its cell utilisation is only 43 to 50%. The masters are padded by a
+site on each side in every legalisation, but global placement packs them by their
+connectivity. The timing-driven placement of the study puts the same cluster in the same
+place (1,816 miss-buffer cells, 14.0 pins a square micron), so the next fix is a lower local
+density for the miss buffer's compare logic in global placement, not the placer's mode.
