@@ -338,8 +338,14 @@ stays open.
        every legalisation, none in global placement, and one router call
        without an iteration cap.
      - open: global routing of the fourth pass had no overflow, with M2 at 30%
-       and M3 at 35% (35% and 40% with global padding); its detailed route
-       had not started at the stop
+       and M3 at 35% (35% and 40% with global padding); in the sixth pass the
+       router left 62,496, 18,348, 17,122, 3,622, 1,794 and 1,259 violations
+       after its first six iterations, 1,240 of the last in the north band and
+       1,136 in one 30 x 20 um cluster of the miss buffer's compare logic
+       (1,892 cells, 14.1 signal pins a square micron), which global
+       placement packs by connectivity whatever the padding in legalisation,
+       with the timing-driven placer too (runs/sixth-full-pass.rst); a lower
+       local density for that logic in global placement is the next fix
    * - C-5
      - Hold repair stopped at its 5% buffer bound with scan hops into gated
        miss-buffer entries 108 ps of skew apart at FF.
