@@ -212,3 +212,16 @@ site on each side in every legalisation, but global placement packs them by thei
 connectivity. The timing-driven placement of the study puts the same cluster in the same
 place (1,816 miss-buffer cells, 14.0 pins a square micron), so the next fix is a lower local
 density for the miss buffer's compare logic in global placement, not the placer's mode.
+
+Signal pins a square micron over 10 um squares of the global placement (a script run on each
+database, taps, fill and macros left out): the pass's ``3_3_place_gp.odb`` has 14 squares
+above 12 and 81 above 10, the densest at (20, 210), (150, 30) and (50, 220) um. A global
+placement of the same floorplan after ``set_placement_padding -masters`` of two sites on the
+XOR2, XNOR2, AND4, AND5, OA33 and OA211 cells (4 threads, in a folder of its own) gave 14 and
+86, the densest now at x 10 to 20 um: the global placer does not read that padding, so the
+local density has to be lowered by other means (the placer's own padding for every cell cost
+90 ps in the third pass).
+
+The router's later iterations work on the one cluster and use few of their threads (a load of
+about 2 on the machine during the sixth iteration), so each takes about as long as an early
+one.
