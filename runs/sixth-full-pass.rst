@@ -225,3 +225,11 @@ local density has to be lowered by other means (the placer's own padding for eve
 The router's later iterations work on the one cluster and use few of their threads (a load of
 about 2 on the machine during the sixth iteration), so each takes about as long as an early
 one.
+
+Partial placement blockages of 30% over the two densest regions of the pass's global placement
+(x 10 to 70, y 200 to 250 um and x 140 to 170, y 20 to 40 um), given to the same global
+placement, are read by the placer (its fixed area rose by 2,186 um2): squares above 12 pins a
+square micron fell from 14 to 8, and the densest (13.2) moved to (240, 230) and (20, 160) um.
+The cluster moves rather than spreads, so a blockage over where it was is not the fix either;
+lowering the density of the miss buffer's own cells (for example as a placement group with a
+lower target) is the next trial.
