@@ -11,7 +11,11 @@ behind the figures in the specification.
 The block is not signed off. Every figure below comes from the second full
 pass's final database (runs/second-full-pass.rst), the copy of it that was
 kept aside as ``build/snap3``, and will be made again from the closure's final
-database. Where a figure comes from sign-off, it is that of the full
+database. That database holds the frozen RTL of 6b08b3d; the RTL has changed
+since (README, section RTL freeze), among other things in the memory
+controller's write data, which now leaves from one of two beat registers
+through a multiplexer with the same handshake, so the port timing of
+``mc_wdata`` below is that of the older RTL. Where a figure comes from sign-off, it is that of the full
 ``signoff run`` on the same copy, recorded in that run record.
 
 Hand-off views
