@@ -29,3 +29,4 @@ sixth-pass-place-timing-driven,2026-12-21,rtl 7c704c5; flow 4dfba9a with GPL_TIM
 sixth-pass-cts,2026-12-21,rtl 7c704c5; flow 4dfba9a,4_cts (gate copies; tree; split nets; leaf balance; macro lead; repair),-0.106,-91.3,-0.0676 (FF),,not routed,80230,113033,the fifth pass's figures to the digit; skew 75.9 ps at SS and 56.9 at FF estimated at the flops; macro lead 52.4 to 65.9 ps at SS; stage 2082 s
 sixth-pass-grt,2026-12-21,rtl 7c704c5; flow 4dfba9a,5_1_grt (leaf balance on the routes; repair in a session of its own),-0.0587,-2.2,-0.0254 (FF),0,not routed,80230,,pin access 542 s; global route 453 s; balance 725 s; repair 26 min (setup 600 iterations from -0.122; hold 2643 buffers to the 2% bound); stage 57 min; M2 31% M3 35% M6 43%
 sixth-pass-grt-timing-driven,2026-12-21,rtl 7c704c5; flow 4dfba9a with GPL_TIMING_DRIVEN=1,5_1_grt (own build folder; 6 threads),-0.1889,-1.5,-0.0221 (FF),0,not routed,80230,,13 setup endpoints left all into the write-data gate copies' enable; after the tree -0.1946 (TNS -19.8); M2 28% M3 32% M6 41%; 109503 cells after the tree
+sixth-pass-drt,2026-12-21,rtl 7c704c5; flow 4dfba9a,5_2_route (one call without a cap; 14 threads; stopped by the session's end in its eleventh iteration),,,,0,517 after the tenth iteration,80230,,iterations 0 to 9: 62496 18348 17122 3622 1794 1259 965 834 635 517; 1240 of 1259 in one miss-buffer cluster of the north band; 55 26 34 20 then 6 to 10 min an iteration; no routed database

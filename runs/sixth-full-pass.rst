@@ -81,6 +81,12 @@ the ready out of that enable (commit 21b20f0), and the flow places timing-driven
 Global route
 ------------
 
+.. image:: sixth-full-pass-grt.png
+
+The placed cells after global routing (``grt_routed.png`` of ``make -f flow/flow.mk
+grt-report``), with the eight tag macros in the north band and the sixteen data macros in
+four columns of two pairs.
+
 The stage ran as committed: pin access (542 s), global routing (453 s, seven extra iterations,
 no overflow, M2 30.6%, M3 35.0%, M6 43.3% as in the fifth pass), the leaf balance on the
 routes in the stage's hook (725 s), then ``flow/grt_repair.tcl`` in a session of its own (26
@@ -196,11 +202,13 @@ The router runs as committed, in one call without an iteration cap, on 14 thread
 iteration beside the timing-driven study's global route and the two studies above, the rest
 alone but for CI's run under ``nice``). Violations after each iteration::
 
-    iteration      0        1        2        3       4       5
-    this pass      62,496   18,348   17,122   3,622   1,794   1,259
-    third pass     47,503   12,081    9,567     766       -       -
+    iteration      0        1        2        3       4       5      6     7     8     9
+    this pass      62,496   18,348   17,122   3,622   1,794   1,259  965   834   635   517
+    third pass     47,503   12,081    9,567     766       -       -    -     -     -     -
 
-The iterations took 55, 26, 34, 20, about 6 and about 6 minutes. After the sixth iteration
+The iterations took 55, 26, 34, 20, about 6 and about 6 minutes, then about 10 minutes each.
+The router was in its eleventh iteration when the session's runs had to stop, and its result
+is lost with them: this pass has no routed database. After the sixth iteration
 began, ``flow/route_violations.py`` read the router's report of the fifth (on
 ``5_1_grt.odb``): 1,240 of the 1,259 violations lie in the north band, 1,136 of them in four
 10 um squares at x 30 to 60 um and y 220 to 240 um (M2 end-of-line keep-outs 309, M2 shorts
