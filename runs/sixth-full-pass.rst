@@ -85,7 +85,7 @@ Global route
 
 The placed cells after global routing (``grt_routed.png`` of ``make -f flow/flow.mk
 grt-report``), with the eight tag macros in the north band and the sixteen data macros in
-four columns of two pairs.
+eight columns of two.
 
 The stage ran as committed: pin access (542 s), global routing (453 s, seven extra iterations,
 no overflow, M2 30.6%, M3 35.0%, M6 43.3% as in the fifth pass), the leaf balance on the

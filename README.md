@@ -24,9 +24,12 @@ tree in 61 minutes, global routing with the balance on the routes and the
 repair after it in 57 minutes, then the router on 14 threads.
 Its global route had no overflow, and setup at SS was -58.7 ps (TNS -2.2 ns)
 and hold at FF -25.4 ps with global-route parasitics after the repair. The
-router had counted 62,496 violations after its first iteration and 18,348
-after its second when this was written; its result goes into the pass's
-record.
+router, in one call without a cap, came down from 62,496 violations after
+its first iteration to 517 after its tenth, and was stopped with the session
+in its eleventh: the pass has no routed database. Its last violations lie in
+one 30 x 20 um cluster of the miss buffer's compare logic in the north band,
+with 14 signal pins a square micron, which global placement packs by
+connectivity whatever the padding in legalisation.
 
 Found in the sixth pass and changed since, not yet run in a full pass:
 
@@ -50,7 +53,11 @@ Found in the sixth pass and changed since, not yet run in a full pass:
 The block is not signed off. Every row of the table below names its run and
 commit.
 
-![routed block](runs/second-full-pass-routed.png)
+![routed block of the second pass](runs/second-full-pass-routed.png)
+
+The sixth pass after global routing (runs/sixth-full-pass.rst):
+
+![sixth pass after global routing](runs/sixth-full-pass-grt.png)
 
 ## RTL freeze
 
