@@ -246,9 +246,13 @@ with its figure and plan.
   the repair and after the router; it has not yet run on a routed block of
   the current flow, so it is not ahead of the final stage.
 - Detailed routing with master padding and one router call without a cap
-  runs in the sixth pass (runs/sixth-full-pass.rst). The second pass's router
-  left 14,657 violations after three iterations, the third pass's 766 after
-  four with global padding.
+  came down to 517 violations after ten iterations in the sixth pass and was
+  stopped with the session (runs/sixth-full-pass.rst); 1,240 of 1,259 after
+  the sixth iteration lay in one cluster of the miss buffer's compare logic,
+  which neither padding by master (the global placer ignores it) nor partial
+  blockages (the cluster moves) spread. The second pass's router left 14,657
+  violations after three iterations, the third pass's 766 after four with
+  global padding.
 - Hold: the inputs' budgets start at the registers' mean clock (minimum input
   delay 0), and the mesh's first stage, the fill buffer and the memory
   controller's registers sit on the late edge leaves, so 913 input registers
