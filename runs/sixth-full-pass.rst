@@ -179,7 +179,7 @@ Input leaves aimed at the mean (study, not kept)
 ------------------------------------------------
 
 The inputs' hold misses at global route suggested that the balance raised the leaves of the
-input registers above the registers' mean. A trial step (branch ``input-leaves``, not merged)
+input registers above the registers' mean. A trial step (not kept in the flow)
 aimed every leaf that drives a register taking an input through one cell of logic at most
 (3,233 registers on 442 leaves) at the registers' mean less 5 ps, and was run on the study's
 copy with the delay moved ahead of the gates, in the same way as above::

@@ -302,9 +302,8 @@ with its figure and plan.
   they are optimistic for hold at the block's outputs by up to 45 ps at SS and
   23 ps at FF, and `make views-check` fails on it (doc/integration.rst, section
   Timing model). An early model for each corner, written by moving the late
-  model's output tables to the earliest arrival, is on the branch
-  `early-model` (228d35b); it has not been run on a routed block and is not
-  merged. The flat timing of the final netlist with its SPEF gives a
+  model's output tables to the earliest arrival, was drafted on a side branch
+  that is not in main, since it has not been run on a routed block. The flat timing of the final netlist with its SPEF gives a
   mean insertion of 395 ps at SS, from an SDC without the clock port's driving
   cell; `flow/clock_report.tcl`, with it and its extraction now read back,
   gives 475 ps on the same block.
