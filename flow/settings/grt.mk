@@ -7,7 +7,8 @@
 # last 300 iterations the hold TNS stayed at -2.14 ns (runs/fifth-full-pass.rst).
 export TNS_END_PERCENT = 10
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/hooks/padding.tcl
+# The wire-dense squares are spread and legalised ahead of routing (flow/hooks/grt_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/hooks/grt_pre.tcl
 # Antenna violations are repaired with diodes after global routing, and again after detailed
 # routing where the router's wires still break the rules.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
