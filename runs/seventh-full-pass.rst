@@ -1,0 +1,148 @@
+Seventh full pass
+=================
+
+The seventh pass runs the RTL of 21b20f0 (the write data in two beat registers) with the flow
+of 46f5720: timing-driven global placement (4a8a167), the delay cells shared by a gate's leaves
+moved ahead of the gate (fc19259), and the spreading of the squares of most wire before global
+routing (46f5720, below). It ran from synthesis with ``make -f flow/flow.mk grt`` and then
+``route``, in a build folder under /var/cache, 8 threads to global routing and 14 for the
+router. The sixth pass's floorplan, tree and global-route databases were kept apart for the
+studies below.
+
+Synthesis to the tree
+---------------------
+
+::
+
+                                      sixth pass (7c704c5)     seventh pass (21b20f0)
+    synthesized cells                 86,318                   87,446
+    global placement                  1 min 30 s               27 min 45 s (timing-driven)
+    resize after it                   6 min 33 s               1 min 22 s
+    legalisation and setup repair     11 min 40 s              6 min 25 s
+    placed cells                      96,768                   94,975
+    SLVT share, placed                25.2%                    17.4%
+    placed setup WNS at SS            -46.8 ps (TNS -8.4 ns)   -26.4 ps (TNS -0.5 ns)
+    placed hold WNS at FF             -8.6 ps                  -9.4 ps
+    tree stage                        34 min 42 s              36 min 1 s
+    cells after the tree              113,033                  110,378 (SLVT 16.0%)
+    after the tree, setup at SS       -106.3 ps (TNS -91.3 ns) -120.3 ps (TNS -70.7 ns)
+    after the tree, hold at FF        -67.6 ps                 -51.5 ps
+    hold buffers of the tree stage    6,137 (5% bound)         6,011 (5% bound)
+
+Placed slack is taken with estimated parasitics and ideal clocks. The worst placed paths are
+``u_pipe/t6_hit`` into the data macros' write data (-26.4 ps, 19 levels) and
+``u_pipe/t0_data[5]`` to ``u_repl/victim_way[0]`` (-16.4 ps, 28 levels). The tree stage's
+setup repair started from 2,388 failing endpoints at SS, the worst into the data macros'
+``wd_in``; its hold repair found 12,148 endpoints below the 10 ps margin and stopped at its
+buffer bound.
+
+The tree after its stage, estimated with the clock wires on M5 (``flow/clock_report.tcl``)::
+
+    clock     corner group     count      min     mean      max     skew
+    core_clk  slow   flops     17057    531.2    554.9    591.4     60.2
+    core_clk  slow   gated     10848    531.2    551.9    575.5     44.3
+    core_clk  slow   macros       32    483.6    495.5    503.1     19.5
+    core_clk  slow   lead         32     51.7     59.4     71.3   macro lead over the flops' mean
+    core_clk  fast   flops     17057    317.6    328.9    357.2     39.6
+    core_clk  fast   gated     10848    317.6    328.3    340.5     22.9
+    core_clk  fast   macros       32    281.7    289.0    298.3     16.6
+    core_clk  fast   lead         32     30.6     39.8     47.1   macro lead over the flops' mean
+    ring_clk  slow   flops       271    109.4    112.1    116.0      6.6
+    ring_clk  fast   flops       271     61.7     64.4     67.4      5.7
+
+Skew at the flops fell from 75.9 to 60.2 ps at SS and from 56.9 to 39.6 ps at FF against the
+sixth pass, and the gated flops lie within 44.3 ps at SS. The balance moved 1,576 delay cells
+ahead of 903 of the 1,021 gates above leaves.
+
+Spreading before global routing
+-------------------------------
+
+The sixth pass's router left its last violations in one cluster of the miss buffer's compare
+logic (x 30 to 60, y 220 to 240 um). Counting the nets whose global-route guides cross each
+10 um square (``flow/guide_density.py`` on the sixth pass's ``route.guide``) shows why: those
+six squares carried the most nets of the block on M1 to M4, 820 to 964 on M2 against a median
+of 233 and a 90th percentile of 620, with 14 signal pins a square micron, while the global
+router's own capacity model found no overflow there. The same squares have the highest RUDY
+of the placement (62.6 to 66.4 um of wire a square micron against a 98th percentile of 49.7).
+
+``flow/hooks/pin_spread.tcl`` (commit 46f5720) lowers the signal-pin density of such squares by
+diffusion, before pin access, and the moved cells are legalised; only combinational cells move,
+none on a clock net. Trials on a copy of the sixth pass's ``4_cts.odb``, each followed by a
+global route of its own (6 threads; nets over a square on M2)::
+
+    squares spread                      cells moved   (30..50, 220)   (30..50, 230)   worst elsewhere
+    none (the pass)                     -             820-934         948-964         (150, 220) 911
+    RUDY above 50, 17 squares           22,006        539-713         877-969         (120, 40) 1,063
+    RUDY above 45 or 42                 29,490-39,865 (the south band flagged too; the 98th
+                                                       percentile of RUDY rose; not routed)
+    above 1.2 x 98th percentile (kept)  5,772         556-714         936-990         (150, 220) 913
+
+The kept setting flags only the three squares at y 220 um on that database, where the nets on
+M2 fell by a quarter to a third; the row above rose by 2 to 4%, and a limit that reached it
+also moved cells along a channel to its end. Total demand rose by 0.6%.
+
+On the seventh pass's own tree database the timing-driven placement has no square above the
+limit in the north band: RUDY's 98th percentile is 45.0, and only one square of the south band
+(150, 20 um; 56.5) was spread, with 6,556 cells moved by 0.57 um on average (77 s). The nets
+over the miss buffer's squares at this pass's global route, from its ``route.guide``::
+
+    square (um)      M1    M2    M3    M4
+    (30, 220)       650   686   556   262
+    (40, 220)       615   637   512   240
+    (50, 220)       624   646   500   212
+    (30, 230)       835   848   693   315
+    (40, 230)       787   809   701   332
+    (50, 230)       763   788   643   287
+    block           median 247, 90th percentile 572, most 848 on M2
+
+The cluster is still the most crowded spot of the block, at 88% of the sixth pass's count.
+
+Global route
+------------
+
+.. image:: seventh-full-pass-grt.png
+
+The stage ran as committed in 52 minutes: the spreading with legalisation (77 s), pin access
+(558 s), global routing (205 s, no overflow: M2 27.5%, M3 31.8%, M4 24.2%, M5 14.9%, M6 41.3%,
+M7 1.7%), the leaf balance on the routes (625 s), then ``flow/grt_repair.tcl`` in a session of
+its own (26 minutes). The congestion report written after the balance's incremental route
+holds two gcells of the south band one track over (x 174 to 176, y 16.5 um).
+
+The balance on the routes::
+
+    balance_leaves: before       core_clk  2641 leaves, mean arrival  491.1 to  620.5 ps at SS (global_routing)
+    balance_leaves: before       core_clk  2641 leaves, mean arrival  285.6 to  368.7 ps at FF (global_routing)
+    balance_leaves: after        core_clk  2641 leaves, mean arrival  557.2 to  609.5 ps at SS (global_routing)
+    balance_leaves: after        core_clk  2641 leaves, mean arrival  337.8 to  365.6 ps at FF (global_routing)
+
+The leaf means lie within 52.3 ps at SS and 27.8 ps at FF (the sixth pass: 47 and 48).
+
+The repair session: ``repair_design`` mended 5 nets with 6 buffers. Setup repair started at
+-107.1 ps at SS over 332 endpoints, the worst on a fill-buffer check gate's enable, and ended
+at -6.2 ps with 4 endpoints below zero (TNS -14.8 ps) after 442 iterations (691 s). Hold
+repair started on 12,072 endpoints below the 10 ps margin and stopped at its 2% bound after
+2,559 buffers. At the end of the stage, with global-route parasitics::
+
+    slack: slow setup WNS     -6.2 TNS      -14.8, hold WNS    -28.4 TNS   -15607.6 (ps)
+    slack: fast setup WNS    173.1 TNS        0.0, hold WNS    -27.5 TNS   -28735.3 (ps)
+
+Setup endpoints below zero at SS on ``5_1_grt.odb``, by start and end unit (a script run on the
+database, as in the sixth pass)::
+
+    u_pipe -> u_repl     1   worst -6.2   (u_repl/victim_way[0])
+    u_wq -> u_data       2   worst -3.7
+    u_fill -> u_fill     1   worst -0.9
+
+The sixth pass's worst classes at this point, the gate enables (54 endpoints to -58.7 ps) and
+``mc_wdata_ready`` into the write-data gate copies, are gone.
+
+Hold endpoints below zero (no margin) on the same database::
+
+    FF: 3,161 endpoints   scan inputs 2,093 (7 from ports); mesh first stage from ports 556;
+                          macro pins 371 (u_data 205, u_tag 166); fill from mc_rdata 95;
+                          pipeline from ha_req 44; miss buffer 2
+    SS: 1,114 endpoints   mesh first stage from ports 535; scan inputs 489; pipeline 36;
+                          macro pins 31; fill 23
+
+Hold is left for the ECO stage on the routed block (``make -f flow/flow.mk eco``), which repairs
+it with extracted parasitics to the flow's margin.
