@@ -290,7 +290,9 @@ stays open.
        (runs/fourth-full-pass.rst); in the sixth pass, in a session of its
        own after the balance on the routes, from -122.0 ps to -58.7 ps (TNS
        -2.2 ns) in 600 iterations, the worst left on gate enables (C-12, C-13;
-       runs/sixth-full-pass.rst); to be judged after detailed routing
+       runs/sixth-full-pass.rst); in the seventh pass from -107.1 ps to -6.2
+       ps (TNS -14.8 ps, 4 endpoints) in 442 iterations
+       (runs/seventh-full-pass.rst); to be judged after detailed routing
    * - C-2
      - Placement estimated wires that routing does not build. On the third
        pass's global-routed database, logic paths took 2 to 4% longer with
@@ -309,7 +311,9 @@ stays open.
        SLVT at 18.7% against 25.2% (runs/sixth-full-pass.rst); at global
        route after repair 13 setup endpoints were left, all on the
        write-data gate enable of C-13, against 174; the flow places
-       timing-driven since 4a8a167
+       timing-driven since 4a8a167, and the seventh pass placed the RTL of
+       21b20f0 at -26.4 ps at SS (TNS -0.5 ns) with SLVT at 17.4%
+       (runs/seventh-full-pass.rst)
    * - C-3
      - The tree spread the flops over 94 ps at SS. The flops of one leaf net
        lie within 1 ps of each other, so the whole spread lies between leaf
@@ -327,7 +331,11 @@ stays open.
        a balance that weighs both corners, which took a trial tree from 86 ps
        to leaf nets within 44 ps at SS and 18 ps at FF (runs/clock-tree-study.rst); in the sixth pass
        the leaf means on the global routes lay within 47 ps at SS (550.5 to
-       597.4 ps) and 48 ps at FF after the second balance; the routed skew is
+       597.4 ps) and 48 ps at FF after the second balance; in the seventh
+       pass, with the gates' shared delay moved ahead of them (C-12), the
+       flops lay within 60.2 ps at SS and 39.6 ps at FF after the tree
+       (estimated), and the leaf means on the global routes within 52.3 ps at
+       SS and 27.8 ps at FF (runs/seventh-full-pass.rst); the routed skew is
        judged on the routed block
    * - C-4
      - The router's violations sat among the miss buffer's compare cells in
@@ -344,8 +352,14 @@ stays open.
        1,136 in one 30 x 20 um cluster of the miss buffer's compare logic
        (1,892 cells, 14.1 signal pins a square micron), which global
        placement packs by connectivity whatever the padding in legalisation,
-       with the timing-driven placer too (runs/sixth-full-pass.rst); a lower
-       local density for that logic in global placement is the next fix
+       with the timing-driven placer too (runs/sixth-full-pass.rst). Counting
+       the nets over each 10 um square from the global-route guides shows the
+       cluster as the block's most crowded spot (820 to 964 nets on M2 against
+       a median of 233), where the global router found no overflow. A step
+       before global routing now spreads the squares of most wire by diffusion
+       (46f5720, C-14); in the seventh pass, placed timing-driven, the
+       cluster's squares carry 637 to 848 nets on M2, still the most of the
+       block, and its router's figures are in runs/seventh-full-pass.rst
    * - C-5
      - Hold repair stopped at its 5% buffer bound with scan hops into gated
        miss-buffer entries 108 ps of skew apart at FF.
@@ -358,8 +372,11 @@ stays open.
        take an input through one cell at most on late edge leaves, and 412
        macro pins. Aiming the input leaves at the mean moved few of them,
        since their lateness is the tree's reach, not the balance's chains
-       (runs/sixth-full-pass.rst); the ECO stage repairs hold again on the
-       routed block
+       (runs/sixth-full-pass.rst); in the seventh pass the repair at global
+       route again stopped at its bound (2,559 buffers, -27.5 ps at FF), with
+       3,161 endpoints below zero at FF: 2,093 scan hops, 556 mesh inputs,
+       371 macro pins, 139 other inputs (runs/seventh-full-pass.rst); the ECO
+       stage repairs hold again on the routed block
    * - C-6
      - Five structural paths miss after placement by 92 to 118 ps, before
        the tree and routing take their share (runs/third-full-pass.rst).
@@ -412,8 +429,10 @@ stays open.
      - open: the fourth pass took 65 minutes to place, 56 for the tree and
        more than 80 for global routing with its repair; the sixth pass took 3
        minutes to synthesize, 20 to place, 35 for the tree, 57 for global
-       routing with its repair (runs/sixth-full-pass.rst); stage times are
-       in runs/runs.csv
+       routing with its repair (runs/sixth-full-pass.rst); the seventh pass
+       took 4 minutes to synthesize, 37 to place (28 of them timing-driven
+       global placement), 36 for the tree and 52 for global routing with its
+       repair (runs/seventh-full-pass.rst); stage times are in runs/runs.csv
    * - C-12
      - At the sixth pass's global route the worst setup classes ended on
        clock-gate enables (54 endpoints, down to -58.7 ps): the balance puts
@@ -421,9 +440,13 @@ stays open.
        gate's clock stays early while its registers are made late.
      - The cells that every leaf below a gate shares move ahead of the
        gate's clock input (fc19259).
-     - open: on a copy of the sixth pass's tree the gate enables' worst
-       went from -100.0 to -67.5 ps and those below zero from 123 to 74
-       (runs/sixth-full-pass.rst); not yet in a full pass
+     - met at global route, open until routed: on a copy of the sixth pass's tree the gate
+       enables' worst went from -100.0 to -67.5 ps and those below zero from
+       123 to 74 (runs/sixth-full-pass.rst); in the seventh pass 903 gates took
+       1,576 delay cells ahead of their clock, and after the repair at global
+       route no gate enable fails setup (4 endpoints below zero at SS, worst
+       -6.2 ps, none on a gate; runs/seventh-full-pass.rst); to be judged
+       after detailed routing
    * - C-13
      - ``mc_wdata_ready``, 610 ps after the mean by its budget, drove the
        enable of the write-data register's clock gate and its 13 copies
@@ -431,5 +454,27 @@ stays open.
        route, the worst path, and -188.9 ps with timing-driven placement.
      - Two beat registers filled and drained in turn, so the ready reaches
        only two valid flags and a pointer (21b20f0; README, RTL freeze).
-     - open: the bench, coverage, mutants and the reset simulation pass on
-       the new RTL; no pass has placed it yet
+     - met at global route, open until routed: the bench, coverage, mutants and the reset
+       simulation pass on the new RTL; in the seventh pass no setup endpoint
+       at global route ends on the memory controller's gates
+       (runs/seventh-full-pass.rst); to be judged after detailed routing
+   * - C-14
+     - The global router's capacity model showed no overflow over the miss
+       buffer's compare cluster, where the detailed router of the sixth pass
+       left 1,136 of its last 1,259 violations; the nets whose guides cross
+       each 10 um square, counted from ``route.guide``, put the cluster's
+       squares at the top of the block on M1 to M4 (820 to 964 on M2 against
+       a median of 233), as does RUDY over the placement (62.6 to 66.4 um a
+       square micron against a 98th percentile of 49.7).
+     - ``flow/guide_density.py`` counts the nets over each square;
+       ``flow/hooks/pin_spread.tcl`` spreads the squares above 1.2 times the
+       98th percentile of RUDY, away from the macros, by diffusion of the
+       combinational cells before global routing (46f5720).
+     - open: on the sixth pass's tree database the step took the nets on M2
+       over the three flagged squares down by a quarter to a third, and
+       those of the row above up by 2 to 4%; limits that flagged more
+       squares moved cells along a channel or across the whole south band
+       and were not kept. In the seventh pass the timing-driven placement
+       left the cluster below the limit (one south-band square was spread),
+       and the cluster still carries the most nets (848 on M2); the router's
+       result is in runs/seventh-full-pass.rst
