@@ -18,46 +18,38 @@ not applicable, and seven fail, each with a row in `signoff/pending`: slack
 (setup -443 ps at SS, hold -90 ps at FF), electrical, clocks (port skew), ir
 (4.6% against 2.5%), and routing, drc and lvs from an unconverged router.
 
-The sixth pass (runs/sixth-full-pass.rst) runs the RTL of 7c704c5 with the
-flow of 4dfba9a from synthesis in one session: synthesis, placement and the
-tree in 61 minutes, global routing with the balance on the routes and the
-repair after it in 57 minutes, then the router on 14 threads.
-Its global route had no overflow, and setup at SS was -58.7 ps (TNS -2.2 ns)
-and hold at FF -25.4 ps with global-route parasitics after the repair. The
-router, in one call without a cap, came down from 62,496 violations after
-its first iteration to 517 after its tenth, and was stopped with the session
-in its eleventh: the pass has no routed database. Its last violations lie in
-one 30 x 20 um cluster of the miss buffer's compare logic in the north band,
-with 14 signal pins a square micron, which global placement packs by
-connectivity whatever the padding in legalisation.
+The sixth pass (runs/sixth-full-pass.rst, RTL 7c704c5, flow 4dfba9a) reached
+global routing with no overflow and setup at SS of -58.7 ps after the repair
+there; its router came down to 517 violations after ten iterations and was
+stopped with its session, 1,240 of the last 1,259 in one cluster of the miss
+buffer's compare logic in the north band. It has no routed database.
 
-Found in the sixth pass and changed since, not yet run in a full pass:
+The seventh pass (runs/seventh-full-pass.rst) runs the RTL of 21b20f0 with the
+flow of 46f5720 from synthesis: timing-driven global placement, the delay
+cells that a gate's leaves share moved ahead of the gate, the write data in two
+beat registers, and a step that spreads the squares of most wire before global
+routing. Measured so far, with estimated or global-route parasitics:
 
-- The worst setup paths at global route ended on clock-gate enables, whose
-  clocks the balance's delay cells below them left early; the balance now
-  moves the cells that a gate's leaves share ahead of the gate (fc19259),
-  which on a copy of the tree took the gate enables' worst from -100.0 to
-  -67.5 ps.
-- The memory controller's `mc_wdata_ready`, with its 610 ps budget, drove
-  the write-data gate's enable across the south band (-58.7 ps at global
-  route, the worst path); two beat registers filled and drained in turn
-  take it out (21b20f0, section RTL freeze).
-- Timing-driven global placement, measured to its end, placed at +1.5 ps at
-  SS against -46.8 ps with 3,300 fewer cells and SLVT at 18.7% against
-  25.2%, and left 13 setup endpoints after the repair at global route, all on
-  that gate enable; the flow places timing-driven since 4a8a167.
-- Hold at global route stopped at the repair's 2% bound (-25.4 ps at FF): scan
-  hops between leaves up to 47 ps apart, and inputs into registers on the
-  late edge leaves, whose budgets start at the registers' mean clock.
+- placed at -26.4 ps at SS (TNS -0.5 ns), 94,975 cells, SLVT 17.4%;
+- after the tree, skew at the flops 60.2 ps at SS and 39.6 ps at FF
+  (75.9 and 56.9 in the sixth pass), setup -120.3 ps;
+- global routing without overflow (M2 27%, M3 32%, M6 41%); after the repair
+  there setup at SS is -6.2 ps with 4 endpoints below zero (TNS -14.8 ps),
+  none on a gate enable; hold at FF is -27.5 ps with 3,161 endpoints below
+  zero (2,093 scan hops, 556 mesh inputs, 371 macro pins), left at the
+  repair's 2% bound for the ECO stage on the routed block;
+- the miss buffer's cluster is still the most crowded spot of the block by
+  the nets over each 10 um square (848 on M2 against a median of 247), 88% of
+  the sixth pass's count; the router's figures are in the pass's record.
 
 The block is not signed off. Every row of the table below names its run and
 commit.
 
 ![routed block of the second pass](runs/second-full-pass-routed.png)
 
-The sixth pass after global routing (runs/sixth-full-pass.rst):
+The seventh pass after global routing (runs/seventh-full-pass.rst):
 
-![sixth pass after global routing](runs/sixth-full-pass-grt.png)
+![seventh pass after global routing](runs/seventh-full-pass-grt.png)
 
 ## RTL freeze
 
@@ -91,17 +83,17 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Sixth pass (RTL 7c704c5, flow 4dfba9a): placed -46.8 ps (TNS -8.4 ns), after the tree -106.3 ps, at global route -122.0 ps before its repair and -58.7 ps after it (TNS -2.2 ns), worst into the write-data gate copies' enable; timing-driven placement of the same RTL placed at +1.5 ps | `signoff run` (slack), runs/second-full-pass.rst to runs/sixth-full-pass.rst | open |
-| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; sixth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`); at global route after repair to its 2% bound (2,643 buffers) -25.4 ps at FF, 2,959 endpoints below zero (scan hops 1,622, inputs 913, macro pins 412) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); sixth pass after the tree, estimated: 543.0 ps mean and 75.9 ps skew at the flops at SS (56.9 at FF), macros lead by 52.4 to 65.9 ps at SS; on the global routes after the second balance the leaf means lie within 47 ps at SS (550.5 to 597.4 ps) and 48 ps at FF | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst | open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Sixth pass (RTL 7c704c5, flow 4dfba9a): placed -46.8 ps (TNS -8.4 ns), after the tree -106.3 ps, at global route -122.0 ps before its repair and -58.7 ps after it (TNS -2.2 ns), worst into the write-data gate copies' enable; timing-driven placement of the same RTL placed at +1.5 ps. Seventh pass (RTL 21b20f0, flow 46f5720): placed -26.4 ps (TNS -0.5 ns), after the tree -120.3 ps, at global route -107.1 ps before its repair and -6.2 ps after it (TNS -14.8 ps, 4 endpoints, none on a gate enable) | `signoff run` (slack), runs/second-full-pass.rst to runs/seventh-full-pass.rst | open |
+| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; sixth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`); at global route after repair to its 2% bound (2,643 buffers) -25.4 ps at FF, 2,959 endpoints below zero (scan hops 1,622, inputs 913, macro pins 412); seventh pass: after the tree -51.5 ps at FF, at global route after repair to its 2% bound (2,559 buffers) -27.5 ps at FF, 3,161 endpoints below zero (scan hops 2,093, mesh inputs 556, macro pins 371, other inputs 139) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); sixth pass after the tree, estimated: 543.0 ps mean and 75.9 ps skew at the flops at SS (56.9 at FF), macros lead by 52.4 to 65.9 ps at SS; on the global routes after the second balance the leaf means lie within 47 ps at SS (550.5 to 597.4 ps) and 48 ps at FF; seventh pass after the tree, estimated: 554.9 ps mean and 60.2 ps skew at the flops at SS (39.6 at FF), macros lead by 51.7 to 71.3 ps at SS, and on the global routes the leaf means lie within 52.3 ps at SS and 27.8 ps at FF | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982); `make ci` (early) | constraints met, port skew and timing open |
 | SLVT at most 35% of cells | 23.7% of 103,668 cells in the final database | `flow/check_vt.py` | met |
 | rectangular outline 1.2:1 at 46% starting utilisation, fixed at RTL freeze | core 310.176 x 258.660 um (1.199:1), 45.86% at the freeze (6b08b3d); the frozen outline is kept by `flow/floorplan.py` and judged by `fp-check` and by sign-off's outline goal (82,706 um2); the RTL of 7c704c5 starts at 46.66% in it, printed and not judged | `make -f flow/flow.mk fp-check`; `signoff run --only placement,goals` on the legalised global placement in CI | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
 | no shape above M7 | the final GDS holds 41 layers, none of the kit's V7, M8, V8, M9 or V9 | `flow/gds_layers.py` (`make -f flow/flow.mk final-report`) | met |
-| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90); fourth pass: no overflow after 12 extra iterations, M2 30%, M3 35%, M6 43% (flow 7f80567); sixth pass: no overflow after 7, M2 31%, M3 35%, M6 43%, and 28%, 32% and 41% with timing-driven placement (flow 4dfba9a) | runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst | met |
+| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90); fourth pass: no overflow after 12 extra iterations, M2 30%, M3 35%, M6 43% (flow 7f80567); sixth pass: no overflow after 7, M2 31%, M3 35%, M6 43%, and 28%, 32% and 41% with timing-driven placement (flow 4dfba9a); seventh pass: no overflow, M2 27%, M3 32%, M6 41% (flow 46f5720), then two gcells one track over after the balance's incremental route | runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | met in the sixth pass; the seventh's incremental route left two gcells over |
 | static IR drop at most 2.5% per rail | sign-off: 4.59% on VDD and 4.36% on VSS, worst at a tag macro in the north band, fed over the 15 M7 pins of each net. The grid of flow a79cd90 (M7 at 10.8 um, tag M5 stripes at 1.08 um), rebuilt on the same database and run through sign-off's own drop script, read 2.20% on VDD: a trial, not a sign-off figure | `signoff run` (ir); runs/third-full-pass.rst | open |
-| about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); fourth pass 94,233 placed and 111,036 after the tree; the RTL of 7c704c5 synthesizes to 86,318 cells (frozen RTL 83,856), places at 96,768 and has 113,033 after the tree (sixth pass), or 93,474 and 109,503 with timing-driven placement; the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
+| about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); fourth pass 94,233 placed and 111,036 after the tree; the RTL of 7c704c5 synthesizes to 86,318 cells (frozen RTL 83,856), places at 96,768 and has 113,033 after the tree (sixth pass), or 93,474 and 109,503 with timing-driven placement; the RTL of 21b20f0 synthesizes to 87,446, places at 94,975 and has 110,378 after the tree (seventh pass); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed, and no slot lost at seed 3 (`mb_peak` 19), RTL ec77f7d; seeds 1 to 200 lose 5 slots in 3 runs and seeds 1 to 1,000 lose 27 in 16, each a miss refused with the miss buffer full, the same on RTL 045785b with bench c2f5d0a | `make -f tb/bench.mk bench` (7abb38f); `+test=workload +seed=N` for N from 1 to 1,000 (bench a05fce8 on RTL ec77f7d; bench c2f5d0a on RTL 045785b) | open |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier, in all twelve runs | mesh checker in every run | met |
@@ -227,10 +219,10 @@ Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
 
 - Timing (second pass, signed-off figures): setup misses by 443 ps at SS
-  and hold by 90 ps at FF. The sixth pass repairs after global routing
-  (-122.0 to -58.7 ps at SS); its routed figures are in its record. The
-  worst paths at its global route were gate enables (C-12 and C-13 of the
-  design review), whose fixes have not run in a full pass.
+  and hold by 90 ps at FF. The seventh pass repairs after global routing
+  from -107.1 to -6.2 ps at SS (4 endpoints), with the gate-enable classes
+  of the sixth pass gone (C-12 and C-13 of the design review); nothing is
+  judged after detailed routing yet.
 - Hold after the tree (fourth pass): -73.6 ps at FF on the mesh inputs, whose
   leaf hangs 97 ps of wire from its driver and is right at SS but 100 ps late
   at FF. The split of wide tree nets is back and the balance weighs both
@@ -250,13 +242,18 @@ with its figure and plan.
   stopped with the session (runs/sixth-full-pass.rst); 1,240 of 1,259 after
   the sixth iteration lay in one cluster of the miss buffer's compare logic,
   which neither padding by master (the global placer ignores it) nor partial
-  blockages (the cluster moves) spread. The second pass's router left 14,657
+  blockages (the cluster moves) spread. The nets over each square, counted
+  from the global route's guides, show that cluster as the block's most
+  crowded spot; the spreading step of 46f5720 lowers it by a quarter to a
+  third where it flags it, but on the seventh pass's timing-driven placement
+  it stayed below the step's limit and still carries the most nets (design
+  review C-14). The second pass's router left 14,657
   violations after three iterations, the third pass's 766 after four with
   global padding.
 - Hold: the inputs' budgets start at the registers' mean clock (minimum input
   delay 0), and the mesh's first stage, the fill buffer and the memory
   controller's registers sit on the late edge leaves, so 913 input registers
-  fail hold at FF at the sixth pass's global route, with 1,622 scan hops
+  (695 in the seventh pass) fail hold at FF at the sixth pass's global route, with 1,622 scan hops
   between leaves up to 47 ps apart; hold repair spends its bound before it
   reaches them all. Aiming those leaves at the mean moved few of them
   (runs/sixth-full-pass.rst, not kept).
