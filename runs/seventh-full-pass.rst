@@ -146,3 +146,30 @@ Hold endpoints below zero (no margin) on the same database::
 
 Hold is left for the ECO stage on the routed block (``make -f flow/flow.mk eco``), which repairs
 it with extracted parasitics to the flow's margin.
+
+Scan hops across leaves (study)
+-------------------------------
+
+Scan hops are the largest class of hold misses at global route. Each hop is a direct QN to SI
+connection, so a hop between flops of two different leaves fails hold at FF by the skew between
+the leaves plus the derate on the clock paths that the two do not share. Counted on
+``5_1_grt.odb`` (a script run on the database), 11,837 of the 17,312 hops join flops of
+different leaf nets (2,628 leaves): ``flow/scan_stitch.tcl`` orders each band's flops by a
+serpentine through their placed positions before the tree exists, and the tree's leaves do not
+follow that serpentine.
+
+The same bands reordered on the same positions (a script, not in the flow), with the hops
+across leaves and the SI wire each order gives::
+
+    order within each band                       hops across leaves   SI wire
+    serpentine through the flops (the flow)      11,858               29.6 mm
+    by original clock gate, then serpentine      5,740                155.7 mm
+    by gate copy, then serpentine                5,469                70.4 mm
+    by leaf net, then serpentine                 3,665                66.1 mm
+
+An order by leaf, which only exists once the tree is built, would cut the hops across leaves to
+less than a third, at about 36 mm more SI wire (the block's signal wire is about 1,300 mm);
+ordering by the gates that placement knows spreads each gate's flops over its band and costs
+five times the wire. A reorder of each chain by leaf after the tree and before its hold repair,
+keeping each chain's flops, ports and length and rewriting the chain list, is the next change
+for the scan hops; it has not been written yet.
