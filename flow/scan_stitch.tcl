@@ -1,6 +1,33 @@
-# Read without Liberty, as in scan_swap.tcl, for the same speed.
-read_db $::env(DS_SCAN_ODB)
+# Read without Liberty, as in scan_swap.tcl, for the same speed, from DS_SCAN_ODB and written
+# back to it. The tree stage sources this script in its own session instead, with
+# ::ds_scan_in_session set: the chains are then stitched again on the database loaded there, and
+# nothing is read or written but the chain list (::ds_scan_report).
+#
+# ORDER
+# ::ds_scan_order (or DS_SCAN_ORDER) chooses the order within a chain's band: "serpentine"
+# (the default) through the flops' placed positions, or "leaf", which keeps the flops of each
+# clock net together. Once the tree is built, that net is the flop's leaf: a hop between two
+# leaves fails hold at FF by their skew and the derate of the clock paths that they do not
+# share, and the serpentine made 11,837 of 17,312 hops cross leaves in the seventh pass, against
+# 3,665 by leaf on the same positions (runs/seventh-full-pass.rst).
+unset -nocomplain ::root_cache
+if {[info exists ::ds_scan_in_session] && $::ds_scan_in_session} {
+  set in_session 1
+} else {
+  set in_session 0
+  read_db $::env(DS_SCAN_ODB)
+}
 set block [ord::get_db_block]
+if {[info exists ::ds_scan_order]} {
+  set scan_order $::ds_scan_order
+} elseif {[info exists ::env(DS_SCAN_ORDER)] && $::env(DS_SCAN_ORDER) ne ""} {
+  set scan_order $::env(DS_SCAN_ORDER)
+} else {
+  set scan_order serpentine
+}
+if {$scan_order ni {serpentine leaf}} {
+  error "scan_stitch: unknown order '$scan_order'"
+}
 
 proc fail {message} {
   error "scan_stitch: $message"
@@ -104,6 +131,38 @@ proc serpentine {units} {
     lappend ordered [lindex $entry 4]
   }
   return $ordered
+}
+
+# Order of a band by clock net: the units of each net in a serpentine of their own, and the nets
+# in a serpentine of their centres. A unit's net is that of its first flop's clock pin.
+proc by_clock_net {units} {
+  set groups [dict create]
+  foreach unit $units {
+    set inst [lindex [dict get $unit flops] 0]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $unit
+  }
+  set placed_groups {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach unit $members {
+      lassign [dict get $unit center] ux uy
+      incr x $ux
+      incr y $uy
+    }
+    set count [llength $members]
+    lappend placed_groups [dict create name $net center [list [expr {$x / $count}] [expr {$y / $count}]] \
+      members [expr {$count > 1 ? [serpentine $members] : $members}]]
+  }
+  set ordered {}
+  foreach group [serpentine $placed_groups] {
+    lappend ordered {*}[dict get $group members]
+  }
+  return $ordered
+}
+
+proc band_order {order units} {
+  return [expr {$order eq "leaf" ? [by_clock_net $units] : [serpentine $units]}]
 }
 
 # SCAN FLOPS AND CLOCK GATES
@@ -258,12 +317,12 @@ if {[llength $bands] != $core_chains} {
 
 set chains {}
 foreach band $bands {
-  lappend chains [serpentine $band]
+  lappend chains [band_order $scan_order $band]
 }
 if {[llength [dict get $units_of ring_clk]] == 0} {
   fail "the design has no ring_clk scan flop"
 }
-lappend chains [serpentine [dict get $units_of ring_clk]]
+lappend chains [band_order $scan_order [dict get $units_of ring_clk]]
 
 set chain_flops {}
 foreach chain $chains {
@@ -395,7 +454,12 @@ foreach members $chain_flops {
           incr ties
         }
       } elseif {!([string match SDFH* $master_name] && [[$driver getMTerm] getName] eq "QN")} {
-        fail "scan_out\[$index\] is driven by [$inst getName] ($master_name)"
+        # Repair may have put buffers between the last flop's QN and the port's buffers.
+        lassign [root_of $net 0] root_kind root_driver
+        if {!($root_kind eq "pin" && [string match SDFH* [[[$root_driver getInst] getMaster] getName]] \
+              && [[$root_driver getMTerm] getName] eq "QN")} {
+          fail "scan_out\[$index\] is driven by [$inst getName] ($master_name)"
+        }
       }
     } elseif {$kind eq "port"} {
       fail "scan_out\[$index\] is driven by port $driver"
@@ -468,8 +532,10 @@ if {[dict size $visited] != [llength $flops]} {
 
 # CHAIN LIST
 # Without DS_SCAN_REPORT the list goes beside the database, so 3_place.odb gets
-# 3_place_scan_chains.txt.
-if {[info exists ::env(DS_SCAN_REPORT)] && $::env(DS_SCAN_REPORT) ne ""} {
+# 3_place_scan_chains.txt. In a session of the flow it goes to ::ds_scan_report.
+if {$in_session} {
+  set report $::ds_scan_report
+} elseif {[info exists ::env(DS_SCAN_REPORT)] && $::env(DS_SCAN_REPORT) ne ""} {
   set report $::env(DS_SCAN_REPORT)
 } else {
   set report "[file rootname $::env(DS_SCAN_ODB)]_scan_chains.txt"
@@ -493,8 +559,18 @@ foreach members $chain_flops {
   incr index
 }
 close $out
-write_db $::env(DS_SCAN_ODB)
-puts [format "scan_stitch: %d scan flops in %d chains, %d clock gates on scan_en, %.0f um between flops" \
-  [llength $flops] [llength $chain_flops] $gates [expr {double($wire) / $dbu}]]
+if {!$in_session} {
+  write_db $::env(DS_SCAN_ODB)
+}
+set across 0
+foreach members $chain_flops {
+  foreach a [lrange $members 0 end-1] b [lrange $members 1 end] {
+    if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+      incr across
+    }
+  }
+}
+puts [format "scan_stitch: %d scan flops in %d chains (%s order), %d clock gates on scan_en, %.0f um between flops, %d hops between clock nets" \
+  [llength $flops] [llength $chain_flops] $scan_order $gates [expr {double($wire) / $dbu}] $across]
 puts "scan_stitch: [dict size $second_of] synchroniser pairs kept together, $ties tie cells and $removed buffers removed"
 puts "scan_stitch: chain list in $report"

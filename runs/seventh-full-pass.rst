@@ -170,6 +170,22 @@ across leaves and the SI wire each order gives::
 An order by leaf, which only exists once the tree is built, would cut the hops across leaves to
 less than a third, at about 36 mm more SI wire (the block's signal wire is about 1,300 mm);
 ordering by the gates that placement knows spreads each gate's flops over its band and costs
-five times the wire. A reorder of each chain by leaf after the tree and before its hold repair,
-keeping each chain's flops, ports and length and rewriting the chain list, is the next change
-for the scan hops; it has not been written yet.
+five times the wire.
+
+``flow/scan_stitch.tcl`` now takes an order, and the tree stage stitches the chains again by
+leaf after the balance and before any repair (``flow/hooks/cts_post.tcl``), writing
+``4_cts_scan_chains.txt``. Tried on two copies of this pass's ``4_cts.odb``, each stitched again
+by the script (which takes out the 1,711 buffers that the tree stage's hold repair had put on
+scan paths) and then timed with the flow's constraints and placement parasitics in a session of
+its own::
+
+                                        serpentine (placement)   by leaf
+    hops between clock nets             11,838                   3,706
+    SI wire between flops               29.9 mm                  66.3 mm
+    scan inputs below zero hold, FF     3,119                    815
+    scan inputs below zero hold, SS     1,506                    457
+    all hold endpoints below zero, FF   5,224                    2,942
+    worst scan input, FF                -98.3 ps                 -106.1 ps
+
+The call as the tree stage makes it, in a session with the design loaded, was run once on a
+further copy and walked all 16 chains. The change has not yet run in a full pass.

@@ -7,6 +7,21 @@ source [file join [file dirname [info script]] balance_leaves.tcl]
 # MACRO CLOCK PINS
 source [file join [file dirname [info script]] macro_clocks.tcl]
 
+# SCAN ORDER BY LEAF
+# The chains are stitched again with each chain's flops kept together by leaf, now that the
+# leaves exist, before any repair. On the seventh pass's tree, with the repair's scan buffers
+# taken out, this left 815 scan inputs below zero hold slack at FF against 3,119 in the
+# placement's serpentine order, for 66 mm of SI wire against 30 (runs/seventh-full-pass.rst).
+# The chain list goes to 4_cts_scan_chains.txt.
+proc ds_scan_by_leaf {script} {
+  set ::ds_scan_in_session 1
+  set ::ds_scan_order leaf
+  set ::ds_scan_report $::env(RESULTS_DIR)/4_cts_scan_chains.txt
+  source $script
+  unset ::ds_scan_in_session ::ds_scan_order ::ds_scan_report
+}
+ds_scan_by_leaf [file join [file dirname [info script]] .. scan_stitch.tcl]
+
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is
 # built, so the constraints are read again before repair. The flow's constraints leave scan_en

@@ -1,11 +1,12 @@
 # SCAN SHIFT SIMULATION
 # Icarus runs the netlist on the kit's cell models with scan_en at 1. Any netlist that
 # write_verilog gives from a stitched database will do, with the chain list that
-# flow/scan_stitch.tcl wrote for it. With SCAN_CHAINS empty the lengths are only measured.
+# flow/scan_stitch.tcl wrote for it: the tree stage stitches the chains again by leaf and writes
+# 4_cts_scan_chains.txt. With SCAN_CHAINS empty the lengths are only measured.
 
 FLOW_HOME    ?= /opt/orfs/flow
 SCAN_NETLIST ?= build/flow/results/asap7/dirslice/base/6_final.v
-SCAN_CHAINS  ?= build/flow/results/asap7/dirslice/base/3_place_scan_chains.txt
+SCAN_CHAINS  ?= build/flow/results/asap7/dirslice/base/4_cts_scan_chains.txt
 SCAN_BUILD   ?= build/scan
 SCAN_MACROS  ?= rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_64x64.sv
 
