@@ -375,8 +375,13 @@ stays open.
        (runs/sixth-full-pass.rst); in the seventh pass the repair at global
        route again stopped at its bound (2,559 buffers, -27.5 ps at FF), with
        3,161 endpoints below zero at FF: 2,093 scan hops, 556 mesh inputs,
-       371 macro pins, 139 other inputs (runs/seventh-full-pass.rst); the ECO
-       stage repairs hold again on the routed block
+       371 macro pins, 139 other inputs (runs/seventh-full-pass.rst). The
+       placement's serpentine chain order made 11,837 of 17,312 scan hops
+       cross leaves; the tree stage now stitches the chains again by leaf
+       before its repair (38570e7), which on copies of that pass's tree left
+       815 scan inputs below zero hold at FF against 3,119, for 66 mm of SI
+       wire against 30 (not yet in a full pass); the ECO stage repairs hold
+       again on the routed block
    * - C-6
      - Five structural paths miss after placement by 92 to 118 ps, before
        the tree and routing take their share (runs/third-full-pass.rst).

@@ -255,7 +255,11 @@ with its figure and plan.
   controller's registers sit on the late edge leaves, so 913 input registers
   (695 in the seventh pass) fail hold at FF at the sixth pass's global route, with 1,622 scan hops
   between leaves up to 47 ps apart; hold repair spends its bound before it
-  reaches them all. Aiming those leaves at the mean moved few of them
+  reaches them all. The chains were ordered by a serpentine through the
+  placed flops, so 11,837 of 17,312 scan hops crossed leaves in the seventh
+  pass; the tree stage now stitches them again by leaf (38570e7), which on
+  copies of that pass's tree cut the scan inputs below zero hold at FF from
+  3,119 to 815; it has not run in a full pass. Aiming those leaves at the mean moved few of them
   (runs/sixth-full-pass.rst, not kept).
 - IR drop 4.6% against 2.5% (second pass), at the tag macros in the north
   band; the grid of a79cd90 read 2.20% in a trial rebuild on the same
