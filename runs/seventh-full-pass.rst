@@ -189,3 +189,23 @@ its own::
 
 The call as the tree stage makes it, in a session with the design loaded, was run once on a
 further copy and walked all 16 chains. The change has not yet run in a full pass.
+
+Hold repaired further at global route (study)
+---------------------------------------------
+
+The repair at global route stops at its 2% bound. To see what a full repair there would take,
+a copy of this pass's ``5_1_grt.odb`` was given a further hold repair with a 6% bound, in a
+session of its own on one thread (the flow's constraints, global-route parasitics, the flow's
+10 ps margin), followed by an incremental global route::
+
+    endpoints below the margin at its start     11,294 (worst -28.4 ps at FF, TNS -28.7 ns)
+    hold buffers                                7,823 (area +2.1%), stopped at the 6% bound
+    time                                        2 h 3 min
+    after it, FF                                hold WNS -5.2 ps, TNS -23.1 ps
+    after it, SS                                hold WNS +6.8 ps; setup WNS -6.2 ps as before
+
+The worst left are a few scan inputs of the miss buffer (-4.7 ps) that the repair would not
+buffer further. Three quarters of the buffers went to endpoints within the margin. A repair of
+that size ahead of the router is not taken into the flow; the chains stitched by leaf in the
+tree stage (above) remove most scan-hop misses at their cause, and the ECO stage repairs what is
+left on the routed block.
