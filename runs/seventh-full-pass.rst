@@ -205,7 +205,9 @@ session of its own on one thread (the flow's constraints, global-route parasitic
     after it, SS                                hold WNS +6.8 ps; setup WNS -6.2 ps as before
 
 The worst left are a few scan inputs of the miss buffer (-4.7 ps) that the repair would not
-buffer further. Three quarters of the buffers went to endpoints within the margin. A repair of
+buffer further. The repair's log shows the worst and total slack below zero unchanged from its
+3,449th buffer on (-4.7 ps, -26.6 ps), so more than half of the buffers went to endpoints
+between zero and the margin. A repair of
 that size ahead of the router is not taken into the flow; the chains stitched by leaf in the
 tree stage (above) remove most scan-hop misses at their cause, and the ECO stage repairs what is
 left on the routed block.
