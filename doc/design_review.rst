@@ -359,7 +359,12 @@ stays open.
        before global routing now spreads the squares of most wire by diffusion
        (46f5720, C-14); in the seventh pass, placed timing-driven, the
        cluster's squares carry 637 to 848 nets on M2, still the most of the
-       block, and its router's figures are in runs/seventh-full-pass.rst
+       block; its router, in one call, came down to 674 violations after its
+       fourth iteration and 8 after its ninth, and ended its 64 with those 8,
+       none in the cluster: M4 spacing where each column's two data macros
+       abut, between the lower macro and the route to a pin at that corner
+       (runs/seventh-full-pass.rst); a few tracks between those macros or an
+       M4 blockage at the corners is the next fix
    * - C-5
      - Hold repair stopped at its 5% buffer bound with scan hops into gated
        miss-buffer entries 108 ps of skew apart at FF.
@@ -481,5 +486,6 @@ stays open.
        squares moved cells along a channel or across the whole south band
        and were not kept. In the seventh pass the timing-driven placement
        left the cluster below the limit (one south-band square was spread),
-       and the cluster still carries the most nets (848 on M2); the router's
-       result is in runs/seventh-full-pass.rst
+       and the cluster still carries the most nets (848 on M2), but its router
+       left no violation there (runs/seventh-full-pass.rst), so the step's
+       effect on routing is not shown by that pass

@@ -211,3 +211,27 @@ between zero and the margin. A repair of
 that size ahead of the router is not taken into the flow; the chains stitched by leaf in the
 tree stage (above) remove most scan-hop misses at their cause, and the ECO stage repairs what is
 left on the routed block.
+
+Detailed route
+--------------
+
+The router ran as committed, in one call without a cap on 14 threads, beside the studies above
+(one thread each) and, from its third iteration on, CI's run under ``nice``. Violations after
+each iteration::
+
+    iteration      0        1        2       3     4    5    6    7    8 to 63
+    this pass      52,303   11,409   9,746   674   82   27   21   21   8
+    sixth pass     62,496   18,348   17,122  3,622 1,794 1,259 965 834 635, 517 (stopped)
+
+Iterations 0 to 3 took about 33, 40, 20 and 17 minutes, the rest a minute or less each; the
+router ended its 64 iterations after 2 h 31 min (9,446 s) with 8 violations, total wire
+1,529,623 um and 1,298,421 vias, and the fill and ``5_route.odb`` followed. The miss buffer's
+cluster, which held the sixth pass's last violations, holds none.
+
+``flow/route_violations.py`` on ``5_route.odb`` and the router's report: all 8 are M4 metal
+spacing, one on each outer edge of the four columns of data macros, at y 133.68 to 133.73 um,
+the line where a column's upper and lower macros abut; each is between the lower macro and the
+route of its bank's ``macro_word[0]`` to the macro pin at that corner. The router held them
+from its eighth iteration to its last, so they come from the floorplan's abutment of the two
+macros, not from congestion. A few tracks between the two macros of a column, or an M4
+blockage at those corners, is the fix to try; the pass keeps them as they are.

@@ -40,7 +40,14 @@ routing. Measured so far, with estimated or global-route parasitics:
   repair's 2% bound for the ECO stage on the routed block;
 - the miss buffer's cluster is still the most crowded spot of the block by
   the nets over each 10 um square (848 on M2 against a median of 247), 88% of
-  the sixth pass's count; the router's figures are in the pass's record.
+  the sixth pass's count;
+- the router, in one call on 14 threads, came down from 52,303 violations
+  after its first iteration to 674 after its fourth and 8 after its ninth,
+  and ended its 64 iterations with those 8 after 2 h 31 min: all M4 spacing
+  where the two data macros of a column abut, between the lower macro and the
+  route to a pin at that corner, one on each outer edge of the four columns;
+  the miss buffer's cluster holds none. `5_route.odb` exists; the final stage,
+  the ECO stage and sign-off have not run on it.
 
 The block is not signed off. Every row of the table below names its run and
 commit.
@@ -237,7 +244,10 @@ with its figure and plan.
   (runs/eco-trial.rst). `make -f flow/flow.mk eco` now extracts apart, before
   the repair and after the router; it has not yet run on a routed block of
   the current flow, so it is not ahead of the final stage.
-- Detailed routing with master padding and one router call without a cap
+- Detailed routing: in the seventh pass the router ended with 8 violations,
+  all M4 spacing at the abutment of each column's two data macros
+  (runs/seventh-full-pass.rst); the fix to try is a few tracks between the
+  two macros or an M4 blockage at those corners. Before it, the router
   came down to 517 violations after ten iterations in the sixth pass and was
   stopped with the session (runs/sixth-full-pass.rst); 1,240 of 1,259 after
   the sixth iteration lay in one cluster of the miss buffer's compare logic,
