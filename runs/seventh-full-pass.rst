@@ -235,3 +235,31 @@ route of its bank's ``macro_word[0]`` to the macro pin at that corner. The route
 from its eighth iteration to its last, so they come from the floorplan's abutment of the two
 macros, not from congestion. A few tracks between the two macros of a column, or an M4
 blockage at those corners, is the fix to try; the pass keeps them as they are.
+
+The tree on the routed block
+----------------------------
+
+``flow/clock_report.tcl`` on ``5_route.odb`` with its extraction (the route stage's own
+report)::
+
+    clock     corner group     count      min     mean      max     skew
+    core_clk  slow   flops     17057    488.7    527.0    551.5     62.8
+    core_clk  slow   gated     10848    496.3    526.2    551.5     55.2
+    core_clk  slow   macros       32    524.7    540.6    552.9     28.2
+    core_clk  slow   lead         32    -25.9    -13.6      2.3   macro lead over the flops' mean
+    core_clk  fast   flops     17057    292.5    304.9    323.4     30.9
+    core_clk  fast   gated     10848    293.7    304.8    321.4     27.7
+    core_clk  fast   macros       32    296.7    307.7    314.3     17.6
+    core_clk  fast   lead         32     -9.4     -2.8      8.2   macro lead over the flops' mean
+    ring_clk  slow   flops       271     96.0     99.2    101.7      5.7
+    ring_clk  fast   flops       271     52.7     55.5     57.7      5.0
+
+Skew at the flops is 62.8 ps at SS and 30.9 ps at FF (the second pass's routed block: 180 and
+147 ps), against the specification's 30 to 40 ps. The macros' lead is lost: they are clocked
+13.6 ps after the flops' mean at SS on average (from 25.9 ps after to 2.3 ps before), where the
+tree stage's estimate put them 51.7 to 71.3 ps ahead. The flops' mean fell by 28 ps from the
+tree stage's estimate and the macros' rose by 45 ps, so the macro clock nets take far more on
+the routes than either estimate gave them, and the balance on the global routes moves only the
+leaves. The macros' lead has to be set again on the global routes, or the macro clock nets
+estimated as they are routed; neither is done yet. Timing of the routed block with its
+extraction has not been run.
