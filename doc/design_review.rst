@@ -335,8 +335,11 @@ stays open.
        pass, with the gates' shared delay moved ahead of them (C-12), the
        flops lay within 60.2 ps at SS and 39.6 ps at FF after the tree
        (estimated), and the leaf means on the global routes within 52.3 ps at
-       SS and 27.8 ps at FF (runs/seventh-full-pass.rst); the routed skew is
-       judged on the routed block
+       SS and 27.8 ps at FF; on its routed block with extraction the flops
+       lie within 62.8 ps at SS and 30.9 ps at FF, but the macros' lead is
+       lost (-25.9 to 2.3 ps at SS against 51.7 to 71.3 estimated after the
+       tree), since the balance on the routes moves only the leaves
+       (runs/seventh-full-pass.rst); open
    * - C-4
      - The router's violations sat among the miss buffer's compare cells in
        the west strip and the fill unit's ECC cells in the south band.
