@@ -877,8 +877,12 @@ The block has full scan in 16 chains, stitched by location. Chains 0 to 14 hold
 the ``core_clk`` flops and chain 15 the ``ring_clk`` flops, so no chain crosses
 domains. As built at 24 entries the core chains hold 1,043 or 1,044 flops
 (15,652 in all) and the ring chain 271, so a load takes about 10.4 us at
-100 MHz. Chain 0 lies in the northmost band, and each chain runs from the west
-end of its band in columns. A synchroniser's first stage is always followed in
+100 MHz. Chain 0 lies in the northmost band. Placement stitches each chain from
+the west end of its band in columns; once the clock tree is built, the tree
+stage stitches each chain again within its band, keeping the flops of one leaf
+of the tree together and taking the leaves in columns from the west end, so
+that few scan hops join flops of different leaves (flow of 38570e7, not yet in
+a built block). A synchroniser's first stage is always followed in
 its chain by its own second stage, so no chain ends on a first stage. The flops
 have only an inverted output (SDFH), so a chain of odd length returns its data
 inverted, and the tester takes the inversion of each chain from the chain list
