@@ -263,3 +263,17 @@ the routes than either estimate gave them, and the balance on the global routes 
 leaves. The macros' lead has to be set again on the global routes, or the macro clock nets
 estimated as they are routed; neither is done yet. Timing of the routed block with its
 extraction has not been run.
+
+Final stage
+-----------
+
+``make`` with the flow of 38570e7 would stitch the chains again and rebuild the tree, global
+route and route of this pass, so the final stage's two steps were run on ``5_route.odb``
+directly (ORFS ``do-finish`` and ``do-gds``, in 11 minutes). ``flow/gds_layers.py`` on its
+``6_final.gds``: 41 layers, none above M7.
+
+.. image:: seventh-full-pass-routed.png
+
+The routed block (the final stage's routing picture at half size); the eight crosses on the
+columns' middle line are the router's 8 violations. Sign-off has not judged this block; its
+``ir`` check was started on ``6_final.odb`` at the end of the session.

@@ -46,8 +46,9 @@ routing. Measured so far, with estimated or global-route parasitics:
   and ended its 64 iterations with those 8 after 2 h 31 min: all M4 spacing
   where the two data macros of a column abut, between the lower macro and the
   route to a pin at that corner, one on each outer edge of the four columns;
-  the miss buffer's cluster holds none. `5_route.odb` exists; the final stage,
-  the ECO stage and sign-off have not run on it;
+  the miss buffer's cluster holds none. The final stage's steps ran on
+  `5_route.odb` (its GDS holds no layer above M7); the ECO stage and sign-off
+  have not run on it;
 - on the routed block with its extraction the flops lie within 62.8 ps at SS
   and 30.9 ps at FF, but the macros, which the tree stage put 52 to 71 ps
   ahead of the flops' mean, are clocked 13.6 ps after it on average at SS.
@@ -58,9 +59,10 @@ commit.
 
 ![routed block of the second pass](runs/second-full-pass-routed.png)
 
-The seventh pass after global routing (runs/seventh-full-pass.rst):
+The seventh pass's routed block with its 8 router violations marked
+(runs/seventh-full-pass.rst):
 
-![seventh pass after global routing](runs/seventh-full-pass-grt.png)
+![seventh pass, routed](runs/seventh-full-pass-routed.png)
 
 ## RTL freeze
 
