@@ -414,7 +414,9 @@ stays open.
      - IR drop of 4.59% on VDD in sign-off, against 2.5%.
      - M7 straps at 10.8 um and denser M5 over the tag macros (flow
        a79cd90).
-     - open: to be judged by sign-off on the next routed block
+     - closed: sign-off's ``ir`` check on the seventh pass's routed block
+       read 2.21% on VDD and 2.14% on VSS, worst at tag macro 5
+       (runs/seventh-full-pass.rst)
    * - C-9
      - Slew and capacitance misses on the gate copies' enable nets.
      - ``repair_design`` after the gate copies (flow a79cd90).

@@ -275,5 +275,14 @@ directly (ORFS ``do-finish`` and ``do-gds``, in 11 minutes). ``flow/gds_layers.p
 .. image:: seventh-full-pass-routed.png
 
 The routed block (the final stage's routing picture at half size); the eight crosses on the
-columns' middle line are the router's 8 violations. Sign-off has not judged this block; its
-``ir`` check was started on ``6_final.odb`` at the end of the session.
+columns' middle line are the router's 8 violations.
+
+Sign-off's ``ir`` check alone on ``6_final.odb`` (``signoff run --only ir``, 1,006 s; static,
+supplies ideal at the 29 M7 pin shapes of each net)::
+
+    drop/VDD    pass   2.2109 % (at most 2.5), 15.5 mV at u_tag/gen_macro[5].u_ram (197.21, 238.08)
+    drop/VSS    pass   2.1363 % (at most 2.5), 15 mV at u_tag/gen_macro[5].u_ram (197.21, 238.08)
+    pending/*   fail   nothing fails under the pending row dirslice:ir: remove the row
+
+The grid of a79cd90 meets the IR limit on a routed block; the pending row was removed. No other
+sign-off check has run on this block.

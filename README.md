@@ -17,6 +17,8 @@ judged in full, in both modes (`runs/signoff.csv`): 21 checks pass, six are
 not applicable, and seven fail, each with a row in `signoff/pending`: slack
 (setup -443 ps at SS, hold -90 ps at FF), electrical, clocks (port skew), ir
 (4.6% against 2.5%), and routing, drc and lvs from an unconverged router.
+Sign-off's `ir` check has since passed on the seventh pass's routed block
+(2.21% on VDD), and its pending row is removed.
 
 The sixth pass (runs/sixth-full-pass.rst, RTL 7c704c5, flow 4dfba9a) reached
 global routing with no overflow and setup at SS of -58.7 ps after the repair
@@ -105,7 +107,7 @@ run named measured it; nothing here is a sign-off.
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
 | no shape above M7 | the final GDS holds 41 layers, none of the kit's V7, M8, V8, M9 or V9 | `flow/gds_layers.py` (`make -f flow/flow.mk final-report`) | met |
 | global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90); fourth pass: no overflow after 12 extra iterations, M2 30%, M3 35%, M6 43% (flow 7f80567); sixth pass: no overflow after 7, M2 31%, M3 35%, M6 43%, and 28%, 32% and 41% with timing-driven placement (flow 4dfba9a); seventh pass: no overflow, M2 27%, M3 32%, M6 41% (flow 46f5720), then two gcells one track over after the balance's incremental route | runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | met in the sixth pass; the seventh's incremental route left two gcells over |
-| static IR drop at most 2.5% per rail | sign-off: 4.59% on VDD and 4.36% on VSS, worst at a tag macro in the north band, fed over the 15 M7 pins of each net. The grid of flow a79cd90 (M7 at 10.8 um, tag M5 stripes at 1.08 um), rebuilt on the same database and run through sign-off's own drop script, read 2.20% on VDD: a trial, not a sign-off figure | `signoff run` (ir); runs/third-full-pass.rst | open |
+| static IR drop at most 2.5% per rail | sign-off's `ir` check on the seventh pass's routed block (grid of a79cd90, M1 to M7): 2.21% (15.5 mV) on VDD and 2.14% (15 mV) on VSS, worst at tag macro 5 (197.2, 238.1 um), supplies ideal at the 29 M7 pin shapes of each net; the second pass's grid had 4.59% and 4.36% | `signoff run --only ir` on the seventh pass's `6_final.odb` (runs/seventh-full-pass.rst) | met |
 | about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); fourth pass 94,233 placed and 111,036 after the tree; the RTL of 7c704c5 synthesizes to 86,318 cells (frozen RTL 83,856), places at 96,768 and has 113,033 after the tree (sixth pass), or 93,474 and 109,503 with timing-driven placement; the RTL of 21b20f0 synthesizes to 87,446, places at 94,975 and has 110,378 after the tree (seventh pass); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed, and no slot lost at seed 3 (`mb_peak` 19), RTL ec77f7d; seeds 1 to 200 lose 5 slots in 3 runs and seeds 1 to 1,000 lose 27 in 16, each a miss refused with the miss buffer full, the same on RTL 045785b with bench c2f5d0a | `make -f tb/bench.mk bench` (7abb38f); `+test=workload +seed=N` for N from 1 to 1,000 (bench a05fce8 on RTL ec77f7d; bench c2f5d0a on RTL 045785b) | open |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
@@ -277,9 +279,6 @@ with its figure and plan.
   copies of that pass's tree cut the scan inputs below zero hold at FF from
   3,119 to 815; it has not run in a full pass. Aiming those leaves at the mean moved few of them
   (runs/sixth-full-pass.rst, not kept).
-- IR drop 4.6% against 2.5% (second pass), at the tag macros in the north
-  band; the grid of a79cd90 read 2.20% in a trial rebuild on the same
-  database.
 - Clock tree: extracted on the routed block of the second pass, 475 ps of
   insertion at SS against the plan's 300 ps and 180 ps of skew against 30
   to 40, and 188 mesh and other port registers beyond 5% of the period from
