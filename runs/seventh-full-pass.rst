@@ -284,5 +284,6 @@ supplies ideal at the 29 M7 pin shapes of each net)::
     drop/VSS    pass   2.1363 % (at most 2.5), 15 mV at u_tag/gen_macro[5].u_ram (197.21, 238.08)
     pending/*   fail   nothing fails under the pending row dirslice:ir: remove the row
 
-The grid of a79cd90 meets the IR limit on a routed block; the pending row was removed. No other
-sign-off check has run on this block.
+The grid of a79cd90 meets the IR limit on a routed block; the pending row was removed, and the
+check run again on the same database then passed (``PASS ir 2 of 2 items passed``, 1,126 s). No
+other sign-off check has run on this block.
