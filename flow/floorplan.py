@@ -18,6 +18,7 @@ MARGIN = 2.16                   # die edge to core edge, pins and strap ends
 FROZEN_CORE = (310.176, 258.660)   # core width and height, um
 HALO = 2.16                     # keep-out around every macro, both axes
 CHANNEL = 14.0                  # between the two macros of a column or a tag pair
+STACK_GAP = 0.576               # between the upper and lower data macro of a column (12 M4 pitches)
 GAP = 16.0                      # between bank columns
 UNDER_TAGS = 2.16               # rows between the tag halo and the column halo
 ABOVE_TAGS = 8.64               # rows between the north edge and the tag macros
@@ -272,8 +273,12 @@ def build_plan(dbu, die, core, site, data_master, tag_master, m4_offset, m4_pitc
     # columns below, on M4 tracks, with the south band taking the rest
     pin_y = pin_offset_y(data_master, "M4")
     column_top = tag_bottom - to_dbu(UNDER_TAGS, dbu) - halo
-    column_y = snap_down(column_top - 2 * data_h + pin_y, m4_pitch, m4_offset) - pin_y
-    column_top = column_y + 2 * data_h
+    # The lower macro's M4 obstruction reaches its top edge, and the upper macro's lowest pin
+    # lies 0.048 um above its bottom edge: abutted, the route to that pin broke M4 spacing at
+    # every column in the seventh pass, so the two stand STACK_GAP apart, on M4 tracks both.
+    stack_gap = snap_up(to_dbu(STACK_GAP, dbu), m4_pitch)
+    column_y = snap_down(column_top - 2 * data_h - stack_gap + pin_y, m4_pitch, m4_offset) - pin_y
+    column_top = column_y + 2 * data_h + stack_gap
     north_y0 = column_top + halo
     south_y1 = column_y - halo
     if south_y1 - core.y0 < to_dbu(SOUTH_MIN, dbu):
@@ -293,7 +298,7 @@ def build_plan(dbu, die, core, site, data_master, tag_master, m4_offset, m4_pitc
         for group in range(GROUPS):
             left = group % 2 == 0
             mx = x if left else x + pair_pitch
-            my = column_y + data_h if group < 2 else column_y
+            my = column_y + data_h + stack_gap if group < 2 else column_y
             plan.data[(bank, group)] = Slot(Rect(mx, my, mx + data_w, my + data_h),
                                             "MY" if left else "R0")
         x += column_pitch

@@ -53,7 +53,8 @@ cts_inputs = $(SETTINGS)/cts.mk $(FLOW_DIR)/hooks/cts_pre.tcl $(FLOW_DIR)/hooks/
   $(FLOW_DIR)/hooks/macro_clocks.tcl $(REPO_ROOT)/constraints/flow.sdc
 grt_inputs = $(SETTINGS)/grt.mk $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/hooks/grt_pre.tcl \
   $(FLOW_DIR)/hooks/pin_spread.tcl $(FLOW_DIR)/hooks/grt_post.tcl \
-  $(FLOW_DIR)/hooks/balance_leaves.tcl $(FLOW_DIR)/grt_repair.tcl $(FLOW_DIR)/hooks/slack.tcl
+  $(FLOW_DIR)/hooks/balance_leaves.tcl $(FLOW_DIR)/hooks/macro_lead.tcl $(FLOW_DIR)/grt_repair.tcl \
+  $(FLOW_DIR)/hooks/slack.tcl
 route_inputs = $(SETTINGS)/route.mk
 final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl $(FLOW_DIR)/hooks/unit_table.tcl
 stage_results = $(FLOW_RESULTS)/$(1)* $(FLOW_LOGS)/$(1)* $(FLOW_REPORTS)/$(1)*

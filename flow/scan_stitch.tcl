@@ -428,6 +428,8 @@ proc scan_out_sink {block index} {
 }
 
 set ties 0
+set port_buffers 0
+set ::ds_scan_port_buffer BUFx4f_ASAP7_75t_L
 set index 0
 foreach members $chain_flops {
   set source [scan_in_source $block $index]
@@ -469,7 +471,29 @@ foreach members $chain_flops {
       odb::dbNet_destroy $net
     }
   }
-  $sink connect $source
+  set port [$block findBTerm "scan_out\[$index\]"]
+  if {$in_session && $sink eq $port} {
+    # PORT BUFFER
+    # A scan_out whose tie cell had no port buffer after it would be driven straight from the
+    # last flop's QN: sign-off's electrical check found 7 of the 16 so on the seventh pass's
+    # routed block. The buffer is put at the port and legalised with the rest in the session.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::ds_scan_port_buffer] \
+      "scan_out_buffer_$index"]
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block "scan_out_buffer_net_$index"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $out_net
+    $port connect $out_net
+    global_connect
+    incr port_buffers
+  } else {
+    $sink connect $source
+  }
   incr index
 }
 
@@ -572,5 +596,6 @@ foreach members $chain_flops {
 }
 puts [format "scan_stitch: %d scan flops in %d chains (%s order), %d clock gates on scan_en, %.0f um between flops, %d hops between clock nets" \
   [llength $flops] [llength $chain_flops] $scan_order $gates [expr {double($wire) / $dbu}] $across]
-puts "scan_stitch: [dict size $second_of] synchroniser pairs kept together, $ties tie cells and $removed buffers removed"
+puts "scan_stitch: [dict size $second_of] synchroniser pairs kept together, $ties tie cells and $removed buffers removed,\
+  $port_buffers scan_out port buffers added"
 puts "scan_stitch: chain list in $report"

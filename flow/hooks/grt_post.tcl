@@ -8,4 +8,5 @@
 global_route -start_incremental
 set ::ds_leaf_estimate global_routing
 source [file join [file dirname [info script]] balance_leaves.tcl]
+source [file join [file dirname [info script]] macro_lead.tcl]
 global_route -end_incremental
