@@ -63,8 +63,11 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buff
 
 # LEGALISATION OF THE CHANGED CELLS
 # Every other cell is locked, so that only new and resized cells move.
+# New and resized cells keep a site free on each side: on the seventh pass's block a router
+# run after an unpadded legalisation stopped 20 minutes in with DRT-1231, a flop's scan
+# enable pin left without an access point beside the new cells (runs/eco-trial.rst).
 source [file join [file dirname [info script]] hooks padding.tcl]
-set_placement_padding -global -left 0 -right 0
+set_placement_padding -global -left 1 -right 1
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -120,7 +123,37 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::en
 if {[info exists ::env(DS_ECO_ROUTE_ARGS)]} {
   lappend arguments {*}$::env(DS_ECO_ROUTE_ARGS)
 }
-detailed_route {*}$arguments
+# A pin that loses its access point stops the router with DRT-1231, on a net that may not have
+# been touched. The wires of that pin's cell's nets are removed too and the router runs again,
+# three times at most.
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || $message ne "DRT-1231" || \
+      ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: DRT-1231 names $pin_name, whose cell is not in the database"
+  }
+  puts "eco: router attempt $attempt stopped on $pin_name without an access point; the nets of its cell lose their wires"
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 global_connect
 
 write_db $::env(DS_ECO_OUT)
