@@ -83,6 +83,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The check holds every cell to the padding in force, and the unchanged cells abut: the free
+# sites are asked of the new cells alone.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 puts "eco: [llength $changed] cells new or resized"
 
@@ -123,9 +126,13 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::en
 if {[info exists ::env(DS_ECO_ROUTE_ARGS)]} {
   lappend arguments {*}$::env(DS_ECO_ROUTE_ARGS)
 }
-# A pin that loses its access point stops the router with DRT-1231, on a net that may not have
-# been touched. The wires of that pin's cell's nets are removed too and the router runs again,
-# three times at most.
+# A pin that loses its access point stops the router with DRT-1231. On a copy of the seventh
+# pass's block the scan enable pin of a flop among the new hold buffers had none, with a free
+# site kept on each side of each new cell, and again on a second call (runs/eco-trial.rst).
+# The new or resized cells within 3 um of that pin's cell are legalised again with four free
+# sites on each side, every other cell locked; the wires of their nets and of the cell's own are
+# removed, and the router runs again, three times at most.
+set near_distance [expr {3 * [$block getDbUnitsPerMicron]}]
 for {set attempt 0} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$arguments} message]
@@ -144,14 +151,55 @@ for {set attempt 0} {1} {incr attempt} {
   if {$inst eq "NULL"} {
     error "eco: DRT-1231 names $pin_name, whose cell is not in the database"
   }
-  puts "eco: router attempt $attempt stopped on $pin_name without an access point; the nets of its cell lose their wires"
-  global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set box [$inst getBBox]
+  set near {}
+  foreach cell $changed {
+    set other [$cell getBBox]
+    if {[$other xMax] >= [$box xMin] - $near_distance && [$other xMin] <= [$box xMax] + $near_distance &&
+        [$other yMax] >= [$box yMin] - $near_distance && [$other yMin] <= [$box yMax] + $near_distance} {
+      lappend near $cell
     }
   }
+  puts "eco: router attempt $attempt stopped on $pin_name without an access point;\
+    [llength $near] new or resized cells near it move, and their nets lose their wires"
+  global_route -start_incremental
+  set locked {}
+  foreach cell [$block getInsts] {
+    if {[$cell getPlacementStatus] eq "PLACED" && [lsearch -exact $near $cell] < 0} {
+      $cell setPlacementStatus LOCKED
+      lappend locked $cell
+    }
+  }
+  set before_move {}
+  foreach cell $near {
+    dict set before_move [$cell getName] [$cell getLocation]
+  }
+  if {[llength $near]} {
+    foreach cell $near {
+      dpl::set_padding_inst $cell 4 4
+    }
+    detailed_placement
+    foreach cell $near {
+      dpl::set_padding_inst $cell 0 0
+    }
+  }
+  foreach cell $locked {
+    $cell setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved_cells 0
+  foreach cell [concat $near [list $inst]] {
+    if {[dict exists $before_move [$cell getName]] && [dict get $before_move [$cell getName]] ne [$cell getLocation]} {
+      incr moved_cells
+    }
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: $moved_cells cells moved"
   global_route -end_incremental
 }
 global_connect
