@@ -420,7 +420,11 @@ stays open.
    * - C-9
      - Slew and capacitance misses on the gate copies' enable nets.
      - ``repair_design`` after the gate copies (flow a79cd90).
-     - open: to be judged by sign-off on the next routed block
+     - partly closed: on the seventh pass's routed block sign-off found no
+       capacitance miss at any corner and no slew miss on a gate copy's
+       enable; 1 pin at SS (0.327 ns) and 5 at FF (0.321 ns at most) in the
+       miss buffer are over the 0.32 ns limit (runs/seventh-full-pass.rst),
+       left to the ECO stage's ``repair_design``
    * - C-10
      - Two seeds of the sustained run lose a slot at 24 entries, nothing
        bounds a fill's wait for its banks, seeds 2k-1 and 2k of
@@ -494,3 +498,34 @@ stays open.
        and the cluster still carries the most nets (848 on M2), but its router
        left no violation there (runs/seventh-full-pass.rst), so the step's
        effect on routing is not shown by that pass
+   * - C-15
+     - The seventh pass's router ended with 8 M4 spacing violations, one on
+       the outer edge of each column's two data macros where they abut: the
+       lower macro's M4 obstruction reaches its top edge and the upper
+       macro's lowest pin (``rd_out[0]``) lies 0.048 um above its bottom
+       edge, so no route to that pin clears the spacing rule. Sign-off's
+       routing check found the same 8, and nothing else.
+     - 12 M4 pitches (0.576 um) between the two macros of each column, both
+       on M4 tracks (``flow/floorplan.py``, e941e78); the south band gives
+       the height.
+     - open: in the eighth pass, to be judged by its router
+   * - C-16
+     - The macros' clock lead, 52 to 71 ps after the tree, was -26 to 2 ps
+       on the seventh pass's routed block. The global-route stage's leaf
+       balance counted each macro clock buffer as a leaf and gave it five
+       delay cells, up to the flops' target.
+     - Macro clock pins are no leaves of the balance; the lead is set again
+       on the global routes by each macro buffer's own delay cells
+       (``flow/hooks/macro_lead.tcl``), and a macro buffer hung inside a
+       leaf's chain moves to the chain's source net first (e941e78,
+       the eighth pass's first try of the stage stopped on one left
+       without a clock).
+     - open: in the eighth pass
+   * - C-17
+     - Sign-off's electrical check on the seventh pass's routed block found 7
+       scan_out ports driven straight from the last flop of their chain:
+       the chains are stitched again in the tree stage, and only the ports
+       whose path the repair had buffered had a buffer.
+     - The stitch puts a buffer at each scan_out port that has none
+       (``flow/scan_stitch.tcl``, e941e78).
+     - open: in the eighth pass

@@ -41,13 +41,17 @@ From north to south:
 * Tag macros (28 um), snapped by at most one M4 pitch so that their pins sit on M4 tracks.
 * Their halo (2.16 um) and 2.16 um of rows (8 rows), which carry the T1 and T2 wiring under
   the tags from one side of the band to the other.
-* The columns: two data macros (2 x 84 um) abut in height, with a 2.16 um halo above and
-  below, 172.32 um in all.
+* The columns: two data macros (2 x 84 um) 0.576 um apart in height (12 M4 pitches, both on
+  M4 tracks), with a 2.16 um halo above and below, 172.896 um in all. Abutted, the lower
+  macro's M4 obstruction reached its top edge 0.048 um from the upper macro's lowest pin, and
+  the route to that pin broke M4 spacing at every column in the seventh pass
+  (runs/seventh-full-pass.rst).
 * The south band takes the rest.
 
 The north band is kept as small as the tag macros allow, because the south band holds the
 512-bit fill, write-back and memory-interface slices (the design review, DR-13). With the trial
-area the bands are 32.33 um north and 44.83 um south. The script stops when the south band
+area the bands are 32.33 um north and 44.83 um south; at the frozen outline, with the gap
+between a column's macros, the south band is 44.78 um (the eighth pass's floorplan). The script stops when the south band
 would fall below 41 um. That floor comes from the south band's content: per bank about 1,150
 flops (four 128-bit fill buffers, three 128-bit write-back lines, the read and write port
 registers) and their muxes, about 1,000 um2, so 4,000 um2 over 12,200 um2 of a 41 um band is
@@ -105,8 +109,8 @@ Halos
 
 Every macro has a 2.16 um keep-out on all sides. ``macros.tcl`` puts a hard placement blockage
 over each macro and its halo, so that global placement stays out, and the flow's tap step cuts
-the rows there (MACRO_ROWS_HALO_X and MACRO_ROWS_HALO_Y). The macros abut or face a channel of
-at least 14 um, and stand at least 30 um from the west and east core edges, so no row shorter
+the rows there (MACRO_ROWS_HALO_X and MACRO_ROWS_HALO_Y). The macros of a tag pair abut back to back, the two of a column stand 0.576 um apart
+(inside both halos, so no row is left there), and the rest face a channel of at least 14 um, and stand at least 30 um from the west and east core edges, so no row shorter
 than 9.7 um is left beside a macro. In a trial of the platform's tap step, rows of 9.7 um and
 even 3.6 um got a tap cell at each end, because the end cap is the tap cell on this platform.
 

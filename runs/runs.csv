@@ -34,3 +34,4 @@ seventh-pass-place,2026-12-21,rtl 21b20f0; flow 46f5720,3_place (8 threads; timi
 seventh-pass-cts,2026-12-21,rtl 21b20f0; flow 46f5720,4_cts (gate copies; tree; split nets; leaf balance with delay ahead of gates; macro lead; repair),-0.1203,-70.7,-0.0515 (FF),,not routed,80230,110378,skew at the flops 60.2 ps at SS and 39.6 at FF estimated; macro lead 51.7 to 71.3 ps at SS; 903 gates took 1576 delay cells; 6011 hold buffers to the 5% bound; stage 2160 s; SLVT 16.0%
 seventh-pass-grt,2026-12-21,rtl 21b20f0; flow 46f5720,5_1_grt (spreading; leaf balance on the routes; repair in a session of its own),-0.0062,-0.0148,-0.0275 (FF),0,not routed,80230,,spreading 77 s; pin access 558 s; global route 205 s; balance 625 s; repair 26 min (setup 442 iterations from -0.107 over 332 endpoints to 4 left; hold 2559 buffers to the 2% bound); stage 52 min; M2 27% M3 32% M6 41%; leaf means 557.2 to 609.5 ps at SS
 seventh-pass-drt,2026-12-21,rtl 21b20f0; flow 46f5720,5_route (one call without a cap; 14 threads; 64 iterations),,,,0,8 (router),80230,,iterations 0 to 8: 52303 11409 9746 674 82 27 21 21 8 then 8 to the end; 9446 s; all 8 M4 spacing at the abutment of each column's two data macros; wire 1529623 um; 1298421 vias; no final stage or sign-off yet
+seventh-pass-signoff,2026-12-22,rtl 21b20f0; flow 46f5720,6_final (signoff run --only layout timing and logic checks; -j 6),-0.0388,-2.409,-0.0346 (FF),0,8 (routing check; drc deck 0 in 173 windows),80230,114542,signoff FAIL only on pending rows lvs drc clocks (removed) plus open routing slack electrical; hold -0.0295 SS -0.0312 TT; port skew 35.2 ps at SS; clock slew 32.9 ps; 8252 s

@@ -285,5 +285,52 @@ supplies ideal at the 29 M7 pin shapes of each net)::
     pending/*   fail   nothing fails under the pending row dirslice:ir: remove the row
 
 The grid of a79cd90 meets the IR limit on a routed block; the pending row was removed, and the
-check run again on the same database then passed (``PASS ir 2 of 2 items passed``, 1,126 s). No
-other sign-off check has run on this block.
+check run again on the same database then passed (``PASS ir 2 of 2 items passed``, 1,126 s).
+
+Sign-off on the routed block
+----------------------------
+
+The next session ran sign-off's layout, timing and logic checks on a copy of this block's
+``6_final.odb``, ``6_final.gds`` and ``1_2_yosys.v``, in a checkout of b710813 of its own
+(``signoff run signoff/dirslice.toml --only placement,macros,grid,routing,antenna,drc,lvs,
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,equiv,structure,crossings
+-j 6``, 2 h 18 min, the timing audits the longest, the routing check 67 minutes). Verdict
+SIGNOFF FAIL, not signed off::
+
+    PASS  placement, macros, grid, structure, equiv, crossings, corners, parasitics,
+          sdc, constrained, exceptions
+    N/A   antenna      the kit has no antenna rules
+    FAIL  lvs          every item passes (0 shorts, 0 of 117,731 nets open, 3,601 ports
+                       labelled); fails only because the pending row dirslice:lvs is left
+    FAIL  drc          the deck finds nothing in its 173 of 864 windows, and the GDS holds
+                       every wire and cell of the database; fails only on the pending row
+    FAIL  clocks       every item passes; fails only on the pending row dirslice:clocks
+    OPEN  routing      rules/Metal_Spacing/M4: the router's 8, at the columns' abutment
+    OPEN  slack        below
+    OPEN  electrical   slew 0.327 ns on 1 pin at SS and up to 0.321 ns on 5 at FF (limit
+                       0.32), all in the miss buffer; capacitance met at every corner;
+                       7 scan_out ports driven with no buffer
+
+Slack by mode and corner (ns; the shift mode's setup and the output hold pass everywhere)::
+
+    func SS   setup -0.0388 (178 of 39,038 endpoints, 2.409 ns in all; u_fill install_pointer[0]
+              to gen_buffer[1].gen_word[0].check_value[7]), output setup -0.0114 (23 of 1,802,
+              u_mcif drain_pick to mc_wdata[492]), hold -0.0295 (968, scan inputs)
+    func TT   setup +0.0890, hold -0.0312 (1,850; u_wq write words to the data macros' wd_in)
+    func FF   setup +0.1468, hold -0.0346 (3,198; u_tag mask to the tag macros' wmask_in)
+    shift     hold as func at each corner; setup +0.94 ns at SS
+
+The clock check's figures: latency 0.490 ns at SS, skew at the flops 58.4 ps, port registers
+within 35.2 ps of the mean at SS (limit 55.6 ps; 0 of 5,562 over), 17.6 ps at TT and 14.9 ps at
+FF, clock slew 32.9 ps (limit 60). The pending rows dirslice:lvs, dirslice:drc and
+dirslice:clocks were removed at sign-off's request; the rows for routing, slack and electrical
+were written again with these figures. The hold misses sit where the macros' lead was lost
+(their pins clocked after the flops) and on scan inputs between leaves (the chains of this
+pass were stitched in the placement's serpentine order).
+
+The same copy's hand-off views (``make views views-check`` in that checkout, 14 minutes to
+build): the LEF check passes; each Liberty model equals the flat timing's setup and hold at the
+inputs within 0.003 ps and its insertion delay exactly, but its earliest clock-to-output is later
+than the flat timing's at every corner (by up to 350 ps at SS, 290 at TT and 257 at FF, on the
+mc_wdata outputs; 3,602, 3,517 and 1,034 ports beyond the 22.2 ps tolerance), and at SS the
+latest clock-to-output of 6 scan_out ports is up to 31.3 ps later; ``views-check`` fails.
