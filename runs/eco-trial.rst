@@ -30,4 +30,39 @@ locked legalisation failed on the second pass's block on padding alone (6,775 ce
 that pass's older padding rule); the check stays in the stage, where the padding is the flow's
 own.
 
-Not yet run: the ECO stage itself on a routed block of the current flow.
+ECO stage on the seventh pass's block
+-------------------------------------
+
+The stage's three steps (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_extract.tcl``)
+were run by hand, as ``flow/flow.mk`` runs them, on a copy of the seventh pass's ``5_route.odb``
+(RTL 21b20f0, flow 46f5720) in a build folder of its own under /var/cache, the router on 6
+threads beside the eighth pass. The repair's figures are the same in each run below.
+
+Extraction of the routed block (flow's RC rules, one set for both corners)::
+
+    eco: routed  slow setup WNS    -38.8 TNS    -2662.2, hold WNS    -31.1 TNS   -12056.7 (ps)
+    eco: routed  fast setup WNS    159.2 TNS        0.0, hold WNS    -38.6 TNS   -33071.0 (ps)
+
+Sign-off's slack check on the same block read -38.8 ps of setup at SS and -34.6 ps of hold at FF
+(runs/seventh-full-pass.rst): the stage's extraction agrees with sign-off on setup, and is 4 ps
+more pessimistic on hold at FF.
+
+The repair, on that extraction: 209,667 fill cells removed; ``repair_design`` mended 1 slew
+miss with 1 buffer; setup repair on all 284 failing endpoints took WNS from -38.8 to +5.2 ps
+(the 5 ps margin met) with 111 resized cells, 98 of them a threshold swap, 4 pin swaps and 1
+clone; hold repair found 12,695 endpoints within the 10 ps margin at FF and stopped at its 2%
+bound after 2,609 buffers, with WNS -20.2 ps (a data macro's write data) and TNS -12.1 ns, from
+-38.6 and -33.1 ns. 2,718 cells were new or resized, and 2,803 nets lost their wires.
+
+Runs of the router after it:
+
+- first run: legalisation without padding; the router stopped 20 minutes in, in its first
+  iteration at 40% with 2,909 violations, with DRT-1231: the scan enable pin of
+  ``u_wq/gen_bank[0].gen_slot[3].word[23]`` had no access point;
+- second run: the new and resized cells legalised with one free site on each side; the
+  placement check then failed on 41,845 unchanged cells, which abut, since it held every cell
+  to the global padding (fixed: the check runs with the global padding back at zero);
+- third run: the same DRT-1231 on the same pin at 40% of the first iteration (3,139
+  violations), with a site free beside each new cell. The stage now moves the new and resized
+  cells within 3 um of such a pin's cell, with four free sites on each side, and routes again
+  (8b6d2db); the run that tries it is recorded below when it ends.

@@ -11,58 +11,50 @@ tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
 slice across the block. The block is **not signed off**. The RTL was frozen
 at 6b08b3d; the changes since are listed with their reasons under RTL freeze.
 
-The second full pass (RTL 6b08b3d, flow of 3a3dc95 to 9d49d8a,
-runs/second-full-pass.rst) is still the only pass that `signoff run` has
-judged in full, in both modes (`runs/signoff.csv`): 21 checks pass, six are
-not applicable, and seven fail, each with a row in `signoff/pending`: slack
-(setup -443 ps at SS, hold -90 ps at FF), electrical, clocks (port skew), ir
-(4.6% against 2.5%), and routing, drc and lvs from an unconverged router.
-Sign-off's `ir` check has since passed on the seventh pass's routed block
-(2.21% on VDD), and its pending row is removed.
+The latest block that `signoff run` judged is the seventh pass's routed
+block (RTL 21b20f0, flow 46f5720; runs/seventh-full-pass.rst), on its layout,
+timing and logic checks in both modes and at every corner (not run on it:
+the function checks, size, rtl, gatesim, frozen, power, goals and the project
+checks). Placement, macros, grid, structure, equivalence,
+crossings, corners, parasitics, sdc, constrained and exceptions pass; ir
+passed on it in a run of its own (2.21% on VDD). LVS (0 shorts, 0 opens), the
+DRC deck (nothing in its 173 windows) and clocks (port registers within 35.2
+ps of the mean at SS against 55.6) pass on every item, and their pending rows
+are removed. Open, each with its row in `signoff/pending`:
 
-The sixth pass (runs/sixth-full-pass.rst, RTL 7c704c5, flow 4dfba9a) reached
-global routing with no overflow and setup at SS of -58.7 ps after the repair
-there; its router came down to 517 violations after ten iterations and was
-stopped with its session, 1,240 of the last 1,259 in one cluster of the miss
-buffer's compare logic in the north band. It has no routed database.
+- routing: the router's 8 M4 spacing violations where each column's two data
+  macros abut;
+- slack: setup -38.8 ps at SS (178 endpoints) and hold -34.6 ps at FF (3,198
+  endpoints), -29.5 ps at SS and -31.2 ps at TT, where the macros' clock lead
+  was lost on the routes and on scan hops between leaves;
+- electrical: slew 7 ps over its limit on 1 pin at SS and 1 ps over on 5 at FF,
+  and 7 scan_out ports without a buffer.
 
-The seventh pass (runs/seventh-full-pass.rst) runs the RTL of 21b20f0 with the
-flow of 46f5720 from synthesis: timing-driven global placement, the delay
-cells that a gate's leaves share moved ahead of the gate, the write data in two
-beat registers, and a step that spreads the squares of most wire before global
-routing. Measured so far, with estimated or global-route parasitics:
+The eighth pass (RTL 21b20f0, flow e941e78 and 4e30e79;
+runs/eighth-full-pass.rst) carries a fix for each: 0.576 um between the two
+macros of a column, the macros kept out of the leaf balance with their lead
+set again on the global routes, the chains stitched by leaf in the tree stage
+and a buffer at every scan_out port. Measured so far, with estimated or
+global-route parasitics: placed at -4.7 ps at SS; after the tree -50.8 ps,
+skew at the flops 55.2 ps at SS and 32.7 ps at FF; at global route no
+overflow, setup -3.8 ps at SS after the repair there (-0.2 ps before its hold
+buffers), hold -30.2 ps at SS and -29.8 ps at FF with 882 endpoints below
+zero at FF (3,161 in the seventh pass), 532 of them mesh inputs and none a
+macro pin; the macros lead the flops' mean by 51 to 69 ps on the global
+routes. Its router was running when these figures were committed.
 
-- placed at -26.4 ps at SS (TNS -0.5 ns), 94,975 cells, SLVT 17.4%;
-- after the tree, skew at the flops 60.2 ps at SS and 39.6 ps at FF
-  (75.9 and 56.9 in the sixth pass), setup -120.3 ps;
-- global routing without overflow (M2 27%, M3 32%, M6 41%); after the repair
-  there setup at SS is -6.2 ps with 4 endpoints below zero (TNS -14.8 ps),
-  none on a gate enable; hold at FF is -27.5 ps with 3,161 endpoints below
-  zero (2,093 scan hops, 556 mesh inputs, 371 macro pins), left at the
-  repair's 2% bound for the ECO stage on the routed block;
-- the miss buffer's cluster is still the most crowded spot of the block by
-  the nets over each 10 um square (848 on M2 against a median of 247), 88% of
-  the sixth pass's count;
-- the router, in one call on 14 threads, came down from 52,303 violations
-  after its first iteration to 674 after its fourth and 8 after its ninth,
-  and ended its 64 iterations with those 8 after 2 h 31 min: all M4 spacing
-  where the two data macros of a column abut, between the lower macro and the
-  route to a pin at that corner, one on each outer edge of the four columns;
-  the miss buffer's cluster holds none. The final stage's steps ran on
-  `5_route.odb` (its GDS holds no layer above M7); the ECO stage and sign-off
-  have not run on it;
-- on the routed block with its extraction the flops lie within 62.8 ps at SS
-  and 30.9 ps at FF, but the macros, which the tree stage put 52 to 71 ps
-  ahead of the flops' mean, are clocked 13.6 ps after it on average at SS.
-
+The ECO stage (`make -f flow/flow.mk eco`) has run its repair on a copy of
+the seventh pass's routed block: setup from -38.8 to +5.2 ps at SS with 111
+resized cells, hold TNS at FF from -33.1 to -12.1 ns with 2,609 buffers at its
+2% bound; its router stopped twice on a pin without an access point
+(DRT-1231), and the stage now moves the new cells near such a pin and routes
+again (runs/eco-trial.rst). It is not yet ahead of the final stage.
 
 The block is not signed off. Every row of the table below names its run and
 commit.
 
-![routed block of the second pass](runs/second-full-pass-routed.png)
-
 The seventh pass's routed block with its 8 router violations marked
-(runs/seventh-full-pass.rst):
+(runs/seventh-full-pass.rst), the block that sign-off judged last:
 
 ![seventh pass, routed](runs/seventh-full-pass-routed.png)
 
@@ -98,10 +90,10 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Sixth pass (RTL 7c704c5, flow 4dfba9a): placed -46.8 ps (TNS -8.4 ns), after the tree -106.3 ps, at global route -122.0 ps before its repair and -58.7 ps after it (TNS -2.2 ns), worst into the write-data gate copies' enable; timing-driven placement of the same RTL placed at +1.5 ps. Seventh pass (RTL 21b20f0, flow 46f5720): placed -26.4 ps (TNS -0.5 ns), after the tree -120.3 ps, at global route -107.1 ps before its repair and -6.2 ps after it (TNS -14.8 ps, 4 endpoints, none on a gate enable) | `signoff run` (slack), runs/second-full-pass.rst to runs/seventh-full-pass.rst | open |
-| hold at SS and FF, 8 ps uncertainty | sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; sixth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`); at global route after repair to its 2% bound (2,643 buffers) -25.4 ps at FF, 2,959 endpoints below zero (scan hops 1,622, inputs 913, macro pins 412); seventh pass: after the tree -51.5 ps at FF, at global route after repair to its 2% bound (2,559 buffers) -27.5 ps at FF, 3,161 endpoints below zero (scan hops 2,093, mesh inputs 556, macro pins 371, other inputs 139) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); sixth pass after the tree, estimated: 543.0 ps mean and 75.9 ps skew at the flops at SS (56.9 at FF), macros lead by 52.4 to 65.9 ps at SS; on the global routes after the second balance the leaf means lie within 47 ps at SS (550.5 to 597.4 ps) and 48 ps at FF; seventh pass after the tree, estimated: 554.9 ps mean and 60.2 ps skew at the flops at SS (39.6 at FF), macros lead by 51.7 to 71.3 ps at SS, and on the global routes the leaf means lie within 52.3 ps at SS and 27.8 ps at FF; seventh pass routed and extracted: 527.0 ps mean and 62.8 ps skew at the flops at SS (30.9 at FF), macros lead by -25.9 to 2.3 ps at SS, the lead lost on the routes | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
-| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982); `make ci` (early) | constraints met, port skew and timing open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the seventh pass's routed block (RTL 21b20f0, flow 46f5720): WNS -38.8 ps at SS, 178 of 39,038 endpoints, TNS -2.41 ns (u_fill `install_pointer` to the fill buffer's `check_value`), output setup -11.4 ps on 23 mc_wdata outputs; TT and FF met; the ECO stage's repair on a copy reached +5.2 ps (its router not finished). Eighth pass (flow e941e78, 4e30e79): placed -4.7 ps, after the tree -50.8 ps, at global route -101.0 ps before its repair and -3.8 ps after it (TNS -4.3 ps). Earlier: sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Sixth pass (RTL 7c704c5, flow 4dfba9a): placed -46.8 ps (TNS -8.4 ns), after the tree -106.3 ps, at global route -122.0 ps before its repair and -58.7 ps after it (TNS -2.2 ns), worst into the write-data gate copies' enable; timing-driven placement of the same RTL placed at +1.5 ps. Seventh pass (RTL 21b20f0, flow 46f5720): placed -26.4 ps (TNS -0.5 ns), after the tree -120.3 ps, at global route -107.1 ps before its repair and -6.2 ps after it (TNS -14.8 ps, 4 endpoints, none on a gate enable) | `signoff run` (slack), runs/second-full-pass.rst to runs/seventh-full-pass.rst | open |
+| hold at SS and FF, 8 ps uncertainty | sign-off on the seventh pass's routed block: WNS -34.6 ps at FF (3,198 endpoints), -31.2 ps at TT (1,850), -29.5 ps at SS (968, scan inputs); eighth pass at global route after its repair (2,549 buffers, 2% bound): -29.8 ps at FF with 882 endpoints below zero (532 mesh inputs, 236 scan inputs, 106 other inputs, no macro pin), -30.2 ps at SS (613). Earlier: sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; sixth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`); at global route after repair to its 2% bound (2,643 buffers) -25.4 ps at FF, 2,959 endpoints below zero (scan hops 1,622, inputs 913, macro pins 412); seventh pass: after the tree -51.5 ps at FF, at global route after repair to its 2% bound (2,559 buffers) -27.5 ps at FF, 3,161 endpoints below zero (scan hops 2,093, mesh inputs 556, macro pins 371, other inputs 139) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | sign-off's clocks check on the seventh pass's routed block: latency 490 ps at SS, skew at the flops 58.4 ps, port registers within 35.2 ps of the mean (limit 55.6), clock slew 32.9 ps; eighth pass after the tree, estimated: 546.7 ps mean and 55.2 ps skew at the flops at SS (32.7 at FF), macros lead by 46.9 to 65.9 ps, and on the global routes after the lead step by 51 to 69 ps. Earlier: routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); sixth pass after the tree, estimated: 543.0 ps mean and 75.9 ps skew at the flops at SS (56.9 at FF), macros lead by 52.4 to 65.9 ps at SS; on the global routes after the second balance the leaf means lie within 47 ps at SS (550.5 to 597.4 ps) and 48 ps at FF; seventh pass after the tree, estimated: 554.9 ps mean and 60.2 ps skew at the flops at SS (39.6 at FF), macros lead by 51.7 to 71.3 ps at SS, and on the global routes the leaf means lie within 52.3 ps at SS and 27.8 ps at FF; seventh pass routed and extracted: 527.0 ps mean and 62.8 ps skew at the flops at SS (30.9 at FF), macros lead by -25.9 to 2.3 ps at SS, the lead lost on the routes | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
+| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | sdc, constrained, exceptions and clocks pass on the seventh pass's routed block (0 of 5,562 port registers beyond 55.6 ps from the mean at SS; worst 35.2 ps). Earlier: in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982; again on the seventh pass, runs/seventh-full-pass.rst); `make ci` (early) | met on the seventh pass's routed block; timing open |
 | SLVT at most 35% of cells | 23.7% of 103,668 cells in the final database | `flow/check_vt.py` | met |
 | rectangular outline 1.2:1 at 46% starting utilisation, fixed at RTL freeze | core 310.176 x 258.660 um (1.199:1), 45.86% at the freeze (6b08b3d); the frozen outline is kept by `flow/floorplan.py` and judged by `fp-check` and by sign-off's outline goal (82,706 um2); the RTL of 7c704c5 starts at 46.66% in it, printed and not judged | `make -f flow/flow.mk fp-check`; `signoff run --only placement,goals` on the legalised global placement in CI | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
@@ -185,6 +177,10 @@ V7 and V8 removed.
 
 ## Closed
 
+- LVS, the DRC deck and sign-off's clocks check (port skew, clock slew)
+  pass on the seventh pass's routed block, as do placement, macros, grid,
+  structure, equivalence, crossings, corners, parasitics, sdc, constrained
+  and exceptions; IR passed on it too (runs/seventh-full-pass.rst).
 - First full pass through sign-off: a routed GDS of the frozen RTL, and
   every check of `signoff run` judged on it in both modes and at every
   corner (runs/second-full-pass.rst, `runs/signoff.csv`), with each miss in
@@ -233,59 +229,43 @@ V7 and V8 removed.
 Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
 
-- Timing (second pass, signed-off figures): setup misses by 443 ps at SS
-  and hold by 90 ps at FF. The seventh pass repairs after global routing
-  from -107.1 to -6.2 ps at SS (4 endpoints), with the gate-enable classes
-  of the sixth pass gone (C-12 and C-13 of the design review); nothing is
-  judged after detailed routing yet.
+- Timing: sign-off on the seventh pass's routed block misses setup by 38.8 ps
+  at SS and hold by 34.6 ps at FF (runs/seventh-full-pass.rst); the eighth
+  pass reaches -3.8 ps of setup and -29.8 ps of hold at FF at global route,
+  and its routed block is not judged yet.
 - Hold after the tree (fourth pass): -73.6 ps at FF on the mesh inputs, whose
   leaf hangs 97 ps of wire from its driver and is right at SS but 100 ps late
   at FF. The split of wide tree nets is back and the balance weighs both
   corners (runs/clock-tree-study.rst), but the fifth pass still has a few
   leaves 70 ps late at SS on crowded nets of the upper tree, which the
   balance can only trim.
-- ECO stage: the router's two million violations in the earlier trials came
-  from extracting parasitics in the router's own session: the same 101 hold
-  buffers left 5,515 violations at 20% of the first iteration with estimated
-  parasitics, 5,547 with the extraction read from a SPEF written in a
-  session of its own, and 2,048,221 with the extraction in the session
-  (runs/eco-trial.rst). `make -f flow/flow.mk eco` now extracts apart, before
-  the repair and after the router; it has not yet run on a routed block of
-  the current flow, so it is not ahead of the final stage.
+- ECO stage: on a copy of the seventh pass's routed block its repair met
+  setup (+5.2 ps at SS) and took hold TNS at FF from -33.1 to -12.1 ns at its
+  2% bound, but its router stopped twice with DRT-1231, a flop's scan enable
+  pin left without an access point; the stage now moves the new cells near
+  such a pin and routes again, and that run had not ended at this commit
+  (runs/eco-trial.rst). The stage is not ahead of the final stage.
 - Detailed routing: in the seventh pass the router ended with 8 violations,
-  all M4 spacing at the abutment of each column's two data macros
-  (runs/seventh-full-pass.rst); the fix to try is a few tracks between the
-  two macros or an M4 blockage at those corners. Before it, the router
-  came down to 517 violations after ten iterations in the sixth pass and was
-  stopped with the session (runs/sixth-full-pass.rst); 1,240 of 1,259 after
-  the sixth iteration lay in one cluster of the miss buffer's compare logic,
-  which neither padding by master (the global placer ignores it) nor partial
-  blockages (the cluster moves) spread. The nets over each square, counted
-  from the global route's guides, show that cluster as the block's most
-  crowded spot; the spreading step of 46f5720 lowers it by a quarter to a
-  third where it flags it, but on the seventh pass's timing-driven placement
-  it stayed below the step's limit and still carries the most nets (design
-  review C-14). The second pass's router left 14,657
-  violations after three iterations, the third pass's 766 after four with
-  global padding.
+  all M4 spacing at the abutment of each column's two data macros, which
+  sign-off's routing check confirmed alone (runs/seventh-full-pass.rst); the
+  eighth pass puts 0.576 um between the two (design review C-15), and its
+  router had not ended at this commit. The miss buffer's compare cluster,
+  where the sixth pass's router left its last violations, is still the most
+  crowded spot by the nets over each square (design review C-14), but the
+  seventh pass's router left nothing there.
 - Hold: the inputs' budgets start at the registers' mean clock (minimum input
-  delay 0), and the mesh's first stage, the fill buffer and the memory
-  controller's registers sit on the late edge leaves, so 913 input registers
-  (695 in the seventh pass) fail hold at FF at the sixth pass's global route, with 1,622 scan hops
-  between leaves up to 47 ps apart; hold repair spends its bound before it
-  reaches them all. The chains were ordered by a serpentine through the
-  placed flops, so 11,837 of 17,312 scan hops crossed leaves in the seventh
-  pass; the tree stage now stitches them again by leaf (38570e7), which on
-  copies of that pass's tree cut the scan inputs below zero hold at FF from
-  3,119 to 815; it has not run in a full pass. Aiming those leaves at the mean moved few of them
-  (runs/sixth-full-pass.rst, not kept).
-- Clock tree: extracted on the routed block of the second pass, 475 ps of
-  insertion at SS against the plan's 300 ps and 180 ps of skew against 30
-  to 40, and 188 mesh and other port registers beyond 5% of the period from
-  the mean (sign-off's clocks check); macros lead by -33 to 77 ps. An
-  earlier report of 282 ps and 117 ps read the extraction without annotating
-  it, so its wires had no delay. Hold repair stopped at its bound of 5% of the instances in the
-  second pass, and within it in the third (5,509 buffers).
+  delay 0), and the mesh's first stage sits on late leaves, so 532 mesh input
+  registers still fail hold at FF at the eighth pass's global route, when the
+  repair there stops at its 2% bound; they are left to the ECO stage. The
+  chains stitched by leaf took the scan inputs below zero at FF from 2,093 to
+  236, and the macro pins from 371 to none (runs/eighth-full-pass.rst).
+- Clock tree: on the seventh pass's routed block the skew at the flops is
+  58.4 ps by sign-off's figure (62.8 ps at SS and 30.9 ps at FF by
+  `flow/clock_report.tcl`) against the specification's 30 to 40 ps, and the
+  mean insertion about 490 to 527 ps at SS against the plan's 300 ps; the
+  port registers meet sign-off's 5% bound. The macros' lead, lost on that
+  block, is set again on the global routes in the eighth pass (design review
+  C-16).
 - The timing audit behind sign-off's sdc, constrained, exceptions and clocks
   checks takes about 94 minutes at this size, over the default time-out of
   60; the configuration sets `patience = 3`.
@@ -315,8 +295,12 @@ with its figure and plan.
   victim, finds no cycle in which the compare can match while a read is
   ready, and a counting copy of the RTL found none in any run.
 - The Liberty models carry one clock-to-output for each edge, the latest, so
-  they are optimistic for hold at the block's outputs by up to 45 ps at SS and
-  23 ps at FF, and `make views-check` fails on it (doc/integration.rst, section
+  they are optimistic for hold at the block's outputs: by up to 45 ps at SS and
+  23 ps at FF on the second pass's views, and by up to 350 ps at SS, 290 at TT
+  and 257 at FF (the mc_wdata outputs behind the write-data beat registers) on
+  views of the seventh pass's routed block, built by `make views` in a
+  checkout of b710813 (runs/seventh-full-pass.rst); `make views-check` fails
+  on it (doc/integration.rst, section
   Timing model). An early model for each corner, written by moving the late
   model's output tables to the earliest arrival, was drafted on a side branch
   that is not in main, since it has not been run on a routed block. The flat timing of the final netlist with its SPEF gives a
