@@ -338,8 +338,13 @@ stays open.
        SS and 27.8 ps at FF; on its routed block with extraction the flops
        lie within 62.8 ps at SS and 30.9 ps at FF, but the macros' lead is
        lost (-25.9 to 2.3 ps at SS against 51.7 to 71.3 estimated after the
-       tree), since the balance on the routes moves only the leaves
-       (runs/seventh-full-pass.rst); open
+       tree), since the balance on the routes gave the macro buffers delay
+       cells as leaves (C-16); sign-off's clocks check passes on that block
+       (port registers within 35.2 ps of the mean at SS, skew figure 58.4
+       ps). In the eighth pass the flops lie within 55.2 ps at SS and 32.7
+       ps at FF after the tree (estimated), and the macros lead by 51 to 69
+       ps on the global routes (runs/eighth-full-pass.rst); open: skew at
+       SS above the specification's 30 to 40 ps
    * - C-4
      - The router's violations sat among the miss buffer's compare cells in
        the west strip and the fill unit's ECC cells in the south band.
@@ -407,9 +412,14 @@ stays open.
        the router 5,515 violations at 20% of its first iteration with
        estimated parasitics and 2,048,221 with the extraction run in the
        router's session, so the extraction caused the explosion, not the
-       edits (runs/eco-trial.rst); the stage now extracts apart, and has
-       not yet run on a routed block of the current flow, so it is not
-       ahead of the final stage
+       edits (runs/eco-trial.rst); the stage now extracts apart. On a copy
+       of the seventh pass's routed block its extraction read setup as
+       sign-off did (-38.8 ps at SS), its repair met setup (+5.2 ps) and
+       took hold TNS at FF from -33.1 to -12.1 ns at its 2% bound, and its
+       router stopped twice with DRT-1231 on one flop's scan enable pin; the
+       stage now moves the new cells near such a pin and routes again
+       (runs/eco-trial.rst). Not ahead of the final stage until a run ends
+       clean
    * - C-8
      - IR drop of 4.59% on VDD in sign-off, against 2.5%.
      - M7 straps at 10.8 um and denser M5 over the tag macros (flow
