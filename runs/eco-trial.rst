@@ -65,4 +65,9 @@ Runs of the router after it:
 - third run: the same DRT-1231 on the same pin at 40% of the first iteration (3,139
   violations), with a site free beside each new cell. The stage now moves the new and resized
   cells within 3 um of such a pin's cell, with four free sites on each side, and routes again
-  (8b6d2db); the run that tries it is recorded below when it ends.
+  (8b6d2db);
+- fourth run, with that step: the router stopped again with DRT-1231 on the same pin; the step
+  found 5 new or resized cells within 3 um of the flop and moved 2 of them, and the incremental
+  global route after it then stopped with ODB-0269, since this trial's build folder had no
+  reports folder for its markers (the flow's own build folder has one);
+- fifth run, with the reports folder made: running at the time of this record.
