@@ -126,5 +126,12 @@ inputs behind late leaves are most of what is left for the ECO stage.
 Detailed route
 --------------
 
-The router started at 05:03 on 14 threads, one call without an iteration cap, beside the
-clean-checkout CI run and an ECO trial on 6 threads.
+The router started on 14 threads, one call without an iteration cap, beside the clean-checkout
+CI run and an ECO trial on 6 threads. Violations after each iteration (the seventh pass's in
+brackets)::
+
+    iteration 0    54,177 (52,303), 37 minutes
+    iteration 1    12,154 (11,409)
+    iteration 2    10,663 (9,746)
+
+The router was still running when this record was committed.
