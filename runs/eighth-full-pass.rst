@@ -126,12 +126,41 @@ inputs behind late leaves are most of what is left for the ECO stage.
 Detailed route
 --------------
 
-The router started on 14 threads, one call without an iteration cap, beside the clean-checkout
-CI run and an ECO trial on 6 threads. Violations after each iteration (the seventh pass's in
-brackets)::
+The router ran on 14 threads, one call without an iteration cap, beside the clean-checkout
+CI run and an ECO trial on 6 threads, and ended with no violation after its ninth iteration, in
+2 h 22 min 45 s. Violations after each iteration (the seventh pass's in brackets)::
 
     iteration 0    54,177 (52,303), 37 minutes
     iteration 1    12,154 (11,409)
     iteration 2    10,663 (9,746)
+    iteration 3       782 (674)
+    iteration 4        67 (82)
+    iteration 5        10 (27)
+    iteration 6         3 (21)
+    iteration 7         3 (21)
+    iteration 8         0 (8, then 8 to the 64th)
 
-The router was still running when this record was committed.
+Wire 1,562,669 um and 1,322,815 vias (seventh pass: 1,529,623 um and 1,298,421). The gap between
+each column's two data macros removed the seventh pass's last 8 violations, and nothing took
+their place.
+
+The routed tree with extraction (``flow/clock_report.tcl`` on ``5_route.odb``)::
+
+    clock     corner group     count      min     mean      max     skew
+    core_clk  slow   flops     17057    488.1    523.0    547.8     59.7
+    core_clk  slow   gated     10848    488.1    522.5    545.3     57.2
+    core_clk  slow   macros       32    454.3    466.8    477.9     23.7
+    core_clk  slow   lead         32     45.1     56.2     68.8   macro lead over the flops' mean
+    core_clk  fast   flops     17057    288.6    303.4    320.5     31.9
+    core_clk  fast   gated     10848    292.7    303.3    315.8     23.1
+    core_clk  fast   macros       32    259.6    269.3    284.2     24.6
+    core_clk  fast   lead         32     19.2     34.1     43.8   macro lead over the flops' mean
+    ring_clk  slow   flops       271     95.5     99.0    102.8      7.3
+    ring_clk  fast   flops       271     52.1     55.1     58.1      6.0
+
+The macros lead the flops' mean by 45.1 to 68.8 ps at SS on the routed block (the seventh pass:
+-25.9 to 2.3 ps), most inside the specification's 50 to 70 ps, the earliest few 5 ps short of
+it. Skew at the flops is 59.7 ps at SS and 31.9 ps at FF.
+
+The final stage and sign-off on this block were started after this record; their figures are
+recorded when they end.
