@@ -41,7 +41,10 @@ overflow, setup -3.8 ps at SS after the repair there (-0.2 ps before its hold
 buffers), hold -30.2 ps at SS and -29.8 ps at FF with 882 endpoints below
 zero at FF (3,161 in the seventh pass), 532 of them mesh inputs and none a
 macro pin; the macros lead the flops' mean by 51 to 69 ps on the global
-routes. Its router was running when these figures were committed.
+routes. Its router ended with no violation after nine iterations (2 h 23 min
+on 14 threads); on the routed block with its extraction the macros lead by
+45.1 to 68.8 ps at SS and the flops lie within 59.7 ps at SS and 31.9 ps at
+FF. Its final stage and sign-off had not ended at this commit.
 
 The ECO stage (`make -f flow/flow.mk eco`) has run its repair on a copy of
 the seventh pass's routed block: setup from -38.8 to +5.2 ps at SS with 111
@@ -249,7 +252,8 @@ with its figure and plan.
   all M4 spacing at the abutment of each column's two data macros, which
   sign-off's routing check confirmed alone (runs/seventh-full-pass.rst); the
   eighth pass puts 0.576 um between the two (design review C-15), and its
-  router had not ended at this commit. The miss buffer's compare cluster,
+  router ended with no violation after nine iterations
+  (runs/eighth-full-pass.rst); sign-off has not judged that block yet. The miss buffer's compare cluster,
   where the sixth pass's router left its last violations, is still the most
   crowded spot by the nets over each square (design review C-14), but the
   seventh pass's router left nothing there.
