@@ -518,7 +518,9 @@ stays open.
      - 12 M4 pitches (0.576 um) between the two macros of each column, both
        on M4 tracks (``flow/floorplan.py``, e941e78); the south band gives
        the height.
-     - open: in the eighth pass, to be judged by its router
+     - met by the router: the eighth pass's router ended with no violation
+       after nine iterations (runs/eighth-full-pass.rst); sign-off's routing
+       check on that block is still to run
    * - C-16
      - The macros' clock lead, 52 to 71 ps after the tree, was -26 to 2 ps
        on the seventh pass's routed block. The global-route stage's leaf
@@ -530,7 +532,10 @@ stays open.
        leaf's chain moves to the chain's source net first (e941e78,
        the eighth pass's first try of the stage stopped on one left
        without a clock).
-     - open: in the eighth pass
+     - partly closed: in the eighth pass the macros lead by 51 to 69 ps on
+       the global routes after the step and by 45.1 to 68.8 ps at SS on the
+       routed block with extraction (runs/eighth-full-pass.rst), the
+       earliest few 5 ps short of 50; sign-off still to judge
    * - C-17
      - Sign-off's electrical check on the seventh pass's routed block found 7
        scan_out ports driven straight from the last flop of their chain:
