@@ -418,8 +418,10 @@ stays open.
        took hold TNS at FF from -33.1 to -12.1 ns at its 2% bound, and its
        router stopped twice with DRT-1231 on one flop's scan enable pin; the
        stage now moves the new cells near such a pin and routes again
-       (runs/eco-trial.rst). Not ahead of the final stage until a run ends
-       clean
+       (runs/eco-trial.rst); two runs with that step stopped in the
+       incremental global route after the move (ODB-0269, markers written
+       to no file), whose call now names its report file. Not ahead of the
+       final stage until a run ends clean
    * - C-8
      - IR drop of 4.59% on VDD in sign-off, against 2.5%.
      - M7 straps at 10.8 um and denser M5 over the tag macros (flow
@@ -518,9 +520,9 @@ stays open.
      - 12 M4 pitches (0.576 um) between the two macros of each column, both
        on M4 tracks (``flow/floorplan.py``, e941e78); the south band gives
        the height.
-     - met by the router: the eighth pass's router ended with no violation
-       after nine iterations (runs/eighth-full-pass.rst); sign-off's routing
-       check on that block is still to run
+     - closed: the eighth pass's router ended with no violation after nine
+       iterations, and sign-off's routing check passed on that block
+       (runs/eighth-full-pass.rst, Sign-off)
    * - C-16
      - The macros' clock lead, 52 to 71 ps after the tree, was -26 to 2 ps
        on the seventh pass's routed block. The global-route stage's leaf
@@ -535,7 +537,9 @@ stays open.
      - partly closed: in the eighth pass the macros lead by 51 to 69 ps on
        the global routes after the step and by 45.1 to 68.8 ps at SS on the
        routed block with extraction (runs/eighth-full-pass.rst), the
-       earliest few 5 ps short of 50; sign-off still to judge
+       earliest few 5 ps short of 50; sign-off's clocks check passed on
+       that block (16 of 16 items), and no data or tag macro pin fails hold
+       in its slack check (runs/eighth-full-pass.rst, Sign-off)
    * - C-17
      - Sign-off's electrical check on the seventh pass's routed block found 7
        scan_out ports driven straight from the last flop of their chain:
@@ -543,4 +547,6 @@ stays open.
        whose path the repair had buffered had a buffer.
      - The stitch puts a buffer at each scan_out port that has none
        (``flow/scan_stitch.tcl``, e941e78).
-     - open: in the eighth pass
+     - closed: the eighth pass has 16 scan_out port buffers, and sign-off's
+       electrical check found every port buffered on its routed block
+       (runs/eighth-full-pass.rst, Sign-off)

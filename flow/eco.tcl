@@ -200,7 +200,10 @@ for {set attempt 0} {1} {incr attempt} {
     }
   }
   puts "eco: $moved_cells cells moved"
-  global_route -end_incremental
+  # Without a report file of its own, this incremental route stopped with ODB-0269 (markers
+  # written to no file) on a copy of the seventh pass's block (runs/eco-trial.rst).
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry$attempt.rpt
 }
 global_connect
 

@@ -70,4 +70,9 @@ Runs of the router after it:
   found 5 new or resized cells within 3 um of the flop and moved 2 of them, and the incremental
   global route after it then stopped with ODB-0269, since this trial's build folder had no
   reports folder for its markers (the flow's own build folder has one);
-- fifth run, with the reports folder made: running at the time of this record.
+- fifth run, with the reports folder made: the router stopped again with DRT-1231 on the same
+  pin, the step moved the cells near it, and the incremental global route after it stopped
+  again with ODB-0269 (markers that could not be written to their file) at that call, which,
+  unlike the stage's first incremental route, named no congestion report file. The retry's call
+  now names one of its own. The trial's folder was lost with the machine before a sixth run; the
+  stage is tried next on the eighth pass's routed block.

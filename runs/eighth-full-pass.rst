@@ -162,5 +162,47 @@ The macros lead the flops' mean by 45.1 to 68.8 ps at SS on the routed block (th
 -25.9 to 2.3 ps), most inside the specification's 50 to 70 ps, the earliest few 5 ps short of
 it. Skew at the flops is 59.7 ps at SS and 31.9 ps at FF.
 
-The final stage and sign-off on this block were started after this record; their figures are
-recorded when they end.
+Final stage and own checks
+--------------------------
+
+``make -f flow/flow.mk final`` on the routed block: the GDS holds 41 layers, none above M7
+(``flow/gds_layers.py``). The project's own checks on ``6_final.odb``:
+
+- ``flow/check_floorplan.py``: 0 failed; 16 chains, 15 of 1,137 or 1,138 ``core_clk`` flops and
+  chain 15 of 271 ``ring_clk`` flops;
+- ``flow/check_vt.py``: SLVT 16.3% of 114,024 cells (limit 35%);
+- ``make scan-sim``: passes, 17,328 flops shifted through every chain of the final netlist
+  (418 s);
+- ``make reset-sim``: passes.
+
+Sign-off
+--------
+
+``signoff run signoff/dirslice.toml --only placement,macros,grid,routing,antenna,drc,lvs,ir,
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,equiv,structure,crossings
+-j 10`` on this pass's ``6_final.odb``, in its own output folder, 2 h 4 min. SIGNOFF FAIL, with
+15 checks passed:
+
+- pass: structure, placement, crossings, equiv, grid, macros, parasitics, corners, lvs (7 of 7
+  items), ir (2 of 2: 2.21% on VDD, 2.14% on VSS), drc (3 of 3), exceptions, constrained,
+  clocks (16 of 16) and sdc;
+- routing: the check passed on the routed block and failed only on its pending row, which sign-off
+  asks to remove; the row is removed;
+- antenna: not applicable in this configuration;
+- slack: setup WNS -31.0 ps at SS on 52 endpoints (TNS -0.449 ns), the worst from ``u_wq``'s
+  ``write_location`` to a write-queue gate copy's enable; met at TT and FF, output setup met.
+  Hold WNS -34.2 ps at SS (490 endpoints, scan inputs in the miss buffer), -28.1 ps at TT (651)
+  and -28.1 ps at FF (804), the worst at FF on ``mesh_we_in[413]`` into ``u_mesh/we_stage1``;
+- electrical: slew above 0.32 ns on 20 pins at SS (worst 0.379 ns, ``u_pipe/place33642/A``), 8
+  at TT and 12 at FF (worst 0.330 ns, on the miss buffer's gate scan enables); capacitance met at
+  every corner and every port buffered.
+
+Not run on this block: lock, the function checks (bench, coverage, mutants), gatesim, size, rtl,
+frozen, power, rebuilt, levels, goals, faults and record.
+
+Against the seventh pass's sign-off: setup -31.0 ps (-38.8) on 52 endpoints (178); hold at FF
+-28.1 ps (-34.6) on 804 endpoints (3,198); routing 0 (8); slew misses 20 pins at SS (1), and no
+port without a buffer (7). The hold misses left are the ones the global-route repair's 2% bound
+left (the mesh inputs) and scan inputs at SS, and the setup and slew misses lie on nets that
+changed little from global route to the routes; all three are the ECO stage's work on the routed
+block (runs/eco-trial.rst).

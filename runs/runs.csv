@@ -39,3 +39,4 @@ eighth-pass-place,2026-12-22,rtl 21b20f0; flow e941e78,3_place (8 threads; timin
 eighth-pass-cts,2026-12-22,rtl 21b20f0; flow e941e78,4_cts (gate copies; tree; leaf balance with delay ahead of gates; macro lead; chains by leaf with scan_out port buffers; repair),-0.0508,-3.27,-0.0406 (FF),,not routed,80230,109876,skew at the flops 55.2 ps at SS and 32.7 at FF estimated; macro lead 46.9 to 65.9 ps at SS; 914 gates took 1278 delay cells; 3631 scan hops between clock nets; 5988 hold buffers to the 5% bound; stage 2840 s; SLVT 16.7%
 eighth-pass-grt,2026-12-22,rtl 21b20f0; flow 4e30e79,5_1_grt (spreading; leaf balance on the routes; macro lead step; repair in a session of its own),-0.0038,-0.0043,-0.0298 (FF),0,not routed,80230,,second try of the stage (the first stopped in the lead step); spreading 88 s; pin access 674 s; global route 310 s; balance and lead step 1224 s; lead 51 to 69 ps after it; repair setup 195 endpoints from -0.101 to one at -0.0002; hold 2549 buffers to the 2% bound; 882 hold endpoints below zero at FF (532 mesh inputs); M2 28.7% M3 32.6% M6 41.3%; one gcell one track over after the incremental route
 eighth-pass-drt,2026-12-22,rtl 21b20f0; flow 4e30e79,5_route (one call without a cap; 14 threads; 9 iterations),,,,0,0 (router),80230,,iterations 0 to 8: 54177 12154 10663 782 67 10 3 3 0; 8565 s beside CI and an ECO trial; wire 1562669 um; 1322815 vias; routed and extracted: skew at the flops 59.7 ps at SS and 31.9 at FF; macro lead 45.1 to 68.8 ps at SS
+eighth-pass-signoff,2026-12-22,rtl 21b20f0; flow 4e30e79,6_final (signoff run: layout timing and logic checks),-0.031,-0.449,-0.0281 (FF); -0.0342 (SS),0,0 (routing; drc deck 0),80230,,signoff run 7460 s on 10 jobs: 15 checks pass incl. lvs drc ir clocks; open slack (52 setup endpoints at SS; hold 804 at FF 651 at TT 490 at SS) and electrical (slew 20 pins at SS); SLVT 16.3% of 114024 cells; scan-sim and reset-sim pass

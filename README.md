@@ -11,55 +11,45 @@ tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
 slice across the block. The block is **not signed off**. The RTL was frozen
 at 6b08b3d; the changes since are listed with their reasons under RTL freeze.
 
-The latest block that `signoff run` judged is the seventh pass's routed
-block (RTL 21b20f0, flow 46f5720; runs/seventh-full-pass.rst), on its layout,
-timing and logic checks in both modes and at every corner (not run on it:
-the function checks, size, rtl, gatesim, frozen, power, goals and the project
-checks). Placement, macros, grid, structure, equivalence,
-crossings, corners, parasitics, sdc, constrained and exceptions pass; ir
-passed on it in a run of its own (2.21% on VDD). LVS (0 shorts, 0 opens), the
-DRC deck (nothing in its 173 windows) and clocks (port registers within 35.2
-ps of the mean at SS against 55.6) pass on every item, and their pending rows
-are removed. Open, each with its row in `signoff/pending`:
+The latest block that `signoff run` judged is the eighth pass's routed
+block (RTL 21b20f0, flow e941e78 and 4e30e79; runs/eighth-full-pass.rst), on
+its layout, timing and logic checks in both modes and at every corner (not
+run on it: lock, the function checks, gatesim, size, rtl, frozen, power,
+rebuilt, levels, goals and faults). Fifteen checks pass: placement, macros,
+grid, structure, equivalence, crossings, corners, parasitics, sdc,
+constrained, exceptions, LVS (7 of 7 items), the DRC deck (3 of 3), IR (2.21%
+on VDD, 2.14% on VSS) and clocks (16 of 16). Routing passes too: the router
+ended with no violation, and the pending row is removed. Open, each with its
+row in `signoff/pending`:
 
-- routing: the router's 8 M4 spacing violations where each column's two data
-  macros abut;
-- slack: setup -38.8 ps at SS (178 endpoints) and hold -34.6 ps at FF (3,198
-  endpoints), -29.5 ps at SS and -31.2 ps at TT, where the macros' clock lead
-  was lost on the routes and on scan hops between leaves;
-- electrical: slew 7 ps over its limit on 1 pin at SS and 1 ps over on 5 at FF,
-  and 7 scan_out ports without a buffer.
+- slack: setup -31.0 ps at SS on 52 endpoints (TNS -0.449 ns, `u_wq`'s write
+  location to a write-queue gate copy's enable), met at TT and FF; hold
+  -34.2 ps at SS (490 endpoints, scan inputs in the miss buffer), -28.1 ps at
+  TT (651) and at FF (804, the mesh inputs first);
+- electrical: slew above 0.32 ns on 20 pins at SS (worst 0.379 ns), 8 at TT
+  and 12 at FF; capacitance met and every port buffered.
 
-The eighth pass (RTL 21b20f0, flow e941e78 and 4e30e79;
-runs/eighth-full-pass.rst) carries a fix for each: 0.576 um between the two
-macros of a column, the macros kept out of the leaf balance with their lead
-set again on the global routes, the chains stitched by leaf in the tree stage
-and a buffer at every scan_out port. Measured so far, with estimated or
-global-route parasitics: placed at -4.7 ps at SS; after the tree -50.8 ps,
-skew at the flops 55.2 ps at SS and 32.7 ps at FF; at global route no
-overflow, setup -3.8 ps at SS after the repair there (-0.2 ps before its hold
-buffers), hold -30.2 ps at SS and -29.8 ps at FF with 882 endpoints below
-zero at FF (3,161 in the seventh pass), 532 of them mesh inputs and none a
-macro pin; the macros lead the flops' mean by 51 to 69 ps on the global
-routes. Its router ended with no violation after nine iterations (2 h 23 min
-on 14 threads); on the routed block with its extraction the macros lead by
-45.1 to 68.8 ps at SS and the flops lie within 59.7 ps at SS and 31.9 ps at
-FF. Its final stage and sign-off had not ended at this commit.
+On the same block the project's own checks pass: outline, pins, layers and
+chains (`flow/check_floorplan.py`), SLVT 16.3% of 114,024 cells, the scan
+shift simulation through all 16 chains and the four-state reset simulation.
+The GDS holds nothing above M7.
 
-The ECO stage (`make -f flow/flow.mk eco`) has run its repair on a copy of
-the seventh pass's routed block: setup from -38.8 to +5.2 ps at SS with 111
-resized cells, hold TNS at FF from -33.1 to -12.1 ns with 2,609 buffers at its
-2% bound; its router stopped twice on a pin without an access point
-(DRT-1231), and the stage now moves the new cells near such a pin and routes
-again (runs/eco-trial.rst). It is not yet ahead of the final stage.
+The ECO stage (`make -f flow/flow.mk eco`) is the plan for the open misses.
+Its repair on a copy of the seventh pass's routed block took setup from
+-38.8 to +5.2 ps at SS with 111 resized cells and hold TNS at FF from -33.1 to
+-12.1 ns with 2,609 buffers at its 2% bound; its router stopped on a pin
+without an access point (DRT-1231), and the retry after it on a missing
+report file (ODB-0269), now named (runs/eco-trial.rst). It is not yet ahead
+of the final stage. The machine that held the eighth pass's databases was
+replaced, so the pass is being built again from committed files.
 
 The block is not signed off. Every row of the table below names its run and
 commit.
 
-The seventh pass's routed block with its 8 router violations marked
-(runs/seventh-full-pass.rst), the block that sign-off judged last:
+The eighth pass on its global routes (runs/eighth-full-pass.rst), the block
+that sign-off judged last once routed:
 
-![seventh pass, routed](runs/seventh-full-pass-routed.png)
+![eighth pass, global route](runs/eighth-full-pass-grt.png)
 
 ## RTL freeze
 
@@ -93,16 +83,16 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the seventh pass's routed block (RTL 21b20f0, flow 46f5720): WNS -38.8 ps at SS, 178 of 39,038 endpoints, TNS -2.41 ns (u_fill `install_pointer` to the fill buffer's `check_value`), output setup -11.4 ps on 23 mc_wdata outputs; TT and FF met; the ECO stage's repair on a copy reached +5.2 ps (its router not finished). Eighth pass (flow e941e78, 4e30e79): placed -4.7 ps, after the tree -50.8 ps, at global route -101.0 ps before its repair and -3.8 ps after it (TNS -4.3 ps). Earlier: sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Sixth pass (RTL 7c704c5, flow 4dfba9a): placed -46.8 ps (TNS -8.4 ns), after the tree -106.3 ps, at global route -122.0 ps before its repair and -58.7 ps after it (TNS -2.2 ns), worst into the write-data gate copies' enable; timing-driven placement of the same RTL placed at +1.5 ps. Seventh pass (RTL 21b20f0, flow 46f5720): placed -26.4 ps (TNS -0.5 ns), after the tree -120.3 ps, at global route -107.1 ps before its repair and -6.2 ps after it (TNS -14.8 ps, 4 endpoints, none on a gate enable) | `signoff run` (slack), runs/second-full-pass.rst to runs/seventh-full-pass.rst | open |
-| hold at SS and FF, 8 ps uncertainty | sign-off on the seventh pass's routed block: WNS -34.6 ps at FF (3,198 endpoints), -31.2 ps at TT (1,850), -29.5 ps at SS (968, scan inputs); eighth pass at global route after its repair (2,549 buffers, 2% bound): -29.8 ps at FF with 882 endpoints below zero (532 mesh inputs, 236 scan inputs, 106 other inputs, no macro pin), -30.2 ps at SS (613). Earlier: sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; sixth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`); at global route after repair to its 2% bound (2,643 buffers) -25.4 ps at FF, 2,959 endpoints below zero (scan hops 1,622, inputs 913, macro pins 412); seventh pass: after the tree -51.5 ps at FF, at global route after repair to its 2% bound (2,559 buffers) -27.5 ps at FF, 3,161 endpoints below zero (scan hops 2,093, mesh inputs 556, macro pins 371, other inputs 139) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | sign-off's clocks check on the seventh pass's routed block: latency 490 ps at SS, skew at the flops 58.4 ps, port registers within 35.2 ps of the mean (limit 55.6), clock slew 32.9 ps; eighth pass after the tree, estimated: 546.7 ps mean and 55.2 ps skew at the flops at SS (32.7 at FF), macros lead by 46.9 to 65.9 ps, and on the global routes after the lead step by 51 to 69 ps. Earlier: routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); sixth pass after the tree, estimated: 543.0 ps mean and 75.9 ps skew at the flops at SS (56.9 at FF), macros lead by 52.4 to 65.9 ps at SS; on the global routes after the second balance the leaf means lie within 47 ps at SS (550.5 to 597.4 ps) and 48 ps at FF; seventh pass after the tree, estimated: 554.9 ps mean and 60.2 ps skew at the flops at SS (39.6 at FF), macros lead by 51.7 to 71.3 ps at SS, and on the global routes the leaf means lie within 52.3 ps at SS and 27.8 ps at FF; seventh pass routed and extracted: 527.0 ps mean and 62.8 ps skew at the flops at SS (30.9 at FF), macros lead by -25.9 to 2.3 ps at SS, the lead lost on the routes | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
-| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | sdc, constrained, exceptions and clocks pass on the seventh pass's routed block (0 of 5,562 port registers beyond 55.6 ps from the mean at SS; worst 35.2 ps). Earlier: in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982; again on the seventh pass, runs/seventh-full-pass.rst); `make ci` (early) | met on the seventh pass's routed block; timing open |
-| SLVT at most 35% of cells | 23.7% of 103,668 cells in the final database | `flow/check_vt.py` | met |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the eighth pass's routed block (RTL 21b20f0, flow 4e30e79): WNS -31.0 ps at SS, 52 of 39,028 endpoints, TNS -0.449 ns (`u_wq` write location to a write-queue gate copy's enable), TT and FF met, output setup met. Sign-off on the seventh pass's routed block (RTL 21b20f0, flow 46f5720): WNS -38.8 ps at SS, 178 of 39,038 endpoints, TNS -2.41 ns (u_fill `install_pointer` to the fill buffer's `check_value`), output setup -11.4 ps on 23 mc_wdata outputs; TT and FF met; the ECO stage's repair on a copy reached +5.2 ps (its router not finished). Eighth pass (flow e941e78, 4e30e79): placed -4.7 ps, after the tree -50.8 ps, at global route -101.0 ps before its repair and -3.8 ps after it (TNS -4.3 ps). Earlier: sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Sixth pass (RTL 7c704c5, flow 4dfba9a): placed -46.8 ps (TNS -8.4 ns), after the tree -106.3 ps, at global route -122.0 ps before its repair and -58.7 ps after it (TNS -2.2 ns), worst into the write-data gate copies' enable; timing-driven placement of the same RTL placed at +1.5 ps. Seventh pass (RTL 21b20f0, flow 46f5720): placed -26.4 ps (TNS -0.5 ns), after the tree -120.3 ps, at global route -107.1 ps before its repair and -6.2 ps after it (TNS -14.8 ps, 4 endpoints, none on a gate enable) | `signoff run` (slack), runs/second-full-pass.rst to runs/seventh-full-pass.rst | open |
+| hold at SS and FF, 8 ps uncertainty | sign-off on the eighth pass's routed block: WNS -34.2 ps at SS (490 endpoints, scan inputs in the miss buffer), -28.1 ps at TT (651), -28.1 ps at FF (804, the mesh inputs first). Sign-off on the seventh pass's routed block: WNS -34.6 ps at FF (3,198 endpoints), -31.2 ps at TT (1,850), -29.5 ps at SS (968, scan inputs); eighth pass at global route after its repair (2,549 buffers, 2% bound): -29.8 ps at FF with 882 endpoints below zero (532 mesh inputs, 236 scan inputs, 106 other inputs, no macro pin), -30.2 ps at SS (613). Earlier: sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; sixth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`); at global route after repair to its 2% bound (2,643 buffers) -25.4 ps at FF, 2,959 endpoints below zero (scan hops 1,622, inputs 913, macro pins 412); seventh pass: after the tree -51.5 ps at FF, at global route after repair to its 2% bound (2,559 buffers) -27.5 ps at FF, 3,161 endpoints below zero (scan hops 2,093, mesh inputs 556, macro pins 371, other inputs 139) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | sign-off's clocks check passes on the eighth pass's routed block (16 of 16 items); there, by `flow/clock_report.tcl` with extraction, 523.0 ps mean and 59.7 ps skew at the flops at SS (31.9 ps at FF), macros lead by 45.1 to 68.8 ps at SS. Sign-off's clocks check on the seventh pass's routed block: latency 490 ps at SS, skew at the flops 58.4 ps, port registers within 35.2 ps of the mean (limit 55.6), clock slew 32.9 ps; eighth pass after the tree, estimated: 546.7 ps mean and 55.2 ps skew at the flops at SS (32.7 at FF), macros lead by 46.9 to 65.9 ps, and on the global routes after the lead step by 51 to 69 ps. Earlier: routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); sixth pass after the tree, estimated: 543.0 ps mean and 75.9 ps skew at the flops at SS (56.9 at FF), macros lead by 52.4 to 65.9 ps at SS; on the global routes after the second balance the leaf means lie within 47 ps at SS (550.5 to 597.4 ps) and 48 ps at FF; seventh pass after the tree, estimated: 554.9 ps mean and 60.2 ps skew at the flops at SS (39.6 at FF), macros lead by 51.7 to 71.3 ps at SS, and on the global routes the leaf means lie within 52.3 ps at SS and 27.8 ps at FF; seventh pass routed and extracted: 527.0 ps mean and 62.8 ps skew at the flops at SS (30.9 at FF), macros lead by -25.9 to 2.3 ps at SS, the lead lost on the routes | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
+| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | sdc, constrained, exceptions and clocks pass on the eighth pass's routed block, and on the seventh pass's routed block (0 of 5,562 port registers beyond 55.6 ps from the mean at SS; worst 35.2 ps). Earlier: in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982; again on the seventh pass, runs/seventh-full-pass.rst); `make ci` (early) | met on the seventh pass's routed block; timing open |
+| SLVT at most 35% of cells | 16.3% of 114,024 cells in the eighth pass's final database; earlier 23.7% of 103,668 | `flow/check_vt.py` (runs/eighth-full-pass.rst) | met |
 | rectangular outline 1.2:1 at 46% starting utilisation, fixed at RTL freeze | core 310.176 x 258.660 um (1.199:1), 45.86% at the freeze (6b08b3d); the frozen outline is kept by `flow/floorplan.py` and judged by `fp-check` and by sign-off's outline goal (82,706 um2); the RTL of 7c704c5 starts at 46.66% in it, printed and not judged | `make -f flow/flow.mk fp-check`; `signoff run --only placement,goals` on the legalised global placement in CI | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
 | no shape above M7 | the final GDS holds 41 layers, none of the kit's V7, M8, V8, M9 or V9 | `flow/gds_layers.py` (`make -f flow/flow.mk final-report`) | met |
-| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90); fourth pass: no overflow after 12 extra iterations, M2 30%, M3 35%, M6 43% (flow 7f80567); sixth pass: no overflow after 7, M2 31%, M3 35%, M6 43%, and 28%, 32% and 41% with timing-driven placement (flow 4dfba9a); seventh pass: no overflow, M2 27%, M3 32%, M6 41% (flow 46f5720), then two gcells one track over after the balance's incremental route | runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | met in the sixth pass; the seventh's incremental route left two gcells over |
-| static IR drop at most 2.5% per rail | sign-off's `ir` check on the seventh pass's routed block (grid of a79cd90, M1 to M7): 2.21% (15.5 mV) on VDD and 2.14% (15 mV) on VSS, worst at tag macro 5 (197.2, 238.1 um), supplies ideal at the 29 M7 pin shapes of each net; the second pass's grid had 4.59% and 4.36% | `signoff run --only ir` on the seventh pass's `6_final.odb` (runs/seventh-full-pass.rst) | met |
+| global route without overflow | no overflow after the tree and hold buffers; M6 44% used (flow 3a3dc95); third pass with padding: no overflow, M2 35%, M3 40%, M6 48% (flow a79cd90); fourth pass: no overflow after 12 extra iterations, M2 30%, M3 35%, M6 43% (flow 7f80567); sixth pass: no overflow after 7, M2 31%, M3 35%, M6 43%, and 28%, 32% and 41% with timing-driven placement (flow 4dfba9a); seventh pass: no overflow, M2 27%, M3 32%, M6 41% (flow 46f5720), then two gcells one track over after the balance's incremental route; eighth pass: no overflow, M2 28.7%, M3 32.6%, M6 41.3%, one gcell one track over after the incremental route, and the router ended with no violation, which sign-off's routing check confirmed (flow 4e30e79) | runs/second-full-pass.rst, runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst, runs/eighth-full-pass.rst | met in the sixth pass; one gcell over after the eighth pass's incremental route, routed clean |
+| static IR drop at most 2.5% per rail | sign-off's `ir` check on the eighth pass's routed block: 2.21% on VDD and 2.14% on VSS; on the seventh pass's routed block (grid of a79cd90, M1 to M7): 2.21% (15.5 mV) on VDD and 2.14% (15 mV) on VSS, worst at tag macro 5 (197.2, 238.1 um), supplies ideal at the 29 M7 pin shapes of each net; the second pass's grid had 4.59% and 4.36% | `signoff run --only ir` on the seventh pass's `6_final.odb` (runs/seventh-full-pass.rst); in the eighth pass's sign-off run (runs/eighth-full-pass.rst) | met |
 | about 48,000 cells as placed | 92,906 placed and 103,668 in the final database, without taps, fill and decap (6b08b3d, flow 9d49d8a); third pass 93,691 placed and 112,804 after the tree (flow a79cd90); fourth pass 94,233 placed and 111,036 after the tree; the RTL of 7c704c5 synthesizes to 86,318 cells (frozen RTL 83,856), places at 96,768 and has 113,033 after the tree (sixth pass), or 93,474 and 109,503 with timing-driven placement; the RTL of 21b20f0 synthesizes to 87,446, places at 94,975 and has 110,378 after the tree (seventh pass); the plan's estimate is corrected in the specification | unit tables after placement, after the tree and at the end | estimate corrected |
 | one request a cycle, no lost slot on the sustained run at 90% hits | `lost_slots` 0, `hit_pct` 90.00, `sustained_requests` 10,000, `mb_peak` 20 at the default seed, and no slot lost at seed 3 (`mb_peak` 19), RTL ec77f7d; seeds 1 to 200 lose 5 slots in 3 runs and seeds 1 to 1,000 lose 27 in 16, each a miss refused with the miss buffer full, the same on RTL 045785b with bench c2f5d0a | `make -f tb/bench.mk bench` (7abb38f); `+test=workload +seed=N` for N from 1 to 1,000 (bench a05fce8 on RTL ec77f7d; bench c2f5d0a on RTL 045785b) | open |
 | hit answered at most 7 cycles after the request | `hit_latency` 7 | `+test=workload` | met |
@@ -180,10 +170,11 @@ V7 and V8 removed.
 
 ## Closed
 
-- LVS, the DRC deck and sign-off's clocks check (port skew, clock slew)
-  pass on the seventh pass's routed block, as do placement, macros, grid,
-  structure, equivalence, crossings, corners, parasitics, sdc, constrained
-  and exceptions; IR passed on it too (runs/seventh-full-pass.rst).
+- Routing, LVS, the DRC deck, IR and sign-off's clocks check (port skew,
+  clock slew) pass on the eighth pass's routed block, as do placement,
+  macros, grid, structure, equivalence, crossings, corners, parasitics, sdc,
+  constrained and exceptions (runs/eighth-full-pass.rst); every scan_out port
+  has a buffer there. The seventh pass's block passed the same but routing.
 - First full pass through sign-off: a routed GDS of the frozen RTL, and
   every check of `signoff run` judged on it in both modes and at every
   corner (runs/second-full-pass.rst, `runs/signoff.csv`), with each miss in
@@ -232,10 +223,11 @@ V7 and V8 removed.
 Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
 
-- Timing: sign-off on the seventh pass's routed block misses setup by 38.8 ps
-  at SS and hold by 34.6 ps at FF (runs/seventh-full-pass.rst); the eighth
-  pass reaches -3.8 ps of setup and -29.8 ps of hold at FF at global route,
-  and its routed block is not judged yet.
+- Timing: sign-off on the eighth pass's routed block misses setup by 31.0 ps
+  at SS (52 endpoints) and hold by 34.2 ps at SS, 28.1 ps at TT and 28.1 ps
+  at FF (runs/eighth-full-pass.rst); the seventh pass's missed by 38.8 ps and
+  34.6 ps. Electrical: slew above its limit on 20 pins at SS, 8 at TT and 12
+  at FF on the eighth pass's block.
 - Hold after the tree (fourth pass): -73.6 ps at FF on the mesh inputs, whose
   leaf hangs 97 ps of wire from its driver and is right at SS but 100 ps late
   at FF. The split of wide tree nets is back and the balance weighs both
@@ -246,14 +238,16 @@ with its figure and plan.
   setup (+5.2 ps at SS) and took hold TNS at FF from -33.1 to -12.1 ns at its
   2% bound, but its router stopped twice with DRT-1231, a flop's scan enable
   pin left without an access point; the stage now moves the new cells near
-  such a pin and routes again, and that run had not ended at this commit
-  (runs/eco-trial.rst). The stage is not ahead of the final stage.
+  such a pin and routes again, and the two runs with that step stopped in
+  the incremental global route after the move on a report file it did not
+  name (ODB-0269), which it names now (runs/eco-trial.rst). The stage is not
+  ahead of the final stage.
 - Detailed routing: in the seventh pass the router ended with 8 violations,
   all M4 spacing at the abutment of each column's two data macros, which
   sign-off's routing check confirmed alone (runs/seventh-full-pass.rst); the
   eighth pass puts 0.576 um between the two (design review C-15), and its
-  router ended with no violation after nine iterations
-  (runs/eighth-full-pass.rst); sign-off has not judged that block yet. The miss buffer's compare cluster,
+  router ended with no violation after nine iterations, which sign-off's
+  routing check confirmed (runs/eighth-full-pass.rst). The miss buffer's compare cluster,
   where the sixth pass's router left its last violations, is still the most
   crowded spot by the nets over each square (design review C-14), but the
   seventh pass's router left nothing there.
