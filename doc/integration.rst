@@ -204,6 +204,20 @@ its ``set_driving_cell``, which ``write_timing_model`` would count into every
 arc. There is no ``shift`` model: with ``scan_en`` held at 1, OpenSTA passes no
 edge through the clock gates, so the registers behind them would be left out.
 
+``write_timing_model`` gives each output one clock-to-output for each edge,
+built on the latest path. Each corner therefore has two models: the late one,
+``dirslice_SS.lib`` (and ``_TT``, ``_FF``), and its early copy,
+``dirslice_SS_early.lib``, written by ``flow/views/early_model.py``. The same
+session that writes the late model reads the earliest and latest arrival of
+each edge at each output from the flat netlist with its SPEF, without derate,
+and the early copy moves each output arc's delay tables by their difference.
+Everything else in the copy is the late model's, and its library is named
+``dirslice_SS_early``. A top reads both, the late model for setup and the
+early one for hold::
+
+    read_liberty -max dirslice_SS.lib
+    read_liberty -min dirslice_SS_early.lib
+
 ``make views-liberty-check`` times a top around each model
 (``tests/views/dirslice_top.v``) in sta, and the block's netlist with its SPEF
 alone, both with ``tests/views/ports.sdc``, in which every port delay is 0 and
@@ -218,8 +232,10 @@ at the outputs, and the clock tree paths. The tolerance is:
   that sign-off's record check allows a slack. The model's output arcs take the
   port's wire as a load lumped at the driver (the pin's ``capacitance``), where
   the flat timing sees the wire's resistance shield part of it, so the model's
-  clock-to-output is later. The model has one clock-to-output for each edge,
-  the latest, so the flat timing's earliest is compared with it as well.
+  clock-to-output is later. The top in the check reads the late model with
+  ``-max`` and the early copy with ``-min``, so the flat timing's latest
+  clock-to-output is compared with the late model and its earliest with the
+  early copy; a corner without its early copy fails.
 
 On the second pass's views (tests/views of 8f7bab3,
 ``make views-liberty-check VIEWS_ODB=build/snap3/6_final.odb``, 7 minutes 43 s):

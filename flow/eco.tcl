@@ -48,17 +48,49 @@ foreach net [$block getNets] {
 # REPAIR
 # Slew and capacitance, then setup on every failing endpoint and hold with a margin, on the
 # extracted parasitics; the resizer estimates the nets that it changes.
+# Slew and capacitance are repaired to a margin below their limits: on the seventh pass's block
+# this extraction found 1 slew miss where sign-off found 6, 1 to 7 ps over at SS and FF
+# (runs/eco-trial.rst, runs/seventh-full-pass.rst). The tree's nets are kept out of it, as in
+# the global-route repair (flow/grt_repair.tcl).
 global_route -start_incremental
-repair_design -verbose
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend tree_nets $net
+  }
+}
+repair_design -slew_margin $::env(DS_ECO_SLEW_MARGIN) -cap_margin $::env(DS_ECO_SLEW_MARGIN) -verbose
+foreach net $tree_nets {
+  $net setDoNotTouch 0
+}
 if {$::env(DS_ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin $::env(DS_ECO_SETUP_MARGIN) -repair_tns 100 \
     -max_iterations $::env(DS_ECO_SETUP_ITERATIONS) -skip_last_gasp -verbose
 }
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose} message]} {
+# Hold takes the kit's delay cells (HB1 to HB4), which the flow's list of barred cells holds
+# back with every other xp67 cell: at FF with 1 fF of load an RVT HB4xp67 delays an edge by 42
+# to 50 ps and a BUFx2 by 16 to 17 ps, nearly twice the delay for its area (sta on the kit's FF
+# Liberty), and at the 2% bound the repair on the seventh pass's block ran out of buffers with
+# hold TNS at -12.1 ns at FF (runs/eco-trial.rst). The margin is smaller than the tree and
+# global-route stages' own, since this extraction reads hold within 4 ps of sign-off.
+set delay_cells [get_lib_cells -quiet {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {![llength $delay_cells]} {
+  error "eco: the kit's delay cells HB1xp67 to HB4xp67 are not in the libraries"
+}
+unset_dont_use $delay_cells
+if {[catch {repair_timing -hold -hold_margin $::env(DS_ECO_HOLD_MARGIN) \
+             -max_buffer_percent $::env(DS_ECO_HOLD_BUFFER_PERCENT) -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
   puts "eco: hold repair stopped at its buffer bound ($message)"
+}
+set_dont_use $delay_cells
+foreach corner {slow fast} {
+  puts [format "eco: repaired %-4s setup WNS %8.1f TNS %10.1f, hold WNS %8.1f TNS %10.1f (ps), estimated on changed nets" \
+    $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
 
 # LEGALISATION OF THE CHANGED CELLS

@@ -265,7 +265,9 @@ eco: route
 	$(call unless_done,eco) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_6_eco DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_dr.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
 	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_routed.spef \
-	  DS_ECO_SETUP_MARGIN=$(DS_ECO_SETUP_MARGIN) DS_ECO_SETUP_ITERATIONS=$(DS_ECO_SETUP_ITERATIONS)
+	  DS_ECO_SETUP_MARGIN=$(DS_ECO_SETUP_MARGIN) DS_ECO_SETUP_ITERATIONS=$(DS_ECO_SETUP_ITERATIONS) \
+	  DS_ECO_HOLD_MARGIN=$(DS_ECO_HOLD_MARGIN) DS_ECO_HOLD_BUFFER_PERCENT=$(DS_ECO_HOLD_BUFFER_PERCENT) \
+	  DS_ECO_SLEW_MARGIN=$(DS_ECO_SLEW_MARGIN)
 	$(call unless_done,eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_extract \
 	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef DS_ECO_LABEL=after
 	$(call unless_done,eco) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

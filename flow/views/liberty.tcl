@@ -46,3 +46,31 @@ foreach {pattern replacement} $edits {
 set file [open $liberty w]
 puts -nonewline $file $text
 close $file
+
+# ARRIVALS FOR THE EARLY MODEL
+# The model's output arcs carry the latest clock-to-output alone. The earliest and latest
+# arrival of each edge at each timed output, read without derate as the model is written, let
+# flow/views/early_model.py write the early copy that a top reads for hold.
+unset_timing_derate
+set file [open $::env(VIEWS_ARRIVALS) w]
+puts $file "port\tedge\tearliest\tlatest"
+set timed 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set pin [sta::find_pin $name]
+  foreach edge {rise fall} {
+    set earliest [get_property $pin arrival_min_$edge]
+    set latest [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $earliest] || ![string is double -strict $latest]
+        || abs($earliest) > 1e20 || abs($latest) > 1e20} {
+      continue
+    }
+    puts $file [format "%s\t%s\t%.4f\t%.4f" $name $edge $earliest $latest]
+    incr timed
+  }
+}
+close $file
+if {!$timed} {
+  error "views: no output of [get_full_name [current_design]] has an arrival"
+}
+puts "views: $timed output arrivals in $::env(VIEWS_ARRIVALS)"

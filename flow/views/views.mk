@@ -11,10 +11,11 @@ VIEWS_MODES = func shift
 VIEWS_PLATFORM = $(PLATFORM_COPY)
 
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dirslice_$(corner).lib)
+VIEWS_EARLY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dirslice_$(corner)_early.lib)
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dirslice_$(corner).spef)
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/dirslice_$(mode).sdc)
 VIEWS_ALL = $(VIEWS_DIR)/dirslice.gds $(VIEWS_DIR)/dirslice.lef $(VIEWS_DIR)/dirslice.v \
-  $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_SDC)
+  $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_EARLY) $(VIEWS_SDC)
 VIEWS_SCRIPTS = $(FLOW_DIR)/views
 
 .PHONY: views views-force
@@ -72,12 +73,19 @@ $(VIEWS_WORK)/model_func.sdc: $(REPO_ROOT)/constraints/func.sdc
 	test $$(grep -c '^set_driving_cell ' $<) -eq 1 || { echo "views: func.sdc has no single set_driving_cell"; exit 1; }
 	grep -v '^set_driving_cell ' $< > $@
 
-$(VIEWS_DIR)/dirslice_%.lib: $(VIEWS_DIR)/dirslice_%.spef $(VIEWS_WORK)/model_func.sdc \
+# The late model of each corner, with the outputs' earliest and latest arrivals, then its early
+# copy (flow/views/early_model.py). Static patterns keep the early names from the late rule.
+$(VIEWS_LIBERTY): $(VIEWS_DIR)/dirslice_%.lib: $(VIEWS_DIR)/dirslice_%.spef $(VIEWS_WORK)/model_func.sdc \
   $(VIEWS_SCRIPTS)/liberty.tcl $(VIEWS_SCRIPTS)/libraries.tcl | platform
 	$(call views_timed,liberty $*,VIEWS_CORNER=$* VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_ODB=$(VIEWS_ODB) \
 	  VIEWS_SPEF=$< VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_func.sdc VIEWS_LIBERTY=$@.tmp \
+	  VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals_$*.tsv \
 	  timeout 3600 openroad -no_splash -threads 4 -exit $(VIEWS_SCRIPTS)/liberty.tcl \
 	  > $(VIEWS_WORK)/liberty_$*.log 2>&1 && mv $@.tmp $@ || { tail -n 5 $(VIEWS_WORK)/liberty_$*.log; false; })
+
+$(VIEWS_EARLY): $(VIEWS_DIR)/dirslice_%_early.lib: $(VIEWS_DIR)/dirslice_%.lib $(VIEWS_SCRIPTS)/early_model.py
+	$(call views_timed,early liberty $*,python3 $(VIEWS_SCRIPTS)/early_model.py $< $(VIEWS_WORK)/arrivals_$*.tsv $@.tmp \
+	  && mv $@.tmp $@)
 
 # CONSTRAINTS
 $(VIEWS_DIR)/dirslice_%.sdc: $(REPO_ROOT)/constraints/%.sdc $(VIEWS_DIR)/dirslice_SS.spef \

@@ -1,6 +1,7 @@
 # CHECKS OF THE HAND-OFF VIEWS
 # Each check reads the views under VIEWS_DIR, or the copy named by VIEWS_CHECK_LEF,
-# VIEWS_CHECK_GDS or VIEWS_CHECK_LIBERTY (a folder with dirslice_SS.lib, _TT and _FF).
+# VIEWS_CHECK_GDS or VIEWS_CHECK_LIBERTY (a folder with dirslice_SS.lib, _TT and _FF, and their
+# early copies dirslice_SS_early.lib, _TT_early and _FF_early).
 
 VIEWS_CHECKS = $(VIEWS_DIR)/checks
 VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/dirslice.lef
@@ -55,10 +56,13 @@ views-liberty-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECKS)/flat_$(co
 	@status=0; \
 	for corner in $(VIEWS_CORNERS); do \
 	  liberty=$(VIEWS_CHECK_LIBERTY)/dirslice_$$corner.lib; \
+	  early=$(VIEWS_CHECK_LIBERTY)/dirslice_$${corner}_early.lib; \
 	  log=$(VIEWS_CHECKS)/model_$$corner.log; \
 	  rm -f $(VIEWS_CHECKS)/model_$$corner.tsv; \
 	  if [ ! -f $$liberty ]; then echo "views-liberty-check: no model $$liberty"; status=1; continue; fi; \
+	  if [ ! -f $$early ]; then echo "views-liberty-check: no early model $$early"; status=1; continue; fi; \
 	  VIEWS_PORT_SIDE=model VIEWS_CORNER=$$corner VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_LIBERTY=$$liberty \
+	    VIEWS_LIBERTY_EARLY=$$early \
 	    VIEWS_PORT_TIMING=$(VIEWS_CHECKS)/model_$$corner.tsv \
 	    timeout 600 sta -no_splash -exit $(VIEWS_TESTS)/port_timing.tcl > $$log 2>&1 \
 	    || { tail -n 5 $$log; status=1; continue; }; \

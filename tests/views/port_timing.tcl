@@ -5,7 +5,7 @@ set flat [expr {$::env(VIEWS_PORT_SIDE) eq "flat"}]
 
 # DESIGN
 # VIEWS_PORT_SIDE is "flat" for the block's netlist with its SPEF, or "model" for the top around
-# the Liberty model.
+# the Liberty models, late and early.
 if {$flat} {
   foreach library [corner_libraries $::env(VIEWS_PLATFORM) $corner] {
     read_liberty $library
@@ -14,7 +14,9 @@ if {$flat} {
   link_design dirslice
   read_spef $::env(VIEWS_SPEF)
 } else {
-  read_liberty $::env(VIEWS_LIBERTY)
+  # The late model serves the latest arrivals, and its early copy the earliest.
+  read_liberty -max $::env(VIEWS_LIBERTY)
+  read_liberty -min $::env(VIEWS_LIBERTY_EARLY)
   read_verilog [file join $here dirslice_top.v]
   link_design dirslice_top
 }
