@@ -237,26 +237,25 @@ at the outputs, and the clock tree paths. The tolerance is:
   clock-to-output is compared with the late model and its earliest with the
   early copy; a corner without its early copy fails.
 
-On the second pass's views (tests/views of 8f7bab3,
-``make views-liberty-check VIEWS_ODB=build/snap3/6_final.odb``, 7 minutes 43 s):
+On views of the ninth pass's routed block before its ECO stage (runs/ninth-full-pass.rst),
+built by ``make views`` with the scripts of 9b615e7 (10 minutes) and checked by ``make
+views-check`` (LEF check and Liberty check both pass):
 
 ======================  ===================  ===================  ===================
 model less flat, ps     SS                   TT                   FF
 ======================  ===================  ===================  ===================
-setup at 3,566          -0.002 to +0.003     -0.003 to +0.002     -0.002 to +0.002
+setup at 3,566          -0.002 to +0.002     -0.003 to +0.001     -0.002 to +0.002
 hold at 3,562           -0.001 to +0.001     -0.001 to +0.001     -0.001 to +0.001
-latest clock-to-output  +9.7 to +20.0        +6.9 to +13.2        +5.1 to +9.3
-earliest                **+22.3 to +45.3**   **+15.2 to +31.0**   **+11.2 to +23.1**
+latest clock-to-output  +2.3 to +15.6        +1.6 to +10.2        +1.2 to +7.3
+earliest (early model)  +2.3 to +15.6        +1.6 to +10.2        +1.2 to +7.3
 clock tree paths        0.000                0.000                0.001
 ======================  ===================  ===================  ===================
 
-The check fails on the earliest clock-to-output at every corner (3,604 of
-3,604 figures beyond the tolerance at SS, 3,495 at TT, 4 at FF). The model is
-safe for setup at the top, where it is up to 20 ps late, and optimistic for hold
-at the block's outputs by as much as the last row. Until the views carry an
-early model, the chip's hold checks on paths from the block's outputs must
-take 46 ps off at SS and 24 ps at FF, or time the block flat with its netlist,
-SPEF and SDC.
+The early copies move the output arcs by up to 301 ps at SS, 273 ps at TT and 263 ps at FF (the
+``mc_wdata`` outputs behind the write-data beat registers). The same check with the late models
+standing in for the early ones fails at every corner (3,602 of 3,604 earliest figures beyond the
+tolerance at SS, up to 314 ps, 3,530 at TT and 1,053 at FF), as the views of the second and
+seventh passes did.
 
 Pins and edges
 --------------
@@ -434,20 +433,28 @@ On the second pass's views, with the scripts of 8f7bab3 and eb54805:
 - ``make platform-check`` passed on ``build/platform/asap7``, and failed on a
   copy with ``make_tracks M8`` added to its tracks.
 
+On views of the ninth pass's routed block before its ECO stage, with the scripts of 9b615e7:
+
+- ``make views-check`` passed. The LEF check found 3,601 pins in the team's
+  order, their shapes equal to the database's and to the GDS's 3,657 pin
+  shapes (592 on M4, 1,295 on M5, 1,712 on M6 and 58 on M7), obstructions on
+  M1 to M7 only, and 41 layers in the GDS, none above M7. The Liberty check
+  gave the table under Timing model.
+- ``make views-liberty-check`` failed, as meant, on a copy of the models in
+  which each early model was the late one under the early library's name (the
+  earliest clock-to-output item at every corner).
+
 Not run:
 
 - the views of the third pass, which has no final database,
 - a top that places the LEF and routes to it, or merges the GDS,
 - sign-off's ``rebuilt`` check, since no view is committed,
-- an early (hold) Liberty model and a ``shift`` model,
+- a ``shift`` model,
 - the SDC views read at TT or FF.
 
 Open items
 ----------
 
-- The Liberty's clock-to-output is up to 46 ps later than the block's earliest
-  at SS (24 ps at FF), so the models are optimistic for hold at the block's
-  outputs. The views need an early model, or the chip times those paths flat.
 - Hold at the home agent, mesh and scan inputs is missed by up to 42 ps
   against the budgets (FF), with the rest of the block's hold misses.
 - Insertion delay of 395 ps (SS mean), 174 ps of spread at the flops and a

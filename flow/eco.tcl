@@ -73,7 +73,8 @@ if {$::env(DS_ECO_SETUP_ITERATIONS) > 0} {
 # to 50 ps and a BUFx2 by 16 to 17 ps, nearly twice the delay for its area (sta on the kit's FF
 # Liberty), and at the 2% bound the repair on the seventh pass's block ran out of buffers with
 # hold TNS at -12.1 ns at FF (runs/eco-trial.rst). The margin is smaller than the tree and
-# global-route stages' own, since this extraction reads hold within 4 ps of sign-off.
+# global-route stages' own, since this extraction reads hold within 6 ps of sign-off, and
+# more pessimistic.
 set delay_cells [get_lib_cells -quiet {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 if {![llength $delay_cells]} {
   error "eco: the kit's delay cells HB1xp67 to HB4xp67 are not in the libraries"
@@ -121,8 +122,9 @@ set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 puts "eco: [llength $changed] cells new or resized"
 
-# WIRES TO ROUTE AGAIN
-# A net loses its wires where its pins changed, or where a cell on it moved or was resized.
+# CHANGED NETS
+# A net changed where its pins changed, or where a cell on it moved or was resized. The global
+# routes of those nets are made again.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -130,9 +132,9 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
-set destroyed 0
+set changed_nets 0
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || [$net isSpecial]} {
+  if {[$net isSpecial]} {
     continue
   }
   set pins {}
@@ -145,12 +147,26 @@ foreach net [$block getNets] {
     }
   }
   if {$touched || ![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $pins]} {
+    incr changed_nets
+  }
+}
+puts "eco: $changed_nets nets changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# WIRES
+# Every signal net loses its wires and is routed again on the global routes. With the wires of
+# the other nets kept, the router found no access point for pins near them (DRT-1231): on the
+# ninth pass's block two pins in its first iteration, with no new cell within 3 um, and after
+# the wires of the 179 nets around them were removed, a third pin in its second iteration
+# (runs/ninth-full-pass.rst).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
 puts "eco: wires of $destroyed nets removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
 # The flow's own arguments, so that the router sees what it saw in the route stage.
@@ -158,85 +174,7 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::en
 if {[info exists ::env(DS_ECO_ROUTE_ARGS)]} {
   lappend arguments {*}$::env(DS_ECO_ROUTE_ARGS)
 }
-# A pin that loses its access point stops the router with DRT-1231. On a copy of the seventh
-# pass's block the scan enable pin of a flop among the new hold buffers had none, with a free
-# site kept on each side of each new cell, and again on a second call (runs/eco-trial.rst).
-# The new or resized cells within 3 um of that pin's cell are legalised again with four free
-# sites on each side, every other cell locked; the wires of their nets and of the cell's own are
-# removed, and the router runs again, three times at most.
-set near_distance [expr {3 * [$block getDbUnitsPerMicron]}]
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$arguments} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || $message ne "DRT-1231" || \
-      ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error $message
-  }
-  set inst [$block findInst [file dirname $pin_name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: DRT-1231 names $pin_name, whose cell is not in the database"
-  }
-  set box [$inst getBBox]
-  set near {}
-  foreach cell $changed {
-    set other [$cell getBBox]
-    if {[$other xMax] >= [$box xMin] - $near_distance && [$other xMin] <= [$box xMax] + $near_distance &&
-        [$other yMax] >= [$box yMin] - $near_distance && [$other yMin] <= [$box yMax] + $near_distance} {
-      lappend near $cell
-    }
-  }
-  puts "eco: router attempt $attempt stopped on $pin_name without an access point;\
-    [llength $near] new or resized cells near it move, and their nets lose their wires"
-  global_route -start_incremental
-  set locked {}
-  foreach cell [$block getInsts] {
-    if {[$cell getPlacementStatus] eq "PLACED" && [lsearch -exact $near $cell] < 0} {
-      $cell setPlacementStatus LOCKED
-      lappend locked $cell
-    }
-  }
-  set before_move {}
-  foreach cell $near {
-    dict set before_move [$cell getName] [$cell getLocation]
-  }
-  if {[llength $near]} {
-    foreach cell $near {
-      dpl::set_padding_inst $cell 4 4
-    }
-    detailed_placement
-    foreach cell $near {
-      dpl::set_padding_inst $cell 0 0
-    }
-  }
-  foreach cell $locked {
-    $cell setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set moved_cells 0
-  foreach cell [concat $near [list $inst]] {
-    if {[dict exists $before_move [$cell getName]] && [dict get $before_move [$cell getName]] ne [$cell getLocation]} {
-      incr moved_cells
-    }
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "eco: $moved_cells cells moved"
-  # Without a report file of its own, this incremental route stopped with ODB-0269 (markers
-  # written to no file) on a copy of the seventh pass's block (runs/eco-trial.rst).
-  global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry$attempt.rpt
-}
+detailed_route {*}$arguments
 global_connect
 
 write_db $::env(DS_ECO_OUT)

@@ -252,8 +252,7 @@ route-report:
 # changed nets (flow/eco.tcl). Extraction runs in a session of its own, before the repair and
 # after the router: done in the repair's session, it left the router two million violations
 # at 20% of its first iteration (runs/eco-trial.rst). The router's own result is kept as
-# 5_2_route_dr.odb, and the stage writes 5_2_route.odb again before the filler cells. The stage
-# is not ahead of the final stage, since it has not yet run on a routed block of this flow.
+# 5_2_route_dr.odb, and the stage writes 5_2_route.odb again before the filler cells.
 include $(SETTINGS)/eco.mk
 eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/hooks/padding.tcl
 eco: route
@@ -281,8 +280,8 @@ GDS_LAYERS = klayout -b -r $(FLOW_DIR)/gds_layers.py -rd gds=$(FLOW_RESULTS)/6_f
   -rd map=$(PLATFORM_COPY)/KLayout/asap7.lyt -rd full=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
   > $(FLOW_LOGS)/6_gds_layers.log 2>&1; status=$$?; \
   cat $(FLOW_LOGS)/6_gds_layers.log; exit $$status
-final: route
-	$(call check_inputs,final,$(final_inputs),route,,6)
+final: eco
+	$(call check_inputs,final,$(final_inputs),eco,,6)
 	$(call unless_done,final) $(ORFS) do-finish
 	$(call unless_done,final) $(ORFS) do-gds
 	$(call unless_done,final) { $(GDS_LAYERS); }

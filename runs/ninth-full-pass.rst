@@ -1,0 +1,75 @@
+Ninth full pass
+===============
+
+The build machine was replaced between sessions, and the eighth pass's databases went with it.
+The ninth pass builds the same RTL (21b20f0) with the same flow from an empty build folder
+(commit fcb41f6, whose flow up to the router is that of 4e30e79), and then runs the ECO stage
+(flow 9b615e7) on its routed block, which the eighth pass never reached.
+
+Rebuild
+-------
+
+Every stage up to the router gave the eighth pass's figures exactly, on a quiet machine with the
+same thread counts (8, and 14 for the router):
+
+========================  ==================================  ===========
+stage                     figure, both passes                 wall time
+========================  ==================================  ===========
+synthesis                 87,446 cells                        1 min 36 s
+placement                 setup -4.7 ps at SS, TNS -8.1 ps    19 min
+clock tree                skew at the flops 55.2 ps at SS     19 min
+global route and repair   setup -3.8 ps, hold -29.8 ps at FF  19 min
+router, iteration 0       54,177 violations                   12 min
+router, iteration 1       12,154 violations                   13 min
+========================  ==================================  ===========
+
+The eighth pass took 37 minutes for global placement alone and 2 h 23 min for the router, beside
+other runs.
+
+The router again ended with no violation after its ninth iteration (54,177, 12,154, 10,663, 782,
+67, 10, 3, 3, 0), in 46 minutes, and the routed tree report equals the eighth pass's (flops
+within 59.7 ps at SS and 31.9 ps at FF, macro lead 45.1 to 68.8 ps at SS).
+
+ECO stage, first run
+--------------------
+
+``make -f flow/flow.mk eco`` (flow 9b615e7). The extraction of the routed block read setup
+exactly as the eighth pass's sign-off did, and hold 4 to 6 ps worse::
+
+    eco: routed  slow setup WNS    -31.0 TNS     -449.4, hold WNS    -38.5 TNS    -8072.2 (ps)
+    eco: routed  fast setup WNS    158.2 TNS        0.0, hold WNS    -33.9 TNS   -13658.8 (ps)
+
+The repair, with slew and capacitance 10% inside their limits, setup to 5 ps and hold to 3 ps
+with the kit's delay cells: 26 slew misses mended with 30 buffers and 2 resized cells; 82 setup
+endpoints repaired with 23 resized cells (18 of them threshold swaps) and 14 pin swaps; 1,271
+hold endpoints repaired with 1,122 buffers, inside the 3% bound. On the parasitics of the routed
+block, with the changed nets estimated::
+
+    eco: repaired slow setup WNS      5.0 TNS        0.0, hold WNS      3.7 TNS        0.0 (ps)
+    eco: repaired fast setup WNS    158.7 TNS        0.0, hold WNS      3.0 TNS        0.0 (ps)
+
+1,175 cells were new or resized and 1,254 nets lost their wires. The router stopped one minute
+into its first iteration with DRT-1231 on two pins, ``u_wbb/gen_slot[2].gen_word[0].word[94]``
+(scan enable) and ``u_wq/gen_bank[2].gen_slot[3].word[101]`` (data input), neither with a new
+or resized cell within 3 um. The stage's retry moved nothing, and its incremental global route
+stopped with ODB-0269, naming the reports folder itself as the file for its markers, although
+the call named a file.
+
+ECO stage, second run
+---------------------
+
+The retry was changed to leave the global routes alone: the wires of every net on a cell within
+2 um of each pin named are removed and the router runs again on the same global routes. The
+repair was the same. The router stopped on the same two pins, then 179 nets lost their wires,
+and the second call went through its first iteration (7,668 violations), but stopped in its
+second (3,937 violations at that point) with DRT-1231 on a third pin,
+``u_wq/gen_bank[3].gen_slot[3].word[26]`` (scan input), on a net that the first iteration had
+not touched. With the other nets' wires kept, the router's pin access found no way into some
+pins, and which pins only shows when a later iteration rips up their nets. The run was stopped.
+
+ECO stage, third run
+--------------------
+
+The stage now removes the wires of every signal net after the repair and routes the whole block
+again on the global routes, as the route stage does, with the changed nets' global routes made
+again first. Since every wire changes, the setup margin is 10 ps and the hold margin 6 ps.
