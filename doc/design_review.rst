@@ -420,8 +420,14 @@ stays open.
        stage now moves the new cells near such a pin and routes again
        (runs/eco-trial.rst); two runs with that step stopped in the
        incremental global route after the move (ODB-0269, markers written
-       to no file), whose call now names its report file. Not ahead of the
-       final stage until a run ends clean
+       to no file). On the ninth pass's block (runs/ninth-full-pass.rst)
+       the repair met setup and hold on the extraction with 1,175 cells
+       (1,122 hold buffers of the kit's delay cells); the router found no
+       access point for two pins with no new cell near them, and after the
+       wires around them were removed, for a third in its second iteration,
+       so the wires kept around a pin block it. The stage now routes every
+       net again on the global routes after its repair, and the final stage
+       follows it
    * - C-8
      - IR drop of 4.59% on VDD in sign-off, against 2.5%.
      - M7 straps at 10.8 um and denser M5 over the tag macros (flow

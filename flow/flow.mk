@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_BUILD=$(FLOW_BUILD) FLOORPLAN_OUT=$(FLOORPLAN_OUT) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place gp ci-legal flow-check fp-check gp-report stitch cts grt route eco final \
+.PHONY: platform synth floorplan place gp ci-legal flow-check fp-check gp-report stitch cts grt route eco eco-vt final \
   cts-report grt-report route-report final-report
 
 # INPUT HASHES
@@ -252,8 +252,10 @@ route-report:
 # changed nets (flow/eco.tcl). Extraction runs in a session of its own, before the repair and
 # after the router: done in the repair's session, it left the router two million violations
 # at 20% of its first iteration (runs/eco-trial.rst). The router's own result is kept as
-# 5_2_route_dr.odb, and the stage writes 5_2_route.odb again before the filler cells.
+# 5_2_route_dr.odb, and the stage's own as 5_2_route_eco.odb, which it also writes as
+# 5_2_route.odb before the filler cells.
 include $(SETTINGS)/eco.mk
+include $(SETTINGS)/eco_vt.mk
 eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/hooks/padding.tcl
 eco: route
 	$(call check_inputs,eco,$(eco_inputs),route,,6)
@@ -262,17 +264,33 @@ eco: route
 	$(call unless_done,eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
 	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_dr.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_routed.spef DS_ECO_LABEL=routed
 	$(call unless_done,eco) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_6_eco DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_dr.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
+	  RUN_LOG_NAME_STEM=5_6_eco DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_dr.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route_eco.odb \
 	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_routed.spef \
 	  DS_ECO_SETUP_MARGIN=$(DS_ECO_SETUP_MARGIN) DS_ECO_SETUP_ITERATIONS=$(DS_ECO_SETUP_ITERATIONS) \
 	  DS_ECO_HOLD_MARGIN=$(DS_ECO_HOLD_MARGIN) DS_ECO_HOLD_BUFFER_PERCENT=$(DS_ECO_HOLD_BUFFER_PERCENT) \
 	  DS_ECO_SLEW_MARGIN=$(DS_ECO_SLEW_MARGIN)
+	$(call unless_done,eco) cp $(FLOW_RESULTS)/5_2_route_eco.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(call unless_done,eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_extract \
-	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef DS_ECO_LABEL=after
+	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef DS_ECO_LABEL=after
 	$(call unless_done,eco) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call unless_done,eco) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_8_clock_report DS_CLOCK_ODB=5_route.odb \
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_eco_clock_report.txt
 	@touch $(call stage_done,eco)
+
+# THRESHOLD SWAPS AFTER THE ECO STAGE
+# Logic cells on paths within the margin go to their SLVT twins on the routed block, with the
+# ECO stage's last extraction (flow/eco_vt.tcl). The wires stay, so only the filler cells and the
+# stage's clock report follow.
+eco_vt_inputs = $(SETTINGS)/eco_vt.mk $(FLOW_DIR)/eco_vt.tcl
+eco-vt: eco
+	$(call check_inputs,eco-vt,$(eco_vt_inputs),eco,,6)
+	$(call unless_done,eco-vt) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt \
+	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
+	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef DS_ECO_VT_MARGIN=$(DS_ECO_VT_MARGIN)
+	$(call unless_done,eco-vt) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call unless_done,eco-vt) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_10_clock_report DS_CLOCK_ODB=5_route.odb \
+	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_eco_vt_clock_report.txt
+	@touch $(call stage_done,eco-vt)
 
 # FINAL REPORT AND GDS
 # The GDS is read back and fails on any shape above M7.
@@ -280,8 +298,8 @@ GDS_LAYERS = klayout -b -r $(FLOW_DIR)/gds_layers.py -rd gds=$(FLOW_RESULTS)/6_f
   -rd map=$(PLATFORM_COPY)/KLayout/asap7.lyt -rd full=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
   > $(FLOW_LOGS)/6_gds_layers.log 2>&1; status=$$?; \
   cat $(FLOW_LOGS)/6_gds_layers.log; exit $$status
-final: eco
-	$(call check_inputs,final,$(final_inputs),eco,,6)
+final: eco-vt
+	$(call check_inputs,final,$(final_inputs),eco-vt,,6)
 	$(call unless_done,final) $(ORFS) do-finish
 	$(call unless_done,final) $(ORFS) do-gds
 	$(call unless_done,final) { $(GDS_LAYERS); }

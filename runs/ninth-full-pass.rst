@@ -73,3 +73,54 @@ ECO stage, third run
 The stage now removes the wires of every signal net after the repair and routes the whole block
 again on the global routes, as the route stage does, with the changed nets' global routes made
 again first. Since every wire changes, the setup margin is 10 ps and the hold margin 6 ps.
+
+The repair (setup to 10 ps, hold to 6 ps): 26 slew misses with 30 buffers and 2 resized cells,
+126 setup endpoints with 56 resized cells (42 threshold swaps) and 20 pin swaps, 1,875 hold
+endpoints with 1,515 delay-cell buffers; 1,600 cells new or resized, 3,295 nets changed::
+
+    eco: repaired slow setup WNS     10.1 TNS        0.0, hold WNS      7.0 TNS        0.0 (ps)
+    eco: repaired fast setup WNS    165.2 TNS        0.0, hold WNS      6.0 TNS        0.0 (ps)
+
+The router, on the wires of all 115,434 signal nets, ended with no violation after nine
+iterations (54,307, 11,893, 10,377, 819, 103, 8, 1, 1, 0) in 47 minutes; 1,330,794 vias. The
+extraction of the result::
+
+    eco: after   slow setup WNS    -21.7 TNS      -57.9, hold WNS      4.6 TNS        0.0 (ps)
+    eco: after   fast setup WNS    158.4 TNS        0.0, hold WNS      4.0 TNS        0.0 (ps)
+
+Hold kept its margin through the new routes, but setup lost 32 ps on a few paths: the worst,
+from ``u_wq/write_location[11]`` to the enable of ``u_wq/gen_bank[0].gen_slot[1].u_gate``'s
+copy 2, ends in five buffers (three BUFx12f) that carry the enable 171 ps across the bank to the
+gate copies. The routed tree: flops within 60.2 ps at SS and 30.5 ps at FF, macros 46.3 to
+69.3 ps ahead of the flops' mean at SS.
+
+Sign-off of the ECO stage's block
+---------------------------------
+
+``signoff run signoff/dirslice.toml --only slack,electrical,routing -j 3`` on the final database
+built from it (15 minutes)::
+
+    PASS  routing      7 of 7 items passed
+    FAIL  electrical   13 of 14 items passed; nothing fails under the pending row, which is
+                       to be removed
+    OPEN  slack        34 of 36 items passed
+          setup/func/SS         -0.021666 ns, 6 of 39,028 endpoints (0.055 ns in all),
+                                u_wq/write_location[11] to the gate copy's ENA
+          output_setup/func/SS  -0.001315 ns, 1 of 1,802 (u_mcif/drain_pick to mc_wdata[22])
+
+Every hold item passes, at SS, TT and FF in both modes (worst +4.6 ps), against -34.2 ps and
+804 endpoints at FF on the eighth pass's block, and every slew and capacitance limit is met.
+
+Threshold swaps
+---------------
+
+The last setup misses are fixed without routing: ``flow/eco_vt.tcl`` (stage ``eco-vt``) moves
+each logic cell on a path within 10 ps to its SLVT twin, which keeps the footprint, on the ECO
+stage's routed block with its last extraction. ``repair_timing`` limited to threshold swaps
+crashed there (a segmentation fault at its first move, with or without placement estimates for
+the changed nets), so the step walks the paths itself. On a copy of the block: 129 cells
+swapped in six rounds (114 in the first, on 44 endpoints)::
+
+    eco_vt: before  slow setup WNS    -21.7 TNS      -57.9, hold WNS      4.6 TNS        0.0 (ps)
+    eco_vt: after   slow setup WNS     10.0 TNS        0.0, hold WNS      4.6 TNS        0.0 (ps)
+    eco_vt: after   fast setup WNS    159.5 TNS        0.0, hold WNS      4.0 TNS        0.0 (ps)

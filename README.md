@@ -101,7 +101,7 @@ run named measured it; nothing here is a sign-off.
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
-| hand-off: GDS, abstract in the team's pin order, timing model, stack-reduction script | views of the second pass's database: the LEF check passes; the Liberty matches the flat timing's setup and hold to 0.003 ps and is up to 45 ps later than its earliest clock-to-output (SS); the reduced platform names nothing above M7 | `make views`, `make views-check`, `make platform-check` (doc/integration.rst) | open |
+| hand-off: GDS, abstract in the team's pin order, timing model, stack-reduction script | views of the ninth pass's routed block before its ECO stage (9b615e7): the LEF check passes (3,601 pins in the team's order, nothing above M7); the late and early Liberty models match the flat timing's setup and hold to 0.003 ps and its latest and earliest clock-to-output to +1.2 to +15.6 ps at every corner (tolerance 22.2 ps); the reduced platform names nothing above M7 | `make views`, `make views-check`, `make platform-check` (doc/integration.rst) | open |
 
 ## Build and test
 
@@ -144,9 +144,9 @@ Other targets:
 | `make reset-sim` | four-state reset simulation of a Yosys translation of the RTL in Icarus, about 30 s |
 | `make scan-sim SCAN_NETLIST=...` | scan shift simulation of a stitched netlist in Icarus, about 10 minutes |
 | `make -f flow/flow.mk synth`, `floorplan`, `place`, `stitch`, `cts`, `grt`, `route`, `final` | flow stages (ORFS), results in `build/flow` (or `FLOW_BUILD=...`), each redone when its inputs' content changes |
-| `make -f flow/flow.mk eco` | repair on the routed database with its extraction, then the router on the changed nets (`flow/eco.tcl`); not yet part of `final`, see Open |
+| `make -f flow/flow.mk eco` | repair on the routed database with its extraction, then the whole block routed again on the global routes (`flow/eco.tcl`); `final` runs it first |
 | `openroad -python -exit flow/route_violations.py ODB DRC_REPORT` | the router's violations by floorplan region and 10 um square, with each square's cell utilisation |
-| `make views VIEWS_ODB=...` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views`, from the final database or the one named, about 18 minutes (doc/integration.rst) |
+| `make views VIEWS_ODB=...` | the hand-off views (GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views`, from the final database or the one named, about 10 minutes (doc/integration.rst) |
 | `make views-check` | the LEF against the database and GDS, and each Liberty model against the block's flat timing, about 9 minutes |
 | `python3 model/test_dirslice.py`, `python3 model/vectors.py` | the reference model's self-test, and the generator of `tests/cases/model_vectors.hex` |
 
@@ -292,16 +292,15 @@ with its figure and plan.
   reasoning in Verification, section Read of a line still waiting as a
   victim, finds no cycle in which the compare can match while a read is
   ready, and a counting copy of the RTL found none in any run.
-- The Liberty models carry one clock-to-output for each edge, the latest, so
-  they are optimistic for hold at the block's outputs: by up to 45 ps at SS and
-  23 ps at FF on the second pass's views, and by up to 350 ps at SS, 290 at TT
-  and 257 at FF (the mc_wdata outputs behind the write-data beat registers) on
-  views of the seventh pass's routed block, built by `make views` in a
-  checkout of b710813 (runs/seventh-full-pass.rst); `make views-check` fails
-  on it (doc/integration.rst, section
-  Timing model). An early model for each corner, written by moving the late
-  model's output tables to the earliest arrival, was drafted on a side branch
-  that is not in main, since it has not been run on a routed block. The flat timing of the final netlist with its SPEF gives a
+- Each corner's Liberty model now has an early copy
+  (`flow/views/early_model.py`), whose output arcs carry the block's earliest
+  clock-to-output, for the top's hold checks; `make views-check` passes with it
+  on views of the ninth pass's routed block before its ECO stage (the early
+  copies move the outputs by up to 301 ps at SS, on `mc_wdata`), and fails
+  with the late models standing in for the early ones (doc/integration.rst,
+  section Timing model). The views of record must still be built from the
+  final database of a signed-off pass. The flat timing of the final netlist
+  with its SPEF gives a
   mean insertion of 395 ps at SS, from an SDC without the clock port's driving
   cell; `flow/clock_report.tcl`, with it and its extraction now read back,
   gives 475 ps on the same block.
