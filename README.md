@@ -11,45 +11,38 @@ tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
 slice across the block. The block is **not signed off**. The RTL was frozen
 at 6b08b3d; the changes since are listed with their reasons under RTL freeze.
 
-The latest block that `signoff run` judged is the eighth pass's routed
-block (RTL 21b20f0, flow e941e78 and 4e30e79; runs/eighth-full-pass.rst), on
-its layout, timing and logic checks in both modes and at every corner (not
-run on it: lock, the function checks, gatesim, size, rtl, frozen, power,
-rebuilt, levels, goals and faults). Fifteen checks pass: placement, macros,
-grid, structure, equivalence, crossings, corners, parasitics, sdc,
-constrained, exceptions, LVS (7 of 7 items), the DRC deck (3 of 3), IR (2.21%
-on VDD, 2.14% on VSS) and clocks (16 of 16). Routing passes too: the router
-ended with no violation, and the pending row is removed. Open, each with its
-row in `signoff/pending`:
+The latest block is the ninth pass's (RTL 21b20f0, flow ecfe883;
+runs/ninth-full-pass.rst): the eighth pass's flow rebuilt from an empty build
+folder to the router, then the ECO stage (repair on the routed block's
+extraction, every net routed again) and the threshold-swap stage `eco-vt`. On
+its final database, `signoff run --only slack,electrical` passes both: setup
++10.1 ps at SS and hold +4.6 ps in the worst corner, in both modes and at SS,
+TT and FF, and every slew and capacitance limit met. On the ECO stage's final
+database, 129 threshold swaps earlier (same cells, wires and footprints),
+routing, LVS, the DRC deck, IR (2 of 2), placement, macros, grid, structure,
+equivalence, crossings, corners and parasitics pass. `signoff/pending` is
+empty.
 
-- slack: setup -31.0 ps at SS on 52 endpoints (TNS -0.449 ns, `u_wq`'s write
-  location to a write-queue gate copy's enable), met at TT and FF; hold
-  -34.2 ps at SS (490 endpoints, scan inputs in the miss buffer), -28.1 ps at
-  TT (651) and at FF (804, the mesh inputs first);
-- electrical: slew above 0.32 ns on 20 pins at SS (worst 0.379 ns), 8 at TT
-  and 12 at FF; capacitance met and every port buffered.
+On the same blocks the project's own checks pass: outline, pins, layers and
+chains (`flow/check_floorplan.py`), SLVT 16.2% of 115,569 cells, the scan
+shift simulation through all 16 chains of the final netlist and the
+four-state reset simulation; the GDS holds nothing above M7, and `make
+views-check` passes, with an early Liberty model for each corner.
 
-On the same block the project's own checks pass: outline, pins, layers and
-chains (`flow/check_floorplan.py`), SLVT 16.3% of 114,024 cells, the scan
-shift simulation through all 16 chains and the four-state reset simulation.
-The GDS holds nothing above M7.
+The block is **not yet signed off**: the full `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout has not run on this flow, so the
+function checks, gatesim, power, size, rtl, frozen, rebuilt, levels, goals,
+faults and the record have not judged this block, and the timing audits
+(clocks, sdc, constrained, exceptions) were still running on the ECO stage's
+block at this commit. Open against the specification, outside sign-off: skew
+at the flops 60.2 ps at SS (30.5 at FF) against 30 to 40 ps, and a mean
+insertion of 524 ps at SS against about 300; the sustained run's lost slots
+at a full miss buffer (below).
 
-The ECO stage (`make -f flow/flow.mk eco`) is the plan for the open misses.
-Its repair on a copy of the seventh pass's routed block took setup from
--38.8 to +5.2 ps at SS with 111 resized cells and hold TNS at FF from -33.1 to
--12.1 ns with 2,609 buffers at its 2% bound; its router stopped on a pin
-without an access point (DRT-1231), and the retry after it on a missing
-report file (ODB-0269), now named (runs/eco-trial.rst). It is not yet ahead
-of the final stage. The machine that held the eighth pass's databases was
-replaced, so the pass is being built again from committed files.
+The routed block after the ECO stage (the final stage's routing picture, at
+half size):
 
-The block is not signed off. Every row of the table below names its run and
-commit.
-
-The eighth pass on its global routes (runs/eighth-full-pass.rst), the block
-that sign-off judged last once routed:
-
-![eighth pass, global route](runs/eighth-full-pass-grt.png)
+![ninth pass, routed](runs/ninth-full-pass-routed.png)
 
 ## RTL freeze
 
@@ -83,11 +76,11 @@ run named measured it; nothing here is a sign-off.
 
 | target (specification) | measured | run | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off on the eighth pass's routed block (RTL 21b20f0, flow 4e30e79): WNS -31.0 ps at SS, 52 of 39,028 endpoints, TNS -0.449 ns (`u_wq` write location to a write-queue gate copy's enable), TT and FF met, output setup met. Sign-off on the seventh pass's routed block (RTL 21b20f0, flow 46f5720): WNS -38.8 ps at SS, 178 of 39,038 endpoints, TNS -2.41 ns (u_fill `install_pointer` to the fill buffer's `check_value`), output setup -11.4 ps on 23 mc_wdata outputs; TT and FF met; the ECO stage's repair on a copy reached +5.2 ps (its router not finished). Eighth pass (flow e941e78, 4e30e79): placed -4.7 ps, after the tree -50.8 ps, at global route -101.0 ps before its repair and -3.8 ps after it (TNS -4.3 ps). Earlier: sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Sixth pass (RTL 7c704c5, flow 4dfba9a): placed -46.8 ps (TNS -8.4 ns), after the tree -106.3 ps, at global route -122.0 ps before its repair and -58.7 ps after it (TNS -2.2 ns), worst into the write-data gate copies' enable; timing-driven placement of the same RTL placed at +1.5 ps. Seventh pass (RTL 21b20f0, flow 46f5720): placed -26.4 ps (TNS -0.5 ns), after the tree -120.3 ps, at global route -107.1 ps before its repair and -6.2 ps after it (TNS -14.8 ps, 4 endpoints, none on a gate enable) | `signoff run` (slack), runs/second-full-pass.rst to runs/seventh-full-pass.rst | open |
-| hold at SS and FF, 8 ps uncertainty | sign-off on the eighth pass's routed block: WNS -34.2 ps at SS (490 endpoints, scan inputs in the miss buffer), -28.1 ps at TT (651), -28.1 ps at FF (804, the mesh inputs first). Sign-off on the seventh pass's routed block: WNS -34.6 ps at FF (3,198 endpoints), -31.2 ps at TT (1,850), -29.5 ps at SS (968, scan inputs); eighth pass at global route after its repair (2,549 buffers, 2% bound): -29.8 ps at FF with 882 endpoints below zero (532 mesh inputs, 236 scan inputs, 106 other inputs, no macro pin), -30.2 ps at SS (613). Earlier: sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; sixth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`); at global route after repair to its 2% bound (2,643 buffers) -25.4 ps at FF, 2,959 endpoints below zero (scan hops 1,622, inputs 913, macro pins 412); seventh pass: after the tree -51.5 ps at FF, at global route after repair to its 2% bound (2,559 buffers) -27.5 ps at FF, 3,161 endpoints below zero (scan hops 2,093, mesh inputs 556, macro pins 371, other inputs 139) | `signoff run` (slack); runs/third-full-pass.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
-| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | sign-off's clocks check passes on the eighth pass's routed block (16 of 16 items); there, by `flow/clock_report.tcl` with extraction, 523.0 ps mean and 59.7 ps skew at the flops at SS (31.9 ps at FF), macros lead by 45.1 to 68.8 ps at SS. Sign-off's clocks check on the seventh pass's routed block: latency 490 ps at SS, skew at the flops 58.4 ps, port registers within 35.2 ps of the mean (limit 55.6), clock slew 32.9 ps; eighth pass after the tree, estimated: 546.7 ps mean and 55.2 ps skew at the flops at SS (32.7 at FF), macros lead by 46.9 to 65.9 ps, and on the global routes after the lead step by 51 to 69 ps. Earlier: routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); sixth pass after the tree, estimated: 543.0 ps mean and 75.9 ps skew at the flops at SS (56.9 at FF), macros lead by 52.4 to 65.9 ps at SS; on the global routes after the second balance the leaf means lie within 47 ps at SS (550.5 to 597.4 ps) and 48 ps at FF; seventh pass after the tree, estimated: 554.9 ps mean and 60.2 ps skew at the flops at SS (39.6 at FF), macros lead by 51.7 to 71.3 ps at SS, and on the global routes the leaf means lie within 52.3 ps at SS and 27.8 ps at FF; seventh pass routed and extracted: 527.0 ps mean and 62.8 ps skew at the flops at SS (30.9 at FF), macros lead by -25.9 to 2.3 ps at SS, the lead lost on the routes | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | sign-off's slack check on the ninth pass's final database (flow ecfe883): setup met, WNS +10.1 ps at SS, TT and FF met, output setup met; on the ECO stage's block before the threshold swaps -21.7 ps on 6 endpoints (runs/ninth-full-pass.rst). Sign-off on the eighth pass's routed block (RTL 21b20f0, flow 4e30e79): WNS -31.0 ps at SS, 52 of 39,028 endpoints, TNS -0.449 ns (`u_wq` write location to a write-queue gate copy's enable), TT and FF met, output setup met. Sign-off on the seventh pass's routed block (RTL 21b20f0, flow 46f5720): WNS -38.8 ps at SS, 178 of 39,038 endpoints, TNS -2.41 ns (u_fill `install_pointer` to the fill buffer's `check_value`), output setup -11.4 ps on 23 mc_wdata outputs; TT and FF met; the ECO stage's repair on a copy reached +5.2 ps (its router not finished). Eighth pass (flow e941e78, 4e30e79): placed -4.7 ps, after the tree -50.8 ps, at global route -101.0 ps before its repair and -3.8 ps after it (TNS -4.3 ps). Earlier: sign-off on the routed block: WNS -442.7 ps at SS, 2,507 of 36,007 endpoints, TNS -227.9 ns; worst into the gate copies' enables, then `u_tag` to `u_init/flush_tag` (-391 ps); placed WNS was -27.5 ps (RTL 6b08b3d, flow 9d49d8a). Third pass with padding: placed -116.7 ps, after the tree -181.5 ps, at global route -391.8 ps and TNS -578.6 ns (flow a79cd90). Fourth pass (frozen RTL, flow 7f80567): placed -162.3 ps with the raised wire estimate, after the tree -171.3 ps, at global route -391.9 ps before repair and -41.4 ps after its setup repair (TNS -8.9 ns, 564 endpoints; hold repair running at the stop). Sixth pass (RTL 7c704c5, flow 4dfba9a): placed -46.8 ps (TNS -8.4 ns), after the tree -106.3 ps, at global route -122.0 ps before its repair and -58.7 ps after it (TNS -2.2 ns), worst into the write-data gate copies' enable; timing-driven placement of the same RTL placed at +1.5 ps. Seventh pass (RTL 21b20f0, flow 46f5720): placed -26.4 ps (TNS -0.5 ns), after the tree -120.3 ps, at global route -107.1 ps before its repair and -6.2 ps after it (TNS -14.8 ps, 4 endpoints, none on a gate enable) | `signoff run --only slack,electrical` (runs/ninth-full-pass.rst); runs/second-full-pass.rst to runs/eighth-full-pass.rst | met (sign-off's slack check) |
+| hold at SS and FF, 8 ps uncertainty | sign-off's slack check on the ninth pass's final database: every hold item met, worst +4.6 ps (1,515 delay-cell buffers from the ECO stage). Sign-off on the eighth pass's routed block: WNS -34.2 ps at SS (490 endpoints, scan inputs in the miss buffer), -28.1 ps at TT (651), -28.1 ps at FF (804, the mesh inputs first). Sign-off on the seventh pass's routed block: WNS -34.6 ps at FF (3,198 endpoints), -31.2 ps at TT (1,850), -29.5 ps at SS (968, scan inputs); eighth pass at global route after its repair (2,549 buffers, 2% bound): -29.8 ps at FF with 882 endpoints below zero (532 mesh inputs, 236 scan inputs, 106 other inputs, no macro pin), -30.2 ps at SS (613). Earlier: sign-off: WNS -89.6 ps at FF, 2,141 endpoints, TNS -31.5 ns, almost all on scan inputs; after the tree 5,691 hold buffers (bound 5%). Third pass at global route: -48.7 ps at FF (flow a79cd90). Fourth pass after the tree: -73.6 ps at FF on the mesh inputs behind a late leaf, repair stopped at its bound; sixth pass after the tree: -67.6 ps at FF, again on the mesh inputs (`u_mesh/ew_stage1[*]`); at global route after repair to its 2% bound (2,643 buffers) -25.4 ps at FF, 2,959 endpoints below zero (scan hops 1,622, inputs 913, macro pins 412); seventh pass: after the tree -51.5 ps at FF, at global route after repair to its 2% bound (2,559 buffers) -27.5 ps at FF, 3,161 endpoints below zero (scan hops 2,093, mesh inputs 556, macro pins 371, other inputs 139) | `signoff run --only slack,electrical` (runs/ninth-full-pass.rst); runs/third-full-pass.rst to runs/eighth-full-pass.rst | met (sign-off's slack check) |
+| clock tree: about 300 ps insertion, 30 to 40 ps skew, macros 50 to 70 ps ahead | ninth pass's final database by `flow/clock_report.tcl` with extraction: 523.9 ps mean and 60.2 ps skew at the flops at SS (30.5 ps at FF), macros lead by 46.3 to 69.3 ps at SS. Sign-off's clocks check passes on the eighth pass's routed block (16 of 16 items); there, by `flow/clock_report.tcl` with extraction, 523.0 ps mean and 59.7 ps skew at the flops at SS (31.9 ps at FF), macros lead by 45.1 to 68.8 ps at SS. Sign-off's clocks check on the seventh pass's routed block: latency 490 ps at SS, skew at the flops 58.4 ps, port registers within 35.2 ps of the mean (limit 55.6), clock slew 32.9 ps; eighth pass after the tree, estimated: 546.7 ps mean and 55.2 ps skew at the flops at SS (32.7 at FF), macros lead by 46.9 to 65.9 ps, and on the global routes after the lead step by 51 to 69 ps. Earlier: routed and extracted (second pass): 475 ps mean insertion and 180 ps skew at the flops at SS (280 ps and 147 ps at FF); macros lead by -33 to 77 ps at SS (flow 9d49d8a, report of 319d3b9). Fourth pass after the tree, estimated: 526 ps mean and 42 ps skew at SS, 69 ps at FF, macros lead by 50.2 to 70.8 ps at SS (flow 7f80567); sixth pass after the tree, estimated: 543.0 ps mean and 75.9 ps skew at the flops at SS (56.9 at FF), macros lead by 52.4 to 65.9 ps at SS; on the global routes after the second balance the leaf means lie within 47 ps at SS (550.5 to 597.4 ps) and 48 ps at FF; seventh pass after the tree, estimated: 554.9 ps mean and 60.2 ps skew at the flops at SS (39.6 at FF), macros lead by 51.7 to 71.3 ps at SS, and on the global routes the leaf means lie within 52.3 ps at SS and 27.8 ps at FF; seventh pass routed and extracted: 527.0 ps mean and 62.8 ps skew at the flops at SS (30.9 at FF), macros lead by -25.9 to 2.3 ps at SS, the lead lost on the routes | `flow/clock_report.tcl` on the second pass's `6_final.odb` and on `4_cts.odb`; runs/second-full-pass.rst, runs/clock-tree-study.rst, runs/fourth-full-pass.rst, runs/sixth-full-pass.rst, runs/seventh-full-pass.rst | open |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50% | sdc, constrained, exceptions and clocks pass on the eighth pass's routed block, and on the seventh pass's routed block (0 of 5,562 port registers beyond 55.6 ps from the mean at SS; worst 35.2 ps). Earlier: in `constraints/func.sdc` and `shift.sdc`; sdc, constrained and exceptions pass on the routed block of the second pass; clocks fails on port skew: 188 of 5,049 port registers more than 55.6 ps from the mean at SS (worst 63.1 ps, `u_mesh/ew_out[254]`) | `signoff run --only sdc,constrained,exceptions,clocks` with patience 3 (db28982; again on the seventh pass, runs/seventh-full-pass.rst); `make ci` (early) | met on the seventh pass's routed block; timing open |
-| SLVT at most 35% of cells | 16.3% of 114,024 cells in the eighth pass's final database; earlier 23.7% of 103,668 | `flow/check_vt.py` (runs/eighth-full-pass.rst) | met |
+| SLVT at most 35% of cells | 16.2% of 115,569 cells in the ninth pass's final database; 16.3% of 114,024 in the eighth pass's | `flow/check_vt.py` (runs/ninth-full-pass.rst) | met |
 | rectangular outline 1.2:1 at 46% starting utilisation, fixed at RTL freeze | core 310.176 x 258.660 um (1.199:1), 45.86% at the freeze (6b08b3d); the frozen outline is kept by `flow/floorplan.py` and judged by `fp-check` and by sign-off's outline goal (82,706 um2); the RTL of 7c704c5 starts at 46.66% in it, printed and not judged | `make -f flow/flow.mk fp-check`; `signoff run --only placement,goals` on the legalised global placement in CI | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | every port on its edge, layer and track | `fp-check` | met |
 | no shape above M7 | the final GDS holds 41 layers, none of the kit's V7, M8, V8, M9 or V9 | `flow/gds_layers.py` (`make -f flow/flow.mk final-report`) | met |
@@ -101,7 +94,7 @@ run named measured it; nothing here is a sign-off.
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
-| hand-off: GDS, abstract in the team's pin order, timing model, stack-reduction script | views of the ninth pass's routed block before its ECO stage (9b615e7): the LEF check passes (3,601 pins in the team's order, nothing above M7); the late and early Liberty models match the flat timing's setup and hold to 0.003 ps and its latest and earliest clock-to-output to +1.2 to +15.6 ps at every corner (tolerance 22.2 ps); the reduced platform names nothing above M7 | `make views`, `make views-check`, `make platform-check` (doc/integration.rst) | open |
+| hand-off: GDS, abstract in the team's pin order, timing model, stack-reduction script | views of the ninth pass's ECO stage's final database: `make views-check` passes, the same figures to 0.03 ps. Views of the ninth pass's routed block before its ECO stage (9b615e7): the LEF check passes (3,601 pins in the team's order, nothing above M7); the late and early Liberty models match the flat timing's setup and hold to 0.003 ps and its latest and earliest clock-to-output to +1.2 to +15.6 ps at every corner (tolerance 22.2 ps); the reduced platform names nothing above M7 | `make views`, `make views-check`, `make platform-check` (doc/integration.rst) | open |
 
 ## Build and test
 
@@ -170,6 +163,15 @@ V7 and V8 removed.
 
 ## Closed
 
+- Timing and electrical: sign-off's slack check (setup and hold in both
+  modes at SS, TT and FF) and electrical check pass on the ninth pass's final
+  database, after the ECO stage and the threshold swaps
+  (runs/ninth-full-pass.rst).
+- The ECO stage runs from make: repair on the routed block's extraction,
+  every net routed again, then threshold swaps in place (`eco`, `eco-vt`).
+- Early Liberty models: each corner's late model has an early copy, and the
+  Liberty check compares each with the flat timing's latest and earliest
+  clock-to-output.
 - Routing, LVS, the DRC deck, IR and sign-off's clocks check (port skew,
   clock slew) pass on the eighth pass's routed block, as do placement,
   macros, grid, structure, equivalence, crossings, corners, parasitics, sdc,
@@ -223,18 +225,22 @@ V7 and V8 removed.
 Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
 
-- Timing: sign-off on the eighth pass's routed block misses setup by 31.0 ps
-  at SS (52 endpoints) and hold by 34.2 ps at SS, 28.1 ps at TT and 28.1 ps
-  at FF (runs/eighth-full-pass.rst); the seventh pass's missed by 38.8 ps and
-  34.6 ps. Electrical: slew above its limit on 20 pins at SS, 8 at TT and 12
-  at FF on the eighth pass's block.
+- Sign-off in full: slack and electrical pass on the ninth pass's final
+  database, and the layout checks on the ECO stage's block 129 threshold
+  swaps before it; `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+  has not run on this flow, so the block is not signed off
+  (runs/ninth-full-pass.rst).
 - Hold after the tree (fourth pass): -73.6 ps at FF on the mesh inputs, whose
   leaf hangs 97 ps of wire from its driver and is right at SS but 100 ps late
   at FF. The split of wide tree nets is back and the balance weighs both
   corners (runs/clock-tree-study.rst), but the fifth pass still has a few
   leaves 70 ps late at SS on crowded nets of the upper tree, which the
   balance can only trim.
-- ECO stage: on a copy of the seventh pass's routed block its repair met
+- ECO stage, closed on the ninth pass: its repair met setup and hold on the
+  routed block's extraction; with the other nets' wires kept the router found
+  no access point for some pins (DRT-1231), so it now routes every net again
+  on the global routes (runs/ninth-full-pass.rst). Earlier, on a copy of the
+  seventh pass's routed block its repair met
   setup (+5.2 ps at SS) and took hold TNS at FF from -33.1 to -12.1 ns at its
   2% bound, but its router stopped twice with DRT-1231, a flop's scan enable
   pin left without an access point; the stage now moves the new cells near
