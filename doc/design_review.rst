@@ -377,7 +377,7 @@ stays open.
      - Hold repair stopped at its 5% buffer bound with scan hops into gated
        miss-buffer entries 108 ps of skew apart at FF.
      - The leaf balance removes most of that skew (C-3).
-     - open: hold repair still stopped at its bound after the tree in the
+     - closed (ninth pass): hold repair still stopped at its bound after the tree in the
        fourth pass (-73.6 ps at FF on the mesh inputs behind the late leaf of
        C-3), and at global route in the sixth pass (2,643 buffers to the 2%
        bound, -25.4 ps at FF): of 2,959 endpoints below zero at FF, 1,622
@@ -394,7 +394,11 @@ stays open.
        before its repair (38570e7), which on copies of that pass's tree left
        815 scan inputs below zero hold at FF against 3,119, for 66 mm of SI
        wire against 30 (not yet in a full pass); the ECO stage repairs hold
-       again on the routed block
+       again on the routed block. Closed in the ninth pass: the ECO stage's
+       hold repair with the kit's delay cells covered all 1,875 endpoints
+       within its 6 ps margin with 1,515 buffers, and every hold item of
+       sign-off's slack check passes on the final database, worst +4.6 ps
+       (runs/ninth-full-pass.rst)
    * - C-6
      - Five structural paths miss after placement by 92 to 118 ps, before
        the tree and routing take their share (runs/third-full-pass.rst).
@@ -408,7 +412,7 @@ stays open.
        router violations.
      - A scripted ECO stage on the routed database, with the extraction in
        a session of its own before the repair and after the router.
-     - partly closed: on the second pass's block the same hold edits left
+     - closed: on the second pass's block the same hold edits left
        the router 5,515 violations at 20% of its first iteration with
        estimated parasitics and 2,048,221 with the extraction run in the
        router's session, so the extraction caused the explosion, not the
@@ -426,8 +430,12 @@ stays open.
        access point for two pins with no new cell near them, and after the
        wires around them were removed, for a third in its second iteration,
        so the wires kept around a pin block it. The stage now routes every
-       net again on the global routes after its repair, and the final stage
-       follows it
+       net again on the global routes after its repair; that run ended with
+       no router violation, hold met and setup at -21.7 ps, and 129
+       threshold swaps in place (stage ``eco-vt``) brought sign-off's slack
+       check to +10.1 ps of setup and +4.6 ps of hold, with electrical
+       passing. Closed by sign-off's slack and electrical checks on the
+       ninth pass's final database
    * - C-8
      - IR drop of 4.59% on VDD in sign-off, against 2.5%.
      - M7 straps at 10.8 um and denser M5 over the tag macros (flow

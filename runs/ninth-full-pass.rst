@@ -124,3 +124,54 @@ swapped in six rounds (114 in the first, on 44 endpoints)::
     eco_vt: before  slow setup WNS    -21.7 TNS      -57.9, hold WNS      4.6 TNS        0.0 (ps)
     eco_vt: after   slow setup WNS     10.0 TNS        0.0, hold WNS      4.6 TNS        0.0 (ps)
     eco_vt: after   fast setup WNS    159.5 TNS        0.0, hold WNS      4.0 TNS        0.0 (ps)
+
+The stage ``eco-vt`` then ran in the flow (make), on a copy of the build folder, so that the
+sign-off runs on the ECO stage's block could go on, and the final stage after it. The same 129
+cells were swapped. ``signoff run signoff/dirslice.toml --only slack,electrical -j 2`` with
+``-D odb=`` that final database (11 minutes)::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        36 of 37 items passed; nothing fails under the pending row dirslice:slack:
+                       remove the row
+    figures: period_ns=1.111 setup_slack_ns=0.010103 hold_slack_ns=0.004613
+
+Every setup and hold item passes, in both modes at SS, TT and FF; the pending row was removed.
+
+Other checks
+------------
+
+On the ECO stage's final database (before the swaps), sign-off's layout and logic checks
+(``--only placement,macros,grid,antenna,drc,lvs,ir,corners,parasitics,clocks,sdc,constrained,
+exceptions,equiv,structure,crossings -j 6``): structure, placement, crossings, equiv, grid, lvs
+(7 of 7), parasitics, corners, macros, ir (2 of 2) and drc (3 of 3) pass, antenna not
+applicable. The timing audits (clocks, sdc, constrained, exceptions) were still running when
+this record was written.
+
+The project's own checks on the same database: ``flow/check_floorplan.py`` 0 failed (16
+chains), SLVT 16.1% of 115,569 cells, ``make scan-sim`` passes (17,328 flops, 308 s), ``make
+reset-sim`` passes, and ``make views-check`` passes (LEF, and the late and early Liberty
+models at SS, TT and FF, clock-to-output within +1.2 to +15.6 ps of the flat timing). On the
+final database after the swaps: ``flow/check_floorplan.py`` 0 failed and SLVT 16.2%; the
+swaps change no connection, so the scan and reset simulations were not run again.
+
+.. image:: ninth-full-pass-routed.png
+
+The routed block after the ECO stage (the final stage's routing picture, at half size).
+
+Not run on this pass: the function checks (bench, coverage, mutants), gatesim, size, rtl,
+frozen, power, rebuilt, levels, goals, faults and record, that is, the full ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout, which the next session starts with.
+
+Against the eighth pass's sign-off:
+
+====================  ===================  ===================
+item                  eighth pass          ninth pass, final
+====================  ===================  ===================
+setup WNS at SS       -31.0 ps (52)        +10.1 ps
+hold WNS              -34.2 ps (SS, 490)   +4.6 ps
+hold endpoints, FF    804                  0
+slew misses           20 pins at SS        0
+router violations     0                    0
+cells                 114,024              115,569
+SLVT                  16.3%                16.2%
+====================  ===================  ===================

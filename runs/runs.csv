@@ -40,3 +40,6 @@ eighth-pass-cts,2026-12-22,rtl 21b20f0; flow e941e78,4_cts (gate copies; tree; l
 eighth-pass-grt,2026-12-22,rtl 21b20f0; flow 4e30e79,5_1_grt (spreading; leaf balance on the routes; macro lead step; repair in a session of its own),-0.0038,-0.0043,-0.0298 (FF),0,not routed,80230,,second try of the stage (the first stopped in the lead step); spreading 88 s; pin access 674 s; global route 310 s; balance and lead step 1224 s; lead 51 to 69 ps after it; repair setup 195 endpoints from -0.101 to one at -0.0002; hold 2549 buffers to the 2% bound; 882 hold endpoints below zero at FF (532 mesh inputs); M2 28.7% M3 32.6% M6 41.3%; one gcell one track over after the incremental route
 eighth-pass-drt,2026-12-22,rtl 21b20f0; flow 4e30e79,5_route (one call without a cap; 14 threads; 9 iterations),,,,0,0 (router),80230,,iterations 0 to 8: 54177 12154 10663 782 67 10 3 3 0; 8565 s beside CI and an ECO trial; wire 1562669 um; 1322815 vias; routed and extracted: skew at the flops 59.7 ps at SS and 31.9 at FF; macro lead 45.1 to 68.8 ps at SS
 eighth-pass-signoff,2026-12-22,rtl 21b20f0; flow 4e30e79,6_final (signoff run: layout timing and logic checks),-0.031,-0.449,-0.0281 (FF); -0.0342 (SS),0,0 (routing; drc deck 0),80230,,signoff run 7460 s on 10 jobs: 15 checks pass incl. lvs drc ir clocks; open slack (52 setup endpoints at SS; hold 804 at FF 651 at TT 490 at SS) and electrical (slew 20 pins at SS); SLVT 16.3% of 114024 cells; scan-sim and reset-sim pass
+ninth-pass-route,2026-12-22,rtl 21b20f0; flow fcb41f6 (eighth pass's flow to the router),5_route (eighth pass rebuilt from an empty build folder),-0.0038,-0.0043,-0.0298 (FF),0,0 (router),80230,94980,every figure equal to the eighth pass's; synthesis 96 s; placement 19 min; tree 19 min; global route and repair 19 min; router 46 min (quiet machine)
+ninth-pass-eco,2026-12-22,rtl 21b20f0; flow 849faf2,5_route after the ECO stage (repair then every net routed again),-0.0217,-0.058,+0.0046 (SS); +0.0040 (FF),0,0 (router),80230,,first two runs stopped on DRT-1231 with the other wires kept; repair: 30 slew buffers; 56 resized for setup; 1515 hold buffers (delay cells); router 9 iterations 54307 to 0 in 47 min; sign-off slack -0.0217 (6 endpoints) with every hold item met; electrical and routing pass; lvs drc ir and the layout checks pass
+ninth-pass-eco-vt,2026-12-22,rtl 21b20f0; flow ecfe883,6_final after stage eco-vt (129 cells to SLVT in place),+0.0101,0,+0.0046 (SS),0,0 (router),80230,,sign-off slack and electrical pass (setup +0.0101 ns; hold +0.0046 ns); SLVT 16.2% of 115569 cells; check_floorplan 0 failed; skew at the flops 60.2 ps at SS and 30.5 at FF
