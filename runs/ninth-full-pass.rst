@@ -142,17 +142,20 @@ Other checks
 
 On the ECO stage's final database (before the swaps), sign-off's layout and logic checks
 (``--only placement,macros,grid,antenna,drc,lvs,ir,corners,parasitics,clocks,sdc,constrained,
-exceptions,equiv,structure,crossings -j 6``): structure, placement, crossings, equiv, grid, lvs
-(7 of 7), parasitics, corners, macros, ir (2 of 2) and drc (3 of 3) pass, antenna not
-applicable. The timing audits (clocks, sdc, constrained, exceptions) were still running when
-this record was written.
+exceptions,equiv,structure,crossings -j 6``, 58 minutes): all 15 pass, antenna not applicable.
+Structure, placement, crossings, equiv, grid, lvs (7 of 7), parasitics, corners, macros, ir (2 of
+2, supplies ideal at the 29 M7 pin shapes of each rail) and drc (3 of 3, the deck's 173 windows)
+pass, and the timing audits: clocks (16 of 16; port registers within 32.2 ps of the mean at SS,
+16.8 ps at TT and 14.6 ps at FF, limit 55.6 ps; clock slew 42.9 ps at TT, limit 60), sdc (21 of
+21), constrained (19 of 19) and exceptions (3 of 3).
 
 The project's own checks on the same database: ``flow/check_floorplan.py`` 0 failed (16
 chains), SLVT 16.1% of 115,569 cells, ``make scan-sim`` passes (17,328 flops, 308 s), ``make
 reset-sim`` passes, and ``make views-check`` passes (LEF, and the late and early Liberty
 models at SS, TT and FF, clock-to-output within +1.2 to +15.6 ps of the flat timing). On the
-final database after the swaps: ``flow/check_floorplan.py`` 0 failed and SLVT 16.2%; the
-swaps change no connection, so the scan and reset simulations were not run again.
+final database after the swaps: ``flow/check_floorplan.py`` 0 failed, SLVT 16.2%, and ``make
+views-check`` passes on views built from it (10 minutes); the swaps change no connection, so
+the scan and reset simulations were not run again.
 
 .. image:: ninth-full-pass-routed.png
 

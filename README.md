@@ -20,8 +20,9 @@ its final database, `signoff run --only slack,electrical` passes both: setup
 TT and FF, and every slew and capacitance limit met. On the ECO stage's final
 database, 129 threshold swaps earlier (same cells, wires and footprints),
 routing, LVS, the DRC deck, IR (2 of 2), placement, macros, grid, structure,
-equivalence, crossings, corners and parasitics pass. `signoff/pending` is
-empty.
+equivalence, crossings, corners, parasitics, clocks (port registers within
+32.2 ps of the mean at SS, limit 55.6), sdc, constrained and exceptions pass.
+`signoff/pending` is empty.
 
 On the same blocks the project's own checks pass: outline, pins, layers and
 chains (`flow/check_floorplan.py`), SLVT 16.2% of 115,569 cells, the scan
@@ -32,9 +33,7 @@ views-check` passes, with an early Liberty model for each corner.
 The block is **not yet signed off**: the full `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout has not run on this flow, so the
 function checks, gatesim, power, size, rtl, frozen, rebuilt, levels, goals,
-faults and the record have not judged this block, and the timing audits
-(clocks, sdc, constrained, exceptions) were still running on the ECO stage's
-block at this commit. Open against the specification, outside sign-off: skew
+faults and the record have not judged this block. Open against the specification, outside sign-off: skew
 at the flops 60.2 ps at SS (30.5 at FF) against 30 to 40 ps, and a mean
 insertion of 524 ps at SS against about 300; the sustained run's lost slots
 at a full miss buffer (below).
@@ -94,7 +93,7 @@ run named measured it; nothing here is a sign-off.
 | scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 15,923 flops: chains 0 to 14 of 1,043 or 1,044 `core_clk` flops and chain 15 of 271 `ring_clk` flops; the shift simulation passes on the final netlist in 418 s and fails on a cut or swapped chain | `flow/scan_stitch.tcl`, `make scan-sim`, `flow/check_floorplan.py` on `6_final.odb` | met |
 | no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error | `make model` | met |
-| hand-off: GDS, abstract in the team's pin order, timing model, stack-reduction script | views of the ninth pass's ECO stage's final database: `make views-check` passes, the same figures to 0.03 ps. Views of the ninth pass's routed block before its ECO stage (9b615e7): the LEF check passes (3,601 pins in the team's order, nothing above M7); the late and early Liberty models match the flat timing's setup and hold to 0.003 ps and its latest and earliest clock-to-output to +1.2 to +15.6 ps at every corner (tolerance 22.2 ps); the reduced platform names nothing above M7 | `make views`, `make views-check`, `make platform-check` (doc/integration.rst) | open |
+| hand-off: GDS, abstract in the team's pin order, timing model, stack-reduction script | views of the ninth pass's final database (ecfe883) and of its ECO stage's: `make views-check` passes on both, the same figures to 0.03 ps. Views of the ninth pass's routed block before its ECO stage (9b615e7): the LEF check passes (3,601 pins in the team's order, nothing above M7); the late and early Liberty models match the flat timing's setup and hold to 0.003 ps and its latest and earliest clock-to-output to +1.2 to +15.6 ps at every corner (tolerance 22.2 ps); the reduced platform names nothing above M7 | `make views`, `make views-check`, `make platform-check` (doc/integration.rst) | open |
 
 ## Build and test
 
@@ -226,8 +225,8 @@ Each check that the full sign-off run failed has a row in `signoff/pending`
 with its figure and plan.
 
 - Sign-off in full: slack and electrical pass on the ninth pass's final
-  database, and the layout checks on the ECO stage's block 129 threshold
-  swaps before it; `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+  database, and every layout, logic and constraint check on the ECO stage's
+  block 129 threshold swaps before it; `make signoff SIGNOFF_ARGS=--record` from a clean checkout
   has not run on this flow, so the block is not signed off
   (runs/ninth-full-pass.rst).
 - Hold after the tree (fourth pass): -73.6 ps at FF on the mesh inputs, whose
