@@ -8,15 +8,14 @@ It is one flat hard block on ASAP7 with M8 and M9 removed, 314.496 by 262.980
 um. Port behaviour is given in the interface specification, and the reasons
 behind the figures in the specification.
 
-The block is not signed off. Every figure below comes from the second full
-pass's final database (runs/second-full-pass.rst), the copy of it that was
-kept aside as ``build/snap3``, and will be made again from the closure's final
-database. That database holds the frozen RTL of 6b08b3d; the RTL has changed
-since (README, section RTL freeze), among other things in the memory
-controller's write data, which now leaves from one of two beat registers
-through a multiplexer with the same handshake, so the port timing of
-``mc_wdata`` below is that of the older RTL. Where a figure comes from sign-off, it is that of the full
-``signoff run`` on the same copy, recorded in that run record.
+The block is not signed off: sign-off's layout, timing, logic and constraint
+checks pass on the ninth pass's blocks (runs/ninth-full-pass.rst), but the full
+run with the function checks and the record has not run on them. The clock and
+timing model figures below come from the views of the ninth pass's final
+database (RTL 21b20f0, flow ecfe883). The port slack table and the Liberty
+ranges under Port timing are still the second pass's (runs/second-full-pass.rst)
+and are to be made again from the final database; on the ninth pass every
+setup and hold item of sign-off's slack check passes.
 
 Hand-off views
 --------------
@@ -89,28 +88,29 @@ extracted parasitics (the Liberty check's flat timing, late rising edge):
 clock       corner  flops min / mean /  macros min / mean   macro lead over
                     max ps              / max ps            the flops' mean ps
 ==========  ======  ==================  ==================  ==================
-core_clk    SS      328 / 395 / 502     320 / 350 / 427     -32 to 75, mean 45
-core_clk    TT      252 / 307 / 407     246 / 271 / 342     -35 to 61, mean 36
-core_clk    FF      209 / 257 / 356     203 / 225 / 294     -37 to 53, mean 32
-ring_clk    SS      74 / 76 / 80
-ring_clk    TT      55 / 57 / 61
-ring_clk    FF      45 / 47 / 51
+core_clk    SS      412 / 445 / 468     378 / 391 / 402     43 to 68, mean 55
+core_clk    TT      322 / 340 / 355     288 / 298 / 311     29 to 52, mean 42
+core_clk    FF      265 / 279 / 295     235 / 245 / 259     21 to 44, mean 35
+ring_clk    SS      73 / 76 / 80
+ring_clk    TT      55 / 58 / 61
+ring_clk    FF      44 / 48 / 51
 ==========  ======  ==================  ==================  ==================
 
 The plan asked for about 300 ps of insertion, 30 to 40 ps of skew and a macro
-lead of 50 to 70 ps. As built the mean insertion is 395 ps at SS, the flops
-spread over 174 ps, and the latest of the 24 macro clock pins is 32 ps later
-than the flops' mean. The Liberty models carry the earliest and latest arrival
-at any register or macro clock pin as the clock pin's ``min_clock_tree_path``
-and ``max_clock_tree_path`` (309 to 502 ps at SS, 238 to 407 at TT, 197 to 356
-at FF), and every arc of the model counts from the edge at the block's clock
-pin.
+lead of 50 to 70 ps. As built the mean insertion is 445 ps at SS in this flat
+timing, whose SDC has no driving cell at the clock port (524 ps with it, by
+``flow/clock_report.tcl``), the flops spread over 56 ps at SS and 30 ps at FF,
+and the macros lead the flops' mean by 43 to 68 ps at SS. Sign-off's clocks
+check holds every port register within 32.2 ps of the mean at SS. The Liberty
+models carry the earliest and latest arrival at any register or macro clock
+pin as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
+(363 to 468 ps at SS, 277 to 355 at TT, 227 to 295 at FF), and every arc of the
+model counts from the edge at the block's clock pin.
 
 The chip's tree must therefore deliver ``core_clk`` to the block's pin about
 the block's own insertion earlier than to the chip registers that talk to the
-block (395 ps at SS, 307 at TT, 257 at FF, on the mean), or the Liberty's
-figures below fall on the chip's paths as they stand: a hold requirement of up
-to 361 ps at the inputs and a clock-to-output of up to 829 ps at SS.
+block (445 ps at SS, 340 at TT, 279 at FF, on the mean), or the Liberty's
+figures fall on the chip's paths as they stand.
 
 Port timing
 -----------
@@ -161,12 +161,13 @@ scan out                86              86              34
 resets                  590             not checked     not checked
 ======================  ==============  ==============  ==============
 
-The output budgets are met at every corner. Hold at the home agent, mesh and
-scan inputs is missed by up to 42 ps (``mesh_we_in[447]`` at FF). The first
-flop behind each of those pins is clocked later than the mean register
-arrival that the budget counts from, and the path from the pin is too short to
-cover the difference and the 8 ps uncertainty. These misses are part of the
-slack row of ``signoff/pending``.
+On the second pass the output budgets were met at every corner, and hold at
+the home agent, mesh and scan inputs was missed by up to 42 ps
+(``mesh_we_in[447]`` at FF), because the first flop behind each of those pins
+is clocked later than the mean register arrival that the budget counts from.
+The ECO stage buffers those inputs with the kit's delay cells, and on the
+ninth pass's final database every input and output budget is met at SS, TT
+and FF (sign-off's slack check, worst hold +4.6 ps).
 
 In the Liberty models each figure counts from the clock edge at the block's
 clock pin, with no uncertainty and no derate, because ``write_timing_model``
@@ -282,13 +283,13 @@ Supply pins and IR drop
 -----------------------
 
 - The supply pins are the M7 straps, 0.544 um wide, VDD and VSS side by side,
-  from 2.151 to 260.829 um in y. The second pass's database has 15 straps of
-  each net at 21.6 um. The flow has built them at 10.8 um since a79cd90, so the
-  next database and its LEF will hold about twice as many.
+  from 2.151 to 260.829 um in y, 29 of each net at 10.8 um (the LEF's 58 M7
+  pin shapes).
 - The static IR limit of 2.5% a rail is the block's own, from its M7 pins to
-  its cells and macros. Sign-off read 4.59% on VDD and 4.36% on VSS on the
-  second pass (open, ``signoff/pending``), and 2.20% on VDD in a trial rebuild
-  of the present grid on the same database (runs/third-full-pass.rst). The
+  its cells and macros. Sign-off's ``ir`` check reads 2.21% on VDD and 2.14%
+  on VSS on the eighth pass's block and passes on the ninth pass's, with the
+  supplies ideal at the M7 pins (runs/eighth-full-pass.rst,
+  runs/ninth-full-pass.rst). The
   chip's drop from its supply to these pins adds to the block's, so the chip's
   budget for a rail must leave the block its 2.5%.
 - The macros draw about 46.4 mW at TT (estimate, abstract macros). The logic's
@@ -352,17 +353,19 @@ of odd length returns its data inverted.
 ==========================  ==========  ==========  ==========
 chains                      clock       flops each  out
 ==========================  ==========  ==========  ==========
-0, 1, 3, 5, 7, 9, 11, 13    core_clk    1,043       inverted
-2, 4, 6, 8, 10, 12, 14      core_clk    1,044       true
+0 to 6, 8 to 13             core_clk    1,137       inverted
+7, 14                       core_clk    1,138       true
 15                          ring_clk    271         inverted
 ==========================  ==========  ==========  ==========
 
-The chain lengths are those of the shift simulation on the second pass's final
-netlist (``make scan-sim``, 15,923 flops, ``SCAN PASS``). The ``shift`` mode's
+The chain lengths are those of the ninth pass's final database
+(``flow/check_floorplan.py``), whose netlist passes the shift simulation
+(``make scan-sim``, 17,328 flops, ``SCAN PASS``). Each ``scan_out`` port is
+driven through a buffer. The ``shift`` mode's
 constraints are ``constraints/shift.sdc`` and its view ``dirslice_shift.sdc``:
 every port has 30% of its clock's period outside the block, and ``scan_en`` is
-held at 1. Sign-off met setup in ``shift`` at every corner (957 ps at SS) and
-missed hold by 90 ps at FF, on the same paths as in ``func``.
+held at 1. On the ninth pass's final database sign-off's slack check meets
+setup and hold in ``shift`` at SS, TT and FF.
 
 Constant outputs
 ----------------
@@ -455,18 +458,10 @@ Not run:
 Open items
 ----------
 
-- Hold at the home agent, mesh and scan inputs is missed by up to 42 ps
-  against the budgets (FF), with the rest of the block's hold misses.
-- Insertion delay of 395 ps (SS mean), 174 ps of spread at the flops and a
-  macro lead of -32 to 75 ps, against the plan's 300, 30 to 40 and 50 to 70.
-- ``flow/clock_report.tcl`` reported 282 ps of mean insertion at SS on the same
-  routed block because it extracted without reading the result into the timer,
-  so its wires had no delay. With the SPEF read back it gives 475 ps. The flat
-  timing here reads an SDC without the clock port's driving cell, which in the
-  block's own SDC adds 79 ps at the port at SS (188 ps of slew, read on the
-  third pass's tree), about the 80 ps between the two. The figures here are the
-  flat timing's.
-- IR drop 4.59% against 2.5% on the second pass, and the supply pins of the
-  next database will differ (M7 at 10.8 um).
+- The full ``make signoff SIGNOFF_ARGS=--record`` has not run on this flow, so
+  the block is not signed off.
+- Insertion delay of 445 ps (SS mean, flat timing) and 56 ps of spread at the
+  flops at SS, against the plan's 300 and 30 to 40.
+- The port slack table and the Liberty ranges under Port timing are the second
+  pass's, and are to be made again from the final database.
 - There is no ``shift`` Liberty model.
-- The views and their checks must be run again on the closure's final database.
