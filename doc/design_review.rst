@@ -446,11 +446,13 @@ stays open.
    * - C-9
      - Slew and capacitance misses on the gate copies' enable nets.
      - ``repair_design`` after the gate copies (flow a79cd90).
-     - partly closed: on the seventh pass's routed block sign-off found no
+     - closed: on the seventh pass's routed block sign-off found no
        capacitance miss at any corner and no slew miss on a gate copy's
        enable; 1 pin at SS (0.327 ns) and 5 at FF (0.321 ns at most) in the
-       miss buffer are over the 0.32 ns limit (runs/seventh-full-pass.rst),
-       left to the ECO stage's ``repair_design``
+       miss buffer were over the 0.32 ns limit (runs/seventh-full-pass.rst).
+       The ECO stage's ``repair_design`` at a 10% margin mended 26 nets, and
+       sign-off's electrical check passes on the ninth pass's final database
+       (runs/ninth-full-pass.rst)
    * - C-10
      - Two seeds of the sustained run lose a slot at 24 entries, nothing
        bounds a fill's wait for its banks, seeds 2k-1 and 2k of

@@ -256,12 +256,12 @@ with its figure and plan.
   where the sixth pass's router left its last violations, is still the most
   crowded spot by the nets over each square (design review C-14), but the
   seventh pass's router left nothing there.
-- Hold: the inputs' budgets start at the registers' mean clock (minimum input
-  delay 0), and the mesh's first stage sits on late leaves, so 532 mesh input
-  registers still fail hold at FF at the eighth pass's global route, when the
-  repair there stops at its 2% bound; they are left to the ECO stage. The
-  chains stitched by leaf took the scan inputs below zero at FF from 2,093 to
-  236, and the macro pins from 371 to none (runs/eighth-full-pass.rst).
+- Hold before the ECO stage: the inputs' budgets start at the registers' mean
+  clock (minimum input delay 0), and the mesh's first stage sits on late
+  leaves, so 532 mesh input registers still fail hold at FF at global route,
+  when the repair there stops at its 2% bound. The ECO stage covers them
+  (1,515 delay-cell buffers in the ninth pass), at the cost of a routing of
+  the whole block a second time (runs/ninth-full-pass.rst).
 - Clock tree: on the seventh pass's routed block the skew at the flops is
   58.4 ps by sign-off's figure (62.8 ps at SS and 30.9 ps at FF by
   `flow/clock_report.tcl`) against the specification's 30 to 40 ps, and the
