@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/dirslice.toml
 BUILD := build
 
-.PHONY: all ci test design-files function-check early clean help own-checks signoff
+.PHONY: all ci test design-files function-check early clean help own-checks signoff port-tables
 
 all: help
 
@@ -24,6 +24,7 @@ help:
 	@echo "make views-check LEF against database and GDS, Liberty against the block's flat timing"
 	@echo "make platform-check  the reduced platform holds no layer above M7"
 	@echo "make signoff     everything to GDS, the own checks, the views, and signoff run in full"
+	@echo "make port-tables the integration notes' port tables, from the full sign-off run and the views' checks"
 
 include model/model.mk
 include tb/bench.mk
@@ -76,6 +77,20 @@ signoff:
 	$(MAKE) --no-print-directory views-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
+
+# PORT TABLES OF THE INTEGRATION NOTES
+# Generated from the full sign-off run's timing and from the Liberty check's top; PORT_TABLES_RUN
+# names the run in each file's header.
+PORT_TABLES_RUN ?= $(shell git rev-parse --short HEAD)
+port-tables:
+	mkdir -p doc/generated
+	python3 flow/views/port_slack.py $(BUILD)/signoff/full --mode func --run "$(PORT_TABLES_RUN)" \
+	  > doc/generated/port_slack_func.rst.tmp
+	python3 flow/views/port_slack.py $(BUILD)/signoff/full --mode shift --run "$(PORT_TABLES_RUN)" \
+	  > doc/generated/port_slack_shift.rst.tmp
+	python3 flow/views/port_ranges.py $(VIEWS_DIR) --run "$(PORT_TABLES_RUN)" > doc/generated/port_ranges.rst.tmp
+	for file in port_slack_func port_slack_shift port_ranges; do \
+	  mv doc/generated/$$file.rst.tmp doc/generated/$$file.rst; done
 
 # CI
 ci: test-models function-check platform-check flow-check fp-check early
