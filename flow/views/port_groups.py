@@ -1,5 +1,4 @@
-"""The port groups of the integration notes, by port name and direction."""
-
+# PORT GROUPS OF THE INTEGRATION NOTES
 GROUPS = [
     ("home agent in", "in", ("ha_req_",)),
     ("home agent out", "out", ("ha_rsp_", "ha_fill_")),
@@ -22,7 +21,7 @@ class GroupError(Exception):
 
 
 def group_of(port, direction):
-    """The group of a port; an unknown port is an error, never left out."""
+    # A port in no group is an error, so that a new port is never left out of the tables.
     for name, side, prefixes in GROUPS:
         if side == direction and port.startswith(prefixes):
             return name

@@ -1,13 +1,3 @@
-"""Ranges of the Liberty models' port figures by port group, as a top reads them.
-
-Reads checks/model_CORNER.tsv under the views folder (written by `make views-liberty-check`:
-setup and hold at each input and the latest and earliest clock-to-output at each output, from
-a top that instances the block's late and early Liberty model) and writes, for each corner, the
-table of the integration notes (section Port timing) as RST. A missing corner, a port in no
-group or an unread row fails.
-
-    python3 flow/views/port_ranges.py build/views --run "..." > doc/generated/port_ranges.rst
-"""
 import argparse
 import csv
 import sys
@@ -48,7 +38,7 @@ def read_corner(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Ranges of the Liberty models' port figures by port group, from the views' checks/model_CORNER.tsv")
     parser.add_argument("views")
     parser.add_argument("--run", required=True, help="the run named in the table's header comment")
     args = parser.parse_args()

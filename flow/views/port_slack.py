@@ -1,12 +1,3 @@
-"""Worst setup and hold slack of each port group, from a sign-off run's timing.
-
-Reads timing/MODE/CORNER/sta.tsv under the folder of a `signoff run` (its --out), at SS, TT
-and FF, and writes the table of the integration notes (section Port timing) as RST: for each
-group the worst slack of the paths from its inputs or to its outputs, and how many endpoints of
-the group are below zero. A missing corner, a port in no group or an unread slack row fails.
-
-    python3 flow/views/port_slack.py build/signoff/full --mode func --run "..." > doc/generated/port_slack_func.rst
-"""
 import argparse
 import sys
 from pathlib import Path
@@ -57,7 +48,7 @@ def read_corner(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Worst setup and hold slack of each port group, from a sign-off run's timing/MODE/CORNER/sta.tsv")
     parser.add_argument("signoff_out")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--run", required=True, help="the run named in the table's header comment")
