@@ -139,8 +139,10 @@ architecture get the same review.
        SS through the fill updater
      - closed for placement: ``fill_updates`` passes, and no fill-updater
        path fails after placement at SS (runs, final placement, commit
-       5cd0dfa); open: on the routed block of the second full pass the
-       fill updater misses setup by 35 ps at SS in sign-off's timing
+       5cd0dfa); on the routed block of the second full pass the fill
+       updater missed setup by 35 ps at SS in sign-off's timing; closed in
+       release 1.0, where every setup item of sign-off's slack check passes
+       (WNS +10.1 ps at SS; runs/release-1.0.rst)
    * - DR-11
      - One ECC unit serves T5, T7 and the fills, so the fills fall behind and
        the miss buffer fills.
@@ -479,7 +481,9 @@ stays open.
        routing with its repair (runs/sixth-full-pass.rst); the seventh pass
        took 4 minutes to synthesize, 37 to place (28 of them timing-driven
        global placement), 36 for the tree and 52 for global routing with its
-       repair (runs/seventh-full-pass.rst); stage times are in runs/runs.csv
+       repair (runs/seventh-full-pass.rst); release 1.0 took 3 h 25 min from
+       an empty build folder to GDS, with the ECO stages (69 and 6 minutes),
+       on 15 cores (runs/release-1.0.rst); stage times are in runs/runs.csv
    * - C-12
      - At the sixth pass's global route the worst setup classes ended on
        clock-gate enables (54 endpoints, down to -58.7 ps): the balance puts
@@ -492,8 +496,9 @@ stays open.
        123 to 74 (runs/sixth-full-pass.rst); in the seventh pass 903 gates took
        1,576 delay cells ahead of their clock, and after the repair at global
        route no gate enable fails setup (4 endpoints below zero at SS, worst
-       -6.2 ps, none on a gate; runs/seventh-full-pass.rst); to be judged
-       after detailed routing
+       -6.2 ps, none on a gate; runs/seventh-full-pass.rst); closed in
+       release 1.0: no gate enable fails setup in sign-off's slack check on
+       the routed block (runs/release-1.0.rst)
    * - C-13
      - ``mc_wdata_ready``, 610 ps after the mean by its budget, drove the
        enable of the write-data register's clock gate and its 13 copies
@@ -504,7 +509,9 @@ stays open.
      - met at global route, open until routed: the bench, coverage, mutants and the reset
        simulation pass on the new RTL; in the seventh pass no setup endpoint
        at global route ends on the memory controller's gates
-       (runs/seventh-full-pass.rst); to be judged after detailed routing
+       (runs/seventh-full-pass.rst); closed in release 1.0: sign-off's
+       slack check passes on the routed block, output setup included
+       (runs/release-1.0.rst)
    * - C-14
      - The global router's capacity model showed no overflow over the miss
        buffer's compare cluster, where the detailed router of the sixth pass
@@ -555,7 +562,10 @@ stays open.
        routed block with extraction (runs/eighth-full-pass.rst), the
        earliest few 5 ps short of 50; sign-off's clocks check passed on
        that block (16 of 16 items), and no data or tag macro pin fails hold
-       in its slack check (runs/eighth-full-pass.rst, Sign-off)
+       in its slack check (runs/eighth-full-pass.rst, Sign-off); in
+       release 1.0 the macros lead by 46.3 to 69.3 ps at SS on the routed
+       block with extraction, the clocks check passes and no macro pin
+       fails hold (runs/release-1.0.rst)
    * - C-17
      - Sign-off's electrical check on the seventh pass's routed block found 7
        scan_out ports driven straight from the last flop of their chain:

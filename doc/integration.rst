@@ -8,14 +8,11 @@ It is one flat hard block on ASAP7 with M8 and M9 removed, 314.496 by 262.980
 um. Port behaviour is given in the interface specification, and the reasons
 behind the figures in the specification.
 
-The block is not signed off: sign-off's layout, timing, logic and constraint
-checks pass on the ninth pass's blocks (runs/ninth-full-pass.rst), but the full
-run with the function checks and the record has not run on them. The clock and
-timing model figures below come from the views of the ninth pass's final
-database (RTL 21b20f0, flow ecfe883). The port slack table and the Liberty
-ranges under Port timing are still the second pass's (runs/second-full-pass.rst)
-and are to be made again from the final database; on the ninth pass every
-setup and hold item of sign-off's slack check passes.
+The views and figures below are those of release 1.0, built from commit cc2f945
+(RTL 21b20f0, flow ecfe883) by ``make signoff SIGNOFF_ARGS=--record`` from a
+clean checkout (runs/release-1.0.rst). Sign-off's recording run gave SIGNOFF PASS on that
+build, and the release run followed it. The open items at the end are against
+the specification, outside what sign-off judges.
 
 Hand-off views
 --------------
@@ -49,19 +46,18 @@ to the register nearest the registers' mean clock arrival at SS, by name
 (``-reference_pin``), so they serve a flat run of the block's own netlist, and
 not a top that reads the Liberty model.
 
-Each step's wall time lands in ``build/views/build_times.txt``. On the second
-pass's database (``make views VIEWS_ODB=build/snap3/6_final.odb``, flow/views
-of a4565a1, with other jobs running on the machine):
+Each step's wall time lands in ``build/views/build_times.txt``. For release 1.0:
 
-=========================  ========
+=========================  ==========================
 step                       time
-=========================  ========
+=========================  ==========================
 GDS (copy)                 0 s
-LEF abstract               6 s
-netlist and parasitics     133 s
-Liberty SS, TT, FF         220 s, 192 s, 272 s
-SDC ``func``, ``shift``    182 s, 198 s
-=========================  ========
+LEF abstract               4 s
+netlist and parasitics     64 s
+Liberty SS, TT, FF         115 s, 113 s, 115 s
+early Liberty copies       1 s each
+SDC ``func``, ``shift``    70 s, 74 s
+=========================  ==========================
 
 Clocks
 ------
@@ -81,8 +77,9 @@ clock         func      shift  relation
   is inside the block, through synchronisers.
 - Clock gating is inside the block. ``scan_en`` forces every gate open.
 
-The insertion delay as built, from the clock pin to the registers, with the
-extracted parasitics (the Liberty check's flat timing, late rising edge):
+The insertion delay as built in release 1.0, from the clock pin to the
+registers, with the extracted parasitics (the Liberty check's flat timing, late
+rising edge):
 
 ==========  ======  ==================  ==================  ==================
 clock       corner  flops min / mean /  macros min / mean   macro lead over
@@ -141,56 +138,35 @@ Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 The chip's drivers and loads at the pins must be no weaker and no heavier, or
 the budgets above do not hold.
 
-Against these budgets, in ``func``, sign-off's timing of the second pass gives
-the worst slack of the paths from each group's inputs and to its outputs (read
-from its per-endpoint slacks):
+Against these budgets, sign-off's timing of release 1.0 gives the worst slack of
+the paths from each group's inputs and to its outputs, in ps, with the count of
+endpoints below zero in parentheses where there are any. An output's figure is
+its own endpoint's. An input's figure is the worst of the endpoints whose worst
+path starts at one of the group's inputs, so a path from an input that ends
+where a register's path is worse is not counted. ``flow/views/port_slack.py``
+makes the tables from the run's per-endpoint slacks (``make port-tables``).
 
-======================  ==============  ==============  ==============
-ports                   setup at SS ps  hold at SS ps   hold at FF ps
-======================  ==============  ==============  ==============
-home agent in           330             **-24**         **-30**
-home agent out          231             92              40
-memory controller in    4               15              4
-memory controller out   213             46              15
-mesh in                 234             **-37**         **-42**
-mesh out                238             36              1
-ring in                 4,620           11              0.5
-ring out                4,836           90              43
-scan in                 153             **-27**         **-30**
-scan out                86              86              34
-resets                  590             not checked     not checked
-======================  ==============  ==============  ==============
+In ``func``:
 
-On the second pass the output budgets were met at every corner, and hold at
-the home agent, mesh and scan inputs was missed by up to 42 ps
-(``mesh_we_in[447]`` at FF), because the first flop behind each of those pins
-is clocked later than the mean register arrival that the budget counts from.
-The ECO stage buffers those inputs with the kit's delay cells, and on the
-ninth pass's final database every input and output budget is met at SS, TT
-and FF (sign-off's slack check, worst hold +4.6 ps).
+.. include:: generated/port_slack_func.rst
+
+In ``shift``:
+
+.. include:: generated/port_slack_shift.rst
+
+The input hold margins come from the ECO stage's delay cells: on the second
+pass, without them, hold at the home agent, mesh and scan inputs was missed by
+up to 42 ps at FF, because the first flop behind each of those pins is clocked
+later than the mean register arrival that the budget counts from.
 
 In the Liberty models each figure counts from the clock edge at the block's
 clock pin, with no uncertainty and no derate, because ``write_timing_model``
 takes neither from the constraints. A negative setup means the data may arrive
-after that edge.
+after that edge. The ranges below are those that the Liberty check's top reads
+from the late model (setup, latest clock-to-output) and the early model (hold,
+earliest clock-to-output), over both edges, made by ``flow/views/port_ranges.py``.
 
-======================  ====================  ====================  =====================
-ports                   setup ps, SS / FF     hold ps, SS / FF      clock-to-output ps,
-                                                                    SS / FF
-======================  ====================  ====================  =====================
-home agent              -304 to -185 /        265 to 347 /          514 to 784 /
-                        -216 to -137          183 to 243            316 to 449
-memory controller       -281 to -24 /         219 to 331 /          467 to 647 /
-                        -186 to -18           128 to 215            287 to 389
-mesh links              -313 to -165 /        201 to 353 /          453 to 678 /
-                        -224 to -102          122 to 252            274 to 395
-ring                    -11 to 240 /          -20 to 41 /           197 to 215 /
-                        -12 to 131            -1 to 31              109 to 116
-scan                    -316 to 0 /           26 to 361 /           191 to 829 /
-                        -216 to 17            3 to 245              106 to 572
-``core_rst_n``          -343 / -231           none                  
-``ring_rst_n``          -31 / -23             none                  
-======================  ====================  ====================  =====================
+.. include:: generated/port_ranges.rst
 
 ``scan_en`` has no arc, because ``func`` holds it at 0, and the eleven constant
 bits of ``mc_req_addr`` have none either.
@@ -238,25 +214,23 @@ at the outputs, and the clock tree paths. The tolerance is:
   clock-to-output is compared with the late model and its earliest with the
   early copy; a corner without its early copy fails.
 
-On views of the ninth pass's routed block before its ECO stage (runs/ninth-full-pass.rst),
-built by ``make views`` with the scripts of 9b615e7 (10 minutes) and checked by ``make
-views-check`` (LEF check and Liberty check both pass):
+On release 1.0's views, in its run of ``make views-check``:
 
 ======================  ===================  ===================  ===================
 model less flat, ps     SS                   TT                   FF
 ======================  ===================  ===================  ===================
-setup at 3,566          -0.002 to +0.002     -0.003 to +0.001     -0.002 to +0.002
+setup at 3,566          -0.002 to +0.002     -0.002 to +0.001     -0.003 to +0.002
 hold at 3,562           -0.001 to +0.001     -0.001 to +0.001     -0.001 to +0.001
 latest clock-to-output  +2.3 to +15.6        +1.6 to +10.2        +1.2 to +7.3
 earliest (early model)  +2.3 to +15.6        +1.6 to +10.2        +1.2 to +7.3
 clock tree paths        0.000                0.000                0.001
 ======================  ===================  ===================  ===================
 
-The early copies move the output arcs by up to 301 ps at SS, 273 ps at TT and 263 ps at FF (the
-``mc_wdata`` outputs behind the write-data beat registers). The same check with the late models
-standing in for the early ones fails at every corner (3,602 of 3,604 earliest figures beyond the
-tolerance at SS, up to 314 ps, 3,530 at TT and 1,053 at FF), as the views of the second and
-seventh passes did.
+On the views of the ninth pass's routed block, whose figures were the same, the early copies
+moved the output arcs by up to 301 ps at SS, 273 ps at TT and 263 ps at FF (the ``mc_wdata``
+outputs behind the write-data beat registers), and the same check with the late models standing
+in for the early ones failed at every corner (3,602 of 3,604 earliest figures beyond the
+tolerance at SS, up to 314 ps, 3,530 at TT and 1,053 at FF).
 
 Pins and edges
 --------------
@@ -286,14 +260,15 @@ Supply pins and IR drop
   from 2.151 to 260.829 um in y, 29 of each net at 10.8 um (the LEF's 58 M7
   pin shapes).
 - The static IR limit of 2.5% a rail is the block's own, from its M7 pins to
-  its cells and macros. Sign-off's ``ir`` check reads 2.21% on VDD and 2.14%
-  on VSS on the eighth pass's block and passes on the ninth pass's, with the
-  supplies ideal at the M7 pins (runs/eighth-full-pass.rst,
-  runs/ninth-full-pass.rst). The
+  its cells and macros. Sign-off's ``ir`` check reads 2.21% (15.5 mV) on VDD
+  and 2.14% (14.9 mV) on VSS on release 1.0, with the supplies ideal at the M7
+  pins. The
   chip's drop from its supply to these pins adds to the block's, so the chip's
   budget for a rail must leave the block its 2.5%.
-- The macros draw about 46.4 mW at TT (estimate, abstract macros). The logic's
-  power comes from the sustained workload's activity.
+- Sign-off's power check gives 183.9 mW at TT for the sustained workload
+  (``workload``: one request a cycle, 90% hits) in ``func``, with every pin's
+  activity annotated. The macros' 46.4 mW in it is an estimate from their
+  abstract models.
 - ``flow/platform.py`` is handed off with the views, so the chip's set-up can
   drop the same layers from the kit. ``make platform-check``, in CI, reads its
   output's technology LEF, RC set-up, tracks, layer map and layer properties,
@@ -338,7 +313,7 @@ pin             domain        minimum pulse        lost
 
 In the Liberty each reset pin has a setup arc to its own clock and no hold arc.
 The four-state reset simulation (``make reset-sim``), with each domain reset
-alone, passed on the second pass (runs/second-full-pass.rst).
+alone, passes in release 1.0's run of ``make signoff``.
 
 Scan
 ----
@@ -358,14 +333,14 @@ chains                      clock       flops each  out
 15                          ring_clk    271         inverted
 ==========================  ==========  ==========  ==========
 
-The chain lengths are those of the ninth pass's final database
+The chain lengths are those of release 1.0's final database
 (``flow/check_floorplan.py``), whose netlist passes the shift simulation
-(``make scan-sim``, 17,328 flops, ``SCAN PASS``). Each ``scan_out`` port is
+(``make scan-sim``, 17,328 flops, ``SCAN PASS`` in 280 s). Each ``scan_out`` port is
 driven through a buffer. The ``shift`` mode's
 constraints are ``constraints/shift.sdc`` and its view ``dirslice_shift.sdc``:
 every port has 30% of its clock's period outside the block, and ``scan_en`` is
-held at 1. On the ninth pass's final database sign-off's slack check meets
-setup and hold in ``shift`` at SS, TT and FF.
+held at 1. On release 1.0 sign-off's slack check meets setup and hold in
+``shift`` at SS, TT and FF (table under Port timing).
 
 Constant outputs
 ----------------
@@ -415,41 +390,32 @@ and the ring master must send it again.
 Checks run
 ----------
 
-On the second pass's views, with the scripts of 8f7bab3 and eb54805:
+In release 1.0's ``make signoff`` (runs/release-1.0.rst):
 
-- ``make views-lef-check VIEWS_ODB=build/snap3/6_final.odb`` passed in 38 s.
-  The LEF, the database and the GDS's boundary give the same outline of
-  314.496 by 262.98 um. The 3,601 pins follow the pin order, and each pin's
-  name, direction, layer and shape equal the database's and the GDS's pin
-  shapes and labels (3,629 shapes: 598 on M4, 1,295 on M5, 1,706 on M6 and 30
-  on M7). The obstructions lie on M1 to M7 only and clear of the pins, and the
-  placed pins follow the table along their edges. The GDS holds 41 layers,
-  none above M7.
-- The LEF check failed, as meant, on a copy of the LEF with two pins swapped,
-  one pin moved by a track and an M8 obstruction (five items failed), and on a
-  copy of the pin order table with ``scan_en`` moved behind ``scan_in``, which
-  the placed pins no longer follow.
-- ``make views-liberty-check`` gave the table under Timing model and fails on
-  the earliest clock-to-output. It also failed, as meant, on a copy of the
-  models in which one setup value was 5 ps later (the setup item at SS) and
-  in which the SS model stood in for FF (every item at FF).
-- ``make platform-check`` passed on ``build/platform/asap7``, and failed on a
-  copy with ``make_tracks M8`` added to its tracks.
+- ``make views-check`` passed. The LEF, the database and the GDS's boundary
+  give the same outline of 314.496 by 262.98 um. The 3,601 pins follow the
+  team's order, and each pin's name, direction, layer and shape equal the
+  database's and the GDS's 3,657 pin shapes and labels (592 on M4, 1,295 on
+  M5, 1,712 on M6 and 58 on M7). The obstructions lie on M1 to M7 only and
+  clear of the pins, and the GDS holds 41 layers, none above M7.
+- The Liberty check passed at SS, TT and FF: setup at 3,566 and hold at 3,562
+  input figures within 0.003 ps of the flat timing, the latest and earliest
+  clock-to-output at 3,604 output figures from +1.2 to +15.6 ps (tolerance
+  22.2 ps), and the clock tree paths within 0.001 ps.
+- ``make platform-check`` passes in CI on every landing.
 
-On views of the ninth pass's routed block before its ECO stage, with the scripts of 9b615e7:
-
-- ``make views-check`` passed. The LEF check found 3,601 pins in the team's
-  order, their shapes equal to the database's and to the GDS's 3,657 pin
-  shapes (592 on M4, 1,295 on M5, 1,712 on M6 and 58 on M7), obstructions on
-  M1 to M7 only, and 41 layers in the GDS, none above M7. The Liberty check
-  gave the table under Timing model.
-- ``make views-liberty-check`` failed, as meant, on a copy of the models in
-  which each early model was the late one under the early library's name (the
-  earliest clock-to-output item at every corner).
+The checks were each seen to fail on a bad copy, in earlier runs with the same
+scripts. The LEF check failed on a copy of the LEF with two pins swapped, one
+pin moved by a track and an M8 obstruction (five items), and on a copy of the
+pin order table with ``scan_en`` moved behind ``scan_in``. The Liberty check
+failed on a copy of the models in which one setup value was 5 ps later (the
+setup item at SS), in which the SS model stood in for FF (every item at FF),
+and in which each early model was the late one (the earliest clock-to-output
+item at every corner). ``make platform-check`` failed on a copy with
+``make_tracks M8`` added to its tracks.
 
 Not run:
 
-- the views of the third pass, which has no final database,
 - a top that places the LEF and routes to it, or merges the GDS,
 - sign-off's ``rebuilt`` check, since no view is committed,
 - a ``shift`` model,
@@ -458,10 +424,10 @@ Not run:
 Open items
 ----------
 
-- The full ``make signoff SIGNOFF_ARGS=--record`` has not run on this flow, so
-  the block is not signed off.
 - Insertion delay of 445 ps (SS mean, flat timing) and 56 ps of spread at the
   flops at SS, against the plan's 300 and 30 to 40.
-- The port slack table and the Liberty ranges under Port timing are the second
-  pass's, and are to be made again from the final database.
-- There is no ``shift`` Liberty model.
+- There is no ``shift`` Liberty model: with ``scan_en`` held at 1, OpenSTA
+  passes no edge through the clock gates. A top times shift from the block's
+  netlist with ``dirslice_shift.sdc``.
+- Paths into the macros, the macros' power and their share of the IR drop rest
+  on abstract, typical-only macro models, and are estimates.
