@@ -10,8 +10,8 @@ behind the figures in the specification.
 
 The views and figures below are those of release 1.0, built from commit cc2f945
 (RTL 21b20f0, flow ecfe883) by ``make signoff SIGNOFF_ARGS=--record`` from a
-clean checkout (runs/release-1.0.rst). Sign-off's recording run gave SIGNOFF PASS on that
-build, and the release run followed it. The open items at the end are against
+clean checkout (runs/release-1.0.rst). Sign-off's recording run and its release run
+(``--release``) both gave SIGNOFF PASS on that build. The open items at the end are against
 the specification, outside what sign-off judges.
 
 Hand-off views
@@ -30,7 +30,10 @@ GDS                ``dirslice.gds``             the flow's GDS, M1 to M7 only
 LEF abstract       ``dirslice.lef``             outline, pins in the pin order, supply pins
                                                 as the M7 straps, obstructions on M1 to M7
 Liberty            ``dirslice_SS.lib``,         ``func`` port timing at SS, TT and FF, with
-                   ``_TT``, ``_FF``             VDD and VSS as supply pins
+                   ``_TT``, ``_FF``             VDD and VSS as supply pins, latest paths
+early Liberty      ``dirslice_SS_early.lib``,   the same with each output's earliest
+                   ``_TT_early``,               clock-to-output, for hold at the top
+                   ``_FF_early``
 netlist            ``dirslice.v``               the final netlist without taps, fill and decap
 SPEF               ``dirslice_SS.spef``,        the extracted parasitics, one extraction
                    ``_TT``, ``_FF``             (the kit has one set of rules)

@@ -109,9 +109,19 @@ sdc, constrained and exceptions took 64 minutes of the run; everything else was 
 Release run
 -----------
 
-``signoff run signoff/dirslice.toml --release`` began at 01:16, at once after the recording run,
-on the same build and checkout, with ``runs/signoff.csv`` as that run wrote it. Its verdict is
-added here when it ends.
+``signoff run signoff/dirslice.toml --release`` ran from 01:16 to 02:15 (59 minutes), at once
+after the recording run, on the same build and checkout, with ``runs/signoff.csv`` as that run
+wrote it (the file committed with this record). Its verdict::
+
+    SIGNOFF PASS dirslice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check gave the recording run's items and figures. The record check passed 68 of 68
+figures against ``runs/signoff.csv`` (setup slack 0.010103 ns, hold slack 0.004613 ns, 183.9 mW,
+16,750 um2 of cells, 1.564e6 um of signal wire among them). No pending row exists, so the
+release bars found nothing open. The timing audit took 58 minutes of the run.
+
+``.ci/run`` passed on a clean clone of 235cf37 with an empty HOME while the release run went
+on.
 
 Not checked
 -----------

@@ -44,3 +44,4 @@ ninth-pass-route,2026-12-22,rtl 21b20f0; flow fcb41f6 (eighth pass's flow to the
 ninth-pass-eco,2026-12-22,rtl 21b20f0; flow 849faf2,5_route after the ECO stage (repair then every net routed again),-0.0217,-0.058,+0.0046 (SS); +0.0040 (FF),0,0 (router),80230,,first two runs stopped on DRT-1231 with the other wires kept; repair: 30 slew buffers; 56 resized for setup; 1515 hold buffers (delay cells); router 9 iterations 54307 to 0 in 47 min; sign-off slack -0.0217 (6 endpoints) with every hold item met; electrical and routing pass; lvs drc ir and the layout checks pass
 ninth-pass-eco-vt,2026-12-22,rtl 21b20f0; flow ecfe883,6_final after stage eco-vt (129 cells to SLVT in place),+0.0101,0,+0.0046 (SS),0,0 (router),80230,,sign-off slack and electrical pass (setup +0.0101 ns; hold +0.0046 ns); SLVT 16.2% of 115569 cells; check_floorplan 0 failed; skew at the flops 60.2 ps at SS and 30.5 at FF
 release-1.0,2026-12-22,cc2f945 (rtl 21b20f0; flow ecfe883),6_final (make signoff SIGNOFF_ARGS=--record from a clean checkout with an empty build folder),+0.0101,0,+0.0046 (SS),0,0 (router; drc deck 0),80230,94980,synthesis to GDS 3 h 25 min (place 21 min; tree 24; global route 21; router 54; ECO stage 69; eco-vt 6; final 7); every stage equal to the ninth pass; own checks and views 22 min; signoff run --record 66 min on 15 cores: SIGNOFF PASS (28 passed; 6 not applicable); 183.9 mW at TT; IR 2.21% VDD 2.14% VSS; SLVT 16.2% of 115569 cells; skew at the flops 60.2 ps at SS
+release-1.0-release,2026-12-23,cc2f945 (rtl 21b20f0; flow ecfe883),6_final (signoff run --release on the same build),+0.0101,0,+0.0046 (SS),0,0 (router; drc deck 0),80230,94980,59 min on 15 cores: SIGNOFF PASS with the release bars (29 passed incl. record 68 of 68; frozen antenna rebuilt levels faults not applicable)

@@ -16,9 +16,10 @@ folder, then `signoff run signoff/dirslice.toml --release`
 (runs/release-1.0.rst). The recording run gave
 **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
 and record not applicable), and the project's own checks passed on the same
-build. The release run (`signoff run signoff/dirslice.toml --release`)
-began at once after it, on the same build; its verdict is added to this file
-and to runs/release-1.0.rst when it ends. Two targets of the specification that sign-off does not judge
+build. The release run (`signoff run signoff/dirslice.toml --release`),
+on the same build, gave **SIGNOFF PASS** with the release bars (29 checks
+passed, the record's 68 figures among them; frozen, antenna, rebuilt, levels
+and faults not applicable). The block is signed off by the project's sign-off. Two targets of the specification that sign-off does not judge
 stay open: the clock tree's skew and insertion delay, and lost slots on 16 of
 1,000 seeds of the sustained run (Open).
 
