@@ -61,7 +61,7 @@ own-checks:
 	cat $(FLOW_LOGS)/final_fp_check.log; \
 	openroad -python -exit flow/check_vt.py $(FINAL_ODB) > $(FLOW_LOGS)/final_vt_check.log 2>&1 || status=1; \
 	cat $(FLOW_LOGS)/final_vt_check.log; \
-	$(MAKE) --no-print-directory -f flow/flow.mk route-report || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk clock-check || status=1; \
 	exit $$status
 
 # FULL SIGN-OFF

@@ -191,6 +191,47 @@ if {![dict size $arrivals]} {
 if {!$macro_count || ![llength [dict filter $arrivals key "* macros"]]} {
   lappend failures "no macro clock pin reached"
 }
+# TARGETS
+# With DS_CLOCK_LIMITS set, the judged clock's flops are held to the specification's targets at
+# the slow corner (specification, Clock tree): skew at most DS_CLOCK_SKEW_MAX, mean insertion
+# within DS_CLOCK_INSERTION_TOLERANCE percent of DS_CLOCK_INSERTION, and every macro clock pin
+# leading the flops' mean by DS_MACRO_LEAD_MIN to DS_MACRO_LEAD_MAX.
+if {[info exists ::env(DS_CLOCK_LIMITS)] && $::env(DS_CLOCK_LIMITS)} {
+  set clock $::env(DS_CLOCK_JUDGED)
+  set verdicts {}
+  if {![dict exists $arrivals "$clock slow flops"] || ![dict exists $arrivals "$clock slow macro_pins"]} {
+    lappend failures "$clock at slow: no flop or macro pin to judge"
+  } else {
+    lassign [stats [dict get $arrivals "$clock slow flops"]] count low mean high skew
+    set insertion $::env(DS_CLOCK_INSERTION)
+    set tolerance [expr {$insertion * $::env(DS_CLOCK_INSERTION_TOLERANCE) / 100.0}]
+    set leads [lmap entry [dict get $arrivals "$clock slow macro_pins"] {expr {$mean - [lindex $entry 1]}}]
+    set lead_low [tcl::mathfunc::min {*}$leads]
+    set lead_high [tcl::mathfunc::max {*}$leads]
+    lappend verdicts [list "skew of the flops" [format "%.1f ps" $skew] "at most $::env(DS_CLOCK_SKEW_MAX) ps" \
+      [expr {$skew <= $::env(DS_CLOCK_SKEW_MAX)}]]
+    lappend verdicts [list "mean insertion of the flops" [format "%.1f ps" $mean] \
+      [format "%.0f to %.0f ps" [expr {$insertion - $tolerance}] [expr {$insertion + $tolerance}]] \
+      [expr {abs($mean - $insertion) <= $tolerance}]]
+    lappend verdicts [list "macro lead over the flops' mean" [format "%.1f to %.1f ps" $lead_low $lead_high] \
+      "$::env(DS_MACRO_LEAD_MIN) to $::env(DS_MACRO_LEAD_MAX) ps" \
+      [expr {$lead_low >= $::env(DS_MACRO_LEAD_MIN) && $lead_high <= $::env(DS_MACRO_LEAD_MAX)}]]
+    set out [open $report_file a]
+    puts $out ""
+    puts $out "Targets of $clock at the slow corner"
+    foreach verdict $verdicts {
+      lassign $verdict name figure limit ok
+      set line [format "%-34s %-18s %-18s %s" $name $figure $limit [expr {$ok ? "PASS" : "FAIL"}]]
+      puts $out $line
+      puts "clock_report: $line"
+      if {!$ok} {
+        lappend failures "$clock: $name $figure, target $limit"
+      }
+    }
+    close $out
+  }
+}
+
 if {[llength $failures]} {
   puts "clock_report: FAILED"
   foreach failure [lrange $failures 0 19] {

@@ -53,6 +53,12 @@ foreach net [$block getNets] {
 # (runs/eco-trial.rst, runs/seventh-full-pass.rst). The tree's nets are kept out of it, as in
 # the global-route repair (flow/grt_repair.tcl).
 global_route -start_incremental
+
+# CLOCK BALANCE
+# Leaves and macro clock buffers are set on the extracted parasitics before any repair, so that
+# setup and hold are repaired on the tree as it will be routed (flow/eco_clock.tcl).
+source [file join [file dirname [info script]] eco_clock.tcl]
+
 set tree_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
@@ -133,6 +139,7 @@ foreach inst [$block getInsts] {
   }
 }
 set changed_nets 0
+set changed_names {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -147,6 +154,7 @@ foreach net [$block getNets] {
     }
   }
   if {$touched || ![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [lsort $pins]} {
+    dict set changed_names [$net getName] 1
     incr changed_nets
   }
 }
@@ -159,14 +167,23 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # ninth pass's block two pins in its first iteration, with no new cell within 3 um, and after
 # the wires of the 179 nets around them were removed, a third pin in its second iteration
 # (runs/ninth-full-pass.rst).
+# With DS_ECO_KEEP_CLOCK_WIRES set, the clock nets that did not change keep their wires, so
+# that the leaves which the clock balance left alone keep their arrival: routed again, the
+# flops of unchanged leaves moved by up to 9.6 ps at SS (runs/clock-eco.rst).
+set keep_clock [expr {[info exists ::env(DS_ECO_KEEP_CLOCK_WIRES)] && $::env(DS_ECO_KEEP_CLOCK_WIRES)}]
 set destroyed 0
+set kept 0
 foreach net [$block getNets] {
+  if {$keep_clock && [$net getSigType] eq "CLOCK" && ![dict exists $changed_names [$net getName]]} {
+    incr kept
+    continue
+  }
   if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "eco: wires of $destroyed nets removed"
+puts "eco: wires of $destroyed nets removed, $kept clock nets kept"
 
 # DETAILED ROUTE
 # The flow's own arguments, so that the router sees what it saw in the route stage.

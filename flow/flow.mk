@@ -21,8 +21,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_BUILD=$(FLOW_BUILD) FLOORPLAN_OUT=$(FLOORPLAN_OUT) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan place gp ci-legal flow-check fp-check gp-report stitch cts grt route eco eco-vt final \
-  cts-report grt-report route-report final-report
+.PHONY: platform synth floorplan place gp ci-legal flow-check fp-check gp-report stitch cts grt route eco eco-clock eco-vt final \
+  cts-report grt-report route-report clock-check final-report
 
 # INPUT HASHES
 # ORFS decides by file dates, and a fresh checkout dates every file anew. Each stage therefore
@@ -247,16 +247,27 @@ route-report:
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_4_clock_report DS_CLOCK_ODB=5_route.odb \
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_clock_report.txt
 
+# The own check of the tree: the final database's clock report, judged against the
+# specification's targets (flow/clock_report.tcl, flow/settings/clock_check.mk).
+include $(SETTINGS)/clock_check.mk
+clock-check:
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=6_clock_check DS_CLOCK_ODB=6_final.odb \
+	  DS_CLOCK_SDC=6_final.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/6_clock_check.txt DS_CLOCK_LIMITS=1 \
+	  DS_CLOCK_JUDGED=$(DS_CLOCK_JUDGED) DS_CLOCK_SKEW_MAX=$(DS_CLOCK_SKEW_MAX) \
+	  DS_CLOCK_INSERTION=$(DS_CLOCK_INSERTION) DS_CLOCK_INSERTION_TOLERANCE=$(DS_CLOCK_INSERTION_TOLERANCE) \
+	  DS_MACRO_LEAD_MIN=$(DS_MACRO_LEAD_MIN) DS_MACRO_LEAD_MAX=$(DS_MACRO_LEAD_MAX)
+
 # ECO
-# Repair on the routed database with its extracted parasitics, then the router again on the
-# changed nets (flow/eco.tcl). Extraction runs in a session of its own, before the repair and
+# A clock balance on the routed database's extracted parasitics (flow/eco_clock.tcl), repair on
+# them, then the router again (flow/eco.tcl). Extraction runs in a session of its own, before the repair and
 # after the router: done in the repair's session, it left the router two million violations
 # at 20% of its first iteration (runs/eco-trial.rst). The router's own result is kept as
 # 5_2_route_dr.odb, and the stage's own as 5_2_route_eco.odb, which it also writes as
 # 5_2_route.odb before the filler cells.
 include $(SETTINGS)/eco.mk
 include $(SETTINGS)/eco_vt.mk
-eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/hooks/padding.tcl
+eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/hooks/padding.tcl \
+  $(FLOW_DIR)/eco_clock.tcl
 eco: route
 	$(call check_inputs,eco,$(eco_inputs),route,,6)
 	$(call unless_done,eco) { [ -f $(FLOW_RESULTS)/5_2_route_dr.odb ] || \
@@ -268,7 +279,7 @@ eco: route
 	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_routed.spef \
 	  DS_ECO_SETUP_MARGIN=$(DS_ECO_SETUP_MARGIN) DS_ECO_SETUP_ITERATIONS=$(DS_ECO_SETUP_ITERATIONS) \
 	  DS_ECO_HOLD_MARGIN=$(DS_ECO_HOLD_MARGIN) DS_ECO_HOLD_BUFFER_PERCENT=$(DS_ECO_HOLD_BUFFER_PERCENT) \
-	  DS_ECO_SLEW_MARGIN=$(DS_ECO_SLEW_MARGIN)
+	  DS_ECO_SLEW_MARGIN=$(DS_ECO_SLEW_MARGIN) DS_ECO_CLOCK_FAST_GROWTH=$(DS_ECO_CLOCK_FAST_GROWTH)
 	$(call unless_done,eco) cp $(FLOW_RESULTS)/5_2_route_eco.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(call unless_done,eco) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_extract \
 	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef DS_ECO_LABEL=after
@@ -277,16 +288,41 @@ eco: route
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_eco_clock_report.txt
 	@touch $(call stage_done,eco)
 
+# SECOND CLOCK ROUND
+# The ECO stage routes every net again after its clock balance, and the routes move the leaves:
+# on release 1.0's block the balance predicted the flops within 24.7 ps at SS and the routed
+# block had them within 45.5 ps, from unchanged leaves moved by up to 9.6 ps and leaves that
+# gave a cell back 13.4 ps past the prediction (runs/clock-eco.rst). The same script runs again
+# on the ECO stage's routed block and its extraction, and the clock nets that it leaves alone
+# keep their wires.
+eco_clock_inputs = $(SETTINGS)/eco.mk
+eco-clock: eco
+	$(call check_inputs,eco-clock,$(eco_clock_inputs),eco,,6)
+	$(call unless_done,eco-clock) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_11_eco_clock DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco.odb \
+	  DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route_eco2.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef \
+	  DS_ECO_SETUP_MARGIN=$(DS_ECO_SETUP_MARGIN) DS_ECO_SETUP_ITERATIONS=$(DS_ECO_SETUP_ITERATIONS) \
+	  DS_ECO_HOLD_MARGIN=$(DS_ECO_HOLD_MARGIN) DS_ECO_HOLD_BUFFER_PERCENT=$(DS_ECO_HOLD_BUFFER_PERCENT) \
+	  DS_ECO_SLEW_MARGIN=$(DS_ECO_SLEW_MARGIN) DS_ECO_CLOCK_FAST_GROWTH=$(DS_ECO_CLOCK_FAST_GROWTH) \
+	  DS_ECO_KEEP_CLOCK_WIRES=1
+	$(call unless_done,eco-clock) cp $(FLOW_RESULTS)/5_2_route_eco2.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(call unless_done,eco-clock) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_12_eco_extract \
+	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco2.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco2_after.spef DS_ECO_LABEL=after
+	$(call unless_done,eco-clock) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call unless_done,eco-clock) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_13_clock_report DS_CLOCK_ODB=5_route.odb \
+	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_eco_clock2_report.txt
+	@touch $(call stage_done,eco-clock)
+
 # THRESHOLD SWAPS AFTER THE ECO STAGE
 # Logic cells on paths within the margin go to their SLVT twins on the routed block, with the
 # ECO stage's last extraction (flow/eco_vt.tcl). The wires stay, so only the filler cells and the
 # stage's clock report follow.
 eco_vt_inputs = $(SETTINGS)/eco_vt.mk $(FLOW_DIR)/eco_vt.tcl
-eco-vt: eco
-	$(call check_inputs,eco-vt,$(eco_vt_inputs),eco,,6)
+eco-vt: eco-clock
+	$(call check_inputs,eco-vt,$(eco_vt_inputs),eco-clock,,6)
 	$(call unless_done,eco-vt) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt \
-	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
-	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco_after.spef DS_ECO_VT_MARGIN=$(DS_ECO_VT_MARGIN)
+	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco2.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
+	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco2_after.spef DS_ECO_VT_MARGIN=$(DS_ECO_VT_MARGIN)
 	$(call unless_done,eco-vt) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call unless_done,eco-vt) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_10_clock_report DS_CLOCK_ODB=5_route.odb \
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_eco_vt_clock_report.txt

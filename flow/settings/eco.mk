@@ -10,3 +10,7 @@ DS_ECO_SETUP_ITERATIONS = 400
 DS_ECO_HOLD_MARGIN = 6
 DS_ECO_HOLD_BUFFER_PERCENT = 3
 DS_ECO_SLEW_MARGIN = 10
+# The clock balance on the routed block (flow/eco_clock.tcl) takes the plan with the least
+# spread of the flops at SS whose spread at FF grows by this many ps at most. On release 1.0's
+# routed block the flops spread over 59.7 ps at SS and 31.9 ps at FF with this extraction.
+DS_ECO_CLOCK_FAST_GROWTH = 2
