@@ -345,8 +345,22 @@ stays open.
        (port registers within 35.2 ps of the mean at SS, skew figure 58.4
        ps). In the eighth pass the flops lie within 55.2 ps at SS and 32.7
        ps at FF after the tree (estimated), and the macros lead by 51 to 69
-       ps on the global routes (runs/eighth-full-pass.rst); open: skew at
-       SS above the specification's 30 to 40 ps
+       ps on the global routes (runs/eighth-full-pass.rst). On release 1.0's
+       routed block the early leaves at SS were those with the least cells
+       and the most wire, and the late ones carried delay cells that the
+       balance on estimated parasitics had put there; a balance on the
+       extracted parasitics of the routed block, in the ECO stage and again
+       in a second round that keeps the unchanged clock nets' wires
+       (``flow/eco_clock.tcl``, fbe94f2), took the flops from 60.2 to 45.5
+       ps at SS after the first round and to 34.8 ps after the second (30.3
+       ps at FF), with the macros 51.1 to 68.0 ps ahead (runs/clock-eco.rst);
+       skew and lead are met on that build. Open: the mean insertion, 521.8
+       ps at SS against about 300, which the balance does not move: the
+       flops' paths pass 17.7 cells on average, of which 4.1 are the tree
+       builder's delay buffers between its gate tree and its register tree
+       and 3.0 are balance cells; a trial with gates driving their flops
+       directly took five cells and 63 ps off the mean at SS on the tree
+       alone (runs/clock-eco.rst, Insertion delay)
    * - C-4
      - The router's violations sat among the miss buffer's compare cells in
        the west strip and the fill unit's ECC cells in the south band.
@@ -565,7 +579,9 @@ stays open.
        in its slack check (runs/eighth-full-pass.rst, Sign-off); in
        release 1.0 the macros lead by 46.3 to 69.3 ps at SS on the routed
        block with extraction, the clocks check passes and no macro pin
-       fails hold (runs/release-1.0.rst)
+       fails hold (runs/release-1.0.rst); closed on the build of fbe94f2: the ECO
+       stages set each macro buffer's chain on the extracted parasitics, and
+       the macros lead by 51.1 to 68.0 ps at SS (runs/clock-eco.rst)
    * - C-17
      - Sign-off's electrical check on the seventh pass's routed block found 7
        scan_out ports driven straight from the last flop of their chain:

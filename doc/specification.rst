@@ -1373,6 +1373,22 @@ The sixth full pass settled this point (runs, sixth full pass).
   one beat a cycle and take the ready out of every enable, for 512 flops and
   512 multiplexers more.
 
+The clock balance on the routed block settled these points (runs, clock balance on the
+routed block).
+
+- The ECO stage moves each leaf of the tree by whole delay cells on the
+  extracted parasitics before its repair, towards a target chosen by the
+  predicted spread of the flops at SS with the spread at FF held, and sets
+  the macro clock buffers' chains for a 60 ps lead. A second round runs on
+  the ECO stage's routed block, with the unchanged clock nets' wires kept.
+- On release 1.0's placement and routes this gives flops within 34.8 ps at
+  SS and 30.3 ps at FF and macros 51.1 to 68.0 ps ahead, with the mean
+  insertion unchanged at 521.8 ps at SS. The insertion comes from the tree's
+  structure: a gate tree and a register tree joined by delay buffers, two
+  levels under every gate, and the balance's own cells.
+- The own clock check reads the plan's 'about 300 ps' of insertion as within
+  15%, at SS.
+
 The protocol and pipeline models (their document, section Decisions) led to
 these choices, and the RTL follows them except where noted.
 

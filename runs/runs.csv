@@ -45,3 +45,5 @@ ninth-pass-eco,2026-12-22,rtl 21b20f0; flow 849faf2,5_route after the ECO stage 
 ninth-pass-eco-vt,2026-12-22,rtl 21b20f0; flow ecfe883,6_final after stage eco-vt (129 cells to SLVT in place),+0.0101,0,+0.0046 (SS),0,0 (router),80230,,sign-off slack and electrical pass (setup +0.0101 ns; hold +0.0046 ns); SLVT 16.2% of 115569 cells; check_floorplan 0 failed; skew at the flops 60.2 ps at SS and 30.5 at FF
 release-1.0,2026-12-22,cc2f945 (rtl 21b20f0; flow ecfe883),6_final (make signoff SIGNOFF_ARGS=--record from a clean checkout with an empty build folder),+0.0101,0,+0.0046 (SS),0,0 (router; drc deck 0),80230,94980,synthesis to GDS 3 h 25 min (place 21 min; tree 24; global route 21; router 54; ECO stage 69; eco-vt 6; final 7); every stage equal to the ninth pass; own checks and views 22 min; signoff run --record 66 min on 15 cores: SIGNOFF PASS (28 passed; 6 not applicable); 183.9 mW at TT; IR 2.21% VDD 2.14% VSS; SLVT 16.2% of 115569 cells; skew at the flops 60.2 ps at SS
 release-1.0-release,2026-12-23,cc2f945 (rtl 21b20f0; flow ecfe883),6_final (signoff run --release on the same build),+0.0101,0,+0.0046 (SS),0,0 (router; drc deck 0),80230,94980,59 min on 15 cores: SIGNOFF PASS with the release bars (29 passed incl. record 68 of 68; frozen antenna rebuilt levels faults not applicable)
+clock-eco-round1,2026-12-23,fbe94f2 (rtl 21b20f0; release 1.0's build through the router),5_2_route_eco (ECO stage with the clock balance on the routed block),-0.0177 (stage extraction before eco-clock),,+0.0021 (FF; stage extraction),0,0 (router),80230,,balance: 657 leaves moved (253 delay cells added; 299 removed); predicted flops within 24.7 ps at SS; routed 45.5 ps at SS and 34.8 at FF (flow extraction); macros 50.9 to 76.7 ps ahead; 1480 hold buffers; router 54567 to 0 in 9 iterations (54 min); stage 71 min
+clock-eco-round2,2026-12-23,fbe94f2 (rtl 21b20f0),6_final after stage eco-clock (second balance; unchanged clock nets keep their wires) and eco-vt,+0.0106,0,+0.0045 (FF),0,0 (router; drc deck 0),80230,,balance: 80 leaves moved (37 added; 41 removed); 142 hold buffers; router 59844 to 0 in 8 iterations (52 min); 69 cells to SLVT; flops within 34.8 ps at SS and 30.3 at FF; macros 51.1 to 68.0 ps ahead; insertion 521.8 ps at SS; signoff run (61 min on 15 cores): SIGNOFF PASS (29 passed incl. record 68 of 68); port registers within 17.6 ps of their mean at SS; IR 2.21% VDD 2.14% VSS; 183.6 mW at TT; SLVT 16.1% of 115628 cells; clock-check fails on insertion alone

@@ -16,12 +16,25 @@ folder, then `signoff run signoff/dirslice.toml --release`
 (runs/release-1.0.rst). The recording run gave
 **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
 and record not applicable), and the project's own checks passed on the same
-build. The release run (`signoff run signoff/dirslice.toml --release`),
+build (its clock report then measured the tree without judging it; the
+judged clock check since fails on release 1.0's block). The release run (`signoff run signoff/dirslice.toml --release`),
 on the same build, gave **SIGNOFF PASS** with the release bars (29 checks
 passed, the record's 68 figures among them; frozen, antenna, rebuilt, levels
 and faults not applicable). The block is signed off by the project's sign-off. Two targets of the specification that sign-off does not judge
 stay open: the clock tree's skew and insertion delay, and lost slots on 16 of
 1,000 seeds of the sustained run (Open).
+
+Since release 1.0, the ECO stage balances the clock tree on the routed
+block's extracted parasitics, and a new stage, `eco-clock`, balances it again
+on the ECO stage's routes (commit fbe94f2, runs/clock-eco.rst). Built from
+release 1.0's build through the router, that flow gives flops within 34.8 ps
+at SS (60.2 ps in release 1.0) and the macros 51.1 to 68.0 ps ahead, and
+`signoff run signoff/dirslice.toml` on its final database gave **SIGNOFF
+PASS** (29 checks passed, the record's 68 figures among them). The mean
+insertion, 521.8 ps at SS against about 300 ps, stays open, and the own clock
+check (`make -f flow/flow.mk clock-check`) fails on it. This build is not a
+release: it was not made from an empty build folder, and the hand-off views
+and the tables below are release 1.0's unless a row says otherwise.
 
 ![release 1.0, routed](runs/release-1.0-routed.png)
 
@@ -32,7 +45,7 @@ size).
 
 | exit criterion | release 1.0 | shown by | status |
 |---|---|---|---|
-| every target met in both modes at both corners | setup +10.1 ps at SS, hold +4.6 ps, in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; skew and insertion of the tree open against the specification (below) | sign-off's slack, electrical, clocks, sdc and constrained checks; `flow/clock_report.tcl` | open (clock tree) |
+| every target met in both modes at both corners | setup +10.1 ps at SS, hold +4.6 ps, in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; skew and insertion of the tree open against the specification (below); on the build of fbe94f2 setup +10.6 ps, hold +4.5 ps and skew met, insertion open | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion) |
 | no shape above M7, IR limit met on the M1 to M7 grid | the GDS holds 41 layers, none above M7; static drop 2.21% on VDD and 2.14% on VSS (limit 2.5%) | `flow/gds_layers.py`; sign-off's routing and ir checks | met |
 | testbench: hit bound, mesh-link latency, one request a cycle | hit latency 7 cycles; every mesh output equals its input two cycles earlier in all twelve runs; the sustained run loses no slot at its two seeds in the bench (10,000 requests, 90% hits), but 16 of seeds 1 to 1,000 lose 27 slots to a full miss buffer | sign-off's bench check; the `workload` sweep over 1,000 seeds (doc/verification.rst) | open (sweep) |
 | hand-off views at the frozen outline | GDS, LEF in the team's pin order, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC; LEF and Liberty checks pass; `flow/platform.py`'s output holds nothing above M7; die 314.496 x 262.980 um | `make views-check`, `make platform-check`, sign-off's outline goal | met |
@@ -48,7 +61,7 @@ Every figure is release 1.0's (runs/release-1.0.rst). Earlier passes are in
 | hold at SS and FF, 8 ps uncertainty | WNS +4.6 ps, every item at SS, TT and FF in both modes | sign-off's slack check | met |
 | slew, capacitance, fanout | every limit met | sign-off's electrical check | met |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50%; port registers within 5% of the period of the mean | every budget met at SS, TT and FF (port slack tables in doc/integration.rst); port registers within 32.2 ps of their mean at SS, 16.8 ps at TT and 14.6 ps at FF (limit 55.6 ps); 18 exceptions over 308 endpoints, each with its reason | sign-off's sdc, constrained, exceptions and clocks checks | met |
-| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | mean insertion 523.9 ps at SS; flops within 60.2 ps at SS and 30.5 ps at FF; macros 46.3 to 69.3 ps ahead of the flops' mean at SS | `flow/clock_report.tcl` with the block's extraction | open |
+| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | mean insertion 523.9 ps at SS; flops within 60.2 ps at SS and 30.5 ps at FF; macros 46.3 to 69.3 ps ahead of the flops' mean at SS. Build of fbe94f2 (runs/clock-eco.rst): insertion 521.8 ps; flops within 34.8 ps at SS and 30.3 ps at FF; macros 51.1 to 68.0 ps ahead; port registers within 17.6 ps of their mean at SS | `make -f flow/flow.mk clock-check` (`flow/clock_report.tcl` with the flow's extraction) | skew and lead met on the build of fbe94f2; insertion open |
 | SLVT at most 35% of cells | 16.2% of 115,569 cells | `flow/check_vt.py` | met |
 | outline 1.2:1 at 46% starting utilisation, frozen at RTL freeze | core 310.176 x 258.660 um (1.199:1), die 82,706 um2, 45.86% at the freeze | `flow/check_floorplan.py`, sign-off's outline goal | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | 3,599 ports on edge, layer and track | `flow/check_floorplan.py`, LEF check | met |
@@ -116,12 +129,13 @@ ECO stages included), runs the scan shift simulation on the final netlist, the
 four-state reset simulation, the own checks that signoff does not make
 (outline, starting utilisation, pins, layers and chains by
 `flow/check_floorplan.py`, the SLVT share by `flow/check_vt.py`, insertion
-delay and skew by `flow/clock_report.tcl`), the hand-off views and their
+delay, skew and the macros' lead by `make -f flow/flow.mk clock-check`), the hand-off views and their
 checks (`make views-check`), and then `signoff run signoff/dirslice.toml` in
 full. Each step runs however the ones before it ended. `make signoff
 SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. From an empty build
-folder it takes about 5 hours on 15 cores: 3 h 25 min to GDS, 20 minutes of
-own checks and views, and 66 minutes for the sign-off run.
+folder it took about 5 hours on 15 cores for release 1.0: 3 h 25 min to GDS,
+20 minutes of own checks and views, and 66 minutes for the sign-off run. The
+`eco-clock` stage since adds about 70 minutes (runs/clock-eco.rst).
 
 Other targets:
 
@@ -131,7 +145,8 @@ Other targets:
 | `make model` | the Murphi protocol and pipeline models (rumur, `apt-get install rumur`), about 3 minutes |
 | `make reset-sim` | four-state reset simulation of a Yosys translation of the RTL in Icarus, about 30 s |
 | `make scan-sim SCAN_NETLIST=...` | scan shift simulation of a stitched netlist in Icarus, about 5 minutes |
-| `make -f flow/flow.mk synth`, `floorplan`, `place`, `stitch`, `cts`, `grt`, `route`, `eco`, `eco-vt`, `final` | flow stages (ORFS), results in `build/flow` (or `FLOW_BUILD=...`), each redone when its inputs' content changes |
+| `make -f flow/flow.mk synth`, `floorplan`, `place`, `stitch`, `cts`, `grt`, `route`, `eco`, `eco-clock`, `eco-vt`, `final` | flow stages (ORFS), results in `build/flow` (or `FLOW_BUILD=...`), each redone when its inputs' content changes |
+| `make -f flow/flow.mk clock-check` | the final database's clock arrivals judged against the specification's targets at SS (skew, insertion, macro lead) |
 | `make views VIEWS_ODB=...` | the hand-off views (GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views`, from the final database or the one named, about 10 minutes (doc/integration.rst) |
 | `make views-check` | the LEF against the database and GDS, and each Liberty model against the block's flat timing, about 9 minutes |
 | `make port-tables` | the integration notes' port tables, from the full sign-off run's timing and the Liberty check |
@@ -152,12 +167,20 @@ V7 and V8 removed.
 
 These items are open against the specification, outside what sign-off judges.
 
-- Clock tree: the flops lie within 60.2 ps at SS (30.5 ps at FF) against 30 to
-  40 ps, and the mean insertion is 523.9 ps at SS against about 300 ps. The
-  port registers lie within sign-off's 5% of the period of their mean, and
-  the macros' lead is within the specification's 50 to 70 ps but for the
-  earliest macro (46.3 ps). The tree's history is in runs/clock-tree-study.rst
+- Clock tree insertion: the mean insertion at SS is 521.8 ps on the build of
+  fbe94f2 (523.9 ps in release 1.0) against about 300 ps, and the own clock
+  check fails on it. The flops' paths pass 17.7 cells on average, 4.1 of them
+  the tree builder's delay buffers between its gate tree and its register
+  tree and 3.0 the balance's own; a trial with the gates driving their flops
+  directly took 63 ps off the mean on the tree alone (runs/clock-eco.rst,
+  Insertion delay). Skew (34.8 ps at SS) and the macros' lead (51.1 to 68.0
+  ps) are met on that build; in release 1.0 they are 60.2 ps and 46.3 to 69.3
+  ps. The tree's history is in runs/clock-tree-study.rst, runs/clock-eco.rst
   and doc/design_review.rst (C-3).
+- The build of fbe94f2 was made from release 1.0's build through the router,
+  with the ECO stage's stored input hash written by hand after a switch whose
+  default keeps its behaviour (runs/clock-eco.rst); no build of that commit
+  from an empty folder, recording run or release run has been made.
 - Sustained run: seeds 1 to 1,000 of `workload` lose 27 slots in 16 runs,
   each a miss answered RETRY with the miss buffer full, when the entry at the
   allocation pointer is still live. That is within the blocking estimate for
