@@ -226,7 +226,13 @@ by fanout, the tree builder given only the clock roots and the 26 larger gates t
 ``-clk_nets``) takes five cells off the average path and 63 ps off the mean at SS, but leaves
 some gated flops as late as 788 ps at SS, which was not traced (a gate's copies serve flops
 spread over up to 40 um).
-The ungated registers still pass ten cells. The next change to the tree is therefore its
+The ungated registers still pass ten cells. Read cell by cell (12,636 of the flops, those
+whose names the reading matched): an ungated flop passes 9.0 tree buffers and one delay
+buffer, a gated one 8.4 buffers and its gate; the clock reaches the first buffers 87 to 96 ps
+after its edge at SS, on the wire from the port at the north edge (driven by the constraints'
+BUFx2) to the root at the centre; and the latest flops read, mesh registers at the south-west
+corner, hang on a leaf buffer 130 um from the buffer that drives it, 112 ps later. The next
+change to the tree is therefore its
 structure: gates that drive their flops, sized and copied by fanout and spread, on one tree
 with the ungated leaves, so that neither the builder's delay buffers nor the leaf chains are
 needed. No flow file carries this trial.
