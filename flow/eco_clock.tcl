@@ -24,23 +24,11 @@ set ::ec_lead_tolerance 8                 ;# ps of lead error left alone
 set ::ec_fast_growth $::env(DS_ECO_CLOCK_FAST_GROWTH)
 set ::ec_block [ord::get_db_block]
 
+source [file join [file dirname [info script]] hooks clock_cells.tcl]
+
 proc ec_arrival {pin} {
   # Late rising arrival at a pin, in ps, as {clock slow fast}, or {} where a corner is missing.
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set found {}
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (slow|fast) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-      dict set found clock $clock
-      dict set found $corner [expr {[$path arrival] * 1e12}]
-    }
-  }
-  $paths finish
-  if {![dict exists $found slow] || ![dict exists $found fast]} {
-    return {}
-  }
-  return [list [dict get $found clock] [dict get $found slow] [dict get $found fast]]
+  return [ds_clock_both $pin]
 }
 
 proc ec_sta_pin {iterm} {
@@ -129,25 +117,7 @@ proc ec_change_chain {owner infix change} {
   $input disconnect
   set master [[ord::get_db] findMaster $::ec_cell]
   set box [$owner getBBox]
-  for {set index [llength $cells]} {$index < [llength $cells] + $change} {incr index} {
-    if {[$::ec_block findInst ${name}${infix}$index] ne "NULL"} {
-      error "eco_clock: ${name}${infix}$index exists already"
-    }
-    set cell [odb::dbInst_create $::ec_block $master ${name}${infix}$index]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $::ec_block ${name}${infix}net_$index]
-    $net setSigType CLOCK
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      } elseif {[$iterm isInputSignal]} {
-        $iterm connect $driver
-      }
-    }
-    set driver $net
-  }
-  $input connect $driver
+  $input connect [ds_delay_chain $name $infix [llength $cells] $change $master [$box xMin] [$box yMin] $driver]
 }
 
 # The work runs in a procedure's scope of its own: flow/eco.tcl sources this file at global

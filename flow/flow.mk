@@ -50,11 +50,11 @@ stitch_inputs = $(wildcard $(SCAN_STITCH))
 cts_inputs = $(SETTINGS)/cts.mk $(FLOW_DIR)/hooks/cts_pre.tcl $(FLOW_DIR)/hooks/cts_post.tcl \
   $(FLOW_DIR)/hooks/clone_gates.tcl $(FLOW_DIR)/hooks/split_clock_nets.tcl $(FLOW_DIR)/hooks/balance_leaves.tcl \
   $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/scan_stitch.tcl \
-  $(FLOW_DIR)/hooks/macro_clocks.tcl $(REPO_ROOT)/constraints/flow.sdc
+  $(FLOW_DIR)/hooks/macro_clocks.tcl $(FLOW_DIR)/hooks/clock_cells.tcl $(REPO_ROOT)/constraints/flow.sdc
 grt_inputs = $(SETTINGS)/grt.mk $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/hooks/grt_pre.tcl \
   $(FLOW_DIR)/hooks/pin_spread.tcl $(FLOW_DIR)/hooks/grt_post.tcl \
   $(FLOW_DIR)/hooks/balance_leaves.tcl $(FLOW_DIR)/hooks/macro_lead.tcl $(FLOW_DIR)/grt_repair.tcl \
-  $(FLOW_DIR)/hooks/slack.tcl
+  $(FLOW_DIR)/hooks/slack.tcl $(FLOW_DIR)/hooks/clock_cells.tcl
 route_inputs = $(SETTINGS)/route.mk
 final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl $(FLOW_DIR)/hooks/unit_table.tcl
 stage_results = $(FLOW_RESULTS)/$(1)* $(FLOW_LOGS)/$(1)* $(FLOW_REPORTS)/$(1)*
@@ -267,7 +267,7 @@ clock-check:
 include $(SETTINGS)/eco.mk
 include $(SETTINGS)/eco_vt.mk
 eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/hooks/padding.tcl \
-  $(FLOW_DIR)/eco_clock.tcl
+  $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/hooks/clock_cells.tcl
 eco: route
 	$(call check_inputs,eco,$(eco_inputs),route,,6)
 	$(call unless_done,eco) { [ -f $(FLOW_RESULTS)/5_2_route_dr.odb ] || \

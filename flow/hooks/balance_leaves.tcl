@@ -16,22 +16,10 @@ if {![info exists ::ds_leaf_estimate]} {
   set ::ds_leaf_estimate placement
 }
 
+source [file join [file dirname [info script]] clock_cells.tcl]
+
 proc ds_leaf_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set found {}
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (slow|fast) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-      dict set found clock $clock
-      dict set found $corner [expr {[$path arrival] * 1e12}]
-    }
-  }
-  $paths finish
-  if {![dict exists $found slow] || ![dict exists $found fast]} {
-    return {}
-  }
-  return [list [dict get $found clock] [dict get $found slow] [dict get $found fast]]
+  return [ds_clock_both $pin]
 }
 
 # Leaf drivers with their clock and mean flop arrival at SS and at FF.
@@ -149,23 +137,10 @@ proc ds_leaf_chain {inst count} {
   $input disconnect
   set master [[ord::get_db] findMaster $::ds_leaf_cell]
   set box [$inst getBBox]
+  set driver [ds_delay_chain $name _leaf_delay_ 0 $count $master [$box xMin] [$box yMin] $source]
   set cells {}
-  set driver $source
   for {set index 0} {$index < $count} {incr index} {
-    set cell [odb::dbInst_create $block $master ${name}_leaf_delay_$index]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_leaf_delay_net_$index]
-    $net setSigType CLOCK
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      } elseif {[$iterm isInputSignal]} {
-        $iterm connect $driver
-      }
-    }
-    set driver $net
-    lappend cells $cell
+    lappend cells [$block findInst ${name}_leaf_delay_$index]
   }
   $input connect $driver
   dict set ::ds_leaf_chains $name [list $source $cells]

@@ -18,18 +18,14 @@ set ::ds_reach 50                         ;# um to the farthest net tried while 
 set ::ds_per_net 2                        ;# buffers on one tree net at most
 set ::ds_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] clock_cells.tcl]
+
 proc ds_slow_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set found {}
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-      set found [list $clock [expr {[$path arrival] * 1e12}]]
-    }
+  set found [ds_clock_arrival $pin]
+  if {![dict exists $found slow]} {
+    return {}
   }
-  $paths finish
-  return $found
+  return [list [dict get $found clock] [dict get $found slow]]
 }
 
 proc ds_position {iterm} {
@@ -192,23 +188,10 @@ proc ds_hang {entry tap count} {
   }
   $input disconnect
   set master [[ord::get_db] findMaster $::ds_delay_cell]
+  set driver [ds_delay_chain [$buffer getName] _delay_ 0 $count $master $x $y $tap]
   set chain {}
-  set driver $tap
   for {set index 0} {$index < $count} {incr index} {
-    set cell [odb::dbInst_create $block $master [$buffer getName]_delay_$index]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block [$buffer getName]_delay_net_$index]
-    $net setSigType CLOCK
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      } elseif {[$iterm isInputSignal]} {
-        $iterm connect $driver
-      }
-    }
-    set driver $net
-    lappend chain $cell
+    lappend chain [$block findInst [$buffer getName]_delay_$index]
   }
   $input connect $driver
   dict set ::ds_chains $buffer $chain

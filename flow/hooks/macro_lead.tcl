@@ -14,18 +14,14 @@ set ::ds_ml_step 17.0                     ;# ps through a delay cell at SS on th
 set ::ds_ml_most 10                       ;# delay cells ahead of a buffer at most
 set ::ds_ml_tolerance 8                   ;# ps of miss left alone
 
+source [file join [file dirname [info script]] clock_cells.tcl]
+
 proc ds_ml_slow {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set found {}
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-      set found [list $clock [expr {[$path arrival] * 1e12}]]
-    }
+  set found [ds_clock_arrival $pin]
+  if {![dict exists $found slow]} {
+    return {}
   }
-  $paths finish
-  return $found
+  return [list [dict get $found clock] [dict get $found slow]]
 }
 
 # Flops' mean arrival at SS by clock, macro pins apart.
@@ -166,23 +162,7 @@ proc ds_ml_chain {entry count} {
   $input disconnect
   set master [[ord::get_db] findMaster $::ds_ml_cell]
   set box [$inst getBBox]
-  set driver $tap
-  for {set index 0} {$index < $count} {incr index} {
-    set cell [odb::dbInst_create $block $master [$inst getName]_delay_$index]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block [$inst getName]_delay_net_$index]
-    $net setSigType CLOCK
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      } elseif {[$iterm isInputSignal]} {
-        $iterm connect $driver
-      }
-    }
-    set driver $net
-  }
-  $input connect $driver
+  $input connect [ds_delay_chain [$inst getName] _delay_ 0 $count $master [$box xMin] [$box yMin] $tap]
 }
 
 proc ds_ml_report {label misses} {
