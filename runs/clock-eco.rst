@@ -237,6 +237,16 @@ structure: gates that drive their flops, sized and copied by fanout and spread, 
 with the ungated leaves, so that neither the builder's delay buffers nor the leaf chains are
 needed. No flow file carries this trial.
 
+Later change
+------------
+
+Commit aa5c95d moved the clock arrival and the delay-cell chain, which ``balance_leaves.tcl``,
+``macro_clocks.tcl``, ``macro_lead.tcl`` and ``flow/eco_clock.tcl`` each wrote out, into
+``flow/hooks/clock_cells.tcl``. On a copy of release 1.0's placed database the tree stage
+gave a clock report equal to release 1.0's, the global-route stage's leaf balance and macro
+lead printed the same lines, and on release 1.0's router output the ECO balance printed the
+same plan as round 1 above. Detailed routing and the later stages were not run with it.
+
 Not run
 -------
 

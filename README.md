@@ -34,7 +34,10 @@ PASS** (29 checks passed, the record's 68 figures among them). The mean
 insertion, 521.8 ps at SS against about 300 ps, stays open, and the own clock
 check (`make -f flow/flow.mk clock-check`) fails on it. This build is not a
 release: it was not made from an empty build folder, and the hand-off views
-and the tables below are release 1.0's unless a row says otherwise.
+and the tables below are release 1.0's unless a row says otherwise. Commit
+aa5c95d then moved the clock helpers that four scripts repeated into
+`flow/hooks/clock_cells.tcl`; on copies of release 1.0's databases the tree
+and global-route stages and the ECO balance print the same results with it.
 
 ![release 1.0, routed](runs/release-1.0-routed.png)
 
