@@ -53,8 +53,11 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # SCAN
-# Chain 15 holds the ring_clk flops and the other chains the core_clk flops. The enable keeps
-# its budget against both clocks for the mode in which it moves.
+# Chain 15 holds the ring_clk flops and the other chains the core_clk flops. The enable's input
+# delays against both clocks are given so that the port is constrained, but no mode times its
+# paths: set_case_analysis holds scan_en at 0 here and at 1 in the shift constraints, and the
+# flow's constraints declare its paths false. Each mode takes the enable as a constant (0 in
+# function, as the interface specification's section Scan requires, and 1 in shift).
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside -max 556 [get_ports scan_en]

@@ -217,7 +217,10 @@ module dirslice #(
 
   logic [9:0]            victim_query;
   logic                  victim_in_flight;
-  logic                  victim_queued;
+  logic [3:0]            victim_queued;
+  logic [3:0]            victim_claim;
+  logic [3:0]            victim_claim_drain;
+  logic [3:0]            bank_claim;
 
   logic                  flush_valid;
   logic [5:0]            flush_set;
@@ -358,7 +361,7 @@ module dirslice #(
     .data_read_row         (data_read_row),
     .data_word             (data_word),
     .data_syndrome         (data_syndrome),
-    .fill_claim            (fill_claim),
+    .bank_claim            (bank_claim),
     .t3_read_valid         (t3_read_valid),
     .t3_read_location      (t3_read_location),
     .t6_hit_valid          (t6_hit_valid),
@@ -487,6 +490,7 @@ module dirslice #(
     .drain_first     (drain_first),
     .victim_query    (victim_query),
     .victim_busy     (victim_queued),
+    .claim_drain     (victim_claim_drain),
     .empty           (wq_empty)
   );
 
@@ -588,6 +592,12 @@ module dirslice #(
     .empty            (fill_empty)
   );
 
+  // BANK CLAIMS
+  // A fill word that has waited 16 cycles for a bank, or a victim that has
+  // waited 64, claims the bank for one cycle, and the pipeline refuses a
+  // hit at T2 to it.
+  assign bank_claim = fill_claim | victim_claim;
+
   // WRITEBACK BUFFER
   ds_wbb u_wbb (
     .clk          (core_clk),
@@ -606,6 +616,8 @@ module dirslice #(
     .victim_query (victim_query),
     .stage_busy   (victim_in_flight),
     .queue_busy   (victim_queued),
+    .bank_claim   (victim_claim),
+    .claim_drain  (victim_claim_drain),
     .read_valid   (victim_read),
     .read_group   (victim_group),
     .read_row     (victim_row),

@@ -35,7 +35,10 @@ module ds_data_array (
   // write takes before a drain, because a fill holds a miss-buffer entry
   // while a queued word only waits. The write queue never offers a drain
   // into the macro that T3 reads. A victim read needs the bank's output
-  // mux, so it waits for a cycle with no other access in its bank.
+  // mux, so it waits for a cycle with no other access in its bank. The
+  // writeback buffer makes such a cycle when the read has waited 64 cycles
+  // (its claim: no T3 read in the bank, and no drain but the victim's own
+  // rows), so only a fill word can still take the port ahead of it.
   logic [3:0]       read_done;
   logic [3:0][1:0]  output_group;
   logic [3:0][127:0] bank_word;

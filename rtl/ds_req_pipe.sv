@@ -73,7 +73,7 @@ module ds_req_pipe
   output logic [3:0][7:0]       data_read_row,
   input  logic [127:0]          data_word,
   input  logic [7:0]            data_syndrome,
-  input  logic [3:0]            fill_claim,        // a fill word takes the bank at T3 next cycle
+  input  logic [3:0]            bank_claim,        // a fill word or a victim takes the bank at T3 next cycle
 
   // WRITE QUEUE
   output logic                  t3_read_valid,
@@ -332,11 +332,11 @@ module ds_req_pipe
     end
   end
 
-  // A hit to a bank that a waiting fill word has claimed is refused, so the
-  // bank has no T3 read in the next cycle.
+  // A hit to a bank that a waiting fill word or victim has claimed is
+  // refused, so the bank has no T3 read in the next cycle.
   logic t2_claimed;
 
-  assign t2_claimed = |(fill_claim & (4'd1 << t2_index[4:3]));
+  assign t2_claimed = |(bank_claim & (4'd1 << t2_index[4:3]));
 
   assign t2_hit_dirty = |(tag_hit & tag_dirty);
   assign t2_hit = t2_active & ~t2_claimed & t2_tag_hit;

@@ -19,7 +19,11 @@ module ds_wbb (
   // ROW CHECKS
   output logic [9:0]          victim_query,      // {way, set}
   input  logic                stage_busy,
-  input  logic                queue_busy,
+  input  logic [3:0]          queue_busy,        // by bank: a queued word holds a row of the line
+
+  // BANK CLAIMS
+  output logic [3:0]          bank_claim,        // T2 refuses a hit to the bank this cycle
+  output logic [3:0]          claim_drain,       // the bank's queue drains only the line's rows this cycle
 
   // DATA ARRAY
   output logic [3:0]          read_valid,
@@ -91,7 +95,7 @@ module ds_wbb (
   assign source_way = source_flush ? flush_way : retire_way;
   assign source_tag = source_flush ? flush_tag : retire_tag;
   assign victim_query = {source_way, source_set};
-  assign start = source_valid & ~active & ~slot_valid[alloc_pointer] & ~stage_busy & ~queue_busy;
+  assign start = source_valid & ~active & ~slot_valid[alloc_pointer] & ~stage_busy & ~(|queue_busy);
 
   assign read_valid = {4{active}} & ~granted;
   assign read_group = active_way[3:2];
@@ -127,6 +131,45 @@ module ds_wbb (
       active_slot <= alloc_pointer;
       active_way <= source_way;
       active_set <= source_set;
+    end
+  end
+
+  // WAIT BOUND
+  // Hits to one macro in every cycle keep T3 on the bank's port, and the
+  // write queue drains nothing into the macro that T3 reads, so the read of
+  // a line, or the drain of its own queued words that the read waits for,
+  // could wait for ever, and every later miss with it. The engine counts
+  // the cycles in which it waits for a bank: a read not granted, or, before
+  // the read, one of the line's rows queued in the bank. At 64 it claims
+  // those banks. In the next cycle the pipeline refuses a hit at T2 to a
+  // claimed bank, so T3 reads none of its macros in the cycle after, and
+  // in that cycle the bank's queue drains only the line's rows, so only a
+  // fill word can take the port ahead of the line's read or its queued word.
+  localparam int WAIT_LIMIT = 64;
+
+  logic [3:0] wait_banks;
+  logic [5:0] wait_count;
+
+  assign wait_banks = active ? (read_valid & ~read_grant) : ({4{source_valid}} & queue_busy);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= 6'd0;
+      bank_claim <= 4'd0;
+      claim_drain <= 4'd0;
+    end else begin
+      bank_claim <= 4'd0;
+      claim_drain <= bank_claim;
+      if (|wait_banks) begin
+        if (wait_count == 6'(WAIT_LIMIT - 1)) begin
+          wait_count <= 6'd0;
+          bank_claim <= wait_banks;
+        end else begin
+          wait_count <= wait_count + 6'd1;
+        end
+      end else begin
+        wait_count <= 6'd0;
+      end
     end
   end
 

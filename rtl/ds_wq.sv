@@ -27,7 +27,8 @@ module ds_wq (
 
   // VICTIM CHECK AND STATUS
   input  logic [9:0]          victim_query,
-  output logic                victim_busy,
+  output logic [3:0]          victim_busy,       // by bank
+  input  logic [3:0]          claim_drain,       // drain only the victim's rows
   output logic                empty
 );
 
@@ -130,8 +131,11 @@ module ds_wq (
   // T3 holds its macro's port. A slot also stays while T4 holds its row, so
   // a request that read the row before the drain still finds the word here
   // at T5, and while T6 or T7 holds its row, so their words can join it.
+  // In the cycle in which a victim's claim gives its bank's port to the
+  // victim, only the victim's own rows drain (Victim wait bound).
   logic [3:0][SLOTS-1:0] drain_ok;
   logic [3:0][SLOTS-1:0] drain_slot;
+  logic [3:0][SLOTS-1:0] victim_slot_held;
 
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
@@ -144,7 +148,7 @@ module ds_wq (
                      | (t4_here[b] & (t4_key[b] == slot_key[b][s]))
                      | (t6_valid & t6_here[b] & (t6_key_copy[b] == slot_key[b][s]))
                      | (write_here[b] & (write_key_copy[b] == slot_key[b][s]));
-      assign drain_ok[b][s] = slot_valid[b][s] & ~blocked;
+      assign drain_ok[b][s] = slot_valid[b][s] & ~blocked & ~(claim_drain[b] & ~victim_slot_held[b][s]);
 
       ds_clock_gate u_gate (
         .clk         (clk),
@@ -262,13 +266,23 @@ module ds_wq (
   end
 
   // VICTIM CHECK
+  // The slots holding the victim's rows are also registered, for the cycle
+  // in which a victim's claim leaves its bank's port to the victim: the
+  // queue then drains only those rows. A slot that changes at that edge
+  // can only lose the victim its turn, which the next claim gives back.
+  logic [3:0][SLOTS-1:0] victim_slot;
+
   always_comb begin
-    victim_busy = 1'b0;
     for (int b = 0; b < 4; b++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        victim_busy = victim_busy | (slot_valid[b][s] & (slot_key[b][s] == victim_query));
+        victim_slot[b][s] = slot_valid[b][s] & (slot_key[b][s] == victim_query);
       end
+      victim_busy[b] = |victim_slot[b];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    victim_slot_held <= victim_slot;
   end
 
   assign empty = ~|slot_valid;
