@@ -71,7 +71,7 @@
       "+test=word_forward",
       "+test=victim",
       "+test=fill_race",
-      "+test=fill_bound",
+      "+test=fill_bound+victim_bound",
       "+test=fill_updates",
       "+test=set_conflict",
       "+test=ring_reset+disable",

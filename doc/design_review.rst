@@ -265,6 +265,17 @@ bank is answered RETRY (the specification, section Fill wait bound, which also
 gives the directed run that shows it). ``fill_bound`` makes that run and
 passes on the RTL of ec77f7d.
 
+The same hold was later found one step earlier, in release 1.0. A dirty
+victim is read only in a cycle with no other access to its bank, and its queued
+words must drain first, which never happens into the macro that T3 reads. Hits
+to one macro in every cycle therefore held the victim's read, and since reads
+are issued in allocation order after their victims, every later miss: 600
+cycles of such hits held two misses for 584 and 600 cycles. A victim that has
+waited 64 cycles for a bank now claims it the same way (the specification,
+section Victim wait bound, which gives the directed run). ``victim_bound``
+makes that run in ``test=fill_bound+victim_bound``. It fails on the RTL of
+ae4f352 and passes on that of 8d27cfa.
+
 Closure findings from the second and third passes
 -------------------------------------------------
 

@@ -249,7 +249,10 @@ bank, so the fill path and the bank columns see it from a flop.
                                   eligible slot
    no drain                       into the macro that T3 reads, or of a row
                                   that T4 holds, that T6 holds with a hit, or
-                                  that T7 is writing
+                                  that T7 is writing, or, in the cycle after
+                                  a victim's claim of the bank, of a row not
+                                  the victim's (Victim wait bound)
+   new row                        the lowest free slot
    slot for the hit at T6         its row is queued, or T7 writes that row, or
                                   a slot is free after T7's word, or a drain of
                                   that bank is granted in the same cycle
@@ -397,7 +400,8 @@ line is retired in order.
    dirty victim is read only when no hit in T3 to T7 and no queued word holds
    any of its four rows, so the read sees every update, and only when the
    writeback buffer has a free line. A full buffer makes the victim wait in its
-   entry and does not cause a RETRY.
+   entry and does not cause a RETRY. The wait for its banks, and for its own
+   queued words, is bounded (see Victim wait bound).
 #. The entry's memory read is issued only after its victim has retired, so a
    fill never waits for a victim. The fill writes the tag with its last data
    word.
@@ -406,6 +410,88 @@ A miss to a line that is a dirty victim not yet retired, or a writeback-buffer
 line whose write request has not been accepted, is allocated as usual, and its
 memory read waits until that write request has been accepted. With the memory
 controller's same-address order the read returns the written line.
+
+Victim wait bound
+~~~~~~~~~~~~~~~~~
+
+A dirty victim's read needs a cycle in each bank with no T3 read, no fill write
+and no drain, and before the read every queued word of its rows must drain,
+which the write queue never does into the macro that T3 reads. Hits to one
+macro in every cycle would hold the victim's read without limit, and with it
+its entry's memory read and every later one, since reads are issued in
+allocation order and only after their victims have retired. The writeback
+buffer therefore counts the cycles in which its retire engine waits for a bank:
+before the read, a bank whose write queue holds one of the line's rows; during
+the read, a bank that has not yet granted it. The count starts again from 0 in
+any cycle in which the engine waits for no bank. At 64 it claims those banks
+for one cycle.
+
+- In that cycle a hit at T2 to a claimed bank is answered RETRY, so T3 reads no
+  macro of the bank in the next cycle.
+- In that next cycle the bank's write queue drains only the line's own rows.
+  The bank's port goes to the victim's queued word or to its read, unless a
+  fill word takes the write bus: a fill goes first, because it holds an entry
+  and has its own bound (Fill wait bound).
+
+A claim refuses at most one request. With no fill word written into a claimed
+bank in the claimed cycle, every queued word of the line is drained at most 65
+cycles after the engine first waits for it, the read is granted in every bank
+at most 65 cycles after it starts, and the line has left the data array two
+cycles after its last grant. A claim lost to a fill word is made again 64
+cycles later. Only entries allocated before the victim's can have their reads
+issued, fills install one line at a time, and a fill writes each bank once and
+once more for each late merge (at most three an entry), so the lost claims are
+bounded by the fills of the older entries. The engine's start also waits for
+the pipeline's T3 to T7 to leave the line's rows, at most five cycles, and for
+a free writeback line, which depends only on the memory controller taking
+writes. No part of the wait depends on hits to other lines, and neither does
+the wait of the misses behind it.
+
+We chose 64 from the sustained run. A copy of the RTL of commit 8d27cfa with
+the claim disabled, which printed each of these waits, saw at most 32 cycles
+in 978,758 waits over seeds 1 to 1,000 of ``workload``, 523 of them for queued
+words (at most 5 cycles). The count of waits falls about 1.4 times with each
+further cycle between 16 and 32 cycles (370 waits of 16 cycles, 52 of 20, 12
+of 24, 2 of 32), so a claim on that run is far less likely than the longest
+wait seen. The limit adds at most 65 cycles to a victim that meets it.
+
+A directed run must show the bound, on ``MB_ENTRIES`` 24 and 8. With
+``WAYDIS`` 0xFFFE every line is in way 0, macro 0 of its bank. Five lines H0
+to H4 of sets 1 to 5 and a line V of set 40 are installed, each by one RFO
+miss, so all are dirty. From cycle c0 one request is sent in every cycle:
+in cycle c0+i an RFO from requester i mod 8 to line H(i mod 5), entry index
+8b + ((i div 5) mod 8) for one fixed bank b, which are five rows of macro 0 of
+bank b, so the write queue never holds a sixth row. In cycle c0+20 instead an
+RFO goes to a new line M of set 40 (its victim is V), and in cycle c0+40 an
+RFO to a new line N of the empty set 50, at an entry of another bank. The run
+must see, for a hit stream of 600 cycles and again for one of 1,200:
+
+- M and N answered MISS, and every hit of the stream answered HIT but those
+  refused by claims: at most one for V's read and one for each of M's and N's
+  fills, whose words for bank b also wait for macro 0,
+- V's write request, and then M's memory read, at most 80 cycles after M's
+  MISS, and N's read after M's and at most 80 cycles after N's MISS,
+- the notices of M and N, each after its MISS and at the same distance from
+  the MISS for both lengths of the stream, M's at most 20 cycles after its
+  read's return and N's at most 25. Fills install one line at a time (Fill
+  buffers), and M's word for bank b waits for its claim, so M is released at
+  the end of its E+22 (Fill wait bound). N's read returns at least one cycle
+  after M's, and its update is fetched only after M's release, which puts its
+  notice at the port at most 25 cycles after its own return,
+- every entry of H0 to H4, V, M and N equal to the scoreboard's in the final
+  memory image.
+
+The run is made again with four lines H0 to H3 in place of five (line H(i mod
+4), entry index 8b + ((i div 4) mod 8)), and with the slot of cycle c0+10
+carrying an RFO to V at an entry of bank b in place of a hit. V's word for its
+row of bank b then enters the write queue in a higher slot than the four H
+rows, and each cycle in which T3 reads no macro of bank b (behind the misses of
+M and N) drains an H row instead, so V's word is still queued when V's
+retirement starts. V then needs two claims, one for its queued word and one
+for its read. The run must see the same results, with at most two hits
+refused for V, V's write request and
+M's read at most 150 cycles after M's MISS, N's read at most 150 cycles after
+N's MISS, and V's updated entry in the final memory image.
 
 Fill path
 ---------
@@ -606,7 +692,7 @@ enters the staging register.
 RETRY causes
 ------------
 
-RETRY changes nothing, and no notice follows it. Five causes are decided at
+RETRY changes nothing, and no notice follows it. Six causes are decided at
 T2 and two at T6.
 
 ==================  =====  ====================================================
@@ -626,6 +712,8 @@ RETRY order         T6     a hit follows a request to its entry in the seven
                            slots ahead that was answered RETRY
 fill claim          T2     a hit to a bank that a fill word claims after
                            waiting 16 cycles (Fill wait bound)
+victim claim        T2     a hit to a bank that a dirty victim claims after
+                           waiting 64 cycles (Victim wait bound)
 write queue full    T6     a hit finds no slot by the rules of Write queue
 ==================  =====  ====================================================
 
@@ -633,7 +721,9 @@ A full writeback buffer and busy fill buffers do not cause a RETRY. They hold
 work in the miss buffer instead. The sustained run must see no RETRY. A fill
 claim refuses at most four hits for each line installed, and only after a
 word has waited 16 cycles, which the sustained run never came near (Fill wait
-bound).
+bound). A victim claim refuses one hit, and only after a victim has waited 64
+cycles for a bank, twice the longest wait seen on seeds 1 to 1,000 of the
+sustained run (Victim wait bound).
 
 RETRY order
 ~~~~~~~~~~~

@@ -285,7 +285,7 @@ Runs
        latency is swept from 30 to 50. Exactly one memory read per line. Then
        merges while the fill is written (see Merges while a fill is written).
      - DR-4, fill path
-   * - ``test=fill_bound``
+   * - ``test=fill_bound+victim_bound``
      - Under WAYDIS 0xFFFE, six times, a miss to M under updating hits to a
        dirty line L of bank 3 in every slot from two before M's read return to
        40 after. The hit of E+18 must be refused and every other served, M's
@@ -294,6 +294,17 @@ Runs
        while two misses return their reads back to back, in each bank, with
        the first fill's tag write by E+22 (see Fill wait bound).
      - fill path
+   * - ``victim_bound``, in ``test=fill_bound+victim_bound``
+     - Under WAYDIS 0xFFFE, updating hits in every slot to five lines of one
+       bank's macro 0 while a miss M evicts the dirty line V of that macro and
+       a miss N to an empty set follows, for 600 and for 1,200 slots. V's
+       write and M's read within 80 cycles of M's MISS, N's read within 80 of
+       N's, M's notice within 20 cycles of its return and N's within 25, both
+       at the same distance for both lengths, at most one hit refused for
+       each claim. Then the same with four lines and a hit to V that leaves
+       V's word queued, with two claims for V and 150 cycles for the reads
+       (see Victim wait bound).
+     - victim retirement
    * - ``test=fill_updates``
      - RD, RD, RFO, RD to one entry while the line is fetched, in consecutive
        or alternate cycles, then a fifth request that must be RETRY. All four
@@ -916,6 +927,224 @@ with one change, and ``fill_bound`` failed on each.
        errors
    * - no refusal at T2 for a claimed bank
      - the hit of E+18 answered HIT, ``fill_wait`` 370, 26 errors
+
+Victim wait bound
+~~~~~~~~~~~~~~~~~
+
+A dirty victim is read only in a cycle in which its bank's macro is free, and
+hits to that macro in every cycle would hold it, its entry's memory read and
+every read behind it. The specification, section Victim wait bound, limits
+that wait. After 64 cycles the writeback buffer claims the banks it still
+waits for, one hit at T2 to a claimed bank is answered RETRY, and in the next
+cycle the bank's port goes to the victim's queued word or its read.
+``victim_bound`` makes the directed runs of that section. It follows
+``fill_bound`` in one run, after a core reset.
+
+The run sets SOCKETS 8 and CLUSTERS 3, then WAYDIS 0xFFFE, so every line sits
+in way 0 and so in macro 0 of its bank. Memory reads return 4 cycles after
+their request transfers, and ``mc_req_ready`` and ``mc_wdata_ready`` stay
+high. Five lines H0 to H4 of sets 1 to 5 and a line V of set 40 are installed,
+each by one RFO miss that changes its entry, so all six are dirty. From slot
+c0 every slot carries a request:
+
+* in slot c0+i an RFO from requester i mod 8 to H(i mod 5) at entry
+  8b + (i div 5) mod 8, with b = 2 (``VICTIM_BANK``),
+* in slot c0+20 instead an RFO from requester 1 to a new line M of set 40 at
+  entry 19, whose victim is V,
+* in slot c0+40 instead an RFO from requester 2 to a new line N of the empty
+  set 50 at entry 5, in bank 0.
+
+The home agent sends a refused hit again in a slot of its own, still to bank
+2, so the hits after it move one slot later and no slot stays empty. The trial
+is made with 600 slots and again with 1,200, each from a flushed cache.
+Distances are counted from the MISS at the port, seven cycles after its
+request. The run requires:
+
+* a request in every slot from c0 to the last, with M in c0+20 and N in c0+40,
+* M and N answered MISS and every other request HIT, apart from at most one
+  RETRY for each of the three claims,
+* one memory write before the flush, of V, and M's read after it, both at
+  most 80 cycles after M's MISS,
+* N's read after M's and at most 80 cycles after N's MISS,
+* the notices of M and N each after its MISS and at the same distance from
+  the MISS for both lengths, M's at most 20 cycles after its read's return and
+  N's at most 25 after its own return,
+* H0 to H4, V, M and N equal to the scoreboard in memory after the flush,
+  besides the memory comparison of every line.
+
+The second pair of trials uses four lines H0 to H3, with H(i mod 4) at entry
+8b + (i div 4) mod 8, and slot c0+10 carries an RFO to V at entry 22 in place
+of a hit. V's word then waits in the queue behind the four H rows, and V needs
+one claim for that word and one for its read. The same checks apply, with at
+most two hits refused for V and 150 cycles for V's write and the reads of M
+and N. The figures of this pair are named ``victim_bound_queued_*``.
+
+The claims can't be seen at the ports, so each RETRY is put down to one by its
+slot. V's claims come before V's read and so before its write request. M's
+fill starts after its read, which follows V's write, and N's update is fetched
+only after M's tag write, so M's claim comes before N's notice. N's words are
+ready only from the cycle of N's notice.
+
+With the bench that added the run, on the RTL of 8d27cfa, both lengths gave
+the same distances (``+test=victim_bound``, seed 1, cycles of the 600-slot
+trials).
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - five lines, cycle
+     - after the MISS
+     - four lines and V queued, cycle
+     - after the MISS
+   * - c0
+     - 1107
+     -
+     - 4064
+     -
+   * - M's MISS at the port (slot c0+20)
+     - 1134
+     - 0
+     - 4091
+     - 0
+   * - hits refused for V
+     - c0+87
+     -
+     - c0+86, c0+153
+     -
+   * - V's write request
+     - 1200
+     - 66
+     - 4223
+     - 132
+   * - M's read request, return
+     - 1201, 1205
+     - 67, 71
+     - 4224, 4228
+     - 133, 137
+   * - M's notice
+     - 1209
+     - 75
+     - 4232
+     - 141
+   * - hit refused for M's fill (M's E+18)
+     - c0+116
+     -
+     - c0+182
+     -
+   * - N's MISS at the port (slot c0+40)
+     - 1154
+     - 0
+     - 4111
+     - 0
+   * - N's read request, return
+     - 1202, 1206
+     - 48, 52
+     - 4225, 4229
+     - 114, 118
+   * - N's notice
+     - 1230
+     - 76
+     - 4253
+     - 142
+   * - hit refused for N's fill
+     - c0+137
+     -
+     - c0+203
+     -
+
+Every other hit was answered HIT (598 with 600 slots, 1,198 with 1,200), and
+all lines matched the scoreboard after each flush, V's updated entry included.
+Seeds 1 to 5 at core periods of 1.111 and 5 ns gave the same distances. A copy
+of the RTL with ``MB_ENTRIES`` 8 printed the same lines as the RTL as built,
+with 24 entries. Built with ``-fno-life``, ``victim_bound`` and the joined run
+printed the same lines as the default build.
+
+The run's first text asked N's notice within 20 cycles of its return, as the
+specification's first text of the section did, and it failed on the RTL of
+8d27cfa with N's notice at its return + 24 in all four trials. The
+specification now gives 25 for N, because N's read returns in M's E+1 and N's
+update is fetched only after M's release at the end of E+22, and the run
+passes with that limit.
+
+The same bench built against the RTL of ae4f352, before the claim, failed with
+ten errors. No hit was refused, V was read only after the last hit, and every
+distance grew with the length. The figures print the larger value of the two
+lengths, and the table gives each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL ae4f352, 600 slots
+     - RTL ae4f352, 1,200 slots
+     - RTL 8d27cfa, both lengths
+     - limit
+   * - ``victim_bound_v_write``
+     - 584
+     - 1,184
+     - 66
+     - 80
+   * - ``victim_bound_m_read``
+     - 585
+     - 1,185
+     - 67
+     - 80
+   * - ``victim_bound_n_read``
+     - 566
+     - 1,166
+     - 48
+     - 80
+   * - ``victim_bound_m_notice``
+     - 593
+     - 1,193
+     - 75
+     - the same for both lengths
+   * - ``victim_bound_n_notice``
+     - 577
+     - 1,177
+     - 76
+     - the same for both lengths
+   * - ``victim_bound_refused``
+     - 0
+     - 0
+     - 3
+     - 3
+   * - ``victim_bound_queued_v_write``
+     - 586
+     - 1,186
+     - 132
+     - 150
+   * - ``victim_bound_queued_m_read``
+     - 587
+     - 1,187
+     - 133
+     - 150
+   * - ``victim_bound_queued_n_read``
+     - 568
+     - 1,168
+     - 114
+     - 150
+   * - ``victim_bound_queued_m_notice``
+     - 595
+     - 1,195
+     - 141
+     - the same for both lengths
+   * - ``victim_bound_queued_n_notice``
+     - 579
+     - 1,179
+     - 142
+     - the same for both lengths
+   * - ``victim_bound_queued_refused``
+     - 0
+     - 0
+     - 4
+     - 4
+
+On the RTL of ae4f352 the notices came 4 (M) and 7 (N) cycles after their
+returns, because the hits had ended by then. In ``make bench`` on the RTL of
+8d27cfa the joined run ``fill_bound+victim_bound`` passed in 0.51 s for 11,520
+core cycles.
 
 Core reset with memory transfers open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1570,11 +1799,11 @@ Not checked
 * Ring writes queued before a ring reset, which the specification says are
   lost.
 * RETRY where a hit finds its bank's write queue full, or a bank that a fill
-  has claimed. It is allowed wherever a hit may update and is counted, since
-  the queue and the fill's wait can't be seen, except for the hits to at most
-  five rows of one bank in Hits to a few rows, the hits to a sixth row in
-  Drains next to held rows, the directed trials of Fill wait bound, and the
-  group of Corrected fills back to back.
+  or a victim has claimed. It is allowed wherever a hit may update and is
+  counted, since the queue and the waits can't be seen, except for the hits to
+  at most five rows of one bank in Hits to a few rows, the hits to a sixth row
+  in Drains next to held rows, the directed trials of Fill wait bound and
+  Victim wait bound, and the group of Corrected fills back to back.
 * A write data beat that transfers before its request and is then cut off by a
   core reset. The slice never presents such a beat, and the model drops it.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.

@@ -9,7 +9,7 @@ BENCH_BIN := $(BENCH_DIR)/obj/Vdirslice_tb
 BENCH_PERIOD_NS := 1.111
 BENCH_JOBS ?= 4
 BENCH_RUNS := test=workload test=workload,seed=3 test=word_forward test=victim test=fill_race \
-              test=fill_bound test=fill_updates test=set_conflict test=ring_reset+disable \
+              test=fill_bound+victim_bound test=fill_updates test=set_conflict test=ring_reset+disable \
               test=ecc_fill test=stress,seed=7 test=vectors+cex
 BENCH_MODELS ?= $(wildcard rtl/models/*.sv)
 BENCH_SOURCES := $(shell cat rtl/files.f tb/bench.f 2>/dev/null) $(BENCH_MODELS)

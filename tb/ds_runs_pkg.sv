@@ -52,6 +52,23 @@ package ds_runs_pkg;
   localparam int FILL_WAIT_BOUND = 22;
   int fill_claims_seen = 0;
 
+  // VICTIM WAIT
+  // Distances from the MISS at the port: V's write and M's read within 80 of
+  // M's MISS, N's read within 80 of N's, M's notice within 20 of its return.
+  // N's notice gets 25 from its own return, because N's update is fetched only
+  // after M's release at E+22.
+  // With V's own word queued the reads may take 150.
+  localparam int VICTIM_BANK = 2;
+  localparam int VICTIM_OTHER_BANK = 0;
+  localparam int VICTIM_V_SLOT = 10;
+  localparam int VICTIM_M_SLOT = 20;
+  localparam int VICTIM_N_SLOT = 40;
+  localparam int VICTIM_READ_LIMIT = 80;
+  localparam int VICTIM_QUEUED_READ_LIMIT = 150;
+  localparam int VICTIM_M_NOTICE_LIMIT = 20;
+  localparam int VICTIM_N_NOTICE_LIMIT = 25;
+  localparam int VICTIM_MEASURES = 8;   // distances and refusals of one trial
+
   // RETRY ORDER TRIALS
   // By cause: same-entry trials whose first request was refused, those in which a
   // request behind it was served anyway, and control trials (the request behind goes
@@ -1288,6 +1305,270 @@ package ds_runs_pkg;
       figure("fill_wait_free", real'(free_wait));
       figure("fill_wait", real'(worst));
       figure("fill_claims_directed", real'(fill_claims_seen));
+    endtask
+
+    // TEST: VICTIM WAIT BOUND
+    // Under WAYDIS 0xFFFE every line sits in way 0. Updating hits in every slot
+    // to lines of sets 1 to 5, all at entries of one bank, keep T3 on macro 0 of
+    // that bank, where the dirty victim V of a miss M has to be read. Each trial
+    // runs with 600 and with 1,200 slots of hits, and the notices must not move
+    // with the length. In the second pair V's own word waits in the write queue
+    // as well, so V needs two claims.
+    task automatic test_victim_bound();
+      int short_stream [VICTIM_MEASURES];
+      int long_stream [VICTIM_MEASURES];
+      watchdog_cycles = 40000;
+      score_keep_results = 1;
+      record_transfers = 1;
+      mc_read_latency = 4;
+      mc_req_ready_percent = 100;
+      mc_wdata_ready_percent = 100;
+      set_system_size(8, 3);
+      victim_wait_trial(600, 5, 0, short_stream);
+      victim_wait_trial(1200, 5, 0, long_stream);
+      victim_wait_figures("victim_bound", short_stream, long_stream);
+      victim_wait_trial(600, 4, 1, short_stream);
+      victim_wait_trial(1200, 4, 1, long_stream);
+      victim_wait_figures("victim_bound_queued", short_stream, long_stream);
+      record_transfers = 0;
+      score_keep_results = 0;
+    endtask
+
+    function automatic void victim_wait_figures(string prefix, int short_stream [VICTIM_MEASURES], int long_stream [VICTIM_MEASURES]);
+      int worst [VICTIM_MEASURES];
+      if (short_stream[3] != long_stream[3] || short_stream[4] != long_stream[4])
+        fail($sformatf("%s: notices of M and N at MISS+%0d and MISS+%0d under 600 slots of hits, at MISS+%0d and MISS+%0d under 1,200",
+                       prefix, short_stream[3], short_stream[4], long_stream[3], long_stream[4]));
+      for (int k = 0; k < VICTIM_MEASURES; k++)
+        worst[k] = short_stream[k] > long_stream[k] ? short_stream[k] : long_stream[k];
+      figure({prefix, "_v_write"}, real'(worst[0]));
+      figure({prefix, "_m_read"}, real'(worst[1]));
+      figure({prefix, "_n_read"}, real'(worst[2]));
+      figure({prefix, "_m_notice"}, real'(worst[3]));
+      figure({prefix, "_n_notice"}, real'(worst[4]));
+      figure({prefix, "_refused"}, real'(worst[7]));
+    endfunction
+
+    function automatic void hot_hits(longint hot [5], int rows, int from, int to);
+      for (int i = from; i < to; i++)
+        void'(request(address_of(hot[i % rows], 8 * VICTIM_BANK + (i / rows) % 8), OP_RFO, i % 8, ALLOW_HIT | ALLOW_RETRY));
+    endfunction
+
+    // Lines H0 to H(rows-1) and V installed dirty, then from slot c0 one request
+    // a slot: in slot c0+i an RFO from requester i mod 8 to H(i mod rows) at
+    // entry 8b + (i div rows) mod 8, but M of V's set in c0+20, N of an empty set
+    // in c0+40 and, with queue_v, an RFO to V at an entry of bank b in c0+10. A
+    // refused hit is sent again by the home agent in a slot of its own, to the
+    // same bank, so the hits after it move one slot on. Refusals are put down to
+    // V before V's write request, to M's fill before N's notice, and to N's fill
+    // after it. Measures, in cycles:
+    //   0 V's write request after M's MISS   4 N's notice after N's MISS
+    //   1 M's read request after M's MISS    5 M's notice after M's read return
+    //   2 N's read request after N's MISS    6 N's notice after N's read return
+    //   3 M's notice after M's MISS          7 hits refused
+    task automatic victim_wait_trial(int length, int rows, bit queue_v, output int measured [VICTIM_MEASURES]);
+      longint hot [5];
+      longint lines [$];
+      longint line_v;
+      longint line_m;
+      longint line_n;
+      longint c0;
+      longint last_slot;
+      longint miss_m_at;
+      longint miss_n_at;
+      longint v_write;
+      longint m_read;
+      longint n_read;
+      longint m_return;
+      longint n_return;
+      longint m_notice;
+      longint n_notice;
+      string name;
+      string claim_name [3];
+      int read_limit;
+      int v_claims;
+      int first_id;
+      int hit_v;
+      int miss_m;
+      int miss_n;
+      int sent;
+      int writes_v;
+      int writes_other;
+      int served;
+      int refused [3];             // V's read, M's fill, N's fill
+      if (queue_v)
+        name = $sformatf("victim wait, %0d rows and V's word queued, %0d slots", rows, length);
+      else
+        name = $sformatf("victim wait, %0d rows, %0d slots", rows, length);
+      claim_name = '{"V", "M's fill", "N's fill"};
+      read_limit = queue_v ? VICTIM_QUEUED_READ_LIMIT : VICTIM_READ_LIMIT;
+      v_claims = queue_v ? 2 : 1;
+      for (int k = 0; k < VICTIM_MEASURES; k++)
+        measured[k] = -1;
+
+      set_waydis(16'hFFFE);
+      for (int k = 0; k < rows; k++)
+        hot[k] = fresh_line(1 + k);
+      line_v = fresh_line(40);
+      line_m = fresh_line(40);
+      line_n = fresh_line(50);
+
+      // One RFO miss each, from a requester that changes the entry
+      for (int k = 0; k <= rows; k++) begin
+        longint line;
+        int index;
+        line = k < rows ? hot[k] : line_v;
+        index = random_below(RNG_GEN, 32);
+        void'(request(address_of(line, index), OP_RFO, expected_entry(line, index) == 15'h10 ? 1 : 0, ALLOW_MISS));
+      end
+      wait_quiet();
+      transfers.delete();
+
+      // The stream
+      first_id = request_id;
+      hit_v = -1;
+      if (queue_v) begin
+        hot_hits(hot, rows, 0, VICTIM_V_SLOT);
+        hit_v = request(address_of(line_v, 8 * VICTIM_BANK + 6), OP_RFO,
+                        expected_entry(line_v, 8 * VICTIM_BANK + 6) == 15'h12 ? 3 : 2, ALLOW_HIT | ALLOW_RETRY);
+        hot_hits(hot, rows, VICTIM_V_SLOT + 1, VICTIM_M_SLOT);
+      end
+      else
+        hot_hits(hot, rows, 0, VICTIM_M_SLOT);
+      miss_m = request(address_of(line_m, 8 * VICTIM_BANK + 3), OP_RFO, 1, ALLOW_MISS);
+      hot_hits(hot, rows, VICTIM_M_SLOT + 1, VICTIM_N_SLOT);
+      miss_n = request(address_of(line_n, 8 * VICTIM_OTHER_BANK + 5), OP_RFO, 2, ALLOW_MISS);
+      hot_hits(hot, rows, VICTIM_N_SLOT + 1, length);
+      wait_quiet();
+
+      // One request in every slot, M, N and V's hit in theirs
+      if (!result_cycle.exists(first_id) || !result_cycle.exists(miss_m) || !result_cycle.exists(miss_n)) begin
+        fail($sformatf("%s: the stream or the misses to M and N got no answer", name));
+        return;
+      end
+      c0 = result_cycle[first_id];
+      last_slot = c0;
+      sent = 0;
+      foreach (result_cycle[id])
+        if (id >= first_id) begin
+          sent++;
+          if (result_cycle[id] > last_slot)
+            last_slot = result_cycle[id];
+        end
+      if (last_slot - c0 + 1 != longint'(sent))
+        fail($sformatf("%s: %0d requests over cycles %0d to %0d, so some slot was left empty", name, sent, c0, last_slot));
+      if (result_cycle[miss_m] != c0 + VICTIM_M_SLOT || result_cycle[miss_n] != c0 + VICTIM_N_SLOT)
+        fail($sformatf("%s: M sent in c0+%0d and N in c0+%0d, expected c0+%0d and c0+%0d",
+                       name, result_cycle[miss_m] - c0, result_cycle[miss_n] - c0, VICTIM_M_SLOT, VICTIM_N_SLOT));
+      if (queue_v && (!result_cycle.exists(hit_v) || result_cycle[hit_v] != c0 + VICTIM_V_SLOT))
+        fail($sformatf("%s: the hit to V was not sent in c0+%0d", name, VICTIM_V_SLOT));
+      if (result_status[miss_m] != ST_MISS || result_status[miss_n] != ST_MISS)
+        fail($sformatf("%s: M answered %s and N %s, expected MISS",
+                       name, status_text(result_status[miss_m]), status_text(result_status[miss_n])));
+      miss_m_at = result_cycle[miss_m] + 7;
+      miss_n_at = result_cycle[miss_n] + 7;
+
+      // Memory requests and notices
+      v_write = -1;
+      writes_v = 0;
+      writes_other = 0;
+      foreach (transfers[i])
+        if (transfers[i].write) begin
+          if (transfers[i].line != line_v)
+            writes_other++;
+          else begin
+            writes_v++;
+            if (v_write < 0)
+              v_write = transfers[i].cycle;
+          end
+        end
+      m_read = read_taken_at.exists(line_m) ? read_taken_at[line_m] : -1;
+      n_read = read_taken_at.exists(line_n) ? read_taken_at[line_n] : -1;
+      m_return = returned_at.exists(line_m) ? returned_at[line_m] : -1;
+      n_return = returned_at.exists(line_n) ? returned_at[line_n] : -1;
+      m_notice = notice_cycle.exists(miss_m) ? notice_cycle[miss_m] : -1;
+      n_notice = notice_cycle.exists(miss_n) ? notice_cycle[miss_n] : -1;
+
+      // Hits served, or refused by a claim
+      refused = '{0, 0, 0};
+      served = 0;
+      foreach (result_status[id])
+        if (id >= first_id && id != miss_m && id != miss_n) begin
+          if (result_status[id] == ST_HIT)
+            served++;
+          else if (result_status[id] == ST_RETRY) begin
+            int claim;
+            string target;
+            claim = v_write < 0 || result_cycle[id] < v_write ? 0 : (n_notice < 0 || result_cycle[id] < n_notice ? 1 : 2);
+            refused[claim]++;
+            target = "V";
+            for (int k = 0; k < rows; k++)
+              if (line_of(result_address[id]) == hot[k])
+                target = $sformatf("H%0d", k);
+            $display("%s: RETRY for the hit to %s entry %0d sent in cycle %0d, c0+%0d, put down to %s",
+                     name, target, result_address[id][4:0], result_cycle[id], result_cycle[id] - c0, claim_name[claim]);
+          end
+          else
+            fail($sformatf("%s: the hit of cycle %0d, c0+%0d, answered %s, expected HIT or a RETRY of a claim",
+                           name, result_cycle[id], result_cycle[id] - c0, status_text(result_status[id])));
+        end
+      if (refused[0] > v_claims)
+        fail($sformatf("%s: %0d hits refused for V, at most %0d", name, refused[0], v_claims));
+      for (int k = 1; k < 3; k++)
+        if (refused[k] > 1)
+          fail($sformatf("%s: %0d hits refused for %s, at most one", name, refused[k], claim_name[k]));
+
+      // V written once, then M's read, both soon after M's MISS
+      if (writes_v != 1 || writes_other != 0)
+        fail($sformatf("%s: V written %0d times and other lines %0d times, expected V once and no other", name, writes_v, writes_other));
+      if (v_write < 0 || m_read < 0 || n_read < 0)
+        fail($sformatf("%s: V's write (cycle %0d), M's read (%0d) or N's read (%0d) never requested", name, v_write, m_read, n_read));
+      else begin
+        if (v_write > miss_m_at + read_limit || m_read > miss_m_at + read_limit)
+          fail($sformatf("%s: V's write request in cycle %0d and M's read in %0d, MISS+%0d and MISS+%0d after M's MISS in %0d, bound %0d",
+                         name, v_write, m_read, v_write - miss_m_at, m_read - miss_m_at, miss_m_at, read_limit));
+        if (m_read <= v_write)
+          fail($sformatf("%s: M's read in cycle %0d, not after V's write request in %0d", name, m_read, v_write));
+        if (n_read <= m_read || n_read > miss_n_at + read_limit)
+          fail($sformatf("%s: N's read in cycle %0d, MISS+%0d after N's MISS in %0d, M's read in %0d, expected after M's and within %0d",
+                         name, n_read, n_read - miss_n_at, miss_n_at, m_read, read_limit));
+        measured[0] = int'(v_write - miss_m_at);
+        measured[1] = int'(m_read - miss_m_at);
+        measured[2] = int'(n_read - miss_n_at);
+      end
+
+      // Notices after the MISS, M's by return+20, N's by return+25
+      if (m_notice < 0 || n_notice < 0 || m_return < 0 || n_return < 0)
+        fail($sformatf("%s: M or N was never returned or noticed (returns %0d and %0d, notices %0d and %0d)",
+                       name, m_return, n_return, m_notice, n_notice));
+      else begin
+        if (m_notice <= miss_m_at || m_notice > m_return + VICTIM_M_NOTICE_LIMIT)
+          fail($sformatf("%s: M's notice in cycle %0d, MISS+%0d and return+%0d (MISS in %0d, return in %0d), expected after the MISS and by return+%0d",
+                         name, m_notice, m_notice - miss_m_at, m_notice - m_return, miss_m_at, m_return, VICTIM_M_NOTICE_LIMIT));
+        if (n_notice <= miss_n_at || n_notice > n_return + VICTIM_N_NOTICE_LIMIT)
+          fail($sformatf("%s: N's notice in cycle %0d, MISS+%0d and return+%0d (MISS in %0d, return in %0d), expected after the MISS and by return+%0d",
+                         name, n_notice, n_notice - miss_n_at, n_notice - n_return, miss_n_at, n_return, VICTIM_N_NOTICE_LIMIT));
+        measured[3] = int'(m_notice - miss_m_at);
+        measured[4] = int'(n_notice - miss_n_at);
+        measured[5] = int'(m_notice - m_return);
+        measured[6] = int'(n_notice - n_return);
+      end
+      measured[7] = refused[0] + refused[1] + refused[2];
+      $display("%s from cycle %0d: M's MISS in %0d, V written in %0d, M read in %0d and returned in %0d, notice in %0d; N's MISS in %0d, read in %0d and returned in %0d, notice in %0d; %0d hits served, refused %0d for V, %0d for M's fill, %0d for N's fill",
+               name, c0, miss_m_at, v_write, m_read, m_return, m_notice, miss_n_at, n_read, n_return, n_notice,
+               served, refused[0], refused[1], refused[2]);
+
+      // Every line of the trial in memory as the scoreboard has it
+      disable_directory();
+      for (int k = 0; k < rows; k++)
+        lines.push_back(hot[k]);
+      lines.push_back(line_v);
+      lines.push_back(line_m);
+      lines.push_back(line_n);
+      foreach (lines[k])
+        if (compare_line(lines[k], 0) != 0)
+          fail($sformatf("%s: line %0d of H0 to H%0d, V, M and N (%h) differs from the scoreboard in memory after the flush",
+                         name, k, rows - 1, lines[k]));
     endtask
 
     // TEST: DR-10, PENDING UPDATES TO ONE ENTRY
@@ -3502,6 +3783,7 @@ package ds_runs_pkg;
         "vectors":      test_vectors();
         "cex":          test_cex();
         "fill_bound":   test_fill_bound();
+        "victim_bound": test_victim_bound();
         default:        fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -92,6 +92,7 @@ a reason from a report, a review or a failing test. Changes since the freeze:
 | a fill data word that has waited 16 cycles claims its bank: the fill goes ahead of drains, and one hit at T2 to the bank is answered RETRY | review finding: nothing bounded a fill's wait for its banks (doc/design_review.rst, after R2-6); a copy counting the wait saw at most 9 cycles in about two million fills of seeds 1 to 1,000 of `workload` (specification, Fill wait bound) |
 | the tag compare takes each bypassed word's match, made once, and four copies of the lookup tag; the T2 outcomes are formed without the compare, which only selects; the write queue compares each bank's slots with its own copies of the T4, T6 and T7 rows and that bank's T3 read flops; the flush registers its pick, then the tag behind it in the first cycle of each writeback; the miss buffer reads the fill's next update a cycle ahead | report: placed setup at SS of the third full pass (runs/third-full-pass.rst, Placement): `u_pipe/mb_t2_line[*] -> u_pipe/touch_valid` -118.1 ps, `u_fill/entry_index[*] -> u_fill/update_fetched[*]` -117.6 ps, `u_tag/write_pipe_word[*] -> u_init/flush_tag[*]` -99.6 ps, `u_pipe/mb_t2_line[*] -> u_tag/held_way[*]` -98.8 ps, `u_pipe/t6_location[*]` to the data macros -91.8 ps (specification, Decisions as built) |
 | the memory controller's write data in two beat registers filled and drained in turn, the writeback buffer's beat taken whenever the register it would fill is empty (512 flops and 512 multiplexers more) | report: setup at the sixth pass's global route (runs/sixth-full-pass.rst): `mc_wdata_ready -> u_mcif/u_wdata_gate/u_icg_copy_11/ENA` -58.7 ps at SS, the worst path, through an OA21 and two buffers to copies of the gate across the south band; -188.9 ps on the timing-driven placement's global route (specification, Decisions as built) |
+| a dirty victim that has waited 64 cycles for a bank claims it: one hit at T2 to the bank is answered RETRY, and in the next cycle the bank's write queue drains only the victim's rows | failing test: hits to one macro in every cycle held a victim's read, and with it every later miss's memory read, without limit (600 cycles of hits held two misses 584 and 600 cycles); the directed run of the specification's section Victim wait bound, which the RTL of ae4f352 fails; no change on seeds 1 to 1,000 of `workload` (the same 16 seeds and 27 slots) |
 
 The floorplan that goes with the frozen RTL, from `flow/floorplan.py` on that
 RTL's synthesis at 46% starting utilisation and 1.2:1:
