@@ -39,6 +39,21 @@ aa5c95d then moved the clock helpers that four scripts repeated into
 `flow/hooks/clock_cells.tcl`; on copies of release 1.0's databases the tree
 and global-route stages and the ECO balance print the same results with it.
 
+The RTL changed after both builds. Hits to one data macro in every cycle
+could hold a dirty victim's read, and with it every later miss's memory read,
+without limit; since commit 8d27cfa a victim that has waited 64 cycles for a
+bank claims it (specification, section Victim wait bound), and the bench's
+`fill_bound+victim_bound` run shows the bound (doc/verification.rst, section
+Victim wait bound). On the RTL of aaca8d6 the twelve bench runs, coverage and
+mutants pass in `signoff run signoff/dirslice.toml --only
+lock,design,bench,coverage,mutants` (coverage 99.59% of lines, 1,222 of
+1,227, and 99.61% of branches; mutants 28 of 30 and 19 of 20 caught, the
+same three survivors), and seeds 1 to 1,000 of `workload` lose the same 27
+slots in the same 16 seeds as before. **No layout of this RTL is signed off
+yet**: a full pass of it (the tenth) was started with `make -f flow/flow.mk
+final` from a clean clone of 8d27cfa and an empty build folder, and every
+layout figure below is release 1.0's, of the RTL 21b20f0 (Open).
+
 ![release 1.0, routed](runs/release-1.0-routed.png)
 
 The routed block of release 1.0 (the final stage's routing picture, at half
@@ -46,9 +61,9 @@ size).
 
 ## Exit criteria
 
-| exit criterion | release 1.0 | shown by | status |
+| exit criterion | release 1.0 (RTL 21b20f0) | shown by | status |
 |---|---|---|---|
-| every target met in both modes at both corners | setup +10.1 ps at SS, hold +4.6 ps, in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; skew and insertion of the tree open against the specification (below); on the build of fbe94f2 setup +10.6 ps, hold +4.5 ps and skew met, insertion open | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion) |
+| every target met in both modes at both corners | setup +10.1 ps at SS, hold +4.6 ps, in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; skew and insertion of the tree open against the specification (below); on the build of fbe94f2 setup +10.6 ps, hold +4.5 ps and skew met, insertion open | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion; the current RTL of 8d27cfa not yet laid out and signed off) |
 | no shape above M7, IR limit met on the M1 to M7 grid | the GDS holds 41 layers, none above M7; static drop 2.21% on VDD and 2.14% on VSS (limit 2.5%) | `flow/gds_layers.py`; sign-off's routing and ir checks | met |
 | testbench: hit bound, mesh-link latency, one request a cycle | hit latency 7 cycles; every mesh output equals its input two cycles earlier in all twelve runs; the sustained run loses no slot at its two seeds in the bench (10,000 requests, 90% hits), but 16 of seeds 1 to 1,000 lose 27 slots to a full miss buffer | sign-off's bench check; the `workload` sweep over 1,000 seeds (doc/verification.rst) | open (sweep) |
 | hand-off views at the frozen outline | GDS, LEF in the team's pin order, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC; LEF and Liberty checks pass; `flow/platform.py`'s output holds nothing above M7; die 314.496 x 262.980 um | `make views-check`, `make platform-check`, sign-off's outline goal | met |
@@ -170,6 +185,12 @@ V7 and V8 removed.
 ## Open
 
 These items are open against the specification, outside what sign-off judges.
+
+- Layout of the current RTL: the victim wait bound (8d27cfa) changed the RTL
+  after release 1.0, so release 1.0's layout and sign-off are of the RTL
+  21b20f0. The tenth full pass, of the RTL of 8d27cfa, was still running at
+  this commit; until its `make signoff` has run, the current RTL has no
+  signed-off layout and no hand-off views.
 
 - Clock tree insertion: the mean insertion at SS is 521.8 ps on the build of
   fbe94f2 (523.9 ps in release 1.0) against about 300 ps, and the own clock
