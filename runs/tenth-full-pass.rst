@@ -1,0 +1,44 @@
+Tenth full pass
+===============
+
+The tenth pass lays out the RTL with the victim wait bound (commit 8d27cfa; specification,
+section Victim wait bound). It is ``make -f flow/flow.mk final`` on a clean clone of 8d27cfa
+with ``build/`` a link to an empty cache folder, at the committed thread counts (8, and 14 for
+the router calls). The flow is release 1.0's with the clock balance stages of fbe94f2 and the
+clock helpers of aa5c95d, so this is also the first build of those from an empty folder. For
+its first two hours the machine also ran the bench, coverage and mutants on the new RTL, a
+1,000-seed sweep and a CI run, which slowed placement and the tree stage.
+
+Flow
+----
+
+=========================  ===================================================  ==============
+stage                      figure                                               wall time
+=========================  ===================================================  ==============
+synthesis                  87,155 cells (87,446 in release 1.0)                 5 min
+floorplan                  die 314.496 x 262.980 um                             3 min
+placement and stitching    setup -13.4 ps at SS, TNS -173.1 ps; hold -9.4 ps    39 min
+                           at FF (estimate, ideal clocks)
+clock tree                 flops within 47.8 ps at SS (mean 545.3 ps) and       51 min
+                           48.3 ps at FF; macros 49.7 to 66.4 ps ahead at SS
+global route and repair    no overflow; setup -21.8 ps at SS, TNS -301.1 ps;    65 min
+                           hold -20.9 ps at SS and -20.8 ps at FF after 2,529
+                           hold buffers (the 2% bound)
+=========================  ===================================================  ==============
+
+The worst setup endpoints after the global-route repair are the enables of the fill's check
+gates (``u_fill/gen_buffer[2].gen_word[2].u_check_gate/u_icg/ENA`` -21.8 ps,
+``gen_buffer[1].gen_word[2]`` -20.6 ps, ``gen_buffer[3].gen_word[2]`` -17.0 ps) and two check
+flops (-11.0 and -10.7 ps). None of them is in the logic that the RTL change added
+(``u_wbb``, ``u_wq``, the claim into ``u_pipe``). In release 1.0 the same stage ended at -3.8
+ps. The hold misses are the mesh links' first stages (``u_mesh/ew_stage1[91]`` -20.8 ps), as
+in the eighth pass, which the ECO stage repairs.
+
+State
+-----
+
+At the commit that adds this record the pass was in the router (iteration 5, 40 violations
+after 56,999, 13,003, 10,963, 1,061 and 178), with the ECO stage, the second clock balance,
+the threshold swaps, the GDS, the own checks and the sign-off run still to come. The stages
+keep their databases and input hashes, so the pass can go on from the last finished stage on
+this build folder. Nothing of the new RTL's layout has been judged by sign-off yet.

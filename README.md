@@ -50,9 +50,14 @@ lock,design,bench,coverage,mutants` (coverage 99.59% of lines, 1,222 of
 1,227, and 99.61% of branches; mutants 28 of 30 and 19 of 20 caught, the
 same three survivors), and seeds 1 to 1,000 of `workload` lose the same 27
 slots in the same 16 seeds as before. **No layout of this RTL is signed off
-yet**: a full pass of it (the tenth) was started with `make -f flow/flow.mk
-final` from a clean clone of 8d27cfa and an empty build folder, and every
-layout figure below is release 1.0's, of the RTL 21b20f0 (Open).
+yet**: a full pass of it (the tenth, runs/tenth-full-pass.rst) was started
+with `make -f flow/flow.mk final` from a clean clone of 8d27cfa and an empty
+build folder. At this commit it had passed global routing with no overflow
+(setup -21.8 ps and hold -20.9 ps at SS before the router and the ECO
+stages, against -3.8 and -29.8 ps at FF in release 1.0) and was in the
+router, with the ECO stages, GDS, the own checks and the sign-off run still
+to come. Every layout figure below is release 1.0's, of the RTL 21b20f0
+(Open).
 
 ![release 1.0, routed](runs/release-1.0-routed.png)
 
@@ -188,9 +193,13 @@ These items are open against the specification, outside what sign-off judges.
 
 - Layout of the current RTL: the victim wait bound (8d27cfa) changed the RTL
   after release 1.0, so release 1.0's layout and sign-off are of the RTL
-  21b20f0. The tenth full pass, of the RTL of 8d27cfa, was still running at
-  this commit; until its `make signoff` has run, the current RTL has no
-  signed-off layout and no hand-off views.
+  21b20f0. The tenth full pass, of the RTL of 8d27cfa, was in the router at
+  this commit (runs/tenth-full-pass.rst); until its `make signoff` has run,
+  the current RTL has no signed-off layout and no hand-off views. The scan
+  comment of `constraints/func.sdc` changed with it; no constraint did.
+- The tenth pass's global route ends 18 ps worse in setup than release 1.0's
+  (the fill's check-gate enables, -21.8 ps at SS); whether the ECO stages
+  close it is not known yet.
 
 - Clock tree insertion: the mean insertion at SS is 521.8 ps on the build of
   fbe94f2 (523.9 ps in release 1.0) against about 300 ps, and the own clock
