@@ -24,6 +24,11 @@ clock tree                 flops within 47.8 ps at SS (mean 545.3 ps) and       
 global route and repair    no overflow; setup -21.8 ps at SS, TNS -301.1 ps;    65 min
                            hold -20.9 ps at SS and -20.8 ps at FF after 2,529
                            hold buffers (the 2% bound)
+router                     9 iterations (56,999, 13,003, 10,963, 1,061, 178,    2 h 32 min
+                           40, 11, 11, 0), 0 violations; 1,324,694 vias;
+                           flops within 56.8 ps at SS (mean 520.7 ps) and
+                           38.0 ps at FF, macros 38.7 to 70.0 ps ahead at SS
+                           (extracted, before the ECO stages' balance)
 =========================  ===================================================  ==============
 
 The worst setup endpoints after the global-route repair are the enables of the fill's check
@@ -37,8 +42,10 @@ in the eighth pass, which the ECO stage repairs.
 State
 -----
 
-At the commit that adds this record the pass was in the router (iteration 5, 40 violations
-after 56,999, 13,003, 10,963, 1,061 and 178), with the ECO stage, the second clock balance,
-the threshold swaps, the GDS, the own checks and the sign-off run still to come. The stages
-keep their databases and input hashes, so the pass can go on from the last finished stage on
-this build folder. Nothing of the new RTL's layout has been judged by sign-off yet.
+Every stage took two to three times its time in release 1.0 (router 2 h 32 min against 54 min,
+with the same nine iterations to no violation), on this machine and for the stages before the
+router also beside other runs. At the commit that adds the router's figures the ECO stage had
+begun (about 02:00 on the build machine's clock), with the second clock balance, the threshold
+swaps, the GDS, the own checks and the sign-off run still to come. The stages keep their
+databases and input hashes, so the pass can go on from the last finished stage on this build
+folder. Nothing of the new RTL's layout has been judged by sign-off yet.

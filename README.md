@@ -54,9 +54,9 @@ yet**: a full pass of it (the tenth, runs/tenth-full-pass.rst) was started
 with `make -f flow/flow.mk final` from a clean clone of 8d27cfa and an empty
 build folder. At this commit it had passed global routing with no overflow
 (setup -21.8 ps and hold -20.9 ps at SS before the router and the ECO
-stages, against -3.8 and -29.8 ps at FF in release 1.0) and was in the
-router, with the ECO stages, GDS, the own checks and the sign-off run still
-to come. Every layout figure below is release 1.0's, of the RTL 21b20f0
+stages, against -3.8 and -29.8 ps at FF in release 1.0) and the router
+with no violation, and was in the ECO stage, with the second clock balance,
+GDS, the own checks and the sign-off run still to come. Every layout figure below is release 1.0's, of the RTL 21b20f0
 (Open).
 
 ![release 1.0, routed](runs/release-1.0-routed.png)
@@ -193,8 +193,8 @@ These items are open against the specification, outside what sign-off judges.
 
 - Layout of the current RTL: the victim wait bound (8d27cfa) changed the RTL
   after release 1.0, so release 1.0's layout and sign-off are of the RTL
-  21b20f0. The tenth full pass, of the RTL of 8d27cfa, was in the router at
-  this commit (runs/tenth-full-pass.rst); until its `make signoff` has run,
+  21b20f0. The tenth full pass, of the RTL of 8d27cfa, was in the ECO stage
+  at this commit (runs/tenth-full-pass.rst); until its `make signoff` has run,
   the current RTL has no signed-off layout and no hand-off views. The scan
   comment of `constraints/func.sdc` changed with it; no constraint did.
 - The tenth pass's global route ends 18 ps worse in setup than release 1.0's
