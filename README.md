@@ -48,8 +48,8 @@ Victim wait bound). On the RTL of aaca8d6 the twelve bench runs, coverage and
 mutants pass in `signoff run signoff/dirslice.toml --only
 lock,design,bench,coverage,mutants` (coverage 99.59% of lines, 1,222 of
 1,227, and 99.61% of branches; mutants 28 of 30 and 19 of 20 caught, the
-same three survivors), and seeds 1 to 1,000 of `workload` lose the same 27
-slots in the same 16 seeds as before. **No layout of this RTL is signed off
+same three survivors), `make reset-sim` passes, and seeds 1 to 1,000 of
+`workload` lose the same 27 slots in the same 16 seeds as before. **No layout of this RTL is signed off
 yet**: a full pass of it (the tenth, runs/tenth-full-pass.rst) was started
 with `make -f flow/flow.mk final` from a clean clone of 8d27cfa and an empty
 build folder. At this commit it had passed global routing with no overflow
