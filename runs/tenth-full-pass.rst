@@ -39,13 +39,36 @@ flops (-11.0 and -10.7 ps). None of them is in the logic that the RTL change add
 ps. The hold misses are the mesh links' first stages (``u_mesh/ew_stage1[91]`` -20.8 ps), as
 in the eighth pass, which the ECO stage repairs.
 
+ECO stage
+---------
+
+The ECO stage read the routed block with its extraction at 02:00. Before its repair the routed
+block had setup -35.3 ps at SS (TNS -1,137.7 ps) and hold -32.8 ps at SS and -23.3 ps at FF
+(TNS -7,257.3 ps at FF), against a global-route estimate of -21.8 ps setup. Its clock balance
+moved 1,820 leaves (56 delay cells added, 1,009 removed) for a predicted spread of 24.5 ps at SS
+(mean 506.4 ps) and 36.4 ps at FF, and predicted the macros 36.2 to 62.0 ps ahead at SS, the
+earliest short of the 50 ps that the specification asks, which the second balance
+(``eco-clock``) is there to correct. The repair then gave, on the changed nets' estimate:
+
+.. code-block:: text
+
+   eco: repaired slow setup WNS     10.0 TNS        0.0, hold WNS      7.0 TNS        0.0 (ps)
+   eco: repaired fast setup WNS    190.8 TNS        0.0, hold WNS      6.0 TNS        0.0 (ps)
+   eco: 1367 cells new or resized
+
+with 222 cells resized (174 of them to another threshold) and 1,064 hold buffers. The router
+then began routing every net again (112,552 nets), which on this machine takes about as long as
+the router stage.
+
 State
 -----
 
 Every stage took two to three times its time in release 1.0 (router 2 h 32 min against 54 min,
 with the same nine iterations to no violation), on this machine and for the stages before the
-router also beside other runs. At the commit that adds the router's figures the ECO stage had
-begun (about 02:00 on the build machine's clock), with the second clock balance, the threshold
-swaps, the GDS, the own checks and the sign-off run still to come. The stages keep their
+router also beside other runs. At the commit that adds the ECO stage's repair the stage's router
+had begun (02:20 on the build machine's clock), with the second clock balance, the threshold
+swaps, the GDS, the own checks and the sign-off run still to come. The estimate after the
+repair is no sign-off figure: after the ninth pass's ECO stage, whose flow release 1.0 repeats,
+sign-off's slack check read -21.7 ps of setup, which the threshold swaps then closed. The stages keep their
 databases and input hashes, so the pass can go on from the last finished stage on this build
 folder. Nothing of the new RTL's layout has been judged by sign-off yet.
