@@ -126,16 +126,19 @@ home agent (``ha_*``)                      core        450 ps        450 ps
 memory controller (``mc_*``)               core        610 ps        610 ps
 mesh links (``mesh_*``), both edges        core        555 ps        555 ps
 ring (``ring_in_*``, ``ring_out_*``)       ring        5 ns (50%)    5 ns (50%)
-``scan_en`` in ``func``                    core, ring  556 ps, 5 ns
+``scan_en``                                none        not timed     not timed
 scan chains 0 to 14 in ``func``            core        556 ps        556 ps
 scan chain 15 in ``func``                  ring        5 ns          5 ns
-every port in ``shift``                    own clock   3 ns (30%)    3 ns (30%)
+every other port in ``shift``              own clock   3 ns (30%)    3 ns (30%)
 =========================================  ==========  ============  ============
 
 Each reset pin has an input delay of 0 on its own clock, and its path to the
 first synchroniser stage is bounded to one period of that clock, 1,111 ps for
 ``core_rst_n`` in ``func``. Hold is not checked on it, because the
-synchroniser takes any arrival time. In ``func`` ``scan_en`` is held at 0.
+synchroniser takes any arrival time.
+
+``scan_en`` has no checked budget and no timing arc: case analysis holds it at 0
+in ``func`` and at 1 in ``shift``, and the flow declares its paths false.
 
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 The chip's drivers and loads at the pins must be no weaker and no heavier, or
@@ -299,10 +302,9 @@ pin             domain        minimum pulse        lost
   transfer. In core reset ``mc_rdata_ready`` and the core domain's valid
   outputs are low.
 - Every port output of the core domain comes from a flop. ``mc_rdata_ready``
-  is one too, cleared by the synchronised reset. It drops from the third
-  ``core_clk`` edge that samples ``core_rst_n`` low and rises one cycle after
-  the valid outputs leave reset. ``mc_wdata`` and ``mc_wdata_valid`` come from
-  their own register.
+  is one too, cleared by the synchronised reset (the interface specification,
+  section Reset, gives the edges at which it drops and rises). ``mc_wdata``
+  and ``mc_wdata_valid`` come from their own register.
 - After a core reset the slice runs tag init for 64 cycles and stays disabled
   (it answers ERROR) until the ring writes ``CTRL.ENABLE``. The configuration
   returns to its reset values, so it must be written again.

@@ -275,11 +275,11 @@ Each opcode updates the addressed entry for its requester r as follows.
    * - RFO, INV
      - owner r, valid, and every sharer cleared
    * - WC
-     - owner and sharers cleared
+     - owner and sharers cleared (all 15 bits 0)
    * - WB
-     - owner cleared if it is r, and sharer r set
+     - owner cleared (all five owner bits 0) if it is r, and sharer r set
    * - EVICT
-     - owner cleared if it is r, and sharer r cleared
+     - owner cleared (all five owner bits 0) if it is r, and sharer r cleared
 
 A requester is inside the system size when it is a socket below
 ``CTRL.SOCKETS``, or requester 8 with ``CTRL.CLUSTERS[0]`` set, or requester
@@ -342,6 +342,10 @@ The status is decided as follows, in this order of priority.
      - the request hits a bank in which a fill's data word has waited 16
        cycles for the bank's macro
      - nothing changes
+   * - RETRY
+     - the request hits a bank for which a dirty victim has waited 64 cycles
+       (for its read or its own queued words)
+     - nothing changes
    * - HIT
      - the line is in the cache
      - the entry is updated, and the response carries its old value
@@ -372,10 +376,23 @@ the line is fetched again, and nothing is logged, so updates held only in that
 way are lost. The ports cannot cause such an error, because every tag is
 written with its parity.
 
-The slice never answers RETRY on the sustained workload (requests every
-cycle, 10% of them misses to lines not held, memory reads of 80 cycles, the
-memory request channel ready in 90% of cycles). A full writeback buffer
-delays a victim, and never causes a RETRY.
+On the sustained workload RETRY is rare: seeds 1 to 1,000 lose 27 slots in 16
+runs of 10,000 requests at ``MB_ENTRIES`` 24, each a miss refused with the miss
+buffer full, and more with fewer entries (specification, Miss-buffer sizing).
+That workload is the testbench's ``workload`` run: after every way of the 64
+sets is filled, a request in every cycle, of which exactly 1,000 of the 10,000
+are misses to new lines at places drawn at random, each in a set and entry
+drawn evenly, with an opcode and requester drawn evenly among those that
+change the entry; the other requests hit lines held, a line drawn evenly from an
+evenly drawn set with no victim or fill open and an entry drawn evenly, or in
+a quarter of them the next entry of the previous hit's line, with opcode and
+requester drawn evenly over the six opcodes and ten requesters; memory returns
+a read 80 cycles after its request is accepted; ``mc_req_ready`` is high in
+each cycle by an independent 90% draw, and ``mc_wdata_ready`` stays high; and
+a refused request is sent again, ahead of new requests, once every request
+sent to its entry has been answered and 8 cycles have passed since its
+RETRY, doubled with each refusal in a row up to 512. A full writeback buffer delays a victim, and never
+causes a RETRY.
 
 Fill notices
 ------------
@@ -403,7 +420,9 @@ in order. The order between notices of different lines is free.
 If the fetched line holds an uncorrectable ECC error in any word, the line is
 not installed, every pending request of that line gets an ERROR notice with
 entry 0, nothing is written to memory for it, and the error is logged. A
-later request to the line misses and fetches it again. A single-bit error
+request to the line presented in the cycle before the line's last ERROR notice
+or later misses and fetches the line again; one presented earlier, after the
+MISS, merges and gets an ERROR notice, or is answered RETRY. A single-bit error
 in fill data is corrected and logged, and the line is installed.
 
 Memory controller
@@ -429,7 +448,8 @@ are therefore constant.
 A request transfers when ``mc_req_valid`` and ``mc_req_ready`` are high at an
 edge, and the slice holds the request stable until then. A read returns one
 beat on ``mc_rdata``, taken when ``mc_rdata_valid`` and ``mc_rdata_ready``
-are high. A write sends one beat on ``mc_wdata`` with the same handshake.
+are high. A write sends one beat on ``mc_wdata`` with the same handshake,
+and holds the beat stable until it transfers.
 The slice presents a write's data beat in the cycle its request is presented
 or later, never earlier, and data beats follow the order of the write
 requests. The channels are otherwise independent, and a data beat may
@@ -543,14 +563,14 @@ Registers
      - [17:15]
      - CAUSE of the first error
      - 0
-     - read
+     - read, any write clears
    * - ERRLOG
      - [14:0]
      - INFO: PA[20:6] of the request for causes 0 to 4, PA[20:11] of the
        line with bits [4:0] read 0 for causes 5 and 6, or the register
        number for cause 7
      - 0
-     - read
+     - read, any write clears
    * - STATUS
      - [0]
      - ENABLED: requests are served
@@ -608,19 +628,32 @@ one handshake and the core applies them. The ring side keeps copies of the
 registers, which ring reads return, and the core sends its whole state again
 after every change and after a reset of either domain. A read therefore
 returns the state as last sent by the core, and a write becomes visible to
-reads only after it has crossed and been applied (within 16 ``ring_clk``
-cycles when the core is out of reset).
+reads only after it has crossed and been applied. After a ring reset the first
+state may be older than the reset (Reset).
 
-- A write of ``CTRL`` with ENABLE 0 while enabled starts the disable
-  sequence, and sets FLUSH_BUSY in the ring side's copy at once.
+- A write of ``CTRL`` with ENABLE 0 while the ring side's CTRL.ENABLE reads 1
+  starts the disable sequence, and sets FLUSH_BUSY in the ring side's copy at
+  once.
 - A write of ``CTRL`` with ENABLE 1 while tag init or the disable sequence is
   running takes effect when it ends.
 - SOCKETS, CLUSTERS and WAYDIS change only while the core is disabled and
   idle (ENABLED, FLUSH_BUSY and INIT_BUSY all 0). A write that would change
   them at another time leaves them as they are, and is logged as cause 7.
   So are SOCKETS 0 or above 8 and WAYDIS 0xFFFF. A ``CTRL`` write applies
-  its ENABLE bit in every case.
+  its ENABLE bit in every case, and a ``CTRL`` write that sets ENABLE while
+  the core is disabled and idle applies its SOCKETS and CLUSTERS too.
 - A write of ERRLOG clears it. A write of STATUS is ignored.
+
+With both domains out of reset and past the hold that follows a reset, and
+with R a ``ring_clk`` cycle and C a ``core_clk`` cycle (each synchroniser
+counted as three cycles of its clock):
+
+- A change made in the core (a write applied, the end of tag init or of the
+  flush, a new error in ERRLOG, ENABLED) shows in every ring read served
+  14R + 8C or more after it, 15 ``ring_clk`` cycles at the rated clocks.
+- A write taken into an empty queue is applied within 4R + 9C and shows in
+  reads within 18R + 17C, 20 ``ring_clk`` cycles at the rated clocks. Each
+  write ahead of it in the queue adds up to 8R + 9C.
 
 Disable sequence
 ~~~~~~~~~~~~~~~~
@@ -663,7 +696,10 @@ cycles of its own clock, with that clock running.
   ``core_rst_n`` high are ignored, and the request sampled at the third is
   the first one accepted. From the third edge that samples ``core_rst_n``
   low until reset ends, no response, notice, memory request, read-return
-  ready or write data is presented, and requests are ignored. Requests in
+  ready or write data is presented, and requests are ignored. The slice
+  raises ``mc_rdata_ready`` at the third edge that samples ``core_rst_n``
+  high (the edge that takes the first request), so it is high from the next
+  cycle. Requests in
   flight, held lines, misses and dirty data are lost. After reset the core
   runs tag init for 64 cycles (INIT_BUSY) and is disabled, with every
   register at its reset value, so a request in the first cycle after reset
@@ -671,7 +707,9 @@ cycles of its own clock, with that clock running.
 - Ring domain: the ring node ignores packets and presents none while in
   reset, with the same two-edge synchroniser delay on ``ring_clk``. The core
   keeps its configuration and its traffic, and sends its state to the ring
-  side again, so reads return NO_CORE_STATE 1 only until that arrives. Ring
+  side again, so reads return NO_CORE_STATE 1 only until that arrives. The
+  first state word to arrive may be one the core made before the ring's reset
+  ended, and the current state follows it. Ring
   writes that were queued and not yet applied are lost, and writes are
   refused for a few ``ring_clk`` cycles after the reset ends.
 - A write that is queued on the ring side while the core domain is in reset

@@ -564,11 +564,15 @@ The claim lasts one cycle and refuses at most one request. The count goes on
 from 0, so a late merge that rewrites a written word can lead to another
 claim. An entry takes at most three merges, so a fill refuses at most four
 hits. A fill whose words were ready in cycle S writes its last word by S+17
-and its tag in S+18. With one pending update S is E+4, so the data words are
-written by E+21 and the entry is released at the end of E+22, against E+5
-without the wait. The tag write itself waits only for a pipeline tag write
-into the same tag macro in that cycle (the dirty mark of a hit to a clean
-line, or an allocation's victim).
+and its tag in S+18, one cycle later for each cycle in a row that carries a
+pipeline tag write into the same tag macro (the dirty mark of a hit to a clean
+line, or an allocation's victim). With one pending update and no such tag
+write S is E+4, so the data words are written by E+21 and the entry is
+released at the end of E+22, against E+5 without the wait. Fills install one
+line at a time, so a fill whose tag write waits holds the fills behind it.
+The tag wait is bounded, since only a clean line of the macro takes a dirty
+mark and only a miss that finds a free miss-buffer entry allocates, and
+misses that meanwhile find the miss buffer full are answered RETRY.
 
 We chose 16 from the sustained run. A copy of the RTL of commit 4aa1cf0 that
 counted these cycles saw at most 9 in any of about two million fills over
@@ -718,10 +722,11 @@ write queue full    T6     a hit finds no slot by the rules of Write queue
 ==================  =====  ====================================================
 
 A full writeback buffer and busy fill buffers do not cause a RETRY. They hold
-work in the miss buffer instead. The sustained run must see no RETRY. A fill
-claim refuses at most four hits for each line installed, and only after a
-word has waited 16 cycles, which the sustained run never came near (Fill wait
-bound). A victim claim refuses one hit, and only after a victim has waited 64
+work in the miss buffer instead. The sustained run must see no RETRY, and it
+sees one only as a miss refused with the miss buffer full (Miss-buffer
+sizing). A fill claim refuses at most four hits for each line installed, and
+only after a word has waited 16 cycles, which the sustained run never came
+near (Fill wait bound). A victim claim refuses one hit, and only after a victim has waited 64
 cycles for a bank, twice the longest wait seen on seeds 1 to 1,000 of the
 sustained run (Victim wait bound).
 
@@ -790,8 +795,10 @@ not written back, it is preferred as a victim, and nothing is logged. A later
 miss fetches the line again, and updates held only in that way are lost.
 
 The error log takes one report a cycle. The pipeline's causes 0 to 4 win over
-the fill's 5 and 6, and a fill report that loses is dropped. A request error
-ranks parity, then opcode, then requester. The log keeps the first error's
+the fill's 5 and 6, and a fill report that loses is dropped. A request's error
+is taken at the edge that ends its T7 (edge n+7 for a request in cycle n). A
+fill's word errors are taken one word a cycle from edge E+3, for a read
+returned at edge E with the fill check free. A request error ranks parity, then opcode, then requester. The log keeps the first error's
 cause and INFO with VALID and OVERFLOW, as in the interface specification,
 section Registers. It lives in ``ds_ring_core``, and the ring side shows its
 copy.
@@ -859,8 +866,8 @@ Configuration is open only in the disabled idle state after tag init or the
 flush. A refusal is per field, and it is logged as cause 7 (INFO the register
 number) only if the field would have changed.
 
-A CTRL write of ENABLE 0, queued while the ring side's copy shows the slice
-enabled, is marked. From then the ring side shows ENABLE 0 in CTRL and
+A CTRL write of ENABLE 0, queued while the ring side's CTRL.ENABLE reads 1,
+is marked. From then the ring side shows ENABLE 0 in CTRL and
 STATUS.ENABLED, and FLUSH_BUSY 1 in both. The core answers with the reply bit
 in the state word it takes two core cycles after applying the marked write,
 which ends the forced view. The STATUS inputs must follow ``cfg_enable``
@@ -872,8 +879,11 @@ The ring side sets NO_CORE_STATE on a ring reset, while the core's reset level
 is seen and while the core's post-reset hold is seen, and clears it when a
 state word arrives. Its copies take the registers' reset values on a ring
 reset. A ring write is refused (done clear) while the queue is full and, after
-a ring reset, until the core has seen the ring side's hold. While the core is
-in reset the queue takes four writes and refuses the rest.
+a ring reset, until the core has seen the ring side's hold. This holds also while
+the core is in reset, since the hold is echoed through the synchronisers on
+the running core clock: writes are refused for a few ``ring_clk`` cycles, and
+the queue then takes four. While the core is in reset the queue takes four
+writes and refuses the rest.
 
 Reset
 -----
@@ -890,9 +900,9 @@ interface specification, section Reset. Inside the slice:
 - While the core is in reset, no response, notice, memory request, read return
   ready or write data is presented, and requests are ignored. While the ring is
   in reset, the node presents no packet and ignores its input.
-- ``mc_rdata_ready`` comes from a flop cleared by the synchronised reset. It
-  drops from the third edge that samples ``core_rst_n`` low, and rises one
-  cycle after the other control flops leave reset.
+- ``mc_rdata_ready`` comes from a flop cleared by the synchronised reset, so
+  it drops and rises at the edges that the interface specification, section
+  Reset, gives.
 - A core reset loses requests in flight, held lines, misses and dirty data. The
   ring side keeps its queued writes and sends them when the core's reset ends.
 - A ring reset loses ring writes not yet applied. The core keeps its

@@ -1385,8 +1385,8 @@ to a line recorded as held, and no intended hit of these runs missed.
 
 No request to these entries had been refused before, so by the causes in the
 interface specification, section Responses, each hit was refused for a full
-write queue of its bank. The same section allows no RETRY on the sustained
-workload. The miss buffer was far from full, and neither of the
+write queue of its bank. The same section counts no refused hit among the
+sustained workload's lost slots. The miss buffer was far from full, and neither of the
 specification's candidates (a fifth pending update to one line,
 a set with no eligible way) can refuse a hit. In seed 3 the refused hit was the
 sixth bank-0 hit in six cycles, each to another line, and 9 of the 12 requests

@@ -161,7 +161,8 @@ package ds_runs_pkg;
         fail($sformatf("%s: register %0d reads %h, expected %h (mask %h)", what, register, value, expected, mask));
     endtask
 
-    // Reads a register until the masked value appears. A write is visible within 16 ring cycles.
+    // Reads a register until the masked value appears (the interface specification, section
+    // Configuration, bounds when a write or a change in the core shows in reads).
     task automatic poll_register(int register, logic [19:0] mask, logic [19:0] expected, int limit_ring_cycles, string what, output logic [19:0] value);
       longint start;
       start = ring_now;
