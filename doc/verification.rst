@@ -1796,6 +1796,13 @@ Not checked
 * The exact cycle at which a ring write takes effect. A window of 17 ring
   cycles after the write is taken is allowed, and values are read until they
   appear (at most 20 ring cycles for a configuration write, 40 for ERRLOG).
+  The bounds of the interface specification, section Configuration, come from
+  the RTL's handshakes, with three cycles counted for each synchroniser; no
+  run checks them.
+* The cycle from which a request to a line misses anew after the line's
+  uncorrectable fill (interface specification, Fill notices), and the edges at
+  which the error log takes a report (specification, ECC, parity and the error
+  log). Both are read from the RTL; no run checks the cycle.
 * Ring writes queued before a ring reset, which the specification says are
   lost.
 * RETRY where a hit finds its bank's write queue full, or a bank that a fill
