@@ -29,6 +29,13 @@ router                     9 iterations (56,999, 13,003, 10,963, 1,061, 178,    
                            flops within 56.8 ps at SS (mean 520.7 ps) and
                            38.0 ps at FF, macros 38.7 to 70.0 ps ahead at SS
                            (extracted, before the ECO stages' balance)
+ECO stage                  balance, repair and the router on every net again:   2 h 51 min
+                           9 iterations (46,215, 11,458, 10,193, 1,097, 123,
+                           19, 4, 4, 0), 0 violations, 1,320,828 vias; setup
+                           -7.4 ps at SS (TNS -62.3 ps), hold +8.0 ps at SS
+                           and +0.5 ps at FF; flops within 38.4 ps at SS
+                           (mean 508.5 ps) and 37.1 ps at FF, macros 37.4 to
+                           62.7 ps ahead at SS (the stage's extraction)
 =========================  ===================================================  ==============
 
 The worst setup endpoints after the global-route repair are the enables of the fill's check
@@ -56,19 +63,43 @@ earliest short of the 50 ps that the specification asks, which the second balanc
    eco: repaired fast setup WNS    190.8 TNS        0.0, hold WNS      6.0 TNS        0.0 (ps)
    eco: 1367 cells new or resized
 
-with 222 cells resized (174 of them to another threshold) and 1,064 hold buffers. The router
-then began routing every net again (112,552 nets), which on this machine takes about as long as
-the router stage.
+with 222 cells resized (174 of them to another threshold) and 1,064 hold buffers. The stage's
+router was stopped by the end of one session; the next session ran ``make -f flow/flow.mk final``
+again on the same build folder, and the stage, whose inputs had not changed, ran again from the
+routed block (03:14 to 06:05 on the build machine's clock), with the same balance and repair
+figures as above. Its router routed every net again (112,552 nets) in one call, from 46,215
+violations to 0 in nine iterations (1 h 58 min). With the stage's extraction of the new routes:
+
+.. code-block:: text
+
+   eco: after   slow setup WNS     -7.4 TNS      -62.3, hold WNS      8.0 TNS        0.0 (ps)
+   eco: after   fast setup WNS    183.8 TNS        0.0, hold WNS      0.5 TNS        0.0 (ps)
+
+The stage's clock report on the routed block:
+
+.. code-block:: text
+
+   clock     corner group     count      min     mean      max     skew
+   core_clk  slow   flops     17091    489.3    508.5    527.7     38.4
+   core_clk  slow   macros       32    445.8    453.2    471.1     25.2
+   core_clk  slow   lead         32     37.4     55.4     62.7   macro lead over the flops' mean
+   core_clk  fast   flops     17091    282.3    294.9    319.3     37.1
+   core_clk  fast   lead         32     18.4     33.1     39.6   macro lead over the flops' mean
+   ring_clk  slow   flops       271     94.0     98.1    102.7      8.7
+
+The two clocks of ``u_tag/gen_macro[4]`` lead by 37.4 and 38.1 ps at SS and one data macro
+(``u_data/gen_bank[3].gen_group[2]``) by 49.8 ps; the other 29 clock pins lead by 51.7 to 62.7
+ps. The second balance (``eco-clock``) started at 06:05.
 
 State
 -----
 
 Every stage took two to three times its time in release 1.0 (router 2 h 32 min against 54 min,
 with the same nine iterations to no violation), on this machine and for the stages before the
-router also beside other runs. At the commit that adds the ECO stage's repair the stage's router
-had begun (02:20 on the build machine's clock), with the second clock balance, the threshold
-swaps, the GDS, the own checks and the sign-off run still to come. The estimate after the
-repair is no sign-off figure: after the ninth pass's ECO stage, whose flow release 1.0 repeats,
-sign-off's slack check read -21.7 ps of setup, which the threshold swaps then closed. The stages keep their
-databases and input hashes, so the pass can go on from the last finished stage on this build
-folder. Nothing of the new RTL's layout has been judged by sign-off yet.
+router also beside other runs. At the commit that adds the ECO stage's result the second clock
+balance was running, with the threshold swaps, the GDS, the own checks and the sign-off run
+still to come. The ECO stage's extraction is no sign-off figure: after the ninth pass's ECO
+stage, whose flow release 1.0 repeats, sign-off's slack check read -21.7 ps of setup, which the
+threshold swaps then closed. The stages keep their databases and input hashes, so the pass can
+go on from the last finished stage on this build folder. Nothing of the new RTL's layout has
+been judged by sign-off yet.
