@@ -36,6 +36,13 @@ ECO stage                  balance, repair and the router on every net again:   
                            and +0.5 ps at FF; flops within 38.4 ps at SS
                            (mean 508.5 ps) and 37.1 ps at FF, macros 37.4 to
                            62.7 ps ahead at SS (the stage's extraction)
+second clock balance       181 leaves moved; router 9 iterations (52,701,        2 h 50 min
+(``eco-clock``)            11,746, 9,092, 742, 106, 25, 4, 4, 0), 0
+                           violations, 1,273,251 vias; setup +7.0 ps at SS,
+                           hold +9.6 ps at SS and +4.8 ps at FF; flops within
+                           34.0 ps at SS (mean 506.9 ps) and 36.2 ps at FF,
+                           macros 36.7 to 61.1 ps ahead at SS (the stage's
+                           extraction)
 =========================  ===================================================  ==============
 
 The worst setup endpoints after the global-route repair are the enables of the fill's check
@@ -91,15 +98,43 @@ The two clocks of ``u_tag/gen_macro[4]`` lead by 37.4 and 38.1 ps at SS and one 
 (``u_data/gen_bank[3].gen_group[2]``) by 49.8 ps; the other 29 clock pins lead by 51.7 to 62.7
 ps. The second balance (``eco-clock``) started at 06:05.
 
+Second clock balance
+--------------------
+
+``eco-clock`` ran from 06:05 to 08:55 on the ECO stage's routed block and extraction. Its
+balance (target 1 ps below the mean at SS, weight 0.25 on FF) moved 181 leaves (48 delay cells
+added, 95 removed) for a predicted spread of 25.5 ps at SS and 37.1 ps at FF; no macro chain
+changed and no macro buffer was resized, with a predicted lead of 36.8 to 61.2 ps at SS. The
+repair estimated setup +10.0 ps and hold +6.5 ps at SS on the changed nets (281 cells new or
+resized, 676 nets changed); 7,777 clock nets kept their wires and 107,991 nets were routed
+again in one call, from 52,701 violations to 0 in nine iterations (2 h 25 min). With the
+stage's extraction of the new routes:
+
+.. code-block:: text
+
+   eco: after   slow setup WNS      7.0 TNS        0.0, hold WNS      9.6 TNS        0.0 (ps)
+   eco: after   fast setup WNS    180.2 TNS        0.0, hold WNS      4.8 TNS        0.0 (ps)
+
+   clock     corner group     count      min     mean      max     skew
+   core_clk  slow   flops     17091    490.7    506.9    524.7     34.0
+   core_clk  slow   macros       32    445.8    452.5    470.2     24.4
+   core_clk  slow   lead         32     36.7     54.4     61.1   macro lead over the flops' mean
+   core_clk  fast   flops     17091    282.4    294.1    318.7     36.2
+   core_clk  fast   lead         32     18.9     32.4     38.6   macro lead over the flops' mean
+   ring_clk  slow   flops       271     94.0     98.1    102.5      8.5
+
+The flops lie within 34.0 ps at SS, inside the specification's 40 ps. Tag macro 4 still leads by
+36.7 and 37.3 ps and ``u_data/gen_bank[3].gen_group[2]`` by 48.2 ps, short of 50 ps: tag macro
+4's clock arrives about 18 ps after the other macros', and its buffer's chain had no delay cell
+left to take out (the balance asked for one cell less and changed none).
+
 State
 -----
 
-Every stage took two to three times its time in release 1.0 (router 2 h 32 min against 54 min,
-with the same nine iterations to no violation), on this machine and for the stages before the
-router also beside other runs. At the commit that adds the ECO stage's result the second clock
-balance was running, with the threshold swaps, the GDS, the own checks and the sign-off run
-still to come. The ECO stage's extraction is no sign-off figure: after the ninth pass's ECO
-stage, whose flow release 1.0 repeats, sign-off's slack check read -21.7 ps of setup, which the
-threshold swaps then closed. The stages keep their databases and input hashes, so the pass can
-go on from the last finished stage on this build folder. Nothing of the new RTL's layout has
-been judged by sign-off yet.
+Every stage took two to three times its time in release 1.0 (router 2 h 32 min against 54 min).
+At the commit that adds the second balance's result the threshold swaps (``eco-vt``) had begun,
+with the GDS, the own checks and the sign-off run still to come. The stage extractions are no
+sign-off figure: after the ninth pass's ECO stage, whose flow release 1.0 repeats, sign-off's
+slack check read -21.7 ps of setup, which the threshold swaps then closed. The stages keep their
+databases and input hashes, so the pass can go on from the last finished stage on this build
+folder. Nothing of the new RTL's layout has been judged by sign-off yet.

@@ -55,11 +55,11 @@ with `make -f flow/flow.mk final` from a clean clone of 8d27cfa and an empty
 build folder. At this commit it had passed global routing with no overflow
 (setup -21.8 ps and hold -20.9 ps at SS before the router and the ECO
 stages, against -3.8 and -29.8 ps at FF in release 1.0), the router with no
-violation, and the ECO stage (every net routed again, no violation; on the
-stage's extraction setup -7.4 ps at SS, hold +8.0 ps at SS and +0.5 ps at
-FF, flops within 38.4 ps at SS), and was in the second clock balance, with
-the threshold swaps, GDS, the own checks and the sign-off run still to
-come. Every layout figure below is release 1.0's, of the RTL 21b20f0
+violation, the ECO stage and the second clock balance (every net routed
+again, no violation; on that stage's extraction setup +7.0 ps at SS, hold
++9.6 ps at SS and +4.8 ps at FF, flops within 34.0 ps at SS and 36.2 ps at
+FF), and was in the threshold swaps, with the GDS, the own checks and the
+sign-off run still to come. Every layout figure below is release 1.0's, of the RTL 21b20f0
 (Open).
 
 ![release 1.0, routed](runs/release-1.0-routed.png)
@@ -196,17 +196,18 @@ These items are open against the specification, outside what sign-off judges.
 
 - Layout of the current RTL: the victim wait bound (8d27cfa) changed the RTL
   after release 1.0, so release 1.0's layout and sign-off are of the RTL
-  21b20f0. The tenth full pass, of the RTL of 8d27cfa, was in the second
-  clock balance at this commit (runs/tenth-full-pass.rst); until its `make
+  21b20f0. The tenth full pass, of the RTL of 8d27cfa, was in the threshold
+  swaps after the second clock balance at this commit (runs/tenth-full-pass.rst); until its `make
   signoff` has run,
   the current RTL has no signed-off layout and no hand-off views. The scan
   comment of `constraints/func.sdc` changed with it; no constraint did.
 - The tenth pass's global route ends 18 ps worse in setup than release 1.0's
   (the fill's check-gate enables, -21.8 ps at SS), and its routed block
-  reads -35.3 ps before the ECO stage's repair and -7.4 ps after it (the
-  stage's extraction); whether the second balance and the threshold swaps
-  close it at sign-off is not known yet. After the ECO stage tag macro 4
-  leads the flops' mean by 37.4 ps at SS, short of the 50 ps asked.
+  reads -35.3 ps before the ECO stage's repair and +7.0 ps after the second
+  clock balance (the stage's extraction); sign-off has not judged it yet.
+  After the second balance tag macro 4 leads the flops' mean by 36.7 ps at
+  SS and one data macro by 48.2 ps, short of the 50 ps asked: tag macro 4's
+  buffer chain has no delay cell left to take out.
 
 - Clock tree insertion: the mean insertion at SS is 521.8 ps on the build of
   fbe94f2 (523.9 ps in release 1.0) against about 300 ps, and the own clock
