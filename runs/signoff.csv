@@ -41,6 +41,18 @@ dirslice,bench_sustained_requests,10000
 dirslice,bench_vector_mismatches,0
 dirslice,bench_victim_behind_hits,8
 dirslice,bench_victim_behind_refused,12
+dirslice,bench_victim_bound_m_notice,75
+dirslice,bench_victim_bound_m_read,67
+dirslice,bench_victim_bound_n_notice,76
+dirslice,bench_victim_bound_n_read,48
+dirslice,bench_victim_bound_queued_m_notice,141
+dirslice,bench_victim_bound_queued_m_read,133
+dirslice,bench_victim_bound_queued_n_notice,142
+dirslice,bench_victim_bound_queued_n_read,114
+dirslice,bench_victim_bound_queued_refused,4
+dirslice,bench_victim_bound_queued_v_write,132
+dirslice,bench_victim_bound_refused,3
+dirslice,bench_victim_bound_v_write,66
 dirslice,bench_victim_read_built,7
 dirslice,bench_victim_read_held_reads,50
 dirslice,bench_victims_checked,100
@@ -52,16 +64,16 @@ dirslice,bench_word_sequences,1600
 dirslice,bench_write_queue_retries,0
 dirslice,bench_writes_checked_after_reset,8
 dirslice,bench_writes_open_at_reset,4
-dirslice,cell_area_um2,16750.3
+dirslice,cell_area_um2,16592.6
 dirslice,core_area_um2,80230.1
 dirslice,die_area_um2,82706.2
 dirslice,excepted_endpoints,308
 dirslice,exceptions,18
-dirslice,hold_slack_ns,0.004613
+dirslice,hold_slack_ns,0.001453
 dirslice,max_delays_ns,11.111
 dirslice,period_ns,1.111
-dirslice,power_mw,183.917
-dirslice,setup_slack_ns,0.010103
-dirslice,synth_cells,87446
-dirslice,timed_endpoints,81570
-dirslice,wire_length_um,1.56438e+06
+dirslice,power_mw,181.988
+dirslice,setup_slack_ns,0.011247
+dirslice,synth_cells,87155
+dirslice,timed_endpoints,81720
+dirslice,wire_length_um,1.56795e+06

@@ -128,13 +128,116 @@ The flops lie within 34.0 ps at SS, inside the specification's 40 ps. Tag macro 
 4's clock arrives about 18 ps after the other macros', and its buffer's chain had no delay cell
 left to take out (the balance asked for one cell less and changed none).
 
+Threshold swaps and the GDS
+---------------------------
+
+The threshold swaps (``eco-vt``) had finished before the end of the session that ran the second
+balance: 36 logic cells on the 4 endpoints within 10 ps went to SLVT, for setup +11.2 ps at SS
+and hold +9.6 ps at SS and +4.8 ps at FF on the stage's extraction. The next session ran
+``make -f flow/flow.mk final`` on the same build folder, which wrote the GDS (41 layers, none
+above M7).
+
+Hold at the mesh inputs
+-----------------------
+
+``signoff run signoff/dirslice.toml --record`` on that database (10:57 to 12:45, stopped once the
+cause was known) passed every check up to routing but failed slack: hold at FF in ``func`` and
+``shift``, -1.8 ps, 27 of 39,026 endpoints, TNS -27.4 ps, all of them first stages of the
+west-to-east mesh link (``mesh_we_in[17]`` to ``u_mesh/we_stage1[17]`` the worst). The flow's
+stages had read the worst hold at FF as +4.8 ps, and none of these paths among the worst.
+
+The cause is the port budgets' reference. The constraints count port budgets from the register
+nearest the mean clock arrival (``at_mean_arrival``). In the flow's sessions both corners are
+loaded, and the register is the one nearest the mean at both
+(``u_wq/gen_bank[0].gen_slot[3].word[10]``); sign-off times one corner a session and takes the one
+nearest the fast mean alone (``u_fill/gen_buffer[0].gen_word[2].gen_entry[1].entry_value[12]``; the
+fast mean is 284.7 ps, and the hold check launches the mesh inputs at that register's early
+arrival with the 5% derate, 264.4 ps). Their capture flops hang on one of the latest leaves at FF
+(``clkbuf_leaf_0_core_clk_regs``, 331.9 ps with the late derate), so the seven hold buffers on each
+path leave about 1 ps. Timed with the fast corner alone, the flow's own extraction gives sign-off's
+figures exactly (below): the difference is the session's corners, not the parasitics.
+
+The new step of ``eco-vt`` (``flow/eco_hold.tcl``, commit 7a22c3e) loads the fast corner alone,
+reads the stage's extraction before the constraints, as sign-off does, and reads the same
+figures as sign-off: hold -1.8 ps, TNS -27.4 ps at FF. For each endpoint within 3 ps it swaps the
+LVT logic cells on the path to their RVT twins, and where that is not enough, the capture flop,
+which keeps footprints and wires:
+
+.. code-block:: text
+
+   eco_hold: before  fast hold WNS     -1.8 TNS      -27.4, setup WNS    181.8 (ps)
+   eco_hold: round 0, 48 endpoints within 3 ps at FF, 48 cells swapped
+   eco_hold: round 1, 42 endpoints within 3 ps at FF, 42 cells swapped
+   eco_hold: round 2, 27 endpoints within 3 ps at FF, 0 cells swapped
+   eco_hold: 48 logic cells and 42 flops swapped from LVT to RVT
+   eco_hold: after   fast hold WNS      1.5 TNS        0.0, setup WNS    181.8 (ps)
+
+The same swaps, tried first on sign-off's own parasitics of the failed run in a scratch session,
+gave +0.07 ps with the buffers alone and +1.45 ps with the flops. RVT is the slowest flavour that
+the platform has, so the 27 paths keep 1.5 to 3 ps: more margin needs a delay cell and routing.
+``make -f flow/flow.mk final`` then redid ``eco-vt`` and the GDS from the second balance's
+database (about 12:07 to 12:45); the final report reads setup +11.2 ps at SS and hold +11.6 ps at SS
+and +4.8 ps at FF (two corners loaded).
+
+A weakness found on the way, not mended in this pass: ``flow/eco_vt.tcl`` looks cells up with
+``findInst`` on the timer's names, which misses every instance whose name holds brackets (the
+database keeps them escaped): 24,690 of 129,173 instances of the second balance's database. Its
+setup swaps therefore never touch those cells; on this pass setup was met without them.
+
+Own checks, views and sign-off
+------------------------------
+
+On the final database of 7a22c3e, from the main checkout with the same build folder (every
+stage's input hash unchanged, so nothing ran again), side by side from 12:45:
+
+- ``make scan-sim``: ``SCAN PASS``, 17,362 flops on the 16 chains, 3,880 shift cycles (658 s).
+- ``make reset-sim`` (RTL, run at 10:57): ``RESET PASS``.
+- ``make own-checks``: ``flow/check_floorplan.py`` 0 failed (frozen outline, starting utilisation
+  46.85% not judged, 24 macros in their columns, 3,599 ports on edge, layer and track, chains of
+  1,139 and 1,140 flops on ``core_clk`` and 271 on ``ring_clk``); ``flow/check_vt.py`` SLVT
+  15.6% of 113,307 cells (LVT 39.0%, RVT 45.4%); the clock check **failed**, as on the stage
+  extraction: skew 34.0 ps at SS passes, mean insertion 506.9 ps against 255 to 345 ps and the
+  macros' lead 36.7 to 61.1 ps against 50 to 70 ps fail.
+- ``make views-check``: PASS. LEF against database and GDS (3,601 pins in the team's order,
+  3,657 GDS pin shapes, 41 layers, none above M7); Liberty against flat timing at SS, TT and FF
+  (setup and hold within 0.003 ps, clock-to-output +1.3 to +15.3 ps against 22.2 ps).
+
+``signoff run signoff/dirslice.toml --record -j 12 --out build/signoff/full`` (12:45 to 14:28,
+most of it the SS timing audits):
+
+.. code-block:: text
+
+   SIGNOFF PASS dirslice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   slack setup/func/SS  0.011247 ns, u_fill/install_pointer[2] to u_fill/gen_buffer[1].gen_word[0].check_value[7]
+   slack hold/func/SS   0.011583 ns, u_pipe/address_at[215] to u_mb/tail[0] (SI)
+   slack hold/func/TT   0.008611 ns, u_mb/gen_entry[9].gen_slot[2].merged_update[16] to u_mb/update_first[18] (SI)
+   slack hold/func/FF   0.001453 ns, mesh_we_in[17] to u_mesh/we_stage1[17]
+   clocks port_skew/func/SS/core_clk  0.014311 ns (at most 0.05555); TT 0.019877; FF 0.02618
+   clocks slew/func/TT  52.674 ps (at most 60)
+   electrical slew/func/FF  worst u_wq/gen_bank[3].gen_slot[0].u_gate/u_icg_copy_11/SE 0.3097 ns (at most 0.32)
+   ir drop/VDD 2.2117 % (15.5 mV), drop/VSS 2.1371 % (15 mV), both at u_tag/gen_macro[5].u_ram
+   routing 0 opens, 0 shorts, 0 rule violations of 116,444 signal nets; drc 0 in 173 windows
+   figures: synth_cells 87155, placed_cells 113307, cell_area_um2 16593, utilisation_pct 51.6,
+            wire_length_um 1.568e+06, vias 1273251, power_mw 181.99 (TT, workload),
+            clock_latency_ns 0.471 (SS, mean of the registers), clock_skew_ns 0.0376
+
+The run wrote ``runs/signoff.csv``. Coverage is 99.59% of lines and 99.61% of branches, the
+mutants 28 of 30 and 19 of 20 caught with the same three survivors, and the rtl check settles
+266 of 57,769 compare points by 20,000 random cycles, not by proof.
+
+Routed block of the pass (final stage's routing picture, at half size):
+
+.. image:: tenth-full-pass-routed.png
+
 State
 -----
 
 Every stage took two to three times its time in release 1.0 (router 2 h 32 min against 54 min).
-At the commit that adds the second balance's result the threshold swaps (``eco-vt``) had begun,
-with the GDS, the own checks and the sign-off run still to come. The stage extractions are no
-sign-off figure: after the ninth pass's ECO stage, whose flow release 1.0 repeats, sign-off's
-slack check read -21.7 ps of setup, which the threshold swaps then closed. The stages keep their
-databases and input hashes, so the pass can go on from the last finished stage on this build
-folder. Nothing of the new RTL's layout has been judged by sign-off yet.
+The final database of the RTL of 8d27cfa, with the flow of 7a22c3e, is signed off by
+``signoff run`` (SIGNOFF PASS above). It is not a release: the pass ran over four sessions on
+one build folder, and ``eco-vt`` and the GDS were made again at 7a22c3e, after the first sign-off
+run had failed on hold. Open against the specification, outside what sign-off judges: the clock
+check (mean insertion 506.9 ps against about 300 ps, and tag macro 4 leading by 36.7 ps and
+one data macro by 48.2 ps against at least 50 ps), and the thin hold margin at the mesh inputs
+(+1.5 ps at FF), which no further threshold flavour can widen.

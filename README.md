@@ -10,99 +10,83 @@ at 900 MHz, with 16 `fakeram_256x128` data macros and 8 `fakeregfile_64x64`
 tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
 slice across the block.
 
-This is release 1.0, built from commit cc2f945 (RTL 21b20f0, flow ecfe883) by
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
-folder, then `signoff run signoff/dirslice.toml --release`
-(runs/release-1.0.rst). The recording run gave
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable), and the project's own checks passed on the same
-build (its clock report then measured the tree without judging it; the
-judged clock check since fails on release 1.0's block). The release run (`signoff run signoff/dirslice.toml --release`),
-on the same build, gave **SIGNOFF PASS** with the release bars (29 checks
-passed, the record's 68 figures among them; frozen, antenna, rebuilt, levels
-and faults not applicable). The block is signed off by the project's sign-off. Two targets of the specification that sign-off does not judge
-stay open: the clock tree's skew and insertion delay, and lost slots on 16 of
-1,000 seeds of the sustained run (Open).
+The current RTL (commit 8d27cfa, with the victim wait bound) is laid out and
+**signed off**: the tenth full pass (runs/tenth-full-pass.rst), built with the
+flow of commit 7a22c3e, gave **SIGNOFF PASS** in `signoff run
+signoff/dirslice.toml --record` (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable), and on the same build `make
+scan-sim`, `make reset-sim`, `make views-check` and the floorplan and SLVT
+checks passed. The own clock check (`make -f flow/flow.mk clock-check`) fails
+on it: mean insertion 506.9 ps at SS against about 300 ps, and tag macro 4
+leading the flops' mean by 36.7 ps against at least 50 ps (Open). The figures
+below are that build's unless a row says otherwise, and `runs/signoff.csv` is
+that run's. The pass is not a release: it began from a clean clone and an empty
+build folder, but ran over four sessions on one build folder, and its
+threshold swaps and GDS were made again at 7a22c3e after a first sign-off run
+failed on hold at FF by 1.8 ps at 27 mesh inputs (runs/tenth-full-pass.rst,
+section Hold at the mesh inputs). No release run (`--release`) has been made
+on it.
 
-Since release 1.0, the ECO stage balances the clock tree on the routed
-block's extracted parasitics, and a new stage, `eco-clock`, balances it again
-on the ECO stage's routes (commit fbe94f2, runs/clock-eco.rst). Built from
-release 1.0's build through the router, that flow gives flops within 34.8 ps
-at SS (60.2 ps in release 1.0) and the macros 51.1 to 68.0 ps ahead, and
-`signoff run signoff/dirslice.toml` on its final database gave **SIGNOFF
-PASS** (29 checks passed, the record's 68 figures among them). The mean
-insertion, 521.8 ps at SS against about 300 ps, stays open, and the own clock
-check (`make -f flow/flow.mk clock-check`) fails on it. This build is not a
-release: it was not made from an empty build folder, and the hand-off views
-and the tables below are release 1.0's unless a row says otherwise. Commit
-aa5c95d then moved the clock helpers that four scripts repeated into
-`flow/hooks/clock_cells.tcl`; on copies of release 1.0's databases the tree
-and global-route stages and the ECO balance print the same results with it.
-
-The RTL changed after both builds. Hits to one data macro in every cycle
-could hold a dirty victim's read, and with it every later miss's memory read,
-without limit; since commit 8d27cfa a victim that has waited 64 cycles for a
-bank claims it (specification, section Victim wait bound), and the bench's
+The last release is 1.0, built from commit cc2f945 (RTL 21b20f0, flow ecfe883)
+by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
+build folder, then `signoff run signoff/dirslice.toml --release`
+(runs/release-1.0.rst): both gave **SIGNOFF PASS** (the release run with the
+release bars, the record's 68 figures among them). Its RTL lacks the victim
+wait bound: hits to one data macro in every cycle could hold a dirty victim's
+read, and with it every later miss's memory read, without limit. Since commit
+8d27cfa a victim that has waited 64 cycles for a bank claims it
+(specification, section Victim wait bound), and the bench's
 `fill_bound+victim_bound` run shows the bound (doc/verification.rst, section
-Victim wait bound). On the RTL of aaca8d6 the twelve bench runs, coverage and
-mutants pass in `signoff run signoff/dirslice.toml --only
-lock,design,bench,coverage,mutants` (coverage 99.59% of lines, 1,222 of
-1,227, and 99.61% of branches; mutants 28 of 30 and 19 of 20 caught, the
-same three survivors), `make reset-sim` passes, and seeds 1 to 1,000 of
-`workload` lose the same 27 slots in the same 16 seeds as before. **No layout of this RTL is signed off
-yet**: a full pass of it (the tenth, runs/tenth-full-pass.rst) was started
-with `make -f flow/flow.mk final` from a clean clone of 8d27cfa and an empty
-build folder. At this commit it had passed global routing with no overflow
-(setup -21.8 ps and hold -20.9 ps at SS before the router and the ECO
-stages, against -3.8 and -29.8 ps at FF in release 1.0), the router with no
-violation, the ECO stage and the second clock balance (every net routed
-again, no violation; on that stage's extraction setup +7.0 ps at SS, hold
-+9.6 ps at SS and +4.8 ps at FF, flops within 34.0 ps at SS and 36.2 ps at
-FF), and was in the threshold swaps, with the GDS, the own checks and the
-sign-off run still to come. Every layout figure below is release 1.0's, of the RTL 21b20f0
-(Open).
+Victim wait bound).
 
-![release 1.0, routed](runs/release-1.0-routed.png)
+Since release 1.0 the flow has gained two clock balances on the routed block's
+extraction (the ECO stage's and the `eco-clock` stage's, commit fbe94f2,
+runs/clock-eco.rst), and a step in `eco-vt` that times hold at FF with that
+corner alone, as sign-off does, and swaps LVT cells on paths within 3 ps to
+RVT (`flow/eco_hold.tcl`, commit 7a22c3e).
 
-The routed block of release 1.0 (the final stage's routing picture, at half
+![tenth full pass, routed](runs/tenth-full-pass-routed.png)
+
+The routed block of the tenth pass (the final stage's routing picture, at half
 size).
 
 ## Exit criteria
 
-| exit criterion | release 1.0 (RTL 21b20f0) | shown by | status |
+| exit criterion | tenth pass (RTL 8d27cfa, flow 7a22c3e) | shown by | status |
 |---|---|---|---|
-| every target met in both modes at both corners | setup +10.1 ps at SS, hold +4.6 ps, in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; skew and insertion of the tree open against the specification (below); on the build of fbe94f2 setup +10.6 ps, hold +4.5 ps and skew met, insertion open | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion; the current RTL of 8d27cfa not yet laid out and signed off) |
+| every target met in both modes at both corners | setup +11.2 ps at SS; hold +11.6 ps at SS, +8.6 ps at TT and +1.5 ps at FF; in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; flops within 34.0 ps at SS; insertion and the macros' lead open against the specification (below) | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion and macro lead) |
 | no shape above M7, IR limit met on the M1 to M7 grid | the GDS holds 41 layers, none above M7; static drop 2.21% on VDD and 2.14% on VSS (limit 2.5%) | `flow/gds_layers.py`; sign-off's routing and ir checks | met |
 | testbench: hit bound, mesh-link latency, one request a cycle | hit latency 7 cycles; every mesh output equals its input two cycles earlier in all twelve runs; the sustained run loses no slot at its two seeds in the bench (10,000 requests, 90% hits), but 16 of seeds 1 to 1,000 lose 27 slots to a full miss buffer | sign-off's bench check; the `workload` sweep over 1,000 seeds (doc/verification.rst) | open (sweep) |
 | hand-off views at the frozen outline | GDS, LEF in the team's pin order, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC; LEF and Liberty checks pass; `flow/platform.py`'s output holds nothing above M7; die 314.496 x 262.980 um | `make views-check`, `make platform-check`, sign-off's outline goal | met |
 
 ## Targets and results
 
-Every figure is release 1.0's (runs/release-1.0.rst). Earlier passes are in
-`runs/` and `runs/runs.csv`.
+Every figure is the tenth pass's (runs/tenth-full-pass.rst; flow 7a22c3e, RTL
+8d27cfa) unless it names release 1.0 (runs/release-1.0.rst). Earlier passes
+are in `runs/` and `runs/runs.csv`.
 
-| target (specification) | release 1.0 | shown by | status |
+| target (specification) | tenth pass | shown by | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | WNS +10.1 ps at SS, met at TT and FF, in both modes; output budgets met | sign-off's slack check | met |
-| hold at SS and FF, 8 ps uncertainty | WNS +4.6 ps, every item at SS, TT and FF in both modes | sign-off's slack check | met |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | WNS +11.2 ps at SS, met at TT and FF, in both modes; output budgets met | sign-off's slack check | met |
+| hold at SS and FF, 8 ps uncertainty | WNS +1.5 ps at FF (mesh inputs, after the threshold swaps of `flow/eco_hold.tcl`), +11.6 ps at SS, +8.6 ps at TT, in both modes | sign-off's slack check | met |
 | slew, capacitance, fanout | every limit met | sign-off's electrical check | met |
-| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50%; port registers within 5% of the period of the mean | every budget met at SS, TT and FF (port slack tables in doc/integration.rst); port registers within 32.2 ps of their mean at SS, 16.8 ps at TT and 14.6 ps at FF (limit 55.6 ps); 18 exceptions over 308 endpoints, each with its reason | sign-off's sdc, constrained, exceptions and clocks checks | met |
-| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | mean insertion 523.9 ps at SS; flops within 60.2 ps at SS and 30.5 ps at FF; macros 46.3 to 69.3 ps ahead of the flops' mean at SS. Build of fbe94f2 (runs/clock-eco.rst): insertion 521.8 ps; flops within 34.8 ps at SS and 30.3 ps at FF; macros 51.1 to 68.0 ps ahead; port registers within 17.6 ps of their mean at SS | `make -f flow/flow.mk clock-check` (`flow/clock_report.tcl` with the flow's extraction) | skew and lead met on the build of fbe94f2; insertion open |
-| SLVT at most 35% of cells | 16.2% of 115,569 cells | `flow/check_vt.py` | met |
-| outline 1.2:1 at 46% starting utilisation, frozen at RTL freeze | core 310.176 x 258.660 um (1.199:1), die 82,706 um2, 45.86% at the freeze | `flow/check_floorplan.py`, sign-off's outline goal | met |
+| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50%; port registers within 5% of the period of the mean | every budget met at SS, TT and FF (port slack tables in doc/integration.rst); port registers within 14.3 ps of their mean at SS, 19.9 ps at TT and 26.2 ps at FF (limit 55.6 ps); 18 exceptions over 308 endpoints, each with its reason | sign-off's sdc, constrained, exceptions and clocks checks | met |
+| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | mean insertion 506.9 ps at SS (sign-off's mean register arrival 471.0 ps); flops within 34.0 ps at SS and 36.2 ps at FF; macros 36.7 to 61.1 ps ahead of the flops' mean at SS (tag macro 4 at 36.7 and 37.3 ps, one data macro at 48.2 ps). Release 1.0: insertion 523.9 ps, flops within 60.2 ps, macros 46.3 to 69.3 ps ahead | `make -f flow/flow.mk clock-check` (`flow/clock_report.tcl` with the flow's extraction) | skew met; insertion and lead open |
+| SLVT at most 35% of cells | 15.6% of 113,307 cells | `flow/check_vt.py` | met |
+| outline 1.2:1 at 46% starting utilisation, frozen at RTL freeze | core 310.176 x 258.660 um (1.199:1), die 82,706 um2, 45.86% at the freeze (46.85% on this pass's synthesis, not judged) | `flow/check_floorplan.py`, sign-off's outline goal | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | 3,599 ports on edge, layer and track | `flow/check_floorplan.py`, LEF check | met |
 | no shape above M7 | 41 GDS layers, none above M7; routing on M1 to M7 | `flow/gds_layers.py`, sign-off's routing check | met |
-| static IR drop at most 2.5% per rail | 2.21% on VDD, 2.14% on VSS, supplies at the M7 pins | sign-off's ir check | met |
-| routing clean, DRC and LVS | router 0 violations; routing 7 of 7, DRC 3 of 3, LVS 7 of 7 | sign-off's routing, drc and lvs checks | met |
-| about 48,000 cells (estimate) | 87,446 synthesised, 115,569 in the final database without taps and fill; the specification corrects the estimate (sections Cells as placed and Cells as synthesized) | sign-off's size check (at most 1.5 times 96,000) | estimate |
+| static IR drop at most 2.5% per rail | 2.21% on VDD, 2.14% on VSS, supplies at the M7 pins, worst at tag macro 5 | sign-off's ir check | met |
+| routing clean, DRC and LVS | router 0 violations (1,273,251 vias); routing 7 of 7, DRC 3 of 3, LVS 7 of 7 | sign-off's routing, drc and lvs checks | met |
+| about 48,000 cells (estimate) | 87,155 synthesised, 113,307 in the final database without taps and fill; the specification corrects the estimate (sections Cells as placed and Cells as synthesized) | sign-off's size check (at most 1.5 times 96,000) | estimate |
 | one request a cycle, no lost slot on the sustained run at 90% hits | no slot lost at the bench's two seeds; 27 slots lost in 16 of seeds 1 to 1,000, each a miss refused with the miss buffer full at 24 entries, the largest legal `MB_ENTRIES` | bench; `workload` sweep (doc/verification.rst) | open |
 | hit answered 7 cycles after the request | 7 | bench | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier | mesh checker in every run | met |
 | testbench, coverage, mutants | the twelve runs pass on the RTL, and on the synthesised and final netlists from three random starts and all ones (gatesim 24 of 24); coverage 99.59% of lines and 99.61% of branches; mutants 28 of 30 and 19 of 20 caught | sign-off's bench, coverage, mutants and gatesim checks | met |
-| scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 17,328 flops: 13 chains of 1,137, two of 1,138, chain 15 of 271 on `ring_clk`; the shift simulation passes through all 16 | `make scan-sim`, `flow/check_floorplan.py` | met |
+| scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 17,362 flops: nine chains of 1,139, six of 1,140, chain 15 of 271 on `ring_clk`; the shift simulation passes through all 16 | `make scan-sim`, `flow/check_floorplan.py` | met |
 | each reset alone, no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
-| protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error (not run again for the release) | `make model` | met |
-| power on the sustained workload (no target) | 183.9 mW at TT on `workload` in `func`, every pin's activity annotated; the macros' 46.4 mW is an estimate from their abstract models | sign-off's power check | figure |
+| protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error (release 1.0's run; not run again since) | `make model` | met |
+| power on the sustained workload (no target) | 182.0 mW at TT on `workload` in `func`, every pin's activity annotated; the macros' part is an estimate from their abstract models (release 1.0: 183.9 mW) | sign-off's power check | figure |
 
 ## RTL freeze
 
@@ -194,35 +178,35 @@ V7 and V8 removed.
 
 These items are open against the specification, outside what sign-off judges.
 
-- Layout of the current RTL: the victim wait bound (8d27cfa) changed the RTL
-  after release 1.0, so release 1.0's layout and sign-off are of the RTL
-  21b20f0. The tenth full pass, of the RTL of 8d27cfa, was in the threshold
-  swaps after the second clock balance at this commit (runs/tenth-full-pass.rst); until its `make
-  signoff` has run,
-  the current RTL has no signed-off layout and no hand-off views. The scan
-  comment of `constraints/func.sdc` changed with it; no constraint did.
-- The tenth pass's global route ends 18 ps worse in setup than release 1.0's
-  (the fill's check-gate enables, -21.8 ps at SS), and its routed block
-  reads -35.3 ps before the ECO stage's repair and +7.0 ps after the second
-  clock balance (the stage's extraction); sign-off has not judged it yet.
-  After the second balance tag macro 4 leads the flops' mean by 36.7 ps at
-  SS and one data macro by 48.2 ps, short of the 50 ps asked: tag macro 4's
-  buffer chain has no delay cell left to take out.
-
-- Clock tree insertion: the mean insertion at SS is 521.8 ps on the build of
-  fbe94f2 (523.9 ps in release 1.0) against about 300 ps, and the own clock
-  check fails on it. The flops' paths pass 17.7 cells on average, 4.1 of them
-  the tree builder's delay buffers between its gate tree and its register
+- Clock tree insertion and macro lead: on the tenth pass the mean insertion
+  at SS is 506.9 ps against about 300 ps, and tag macro 4 leads the flops'
+  mean by 36.7 and 37.3 ps and `u_data/gen_bank[3].gen_group[2]` by 48.2 ps,
+  against at least 50 ps; the own clock check fails on both. Tag macro 4's
+  clock arrives about 18 ps after the other macros', and its buffer chain has
+  no delay cell left to take out (runs/tenth-full-pass.rst, Second clock
+  balance). Skew (34.0 ps at SS) is met.
+- Hold at the mesh inputs keeps +1.5 ps at FF in sign-off: the threshold
+  swaps of `flow/eco_hold.tcl` took the slowest flavour that the platform has,
+  so a wider margin needs delay cells and routing. The flow's ECO stages
+  still repair hold with both corners loaded, where port budgets count from
+  another register than in sign-off's one-corner sessions
+  (runs/tenth-full-pass.rst, Hold at the mesh inputs).
+- `flow/eco_vt.tcl` looks cells up by the timer's names, which misses every
+  instance whose name holds brackets (24,690 of 129,173 on the tenth pass), so
+  its setup swaps never touch those cells; setup was met without them. Not
+  mended in this pass.
+- Clock tree insertion, history: 523.9 ps in release 1.0 and 521.8 ps on
+  the build of fbe94f2. The flops' paths pass 17.7 cells on average, 4.1 of
+  them the tree builder's delay buffers between its gate tree and its register
   tree and 3.0 the balance's own; a trial with the gates driving their flops
   directly took 63 ps off the mean on the tree alone (runs/clock-eco.rst,
-  Insertion delay). Skew (34.8 ps at SS) and the macros' lead (51.1 to 68.0
-  ps) are met on that build; in release 1.0 they are 60.2 ps and 46.3 to 69.3
-  ps. The tree's history is in runs/clock-tree-study.rst, runs/clock-eco.rst
-  and doc/design_review.rst (C-3).
-- The build of fbe94f2 was made from release 1.0's build through the router,
-  with the ECO stage's stored input hash written by hand after a switch whose
-  default keeps its behaviour (runs/clock-eco.rst); no build of that commit
-  from an empty folder, recording run or release run has been made.
+  Insertion delay). The tree's history is in runs/clock-tree-study.rst,
+  runs/clock-eco.rst and doc/design_review.rst (C-3).
+- The tenth pass is not a release: it ran over four sessions on one build
+  folder, with `eco-vt` and the GDS made again at 7a22c3e, and no `--release`
+  run has been made on it. The build of fbe94f2 (runs/clock-eco.rst) was made
+  from release 1.0's build through the router, with the ECO stage's stored
+  input hash written by hand.
 - Sustained run: seeds 1 to 1,000 of `workload` lose 27 slots in 16 runs,
   each a miss answered RETRY with the miss buffer full, when the entry at the
   allocation pointer is still live. That is within the blocking estimate for
@@ -237,7 +221,7 @@ These items are open against the specification, outside what sign-off judges.
 - Figures that rest on the macros' abstract or typical-only models are
   estimates: paths into the macros, their power and their share of the IR
   drop.
-- Sign-off's own limits, from its notes: the rtl check settles 275 of 57,667
+- Sign-off's own limits, from its notes: the rtl check settles 266 of 57,769
   compare points by 20,000 random cycles, not by proof; the DRC deck ran on
   173 of the die's 864 windows; ASAP7 has no LVS deck, so the metal and vias
   were traced to the cells' pins and no device was extracted.
