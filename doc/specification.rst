@@ -1082,7 +1082,8 @@ count). With five slots a bank no seed from 1 to 20 loses a slot, and the
 largest ``mb_peak`` is 22.
 
 A wider sample finds the limit of 24 entries. Seeds 1 to 1,000 of the
-bench of c2f5d0a on the RTL of 045785b lose 27 slots in 16 runs (124, 138,
+bench of c2f5d0a on the RTL of 045785b, and of the bench and RTL of 2388366,
+lose 27 slots in 16 runs (124, 138,
 188, 232 with 7, 424, 432, 455, 465, 620, 706, 724, 765, 794, 827, 958 with 3
 and 970), each a miss answered RETRY with 22 or 23 lines open by the bench's
 count and a largest ``mb_peak`` of 23 or 24. The miss buffer refuses a miss
@@ -1582,8 +1583,8 @@ T4, T6 and T7 row copies.
 
 These remain open.
 
-- Seven of seeds 1 to 1,000 of the sustained run lose a slot to a full miss
-  buffer at 24 entries (Miss-buffer sizing).
+- Sixteen of seeds 1 to 1,000 of the sustained run lose a slot to a full
+  miss buffer at 24 entries, 27 slots in all (Miss-buffer sizing).
 - The free fill buffer at the load pointer clocks ``mc_rdata`` in every cycle,
   which costs clock power while idle, to keep the read return off the
   critical path.

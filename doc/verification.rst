@@ -1428,7 +1428,11 @@ leaves open.
 
 The sixteen seeds are 124, 138, 188, 232 (7 slots), 424, 432, 455, 465, 620,
 706, 724, 765, 794, 827, 958 (3 slots) and 970. The same sweep with the bench of
-c2f5d0a on the RTL of 045785b gave the same sixteen seeds and 27 slots. The
+c2f5d0a on the RTL of 045785b gave the same sixteen seeds and 27 slots, and so
+did the bench and RTL of 2388366 (RTL 8d27cfa, with the victim wait bound),
+built by ``make bench-build`` in a build folder of its own: 984 runs passed,
+and each of the 27 lost slots was a miss answered RETRY with 22 or 23 lines
+open, ``mb_peak`` 23 or 24. The
 specification had named 7 runs and 8 slots (455, 465, 466, 476, 765, 827 and
 902), which no run here reproduced; it now gives this sweep's figures
 (specification, Miss-buffer sizing).
