@@ -6,7 +6,6 @@ read_sdc $::env(DS_FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
 
 # PARASITICS
 # The wires are final, so the extraction after the ECO stage's router serves every net here.
@@ -25,7 +24,8 @@ report_slack before
 # queue's gate enables (runs/ninth-full-pass.rst). A logic cell on a path within the margin
 # goes to its SLVT twin, which has the same footprint and pins, so the wires stay as they are
 # and no routing follows. repair_timing limited to threshold swaps crashed here on a routed
-# block with its extraction read back.
+# block with its extraction read back. Cells are looked up through the timer, since findInst
+# takes a name with its escapes and misses every instance whose name holds brackets.
 set margin $::env(DS_ECO_VT_MARGIN)
 set swapped 0
 for {set round 0} {$round < 10} {incr round} {
@@ -37,11 +37,11 @@ for {set round 0} {$round < 10} {incr round} {
   set round_swaps 0
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin_name [get_full_name [get_property $point pin]]
-      set inst [$block findInst [file dirname $pin_name]]
-      if {$inst eq "NULL"} {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
         continue
       }
+      set inst [sta::sta_to_db_inst [$pin instance]]
       set master [$inst getMaster]
       if {[$master isSequential] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
         continue
