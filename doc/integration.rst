@@ -9,7 +9,7 @@ um. Port behaviour is given in the interface specification, and the reasons
 behind the figures in the specification.
 
 The views and figures below are those of the tenth full pass, of the RTL of
-8d27cfa with the flow of 7a22c3e (runs/tenth-full-pass.rst): ``make -f
+8d27cfa with the flow of 6fce452 (runs/tenth-full-pass.rst): ``make -f
 flow/flow.mk final`` from a clean clone and an empty build folder, carried on
 over several sessions on the same build folder, then the own checks, ``make
 views-check`` and ``signoff run signoff/dirslice.toml --record``, which gave

@@ -54,3 +54,4 @@ tenth-pass-eco,2026-12-24,8d27cfa (rtl 8d27cfa),5_route after the ECO stage (bal
 tenth-pass-eco-clock,2026-12-24,8d27cfa (rtl 8d27cfa),5_route after stage eco-clock (second balance; unchanged clock nets keep their wires; every other net routed again),+0.0070 (stage extraction),0,+0.0096 (SS); +0.0048 (FF),0,0 (router),80230,,stage 2 h 50 min; balance 181 leaves moved (48 added; 95 removed); 281 cells new or resized; router 52701 11746 9092 742 106 25 4 4 0 in 2 h 25 min; 1273251 vias; flops within 34.0 ps at SS (mean 506.9) and 36.2 at FF; macros 36.7 to 61.1 ps ahead at SS (tag macro 4 at 36.7 and 37.3)
 tenth-pass-signoff-hold,2026-12-24,8d27cfa (rtl 8d27cfa),6_final after eco-vt (signoff run --record; stopped after slack failed and the cause was found),+0.0112,0,-0.0018 (FF; 27 endpoints; TNS -0.0274),0,0 (routing; drc deck 0),80230,113307,every check up to routing passed; slack failed only on hold at FF in func and shift: mesh_we_in to u_mesh/we_stage1; the flow read +4.8 ps with both corners loaded; timed at FF alone the flow's extraction gives sign-off's -1.8 ps
 tenth-pass-signoff,2026-12-24,7a22c3e (rtl 8d27cfa),6_final after eco-vt with the hold threshold swaps at FF alone (signoff run --record -j 12),+0.0112,0,+0.0015 (FF); +0.0116 (SS); +0.0086 (TT),0,0 (router; drc deck 0),80230,113307,SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); eco_hold: 48 buffers and 42 flops LVT to RVT; port skew 14.3 ps SS; clock slew 52.7 ps; IR 2.21% VDD 2.14% VSS; 182.0 mW; SLVT 15.6%; scan-sim views-check reset-sim pass; own clock check fails (insertion 506.9 ps; macro lead 36.7 ps)
+tenth-pass-signoff-6fce452,2026-12-24,6fce452 (rtl 8d27cfa),6_final after eco-vt with the swaps found through the timer (signoff run --record -j 12),+0.0112,0,+0.0015 (FF); +0.0116 (SS); +0.0086 (TT),0,0 (router; drc deck 0),80230,113307,SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); eco_vt 38 cells to SLVT (36 before the mend); eco_hold unchanged (48 buffers and 42 flops LVT to RVT); every sign-off figure as on 7a22c3e; scan-sim views-check reset-sim pass; own clock check fails (insertion 506.9 ps; macro lead 36.7 ps)

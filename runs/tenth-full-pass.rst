@@ -179,10 +179,11 @@ the platform has, so the 27 paths keep 1.5 to 3 ps: more margin needs a delay ce
 database (about 12:07 to 12:45); the final report reads setup +11.2 ps at SS and hold +11.6 ps at SS
 and +4.8 ps at FF (two corners loaded).
 
-A weakness found on the way, not mended in this pass: ``flow/eco_vt.tcl`` looks cells up with
-``findInst`` on the timer's names, which misses every instance whose name holds brackets (the
-database keeps them escaped): 24,690 of 129,173 instances of the second balance's database. Its
-setup swaps therefore never touch those cells; on this pass setup was met without them.
+A weakness found on the way: ``flow/eco_vt.tcl`` looked cells up with ``findInst`` on the
+timer's names, which misses every instance whose name holds brackets (the database keeps them
+escaped): 24,690 of 129,173 instances of the second balance's database. Its setup swaps
+therefore never touched those cells. Commit 6fce452 mends it (section Threshold swaps through
+the timer).
 
 Own checks, views and sign-off
 ------------------------------
@@ -226,7 +227,51 @@ The run wrote ``runs/signoff.csv``. Coverage is 99.59% of lines and 99.61% of br
 mutants 28 of 30 and 19 of 20 caught with the same three survivors, and the rtl check settles
 266 of 57,769 compare points by 20,000 random cycles, not by proof.
 
-Routed block of the pass (final stage's routing picture, at half size):
+Threshold swaps through the timer
+---------------------------------
+
+Commit 6fce452 makes ``flow/eco_vt.tcl`` look each cell up through the timer
+(``sta::sta_to_db_inst``), as ``flow/eco_hold.tcl`` does. Tried first in a scratch session on the
+second balance's database, writing to a scratch file, the mended step swapped 38 cells where
+the old one swapped 36, with the same slack. ``make -f flow/flow.mk final`` in the flow clone at
+6fce452 then found only the inputs of ``eco-vt`` changed, and redid ``eco-vt`` and the GDS on the
+same build folder (17:05 to 17:44):
+
+.. code-block:: text
+
+   eco_vt: before  slow setup WNS      7.0 TNS        0.0, hold WNS      9.6 TNS        0.0 (ps)
+   eco_vt: round 0, 4 endpoints within 10 ps, 38 cells swapped
+   eco_vt: after   slow setup WNS     11.2 TNS        0.0, hold WNS      9.6 TNS        0.0 (ps)
+   eco_vt: after   fast setup WNS    192.1 TNS        0.0, hold WNS      4.8 TNS        0.0 (ps)
+   eco_hold: before  fast hold WNS     -1.8 TNS      -27.4, setup WNS    181.8 (ps)
+   eco_hold: 48 logic cells and 42 flops swapped from LVT to RVT
+   eco_hold: after   fast hold WNS      1.5 TNS        0.0, setup WNS    181.8 (ps)
+   gds_layers: passed, 41 layers, none above M7
+
+The two added swaps are both named with brackets, in the fill's first shared check
+(``u_fill/gen_check[0].gen_shared.u_fill_ecc/_479_``, XNOR2x2, and ``.../place25987``, BUFx2, LVT
+to SLVT); the two final netlists differ in these two masters alone, and no net was routed again (sign-off
+counts the same vias and wire length as before).
+
+On this final database, from the main checkout at 6fce452 with the same build folder:
+
+- ``signoff run signoff/dirslice.toml --record -j 12 --out build/signoff/full`` (17:45 to 19:57):
+  ``SIGNOFF PASS dirslice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record``. Every figure above came out the same: setup +11.247 ps at SS, hold +11.583 ps at SS,
+  +8.611 ps at TT and +1.453 ps at FF (``mesh_we_in[17]``, in ``func`` and ``shift``), port
+  registers within 14.3, 19.9 and 26.2 ps of the mean, clock slew 52.7 ps, IR drop 2.21% and
+  2.14%, 181.99 mW, 1,273,251 vias. The run wrote ``runs/signoff.csv`` again, with no change.
+- ``make scan-sim``: ``SCAN PASS``, 17,362 flops, 3,880 shift cycles (745 s).
+- ``make reset-sim``: ``RESET PASS``.
+- ``make own-checks``: ``flow/check_floorplan.py`` 0 failed; ``flow/check_vt.py`` SLVT 15.6% of
+  113,307 cells (17,725 cells); the clock check **failed** as before (skew 34.0 ps passes, mean
+  insertion 506.9 ps and macro lead 36.7 to 61.1 ps fail).
+- ``make views-check``: PASS (LEF against database and GDS; Liberty against flat timing at SS,
+  TT and FF: setup and hold within 0.003 ps, clock-to-output +1.3 to +15.3 ps against 22.2 ps).
+- ``make port-tables``: the tables are unchanged but for the run named in their headers.
+
+Routed block of the pass (final stage's routing picture of 7a22c3e, at half size; the build of
+6fce452 routed no net again):
 
 .. image:: tenth-full-pass-routed.png
 
@@ -234,10 +279,10 @@ State
 -----
 
 Every stage took two to three times its time in release 1.0 (router 2 h 32 min against 54 min).
-The final database of the RTL of 8d27cfa, with the flow of 7a22c3e, is signed off by
-``signoff run`` (SIGNOFF PASS above). It is not a release: the pass ran over four sessions on
-one build folder, and ``eco-vt`` and the GDS were made again at 7a22c3e, after the first sign-off
-run had failed on hold. Open against the specification, outside what sign-off judges: the clock
+The final database of the RTL of 8d27cfa, with the flow of 6fce452, is signed off by
+``signoff run`` (SIGNOFF PASS above), as was the one of 7a22c3e before it. It is not a release:
+the pass ran over five sessions on one build folder, and ``eco-vt`` and the GDS were made again
+at 7a22c3e, after the first sign-off run had failed on hold, and at 6fce452. Open against the specification, outside what sign-off judges: the clock
 check (mean insertion 506.9 ps against about 300 ps, and tag macro 4 leading by 36.7 ps and
 one data macro by 48.2 ps against at least 50 ps), and the thin hold margin at the mesh inputs
 (+1.5 ps at FF), which no further threshold flavour can widen.

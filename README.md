@@ -12,7 +12,7 @@ slice across the block.
 
 The current RTL (commit 8d27cfa, with the victim wait bound) is laid out and
 **signed off**: the tenth full pass (runs/tenth-full-pass.rst), built with the
-flow of commit 7a22c3e, gave **SIGNOFF PASS** in `signoff run
+flow of commit 6fce452, gave **SIGNOFF PASS** in `signoff run
 signoff/dirslice.toml --record` (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record not applicable), and on the same build `make
 scan-sim`, `make reset-sim`, `make views-check` and the floorplan and SLVT
@@ -21,10 +21,12 @@ on it: mean insertion 506.9 ps at SS against about 300 ps, and tag macro 4
 leading the flops' mean by 36.7 ps against at least 50 ps (Open). The figures
 below are that build's unless a row says otherwise, and `runs/signoff.csv` is
 that run's. The pass is not a release: it began from a clean clone and an empty
-build folder, but ran over four sessions on one build folder, and its
+build folder, but ran over five sessions on one build folder, and its
 threshold swaps and GDS were made again at 7a22c3e after a first sign-off run
 failed on hold at FF by 1.8 ps at 27 mesh inputs (runs/tenth-full-pass.rst,
-section Hold at the mesh inputs). No release run (`--release`) has been made
+section Hold at the mesh inputs), and at 6fce452, whose threshold swaps find
+cells through the timer and swapped two more (section Threshold swaps through
+the timer; every sign-off figure came out the same). No release run (`--release`) has been made
 on it.
 
 The last release is 1.0, built from commit cc2f945 (RTL 21b20f0, flow ecfe883)
@@ -43,7 +45,8 @@ Since release 1.0 the flow has gained two clock balances on the routed block's
 extraction (the ECO stage's and the `eco-clock` stage's, commit fbe94f2,
 runs/clock-eco.rst), and a step in `eco-vt` that times hold at FF with that
 corner alone, as sign-off does, and swaps LVT cells on paths within 3 ps to
-RVT (`flow/eco_hold.tcl`, commit 7a22c3e).
+RVT (`flow/eco_hold.tcl`, commit 7a22c3e); since 6fce452 the setup swaps of
+`flow/eco_vt.tcl` find cells through the timer, bracketed names included.
 
 ![tenth full pass, routed](runs/tenth-full-pass-routed.png)
 
@@ -52,7 +55,7 @@ size).
 
 ## Exit criteria
 
-| exit criterion | tenth pass (RTL 8d27cfa, flow 7a22c3e) | shown by | status |
+| exit criterion | tenth pass (RTL 8d27cfa, flow 6fce452) | shown by | status |
 |---|---|---|---|
 | every target met in both modes at both corners | setup +11.2 ps at SS; hold +11.6 ps at SS, +8.6 ps at TT and +1.5 ps at FF; in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; flops within 34.0 ps at SS; insertion and the macros' lead open against the specification (below) | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion and macro lead) |
 | no shape above M7, IR limit met on the M1 to M7 grid | the GDS holds 41 layers, none above M7; static drop 2.21% on VDD and 2.14% on VSS (limit 2.5%) | `flow/gds_layers.py`; sign-off's routing and ir checks | met |
@@ -61,7 +64,7 @@ size).
 
 ## Targets and results
 
-Every figure is the tenth pass's (runs/tenth-full-pass.rst; flow 7a22c3e, RTL
+Every figure is the tenth pass's (runs/tenth-full-pass.rst; flow 6fce452, RTL
 8d27cfa) unless it names release 1.0 (runs/release-1.0.rst). Earlier passes
 are in `runs/` and `runs/runs.csv`.
 
@@ -191,10 +194,6 @@ These items are open against the specification, outside what sign-off judges.
   still repair hold with both corners loaded, where port budgets count from
   another register than in sign-off's one-corner sessions
   (runs/tenth-full-pass.rst, Hold at the mesh inputs).
-- `flow/eco_vt.tcl` looks cells up by the timer's names, which misses every
-  instance whose name holds brackets (24,690 of 129,173 on the tenth pass), so
-  its setup swaps never touch those cells; setup was met without them. Not
-  mended in this pass.
 - Clock tree insertion, history: 523.9 ps in release 1.0 and 521.8 ps on
   the build of fbe94f2. The flops' paths pass 17.7 cells on average, 4.1 of
   them the tree builder's delay buffers between its gate tree and its register
@@ -202,12 +201,13 @@ These items are open against the specification, outside what sign-off judges.
   directly took 63 ps off the mean on the tree alone (runs/clock-eco.rst,
   Insertion delay). The tree's history is in runs/clock-tree-study.rst,
   runs/clock-eco.rst and doc/design_review.rst (C-3).
-- The tenth pass is not a release: it ran over four sessions on one build
-  folder, with `eco-vt` and the GDS made again at 7a22c3e, and no `--release`
-  run has been made on it. The build of fbe94f2 (runs/clock-eco.rst) was made
+- The tenth pass is not a release: it ran over five sessions on one build
+  folder, with `eco-vt` and the GDS made again at 7a22c3e and at 6fce452,
+  and no `--release` run has been made on it. The build of fbe94f2 (runs/clock-eco.rst) was made
   from release 1.0's build through the router, with the ECO stage's stored
   input hash written by hand.
-- Sustained run: seeds 1 to 1,000 of `workload` lose 27 slots in 16 runs,
+- Sustained run: seeds 1 to 1,000 of `workload` lose 27 slots in 16 runs
+  (the same on the bench and RTL of 2388366),
   each a miss answered RETRY with the miss buffer full, when the entry at the
   allocation pointer is still live. That is within the blocking estimate for
   24 entries but not the requirement of no lost slot on every seed, and
