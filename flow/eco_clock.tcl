@@ -488,7 +488,7 @@ apply {{} {
   }
 
   # MACRO LEAD
-  # Each macro clock buffer (macro_clocks.tcl) keeps its pins DS_MACRO_LEAD ahead of the flops'
+  # Each macro clock buffer (clock_tree.tcl) keeps its pins DS_MACRO_LEAD ahead of the flops'
   # predicted mean at SS, to within the tolerance, by whole cells of its chain.
   set buffers 0
   set macro_changed 0

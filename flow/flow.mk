@@ -48,9 +48,9 @@ place_inputs = $(SETTINGS)/place.mk $(FLOW_DIR)/hooks/detail_place_post.tcl $(FL
 SCAN_STITCH = $(FLOW_DIR)/scan_stitch.tcl
 stitch_inputs = $(wildcard $(SCAN_STITCH))
 cts_inputs = $(SETTINGS)/cts.mk $(FLOW_DIR)/hooks/cts_pre.tcl $(FLOW_DIR)/hooks/cts_post.tcl \
-  $(FLOW_DIR)/hooks/clone_gates.tcl $(FLOW_DIR)/hooks/split_clock_nets.tcl $(FLOW_DIR)/hooks/balance_leaves.tcl \
+  $(FLOW_DIR)/hooks/clone_gates.tcl $(FLOW_DIR)/hooks/clock_tree.tcl $(FLOW_DIR)/hooks/split_clock_nets.tcl $(FLOW_DIR)/hooks/balance_leaves.tcl \
   $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/scan_stitch.tcl \
-  $(FLOW_DIR)/hooks/macro_clocks.tcl $(FLOW_DIR)/hooks/clock_cells.tcl $(REPO_ROOT)/constraints/flow.sdc
+  $(FLOW_DIR)/hooks/macro_chains.tcl $(FLOW_DIR)/hooks/clock_cells.tcl $(REPO_ROOT)/constraints/flow.sdc
 grt_inputs = $(SETTINGS)/grt.mk $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/hooks/grt_pre.tcl \
   $(FLOW_DIR)/hooks/pin_spread.tcl $(FLOW_DIR)/hooks/grt_post.tcl \
   $(FLOW_DIR)/hooks/balance_leaves.tcl $(FLOW_DIR)/hooks/macro_lead.tcl $(FLOW_DIR)/grt_repair.tcl \

@@ -36,7 +36,7 @@ proc ds_leaf_means {} {
     if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    # Macro clock pins keep the lead that macro_clocks.tcl gave them. Counted as leaves, their
+    # Macro clock pins keep the lead that macro_chains.tcl gave them. Counted as leaves, their
     # buffers took five delay cells each in the seventh pass's global-route stage, which turned
     # the lead of 52 to 71 ps after the tree into -26 to 2 ps on the routed block
     # (runs/seventh-full-pass.rst).

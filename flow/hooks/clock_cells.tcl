@@ -1,5 +1,5 @@
 # CLOCK TREE HELPERS
-# Shared by the tree stage (macro_clocks.tcl, balance_leaves.tcl), the global-route stage
+# Shared by the tree stage (balance_leaves.tcl), the global-route stage
 # (balance_leaves.tcl, macro_lead.tcl) and the ECO stages (flow/eco_clock.tcl).
 
 # The late rising arrival of the propagated clock at a pin, in ps: a dict of the clock and of

@@ -1,11 +1,12 @@
 # CLOCK GATE COPIES
-# A clock gate whose loads spread wider than DS_GATE_SPAN um (half-perimeter) is copied, one
-# copy for each group of its loads, at the group's centre. The copies share the gate's clock,
-# enable and test enable. Without this the tree builder hangs each gate on a tree of its own
-# and grows a deep subtree below it, which it then balances with delay buffers ahead of the
-# ungated root (runs/clock-tree-study.rst). Groups are cut at the widest gap along the longer
-# side of their box, in the middle four fifths of the loads, until each fits the span.
+# A clock gate whose loads spread wider than DS_GATE_SPAN um (half-perimeter), or that drives
+# more than DS_GATE_SINKS loads, is copied, one copy for each group of its loads, at the
+# group's centre. The copies share the gate's clock, enable and test enable. Each copy drives
+# its flops directly as a leaf of the core clock's tree (clock_tree.tcl), so a group must be
+# small enough for one gate to drive. Groups are cut at the widest gap along the longer side
+# of their box, in the middle four fifths of the loads, until each fits the span and count.
 set ::ds_gate_span $::env(DS_GATE_SPAN)
+set ::ds_gate_sinks $::env(DS_GATE_SINKS)
 
 proc ds_load_center {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -18,7 +19,7 @@ proc ds_split_loads {loads limit} {
   set ys [lmap load $loads {lindex $load 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $limit || [llength $loads] < 2} {
+  if {[llength $loads] < 2 || ($width + $height <= $limit && [llength $loads] <= $::ds_gate_sinks)} {
     return [list $loads]
   }
   set axis [expr {$width >= $height ? 0 : 1}]

@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] split_clock_nets.tcl]
 # LEAF BALANCE
 source [file join [file dirname [info script]] balance_leaves.tcl]
 
-# MACRO CLOCK PINS
-source [file join [file dirname [info script]] macro_clocks.tcl]
+# MACRO CLOCK LEAD
+source [file join [file dirname [info script]] macro_chains.tcl]
 
 # SCAN ORDER BY LEAF
 # The chains are stitched again with each chain's flops kept together by leaf, now that the

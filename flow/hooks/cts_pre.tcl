@@ -4,9 +4,9 @@
 set_wire_rc -clock -layer M5
 
 # MACRO CLOCK PINS
-# The tree builder balances the SRAMs on a tree of their own, apart from the flops. Their clock
-# pins are taken off the clock nets here and joined to the register tree after it is built, at
-# a point where they lead the flops (flow/hooks/macro_clocks.tcl).
+# The SRAMs' clock pins are taken off the clock net here. The core clock's tree gives each
+# macro a buffer of its own and joins it a level above the flops' leaves (clock_tree.tcl), and
+# delay cells ahead of the buffer set the lead over the flops (macro_chains.tcl).
 set ::ds_macro_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -37,3 +37,6 @@ source [file join [file dirname [info script]] padding.tcl]
 
 # CLOCK GATE COPIES
 source [file join [file dirname [info script]] clone_gates.tcl]
+
+# CORE CLOCK TREE
+source [file join [file dirname [info script]] clock_tree.tcl]

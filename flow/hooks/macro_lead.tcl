@@ -1,9 +1,9 @@
 # MACRO LEAD ON THE ROUTES
-# The tree stage sets each macro's clock lead on the placement estimate (macro_clocks.tcl),
+# The tree stage sets each macro's clock lead on the placement estimate (macro_chains.tcl),
 # and the leaf balance on the routes then moves the flops' mean. Here each macro clock buffer's
 # chain of delay cells is corrected on the global routes' parasitics, so that its macro pins
 # arrive DS_MACRO_LEAD ahead of the flops' mean at SS. The chains are found by the names that
-# macro_clocks.tcl gave them: macro_clock_buffer_N, fed through macro_clock_buffer_N_delay_I.
+# macro_chains.tcl gave them: macro_clock_buffer_N, fed through macro_clock_buffer_N_delay_I.
 # Four passes; the step of a cell is measured again after each. A late buffer without delay
 # cells moves one level up the tree. On a copy of the seventh pass's global routes, where the
 # macros lay 56 to 82 ps late, three passes left them -9.7 to 22.1 ps off. Sourced in the

@@ -1,21 +1,30 @@
 # CLOCK TREE
 export PRE_CTS_TCL = $(REPO_ROOT)/flow/hooks/cts_pre.tcl
-# With the stock arguments the gated flops were up to 350 ps ahead of the others at SS. With
-# sink clustering and BUFx12f the flops spread over about 150 ps (runs/clock-tree-study.rst).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
+# The core clock's tree is built by flow/hooks/clock_tree.tcl before the tree builder runs, and
+# the tree builder builds ring_clk alone.
+export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_L -clk_nets ring_clk
 # Timing is repaired in POST_CTS_TCL, once the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO_ROOT)/flow/hooks/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 # The flow's own constraints: the functional mode with scan_en free (constraints/flow.sdc).
 export DS_FLOW_SDC = $(REPO_ROOT)/constraints/flow.sdc
-# Clock gates whose flops spread over more than this many um (half-perimeter) get a copy for
-# each group of flops (flow/hooks/clone_gates.tcl). At 40 um the skew at the flops fell from
-# 152 to 114 ps at SS and no port register stayed beyond 5% of the period at FF
-# (runs/clock-tree-study.rst).
+# Clock gates whose flops spread over more than this many um (half-perimeter), or that drive
+# more than this many flops, get a copy for each group of flops (flow/hooks/clone_gates.tcl).
+# Each gate then drives its flops directly, as a leaf of the tree.
 export DS_GATE_SPAN = 40
-# Tree nets whose loads spread over more than this many um get a buffer for each far group
-# of loads (flow/hooks/split_clock_nets.tcl). Without it a leaf 97 ps of wire from its driver
+export DS_GATE_SINKS = 16
+# The core clock's tree (flow/hooks/clock_tree.tcl): {most loads, span in um} for the leaves of
+# ungated flops and then for each level above, the buffer of each level from the leaves up, and
+# the root's buffer.
+export DS_TREE_CLOCK = core_clk
+export DS_TREE_LEVELS = {16 24} {6 40} {6 80} {6 200} {6 400}
+export DS_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export DS_TREE_ROOT = BUFx24_ASAP7_75t_L
+# The level whose buffers the macro clock buffers stand beside (flow/hooks/clock_tree.tcl).
+export DS_TREE_MACRO_LEVEL = 3
+# Nets of the tree builder's trees (the ring clock's) whose loads spread over more than this
+# many um get a buffer for each far group of loads (flow/hooks/split_clock_nets.tcl). Without it a leaf 97 ps of wire from its driver
 # was right at SS and 100 ps after the mean at FF in the fourth pass (runs/fourth-full-pass.rst).
 export DS_CLOCK_NET_SPAN = 60
 # Leaf nets whose flops arrive early get delay cells up to this quantile of the leaf arrivals,
