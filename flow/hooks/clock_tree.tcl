@@ -154,9 +154,9 @@ puts "clock_tree: $::ds_tree_clock [llength $flops] ungated flops on $index leaf
 
 # MACRO CLOCK BUFFERS
 # Each macro gets a buffer of its own at the middle of its clock pins, because each pin loads
-# 25 fF. The buffers join the tree as loads of level DS_TREE_MACRO_LEVEL, beside that level's
-# buffers, so that they arrive a level and a leaf ahead of the flops; macro_chains.tcl then
-# sets the lead with delay cells ahead of each buffer.
+# 25 fF. The buffers are loads of the buffers of level DS_TREE_MACRO_LEVEL, beside the level
+# below, so that the macro pins arrive ahead of the flops, which are that many cells further
+# down; macro_chains.tcl then sets the lead with delay cells ahead of each buffer.
 set macros {}
 foreach entry $::ds_macro_clocks {
   lassign $entry iterm old_net

@@ -21,7 +21,7 @@ export DS_TREE_CLOCK = core_clk
 export DS_TREE_LEVELS = {16 24} {6 40} {6 80} {6 200} {6 400}
 export DS_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export DS_TREE_ROOT = BUFx24_ASAP7_75t_L
-# The level whose buffers the macro clock buffers stand beside (flow/hooks/clock_tree.tcl).
+# The level whose buffers drive the macro clock buffers (flow/hooks/clock_tree.tcl).
 export DS_TREE_MACRO_LEVEL = 3
 # Nets of the tree builder's trees (the ring clock's) whose loads spread over more than this
 # many um get a buffer for each far group of loads (flow/hooks/split_clock_nets.tcl). Without it a leaf 97 ps of wire from its driver
