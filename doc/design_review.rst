@@ -603,3 +603,21 @@ stays open.
      - closed: the eighth pass has 16 scan_out port buffers, and sign-off's
        electrical check found every port buffered on its routed block
        (runs/eighth-full-pass.rst, Sign-off)
+   * - C-18
+     - The own clock check fails on the tenth pass: the flops' mean insertion
+       is 506.9 ps at SS against about 300 ps. The tree builder puts the
+       clock gates on a tree of their own, delays the ungated flops' tree to
+       match it, adds two levels below every gate and balances the gates'
+       subtrees with delay buffers, and the clock pin's driver drives the
+       wire to the middle of the block (runs/core-clock-tree.rst).
+     - The core clock's tree is the flow's own (``flow/hooks/clock_tree.tcl``,
+       8291027): gates and leaf buffers as leaves, each gate driving its
+       flops, levels grouped by place and count, a buffer at the clock pin,
+       the macro clock buffers inside the tree with chains set for the lead
+       (``flow/hooks/macro_chains.tcl``).
+     - open: on one build with the own tree the mean insertion is 414.1 ps at
+       SS after the tree stage and 435.2 ps on the routed block after the
+       ECO stage (508.5 ps at that stage of the tenth pass), still above
+       about 300 ps; at that stage the flops spread over 60.1 ps and the
+       macros lead by 47.6 to 64.7 ps, and the later stages and sign-off
+       have not been run with it (runs/core-clock-tree.rst)

@@ -1203,6 +1203,21 @@ registers. The insertion delay therefore does not come out of them, but the
 skew does. The tightest paths (the T6 loop, the fill updater loop, the T5 cone)
 are local, and their skew is much smaller than the block's.
 
+The core clock's tree is built by the flow's own script, not by the tree
+builder, which builds the ring clock's alone. Each clock gate drives its flops
+directly, and the gates are copied so that each copy drives at most 16 flops
+within 40 um (half-perimeter); the ungated flops sit in groups of at most 16
+within 24 um, each with a leaf buffer. The gates and the leaf buffers are the
+tree's leaves. Above them each level groups the level below by place and count,
+at most 6 loads a buffer, with one buffer at the middle of each group's box,
+until one root is left; a buffer at the ``core_clk`` pin drives the root. Every
+flop is therefore the same number of tree cells from the pin (seven, with the
+pin's buffer), and the delay cells of the leaf balance even out what the wires
+leave. Each macro has a clock buffer of its own, driven by a third-level buffer
+beside the second level's, so that its pins arrive ahead of the flops, which
+are three cells further down; delay cells ahead of the macro's buffer set the
+lead.
+
 The macro clock pins lead the flops by 50 to 70 ps. A macro input needs 55 ps
 of hold after the macro clock (50 ps derated), plus the 8 ps hold uncertainty.
 A flop launching after the lead adds its clock-to-output of about 30 ps at FF,
@@ -1453,14 +1468,14 @@ implementation (runs, first full pass and clock tree study).
 The second full pass settled these points of the clock tree (runs, clock tree
 study and second full pass).
 
-- A gate whose flops spread over more than 40 um gets a copy for each group of
-  its flops before the tree is built, 548 copies of 57 gates at 24 entries.
+- A gate whose flops spread over more than 40 um, or that drives more than
+  16 flops, gets a copy for each group of its flops before the tree is built:
+  1,072 copies of 130 of the 274 gates at 24 entries (runs, core clock tree).
   The gates in the table above are therefore the logical ones.
-- A tree net whose loads spread over more than 60 um gets a buffer for each
-  far group of loads after the tree is built. This mended the south-east
-  corner, whose mesh flops came 50 to 65 ps after the mean at SS.
-- With both, the tree gives 506 ps of insertion and 131 ps of skew at SS, and
-  303 ps and 72 ps at FF.
+- A net of the tree builder's trees whose loads spread over more than 60 um
+  gets a buffer for each far group of loads after the tree is built. Since
+  the core clock's tree is the flow's own, this applies to the ring clock's
+  tree alone.
 
 The sixth full pass settled this point (runs, sixth full pass).
 
@@ -1484,11 +1499,24 @@ routed block).
   the ECO stage's routed block, with the unchanged clock nets' wires kept.
 - On release 1.0's placement and routes this gives flops within 34.8 ps at
   SS and 30.3 ps at FF and macros 51.1 to 68.0 ps ahead, with the mean
-  insertion unchanged at 521.8 ps at SS. The insertion comes from the tree's
-  structure: a gate tree and a register tree joined by delay buffers, two
-  levels under every gate, and the balance's own cells.
+  insertion unchanged at 521.8 ps at SS.
 - The own clock check reads the plan's 'about 300 ps' of insertion as within
   15%, at SS.
+
+The core clock's own tree settled these points (runs, core clock tree).
+
+- The tree builder's tree put the gates on a tree of their own, delayed the
+  ungated flops' tree to match it, built two levels below every gate and left
+  the clock pin's driver to drive the wire to the middle of the block: 507.7
+  ps of mean insertion at SS on the tree alone, 542.5 ps after the leaf
+  balance. The flow's own tree (section Clock tree) gives 394.3 ps on the
+  same placement, and 414.1 ps after the tree stage's balance and repair.
+- The balance aims at the 97th percentile of the leaf arrivals, so the tree's
+  spread before the balance adds to the mean: after the balance on the
+  global routes the leaves' means lie between 423.0 and 457.2 ps at SS, and
+  on the routed block after the ECO stage the flops' mean is 435.2 ps. The
+  insertion is still above the plan's about 300 ps, and at that stage the
+  flops spread over 60.1 ps.
 
 The protocol and pipeline models (their document, section Decisions) led to
 these choices, and the RTL follows them except where noted.

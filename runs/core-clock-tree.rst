@@ -1,0 +1,214 @@
+Core clock tree
+===============
+
+The own clock check (``make -f flow/flow.mk clock-check``) fails on the tenth pass's final
+database (flow 6fce452): the flops' mean insertion is 506.9 ps at SS against the
+specification's about 300 ps (255 to 345 ps as the check reads it), and tag macro 4 leads the
+flops' mean by 36.7 ps against at least 50 ps (runs/tenth-full-pass.rst). This record covers
+the reading of the tree builder's tree, the trees tried in its place, and the flow's own tree
+for the core clock (``flow/hooks/clock_tree.tcl`` and ``flow/hooks/macro_chains.tcl``, commit
+8291027) as far as the flow was run with it.
+
+Every run here is on one build: a clean checkout of 76a5f6c with ``build/`` a link to an empty
+cache folder, ``make -f flow/flow.mk stitch`` (synthesis to the stitched placement, 08:03 to
+08:25 on the build machine's clock), so synthesis, floorplan and placement are the tenth
+pass's flow and RTL (8d27cfa). Trees tried alone were built on a copy of that stitched
+placement in sessions of their own: the tree stage's own steps up to the tree (cell padding,
+macro clock pins off, gate copies), then the tree, with no repair. Unless a row says
+otherwise, figures are the late rising arrival at the 17,091 ``core_clk`` flops at SS, min /
+mean / max in ps, on the placement estimate with clock wires on M5, as the tree stage
+estimates them.
+
+The tree builder's tree
+-----------------------
+
+The clock path of a gated flop on the builder's tree, with the flow's arguments, read at SS::
+
+   core_clk (in)                    62 to 99 ps   BUFx2 driving cell, 27 fF of wire to the root
+   delay buffers (7)               about 140 ps   ahead of the register tree's root
+   gate tree: root and 5 levels    about 150 ps
+   delay buffers inside the        about 137 ps   balancing gates whose subtrees differ
+     gate tree (5)
+   clock gate (ICGx1)                  28 ps
+   two levels below the gate           48 ps      clkbuf_0 and clkbuf_1 even for two flops
+
+The builder puts the clock gates' inputs on one tree and the ungated flops on another, then
+delays the second to match the first and the gates' own subtrees; the clock pin's driver
+drives 27 fF of wire to the middle of the block. Changing the builder's arguments (each on the
+same placement, tree alone):
+
+=============================================================  =====================  ======
+builder arguments                                              SS flops               spread
+=============================================================  =====================  ======
+the flow's (sink clustering, BUFx12f, long-wire repair)        466.6 / 507.7 / 565.8  99.2
+the same, and ``-no_insertion_delay``                          358.1 / 439.8 / 506.3  148.2
+the same, and ``-delay_buffer_derate 0`` alone                 as the flow's (198 delay buffers)
+the same, with BUFx12f, BUFx16f and BUFx24 and a BUFx24 root   518.8 / 563.1 / 620.3  101.5
+the same, buffers every 100 um and at branches 100 um apart    471.6 / 538.7 / 602.0  130.4
+``-no_insertion_delay`` with clusters of 30 within 60 um       365.3 / 454.6 / 539.5  174.2
+=============================================================  =====================  ======
+
+With ``-no_insertion_delay`` the gated flops come 77 ps after the ungated ones on average (two
+levels below each gate), which the leaf balance would then add to the mean. With the flow's
+arguments and the flow's own steps after the tree, the leaf balance took the mean to 542.5 ps
+at SS, and the macro hook-up gave leads of 51.5 to 68.1 ps.
+
+Trees of the flow's own
+-----------------------
+
+``flow/hooks/clock_tree.tcl`` builds the core clock's tree before the tree builder runs, and
+the builder builds ``ring_clk`` alone (``-clk_nets ring_clk``). The gate copies
+(``flow/hooks/clone_gates.tcl``) are bounded by count as well as span, and each gate drives its
+flops directly; the ungated flops are grouped, each group with a leaf buffer. The gates and
+leaf buffers are the leaves; each level above groups the level below by place and count with
+one buffer per group, until one root is left, and a BUFx24 at the ``core_clk`` pin drives the
+root. Every flop is the same number of cells from the pin. Tries on the same placement, tree
+alone (levels as {count, span um} from the leaves up):
+
+==============================================================  =====================  ======
+tree                                                            SS flops               spread
+==============================================================  =====================  ======
+{12 24} {6 40} {6 80} {4 160} {4 320}, gates of at most 24      362.2 / 392.8 / 436.2  74.0
+  flops, ICGx2 to ICGx4
+the same, global-route estimate on M4 to M7                     372.0 / 404.1 / 445.0  73.0
+the same, BUFx24 from the third level up                        371.8 / 403.2 / 446.1  74.3
+the same, inverters on six levels                               386.4 / 424.0 / 477.8  91.4
+{12 24} {6 40} {6 80} {3 150} {3 300}, gates of at most 16:     420.9 / 453.8 / 485.8  64.9
+  two loads a buffer at the top, eight levels
+{16 24} {8 45} {8 120} {8 300}: four levels                     353.4 / 407.5 / 459.1  105.7
+{16 24} {6 40} {6 80} {6 200} {6 400}, gates of at most 16      325.5 / 393.9 / 433.5  108.0
+  flops, ICGx5p33DC to ICGx8DC
+the same, each buffer at the middle of its group's box,         355.0 / 394.3 / 420.5  65.5
+  not at the loads' mean
+==============================================================  =====================  ======
+
+The last row is the flow's tree (``flow/settings/cts.mk``). The clock pin's buffer removes the
+port's 60 to 90 ps; a gate driving its flops removes the two levels below it; the DC clock
+gates drive 16 flops nearly as fast as a BUFx12f (at 30 fF, 38 ps for ICGx6p67DC and 35 ps for
+ICGx8DC against 56 ps for ICGx4 and 31 ps for BUFx12f, from the SS Liberty with a BUFx12f
+driving the input). Stronger buffers, inverters, two loads
+a buffer at the top and fewer, wider levels were all slower. On the first row's tree the
+mean output arrival of each level at SS was 42 ps at the pin's buffer, 119 at the root, 169,
+252, 298, 330 and 357 at the levels below, and 385 at the leaf buffers and 391 at the gates:
+the root (76 ps, with the 131 um of wire from the pin) and the next two levels (50 and 83 ps;
+the second of them takes 36 ps of wire and 47 ps of cell, each of its drivers reaching four
+loads over a quarter of the block) take 210 ps of the 391.
+
+What bounds the insertion: the ``core_clk`` pin sits in the middle of the north edge, and the
+south corners are about 420 um of wire from it. A buffered M5 wire at SS costs about 0.45 ps
+a micron at its best repeater spacing (BUFx12f: 23 ps at 10 fF, 31 ps at 30 fF; M5 19.3 ohm
+and 0.17 fF a micron), so the farthest flops need about 170 ps to be reached before their last
+two levels (about 60 ps) and the pin (10 ps); a balanced tree makes every flop wait that long.
+The own tree's 394 ps mean (420 ps latest) is about 1.6 times that bound of about 240 ps.
+
+Macro clock buffers
+-------------------
+
+The hook-up used with the builder's tree (a buffer per macro hung on a near tree net chosen by
+a predicted arrival, with a BUFx12f per macro) gave leads of -22.1 to 81.6 ps on the own tree: its nets near the macros are
+the upper levels', whose arrival moves when a macro buffer's wire is added. Restricting it to
+the third level's nets gave 29.7 to 69.5 ps, and to the second to fourth levels' 45.4 to 63.9
+ps. The flow now builds the macro buffers (BUFx16f, one per macro) inside the tree, as loads of
+the third level's buffers, and ``flow/hooks/macro_chains.tcl`` sets each buffer's chain of
+delay cells after the leaf balance. On the same placement the leads were 80.9 to 110.3 ps with
+no chain and 55.7 to 67.2 ps after three passes.
+
+The flow with the own tree
+--------------------------
+
+``make -f flow/flow.mk final`` on the same build folder with the flow of 2f1c519 (the tree
+stage onward; synthesis to the stitched placement as above).
+
+=========================  ==================================================  ===============
+stage                      figure                                              wall time
+=========================  ==================================================  ===============
+clock tree                 1,346 clock gates (1,072 copies) and 580 leaf       10:09 to 10:21
+                           buffers as leaves, 372, 67, 16 and 3 buffers on
+                           four levels, the root at (141.2, 153.8) um; 24
+                           macro buffers on the third level; setup -66.3 ps
+                           at SS (TNS -19.7 ns), hold -22.4 ps at FF after
+                           the stage's repair (stopped at its buffer bound)
+global route and repair    no overflow; setup -6.5 ps at SS (TNS -6.5 ps),     10:21 to 10:43
+                           hold -2.6 ps at SS and -9.0 ps at FF (TNS -719 ps)
+                           after the repair (stopped at its bound)
+router                     9 iterations (48,511, 11,322, 9,090, 718, 65, 9,    10:43 to 11:10
+                           6, 6, 0), 0 violations; 1,278,820 vias; on the
+                           extraction, setup -51.4 ps at SS (TNS -860 ps),
+                           hold -29.8 ps at FF (TNS -1,994 ps)
+ECO stage                  balance (499 leaves moved, 169 delay cells added,   11:16 to 11:50
+                           345 removed), repair (926 cells new or resized),
+                           router on every net: 9 iterations (48,600,
+                           10,910, 9,503, 747, 75, 6, 5, 5, 0), 0
+                           violations, 1,281,621 vias; setup -37.9 ps at SS
+                           (TNS -414.5 ps), hold +15.2 ps at SS and +4.1 ps
+                           at FF (the stage's extraction)
+=========================  ==================================================  ===============
+
+The tree stage's clock report (``4_clock_report.txt``, placement estimate, clock wires on M5):
+
+.. code-block:: text
+
+   clock     corner group     count      min     mean      max     skew
+   core_clk  slow   flops     17091    379.4    414.1    439.0     59.5
+   core_clk  slow   gated     10848    379.4    414.3    439.0     59.5
+   core_clk  slow   macros       32    341.6    347.3    353.5     11.9
+   core_clk  slow   lead         32     60.6     66.8     72.5   macro lead over the flops' mean
+   core_clk  fast   flops     17091    255.1    272.0    290.5     35.4
+   core_clk  fast   lead         32     33.8     39.7     48.5   macro lead over the flops' mean
+   ring_clk  slow   flops       271    108.5    111.0    114.1      5.6
+
+In the tenth pass the same stage gave the flops a mean of 545.3 ps at SS within 47.8 ps, and
+the macros 49.7 to 66.4 ps ahead. The leaf balance of the global-route stage then took the
+leaves' mean arrivals from 384.8 to 448.8 ps to 423.0 to 457.2 ps at SS (278.1 to 296.7 ps
+at FF), and its macro pass set the chains to within 9.6 ps of the 60 ps lead. Read on the
+stage's database with a global route and its estimate (clock wires on M4 to M7 as routed),
+the 10,848 gated flops lie at 417.5 / 440.4 / 468.3 ps at SS (the ungated flops and the
+macro pins together average 440.7 ps), and the tree holds 5,545 delay cells of the balances. The balance aims at the 97th percentile of the leaf arrivals, so the leaves' spread
+after the tree, 64 ps at SS, is what it adds to the mean.
+
+The router stage's clock report, on the routed block with the flow's extraction
+(``5_clock_report.txt``):
+
+.. code-block:: text
+
+   clock     corner group     count      min     mean      max     skew
+   core_clk  slow   flops     17091    409.9    434.6    472.3     62.4
+   core_clk  slow   macros       32    355.2    381.4    402.2     47.0
+   core_clk  slow   lead         32     32.3     53.1     79.3   macro lead over the flops' mean
+   core_clk  fast   flops     17091    255.7    277.6    309.4     53.7
+   core_clk  fast   lead         32      7.7     28.9     52.0   macro lead over the flops' mean
+   ring_clk  slow   flops       271     94.1     98.1    101.6      7.5
+
+In the tenth pass the same report gave a mean of 520.7 ps at SS with the flops within 56.8 ps
+and the macros 38.7 to 70.0 ps ahead. The ECO stage's balance then predicts, on this block's
+extraction, the flops within 29.1 ps at SS and 34.9 ps at FF with the mean at 433.8 ps, and
+the macros 48.0 to 70.7 ps ahead (24.7 ps a delay cell at SS).
+
+The ECO stage's clock report on its routed block (``5_eco_clock_report.txt``):
+
+.. code-block:: text
+
+   clock     corner group     count      min     mean      max     skew
+   core_clk  slow   flops     17091    412.6    435.2    472.7     60.1
+   core_clk  slow   macros       32    370.5    376.7    387.5     17.0
+   core_clk  slow   lead         32     47.6     58.4     64.7   macro lead over the flops' mean
+   core_clk  fast   flops     17091    261.4    278.1    306.6     45.3
+   core_clk  fast   lead         32     16.7     31.7     40.8   macro lead over the flops' mean
+
+The balance predicted 29.1 ps of spread; after the router ran every net again the flops
+spread over 60.1 ps, against 38.4 ps at the same stage of the tenth pass (mean 508.5 ps). The
+worst setup path after the stage runs from ``u_fill/update_target[3]`` (clock 440.1 ps, a
+leaf with three delay cells) through a BUFx16f with 73 loads and an OR3x1 (204.5 ps with its
+wire) into ``u_fill/gen_buffer[2].gen_word[0].check_value[4]`` (-37.9 ps); the twelve worst
+endpoints are all fill check flops of word 0.
+
+State: the flow with the own tree has run through the ECO stage on this build. The second
+clock balance, the threshold swaps, the GDS, the own checks and sign-off had not run when this
+record was written; the own clock check, on these figures, fails on insertion, skew and lead.
+
+The routed tree (the router stage's database; lines from each tree buffer to its loads, red
+from the pin and root, orange and yellow the fourth and third levels, green the second, blue
+the first; purple dots the leaves; grey the macros; drawn by ``openroad -python -exit flow/clock_picture.py
+5_route.odb PNG``):
+
+.. image:: core-clock-tree-routed.png

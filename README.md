@@ -20,14 +20,27 @@ checks passed. The own clock check (`make -f flow/flow.mk clock-check`) fails
 on it: mean insertion 506.9 ps at SS against about 300 ps, and tag macro 4
 leading the flops' mean by 36.7 ps against at least 50 ps (Open). The figures
 below are that build's unless a row says otherwise, and `runs/signoff.csv` is
-that run's. The pass is not a release: it began from a clean clone and an empty
-build folder, but ran over five sessions on one build folder, and its
-threshold swaps and GDS were made again at 7a22c3e after a first sign-off run
-failed on hold at FF by 1.8 ps at 27 mesh inputs (runs/tenth-full-pass.rst,
-section Hold at the mesh inputs), and at 6fce452, whose threshold swaps find
-cells through the timer and swapped two more (section Threshold swaps through
-the timer; every sign-off figure came out the same). No release run (`--release`) has been made
-on it.
+that run's. The pass is not a release: it ran over five sessions on one build
+folder, and no release run (`--release`) has been made on it.
+
+The flow's core clock tree is no longer the one that the tenth pass was built
+with. Since commit 8291027 the flow builds it with its own script
+(`flow/hooks/clock_tree.tcl`; specification, section Clock tree) instead of
+the tree builder. A build from an empty folder with the flow of 2f1c519
+(runs/core-clock-tree.rst) gives, after the tree stage, a mean insertion of
+414.1 ps at SS with the flops within 59.5 ps and the macros 60.6 to 72.5 ps
+ahead (placement estimate; 545.3 ps with the tree builder's tree at the same
+stage of the tenth pass), and after the leaf balance on the global routes the
+leaves' mean arrivals lie between 423.0 and 457.2 ps at SS. On the routed
+block after the ECO stage (the stage's extraction) the flops' mean is 435.2 ps
+at SS (508.5 ps at the same stage of the tenth pass), but they spread over
+60.1 ps against 30 to 40, the macros lead by 47.6 to 64.7 ps, and setup is
+-37.9 ps at SS (fill check flops, `u_fill/gen_buffer[*].gen_word[0].check_value[4]`).
+The insertion is still above the specification's about 300 ps (at most 345 ps
+as the own check reads it), so the own clock check still fails, and `make
+signoff` exits non-zero on it. That build has been through the ECO stage
+only: the second clock balance, the threshold swaps, the GDS, the own checks
+and sign-off have not been run with the own tree.
 
 The last release is 1.0, built from commit cc2f945 (RTL 21b20f0, flow ecfe883)
 by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
@@ -57,7 +70,7 @@ size).
 
 | exit criterion | tenth pass (RTL 8d27cfa, flow 6fce452) | shown by | status |
 |---|---|---|---|
-| every target met in both modes at both corners | setup +11.2 ps at SS; hold +11.6 ps at SS, +8.6 ps at TT and +1.5 ps at FF; in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; flops within 34.0 ps at SS; insertion and the macros' lead open against the specification (below) | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion and macro lead) |
+| every target met in both modes at both corners | setup +11.2 ps at SS; hold +11.6 ps at SS, +8.6 ps at TT and +1.5 ps at FF; in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; flops within 34.0 ps at SS; insertion and the macros' lead open against the specification (below), and the flow's own tree not yet signed off | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion and macro lead) |
 | no shape above M7, IR limit met on the M1 to M7 grid | the GDS holds 41 layers, none above M7; static drop 2.21% on VDD and 2.14% on VSS (limit 2.5%) | `flow/gds_layers.py`; sign-off's routing and ir checks | met |
 | testbench: hit bound, mesh-link latency, one request a cycle | hit latency 7 cycles; every mesh output equals its input two cycles earlier in all twelve runs; the sustained run loses no slot at its two seeds in the bench (10,000 requests, 90% hits), but 16 of seeds 1 to 1,000 lose 27 slots to a full miss buffer | sign-off's bench check; the `workload` sweep over 1,000 seeds (doc/verification.rst) | open (sweep) |
 | hand-off views at the frozen outline | GDS, LEF in the team's pin order, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC; LEF and Liberty checks pass; `flow/platform.py`'s output holds nothing above M7; die 314.496 x 262.980 um | `make views-check`, `make platform-check`, sign-off's outline goal | met |
@@ -74,7 +87,7 @@ are in `runs/` and `runs/runs.csv`.
 | hold at SS and FF, 8 ps uncertainty | WNS +1.5 ps at FF (mesh inputs, after the threshold swaps of `flow/eco_hold.tcl`), +11.6 ps at SS, +8.6 ps at TT, in both modes | sign-off's slack check | met |
 | slew, capacitance, fanout | every limit met | sign-off's electrical check | met |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50%; port registers within 5% of the period of the mean | every budget met at SS, TT and FF (port slack tables in doc/integration.rst); port registers within 14.3 ps of their mean at SS, 19.9 ps at TT and 26.2 ps at FF (limit 55.6 ps); 18 exceptions over 308 endpoints, each with its reason | sign-off's sdc, constrained, exceptions and clocks checks | met |
-| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | mean insertion 506.9 ps at SS (sign-off's mean register arrival 471.0 ps); flops within 34.0 ps at SS and 36.2 ps at FF; macros 36.7 to 61.1 ps ahead of the flops' mean at SS (tag macro 4 at 36.7 and 37.3 ps, one data macro at 48.2 ps). Release 1.0: insertion 523.9 ps, flops within 60.2 ps, macros 46.3 to 69.3 ps ahead | `make -f flow/flow.mk clock-check` (`flow/clock_report.tcl` with the flow's extraction) | skew met; insertion and lead open |
+| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | tenth pass (tree builder's tree): mean insertion 506.9 ps at SS (sign-off's mean register arrival 471.0 ps); flops within 34.0 ps at SS and 36.2 ps at FF; macros 36.7 to 61.1 ps ahead of the flops' mean at SS (tag macro 4 at 36.7 and 37.3 ps, one data macro at 48.2 ps). The flow's own tree (flow of 2f1c519, runs/core-clock-tree.rst, run through the ECO stage only): 414.1 ps mean insertion after the tree stage, flops within 59.5 ps, macros 60.6 to 72.5 ps ahead (placement estimate); leaf means 423.0 to 457.2 ps at SS after the balance on the global routes, macros within 9.6 ps of the 60 ps lead there; after the ECO stage (extraction) mean 435.2 ps, flops within 60.1 ps, macros 47.6 to 64.7 ps ahead | `make -f flow/flow.mk clock-check` (`flow/clock_report.tcl` with the flow's extraction); the tree stage's clock report | skew met on the tenth pass, open on the own tree; insertion open; lead open |
 | SLVT at most 35% of cells | 15.6% of 113,307 cells | `flow/check_vt.py` | met |
 | outline 1.2:1 at 46% starting utilisation, frozen at RTL freeze | core 310.176 x 258.660 um (1.199:1), die 82,706 um2, 45.86% at the freeze (46.85% on this pass's synthesis, not judged) | `flow/check_floorplan.py`, sign-off's outline goal | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | 3,599 ports on edge, layer and track | `flow/check_floorplan.py`, LEF check | met |
@@ -145,7 +158,9 @@ four-state reset simulation, the own checks that signoff does not make
 `flow/check_floorplan.py`, the SLVT share by `flow/check_vt.py`, insertion
 delay, skew and the macros' lead by `make -f flow/flow.mk clock-check`), the hand-off views and their
 checks (`make views-check`), and then `signoff run signoff/dirslice.toml` in
-full. Each step runs however the ones before it ended. `make signoff
+full. Each step runs however the ones before it ended, and the target exits
+non-zero if any failed: while the own clock check fails on the insertion
+(Open), `make signoff` exits non-zero even where sign-off passes. `make signoff
 SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. From an empty build
 folder it took about 5 hours on 15 cores for release 1.0: 3 h 25 min to GDS,
 20 minutes of own checks and views, and 66 minutes for the sign-off run. The
@@ -164,6 +179,7 @@ Other targets:
 | `make views VIEWS_ODB=...` | the hand-off views (GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views`, from the final database or the one named, about 10 minutes (doc/integration.rst) |
 | `make views-check` | the LEF against the database and GDS, and each Liberty model against the block's flat timing, about 9 minutes |
 | `make port-tables` | the integration notes' port tables, from the full sign-off run's timing and the Liberty check |
+| `openroad -python -exit flow/clock_picture.py ODB PNG` | a picture of the core clock's tree: each tree buffer's loads, by level |
 | `openroad -python -exit flow/route_violations.py ODB DRC_REPORT` | the router's violations by floorplan region and 10 um square |
 | `python3 model/test_dirslice.py`, `python3 model/vectors.py` | the reference model's self-test, and the generator of `tests/cases/model_vectors.hex` |
 
@@ -181,26 +197,38 @@ V7 and V8 removed.
 
 These items are open against the specification, outside what sign-off judges.
 
-- Clock tree insertion and macro lead: on the tenth pass the mean insertion
-  at SS is 506.9 ps against about 300 ps, and tag macro 4 leads the flops'
-  mean by 36.7 and 37.3 ps and `u_data/gen_bank[3].gen_group[2]` by 48.2 ps,
-  against at least 50 ps; the own clock check fails on both. Tag macro 4's
-  clock arrives about 18 ps after the other macros', and its buffer chain has
-  no delay cell left to take out (runs/tenth-full-pass.rst, Second clock
-  balance). Skew (34.0 ps at SS) is met.
+- Clock tree insertion: the specification asks about 300 ps at SS, which the
+  own check reads as 255 to 345 ps. The tenth pass (the tree builder's tree)
+  has 506.9 ps. The flow's own tree gives 414.1 ps after the tree stage and
+  leaf means of 423.0 to 457.2 ps after the balance on the global routes
+  (runs/core-clock-tree.rst). The `core_clk` pin is at the middle of the
+  north edge, about 420 um of wire from the south corners; the record puts
+  the bound for a tree on M5 at SS near 240 ps, and the own tree at about 1.6
+  times that before its balance. `make signoff` exits non-zero while this
+  check fails.
+- Macro lead: on the tenth pass tag macro 4 leads the flops' mean by 36.7 and
+  37.3 ps and `u_data/gen_bank[3].gen_group[2]` by 48.2 ps, against at least
+  50 ps, because the ECO stages' balance can only take delay cells out of a
+  macro buffer's chain and tag macro 4's had none. The flow's own tree drives
+  the macro buffers from its third level, three cells above the flops, where
+  they arrive early enough to need a chain: 60.6 to 72.5 ps after the tree
+  stage, within 9.6 ps of the 60 ps target after the global-route stage, and
+  47.6 to 64.7 ps on the routed block after the ECO stage, where two data
+  macros are short of 50 ps (47.6 and 49.9 ps).
+- The flow with the own tree has been run through the ECO stage on one build
+  (runs/core-clock-tree.rst). There the flops spread over 60.1 ps at SS
+  (against 30 to 40 ps; the stage's balance predicted 29.1 ps before its
+  router ran again), the macros lead by 47.6 to 64.7 ps, and setup is -37.9
+  ps at SS (TNS -414.5 ps) on fill check flops whose path runs through a
+  buffer of 73 loads. The second clock balance, the threshold swaps, the GDS,
+  the own checks and sign-off have not been run with the own tree, so the
+  flow at the head of main is not signed off; the tenth pass is.
 - Hold at the mesh inputs keeps +1.5 ps at FF in sign-off: the threshold
   swaps of `flow/eco_hold.tcl` took the slowest flavour that the platform has,
   so a wider margin needs delay cells and routing. The flow's ECO stages
   still repair hold with both corners loaded, where port budgets count from
   another register than in sign-off's one-corner sessions
   (runs/tenth-full-pass.rst, Hold at the mesh inputs).
-- Clock tree insertion, history: 523.9 ps in release 1.0 and 521.8 ps on
-  the build of fbe94f2. The flops' paths pass 17.7 cells on average, 4.1 of
-  them the tree builder's delay buffers between its gate tree and its register
-  tree and 3.0 the balance's own; a trial with the gates driving their flops
-  directly took 63 ps off the mean on the tree alone (runs/clock-eco.rst,
-  Insertion delay). The tree's history is in runs/clock-tree-study.rst,
-  runs/clock-eco.rst and doc/design_review.rst (C-3).
 - The tenth pass is not a release: it ran over five sessions on one build
   folder, with `eco-vt` and the GDS made again at 7a22c3e and at 6fce452,
   and no `--release` run has been made on it. The build of fbe94f2 (runs/clock-eco.rst) was made
