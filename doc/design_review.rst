@@ -616,8 +616,8 @@ stays open.
        the macro clock buffers inside the tree with chains set for the lead
        (``flow/hooks/macro_chains.tcl``).
      - open: on one build with the own tree the mean insertion is 414.1 ps at
-       SS after the tree stage and 435.2 ps on the routed block after the
-       ECO stage (508.5 ps at that stage of the tenth pass), still above
-       about 300 ps; at that stage the flops spread over 60.1 ps and the
-       macros lead by 47.6 to 64.7 ps, and the later stages and sign-off
-       have not been run with it (runs/core-clock-tree.rst)
+       SS after the tree stage and 433.6 ps on the routed block after the
+       threshold swaps (506.9 ps in the tenth pass), still above about 300
+       ps; there the flops spread over 66.4 ps and the macros lead by 49.2
+       to 66.3 ps, and sign-off has not been run with it
+       (runs/core-clock-tree.rst)

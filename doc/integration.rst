@@ -445,7 +445,7 @@ Open items
   300 ps, and tag macro 4's lead of about 37 ps, against 50 to 70 ps. Since
   commit 8291027 the flow builds the core clock's tree with its own script;
   these views are not built with it, and a build with it has been run
-  through the ECO stage only (README, Open; runs/core-clock-tree.rst).
+  through the threshold swaps only (README, Open; runs/core-clock-tree.rst).
 - There is no ``shift`` Liberty model: with ``scan_en`` held at 1, OpenSTA
   passes no edge through the clock gates. A top times shift from the block's
   netlist with ``dirslice_shift.sdc``.

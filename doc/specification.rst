@@ -1514,9 +1514,9 @@ The core clock's own tree settled these points (runs, core clock tree).
 - The balance aims at the 97th percentile of the leaf arrivals, so the tree's
   spread before the balance adds to the mean: after the balance on the
   global routes the leaves' means lie between 423.0 and 457.2 ps at SS, and
-  on the routed block after the ECO stage the flops' mean is 435.2 ps. The
-  insertion is still above the plan's about 300 ps, and at that stage the
-  flops spread over 60.1 ps.
+  on the routed block after the threshold swaps the flops' mean is 433.6 ps.
+  The insertion is still above the plan's about 300 ps, and there the flops
+  spread over 66.4 ps, against 30 to 40.
 
 The protocol and pipeline models (their document, section Decisions) led to
 these choices, and the RTL follows them except where noted.

@@ -142,6 +142,15 @@ ECO stage                  balance (499 leaves moved, 169 delay cells added,   1
                            violations, 1,281,621 vias; setup -37.9 ps at SS
                            (TNS -414.5 ps), hold +15.2 ps at SS and +4.1 ps
                            at FF (the stage's extraction)
+second clock balance       55 leaves moved (13 delay cells added, 42           11:50 to 12:20
+(``eco-clock``)            removed), 83 cells new or resized; 7,710 clock
+                           nets kept their wires; router 9 iterations
+                           (51,616, 8,179, 5,538, 582, 93, 20, 6, 6, 0), 0
+                           violations, 1,234,572 vias; setup +7.2 ps at
+                           SS, hold +10.2 ps at SS and +4.7 ps at FF
+threshold swaps            5 cells to SLVT on the 2 endpoints within 10 ps:    12:20 to 12:27
+(``eco-vt``)               setup +12.6 ps at SS; at FF alone hold +3.4 ps,
+                           no cell swapped to RVT
 =========================  ==================================================  ===============
 
 The tree stage's clock report (``4_clock_report.txt``, placement estimate, clock wires on M5):
@@ -202,9 +211,29 @@ leaf with three delay cells) through a BUFx16f with 73 loads and an OR3x1 (204.5
 wire) into ``u_fill/gen_buffer[2].gen_word[0].check_value[4]`` (-37.9 ps); the twelve worst
 endpoints are all fill check flops of word 0.
 
-State: the flow with the own tree has run through the ECO stage on this build. The second
-clock balance, the threshold swaps, the GDS, the own checks and sign-off had not run when this
-record was written; the own clock check, on these figures, fails on insertion, skew and lead.
+The second clock balance (target 1 ps below the mean at SS, no weight on FF) predicted the
+flops within 29.9 ps at SS; its routed block, and the threshold swaps' after it
+(``5_eco_vt_clock_report.txt``), give:
+
+.. code-block:: text
+
+   clock     corner group     count      min     mean      max     skew
+   core_clk  slow   flops     17091    407.7    433.6    474.1     66.4
+   core_clk  slow   macros       32    367.3    375.1    384.4     17.1
+   core_clk  slow   lead         32     49.2     58.4     66.3   macro lead over the flops' mean
+
+Read on the second balance's routed block with its extraction, at SS, grouped by the cell that
+drives each flop's clock pin: the flops of one leaf lie within 10.3 ps of each other (two of
+1,926 leaves beyond 10 ps, both fill gates of 15 flops), so the spread is between leaves. The
+latest flops are write-queue slot words behind ``u_wq/gen_bank[0].gen_slot[2].u_gate/u_icg_copy_18``
+(472.5 to 474.1 ps) and ``gen_bank[2].gen_slot[4]`` copy 13 (471.7 ps); the earliest are behind
+``u_wq/gen_bank[3].gen_slot[3]`` copy 13 (407.7 ps). Why the balance's prediction and the
+routed block differ by 36 ps was not found here.
+
+State: the flow with the own tree has run through ``eco-vt`` on this build, with setup +12.6 ps
+at SS and hold +3.4 ps at FF on the flow's extraction. The own clock check, on these figures,
+fails on insertion (433.6 ps), skew (66.4 ps) and lead (49.2 ps). The GDS, the own checks, the
+views and sign-off had not finished when this record was written.
 
 The routed tree (the router stage's database; lines from each tree buffer to its loads, red
 from the pin and root, orange and yellow the fourth and third levels, green the second, blue

@@ -55,4 +55,4 @@ tenth-pass-eco-clock,2026-12-24,8d27cfa (rtl 8d27cfa),5_route after stage eco-cl
 tenth-pass-signoff-hold,2026-12-24,8d27cfa (rtl 8d27cfa),6_final after eco-vt (signoff run --record; stopped after slack failed and the cause was found),+0.0112,0,-0.0018 (FF; 27 endpoints; TNS -0.0274),0,0 (routing; drc deck 0),80230,113307,every check up to routing passed; slack failed only on hold at FF in func and shift: mesh_we_in to u_mesh/we_stage1; the flow read +4.8 ps with both corners loaded; timed at FF alone the flow's extraction gives sign-off's -1.8 ps
 tenth-pass-signoff,2026-12-24,7a22c3e (rtl 8d27cfa),6_final after eco-vt with the hold threshold swaps at FF alone (signoff run --record -j 12),+0.0112,0,+0.0015 (FF); +0.0116 (SS); +0.0086 (TT),0,0 (router; drc deck 0),80230,113307,SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); eco_hold: 48 buffers and 42 flops LVT to RVT; port skew 14.3 ps SS; clock slew 52.7 ps; IR 2.21% VDD 2.14% VSS; 182.0 mW; SLVT 15.6%; scan-sim views-check reset-sim pass; own clock check fails (insertion 506.9 ps; macro lead 36.7 ps)
 tenth-pass-signoff-6fce452,2026-12-24,6fce452 (rtl 8d27cfa),6_final after eco-vt with the swaps found through the timer (signoff run --record -j 12),+0.0112,0,+0.0015 (FF); +0.0116 (SS); +0.0086 (TT),0,0 (router; drc deck 0),80230,113307,SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); eco_vt 38 cells to SLVT (36 before the mend); eco_hold unchanged (48 buffers and 42 flops LVT to RVT); every sign-off figure as on 7a22c3e; scan-sim views-check reset-sim pass; own clock check fails (insertion 506.9 ps; macro lead 36.7 ps)
-core-clock-tree-eco,2026-12-26,2f1c519 (rtl 8d27cfa),5_route after the ECO stage (own core clock tree),-0.0379,-0.4145,+0.0041 (FF); +0.0152 (SS),0,0 (router),80230,,own tree: mean insertion 414.1 ps at SS after the tree stage and 435.2 ps after the ECO stage (flow extraction); flops within 60.1 ps at SS; macros 47.6 to 64.7 ps ahead; eco-clock eco-vt final and sign-off not run when recorded
+core-clock-tree-eco-vt,2026-12-26,2f1c519 (rtl 8d27cfa),5_route after eco-vt (own core clock tree),+0.0126,0,+0.0034 (FF alone); +0.0047 (FF); +0.0102 (SS),0,0 (router),80230,,own tree: mean insertion 414.1 ps at SS after the tree stage and 433.6 ps after eco-vt (flow extraction); flops within 66.4 ps at SS; macros 49.2 to 66.3 ps ahead; after the ECO stage setup was -37.9 ps at SS; GDS and sign-off not finished when recorded

@@ -32,15 +32,15 @@ the tree builder. A build from an empty folder with the flow of 2f1c519
 ahead (placement estimate; 545.3 ps with the tree builder's tree at the same
 stage of the tenth pass), and after the leaf balance on the global routes the
 leaves' mean arrivals lie between 423.0 and 457.2 ps at SS. On the routed
-block after the ECO stage (the stage's extraction) the flops' mean is 435.2 ps
-at SS (508.5 ps at the same stage of the tenth pass), but they spread over
-60.1 ps against 30 to 40, the macros lead by 47.6 to 64.7 ps, and setup is
--37.9 ps at SS (fill check flops, `u_fill/gen_buffer[*].gen_word[0].check_value[4]`).
-The insertion is still above the specification's about 300 ps (at most 345 ps
-as the own check reads it), so the own clock check still fails, and `make
-signoff` exits non-zero on it. That build has been through the ECO stage
-only: the second clock balance, the threshold swaps, the GDS, the own checks
-and sign-off have not been run with the own tree.
+block after the threshold swaps (`eco-vt`, the stage's extraction) the flops'
+mean is 433.6 ps at SS (506.9 ps in the tenth pass) and setup is +12.6 ps at
+SS, hold +10.2 ps at SS and +4.7 ps at FF (+3.4 ps at FF timed alone); but
+the flops spread over 66.4 ps against 30 to 40, and the macros lead by 49.2
+to 66.3 ps against 50 to 70. The own clock check therefore fails on
+insertion, skew and lead with the own tree, and `make signoff` exits non-zero
+on it. The GDS, the own checks, the views and sign-off had not finished on
+that build when this was written; the flow at the head of main is not signed
+off, and the tenth pass is.
 
 The last release is 1.0, built from commit cc2f945 (RTL 21b20f0, flow ecfe883)
 by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
@@ -87,7 +87,7 @@ are in `runs/` and `runs/runs.csv`.
 | hold at SS and FF, 8 ps uncertainty | WNS +1.5 ps at FF (mesh inputs, after the threshold swaps of `flow/eco_hold.tcl`), +11.6 ps at SS, +8.6 ps at TT, in both modes | sign-off's slack check | met |
 | slew, capacitance, fanout | every limit met | sign-off's electrical check | met |
 | port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50%; port registers within 5% of the period of the mean | every budget met at SS, TT and FF (port slack tables in doc/integration.rst); port registers within 14.3 ps of their mean at SS, 19.9 ps at TT and 26.2 ps at FF (limit 55.6 ps); 18 exceptions over 308 endpoints, each with its reason | sign-off's sdc, constrained, exceptions and clocks checks | met |
-| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | tenth pass (tree builder's tree): mean insertion 506.9 ps at SS (sign-off's mean register arrival 471.0 ps); flops within 34.0 ps at SS and 36.2 ps at FF; macros 36.7 to 61.1 ps ahead of the flops' mean at SS (tag macro 4 at 36.7 and 37.3 ps, one data macro at 48.2 ps). The flow's own tree (flow of 2f1c519, runs/core-clock-tree.rst, run through the ECO stage only): 414.1 ps mean insertion after the tree stage, flops within 59.5 ps, macros 60.6 to 72.5 ps ahead (placement estimate); leaf means 423.0 to 457.2 ps at SS after the balance on the global routes, macros within 9.6 ps of the 60 ps lead there; after the ECO stage (extraction) mean 435.2 ps, flops within 60.1 ps, macros 47.6 to 64.7 ps ahead | `make -f flow/flow.mk clock-check` (`flow/clock_report.tcl` with the flow's extraction); the tree stage's clock report | skew met on the tenth pass, open on the own tree; insertion open; lead open |
+| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | tenth pass (tree builder's tree): mean insertion 506.9 ps at SS (sign-off's mean register arrival 471.0 ps); flops within 34.0 ps at SS and 36.2 ps at FF; macros 36.7 to 61.1 ps ahead of the flops' mean at SS (tag macro 4 at 36.7 and 37.3 ps, one data macro at 48.2 ps). The flow's own tree (flow of 2f1c519, runs/core-clock-tree.rst, run through `eco-vt`, not signed off): 414.1 ps mean insertion after the tree stage, flops within 59.5 ps, macros 60.6 to 72.5 ps ahead (placement estimate); leaf means 423.0 to 457.2 ps at SS after the balance on the global routes, macros within 9.6 ps of the 60 ps lead there; after `eco-vt` (extraction) mean 433.6 ps, flops within 66.4 ps, macros 49.2 to 66.3 ps ahead | `make -f flow/flow.mk clock-check` (`flow/clock_report.tcl` with the flow's extraction); the tree stage's clock report | skew met on the tenth pass, open on the own tree; insertion open; lead open |
 | SLVT at most 35% of cells | 15.6% of 113,307 cells | `flow/check_vt.py` | met |
 | outline 1.2:1 at 46% starting utilisation, frozen at RTL freeze | core 310.176 x 258.660 um (1.199:1), die 82,706 um2, 45.86% at the freeze (46.85% on this pass's synthesis, not judged) | `flow/check_floorplan.py`, sign-off's outline goal | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | 3,599 ports on edge, layer and track | `flow/check_floorplan.py`, LEF check | met |
@@ -213,16 +213,19 @@ These items are open against the specification, outside what sign-off judges.
   the macro buffers from its third level, three cells above the flops, where
   they arrive early enough to need a chain: 60.6 to 72.5 ps after the tree
   stage, within 9.6 ps of the 60 ps target after the global-route stage, and
-  47.6 to 64.7 ps on the routed block after the ECO stage, where two data
-  macros are short of 50 ps (47.6 and 49.9 ps).
-- The flow with the own tree has been run through the ECO stage on one build
-  (runs/core-clock-tree.rst). There the flops spread over 60.1 ps at SS
-  (against 30 to 40 ps; the stage's balance predicted 29.1 ps before its
-  router ran again), the macros lead by 47.6 to 64.7 ps, and setup is -37.9
-  ps at SS (TNS -414.5 ps) on fill check flops whose path runs through a
-  buffer of 73 loads. The second clock balance, the threshold swaps, the GDS,
-  the own checks and sign-off have not been run with the own tree, so the
-  flow at the head of main is not signed off; the tenth pass is.
+  49.2 to 66.3 ps on the routed block after `eco-vt`, where one data macro
+  is 0.8 ps short of 50 ps.
+- Clock skew with the own tree: on the routed block after `eco-vt` the flops
+  spread over 66.4 ps at SS against 30 to 40 ps (the tenth pass: 34.0 ps).
+  The flops of one leaf lie within 10.3 ps of each other; the spread is
+  between leaves, from 407.7 ps (`u_wq/gen_bank[3].gen_slot[3]` gate copy
+  13) to 474.1 ps (`u_wq/gen_bank[0].gen_slot[2]` gate copy 18), and the
+  second clock balance, which predicted 29.9 ps, left it there. The cause
+  is not found (runs/core-clock-tree.rst).
+- The flow with the own tree has been run through `eco-vt` on one build; the
+  GDS, the own checks, the views and sign-off had not finished on it when
+  this was written, so the flow at the head of main is not signed off; the
+  tenth pass is.
 - Hold at the mesh inputs keeps +1.5 ps at FF in sign-off: the threshold
   swaps of `flow/eco_hold.tcl` took the slowest flavour that the platform has,
   so a wider margin needs delay cells and routing. The flow's ECO stages
