@@ -232,8 +232,18 @@ routed block differ by 36 ps was not found here.
 
 State: the flow with the own tree has run through ``eco-vt`` on this build, with setup +12.6 ps
 at SS and hold +3.4 ps at FF on the flow's extraction. The own clock check, on these figures,
-fails on insertion (433.6 ps), skew (66.4 ps) and lead (49.2 ps). The GDS, the own checks, the
-views and sign-off had not finished when this record was written.
+fails on insertion (433.6 ps), skew (66.4 ps) and lead (49.2 ps). ``make signoff`` on the same
+build folder (started 12:33, after the GDS) gave, by 13:17 when this record was written:
+SCAN PASS, the reset simulation passed, ``check_floorplan`` 0 failed, the LEF, GDS-layer and
+Liberty checks passed, and in ``signoff run`` lock, design, bench, size, placement, structure,
+coverage, crossings, equiv, mutants, gatesim, grid, lvs, macros, electrical, parasitics,
+corners, slack, power, rtl, ir and routing passed, and drc failed (3 of 4 items)::
+
+   fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances—both with a
+   5 nm M2 end-cap : 23nm' at (113.18, 43.37) in dirslice, (218.16, 21.43) in dirslice; stock
+   blocks have none
+
+The remaining checks, clocks among them, were still running.
 
 The routed tree (the router stage's database; lines from each tree buffer to its loads, red
 from the pin and root, orange and yellow the fourth and third levels, green the second, blue

@@ -38,9 +38,13 @@ SS, hold +10.2 ps at SS and +4.7 ps at FF (+3.4 ps at FF timed alone); but
 the flops spread over 66.4 ps against 30 to 40, and the macros lead by 49.2
 to 66.3 ps against 50 to 70. The own clock check therefore fails on
 insertion, skew and lead with the own tree, and `make signoff` exits non-zero
-on it. The GDS, the own checks, the views and sign-off had not finished on
-that build when this was written; the flow at the head of main is not signed
-off, and the tenth pass is.
+on it. On that build `make signoff` (started 12:33) gave SCAN PASS, the reset
+simulation, the floorplan check and the views' checks passed, and `signoff
+run` in full passed every check that had finished when this was written
+(slack, electrical, routing, lvs, ir, rtl, gatesim and the rest) except drc:
+two V1.S.2 markers (V1 corner-to-corner spacing) at (113.18, 43.37) and
+(218.16, 21.43) um, which stock blocks do not have. So the flow at the head of
+main is not signed off; the tenth pass is.
 
 The last release is 1.0, built from commit cc2f945 (RTL 21b20f0, flow ecfe883)
 by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
@@ -222,10 +226,12 @@ These items are open against the specification, outside what sign-off judges.
   13) to 474.1 ps (`u_wq/gen_bank[0].gen_slot[2]` gate copy 18), and the
   second clock balance, which predicted 29.9 ps, left it there. The cause
   is not found (runs/core-clock-tree.rst).
-- The flow with the own tree has been run through `eco-vt` on one build; the
-  GDS, the own checks, the views and sign-off had not finished on it when
-  this was written, so the flow at the head of main is not signed off; the
-  tenth pass is.
+- The flow with the own tree is not signed off: on its one build sign-off's
+  drc check fails on two V1.S.2 markers at (113.18, 43.37) and (218.16,
+  21.43) um, which the router's own check did not report; sign-off's clocks,
+  goals and remaining checks had not finished when this was written
+  (runs/core-clock-tree.rst). The tenth pass, with the tree builder's tree,
+  is the signed-off build.
 - Hold at the mesh inputs keeps +1.5 ps at FF in sign-off: the threshold
   swaps of `flow/eco_hold.tcl` took the slowest flavour that the platform has,
   so a wider margin needs delay cells and routing. The flow's ECO stages
