@@ -186,6 +186,10 @@ foreach net [$block getNets] {
 puts "eco: wires of $destroyed nets removed, $kept clock nets kept"
 
 # DETAILED ROUTE
+# The V1 blockages of the route stage, made again for the cells as they now stand
+# (flow/hooks/via_corners.tcl).
+source [file join [file dirname [info script]] hooks via_corners.tcl]
+ds_via_corner_blockages
 # The flow's own arguments, so that the router sees what it saw in the route stage.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 if {[info exists ::env(DS_ECO_ROUTE_ARGS)]} {

@@ -55,8 +55,9 @@ grt_inputs = $(SETTINGS)/grt.mk $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/hooks/
   $(FLOW_DIR)/hooks/pin_spread.tcl $(FLOW_DIR)/hooks/grt_post.tcl \
   $(FLOW_DIR)/hooks/balance_leaves.tcl $(FLOW_DIR)/hooks/macro_lead.tcl $(FLOW_DIR)/grt_repair.tcl \
   $(FLOW_DIR)/hooks/slack.tcl $(FLOW_DIR)/hooks/clock_cells.tcl
-route_inputs = $(SETTINGS)/route.mk
-final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl $(FLOW_DIR)/hooks/unit_table.tcl
+route_inputs = $(SETTINGS)/route.mk $(FLOW_DIR)/hooks/route_pre.tcl $(FLOW_DIR)/hooks/via_corners.tcl
+final_inputs = $(SETTINGS)/finish.mk $(FLOW_DIR)/hooks/final_pre.tcl $(FLOW_DIR)/hooks/unit_table.tcl \
+  $(FLOW_DIR)/hooks/via_corners.tcl
 stage_results = $(FLOW_RESULTS)/$(1)* $(FLOW_LOGS)/$(1)* $(FLOW_REPORTS)/$(1)*
 
 hash_of = cat $(sort $(1)) /dev/null | sha1sum | cut -c1-40
@@ -267,7 +268,7 @@ clock-check:
 include $(SETTINGS)/eco.mk
 include $(SETTINGS)/eco_vt.mk
 eco_inputs = $(SETTINGS)/eco.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/hooks/padding.tcl \
-  $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/hooks/clock_cells.tcl
+  $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/hooks/clock_cells.tcl $(FLOW_DIR)/hooks/via_corners.tcl
 eco: route
 	$(call check_inputs,eco,$(eco_inputs),route,,6)
 	$(call unless_done,eco) { [ -f $(FLOW_RESULTS)/5_2_route_dr.odb ] || \

@@ -107,6 +107,6 @@ foreach gate $gates {
   }
 }
 global_connect
-puts "clone_gates: $copied of [llength $gates] clock gates spread wider than $::ds_gate_span um, $copies copies added"
+puts "clone_gates: $copied of [llength $gates] clock gates spread wider than $::ds_gate_span um or drive more than $::ds_gate_sinks loads, $copies copies added"
 detailed_placement
 check_placement

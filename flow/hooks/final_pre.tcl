@@ -3,6 +3,11 @@
 # stored rules are applied again.
 global_connect
 
+# ROUTING BLOCKAGES
+# The V1 blockages that the router kept to (via_corners.tcl) are not part of the block.
+source [file join [file dirname [info script]] via_corners.tcl]
+puts "final_pre: [ds_via_corner_clear] V1 blockages removed"
+
 # NAMES
 # The macro clock hook named some delay cells after nets that already exist, which a
 # Verilog reader refuses, so those nets are renamed.

@@ -5,3 +5,6 @@
 # again, so it is skipped; ASAP7 has no antenna rules, and global routing repairs antennas
 # with diodes.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# V1 blockages beside the cells' own V1s, so that the router keeps the deck's corner spacing
+# of V1 cuts (flow/hooks/via_corners.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(REPO_ROOT)/flow/hooks/route_pre.tcl
