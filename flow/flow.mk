@@ -314,21 +314,29 @@ eco-clock: eco
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_eco_clock2_report.txt
 	@touch $(call stage_done,eco-clock)
 
-# THRESHOLD SWAPS AFTER THE ECO STAGE
-# Logic cells on paths within the margin go to their SLVT twins on the routed block, with the
-# ECO stage's last extraction (flow/eco_vt.tcl). Then, in a session with the fast corner alone,
+# SLEW REPAIR AND THRESHOLD SWAPS AFTER THE ECO STAGE
+# Slew and capacitance are repaired on the routed block's own extraction, and the nets that
+# changed are routed again (flow/eco_slew.tcl), then extracted. Logic cells on paths within the
+# margin go to their SLVT twins on that block and extraction (flow/eco_vt.tcl). Then, in a session with the fast corner alone,
 # as sign-off times it, LVT cells on hold paths within their margin go to their RVT twins
 # (flow/eco_hold.tcl). The wires stay, so only the filler cells and the stage's clock report
 # follow.
-eco_vt_inputs = $(SETTINGS)/eco_vt.mk $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_hold.tcl
+eco_vt_inputs = $(SETTINGS)/eco_vt.mk $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_slew.tcl \
+  $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/hooks/padding.tcl $(FLOW_DIR)/hooks/via_corners.tcl
 eco-vt: eco-clock
 	$(call check_inputs,eco-vt,$(eco_vt_inputs),eco-clock,,6)
+	$(call unless_done,eco-vt) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew.tcl \
+	  RUN_LOG_NAME_STEM=5_14_eco_slew DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco2.odb \
+	  DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route_eco3.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco2_after.spef \
+	  DS_ECO_SLEW_FIX_MARGIN=$(DS_ECO_SLEW_FIX_MARGIN)
+	$(call unless_done,eco-vt) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_15_eco_extract \
+	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco3.odb DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco3_after.spef DS_ECO_LABEL=after
 	$(call unless_done,eco-vt) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt \
-	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco2.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
-	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco2_after.spef DS_ECO_VT_MARGIN=$(DS_ECO_VT_MARGIN)
+	  DS_ECO_IN=$(FLOW_RESULTS)/5_2_route_eco3.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
+	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco3_after.spef DS_ECO_VT_MARGIN=$(DS_ECO_VT_MARGIN)
 	$(call unless_done,eco-vt) $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_hold.tcl RUN_LOG_NAME_STEM=5_9_eco_hold \
 	  CORNERS=fast DS_ECO_IN=$(FLOW_RESULTS)/5_2_route.odb DS_ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb \
-	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco2_after.spef DS_ECO_HOLD_VT_MARGIN=$(DS_ECO_HOLD_VT_MARGIN)
+	  DS_ECO_SPEF=$(FLOW_RESULTS)/5_eco3_after.spef DS_ECO_HOLD_VT_MARGIN=$(DS_ECO_HOLD_VT_MARGIN)
 	$(call unless_done,eco-vt) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call unless_done,eco-vt) $(CLOCK_REPORT) RUN_LOG_NAME_STEM=5_10_clock_report DS_CLOCK_ODB=5_route.odb \
 	  DS_CLOCK_SDC=5_route.sdc DS_CLOCK_REPORT=$(FLOW_REPORTS)/5_eco_vt_clock_report.txt
