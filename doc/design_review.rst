@@ -615,9 +615,49 @@ stays open.
        flops, levels grouped by place and count, a buffer at the clock pin,
        the macro clock buffers inside the tree with chains set for the lead
        (``flow/hooks/macro_chains.tcl``).
-     - open: on one build with the own tree the mean insertion is 414.1 ps at
-       SS after the tree stage and 433.6 ps on the routed block after the
-       threshold swaps (506.9 ps in the tenth pass), still above about 300
-       ps; there the flops spread over 66.4 ps and the macros lead by 49.2
-       to 66.3 ps, and sign-off has not been run with it
-       (runs/core-clock-tree.rst)
+     - open: the eleventh pass, signed off with the own tree, has a mean
+       insertion of 441.7 ps at SS (506.9 ps in the tenth pass), still above
+       about 300 ps; its flops lie within 24.0 ps and its macros lead by 54.1
+       to 66.0 ps (runs/eleventh-full-pass.rst)
+   * - C-19
+     - Sign-off's drc failed on the first build with the own tree on two
+       V1.S.2 markers, which the router had not reported. The deck's V1
+       corner rules alone on the whole GDS found six, all a router V1 on the
+       end stub of a DC clock gate's ``CLK`` pin, 18.4 nm corner to corner
+       from the pin's own V1 where the deck wants 23 nm; the technology LEF
+       gives V1 one spacing, 18 nm (runs/core-clock-tree.rst, Causes).
+     - Before each detailed route every cell whose master holds a V1 gets a
+       V1 routing blockage on each part of a signal pin's M1 diagonally
+       within 23 nm of it, removed before the final database
+       (``flow/hooks/via_corners.tcl``, 5fad3be).
+     - closed: the eleventh pass's router and ECO routes end with 0
+       violations, sign-off's drc check passes on its final GDS, and the
+       deck's V1 corner rules alone on the whole GDS find no marker
+       (runs/eleventh-full-pass.rst)
+   * - C-20
+     - On the same build the second clock balance predicted the flops within
+       29.9 ps at SS and the routed block had them within 66.4 ps: it
+       predicted every delay cell as the mean step, 24.9 ps, where the last
+       cell ahead of a DC clock gate (a 5.7 fF clock pin, slowed by the
+       cell's slew) moved its leaf by 47 to 58 ps when added and 24 to 41 ps
+       when taken away (runs/core-clock-tree.rst, Causes).
+     - The balance predicts an inner step and a last cell's share measured
+       for each master of leaf, and moves leaves by measured fractions of a
+       step as well: the last cell one size larger or in RVT, the driver one
+       size either way (``flow/eco_clock.tcl``, 5fad3be).
+     - closed: on the eleventh pass the ECO stage's balance predicted
+       22.0 ps and its routed block had 27.9 ps; the second predicted 23.5
+       ps and the final database has the flops within 24.0 ps at SS, the own
+       clock check's skew item passing (runs/eleventh-full-pass.rst)
+   * - C-21
+     - Sign-off's electrical check on the eleventh pass's first final
+       database found 12 write-queue clock gates' SE pins over the slew
+       limit at FF (up to 331 ps against 320), on test-enable nets that the
+       ECO stages' router laid again after their slew repair; the flow's
+       extraction read the worst at 306 ps (runs/eleventh-full-pass.rst).
+     - Slew and capacitance are repaired on the routed block's own
+       extraction, 15% below the limits, at the start of ``eco-vt``, and only
+       the nets that changed are routed again (``flow/eco_slew.tcl``,
+       02c0130).
+     - closed: sign-off's electrical check passes on the final database
+       of 02c0130 (runs/eleventh-full-pass.rst)

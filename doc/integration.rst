@@ -8,14 +8,14 @@ It is one flat hard block on ASAP7 with M8 and M9 removed, 314.496 by 262.980
 um. Port behaviour is given in the interface specification, and the reasons
 behind the figures in the specification.
 
-The views and figures below are those of the tenth full pass, of the RTL of
-8d27cfa with the flow of 6fce452 (runs/tenth-full-pass.rst): ``make -f
-flow/flow.mk final`` from a clean clone and an empty build folder, carried on
-over several sessions on the same build folder, then the own checks, ``make
-views-check`` and ``signoff run signoff/dirslice.toml --record``, which gave
-SIGNOFF PASS. It is not a release; the last release is 1.0, of the RTL 21b20f0
-(runs/release-1.0.rst). The open items in the README are against the
-specification, outside what sign-off judges.
+The views and figures below are those of the eleventh full pass, of the RTL of
+8d27cfa with the flow of 02c0130 (runs/eleventh-full-pass.rst): ``make
+signoff SIGNOFF_ARGS=--record`` from a clean checkout of 02c0130, which ran
+the flow to GDS, the own checks, ``make views-check`` and ``signoff run
+signoff/dirslice.toml --record``, which gave SIGNOFF PASS. It is not a
+release; the last release is 1.0, of the RTL 21b20f0 (runs/release-1.0.rst).
+The open items in the README are against the specification, outside what
+sign-off judges.
 
 Hand-off views
 --------------
@@ -52,18 +52,18 @@ to the register nearest the registers' mean clock arrival at SS, by name
 (``-reference_pin``), so they serve a flat run of the block's own netlist, and
 not a top that reads the Liberty model.
 
-Each step's wall time lands in ``build/views/build_times.txt``. For the tenth pass, on a
-machine two to three times slower than release 1.0's and beside a sign-off run:
+Each step's wall time lands in ``build/views/build_times.txt``. For the eleventh pass, in
+its run of ``make signoff`` on the build machine:
 
 =========================  ==========================
 step                       time
 =========================  ==========================
-GDS (copy)                 1 s
-LEF abstract               6 s
-netlist and parasitics     111 s
-Liberty SS, TT, FF         275 s, 245 s, 218 s
-early Liberty copies       1 to 2 s each
-SDC ``func``, ``shift``    117 s, 121 s
+GDS (copy)                 0 s
+LEF abstract               2 s
+netlist and parasitics     36 s
+Liberty SS, TT, FF         80 s, 83 s, 79 s
+early Liberty copies       0 to 1 s each
+SDC ``func``, ``shift``    51 s, 56 s
 =========================  ==========================
 
 Clocks
@@ -84,7 +84,7 @@ clock         func      shift  relation
   is inside the block, through synchronisers.
 - Clock gating is inside the block. ``scan_en`` forces every gate open.
 
-The insertion delay as built in the tenth pass, from the clock pin to the
+The insertion delay as built in the eleventh pass, from the clock pin to the
 registers, with the extracted parasitics (the Liberty check's flat timing, late
 rising edge):
 
@@ -92,30 +92,31 @@ rising edge):
 clock       corner  flops min / mean /  macros min / mean   macro lead over
                     max ps              / max ps            the flops' mean ps
 ==========  ======  ==================  ==================  ==================
-core_clk    SS      414 / 429 / 446     370 / 376 / 392     36 to 59, mean 52
-core_clk    TT      315 / 328 / 349     283 / 288 / 302     26 to 45, mean 40
-core_clk    FF      258 / 270 / 299     231 / 238 / 250     20 to 39, mean 33
-ring_clk    SS      72 / 75 / 80
-ring_clk    TT      54 / 57 / 60
-ring_clk    FF      44 / 47 / 50
+core_clk    SS      395 / 406 / 418     344 / 349 / 355     52 to 63, mean 57
+core_clk    TT      306 / 318 / 335     268 / 277 / 286     33 to 50, mean 41
+core_clk    FF      256 / 268 / 288     224 / 235 / 247     21 to 44, mean 33
+ring_clk    SS      72 / 77 / 81
+ring_clk    TT      55 / 58 / 61
+ring_clk    FF      45 / 48 / 50
 ==========  ======  ==================  ==================  ==================
 
 The plan asked for about 300 ps of insertion, 30 to 40 ps of skew and a macro
-lead of 50 to 70 ps. As built the mean insertion is 429 ps at SS in this flat
-timing, whose SDC has no driving cell at the clock port (507 ps with it and the
-late derate, by ``flow/clock_report.tcl``), the flops spread over 32 ps at SS and
-40 ps at FF here (34.0 and 36.2 ps by ``flow/clock_report.tcl``), and the macros
-lead the flops' mean by 36 to 59 ps at SS: tag macro 4's two clock pins lead by
-about 37 ps, short of the 50 ps asked (README, Open). Sign-off's clocks check
-holds every port register within 14.3 ps of the mean at SS, 19.9 ps at TT and
-26.2 ps at FF. The Liberty models carry the earliest and latest arrival at any
-register or macro clock pin as the clock pin's ``min_clock_tree_path`` and
-``max_clock_tree_path`` (358 to 446 ps at SS, 274 to 349 at TT, 224 to 299 at
-FF), and every arc of the model counts from the edge at the block's clock pin.
+lead of 50 to 70 ps. As built the mean insertion is 406 ps at SS in this flat
+timing, whose SDC has no driving cell at the clock port (441.7 ps with it and
+the late derate, by ``flow/clock_report.tcl``), the flops spread over 23 ps at
+SS and 32 ps at FF here (24.0 and 32.4 ps by ``flow/clock_report.tcl``), and
+the macros lead the flops' mean by 52 to 63 ps at SS (54.1 to 66.0 ps by
+``flow/clock_report.tcl``). The insertion is above the plan's (README, Open).
+Sign-off's clocks check holds every port register within 12.7 ps of the
+mean at SS, 15.3 ps at TT and 19.1 ps at FF. The Liberty models
+carry the earliest and latest arrival at any register or macro clock pin as
+the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` (333 to
+418 ps at SS, 260 to 335 at TT, 217 to 288 at FF), and every arc of the model
+counts from the edge at the block's clock pin.
 
 The chip's tree must therefore deliver ``core_clk`` to the block's pin about
 the block's own insertion earlier than to the chip registers that talk to the
-block (429 ps at SS, 328 at TT, 270 at FF, on the mean), or the Liberty's
+block (406 ps at SS, 318 at TT, 268 at FF, on the mean), or the Liberty's
 figures fall on the chip's paths as they stand.
 
 Port timing
@@ -150,7 +151,7 @@ Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 The chip's drivers and loads at the pins must be no weaker and no heavier, or
 the budgets above do not hold.
 
-Against these budgets, sign-off's timing of the tenth pass gives the worst slack of
+Against these budgets, sign-off's timing of the eleventh pass gives the worst slack of
 the paths from each group's inputs and to its outputs, in ps, with the count of
 endpoints below zero in parentheses where there are any. An output's figure is
 its own endpoint's. An input's figure is the worst of the endpoints whose worst
@@ -169,12 +170,13 @@ In ``shift``:
 The input hold margins come from the ECO stage's delay cells: on the second
 pass, without them, hold at the home agent, mesh and scan inputs was missed by
 up to 42 ps at FF, because the first flop behind each of those pins is clocked
-later than the mean register arrival that the budget counts from. In the tenth
-pass the mesh inputs keep 1.5 ps at FF: sign-off times one corner a session and
-counts from the register nearest the fast mean, while the flow's repair, with
-both corners loaded, counted from another; the threshold swaps of
-``flow/eco_hold.tcl`` closed the 27 endpoints that sign-off first found short,
-by up to 1.8 ps (runs/tenth-full-pass.rst, section Hold at the mesh inputs).
+later than the mean register arrival that the budget counts from. In the
+eleventh pass the inputs keep 5.8 ps (memory controller) to 8.9 ps (ring) of
+hold at FF; sign-off times one corner a session and counts from the register
+nearest the fast mean, while the flow's repair, with both corners loaded,
+counts from another, and ``flow/eco_hold.tcl`` then times FF alone and swaps
+LVT cells on hold paths within 3 ps to RVT (none were within it on this
+block).
 
 In the Liberty models each figure counts from the clock edge at the block's
 clock pin, with no uncertainty and no derate, because ``write_timing_model``
@@ -231,16 +233,16 @@ at the outputs, and the clock tree paths. The tolerance is:
   clock-to-output is compared with the late model and its earliest with the
   early copy; a corner without its early copy fails.
 
-On the tenth pass's views, in its run of ``make views-check``:
+On the eleventh pass's views, in its run of ``make views-check``:
 
 ======================  ===================  ===================  ===================
 model less flat, ps     SS                   TT                   FF
 ======================  ===================  ===================  ===================
-setup at 3,566          -0.002 to +0.002     -0.002 to +0.001     -0.003 to +0.002
+setup at 3,566          -0.002 to +0.002     -0.003 to +0.002     -0.002 to +0.002
 hold at 3,562           -0.001 to +0.001     -0.001 to +0.001     -0.001 to +0.001
-latest clock-to-output  +2.4 to +15.3        +1.7 to +9.9         +1.3 to +7.0
-earliest (early model)  +2.4 to +15.3        +1.7 to +9.9         +1.3 to +7.0
-clock tree paths        0.001                0.000                0.000
+latest clock-to-output  +2.4 to +15.5        +1.6 to +10.1        +1.2 to +7.2
+earliest (early model)  +2.4 to +15.5        +1.6 to +10.1        +1.2 to +7.2
+clock tree paths        0.000                0.000                0.000
 ======================  ===================  ===================  ===================
 
 On the views of the ninth pass's routed block, whose figures were the same, the early copies
@@ -278,12 +280,12 @@ Supply pins and IR drop
   pin shapes).
 - The static IR limit of 2.5% a rail is the block's own, from its M7 pins to
   its cells and macros. Sign-off's ``ir`` check reads 2.21% (15.5 mV) on VDD
-  and 2.14% (15.0 mV) on VSS in the tenth pass, at tag macro 5, with the
+  and 2.14% (15.0 mV) on VSS in the eleventh pass, at tag macro 5, with the
   supplies ideal at the M7 pins. The
   chip's drop from its supply to these pins adds to the block's, so the chip's
   budget for a rail must leave the block its 2.5%.
-- Sign-off's power check gives 182.0 mW at TT for the sustained workload
-  (``workload``: one request a cycle, 90% hits) in ``func`` in the tenth pass,
+- Sign-off's power check gives 187.9 mW at TT for the sustained workload
+  (``workload``: one request a cycle, 90% hits) in ``func`` in the eleventh pass,
   with every pin's activity annotated. The macros' part of it is an estimate
   from their abstract models (183.9 mW in release 1.0, of which the macros'
   estimate was 46.4 mW).
@@ -330,7 +332,7 @@ pin             domain        minimum pulse        lost
 
 In the Liberty each reset pin has a setup arc to its own clock and no hold arc.
 The four-state reset simulation (``make reset-sim``), with each domain reset
-alone, passes on the RTL of 8d27cfa (the tenth pass's run).
+alone, passes on the RTL of 8d27cfa (the eleventh pass's run).
 
 Scan
 ----
@@ -350,13 +352,13 @@ chains                          clock       flops each  out
 15                              ring_clk    271         inverted
 ==============================  ==========  ==========  ==========
 
-The chain lengths are those of the tenth pass's final database
+The chain lengths are those of the eleventh pass's final database
 (``flow/check_floorplan.py``), whose netlist passes the shift simulation
-(``make scan-sim``, 17,362 flops, ``SCAN PASS`` in 658 s). Each ``scan_out`` port is
+(``make scan-sim``, 17,362 flops, ``SCAN PASS`` in 218 s). Each ``scan_out`` port is
 driven through a buffer. The ``shift`` mode's
 constraints are ``constraints/shift.sdc`` and its view ``dirslice_shift.sdc``:
 every port has 30% of its clock's period outside the block, and ``scan_en`` is
-held at 1. In the tenth pass sign-off's slack check meets setup and hold in
+held at 1. In the eleventh pass sign-off's slack check meets setup and hold in
 ``shift`` at SS, TT and FF (table under Port timing).
 
 Constant outputs
@@ -407,7 +409,7 @@ and the ring master must send it again.
 Checks run
 ----------
 
-In the tenth pass (runs/tenth-full-pass.rst):
+In the eleventh pass (runs/eleventh-full-pass.rst):
 
 - ``make views-check`` passed. The LEF, the database and the GDS's boundary
   give the same outline of 314.496 by 262.98 um. The 3,601 pins follow the
@@ -417,7 +419,7 @@ In the tenth pass (runs/tenth-full-pass.rst):
   clear of the pins, and the GDS holds 41 layers, none above M7.
 - The Liberty check passed at SS, TT and FF: setup at 3,566 and hold at 3,562
   input figures within 0.003 ps of the flat timing, the latest and earliest
-  clock-to-output at 3,604 output figures from +1.3 to +15.3 ps (tolerance
+  clock-to-output at 3,604 output figures from +1.2 to +15.5 ps (tolerance
   22.2 ps), and the clock tree paths within 0.001 ps.
 - ``make platform-check`` passes in CI on every landing.
 
@@ -441,11 +443,8 @@ Not run:
 Open items
 ----------
 
-- Insertion delay of 429 ps (SS mean, flat timing), against the plan's about
-  300 ps, and tag macro 4's lead of about 37 ps, against 50 to 70 ps. Since
-  commit 8291027 the flow builds the core clock's tree with its own script;
-  these views are not built with it, and a build with it has been run
-  through the threshold swaps only (README, Open; runs/core-clock-tree.rst).
+- Insertion delay of 406 ps (SS mean, flat timing; 441.7 ps by the own clock
+  check), against the plan's about 300 ps (README, Open).
 - There is no ``shift`` Liberty model: with ``scan_en`` held at 1, OpenSTA
   passes no edge through the clock gates. A top times shift from the block's
   netlist with ``dirslice_shift.sdc``.

@@ -1497,6 +1497,15 @@ routed block).
   predicted spread of the flops at SS with the spread at FF held, and sets
   the macro clock buffers' chains for a 60 ps lead. A second round runs on
   the ECO stage's routed block, with the unchanged clock nets' wires kept.
+- A leaf's delay cells are predicted as they measure: about 20 ps at SS for a
+  cell that drives the next delay cell, and for the last cell, which drives
+  the leaf's own clock pin, a share measured for each master of leaf (about
+  34 to 39 ps ahead of a DC clock gate, whose clock pin is 5.7 fF and whose
+  delay grows with the slew the cell gives it; about 17 ps ahead of a
+  BUFx12f). A leaf can also move by part of a cell, as measured on the
+  extraction: its last delay cell one size larger or in RVT, and its driver
+  one size either way. Among the plans within 1 ps of the least predicted
+  spread the balance takes the one that leaves every macro its lead.
 - On release 1.0's placement and routes this gives flops within 34.8 ps at
   SS and 30.3 ps at FF and macros 51.1 to 68.0 ps ahead, with the mean
   insertion unchanged at 521.8 ps at SS.
@@ -1514,9 +1523,9 @@ The core clock's own tree settled these points (runs, core clock tree).
 - The balance aims at the 97th percentile of the leaf arrivals, so the tree's
   spread before the balance adds to the mean: after the balance on the
   global routes the leaves' means lie between 423.0 and 457.2 ps at SS, and
-  on the routed block after the threshold swaps the flops' mean is 433.6 ps.
-  The insertion is still above the plan's about 300 ps, and there the flops
-  spread over 66.4 ps, against 30 to 40.
+  on the signed-off routed block (runs, eleventh full pass) the flops'
+  mean is 441.7 ps at SS, with the flops within 24.0 ps and the macros 54.1
+  to 66.0 ps ahead. The insertion is still above the plan's about 300 ps.
 
 The protocol and pipeline models (their document, section Decisions) led to
 these choices, and the RTL follows them except where noted.

@@ -227,8 +227,8 @@ drives each flop's clock pin: the flops of one leaf lie within 10.3 ps of each o
 1,926 leaves beyond 10 ps, both fill gates of 15 flops), so the spread is between leaves. The
 latest flops are write-queue slot words behind ``u_wq/gen_bank[0].gen_slot[2].u_gate/u_icg_copy_18``
 (472.5 to 474.1 ps) and ``gen_bank[2].gen_slot[4]`` copy 13 (471.7 ps); the earliest are behind
-``u_wq/gen_bank[3].gen_slot[3]`` copy 13 (407.7 ps). Why the balance's prediction and the
-routed block differ by 36 ps was not found here.
+``u_wq/gen_bank[3].gen_slot[3]`` copy 13 (407.7 ps). The cause of the 36 ps between the
+balance's prediction and the routed block is in the section Causes, below.
 
 State: the flow with the own tree has run through ``eco-vt`` on this build, with setup +12.6 ps
 at SS and hold +3.4 ps at FF on the flow's extraction. The own clock check, on these figures,
@@ -243,7 +243,10 @@ corners, slack, power, rtl, ir and routing passed, and drc failed (3 of 4 items)
    5 nm M2 end-cap : 23nm' at (113.18, 43.37) in dirslice, (218.16, 21.43) in dirslice; stock
    blocks have none
 
-The remaining checks, clocks among them, were still running.
+The run ended at 13:30 with SIGNOFF FAIL: 27 checks passed, clocks and sdc among them (setup
++12.6 ps and hold +3.4 ps in sign-off's slack check); drc failed as above, and record failed
+on ``power_mw`` alone, 187.03 mW against the tenth pass's 181.99 mW (tolerance 3.64 mW);
+frozen, antenna, rebuilt, levels and faults were not applicable.
 
 The routed tree (the router stage's database; lines from each tree buffer to its loads, red
 from the pin and root, orange and yellow the fourth and third levels, green the second, blue
@@ -251,3 +254,49 @@ the first; purple dots the leaves; grey the macros; drawn by ``openroad -python 
 5_route.odb PNG``):
 
 .. image:: core-clock-tree-routed.png
+
+Causes
+------
+
+Read in the session after, on the same build (its ECO stage's and second balance's
+databases and extractions, its GDS), before the build folder was laid anew by the next run
+(runs/eleventh-full-pass.rst).
+
+**The V1.S.2 markers.** The deck's V1 corner rules, alone, on the whole GDS (sign-off checks a
+fifth of the die's windows) found six markers, all of one arrangement: a router V1 (a
+``VIA12``) on the short M1 stub at either end of a DC clock gate's ``CLK`` pin (``ICGx5p33DC``,
+``ICGx6p67DC``, ``ICGx8DC``; the stub at 0.248 to 0.317 by 0.171 to 0.189 um in the cell and its
+mirror at the other end), 4 nm beside and 18 nm above the pin's own V1 (0.248 to 0.266 by 0.144
+to 0.162 um): 18.4 nm corner to corner, where the deck wants 23 nm between two V1s with an M2
+end-cap. The technology LEF gives V1 one spacing, 18 nm, which the router kept. The cells'
+own V1s sit off the router's grid, so the router's V1s on a pin's M1 can come diagonally
+closer to them than two V1s on the grid ever do (25.5 nm). The markers were at (113.18, 43.37),
+(30.88, 223.72), (218.16, 21.43), (221.61, 34.18), (125.38, 64.42) and (90.50, 68.41) um.
+
+**The spread.** The leaves' mean arrivals before and after the second balance, on each
+stage's extraction, by the change that the balance made to each leaf (SS, ps):
+
+==============================================  ======  ==================================
+leaf and change                                 leaves  move, mean (range)
+==============================================  ======  ==================================
+DC gate, first delay cell added                 3       +51.8 (+47.2 to +57.7)
+DC gate, its one delay cell taken away          28      -29.8 (-41.2 to -23.8)
+leaf buffer, its one delay cell taken away      1       -29.2
+a cell added to or taken from a longer chain    23      +13.3 to +19.4 added,
+                                                        -19.4 to -22.0 taken
+leaves left alone                               1,871   -5.6 to +15.2 (group means -3.3
+                                                        to +3.6)
+==============================================  ======  ==================================
+
+The balance predicted each move as whole cells of one step, 24.9 ps at SS, the mean over every
+chain of the delay from its first cell's input to its owner's clock input. A delay cell
+(``BUFx2``) that drives the next delay cell (0.5 fF) adds about 19.6 ps, but the last one
+drives the owner's clock pin, 5.7 fF on a DC gate (2.3 fF on a ``BUFx12f``), and slows the
+gate itself by the slew it gives it (the gate's clock input slew 41 ps with a delay cell ahead
+against 23 ps without). On ``gen_bank[0].gen_slot[2]`` copy 18, which took a first cell, the
+cell added 43.7 ps, the gate 2.5 ps more, and the upper net, routed again, 10.7 ps: 57.7 ps in
+all against 24.9 predicted, which made it the latest leaf (414.8 ps before, 472.5 ps after).
+``gen_bank[3].gen_slot[3]`` copy 13 gave its one cell back and moved by -38.4 ps, from 447.3 to
+408.9 ps, the earliest. The ECO stage's balance, which moved 499 leaves, predicts by the same
+step.
+

@@ -56,3 +56,4 @@ tenth-pass-signoff-hold,2026-12-24,8d27cfa (rtl 8d27cfa),6_final after eco-vt (s
 tenth-pass-signoff,2026-12-24,7a22c3e (rtl 8d27cfa),6_final after eco-vt with the hold threshold swaps at FF alone (signoff run --record -j 12),+0.0112,0,+0.0015 (FF); +0.0116 (SS); +0.0086 (TT),0,0 (router; drc deck 0),80230,113307,SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); eco_hold: 48 buffers and 42 flops LVT to RVT; port skew 14.3 ps SS; clock slew 52.7 ps; IR 2.21% VDD 2.14% VSS; 182.0 mW; SLVT 15.6%; scan-sim views-check reset-sim pass; own clock check fails (insertion 506.9 ps; macro lead 36.7 ps)
 tenth-pass-signoff-6fce452,2026-12-24,6fce452 (rtl 8d27cfa),6_final after eco-vt with the swaps found through the timer (signoff run --record -j 12),+0.0112,0,+0.0015 (FF); +0.0116 (SS); +0.0086 (TT),0,0 (router; drc deck 0),80230,113307,SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); eco_vt 38 cells to SLVT (36 before the mend); eco_hold unchanged (48 buffers and 42 flops LVT to RVT); every sign-off figure as on 7a22c3e; scan-sim views-check reset-sim pass; own clock check fails (insertion 506.9 ps; macro lead 36.7 ps)
 core-clock-tree-eco-vt,2026-12-26,2f1c519 (rtl 8d27cfa),5_route after eco-vt (own core clock tree),+0.0126,0,+0.0034 (FF alone); +0.0047 (FF); +0.0102 (SS),0,0 (router),80230,,own tree: mean insertion 414.1 ps at SS after the tree stage and 433.6 ps after eco-vt (flow extraction); flops within 66.4 ps at SS; macros 49.2 to 66.3 ps ahead; after the ECO stage setup was -37.9 ps at SS; GDS and sign-off not finished when recorded
+eleventh-pass-signoff,2026-12-26,02c0130 (rtl 8d27cfa),6_final after eco-vt with the slew repair on the routed block (make signoff SIGNOFF_ARGS=--record from a clean checkout),+0.0120,0,+0.0055 (FF); +0.0150 (SS); +0.0099 (TT),0,0 (router; drc deck 0),80230,111893,SIGNOFF PASS (28 passed; frozen antenna rebuilt levels faults record not applicable); own core clock tree: flops within 24.0 ps at SS; macros 54.1 to 66.0 ps ahead; mean insertion 441.7 ps (own clock check fails on insertion alone); 73011 V1 corner blockages; eco_slew 27 buffers in 25 nets; port skew 19.1 ps FF; IR 2.21% VDD 2.14% VSS; 187.9 mW; SLVT 15.4%; scan-sim views-check reset-sim pass

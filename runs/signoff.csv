@@ -64,16 +64,16 @@ dirslice,bench_word_sequences,1600
 dirslice,bench_write_queue_retries,0
 dirslice,bench_writes_checked_after_reset,8
 dirslice,bench_writes_open_at_reset,4
-dirslice,cell_area_um2,16592.6
+dirslice,cell_area_um2,16589.2
 dirslice,core_area_um2,80230.1
 dirslice,die_area_um2,82706.2
 dirslice,excepted_endpoints,308
 dirslice,exceptions,18
-dirslice,hold_slack_ns,0.001453
+dirslice,hold_slack_ns,0.005472
 dirslice,max_delays_ns,11.111
 dirslice,period_ns,1.111
-dirslice,power_mw,181.988
-dirslice,setup_slack_ns,0.011247
+dirslice,power_mw,187.886
+dirslice,setup_slack_ns,0.012045
 dirslice,synth_cells,87155
-dirslice,timed_endpoints,81720
-dirslice,wire_length_um,1.56795e+06
+dirslice,timed_endpoints,82342
+dirslice,wire_length_um,1.56318e+06

@@ -10,41 +10,19 @@ at 900 MHz, with 16 `fakeram_256x128` data macros and 8 `fakeregfile_64x64`
 tag macros, and it carries two 576-bit mesh links of the neighbouring LLC
 slice across the block.
 
-The current RTL (commit 8d27cfa, with the victim wait bound) is laid out and
-**signed off**: the tenth full pass (runs/tenth-full-pass.rst), built with the
-flow of commit 6fce452, gave **SIGNOFF PASS** in `signoff run
-signoff/dirslice.toml --record` (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable), and on the same build `make
-scan-sim`, `make reset-sim`, `make views-check` and the floorplan and SLVT
-checks passed. The own clock check (`make -f flow/flow.mk clock-check`) fails
-on it: mean insertion 506.9 ps at SS against about 300 ps, and tag macro 4
-leading the flops' mean by 36.7 ps against at least 50 ps (Open). The figures
-below are that build's unless a row says otherwise, and `runs/signoff.csv` is
-that run's. The pass is not a release: it ran over five sessions on one build
-folder, and no release run (`--release`) has been made on it.
-
-The flow's core clock tree is no longer the one that the tenth pass was built
-with. Since commit 8291027 the flow builds it with its own script
-(`flow/hooks/clock_tree.tcl`; specification, section Clock tree) instead of
-the tree builder. A build from an empty folder with the flow of 2f1c519
-(runs/core-clock-tree.rst) gives, after the tree stage, a mean insertion of
-414.1 ps at SS with the flops within 59.5 ps and the macros 60.6 to 72.5 ps
-ahead (placement estimate; 545.3 ps with the tree builder's tree at the same
-stage of the tenth pass), and after the leaf balance on the global routes the
-leaves' mean arrivals lie between 423.0 and 457.2 ps at SS. On the routed
-block after the threshold swaps (`eco-vt`, the stage's extraction) the flops'
-mean is 433.6 ps at SS (506.9 ps in the tenth pass) and setup is +12.6 ps at
-SS, hold +10.2 ps at SS and +4.7 ps at FF (+3.4 ps at FF timed alone); but
-the flops spread over 66.4 ps against 30 to 40, and the macros lead by 49.2
-to 66.3 ps against 50 to 70. The own clock check therefore fails on
-insertion, skew and lead with the own tree, and `make signoff` exits non-zero
-on it. On that build `make signoff` (started 12:33) gave SCAN PASS, the reset
-simulation, the floorplan check and the views' checks passed, and `signoff
-run` in full passed every check that had finished when this was written
-(slack, electrical, routing, lvs, ir, rtl, gatesim and the rest) except drc:
-two V1.S.2 markers (V1 corner-to-corner spacing) at (113.18, 43.37) and
-(218.16, 21.43) um, which stock blocks do not have. So the flow at the head of
-main is not signed off; the tenth pass is.
+The current RTL (commit 8d27cfa, with the victim wait bound) is laid out with
+the flow at the head of main, and **signed off**: the eleventh full pass
+(runs/eleventh-full-pass.rst), built with the flow of commit 02c0130, gave
+**SIGNOFF PASS** in `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of 02c0130 (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable), and in the same run
+`make scan-sim`, `make reset-sim`, `make views-check` and the floorplan and
+SLVT checks passed. The own clock check (`make -f flow/flow.mk clock-check`)
+passes on skew (flops within 24.0 ps at SS) and on the macros' lead (54.1 to
+66.0 ps) and fails on insertion: the flops' mean is 441.7 ps at SS against
+255 to 345 ps (Open), so `make signoff` exits non-zero. The figures below are
+that build's, and `runs/signoff.csv` is that run's. The pass is not a
+release: no release run (`--release`) has been made on it.
 
 The last release is 1.0, built from commit cc2f945 (RTL 21b20f0, flow ecfe883)
 by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
@@ -58,55 +36,72 @@ read, and with it every later miss's memory read, without limit. Since commit
 `fill_bound+victim_bound` run shows the bound (doc/verification.rst, section
 Victim wait bound).
 
-Since release 1.0 the flow has gained two clock balances on the routed block's
-extraction (the ECO stage's and the `eco-clock` stage's, commit fbe94f2,
-runs/clock-eco.rst), and a step in `eco-vt` that times hold at FF with that
-corner alone, as sign-off does, and swaps LVT cells on paths within 3 ps to
-RVT (`flow/eco_hold.tcl`, commit 7a22c3e); since 6fce452 the setup swaps of
-`flow/eco_vt.tcl` find cells through the timer, bracketed names included.
+Since release 1.0 the flow has gained:
 
-![tenth full pass, routed](runs/tenth-full-pass-routed.png)
+- the core clock's tree built by the flow's own script
+  (`flow/hooks/clock_tree.tcl`; specification, section Clock tree) in place
+  of the tree builder's, which builds `ring_clk` alone;
+- two clock balances on the routed block's extraction, the ECO stage's and
+  the `eco-clock` stage's (`flow/eco_clock.tcl`), which predict each leaf's
+  delay cells by an inner step and a last cell's share measured for each
+  master of leaf, and move leaves by measured fractions of a cell as well;
+- V1 routing blockages beside the cells' own V1s before each detailed route
+  (`flow/hooks/via_corners.tcl`), so that the router keeps the deck's V1
+  corner spacing;
+- a slew repair on the routed block's own extraction at the start of
+  `eco-vt`, which routes only the nets that it changed (`flow/eco_slew.tcl`);
+- a step in `eco-vt` that times hold at FF with that corner alone, as
+  sign-off does, and swaps LVT cells on paths within 3 ps to RVT
+  (`flow/eco_hold.tcl`), and setup swaps in `flow/eco_vt.tcl` that find cells
+  through the timer.
 
-The routed block of the tenth pass (the final stage's routing picture, at half
-size).
+The tenth full pass (runs/tenth-full-pass.rst), with the tree builder's
+tree, was signed off with the flow of commit 6fce452; its macro clock script,
+which the flow no longer uses, is kept in `flow/retired/macro_clocks.tcl` and
+runs in the flow of that commit.
+
+![eleventh full pass, routed](runs/eleventh-full-pass-routed.png)
+
+The routed block of the eleventh pass (the final stage's routing picture, at
+half size).
 
 ## Exit criteria
 
-| exit criterion | tenth pass (RTL 8d27cfa, flow 6fce452) | shown by | status |
+| exit criterion | eleventh pass (RTL 8d27cfa, flow 02c0130) | shown by | status |
 |---|---|---|---|
-| every target met in both modes at both corners | setup +11.2 ps at SS; hold +11.6 ps at SS, +8.6 ps at TT and +1.5 ps at FF; in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; flops within 34.0 ps at SS; insertion and the macros' lead open against the specification (below), and the flow's own tree not yet signed off | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion and macro lead) |
+| every target met in both modes at both corners | setup +12.0 ps at SS; hold +15.0 ps at SS, +9.9 ps at TT and +5.5 ps at FF; in `func` and `shift` at SS, TT and FF; slew, capacitance and port budgets met; flops within 24.0 ps at SS and the macros 54.1 to 66.0 ps ahead; the clock tree's insertion open against the specification (below) | sign-off's slack, electrical, clocks, sdc and constrained checks; `make -f flow/flow.mk clock-check` | open (clock tree insertion) |
 | no shape above M7, IR limit met on the M1 to M7 grid | the GDS holds 41 layers, none above M7; static drop 2.21% on VDD and 2.14% on VSS (limit 2.5%) | `flow/gds_layers.py`; sign-off's routing and ir checks | met |
 | testbench: hit bound, mesh-link latency, one request a cycle | hit latency 7 cycles; every mesh output equals its input two cycles earlier in all twelve runs; the sustained run loses no slot at its two seeds in the bench (10,000 requests, 90% hits), but 16 of seeds 1 to 1,000 lose 27 slots to a full miss buffer | sign-off's bench check; the `workload` sweep over 1,000 seeds (doc/verification.rst) | open (sweep) |
 | hand-off views at the frozen outline | GDS, LEF in the team's pin order, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC; LEF and Liberty checks pass; `flow/platform.py`'s output holds nothing above M7; die 314.496 x 262.980 um | `make views-check`, `make platform-check`, sign-off's outline goal | met |
 
 ## Targets and results
 
-Every figure is the tenth pass's (runs/tenth-full-pass.rst; flow 6fce452, RTL
-8d27cfa) unless it names release 1.0 (runs/release-1.0.rst). Earlier passes
-are in `runs/` and `runs/runs.csv`.
+Every figure is the eleventh pass's (runs/eleventh-full-pass.rst; flow
+02c0130, RTL 8d27cfa) unless it names release 1.0 (runs/release-1.0.rst).
+Earlier passes are in `runs/` and `runs/runs.csv`.
 
-| target (specification) | tenth pass | shown by | status |
+| target (specification) | eleventh pass | shown by | status |
 |---|---|---|---|
-| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | WNS +11.2 ps at SS, met at TT and FF, in both modes; output budgets met | sign-off's slack check | met |
-| hold at SS and FF, 8 ps uncertainty | WNS +1.5 ps at FF (mesh inputs, after the threshold swaps of `flow/eco_hold.tcl`), +11.6 ps at SS, +8.6 ps at TT, in both modes | sign-off's slack check | met |
+| 900 MHz at SS, setup with 5% OCV and 33 ps uncertainty | WNS +12.0 ps at SS, met at TT and FF, in both modes; output budgets met | sign-off's slack check | met |
+| hold at SS and FF, 8 ps uncertainty | WNS +5.5 ps at FF (a write-queue scan input), +15.0 ps at SS, +9.9 ps at TT, in both modes | sign-off's slack check | met |
 | slew, capacitance, fanout | every limit met | sign-off's electrical check | met |
-| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50%; port registers within 5% of the period of the mean | every budget met at SS, TT and FF (port slack tables in doc/integration.rst); port registers within 14.3 ps of their mean at SS, 19.9 ps at TT and 26.2 ps at FF (limit 55.6 ps); 18 exceptions over 308 endpoints, each with its reason | sign-off's sdc, constrained, exceptions and clocks checks | met |
-| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | tenth pass (tree builder's tree): mean insertion 506.9 ps at SS (sign-off's mean register arrival 471.0 ps); flops within 34.0 ps at SS and 36.2 ps at FF; macros 36.7 to 61.1 ps ahead of the flops' mean at SS (tag macro 4 at 36.7 and 37.3 ps, one data macro at 48.2 ps). The flow's own tree (flow of 2f1c519, runs/core-clock-tree.rst, run through `eco-vt`, not signed off): 414.1 ps mean insertion after the tree stage, flops within 59.5 ps, macros 60.6 to 72.5 ps ahead (placement estimate); leaf means 423.0 to 457.2 ps at SS after the balance on the global routes, macros within 9.6 ps of the 60 ps lead there; after `eco-vt` (extraction) mean 433.6 ps, flops within 66.4 ps, macros 49.2 to 66.3 ps ahead | `make -f flow/flow.mk clock-check` (`flow/clock_report.tcl` with the flow's extraction); the tree stage's clock report | skew met on the tenth pass, open on the own tree; insertion open; lead open |
-| SLVT at most 35% of cells | 15.6% of 113,307 cells | `flow/check_vt.py` | met |
+| port budgets: home agent 450 ps, memory controller 610 ps, mesh 555 ps, ring 50%; port registers within 5% of the period of the mean | every budget met at SS, TT and FF (port slack tables in doc/integration.rst); port registers within 12.7 ps of their mean at SS, 15.3 ps at TT and 19.1 ps at FF (limit 55.6 ps); 18 exceptions over 308 endpoints, each with its reason | sign-off's sdc, constrained, exceptions and clocks checks | met |
+| clock tree: about 300 ps insertion at SS, 30 to 40 ps skew, macros 50 to 70 ps ahead | mean insertion 441.7 ps at SS (limit 255 to 345 ps); flops within 24.0 ps at SS and 32.4 ps at FF; macros 54.1 to 66.0 ps ahead of the flops' mean at SS | `make -f flow/flow.mk clock-check` (`flow/clock_report.tcl` with the flow's extraction) | skew met; lead met; insertion open |
+| SLVT at most 35% of cells | 15.4% of 111,893 cells | `flow/check_vt.py` | met |
 | outline 1.2:1 at 46% starting utilisation, frozen at RTL freeze | core 310.176 x 258.660 um (1.199:1), die 82,706 um2, 45.86% at the freeze (46.85% on this pass's synthesis, not judged) | `flow/check_floorplan.py`, sign-off's outline goal | met |
 | pin edges: mesh west and east, home agent and ring north, memory controller south; pins on M4 to M6 | 3,599 ports on edge, layer and track | `flow/check_floorplan.py`, LEF check | met |
 | no shape above M7 | 41 GDS layers, none above M7; routing on M1 to M7 | `flow/gds_layers.py`, sign-off's routing check | met |
 | static IR drop at most 2.5% per rail | 2.21% on VDD, 2.14% on VSS, supplies at the M7 pins, worst at tag macro 5 | sign-off's ir check | met |
-| routing clean, DRC and LVS | router 0 violations (1,273,251 vias); routing 7 of 7, DRC 3 of 3, LVS 7 of 7 | sign-off's routing, drc and lvs checks | met |
-| about 48,000 cells (estimate) | 87,155 synthesised, 113,307 in the final database without taps and fill; the specification corrects the estimate (sections Cells as placed and Cells as synthesized) | sign-off's size check (at most 1.5 times 96,000) | estimate |
+| routing clean, DRC and LVS | router 0 violations (1,241,826 vias); routing 7 of 7, DRC 3 of 3, LVS 7 of 7 | sign-off's routing, drc and lvs checks | met |
+| about 48,000 cells (estimate) | 87,155 synthesised, 111,893 in the final database without taps and fill; the specification corrects the estimate (sections Cells as placed and Cells as synthesized) | sign-off's size check (at most 1.5 times 96,000) | estimate |
 | one request a cycle, no lost slot on the sustained run at 90% hits | no slot lost at the bench's two seeds; 27 slots lost in 16 of seeds 1 to 1,000, each a miss refused with the miss buffer full at 24 entries, the largest legal `MB_ENTRIES` | bench; `workload` sweep (doc/verification.rst) | open |
 | hit answered 7 cycles after the request | 7 | bench | met |
 | mesh links exactly two register stages | every output equals its input two cycles earlier | mesh checker in every run | met |
 | testbench, coverage, mutants | the twelve runs pass on the RTL, and on the synthesised and final netlists from three random starts and all ones (gatesim 24 of 24); coverage 99.59% of lines and 99.61% of branches; mutants 28 of 30 and 19 of 20 caught | sign-off's bench, coverage, mutants and gatesim checks | met |
-| scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 17,362 flops: nine chains of 1,139, six of 1,140, chain 15 of 271 on `ring_clk`; the shift simulation passes through all 16 | `make scan-sim`, `flow/check_floorplan.py` | met |
+| scan: 16 chains by location, 15 on `core_clk`, one on `ring_clk` | 17,362 flops: nine chains of 1,139, six of 1,140, chain 15 of 271 on `ring_clk`; the shift simulation passes through all 16 (218 s) | `make scan-sim`, `flow/check_floorplan.py` | met |
 | each reset alone, no control output unknown after reset | passes from all-X inputs, core and ring reset alone | `make reset-sim` (Icarus) | met |
 | protocol models | protocol 2,257,460 states, pipeline 2,999,656 states, no error (release 1.0's run; not run again since) | `make model` | met |
-| power on the sustained workload (no target) | 182.0 mW at TT on `workload` in `func`, every pin's activity annotated; the macros' part is an estimate from their abstract models (release 1.0: 183.9 mW) | sign-off's power check | figure |
+| power on the sustained workload (no target) | 187.9 mW at TT on `workload` in `func`, every pin's activity annotated; the macros' part is an estimate from their abstract models (release 1.0: 183.9 mW) | sign-off's power check | figure |
 
 ## RTL freeze
 
@@ -202,47 +197,17 @@ V7 and V8 removed.
 These items are open against the specification, outside what sign-off judges.
 
 - Clock tree insertion: the specification asks about 300 ps at SS, which the
-  own check reads as 255 to 345 ps. The tenth pass (the tree builder's tree)
-  has 506.9 ps. The flow's own tree gives 414.1 ps after the tree stage and
-  leaf means of 423.0 to 457.2 ps after the balance on the global routes
-  (runs/core-clock-tree.rst). The `core_clk` pin is at the middle of the
-  north edge, about 420 um of wire from the south corners; the record puts
-  the bound for a tree on M5 at SS near 240 ps, and the own tree at about 1.6
-  times that before its balance. `make signoff` exits non-zero while this
-  check fails.
-- Macro lead: on the tenth pass tag macro 4 leads the flops' mean by 36.7 and
-  37.3 ps and `u_data/gen_bank[3].gen_group[2]` by 48.2 ps, against at least
-  50 ps, because the ECO stages' balance can only take delay cells out of a
-  macro buffer's chain and tag macro 4's had none. The flow's own tree drives
-  the macro buffers from its third level, three cells above the flops, where
-  they arrive early enough to need a chain: 60.6 to 72.5 ps after the tree
-  stage, within 9.6 ps of the 60 ps target after the global-route stage, and
-  49.2 to 66.3 ps on the routed block after `eco-vt`, where one data macro
-  is 0.8 ps short of 50 ps.
-- Clock skew with the own tree: on the routed block after `eco-vt` the flops
-  spread over 66.4 ps at SS against 30 to 40 ps (the tenth pass: 34.0 ps).
-  The flops of one leaf lie within 10.3 ps of each other; the spread is
-  between leaves, from 407.7 ps (`u_wq/gen_bank[3].gen_slot[3]` gate copy
-  13) to 474.1 ps (`u_wq/gen_bank[0].gen_slot[2]` gate copy 18), and the
-  second clock balance, which predicted 29.9 ps, left it there. The cause
-  is not found (runs/core-clock-tree.rst).
-- The flow with the own tree is not signed off: on its one build sign-off's
-  drc check fails on two V1.S.2 markers at (113.18, 43.37) and (218.16,
-  21.43) um, which the router's own check did not report; sign-off's clocks,
-  goals and remaining checks had not finished when this was written
-  (runs/core-clock-tree.rst). The tenth pass, with the tree builder's tree,
-  is the signed-off build.
-- Hold at the mesh inputs keeps +1.5 ps at FF in sign-off: the threshold
-  swaps of `flow/eco_hold.tcl` took the slowest flavour that the platform has,
-  so a wider margin needs delay cells and routing. The flow's ECO stages
-  still repair hold with both corners loaded, where port budgets count from
-  another register than in sign-off's one-corner sessions
-  (runs/tenth-full-pass.rst, Hold at the mesh inputs).
-- The tenth pass is not a release: it ran over five sessions on one build
-  folder, with `eco-vt` and the GDS made again at 7a22c3e and at 6fce452,
-  and no `--release` run has been made on it. The build of fbe94f2 (runs/clock-eco.rst) was made
-  from release 1.0's build through the router, with the ECO stage's stored
-  input hash written by hand.
+  own check reads as 255 to 345 ps; the eleventh pass has a mean of 441.7 ps
+  at SS (the tree stage's own tree 414.1 ps before the balances). The
+  `core_clk` pin is at the middle of the north edge, about 420 um of wire
+  from the south corners; the estimate in runs/core-clock-tree.rst puts the
+  bound for a tree on M5 at SS near 240 ps. The balances aim the leaves at a
+  common arrival, and the tree's own spread before them adds to the mean.
+  `make signoff` exits non-zero while this check fails.
+- The eleventh pass is not a release: no `--release` run has been made on
+  it. Its synthesis to the stitched placement is the build of
+  runs/core-clock-tree.rst, made from an empty folder in an earlier session
+  with the same inputs to those stages.
 - Sustained run: seeds 1 to 1,000 of `workload` lose 27 slots in 16 runs
   (the same on the bench and RTL of 2388366),
   each a miss answered RETRY with the miss buffer full, when the entry at the
